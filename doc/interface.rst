@@ -1,0 +1,516 @@
+.. ============================================================================
+.. interface.rst  SEARSPORT-MSC ports, registers and behaviour
+.. ============================================================================
+
+==========================================
+SEARSPORT-MSC interface specification
+==========================================
+
+1 Overview
+==========
+
+SEARSPORT-MSC is one slice of a memory-side inclusive cache. It serves eight CXL.mem host heads, holds 1,024 lines of
+64 bytes (64 KB) and tracks, for every cached line, which of the eight hosts may hold a copy. Misses and write-backs
+go to one DDR5 subchannel through a 256-bit AXI4 master. The slice also carries a 544-bit feed-through bus for the
+neighbouring slice.
+
+The slice is built as a top (``msc_top``) and eight copies of one port partition (``msc_port``, instances
+``u_port0`` to ``u_port7``). This document specifies everything that is seen at the ports of both levels: signals,
+encodings, handshakes, the configuration registers and the outcome wherever requests can meet.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table. All functional clocks are mutually asynchronous.
+
+=============== ========= =================================================
+Port            Period    Domain
+=============== ========= =================================================
+``hclk0-7``     1.000 ns  head ``N`` ports and the head side of partition N
+``cclk``        1.250 ns  core (tag and data pipeline, partition core side)
+``mclk``        1.250 ns  AXI4 master and the memory side of the buffers
+``pclk``        1.000 ns  feed-through registers
+``tclk``        10.00 ns  every register in scan shift
+=============== ========= =================================================
+
+2.2 Resets
+----------
+
+Each functional domain has one active-low reset input, asserted asynchronously and released synchronously to its
+own clock by a two-stage synchronizer. The feed-through has no reset. The reset inputs are listed in the following
+table with the minimum low time that guarantees a complete reset.
+
+=============== ============ ==================================================================
+Port            Minimum low  What it clears
+=============== ============ ==================================================================
+``rst_h0_n-7``  20 ns        head N: both sides of partition N's FIFOs, its credits, its snoop
+                             write-back sorting and head-side snoop addresses
+``rst_c_n``     20 ns        core: pipeline, miss table, arbiter, buffers' core side, the core
+                             side of every partition, configuration registers, tag array (sweep)
+``rst_m_n``     20 ns        memory: AXI4 master and the buffers' memory side
+=============== ============ ==================================================================
+
+The minimum of 20 ns covers two synchronizer stages and the handshake back across every crossing on both sides
+(sixteen ``cclk`` cycles, twenty ``hclk`` cycles, sixteen ``mclk`` cycles).
+
+A reset clears both sides of every crossing that its domain touches. While the logic behind a port is in reset,
+from either side of a crossing, its ``ready`` (for inputs) and ``valid`` (for outputs) are held low, so no transfer
+is accepted or offered.
+
+Head reset alone (``rst_hN_n``)
+  Requests, write data and responses held in partition N are lost. Every snoop outstanding to head N is answered
+  by the partition with BIRspI, so the miss-table entries that wait for it go on. The top drops head N's responses
+  in flight, restores its response credits, and cancels head N's requests still in P0. Other heads see no effect
+  except that snoops to head N complete at once. Port registers (base, limit, enable) keep their values.
+
+Core reset alone (``rst_c_n``)
+  Every cached line, the miss table and every partition's queued requests and responses are lost, on both clocks
+  of each partition. Heads see ``ready`` low from assertion until the tag array has been swept (64 ``cclk``
+  cycles after release) and the memory side reports no AXI4 transfer outstanding. Bursts already issued on AXI4
+  are finished by the memory side, and their R and B responses are discarded. Configuration registers return to
+  their reset values. Host copies are not snooped: the hosts must be reset or must drop their copies, since the
+  slice no longer tracks them.
+
+Memory reset alone (``rst_m_n``)
+  The buffers keep their contents. AXI4 outputs are idle during reset. After release the core side issues again
+  every write-back that had no BRESP and every fill that had not received all its data. The core sees fills and
+  write-backs delayed, never lost. The AXI4 slave must be reset together with ``rst_m_n``.
+
+All resets together
+  The slice starts empty. The first request is accepted after the tag sweep.
+
+3 Head ports
+============
+
+3.1 Handshake
+-------------
+
+Every head stream is a valid/ready stream on ``hclkN``. A transfer takes place on a rising edge where both
+``valid`` and ``ready`` are 1. Once ``valid`` is 1, the sender holds ``valid`` and the payload until the transfer.
+``ready`` may depend on nothing but registers, so it can be 0 in any cycle. Lines on RwD and DRS move as two beats,
+bytes 0 to 31 first. The header of an RwD line is held equal on both beats and is sampled on the first.
+
+At the top the signals carry the prefix ``hN_`` (``h0_req_valid``), in the partition the prefix ``h_``.
+
+3.2 Signals
+-----------
+
+The head signals of one partition are listed in the following table. Direction is seen from the slice.
+
+================== === ====== ==========================================================
+Signal             Dir Width  Meaning
+================== === ====== ==========================================================
+``req_valid``      in  1      M2S Req valid
+``req_ready``      out 1      M2S Req ready
+``req_opcode``     in  4      M2S Req opcode (table 3.3)
+``req_meta``       in  2      requested state: 00 I, 10 S, 11 A (01 is taken as I)
+``req_tag``        in  16     request tag, returned in the response
+``req_addr``       in  46     line address (byte address bits 51 to 6)
+``rwd_valid``      in  1      M2S RwD beat valid
+``rwd_ready``      out 1      M2S RwD beat ready
+``rwd_opcode``     in  4      RwD opcode (table 3.3)
+``rwd_meta``       in  2      host state after the write: 00 I, 10 S, 11 A
+``rwd_tag``        in  16     request tag
+``rwd_addr``       in  46     line address
+``rwd_data``       in  256    write data beat
+``rwd_be``         in  32     byte enables of the beat
+``birsp_valid``    in  1      M2S BIRsp valid
+``birsp_ready``    out 1      M2S BIRsp ready
+``birsp_opcode``   in  3      BIRsp opcode (table 3.3)
+``birsp_bitag``    in  12     BITag of the snoop answered
+``ndr_valid``      out 1      S2M NDR valid
+``ndr_ready``      in  1      S2M NDR ready
+``ndr_opcode``     out 3      NDR opcode (table 3.3)
+``ndr_meta``       out 2      state granted to the host
+``ndr_tag``        out 16     tag of the request completed
+``drs_valid``      out 1      S2M DRS beat valid
+``drs_ready``      in  1      S2M DRS beat ready
+``drs_meta``       out 2      state granted to the host
+``drs_tag``        out 16     tag of the request answered
+``drs_poison``     out 1      data is poisoned (error)
+``drs_data``       out 256    read data beat
+``bisnp_valid``    out 1      S2M BISnp valid
+``bisnp_ready``    in  1      S2M BISnp ready
+``bisnp_opcode``   out 3      BISnp opcode (table 3.3)
+``bisnp_bitag``    out 12     BITag; bits 11 to 5 are 0
+``bisnp_addr``     out 46     line address snooped
+================== === ====== ==========================================================
+
+3.3 Encodings
+-------------
+
+The opcodes used by the slice are listed in the following table. An opcode not listed is reserved.
+
+============ ========== ===== ==============================================================
+Stream       Name       Code  Use
+============ ========== ===== ==============================================================
+Req          MemInv     0x0   ownership without data (meta A), or give up the copy (meta I)
+Req          MemRd      0x1   read, granted the state asked in ``req_meta``
+Req          MemRdData  0x2   read, granted A when no other host holds the line, else S
+Req          BIConflict 0x4   host request met a snoop to the same line
+Req          MemClnEvct 0xA   host drops a clean copy
+RwD          MemWr      0x1   write the enabled bytes of the line
+BIRsp        BIRspI     0x0   host holds no copy now
+BIRsp        BIRspS     0x1   host keeps a shared copy
+BIRsp        BIRspE     0x2   host keeps an exclusive copy (only for BISnpCur, not sent)
+NDR          Cmp        0x0   completion
+NDR          Cmp-S      0x1   completion, host may hold the line shared
+NDR          Cmp-E      0x2   completion, host holds the line exclusive
+NDR          BIConflictAck 0x4 answer to BIConflict
+NDR          CmpErr     0x7   error completion (out of range, reserved opcode, failed set)
+BISnp        BISnpData  0x1   host must drop to S or I, writing back modified data first
+BISnp        BISnpInv   0x2   host must drop to I, writing back modified data first
+============ ========== ===== ==============================================================
+
+The BITag of a snoop is ``{7'b0, generation, entry[3:0]}``, where ``entry`` is the miss-table entry that sent it and
+``generation`` flips each time the entry is allocated.
+
+4 Requests and their outcome
+============================
+
+4.1 Line state
+--------------
+
+For every cached line the slice keeps a valid bit, a dirty bit (the line differs from DRAM), an exclusive bit and
+eight sharer bits, one for each head. A head whose sharer bit is set may hold a copy. When the exclusive bit is set
+exactly one sharer bit is set, and that head may hold the line modified. The cache is inclusive: a head can hold only
+a line that the slice caches. A request never snoops its own head.
+
+4.2 Reads and ownership requests
+--------------------------------
+
+The outcome of a request from head ``r`` to line ``L`` is given in the following table. "Others" are the heads other
+than ``r`` whose sharer bits are set.
+
+================ ================================= ===========================================================
+Request          Line state                        Outcome
+================ ================================= ===========================================================
+MemRd I          hit, no other exclusive owner     DRS, meta I; state unchanged
+MemRd S          hit, no other exclusive owner     DRS, meta S; ``r`` added to the sharers
+MemRdData        hit, no others                    DRS, meta A; sharers = {r}, exclusive
+MemRdData        hit, others share                 DRS, meta S; ``r`` added to the sharers
+MemRd A          hit, no others                    DRS, meta A; sharers = {r}, exclusive
+MemRd A          hit, others share                 BISnpInv to each other sharer, then as above
+any read         hit, another head owns exclusive  BISnpData to the owner (BISnpInv for MemRd A), then as above
+MemInv A         hit                               as MemRd A, answered with NDR Cmp-E and no data
+MemInv I         hit                               ``r`` removed from the sharers; NDR Cmp
+MemInv S         hit                               as MemRd S, answered with NDR Cmp-S and no data
+MemClnEvct       hit                               ``r`` removed from the sharers; NDR Cmp
+MemClnEvct       miss                              NDR Cmp
+BIConflict       any                               NDR BIConflictAck (section 4.5)
+any other Req    miss                              fill from DRAM (section 4.4), then as for a hit
+================ ================================= ===========================================================
+
+A snooped head answers BISnpData with BIRspS or BIRspI and BISnpInv with BIRspI. A head that holds the line modified
+must first write it back with MemWr (meta S or I), which the partition sorts onto the snoop write-back stream
+(section 7.3). The request is served once every snoop it caused has been answered and every such write-back has
+been written into the data bank.
+
+4.3 Writes
+----------
+
+A MemWr writes the bytes whose enables are 1 and leaves the others. Its ``rwd_meta`` gives the head's state after the
+write: I removes the head from the sharers, S keeps it as a sharer without the exclusive bit, A keeps it as the
+exclusive owner. A write never makes a head an owner of a line that another head shares. The outcome of a write
+from head ``w`` is given in the following table.
+
+=================================== ===========================================================================
+Line state                          Outcome
+=================================== ===========================================================================
+hit, no others                      written in place, dirty set; NDR Cmp
+hit, others share (clean)           written in place; BISnpInv to every other sharer; NDR Cmp once all answered
+hit, another head owns exclusive    BISnpInv to the owner; written in place after its write-back and BIRsp; Cmp
+miss, no entry for the line         written around the cache to DRAM with byte strobes; NDR Cmp when buffered
+miss, entry waiting for snoops      written around the cache; the entry's fill is issued after this write
+fill requested for the line         waits for the fill, then as for a hit
+=================================== ===========================================================================
+
+A write around the cache leaves no host state: the head is taken as holding no copy.
+
+4.4 Misses and evictions
+------------------------
+
+A miss allocates one of 16 miss-table entries and a victim way in its set. Victims are chosen in this order: an
+invalid way, a valid way with no sharers, then the way that tree pseudo-LRU selects. A way whose fill is pending,
+a way that an entry has reserved and a failed way (section 5.2) are never chosen. A victim with sharers is first
+snooped with BISnpInv at each sharer. A dirty victim is then written back through the write-back buffer. The fill
+read is issued after every older write to the same line in the write-back buffer has been accepted by AXI4 (BRESP
+received). When the fill data has arrived, the line is written into the data bank and the tag array, and the oldest
+request of the entry is answered. Every other request that merged into the entry (reads only) is then served
+again in order by the rules of section 4.2.
+
+When the miss table, the write-back buffer or the entry's merge slots are full, or every way of the set is pending or
+reserved, the request waits in the top and is retried. Waiting never blocks another head's streams.
+
+4.5 Where requests meet
+-----------------------
+
+The cases where two requests meet on one line or one resource are listed in the following table.
+
+====================================== ==================================================================================
+Case                                   Outcome
+====================================== ==================================================================================
+two requests of one head, one stream   served in arrival order when on the same line; completions of different lines may
+                                       return in any order (matched by tag)
+Req and RwD of one head, same line     order is free between the two streams
+two heads, same line                   serialized; the request that reaches the miss table or the tag compare first is
+                                       served first
+write against a snoop to the same line the write completes first when it is the snooped head's write-back (it must come
+                                       before that head's BIRsp); any other head's write waits for the snoop
+fill against a write                   a write to a line whose fill was requested waits for the fill; a write around the
+                                       cache that is older than a fill reaches DRAM before the fill read
+BIConflict against BISnp               BIConflictAck is sent after every BISnp that the slice sent to that head before the
+                                       BIConflict reached the tag compare
+configuration write against traffic    takes effect for every request that enters the partition after its NDR Cmp has been
+                                       presented; earlier requests may see the old or the new value
+two partial writes, or partial and     each write is one read, merge and write pass in one bank slot, so no write is lost
+full, to one line
+====================================== ==================================================================================
+
+4.6 Latency and throughput
+--------------------------
+
+A read hit that is granted at once returns its line at the top's response register 6.5 ``cclk`` cycles after it
+enters the top's request register (limit 8). A request waits for the grant at most 32 cycles while requests of
+every other stream compete for its bank (round-robin among streams). Read hits spread over the four banks sustain one
+line per ``cclk`` cycle.
+
+5 Errors
+========
+
+5.1 Request errors
+------------------
+
+A request whose line address lies outside ``[BASE, LIMIT]`` of its head, or any request of a disabled head, is out
+of range. An out-of-range read or MemRdData is answered with DRS, ``drs_poison`` 1 and zero data, meta I. Any other
+out-of-range request and any reserved opcode is answered with NDR CmpErr. The write data of a failed MemWr is
+discarded. The line state is never changed by a failed request.
+
+5.2 Tag errors
+--------------
+
+Every tag entry carries SEC-DED check bits. A single-bit error is corrected, the corrected entry is written back and
+``ECC_CORRECTED`` is incremented. A way with a double-bit error is rewritten as a correctly encoded entry with its
+failed bit set: it never hits and is never a victim. A miss in a set with a failed way is answered with poisoned
+data (reads) or CmpErr (writes and ownership requests), ``ECC_FAILED`` is incremented and ``STATUS.tag_fatal`` and the
+``fatal_error`` output are set, because the failed line's owner cannot be snooped.
+
+5.3 Snoop errors
+----------------
+
+A BIRsp that matches no outstanding snoop of its head (wrong entry, wrong generation or already answered) is
+dropped and counted in ``BIRSP_UNMATCHED``. A snoop unanswered after ``SNOOP_TIMEOUT`` ``cclk`` cycles is answered by
+the partition with BIRspI, the head is disabled (``HEAD_CTRL.enable`` reads 0) and ``STATUS.snoop_fatal`` and
+``fatal_error`` are set.
+
+5.4 AXI4 errors
+---------------
+
+A fill whose R beats carry SLVERR or DECERR is answered with poisoned data and is not installed. A BRESP of
+SLVERR or DECERR is counted. Both set ``STATUS.axi_error`` and increment ``AXI_ERRORS``.
+
+6 Configuration
+===============
+
+6.1 Packets
+-----------
+
+Configuration arrives in-band on head 0's Req stream. A head 0 request whose line address bits 45 to 40 are all 1
+is a configuration packet. It is not range checked. Address bits 39 to 32 give the register index and bits 31 to 0
+the write data. A packet is handled in order with head 0's other requests. The packet kinds are listed in the
+following table.
+
+=========== ==================================================================
+Opcode      Action
+=========== ==================================================================
+MemInv      register write; NDR Cmp once the write has taken effect
+MemRd       register read; DRS with the value in data bits 31 to 0, all other
+            data bits 0, meta I, no poison
+other       NDR CmpErr
+=========== ==================================================================
+
+A request of heads 1 to 7 in this window is out of range. An unknown index reads 0 and ignores writes.
+
+6.2 Registers
+-------------
+
+The registers are listed in the following table. N is the head number, 0 to 7.
+
+======= ===================== ====== =========== ====================================================
+Index   Name                  Access Reset       Contents
+======= ===================== ====== =========== ====================================================
+0x00+N  HEAD_CTRL[N]          RW     0x1         bit 0 enable
+0x08+N  BASE_LO[N]            RW     0x0         line address bits 31 to 0 of the head's lowest line
+0x10+N  BASE_HI[N]            RW     0x0         bits 13 to 0: line address bits 45 to 32
+0x18+N  LIMIT_LO[N]           RW     0xFFFFFFFF  line address bits 31 to 0 of the head's highest line
+0x20+N  LIMIT_HI[N]           RW     0x3FFF      bits 13 to 0: line address bits 45 to 32
+0x28    SLICE_SEL             RW     0x0         bits 5 to 0: lowest bit of the three slice-select bits
+0x29    SNOOP_TIMEOUT         RW     0x10000     bits 23 to 0: snoop time-out in ``cclk`` cycles
+0x2A    ERR_INJECT            RW     0x0         bits 6 to 0: check bits inverted on the next tag write;
+                                                 bit 8 arm (cleared by that write)
+0x30    STATUS                RO     0x0         bits 7 to 0 head disabled by time-out, bit 8 tag_fatal,
+                                                 bit 9 snoop_fatal, bit 10 axi_error
+0x31    ECC_CORRECTED         RO     0x0         bits 15 to 0, saturating
+0x32    ECC_FAILED            RO     0x0         bits 15 to 0, saturating
+0x33    BIRSP_UNMATCHED       RO     0x0         bits 15 to 0, saturating, all heads
+0x34    AXI_ERRORS            RO     0x0         bits 15 to 0, saturating
+======= ===================== ====== =========== ====================================================
+
+SLICE_SEL may be written only while no line is cached (after a core reset, before the first request). The slice-local
+line address is the 43-bit line address with the three slice-select bits removed. Its bits 1 to 0 select the bank,
+bits 7 to 2 the set and bits 42 to 8 form the 35-bit tag. The DRAM byte address is the local line address times 64.
+
+7 Partition core interface
+==========================
+
+7.1 Timing
+----------
+
+Every signal between a partition and the top is on ``cclk`` and registered on both sides. Signals from the top to a
+partition are launched on the falling edge of the top's clock. A pulse signal is 1 for one cycle for each event.
+
+7.2 Signals
+-----------
+
+The core side of ``msc_port`` is listed in the following table. Direction is seen from the partition.
+
+=================== === ====== ================================================================
+Signal              Dir Width  Meaning
+=================== === ====== ================================================================
+``c_req_valid``     out 1      pulse: one Req header, sent only with a Req credit
+``c_req_opcode``    out 4      as ``h_req_opcode``
+``c_req_meta``      out 2      as ``h_req_meta``
+``c_req_tag``       out 16     as ``h_req_tag``
+``c_req_addr``      out 46     as ``h_req_addr``
+``c_req_error``     out 1      out of range, head disabled
+``c_rwd_valid``     out 1      pulse: one RwD header, with an RwD credit
+``c_rwd_opcode``    out 4      as ``h_rwd_opcode``
+``c_rwd_meta``      out 2      as ``h_rwd_meta``
+``c_rwd_tag``       out 16     as ``h_rwd_tag``
+``c_rwd_addr``      out 46     as ``h_rwd_addr``
+``c_rwd_error``     out 1      out of range, head disabled
+``c_rwd_partial``   out 1      some byte enable of the line is 0
+``c_wb_valid``      out 1      pulse: one snoop write-back header, with a wb credit
+``c_wb_meta``       out 2      as ``h_rwd_meta``
+``c_wb_tag``        out 16     as ``h_rwd_tag``
+``c_wb_addr``       out 46     as ``h_rwd_addr``
+``c_wb_partial``    out 1      some byte enable of the line is 0
+``c_birsp_valid``   out 1      pulse: one matched BIRsp, with a BIRsp credit
+``c_birsp_opcode``  out 3      as ``h_birsp_opcode``
+``c_birsp_bitag``   out 5      {generation, entry}
+``c_rwd_data``      out 512    line pulled by ``c_pull_valid``, one cycle after the pull is seen
+``c_rwd_mask``      out 64     byte enables of that line
+``c_ndr_credit``    out 1      pulse: one NDR FIFO slot freed
+``c_drs_credit``    out 1      pulse: one DRS FIFO line freed
+``c_bisnp_credit``  out 1      pulse: one BISnp FIFO slot freed
+``c_head_rst``      out 1      head or partition in reset, from either side
+``c_stat_timeout``  out 1      head disabled by snoop time-out
+``c_stat_unmatched`` out 1     pulse: a BIRsp matched no snoop and was dropped
+``c_req_credit``    in  1      pulse: the top took one Req header out of its P0 register
+``c_rwd_credit``    in  1      pulse: the top took one RwD header; its line leaves the write FIFO
+``c_wb_credit``     in  1      pulse: the top took one snoop write-back; its line leaves the FIFO
+``c_birsp_credit``  in  1      pulse: the top took one BIRsp
+``c_pull_valid``    in  1      pulse: present the head line of a write stream on ``c_rwd_data``
+``c_pull_wb``       in  1      with ``c_pull_valid``: 1 snoop write-back stream, 0 RwD stream
+``c_rsp_valid``     in  1      pulse: one response for this head
+``c_rsp_drs``       in  1      1 DRS line, 0 NDR
+``c_rsp_opcode``    in  3      NDR opcode
+``c_rsp_meta``      in  2      granted state
+``c_rsp_tag``       in  16     request tag
+``c_rsp_poison``    in  1      DRS poison
+``c_rsp_data``      in  512    DRS line (broadcast to all partitions of one side)
+``c_bisnp_valid``   in  1      pulse: one snoop for this head
+``c_bisnp_opcode``  in  3      BISnp opcode
+``c_bisnp_bitag``   in  5      {generation, entry}
+``c_bisnp_addr``    in  46     line address
+``c_cfg_valid``     in  1      pulse: write one port register
+``c_cfg_index``     in  3      0 HEAD_CTRL, 1 BASE_LO, 2 BASE_HI, 3 LIMIT_LO, 4 LIMIT_HI, 5 SNOOP_TIMEOUT
+``c_cfg_data``      in  32     register value
+=================== === ====== ================================================================
+
+7.3 Credits and flow
+--------------------
+
+The top holds two request registers (P0) for each of the four request streams of each partition, so each stream
+starts with two credits after reset. A header is removed from P0, and its credit returned, when the request passes
+the tag compare (P3) or is answered as an error. A write line stays in the partition's write FIFO until that credit
+comes back, and a pull reads it without removing it. At most one request of each stream is between P1 and P3, so
+a request cancelled in P3 is granted again with its line still at the head of the FIFO.
+
+The response FIFOs of a partition hold 8 NDR, 4 DRS lines and 4 BISnp. The top keeps one credit counter per FIFO and
+head. It grants a Req only with at least 3 free NDR slots (and one free DRS line for a read), an RwD write with at
+least 2, and a snoop write-back with at least 1, so write-backs can always finish. A response slot is taken at the
+grant and given back by the partition's credit pulse once the head has accepted the response.
+
+The head side of the partition keeps the line addresses of the (at most 4) snoops it has presented and not yet seen
+answered. A MemWr to one of them is sorted onto the snoop write-back stream, whose FIFO holds one line. A BIRsp is
+passed to the top only after the snoop write-back stream is empty in the core domain, so the top always applies a
+head's write-back before its BIRsp.
+
+When ``c_head_rst`` is 1 the top cancels the head's P0 headers, drops the head's responses and snoops in flight,
+resets the head's response credits to the FIFO sizes and its request credits to 2, and the partition answers every
+outstanding snoop of the head with BIRspI.
+
+8 AXI4 master
+=============
+
+The AXI4 master is on ``mclk``. Every burst has two beats of 256 bits (``axlen`` 1, ``axsize`` 5, ``axburst`` INCR).
+Reads use the miss-table entry as ``arid`` and may return in any order between IDs. Writes use ``awid`` 0 and are
+issued in buffer order. The signals are listed in the following table.
+
+=================== === ====== ===========================================
+Signal              Dir Width  Meaning
+=================== === ====== ===========================================
+``axi_awvalid``     out 1      write address valid
+``axi_awready``     in  1      write address ready
+``axi_awid``        out 4      0
+``axi_awaddr``      out 49     byte address, bits 5 to 0 zero
+``axi_awlen``       out 8      1
+``axi_awsize``      out 3      5
+``axi_awburst``     out 2      1 (INCR)
+``axi_wvalid``      out 1      write data valid
+``axi_wready``      in  1      write data ready
+``axi_wdata``       out 256    write data
+``axi_wstrb``       out 32     byte strobes
+``axi_wlast``       out 1      second beat
+``axi_bvalid``      in  1      write response valid
+``axi_bready``      out 1      write response ready
+``axi_bid``         in  4      write response ID
+``axi_bresp``       in  2      write response
+``axi_arvalid``     out 1      read address valid
+``axi_arready``     in  1      read address ready
+``axi_arid``        out 4      miss-table entry
+``axi_araddr``      out 49     byte address, bits 5 to 0 zero
+``axi_arlen``       out 8      1
+``axi_arsize``      out 3      5
+``axi_arburst``     out 2      1 (INCR)
+``axi_rvalid``      in  1      read data valid
+``axi_rready``      out 1      read data ready
+``axi_rid``         in  4      read ID
+``axi_rdata``       in  256    read data
+``axi_rresp``       in  2      read response
+``axi_rlast``       in  1      last beat
+=================== === ====== ===========================================
+
+9 Feed-through, status and test
+===============================
+
+The remaining top-level ports are listed in the following table.
+
+=================== === ====== ================================================================
+Signal              Dir Width  Meaning
+=================== === ====== ================================================================
+``ft_in``           in  544    feed-through input, sampled on ``pclk``
+``ft_out``          out 544    ``ft_in`` two ``pclk`` cycles later
+``fatal_error``     out 1      ``cclk``: STATUS.tag_fatal or STATUS.snoop_fatal
+``test_mode``       in  1      1 in scan shift: every register on ``tclk``, SRAM enables off
+``scan_en``         in  1      1 in scan shift
+``scan_in``         in  40     chains 4N to 4N+3 of partition N, 32 to 39 of the top
+``scan_out``        out 40     as ``scan_in``
+=================== === ====== ================================================================
+
+The partition has ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` of its own. The scan ports are
+declared in the RTL with the outputs tied to 0, and the chains are stitched after placement.
