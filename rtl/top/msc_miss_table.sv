@@ -1,0 +1,331 @@
+// ============================================================================
+// msc_miss_table.sv  Sixteen-entry miss table with its merge loop
+// ============================================================================
+
+// An entry owns one line from the miss or snooping hit that opened it until
+// its last queued request has been served. A queue item is
+// {write_completion, head[2:0], opcode[3:0], meta[1:0], tag[15:0]}.
+module msc_miss_table #(
+  parameter int ENTRIES = 16,
+  parameter int QUEUE   = 3
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // P2 reserved victim ways of one set
+  input  logic [1:0]           reserve_bank,
+  input  logic [5:0]           reserve_set,
+  output logic [3:0]           reserve_way,
+
+  // P2 live state of the entry of an internal pass
+  input  logic [3:0]           peek_entry,
+  output logic [25:0]          peek_item,
+  output logic [1:0]           peek_count,
+  output logic                 peek_fill_error,
+
+  // P3 merge loop lookup
+  input  logic [42:0]          look_line,
+  output logic                 look_hit,
+  output logic [3:0]           look_entry,
+  output logic                 look_victim,
+  output logic                 look_fill_requested,
+  output logic                 look_full,
+  output logic [4:0]           free_count,
+
+  // P3 allocation, written at the next edge
+  input  logic                 alloc_valid,
+  input  logic [42:0]          alloc_line,
+  input  logic [2:0]           alloc_slice,
+  input  logic [1:0]           alloc_way,
+  input  logic                 alloc_miss,
+  input  logic                 alloc_evict,
+  input  logic [34:0]          alloc_victim_tag,
+  input  logic [2:0]           alloc_victim_slice,
+  input  logic [7:0]           alloc_snoop,
+  input  logic                 alloc_snoop_inv,
+  input  logic                 alloc_item_valid,
+  input  logic [25:0]          alloc_item,
+  output logic [3:0]           alloc_entry,
+
+  // P3 merge into the looked-up entry
+  input  logic                 merge_valid,
+  input  logic [25:0]          merge_item,
+
+  // P3 update of the entry of an internal pass or BIRsp
+  input  logic                 update_valid,
+  input  logic [3:0]           update_entry,
+  input  logic                 update_birsp,
+  input  logic [2:0]           update_birsp_head,
+  input  logic                 update_birsp_gen,
+  input  logic                 update_alloc_done,
+  input  logic                 update_filled,
+  input  logic                 update_pop,
+  input  logic                 update_snoop_valid,
+  input  logic [7:0]           update_snoop,
+  input  logic                 update_snoop_inv,
+  input  logic                 update_free,
+
+  // Internal pass granted and finished
+  input  logic                 grant_valid,
+  input  logic [3:0]           grant_entry,
+  input  logic                 finish_valid,
+  input  logic [3:0]           finish_entry,
+
+  // Fill completion from the memory side
+  input  logic                 fill_done_valid,
+  input  logic [3:0]           fill_done_entry,
+  input  logic                 fill_done_error,
+
+  // Snoops sent by the back-invalidate engine
+  input  logic                 snoop_sent_valid,
+  input  logic [3:0]           snoop_sent_entry,
+  input  logic [7:0]           snoop_sent_heads,
+
+  // Entry state for the arbiter and the back-invalidate engine
+  output logic [ENTRIES-1:0]   want,
+  output logic [2*ENTRIES-1:0] want_kind,
+  output logic [43*ENTRIES-1:0] entry_line,
+  output logic [2*ENTRIES-1:0] entry_way,
+  output logic [8*ENTRIES-1:0] entry_snoop_pending,
+  output logic [ENTRIES-1:0]   entry_snoop_inv,
+  output logic [ENTRIES-1:0]   entry_gen,
+  output logic [43*ENTRIES-1:0] entry_snoop_line,
+  output logic [3*ENTRIES-1:0] entry_snoop_slice,
+  output logic [ENTRIES-1:0]   entry_valid
+);
+
+  localparam logic [1:0] KIND_ALLOC  = 2'd0;
+  localparam logic [1:0] KIND_FILL   = 2'd1;
+  localparam logic [1:0] KIND_REPLAY = 2'd2;
+
+  // Entry registers
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] gen;
+  logic [ENTRIES-1:0] inflight;
+  logic [ENTRIES-1:0] miss;
+  logic [ENTRIES-1:0] evict;
+  logic [ENTRIES-1:0] alloc_done;
+  logic [ENTRIES-1:0] fill_done;
+  logic [ENTRIES-1:0] fill_error;
+  logic [ENTRIES-1:0] filled;
+  logic [ENTRIES-1:0] snoop_inv;
+  logic [42:0]        line        [ENTRIES];
+  logic [2:0]         slice       [ENTRIES];
+  logic [1:0]         way         [ENTRIES];
+  logic [34:0]        victim_tag  [ENTRIES];
+  logic [2:0]         victim_slice[ENTRIES];
+  logic [7:0]         snoop_pend  [ENTRIES];
+  logic [7:0]         snoop_out   [ENTRIES];
+  logic [1:0]         count       [ENTRIES];
+  logic [25:0]        items       [ENTRIES][QUEUE];
+  logic [4:0]         free_q;
+
+  // Reserved victim ways
+  always_comb begin
+    reserve_way = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (valid[e] && miss[e] && !alloc_done[e] && line[e][1:0] == reserve_bank && line[e][7:2] == reserve_set) begin
+        reserve_way[way[e]] = 1'b1;
+      end
+    end
+  end
+
+  // Peek for internal passes
+  assign peek_item       = items[peek_entry][0];
+  assign peek_count      = count[peek_entry];
+  assign peek_fill_error = fill_error[peek_entry];
+
+  // Merge loop compare
+  logic [ENTRIES-1:0] line_match;
+  logic [ENTRIES-1:0] victim_match;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      line_match[e]   = valid[e] && line[e] == look_line;
+      victim_match[e] = valid[e] && evict[e] && {victim_tag[e], line[e][7:0]} == look_line;
+    end
+  end
+
+  always_comb begin
+    look_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (line_match[e]) begin
+        look_entry = look_entry | 4'(e);
+      end
+    end
+  end
+
+  assign look_hit    = |line_match;
+  assign look_victim = |victim_match;
+
+  always_comb begin
+    look_fill_requested = 1'b0;
+    look_full           = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      look_fill_requested = look_fill_requested | (line_match[e] & alloc_done[e]);
+      look_full           = look_full | (line_match[e] & (count[e] == 2'(QUEUE)));
+    end
+  end
+
+  // Free entry for an allocation
+  always_comb begin
+    alloc_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        alloc_entry = 4'(e);
+      end
+    end
+  end
+
+  assign free_count = free_q;
+
+  // Entry update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid      <= '0;
+      gen        <= '0;
+      inflight   <= '0;
+      miss       <= '0;
+      evict      <= '0;
+      alloc_done <= '0;
+      fill_done  <= '0;
+      fill_error <= '0;
+      filled     <= '0;
+      snoop_inv  <= '0;
+      free_q     <= 5'(ENTRIES);
+      for (int e = 0; e < ENTRIES; e++) begin
+        snoop_pend[e] <= '0;
+        snoop_out[e]  <= '0;
+        count[e]      <= '0;
+      end
+    end else begin
+      free_q <= free_q - 5'(alloc_valid) + 5'(update_valid & update_free);
+
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic [7:0] sent;
+        logic [7:0] answered;
+        sent     = (snoop_sent_valid && snoop_sent_entry == 4'(e)) ? snoop_sent_heads : 8'd0;
+        answered = '0;
+
+        // Allocation
+        if (alloc_valid && alloc_entry == 4'(e)) begin
+          valid[e]      <= 1'b1;
+          gen[e]        <= ~gen[e];
+          miss[e]       <= alloc_miss;
+          evict[e]      <= alloc_evict;
+          alloc_done[e] <= 1'b0;
+          fill_done[e]  <= 1'b0;
+          fill_error[e] <= 1'b0;
+          filled[e]     <= 1'b0;
+          snoop_inv[e]  <= alloc_snoop_inv;
+          snoop_pend[e] <= alloc_snoop;
+          count[e]      <= alloc_item_valid ? 2'd1 : 2'd0;
+        end
+
+        // Merge
+        if (merge_valid && look_entry == 4'(e)) begin
+          count[e] <= count[e] + 2'd1;
+        end
+
+        // Update by a pass of the entry
+        if (update_valid && update_entry == 4'(e)) begin
+          if (update_birsp && update_birsp_gen == gen[e]) begin
+            answered[update_birsp_head] = 1'b1;
+          end
+          if (update_alloc_done) begin
+            alloc_done[e] <= 1'b1;
+            evict[e]      <= 1'b0;
+          end
+          if (update_filled) begin
+            filled[e] <= 1'b1;
+          end
+          if (update_pop) begin
+            count[e] <= count[e] - 2'd1;
+          end
+          if (update_snoop_valid) begin
+            snoop_pend[e] <= update_snoop;
+            snoop_inv[e]  <= update_snoop_inv;
+          end
+          if (update_free) begin
+            valid[e] <= 1'b0;
+          end
+        end
+
+        // Snoops sent and answered
+        if (!(alloc_valid && alloc_entry == 4'(e)) && !(update_valid && update_entry == 4'(e) && update_snoop_valid)) begin
+          snoop_pend[e] <= snoop_pend[e] & ~sent;
+        end
+        if (alloc_valid && alloc_entry == 4'(e)) begin
+          snoop_out[e] <= '0;
+        end else begin
+          snoop_out[e] <= (snoop_out[e] | sent) & ~answered;
+        end
+
+        // Fill completion
+        if (fill_done_valid && fill_done_entry == 4'(e)) begin
+          fill_done[e]  <= 1'b1;
+          fill_error[e] <= fill_done_error;
+        end
+
+        // Passes in flight
+        if (grant_valid && grant_entry == 4'(e)) begin
+          inflight[e] <= 1'b1;
+        end else if (finish_valid && finish_entry == 4'(e)) begin
+          inflight[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Queue contents, no reset
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc_valid && alloc_entry == 4'(e)) begin
+        line[e]         <= alloc_line;
+        slice[e]        <= alloc_slice;
+        way[e]          <= alloc_way;
+        victim_tag[e]   <= alloc_victim_tag;
+        victim_slice[e] <= alloc_victim_slice;
+        items[e][0]     <= alloc_item;
+      end
+      if (merge_valid && look_entry == 4'(e)) begin
+        for (int q = 0; q < QUEUE; q++) begin
+          if (count[e] == 2'(q)) begin
+            items[e][q] <= merge_item;
+          end
+        end
+      end
+      if (update_valid && update_entry == 4'(e) && update_pop) begin
+        for (int q = 0; q < QUEUE - 1; q++) begin
+          items[e][q] <= items[e][q + 1];
+        end
+      end
+    end
+  end
+
+  // Pass requests and entry state
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic quiet;
+      logic want_alloc;
+      logic want_fill;
+      logic want_replay;
+      quiet       = snoop_pend[e] == 8'd0 && snoop_out[e] == 8'd0;
+      want_alloc  = miss[e] && !alloc_done[e] && quiet;
+      want_fill   = miss[e] && alloc_done[e] && fill_done[e] && !filled[e];
+      want_replay = (!miss[e] || filled[e]) && quiet;
+      want[e]     = valid[e] && !inflight[e] && (want_alloc || want_fill || want_replay);
+      want_kind[2*e +: 2] = want_alloc ? KIND_ALLOC : want_fill ? KIND_FILL : KIND_REPLAY;
+
+      entry_line[43*e +: 43]          = line[e];
+      entry_way[2*e +: 2]             = way[e];
+      entry_snoop_pending[8*e +: 8]   = snoop_pend[e];
+      entry_snoop_inv[e]              = snoop_inv[e];
+      entry_gen[e]                    = gen[e];
+      entry_snoop_line[43*e +: 43]    = evict[e] ? {victim_tag[e], line[e][7:0]} : line[e];
+      entry_snoop_slice[3*e +: 3]     = evict[e] ? victim_slice[e] : slice[e];
+      entry_valid[e]                  = valid[e];
+    end
+  end
+
+endmodule
