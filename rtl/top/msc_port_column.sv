@@ -1,0 +1,364 @@
+// ============================================================================
+// msc_port_column.sv  P0 registers, credits and pulls of one partition
+// ============================================================================
+
+module msc_port_column
+  import msc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Partition outputs, registered on arrival
+  input  logic         c_req_valid,
+  input  logic [3:0]   c_req_opcode,
+  input  logic [1:0]   c_req_meta,
+  input  logic [15:0]  c_req_tag,
+  input  logic [45:0]  c_req_addr,
+  input  logic         c_req_error,
+  input  logic         c_rwd_valid,
+  input  logic [3:0]   c_rwd_opcode,
+  input  logic [1:0]   c_rwd_meta,
+  input  logic [15:0]  c_rwd_tag,
+  input  logic [45:0]  c_rwd_addr,
+  input  logic         c_rwd_error,
+  input  logic         c_rwd_partial,
+  input  logic         c_wb_valid,
+  input  logic [1:0]   c_wb_meta,
+  input  logic [15:0]  c_wb_tag,
+  input  logic [45:0]  c_wb_addr,
+  input  logic         c_wb_partial,
+  input  logic         c_birsp_valid,
+  input  logic [2:0]   c_birsp_opcode,
+  input  logic [4:0]   c_birsp_bitag,
+  input  logic [511:0] c_rwd_data,
+  input  logic [63:0]  c_rwd_mask,
+  input  logic         c_ndr_credit,
+  input  logic         c_drs_credit,
+  input  logic         c_bisnp_credit,
+  input  logic         c_head_rst,
+  input  logic         c_stat_timeout,
+  input  logic         c_stat_unmatched,
+
+  // Partition inputs, launched on the falling edge
+  output logic         c_req_credit,
+  output logic         c_rwd_credit,
+  output logic         c_wb_credit,
+  output logic         c_birsp_credit,
+  output logic         c_pull_valid,
+  output logic         c_pull_wb,
+
+  // Oldest P0 headers to the core
+  output logic         col_req_valid,
+  output logic [3:0]   col_req_opcode,
+  output logic [1:0]   col_req_meta,
+  output logic [15:0]  col_req_tag,
+  output logic [45:0]  col_req_addr,
+  output logic         col_req_error,
+  output logic         col_rwd_valid,
+  output logic [3:0]   col_rwd_opcode,
+  output logic [1:0]   col_rwd_meta,
+  output logic [15:0]  col_rwd_tag,
+  output logic [45:0]  col_rwd_addr,
+  output logic         col_rwd_error,
+  output logic         col_rwd_partial,
+  output logic         col_wb_valid,
+  output logic [1:0]   col_wb_meta,
+  output logic [15:0]  col_wb_tag,
+  output logic [45:0]  col_wb_addr,
+  output logic         col_wb_partial,
+  output logic         col_birsp_valid,
+  output logic [2:0]   col_birsp_opcode,
+  output logic [4:0]   col_birsp_bitag,
+
+  // Response slots and status to the core
+  output logic [3:0]   col_ndr_free,
+  output logic [2:0]   col_drs_free,
+  output logic [2:0]   col_bisnp_free,
+  output logic         col_head_rst,
+  output logic         col_stat_timeout,
+  output logic         col_stat_unmatched,
+  output logic [511:0] col_line_data,
+  output logic [63:0]  col_line_mask,
+
+  // Grants and outcomes from the core
+  input  logic         grant_valid,
+  input  logic [1:0]   grant_stream,
+  input  logic         grant_ndr,
+  input  logic         grant_drs,
+  input  logic         done_valid,
+  input  logic [1:0]   done_stream,
+  input  logic         done_pass,
+  input  logic         bisnp_take
+);
+
+  localparam int STREAMS = 4;
+  localparam int REQ_W   = 69;
+  localparam int RWD_W   = 70;
+  localparam int WB_W    = 65;
+  localparam int BIRSP_W = 8;
+
+  localparam logic [1:0] STREAM_REQ   = 2'd0;
+  localparam logic [1:0] STREAM_RWD   = 2'd1;
+  localparam logic [1:0] STREAM_WB    = 2'd2;
+  localparam logic [1:0] STREAM_BIRSP = 2'd3;
+
+  // ==========================================================================
+  // Events of this cycle
+  // ==========================================================================
+
+  logic [STREAMS-1:0] push;
+  logic [STREAMS-1:0] granted;
+  logic [STREAMS-1:0] finished;
+  logic [STREAMS-1:0] passed;
+  logic [STREAMS-1:0] cancelled;
+  logic [STREAMS-1:0] occupied;
+  logic [STREAMS-1:0] in_flight;
+  logic [STREAMS-1:0] took_ndr;
+  logic [STREAMS-1:0] took_drs;
+
+  assign push[0] = c_req_valid;
+  assign push[1] = c_rwd_valid;
+  assign push[2] = c_wb_valid;
+  assign push[3] = c_birsp_valid;
+
+  // Grants and dones of a head in reset, or of a stream with nothing in
+  // flight, are dropped. A done can arrive for a request granted before the
+  // head reset cleared the stream.
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      granted[s]   = grant_valid && (grant_stream == 2'(s)) && occupied[s] && !in_flight[s] && !c_head_rst;
+      finished[s]  = done_valid && (done_stream == 2'(s)) && in_flight[s] && !c_head_rst;
+      passed[s]    = finished[s] && done_pass;
+      cancelled[s] = finished[s] && !done_pass;
+    end
+  end
+
+  // ==========================================================================
+  // P0 registers, two per stream, oldest in slot 0
+  // ==========================================================================
+
+  logic [REQ_W-1:0]   req_in;
+  logic [RWD_W-1:0]   rwd_in;
+  logic [WB_W-1:0]    wb_in;
+  logic [BIRSP_W-1:0] birsp_in;
+  logic [REQ_W-1:0]   req_head;
+  logic [RWD_W-1:0]   rwd_head;
+  logic [WB_W-1:0]    wb_head;
+  logic [BIRSP_W-1:0] birsp_head;
+  logic [STREAMS-1:0] head_valid;
+
+  assign req_in   = {c_req_opcode, c_req_meta, c_req_tag, c_req_addr, c_req_error};
+  assign rwd_in   = {c_rwd_opcode, c_rwd_meta, c_rwd_tag, c_rwd_addr, c_rwd_error, c_rwd_partial};
+  assign wb_in    = {c_wb_meta, c_wb_tag, c_wb_addr, c_wb_partial};
+  assign birsp_in = {c_birsp_opcode, c_birsp_bitag};
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    localparam int W = (s == 0) ? REQ_W : (s == 1) ? RWD_W : (s == 2) ? WB_W : BIRSP_W;
+
+    logic [W-1:0] payload_in;
+    logic [W-1:0] slot0;
+    logic [W-1:0] slot1;
+    logic [1:0]   count;
+    logic [1:0]   count_next;
+    logic         flight_next;
+
+    if (s == 0) begin : g_req
+      assign payload_in = req_in;
+    end else if (s == 1) begin : g_rwd
+      assign payload_in = rwd_in;
+    end else if (s == 2) begin : g_wb
+      assign payload_in = wb_in;
+    end else begin : g_birsp
+      assign payload_in = birsp_in;
+    end
+
+    // Occupancy and flight
+    always_comb begin
+      count_next = count;
+      if (passed[s]) begin
+        count_next = count_next - 2'd1;
+      end
+      if (push[s]) begin
+        count_next = count_next + 2'd1;
+      end
+      flight_next = (in_flight[s] || granted[s]) && !finished[s];
+      if (c_head_rst) begin
+        count_next  = 2'd0;
+        flight_next = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count            <= 2'd0;
+        in_flight[s]     <= 1'b0;
+        head_valid[s]    <= 1'b0;
+      end else begin
+        count            <= count_next;
+        in_flight[s]     <= flight_next;
+        head_valid[s]    <= (count_next != 2'd0) && !flight_next;
+      end
+    end
+
+    assign occupied[s] = count != 2'd0;
+
+    // Slot data. A push lands in the first slot that is free after a pop of
+    // this cycle, so the oldest header is always in slot 0.
+    always_ff @(posedge clk) begin
+      if (passed[s]) begin
+        slot0 <= (push[s] && count == 2'd1) ? payload_in : slot1;
+      end else if (push[s] && count == 2'd0) begin
+        slot0 <= payload_in;
+      end
+      if (push[s] && count_next == 2'd2) begin
+        slot1 <= payload_in;
+      end
+    end
+  end
+
+  assign req_head   = g_stream[0].slot0;
+  assign rwd_head   = g_stream[1].slot0;
+  assign wb_head    = g_stream[2].slot0;
+  assign birsp_head = g_stream[3].slot0;
+
+  assign col_req_valid   = head_valid[0];
+  assign col_rwd_valid   = head_valid[1];
+  assign col_wb_valid    = head_valid[2];
+  assign col_birsp_valid = head_valid[3];
+
+  assign {col_req_opcode, col_req_meta, col_req_tag, col_req_addr, col_req_error} = req_head;
+  assign {col_rwd_opcode, col_rwd_meta, col_rwd_tag, col_rwd_addr, col_rwd_error, col_rwd_partial} = rwd_head;
+  assign {col_wb_meta, col_wb_tag, col_wb_addr, col_wb_partial} = wb_head;
+  assign {col_birsp_opcode, col_birsp_bitag} = birsp_head;
+
+  // ==========================================================================
+  // Response slots
+  // ==========================================================================
+
+  logic [STREAMS-1:0] ndr_back;
+  logic [STREAMS-1:0] drs_back;
+  logic               ndr_return;
+  logic               drs_return;
+
+  // Slots taken by each grant in flight
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (granted[s]) begin
+        took_ndr[s] <= grant_ndr;
+        took_drs[s] <= grant_drs;
+      end
+    end
+  end
+
+  assign ndr_back   = cancelled & took_ndr;
+  assign drs_back   = cancelled & took_drs;
+  assign ndr_return = |ndr_back;
+  assign drs_return = |drs_back;
+
+  logic       ndr_credit_q;
+  logic       drs_credit_q;
+  logic       bisnp_credit_q;
+  logic       grant_any;
+  logic       grant_ndr_take;
+  logic       grant_drs_take;
+  logic [3:0] ndr_next;
+  logic [2:0] drs_next;
+  logic [2:0] bisnp_next;
+
+  assign grant_any      = |granted;
+  assign grant_ndr_take = grant_any && grant_ndr;
+  assign grant_drs_take = grant_any && grant_drs;
+
+  always_comb begin
+    ndr_next   = col_ndr_free + 4'(ndr_credit_q) + 4'(ndr_return) - 4'(grant_ndr_take);
+    drs_next   = col_drs_free + 3'(drs_credit_q) + 3'(drs_return) - 3'(grant_drs_take);
+    bisnp_next = col_bisnp_free + 3'(bisnp_credit_q) - 3'(bisnp_take);
+  end
+
+  // The partition's credit pulses are registered once more so that the
+  // counter adder starts from flops only.
+  always_ff @(posedge clk) begin
+    if (!rst_n || c_head_rst) begin
+      ndr_credit_q   <= 1'b0;
+      drs_credit_q   <= 1'b0;
+      bisnp_credit_q <= 1'b0;
+      col_ndr_free   <= 4'(NDR_SLOTS);
+      col_drs_free   <= 3'(DRS_SLOTS);
+      col_bisnp_free <= 3'(BISNP_SLOTS);
+    end else begin
+      ndr_credit_q   <= c_ndr_credit;
+      drs_credit_q   <= c_drs_credit;
+      bisnp_credit_q <= c_bisnp_credit;
+      col_ndr_free   <= ndr_next;
+      col_drs_free   <= drs_next;
+      col_bisnp_free <= bisnp_next;
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      col_head_rst       <= 1'b1;
+      col_stat_timeout   <= 1'b0;
+      col_stat_unmatched <= 1'b0;
+    end else begin
+      col_head_rst       <= c_head_rst;
+      col_stat_timeout   <= c_stat_timeout;
+      col_stat_unmatched <= c_stat_unmatched;
+    end
+  end
+
+  // ==========================================================================
+  // Stream credits and pulls, launched at the falling edge
+  // ==========================================================================
+
+  logic pull_now;
+  logic pull_seen;
+  logic line_arrives;
+
+  assign pull_now = granted[STREAM_RWD] || granted[STREAM_WB];
+
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      c_req_credit   <= 1'b0;
+      c_rwd_credit   <= 1'b0;
+      c_wb_credit    <= 1'b0;
+      c_birsp_credit <= 1'b0;
+      c_pull_valid   <= 1'b0;
+      c_pull_wb      <= 1'b0;
+    end else begin
+      c_req_credit   <= passed[STREAM_REQ];
+      c_rwd_credit   <= passed[STREAM_RWD];
+      c_wb_credit    <= passed[STREAM_WB];
+      c_birsp_credit <= passed[STREAM_BIRSP];
+      c_pull_valid   <= pull_now;
+      c_pull_wb      <= granted[STREAM_WB];
+    end
+  end
+
+  // ==========================================================================
+  // Write-line capture
+  // ==========================================================================
+
+  // Pull at 1.5, partition registers it at 2 and its line at 3, captured at 4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_seen    <= 1'b0;
+      line_arrives <= 1'b0;
+    end else begin
+      pull_seen    <= c_pull_valid;
+      line_arrives <= pull_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_arrives) begin
+      col_line_data <= c_rwd_data;
+      col_line_mask <= c_rwd_mask;
+    end
+  end
+
+endmodule
