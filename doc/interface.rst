@@ -274,9 +274,10 @@ full, to one line
 --------------------------
 
 A read hit that is granted at once returns its line at the top's response register 6.5 ``cclk`` cycles after it
-enters the top's request register (limit 8). A request waits for the grant at most 32 cycles while requests of
-every other stream compete for its bank (round-robin among streams). Read hits spread over the four banks sustain one
-line per ``cclk`` cycle.
+enters the top's request register (limit 8). The arbiter is round-robin among the 32 partition streams and one
+place for the internal passes, and an eligible request is passed over by every other requester at most once. A
+request therefore waits for its grant at most 32 x 3 + 2 = 98 cycles when every other requester targets its bank, and
+far less otherwise. Read hits spread over the four banks sustain one line per ``cclk`` cycle.
 
 5 Errors
 ========
