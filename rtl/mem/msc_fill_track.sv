@@ -1,0 +1,191 @@
+// ============================================================================
+// msc_fill_track.sv  Fill requests and fill buffer reads, core side
+// ============================================================================
+
+module msc_fill_track (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Requests from the core
+  input  logic              fill_req_valid,
+  input  logic [3:0]        fill_req_entry,
+  input  logic [42:0]       fill_req_addr,
+  output logic              fill_done_valid,
+  output logic [3:0]        fill_done_entry,
+  output logic              fill_done_error,
+  input  logic              fill_rd_valid,
+  input  logic [3:0]        fill_rd_entry,
+  output logic [511:0]      fill_rd_data,
+
+  // Fill buffer read port
+  output logic              buf_re,
+  output logic [5:0]        buf_raddr,
+  input  logic [255:0]      buf_rdata,
+
+  // Write-back hazard check
+  output logic [42:0]       check_addr,
+  input  logic              check_match,
+  input  logic [5:0]        push_count,
+  input  logic [5:0]        freed_count,
+
+  // Crossing to the memory side
+  output logic [15:0]       fill_level,
+  output logic [16*43-1:0]  fill_addr,
+  input  logic [15:0]       fill_done_sync,
+  input  logic [15:0]       fill_error,
+  input  logic              mem_ready,
+  output logic              busy
+);
+
+  logic        request_valid;
+  logic [3:0]  request_entry;
+  logic [42:0] request_addr;
+  logic [15:0] pending;
+  logic [15:0] waiting;
+  logic [15:0] start;
+  logic [15:0] finish;
+  logic [15:0] finish_pick;
+  logic [5:0]  snapshot [16];
+
+  // ==========================================================================
+  // Request register and hazard check
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= fill_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_req_valid) begin
+      request_entry <= fill_req_entry;
+      request_addr  <= fill_req_addr;
+    end
+  end
+
+  assign check_addr = request_addr;
+
+  // A fill that meets an older write-back to its line waits until every line
+  // pushed before it has its credit back. The credit count steps by one, so
+  // an equality test is enough.
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic take;
+
+    assign take = request_valid && request_entry == 4'(e);
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        fill_addr[e*43 +: 43] <= request_addr;
+        snapshot[e]           <= push_count;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending[e]    <= 1'b0;
+        waiting[e]    <= 1'b0;
+        fill_level[e] <= 1'b0;
+      end else begin
+        if (take) begin
+          pending[e] <= 1'b1;
+          waiting[e] <= check_match;
+        end else begin
+          if (start[e]) begin
+            pending[e] <= 1'b0;
+          end
+          if (waiting[e] && freed_count == snapshot[e]) begin
+            waiting[e] <= 1'b0;
+          end
+        end
+        if (start[e]) begin
+          fill_level[e] <= 1'b1;
+        end else if (finish_pick[e]) begin
+          fill_level[e] <= 1'b0;
+        end
+      end
+    end
+
+    // The level rises only after the previous fill of the entry has been
+    // cleared on the memory side, and one cycle after the address is written
+    assign start[e]  = pending[e] && !take && !waiting[e] && !fill_level[e] && !fill_done_sync[e] && mem_ready;
+    assign finish[e] = fill_level[e] && fill_done_sync[e];
+  end
+
+  // ==========================================================================
+  // Done pulses, one entry a cycle
+  // ==========================================================================
+
+  always_comb begin
+    finish_pick = '0;
+    for (int e = 15; e >= 0; e--) begin
+      if (finish[e]) begin
+        finish_pick    = '0;
+        finish_pick[e] = 1'b1;
+      end
+    end
+  end
+
+  // The error flag is stable on the memory side one cycle before its done
+  // level rises, so it is read here without a synchronizer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_done_valid <= 1'b0;
+    end else begin
+      fill_done_valid <= |finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (finish_pick[e]) begin
+        fill_done_entry <= 4'(e);
+        fill_done_error <= fill_error[e];
+      end
+    end
+  end
+
+  assign busy = |{pending, fill_level, request_valid};
+
+  // ==========================================================================
+  // Line read, beat 0 then beat 1, out three cycles after the request
+  // ==========================================================================
+
+  logic       second_beat;
+  logic [3:0] second_entry;
+  logic       capture_low;
+  logic       capture_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_beat  <= 1'b0;
+      capture_low  <= 1'b0;
+      capture_high <= 1'b0;
+    end else begin
+      second_beat  <= fill_rd_valid;
+      capture_low  <= fill_rd_valid;
+      capture_high <= capture_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_rd_valid) begin
+      second_entry <= fill_rd_entry;
+    end
+  end
+
+  assign buf_re    = fill_rd_valid || second_beat;
+  assign buf_raddr = second_beat ? {1'b0, second_entry, 1'b1} : {1'b0, fill_rd_entry, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (capture_low) begin
+      fill_rd_data[255:0] <= buf_rdata;
+    end
+    if (capture_high) begin
+      fill_rd_data[511:256] <= buf_rdata;
+    end
+  end
+
+endmodule
