@@ -88,128 +88,1119 @@ module msc_core (
   output logic             fatal_error
 );
 
-  // Placeholder drive until the pipeline lands
-  assign grant_valid     = '0;
-  assign grant_stream    = '0;
-  assign grant_ndr       = '0;
-  assign grant_drs       = '0;
-  assign done_valid      = '0;
-  assign done_stream     = '0;
-  assign done_pass       = '0;
-  assign bisnp_take      = '0;
-  assign c_rsp_valid     = '0;
-  assign c_rsp_drs       = '0;
-  assign c_rsp_opcode    = '0;
-  assign c_rsp_meta      = '0;
-  assign c_rsp_tag       = '0;
-  assign c_rsp_poison    = '0;
-  assign c_rsp_data_west = '0;
-  assign c_rsp_data_east = '0;
-  assign c_bisnp_valid   = '0;
-  assign c_bisnp_opcode  = '0;
-  assign c_bisnp_bitag   = '0;
-  assign c_bisnp_addr    = '0;
-  assign c_cfg_valid     = '0;
-  assign c_cfg_index     = '0;
-  assign c_cfg_data      = '0;
-  assign wb_valid        = 1'b0;
-  assign wb_addr         = '0;
-  assign wb_data         = '0;
-  assign wb_mask         = '0;
-  assign fill_req_valid  = 1'b0;
-  assign fill_req_entry  = '0;
-  assign fill_req_addr   = '0;
-  assign fill_rd_valid   = 1'b0;
-  assign fill_rd_entry   = '0;
-  assign fatal_error     = 1'b0;
+  // ===========================================================================
+  // Encodings
+  // ===========================================================================
 
-  // Miss table
+  localparam logic [2:0] SRC_REQ   = 3'd0;
+  localparam logic [2:0] SRC_RWD   = 3'd1;
+  localparam logic [2:0] SRC_WB    = 3'd2;
+  localparam logic [2:0] SRC_BIRSP = 3'd3;
+  localparam logic [2:0] SRC_INT   = 3'd4;
+
+  localparam logic [1:0] KIND_ALLOC = 2'd0;
+  localparam logic [1:0] KIND_FILL  = 2'd1;
+
+  localparam logic [3:0] C_NOTAG   = 4'd0;
+  localparam logic [3:0] C_READ    = 4'd1;
+  localparam logic [3:0] C_EVICT   = 4'd2;
+  localparam logic [3:0] C_WRITE   = 4'd3;
+  localparam logic [3:0] C_WB      = 4'd4;
+  localparam logic [3:0] C_BIRSP   = 4'd5;
+  localparam logic [3:0] C_ALLOC   = 4'd6;
+  localparam logic [3:0] C_FILL    = 4'd7;
+  localparam logic [3:0] C_REPLAY  = 4'd8;
+  localparam logic [3:0] C_WCMP    = 4'd9;
+  localparam logic [3:0] C_RELEASE = 4'd10;
+
+  localparam logic [2:0] A_SERVE       = 3'd1;
+  localparam logic [2:0] A_OPEN        = 3'd2;
+  localparam logic [2:0] A_OPEN_WCMP   = 3'd3;
+  localparam logic [2:0] A_OPEN_CANCEL = 3'd4;
+  localparam logic [2:0] A_LOCKED      = 3'd5;
+  localparam logic [2:0] A_SNOOP       = 3'd7;
+
+  localparam logic [1:0] RSP_NONE = 2'd0;
+  localparam logic [1:0] RSP_DRS  = 2'd2;
+
+  localparam logic [1:0] BASE_BANK  = 2'd0;
+  localparam logic [1:0] BASE_FILL  = 2'd1;
+  localparam logic [1:0] BASE_ZERO  = 2'd2;
+  localparam logic [1:0] BASE_VALUE = 2'd3;
+
+  localparam logic [3:0] REQ_MEMINV     = 4'h0;
+  localparam logic [3:0] REQ_MEMRD      = 4'h1;
+  localparam logic [3:0] REQ_MEMRDDATA  = 4'h2;
+  localparam logic [3:0] REQ_BICONFLICT = 4'h4;
+  localparam logic [3:0] REQ_MEMCLNEVCT = 4'hA;
+  localparam logic [3:0] RWD_MEMWR      = 4'h1;
+
+  localparam logic [2:0] NDR_CMP       = 3'h0;
+  localparam logic [2:0] NDR_BICONFACK = 3'h4;
+  localparam logic [2:0] NDR_CMP_ERR   = 3'h7;
+
+  // ===========================================================================
+  // Configuration
+  // ===========================================================================
+
+  logic [45:0] slice_below;
+  logic [6:0]  inject_bits;
+  logic        inject_arm;
+  logic        inject_used;
+  logic [2:0]  ecc_corrected;
+  logic [2:0]  ecc_failed;
+  logic        cfg_write;
+  logic [7:0]  cfg_index;
+  logic [31:0] cfg_data;
+  logic [31:0] cfg_value;
+
+  msc_cfg_unit u_cfg (
+    .clk            (cclk),
+    .rst_n          (rst_n),
+    .write_valid    (cfg_write),
+    .write_index    (cfg_index),
+    .write_data     (cfg_data),
+    .read_index     (cfg_index),
+    .read_value     (cfg_value),
+    .ecc_corrected  (ecc_corrected),
+    .ecc_failed     (ecc_failed),
+    .stat_unmatched (col_stat_unmatched),
+    .stat_timeout   (col_stat_timeout),
+    .axi_error      (axi_error),
+    .inject_used    (inject_used),
+    .slice_below    (slice_below),
+    .inject_bits    (inject_bits),
+    .inject_arm     (inject_arm),
+    .c_cfg_valid    (c_cfg_valid),
+    .c_cfg_index    (c_cfg_index),
+    .c_cfg_data     (c_cfg_data),
+    .fatal_error    (fatal_error)
+  );
+
+  // ===========================================================================
+  // Start-up: tag sweep, then no memory traffic left from before the reset
+  // ===========================================================================
+
+  logic sweep_done;
+  logic started;
+
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (sweep_done && mem_idle) begin
+      started <= 1'b1;
+    end
+  end
+
+  // ===========================================================================
+  // Miss table signals
+  // ===========================================================================
+
   logic [3:0]   reserve_way;
   logic [25:0]  peek_item;
   logic [1:0]   peek_count;
   logic         peek_fill_error;
   logic         look_hit;
-  logic [3:0]   look_entry;
   logic         look_victim;
   logic         look_fill_requested;
   logic         look_full;
   logic [4:0]   free_count;
-  logic [3:0]   alloc_entry;
   logic [15:0]  want;
   logic [31:0]  want_kind;
   logic [687:0] entry_line;
+  logic [47:0]  entry_slice;
   logic [31:0]  entry_way;
   logic [127:0] entry_snoop_pending;
   logic [15:0]  entry_snoop_inv;
   logic [15:0]  entry_gen;
   logic [687:0] entry_snoop_line;
   logic [47:0]  entry_snoop_slice;
-  logic [15:0]  entry_valid;
+  logic         entry_grant;
+  logic [3:0]   entry_grant_index;
+  logic         snoop_sent_valid;
+  logic [3:0]   snoop_sent_entry;
+  logic [7:0]   snoop_sent_heads;
+
+  // P3 decision outputs
+  logic         alloc_valid;
+  logic         alloc_miss;
+  logic [1:0]   alloc_way;
+  logic         alloc_evict;
+  logic [7:0]   alloc_snoop;
+  logic         alloc_snoop_inv;
+  logic         alloc_item_valid;
+  logic         merge_valid;
+  logic         update_valid;
+  logic         update_alloc_done;
+  logic         update_filled;
+  logic         update_pop;
+  logic         update_snoop_valid;
+  logic         update_free;
+  logic         wb_release;
+
+  // ===========================================================================
+  // P1: arbiter
+  // ===========================================================================
+
+  logic        p1_valid;
+  logic [2:0]  p1_source;
+  logic [2:0]  p1_part;
+  logic [1:0]  p1_kind;
+  logic [3:0]  p1_entry;
+  logic [3:0]  p1_opcode;
+  logic [1:0]  p1_meta;
+  logic [15:0] p1_tag;
+  logic [45:0] p1_addr;
+  logic [1:0]  p1_bank;
+  logic        p1_error;
+  logic        p1_partial;
+  logic        p1_cfg;
+  logic        p1_birsp_gen;
+  logic        p1_wb_reserved;
+
+  msc_arbiter u_arbiter (
+    .clk               (cclk),
+    .rst_n             (rst_n),
+    .enable            (started),
+    .col_req_valid     (col_req_valid),
+    .col_req_opcode    (col_req_opcode),
+    .col_req_meta      (col_req_meta),
+    .col_req_tag       (col_req_tag),
+    .col_req_addr      (col_req_addr),
+    .col_req_error     (col_req_error),
+    .col_rwd_valid     (col_rwd_valid),
+    .col_rwd_opcode    (col_rwd_opcode),
+    .col_rwd_meta      (col_rwd_meta),
+    .col_rwd_tag       (col_rwd_tag),
+    .col_rwd_addr      (col_rwd_addr),
+    .col_rwd_error     (col_rwd_error),
+    .col_rwd_partial   (col_rwd_partial),
+    .col_wb_valid      (col_wb_valid),
+    .col_wb_meta       (col_wb_meta),
+    .col_wb_tag        (col_wb_tag),
+    .col_wb_addr       (col_wb_addr),
+    .col_wb_partial    (col_wb_partial),
+    .col_birsp_valid   (col_birsp_valid),
+    .col_birsp_opcode  (col_birsp_opcode),
+    .col_birsp_bitag   (col_birsp_bitag),
+    .col_ndr_free      (col_ndr_free),
+    .col_drs_free      (col_drs_free),
+    .col_head_rst      (col_head_rst),
+    .slice_below       (slice_below[1:0]),
+    .want              (want),
+    .want_kind         (want_kind),
+    .entry_line        (entry_snoop_line),
+    .free_count        (free_count),
+    .wb_credit         (wb_credit),
+    .wb_release        (wb_release),
+    .p1_valid          (p1_valid),
+    .p1_source         (p1_source),
+    .p1_part           (p1_part),
+    .p1_kind           (p1_kind),
+    .p1_entry          (p1_entry),
+    .p1_opcode         (p1_opcode),
+    .p1_meta           (p1_meta),
+    .p1_tag            (p1_tag),
+    .p1_addr           (p1_addr),
+    .p1_bank           (p1_bank),
+    .p1_error          (p1_error),
+    .p1_partial        (p1_partial),
+    .p1_cfg            (p1_cfg),
+    .p1_birsp_gen      (p1_birsp_gen),
+    .p1_wb_reserved    (p1_wb_reserved),
+    .entry_grant       (entry_grant),
+    .entry_grant_index (entry_grant_index),
+    .grant_valid       (grant_valid),
+    .grant_stream      (grant_stream),
+    .grant_ndr         (grant_ndr),
+    .grant_drs         (grant_drs)
+  );
+
+  // ===========================================================================
+  // P1 cycle: class, local address, tag read through the 1.5 register
+  // ===========================================================================
+
+  logic [3:0]  p1_class;
+  logic [42:0] p1_local;
+  logic [2:0]  p1_slice;
+
+  always_comb begin
+    p1_class = C_NOTAG;
+    case (p1_source)
+      SRC_REQ: begin
+        if (p1_error || p1_cfg) begin
+          p1_class = C_NOTAG;
+        end else if (p1_opcode == REQ_MEMCLNEVCT || (p1_opcode == REQ_MEMINV && !p1_meta[1])) begin
+          p1_class = C_EVICT;
+        end else if (p1_opcode == REQ_MEMRD || p1_opcode == REQ_MEMRDDATA || p1_opcode == REQ_MEMINV) begin
+          p1_class = C_READ;
+        end
+      end
+      SRC_RWD: begin
+        p1_class = (p1_error || p1_opcode != RWD_MEMWR) ? C_NOTAG : C_WRITE;
+      end
+      SRC_WB: begin
+        p1_class = C_WB;
+      end
+      SRC_BIRSP: begin
+        p1_class = C_BIRSP;
+      end
+      default: begin
+        p1_class = p1_kind == KIND_ALLOC ? C_ALLOC : p1_kind == KIND_FILL ? C_FILL : C_REPLAY;
+      end
+    endcase
+  end
+
+  // Slice-select bits removed from the line address
+  logic [42:0] addr_local;
+  logic [2:0]  addr_slice;
+
+  always_comb begin
+    for (int i = 0; i < 43; i++) begin
+      addr_local[i] = slice_below[i] ? p1_addr[i] : p1_addr[i + 3];
+    end
+    addr_slice = '0;
+    for (int i = 0; i < 44; i++) begin
+      if (!slice_below[i] && (i == 0 || slice_below[i - 1])) begin
+        addr_slice = p1_addr[i +: 3];
+      end
+    end
+  end
+
+  always_comb begin
+    if (p1_source == SRC_BIRSP) begin
+      p1_local = entry_snoop_line[43*p1_entry +: 43];
+    end else if (p1_source == SRC_INT) begin
+      p1_local = entry_line[43*p1_entry +: 43];
+    end else begin
+      p1_local = addr_local;
+    end
+    p1_slice = p1_source == SRC_INT ? entry_slice[3*p1_entry +: 3] : addr_slice;
+  end
+
+  // ===========================================================================
+  // P2 register
+  // ===========================================================================
+
+  logic        p2_valid;
+  logic [2:0]  p2_source;
+  logic [3:0]  p2_class;
+  logic [2:0]  p2_part;
+  logic [3:0]  p2_entry;
+  logic [3:0]  p2_opcode;
+  logic [1:0]  p2_meta;
+  logic [15:0] p2_tag;
+  logic [42:0] p2_local;
+  logic [2:0]  p2_slice;
+  logic [1:0]  p2_way;
+  logic        p2_partial;
+  logic        p2_cfg;
+  logic [31:0] p2_cfg_data;
+  logic [7:0]  p2_cfg_index;
+  logic        p2_error;
+  logic        p2_birsp_gen;
+  logic        p2_wb_reserved;
+
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      p2_valid <= 1'b0;
+    end else begin
+      p2_valid <= p1_valid;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    p2_source      <= p1_source;
+    p2_class       <= p1_class;
+    p2_part        <= p1_part;
+    p2_entry       <= p1_entry;
+    p2_opcode      <= p1_opcode;
+    p2_meta        <= p1_meta;
+    p2_tag         <= p1_tag;
+    p2_local       <= p1_local;
+    p2_slice       <= p1_slice;
+    p2_way         <= entry_way[2*p1_entry +: 2];
+    p2_partial     <= p1_partial;
+    p2_cfg         <= p1_cfg;
+    p2_cfg_data    <= p1_addr[31:0];
+    p2_cfg_index   <= p1_addr[39:32];
+    p2_error       <= p1_error;
+    p2_birsp_gen   <= p1_birsp_gen;
+    p2_wb_reserved <= p1_wb_reserved;
+  end
+
+  // ===========================================================================
+  // P2 cycle: live entry state of an internal pass
+  // ===========================================================================
+
+  logic [3:0]  p2_class_live;
+  logic [2:0]  p2_head;
+  logic [3:0]  p2_opcode_live;
+  logic [1:0]  p2_meta_live;
+  logic [15:0] p2_tag_live;
+  logic        p2_last;
+  logic        p2_access;
+
+  always_comb begin
+    p2_class_live  = p2_class;
+    p2_head        = p2_part;
+    p2_opcode_live = p2_opcode;
+    p2_meta_live   = p2_meta;
+    p2_tag_live    = p2_tag;
+    p2_last        = peek_count == 2'd1;
+    if (p2_source == SRC_INT && (p2_class == C_REPLAY || p2_class == C_FILL)) begin
+      p2_head        = peek_item[24:22];
+      p2_opcode_live = peek_item[21:18];
+      p2_meta_live   = peek_item[17:16];
+      p2_tag_live    = peek_item[15:0];
+      if (p2_class == C_REPLAY) begin
+        if (peek_count == 2'd0) begin
+          p2_class_live = C_RELEASE;
+        end else if (peek_item[25]) begin
+          p2_class_live = C_WCMP;
+        end
+      end
+    end
+  end
+
+  assign p2_access = p2_valid && p2_class != C_NOTAG;
+
+  // Fill line read, data valid three cycles later in P5
+  assign fill_rd_valid = p2_valid && p2_class == C_FILL;
+  assign fill_rd_entry = p2_entry;
+
+  // ===========================================================================
+  // Tag pipeline
+  // ===========================================================================
+
+  logic         p3_hit;
+  logic [1:0]   p3_way;
+  logic [2:0]   p3_action;
+  logic [7:0]   p3_snoop;
+  logic         p3_snoop_inv;
+  logic [1:0]   p3_rsp_kind;
+  logic [2:0]   p3_rsp_opcode;
+  logic [1:0]   p3_rsp_meta;
+  logic         p3_rsp_poison;
+  logic         p3_old_valid;
+  logic         p3_old_dirty;
+  logic [34:0]  p3_old_tag;
+  logic         p3_victim_found;
+  logic [1:0]   p3_victim_way;
+  logic         p3_victim_valid;
+  logic [34:0]  p3_victim_tag;
+  logic [2:0]   p3_victim_slice;
+  logic [7:0]   p3_victim_sharers;
+  logic         p3_set_failed;
+
+  msc_tag_pipe u_tag_pipe (
+    .clk             (cclk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .sweep_done      (sweep_done),
+    .p1_read         (p1_valid && p1_class != C_NOTAG),
+    .p1_bank         (p1_bank),
+    .p1_set          (p1_local[7:2]),
+    .p2_access       (p2_access),
+    .p2_class        (p2_class_live),
+    .p2_head         (p2_head),
+    .p2_opcode       (p2_opcode_live),
+    .p2_meta         (p2_meta_live),
+    .p2_last         (p2_last),
+    .p2_fill_error   (peek_fill_error),
+    .p2_bank         (p2_local[1:0]),
+    .p2_set          (p2_local[7:2]),
+    .p2_tag          (p2_local[42:8]),
+    .p2_slice        (p2_slice),
+    .p2_forced       (p2_source[2] || p2_source == SRC_BIRSP),
+    .p2_way          (p2_way),
+    .p2_reserved     (reserve_way),
+    .inject_bits     (inject_bits),
+    .inject_arm      (inject_arm),
+    .inject_used     (inject_used),
+    .p3_hit          (p3_hit),
+    .p3_way          (p3_way),
+    .p3_action       (p3_action),
+    .p3_snoop        (p3_snoop),
+    .p3_snoop_inv    (p3_snoop_inv),
+    .p3_rsp_kind     (p3_rsp_kind),
+    .p3_rsp_opcode   (p3_rsp_opcode),
+    .p3_rsp_meta     (p3_rsp_meta),
+    .p3_rsp_poison   (p3_rsp_poison),
+    .p3_old_valid      (p3_old_valid),
+    .p3_old_dirty      (p3_old_dirty),
+    .p3_old_tag        (p3_old_tag),
+    .p3_victim_found   (p3_victim_found),
+    .p3_victim_way     (p3_victim_way),
+    .p3_victim_valid   (p3_victim_valid),
+    .p3_victim_tag     (p3_victim_tag),
+    .p3_victim_slice   (p3_victim_slice),
+    .p3_victim_sharers (p3_victim_sharers),
+    .p3_set_failed   (p3_set_failed),
+    .p3_corrected    (ecc_corrected),
+    .p3_failed       (ecc_failed)
+  );
+
+  // ===========================================================================
+  // P3 register
+  // ===========================================================================
+
+  logic        p3_valid;
+  logic [2:0]  p3_source;
+  logic [3:0]  p3_class;
+  logic [2:0]  p3_part;
+  logic [3:0]  p3_entry;
+  logic [3:0]  p3_opcode;
+  logic [1:0]  p3_meta;
+  logic [15:0] p3_tag;
+  logic [42:0] p3_local;
+  logic [2:0]  p3_slice;
+  logic        p3_partial;
+  logic        p3_cfg;
+  logic [31:0] p3_cfg_data;
+  logic [7:0]  p3_cfg_index;
+  logic        p3_error;
+  logic        p3_birsp_gen;
+  logic        p3_wb_reserved;
+  logic        p3_last;
+  logic        p3_fill_error;
+  logic [2:0]  p3_requester;
+
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      p3_valid <= 1'b0;
+    end else begin
+      p3_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    p3_source      <= p2_source;
+    p3_class       <= p2_class_live;
+    p3_part        <= p2_head;
+    p3_requester   <= p2_part;
+    p3_entry       <= p2_entry;
+    p3_opcode      <= p2_opcode_live;
+    p3_meta        <= p2_meta_live;
+    p3_tag         <= p2_tag_live;
+    p3_local       <= p2_local;
+    p3_slice       <= p2_slice;
+    p3_partial     <= p2_partial;
+    p3_cfg         <= p2_cfg;
+    p3_cfg_data    <= p2_cfg_data;
+    p3_cfg_index   <= p2_cfg_index;
+    p3_error       <= p2_error;
+    p3_birsp_gen   <= p2_birsp_gen;
+    p3_wb_reserved <= p2_wb_reserved;
+    p3_last        <= p2_last;
+    p3_fill_error  <= peek_fill_error;
+  end
+
+  // ===========================================================================
+  // P3 decision: tag result, merge loop and allocation in one cycle
+  // ===========================================================================
+
+  logic        d_pass;
+  logic        d_rsp;
+  logic        d_drs;
+  logic [2:0]  d_rsp_opcode;
+  logic [1:0]  d_rsp_meta;
+  logic        d_poison;
+  logic [1:0]  d_base;
+  logic        d_read;
+  logic        d_write;
+  logic        d_use_line;
+  logic [1:0]  d_way;
+  logic        d_push;
+  logic [42:0] d_push_addr;
+  logic        d_fill_req;
+  logic        d_cfg_write;
+  logic        d_cfg_read;
+  logic        d_write_around;
+  logic        d_error_rsp;
+  logic        d_read_type;
+  logic        d_touch_data;
+
+  assign d_read_type = p3_opcode == REQ_MEMRD || p3_opcode == REQ_MEMRDDATA;
+
+  always_comb begin
+    d_pass             = 1'b1;
+    d_rsp              = 1'b0;
+    d_drs              = 1'b0;
+    d_rsp_opcode       = NDR_CMP;
+    d_rsp_meta         = 2'b00;
+    d_poison           = 1'b0;
+    d_base             = BASE_ZERO;
+    d_read             = 1'b0;
+    d_write            = 1'b0;
+    d_use_line         = 1'b0;
+    d_way              = p3_way;
+    d_push             = 1'b0;
+    d_push_addr        = p3_local;
+    d_fill_req         = 1'b0;
+    d_cfg_write        = 1'b0;
+    d_cfg_read         = 1'b0;
+    d_write_around     = 1'b0;
+    d_error_rsp        = 1'b0;
+    d_touch_data       = 1'b0;
+    alloc_valid        = 1'b0;
+    alloc_miss         = 1'b0;
+    alloc_way          = p3_way;
+    alloc_evict        = 1'b0;
+    alloc_snoop        = p3_snoop;
+    alloc_snoop_inv    = p3_snoop_inv;
+    alloc_item_valid   = 1'b1;
+    merge_valid        = 1'b0;
+    update_valid       = 1'b0;
+    update_alloc_done  = 1'b0;
+    update_filled      = 1'b0;
+    update_pop         = 1'b0;
+    update_snoop_valid = 1'b0;
+    update_free        = 1'b0;
+
+    case (p3_class)
+      C_NOTAG: begin
+        d_rsp = 1'b1;
+        if (p3_cfg) begin
+          if (p3_opcode == REQ_MEMINV) begin
+            d_cfg_write = 1'b1;
+          end else if (p3_opcode == REQ_MEMRD) begin
+            d_cfg_read = 1'b1;
+            d_drs      = 1'b1;
+            d_base     = BASE_VALUE;
+          end else begin
+            d_rsp_opcode = NDR_CMP_ERR;
+          end
+        end else if (p3_source == SRC_REQ && !p3_error && p3_opcode == REQ_BICONFLICT) begin
+          d_rsp_opcode = NDR_BICONFACK;
+        end else begin
+          d_error_rsp = 1'b1;
+        end
+      end
+
+      C_READ: begin
+        if (p3_hit && p3_action == A_SERVE) begin
+          d_rsp        = 1'b1;
+          d_touch_data = 1'b1;
+        end else if (p3_hit && p3_action == A_OPEN) begin
+          alloc_valid = 1'b1;
+        end else if (p3_hit && p3_action == A_LOCKED) begin
+          merge_valid = look_hit && !look_full;
+          d_pass      = merge_valid;
+        end else if (look_hit) begin
+          merge_valid = !look_full;
+          d_pass      = merge_valid;
+        end else if (look_victim) begin
+          d_pass = 1'b0;
+        end else if (p3_set_failed) begin
+          d_error_rsp = 1'b1;
+        end else if (p3_victim_found) begin
+          alloc_valid     = 1'b1;
+          alloc_miss      = 1'b1;
+          alloc_way       = p3_victim_way;
+          alloc_evict     = p3_victim_valid;
+          alloc_snoop     = p3_victim_valid ? p3_victim_sharers : 8'd0;
+          alloc_snoop_inv = 1'b1;
+        end else begin
+          d_pass = 1'b0;
+        end
+      end
+
+      C_EVICT: begin
+        d_rsp = 1'b1;
+      end
+
+      C_WRITE: begin
+        if (p3_hit && p3_action == A_SERVE) begin
+          d_rsp   = 1'b1;
+          d_write = 1'b1;
+        end else if (p3_hit && p3_action == A_OPEN_WCMP) begin
+          d_write          = 1'b1;
+          alloc_valid      = 1'b1;
+        end else if (p3_hit && p3_action == A_OPEN_CANCEL) begin
+          alloc_valid      = 1'b1;
+          alloc_item_valid = 1'b0;
+          d_pass           = 1'b0;
+        end else if (p3_hit) begin
+          d_pass = 1'b0;
+        end else if ((look_hit && look_fill_requested) || look_victim) begin
+          d_pass = 1'b0;
+        end else if (p3_set_failed && !look_hit) begin
+          d_error_rsp = 1'b1;
+        end else begin
+          d_write_around = 1'b1;
+        end
+      end
+
+      C_WB: begin
+        if (p3_hit) begin
+          d_rsp   = 1'b1;
+          d_write = 1'b1;
+        end else begin
+          d_write_around = 1'b1;
+        end
+      end
+
+      C_BIRSP: begin
+        update_valid = 1'b1;
+      end
+
+      C_ALLOC: begin
+        update_valid      = 1'b1;
+        update_alloc_done = 1'b1;
+        d_fill_req        = 1'b1;
+        d_way             = p3_way;
+        if (p3_old_valid && p3_old_dirty) begin
+          d_read      = 1'b1;
+          d_base      = BASE_BANK;
+          d_push      = 1'b1;
+          d_push_addr = {p3_old_tag, p3_local[7:0]};
+        end
+      end
+
+      C_FILL: begin
+        update_valid  = 1'b1;
+        update_filled = 1'b1;
+        update_pop    = 1'b1;
+        update_free   = p3_last;
+        d_rsp         = 1'b1;
+        d_base        = BASE_FILL;
+        d_write       = !p3_fill_error;
+      end
+
+      C_REPLAY: begin
+        update_valid = 1'b1;
+        if (p3_action == A_SNOOP) begin
+          update_snoop_valid = 1'b1;
+        end else begin
+          update_pop   = 1'b1;
+          update_free  = p3_last;
+          d_rsp        = 1'b1;
+          d_touch_data = !p3_fill_error;
+        end
+      end
+
+      C_WCMP: begin
+        update_valid = 1'b1;
+        update_pop   = 1'b1;
+        update_free  = p3_last;
+        d_rsp        = 1'b1;
+      end
+
+      C_RELEASE: begin
+        update_valid = 1'b1;
+        update_free  = 1'b1;
+      end
+
+      default: begin
+      end
+    endcase
+
+    // Responses taken from the tag result
+    if (d_rsp && p3_class != C_NOTAG && p3_class != C_EVICT) begin
+      d_drs        = p3_rsp_kind == RSP_DRS;
+      d_rsp_opcode = p3_rsp_opcode;
+      d_rsp_meta   = p3_rsp_meta;
+      d_poison     = p3_rsp_poison;
+      d_rsp        = p3_rsp_kind != RSP_NONE;
+      if (p3_class != C_FILL) begin
+        d_base = BASE_ZERO;
+      end
+    end
+
+    // Reads from the data bank
+    if (d_touch_data && p3_rsp_kind == RSP_DRS) begin
+      d_read = 1'b1;
+      d_base = BASE_BANK;
+    end
+
+    // Writes read the line at 5 when some bytes are kept, merge and write at 7
+    if (d_write && p3_class != C_FILL) begin
+      d_read     = p3_partial;
+      d_base     = BASE_BANK;
+      d_use_line = 1'b1;
+    end
+
+    if (d_write_around) begin
+      d_rsp      = 1'b1;
+      d_push     = 1'b1;
+      d_use_line = 1'b1;
+      d_base     = BASE_ZERO;
+    end
+
+    // Errors: poisoned zero line for reads, CmpErr for the rest
+    if (d_error_rsp) begin
+      d_rsp = 1'b1;
+      if (p3_source == SRC_REQ && d_read_type) begin
+        d_drs    = 1'b1;
+        d_poison = 1'b1;
+        d_base   = BASE_ZERO;
+      end else begin
+        d_rsp_opcode = NDR_CMP_ERR;
+      end
+    end
+
+    if (!p3_valid) begin
+      d_pass         = 1'b0;
+      d_rsp          = 1'b0;
+      d_read         = 1'b0;
+      d_write        = 1'b0;
+      d_push         = 1'b0;
+      d_fill_req     = 1'b0;
+      d_cfg_write    = 1'b0;
+      d_cfg_read     = 1'b0;
+      alloc_valid    = 1'b0;
+      merge_valid    = 1'b0;
+      update_valid   = 1'b0;
+    end
+  end
+
+  assign wb_release = p3_valid && p3_wb_reserved && !d_push;
+
+  // ===========================================================================
+  // Miss table
+  // ===========================================================================
 
   msc_miss_table u_miss_table (
     .clk                 (cclk),
     .rst_n               (rst_n),
-    .reserve_bank        (2'd0),
-    .reserve_set         (6'd0),
+    .reserve_bank        (p2_local[1:0]),
+    .reserve_set         (p2_local[7:2]),
     .reserve_way         (reserve_way),
-    .peek_entry          (4'd0),
+    .peek_entry          (p2_entry),
     .peek_item           (peek_item),
     .peek_count          (peek_count),
     .peek_fill_error     (peek_fill_error),
-    .look_line           (43'd0),
+    .look_line           (p3_local),
     .look_hit            (look_hit),
-    .look_entry          (look_entry),
     .look_victim         (look_victim),
     .look_fill_requested (look_fill_requested),
     .look_full           (look_full),
     .free_count          (free_count),
-    .alloc_valid         (1'b0),
-    .alloc_line          (43'd0),
-    .alloc_slice         (3'd0),
-    .alloc_way           (2'd0),
-    .alloc_miss          (1'b0),
-    .alloc_evict         (1'b0),
-    .alloc_victim_tag    (35'd0),
-    .alloc_victim_slice  (3'd0),
-    .alloc_snoop         (8'd0),
-    .alloc_snoop_inv     (1'b0),
-    .alloc_item_valid    (1'b0),
-    .alloc_item          (26'd0),
-    .alloc_entry         (alloc_entry),
-    .merge_valid         (1'b0),
-    .merge_item          (26'd0),
-    .update_valid        (1'b0),
-    .update_entry        (4'd0),
-    .update_birsp        (1'b0),
-    .update_birsp_head   (3'd0),
-    .update_birsp_gen    (1'b0),
-    .update_alloc_done   (1'b0),
-    .update_filled       (1'b0),
-    .update_pop          (1'b0),
-    .update_snoop_valid  (1'b0),
-    .update_snoop        (8'd0),
-    .update_snoop_inv    (1'b0),
-    .update_free         (1'b0),
-    .grant_valid         (1'b0),
-    .grant_entry         (4'd0),
-    .finish_valid        (1'b0),
-    .finish_entry        (4'd0),
+    .alloc_valid         (alloc_valid),
+    .alloc_line          (p3_local),
+    .alloc_slice         (p3_slice),
+    .alloc_way           (alloc_way),
+    .alloc_miss          (alloc_miss),
+    .alloc_evict         (alloc_evict),
+    .alloc_victim_tag    (p3_victim_tag),
+    .alloc_victim_slice  (p3_victim_slice),
+    .alloc_snoop         (alloc_snoop),
+    .alloc_snoop_inv     (alloc_snoop_inv),
+    .alloc_item_valid    (alloc_item_valid),
+    .alloc_item          ({p3_class == C_WRITE, p3_part, p3_opcode, p3_meta, p3_tag}),
+    .merge_valid         (merge_valid),
+    .merge_item          ({1'b0, p3_part, p3_opcode, p3_meta, p3_tag}),
+    .update_valid        (update_valid),
+    .update_entry        (p3_entry),
+    .update_birsp        (p3_class == C_BIRSP),
+    .update_birsp_head   (p3_part),
+    .update_birsp_gen    (p3_birsp_gen),
+    .update_alloc_done   (update_alloc_done),
+    .update_filled       (update_filled),
+    .update_pop          (update_pop),
+    .update_snoop_valid  (update_snoop_valid),
+    .update_snoop        (p3_snoop),
+    .update_snoop_inv    (p3_snoop_inv),
+    .update_free         (update_free),
+    .grant_valid         (entry_grant),
+    .grant_entry         (entry_grant_index),
+    .finish_valid        (p3_valid && p3_source == SRC_INT),
+    .finish_entry        (p3_entry),
     .fill_done_valid     (fill_done_valid),
     .fill_done_entry     (fill_done_entry),
     .fill_done_error     (fill_done_error),
-    .snoop_sent_valid    (1'b0),
-    .snoop_sent_entry    (4'd0),
-    .snoop_sent_heads    (8'd0),
+    .snoop_sent_valid    (snoop_sent_valid),
+    .snoop_sent_entry    (snoop_sent_entry),
+    .snoop_sent_heads    (snoop_sent_heads),
     .want                (want),
     .want_kind           (want_kind),
     .entry_line          (entry_line),
+    .entry_slice         (entry_slice),
     .entry_way           (entry_way),
     .entry_snoop_pending (entry_snoop_pending),
     .entry_snoop_inv     (entry_snoop_inv),
     .entry_gen           (entry_gen),
     .entry_snoop_line    (entry_snoop_line),
+    .entry_snoop_slice   (entry_snoop_slice)
+  );
+
+  // ===========================================================================
+  // Back-invalidate engine
+  // ===========================================================================
+
+  msc_bi_engine u_bi_engine (
+    .clk                 (cclk),
+    .rst_n               (rst_n),
+    .entry_snoop_pending (entry_snoop_pending),
+    .entry_snoop_inv     (entry_snoop_inv),
+    .entry_gen           (entry_gen),
+    .entry_snoop_line    (entry_snoop_line),
     .entry_snoop_slice   (entry_snoop_slice),
-    .entry_valid         (entry_valid)
+    .slice_below         (slice_below),
+    .col_bisnp_free      (col_bisnp_free),
+    .col_head_rst        (col_head_rst),
+    .sent_valid          (snoop_sent_valid),
+    .sent_entry          (snoop_sent_entry),
+    .sent_heads          (snoop_sent_heads),
+    .bisnp_take          (bisnp_take),
+    .c_bisnp_valid       (c_bisnp_valid),
+    .c_bisnp_opcode      (c_bisnp_opcode),
+    .c_bisnp_bitag       (c_bisnp_bitag),
+    .c_bisnp_addr        (c_bisnp_addr)
+  );
+
+  // ===========================================================================
+  // P4 register: completions to the columns, data address
+  // ===========================================================================
+
+  logic        p4_rsp;
+  logic [2:0]  p4_part;
+  logic        p4_drs;
+  logic [2:0]  p4_rsp_opcode;
+  logic [1:0]  p4_rsp_meta;
+  logic [15:0] p4_tag;
+  logic        p4_poison;
+  logic [1:0]  p4_base;
+  logic        p4_read;
+  logic        p4_write;
+  logic        p4_use_line;
+  logic [2:0]  p4_line_part;
+  logic [1:0]  p4_bank;
+  logic [7:0]  p4_addr;
+  logic        p4_push;
+  logic [42:0] p4_push_addr;
+  logic        p4_fill_req;
+  logic [3:0]  p4_entry;
+  logic [42:0] p4_local;
+  logic        p4_cfg_write;
+  logic        p4_cfg_read;
+  logic [7:0]  p4_cfg_index;
+  logic [31:0] p4_cfg_data;
+  logic        p4_done;
+  logic [1:0]  p4_done_stream;
+  logic        p4_done_pass;
+  logic [2:0]  p4_done_part;
+
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      p4_rsp       <= 1'b0;
+      p4_read      <= 1'b0;
+      p4_write     <= 1'b0;
+      p4_push      <= 1'b0;
+      p4_fill_req  <= 1'b0;
+      p4_cfg_write <= 1'b0;
+      p4_done      <= 1'b0;
+    end else begin
+      p4_rsp       <= d_rsp;
+      p4_read      <= d_read;
+      p4_write     <= d_write;
+      p4_push      <= d_push;
+      p4_fill_req  <= d_fill_req;
+      p4_cfg_write <= d_cfg_write;
+      p4_done      <= p3_valid && !p3_source[2];
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    p4_part        <= p3_part;
+    p4_drs         <= d_drs;
+    p4_rsp_opcode  <= d_rsp_opcode;
+    p4_rsp_meta    <= d_rsp_meta;
+    p4_tag         <= p3_tag;
+    p4_poison      <= d_poison;
+    p4_base        <= d_base;
+    p4_use_line    <= d_use_line;
+    p4_line_part   <= p3_requester;
+    p4_bank        <= p3_local[1:0];
+    p4_addr        <= {p3_local[7:2], d_way};
+    p4_push_addr   <= d_push_addr;
+    p4_entry       <= p3_entry;
+    p4_local       <= p3_local;
+    p4_cfg_read    <= d_cfg_read;
+    p4_cfg_index   <= p3_cfg_index;
+    p4_cfg_data    <= p3_cfg_data;
+    p4_done_stream <= p3_source[1:0];
+    p4_done_pass   <= d_pass;
+    p4_done_part   <= p3_requester;
+  end
+
+  assign cfg_write = p4_cfg_write;
+  assign cfg_index = p4_cfg_index;
+  assign cfg_data  = p4_cfg_data;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      done_valid[p]         = p4_done && p4_done_part == 3'(p);
+      done_stream[2*p +: 2] = p4_done_stream;
+      done_pass[p]          = done_valid[p] && p4_done_pass;
+    end
+  end
+
+  // ===========================================================================
+  // P5 register
+  // ===========================================================================
+
+  logic        p5_rsp;
+  logic [2:0]  p5_part;
+  logic        p5_drs;
+  logic [2:0]  p5_rsp_opcode;
+  logic [1:0]  p5_rsp_meta;
+  logic [15:0] p5_tag;
+  logic        p5_poison;
+  logic [1:0]  p5_base;
+  logic        p5_write;
+  logic        p5_use_line;
+  logic [2:0]  p5_line_part;
+  logic [1:0]  p5_bank;
+  logic [7:0]  p5_addr;
+  logic        p5_push;
+  logic [42:0] p5_push_addr;
+  logic        p5_fill_req;
+  logic [3:0]  p5_entry;
+  logic [42:0] p5_local;
+  logic [31:0] p5_value;
+
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      p5_rsp      <= 1'b0;
+      p5_write    <= 1'b0;
+      p5_push     <= 1'b0;
+      p5_fill_req <= 1'b0;
+    end else begin
+      p5_rsp      <= p4_rsp;
+      p5_write    <= p4_write;
+      p5_push     <= p4_push;
+      p5_fill_req <= p4_fill_req;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    p5_part       <= p4_part;
+    p5_drs        <= p4_drs;
+    p5_rsp_opcode <= p4_rsp_opcode;
+    p5_rsp_meta   <= p4_rsp_meta;
+    p5_tag        <= p4_tag;
+    p5_poison     <= p4_poison;
+    p5_base       <= p4_base;
+    p5_use_line   <= p4_use_line;
+    p5_line_part  <= p4_line_part;
+    p5_bank       <= p4_bank;
+    p5_addr       <= p4_addr;
+    p5_push_addr  <= p4_push_addr;
+    p5_entry      <= p4_entry;
+    p5_local      <= p4_local;
+    p5_value      <= p4_cfg_read ? cfg_value : 32'd0;
+  end
+
+  // ===========================================================================
+  // Data path
+  // ===========================================================================
+
+  logic [511:0] p6_data;
+  logic [63:0]  p6_mask;
+  logic         p6_write;
+  logic [1:0]   p6_bank;
+  logic [7:0]   p6_addr;
+
+  msc_data_path u_data_path (
+    .clk           (cclk),
+    .test_mode     (test_mode),
+    .p4_read       (p4_read),
+    .p4_bank       (p4_bank),
+    .p4_addr       (p4_addr),
+    .p5_bank       (p5_bank),
+    .p5_base       (p5_base),
+    .p5_use_line   (p5_use_line),
+    .p5_part       (p5_line_part),
+    .p5_value      (p5_value),
+    .col_line_data (col_line_data),
+    .col_line_mask (col_line_mask),
+    .fill_rd_data  (fill_rd_data),
+    .p6_write      (p6_write),
+    .p6_bank       (p6_bank),
+    .p6_addr       (p6_addr),
+    .p6_data       (p6_data),
+    .p6_mask       (p6_mask)
+  );
+
+  // ===========================================================================
+  // P6 register: write-back push, fill request, response
+  // ===========================================================================
+
+  logic        p6_rsp;
+  logic [2:0]  p6_part;
+  logic        p6_drs;
+  logic [2:0]  p6_rsp_opcode;
+  logic [1:0]  p6_rsp_meta;
+  logic [15:0] p6_tag;
+  logic        p6_poison;
+  logic        p6_push;
+  logic [42:0] p6_push_addr;
+  logic        p6_fill_req;
+  logic [3:0]  p6_entry;
+  logic [42:0] p6_local;
+
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      p6_rsp      <= 1'b0;
+      p6_write    <= 1'b0;
+      p6_push     <= 1'b0;
+      p6_fill_req <= 1'b0;
+    end else begin
+      p6_rsp      <= p5_rsp;
+      p6_write    <= p5_write;
+      p6_push     <= p5_push;
+      p6_fill_req <= p5_fill_req;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    p6_part       <= p5_part;
+    p6_drs        <= p5_drs;
+    p6_rsp_opcode <= p5_rsp_opcode;
+    p6_rsp_meta   <= p5_rsp_meta;
+    p6_tag        <= p5_tag;
+    p6_poison     <= p5_poison;
+    p6_bank       <= p5_bank;
+    p6_addr       <= p5_addr;
+    p6_push_addr  <= p5_push_addr;
+    p6_entry      <= p5_entry;
+    p6_local      <= p5_local;
+  end
+
+  assign wb_valid       = p6_push;
+  assign wb_addr        = p6_push_addr;
+  assign wb_data        = p6_data;
+  assign wb_mask        = p6_mask;
+  assign fill_req_valid = p6_fill_req;
+  assign fill_req_entry = p6_entry;
+  assign fill_req_addr  = p6_local;
+
+  // ===========================================================================
+  // P6.5 response
+  // ===========================================================================
+
+  msc_rsp_path u_rsp_path (
+    .clk             (cclk),
+    .rst_n           (rst_n),
+    .p6_valid        (p6_rsp),
+    .p6_part         (p6_part),
+    .p6_drs          (p6_drs),
+    .p6_opcode       (p6_rsp_opcode),
+    .p6_meta         (p6_rsp_meta),
+    .p6_tag          (p6_tag),
+    .p6_poison       (p6_poison),
+    .p6_data         (p6_data),
+    .head_rst        (col_head_rst),
+    .c_rsp_valid     (c_rsp_valid),
+    .c_rsp_drs       (c_rsp_drs),
+    .c_rsp_opcode    (c_rsp_opcode),
+    .c_rsp_meta      (c_rsp_meta),
+    .c_rsp_tag       (c_rsp_tag),
+    .c_rsp_poison    (c_rsp_poison),
+    .c_rsp_data_west (c_rsp_data_west),
+    .c_rsp_data_east (c_rsp_data_east)
   );
 
 endmodule

@@ -26,7 +26,6 @@ module msc_miss_table #(
   // P3 merge loop lookup
   input  logic [42:0]          look_line,
   output logic                 look_hit,
-  output logic [3:0]           look_entry,
   output logic                 look_victim,
   output logic                 look_fill_requested,
   output logic                 look_full,
@@ -45,7 +44,6 @@ module msc_miss_table #(
   input  logic                 alloc_snoop_inv,
   input  logic                 alloc_item_valid,
   input  logic [25:0]          alloc_item,
-  output logic [3:0]           alloc_entry,
 
   // P3 merge into the looked-up entry
   input  logic                 merge_valid,
@@ -85,13 +83,13 @@ module msc_miss_table #(
   output logic [ENTRIES-1:0]   want,
   output logic [2*ENTRIES-1:0] want_kind,
   output logic [43*ENTRIES-1:0] entry_line,
+  output logic [3*ENTRIES-1:0] entry_slice,
   output logic [2*ENTRIES-1:0] entry_way,
   output logic [8*ENTRIES-1:0] entry_snoop_pending,
   output logic [ENTRIES-1:0]   entry_snoop_inv,
   output logic [ENTRIES-1:0]   entry_gen,
   output logic [43*ENTRIES-1:0] entry_snoop_line,
-  output logic [3*ENTRIES-1:0] entry_snoop_slice,
-  output logic [ENTRIES-1:0]   entry_valid
+  output logic [3*ENTRIES-1:0] entry_snoop_slice
 );
 
   localparam logic [1:0] KIND_ALLOC  = 2'd0;
@@ -119,6 +117,8 @@ module msc_miss_table #(
   logic [1:0]         count       [ENTRIES];
   logic [25:0]        items       [ENTRIES][QUEUE];
   logic [4:0]         free_q;
+  logic [3:0]         look_entry;
+  logic [3:0]         alloc_entry;
 
   // Reserved victim ways
   always_comb begin
@@ -318,13 +318,13 @@ module msc_miss_table #(
       want_kind[2*e +: 2] = want_alloc ? KIND_ALLOC : want_fill ? KIND_FILL : KIND_REPLAY;
 
       entry_line[43*e +: 43]          = line[e];
+      entry_slice[3*e +: 3]           = slice[e];
       entry_way[2*e +: 2]             = way[e];
       entry_snoop_pending[8*e +: 8]   = snoop_pend[e];
       entry_snoop_inv[e]              = snoop_inv[e];
       entry_gen[e]                    = gen[e];
       entry_snoop_line[43*e +: 43]    = evict[e] ? {victim_tag[e], line[e][7:0]} : line[e];
       entry_snoop_slice[3*e +: 3]     = evict[e] ? victim_slice[e] : slice[e];
-      entry_valid[e]                  = valid[e];
     end
   end
 

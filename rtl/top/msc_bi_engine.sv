@@ -1,0 +1,141 @@
+// ============================================================================
+// msc_bi_engine.sv  Back-invalidate snoops from the miss table
+// ============================================================================
+
+// One entry is served a cycle, with a snoop to each of its pending heads
+// that has a free BISnp slot.
+module msc_bi_engine (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [127:0]     entry_snoop_pending,
+  input  logic [15:0]      entry_snoop_inv,
+  input  logic [15:0]      entry_gen,
+  input  logic [687:0]     entry_snoop_line,
+  input  logic [47:0]      entry_snoop_slice,
+  input  logic [45:0]      slice_below,
+  input  logic [8*3-1:0]   col_bisnp_free,
+  input  logic [7:0]       col_head_rst,
+
+  output logic             sent_valid,
+  output logic [3:0]       sent_entry,
+  output logic [7:0]       sent_heads,
+
+  output logic [7:0]       bisnp_take,
+  output logic [7:0]       c_bisnp_valid,
+  output logic [8*3-1:0]   c_bisnp_opcode,
+  output logic [8*5-1:0]   c_bisnp_bitag,
+  output logic [8*46-1:0]  c_bisnp_addr
+);
+
+  localparam logic [2:0] BISNP_DATA = 3'h1;
+  localparam logic [2:0] BISNP_INV  = 3'h2;
+
+  // Heads that can take a snoop now
+  logic [7:0] open_heads;
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      open_heads[h] = !col_head_rst[h] && col_bisnp_free[3*h +: 3] > 3'(bisnp_take[h]);
+    end
+  end
+
+  // Entry choice, rotating after the last one served
+  logic [15:0] ready;
+  logic [15:0] above;
+  logic [3:0]  last;
+  logic [3:0]  pick;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      ready[e] = (entry_snoop_pending[8*e +: 8] & open_heads) != 8'd0;
+      above[e] = 4'(e) > last;
+    end
+    pick = '0;
+    for (int e = 15; e >= 0; e--) begin
+      if (ready[e]) begin
+        pick = 4'(e);
+      end
+    end
+    for (int e = 15; e >= 0; e--) begin
+      if (ready[e] && above[e]) begin
+        pick = 4'(e);
+      end
+    end
+  end
+
+  assign sent_valid = ready != 16'd0;
+  assign sent_entry = pick;
+  assign sent_heads = sent_valid ? entry_snoop_pending[8*pick +: 8] & open_heads : 8'd0;
+
+  // Line address with the slice-select bits put back
+  logic [42:0] local_line;
+  logic [2:0]  slice;
+  logic [45:0] addr;
+  logic [45:0] at_slice;
+
+  assign local_line = entry_snoop_line[43*pick +: 43];
+  assign slice      = entry_snoop_slice[3*pick +: 3];
+
+  always_comb begin
+    for (int i = 0; i < 46; i++) begin
+      at_slice[i] = !slice_below[i] && (i == 0 || slice_below[i - 1]);
+    end
+    for (int i = 0; i < 46; i++) begin
+      if (slice_below[i]) begin
+        addr[i] = local_line[i];
+      end else if (at_slice[i]) begin
+        addr[i] = slice[0];
+      end else if (i >= 1 && at_slice[i - 1]) begin
+        addr[i] = slice[1];
+      end else if (i >= 2 && at_slice[i - 2]) begin
+        addr[i] = slice[2];
+      end else begin
+        addr[i] = i >= 3 ? local_line[i - 3] : 1'b0;
+      end
+    end
+  end
+
+  // Snoop register, then the falling-edge launch
+  logic [7:0]  snoop_heads;
+  logic [2:0]  snoop_opcode;
+  logic [4:0]  snoop_bitag;
+  logic [45:0] snoop_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_heads <= '0;
+      last        <= '0;
+    end else begin
+      snoop_heads <= sent_heads;
+      if (sent_valid) begin
+        last <= pick;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snoop_opcode <= entry_snoop_inv[pick] ? BISNP_INV : BISNP_DATA;
+    snoop_bitag  <= {entry_gen[pick], pick};
+    snoop_addr   <= addr;
+  end
+
+  assign bisnp_take = snoop_heads;
+
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      c_bisnp_valid <= '0;
+    end else begin
+      c_bisnp_valid <= snoop_heads;
+    end
+  end
+
+  always_ff @(negedge clk) begin
+    for (int h = 0; h < 8; h++) begin
+      c_bisnp_opcode[3*h +: 3] <= snoop_opcode;
+      c_bisnp_bitag[5*h +: 5]  <= snoop_bitag;
+      c_bisnp_addr[46*h +: 46] <= snoop_addr;
+    end
+  end
+
+endmodule

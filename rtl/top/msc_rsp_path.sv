@@ -1,0 +1,64 @@
+// ============================================================================
+// msc_rsp_path.sv  P6.5 response registers to the partitions
+// ============================================================================
+
+module msc_rsp_path (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             p6_valid,
+  input  logic [2:0]       p6_part,
+  input  logic             p6_drs,
+  input  logic [2:0]       p6_opcode,
+  input  logic [1:0]       p6_meta,
+  input  logic [15:0]      p6_tag,
+  input  logic             p6_poison,
+  input  logic [511:0]     p6_data,
+  input  logic [7:0]       head_rst,
+
+  output logic [7:0]       c_rsp_valid,
+  output logic [7:0]       c_rsp_drs,
+  output logic [8*3-1:0]   c_rsp_opcode,
+  output logic [8*2-1:0]   c_rsp_meta,
+  output logic [8*16-1:0]  c_rsp_tag,
+  output logic [7:0]       c_rsp_poison,
+  output logic [511:0]     c_rsp_data_west,
+  output logic [511:0]     c_rsp_data_east
+);
+
+  logic [7:0] select;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      select[p] = p6_valid && p6_part == 3'(p);
+    end
+  end
+
+  // Launched on the falling edge into the partitions
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      c_rsp_valid <= '0;
+    end else begin
+      c_rsp_valid <= select & ~head_rst;
+    end
+  end
+
+  always_ff @(negedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (select[p]) begin
+        c_rsp_drs[p]            <= p6_drs;
+        c_rsp_opcode[3*p +: 3]  <= p6_opcode;
+        c_rsp_meta[2*p +: 2]    <= p6_meta;
+        c_rsp_tag[16*p +: 16]   <= p6_tag;
+        c_rsp_poison[p]         <= p6_poison;
+      end
+    end
+    if (p6_valid && p6_drs && !p6_part[2]) begin
+      c_rsp_data_west <= p6_data;
+    end
+    if (p6_valid && p6_drs && p6_part[2]) begin
+      c_rsp_data_east <= p6_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,429 @@
+// ============================================================================
+// msc_tag_pipe.sv  Tag banks, SEC-DED, update, compare, victim
+// ============================================================================
+
+module msc_tag_pipe (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  output logic         sweep_done,
+
+  // P1 read
+  input  logic         p1_read,
+  input  logic [1:0]   p1_bank,
+  input  logic [5:0]   p1_set,
+
+  // P2 pass
+  input  logic         p2_access,
+  input  logic [3:0]   p2_class,
+  input  logic [2:0]   p2_head,
+  input  logic [3:0]   p2_opcode,
+  input  logic [1:0]   p2_meta,
+  input  logic         p2_last,
+  input  logic         p2_fill_error,
+  input  logic [1:0]   p2_bank,
+  input  logic [5:0]   p2_set,
+  input  logic [34:0]  p2_tag,
+  input  logic [2:0]   p2_slice,
+  input  logic         p2_forced,
+  input  logic [1:0]   p2_way,
+  input  logic [3:0]   p2_reserved,
+
+  // Error injection
+  input  logic [6:0]   inject_bits,
+  input  logic         inject_arm,
+  output logic         inject_used,
+
+  // P3 result
+  output logic         p3_hit,
+  output logic [1:0]   p3_way,
+  output logic [2:0]   p3_action,
+  output logic [7:0]   p3_snoop,
+  output logic         p3_snoop_inv,
+  output logic [1:0]   p3_rsp_kind,
+  output logic [2:0]   p3_rsp_opcode,
+  output logic [1:0]   p3_rsp_meta,
+  output logic         p3_rsp_poison,
+  output logic         p3_old_valid,
+  output logic         p3_old_dirty,
+  output logic [34:0]  p3_old_tag,
+  output logic         p3_victim_found,
+  output logic [1:0]   p3_victim_way,
+  output logic         p3_victim_valid,
+  output logic [34:0]  p3_victim_tag,
+  output logic [2:0]   p3_victim_slice,
+  output logic [7:0]   p3_victim_sharers,
+  output logic         p3_set_failed,
+  output logic [2:0]   p3_corrected,
+  output logic [2:0]   p3_failed
+);
+
+  // ---------------------------------------------------------------------------
+  // Core-reset sweep
+  // ---------------------------------------------------------------------------
+
+  logic [6:0] sweep_count;
+
+  assign sweep_done = sweep_count[6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_count <= '0;
+    end else if (!sweep_done) begin
+      sweep_count <= sweep_count + 7'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+
+  logic         write_enable;
+  logic [1:0]   write_bank;
+  logic [5:0]   write_set;
+  logic [255:0] write_data;
+  logic [255:0] read_data [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic         ce;
+    logic         we;
+    logic [5:0]   addr;
+    logic [255:0] wdata;
+
+    always_comb begin
+      ce    = 1'b0;
+      we    = 1'b0;
+      addr  = p1_set;
+      wdata = write_data;
+      if (!sweep_done) begin
+        ce    = 1'b1;
+        we    = 1'b1;
+        addr  = sweep_count[5:0];
+        wdata = '0;
+      end else if (write_enable && write_bank == 2'(b)) begin
+        ce   = 1'b1;
+        we   = 1'b1;
+        addr = write_set;
+      end else if (p1_read && p1_bank == 2'(b)) begin
+        ce = 1'b1;
+      end
+    end
+
+    msc_tag_sram u_sram (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (ce),
+      .we        (we),
+      .addr      (addr),
+      .wdata     (wdata),
+      .rdata     (read_data[b])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // P2: check, correct and prepare the updated ways
+  // ---------------------------------------------------------------------------
+
+  // A way with a double-bit error is written back with only its failed bit
+  // set, a constant word whose check bits are folded at elaboration.
+  localparam logic [56:0] FAILED_DATA = 57'(1) << 42;
+
+  logic [6:0]   failed_check;
+  logic [255:0] bank_data;
+  logic [63:0]  corr_code [4];
+  logic [63:0]  upd_code  [4];
+  logic [3:0]   upd_write;
+  logic [2:0]   upd_action [4];
+  logic [7:0]   upd_snoop [4];
+  logic [3:0]   upd_snoop_inv;
+  logic [1:0]   upd_rsp_kind [4];
+  logic [2:0]   upd_rsp_opcode [4];
+  logic [1:0]   upd_rsp_meta [4];
+  logic [3:0]   upd_rsp_poison;
+  logic [3:0]   upd_touch;
+  logic [3:0]   way_single;
+  logic [3:0]   way_double;
+
+  msc_secded_enc u_failed_enc (
+    .data  (FAILED_DATA),
+    .check (failed_check)
+  );
+
+  assign bank_data = read_data[p2_bank];
+
+  // Entry written by an allocation or a fill, independent of the read
+  logic [56:0] fresh_state;
+  logic [6:0]  fresh_check;
+  logic        fresh_class;
+  logic [19:0] unused_fresh;
+  logic        unused_fresh_poison;
+  logic        unused_fresh_touch;
+
+  assign fresh_class = p2_class == 4'd6 || p2_class == 4'd7;
+
+  msc_tag_update u_fresh (
+    .pass_class (p2_class),
+    .head       (p2_head),
+    .opcode     (p2_opcode),
+    .meta       (p2_meta),
+    .last       (p2_last),
+    .fill_error (p2_fill_error),
+    .new_tag    (p2_tag),
+    .new_slice  (p2_slice),
+    .state      (57'd0),
+    .reserved   (1'b0),
+    .next_state (fresh_state),
+    .write      (unused_fresh[0]),
+    .action     (unused_fresh[3:1]),
+    .snoop      (unused_fresh[11:4]),
+    .snoop_inv  (unused_fresh[12]),
+    .rsp_kind   (unused_fresh[14:13]),
+    .rsp_opcode (unused_fresh[17:15]),
+    .rsp_meta   (unused_fresh[19:18]),
+    .rsp_poison (unused_fresh_poison),
+    .touch      (unused_fresh_touch)
+  );
+
+  msc_secded_enc u_fresh_enc (
+    .data  (fresh_state),
+    .check (fresh_check)
+  );
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    logic [56:0] data;
+    logic [6:0]  check;
+    logic        single_error;
+    logic        double_error;
+    logic [56:0] next_state;
+    logic [6:0]  delta_check;
+    logic [43:0] unused_next;
+
+    msc_secded_dec u_dec (
+      .code         (bank_data[64*w +: 64]),
+      .data         (data),
+      .check        (check),
+      .single_error (single_error),
+      .double_error (double_error)
+    );
+
+    msc_tag_update u_update (
+      .pass_class (p2_class),
+      .head       (p2_head),
+      .opcode     (p2_opcode),
+      .meta       (p2_meta),
+      .last       (p2_last),
+      .fill_error (p2_fill_error),
+      .new_tag    (p2_tag),
+      .new_slice  (p2_slice),
+      .state      (data),
+      .reserved   (p2_reserved[w]),
+      .next_state (next_state),
+      .write      (upd_write[w]),
+      .action     (upd_action[w]),
+      .snoop      (upd_snoop[w]),
+      .snoop_inv  (upd_snoop_inv[w]),
+      .rsp_kind   (upd_rsp_kind[w]),
+      .rsp_opcode (upd_rsp_opcode[w]),
+      .rsp_meta   (upd_rsp_meta[w]),
+      .rsp_poison (upd_rsp_poison[w]),
+      .touch      (upd_touch[w])
+    );
+
+    // Only state bits change, so the check bits move by the code of the change
+    msc_secded_enc u_delta_enc (
+      .data  ({6'd0, next_state[50:38] ^ data[50:38], 38'd0}),
+      .check (delta_check)
+    );
+
+    assign unused_next   = {next_state[56:51], next_state[37:0]};
+    assign way_single[w] = single_error;
+    assign way_double[w] = double_error;
+    assign corr_code[w]  = double_error ? {failed_check, FAILED_DATA} : {check, data};
+    assign upd_code[w]   = fresh_class ? {fresh_check, fresh_state}
+                                       : {check ^ delta_check, data[56:51], next_state[50:38], data[37:0]};
+  end
+
+  // Pseudo-LRU bits of every set
+  logic [2:0] plru [256];
+  logic [2:0] plru_read;
+
+  assign plru_read = plru[{p2_bank, p2_set}];
+
+  // ---------------------------------------------------------------------------
+  // P3 register
+  // ---------------------------------------------------------------------------
+
+  logic        r3_access;
+  logic [1:0]  r3_bank;
+  logic [5:0]  r3_set;
+  logic [34:0] r3_tag;
+  logic        r3_forced;
+  logic [1:0]  r3_way;
+  logic [3:0]  r3_reserved;
+  logic [2:0]  r3_plru;
+  logic [63:0] r3_corr [4];
+  logic [63:0] r3_upd [4];
+  logic [3:0]  r3_write;
+  logic [2:0]  r3_action [4];
+  logic [7:0]  r3_snoop [4];
+  logic [3:0]  r3_snoop_inv;
+  logic [1:0]  r3_rsp_kind [4];
+  logic [2:0]  r3_rsp_opcode [4];
+  logic [1:0]  r3_rsp_meta [4];
+  logic [3:0]  r3_rsp_poison;
+  logic [3:0]  r3_touch;
+  logic [3:0]  r3_single;
+  logic [3:0]  r3_double;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r3_access <= 1'b0;
+    end else begin
+      r3_access <= p2_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_bank       <= p2_bank;
+    r3_set        <= p2_set;
+    r3_tag        <= p2_tag;
+    r3_forced     <= p2_forced;
+    r3_way        <= p2_way;
+    r3_reserved   <= p2_reserved;
+    r3_plru       <= plru_read;
+    r3_write      <= upd_write;
+    r3_snoop_inv  <= upd_snoop_inv;
+    r3_rsp_poison <= upd_rsp_poison;
+    r3_touch      <= upd_touch;
+    r3_single     <= way_single;
+    r3_double     <= way_double;
+    for (int w = 0; w < 4; w++) begin
+      r3_corr[w]       <= corr_code[w];
+      r3_upd[w]        <= upd_code[w];
+      r3_action[w]     <= upd_action[w];
+      r3_snoop[w]      <= upd_snoop[w];
+      r3_rsp_kind[w]   <= upd_rsp_kind[w];
+      r3_rsp_opcode[w] <= upd_rsp_opcode[w];
+      r3_rsp_meta[w]   <= upd_rsp_meta[w];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // P3: compare and tag write through the 3.5 register
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] match;
+  logic [1:0] target;
+  logic       any_error;
+  logic       update;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      if (r3_forced) begin
+        match[w] = r3_way == 2'(w);
+      end else begin
+        match[w] = r3_corr[w][34:0] == r3_tag && r3_corr[w][38] && !r3_corr[w][42];
+      end
+    end
+    target = '0;
+    for (int w = 3; w >= 0; w--) begin
+      if (match[w]) begin
+        target = 2'(w);
+      end
+    end
+  end
+
+  assign p3_hit      = r3_access && match != 4'd0;
+  assign any_error   = (r3_single | r3_double) != 4'd0;
+  assign update      = p3_hit && r3_write[target];
+  assign inject_used = update && inject_arm;
+
+  assign write_enable = r3_access && (update || any_error);
+  assign write_bank   = r3_bank;
+  assign write_set    = r3_set;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      if (update && target == 2'(w)) begin
+        write_data[64*w +: 64] = r3_upd[w] ^ {(inject_arm ? inject_bits : 7'd0), 57'd0};
+      end else begin
+        write_data[64*w +: 64] = r3_corr[w];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // P3: results for the decision
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] way_valid;
+  logic [3:0] way_pend;
+  logic [3:0] way_failed;
+  logic [3:0] way_shared;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_valid[w]  = r3_corr[w][38];
+      way_pend[w]   = r3_corr[w][41];
+      way_failed[w] = r3_corr[w][42];
+      way_shared[w] = r3_corr[w][50:43] != 8'd0;
+    end
+  end
+
+  msc_victim u_victim (
+    .way_valid  (way_valid),
+    .way_pend   (way_pend),
+    .way_failed (way_failed),
+    .way_shared (way_shared),
+    .reserved   (r3_reserved),
+    .plru       (r3_plru),
+    .found      (p3_victim_found),
+    .way        (p3_victim_way)
+  );
+
+  assign p3_way          = target;
+  assign p3_action       = r3_action[target];
+  assign p3_snoop        = r3_snoop[target];
+  assign p3_snoop_inv    = r3_snoop_inv[target];
+  assign p3_rsp_kind     = r3_rsp_kind[target];
+  assign p3_rsp_opcode   = r3_rsp_opcode[target];
+  assign p3_rsp_meta     = r3_rsp_meta[target];
+  assign p3_rsp_poison   = r3_rsp_poison[target];
+  assign p3_old_valid      = r3_corr[target][38];
+  assign p3_old_dirty      = r3_corr[target][39];
+  assign p3_old_tag        = r3_corr[target][34:0];
+  assign p3_victim_valid   = r3_corr[p3_victim_way][38];
+  assign p3_victim_tag     = r3_corr[p3_victim_way][34:0];
+  assign p3_victim_slice   = r3_corr[p3_victim_way][37:35];
+  assign p3_victim_sharers = r3_corr[p3_victim_way][50:43];
+  assign p3_set_failed   = way_failed != 4'd0;
+  assign p3_corrected    = r3_access ? 3'(r3_single[0]) + 3'(r3_single[1]) + 3'(r3_single[2]) + 3'(r3_single[3]) : 3'd0;
+  assign p3_failed       = r3_access ? 3'(r3_double[0]) + 3'(r3_double[1]) + 3'(r3_double[2]) + 3'(r3_double[3]) : 3'd0;
+
+  // ---------------------------------------------------------------------------
+  // Pseudo-LRU update at edge 4
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] plru_next;
+
+  always_comb begin
+    plru_next    = r3_plru;
+    plru_next[0] = !target[1];
+    if (target[1]) begin
+      plru_next[2] = !target[0];
+    end else begin
+      plru_next[1] = !target[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 256; s++) begin
+        plru[s] <= '0;
+      end
+    end else if (p3_hit && r3_touch[target]) begin
+      plru[{r3_bank, r3_set}] <= plru_next;
+    end
+  end
+
+endmodule
