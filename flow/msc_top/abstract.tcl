@@ -1,0 +1,61 @@
+# ============================================================================
+# abstract.tcl  LEF and Liberty of msc_port for the top
+# ============================================================================
+
+source flow/common/kit.tcl
+
+set source_db $::env(PORT_DB)
+set port_sdc  $::env(PORT_SDC)
+set corner    $::env(CORNER)
+set out_dir   $::env(ABSTRACT_DIR)
+set start     [clock milliseconds]
+
+# ----------------------------------------------------------------------------
+# Partition database, one corner
+# ----------------------------------------------------------------------------
+
+# Each corner is written in a session of its own. With several corners
+# loaded, every view gets the slow corner's clock-to-output.
+kit_read_libs $corner
+read_db $source_db
+
+# ----------------------------------------------------------------------------
+# Constraints without the driving cell
+# ----------------------------------------------------------------------------
+
+# write_timing_model counts a port's driving cell into every arc, so the
+# partition's set_driving_cell lines are left out here.
+set handle [open $port_sdc r]
+set lines {}
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    lappend lines $line
+  }
+}
+close $handle
+set ::clock_tree_built [expr {[info exists ::env(PORT_CTS)] && $::env(PORT_CTS)}]
+eval [join $lines "\n"]
+
+# A floorplan has no wires to estimate, a placed partition has.
+kit_set_rc
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    estimate_parasitics -placement
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+file mkdir $out_dir/$corner
+write_timing_model -library_name msc_port_$corner -cell_name msc_port $out_dir/$corner/msc_port.lib
+puts "liberty $out_dir/$corner/msc_port.lib"
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/msc_port.lef
+  puts "lef $out_dir/msc_port.lef"
+}
+
+kit_stage_time abstract_$corner $start

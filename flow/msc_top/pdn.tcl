@@ -1,0 +1,86 @@
+# ============================================================================
+# pdn.tcl  Top power grid from M1 rails to M9
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/msc_top/settings.tcl
+
+set start [clock milliseconds]
+
+read_db $build/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+
+# M5 and M6 follow the kit's grid. M7, M8 and M9 carry the supply from the
+# bumps down to the partitions and the SRAMs.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch_um -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch_um -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width $m7_width_um -spacing 0.544 -pitch $m7_pitch_um -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $m8_width_um -spacing 1.6 -pitch $m8_pitch_um -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width_um -spacing 1.6 -pitch $m9_pitch_um -offset 4.0
+
+# Vias above M6 get a wider cut pitch, because pdngen's default arrays
+# break the deck's V6 spacing and the M8 to M9 cut rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# A partition's supply pins are its M6 straps. The top's M7 straps cross
+# them and drop vias onto every strap.
+define_pdn_grid -name partitions -macro -cells msc_port -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# The SRAMs' supply pins are M4 rails. The M5 straps cross them.
+define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE \
+  -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are unconnected"
+}
+puts "grid: M1 and M2 rails, M5 and M6 at $m5_pitch_um um, M7 at $m7_pitch_um um, M8 and M9 at $m9_pitch_um um"
+
+kit_write_checkpoint $build/3_pdn.odb
+kit_stage_time pdn $start

@@ -1,0 +1,77 @@
+# ============================================================================
+# settings.tcl  Top flow settings by stage
+# ============================================================================
+
+set design       msc_top
+set build        build/msc_top
+set abstract_dir build/msc_top/abstract
+set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set sram_masters {fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64}
+set macro_lefs   [lmap name $sram_masters {file join $kit_platform lef $name.lef}]
+lappend macro_lefs $abstract_dir/msc_port.lef
+set macro_libs   [lmap name $sram_masters {file join $kit_platform lib NLDM $name.lib}]
+set port_lib     $abstract_dir/%s/msc_port.lib
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set sdc_func     sdc/msc_top_func.sdc
+set sdc_shift    sdc/msc_top_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization        0.53
+set aspect             1.5
+set die_margin_um      2.16
+set row_height_um      0.27
+set site_width_um      0.054
+
+# Partition stacks on the west and east edges
+set stack_channel_um   12.0
+set column_width_um    38.0
+set column_halo_um     2.16
+
+# Macro rows, bank channels and the feed-through strip, which lies inside
+# the east column
+set bank_channel_um    25.0
+set tag_channel_um     25.0
+set buffer_channel_um  10.0
+set macro_gap_um       4.0
+set macro_halo_um      2.0
+set strip_width_um     8.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set m5_pitch_um        5.4
+set m6_pitch_um        5.4
+set m7_pitch_um        10.8
+set m8_pitch_um        21.6
+set m9_pitch_um        21.6
+set m7_width_um        0.544
+set m8_width_um        1.6
+set m9_width_um        1.6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set tap_distance_um    25
+set place_density      0.60
+set port_buffer        BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer  M2
+set max_routing_layer  M7

@@ -1,0 +1,99 @@
+# ============================================================================
+# top.mk  Top-level stages, partition views and CI target
+# ============================================================================
+
+TOP_BUILD    := build/msc_top
+TOP_LOGS     := $(TOP_BUILD)/logs
+TOP_ABSTRACT := $(TOP_BUILD)/abstract
+TOP_RTL      ?= rtl/msc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) \
+                $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC      := sdc/msc_top_func.sdc sdc/msc_top_shift.sdc
+TOP_COMMON   := flow/common/kit.tcl flow/common/scan.tcl flow/msc_top/settings.tcl
+
+# ABC's delay target is cclk. The only faster top logic is the feed-through,
+# which is flops alone.
+TOP_PERIOD_PS := 1250
+
+# The partition's views come from its placed database once it exists in the
+# flow, and from its floorplan before that (PORT_VIEW_DB=... to choose).
+PORT_VIEW_DB  ?= build/msc_port/2_floorplan.odb
+PORT_VIEW_SDC ?= sdc/msc_port_func.sdc
+
+SRAM_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
+               fakeram7_256x256.lib fakeram7_64x256.lib fakeregfile_64x64.lib)
+KIT_LIBS_TT := $(addprefix $(KIT_BUILD)/lib/,$(addsuffix .lib,$(call KIT_LIB_NAMES,TT)))
+
+# ----------------------------------------------------------------------------
+# Partition views, one corner a session
+# ----------------------------------------------------------------------------
+
+$(TOP_ABSTRACT)/SS/msc_port.lib: $(PORT_VIEW_DB) $(PORT_VIEW_SDC) flow/msc_top/abstract.tcl | $(KIT_LIBS_SS)
+	@mkdir -p $(TOP_LOGS)
+	PORT_DB=$(PORT_VIEW_DB) PORT_SDC=$(PORT_VIEW_SDC) CORNER=SS ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  $(OPENROAD_RUN) flow/msc_top/abstract.tcl > $(TOP_LOGS)/0_abstract_SS.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/0_abstract_SS.log; exit 1; }
+
+$(TOP_ABSTRACT)/msc_port.lef: $(TOP_ABSTRACT)/SS/msc_port.lib
+
+$(TOP_ABSTRACT)/TT/msc_port.lib: $(PORT_VIEW_DB) $(PORT_VIEW_SDC) flow/msc_top/abstract.tcl | $(KIT_LIBS_TT)
+	@mkdir -p $(TOP_LOGS)
+	PORT_DB=$(PORT_VIEW_DB) PORT_SDC=$(PORT_VIEW_SDC) CORNER=TT ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  $(OPENROAD_RUN) flow/msc_top/abstract.tcl > $(TOP_LOGS)/0_abstract_TT.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/0_abstract_TT.log; exit 1; }
+
+$(TOP_ABSTRACT)/FF/msc_port.lib: $(PORT_VIEW_DB) $(PORT_VIEW_SDC) flow/msc_top/abstract.tcl | $(KIT_LIBS_FF)
+	@mkdir -p $(TOP_LOGS)
+	PORT_DB=$(PORT_VIEW_DB) PORT_SDC=$(PORT_VIEW_SDC) CORNER=FF ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  $(OPENROAD_RUN) flow/msc_top/abstract.tcl > $(TOP_LOGS)/0_abstract_FF.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/0_abstract_FF.log; exit 1; }
+
+TOP_VIEWS := $(TOP_ABSTRACT)/msc_port.lef $(foreach corner,SS TT FF,$(TOP_ABSTRACT)/$(corner)/msc_port.lib)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# msc_port is a black box here: its Liberty view names it, and its RTL is
+# not read.
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/common/synth.tcl $(TOP_ABSTRACT)/SS/msc_port.lib | $(KIT_LIBS_SS)
+	@mkdir -p $(TOP_LOGS)
+	SYNTH_TOP=msc_top SYNTH_FILES="$(TOP_RTL)" SYNTH_NETLIST=$@.tmp \
+	  SYNTH_REPORTS=$(TOP_BUILD)/reports SYNTH_PERIOD_PS=$(TOP_PERIOD_PS) THREADS=$(THREADS) \
+	  SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(TOP_ABSTRACT)/SS/msc_port.lib" \
+	  $(YOSYS) -c flow/common/synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/1_synth.log; exit 1; }
+	@mv $@.tmp $@
+	@grep -E 'cells$$|Chip area' $(TOP_BUILD)/reports/synth_stat.txt | head -2
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) flow/msc_top/floorplan.tcl $(TOP_SDC) $(TOP_COMMON) | $(KIT_LIBS_SS)
+	$(OPENROAD_RUN) flow/msc_top/floorplan.tcl > $(TOP_LOGS)/2_floorplan.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/2_floorplan.log; exit 1; }
+	@grep -E '^(outline|macros|channels|pins|scan swap|stage)' $(TOP_LOGS)/2_floorplan.log
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/msc_top/pdn.tcl $(TOP_COMMON)
+	$(OPENROAD_RUN) flow/msc_top/pdn.tcl > $(TOP_LOGS)/3_pdn.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/3_pdn.log; exit 1; }
+	@grep -E '^(grid|stage)' $(TOP_LOGS)/3_pdn.log
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/msc_top/place.tcl $(TOP_SDC) $(TOP_COMMON) | $(KIT_LIBS_SS)
+	$(OPENROAD_RUN) flow/msc_top/place.tcl > $(TOP_LOGS)/4_place.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/4_place.log; exit 1; }
+	@grep -E '^(placement|congestion|clock|stage|utilization)' $(TOP_LOGS)/4_place.log
+
+top-abstract:  $(TOP_VIEWS)
+top-synth:     $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn:       $(TOP_BUILD)/3_pdn.odb
+top-place:     $(TOP_BUILD)/4_place.odb
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# Constraints of both modes against the locked limits, on the synthesized
+# netlist with the partition's views
+early-top: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
+	$(SIGNOFF) run signoff/msc_top.toml --early $(TOP_BUILD)/1_synth.v > $(TOP_LOGS)/early.log 2>&1; \
+	  status=$$?; tail -3 $(TOP_LOGS)/early.log; exit $$status
+
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place early-top
