@@ -130,11 +130,32 @@ module msc_bi_engine (
     end
   end
 
+  // One header register for each side, west for partitions 0-3
+  logic [2:0]  west_opcode;
+  logic [4:0]  west_bitag;
+  logic [45:0] west_addr;
+  logic [2:0]  east_opcode;
+  logic [4:0]  east_bitag;
+  logic [45:0] east_addr;
+
   always_ff @(negedge clk) begin
+    if (snoop_heads[3:0] != 4'd0) begin
+      west_opcode <= snoop_opcode;
+      west_bitag  <= snoop_bitag;
+      west_addr   <= snoop_addr;
+    end
+    if (snoop_heads[7:4] != 4'd0) begin
+      east_opcode <= snoop_opcode;
+      east_bitag  <= snoop_bitag;
+      east_addr   <= snoop_addr;
+    end
+  end
+
+  always_comb begin
     for (int h = 0; h < 8; h++) begin
-      c_bisnp_opcode[3*h +: 3] <= snoop_opcode;
-      c_bisnp_bitag[5*h +: 5]  <= snoop_bitag;
-      c_bisnp_addr[46*h +: 46] <= snoop_addr;
+      c_bisnp_opcode[3*h +: 3] = h < 4 ? west_opcode : east_opcode;
+      c_bisnp_bitag[5*h +: 5]  = h < 4 ? west_bitag : east_bitag;
+      c_bisnp_addr[46*h +: 46] = h < 4 ? west_addr : east_addr;
     end
   end
 

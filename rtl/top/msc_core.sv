@@ -112,6 +112,7 @@ module msc_core (
   localparam logic [3:0] C_REPLAY  = 4'd8;
   localparam logic [3:0] C_WCMP    = 4'd9;
   localparam logic [3:0] C_RELEASE = 4'd10;
+  localparam logic [3:0] C_DROP    = 4'd11;
 
   localparam logic [2:0] A_SERVE       = 3'd1;
   localparam logic [2:0] A_OPEN        = 3'd2;
@@ -200,6 +201,9 @@ module msc_core (
   logic [25:0]  peek_item;
   logic [1:0]   peek_count;
   logic         peek_fill_error;
+  logic         peek_valid;
+  logic         peek_gen;
+  logic [7:0]   peek_out;
   logic         look_hit;
   logic         look_victim;
   logic         look_fill_requested;
@@ -461,6 +465,11 @@ module msc_core (
         end
       end
     end
+
+    // A BIRsp for a snoop that is no longer outstanding leaves the tags alone
+    if (p2_class == C_BIRSP && !(peek_valid && peek_gen == p2_birsp_gen && peek_out[p2_part])) begin
+      p2_class_live = C_DROP;
+    end
   end
 
   assign p2_access = p2_valid && p2_class != C_NOTAG;
@@ -474,6 +483,7 @@ module msc_core (
   // ===========================================================================
 
   logic         p3_hit;
+  logic         p3_retry;
   logic [1:0]   p3_way;
   logic [2:0]   p3_action;
   logic [7:0]   p3_snoop;
@@ -519,6 +529,7 @@ module msc_core (
     .inject_arm      (inject_arm),
     .inject_used     (inject_used),
     .p3_hit          (p3_hit),
+    .p3_retry        (p3_retry),
     .p3_way          (p3_way),
     .p3_action       (p3_action),
     .p3_snoop        (p3_snoop),
@@ -840,6 +851,19 @@ module msc_core (
       end
     end
 
+    // A corrected target way is written back alone and the pass is tried again
+    if (p3_retry && p3_class != C_BIRSP) begin
+      d_pass             = 1'b0;
+      d_rsp              = 1'b0;
+      d_read             = 1'b0;
+      d_write            = 1'b0;
+      d_push             = 1'b0;
+      d_fill_req         = 1'b0;
+      alloc_valid        = 1'b0;
+      merge_valid        = 1'b0;
+      update_valid       = 1'b0;
+    end
+
     if (!p3_valid) begin
       d_pass         = 1'b0;
       d_rsp          = 1'b0;
@@ -871,6 +895,9 @@ module msc_core (
     .peek_item           (peek_item),
     .peek_count          (peek_count),
     .peek_fill_error     (peek_fill_error),
+    .peek_valid          (peek_valid),
+    .peek_gen            (peek_gen),
+    .peek_out            (peek_out),
     .look_line           (p3_local),
     .look_hit            (look_hit),
     .look_victim         (look_victim),

@@ -22,6 +22,9 @@ module msc_miss_table #(
   output logic [25:0]          peek_item,
   output logic [1:0]           peek_count,
   output logic                 peek_fill_error,
+  output logic                 peek_valid,
+  output logic                 peek_gen,
+  output logic [7:0]           peek_out,
 
   // P3 merge loop lookup
   input  logic [42:0]          look_line,
@@ -134,6 +137,9 @@ module msc_miss_table #(
   assign peek_item       = items[peek_entry][0];
   assign peek_count      = count[peek_entry];
   assign peek_fill_error = fill_error[peek_entry];
+  assign peek_valid      = valid[peek_entry];
+  assign peek_gen        = gen[peek_entry];
+  assign peek_out        = snoop_out[peek_entry];
 
   // Merge loop compare
   logic [ENTRIES-1:0] line_match;

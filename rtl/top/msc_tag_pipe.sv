@@ -36,6 +36,7 @@ module msc_tag_pipe (
 
   // P3 result
   output logic         p3_hit,
+  output logic         p3_retry,
   output logic [1:0]   p3_way,
   output logic [2:0]   p3_action,
   output logic [7:0]   p3_snoop,
@@ -215,7 +216,7 @@ module msc_tag_pipe (
       .fill_error (p2_fill_error),
       .new_tag    (p2_tag),
       .new_slice  (p2_slice),
-      .state      (data),
+      .state      (bank_data[64*w +: 57]),
       .reserved   (p2_reserved[w]),
       .next_state (next_state),
       .write      (upd_write[w]),
@@ -229,9 +230,11 @@ module msc_tag_pipe (
       .touch      (upd_touch[w])
     );
 
-    // Only state bits change, so the check bits move by the code of the change
+    // The update works on the word as read, beside the correction, and only
+    // state bits change, so the check bits move by the code of the change. A
+    // way that needed correction is written back corrected and its pass retried.
     msc_secded_enc u_delta_enc (
-      .data  ({6'd0, next_state[50:38] ^ data[50:38], 38'd0}),
+      .data  ({6'd0, next_state[50:38] ^ bank_data[64*w + 38 +: 13], 38'd0}),
       .check (delta_check)
     );
 
@@ -240,7 +243,8 @@ module msc_tag_pipe (
     assign way_double[w] = double_error;
     assign corr_code[w]  = double_error ? {failed_check, FAILED_DATA} : {check, data};
     assign upd_code[w]   = fresh_class ? {fresh_check, fresh_state}
-                                       : {check ^ delta_check, data[56:51], next_state[50:38], data[37:0]};
+                                       : {bank_data[64*w + 57 +: 7] ^ delta_check, bank_data[64*w + 51 +: 6],
+                                          next_state[50:38], bank_data[64*w +: 38]};
   end
 
   // Pseudo-LRU bits of every set
@@ -274,6 +278,7 @@ module msc_tag_pipe (
   logic [3:0]  r3_touch;
   logic [3:0]  r3_single;
   logic [3:0]  r3_double;
+  logic        r3_fresh;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,6 +302,7 @@ module msc_tag_pipe (
     r3_touch      <= upd_touch;
     r3_single     <= way_single;
     r3_double     <= way_double;
+    r3_fresh      <= fresh_class;
     for (int w = 0; w < 4; w++) begin
       r3_corr[w]       <= corr_code[w];
       r3_upd[w]        <= upd_code[w];
@@ -334,8 +340,9 @@ module msc_tag_pipe (
   end
 
   assign p3_hit      = r3_access && match != 4'd0;
+  assign p3_retry    = p3_hit && !r3_fresh && (r3_single[target] || r3_double[target]);
   assign any_error   = (r3_single | r3_double) != 4'd0;
-  assign update      = p3_hit && r3_write[target];
+  assign update      = p3_hit && r3_write[target] && !p3_retry;
   assign inject_used = update && inject_arm;
 
   assign write_enable = r3_access && (update || any_error);
