@@ -139,16 +139,12 @@ module msc_bi_engine (
   logic [45:0] east_addr;
 
   always_ff @(negedge clk) begin
-    if (snoop_heads[3:0] != 4'd0) begin
-      west_opcode <= snoop_opcode;
-      west_bitag  <= snoop_bitag;
-      west_addr   <= snoop_addr;
-    end
-    if (snoop_heads[7:4] != 4'd0) begin
-      east_opcode <= snoop_opcode;
-      east_bitag  <= snoop_bitag;
-      east_addr   <= snoop_addr;
-    end
+    west_opcode <= snoop_opcode;
+    west_bitag  <= snoop_bitag;
+    west_addr   <= snoop_addr;
+    east_opcode <= snoop_opcode;
+    east_bitag  <= snoop_bitag;
+    east_addr   <= snoop_addr;
   end
 
   always_comb begin

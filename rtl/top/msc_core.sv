@@ -293,7 +293,7 @@ module msc_core (
     .slice_below       (slice_below[1:0]),
     .want              (want),
     .want_kind         (want_kind),
-    .entry_line        (entry_snoop_line),
+    .entry_line        (entry_line),
     .free_count        (free_count),
     .wb_credit         (wb_credit),
     .wb_release        (wb_release),
@@ -372,9 +372,9 @@ module msc_core (
   end
 
   always_comb begin
-    if (p1_source == SRC_BIRSP) begin
-      p1_local = entry_snoop_line[43*p1_entry +: 43];
-    end else if (p1_source == SRC_INT) begin
+    // A snooped victim shares its set and bank with the entry's line, and
+    // passes of an entry use its way without a tag compare
+    if (p1_source == SRC_BIRSP || p1_source == SRC_INT) begin
       p1_local = entry_line[43*p1_entry +: 43];
     end else begin
       p1_local = addr_local;

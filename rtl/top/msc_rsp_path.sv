@@ -43,21 +43,41 @@ module msc_rsp_path (
     end
   end
 
+  // Header and line registers of each side load every cycle, because a
+  // partition samples them only with its own valid
+  logic        west_drs;
+  logic [2:0]  west_opcode;
+  logic [1:0]  west_meta;
+  logic [15:0] west_tag;
+  logic        west_poison;
+  logic        east_drs;
+  logic [2:0]  east_opcode;
+  logic [1:0]  east_meta;
+  logic [15:0] east_tag;
+  logic        east_poison;
+
   always_ff @(negedge clk) begin
+    west_drs        <= p6_drs;
+    west_opcode     <= p6_opcode;
+    west_meta       <= p6_meta;
+    west_tag        <= p6_tag;
+    west_poison     <= p6_poison;
+    c_rsp_data_west <= p6_data;
+    east_drs        <= p6_drs;
+    east_opcode     <= p6_opcode;
+    east_meta       <= p6_meta;
+    east_tag        <= p6_tag;
+    east_poison     <= p6_poison;
+    c_rsp_data_east <= p6_data;
+  end
+
+  always_comb begin
     for (int p = 0; p < 8; p++) begin
-      if (select[p]) begin
-        c_rsp_drs[p]            <= p6_drs;
-        c_rsp_opcode[3*p +: 3]  <= p6_opcode;
-        c_rsp_meta[2*p +: 2]    <= p6_meta;
-        c_rsp_tag[16*p +: 16]   <= p6_tag;
-        c_rsp_poison[p]         <= p6_poison;
-      end
-    end
-    if (p6_valid && p6_drs && !p6_part[2]) begin
-      c_rsp_data_west <= p6_data;
-    end
-    if (p6_valid && p6_drs && p6_part[2]) begin
-      c_rsp_data_east <= p6_data;
+      c_rsp_drs[p]           = p < 4 ? west_drs : east_drs;
+      c_rsp_opcode[3*p +: 3] = p < 4 ? west_opcode : east_opcode;
+      c_rsp_meta[2*p +: 2]   = p < 4 ? west_meta : east_meta;
+      c_rsp_tag[16*p +: 16]  = p < 4 ? west_tag : east_tag;
+      c_rsp_poison[p]        = p < 4 ? west_poison : east_poison;
     end
   end
 
