@@ -1,0 +1,19 @@
+# ============================================================================
+# Makefile  SEARSPORT-MSC build, checks and CI targets
+# ============================================================================
+
+SHELL := /bin/bash
+
+all: ci-port
+
+include flow/common/kit.mk
+include flow/msc_port/port.mk
+-include flow/msc_top/top.mk
+
+.PHONY: all
+
+# Landing checks, as the CI entry runs them
+ci:
+	bash scripts/ci.sh
+
+.PHONY: ci

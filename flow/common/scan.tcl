@@ -1,0 +1,210 @@
+# ============================================================================
+# scan.tcl  Scan flop swap and chain stitching by location
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# DFFHQNxN and DFFLQNxN are replaced by SDFHxN and SDFLxN of the same
+# flavour. The scan flops keep D, CLK and QN, so the instance is rebuilt
+# under its own name with its nets, SE joins the scan enable and SI stays
+# open until the chains are stitched.
+proc scan_swap_flops {scan_enable_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master_name -> edge size flavour]} {
+      if {[regexp {^DFF} $master_name]} {
+        lappend kept "[$inst getName] $master_name"
+      }
+      continue
+    }
+    set scan_master [$db findMaster SDF${edge}x${size}_ASAP7_75t_${flavour}]
+    if {$scan_master eq "NULL"} {
+      error "no scan twin for $master_name"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set orient [$inst getOrient]
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    if {$status ne "NONE"} {
+      $scan_inst setOrient $orient
+      $scan_inst setLocation {*}$location
+      $scan_inst setPlacementStatus $status
+    }
+    incr swapped
+  }
+  puts "scan swap: $swapped flops replaced by SDFH/SDFL"
+  if {[llength $kept]} {
+    error "flops without a scan twin: [join $kept {, }]"
+  }
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# Serpentine order in horizontal strips, west to east on even strips and
+# back on odd ones, so each link is short.
+proc scan_serpentine {insts strip_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set strip [expr {int($strip_um * $dbu)}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Falling-edge flops lead, because a rising-edge flop ahead of one would be
+# caught by it in the same shift cycle. A chain never ends on the first stage
+# of a synchronizer: such a flop is moved one place forward.
+proc scan_chain_order {insts strip_um} {
+  set falling {}
+  set rising {}
+  foreach inst $insts {
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  set chain [concat [scan_serpentine $falling $strip_um] [scan_serpentine $rising $strip_um]]
+  set last [expr {[llength $chain] - 1}]
+  for {set i $last} {$i > 0} {incr i -1} {
+    if {![string match *stage1* [[lindex $chain $i] getName]]} {
+      break
+    }
+  }
+  if {$i != $last} {
+    set tail [lindex $chain $i]
+    set chain [lreplace $chain $i $i]
+    lappend chain $tail
+  }
+  return $chain
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# A buffer between a port's net and a new net, placed at the pin, for scan
+# ports that had no load or driver when the port buffers were inserted.
+proc scan_port_buffer {bterm buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set port_net [$bterm getNet]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set inner_net [odb::dbNet_create $block ${name}_scan]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    $bterm disconnect
+    $bterm connect $inner_net
+    [$buffer findITerm Y] connect $inner_net
+    [$buffer findITerm A] connect $port_net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $inner_net]
+}
+
+proc scan_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Each chain is {scan_in port, scan_out port, ordered instances}. The scan
+# input's buffer feeds the first SI. At the scan output, the tie cell of
+# the RTL is cut off and the last QN drives the port through its buffer.
+proc scan_stitch {chains buffer_master} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach chain $chains {
+    lassign $chain in_port out_port insts
+
+    set in_bterm [$block findBTerm $in_port]
+    set in_net [$in_bterm getNet]
+    set loads [$in_net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set previous [[[lindex $loads 0] getInst] findITerm Y]
+      set previous [$previous getNet]
+    } elseif {[llength $loads] == 0} {
+      set previous [lindex [scan_port_buffer $in_bterm $buffer_master] 1]
+    } else {
+      error "$in_port already drives [llength $loads] pins"
+    }
+
+    foreach inst $insts {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    set out_bterm [$block findBTerm $out_port]
+    set net [$out_bterm getNet]
+    set sink ""
+    set buffered 0
+    while 1 {
+      set driver [scan_net_driver $net]
+      if {$driver eq ""} {
+        error "$out_port has no driver"
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match TIE* $master]} {
+        break
+      }
+      if {![string match BUF* $master]} {
+        error "$out_port is driven by [[$driver getInst] getName] ($master), not a tie cell"
+      }
+      set sink [[$driver getInst] findITerm A]
+      set net [$sink getNet]
+      set buffered 1
+    }
+    if {$buffered} {
+      $sink disconnect
+      $sink connect $previous
+    } else {
+      $out_bterm disconnect
+      $out_bterm connect $previous
+      scan_port_buffer $out_bterm $buffer_master
+    }
+    puts [format "scan chain %d: %-11s %5d flops  %s" $index $in_port [llength $insts] $out_port]
+    incr index
+  }
+}

@@ -1,0 +1,89 @@
+# ============================================================================
+# report_timing.tcl  Placed timing at SS by clock, one mode
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/msc_port/settings.tcl
+
+set mode $::env(MODE)
+set sdc [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
+set reports $build/reports
+file mkdir $reports
+
+kit_read_lefs
+kit_read_libs SS
+read_db $build/4_place.odb
+read_sdc $sdc
+kit_set_rc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slack by capturing clock
+# ----------------------------------------------------------------------------
+
+# Logic depth counts cell arcs between the launching register (or port) and
+# the endpoint, buffers and inverters included.
+proc path_depth {path} {
+  set depth 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      incr depth
+    }
+  }
+  return [expr {max($depth - 1, 0)}]
+}
+
+puts "mode $mode: SS, placement parasitics, ideal clocks, 5% OCV"
+set ranked {}
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set paths [find_timing_paths -path_delay max -to $clock -group_path_count 100000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  set hold_paths [find_timing_paths -path_delay min -to $clock -group_path_count 1]
+  set hold [expr {[llength $hold_paths] ? [format %.1f [get_property [lindex $hold_paths 0] slack]] : "none"}]
+  dict set ranked $name [lrange [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 19]
+  if {$worst eq ""} {
+    puts [format "clock %-5s no endpoints" $name]
+    continue
+  }
+  puts [format "clock %-5s period %6.0f ps  WNS %7.1f ps  TNS %9.1f ps  failing %5d of %6d endpoints  hold WNS %s ps" \
+    $name [get_property $clock period] $worst $total $failing [llength $paths] $hold]
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+set handle [open $reports/timing_$mode.txt w]
+dict for {name items} $ranked {
+  foreach item $items {
+    set path [lindex $item 1]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts $handle [format "%-5s slack %7.1f  depth %2d  %s -> %s" $name \
+      [get_property $path slack] [path_depth $path] $start $end]
+  }
+}
+close $handle
+puts "worst paths by clock in $reports/timing_$mode.txt"
+
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  > $reports/paths_$mode.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$mode.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

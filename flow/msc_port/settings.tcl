@@ -1,0 +1,61 @@
+# ============================================================================
+# settings.tcl  Port partition flow settings by stage
+# ============================================================================
+
+set design       msc_port
+set build        build/msc_port
+set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set sdc_func     sdc/msc_port_func.sdc
+set sdc_shift    sdc/msc_port_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The height is the inner edge that four stacked partitions share on the
+# die's west and east sides. The width follows from the cell area.
+set utilization        0.58
+set die_height_um      74.0
+set row_height_um      0.27
+set site_width_um      0.054
+
+# Cells and the M6 straps stop this far from the west and east edges, so
+# every M4 and M6 track there is free for pins.
+set pin_band_um        2.16
+set core_margin_y_um   1.08
+
+# Pin slots: west (head) and east (core) edges on horizontal layers,
+# overflow onto the inner ends of the north and south edges on M5.
+set edge_layers        {M4 M6}
+set overflow_layer     M5
+set overflow_reach_um  20.0
+set pin_length_um      0.192
+set corner_keepout_um  1.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set grid_top_layer     M6
+set strap_pitch_um     5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set tap_distance_um    25
+set place_density      0.70
+set port_buffer        BUFx2_ASAP7_75t_L
+set scan_strip_um      4.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer  M2
+set max_routing_layer  M6

@@ -1,0 +1,72 @@
+# ============================================================================
+# msc_port_shift.sdc  Port partition constraints, scan shift
+# ============================================================================
+
+set_units -time ps -capacitance fF
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name tclk -period 10000 [get_ports tclk]
+
+set_clock_uncertainty -setup 40 [get_clocks tclk]
+set_clock_uncertainty -hold  10 [get_clocks tclk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift: both clock multiplexers pass tclk into the hclk and cclk trees.
+set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes SI while shifting.
+set_case_analysis 1 [get_ports scan_en]
+# The functional clocks reach only the clock multiplexers, which select
+# tclk here, so they are held low.
+set_case_analysis 0 [get_ports {hclk cclk}]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set data_inputs  [get_ports -filter "direction == input" {h_* c_* scan_in*}]
+set data_outputs [get_ports -filter "direction == output" {h_* c_* scan_out*}]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_load 4 $data_outputs
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# tclk: every port
+# ----------------------------------------------------------------------------
+
+# In shift the top's registers run on tclk too, so each data port is timed
+# against tclk with the head ports' budget.
+set shift_clock [at_mean_arrival tclk]
+set_input_delay  {*}$shift_clock -max 400 $data_inputs
+set_input_delay  {*}$shift_clock -min 0   $data_inputs
+set_output_delay {*}$shift_clock -max 400 $data_outputs
+set_output_delay {*}$shift_clock -min 0   $data_outputs
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+set_input_delay {*}$shift_clock 0 [get_ports {rst_h_n rst_c_n}]
+
+# The raw resets are asynchronous and reach only the first stages of the
+# reset synchronizers in both trees, so they are bounded, not timed
+# against a clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_h_n rst_c_n}]
+# No hold relation exists for an asynchronous reset input.
+set_false_path -hold -from [get_ports {rst_h_n rst_c_n}]
