@@ -46,7 +46,12 @@ set head_outputs [get_ports -filter "direction == output" h_*]
 set core_inputs  [get_ports -filter "direction == input"  c_*]
 set core_outputs [get_ports -filter "direction == output" c_*]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $head_inputs $core_inputs [get_ports scan_in*]]
+# Timing views for the top are written with ::port_view set, without
+# drivers, because write_timing_model would add the clock driver to every arc.
+if {![info exists ::port_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y \
+    [concat $head_inputs $core_inputs [get_ports {scan_in* hclk cclk rst_h_n rst_c_n}]]
+}
 set_load 4 [concat $head_outputs $core_outputs [get_ports scan_out*]]
 
 source /opt/signoff/sdc.tcl

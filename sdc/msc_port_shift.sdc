@@ -41,7 +41,12 @@ set_timing_derate -late  1.05 -net_delay
 set data_inputs  [get_ports -filter "direction == input" {h_* c_* scan_in*}]
 set data_outputs [get_ports -filter "direction == output" {h_* c_* scan_out*}]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+# Timing views for the top are written with ::port_view set, without
+# drivers, because write_timing_model would add the clock driver to every arc.
+if {![info exists ::port_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y \
+    [concat $data_inputs [get_ports {tclk rst_h_n rst_c_n}]]
+}
 set_load 4 $data_outputs
 
 source /opt/signoff/sdc.tcl

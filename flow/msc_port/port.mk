@@ -116,7 +116,7 @@ check-floorplan-bad: port-place | $(KIT_LIBS_SS)
 	  echo "$$case: failed as expected ($$expect)"; \
 	done
 
-ci-port: port-ci-checks port-early check-floorplan
+ci-port: port-ci-checks port-ci-checks-bad port-early check-floorplan
 
 .PHONY: port-synth port-floorplan port-pdn port-place port-timing port-ci-checks port-ci-checks-bad port-early \
         check-floorplan check-floorplan-bad ci-port

@@ -1,0 +1,106 @@
+# ============================================================================
+# msc_port.toml  Sign-off configuration of the port partition
+# ============================================================================
+
+include = "signoff/msc_port.limits.toml"
+design  = "designs/msc_port.json"
+
+[files]
+synth = "build/msc_port/1_synth.v"
+odb   = "build/msc_port/6_final.odb"
+gds   = "build/msc_port/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/msc_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/msc_port_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Head controllers are adjacent, as at the top.
+[[timing.port]]
+name      = ["h_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Core side: the top launches on its falling edge 380 ps after the
+# partition's mean arrival and captures 1005 ps after it.
+[[timing.port]]
+name      = ["c_*"]
+modes     = ["func"]
+input_ns  = [0.280, 0.750]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# In shift the top's registers and the tester run on tclk as well.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops at floorplan and chained by location after placement; the RTL ties scan_out to 0"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_h_n", "rst_c_n"]
+modes  = ["func"]
+reason = "raw head and core resets, released through msc_reset_sync in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_h_n", "rst_c_n"]
+modes  = ["shift"]
+reason = "test_mode holds every synchronized reset released in shift, so the raw resets reach no register's function"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*w_code*", "*r_code*"]
+reason = "FIFO pointers in a Gray code, one bit changes per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*w_state_up*", "*w_state_clear*", "*r_state_up*", "*r_state_clear*"]
+reason = "FIFO side states, run, flush, clear and start, one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*memory*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "held by the tester for the whole of each mode"
