@@ -116,6 +116,34 @@ proc kit_connect_supplies {} {
 }
 
 # ----------------------------------------------------------------------------
+# Cell mix
+# ----------------------------------------------------------------------------
+
+# Standard cells by threshold flavour (taps and fill left out), against the
+# specification's SLVT share of at most 28%.
+proc kit_report_cells {} {
+  set counts {L 0 R 0 SL 0}
+  set total 0
+  set flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour] || [string match TAPCELL* $name]} {
+      continue
+    }
+    dict incr counts $flavour
+    incr total
+    if {[regexp {^(SDF|DFF)} $name]} {
+      incr flops
+    }
+  }
+  set share {}
+  foreach flavour {L R SL} {
+    lappend share [format "%sVT %.1f%%" $flavour [expr {$total ? 100.0 * [dict get $counts $flavour] / $total : 0}]]
+  }
+  puts [format "cells %d, flops %d: %s" $total $flops [join $share {, }]]
+}
+
+# ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
 

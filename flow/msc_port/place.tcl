@@ -120,6 +120,7 @@ kit_connect_supplies
 
 estimate_parasitics -placement
 report_design_area
+kit_report_cells
 report_worst_slack -max
 report_tns
 

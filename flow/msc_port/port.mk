@@ -24,7 +24,9 @@ $(PORT_BUILD)/1_synth.v: $(PORT_RTL) flow/common/synth.tcl | $(KIT_LIBS_SS)
 	  $(YOSYS) -c flow/common/synth.tcl > $(PORT_LOGS)/1_synth.log 2>&1 \
 	  || { tail -20 $(PORT_LOGS)/1_synth.log; exit 1; }
 	@mv $@.tmp $@
-	@grep -E 'cells$$|Chip area' $(PORT_BUILD)/reports/synth_stat.txt | head -2
+	@awk '$$NF == "msc_port" && $$1 ~ /^[0-9]+$$/ && !cells {cells = $$1} \
+	  /Chip area for top module/ {area = $$NF} END {print "synthesized cells " cells ", area " area " um2"}' \
+	  $(PORT_BUILD)/reports/synth_stat.txt
 
 $(PORT_BUILD)/2_floorplan.odb: $(PORT_BUILD)/1_synth.v flow/msc_port/floorplan.tcl $(PORT_SDC) $(PORT_COMMON) | $(KIT_LIBS_SS)
 	$(OPENROAD_RUN) flow/msc_port/floorplan.tcl > $(PORT_LOGS)/2_floorplan.log 2>&1 \
@@ -39,7 +41,7 @@ $(PORT_BUILD)/3_pdn.odb: $(PORT_BUILD)/2_floorplan.odb flow/msc_port/pdn.tcl $(P
 $(PORT_BUILD)/4_place.odb: $(PORT_BUILD)/3_pdn.odb flow/msc_port/place.tcl $(PORT_SDC) $(PORT_COMMON) | $(KIT_LIBS_SS)
 	$(OPENROAD_RUN) flow/msc_port/place.tcl > $(PORT_LOGS)/4_place.log 2>&1 \
 	  || { tail -20 $(PORT_LOGS)/4_place.log; exit 1; }
-	@grep -E '^(scan chain|stage|worst slack|tns|Design area)' $(PORT_LOGS)/4_place.log
+	@grep -E '^(scan chain|stage|worst slack|tns|Design area|cells)' $(PORT_LOGS)/4_place.log
 
 # CI runs several targets at once that share the placed database. Each takes
 # the build lock and then lets a sub-make decide what is out of date, so a
