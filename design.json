@@ -9,9 +9,19 @@
     {"port": "pclk", "period_ns": 1.0, "target_ns": 1.0}
   ],
   "reset": {"port": "rst_c_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "msc_tb",
+    "files": ["model/msc_model.sv", "tb/msc_tb_pkg.sv", "tb/msc_tb_head.sv", "tb/msc_tb_axi.sv",
+              "tb/msc_tb_ft.sv", "tb/msc_tb_test.sv", "tb/msc_tb.sv", "models/*.sv"],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=random_bank +seed=2", "+test=evict +seed=3", "+test=full +seed=4",
+                 "+test=coherence +seed=5", "+test=errors +seed=6", "+test=config +seed=7",
+                 "+test=reset_alone +seed=8", "+test=reset_min +seed=9", "+test=reset_sweep +seed=10",
+                 "+test=protocol +seed=11"]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/msc_model.sv",
   "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": null,

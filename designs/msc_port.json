@@ -1,0 +1,74 @@
+{
+  "top": "msc_port",
+  "files": [
+    "rtl/msc_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/port/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "cclk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_c_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_h_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "msc_tb",
+    "instance": "dut.u_port0",
+    "files": [
+      "rtl/mem/*.sv",
+      "rtl/top/*.sv",
+      "model/msc_model.sv",
+      "tb/msc_tb_pkg.sv",
+      "tb/msc_tb_head.sv",
+      "tb/msc_tb_axi.sv",
+      "tb/msc_tb_ft.sv",
+      "tb/msc_tb_test.sv",
+      "tb/msc_tb.sv",
+      "models/*.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random_bank +seed=2",
+      "+test=evict +seed=3",
+      "+test=full +seed=4",
+      "+test=coherence +seed=5",
+      "+test=errors +seed=6",
+      "+test=config +seed=7",
+      "+test=reset_alone +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=reset_sweep +seed=10",
+      "+test=protocol +seed=11"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/msc_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
