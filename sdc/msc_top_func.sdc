@@ -90,14 +90,17 @@ set_output_delay {*}$outside -max 350 [get_ports ft_out*]
 set_output_delay {*}$outside -min 0   [get_ports ft_out*]
 
 # ----------------------------------------------------------------------------
-# Status on cclk
+# Status and scan ports on cclk
 # ----------------------------------------------------------------------------
 
 # fatal_error goes to a status register elsewhere on the chip. It is given
-# half a cclk period outside, like the AXI4 ports.
+# half a cclk period outside, like the AXI4 ports. The scan ports carry no
+# data in this mode and get the same budget, so that no port is left free.
 set outside [at_mean_arrival cclk]
-set_output_delay {*}$outside -max 625 [get_ports fatal_error]
-set_output_delay {*}$outside -min 0   [get_ports fatal_error]
+set_output_delay {*}$outside -max 625 [get_ports {fatal_error scan_out*}]
+set_output_delay {*}$outside -min 0   [get_ports {fatal_error scan_out*}]
+set_input_delay  {*}$outside -max 625 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 
 # ----------------------------------------------------------------------------
 # Resets

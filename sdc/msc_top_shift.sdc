@@ -24,6 +24,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The functional clocks are stopped while the tester shifts, so the
+# partitions' hclk and cclk pins are held low.
+set_case_analysis 0 [get_ports {hclk* cclk mclk pclk}]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

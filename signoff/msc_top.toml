@@ -22,6 +22,28 @@ name = "shift"
 sdc  = ["sdc/msc_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports beyond the locked budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["fatal_error", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# In shift the tester drives and samples every data port on tclk.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

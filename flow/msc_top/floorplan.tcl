@@ -165,7 +165,8 @@ source $kit_platform/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # Four a side, head edge outwards, partition 0 and 4 at the north end. The
-# plain channels between them carry only wires, so they get no cells.
+# plain channels between them carry wires, so global placement leaves them
+# free. The blockage is soft because their rows keep their taps.
 set channel [expr {min($stack_channel_um, ($core_h - $stack_needed) / 3.0)}]
 set channel [expr {floor($channel / 2.16) * 2.16}]
 set stack_h [expr {4 * $port_h + 3 * $channel}]
@@ -182,11 +183,11 @@ dict for {index inst} $partitions {
     place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation MY
   }
   $inst setPlacementStatus FIRM
-  if {$slot > 0} {
+  if {$slot > 0 && $index < 4} {
     set gap_y1 $y
     set gap_y0 [expr {$y - $channel}]
     foreach x [list $west_x $east_x] {
-      create_blockage -region [list $x $gap_y0 [expr {$x + $port_w}] $gap_y1]
+      create_blockage -region [list $x $gap_y0 [expr {$x + $port_w}] $gap_y1] -soft
     }
   }
 }
@@ -264,33 +265,14 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The feed-through registers are fenced into a strip east of both macro
-# rows, between ft_in on the south edge and ft_out on the north edge.
-set ft_net [[$block findBTerm {ft_in[0]}] getNet]
-set ft_prefix ""
-foreach iterm [$ft_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set ft_prefix [regsub {/[^/]+$} [[$iterm getInst] getName] {}]
-    break
-  }
-}
-if {$ft_prefix eq ""} {
-  error "ft_in drives no register"
-}
+# rows, between ft_in on the south edge and ft_out on the north edge. The
+# region is drawn here and its cells join it after global placement.
 set strip_x1 [expr {$strip_x0 + $strip_width_um}]
 set region [odb::dbRegion_create $block ft_strip]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [expr {round($strip_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
   [expr {round($strip_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-set group [odb::dbGroup_create $region ft_strip]
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[string first "$ft_prefix/" [$inst getName]] == 0} {
-    $group addInst $inst
-    incr fenced
-  }
-}
-puts [format "macros: feed-through strip %.2f to %.2f um, %d cells of %s" \
-  $strip_x0 $strip_x1 $fenced $ft_prefix]
+puts [format "macros: feed-through strip %.2f to %.2f um" $strip_x0 $strip_x1]
 
 # ----------------------------------------------------------------------------
 # Pins
