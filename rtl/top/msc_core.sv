@@ -851,7 +851,15 @@ module msc_core (
       end
     end
 
-    // A corrected target way is written back alone and the pass is tried again
+    // The line of a head in reset may be lost in its partition, so it is not
+    // written
+    if ((p3_source == SRC_RWD || p3_source == SRC_WB) && col_head_rst[p3_requester]) begin
+      d_write = 1'b0;
+      d_push  = 1'b0;
+    end
+
+    // A set that needed correction is written back alone and the pass is tried
+    // again
     if (p3_retry && p3_class != C_BIRSP) begin
       d_pass             = 1'b0;
       d_rsp              = 1'b0;

@@ -247,6 +247,20 @@ module msc_tag_pipe (
                                           next_state[50:38], bank_data[64*w +: 38]};
   end
 
+  // Compare on the word as read. A set that needs any correction is written
+  // back corrected and its pass is tried again, so a clean read decides.
+  logic [3:0] raw_match;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      if (p2_forced) begin
+        raw_match[w] = p2_way == 2'(w);
+      end else begin
+        raw_match[w] = bank_data[64*w +: 35] == p2_tag && bank_data[64*w + 38] && !bank_data[64*w + 42];
+      end
+    end
+  end
+
   // Pseudo-LRU bits of every set
   logic [2:0] plru [256];
   logic [2:0] plru_read;
@@ -260,9 +274,6 @@ module msc_tag_pipe (
   logic        r3_access;
   logic [1:0]  r3_bank;
   logic [5:0]  r3_set;
-  logic [34:0] r3_tag;
-  logic        r3_forced;
-  logic [1:0]  r3_way;
   logic [3:0]  r3_reserved;
   logic [2:0]  r3_plru;
   logic [63:0] r3_corr [4];
@@ -278,22 +289,24 @@ module msc_tag_pipe (
   logic [3:0]  r3_touch;
   logic [3:0]  r3_single;
   logic [3:0]  r3_double;
-  logic        r3_fresh;
+  logic [3:0]  r3_match;
+  logic        r3_retry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r3_access <= 1'b0;
+      r3_match  <= '0;
+      r3_retry  <= 1'b0;
     end else begin
       r3_access <= p2_access;
+      r3_match  <= p2_access ? raw_match : 4'd0;
+      r3_retry  <= p2_access && !fresh_class && (way_single | way_double) != 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     r3_bank       <= p2_bank;
     r3_set        <= p2_set;
-    r3_tag        <= p2_tag;
-    r3_forced     <= p2_forced;
-    r3_way        <= p2_way;
     r3_reserved   <= p2_reserved;
     r3_plru       <= plru_read;
     r3_write      <= upd_write;
@@ -302,7 +315,6 @@ module msc_tag_pipe (
     r3_touch      <= upd_touch;
     r3_single     <= way_single;
     r3_double     <= way_double;
-    r3_fresh      <= fresh_class;
     for (int w = 0; w < 4; w++) begin
       r3_corr[w]       <= corr_code[w];
       r3_upd[w]        <= upd_code[w];
@@ -318,31 +330,25 @@ module msc_tag_pipe (
   // P3: compare and tag write through the 3.5 register
   // ---------------------------------------------------------------------------
 
-  logic [3:0] match;
   logic [1:0] target;
+  logic [3:0] update_way;
   logic       any_error;
   logic       update;
 
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      if (r3_forced) begin
-        match[w] = r3_way == 2'(w);
-      end else begin
-        match[w] = r3_corr[w][34:0] == r3_tag && r3_corr[w][38] && !r3_corr[w][42];
-      end
-    end
     target = '0;
     for (int w = 3; w >= 0; w--) begin
-      if (match[w]) begin
+      if (r3_match[w]) begin
         target = 2'(w);
       end
     end
   end
 
-  assign p3_hit      = r3_access && match != 4'd0;
-  assign p3_retry    = p3_hit && !r3_fresh && (r3_single[target] || r3_double[target]);
+  assign update_way  = r3_match & r3_write & {4{!r3_retry}};
+  assign update      = update_way != 4'd0;
+  assign p3_hit      = r3_match != 4'd0;
+  assign p3_retry    = r3_retry;
   assign any_error   = (r3_single | r3_double) != 4'd0;
-  assign update      = p3_hit && r3_write[target] && !p3_retry;
   assign inject_used = update && inject_arm;
 
   assign write_enable = r3_access && (update || any_error);
@@ -351,7 +357,7 @@ module msc_tag_pipe (
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      if (update && target == 2'(w)) begin
+      if (update_way[w]) begin
         write_data[64*w +: 64] = r3_upd[w] ^ {(inject_arm ? inject_bits : 7'd0), 57'd0};
       end else begin
         write_data[64*w +: 64] = r3_corr[w];
@@ -428,7 +434,7 @@ module msc_tag_pipe (
       for (int s = 0; s < 256; s++) begin
         plru[s] <= '0;
       end
-    end else if (p3_hit && r3_touch[target]) begin
+    end else if (p3_hit && r3_touch[target] && !r3_retry) begin
       plru[{r3_bank, r3_set}] <= plru_next;
     end
   end
