@@ -205,7 +205,6 @@ module msc_core (
   logic         peek_gen;
   logic [7:0]   peek_out;
   logic         look_hit;
-  logic         look_victim;
   logic         look_fill_requested;
   logic         look_full;
   logic [4:0]   free_count;
@@ -701,8 +700,6 @@ module msc_core (
         end else if (look_hit) begin
           merge_valid = !look_full;
           d_pass      = merge_valid;
-        end else if (look_victim) begin
-          d_pass = 1'b0;
         end else if (p3_set_failed) begin
           d_error_rsp = 1'b1;
         end else if (p3_victim_found) begin
@@ -734,7 +731,7 @@ module msc_core (
           d_pass           = 1'b0;
         end else if (p3_hit) begin
           d_pass = 1'b0;
-        end else if ((look_hit && look_fill_requested) || look_victim) begin
+        end else if (look_hit && look_fill_requested) begin
           d_pass = 1'b0;
         end else if (p3_set_failed && !look_hit) begin
           d_error_rsp = 1'b1;
@@ -908,7 +905,6 @@ module msc_core (
     .peek_out            (peek_out),
     .look_line           (p3_local),
     .look_hit            (look_hit),
-    .look_victim         (look_victim),
     .look_fill_requested (look_fill_requested),
     .look_full           (look_full),
     .free_count          (free_count),

@@ -29,7 +29,6 @@ module msc_miss_table #(
   // P3 merge loop lookup
   input  logic [42:0]          look_line,
   output logic                 look_hit,
-  output logic                 look_victim,
   output logic                 look_fill_requested,
   output logic                 look_full,
   output logic [4:0]           free_count,
@@ -141,14 +140,14 @@ module msc_miss_table #(
   assign peek_gen        = gen[peek_entry];
   assign peek_out        = snoop_out[peek_entry];
 
-  // Merge loop compare
+  // Merge loop compare. A victim under eviction stays valid in its way until
+  // the allocation pass, so a request for it hits a reserved way and needs no
+  // compare here.
   logic [ENTRIES-1:0] line_match;
-  logic [ENTRIES-1:0] victim_match;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      line_match[e]   = valid[e] && line[e] == look_line;
-      victim_match[e] = valid[e] && evict[e] && {victim_tag[e], line[e][7:0]} == look_line;
+      line_match[e] = valid[e] && line[e] == look_line;
     end
   end
 
@@ -162,7 +161,6 @@ module msc_miss_table #(
   end
 
   assign look_hit    = |line_match;
-  assign look_victim = |victim_match;
 
   always_comb begin
     look_fill_requested = 1'b0;
