@@ -10,7 +10,7 @@
 // A reset of either side empties both. Each side shows the other a two-bit
 // state that changes one bit at a time: run 10, flush 00, clear 01, start 11.
 // A side leaves run on its own reset or when it sees the other side in flush.
-// It clears its pointer only in flush, after FLUSH_CYCLES cycles there and
+// It clears its pointer only in flush, after eight cycles there and
 // with the other side seen down, and it starts again once its own reset is
 // released and the other side is no longer seen in flush. The wait in flush
 // covers a far side that came up from a view of this side taken just before

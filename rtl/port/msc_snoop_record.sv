@@ -1,0 +1,219 @@
+// ============================================================================
+// msc_snoop_record.sv  Outstanding snoops of the head by BITag
+// ============================================================================
+
+module msc_snoop_record
+  import msc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        live,
+  input  logic [20:0] tick_period,
+
+  // Snoops from the core
+  input  logic        snoop_valid,
+  input  logic [2:0]  snoop_opcode,
+  input  logic [4:0]  snoop_bitag,
+  input  logic [45:0] snoop_addr,
+  output logic        snoop_push,
+  output logic [53:0] snoop_push_data,
+  input  logic        snoop_push_ready,
+
+  // BIRsp from the head
+  input  logic        birsp_valid,
+  output logic        birsp_pop,
+  input  logic [11:0] birsp_data,
+  input  logic        wb_remove,
+
+  // Answers to the core
+  output logic        answer_valid,
+  input  logic        answer_take,
+  output logic [2:0]  answer_opcode,
+  output logic [4:0]  answer_bitag,
+
+  output logic        snoop_credit,
+  output logic        unmatched,
+  output logic        timeout_disable,
+  output logic        stat_timeout
+);
+
+  localparam int         TIMEOUT_TICKS = 9;
+  localparam logic [3:0] AGE_LIMIT     = 4'(TIMEOUT_TICKS);
+
+  logic [ENTRIES-1:0] record_valid;
+  logic [ENTRIES-1:0] record_generation;
+  logic [ENTRIES-1:0] record_pending;
+  logic [ENTRIES-1:0] record_owed;
+  logic [3:0]         record_age [ENTRIES];
+
+  // ==========================================================================
+  // Time-out ticks
+  // ==========================================================================
+
+  logic [20:0] tick_count;
+  logic        tick;
+
+  assign tick = tick_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+    end else if (tick) begin
+      tick_count <= (tick_period == '0) ? '0 : tick_period - 1'b1;
+    end else begin
+      tick_count <= tick_count - 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // BIRsp stage
+  // ==========================================================================
+
+  logic       stage_valid;
+  logic [2:0] stage_opcode;
+  logic       stage_bad;
+  logic [4:0] stage_bitag;
+  logic [2:0] stage_wb_lines;
+  logic [2:0] wb_removed;
+  logic       stage_wb_done;
+  logic [3:0] stage_entry;
+  logic       stage_match;
+  logic       stage_done;
+
+  // Snoop write-back lines taken by the core
+  always_ff @(posedge clk) begin
+    if (!rst_n || !live) begin
+      wb_removed <= '0;
+    end else if (wb_remove) begin
+      wb_removed <= wb_removed + 1'b1;
+    end
+  end
+
+  // Write-back lines pushed before this BIRsp number at most one more than
+  // those already taken, so one behind means wait.
+  assign stage_wb_done = (stage_wb_lines - wb_removed) != 3'd1;
+  assign stage_entry   = stage_bitag[3:0];
+  assign stage_match   = ~stage_bad
+                       & record_valid[stage_entry]
+                       & ~record_pending[stage_entry]
+                       & (record_generation[stage_entry] == stage_bitag[4]);
+
+  // ==========================================================================
+  // Answers
+  // ==========================================================================
+
+  logic       synth_any;
+  logic [3:0] synth_entry;
+  logic       synth_take;
+  logic       stage_take;
+
+  always_comb begin
+    synth_entry = '0;
+    for (int i = ENTRIES-1; i >= 0; i--) begin
+      if (record_pending[i]) begin
+        synth_entry = 4'(i);
+      end
+    end
+  end
+
+  assign synth_any     = |record_pending;
+  assign answer_valid  = synth_any | (stage_valid & stage_wb_done & stage_match);
+  assign answer_opcode = synth_any ? BIRSP_I : stage_opcode;
+  assign answer_bitag  = synth_any ? {record_generation[synth_entry], synth_entry} : stage_bitag;
+  assign synth_take    = answer_take & synth_any;
+  assign stage_take    = answer_take & ~synth_any;
+  assign stage_done    = stage_valid & stage_wb_done & (~stage_match | stage_take);
+  assign birsp_pop     = birsp_valid & (~stage_valid | stage_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !live) begin
+      stage_valid <= 1'b0;
+    end else if (!stage_valid || stage_done) begin
+      stage_valid <= birsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (birsp_pop) begin
+      {stage_opcode, stage_bad, stage_bitag, stage_wb_lines} <= birsp_data;
+    end
+  end
+
+  // ==========================================================================
+  // Record
+  // ==========================================================================
+
+  logic [3:0]         cleared_entry;
+  logic               cleared;
+  logic [ENTRIES-1:0] timeout_now;
+
+  assign snoop_push      = snoop_valid & live;
+  assign snoop_push_data = {snoop_opcode, snoop_bitag, snoop_addr};
+  assign cleared         = synth_take | (stage_take & stage_valid & stage_wb_done & stage_match);
+  assign cleared_entry   = synth_any ? synth_entry : stage_entry;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      timeout_now[i] = live & record_valid[i] & ~record_pending[i] & (record_age[i] == AGE_LIMIT);
+    end
+  end
+
+  // A snoop that cannot be queued to the head, because the head is in reset,
+  // is answered by the partition at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid   <= '0;
+      record_pending <= '0;
+      record_owed    <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (snoop_valid && snoop_bitag[3:0] == 4'(i)) begin
+          record_valid[i]   <= 1'b1;
+          record_pending[i] <= ~live | ~snoop_push_ready;
+          record_owed[i]    <= live;
+        end else if (cleared && cleared_entry == 4'(i)) begin
+          record_valid[i]   <= 1'b0;
+          record_pending[i] <= 1'b0;
+          record_owed[i]    <= 1'b0;
+        end else if (!live && record_valid[i]) begin
+          record_pending[i] <= 1'b1;
+          record_owed[i]    <= 1'b0;
+        end else if (timeout_now[i]) begin
+          record_pending[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (snoop_valid && snoop_bitag[3:0] == 4'(i)) begin
+        record_generation[i] <= snoop_bitag[4];
+        record_age[i]        <= '0;
+      end else if (tick && record_valid[i] && !record_pending[i] && record_age[i] != AGE_LIMIT) begin
+        record_age[i] <= record_age[i] + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_credit    <= 1'b0;
+      unmatched       <= 1'b0;
+      timeout_disable <= 1'b0;
+      stat_timeout    <= 1'b0;
+    end else begin
+      snoop_credit    <= cleared & record_owed[cleared_entry];
+      unmatched       <= stage_valid & stage_wb_done & ~stage_match;
+      timeout_disable <= |timeout_now;
+      if (|timeout_now) begin
+        stat_timeout <= 1'b1;
+      end
+    end
+  end
+
+endmodule
