@@ -99,3 +99,84 @@ reason = "held by the tester for the whole of each mode"
 what   = "constant_output"
 names  = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awid", "axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "fixed by the line size: two 256-bit beats, INCR, write ID 0"
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# Assumed package: flip-chip bumps on a 50 um array over the die, VDD and
+# VSS in alternate columns (each rail's bumps 100 um apart across, 50 um
+# along), each bump centred on an M9 strap of its rail. A 16 um pad is
+# three points on that strap. The points follow the current outline and
+# are rewritten by the grid stage into build/msc_top/power_sources.toml.
+[power]
+sources.VDD = [
+  ["M9", 30.960, 19.000], ["M9", 30.960, 25.000], ["M9", 30.960, 31.000], ["M9", 30.960, 69.000],
+  ["M9", 30.960, 75.000], ["M9", 30.960, 81.000], ["M9", 30.960, 119.000], ["M9", 30.960, 125.000],
+  ["M9", 30.960, 131.000], ["M9", 30.960, 169.000], ["M9", 30.960, 175.000], ["M9", 30.960, 181.000],
+  ["M9", 30.960, 219.000], ["M9", 30.960, 225.000], ["M9", 30.960, 231.000], ["M9", 30.960, 269.000],
+  ["M9", 30.960, 275.000], ["M9", 30.960, 281.000], ["M9", 30.960, 319.000], ["M9", 30.960, 325.000],
+  ["M9", 30.960, 331.000], 
+  ["M9", 117.360, 19.000], ["M9", 117.360, 25.000], ["M9", 117.360, 31.000], ["M9", 117.360, 69.000],
+  ["M9", 117.360, 75.000], ["M9", 117.360, 81.000], ["M9", 117.360, 119.000], ["M9", 117.360, 125.000],
+  ["M9", 117.360, 131.000], ["M9", 117.360, 169.000], ["M9", 117.360, 175.000], ["M9", 117.360, 181.000],
+  ["M9", 117.360, 219.000], ["M9", 117.360, 225.000], ["M9", 117.360, 231.000], ["M9", 117.360, 269.000],
+  ["M9", 117.360, 275.000], ["M9", 117.360, 281.000], ["M9", 117.360, 319.000], ["M9", 117.360, 325.000],
+  ["M9", 117.360, 331.000], 
+  ["M9", 225.360, 19.000], ["M9", 225.360, 25.000], ["M9", 225.360, 31.000], ["M9", 225.360, 69.000],
+  ["M9", 225.360, 75.000], ["M9", 225.360, 81.000], ["M9", 225.360, 119.000], ["M9", 225.360, 125.000],
+  ["M9", 225.360, 131.000], ["M9", 225.360, 169.000], ["M9", 225.360, 175.000], ["M9", 225.360, 181.000],
+  ["M9", 225.360, 219.000], ["M9", 225.360, 225.000], ["M9", 225.360, 231.000], ["M9", 225.360, 269.000],
+  ["M9", 225.360, 275.000], ["M9", 225.360, 281.000], ["M9", 225.360, 319.000], ["M9", 225.360, 325.000],
+  ["M9", 225.360, 331.000], 
+  ["M9", 333.360, 19.000], ["M9", 333.360, 25.000], ["M9", 333.360, 31.000], ["M9", 333.360, 69.000],
+  ["M9", 333.360, 75.000], ["M9", 333.360, 81.000], ["M9", 333.360, 119.000], ["M9", 333.360, 125.000],
+  ["M9", 333.360, 131.000], ["M9", 333.360, 169.000], ["M9", 333.360, 175.000], ["M9", 333.360, 181.000],
+  ["M9", 333.360, 219.000], ["M9", 333.360, 225.000], ["M9", 333.360, 231.000], ["M9", 333.360, 269.000],
+  ["M9", 333.360, 275.000], ["M9", 333.360, 281.000], ["M9", 333.360, 319.000], ["M9", 333.360, 325.000],
+  ["M9", 333.360, 331.000], 
+  ["M9", 419.760, 19.000], ["M9", 419.760, 25.000], ["M9", 419.760, 31.000], ["M9", 419.760, 69.000],
+  ["M9", 419.760, 75.000], ["M9", 419.760, 81.000], ["M9", 419.760, 119.000], ["M9", 419.760, 125.000],
+  ["M9", 419.760, 131.000], ["M9", 419.760, 169.000], ["M9", 419.760, 175.000], ["M9", 419.760, 181.000],
+  ["M9", 419.760, 219.000], ["M9", 419.760, 225.000], ["M9", 419.760, 231.000], ["M9", 419.760, 269.000],
+  ["M9", 419.760, 275.000], ["M9", 419.760, 281.000], ["M9", 419.760, 319.000], ["M9", 419.760, 325.000],
+  ["M9", 419.760, 331.000], 
+  ["M9", 527.760, 19.000], ["M9", 527.760, 25.000], ["M9", 527.760, 31.000], ["M9", 527.760, 69.000],
+  ["M9", 527.760, 75.000], ["M9", 527.760, 81.000], ["M9", 527.760, 119.000], ["M9", 527.760, 125.000],
+  ["M9", 527.760, 131.000], ["M9", 527.760, 169.000], ["M9", 527.760, 175.000], ["M9", 527.760, 181.000],
+  ["M9", 527.760, 219.000], ["M9", 527.760, 225.000], ["M9", 527.760, 231.000], ["M9", 527.760, 269.000],
+  ["M9", 527.760, 275.000], ["M9", 527.760, 281.000], ["M9", 527.760, 319.000], ["M9", 527.760, 325.000],
+  ["M9", 527.760, 331.000], 
+]
+sources.VSS = [
+  ["M9", 70.960, 19.000], ["M9", 70.960, 25.000], ["M9", 70.960, 31.000], ["M9", 70.960, 69.000],
+  ["M9", 70.960, 75.000], ["M9", 70.960, 81.000], ["M9", 70.960, 119.000], ["M9", 70.960, 125.000],
+  ["M9", 70.960, 131.000], ["M9", 70.960, 169.000], ["M9", 70.960, 175.000], ["M9", 70.960, 181.000],
+  ["M9", 70.960, 219.000], ["M9", 70.960, 225.000], ["M9", 70.960, 231.000], ["M9", 70.960, 269.000],
+  ["M9", 70.960, 275.000], ["M9", 70.960, 281.000], ["M9", 70.960, 319.000], ["M9", 70.960, 325.000],
+  ["M9", 70.960, 331.000], 
+  ["M9", 178.960, 19.000], ["M9", 178.960, 25.000], ["M9", 178.960, 31.000], ["M9", 178.960, 69.000],
+  ["M9", 178.960, 75.000], ["M9", 178.960, 81.000], ["M9", 178.960, 119.000], ["M9", 178.960, 125.000],
+  ["M9", 178.960, 131.000], ["M9", 178.960, 169.000], ["M9", 178.960, 175.000], ["M9", 178.960, 181.000],
+  ["M9", 178.960, 219.000], ["M9", 178.960, 225.000], ["M9", 178.960, 231.000], ["M9", 178.960, 269.000],
+  ["M9", 178.960, 275.000], ["M9", 178.960, 281.000], ["M9", 178.960, 319.000], ["M9", 178.960, 325.000],
+  ["M9", 178.960, 331.000], 
+  ["M9", 265.360, 19.000], ["M9", 265.360, 25.000], ["M9", 265.360, 31.000], ["M9", 265.360, 69.000],
+  ["M9", 265.360, 75.000], ["M9", 265.360, 81.000], ["M9", 265.360, 119.000], ["M9", 265.360, 125.000],
+  ["M9", 265.360, 131.000], ["M9", 265.360, 169.000], ["M9", 265.360, 175.000], ["M9", 265.360, 181.000],
+  ["M9", 265.360, 219.000], ["M9", 265.360, 225.000], ["M9", 265.360, 231.000], ["M9", 265.360, 269.000],
+  ["M9", 265.360, 275.000], ["M9", 265.360, 281.000], ["M9", 265.360, 319.000], ["M9", 265.360, 325.000],
+  ["M9", 265.360, 331.000], 
+  ["M9", 373.360, 19.000], ["M9", 373.360, 25.000], ["M9", 373.360, 31.000], ["M9", 373.360, 69.000],
+  ["M9", 373.360, 75.000], ["M9", 373.360, 81.000], ["M9", 373.360, 119.000], ["M9", 373.360, 125.000],
+  ["M9", 373.360, 131.000], ["M9", 373.360, 169.000], ["M9", 373.360, 175.000], ["M9", 373.360, 181.000],
+  ["M9", 373.360, 219.000], ["M9", 373.360, 225.000], ["M9", 373.360, 231.000], ["M9", 373.360, 269.000],
+  ["M9", 373.360, 275.000], ["M9", 373.360, 281.000], ["M9", 373.360, 319.000], ["M9", 373.360, 325.000],
+  ["M9", 373.360, 331.000], 
+  ["M9", 481.360, 19.000], ["M9", 481.360, 25.000], ["M9", 481.360, 31.000], ["M9", 481.360, 69.000],
+  ["M9", 481.360, 75.000], ["M9", 481.360, 81.000], ["M9", 481.360, 119.000], ["M9", 481.360, 125.000],
+  ["M9", 481.360, 131.000], ["M9", 481.360, 169.000], ["M9", 481.360, 175.000], ["M9", 481.360, 181.000],
+  ["M9", 481.360, 219.000], ["M9", 481.360, 225.000], ["M9", 481.360, 231.000], ["M9", 481.360, 269.000],
+  ["M9", 481.360, 275.000], ["M9", 481.360, 281.000], ["M9", 481.360, 319.000], ["M9", 481.360, 325.000],
+  ["M9", 481.360, 331.000], 
+]

@@ -80,6 +80,12 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/msc_top/place.tcl $(TOP_SD
 	  || { tail -20 $(TOP_LOGS)/4_place.log; exit 1; }
 	@grep -E '^(placement|congestion|clock|stage|utilization)' $(TOP_LOGS)/4_place.log
 
+# Trial global route for the congestion picture, not a stage of the flow
+top-congestion: $(TOP_BUILD)/4_place.odb | $(KIT_LIBS_SS)
+	$(OPENROAD_RUN) flow/msc_top/congestion.tcl > $(TOP_LOGS)/5_congestion.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/5_congestion.log; exit 1; }
+	@grep -E '^(clock|stage)|Total|M[2-7] ' $(TOP_LOGS)/5_congestion.log
+
 top-abstract:  $(TOP_VIEWS)
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -96,4 +102,4 @@ early-top: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/msc_top.toml --early $(TOP_BUILD)/1_synth.v > $(TOP_LOGS)/early.log 2>&1; \
 	  status=$$?; tail -3 $(TOP_LOGS)/early.log; exit $$status
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place early-top
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-congestion early-top
