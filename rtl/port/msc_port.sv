@@ -434,7 +434,7 @@ module msc_port
   logic         enable;
   logic [45:0]  base;
   logic [45:0]  limit;
-  logic [20:0]  tick_period;
+  logic [20:0]  tick_last;
   logic         timeout_disable;
   logic         stat_timeout;
   logic         unmatched;
@@ -463,7 +463,7 @@ module msc_port
     .enable          (enable),
     .base            (base),
     .limit           (limit),
-    .tick_period     (tick_period)
+    .tick_last       (tick_last)
   );
 
   // Configuration packets are left unchecked here, and the top marks those
@@ -504,7 +504,7 @@ module msc_port
     .clk              (c_clk),
     .rst_n            (c_rst_n),
     .live             (c_live_n),
-    .tick_period      (tick_period),
+    .tick_last        (tick_last),
     .snoop_valid      (c_bisnp_valid),
     .snoop_opcode     (c_bisnp_opcode),
     .snoop_bitag      (c_bisnp_bitag),

@@ -14,7 +14,7 @@ module msc_port_regs
   output logic        enable,
   output logic [45:0] base,
   output logic [45:0] limit,
-  output logic [20:0] tick_period
+  output logic [20:0] tick_last
 );
 
   logic [23:0] snoop_timeout;
@@ -43,12 +43,15 @@ module msc_port_regs
     end
   end
 
-  // The time-out is counted in ticks of one eighth of it, rounded up
+  // The time-out is counted in ticks of one eighth of it, rounded up, and
+  // a tick is the cycle where the tick counter reaches tick_last.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tick_period <= 21'h002000;
+      tick_last <= 21'h001FFF;
+    end else if (snoop_timeout == '0) begin
+      tick_last <= '0;
     end else begin
-      tick_period <= 21'((25'(snoop_timeout) + 25'd7) >> 3);
+      tick_last <= 21'((snoop_timeout - 1'b1) >> 3);
     end
   end
 

@@ -8,7 +8,7 @@ module msc_snoop_record
   input  logic        clk,
   input  logic        rst_n,
   input  logic        live,
-  input  logic [20:0] tick_period,
+  input  logic [20:0] tick_last,
 
   // Snoops from the core
   input  logic        snoop_valid,
@@ -53,15 +53,14 @@ module msc_snoop_record
   logic [20:0] tick_count;
   logic        tick;
 
-  assign tick = tick_count == '0;
+  // Counting up lets a shorter time-out take effect at once
+  assign tick = tick_count >= tick_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || tick) begin
       tick_count <= '0;
-    end else if (tick) begin
-      tick_count <= (tick_period == '0) ? '0 : tick_period - 1'b1;
     end else begin
-      tick_count <= tick_count - 1'b1;
+      tick_count <= tick_count + 1'b1;
     end
   end
 
