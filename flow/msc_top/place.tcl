@@ -28,6 +28,15 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 kit_stage_time global_placement $place_start
 
 # ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+set place_start [clock milliseconds]
+estimate_parasitics -placement
+repair_design
+kit_stage_time repair_design $place_start
+
+# ----------------------------------------------------------------------------
 # Feed-through fence
 # ----------------------------------------------------------------------------
 
@@ -76,8 +85,10 @@ foreach inst [$block getInsts] {
 puts "placement: $fenced cells of $ft_prefix fenced into the feed-through strip"
 
 # Global placement bunches the two stages at the south and north pins.
-# They are spread along the strip in their global order, four abreast,
-# before legalization.
+# In their global order, the southern half of the cells is spread over the
+# strip's south end and the northern half over its north end, four abreast,
+# so the port paths stay short and the full cycle between the stages
+# crosses the die.
 set box [lindex [$region getBoundaries] 0]
 set strip_x0 [$box xMin]
 set strip_y0 [$box yMin]
@@ -88,10 +99,16 @@ foreach inst [$group getInsts] {
   lappend order [list [lindex [$inst getLocation] 1] $inst]
 }
 set count [llength $order]
+set half [expr {$count / 2}]
+set end_span [expr {round($strip_end_um * [$block getDbUnitsPerMicron])}]
 set rank 0
 foreach pair [lsort -integer -index 0 $order] {
   set inst [lindex $pair 1]
-  set y [expr {$strip_y0 + int(double($rank) / $count * ($strip_h - 1000))}]
+  if {$rank < $half} {
+    set y [expr {$strip_y0 + int(double($rank) / $half * $end_span)}]
+  } else {
+    set y [expr {$strip_y0 + $strip_h - $end_span + int(double($rank - $half) / $half * ($end_span - 1000))}]
+  }
   $inst setLocation [expr {$strip_x0 + ($rank % 4) * $lane}] $y
   incr rank
 }

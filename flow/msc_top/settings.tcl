@@ -68,6 +68,7 @@ set m9_width_um        1.6
 set tap_distance_um    25
 set place_density      0.60
 set port_buffer        BUFx2_ASAP7_75t_L
+set strip_end_um       70.0
 
 # ----------------------------------------------------------------------------
 # Routing
