@@ -124,6 +124,13 @@ module msc_arbiter (
 
   assign wb_ok = wb_avail != 6'd0;
 
+  // Both outcomes of the grant are summed ahead of it
+  logic [5:0] wb_avail_kept;
+  logic [5:0] wb_avail_taken;
+
+  assign wb_avail_kept  = wb_avail + 6'(wb_credit) + 6'(wb_release);
+  assign wb_avail_taken = wb_avail_kept - 6'd1;
+
   // Candidate entry of the miss table
   logic       cand_valid;
   logic [3:0] cand_entry;
@@ -148,12 +155,20 @@ module msc_arbiter (
 
   logic [32:0] eligible;
   logic [7:0]  part_cfg;
+  logic [1:0]  stream_bank [33];
+  logic [7:0]  req_read;
 
   always_comb begin
     eligible = '0;
     for (int p = 0; p < 8; p++) begin
       logic [3:0] ndr_free;
       logic [2:0] drs_free;
+      logic       ndr_used;
+      logic       drs_used;
+      logic       ndr_one;
+      logic       ndr_two;
+      logic       ndr_three;
+      logic       drs_one;
       logic       same_part;
       logic       read_type;
       logic [1:0] req_bank;
@@ -162,30 +177,44 @@ module msc_arbiter (
       logic [1:0] birsp_bank;
       logic [3:0] birsp_entry;
 
+      // The grant of last cycle is not yet in the column's counts
       same_part   = hist1_valid && hist1_part == 3'(p);
-      ndr_free    = col_ndr_free[4*p +: 4] - 4'(same_part && hist1_ndr);
-      drs_free    = col_drs_free[3*p +: 3] - 3'(same_part && hist1_drs);
+      ndr_free    = col_ndr_free[4*p +: 4];
+      drs_free    = col_drs_free[3*p +: 3];
+      ndr_used    = same_part && hist1_ndr;
+      drs_used    = same_part && hist1_drs;
+      ndr_one     = ndr_used ? ndr_free >= 4'd2 : ndr_free != 4'd0;
+      ndr_two     = ndr_used ? ndr_free >= 4'd3 : ndr_free >= 4'd2;
+      ndr_three   = ndr_used ? ndr_free >= 4'd4 : ndr_free >= 4'd3;
+      drs_one     = drs_used ? drs_free >= 3'd2 : drs_free != 3'd0;
       part_cfg[p] = p == 0 && col_req_addr[46*p + 40 +: 6] == 6'h3F;
       read_type   = drs_opcode(col_req_opcode[4*p +: 4], part_cfg[p]);
+      req_read[p] = read_type;
       req_bank    = bank_of(col_req_addr[46*p +: 2], col_req_addr[46*p + 3 +: 2], slice_below);
       rwd_bank    = bank_of(col_rwd_addr[46*p +: 2], col_rwd_addr[46*p + 3 +: 2], slice_below);
       wb_bank     = bank_of(col_wb_addr[46*p +: 2], col_wb_addr[46*p + 3 +: 2], slice_below);
       birsp_entry = col_birsp_bitag[5*p +: 4];
       birsp_bank  = entry_line[43*birsp_entry +: 2];
 
+      stream_bank[4*p + 0] = req_bank;
+      stream_bank[4*p + 1] = rwd_bank;
+      stream_bank[4*p + 2] = wb_bank;
+      stream_bank[4*p + 3] = birsp_bank;
+
       eligible[4*p + 0] = col_req_valid[p] && !col_head_rst[p] && bank_free[req_bank]
-                       && ndr_free >= 4'd3 && (!read_type || drs_free != 3'd0)
+                       && ndr_three && (!read_type || drs_one)
                        && table_room_req
                        && !(same_part && hist1_valid && p1_source == SRC_REQ);
       eligible[4*p + 1] = col_rwd_valid[p] && !col_head_rst[p] && bank_free[rwd_bank]
-                       && ndr_free >= 4'd2 && wb_ok && table_room_write
+                       && ndr_two && wb_ok && table_room_write
                        && !(same_part && hist1_write) && !hist1_push;
       eligible[4*p + 2] = col_wb_valid[p] && !col_head_rst[p] && bank_free[wb_bank]
-                       && ndr_free != 4'd0 && wb_ok
+                       && ndr_one && wb_ok
                        && !(same_part && hist1_write) && !hist1_push;
       eligible[4*p + 3] = col_birsp_valid[p] && !col_head_rst[p] && bank_free[birsp_bank]
                        && !(same_part && hist1_valid && p1_source == SRC_BIRSP);
     end
+    stream_bank[32] = cand_bank;
     eligible[32] = cand_valid && bank_free[cand_bank]
                 && !(cand_kind == KIND_FILL && hist1_fill)
                 && !(cand_kind == KIND_ALLOC && (!wb_ok || hist1_push));
@@ -198,29 +227,34 @@ module msc_arbiter (
   // Round robin
   // ---------------------------------------------------------------------------
 
-  logic [5:0]  last;
+  // Bits above each set bit, as a prefix OR in log depth
+  function automatic logic [32:0] above_of(input logic [32:0] vector);
+    logic [32:0] result;
+    result = vector << 1;
+    for (int shift = 1; shift < 33; shift = 2 * shift) begin
+      result = result | (result << shift);
+    end
+    return result;
+  endfunction
+
   logic [32:0] above;
   logic [32:0] upper;
+  logic [32:0] grant;
   logic [5:0]  winner;
   logic        any;
 
   always_comb begin
-    for (int r = 0; r < 33; r++) begin
-      above[r] = 6'(r) > last;
+    upper = eligible & above;
+    if (upper != 33'd0) begin
+      grant = upper & ~above_of(upper);
+    end else begin
+      grant = eligible & ~above_of(eligible);
     end
-    upper  = eligible & above;
     winner = '0;
-    for (int r = 32; r >= 0; r--) begin
-      if (eligible[r]) begin
-        winner = 6'(r);
-      end
+    for (int r = 0; r < 33; r++) begin
+      winner = winner | (grant[r] ? 6'(r) : 6'd0);
     end
-    for (int r = 32; r >= 0; r--) begin
-      if (upper[r]) begin
-        winner = 6'(r);
-      end
-    end
-    any = |eligible;
+    any = eligible != 33'd0;
   end
 
   // ---------------------------------------------------------------------------
@@ -263,7 +297,7 @@ module msc_arbiter (
     next_cfg     = 1'b0;
     next_entry   = '0;
     next_gen     = 1'b0;
-    next_bank    = cand_bank;
+    next_bank    = stream_bank[winner];
     next_source  = SRC_INT;
     if (!sel_internal) begin
       next_source = {1'b0, sel_stream};
@@ -298,13 +332,12 @@ module msc_arbiter (
           next_gen    = col_birsp_bitag[5*sel_part + 4];
         end
       endcase
-      next_bank = next_source == SRC_BIRSP ? entry_line[43*next_entry +: 2] : bank_of(next_addr[1:0], next_addr[4:3], slice_below);
     end else begin
       next_entry = cand_entry;
     end
     next_alloc = !sel_internal && (sel_stream == 2'd0 || sel_stream == 2'd1);
     next_push  = sel_internal ? cand_kind == KIND_ALLOC : (sel_stream == 2'd1 || sel_stream == 2'd2);
-    next_drs   = !sel_internal && sel_stream == 2'd0 && drs_opcode(next_opcode, next_cfg);
+    next_drs   = !sel_internal && sel_stream == 2'd0 && req_read[sel_part];
     next_ndr   = !sel_internal && sel_stream != 2'd3 && !next_drs;
   end
 
@@ -315,7 +348,7 @@ module msc_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_valid    <= 1'b0;
-      last        <= '0;
+      above       <= '0;
       hist1_valid <= 1'b0;
       hist1_alloc <= 1'b0;
       hist1_push  <= 1'b0;
@@ -330,7 +363,7 @@ module msc_arbiter (
     end else begin
       p1_valid    <= any;
       if (any) begin
-        last <= winner;
+        above <= above_of(grant);
       end
       hist1_valid <= any;
       hist1_alloc <= any && next_alloc;
@@ -342,7 +375,7 @@ module msc_arbiter (
       hist2_valid <= hist1_valid;
       hist2_alloc <= hist1_alloc;
       hist3_alloc <= hist2_alloc;
-      wb_avail    <= wb_avail - 6'(any && next_push) + 6'(wb_credit) + 6'(wb_release);
+      wb_avail    <= (any && next_push) ? wb_avail_taken : wb_avail_kept;
     end
   end
 
@@ -370,31 +403,43 @@ module msc_arbiter (
   // Miss table candidate, chosen a cycle ahead
   // ---------------------------------------------------------------------------
 
+  function automatic logic [15:0] above_of_16(input logic [15:0] vector);
+    logic [15:0] result;
+    result = vector << 1;
+    for (int shift = 1; shift < 16; shift = 2 * shift) begin
+      result = result | (result << shift);
+    end
+    return result;
+  endfunction
+
   logic [15:0] cand_want;
   logic [15:0] cand_above;
+  logic [15:0] cand_upper;
+  logic [15:0] cand_pick;
   logic [3:0]  cand_next;
   logic        cand_any;
 
   always_comb begin
+    // The candidate steps on whenever its bank is free, whether or not it wins
+    // this cycle, to keep the final grant out of this path
     cand_want = want;
-    if (any && sel_internal) begin
+    if (cand_valid && bank_free[cand_bank]) begin
       cand_want[cand_entry] = 1'b0;
     end
     for (int e = 0; e < 16; e++) begin
       cand_above[e] = 4'(e) > cand_entry;
     end
+    cand_upper = cand_want & cand_above;
+    if (cand_upper != 16'd0) begin
+      cand_pick = cand_upper & ~above_of_16(cand_upper);
+    end else begin
+      cand_pick = cand_want & ~above_of_16(cand_want);
+    end
     cand_next = '0;
-    for (int e = 15; e >= 0; e--) begin
-      if (cand_want[e]) begin
-        cand_next = 4'(e);
-      end
+    for (int e = 0; e < 16; e++) begin
+      cand_next = cand_next | (cand_pick[e] ? 4'(e) : 4'd0);
     end
-    for (int e = 15; e >= 0; e--) begin
-      if (cand_want[e] && cand_above[e]) begin
-        cand_next = 4'(e);
-      end
-    end
-    cand_any = |cand_want;
+    cand_any = cand_want != 16'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -41,8 +41,19 @@ module msc_bi_engine (
   end
 
   // Entry choice, rotating after the last one served
+  function automatic logic [15:0] above_of(input logic [15:0] vector);
+    logic [15:0] result;
+    result = vector << 1;
+    for (int shift = 1; shift < 16; shift = 2 * shift) begin
+      result = result | (result << shift);
+    end
+    return result;
+  endfunction
+
   logic [15:0] ready;
   logic [15:0] above;
+  logic [15:0] upper;
+  logic [15:0] chosen;
   logic [3:0]  last;
   logic [3:0]  pick;
 
@@ -51,16 +62,15 @@ module msc_bi_engine (
       ready[e] = (entry_snoop_pending[8*e +: 8] & open_heads) != 8'd0;
       above[e] = 4'(e) > last;
     end
-    pick = '0;
-    for (int e = 15; e >= 0; e--) begin
-      if (ready[e]) begin
-        pick = 4'(e);
-      end
+    upper = ready & above;
+    if (upper != 16'd0) begin
+      chosen = upper & ~above_of(upper);
+    end else begin
+      chosen = ready & ~above_of(ready);
     end
-    for (int e = 15; e >= 0; e--) begin
-      if (ready[e] && above[e]) begin
-        pick = 4'(e);
-      end
+    pick = '0;
+    for (int e = 0; e < 16; e++) begin
+      pick = pick | (chosen[e] ? 4'(e) : 4'd0);
     end
   end
 

@@ -365,7 +365,7 @@ module msc_core (
     addr_slice = '0;
     for (int i = 0; i < 44; i++) begin
       if (!slice_below[i] && (i == 0 || slice_below[i - 1])) begin
-        addr_slice = p1_addr[i +: 3];
+        addr_slice = addr_slice | p1_addr[i +: 3];
       end
     end
   end

@@ -171,13 +171,19 @@ module msc_miss_table #(
     end
   end
 
-  // Free entry for an allocation
+  // Free entry for an allocation, the lowest one
+  logic [ENTRIES-1:0] free_below;
+  logic [ENTRIES-1:0] free_pick;
+
   always_comb begin
+    free_below = ~valid << 1;
+    for (int shift = 1; shift < ENTRIES; shift = 2 * shift) begin
+      free_below = free_below | (free_below << shift);
+    end
+    free_pick   = ~valid & ~free_below;
     alloc_entry = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!valid[e]) begin
-        alloc_entry = 4'(e);
-      end
+    for (int e = 0; e < ENTRIES; e++) begin
+      alloc_entry = alloc_entry | (free_pick[e] ? 4'(e) : 4'd0);
     end
   end
 
