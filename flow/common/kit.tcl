@@ -119,6 +119,48 @@ proc kit_connect_supplies {} {
 # Cell mix
 # ----------------------------------------------------------------------------
 
+proc kit_output_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# ABC maps for delay and takes SLVT wherever it is a little faster. Cells
+# with more than margin_ps of setup slack go back to LVT, which has the same
+# footprint. Cells that then end up under half the margin return to SLVT.
+proc kit_recover_vt {margin_ps} {
+  set db [ord::get_db]
+  set swapped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $name -> stem]} {
+      continue
+    }
+    if {[kit_output_slack $inst] > $margin_ps} {
+      set lvt [$db findMaster ${stem}_ASAP7_75t_L]
+      if {$lvt ne "NULL"} {
+        lappend swapped [list $inst [$inst getMaster]]
+        $inst swapMaster $lvt
+      }
+    }
+  }
+  set restored 0
+  foreach item $swapped {
+    lassign $item inst slvt
+    if {[kit_output_slack $inst] < $margin_ps / 2.0} {
+      $inst swapMaster $slvt
+      incr restored
+    }
+  }
+  puts [format "vt recovery: %d SLVT cells with over %s ps of slack to LVT, %d of them back" \
+    [llength $swapped] $margin_ps $restored]
+}
+
 # Standard cells by threshold flavour (taps and fill left out), against the
 # specification's SLVT share of at most 28%.
 proc kit_report_cells {} {

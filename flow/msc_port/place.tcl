@@ -107,6 +107,7 @@ if {$chained != $scan_flops} {
   error "scan chains hold $chained of $scan_flops scan flops"
 }
 scan_stitch $chains $port_buffer
+kit_stage_time scan_chains $start
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement
@@ -114,9 +115,20 @@ scan_stitch $chains $port_buffer
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 kit_connect_supplies
+kit_stage_time repair $start
+
+# ----------------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+kit_report_cells
+kit_recover_vt $vt_recovery_margin_ps
+kit_stage_time vt_recovery $start
 
 estimate_parasitics -placement
 report_design_area

@@ -53,9 +53,17 @@ foreach clock [get_clocks *] {
       incr failing
     }
   }
+  # Path ends are freed by the next search, so the worst ones are written
+  # out before the hold search.
+  set lines {}
+  foreach item [lrange [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 19] {
+    set path [lindex $item 1]
+    lappend lines [format "%-5s slack %7.1f  depth %2d  %s -> %s" $name [lindex $item 0] [path_depth $path] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  dict set ranked $name $lines
   set hold_paths [find_timing_paths -path_delay min -to $clock -group_path_count 1]
   set hold [expr {[llength $hold_paths] ? [format %.1f [get_property [lindex $hold_paths 0] slack]] : "none"}]
-  dict set ranked $name [lrange [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 19]
   if {$worst eq ""} {
     puts [format "clock %-5s no endpoints" $name]
     continue
@@ -69,14 +77,8 @@ foreach clock [get_clocks *] {
 # ----------------------------------------------------------------------------
 
 set handle [open $reports/timing_$mode.txt w]
-dict for {name items} $ranked {
-  foreach item $items {
-    set path [lindex $item 1]
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    puts $handle [format "%-5s slack %7.1f  depth %2d  %s -> %s" $name \
-      [get_property $path slack] [path_depth $path] $start $end]
-  }
+dict for {name lines} $ranked {
+  puts $handle [join $lines \n]
 }
 close $handle
 puts "worst paths by clock in $reports/timing_$mode.txt"

@@ -52,6 +52,7 @@ set tap_distance_um    25
 set place_density      0.70
 set port_buffer        BUFx2_ASAP7_75t_L
 set scan_strip_um      4.0
+set vt_recovery_margin_ps 80
 
 # ----------------------------------------------------------------------------
 # Routing
