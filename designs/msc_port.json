@@ -41,6 +41,7 @@
       "tb/msc_tb_head.sv",
       "tb/msc_tb_axi.sv",
       "tb/msc_tb_ft.sv",
+      "tb/msc_tb_seq.sv",
       "tb/msc_tb_test.sv",
       "tb/msc_tb.sv",
       "models/*.sv"

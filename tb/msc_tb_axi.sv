@@ -111,7 +111,7 @@ module msc_tb_axi
       // Write address
       if (awvalid && awready) begin
         if (awid != 4'd0 || awlen != 8'd1 || awsize != 3'd5 || awburst != 2'd1 || awaddr[5:0] != 6'd0)
-          fail($sformatf("AXI AW: id %0d len %0d size %0d burst %0d addr %013h not as specified",
+          sb::fail($sformatf("AXI AW: id %0d len %0d size %0d burst %0d addr %013h not as specified",
                          awid, awlen, awsize, awburst, awaddr));
         aw_lines.push_back(longint'(awaddr[48:6]));
         writes_open[longint'(awaddr[48:6])] = writes_open.exists(longint'(awaddr[48:6])) ?
@@ -137,11 +137,11 @@ module msc_tb_axi
         bit [511:0] new_value;
         bit [63:0]  strobes;
         if (w_last[0] || !w_last[1])
-          fail("AXI W: wlast not on the second beat of a burst");
+          sb::fail("AXI W: wlast not on the second beat of a burst");
         w.line     = aw_lines.pop_front();
         new_value  = {w_data[1], w_data[0]};
         strobes    = {w_strb[1], w_strb[0]};
-        line_value = merge(dram_read(w.line), new_value, strobes);
+        line_value = sb::merge(sb::dram_read(w.line), new_value, strobes);
         dram[w.line] = line_value;
         w.resp     = 2'b00;
         if (axi_wr_error.exists(w.line)) begin
@@ -177,19 +177,19 @@ module msc_tb_axi
       if (arvalid && arready) begin
         read_t r;
         if (arlen != 8'd1 || arsize != 3'd5 || arburst != 2'd1 || araddr[5:0] != 6'd0)
-          fail($sformatf("AXI AR: len %0d size %0d burst %0d addr %013h not as specified",
+          sb::fail($sformatf("AXI AR: len %0d size %0d burst %0d addr %013h not as specified",
                          arlen, arsize, arburst, araddr));
         foreach (reads[i])
           if (reads[i].id == arid)
-            fail($sformatf("AXI AR: id %0d issued again while its fill is outstanding", arid));
+            sb::fail($sformatf("AXI AR: id %0d issued again while its fill is outstanding", arid));
         r.line = longint'(araddr[48:6]);
         if (writes_open.exists(r.line) && writes_open[r.line] > 0)
-          fail($sformatf("AXI AR: line %011h read while an older write to it has no BRESP", r.line));
+          sb::fail($sformatf("AXI AR: line %011h read while an older write to it has no BRESP", r.line));
         foreach (aw_lines[i])
           if (aw_lines[i] == r.line)
-            fail($sformatf("AXI AR: line %011h read while an older write to it has no data", r.line));
+            sb::fail($sformatf("AXI AR: line %011h read while an older write to it has no data", r.line));
         r.id      = arid;
-        r.data    = dram_read(r.line);
+        r.data    = sb::dram_read(r.line);
         r.ready_t = $realtime + latency(axi_rd_lat_min, axi_rd_lat_max) * 1.25;
         r.resp    = 2'b00;
         if (axi_rd_error.exists(r.line)) begin
@@ -214,6 +214,7 @@ module msc_tb_axi
         end else begin
           r_beat <= 1'b1;
           rdata  <= r_current.data[511:256];
+          rresp  <= 2'b00;
           rlast  <= 1'b1;
         end
       end
@@ -271,14 +272,14 @@ module msc_tb_axi
   always @(posedge mclk) begin
     if (rst_n && $realtime - mem_block_to > 10.0) begin
       if (aw_wait && (!awvalid || {awid, awaddr, awlen, awsize, awburst} != aw_hold))
-        fail("AXI AW: valid or payload changed before ready");
+        sb::fail("AXI AW: valid or payload changed before ready");
       if (w_wait && (!wvalid || {wdata, wstrb, wlast} != w_hold))
-        fail("AXI W: valid or payload changed before ready");
+        sb::fail("AXI W: valid or payload changed before ready");
       if (ar_wait && (!arvalid || {arid, araddr, arlen, arsize, arburst} != ar_hold))
-        fail("AXI AR: valid or payload changed before ready");
+        sb::fail("AXI AR: valid or payload changed before ready");
     end
     if ($realtime >= mem_block_from && $realtime <= mem_block_to && (awvalid || wvalid || arvalid))
-      fail("AXI: valid while the memory side is in reset");
+      sb::fail("AXI: valid while the memory side is in reset");
     aw_wait <= awvalid && !awready;
     aw_hold <= 64'({awid, awaddr, awlen, awsize, awburst});
     w_wait  <= wvalid && !wready;

@@ -31,7 +31,7 @@ module msc_tb_ft
     if (sent.size() > 3) begin
       void'(sent.pop_front());
       if (ft_out !== sent[0])
-        fail($sformatf("feed-through: ft_out differs from ft_in two pclk cycles earlier (bits 31:0 %08h, expected %08h)",
+        sb::fail($sformatf("feed-through: ft_out differs from ft_in two pclk cycles earlier (bits 31:0 %08h, expected %08h)",
                        ft_out[31:0], sent[0][31:0]));
       else
         checked++;

@@ -82,9 +82,9 @@ module msc_tb_head
 
   always @(posedge hclk) begin
     if (req_valid && req_ready) begin
-      if (head_blocked(HEAD))
-        fail($sformatf("head %0d: Req accepted while in reset (tag %04h)", HEAD, req_tag));
-      on_sent(HEAD, req_tag);
+      if (sb::head_blocked(HEAD))
+        sb::fail($sformatf("head %0d: Req accepted while in reset (tag %04h)", HEAD, req_tag));
+      sb::on_sent(HEAD, req_tag);
       req_valid <= 1'b0;
     end
     if (host_hold[HEAD]) begin
@@ -111,14 +111,15 @@ module msc_tb_head
 
   always @(posedge hclk) begin
     if (rwd_valid && rwd_ready) begin
-      if (head_blocked(HEAD))
-        fail($sformatf("head %0d: RwD beat accepted while in reset (tag %04h)", HEAD, rwd_tag));
+      if (sb::head_blocked(HEAD))
+        sb::fail($sformatf("head %0d: RwD beat accepted while in reset (tag %04h)", HEAD, rwd_tag));
       if (!rwd_beat) begin
-        on_sent(HEAD, rwd_tag);
+        sb::on_sent(HEAD, rwd_tag);
         rwd_beat <= 1'b1;
         rwd_data <= rwd_item.data[511:256];
         rwd_be   <= rwd_item.be[63:32];
       end else begin
+        sb::on_sent_last(HEAD, rwd_tag);
         rwd_beat  <= 1'b0;
         rwd_valid <= 1'b0;
       end
@@ -148,11 +149,11 @@ module msc_tb_head
   // ==========================================================================
 
   always @(posedge hclk) begin
-    host_tick(HEAD);
+    sb::host_tick(HEAD);
     if (birsp_valid && birsp_ready) begin
-      if (head_blocked(HEAD))
-        fail($sformatf("head %0d: BIRsp accepted while in reset", HEAD));
-      on_birsp(HEAD, birsp_opcode, birsp_bitag);
+      if (sb::head_blocked(HEAD))
+        sb::fail($sformatf("head %0d: BIRsp accepted while in reset", HEAD));
+      sb::on_birsp(HEAD, birsp_opcode, birsp_bitag);
       birsp_valid <= 1'b0;
     end
     if (host_hold[HEAD]) begin
@@ -188,10 +189,10 @@ module msc_tb_head
     bisnp_ready <= !bisnp_block[HEAD] && $urandom_range(99) >= bisnp_stall_pct[HEAD];
 
     if (ndr_valid && !ndr_shown)
-      on_present(HEAD, ndr_tag);
+      sb::on_present(HEAD, ndr_tag);
     ndr_shown <= ndr_valid && !ndr_ready;
     if (ndr_valid && ndr_ready)
-      on_response(HEAD, 1'b0, ndr_opcode, ndr_meta, ndr_tag, 1'b0, '0);
+      sb::on_response(HEAD, 1'b0, ndr_opcode, ndr_meta, ndr_tag, 1'b0, '0);
 
     if (drs_valid && drs_ready) begin
       if (!drs_beat) begin
@@ -202,14 +203,14 @@ module msc_tb_head
         drs_beat         <= 1'b1;
       end else begin
         drs_beat <= 1'b0;
-        on_response(HEAD, 1'b1, 3'b0, drs_first_meta, drs_first_tag, drs_first_poison, {drs_data, drs_low});
+        sb::on_response(HEAD, 1'b1, 3'b0, drs_first_meta, drs_first_tag, drs_first_poison, {drs_data, drs_low});
       end
     end
 
     if (bisnp_valid && bisnp_ready)
-      on_snoop(HEAD, bisnp_opcode, bisnp_bitag, bisnp_addr);
+      sb::on_snoop(HEAD, bisnp_opcode, bisnp_bitag, bisnp_addr);
 
-    if (head_recent_reset(HEAD))
+    if (sb::head_recent_reset(HEAD))
       drs_beat <= 1'b0;
   end
 
@@ -231,16 +232,16 @@ module msc_tb_head
   end
 
   always @(posedge hclk) begin
-    if (!head_recent_reset(HEAD)) begin
+    if (!sb::head_recent_reset(HEAD)) begin
       if (ndr_wait && (!ndr_valid || {ndr_opcode, ndr_meta, ndr_tag} != ndr_hold))
-        fail($sformatf("head %0d: NDR valid or payload changed before ready", HEAD));
+        sb::fail($sformatf("head %0d: NDR valid or payload changed before ready", HEAD));
       if (drs_wait && (!drs_valid || {drs_meta, drs_tag, drs_poison, drs_data} != drs_hold))
-        fail($sformatf("head %0d: DRS valid or payload changed before ready", HEAD));
+        sb::fail($sformatf("head %0d: DRS valid or payload changed before ready", HEAD));
       if (bisnp_wait && (!bisnp_valid || {bisnp_opcode, bisnp_bitag, bisnp_addr} != bisnp_hold))
-        fail($sformatf("head %0d: BISnp valid or payload changed before ready", HEAD));
+        sb::fail($sformatf("head %0d: BISnp valid or payload changed before ready", HEAD));
     end
-    if (head_out_blocked(HEAD) && (ndr_valid || drs_valid || bisnp_valid))
-      fail($sformatf("head %0d: response or snoop valid while in reset (ndr %0b drs %0b bisnp %0b)",
+    if (sb::head_out_blocked(HEAD) && (ndr_valid || drs_valid || bisnp_valid))
+      sb::fail($sformatf("head %0d: response or snoop valid while in reset (ndr %0b drs %0b bisnp %0b)",
                      HEAD, ndr_valid, drs_valid, bisnp_valid));
     ndr_wait   <= ndr_valid && !ndr_ready;
     ndr_hold   <= {ndr_opcode, ndr_meta, ndr_tag};

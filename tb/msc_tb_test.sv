@@ -7,6 +7,7 @@
 module msc_tb_test
   import msc_model_pkg::*;
   import msc_tb_pkg::*;
+  import msc_tb_seq_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -37,302 +38,16 @@ module msc_tb_test
     #(t);
   endtask
 
-  task automatic wait_done(req_rec r, realtime limit = 5000.0);
-    realtime t0;
-    t0 = $realtime;
-    while (!r.done && !r.lost && $realtime - t0 < limit)
-      @(posedge cclk);
-    if (!r.done && !r.lost)
-      fail($sformatf("no response after %0.0f ns: %s", limit, describe(r)));
-  endtask
-
-  function automatic bit queues_empty();
-    for (int h = 0; h < 8; h++)
-      if (req_q[h].size() || rwd_q[h].size() || wb_q[h].size() || birsp_q[h].size() || snoops[h].size())
-        return 1'b0;
-    return 1'b1;
-  endfunction
-
-  task automatic drain(realtime limit = 20000.0);
-    realtime t0;
-    int      shown;
-    t0 = $realtime;
-    while ((outstanding() > 0 || !queues_empty()) && $realtime - t0 < limit)
-      @(posedge cclk);
-    if (outstanding() > 0 || !queues_empty()) begin
-      fail($sformatf("traffic did not drain within %0.0f ns: %0d requests outstanding", limit, outstanding()));
-      shown = 0;
-      foreach (reqs[k])
-        if (shown < 8) begin
-          shown++;
-          note($sformatf("  outstanding: %s sent %0b at %0.1f", describe(reqs[k]), reqs[k].sent, reqs[k].issue_t));
-        end
-      for (int h = 0; h < 8; h++)
-        if (snoops[h].size() || birsp_q[h].size() || wb_q[h].size())
-          note($sformatf("  head %0d: %0d snoops unanswered, %0d BIRsp queued, %0d write-backs queued",
-                         h, snoops[h].size(), birsp_q[h].size(), wb_q[h].size()));
-      lose_all();
-    end
-  endtask
-
-  function automatic void lose_all();
-    for (int h = 0; h < 8; h++)
-      lose_head(h);
-  endfunction
-
-  // ==========================================================================
-  // Configuration packets on head 0
-  // ==========================================================================
-
-  function automatic bit [45:0] cfg_addr(int index, bit [31:0] value);
-    return {6'h3F, 8'(index), value};
-  endfunction
-
-  // Requests already sent may see the new range too
-  function automatic void widen(int head);
-    outcome_t out;
-    foreach (reqs[k])
-      if (reqs[k].head == head && reqs[k].sent && !model.is_cfg(head, reqs[k].addr)) begin
-        out = model.predict_error(head, reqs[k].is_rwd, reqs[k].opcode, reqs[k].addr, 1'b0);
-        if (out.error)
-          reqs[k].allowed.push_back(out);
-        else
-          reqs[k].allowed.push_back(generic_outcome(reqs[k].is_rwd, reqs[k].opcode, reqs[k].meta));
-      end
-  endfunction
-
-  task automatic cfg_write(int index, bit [31:0] value);
-    req_rec r;
-    model.reg_write(index, value);
-    if (index < 8'h28)
-      widen(index & 7);
-    r = issue_req(0, REQ_MEMINV, META_I, cfg_addr(index, value), CLS_CFG);
-    r.is_cfg_write = 1'b1;
-    wait_done(r);
-  endtask
-
-  task automatic cfg_read(int index, output bit [31:0] value);
-    req_rec r;
-    r = issue_req(0, REQ_MEMRD, META_I, cfg_addr(index, 32'h0), CLS_CFG);
-    r.check_outcome = 1'b0;
-    wait_done(r);
-    value = r.rsp_data[31:0];
-    if (r.done && (!r.rsp_drs || r.rsp_meta != META_I || r.rsp_poison || r.rsp_data[511:32] != '0))
-      fail($sformatf("register read %02h: DRS %0b meta %0b poison %0b upper data zero %0b",
-                     index, r.rsp_drs, r.rsp_meta, r.rsp_poison, r.rsp_data[511:32] == '0));
-  endtask
-
-  task automatic cfg_expect(int index, bit [31:0] expected, string what);
-    bit [31:0] value;
-    cfg_read(index, value);
-    if (value !== expected)
-      fail($sformatf("register %02h (%s) reads %08h, expected %08h", index, what, value, expected));
-  endtask
-
-  // ==========================================================================
-  // Directed requests with the model's outcome and snoops
-  // ==========================================================================
-
-  int snoop_mark[8];
-
-  function automatic void mark_snoops();
-    for (int g = 0; g < 8; g++)
-      snoop_mark[g] = snoop_log[g].size();
-  endfunction
-
-  function automatic bit [7:0] snooped(bit [42:0] line, bit [2:0] opcode, output bit [2:0] seen_opcode);
-    bit [7:0] heads;
-    heads = '0;
-    seen_opcode = opcode;
-    for (int g = 0; g < 8; g++)
-      for (int i = snoop_mark[g]; i < snoop_log[g].size(); i++)
-        if (snoop_log[g][i].line == line) begin
-          heads[g] = 1'b1;
-          if (snoop_log[g][i].opcode != opcode)
-            seen_opcode = snoop_log[g][i].opcode;
-        end
-    return heads;
-  endfunction
-
-  // Apply each snooped head's answer to the model
-  function automatic void apply_answers(bit [42:0] line, bit [7:0] heads);
-    bit keep;
-    for (int g = 0; g < 8; g++)
-      if (heads[g]) begin
-        keep = 1'b0;
-        for (int i = snoop_mark[g]; i < snoop_log[g].size(); i++)
-          if (snoop_log[g][i].line == line)
-            foreach (birsp_log[g][j])
-              if (birsp_log[g][j].bitag == snoop_log[g][i].bitag && birsp_log[g][j].t >= snoop_log[g][i].t)
-                keep = birsp_log[g][j].opcode == BIRSP_S;
-        model.snoop_answer(g, line, keep);
-      end
-  endfunction
-
-  function automatic void check_snoops(req_rec r, outcome_t predicted);
-    bit [7:0] heads;
-    bit [2:0] seen_opcode;
-    heads = snooped(r.line, predicted.snoop_opcode, seen_opcode);
-    if (heads != predicted.snoop_heads)
-      fail($sformatf("%s: snooped heads %08b, expected %08b", describe(r), heads, predicted.snoop_heads));
-    else if (heads != '0 && seen_opcode != predicted.snoop_opcode)
-      fail($sformatf("%s: snoop opcode %0h, expected %0h", describe(r), seen_opcode, predicted.snoop_opcode));
-    apply_answers(r.line, heads);
-  endfunction
-
-  task automatic do_req(int head, bit [3:0] opcode, bit [1:0] meta, bit [42:0] line, output req_rec r,
-                        input bit snoops_checked = 1'b1);
-    outcome_t predicted;
-    predicted = model.predict(head, 1'b0, opcode, meta, line);
-    mark_snoops();
-    r = issue_req(head, opcode, meta, line_addr(line), CLS_ANY, 1'b1);
-    wait_done(r);
-    if (snoops_checked)
-      check_snoops(r, predicted);
-    else
-      apply_answers(line, snooped(line, predicted.snoop_opcode, predicted.snoop_opcode));
-    model.complete(head, 1'b0, opcode, meta, r.rsp_meta, line);
-  endtask
-
-  task automatic do_write(int head, bit [42:0] line, bit [511:0] data, bit [63:0] be, bit [1:0] meta,
-                          output req_rec r);
-    outcome_t predicted;
-    predicted = model.predict(head, 1'b1, RWD_MEMWR, meta, line);
-    mark_snoops();
-    r = issue_write(head, line_addr(line), data, be, meta, CLS_ANY, 1'b1);
-    wait_done(r);
-    check_snoops(r, predicted);
-    model.complete(head, 1'b1, RWD_MEMWR, meta, meta, line);
-  endtask
-
-  task automatic read_expect(int head, bit [42:0] line, bit [511:0] expected, string what);
-    req_rec r;
-    r = issue_req(head, REQ_MEMRD, META_I, line_addr(line), CLS_ANY);
-    wait_done(r);
-    if (r.done && r.rsp_data != expected)
-      fail($sformatf("%s: line %011h reads %0128h..., expected %0128h...", what, line,
-                     r.rsp_data[511:256], expected[511:256]));
-  endtask
-
-  // Host writes its own exclusive copy
-  function automatic bit [511:0] host_modify(int head, bit [42:0] line, bit [63:0] mask);
-    host_line   hl;
-    bit [511:0] value;
-    hl = get_host(head, line);
-    if (hl.state != HOST_A)
-      fail($sformatf("bench: head %0d modifies line %011h without ownership", head, line));
-    for (int g = 0; g < 8; g++)
-      if (g != head && hosts[g].exists(line) && hosts[g][line].state != HOST_I)
-        fail($sformatf("coherence: head %0d modifies line %011h while head %0d holds a copy", head, line, g));
-    value = merge(hl.data, random_line(), mask);
-    hl.data  = value;
-    hl.dirty = hl.dirty | mask;
-    if (lines.exists(line) && lines[line].cls == CLS_C)
-      hl.mod_ids.push_back(add_write(line, CLS_C, value, mask, $realtime, 1'b1));
-    return value;
-  endfunction
-
-  // ==========================================================================
-  // Random traffic
-  // ==========================================================================
-
-  int outstanding_of[8];
-
-  function automatic int count_head(int head);
-    int n;
-    n = 0;
-    foreach (reqs[k])
-      if (reqs[k].head == head)
-        n++;
-    return n;
-  endfunction
-
-  // One random request of a host on a line of the pool
-  function automatic bit random_op(int head, bit [42:0] line);
-    host_line hl;
-    line_rec  rec;
-    req_rec   r;
-    int       pick;
-    bit [63:0] be;
-    bit [45:0] addr;
-    addr = line_addr(line);
-    rec  = get_line(line, CLS_C);
-    if (rec.cls == CLS_W) begin
-      if ($urandom_range(1)) begin
-        void'(issue_req(head, REQ_MEMRD, META_I, addr, CLS_W));
-      end else begin
-        be = $urandom_range(2) == 0 ? {$urandom, $urandom} : '1;
-        void'(issue_write(head, addr, random_line(), be, META_I, CLS_W));
-      end
-      return 1'b1;
-    end
-    hl = get_host(head, line);
-    if (hl.pending >= 0 || hl.snoops_open > 0 || hl.evict_wb > 0)
-      return 1'b0;
-    pick = $urandom_range(99);
-    case (hl.state)
-      HOST_I: begin
-        if (pick < 30)
-          void'(issue_req(head, REQ_MEMRD, META_S, addr, CLS_C));
-        else if (pick < 55)
-          void'(issue_req(head, REQ_MEMRD, META_A, addr, CLS_C));
-        else if (pick < 85)
-          void'(issue_req(head, REQ_MEMRDDATA, META_I, addr, CLS_C));
-        else if (pick < 95)
-          void'(issue_req(head, REQ_MEMRD, META_I, addr, CLS_C));
-        else
-          void'(issue_req(head, REQ_MEMCLNEVCT, META_I, addr, CLS_C));
-      end
-      HOST_S: begin
-        if (pick < 20) begin
-          void'(issue_req(head, REQ_MEMRD, META_A, addr, CLS_C));
-        end else if (pick < 40) begin
-          void'(issue_req(head, REQ_MEMINV, META_A, addr, CLS_C));
-        end else if (pick < 70) begin
-          hl.state = HOST_I;
-          void'(issue_req(head, REQ_MEMCLNEVCT, META_I, addr, CLS_C));
-        end else begin
-          hl.state = HOST_I;
-          void'(issue_req(head, REQ_MEMINV, META_I, addr, CLS_C));
-        end
-      end
-      default: begin
-        if (hl.dirty == '0 && pick < 60) begin
-          void'(host_modify(head, line, $urandom_range(3) == 0 ? '1 : {$urandom, $urandom}));
-          return 1'b0;
-        end else if (hl.dirty == '0) begin
-          hl.state = HOST_I;
-          void'(issue_req(head, REQ_MEMCLNEVCT, META_I, addr, CLS_C));
-        end else if (pick < 40) begin
-          void'(host_modify(head, line, {$urandom, $urandom}));
-          return 1'b0;
-        end else begin
-          bit [1:0] meta;
-          meta = pick < 70 ? META_I : pick < 85 ? META_S : META_A;
-          be   = $urandom_range(1) ? '1 : hl.dirty;
-          r = issue_write(head, addr, hl.data, be, meta, CLS_C);
-          r.mod_ids = hl.mod_ids;
-          hl.mod_ids.delete();
-          hl.pending = key_of(head, r.tag);
-          hl.evict_wb++;
-          hl.state = meta == META_I ? HOST_I : meta == META_S ? HOST_S : HOST_A;
-          hl.dirty = '0;
-        end
-      end
-    endcase
-    return 1'b1;
-  endfunction
-
   task automatic traffic(int head, bit [42:0] pool[$], int count, int depth);
     int issued;
     int tries;
     issued = 0;
     while (issued < count && !traffic_stop) begin
       @(posedge hclk[head]);
-      if (host_hold[head] || count_head(head) >= depth || req_q[head].size() + rwd_q[head].size() > 2)
+      if (host_hold[head] || seq::count_head(head) >= depth || req_q[head].size() + rwd_q[head].size() > 2)
         continue;
       tries = 0;
-      while (tries < 4 && !random_op(head, pool[$urandom_range(pool.size() - 1)]))
+      while (tries < 4 && !seq::random_op(head, pool[$urandom_range(pool.size() - 1)]))
         tries++;
       if (tries < 4) begin
         issued++;
@@ -361,7 +76,7 @@ module msc_tb_test
       @(posedge hclk[head]);
       if (req_q[head].size() < 2) begin
         pick = hits_random ? $urandom_range(15) : i % 16;
-        void'(issue_req(head, REQ_MEMRD, META_I, line_addr(own_lines[head][pick]), CLS_W));
+        void'(sb::issue_req(head, REQ_MEMRD, META_I, sb::line_addr(own_lines[head][pick]), CLS_W));
         i++;
       end
     end
@@ -401,53 +116,6 @@ module msc_tb_test
     wait_heads();
   endtask
 
-  // Hosts give every copy back, so that lines can be read back from the slice
-  task automatic flush_hosts();
-    host_line hl;
-    req_rec   r;
-    for (int h = 0; h < 8; h++)
-      foreach (hosts[h][line]) begin
-        hl = hosts[h][line];
-        if (hl.state == HOST_A && hl.dirty != '0) begin
-          r = issue_write(h, line_addr(43'(line)), hl.data, '1, META_I, CLS_C);
-          r.mod_ids = hl.mod_ids;
-          hl.mod_ids.delete();
-          hl.pending = key_of(h, r.tag);
-          hl.evict_wb++;
-        end else if (hl.state != HOST_I) begin
-          r = issue_req(h, REQ_MEMCLNEVCT, META_I, line_addr(43'(line)), CLS_C);
-        end
-        hl.state = HOST_I;
-        hl.dirty = '0;
-      end
-    drain();
-  endtask
-
-  // Every line of the pool read back with meta I, round robin over heads
-  task automatic read_back(bit [42:0] pool[$]);
-    int h;
-    h = 0;
-    foreach (pool[i]) begin
-      void'(issue_req(h, REQ_MEMRD, META_I, line_addr(pool[i]), lines.exists(pool[i]) ? lines[pool[i]].cls : CLS_W));
-      h = (h + 1) % 8;
-      if (i % 16 == 15)
-        drain();
-    end
-    drain();
-  endtask
-
-  function automatic void make_pool(ref bit [42:0] pool[$], input int groups, input int per_group,
-                                    input int first_set, input int w_pct);
-    bit [42:0] line;
-    for (int g = 0; g < groups; g++)
-      for (int i = 0; i < per_group; i++) begin
-        line = make_line(16 + i, first_set + g / 4, g % 4);
-        pool.push_back(line);
-        void'(get_line(line, $urandom_range(99) < w_pct ? CLS_W : CLS_C));
-      end
-  endfunction
-
-  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -462,7 +130,7 @@ module msc_tb_test
     foreach (reqs[k])
       if (reqs[k].head == head)
         lost_tags[k] = 1;
-    lose_head(head);
+    sb::lose_head(head);
     #(low);
     rst_h_n[head] = 1'b1;
     head_block_to[head] = $realtime;
@@ -484,7 +152,7 @@ module msc_tb_test
       host_hold[h] = 1'b1;
     foreach (reqs[k])
       lost_tags[k] = 2;
-    lose_all();
+    seq::lose_all();
     model.reset_core();
     #(low);
     rst_c_n = 1'b1;
@@ -494,7 +162,7 @@ module msc_tb_test
       host_hold[h] = 1'b0;
     first_reqs.delete();
     foreach (first_lines[i])
-      first_reqs.push_back(issue_req(i % 8, REQ_MEMRD, META_I, line_addr(first_lines[i]), CLS_ANY));
+      first_reqs.push_back(sb::issue_req(i % 8, REQ_MEMRD, META_I, sb::line_addr(first_lines[i]), CLS_ANY));
     core_ready(release_t);
   endtask
 
@@ -503,7 +171,7 @@ module msc_tb_test
     while ($realtime < release_t + 64 * 1.25 || axi_outstanding > 0 || !rst_m_n)
       @(posedge cclk);
     core_block_to = $realtime - 0.1;
-    resync_lines();
+    sb::resync_lines();
   endtask
 
   task automatic mem_reset(realtime low);
@@ -550,16 +218,16 @@ module msc_tb_test
     realtime   t0;
     real       figure;
 
-    set_stalls(0);
+    sb::set_stalls(0);
     for (int h = 0; h < 8; h++)
       for (int i = 0; i < 16; i++)
-        own[h].push_back(make_line(1, h * 4 + i / 4, i % 4));
+        own[h].push_back(sb::make_line(1, h * 4 + i / 4, i % 4));
 
     // Warm-up: every line missed once
     for (int h = 0; h < 8; h++)
       foreach (own[h][i])
-        void'(issue_req(h, REQ_MEMRD, META_I, line_addr(own[h][i]), CLS_W));
-    drain();
+        void'(sb::issue_req(h, REQ_MEMRD, META_I, sb::line_addr(own[h][i]), CLS_W));
+    seq::drain();
 
     // Read hits, each head keeping its request stream full
     for (int h = 0; h < 8; h++)
@@ -587,12 +255,12 @@ module msc_tb_test
       $display("FIGURE random_bank_lines_per_cycle %0.3f", figure);
     else
       $display("FIGURE hit_lines_per_cycle %0.3f", figure);
-    note($sformatf("workload: %0d lines in 2000 cclk cycles (%0.1f ns)", window, $realtime - t0));
+    sb::note($sformatf("workload: %0d lines in 2000 cclk cycles (%0.1f ns)", window, $realtime - t0));
     if (axi_reads != reads_before)
-      fail($sformatf("workload: %0d fills during the hit window, every line was resident", axi_reads - reads_before));
+      sb::fail($sformatf("workload: %0d fills during the hit window, every line was resident", axi_reads - reads_before));
     if (window == 0)
-      fail("workload: no line delivered in the window");
-    drain();
+      sb::fail("workload: no line delivered in the window");
+    seq::drain();
   endtask
 
   // ==========================================================================
@@ -601,16 +269,16 @@ module msc_tb_test
 
   task automatic test_evict();
     bit [42:0] pool[$];
-    set_stalls(15);
+    sb::set_stalls(15);
     axi_rd_lat_min = 10;
     axi_rd_lat_max = 120;
     // Six busy sets of eight lines each, so that every set evicts
-    make_pool(pool, 6, 8, 20, 30);
+    seq::make_pool(pool, 6, 8, 20, 30);
     traffic_all(pool, 120, 6);
-    drain();
-    flush_hosts();
-    read_back(pool);
-    note($sformatf("evict: %0d fills, %0d write bursts", axi_reads, axi_writes));
+    seq::drain();
+    seq::flush_hosts();
+    seq::read_back(pool);
+    sb::note($sformatf("evict: %0d fills, %0d write bursts", axi_reads, axi_writes));
   endtask
 
   // ==========================================================================
@@ -625,25 +293,25 @@ module msc_tb_test
     req_rec    hits[$];
     int        done_hits;
 
-    set_stalls(10);
+    sb::set_stalls(10);
 
     // Lines that head 7 keeps hitting while everything else waits
     for (int i = 0; i < 8; i++) begin
-      line = make_line(3, 62, i % 4) + (43'(i / 4) << 8);
+      line = sb::make_line(3, 62, i % 4) + (43'(i / 4) << 8);
       hot.push_back(line);
-      void'(issue_req(7, REQ_MEMRD, META_I, line_addr(line), CLS_W));
+      void'(sb::issue_req(7, REQ_MEMRD, META_I, sb::line_addr(line), CLS_W));
     end
 
     // Head 1 owns four modified lines of one set (R2)
     for (int i = 0; i < 4; i++) begin
-      line = make_line(40 + i, 40, 0);
+      line = sb::make_line(40 + i, 40, 0);
       owned.push_back(line);
-      void'(get_line(line, CLS_C));
-      r = issue_req(1, REQ_MEMRD, META_A, line_addr(line), CLS_C);
+      void'(sb::get_line(line, CLS_C));
+      r = sb::issue_req(1, REQ_MEMRD, META_A, sb::line_addr(line), CLS_C);
     end
-    drain();
+    seq::drain();
     foreach (owned[i])
-      void'(host_modify(1, owned[i], '1));
+      void'(seq::host_modify(1, owned[i], '1));
 
     axi_hold_ar = 1'b1;
     axi_hold_aw = 1'b1;
@@ -651,53 +319,53 @@ module msc_tb_test
 
     // Write-arounds from heads 2 to 6 fill the write-back buffer
     for (int i = 0; i < 40; i++) begin
-      line = make_line(200 + i, 10 + i % 8, i % 4);
-      void'(get_line(line, CLS_W));
-      void'(issue_write(2 + i % 5, line_addr(line), random_line(), i % 3 == 0 ? {$urandom, $urandom} : '1,
+      line = sb::make_line(200 + i, 10 + i % 8, i % 4);
+      void'(sb::get_line(line, CLS_W));
+      void'(sb::issue_write(2 + i % 5, sb::line_addr(line), sb::random_line(), i % 3 == 0 ? {$urandom, $urandom} : '1,
                         META_I, CLS_W));
     end
 
     // Head 1's own uncached write heads its RwD stream
-    line = make_line(300, 41, 1);
-    void'(get_line(line, CLS_W));
-    void'(issue_write(1, line_addr(line), random_line(), '1, META_I, CLS_W));
+    line = sb::make_line(300, 41, 1);
+    void'(sb::get_line(line, CLS_W));
+    void'(sb::issue_write(1, sb::line_addr(line), sb::random_line(), '1, META_I, CLS_W));
 
     // Read misses from every head fill the miss table
     for (int i = 0; i < 32; i++) begin
-      line = make_line(400 + i, 30 + i % 6, (i / 6) % 4);
-      void'(get_line(line, CLS_W));
-      void'(issue_req(i % 7, REQ_MEMRD, META_I, line_addr(line), CLS_W));
+      line = sb::make_line(400 + i, 30 + i % 6, (i / 6) % 4);
+      void'(sb::get_line(line, CLS_W));
+      void'(sb::issue_req(i % 7, REQ_MEMRD, META_I, sb::line_addr(line), CLS_W));
     end
 
     // Misses into head 1's set evict its modified lines
     for (int i = 0; i < 4; i++) begin
-      line = make_line(60 + i, 40, 0);
-      void'(get_line(line, CLS_C));
-      void'(issue_req(3 + i, REQ_MEMRD, META_S, line_addr(line), CLS_C));
+      line = sb::make_line(60 + i, 40, 0);
+      void'(sb::get_line(line, CLS_C));
+      void'(sb::issue_req(3 + i, REQ_MEMRD, META_S, sb::line_addr(line), CLS_C));
     end
 
     // Hits of head 7 must go on while AXI4 is held
     wait_ns(300.0);
     for (int i = 0; i < 16; i++)
-      hits.push_back(issue_req(7, REQ_MEMRD, META_I, line_addr(hot[i % 8]), CLS_W));
+      hits.push_back(sb::issue_req(7, REQ_MEMRD, META_I, sb::line_addr(hot[i % 8]), CLS_W));
     foreach (hits[i])
-      wait_done(hits[i], 600.0);
+      seq::wait_done(hits[i], 600.0);
     done_hits = 0;
     foreach (hits[i])
       if (hits[i].done)
         done_hits++;
     if (done_hits != 16)
-      fail($sformatf("R1: %0d of 16 hits of head 7 completed while AXI4 was held off", done_hits));
-    note($sformatf("full: %0d requests waiting with AXI4 held off", outstanding()));
+      sb::fail($sformatf("R1: %0d of 16 hits of head 7 completed while AXI4 was held off", done_hits));
+    sb::note($sformatf("full: %0d requests waiting with AXI4 held off", sb::outstanding()));
 
     axi_hold_ar = 1'b0;
     axi_hold_aw = 1'b0;
     axi_hold_w  = 1'b0;
-    drain();
-    flush_hosts();
+    seq::drain();
+    seq::flush_hosts();
     foreach (owned[i])
       hot.push_back(owned[i]);
-    read_back(hot);
+    seq::read_back(hot);
   endtask
 
   // ==========================================================================
@@ -718,30 +386,30 @@ module msc_tb_test
     realtime    t;
     int         reads0;
 
-    set_stalls(0);
+    sb::set_stalls(0);
     for (int h = 0; h < 8; h++)
       snoop_keep_pct[h] = 100;
 
     // R6: a read hit of a line that another head owns modified
-    line = make_line(500, 1, 0);
-    do_req(0, REQ_MEMRD, META_A, line, r);
-    value = host_modify(0, line, '1);
-    do_req(1, REQ_MEMRD, META_S, line, r);
+    line = sb::make_line(500, 1, 0);
+    seq::do_req(0, REQ_MEMRD, META_A, line, r);
+    value = seq::host_modify(0, line, '1);
+    seq::do_req(1, REQ_MEMRD, META_S, line, r);
     if (r.rsp_data != value)
-      fail("R6: read hit did not return the owner's modified data");
+      sb::fail("R6: read hit did not return the owner's modified data");
     if (r.rsp_meta != META_S)
-      fail($sformatf("R6: read granted meta %0b, expected S", r.rsp_meta));
+      sb::fail($sformatf("R6: read granted meta %0b, expected S", r.rsp_meta));
 
     // R6: a write hit of a line that two other heads share
-    line = make_line(501, 1, 1);
-    do_req(0, REQ_MEMRD, META_S, line, r);
-    do_req(2, REQ_MEMRD, META_S, line, r);
+    line = sb::make_line(501, 1, 1);
+    seq::do_req(0, REQ_MEMRD, META_S, line, r);
+    seq::do_req(2, REQ_MEMRD, META_S, line, r);
     first = r.rsp_data;
     birsp_delay_max[0] = 80;
     birsp_delay_max[2] = 80;
     be = 64'h00000000_FFFF0000;
-    second = random_line();
-    do_write(1, line, second, be, META_I, r);
+    second = sb::random_line();
+    seq::do_write(1, line, second, be, META_I, r);
     t = 0.0;
     foreach (birsp_log[0][i])
       if (birsp_log[0][i].t > t)
@@ -750,40 +418,40 @@ module msc_tb_test
       if (birsp_log[2][i].t > t)
         t = birsp_log[2][i].t;
     if (r.done && r.done_t < t)
-      fail("R6 and case 4: write completion came before every sharer answered its BISnpInv");
+      sb::fail("R6 and case 4: write completion came before every sharer answered its BISnpInv");
     birsp_delay_max[0] = 8;
     birsp_delay_max[2] = 8;
-    read_expect(3, line, merge(first, second, be), "R6 write hit");
+    seq::read_expect(3, line, sb::merge(first, second, be), "R6 write hit");
 
     // Case 4: a write to a line that another head owns modified
-    line = make_line(502, 1, 2);
-    do_req(4, REQ_MEMRD, META_A, line, r);
-    value = host_modify(4, line, 64'hFF00FF00_FF00FF00);
-    second = random_line();
+    line = sb::make_line(502, 1, 2);
+    seq::do_req(4, REQ_MEMRD, META_A, line, r);
+    value = seq::host_modify(4, line, 64'hFF00FF00_FF00FF00);
+    second = sb::random_line();
     be = 64'h0F0F0F0F_0F0F0F0F;
-    do_write(5, line, second, be, META_I, r);
-    read_expect(6, line, merge(value, second, be), "case 4 write over an owner");
+    seq::do_write(5, line, second, be, META_I, r);
+    seq::read_expect(6, line, sb::merge(value, second, be), "case 4 write over an owner");
 
     // R7: partial and full writes to one resident line from two heads
-    line = make_line(503, 2, 3);
-    do_req(6, REQ_MEMRD, META_I, line, r);
+    line = sb::make_line(503, 2, 3);
+    seq::do_req(6, REQ_MEMRD, META_I, line, r);
     for (int k = 0; k < 8; k++) begin
-      first  = random_line();
-      second = random_line();
+      first  = sb::random_line();
+      second = sb::random_line();
       be = {$urandom, $urandom};
-      r1 = issue_write(1, line_addr(line), first, be, META_I, CLS_ANY);
+      r1 = sb::issue_write(1, sb::line_addr(line), first, be, META_I, CLS_ANY);
       wait_ns(0.3 * k);
-      r2 = issue_write(2, line_addr(line), second, k % 2 ? '1 : ~be, META_I, CLS_ANY);
-      wait_done(r1);
-      wait_done(r2);
-      r = issue_req(3, REQ_MEMRD, META_I, line_addr(line), CLS_ANY);
-      wait_done(r);
+      r2 = sb::issue_write(2, sb::line_addr(line), second, k % 2 ? '1 : ~be, META_I, CLS_ANY);
+      seq::wait_done(r1);
+      seq::wait_done(r2);
+      r = sb::issue_req(3, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ANY);
+      seq::wait_done(r);
       value = r.rsp_data;
       if (k % 2) begin
-        if (value != second && value != merge(second, first, be))
-          fail($sformatf("R7: round %0d, line after a partial and a full write is neither order", k));
-      end else if (value != merge(first, second, ~be)) begin
-        fail($sformatf("R7: round %0d, two partial writes to disjoint bytes lost bytes", k));
+        if (value != second && value != sb::merge(second, first, be))
+          sb::fail($sformatf("R7: round %0d, line after a partial and a full write is neither order", k));
+      end else if (value != sb::merge(first, second, ~be)) begin
+        sb::fail($sformatf("R7: round %0d, two partial writes to disjoint bytes lost bytes", k));
       end
     end
 
@@ -791,130 +459,130 @@ module msc_tb_test
     axi_rd_lat_min = 20;
     axi_rd_lat_max = 200;
     for (int i = 0; i < 10; i++) begin
-      line = make_line(600 + i, 50, 2);
+      line = sb::make_line(600 + i, 50, 2);
       pool.push_back(line);
-      void'(get_line(line, CLS_C));
-      void'(issue_req(i % 8, REQ_MEMRD, META_S, line_addr(line), CLS_C));
+      void'(sb::get_line(line, CLS_C));
+      void'(sb::issue_req(i % 8, REQ_MEMRD, META_S, sb::line_addr(line), CLS_C));
     end
-    drain();
-    flush_hosts();
-    read_back(pool);
-    read_back(pool);
+    seq::drain();
+    seq::flush_hosts();
+    seq::read_back(pool);
+    seq::read_back(pool);
     axi_rd_lat_min = 20;
     axi_rd_lat_max = 60;
 
     // Case 1: a write meets a line whose fill is outstanding
     axi_rd_lat_min = 150;
     axi_rd_lat_max = 150;
-    line = make_line(700, 3, 0);
-    mark_snoops();
-    r1 = issue_req(1, REQ_MEMRD, META_S, line_addr(line), CLS_ANY);
+    line = sb::make_line(700, 3, 0);
+    seq::mark_snoops();
+    r1 = sb::issue_req(1, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
     wait_ns(25.0);
-    second = random_line();
+    second = sb::random_line();
     be = 64'hFFFF0000_0000FFFF;
-    r2 = issue_write(2, line_addr(line), second, be, META_I, CLS_ANY);
-    wait_done(r1);
-    wait_done(r2);
-    if (r1.done && r1.rsp_data != pattern(line))
-      fail("case 1: the reader did not get the filled line");
+    r2 = sb::issue_write(2, sb::line_addr(line), second, be, META_I, CLS_ANY);
+    seq::wait_done(r1);
+    seq::wait_done(r2);
+    if (r1.done && r1.rsp_data != sb::pattern(line))
+      sb::fail("case 1: the reader did not get the filled line");
     if (axi_rlast_t.exists(line) && r2.done && r2.done_t < axi_rlast_t[line])
-      fail("case 1: write completed before the fill of its line");
+      sb::fail("case 1: write completed before the fill of its line");
     if (axi_write_t.exists(line))
-      fail("case 1: write went around the cache although the line's fill was requested");
-    if (!snooped(line, BISNP_INV, value[2:0])[1])
-      fail("case 1: the reader was not snooped by the write that waited for the fill");
+      sb::fail("case 1: write went around the cache although the line's fill was requested");
+    if (!seq::snooped(line, BISNP_INV, value[2:0])[1])
+      sb::fail("case 1: the reader was not snooped by the write that waited for the fill");
     axi_rd_lat_min = 20;
     axi_rd_lat_max = 60;
     model.snoop_answer(1, line, 1'b0);
-    read_expect(3, line, merge(pattern(line), second, be), "case 1");
+    seq::read_expect(3, line, sb::merge(sb::pattern(line), second, be), "case 1");
 
     // Case 2: the fill answers the allocating request, merged ones replay
     axi_rd_lat_min = 120;
     axi_rd_lat_max = 120;
-    line = make_line(701, 3, 1);
+    line = sb::make_line(701, 3, 1);
     reads0 = axi_reads;
-    mark_snoops();
-    r1 = issue_req(1, REQ_MEMRD, META_A, line_addr(line), CLS_ANY);
+    seq::mark_snoops();
+    r1 = sb::issue_req(1, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
     wait_ns(10.0);
-    r2 = issue_req(2, REQ_MEMRD, META_S, line_addr(line), CLS_ANY);
-    r3 = issue_req(3, REQ_MEMRDDATA, META_I, line_addr(line), CLS_ANY);
-    wait_done(r1);
-    wait_done(r2);
-    wait_done(r3);
+    r2 = sb::issue_req(2, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+    r3 = sb::issue_req(3, REQ_MEMRDDATA, META_I, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r1);
+    seq::wait_done(r2);
+    seq::wait_done(r3);
     if (r1.done && r1.rsp_meta != META_A)
-      fail($sformatf("case 2: the allocating MemRd A was granted %0b", r1.rsp_meta));
+      sb::fail($sformatf("case 2: the allocating MemRd A was granted %0b", r1.rsp_meta));
     if (r2.done && r2.rsp_meta != META_S)
-      fail($sformatf("case 2: the merged MemRd S was granted %0b", r2.rsp_meta));
+      sb::fail($sformatf("case 2: the merged MemRd S was granted %0b", r2.rsp_meta));
     if (r3.done && r3.rsp_meta != META_S)
-      fail($sformatf("case 2: the merged MemRdData was granted %0b, another head shares", r3.rsp_meta));
-    if (!snooped(line, BISNP_DATA, value[2:0])[1])
-      fail("case 2: the replayed MemRd S did not snoop the owner with BISnpData");
+      sb::fail($sformatf("case 2: the merged MemRdData was granted %0b, another head shares", r3.rsp_meta));
+    if (!seq::snooped(line, BISNP_DATA, value[2:0])[1])
+      sb::fail("case 2: the replayed MemRd S did not snoop the owner with BISnpData");
     if (axi_reads - reads0 != 1)
-      fail($sformatf("case 2: %0d fills for one line", axi_reads - reads0));
+      sb::fail($sformatf("case 2: %0d fills for one line", axi_reads - reads0));
     axi_rd_lat_min = 20;
     axi_rd_lat_max = 60;
-    flush_hosts();
+    seq::flush_hosts();
 
     // Case 3: a head that takes no NDR still finishes its snoop write-backs
-    line = make_line(702, 3, 2);
-    r = issue_req(1, REQ_MEMRD, META_A, line_addr(line), CLS_ANY);
-    wait_done(r);
-    value = host_modify(1, line, '1);
+    line = sb::make_line(702, 3, 2);
+    r = sb::issue_req(1, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r);
+    value = seq::host_modify(1, line, '1);
     ndr_block[1] = 1'b1;
     for (int i = 0; i < 8; i++)
-      void'(issue_req(1, REQ_MEMCLNEVCT, META_I, line_addr(make_line(710 + i, 4, i % 4)), CLS_ANY));
+      void'(sb::issue_req(1, REQ_MEMCLNEVCT, META_I, sb::line_addr(sb::make_line(710 + i, 4, i % 4)), CLS_ANY));
     wait_ns(200.0);
-    r2 = issue_req(2, REQ_MEMRD, META_S, line_addr(line), CLS_ANY);
-    wait_done(r2, 1500.0);
+    r2 = sb::issue_req(2, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r2, 1500.0);
     if (r2.done && r2.rsp_data != value)
-      fail("case 3: reader did not get the modified line of a head whose NDR is stalled");
+      sb::fail("case 3: reader did not get the modified line of a head whose NDR is stalled");
     ndr_block[1] = 1'b0;
-    drain();
+    seq::drain();
 
     // Case 6: two misses to one set with three ways shared, fills out of order
     axi_rd_lat_min = 30;
     axi_rd_lat_max = 200;
     pool.delete();
     for (int i = 0; i < 3; i++) begin
-      line = make_line(800 + i, 60, 3);
+      line = sb::make_line(800 + i, 60, 3);
       pool.push_back(line);
-      void'(get_line(line, CLS_C));
-      void'(issue_req(i, REQ_MEMRD, META_S, line_addr(line), CLS_C));
+      void'(sb::get_line(line, CLS_C));
+      void'(sb::issue_req(i, REQ_MEMRD, META_S, sb::line_addr(line), CLS_C));
     end
-    drain();
+    seq::drain();
     for (int i = 0; i < 2; i++) begin
-      line = make_line(810 + i, 60, 3);
+      line = sb::make_line(810 + i, 60, 3);
       pool.push_back(line);
-      void'(get_line(line, CLS_C));
-      void'(issue_req(3 + i, REQ_MEMRD, META_S, line_addr(line), CLS_C));
+      void'(sb::get_line(line, CLS_C));
+      void'(sb::issue_req(3 + i, REQ_MEMRD, META_S, sb::line_addr(line), CLS_C));
     end
-    drain();
-    flush_hosts();
-    read_back(pool);
+    seq::drain();
+    seq::flush_hosts();
+    seq::read_back(pool);
     axi_rd_lat_min = 20;
     axi_rd_lat_max = 60;
 
     // BIConflict: the acknowledgement follows the snoop sent before it
-    line = make_line(900, 5, 0);
-    do_req(1, REQ_MEMRD, META_S, line, r);
+    line = sb::make_line(900, 5, 0);
+    seq::do_req(1, REQ_MEMRD, META_S, line, r);
     bisnp_block[1] = 1'b1;
-    r2 = issue_req(2, REQ_MEMRD, META_A, line_addr(line), CLS_ANY);
+    r2 = sb::issue_req(2, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
     wait_ns(60.0);
-    r1 = issue_req(1, REQ_BICONFLICT, META_I, line_addr(line), CLS_ANY);
+    r1 = sb::issue_req(1, REQ_BICONFLICT, META_I, sb::line_addr(line), CLS_ANY);
     wait_ns(100.0);
     bisnp_block[1] = 1'b0;
-    wait_done(r1);
-    wait_done(r2);
+    seq::wait_done(r1);
+    seq::wait_done(r2);
     t = NEVER;
     foreach (snoop_log[1][i])
       if (snoop_log[1][i].line == line)
         t = snoop_log[1][i].t;
     if (r1.done && r1.rsp_opcode != NDR_ACK)
-      fail($sformatf("BIConflict answered with NDR opcode %0h", r1.rsp_opcode));
+      sb::fail($sformatf("BIConflict answered with NDR opcode %0h", r1.rsp_opcode));
     if (r1.done && r1.done_t < t)
-      fail("BIConflictAck reached the head before the BISnp that the slice sent before the BIConflict");
-    drain();
-    flush_hosts();
+      sb::fail("BIConflictAck reached the head before the BISnp that the slice sent before the BIConflict");
+    seq::drain();
+    seq::flush_hosts();
   endtask
 
   // ==========================================================================
@@ -937,76 +605,76 @@ module msc_tb_test
 
     kinds    = '{REQ_MEMRD, REQ_MEMRDDATA, REQ_MEMINV, REQ_MEMCLNEVCT, REQ_BICONFLICT};
     reserved = '{4'h3, 4'h5, 4'h9, 4'hF};
-    set_stalls(0);
+    sb::set_stalls(0);
 
     // Range of head 2 and out-of-range requests of every kind
-    line = make_line(1000, 6, 0);
-    low  = line_addr(line);
-    high = line_addr(line + 43'd3);
-    cfg_write(REG_BASE_LO + 2, low[31:0]);
-    cfg_write(REG_BASE_HI + 2, 32'(low[45:32]));
-    cfg_write(REG_LIMIT_LO + 2, high[31:0]);
-    cfg_write(REG_LIMIT_HI + 2, 32'(high[45:32]));
-    read_expect(2, line, pattern(line), "in range at base");
-    read_expect(2, line + 43'd3, pattern(line + 43'd3), "in range at limit");
+    line = sb::make_line(1000, 6, 0);
+    low  = sb::line_addr(line);
+    high = sb::line_addr(line + 43'd3);
+    seq::cfg_write(REG_BASE_LO + 2, low[31:0]);
+    seq::cfg_write(REG_BASE_HI + 2, 32'(low[45:32]));
+    seq::cfg_write(REG_LIMIT_LO + 2, high[31:0]);
+    seq::cfg_write(REG_LIMIT_HI + 2, 32'(high[45:32]));
+    seq::read_expect(2, line, sb::pattern(line), "in range at base");
+    seq::read_expect(2, line + 43'd3, sb::pattern(line + 43'd3), "in range at limit");
     foreach (kinds[i]) begin
-      r = issue_req(2, kinds[i], META_S, line_addr(line + 43'd4), CLS_ERR);
-      r = issue_req(2, kinds[i], META_A, line_addr(line - 43'd1), CLS_ERR);
+      r = sb::issue_req(2, kinds[i], META_S, sb::line_addr(line + 43'd4), CLS_ERR);
+      r = sb::issue_req(2, kinds[i], META_A, sb::line_addr(line - 43'd1), CLS_ERR);
     end
-    r = issue_write(2, line_addr(line + 43'd4), random_line(), '1, META_I, CLS_ERR);
-    drain();
-    read_expect(3, line + 43'd4, pattern(line + 43'd4), "failed MemWr left the line");
+    r = sb::issue_write(2, sb::line_addr(line + 43'd4), sb::random_line(), '1, META_I, CLS_ERR);
+    seq::drain();
+    seq::read_expect(3, line + 43'd4, sb::pattern(line + 43'd4), "failed MemWr left the line");
 
     // Reserved opcodes
     foreach (reserved[i])
-      void'(issue_req(3, reserved[i], META_I, line_addr(line), CLS_ERR));
-    void'(issue_write(3, line_addr(line), random_line(), '1, META_I, CLS_ERR, 1'b0, 4'h2));
-    void'(issue_req(0, REQ_MEMRDDATA, META_I, cfg_addr(REG_STATUS, 0), CLS_ERR));
-    void'(issue_req(5, REQ_MEMRD, META_I, cfg_addr(REG_STATUS, 0), CLS_ERR));
-    void'(issue_req(5, REQ_MEMINV, META_I, cfg_addr(REG_HEAD_CTRL + 5, 0), CLS_ERR));
-    drain();
-    read_expect(4, line, pattern(line), "reserved RwD opcode left the line");
-    cfg_expect(REG_HEAD_CTRL + 5, 32'h1, "head 5 enable after a packet from head 5");
+      void'(sb::issue_req(3, reserved[i], META_I, sb::line_addr(line), CLS_ERR));
+    void'(sb::issue_write(3, sb::line_addr(line), sb::random_line(), '1, META_I, CLS_ERR, 1'b0, 4'h2));
+    void'(sb::issue_req(0, REQ_MEMRDDATA, META_I, seq::cfg_addr(REG_STATUS, 0), CLS_ERR));
+    void'(sb::issue_req(5, REQ_MEMRD, META_I, seq::cfg_addr(REG_STATUS, 0), CLS_ERR));
+    void'(sb::issue_req(5, REQ_MEMINV, META_I, seq::cfg_addr(REG_HEAD_CTRL + 5, 0), CLS_ERR));
+    seq::drain();
+    seq::read_expect(4, line, sb::pattern(line), "reserved RwD opcode left the line");
+    seq::cfg_expect(REG_HEAD_CTRL + 5, 32'h1, "head 5 enable after a packet from head 5");
 
     // Disabled head
-    cfg_write(REG_HEAD_CTRL + 3, 32'h0);
-    void'(issue_req(3, REQ_MEMRD, META_I, line_addr(line), CLS_ERR));
-    void'(issue_req(3, REQ_MEMINV, META_A, line_addr(line), CLS_ERR));
-    void'(issue_write(3, line_addr(line), random_line(), '1, META_I, CLS_ERR));
-    drain();
-    cfg_write(REG_HEAD_CTRL + 3, 32'h1);
-    read_expect(3, line, pattern(line), "head 3 enabled again");
+    seq::cfg_write(REG_HEAD_CTRL + 3, 32'h0);
+    void'(sb::issue_req(3, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ERR));
+    void'(sb::issue_req(3, REQ_MEMINV, META_A, sb::line_addr(line), CLS_ERR));
+    void'(sb::issue_write(3, sb::line_addr(line), sb::random_line(), '1, META_I, CLS_ERR));
+    seq::drain();
+    seq::cfg_write(REG_HEAD_CTRL + 3, 32'h1);
+    seq::read_expect(3, line, sb::pattern(line), "head 3 enabled again");
 
     // Fill with SLVERR, then a write with DECERR
-    line = make_line(1010, 6, 1);
+    line = sb::make_line(1010, 6, 1);
     axi_rd_error[line] = 2'b10;
-    r = issue_req(1, REQ_MEMRD, META_S, line_addr(line), CLS_ANY);
+    r = sb::issue_req(1, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
     r.check_outcome = 1'b0;
-    wait_done(r);
+    seq::wait_done(r);
     if (r.done && !r.rsp_poison)
-      fail("AXI4: fill with SLVERR was not answered with poisoned data");
-    read_expect(1, line, pattern(line), "line after a failed fill");
-    line2 = make_line(1011, 6, 2);
+      sb::fail("AXI4: fill with SLVERR was not answered with poisoned data");
+    seq::read_expect(1, line, sb::pattern(line), "line after a failed fill");
+    line2 = sb::make_line(1011, 6, 2);
     axi_wr_error[line2] = 2'b11;
-    void'(issue_write(1, line_addr(line2), random_line(), '1, META_I, CLS_ANY));
-    drain();
+    void'(sb::issue_write(1, sb::line_addr(line2), sb::random_line(), '1, META_I, CLS_ANY));
+    seq::drain();
     wait_ns(300.0);
-    cfg_expect(REG_AXI_ERRORS, 32'd2, "AXI_ERRORS after one R and one B error");
-    cfg_read(REG_STATUS, reg_value);
+    seq::cfg_expect(REG_AXI_ERRORS, 32'd2, "AXI_ERRORS after one R and one B error");
+    seq::cfg_read(REG_STATUS, reg_value);
     if (!reg_value[10])
-      fail("STATUS.axi_error not set after AXI4 errors");
+      sb::fail("STATUS.axi_error not set after AXI4 errors");
     if (fatal_error)
-      fail("fatal_error set by AXI4 errors");
+      sb::fail("fatal_error set by AXI4 errors");
 
     // Duplicate and unmatched BIRsp (R3)
     for (int h = 0; h < 8; h++)
       snoop_keep_pct[h] = 0;
-    line = make_line(1020, 7, 0);
-    r = issue_req(6, REQ_MEMRD, META_S, line_addr(line), CLS_ANY);
-    wait_done(r);
-    mark_snoops();
-    r = issue_req(7, REQ_MEMRD, META_A, line_addr(line), CLS_ANY);
-    wait_done(r);
+    line = sb::make_line(1020, 7, 0);
+    r = sb::issue_req(6, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r);
+    seq::mark_snoops();
+    r = sb::issue_req(7, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r);
     if (snoop_log[6].size() > snoop_mark[6]) begin
       birsp_item_t item;
       item.opcode     = BIRSP_I;
@@ -1016,98 +684,98 @@ module msc_tb_test
       item.bitag      = snoop_log[6][snoop_mark[6]].bitag ^ 12'h010;
       birsp_q[6].push_back(item);
     end else begin
-      fail("R3: head 6 was not snooped by head 7's MemRd A");
+      sb::fail("R3: head 6 was not snooped by head 7's MemRd A");
     end
     wait_ns(100.0);
 
     // The entry is reused: the next snoop must wait for the real answer
-    line = make_line(1021, 7, 1);
-    r = issue_req(6, REQ_MEMRD, META_S, line_addr(line), CLS_ANY);
-    wait_done(r);
+    line = sb::make_line(1021, 7, 1);
+    r = sb::issue_req(6, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r);
     birsp_delay_max[6] = 300;
-    r = issue_req(7, REQ_MEMRD, META_A, line_addr(line), CLS_ANY);
-    wait_done(r);
+    r = sb::issue_req(7, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r);
     birsp_delay_max[6] = 8;
     t = 0.0;
     foreach (birsp_log[6][i])
       t = birsp_log[6][i].t;
     if (r.done && r.done_t < t)
-      fail("R3: MemRd A completed before the snooped head's real BIRsp");
-    cfg_expect(REG_BIRSP_UNMATCHED, 32'd2, "BIRSP_UNMATCHED after a duplicate and a stray BIRsp");
+      sb::fail("R3: MemRd A completed before the snooped head's real BIRsp");
+    seq::cfg_expect(REG_BIRSP_UNMATCHED, 32'd2, "BIRSP_UNMATCHED after a duplicate and a stray BIRsp");
 
     // Single-bit tag error (R12)
-    line = make_line(1030, 8, 0);
-    do_req(1, REQ_MEMRD, META_S, line, r);
-    cfg_write(REG_ERR_INJECT, 32'h100 | 32'h04);
-    do_req(2, REQ_MEMRD, META_S, line, r);
-    cfg_expect(REG_ERR_INJECT, 32'h004, "ERR_INJECT after the armed tag write");
-    read_expect(3, line, pattern(line), "line with a corrected tag");
-    cfg_expect(REG_ECC_CORRECTED, 32'd1, "ECC_CORRECTED after one single-bit error");
-    cfg_expect(REG_ECC_FAILED, 32'd0, "ECC_FAILED after a single-bit error");
+    line = sb::make_line(1030, 8, 0);
+    seq::do_req(1, REQ_MEMRD, META_S, line, r);
+    seq::cfg_write(REG_ERR_INJECT, 32'h100 | 32'h04);
+    seq::do_req(2, REQ_MEMRD, META_S, line, r);
+    seq::cfg_expect(REG_ERR_INJECT, 32'h004, "ERR_INJECT after the armed tag write");
+    seq::read_expect(3, line, sb::pattern(line), "line with a corrected tag");
+    seq::cfg_expect(REG_ECC_CORRECTED, 32'd1, "ECC_CORRECTED after one single-bit error");
+    seq::cfg_expect(REG_ECC_FAILED, 32'd0, "ECC_FAILED after a single-bit error");
     if (fatal_error)
-      fail("fatal_error set by a corrected tag error");
+      sb::fail("fatal_error set by a corrected tag error");
 
     // Double-bit tag error (R12)
-    line  = make_line(1031, 9, 0);
-    line2 = make_line(1032, 9, 0);
-    do_req(1, REQ_MEMRD, META_S, line, r);
-    cfg_write(REG_ERR_INJECT, 32'h100 | 32'h21);
-    do_req(2, REQ_MEMRD, META_S, line, r);
-    r = issue_req(3, REQ_MEMRD, META_I, line_addr(line), CLS_ANY);
+    line  = sb::make_line(1031, 9, 0);
+    line2 = sb::make_line(1032, 9, 0);
+    seq::do_req(1, REQ_MEMRD, META_S, line, r);
+    seq::cfg_write(REG_ERR_INJECT, 32'h100 | 32'h21);
+    seq::do_req(2, REQ_MEMRD, META_S, line, r);
+    r = sb::issue_req(3, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ANY);
     r.check_outcome = 1'b0;
-    wait_done(r);
+    seq::wait_done(r);
     if (r.done && !r.rsp_poison)
-      fail("R12: read of a line in a failed way was not poisoned");
-    r = issue_req(4, REQ_MEMRD, META_S, line_addr(line2), CLS_ANY);
+      sb::fail("R12: read of a line in a failed way was not poisoned");
+    r = sb::issue_req(4, REQ_MEMRD, META_S, sb::line_addr(line2), CLS_ANY);
     r.check_outcome = 1'b0;
-    wait_done(r);
+    seq::wait_done(r);
     if (r.done && !r.rsp_poison)
-      fail("R12: read miss in a set with a failed way was not poisoned");
-    r = issue_write(4, line_addr(line2), random_line(), '1, META_I, CLS_ANY);
+      sb::fail("R12: read miss in a set with a failed way was not poisoned");
+    r = sb::issue_write(4, sb::line_addr(line2), sb::random_line(), '1, META_I, CLS_ANY);
     r.check_outcome = 1'b0;
-    wait_done(r);
+    seq::wait_done(r);
     if (r.done && r.rsp_opcode != NDR_CMPERR)
-      fail($sformatf("R12: write miss in a set with a failed way answered %0h, expected CmpErr", r.rsp_opcode));
-    r = issue_req(4, REQ_MEMINV, META_A, line_addr(line2), CLS_ANY);
+      sb::fail($sformatf("R12: write miss in a set with a failed way answered %0h, expected CmpErr", r.rsp_opcode));
+    r = sb::issue_req(4, REQ_MEMINV, META_A, sb::line_addr(line2), CLS_ANY);
     r.check_outcome = 1'b0;
-    wait_done(r);
+    seq::wait_done(r);
     if (r.done && r.rsp_opcode != NDR_CMPERR)
-      fail($sformatf("R12: ownership request in a set with a failed way answered %0h, expected CmpErr", r.rsp_opcode));
-    read_expect(5, make_line(1033, 10, 0), pattern(make_line(1033, 10, 0)), "line of another set");
-    cfg_expect(REG_ECC_FAILED, 32'd1, "ECC_FAILED after one double-bit error");
-    cfg_read(REG_STATUS, reg_value);
+      sb::fail($sformatf("R12: ownership request in a set with a failed way answered %0h, expected CmpErr", r.rsp_opcode));
+    seq::read_expect(5, sb::make_line(1033, 10, 0), sb::pattern(sb::make_line(1033, 10, 0)), "line of another set");
+    seq::cfg_expect(REG_ECC_FAILED, 32'd1, "ECC_FAILED after one double-bit error");
+    seq::cfg_read(REG_STATUS, reg_value);
     if (!reg_value[8])
-      fail("STATUS.tag_fatal not set after a double-bit tag error");
+      sb::fail("STATUS.tag_fatal not set after a double-bit tag error");
     cycles(4);
     if (!fatal_error)
-      fail("fatal_error not set after a double-bit tag error");
-    flush_hosts();
+      sb::fail("fatal_error not set after a double-bit tag error");
+    seq::flush_hosts();
 
     // Silent head (R3)
-    cfg_write(REG_SNOOP_TIMEOUT, 32'd300);
+    seq::cfg_write(REG_SNOOP_TIMEOUT, 32'd300);
     for (int h = 0; h < 8; h++)
       snoop_keep_pct[h] = 100;
-    line = make_line(1040, 11, 0);
-    r = issue_req(4, REQ_MEMRD, META_A, line_addr(line), CLS_ANY);
-    wait_done(r);
+    line = sb::make_line(1040, 11, 0);
+    r = sb::issue_req(4, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r);
     snoop_silent[4] = 1'b1;
-    r = issue_req(5, REQ_MEMRD, META_S, line_addr(line), CLS_ANY);
-    wait_done(r, 3000.0);
-    if (r.done && r.rsp_data != pattern(line))
-      fail("R3: data after a snoop time-out is not the slice's copy");
-    cfg_expect(REG_HEAD_CTRL + 4, 32'h0, "HEAD_CTRL of the timed-out head");
-    cfg_read(REG_STATUS, reg_value);
+    r = sb::issue_req(5, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r, 3000.0);
+    if (r.done && r.rsp_data != sb::pattern(line))
+      sb::fail("R3: data after a snoop time-out is not the slice's copy");
+    seq::cfg_expect(REG_HEAD_CTRL + 4, 32'h0, "HEAD_CTRL of the timed-out head");
+    seq::cfg_read(REG_STATUS, reg_value);
     if (!reg_value[4] || !reg_value[9])
-      fail($sformatf("STATUS %08h after a snoop time-out of head 4", reg_value));
+      sb::fail($sformatf("STATUS %08h after a snoop time-out of head 4", reg_value));
     model.enable[4] = 1'b0;
     hosts[4].delete();
     snoop_silent[4] = 1'b0;
-    void'(issue_req(4, REQ_MEMRD, META_I, line_addr(line), CLS_ERR));
-    drain();
-    cfg_write(REG_HEAD_CTRL + 4, 32'h1);
-    read_expect(4, line, pattern(line), "head 4 enabled after the time-out");
+    void'(sb::issue_req(4, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ERR));
+    seq::drain();
+    seq::cfg_write(REG_HEAD_CTRL + 4, 32'h1);
+    seq::read_expect(4, line, sb::pattern(line), "head 4 enabled after the time-out");
     if (!fatal_error)
-      fail("fatal_error not set after a snoop time-out");
+      sb::fail("fatal_error not set after a snoop time-out");
   endtask
 
   // ==========================================================================
@@ -1123,31 +791,31 @@ module msc_tb_test
     req_rec     r;
     bit [45:0]  edges[5];
 
-    set_stalls(0);
+    sb::set_stalls(0);
 
     // Reset values and read-back of every register
     for (int index = 0; index < 8'h36; index++)
-      cfg_expect(index, model.reg_read(index), "reset value");
-    cfg_expect(8'h3F, 32'h0, "unknown index");
-    cfg_expect(8'hFF, 32'h0, "unknown index");
+      seq::cfg_expect(index, model.reg_read(index), "reset value");
+    seq::cfg_expect(8'h3F, 32'h0, "unknown index");
+    seq::cfg_expect(8'hFF, 32'h0, "unknown index");
     for (int index = 0; index < 8'h28; index++) begin
       value = $urandom;
       if (index < 8'h08)
         value = index == 0 ? 32'hFFFF_FFFF : 32'hFFFF_FFFE;
-      cfg_write(index, value);
-      cfg_expect(index, model.reg_read(index), "read-back");
+      seq::cfg_write(index, value);
+      seq::cfg_expect(index, model.reg_read(index), "read-back");
     end
-    cfg_write(REG_SNOOP_TIMEOUT, 32'hFFAB_CDEF);
-    cfg_expect(REG_SNOOP_TIMEOUT, 32'h00AB_CDEF, "SNOOP_TIMEOUT width");
-    cfg_write(REG_ERR_INJECT, 32'hFFFF_FE7F);
-    cfg_expect(REG_ERR_INJECT, 32'h0000_007F, "ERR_INJECT without arm");
-    cfg_write(REG_ERR_INJECT, 32'h0);
+    seq::cfg_write(REG_SNOOP_TIMEOUT, 32'hFFAB_CDEF);
+    seq::cfg_expect(REG_SNOOP_TIMEOUT, 32'h00AB_CDEF, "SNOOP_TIMEOUT width");
+    seq::cfg_write(REG_ERR_INJECT, 32'hFFFF_FE7F);
+    seq::cfg_expect(REG_ERR_INJECT, 32'h0000_007F, "ERR_INJECT without arm");
+    seq::cfg_write(REG_ERR_INJECT, 32'h0);
     for (int index = REG_STATUS; index <= REG_AXI_ERRORS; index++) begin
-      cfg_write(index, 32'hFFFF_FFFF);
-      cfg_expect(index, 32'h0, "read-only register after a write");
+      seq::cfg_write(index, 32'hFFFF_FFFF);
+      seq::cfg_expect(index, 32'h0, "read-only register after a write");
     end
-    cfg_write(8'h3F, 32'hFFFF_FFFF);
-    cfg_expect(8'h3F, 32'h0, "unknown index after a write");
+    seq::cfg_write(8'h3F, 32'hFFFF_FFFF);
+    seq::cfg_expect(8'h3F, 32'h0, "unknown index after a write");
 
     // Range limits at their edges, on both halves of the address
     for (int h = 1; h < 8; h++) begin
@@ -1155,64 +823,64 @@ module msc_tb_test
       bit [45:0] high;
       low  = {14'(h * 3 + 1), 32'h0000_0000} + 46'($urandom_range(1000) * 8);
       high = low + 46'd64;
-      cfg_write(REG_BASE_LO + h, low[31:0]);
-      cfg_write(REG_BASE_HI + h, 32'(low[45:32]));
-      cfg_write(REG_LIMIT_LO + h, high[31:0]);
-      cfg_write(REG_LIMIT_HI + h, 32'(high[45:32]));
+      seq::cfg_write(REG_BASE_LO + h, low[31:0]);
+      seq::cfg_write(REG_BASE_HI + h, 32'(low[45:32]));
+      seq::cfg_write(REG_LIMIT_LO + h, high[31:0]);
+      seq::cfg_write(REG_LIMIT_HI + h, 32'(high[45:32]));
       edges = '{low - 46'd1, low, high, high + 46'd1, low ^ (46'd1 << 40)};
       foreach (edges[i]) begin
-        void'(issue_req(h, REQ_MEMRD, META_I, edges[i], CLS_ANY));
-        void'(issue_req(h, REQ_MEMINV, META_I, edges[i], CLS_ANY));
+        void'(sb::issue_req(h, REQ_MEMRD, META_I, edges[i], CLS_ANY));
+        void'(sb::issue_req(h, REQ_MEMINV, META_I, edges[i], CLS_ANY));
       end
-      drain();
+      seq::drain();
     end
-    cfg_write(REG_BASE_LO, 32'h0000_1000);
-    void'(issue_req(0, REQ_MEMRD, META_I, 46'h0000_0000_0800, CLS_ANY));
-    void'(issue_req(0, REQ_MEMRD, META_I, cfg_addr(REG_BASE_LO, 0), CLS_CFG));
-    drain();
+    seq::cfg_write(REG_BASE_LO, 32'h0000_1000);
+    void'(sb::issue_req(0, REQ_MEMRD, META_I, 46'h0000_0000_0800, CLS_ANY));
+    void'(sb::issue_req(0, REQ_MEMRD, META_I, seq::cfg_addr(REG_BASE_LO, 0), CLS_CFG));
+    seq::drain();
 
     // Reset values again after a core reset
     core_reset(25.0);
     for (int index = 0; index < 8'h36; index++)
-      cfg_expect(index, model.reg_read(index), "value after a core reset");
+      seq::cfg_expect(index, model.reg_read(index), "value after a core reset");
 
     // Configuration against traffic: head 5's limit moves under its reads
     for (int i = 0; i < 32; i++) begin
-      line = make_line(1200 + i, 12 + i % 4, i % 4);
+      line = sb::make_line(1200 + i, 12 + i % 4, i % 4);
       pool.push_back(line);
-      void'(get_line(line, CLS_W));
+      void'(sb::get_line(line, CLS_W));
     end
     fork
       traffic(5, pool, 120, 6);
       begin
         for (int k = 0; k < 6; k++) begin
           wait_ns(40.0);
-          addr = k % 2 ? '1 : line_addr(pool[$urandom_range(31)]);
-          cfg_write(REG_LIMIT_LO + 5, addr[31:0]);
-          cfg_write(REG_LIMIT_HI + 5, 32'(addr[45:32]));
+          addr = k % 2 ? '1 : sb::line_addr(pool[$urandom_range(31)]);
+          seq::cfg_write(REG_LIMIT_LO + 5, addr[31:0]);
+          seq::cfg_write(REG_LIMIT_HI + 5, 32'(addr[45:32]));
         end
-        cfg_write(REG_LIMIT_LO + 5, 32'hFFFF_FFFF);
-        cfg_write(REG_LIMIT_HI + 5, 32'h3FFF);
+        seq::cfg_write(REG_LIMIT_LO + 5, 32'hFFFF_FFFF);
+        seq::cfg_write(REG_LIMIT_HI + 5, 32'h3FFF);
       end
     join
-    drain();
+    seq::drain();
 
     // Slice select: addresses that differ in the removed bits are one line
     core_reset(25.0);
-    cfg_write(REG_SLICE_SEL, 32'd5);
-    line = make_line(77, 13, 2);
+    seq::cfg_write(REG_SLICE_SEL, 32'd5);
+    line = sb::make_line(77, 13, 2);
     t = $realtime;
-    r = issue_write(1, model.global_line(line, 3'b000), random_line(), '1, META_I, CLS_ANY);
-    wait_done(r);
+    r = sb::issue_write(1, model.global_line(line, 3'b000), sb::random_line(), '1, META_I, CLS_ANY);
+    seq::wait_done(r);
     wait_ns(200.0);
     if (!axi_write_t.exists(line) || axi_write_t[line] < t)
-      fail("slice select 5: write around the cache did not reach DRAM at the local line address");
-    read_expect(2, line, r.data, "write through slice select 5");
+      sb::fail("slice select 5: write around the cache did not reach DRAM at the local line address");
+    seq::read_expect(2, line, r.data, "write through slice select 5");
     value = r.data[31:0];
-    r = issue_req(3, REQ_MEMRD, META_I, model.global_line(line, 3'b101), CLS_ANY);
-    wait_done(r);
+    r = sb::issue_req(3, REQ_MEMRD, META_I, model.global_line(line, 3'b101), CLS_ANY);
+    seq::wait_done(r);
     if (r.done && r.rsp_data[31:0] != value)
-      fail("slice select 5: addresses that differ only in the select bits read different data");
+      sb::fail("slice select 5: addresses that differ only in the select bits read different data");
     core_reset(25.0);
   endtask
 
@@ -1228,15 +896,15 @@ module msc_tb_test
   task automatic stop_background();
     traffic_stop = 1'b1;
     wait_heads();
-    drain();
+    seq::drain();
     traffic_stop = 1'b0;
   endtask
 
   // A request presented from the first cycle after a reset ends
   task automatic first_access(int head, bit [42:0] line);
     req_rec r;
-    r = issue_req(head, REQ_MEMRD, META_I, line_addr(line), CLS_W);
-    wait_done(r, 2000.0);
+    r = sb::issue_req(head, REQ_MEMRD, META_I, sb::line_addr(line), CLS_W);
+    seq::wait_done(r, 2000.0);
   endtask
 
   task automatic test_reset_alone();
@@ -1246,22 +914,22 @@ module msc_tb_test
     req_rec    r2;
     realtime   t;
 
-    set_stalls(10);
-    make_pool(pool, 8, 6, 30, 40);
+    sb::set_stalls(10);
+    seq::make_pool(pool, 8, 6, 30, 40);
 
     // Head reset with one snoop delivered and one queued (R3)
-    line = make_line(1300, 40, 0);
-    r = issue_req(3, REQ_MEMRD, META_S, line_addr(line), CLS_ANY);
-    wait_done(r);
-    r = issue_req(3, REQ_MEMRD, META_S, line_addr(line + 43'd1), CLS_ANY);
-    wait_done(r);
+    line = sb::make_line(1300, 40, 0);
+    r = sb::issue_req(3, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r);
+    r = sb::issue_req(3, REQ_MEMRD, META_S, sb::line_addr(line + 43'd1), CLS_ANY);
+    seq::wait_done(r);
     background(pool, 400);
     wait_ns(150.0);
     snoop_silent[3] = 1'b1;
-    r  = issue_req(0, REQ_MEMRD, META_A, line_addr(line), CLS_ANY);
+    r  = sb::issue_req(0, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
     wait_ns(40.0);
     bisnp_block[3] = 1'b1;
-    r2 = issue_req(1, REQ_MEMRD, META_A, line_addr(line + 43'd1), CLS_ANY);
+    r2 = sb::issue_req(1, REQ_MEMRD, META_A, sb::line_addr(line + 43'd1), CLS_ANY);
     wait_ns(60.0);
     fork
       head_reset(3, 30.0);
@@ -1270,8 +938,8 @@ module msc_tb_test
     snoop_silent[3] = 1'b0;
     bisnp_block[3]  = 1'b0;
     first_access(3, pool[0]);
-    wait_done(r);
-    wait_done(r2);
+    seq::wait_done(r);
+    seq::wait_done(r2);
     wait_ns(100.0);
 
     // Core reset in mid-traffic, with an access from every head presented at release
@@ -1287,9 +955,9 @@ module msc_tb_test
       wait_heads();
       traffic_stop = 1'b0;
       foreach (first_reqs[i]) begin
-        wait_done(first_reqs[i], 2000.0);
-        if (first_reqs[i].done && first_reqs[i].rsp_data != dram_read(first_reqs[i].line))
-          fail($sformatf("core reset: first access of head %0d did not read the line from DRAM", first_reqs[i].head));
+        seq::wait_done(first_reqs[i], 2000.0);
+        if (first_reqs[i].done && first_reqs[i].rsp_data != sb::dram_read(first_reqs[i].line))
+          sb::fail($sformatf("core reset: first access of head %0d did not read the line from DRAM", first_reqs[i].head));
       end
     end
     background(pool, 400);
@@ -1300,19 +968,19 @@ module msc_tb_test
     while (axi_outstanding < 3 && $realtime - t < 500.0)
       @(posedge mclk);
     mem_reset(30.0);
-    r = issue_req(2, REQ_MEMRD, META_I, line_addr(pool[5]), CLS_W);
-    wait_done(r);
+    r = sb::issue_req(2, REQ_MEMRD, META_I, sb::line_addr(pool[5]), CLS_W);
+    seq::wait_done(r);
     wait_ns(200.0);
     stop_background();
-    flush_hosts();
-    read_back(pool);
+    seq::flush_hosts();
+    seq::read_back(pool);
   endtask
 
   task automatic test_reset_min();
     bit [42:0] pool[$];
     int        head;
-    set_stalls(10);
-    make_pool(pool, 6, 6, 44, 40);
+    sb::set_stalls(10);
+    seq::make_pool(pool, 6, 6, 44, 40);
 
     // Random start state
     background(pool, 1000);
@@ -1336,47 +1004,47 @@ module msc_tb_test
     background(pool, 60);
     wait_ns(400.0);
     stop_background();
-    flush_hosts();
-    read_back(pool);
+    seq::flush_hosts();
+    seq::read_back(pool);
   endtask
 
   // The reset edge swept across the cycles of one crossing
   task automatic test_reset_sweep();
     bit [42:0] line;
     req_rec    r;
-    set_stalls(0);
+    sb::set_stalls(0);
 
     // Head reset across a request crossing into the core and its response
     for (int k = 0; k < 24; k++) begin
-      line = make_line(1400 + k, 50, k % 4);
-      void'(get_line(line, CLS_W));
-      r = issue_req(2, REQ_MEMRD, META_I, line_addr(line), CLS_W);
+      line = sb::make_line(1400 + k, 50, k % 4);
+      void'(sb::get_line(line, CLS_W));
+      r = sb::issue_req(2, REQ_MEMRD, META_I, sb::line_addr(line), CLS_W);
       while (!r.sent)
         @(posedge hclk[2]);
       wait_ns(0.35 * k);
       head_reset(2, 20.0);
       first_access(2, line);
-      read_expect(3, line, pattern(line), "line after a head reset sweep step");
+      seq::read_expect(3, line, sb::pattern(line), "line after a head reset sweep step");
     end
 
     // Head reset across a write line crossing
     for (int k = 0; k < 12; k++) begin
-      line = make_line(1500 + k, 51, k % 4);
-      void'(get_line(line, CLS_W));
-      r = issue_write(4, line_addr(line), random_line(), '1, META_I, CLS_W);
+      line = sb::make_line(1500 + k, 51, k % 4);
+      void'(sb::get_line(line, CLS_W));
+      r = sb::issue_write(4, sb::line_addr(line), sb::random_line(), '1, META_I, CLS_W);
       while (!r.sent)
         @(posedge hclk[4]);
       wait_ns(0.7 * k);
       head_reset(4, 20.0);
       first_access(4, line);
     end
-    drain();
+    seq::drain();
 
     // Core reset across a response crossing
     for (int k = 0; k < 8; k++) begin
-      line = make_line(1600 + k, 52, k % 4);
-      void'(get_line(line, CLS_W));
-      r = issue_req(5, REQ_MEMRD, META_I, line_addr(line), CLS_W);
+      line = sb::make_line(1600 + k, 52, k % 4);
+      void'(sb::get_line(line, CLS_W));
+      r = sb::issue_req(5, REQ_MEMRD, META_I, sb::line_addr(line), CLS_W);
       while (!r.sent)
         @(posedge hclk[5]);
       wait_ns(3.0 + 1.3 * k);
@@ -1386,17 +1054,17 @@ module msc_tb_test
 
     // Memory reset across a fill
     for (int k = 0; k < 8; k++) begin
-      line = make_line(1700 + k, 53, k % 4);
-      void'(get_line(line, CLS_W));
-      r = issue_req(6, REQ_MEMRD, META_I, line_addr(line), CLS_W);
+      line = sb::make_line(1700 + k, 53, k % 4);
+      void'(sb::get_line(line, CLS_W));
+      r = sb::issue_req(6, REQ_MEMRD, META_I, sb::line_addr(line), CLS_W);
       while (!axi_read_t.exists(line))
         @(posedge mclk);
       wait_ns(axi_rd_lat_min * 1.25 - 2.0 + 0.6 * k);
       mem_reset(20.0);
-      wait_done(r);
-      read_expect(6, line, pattern(line), "line after a memory reset sweep step");
+      seq::wait_done(r);
+      seq::read_expect(6, line, sb::pattern(line), "line after a memory reset sweep step");
     end
-    drain();
+    seq::drain();
   endtask
 
   // ==========================================================================
@@ -1404,8 +1072,8 @@ module msc_tb_test
   // ==========================================================================
 
   task automatic test_protocol();
-    note("protocol: no counterexample cases are defined yet");
-    fail("protocol: the Murphi counterexample cases are not written");
+    sb::note("protocol: no counterexample cases are defined yet");
+    sb::fail("protocol: the Murphi counterexample cases are not written");
   endtask
 
   // ==========================================================================
@@ -1417,7 +1085,7 @@ module msc_tb_test
     rst_c_n  = 1'b0;
     rst_m_n  = 1'b0;
     pclk_run = 1'b0;
-    init();
+    sb::init();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1427,7 +1095,7 @@ module msc_tb_test
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
     pclk_run = test_name == "workload" || test_name == "reset_min";
-    note($sformatf("test %s seed %0d", test_name, seed));
+    sb::note($sformatf("test %s seed %0d", test_name, seed));
 
     // All resets together from power-up
     head_block_from = '{default: 0.0};
@@ -1455,14 +1123,14 @@ module msc_tb_test
       "reset_min":    test_reset_min();
       "reset_sweep":  test_reset_sweep();
       "protocol":     test_protocol();
-      default:        fail($sformatf("unknown test %s", test_name));
+      default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
-    drain();
+    seq::drain();
     finish_run();
   end
 
   task automatic finish_run();
-    note($sformatf("%0d late responses to requests lost in a head reset", late_responses));
+    sb::note($sformatf("%0d late responses to requests lost in a head reset", late_responses));
     $display("FIGURE cycles %0d", int'($realtime / 1.25));
     if (errors == 0)
       $display("BENCH PASS");
@@ -1475,13 +1143,13 @@ module msc_tb_test
   initial begin
     #1;
     #(limit_ns);
-    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+    sb::fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
     finish_run();
   end
 
   // Scan outputs are tied off in RTL
   always @(posedge cclk)
     if (scan_out !== '0)
-      fail("scan_out is not 0 outside scan");
+      sb::fail("scan_out is not 0 outside scan");
 
 endmodule
