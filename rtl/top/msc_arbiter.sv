@@ -136,6 +136,13 @@ module msc_arbiter (
   logic [3:0] cand_entry;
   logic [1:0] cand_kind;
   logic [1:0] cand_bank;
+  logic [2:0] cand_wait;
+  logic       cand_urgent;
+
+  // A candidate kept waiting for seven cycles holds off the requests that
+  // share its bank and, for an allocation, the write-back pushes, so it
+  // becomes eligible within three cycles.
+  assign cand_urgent = cand_valid && cand_wait == 3'd7;
 
   // ---------------------------------------------------------------------------
   // Eligibility
@@ -202,16 +209,20 @@ module msc_arbiter (
       stream_bank[4*p + 3] = birsp_bank;
 
       eligible[4*p + 0] = col_req_valid[p] && !col_head_rst[p] && bank_free[req_bank]
+                       && !(cand_urgent && req_bank == cand_bank)
                        && ndr_three && (!read_type || drs_one)
                        && table_room_req
                        && !(same_part && hist1_valid && p1_source == SRC_REQ);
       eligible[4*p + 1] = col_rwd_valid[p] && !col_head_rst[p] && bank_free[rwd_bank]
+                       && !(cand_urgent && (rwd_bank == cand_bank || cand_kind == KIND_ALLOC))
                        && ndr_two && wb_ok && table_room_write
                        && !(same_part && hist1_write) && !hist1_push;
       eligible[4*p + 2] = col_wb_valid[p] && !col_head_rst[p] && bank_free[wb_bank]
+                       && !(cand_urgent && (wb_bank == cand_bank || cand_kind == KIND_ALLOC))
                        && ndr_one && wb_ok
                        && !(same_part && hist1_write) && !hist1_push;
       eligible[4*p + 3] = col_birsp_valid[p] && !col_head_rst[p] && bank_free[birsp_bank]
+                       && !(cand_urgent && birsp_bank == cand_bank)
                        && !(same_part && hist1_valid && p1_source == SRC_BIRSP);
     end
     stream_bank[32] = cand_bank;
@@ -237,18 +248,45 @@ module msc_arbiter (
     return result;
   endfunction
 
-  logic [32:0] above;
-  logic [32:0] upper;
+  // Each bank keeps its own pointer, and the banks take turns. With a single
+  // pointer, requests of one bank seen only every third cycle can be passed
+  // over for ever by requests of the other banks moving the pointer.
+  logic [32:0] above [4];
+  logic [32:0] bank_grant [4];
+  logic [3:0]  bank_any;
+  logic [3:0]  bank_above;
+  logic [3:0]  bank_upper;
+  logic [3:0]  bank_pick;
   logic [32:0] grant;
   logic [5:0]  winner;
   logic        any;
 
   always_comb begin
-    upper = eligible & above;
-    if (upper != 33'd0) begin
-      grant = upper & ~above_of(upper);
+    for (int b = 0; b < 4; b++) begin
+      logic [32:0] mine;
+      logic [32:0] upper;
+      for (int r = 0; r < 33; r++) begin
+        mine[r] = eligible[r] && stream_bank[r] == 2'(b);
+      end
+      upper = mine & above[b];
+      if (upper != 33'd0) begin
+        bank_grant[b] = upper & ~above_of(upper);
+      end else begin
+        bank_grant[b] = mine & ~above_of(mine);
+      end
+      bank_any[b] = mine != 33'd0;
+    end
+
+    bank_upper = bank_any & bank_above;
+    if (bank_upper != 4'd0) begin
+      bank_pick = bank_upper & ~{bank_upper[2:0] | {bank_upper[1:0], 1'b0} | {bank_upper[0], 2'b00}, 1'b0};
     end else begin
-      grant = eligible & ~above_of(eligible);
+      bank_pick = bank_any & ~{bank_any[2:0] | {bank_any[1:0], 1'b0} | {bank_any[0], 2'b00}, 1'b0};
+    end
+
+    grant = '0;
+    for (int b = 0; b < 4; b++) begin
+      grant = grant | (bank_pick[b] ? bank_grant[b] : 33'd0);
     end
     winner = '0;
     for (int r = 0; r < 33; r++) begin
@@ -348,7 +386,8 @@ module msc_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_valid    <= 1'b0;
-      above       <= '0;
+      above       <= '{default: '0};
+      bank_above  <= '0;
       hist1_valid <= 1'b0;
       hist1_alloc <= 1'b0;
       hist1_push  <= 1'b0;
@@ -363,7 +402,12 @@ module msc_arbiter (
     end else begin
       p1_valid    <= any;
       if (any) begin
-        above <= above_of(grant);
+        for (int b = 0; b < 4; b++) begin
+          if (bank_pick[b]) begin
+            above[b] <= above_of(grant);
+          end
+        end
+        bank_above <= {bank_pick[2:0] | {bank_pick[1:0], 1'b0} | {bank_pick[0], 2'b00}, 1'b0};
       end
       hist1_valid <= any;
       hist1_alloc <= any && next_alloc;
@@ -420,14 +464,16 @@ module msc_arbiter (
   logic        cand_any;
 
   always_comb begin
-    // The candidate steps on whenever its bank is free, whether or not it wins
-    // this cycle, to keep the final grant out of this path
+    // The candidate steps on once it has been eligible, whether or not it won,
+    // to keep the final grant out of this path. Until then it is kept, because
+    // stepping while its bank is busy can fall in step with the bank's
+    // three-cycle pattern and pass over an entry for good.
     cand_want = want;
-    if (cand_valid && bank_free[cand_bank]) begin
+    if (cand_valid && eligible[32]) begin
       cand_want[cand_entry] = 1'b0;
     end
     for (int e = 0; e < 16; e++) begin
-      cand_above[e] = 4'(e) > cand_entry;
+      cand_above[e] = 4'(e) >= cand_entry;
     end
     cand_upper = cand_want & cand_above;
     if (cand_upper != 16'd0) begin
@@ -446,9 +492,15 @@ module msc_arbiter (
     if (!rst_n) begin
       cand_valid <= 1'b0;
       cand_entry <= '0;
+      cand_wait  <= '0;
     end else begin
       cand_valid <= cand_any;
       cand_entry <= cand_next;
+      if (!cand_valid || eligible[32]) begin
+        cand_wait <= '0;
+      end else if (!cand_urgent) begin
+        cand_wait <= cand_wait + 3'd1;
+      end
     end
   end
 
