@@ -113,8 +113,10 @@ foreach pair [lsort -integer -index 0 $order] {
   incr rank
 }
 
+# Repair buffers that land between partitions need more than the default
+# reach to find a row.
 set place_start [clock milliseconds]
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 kit_stage_time detailed_placement $place_start
 
