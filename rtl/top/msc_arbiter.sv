@@ -213,7 +213,9 @@ module msc_arbiter (
                        && ndr_three && (!read_type || drs_one)
                        && table_room_req
                        && !(same_part && hist1_valid && p1_source == SRC_REQ);
-      eligible[4*p + 1] = col_rwd_valid[p] && !col_head_rst[p] && bank_free[rwd_bank]
+      // A head's later write must not pass its own snoop write-back, which
+      // travels on the other write stream
+      eligible[4*p + 1] = col_rwd_valid[p] && !col_wb_valid[p] && !col_head_rst[p] && bank_free[rwd_bank]
                        && !(cand_urgent && (rwd_bank == cand_bank || cand_kind == KIND_ALLOC))
                        && ndr_two && wb_ok && table_room_write
                        && !(same_part && hist1_write) && !hist1_push;
