@@ -168,6 +168,18 @@ BISnp        BISnpInv   0x2   host must drop to I, writing back modified data fi
 The BITag of a snoop is ``{7'b0, generation, entry[3:0]}``, where ``entry`` is the miss-table entry that sent it and
 ``generation`` flips each time the entry is allocated.
 
+3.4 Host obligations
+--------------------
+
+The slice relies on the following behaviour of each host:
+
+* A host keeps at most 6 M2S Req outstanding (sent and not yet completed), BIConflict not counted.
+* A host that holds a snooped line modified writes it back with MemWr and sends its BIRsp after that MemWr's Cmp.
+* A host with its own MemWr of the snooped line in flight answers the snoop after that write's Cmp.
+* A host with any other request outstanding to the snooped line sends BIConflict and answers the snoop after the
+  BIConflictAck.
+* A host sends no new request for a line while it is answering a snoop to that line.
+
 4 Requests and their outcome
 ============================
 
@@ -198,7 +210,8 @@ any read         hit, another head owns exclusive  BISnpData to the owner (BISnp
 MemInv A         hit                               as MemRd A, answered with NDR Cmp-E and no data
 MemInv I         hit                               ``r`` removed from the sharers; NDR Cmp
 MemInv S         hit                               as MemRd S, answered with NDR Cmp-S and no data
-MemClnEvct       hit                               ``r`` removed from the sharers; NDR Cmp
+MemClnEvct       hit, ``r`` a sharer               ``r`` removed from the sharers (and the exclusive bit); NDR Cmp
+MemClnEvct       hit, ``r`` not a sharer           state unchanged; NDR Cmp
 MemClnEvct       miss                              NDR Cmp
 BIConflict       any                               NDR BIConflictAck (section 4.5)
 any other Req    miss                              fill from DRAM (section 4.4), then as for a hit
@@ -262,8 +275,8 @@ write against a snoop to the same line the write completes first when it is the 
                                        before that head's BIRsp); any other head's write waits for the snoop
 fill against a write                   a write to a line whose fill was requested waits for the fill; a write around the
                                        cache that is older than a fill reaches DRAM before the fill read
-BIConflict against BISnp               BIConflictAck is sent after every BISnp that the slice sent to that head before the
-                                       BIConflict reached the tag compare
+BIConflict against BISnp               BIConflictAck is presented after every BISnp that the slice presented to that head
+                                       before it and after every completion already queued for the head
 configuration write against traffic    takes effect for every request that enters the partition after its NDR Cmp has been
                                        presented; earlier requests may see the old or the new value
 two partial writes, or partial and     each write is one read, merge and write pass in one bank slot, so no write is lost
@@ -402,6 +415,8 @@ Signal              Dir Width  Meaning
 ``c_birsp_valid``   out 1      pulse: one matched BIRsp, with a BIRsp credit
 ``c_birsp_opcode``  out 3      as ``h_birsp_opcode``
 ``c_birsp_bitag``   out 5      {generation, entry}
+``c_birsp_conflict`` out 1     the entry is a BIConflict, not a BIRsp
+``c_birsp_tag``     out 16     request tag of the BIConflict
 ``c_rwd_data``      out 512    line pulled by ``c_pull_valid``, one cycle after the pull is seen
 ``c_rwd_mask``      out 64     byte enables of that line
 ``c_ndr_credit``    out 1      pulse: one NDR FIFO slot freed
@@ -445,6 +460,11 @@ The response FIFOs of a partition hold 8 NDR, 4 DRS lines and 4 BISnp. The top k
 head. It grants a Req only with at least 3 free NDR slots (and one free DRS line for a read), an RwD write with at
 least 2, and a snoop write-back with at least 1, so write-backs can always finish. A response slot is taken at the
 grant and given back by the partition's credit pulse once the head has accepted the response.
+
+A BIConflict is taken off the Req stream at the head receive, ahead of the request FIFO, and travels on the BIRsp
+stream, so it never waits behind a request of its own head. The top grants it with at least 1 free NDR slot and
+answers it with BIConflictAck without a tag lookup. With at most 6 Req outstanding at the host and room for 4 in the
+request FIFO and 2 in P0, the Req input of the partition is never blocked when a BIConflict arrives.
 
 The head side of the partition keeps the line addresses of the (at most 4) snoops it has presented and not yet seen
 answered. A MemWr to one of them is sorted onto the snoop write-back stream, whose FIFO holds one line. A BIRsp is
