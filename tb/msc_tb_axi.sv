@@ -257,11 +257,11 @@ module msc_tb_axi
   // ==========================================================================
 
   logic        aw_wait;
-  logic [63:0] aw_hold;
+  logic [65:0] aw_hold;
   logic        w_wait;
   logic [288:0] w_hold;
   logic        ar_wait;
-  logic [63:0] ar_hold;
+  logic [65:0] ar_hold;
 
   initial begin
     aw_wait = 1'b0;
@@ -281,11 +281,11 @@ module msc_tb_axi
     if ($realtime >= mem_block_from && $realtime <= mem_block_to && (awvalid || wvalid || arvalid))
       sb::fail("AXI: valid while the memory side is in reset");
     aw_wait <= awvalid && !awready;
-    aw_hold <= 64'({awid, awaddr, awlen, awsize, awburst});
+    aw_hold <= {awid, awaddr, awlen, awsize, awburst};
     w_wait  <= wvalid && !wready;
     w_hold  <= {wdata, wstrb, wlast};
     ar_wait <= arvalid && !arready;
-    ar_hold <= 64'({arid, araddr, arlen, arsize, arburst});
+    ar_hold <= {arid, araddr, arlen, arsize, arburst};
   end
 
 endmodule

@@ -461,12 +461,12 @@ package msc_tb_pkg;
     // ==========================================================================
 
     static function bit [15:0] new_tag(int head);
-      int tag;
-      do begin
-        next_tag[head] = (next_tag[head] + 1) & 16'hFFFF;
-        tag = next_tag[head];
-      end while (reqs.exists(key_of(head, 16'(tag))));
-      return 16'(tag);
+      bit [15:0] value;
+      value = 16'(next_tag[head] + 1);
+      while (reqs.exists(key_of(head, value)))
+        value = value + 16'd1;
+      next_tag[head] = int'(value);
+      return value;
     endfunction
 
     static function outcome_t generic_outcome(bit is_rwd, bit [3:0] opcode, bit [1:0] meta);
@@ -754,8 +754,12 @@ package msc_tb_pkg;
         fail($sformatf("head %0d: BISnp BITag %03h has bits 11 to 5 set", head, bitag));
       if (opcode != BISNP_DATA && opcode != BISNP_INV)
         fail($sformatf("head %0d: BISnp with reserved opcode %0h", head, opcode));
-      if (snoop_silent[head])
+      // A silent host is taken as dead, and its copies as lost
+      if (snoop_silent[head]) begin
+        if (hosts[head].exists(s.line))
+          hosts[head][s.line].state = HOST_I;
         return;
+      end
       hl = get_host(head, s.line);
       hl.snoops_open++;
       if (hl.pending >= 0 && reqs.exists(hl.pending) && !reqs[hl.pending].is_rwd)

@@ -1130,7 +1130,19 @@ module msc_tb_test
   end
 
   task automatic finish_run();
-    sb::note($sformatf("%0d late responses to requests lost in a head reset", late_responses));
+    int lines_total;
+    int ndr_total;
+    int snoops_total;
+    lines_total  = 0;
+    ndr_total    = 0;
+    snoops_total = 0;
+    for (int h = 0; h < 8; h++) begin
+      lines_total  += drs_lines[h];
+      ndr_total    += ndr_count[h];
+      snoops_total += snoop_count[h];
+    end
+    sb::note($sformatf("%0d DRS lines, %0d NDR, %0d snoops, %0d fills, %0d write bursts, %0d late responses after a head reset",
+                       lines_total, ndr_total, snoops_total, axi_reads, axi_writes, late_responses));
     $display("FIGURE cycles %0d", int'($realtime / 1.25));
     if (errors == 0)
       $display("BENCH PASS");
