@@ -388,7 +388,9 @@ module msc_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_valid    <= 1'b0;
-      above       <= '{default: '0};
+      for (int b = 0; b < 4; b++) begin
+        above[b] <= '0;
+      end
       bank_above  <= '0;
       hist1_valid <= 1'b0;
       hist1_alloc <= 1'b0;

@@ -172,15 +172,19 @@ module msc_miss_table #(
   end
 
   // Free entry for an allocation, the lowest one
-  logic [ENTRIES-1:0] free_below;
+  function automatic logic [ENTRIES-1:0] above_of(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] result;
+    result = vector << 1;
+    for (int shift = 1; shift < ENTRIES; shift = 2 * shift) begin
+      result = result | (result << shift);
+    end
+    return result;
+  endfunction
+
   logic [ENTRIES-1:0] free_pick;
 
   always_comb begin
-    free_below = ~valid << 1;
-    for (int shift = 1; shift < ENTRIES; shift = 2 * shift) begin
-      free_below = free_below | (free_below << shift);
-    end
-    free_pick   = ~valid & ~free_below;
+    free_pick   = ~valid & ~above_of(~valid);
     alloc_entry = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       alloc_entry = alloc_entry | (free_pick[e] ? 4'(e) : 4'd0);
