@@ -22,7 +22,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/msc_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeregfile_64x64"],
+  "macros": ["msc_port", "fakeram7_64x256", "fakeram7_256x256", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": null,
   "goal": {"figure": "bench_hit_lines_per_cycle", "claimed": null},
