@@ -133,32 +133,38 @@ proc kit_output_slack {inst} {
 # ABC maps for delay and takes SLVT wherever it is a little faster. Cells
 # with more than margin_ps of setup slack go back to LVT, which has the same
 # footprint. Cells that then end up under half the margin return to SLVT.
+# Slack is read for every candidate before any swap, so timing is updated
+# once a pass and not once a cell.
 proc kit_recover_vt {margin_ps} {
   set db [ord::get_db]
-  set swapped {}
+  set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_SL$} $name -> stem]} {
       continue
     }
-    if {[kit_output_slack $inst] > $margin_ps} {
-      set lvt [$db findMaster ${stem}_ASAP7_75t_L]
-      if {$lvt ne "NULL"} {
-        lappend swapped [list $inst [$inst getMaster]]
-        $inst swapMaster $lvt
-      }
+    set lvt [$db findMaster ${stem}_ASAP7_75t_L]
+    if {$lvt ne "NULL" && [kit_output_slack $inst] > $margin_ps} {
+      lappend candidates [list $inst [$inst getMaster] $lvt]
     }
   }
-  set restored 0
-  foreach item $swapped {
-    lassign $item inst slvt
+  foreach item $candidates {
+    lassign $item inst slvt lvt
+    $inst swapMaster $lvt
+  }
+  set restore {}
+  foreach item $candidates {
+    lassign $item inst slvt lvt
     if {[kit_output_slack $inst] < $margin_ps / 2.0} {
-      $inst swapMaster $slvt
-      incr restored
+      lappend restore $item
     }
+  }
+  foreach item $restore {
+    lassign $item inst slvt lvt
+    $inst swapMaster $slvt
   }
   puts [format "vt recovery: %d SLVT cells with over %s ps of slack to LVT, %d of them back" \
-    [llength $swapped] $margin_ps $restored]
+    [llength $candidates] $margin_ps [llength $restore]]
 }
 
 # Standard cells by threshold flavour (taps and fill left out), against the

@@ -118,7 +118,9 @@ check-floorplan-bad: port-place | $(KIT_LIBS_SS)
 	  echo "$$case: failed as expected ($$expect)"; \
 	done
 
-ci-port: port-ci-checks port-ci-checks-bad port-early check-floorplan
+# The checks read the placed database side by side, two at a time.
+ci-port: port-place
+	@$(MAKE) --no-print-directory -j2 port-ci-checks port-ci-checks-bad port-early check-floorplan
 
 .PHONY: port-synth port-floorplan port-pdn port-place port-timing port-ci-checks port-ci-checks-bad port-early \
         check-floorplan check-floorplan-bad ci-port
