@@ -70,9 +70,20 @@ stage  = "layout"
 reason = "flops are swapped for scan flops at floorplan and chained by location after placement; the RTL ties scan_out to 0"
 
 # ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["h_bisnp_bitag[5]", "h_bisnp_bitag[6]", "h_bisnp_bitag[7]", "h_bisnp_bitag[8]",
+          "h_bisnp_bitag[9]", "h_bisnp_bitag[10]", "h_bisnp_bitag[11]"]
+reason = "BITag bits 11 to 5 of a snoop are 0 by the interface specification"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
+# Crossings are searched in func only; shift moves nothing but scan data.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_h_n", "rst_c_n"]
@@ -80,15 +91,15 @@ modes  = ["func"]
 reason = "raw head and core resets, released through msc_reset_sync in each domain that uses them"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_h_n", "rst_c_n"]
-modes  = ["shift"]
-reason = "test_mode holds every synchronized reset released in shift, so the raw resets reach no register's function"
+scheme = "reset"
+from   = ["u_c_reset_sync.stage2", "u_h_reset_sync.stage2"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, so both sides of every crossing reset together"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["*w_code*", "*r_code*"]
-reason = "FIFO pointers in a Gray code, one bit changes per push or pop"
+scheme   = "synchroniser"
+from     = ["*w_code*", "*r_code*"]
+gated_by = ["*state_clear*", "*state_up*"]
+reason   = "FIFO pointers in a Gray code, one bit changes per push or pop; the side states clear the pointer synchronizers in a flush"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,9 +107,14 @@ from   = ["*w_state_up*", "*w_state_clear*", "*r_state_up*", "*r_state_clear*"]
 reason = "FIFO side states, run, flush, clear and start, one bit changes per step"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["*core_settled*"]
+reason = "level set once the core side is out of reset, synchronized into hclk"
+
+[[crossing]]
 scheme = "qualified"
-from   = ["*memory*"]
-reason = "FIFO words, read only behind the synchronized write pointer"
+from   = ["*memory*", "*r_data*"]
+reason = "FIFO words (a one-entry FIFO's word is named after its output), read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "static"
