@@ -59,7 +59,8 @@
       "+test=reset_alone +seed=8",
       "+test=reset_min +seed=9",
       "+test=reset_sweep +seed=10",
-      "+test=protocol +seed=11"
+      "+test=protocol +seed=11",
+      "+test=evict +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

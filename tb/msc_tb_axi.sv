@@ -190,7 +190,8 @@ module msc_tb_axi
             sb::fail($sformatf("AXI AR: line %011h read while an older write to it has no data", r.line));
         r.id      = arid;
         r.data    = sb::dram_read(r.line);
-        r.ready_t = $realtime + latency(axi_rd_lat_min, axi_rd_lat_max) * 1.25;
+        r.ready_t = $realtime + (axi_rd_lat_line.exists(r.line) ? axi_rd_lat_line[r.line] :
+                                 latency(axi_rd_lat_min, axi_rd_lat_max)) * 1.25;
         r.resp    = 2'b00;
         if (axi_rd_error.exists(r.line)) begin
           r.resp = axi_rd_error[r.line];

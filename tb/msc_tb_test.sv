@@ -274,7 +274,7 @@ module msc_tb_test
     axi_rd_lat_max = 120;
     // Six busy sets of eight lines each, so that every set evicts
     seq::make_pool(pool, 6, 8, 20, 30);
-    traffic_all(pool, 120, 6);
+    traffic_all(pool, 500, 6);
     seq::drain();
     seq::flush_hosts();
     seq::read_back(pool);
@@ -923,8 +923,8 @@ module msc_tb_test
     seq::wait_done(r);
     r = sb::issue_req(3, REQ_MEMRD, META_S, sb::line_addr(line + 43'd1), CLS_ANY);
     seq::wait_done(r);
-    background(pool, 400);
-    wait_ns(150.0);
+    background(pool, 1000);
+    wait_ns(600.0);
     snoop_silent[3] = 1'b1;
     r  = sb::issue_req(0, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
     wait_ns(40.0);
@@ -960,8 +960,8 @@ module msc_tb_test
           sb::fail($sformatf("core reset: first access of head %0d did not read the line from DRAM", first_reqs[i].head));
       end
     end
-    background(pool, 400);
-    wait_ns(300.0);
+    background(pool, 1000);
+    wait_ns(1000.0);
 
     // Memory reset in mid-traffic, with fills and write-backs outstanding
     t = $realtime;
@@ -1071,9 +1071,189 @@ module msc_tb_test
   // Murphi counterexamples
   // ==========================================================================
 
+  // Waits for a snoop of a line at a head, from a mark in the snoop log
+  task automatic wait_snoop(int head, bit [42:0] line, int from, output int index);
+    realtime t0;
+    t0 = $realtime;
+    index = -1;
+    while (index < 0 && $realtime - t0 < 2000.0) begin
+      for (int i = from; i < snoop_log[head].size(); i++)
+        if (index < 0 && snoop_log[head][i].line == line)
+          index = i;
+      if (index < 0)
+        cycles(1);
+    end
+  endtask
+
   task automatic test_protocol();
-    sb::note("protocol: no counterexample cases are defined yet");
-    sb::fail("protocol: the Murphi counterexample cases are not written");
+    bit [42:0]  a;
+    bit [42:0]  b;
+    bit [42:0]  c;
+    bit [42:0]  set_lines[$];
+    bit [511:0] value;
+    bit [2:0]   seen;
+    req_rec     r;
+    req_rec     r0;
+    req_rec     r1;
+    req_rec     held[$];
+    int         index;
+    int         mark;
+    bit         found;
+
+    sb::set_stalls(0);
+    for (int h = 0; h < 8; h++)
+      snoop_keep_pct[h] = 100;
+
+    // murphi_clean_evict_not_sharer
+    a = sb::make_line(2000, 20, 0);
+    seq::do_req(1, REQ_MEMRD, META_S, a, r);
+    seq::do_req(0, REQ_MEMRD, META_S, a, r);
+    birsp_delay_max[1] = 120;
+    mark = snoop_log[1].size();
+    r0 = sb::issue_req(0, REQ_MEMINV, META_A, sb::line_addr(a), CLS_ANY);
+    wait_snoop(1, a, mark, index);
+    if (index < 0)
+      sb::fail("clean_evict_not_sharer: head 0's MemInv A did not snoop head 1");
+    r1 = sb::issue_req(1, REQ_BICONFLICT, META_I, sb::line_addr(a), CLS_ANY);
+    seq::wait_done(r1, 2000.0);
+    seq::wait_done(r0);
+    birsp_delay_max[1] = 8;
+    if (r0.done && r0.rsp_opcode != NDR_CMP_E)
+      sb::fail($sformatf("clean_evict_not_sharer: MemInv A answered %0h, expected Cmp-E", r0.rsp_opcode));
+    r = sb::issue_req(1, REQ_MEMCLNEVCT, META_I, sb::line_addr(a), CLS_ANY);
+    seq::wait_done(r);
+    mark = snoop_log[0].size();
+    r = sb::issue_req(1, REQ_MEMRD, META_S, sb::line_addr(a), CLS_ANY);
+    seq::wait_done(r);
+    found = 1'b0;
+    for (int i = mark; i < snoop_log[0].size(); i++)
+      if (snoop_log[0][i].line == a && snoop_log[0][i].opcode == BISNP_DATA)
+        found = 1'b1;
+    if (!found)
+      sb::fail("clean_evict_not_sharer: a late MemClnEvct cleared the owner, head 0 was not snooped");
+    seq::flush_hosts();
+
+    // murphi_conflict_behind_request: head 1 holds every way of one set shared
+    for (int i = 0; i < 4; i++) begin
+      set_lines.push_back(sb::make_line(2100 + i, 21, 1));
+      seq::do_req(1, REQ_MEMRD, META_S, set_lines[i], r);
+    end
+    c = sb::make_line(2110, 21, 1);
+    snoop_silent[1] = 1'b1;
+    mark = snoop_log[1].size();
+    r0 = sb::issue_req(0, REQ_MEMRD, META_S, sb::line_addr(c), CLS_ANY);
+    wait_ns(4.0);
+    foreach (set_lines[i])
+      held.push_back(sb::issue_req(1, REQ_MEMINV, META_A, sb::line_addr(set_lines[i]), CLS_ANY));
+    index = -1;
+    while (index < 0 && !r0.done) begin
+      if (snoop_log[1].size() > mark)
+        index = mark;
+      else
+        cycles(1);
+    end
+    if (index < 0) begin
+      sb::fail("conflict_behind_request: the miss to a full set did not snoop head 1");
+    end else begin
+      birsp_item_t item;
+      r1 = sb::issue_req(1, REQ_BICONFLICT, META_I, model.global_line(snoop_log[1][index].line, 3'b000), CLS_ANY);
+      seq::wait_done(r1, 3000.0);
+      if (!r1.done)
+        sb::fail("conflict_behind_request: BIConflictAck waits behind the cancelled request");
+      item.opcode     = BIRSP_I;
+      item.bitag      = snoop_log[1][index].bitag;
+      item.not_before = 0.0;
+      birsp_q[1].push_back(item);
+    end
+    snoop_silent[1] = 1'b0;
+    seq::wait_done(r0);
+    foreach (held[i]) begin
+      seq::wait_done(held[i]);
+      if (held[i].done && held[i].rsp_opcode != NDR_CMP_E)
+        sb::fail($sformatf("conflict_behind_request: MemInv A answered %0h", held[i].rsp_opcode));
+    end
+    hosts[1].delete();
+    hosts[0].delete();
+    held.delete();
+    seq::drain();
+
+    // murphi_fill_after_writeback
+    a = sb::make_line(2200, 22, 2);
+    axi_hold_w = 1'b1;
+    value = sb::random_line();
+    r1 = sb::issue_write(0, sb::line_addr(a), value, '1, META_I, CLS_ANY);
+    wait_ns(40.0);
+    r0 = sb::issue_req(0, REQ_MEMRD, META_S, sb::line_addr(a), CLS_ANY);
+    wait_ns(200.0);
+    axi_hold_w = 1'b0;
+    seq::wait_done(r1);
+    seq::wait_done(r0);
+    if (r0.done && r0.rsp_data != value)
+      sb::fail("fill_after_writeback: the fill read DRAM before the write-back landed");
+    hosts[0].delete();
+    r = sb::issue_req(0, REQ_MEMCLNEVCT, META_I, sb::line_addr(a), CLS_ANY);
+    seq::wait_done(r);
+
+    // murphi_fill_answers_merged
+    a = sb::make_line(2300, 23, 3);
+    axi_rd_lat_line[a] = 120;
+    mark = snoop_log[1].size();
+    r1 = sb::issue_req(1, REQ_MEMRD, META_S, sb::line_addr(a), CLS_ANY);
+    wait_ns(3.0);
+    r0 = sb::issue_req(0, REQ_MEMRD, META_A, sb::line_addr(a), CLS_ANY);
+    seq::wait_done(r1);
+    seq::wait_done(r0);
+    if (r1.done && r1.rsp_meta != META_S)
+      sb::fail($sformatf("fill_answers_merged: head 1 granted %0b, expected S", r1.rsp_meta));
+    if (r0.done && r0.rsp_meta != META_A)
+      sb::fail($sformatf("fill_answers_merged: head 0 granted %0b, expected A", r0.rsp_meta));
+    found = 1'b0;
+    for (int i = mark; i < snoop_log[1].size(); i++)
+      if (snoop_log[1][i].line == a && snoop_log[1][i].opcode == BISNP_INV)
+        found = 1'b1;
+    if (!found)
+      sb::fail("fill_answers_merged: head 0 got A without a BISnpInv to head 1, which shares the line");
+    seq::flush_hosts();
+
+    // murphi_owner_writeback_in_flight, at several skews
+    for (int k = 0; k < 6; k++) begin
+      host_line hl;
+      a = sb::make_line(2400 + k, 24, k % 4);
+      r = sb::issue_req(1, REQ_MEMRD, META_A, sb::line_addr(a), CLS_ANY);
+      seq::wait_done(r);
+      value = seq::host_modify(1, a, '1);
+      hl = sb::get_host(1, a);
+      r1 = sb::issue_write(1, sb::line_addr(a), value, '1, META_I, CLS_ANY);
+      hl.pending  = sb::key_of(1, r1.tag);
+      hl.evict_wb = 1;
+      hl.state    = HOST_I;
+      hl.dirty    = '0;
+      wait_ns(0.8 * k);
+      r0 = sb::issue_req(0, REQ_MEMRD, META_S, sb::line_addr(a), CLS_ANY);
+      seq::wait_done(r1);
+      seq::wait_done(r0);
+      if (r0.done && r0.rsp_data != value)
+        sb::fail($sformatf("owner_writeback_in_flight: skew %0d, reader got the line from before the owner's write", k));
+    end
+    seq::flush_hosts();
+
+    // murphi_victim_reserved
+    a = sb::make_line(2500, 25, 0);
+    c = sb::make_line(2501, 25, 0);
+    axi_rd_lat_line[a] = 40;
+    axi_rd_lat_line[c] = 120;
+    r0 = sb::issue_req(0, REQ_MEMRD, META_S, sb::line_addr(c), CLS_ANY);
+    wait_ns(3.75);
+    r1 = sb::issue_req(1, REQ_MEMRD, META_S, sb::line_addr(a), CLS_ANY);
+    seq::wait_done(r0);
+    seq::wait_done(r1);
+    if (r0.done && r0.rsp_data != sb::pattern(c))
+      sb::fail("victim_reserved: head 0 did not read line C");
+    if (r1.done && r1.rsp_data != sb::pattern(a))
+      sb::fail("victim_reserved: head 1 did not read line A");
+    seq::read_expect(2, a, sb::pattern(a), "victim_reserved: A after both fills");
+    seq::read_expect(3, c, sb::pattern(c), "victim_reserved: C after both fills");
+    seq::flush_hosts();
   endtask
 
   // ==========================================================================
