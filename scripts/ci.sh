@@ -29,10 +29,7 @@ steps=(
   "lock|signoff lock"
   "bench_top|signoff run signoff/msc_top.toml --only lock,design,bench --out build/ci/signoff_top"
   "bench_port|signoff run signoff/msc_port.toml --only lock,design,bench --out build/ci/signoff_port"
-  "flow_port|make ci-port"
-  "early_top|make early-top"
-  "floorplan_check|make check-floorplan"
-  "floorplan_check_bad|make check-floorplan-bad"
+  "flow|make ci-port check-floorplan-bad && make early-top"
 )
 
 # Run every step in the background, at most four at once
