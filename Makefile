@@ -17,3 +17,9 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: ci
+
+# Murphi protocol models, outside CI (apt package rumur)
+model:
+	$(MAKE) -C proto
+
+.PHONY: model
