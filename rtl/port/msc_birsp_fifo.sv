@@ -6,7 +6,7 @@ module msc_birsp_fifo (
   input  logic        h_clk,
   input  logic        h_rst_n,
   input  logic        push,
-  input  logic [11:0] push_data,
+  input  logic [65:0] push_data,
   output logic        push_ready,
   output logic        h_up,
 
@@ -14,16 +14,17 @@ module msc_birsp_fifo (
   input  logic        c_rst_n,
   output logic        valid,
   input  logic        pop,
-  output logic [11:0] data
+  output logic [65:0] data
 );
 
-  // One for each snoop that may be outstanding
+  // One for each snoop that may be outstanding. A BIConflict that finds it
+  // full waits in the Req pin register.
   localparam int DEPTH = 4;
 
   logic [$clog2(2*DEPTH)-1:0] unused_read_ptr;
   logic                       unused_r_up;
 
-  msc_async_fifo #(.WIDTH(12), .DEPTH(DEPTH)) u_fifo (
+  msc_async_fifo #(.WIDTH(66), .DEPTH(DEPTH)) u_fifo (
     .w_clk      (h_clk),
     .w_rst_n    (h_rst_n),
     .w_push     (push),

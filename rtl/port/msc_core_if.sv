@@ -32,6 +32,9 @@ module msc_core_if
   output logic         answer_take,
   input  logic [2:0]   answer_opcode,
   input  logic [4:0]   answer_bitag,
+  input  logic         answer_conflict,
+  input  logic         answer_error,
+  input  logic [15:0]  answer_tag,
 
   // Write lines
   input  logic [511:0] rwd_line_data,
@@ -70,6 +73,9 @@ module msc_core_if
   output logic         c_birsp_valid,
   output logic [2:0]   c_birsp_opcode,
   output logic [4:0]   c_birsp_bitag,
+  output logic         c_birsp_conflict,
+  output logic         c_birsp_error,
+  output logic [15:0]  c_birsp_tag,
   output logic [511:0] c_rwd_data,
   output logic [63:0]  c_rwd_mask,
   output logic         c_ndr_credit,
@@ -186,8 +192,11 @@ module msc_core_if
       {c_wb_meta, c_wb_tag, c_wb_addr, c_wb_partial} <= wb_header;
     end
     if (answer_take) begin
-      c_birsp_opcode <= answer_opcode;
-      c_birsp_bitag  <= answer_bitag;
+      c_birsp_opcode   <= answer_opcode;
+      c_birsp_bitag    <= answer_bitag;
+      c_birsp_conflict <= answer_conflict;
+      c_birsp_error    <= answer_error;
+      c_birsp_tag      <= answer_tag;
     end
   end
 

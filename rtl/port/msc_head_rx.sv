@@ -58,9 +58,9 @@ module msc_head_rx
   input  logic         wb_first_ready,
   input  logic         wb_second_ready,
 
-  // BIRsp FIFO
+  // BIRsp FIFO, BIConflict included
   output logic         birsp_push,
-  output logic [11:0]  birsp_data,
+  output logic [65:0]  birsp_data,
   input  logic         birsp_fifo_ready
 );
 
@@ -71,6 +71,8 @@ module msc_head_rx
   // ==========================================================================
 
   logic        req_valid;
+  logic        req_ready;
+  logic        req_conflict;
   logic        unused_req_next_valid;
   logic [67:0] unused_req_next_data;
 
@@ -82,13 +84,17 @@ module msc_head_rx
     .in_ready   (h_req_ready),
     .in_data    ({h_req_opcode, h_req_meta, h_req_tag, h_req_addr}),
     .out_valid  (req_valid),
-    .out_ready  (req_fifo_ready),
+    .out_ready  (req_ready),
     .out_data   (req_data),
     .next_valid (unused_req_next_valid),
     .next_data  (unused_req_next_data)
   );
 
-  assign req_push = req_valid & req_fifo_ready;
+  // A BIConflict leaves on the BIRsp stream, so it never waits behind a
+  // request of its own head
+  assign req_conflict = req_data[67:64] == REQ_BICONFLICT;
+  assign req_ready    = req_conflict ? birsp_fifo_ready : req_fifo_ready;
+  assign req_push     = req_valid & ~req_conflict & req_fifo_ready;
 
   // ==========================================================================
   // RwD
@@ -234,11 +240,20 @@ module msc_head_rx
     .next_data  (unused_birsp_next_data)
   );
 
-  assign answer_bitag = birsp_main[4:0];
-  assign answer_bad   = |birsp_main[11:5];
-  assign birsp_ready  = birsp_fifo_ready & ~wb_pending;
-  assign birsp_push   = birsp_valid & birsp_ready;
-  assign birsp_data   = {birsp_main[14:12], answer_bad, answer_bitag, wb_lines};
+  logic        conflict_push;
+  logic [15:0] birsp_body;
+
+  // A BIConflict goes first, and a BIRsp waits while a write-back is on its way
+  assign conflict_push = req_valid & req_conflict & birsp_fifo_ready;
+  assign answer_bitag  = birsp_main[4:0];
+  assign answer_bad    = |birsp_main[11:5];
+  assign birsp_ready   = birsp_fifo_ready & ~wb_pending & ~(req_valid & req_conflict);
+  assign birsp_push    = conflict_push | (birsp_valid & birsp_ready);
+
+  // The request tag of a BIConflict shares the field of opcode and BITag,
+  // and its address goes along for the range check
+  assign birsp_body = conflict_push ? req_data[61:46] : {7'b0, birsp_main[14:12], answer_bad, answer_bitag};
+  assign birsp_data = {conflict_push, birsp_body, wb_lines, req_data[45:0]};
 
   // ==========================================================================
   // Snoop address table
@@ -253,7 +268,7 @@ module msc_head_rx
     for (int i = 0; i < SNOOPS; i++) begin
       same_entry[i] = snoop_valid[i] & (snoop_bitag[i][3:0] == snoop_sent_bitag[3:0]);
       slot_free[i]  = ~snoop_valid[i];
-      remove[i]     = birsp_push & ~answer_bad & snoop_valid[i] & (snoop_bitag[i] == answer_bitag);
+      remove[i]     = birsp_push & ~conflict_push & ~answer_bad & snoop_valid[i] & (snoop_bitag[i] == answer_bitag);
     end
   end
 

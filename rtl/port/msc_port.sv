@@ -75,6 +75,9 @@ module msc_port
   output logic         c_birsp_valid,
   output logic [2:0]   c_birsp_opcode,
   output logic [4:0]   c_birsp_bitag,
+  output logic         c_birsp_conflict,
+  output logic         c_birsp_error,
+  output logic [15:0]  c_birsp_tag,
   output logic [511:0] c_rwd_data,
   output logic [63:0]  c_rwd_mask,
   output logic         c_ndr_credit,
@@ -202,7 +205,7 @@ module msc_port
   logic         wb_second_ready;
   logic         wb_h_up;
   logic         birsp_push;
-  logic [11:0]  birsp_push_data;
+  logic [65:0]  birsp_push_data;
   logic         birsp_push_ready;
   logic         birsp_h_up;
   logic         rsp_h_up;
@@ -321,7 +324,7 @@ module msc_port
   logic         wb_remove;
   logic         birsp_fifo_valid;
   logic         birsp_fifo_pop;
-  logic [11:0]  birsp_fifo_data;
+  logic [65:0]  birsp_fifo_data;
   logic         snoop_push;
   logic [53:0]  snoop_push_data;
   logic         snoop_push_ready;
@@ -452,6 +455,13 @@ module msc_port
   logic         answer_take;
   logic [2:0]   answer_opcode;
   logic [4:0]   answer_bitag;
+  logic         answer_conflict;
+  logic         answer_error;
+  logic         birsp_checked_valid;
+  logic         birsp_checked_pop;
+  logic [19:0]  birsp_checked_data;
+  logic         birsp_checked_error;
+  logic [15:0]  answer_tag;
 
   msc_port_regs u_port_regs (
     .clk             (c_clk),
@@ -500,6 +510,24 @@ module msc_port
     .out_error  (rwd_error)
   );
 
+  // Only a BIConflict uses the result. Configuration packets are never
+  // BIConflicts, so the window fails here for every head.
+  msc_range_check #(.HEADER_W(20), .CHECK_WINDOW(1'b0), .WINDOW_ERROR(1'b1)) u_conflict_range (
+    .clk        (c_clk),
+    .rst_n      (c_live_n),
+    .enable     (enable),
+    .base       (base),
+    .limit      (limit),
+    .in_valid   (birsp_fifo_valid),
+    .in_pop     (birsp_fifo_pop),
+    .in_header  (birsp_fifo_data[65:46]),
+    .in_addr    (birsp_fifo_data[45:0]),
+    .out_valid  (birsp_checked_valid),
+    .out_take   (birsp_checked_pop),
+    .out_header (birsp_checked_data),
+    .out_error  (birsp_checked_error)
+  );
+
   msc_snoop_record u_snoop_record (
     .clk              (c_clk),
     .rst_n            (c_rst_n),
@@ -512,14 +540,18 @@ module msc_port
     .snoop_push       (snoop_push),
     .snoop_push_data  (snoop_push_data),
     .snoop_push_ready (snoop_push_ready),
-    .birsp_valid      (birsp_fifo_valid),
-    .birsp_pop        (birsp_fifo_pop),
-    .birsp_data       (birsp_fifo_data),
+    .birsp_valid      (birsp_checked_valid),
+    .birsp_pop        (birsp_checked_pop),
+    .birsp_data       (birsp_checked_data),
+    .birsp_error      (birsp_checked_error),
     .wb_remove        (wb_remove),
     .answer_valid     (answer_valid),
     .answer_take      (answer_take),
     .answer_opcode    (answer_opcode),
     .answer_bitag     (answer_bitag),
+    .answer_conflict  (answer_conflict),
+    .answer_error     (answer_error),
+    .answer_tag       (answer_tag),
     .snoop_credit     (snoop_credit),
     .unmatched        (unmatched),
     .timeout_disable  (timeout_disable),
@@ -548,6 +580,9 @@ module msc_port
     .answer_take      (answer_take),
     .answer_opcode    (answer_opcode),
     .answer_bitag     (answer_bitag),
+    .answer_conflict  (answer_conflict),
+    .answer_error     (answer_error),
+    .answer_tag       (answer_tag),
     .rwd_line_data    (rwd_line_data),
     .rwd_line_mask    (rwd_line_mask),
     .wb_line_data     (wb_line_data),
@@ -580,6 +615,9 @@ module msc_port
     .c_birsp_valid    (c_birsp_valid),
     .c_birsp_opcode   (c_birsp_opcode),
     .c_birsp_bitag    (c_birsp_bitag),
+    .c_birsp_conflict (c_birsp_conflict),
+    .c_birsp_error    (c_birsp_error),
+    .c_birsp_tag      (c_birsp_tag),
     .c_rwd_data       (c_rwd_data),
     .c_rwd_mask       (c_rwd_mask),
     .c_ndr_credit     (c_ndr_credit),

@@ -3,12 +3,14 @@
 // ============================================================================
 
 // The 46-bit compares are split at bit 23. Halves are compared as the header
-// leaves the FIFO and joined in front of the output register.
+// leaves the FIFO and joined in front of the output register. CHECK_WINDOW
+// leaves configuration packets to the top, WINDOW_ERROR fails them.
 module msc_range_check
   import msc_pkg::*;
 #(
   parameter int  HEADER_W     = 68,
-  parameter bit  CHECK_WINDOW = 1'b1
+  parameter bit  CHECK_WINDOW = 1'b1,
+  parameter bit  WINDOW_ERROR = 1'b0
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -37,7 +39,7 @@ module msc_range_check
   logic below_limit;
 
   assign in_pop    = in_valid & (~out_valid | out_take);
-  assign in_window = CHECK_WINDOW & (in_addr[45:40] == CFG_WINDOW);
+  assign in_window = (CHECK_WINDOW | WINDOW_ERROR) & (in_addr[45:40] == CFG_WINDOW);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,6 +66,7 @@ module msc_range_check
   // Join
   assign above_base  = stage_base_high_less | (stage_base_high_equal & stage_base_low_fit);
   assign below_limit = stage_limit_high_more | (stage_limit_high_equal & stage_limit_low_fit);
-  assign out_error   = ~stage_window & ~(enable & above_base & below_limit);
+  assign out_error   = WINDOW_ERROR ? stage_window | ~(enable & above_base & below_limit)
+                                    : ~stage_window & ~(enable & above_base & below_limit);
 
 endmodule

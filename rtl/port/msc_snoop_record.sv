@@ -22,7 +22,8 @@ module msc_snoop_record
   // BIRsp from the head
   input  logic        birsp_valid,
   output logic        birsp_pop,
-  input  logic [11:0] birsp_data,
+  input  logic [19:0] birsp_data,
+  input  logic        birsp_error,
   input  logic        wb_remove,
 
   // Answers to the core
@@ -30,6 +31,9 @@ module msc_snoop_record
   input  logic        answer_take,
   output logic [2:0]  answer_opcode,
   output logic [4:0]  answer_bitag,
+  output logic        answer_conflict,
+  output logic        answer_error,
+  output logic [15:0] answer_tag,
 
   output logic        snoop_credit,
   output logic        unmatched,
@@ -68,16 +72,20 @@ module msc_snoop_record
   // BIRsp stage
   // ==========================================================================
 
-  logic       stage_valid;
-  logic [2:0] stage_opcode;
-  logic       stage_bad;
-  logic [4:0] stage_bitag;
-  logic [2:0] stage_wb_lines;
-  logic [2:0] wb_removed;
-  logic       stage_wb_done;
-  logic [3:0] stage_entry;
-  logic       stage_match;
-  logic       stage_done;
+  logic        stage_valid;
+  logic        stage_conflict;
+  logic        stage_error;
+  logic [15:0] stage_body;
+  logic [2:0]  stage_opcode;
+  logic        stage_bad;
+  logic [4:0]  stage_bitag;
+  logic [2:0]  stage_wb_lines;
+  logic [2:0]  wb_removed;
+  logic        stage_wb_done;
+  logic [3:0]  stage_entry;
+  logic        stage_match;
+  logic        stage_answer;
+  logic        stage_done;
 
   // Snoop write-back lines taken by the core
   always_ff @(posedge clk) begin
@@ -89,13 +97,19 @@ module msc_snoop_record
   end
 
   // Write-back lines pushed before this BIRsp number at most one more than
-  // those already taken, so one behind means wait.
-  assign stage_wb_done = (stage_wb_lines - wb_removed) != 3'd1;
+  // those already taken, so one behind means wait. A BIConflict has no
+  // write-back to wait for and matches no record.
+  assign stage_opcode  = stage_body[8:6];
+  assign stage_bad     = stage_body[5];
+  assign stage_bitag   = stage_body[4:0];
+  assign stage_wb_done = stage_conflict | ((stage_wb_lines - wb_removed) != 3'd1);
   assign stage_entry   = stage_bitag[3:0];
-  assign stage_match   = ~stage_bad
+  assign stage_match   = ~stage_conflict
+                       & ~stage_bad
                        & record_valid[stage_entry]
                        & ~record_pending[stage_entry]
                        & (record_generation[stage_entry] == stage_bitag[4]);
+  assign stage_answer  = stage_valid & stage_wb_done & (stage_match | stage_conflict);
 
   // ==========================================================================
   // Answers
@@ -116,12 +130,15 @@ module msc_snoop_record
   end
 
   assign synth_any     = |record_pending;
-  assign answer_valid  = synth_any | (stage_valid & stage_wb_done & stage_match);
-  assign answer_opcode = synth_any ? BIRSP_I : stage_opcode;
-  assign answer_bitag  = synth_any ? {record_generation[synth_entry], synth_entry} : stage_bitag;
-  assign synth_take    = answer_take & synth_any;
-  assign stage_take    = answer_take & ~synth_any;
-  assign stage_done    = stage_valid & stage_wb_done & (~stage_match | stage_take);
+  assign answer_valid    = synth_any | stage_answer;
+  assign answer_opcode   = synth_any ? BIRSP_I : stage_opcode;
+  assign answer_bitag    = synth_any ? {record_generation[synth_entry], synth_entry} : stage_bitag;
+  assign answer_conflict = ~synth_any & stage_conflict;
+  assign answer_error    = ~synth_any & stage_conflict & stage_error;
+  assign answer_tag      = stage_body;
+  assign synth_take      = answer_take & synth_any;
+  assign stage_take      = answer_take & ~synth_any;
+  assign stage_done      = stage_valid & stage_wb_done & (~(stage_match | stage_conflict) | stage_take);
   assign birsp_pop     = birsp_valid & (~stage_valid | stage_done);
 
   always_ff @(posedge clk) begin
@@ -134,7 +151,8 @@ module msc_snoop_record
 
   always_ff @(posedge clk) begin
     if (birsp_pop) begin
-      {stage_opcode, stage_bad, stage_bitag, stage_wb_lines} <= birsp_data;
+      {stage_conflict, stage_body, stage_wb_lines} <= birsp_data;
+      stage_error <= birsp_error;
     end
   end
 
@@ -207,7 +225,7 @@ module msc_snoop_record
       stat_timeout    <= 1'b0;
     end else begin
       snoop_credit    <= cleared & record_owed[cleared_entry];
-      unmatched       <= stage_valid & stage_wb_done & ~stage_match;
+      unmatched       <= stage_valid & stage_wb_done & ~stage_match & ~stage_conflict;
       timeout_disable <= |timeout_now;
       if (|timeout_now) begin
         stat_timeout <= 1'b1;

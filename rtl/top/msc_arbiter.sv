@@ -31,6 +31,9 @@ module msc_arbiter (
   input  logic [7:0]       col_birsp_valid,
   input  logic [8*3-1:0]   col_birsp_opcode,
   input  logic [8*5-1:0]   col_birsp_bitag,
+  input  logic [7:0]       col_birsp_conflict,
+  input  logic [7:0]       col_birsp_error,
+  input  logic [8*16-1:0]  col_birsp_tag,
   input  logic [8*4-1:0]   col_ndr_free,
   input  logic [8*3-1:0]   col_drs_free,
   input  logic [7:0]       col_head_rst,
@@ -63,6 +66,7 @@ module msc_arbiter (
   output logic             p1_partial,
   output logic             p1_cfg,
   output logic             p1_birsp_gen,
+  output logic             p1_conflict,
   output logic             p1_wb_reserved,
 
   // Miss table entry granted now
@@ -223,8 +227,11 @@ module msc_arbiter (
                        && !(cand_urgent && (wb_bank == cand_bank || cand_kind == KIND_ALLOC))
                        && ndr_one && wb_ok
                        && !(same_part && hist1_write) && !hist1_push;
+      // A BIConflict reads no tag, but it keeps the bank of its BITag field
+      // so that the BIRsp stream has one bank in the round robin.
       eligible[4*p + 3] = col_birsp_valid[p] && !col_head_rst[p] && bank_free[birsp_bank]
                        && !(cand_urgent && birsp_bank == cand_bank)
+                       && (!col_birsp_conflict[p] || ndr_one)
                        && !(same_part && hist1_valid && p1_source == SRC_BIRSP);
     end
     stream_bank[32] = cand_bank;
@@ -315,6 +322,7 @@ module msc_arbiter (
   logic        next_cfg;
   logic [3:0]  next_entry;
   logic        next_gen;
+  logic        next_conflict;
   logic        next_alloc;
   logic        next_push;
   logic        next_ndr;
@@ -337,6 +345,7 @@ module msc_arbiter (
     next_cfg     = 1'b0;
     next_entry   = '0;
     next_gen     = 1'b0;
+    next_conflict = 1'b0;
     next_bank    = stream_bank[winner];
     next_source  = SRC_INT;
     if (!sel_internal) begin
@@ -367,9 +376,12 @@ module msc_arbiter (
           next_partial = col_wb_partial[sel_part];
         end
         default: begin
-          next_opcode = {1'b0, col_birsp_opcode[3*sel_part +: 3]};
-          next_entry  = col_birsp_bitag[5*sel_part +: 4];
-          next_gen    = col_birsp_bitag[5*sel_part + 4];
+          next_opcode   = {1'b0, col_birsp_opcode[3*sel_part +: 3]};
+          next_tag      = col_birsp_tag[16*sel_part +: 16];
+          next_entry    = col_birsp_bitag[5*sel_part +: 4];
+          next_gen      = col_birsp_bitag[5*sel_part + 4];
+          next_conflict = col_birsp_conflict[sel_part];
+          next_error    = col_birsp_error[sel_part];
         end
       endcase
     end else begin
@@ -378,7 +390,7 @@ module msc_arbiter (
     next_alloc = !sel_internal && (sel_stream == 2'd0 || sel_stream == 2'd1);
     next_push  = sel_internal ? cand_kind == KIND_ALLOC : (sel_stream == 2'd1 || sel_stream == 2'd2);
     next_drs   = !sel_internal && sel_stream == 2'd0 && req_read[sel_part];
-    next_ndr   = !sel_internal && sel_stream != 2'd3 && !next_drs;
+    next_ndr   = !sel_internal && (sel_stream != 2'd3 || next_conflict) && !next_drs;
   end
 
   // ---------------------------------------------------------------------------
@@ -444,6 +456,7 @@ module msc_arbiter (
     p1_partial     <= next_partial;
     p1_cfg         <= next_cfg;
     p1_birsp_gen   <= next_gen;
+    p1_conflict    <= next_conflict;
     p1_wb_reserved <= next_push;
   end
 

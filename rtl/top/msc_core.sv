@@ -29,6 +29,9 @@ module msc_core (
   input  logic [7:0]       col_birsp_valid,
   input  logic [8*3-1:0]   col_birsp_opcode,
   input  logic [8*5-1:0]   col_birsp_bitag,
+  input  logic [7:0]       col_birsp_conflict,
+  input  logic [7:0]       col_birsp_error,
+  input  logic [8*16-1:0]  col_birsp_tag,
   input  logic [8*4-1:0]   col_ndr_free,
   input  logic [8*3-1:0]   col_drs_free,
   input  logic [8*3-1:0]   col_bisnp_free,
@@ -132,7 +135,6 @@ module msc_core (
   localparam logic [3:0] REQ_MEMINV     = 4'h0;
   localparam logic [3:0] REQ_MEMRD      = 4'h1;
   localparam logic [3:0] REQ_MEMRDDATA  = 4'h2;
-  localparam logic [3:0] REQ_BICONFLICT = 4'h4;
   localparam logic [3:0] REQ_MEMCLNEVCT = 4'hA;
   localparam logic [3:0] RWD_MEMWR      = 4'h1;
 
@@ -259,6 +261,7 @@ module msc_core (
   logic        p1_partial;
   logic        p1_cfg;
   logic        p1_birsp_gen;
+  logic        p1_conflict;
   logic        p1_wb_reserved;
 
   msc_arbiter u_arbiter (
@@ -286,6 +289,9 @@ module msc_core (
     .col_birsp_valid   (col_birsp_valid),
     .col_birsp_opcode  (col_birsp_opcode),
     .col_birsp_bitag   (col_birsp_bitag),
+    .col_birsp_conflict (col_birsp_conflict),
+    .col_birsp_error   (col_birsp_error),
+    .col_birsp_tag     (col_birsp_tag),
     .col_ndr_free      (col_ndr_free),
     .col_drs_free      (col_drs_free),
     .col_head_rst      (col_head_rst),
@@ -310,6 +316,7 @@ module msc_core (
     .p1_partial        (p1_partial),
     .p1_cfg            (p1_cfg),
     .p1_birsp_gen      (p1_birsp_gen),
+    .p1_conflict       (p1_conflict),
     .p1_wb_reserved    (p1_wb_reserved),
     .entry_grant       (entry_grant),
     .entry_grant_index (entry_grant_index),
@@ -346,7 +353,7 @@ module msc_core (
         p1_class = C_WB;
       end
       SRC_BIRSP: begin
-        p1_class = C_BIRSP;
+        p1_class = p1_conflict ? C_NOTAG : C_BIRSP;
       end
       default: begin
         p1_class = p1_kind == KIND_ALLOC ? C_ALLOC : p1_kind == KIND_FILL ? C_FILL : C_REPLAY;
@@ -681,7 +688,7 @@ module msc_core (
           end else begin
             d_rsp_opcode = NDR_CMP_ERR;
           end
-        end else if (p3_source == SRC_REQ && !p3_error && p3_opcode == REQ_BICONFLICT) begin
+        end else if (p3_source == SRC_BIRSP && !p3_error) begin
           d_rsp_opcode = NDR_BICONFACK;
         end else begin
           d_error_rsp = 1'b1;

@@ -30,6 +30,9 @@ module msc_port_column
   input  logic         c_birsp_valid,
   input  logic [2:0]   c_birsp_opcode,
   input  logic [4:0]   c_birsp_bitag,
+  input  logic         c_birsp_conflict,
+  input  logic         c_birsp_error,
+  input  logic [15:0]  c_birsp_tag,
   input  logic [511:0] c_rwd_data,
   input  logic [63:0]  c_rwd_mask,
   input  logic         c_ndr_credit,
@@ -69,6 +72,9 @@ module msc_port_column
   output logic         col_birsp_valid,
   output logic [2:0]   col_birsp_opcode,
   output logic [4:0]   col_birsp_bitag,
+  output logic         col_birsp_conflict,
+  output logic         col_birsp_error,
+  output logic [15:0]  col_birsp_tag,
 
   // Response slots and status to the core
   output logic [3:0]   col_ndr_free,
@@ -95,7 +101,7 @@ module msc_port_column
   localparam int REQ_W   = 69;
   localparam int RWD_W   = 70;
   localparam int WB_W    = 65;
-  localparam int BIRSP_W = 8;
+  localparam int BIRSP_W = 26;
 
   localparam logic [1:0] STREAM_REQ   = 2'd0;
   localparam logic [1:0] STREAM_RWD   = 2'd1;
@@ -150,7 +156,7 @@ module msc_port_column
   assign req_in   = {c_req_opcode, c_req_meta, c_req_tag, c_req_addr, c_req_error};
   assign rwd_in   = {c_rwd_opcode, c_rwd_meta, c_rwd_tag, c_rwd_addr, c_rwd_error, c_rwd_partial};
   assign wb_in    = {c_wb_meta, c_wb_tag, c_wb_addr, c_wb_partial};
-  assign birsp_in = {c_birsp_opcode, c_birsp_bitag};
+  assign birsp_in = {c_birsp_opcode, c_birsp_bitag, c_birsp_conflict, c_birsp_error, c_birsp_tag};
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     localparam int W = (s == 0) ? REQ_W : (s == 1) ? RWD_W : (s == 2) ? WB_W : BIRSP_W;
@@ -229,7 +235,7 @@ module msc_port_column
   assign {col_req_opcode, col_req_meta, col_req_tag, col_req_addr, col_req_error} = req_head;
   assign {col_rwd_opcode, col_rwd_meta, col_rwd_tag, col_rwd_addr, col_rwd_error, col_rwd_partial} = rwd_head;
   assign {col_wb_meta, col_wb_tag, col_wb_addr, col_wb_partial} = wb_head;
-  assign {col_birsp_opcode, col_birsp_bitag} = birsp_head;
+  assign {col_birsp_opcode, col_birsp_bitag, col_birsp_conflict, col_birsp_error, col_birsp_tag} = birsp_head;
 
   // ==========================================================================
   // Response slots

@@ -426,6 +426,9 @@ module msc_top (
   logic [7:0]         part_birsp_valid;
   logic [8*3-1:0]     part_birsp_opcode;
   logic [8*5-1:0]     part_birsp_bitag;
+  logic [7:0]         part_birsp_conflict;
+  logic [7:0]         part_birsp_error;
+  logic [8*16-1:0]    part_birsp_tag;
   logic [8*512-1:0]   part_rwd_data;
   logic [8*64-1:0]    part_rwd_mask;
   logic [7:0]         part_ndr_credit;
@@ -476,6 +479,9 @@ module msc_top (
   logic [7:0]         col_birsp_valid;
   logic [8*3-1:0]     col_birsp_opcode;
   logic [8*5-1:0]     col_birsp_bitag;
+  logic [7:0]         col_birsp_conflict;
+  logic [7:0]         col_birsp_error;
+  logic [8*16-1:0]    col_birsp_tag;
   logic [8*4-1:0]     col_ndr_free;
   logic [8*3-1:0]     col_drs_free;
   logic [8*3-1:0]     col_bisnp_free;
@@ -562,6 +568,9 @@ module msc_top (
     .c_birsp_valid    (part_birsp_valid[0]),
     .c_birsp_opcode   (part_birsp_opcode[0 +: 3]),
     .c_birsp_bitag    (part_birsp_bitag[0 +: 5]),
+    .c_birsp_conflict (part_birsp_conflict[0]),
+    .c_birsp_error    (part_birsp_error[0]),
+    .c_birsp_tag      (part_birsp_tag[0 +: 16]),
     .c_rwd_data       (part_rwd_data[0 +: 512]),
     .c_rwd_mask       (part_rwd_mask[0 +: 64]),
     .c_ndr_credit     (part_ndr_credit[0]),
@@ -657,6 +666,9 @@ module msc_top (
     .c_birsp_valid    (part_birsp_valid[1]),
     .c_birsp_opcode   (part_birsp_opcode[3 +: 3]),
     .c_birsp_bitag    (part_birsp_bitag[5 +: 5]),
+    .c_birsp_conflict (part_birsp_conflict[1]),
+    .c_birsp_error    (part_birsp_error[1]),
+    .c_birsp_tag      (part_birsp_tag[16 +: 16]),
     .c_rwd_data       (part_rwd_data[512 +: 512]),
     .c_rwd_mask       (part_rwd_mask[64 +: 64]),
     .c_ndr_credit     (part_ndr_credit[1]),
@@ -752,6 +764,9 @@ module msc_top (
     .c_birsp_valid    (part_birsp_valid[2]),
     .c_birsp_opcode   (part_birsp_opcode[6 +: 3]),
     .c_birsp_bitag    (part_birsp_bitag[10 +: 5]),
+    .c_birsp_conflict (part_birsp_conflict[2]),
+    .c_birsp_error    (part_birsp_error[2]),
+    .c_birsp_tag      (part_birsp_tag[32 +: 16]),
     .c_rwd_data       (part_rwd_data[1024 +: 512]),
     .c_rwd_mask       (part_rwd_mask[128 +: 64]),
     .c_ndr_credit     (part_ndr_credit[2]),
@@ -847,6 +862,9 @@ module msc_top (
     .c_birsp_valid    (part_birsp_valid[3]),
     .c_birsp_opcode   (part_birsp_opcode[9 +: 3]),
     .c_birsp_bitag    (part_birsp_bitag[15 +: 5]),
+    .c_birsp_conflict (part_birsp_conflict[3]),
+    .c_birsp_error    (part_birsp_error[3]),
+    .c_birsp_tag      (part_birsp_tag[48 +: 16]),
     .c_rwd_data       (part_rwd_data[1536 +: 512]),
     .c_rwd_mask       (part_rwd_mask[192 +: 64]),
     .c_ndr_credit     (part_ndr_credit[3]),
@@ -942,6 +960,9 @@ module msc_top (
     .c_birsp_valid    (part_birsp_valid[4]),
     .c_birsp_opcode   (part_birsp_opcode[12 +: 3]),
     .c_birsp_bitag    (part_birsp_bitag[20 +: 5]),
+    .c_birsp_conflict (part_birsp_conflict[4]),
+    .c_birsp_error    (part_birsp_error[4]),
+    .c_birsp_tag      (part_birsp_tag[64 +: 16]),
     .c_rwd_data       (part_rwd_data[2048 +: 512]),
     .c_rwd_mask       (part_rwd_mask[256 +: 64]),
     .c_ndr_credit     (part_ndr_credit[4]),
@@ -1037,6 +1058,9 @@ module msc_top (
     .c_birsp_valid    (part_birsp_valid[5]),
     .c_birsp_opcode   (part_birsp_opcode[15 +: 3]),
     .c_birsp_bitag    (part_birsp_bitag[25 +: 5]),
+    .c_birsp_conflict (part_birsp_conflict[5]),
+    .c_birsp_error    (part_birsp_error[5]),
+    .c_birsp_tag      (part_birsp_tag[80 +: 16]),
     .c_rwd_data       (part_rwd_data[2560 +: 512]),
     .c_rwd_mask       (part_rwd_mask[320 +: 64]),
     .c_ndr_credit     (part_ndr_credit[5]),
@@ -1132,6 +1156,9 @@ module msc_top (
     .c_birsp_valid    (part_birsp_valid[6]),
     .c_birsp_opcode   (part_birsp_opcode[18 +: 3]),
     .c_birsp_bitag    (part_birsp_bitag[30 +: 5]),
+    .c_birsp_conflict (part_birsp_conflict[6]),
+    .c_birsp_error    (part_birsp_error[6]),
+    .c_birsp_tag      (part_birsp_tag[96 +: 16]),
     .c_rwd_data       (part_rwd_data[3072 +: 512]),
     .c_rwd_mask       (part_rwd_mask[384 +: 64]),
     .c_ndr_credit     (part_ndr_credit[6]),
@@ -1227,6 +1254,9 @@ module msc_top (
     .c_birsp_valid    (part_birsp_valid[7]),
     .c_birsp_opcode   (part_birsp_opcode[21 +: 3]),
     .c_birsp_bitag    (part_birsp_bitag[35 +: 5]),
+    .c_birsp_conflict (part_birsp_conflict[7]),
+    .c_birsp_error    (part_birsp_error[7]),
+    .c_birsp_tag      (part_birsp_tag[112 +: 16]),
     .c_rwd_data       (part_rwd_data[3584 +: 512]),
     .c_rwd_mask       (part_rwd_mask[448 +: 64]),
     .c_ndr_credit     (part_ndr_credit[7]),
@@ -1288,6 +1318,9 @@ module msc_top (
       .c_birsp_valid      (part_birsp_valid[p]),
       .c_birsp_opcode     (part_birsp_opcode[p*3 +: 3]),
       .c_birsp_bitag      (part_birsp_bitag[p*5 +: 5]),
+      .c_birsp_conflict   (part_birsp_conflict[p]),
+      .c_birsp_error      (part_birsp_error[p]),
+      .c_birsp_tag        (part_birsp_tag[p*16 +: 16]),
       .c_rwd_data         (part_rwd_data[p*512 +: 512]),
       .c_rwd_mask         (part_rwd_mask[p*64 +: 64]),
       .c_ndr_credit       (part_ndr_credit[p]),
@@ -1323,6 +1356,9 @@ module msc_top (
       .col_birsp_valid    (col_birsp_valid[p]),
       .col_birsp_opcode   (col_birsp_opcode[p*3 +: 3]),
       .col_birsp_bitag    (col_birsp_bitag[p*5 +: 5]),
+      .col_birsp_conflict (col_birsp_conflict[p]),
+      .col_birsp_error    (col_birsp_error[p]),
+      .col_birsp_tag      (col_birsp_tag[p*16 +: 16]),
       .col_ndr_free       (col_ndr_free[p*4 +: 4]),
       .col_drs_free       (col_drs_free[p*3 +: 3]),
       .col_bisnp_free     (col_bisnp_free[p*3 +: 3]),
@@ -1388,6 +1424,9 @@ module msc_top (
     .col_birsp_valid    (col_birsp_valid),
     .col_birsp_opcode   (col_birsp_opcode),
     .col_birsp_bitag    (col_birsp_bitag),
+    .col_birsp_conflict (col_birsp_conflict),
+    .col_birsp_error    (col_birsp_error),
+    .col_birsp_tag      (col_birsp_tag),
     .col_ndr_free       (col_ndr_free),
     .col_drs_free       (col_drs_free),
     .col_bisnp_free     (col_bisnp_free),
