@@ -24,15 +24,17 @@ read_db $source_db
 # ----------------------------------------------------------------------------
 
 # write_timing_model counts a port's driving cell into every arc, so the
-# partition's set_driving_cell lines are left out here.
+# partition's set_driving_cell commands are left out here, continued lines
+# included.
 set handle [open $port_sdc r]
+set text [regsub -all {\\\n\s*} [read $handle] " "]
+close $handle
 set lines {}
-foreach line [split [read $handle] "\n"] {
+foreach line [split $text "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     lappend lines $line
   }
 }
-close $handle
 set ::clock_tree_built [expr {[info exists ::env(PORT_CTS)] && $::env(PORT_CTS)}]
 eval [join $lines "\n"]
 

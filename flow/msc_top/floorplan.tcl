@@ -126,9 +126,18 @@ set bank_width   [expr {2 * $data_w + $bank_channel_um}]
 set buffer_width [expr {2 * $buf_w + $buffer_channel_um}]
 set row_needed [expr {2 * $bank_width + 2 * $buffer_width + 2 * $macro_gap_um}]
 
+# When the north row does not fit between the columns, the port columns
+# give way first, down to column_min_um, so the utilization holds. Only then
+# is the outline widened.
 set core_w [expr {sqrt($aspect * $core_area)}]
 set core_h [expr {$core_w / $aspect}]
 set stack_needed [expr {4 * $port_h}]
+if {$core_w - 2 * $side_width < $row_needed} {
+  set column_width_um [expr {($core_w - $row_needed) / 2 - ($side_width - $column_width_um)}]
+  set column_width_um [expr {max($column_min_um, floor($column_width_um / 0.432) * 0.432)}]
+  set side_width [expr {$port_strip_um + $port_w + $column_halo_um + $column_width_um}]
+  puts [format "outline: port columns %.2f um wide for the north macro row" $column_width_um]
+}
 if {$core_w - 2 * $side_width < $row_needed} {
   set core_w [expr {$row_needed + 2 * $side_width}]
   set core_h [expr {$core_w / $aspect}]

@@ -28,22 +28,13 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 kit_stage_time global_placement $place_start
 
 # ----------------------------------------------------------------------------
-# Electrical repair
-# ----------------------------------------------------------------------------
-
-set place_start [clock milliseconds]
-estimate_parasitics -placement
-repair_design
-kit_stage_time repair_design $place_start
-
-# ----------------------------------------------------------------------------
 # Feed-through fence
 # ----------------------------------------------------------------------------
 
 # The feed-through cells join the strip only now, because the global placer
-# diverges on a region this narrow (GPL-0305). Global placement already
-# draws them to the strip between their pins, and legalization moves them in.
+# diverges on a region this narrow (GPL-0305).
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set region [$block findRegion ft_strip]
 # The first register behind ft_in[0], past its port buffer, names the
 # feed-through's hierarchy.
@@ -82,43 +73,109 @@ foreach inst [$block getInsts] {
     incr fenced
   }
 }
-puts "placement: $fenced cells of $ft_prefix fenced into the feed-through strip"
 
-# Global placement bunches the two stages at the south and north pins.
-# In their global order, the southern half of the cells is spread over the
-# strip's south end and the northern half over its north end, four abreast,
-# so the port paths stay short and the full cycle between the stages
-# crosses the die.
+# The second stage is found by walking back from each ft_out port through
+# its buffer and inverter to the register. Those cells go to the strip's
+# north end, beside ft_out, and the rest (the first stage and its
+# inverters) to the south end, beside ft_in. The full pclk cycle between
+# the stages then crosses the die, and each port path keeps its 350 ps.
+set north [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match {ft_out*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set hop 0} {$hop < 6 && $net ne "NULL"} {incr hop} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string first "$ft_prefix/" [$driver getName]] == 0} {
+      dict set north [$driver getName] 1
+    }
+    if {[string match {*DF*} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+# Each end takes its cells in their global order, four abreast over
+# strip_end_um of the strip.
 set box [lindex [$region getBoundaries] 0]
 set strip_x0 [$box xMin]
 set strip_y0 [$box yMin]
-set strip_h [expr {[$box yMax] - $strip_y0}]
+set strip_y1 [$box yMax]
 set lane [expr {([$box xMax] - $strip_x0) / 4}]
-set order {}
+set end_span [expr {round($strip_end_um * $dbu)}]
+set south_order {}
+set north_order {}
 foreach inst [$group getInsts] {
-  lappend order [list [lindex [$inst getLocation] 1] $inst]
-}
-set count [llength $order]
-set half [expr {$count / 2}]
-set end_span [expr {round($strip_end_um * [$block getDbUnitsPerMicron])}]
-set rank 0
-foreach pair [lsort -integer -index 0 $order] {
-  set inst [lindex $pair 1]
-  if {$rank < $half} {
-    set y [expr {$strip_y0 + int(double($rank) / $half * $end_span)}]
+  set entry [list [lindex [$inst getLocation] 1] $inst]
+  if {[dict exists $north [$inst getName]]} {
+    lappend north_order $entry
   } else {
-    set y [expr {$strip_y0 + $strip_h - $end_span + int(double($rank - $half) / $half * ($end_span - 1000))}]
+    lappend south_order $entry
   }
-  $inst setLocation [expr {$strip_x0 + ($rank % 4) * $lane}] $y
-  incr rank
 }
+foreach order [list $south_order $north_order] base [list $strip_y0 [expr {$strip_y1 - $end_span}]] {
+  set count [llength $order]
+  set rank 0
+  foreach pair [lsort -integer -index 0 $order] {
+    set y [expr {$base + int(double($rank) / $count * ($end_span - 1000))}]
+    [lindex $pair 1] setLocation [expr {$strip_x0 + ($rank % 4) * $lane}] $y
+    incr rank
+  }
+}
+puts "placement: $fenced cells of $ft_prefix fenced into the feed-through strip,\
+  [llength $south_order] at the ft_in end and [llength $north_order] at the ft_out end"
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# Repair comes after the feed-through cells have moved, so the long nets
+# between the stages are buffered where they now run.
+set place_start [clock milliseconds]
+estimate_parasitics -placement
+repair_design
+kit_stage_time repair_design $place_start
 
 # Repair buffers that land between partitions need more than the default
 # reach to find a row.
 set place_start [clock milliseconds]
 detailed_placement -max_displacement {2000 400}
-check_placement -verbose
 kit_stage_time detailed_placement $place_start
+
+# ----------------------------------------------------------------------------
+# Port path repair
+# ----------------------------------------------------------------------------
+
+# Setup repair here serves the port budgets of mclk, pclk and the heads.
+# The cclk paths are excluded from this pass only, because their misses are
+# the arbiter's logic depth, which repair cannot close, and a repair over
+# their ten thousand endpoints would run for hours. They are reported below
+# under the full constraints.
+set place_start [clock milliseconds]
+estimate_parasitics -placement
+set_false_path -from [get_clocks cclk]
+set_false_path -to [get_clocks cclk]
+repair_timing -setup -setup_margin 0 -max_passes 10
+unset_path_exceptions -from [get_clocks cclk]
+unset_path_exceptions -to [get_clocks cclk]
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+kit_stage_time port_repair $place_start
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -37,6 +37,7 @@ set site_width_um      0.054
 # Partition stacks on the west and east edges
 set stack_channel_um   12.0
 set column_width_um    38.0
+set column_min_um      24.0
 set column_halo_um     2.16
 
 # Macro rows, bank channels and the feed-through strip, which lies inside

@@ -14,9 +14,9 @@ TOP_COMMON   := flow/common/kit.tcl flow/common/scan.tcl flow/msc_top/settings.t
 # which is flops alone.
 TOP_PERIOD_PS := 1250
 
-# The partition's views come from its placed database once it exists in the
-# flow, and from its floorplan before that (PORT_VIEW_DB=... to choose).
-PORT_VIEW_DB  ?= build/msc_port/2_floorplan.odb
+# The partition's views come from its placed database (PORT_VIEW_DB=... to
+# choose another stage).
+PORT_VIEW_DB  ?= build/msc_port/4_place.odb
 PORT_VIEW_SDC ?= sdc/msc_port_func.sdc
 
 SRAM_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
