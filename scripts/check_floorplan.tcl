@@ -365,30 +365,43 @@ foreach clock {hclk cclk} {
   }
 }
 
+set enable_net [[$block findBTerm scan_en] getNet]
+
+# True if the pin's net comes from scan_en through repeaters only
+proc from_scan_enable {iterm} {
+  global enable_net
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $net ne $enable_net} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
 set scan_flops 0
 set plain_flops {}
-set enable_net [[$block findBTerm scan_en] getNet]
 set loose_enables 0
+set gates 0
+set loose_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
-    set net [[$inst findITerm SE] getNet]
-    while {$net ne "NULL" && $net ne $enable_net} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![is_repeater $driver]} {
-        set net NULL
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$net eq "NULL"} {
+    if {![from_scan_enable [$inst findITerm SE]]} {
       incr loose_enables
+    }
+  } elseif {[string match ICG* $master]} {
+    incr gates
+    if {![from_scan_enable [$inst findITerm SE]]} {
+      lappend loose_gates [$inst getName]
     }
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     lappend plain_flops [$inst getName]
@@ -399,6 +412,13 @@ if {[llength $plain_flops]} {
 }
 if {$loose_enables} {
   fail "scan flops" "$loose_enables SE pins not driven from scan_en"
+}
+
+# A gate whose SE is not on scan_en stops the shift clock to its flops.
+if {[llength $loose_gates]} {
+  fail "clock gates" "[llength $loose_gates] of $gates ICG SE pins not driven from scan_en, first [lindex $loose_gates 0]"
+} else {
+  pass "clock gates" "$gates, every SE from scan_en"
 }
 
 set chained 0

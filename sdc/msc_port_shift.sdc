@@ -19,8 +19,15 @@ set_clock_uncertainty -hold  10 [get_clocks tclk]
 
 # Shift: both clock multiplexers pass tclk into the hclk and cclk trees.
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes SI while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes SI while shifting. The case is set on the scan flops'
+# SE pins, not on scan_en, because OpenSTA passes no rising edge through an
+# ICG whose SE is held at 1, which would leave every flop behind a clock
+# gate untimed. The gates' SE pins stay on scan_en and are timed from it.
+set scan_flop_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+                         -filter "lib_pin_name == SE"]
+if {[llength $scan_flop_enables]} {
+  set_case_analysis 1 $scan_flop_enables
+}
 # The functional clocks reach only the clock multiplexers, which select
 # tclk here, so they are held low.
 set_case_analysis 0 [get_ports {hclk cclk}]
@@ -38,7 +45,7 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set data_inputs  [get_ports -filter "direction == input" {h_* c_* scan_in*}]
+set data_inputs  [get_ports -filter "direction == input" {h_* c_* scan_in* scan_en}]
 set data_outputs [get_ports -filter "direction == output" {h_* c_* scan_out*}]
 
 # Timing views for the top are written with ::port_view set, without

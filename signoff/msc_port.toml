@@ -64,10 +64,10 @@ load_ff = 4.0
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "ICGx1_ASAP7_75t_R/SE" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped for scan flops at floorplan and chained by location after placement; the RTL ties scan_out to 0"
+reason = "flops are swapped for scan flops at floorplan and chained by location after placement, and the SE pins of the clock gates that synthesis inserts, tied low there, join scan_en at the swap; the RTL ties scan_out to 0 and has no clock gate"
 
 # ----------------------------------------------------------------------------
 # Constant outputs

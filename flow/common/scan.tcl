@@ -52,10 +52,52 @@ proc scan_swap_flops {scan_enable_port} {
     incr swapped
   }
   puts "scan swap: $swapped flops replaced by SDFH/SDFL"
+  scan_connect_gates $enable_net
   if {[llength $kept]} {
     error "flops without a scan twin: [join $kept {, }]"
   }
   return $swapped
+}
+
+# Synthesis ties the SE pin of every ICG that it inserts low. SE joins the
+# scan enable here, so that shift clocks reach every flop behind a gate.
+# Tie cells left without a load are removed. Gates whose SE the RTL drives
+# from logic are left as they are.
+proc scan_connect_gates {enable_net} {
+  set connected 0
+  set kept 0
+  set ties {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net eq $enable_net} {
+      continue
+    }
+    if {$net ne "NULL"} {
+      set driver [scan_net_driver $net]
+      if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        incr kept
+        continue
+      }
+      dict set ties [[$driver getInst] getName] $net
+      $se disconnect
+    }
+    $se connect $enable_net
+    incr connected
+  }
+  set removed 0
+  dict for {name net} $ties {
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan gates: $connected ICG SE pins joined to the scan enable, $removed tie cells removed, $kept driven by logic"
+  return $connected
 }
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ set period_ps  $::env(SYNTH_PERIOD_PS)
 set macro_libs [expr {[info exists ::env(SYNTH_MACRO_LIBS)] ? $::env(SYNTH_MACRO_LIBS) : {}}]
 set threads    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set platform   $::env(FLOW_HOME)/platforms
+set parameters [expr {[info exists ::env(SYNTH_PARAMS)] ? $::env(SYNTH_PARAMS) : {}}]
 
 file mkdir $reports [file dirname $netlist]
 
@@ -62,6 +63,12 @@ set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $to
 foreach lib $macro_libs {
   lappend slang_args --blackboxed-module [file rootname [file tail $lib]]
 }
+
+# Top parameters for size studies (NAME=VALUE, space separated). read_slang
+# elaborates while it reads, so chparam afterwards would change nothing.
+foreach parameter $parameters {
+  lappend slang_args -G $parameter
+}
 read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $top
@@ -81,6 +88,21 @@ synth -top $top -flatten -run coarse:fine
 synth -top $top -run fine: -noabc -extra-map $platform/common/lcu_kogge_stone.v
 chformal -remove
 opt -purge
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Rising-edge registers that share an enable, eight bits or more, get one
+# ICG in place of a hold mux per bit. The ICG costs about two muxes of area,
+# but every gate is a branch that the clock tree must balance and whose
+# enable must arrive ahead of the branch's insertion delay, so bytes and
+# wider only. The kit has no falling-edge ICG, so those flops keep their
+# mux. SE is tied low here and joins scan_en at the scan swap.
+set gate_min_flops [expr {[info exists ::env(SYNTH_GATE_MIN_FLOPS)] ? $::env(SYNTH_GATE_MIN_FLOPS) : 8}]
+if {$gate_min_flops > 0} {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min_flops
+}
 
 # ----------------------------------------------------------------------------
 # Flops, named after their registers

@@ -113,8 +113,14 @@ kit_stage_time scan_chains $start
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
+# scan_en is constant in functional mode, so repair_design would leave its
+# 8,800 scan flop and clock gate loads on one port buffer. The case is lifted
+# while the net is buffered, because shift timing reaches the gates' SE pins
+# through it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose

@@ -2,9 +2,12 @@
 # port.mk  Port partition stages, checks and CI targets
 # ============================================================================
 
-PORT_BUILD  := build/msc_port
+# A study can build elsewhere, or from another copy of the RTL, through the
+# environment (PORT_BUILD, PORT_RTL), which the locked sub-make inherits.
+PORT_BUILD  ?= build/msc_port
 PORT_LOGS   := $(PORT_BUILD)/logs
-PORT_RTL     = rtl/msc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+PORT_RTL    ?= rtl/msc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+export PORT_BUILD
 PORT_SDC    := sdc/msc_port_func.sdc sdc/msc_port_shift.sdc
 PORT_COMMON := flow/common/kit.tcl flow/common/pins.tcl flow/common/scan.tcl flow/msc_port/settings.tcl
 

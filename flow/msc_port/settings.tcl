@@ -3,7 +3,7 @@
 # ============================================================================
 
 set design       msc_port
-set build        build/msc_port
+set build        [expr {[info exists ::env(PORT_BUILD)] ? $::env(PORT_BUILD) : "build/msc_port"}]
 set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # ----------------------------------------------------------------------------
