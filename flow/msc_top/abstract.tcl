@@ -38,9 +38,50 @@ foreach line [split $text "\n"] {
 set ::clock_tree_built [expr {[info exists ::env(PORT_CTS)] && $::env(PORT_CTS)}]
 eval [join $lines "\n"]
 
+# ----------------------------------------------------------------------------
+# Ideal clocks before the partition's tree
+# ----------------------------------------------------------------------------
+
+# Before its tree is built, each clock multiplexer of the partition drives
+# about 4,000 sinks alone, which the view would carry as 3 ns of clock tree
+# path. In this session only, the sinks are moved onto the clock port and
+# the clock wires get no resistance, so the view's clocks are ideal like
+# the top's until the partition has a tree.
+set block [ord::get_db_block]
+if {!$::clock_tree_built} {
+  set moved 0
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL"} {
+        continue
+      }
+      set port_net [$bterm getNet]
+      foreach iterm [$port_net getITerms] {
+        foreach output [[$iterm getInst] getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach sink [[$output getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+              $sink disconnect
+              $sink connect $port_net
+              incr moved
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "abstract: $moved clock sinks moved onto their ports"
+}
+
 # A floorplan has no wires to estimate, a placed partition has.
 kit_set_rc
-foreach inst [[ord::get_db_block] getInsts] {
+if {!$::clock_tree_built} {
+  set_wire_rc -clock -resistance 0 -capacitance 0
+}
+foreach inst [$block getInsts] {
   if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
     estimate_parasitics -placement
     break
