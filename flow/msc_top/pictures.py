@@ -4,8 +4,9 @@
 
 import pya
 
-# Run as: klayout -zz -rd picture_dir=DIR -r pictures.py
+# Run as: klayout -zz -rd picture_dir=DIR -rd output_dir=DIR -r pictures.py
 directory = picture_dir  # noqa: F821 (set by klayout -rd)
+output = output_dir  # noqa: F821
 width_px = 800
 dbu = 0.001
 
@@ -67,28 +68,31 @@ for (column, row), value in tiles.items():
 height_px = int(width_px * die.height() / die.width())
 
 
-def draw(cell, styles, name):
-    view = pya.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    index = view.show_layout(layout, False)
-    view.active_cellview().cell = cell
+# One view serves both pictures, because it owns the layout once shown.
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view_index = view.show_layout(layout, False)
+
+
+def draw(styles, name):
+    view.active_cellview().cell = top
     view.clear_layers()
     for layer, color, dither in styles:
         node = pya.LayerPropertiesNode()
-        node.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
+        node.source = f"{layout.get_info(layer).layer}/0@{view_index + 1}"
         node.fill_color = color
         node.frame_color = color
         node.dither_pattern = dither
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_box(pya.DBox(die.left * dbu, die.bottom * dbu, die.right * dbu, die.top * dbu))
-    view.save_image(f"{directory}/{name}", width_px, height_px)
+    view.save_image(f"{output}/{name}", width_px, height_px)
 
 
 # Layout: partitions grey, SRAMs blue, cells green, feed-through red
-draw(top, [
+draw([
     (layers["die"], 0x000000, 1),
     (layers["partition"], 0x9a9a9a, 0),
     (layers["sram"], 0x3060c0, 0),
@@ -98,9 +102,9 @@ draw(top, [
 
 # Congestion over the macro outlines
 top.insert(pya.CellInstArray(heat.cell_index(), pya.Trans()))
-draw(top, [(band_layers[index], band_colors[index], 0) for index in range(len(bands))] + [
+draw([(band_layers[index], band_colors[index], 0) for index in range(len(bands))] + [
     (layers["die"], 0x000000, 1),
     (layers["partition"], 0x404040, 1),
     (layers["sram"], 0x404040, 1),
 ], "msc_top_congestion.png")
-print(f"pictures: {directory}/msc_top_place.png {directory}/msc_top_congestion.png")
+print(f"pictures: {output}/msc_top_place.png {output}/msc_top_congestion.png")

@@ -75,16 +75,31 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/msc_top/pdn.tcl $(TOP_
 	  || { tail -20 $(TOP_LOGS)/3_pdn.log; exit 1; }
 	@grep -E '^(grid|stage)' $(TOP_LOGS)/3_pdn.log
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/msc_top/place.tcl $(TOP_SDC) $(TOP_COMMON) | $(KIT_LIBS_SS)
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_ABSTRACT)/SS/msc_port.lib flow/msc_top/place.tcl $(TOP_SDC) $(TOP_COMMON) | $(KIT_LIBS_SS)
 	$(OPENROAD_RUN) flow/msc_top/place.tcl > $(TOP_LOGS)/4_place.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/4_place.log; exit 1; }
 	@grep -E '^(placement|congestion|clock|stage|utilization)' $(TOP_LOGS)/4_place.log
 
-# Trial global route for the congestion picture, not a stage of the flow
-top-congestion: $(TOP_BUILD)/4_place.odb | $(KIT_LIBS_SS)
-	$(OPENROAD_RUN) flow/msc_top/congestion.tcl > $(TOP_LOGS)/5_congestion.log 2>&1 \
-	  || { tail -20 $(TOP_LOGS)/5_congestion.log; exit 1; }
-	@grep -E '^(clock|stage)|Total|M[2-7] ' $(TOP_LOGS)/5_congestion.log
+# Trial global route for the congestion map, not a stage of the flow. It
+# runs under a virtual display because the heat map is the GUI's, and it is
+# stopped after TOP_ROUTE_LIMIT_S seconds.
+TOP_PICTURES      := $(TOP_BUILD)/pictures
+TOP_ROUTE_LIMIT_S ?= 1500
+
+$(TOP_PICTURES)/msc_top_congestion.csv: $(TOP_BUILD)/4_place.odb flow/msc_top/congestion.tcl | $(KIT_LIBS_SS)
+	@mkdir -p $(TOP_PICTURES) $(TOP_LOGS)
+	PICTURE_DIR=$(TOP_PICTURES) timeout $(TOP_ROUTE_LIMIT_S) xvfb-run -a \
+	  $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) flow/msc_top/congestion.tcl \
+	  > $(TOP_LOGS)/5_congestion.log 2>&1 || { tail -20 $(TOP_LOGS)/5_congestion.log; exit 1; }
+	@grep -E '^(clock|stage)|^M[2-7] |^Total' $(TOP_LOGS)/5_congestion.log
+
+top-congestion: $(TOP_PICTURES)/msc_top_congestion.csv
+
+# Placed layout and congestion pictures for runs/
+runs/msc_top_place.png runs/msc_top_congestion.png &: $(TOP_PICTURES)/msc_top_congestion.csv flow/msc_top/pictures.py
+	klayout -zz -rd picture_dir=$(TOP_PICTURES) -rd output_dir=runs -r flow/msc_top/pictures.py
+
+top-pictures: runs/msc_top_place.png runs/msc_top_congestion.png
 
 top-abstract:  $(TOP_VIEWS)
 top-synth:     $(TOP_BUILD)/1_synth.v
@@ -102,4 +117,4 @@ early-top: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/msc_top.toml --early $(TOP_BUILD)/1_synth.v > $(TOP_LOGS)/early.log 2>&1; \
 	  status=$$?; tail -3 $(TOP_LOGS)/early.log; exit $$status
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-congestion early-top
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-congestion top-pictures early-top
