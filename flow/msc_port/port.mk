@@ -72,6 +72,18 @@ port-timing: port-place | $(KIT_LIBS_SS)
 	@grep -hE '^(clock|mode)' $(PORT_LOGS)/5_timing_func.log $(PORT_LOGS)/5_timing_shift.log
 
 # ----------------------------------------------------------------------------
+# Picture of the placed partition
+# ----------------------------------------------------------------------------
+
+PORT_PICTURE := runs/msc_port_place.png
+
+port-picture: port-place
+	$(OPENROAD_RUN) flow/msc_port/picture.tcl > $(PORT_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/picture.log; exit 1; }
+	klayout -zz -rd boxes=$(PORT_BUILD)/picture/boxes.txt -rd image=$(PORT_PICTURE) -r flow/msc_port/picture.py
+	@ls -l $(PORT_PICTURE)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -125,5 +137,5 @@ check-floorplan-bad: port-place | $(KIT_LIBS_SS)
 ci-port: port-place
 	@$(MAKE) --no-print-directory -j2 port-ci-checks port-ci-checks-bad port-early check-floorplan
 
-.PHONY: port-synth port-floorplan port-pdn port-place port-timing port-ci-checks port-ci-checks-bad port-early \
+.PHONY: port-synth port-floorplan port-pdn port-place port-timing port-picture port-ci-checks port-ci-checks-bad port-early \
         check-floorplan check-floorplan-bad ci-port

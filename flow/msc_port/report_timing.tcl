@@ -73,6 +73,24 @@ foreach clock [get_clocks *] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------------
+
+# The ICG's enable check is a setup and hold check at ENA and SE against the
+# gate's own clock pin. With ideal clocks it ignores the branch below the
+# gate, whose insertion delay the tree will take from the setup slack.
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+                 -filter "lib_pin_name == ENA || lib_pin_name == SE"]
+if {[llength $gate_pins]} {
+  set figures {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -to $gate_pins -group_path_count 1]
+    lappend figures [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts [format "clock gates %d enable pins  setup WNS %s ps  hold WNS %s ps" [llength $gate_pins] {*}$figures]
+}
+
+# ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
 
