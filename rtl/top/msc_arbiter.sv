@@ -67,11 +67,18 @@ module msc_arbiter (
   output logic             p1_cfg,
   output logic             p1_birsp_gen,
   output logic             p1_conflict,
+  output logic             p1_room,
   output logic             p1_wb_reserved,
 
   // Miss table entry granted now
   output logic             entry_grant,
   output logic [3:0]       entry_grant_index,
+
+  // Requests cancelled in P3 for want of an entry
+  input  logic             park_valid,
+  input  logic [2:0]       park_part,
+  input  logic             park_stream,
+  input  logic             entry_freed,
 
   // Grants to the columns
   output logic [7:0]       grant_valid,
@@ -122,6 +129,31 @@ module msc_arbiter (
   assign table_room_req   = free_count > 5'(alloc_inflight) + 5'd2;
   assign table_room_write = free_count > 5'(alloc_inflight);
 
+  // Without room a Req or RwD is still granted, because a hit needs no entry,
+  // but it is not counted and may not open an entry. Such a grant gives way
+  // to the table's candidate in its bank, and one that is cancelled is
+  // parked until the table frees an entry, so misses do not take the bank
+  // slots of the passes that free entries.
+  logic [7:0] req_parked;
+  logic [7:0] rwd_parked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || entry_freed) begin
+      req_parked <= '0;
+      rwd_parked <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        if (col_head_rst[p]) begin
+          req_parked[p] <= 1'b0;
+          rwd_parked[p] <= 1'b0;
+        end else if (park_valid && park_part == 3'(p)) begin
+          req_parked[p] <= req_parked[p] | !park_stream;
+          rwd_parked[p] <= rwd_parked[p] | park_stream;
+        end
+      end
+    end
+  end
+
   // Write-back slots, reserved at the grant
   logic [5:0] wb_avail;
   logic       wb_ok;
@@ -147,6 +179,15 @@ module msc_arbiter (
   // share its bank and, for an allocation, the write-back pushes, so it
   // becomes eligible within three cycles.
   assign cand_urgent = cand_valid && cand_wait == 3'd7;
+
+  // An allocation that waits for a write-back slot gains nothing from its
+  // bank, so it holds off only the pushes. Holding the bank as well stops
+  // every hit to that bank for as long as DRAM keeps the buffer full.
+  logic cand_ready;
+  logic cand_hold_bank;
+
+  assign cand_ready     = cand_valid && !(cand_kind == KIND_ALLOC && !wb_ok);
+  assign cand_hold_bank = cand_urgent && cand_ready;
 
   // ---------------------------------------------------------------------------
   // Eligibility
@@ -213,24 +254,26 @@ module msc_arbiter (
       stream_bank[4*p + 3] = birsp_bank;
 
       eligible[4*p + 0] = col_req_valid[p] && !col_head_rst[p] && bank_free[req_bank]
-                       && !(cand_urgent && req_bank == cand_bank)
+                       && !(cand_hold_bank && req_bank == cand_bank)
                        && ndr_three && (!read_type || drs_one)
-                       && table_room_req
+                       && (table_room_req || (!req_parked[p] && !(cand_ready && req_bank == cand_bank)))
                        && !(same_part && hist1_valid && p1_source == SRC_REQ);
       // A head's later write must not pass its own snoop write-back, which
       // travels on the other write stream
       eligible[4*p + 1] = col_rwd_valid[p] && !col_wb_valid[p] && !col_head_rst[p] && bank_free[rwd_bank]
-                       && !(cand_urgent && (rwd_bank == cand_bank || cand_kind == KIND_ALLOC))
-                       && ndr_two && wb_ok && table_room_write
+                       && !(cand_hold_bank && rwd_bank == cand_bank)
+                       && !(cand_urgent && cand_kind == KIND_ALLOC)
+                       && ndr_two && wb_ok && (table_room_write || (!rwd_parked[p] && !(cand_ready && rwd_bank == cand_bank)))
                        && !(same_part && hist1_write) && !hist1_push;
       eligible[4*p + 2] = col_wb_valid[p] && !col_head_rst[p] && bank_free[wb_bank]
-                       && !(cand_urgent && (wb_bank == cand_bank || cand_kind == KIND_ALLOC))
+                       && !(cand_hold_bank && wb_bank == cand_bank)
+                       && !(cand_urgent && cand_kind == KIND_ALLOC)
                        && ndr_one && wb_ok
                        && !(same_part && hist1_write) && !hist1_push;
       // A BIConflict reads no tag, but it keeps the bank of its BITag field
       // so that the BIRsp stream has one bank in the round robin.
       eligible[4*p + 3] = col_birsp_valid[p] && !col_head_rst[p] && bank_free[birsp_bank]
-                       && !(cand_urgent && birsp_bank == cand_bank)
+                       && !(cand_hold_bank && birsp_bank == cand_bank)
                        && (!col_birsp_conflict[p] || ndr_one)
                        && !(same_part && hist1_valid && p1_source == SRC_BIRSP);
     end
@@ -324,6 +367,7 @@ module msc_arbiter (
   logic        next_gen;
   logic        next_conflict;
   logic        next_alloc;
+  logic        next_room;
   logic        next_push;
   logic        next_ndr;
   logic        next_drs;
@@ -387,7 +431,8 @@ module msc_arbiter (
     end else begin
       next_entry = cand_entry;
     end
-    next_alloc = !sel_internal && (sel_stream == 2'd0 || sel_stream == 2'd1);
+    next_alloc = !sel_internal && ((sel_stream == 2'd0 && table_room_req) || (sel_stream == 2'd1 && table_room_write));
+    next_room  = sel_internal || sel_stream[1] || next_alloc;
     next_push  = sel_internal ? cand_kind == KIND_ALLOC : (sel_stream == 2'd1 || sel_stream == 2'd2);
     next_drs   = !sel_internal && sel_stream == 2'd0 && req_read[sel_part];
     next_ndr   = !sel_internal && (sel_stream != 2'd3 || next_conflict) && !next_drs;
@@ -457,6 +502,7 @@ module msc_arbiter (
     p1_cfg         <= next_cfg;
     p1_birsp_gen   <= next_gen;
     p1_conflict    <= next_conflict;
+    p1_room        <= next_room;
     p1_wb_reserved <= next_push;
   end
 

@@ -262,7 +262,12 @@ module msc_core (
   logic        p1_cfg;
   logic        p1_birsp_gen;
   logic        p1_conflict;
+  logic        p1_room;
   logic        p1_wb_reserved;
+  logic        park_valid;
+  logic [2:0]  park_part;
+  logic        park_stream;
+  logic        entry_freed;
 
   msc_arbiter u_arbiter (
     .clk               (cclk),
@@ -317,9 +322,14 @@ module msc_core (
     .p1_cfg            (p1_cfg),
     .p1_birsp_gen      (p1_birsp_gen),
     .p1_conflict       (p1_conflict),
+    .p1_room           (p1_room),
     .p1_wb_reserved    (p1_wb_reserved),
     .entry_grant       (entry_grant),
     .entry_grant_index (entry_grant_index),
+    .park_valid        (park_valid),
+    .park_part         (park_part),
+    .park_stream       (park_stream),
+    .entry_freed       (entry_freed),
     .grant_valid       (grant_valid),
     .grant_stream      (grant_stream),
     .grant_ndr         (grant_ndr),
@@ -408,6 +418,7 @@ module msc_core (
   logic [31:0] p2_cfg_data;
   logic [7:0]  p2_cfg_index;
   logic        p2_error;
+  logic        p2_room;
   logic        p2_birsp_gen;
   logic        p2_wb_reserved;
 
@@ -435,6 +446,7 @@ module msc_core (
     p2_cfg_data    <= p1_addr[31:0];
     p2_cfg_index   <= p1_addr[39:32];
     p2_error       <= p1_error;
+    p2_room        <= p1_room;
     p2_birsp_gen   <= p1_birsp_gen;
     p2_wb_reserved <= p1_wb_reserved;
   end
@@ -531,6 +543,7 @@ module msc_core (
     .p2_forced       (p2_source[2] || p2_source == SRC_BIRSP),
     .p2_way          (p2_way),
     .p2_reserved     (reserve_way),
+    .p2_room         (p2_room),
     .inject_bits     (inject_bits),
     .inject_arm      (inject_arm),
     .inject_used     (inject_used),
@@ -577,6 +590,7 @@ module msc_core (
   logic [31:0] p3_cfg_data;
   logic [7:0]  p3_cfg_index;
   logic        p3_error;
+  logic        p3_room;
   logic        p3_birsp_gen;
   logic        p3_wb_reserved;
   logic        p3_last;
@@ -607,6 +621,7 @@ module msc_core (
     p3_cfg_data    <= p2_cfg_data;
     p3_cfg_index   <= p2_cfg_index;
     p3_error       <= p2_error;
+    p3_room        <= p2_room;
     p3_birsp_gen   <= p2_birsp_gen;
     p3_wb_reserved <= p2_wb_reserved;
     p3_last        <= p2_last;
@@ -862,6 +877,23 @@ module msc_core (
       d_push  = 1'b0;
     end
 
+    // A request granted while the table had no entry kept for it may not open
+    // one, so it is cancelled
+    if (!p3_room && alloc_valid) begin
+      d_pass       = 1'b0;
+      d_rsp        = 1'b0;
+      d_read       = 1'b0;
+      d_write      = 1'b0;
+      d_push       = 1'b0;
+      alloc_valid  = 1'b0;
+      merge_valid  = 1'b0;
+      update_valid = 1'b0;
+    end
+
+    // Such a request that is cancelled for any reason waits until an entry is
+    // freed, because its cause goes away with the work of some entry
+    park_valid = p3_valid && !p3_retry && !p3_room && !d_pass;
+
     // A set that needed correction is written back alone and the pass is tried
     // again
     if (p3_retry && p3_class != C_BIRSP) begin
@@ -891,7 +923,10 @@ module msc_core (
     end
   end
 
-  assign wb_release = p3_valid && p3_wb_reserved && !d_push;
+  assign wb_release  = p3_valid && p3_wb_reserved && !d_push;
+  assign entry_freed = update_valid && update_free;
+  assign park_part   = p3_requester;
+  assign park_stream = p3_source[0];
 
   // ===========================================================================
   // Miss table

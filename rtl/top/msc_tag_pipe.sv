@@ -28,6 +28,7 @@ module msc_tag_pipe (
   input  logic         p2_forced,
   input  logic [1:0]   p2_way,
   input  logic [3:0]   p2_reserved,
+  input  logic         p2_room,
 
   // Error injection
   input  logic [6:0]   inject_bits,
@@ -128,6 +129,10 @@ module msc_tag_pipe (
   // A way with a double-bit error is written back with only its failed bit
   // set, a constant word whose check bits are folded at elaboration.
   localparam logic [56:0] FAILED_DATA = 57'(1) << 42;
+
+  localparam logic [2:0] A_OPEN        = 3'd2;
+  localparam logic [2:0] A_OPEN_WCMP   = 3'd3;
+  localparam logic [2:0] A_OPEN_CANCEL = 3'd4;
 
   logic [6:0]   failed_check;
   logic [255:0] bank_data;
@@ -291,6 +296,8 @@ module msc_tag_pipe (
   logic [3:0]  r3_double;
   logic [3:0]  r3_match;
   logic        r3_retry;
+  logic [3:0]  r3_open;
+  logic        r3_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,6 +317,7 @@ module msc_tag_pipe (
     r3_reserved   <= p2_reserved;
     r3_plru       <= plru_read;
     r3_write      <= upd_write;
+    r3_room       <= p2_room;
     r3_snoop_inv  <= upd_snoop_inv;
     r3_rsp_poison <= upd_rsp_poison;
     r3_touch      <= upd_touch;
@@ -319,6 +327,7 @@ module msc_tag_pipe (
       r3_corr[w]       <= corr_code[w];
       r3_upd[w]        <= upd_code[w];
       r3_action[w]     <= upd_action[w];
+      r3_open[w]       <= upd_action[w] == A_OPEN || upd_action[w] == A_OPEN_WCMP || upd_action[w] == A_OPEN_CANCEL;
       r3_snoop[w]      <= upd_snoop[w];
       r3_rsp_kind[w]   <= upd_rsp_kind[w];
       r3_rsp_opcode[w] <= upd_rsp_opcode[w];
@@ -332,6 +341,7 @@ module msc_tag_pipe (
 
   logic [1:0] target;
   logic [3:0] update_way;
+  logic [3:0] inject_way;
   logic       any_error;
   logic       update;
 
@@ -344,23 +354,31 @@ module msc_tag_pipe (
     end
   end
 
-  assign update_way  = r3_match & r3_write & {4{!r3_retry}};
+  // A pass that would open an entry without one kept for it is cancelled in
+  // P3, so its tag stays as read
+  assign update_way  = r3_match & r3_write & ~(r3_open & {4{!r3_room}}) & {4{!r3_retry}};
   assign update      = update_way != 4'd0;
   assign p3_hit      = r3_match != 4'd0;
   assign p3_retry    = r3_retry;
   assign any_error   = (r3_single | r3_double) != 4'd0;
-  assign inject_used = update && inject_arm;
-
   assign write_enable = r3_access && (update || any_error);
+
+  // An armed injection goes with the next tag write of any kind, into every
+  // way that the write changes, a correction included
+  assign inject_way  = update_way | r3_single | r3_double;
+  assign inject_used = write_enable && inject_arm;
   assign write_bank   = r3_bank;
   assign write_set    = r3_set;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       if (update_way[w]) begin
-        write_data[64*w +: 64] = r3_upd[w] ^ {(inject_arm ? inject_bits : 7'd0), 57'd0};
+        write_data[64*w +: 64] = r3_upd[w];
       end else begin
         write_data[64*w +: 64] = r3_corr[w];
+      end
+      if (inject_arm && inject_way[w]) begin
+        write_data[64*w + 57 +: 7] = write_data[64*w + 57 +: 7] ^ inject_bits;
       end
     end
   end
