@@ -1,0 +1,10 @@
+run,level,rtl,stage,wns_hclk_ps,wns_cclk_ps,wns_tclk_ps,tns_ps,hold_hclk_ps,hold_cclk_ps,hold_tclk_ps,overflow,drc,cells_synth,cells_placed,area_um2,note
+port_place_previous,partition,earlier,placement,23.8,10.1,945.7,0.0,17.0,26.0,17.0,n/a,n/a,47291,46998,6589,figures of the earlier flow engineer from the same flow; no clock gates; die 168.318 x 74.000 um at 55.9%
+port_icg_first,partition,a3db3f4,placement,147.1,42.9,945.5,0.0,10.9,34.8,15.8,n/a,n/a,27156,28299,4878,clock gates; shift timed only 1591 of about 18700 endpoints because SE held at 1 blocks the clock in OpenSTA; rejected
+port_icg_free_se,partition,a3db3f4,placement,147.1,42.9,-30903.1,-1379265.5,10.9,34.8,10.9,n/a,n/a,27156,28299,4878,shift case moved to scan flop SE pins; scan_en left on one buffer for 8800 loads; rejected
+port_nogate,partition,d5019b7,placement,-8.9,2.2,948.1,-181.1,25.0,25.1,25.0,n/a,n/a,48927,48869,6901,clock gates off (SYNTH_GATE_MIN_FLOPS=0) for comparison; die 173.934 x 74.000 um at 56.6%; SLVT 10.0%
+port_icg,partition,d5019b7,placement,186.4,38.6,944.7,0.0,10.8,35.2,10.8,n/a,n/a,28220,29494,5105,59 clock gates; scan_en buffered; die 128.304 x 74.000 um at 57.3%; SLVT 0.1%; ci-port and check-floorplan-bad pass
+port_depth4,partition,d5019b7,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,26586,n/a,3966,WDATA_DEPTH 4 with clock gates; 8319 flops and 56 gates
+port_depth5,partition,d5019b7,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,27298,n/a,4107,WDATA_DEPTH 5 with clock gates; 8622 flops and 57 gates
+port_depth6,partition,d5019b7,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,28220,n/a,4288,WDATA_DEPTH 6 (the RTL default) with clock gates; 9009 flops and 59 gates
+port_depth7,partition,d5019b7,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,29133,n/a,4421,WDATA_DEPTH 7 with clock gates; 9293 flops and 60 gates
