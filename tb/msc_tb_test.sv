@@ -625,6 +625,12 @@ module msc_tb_test
     seq::drain();
     seq::read_expect(3, line + 43'd4, sb::pattern(line + 43'd4), "failed MemWr left the line");
 
+    // Head 2 back to the whole address space for the cases below
+    seq::cfg_write(REG_BASE_LO + 2, 32'h0);
+    seq::cfg_write(REG_BASE_HI + 2, 32'h0);
+    seq::cfg_write(REG_LIMIT_LO + 2, 32'hFFFF_FFFF);
+    seq::cfg_write(REG_LIMIT_HI + 2, 32'h3FFF);
+
     // Reserved opcodes
     foreach (reserved[i])
       void'(sb::issue_req(3, reserved[i], META_I, sb::line_addr(line), CLS_ERR));

@@ -5,7 +5,7 @@
 module msc_port
   import msc_pkg::*;
 #(
-  parameter int WDATA_DEPTH = 6
+  parameter int WDATA_DEPTH = 4
 ) (
   input  logic         hclk,
   input  logic         cclk,
