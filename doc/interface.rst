@@ -417,6 +417,7 @@ Signal              Dir Width  Meaning
 ``c_birsp_bitag``   out 5      {generation, entry}
 ``c_birsp_conflict`` out 1     the entry is a BIConflict, not a BIRsp
 ``c_birsp_tag``     out 16     request tag of the BIConflict
+``c_birsp_error``   out 1      the BIConflict is out of range, from a disabled head or in the window
 ``c_rwd_data``      out 512    line pulled by ``c_pull_valid``, one cycle after the pull is seen
 ``c_rwd_mask``      out 64     byte enables of that line
 ``c_ndr_credit``    out 1      pulse: one NDR FIFO slot freed
