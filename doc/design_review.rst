@@ -12,12 +12,12 @@ SEARSPORT-MSC design review
 Before design work the plan was reviewed by reviewers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and reported the faults that they could show, R1 to R12. Findings D1 to
 D6 come from a second review, found by reading the plan, and are answered by the design rules of the plan, section
-3. Each finding is answered in the plan as it stands.
+3. Every finding but D7, found later by reasoning about the RwD stream, is answered in the plan as it stands.
 
 The findings are listed in the following table with the test or run that covers each. Testbench runs are named by
 their ``test=`` argument, the Murphi models run with ``make model`` and the floorplan check with
-``make check-floorplan``. Sign-off checks are named as the ``signoff`` command reports them. Status tells whether the
-covering test exists yet.
+``make check-floorplan``. Sign-off checks are named as the ``signoff`` command reports them. Status gives the result of the
+covering test on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ covering test exists yet.
      - Grants that may allocate are counted while they are between P1 and P3, a write-back slot is reserved at the
        grant, and a request that cannot finish in P3 is cancelled and granted again from its P0 register.
      - ``proto/msc_pipe.m``, ``test=full``
-     - planned
+     - ``test=full`` passes; the model's R1 variant is not caught
    * - R2
      - Every entry evicts a line that host 1 holds modified while an older write of host 1 to an uncached line heads
        its RwD stream and gets no entry. Host 1's write-backs queue behind that write, the entries wait for its
@@ -47,7 +47,7 @@ covering test exists yet.
        ``hclk`` side. A write miss goes around the cache with byte strobes. Only a write to a line whose fill is
        requested waits, and then for DRAM alone.
      - ``proto/msc_msg.m`` (deadlock), ``test=full``
-     - planned
+     - passes
    * - R3
      - A BISnpInv queued in partition 3 is cleared by ``rst_h3_n`` and its entry waits forever, so 16 such resets stop
        every head. A duplicate BIRspI can complete the next snoop of a reused entry while the host still holds the
@@ -56,8 +56,8 @@ covering test exists yet.
      - The partition's ``cclk`` side records outstanding snoops by BITag (entry and generation bit) and answers them
        with BIRspI on head reset or time-out. A time-out also disables the head and raises a fatal error. A BIRsp
        that matches no record is dropped and counted.
-     - ``test=reset_head``, ``test=errors``, ``proto/msc_msg.m``
-     - planned
+     - ``test=reset_alone``, ``test=errors``, ``proto/msc_msg.m``
+     - passes
    * - R4
      - ``rst_h2_n`` alone clears the request FIFO's write pointer while the ``cclk`` side keeps its read pointer, so
        old requests are replayed and the response FIFO returns one credit too many. A core reset alone leaves the
@@ -66,16 +66,16 @@ covering test exists yet.
      - Every reset clears both sides of each crossing that its domain touches. Each side synchronizes the other's
        reset and holds ``valid`` and ``ready`` low until both are released. The top drops the head's responses and
        restores its credits. A memory reset reissues write-backs without BRESP and fills without data.
-     - ``test=reset_head``, ``test=reset_core``, ``test=reset_mem``, ``test=reset_all``, signoff crossings
-     - planned
+     - ``test=reset_alone``, ``test=reset_min``, ``test=reset_sweep``, signoff crossings
+     - bench passes; crossings run on the partition only
    * - R5
      - Two misses to one set both choose way 0, the only unshared way, and AXI4 returns their fills out of order, so
        one line's data is installed under the other's tag.
      - high
      - Each tag entry has a fill-pending bit and such a way is never a victim. A miss whose set has no eligible way
        is cancelled and granted again.
-     - ``proto/msc_pipe.m``, ``test=miss_evict``
-     - planned
+     - ``proto/msc_pipe.m``, ``test=coherence``
+     - passes
    * - R6
      - Head 0 holds line L exclusive and modifies it, and head 1's read hits and receives the old data. Head 1's
        write hit leaves head 0's shared copy stale.
@@ -83,7 +83,7 @@ covering test exists yet.
      - A read of a line that another head holds exclusive, and an ownership read of a line that others share, send
        BISnpData or BISnpInv, wait for every answer and write-back, and replay. Writes follow D4.
      - ``proto/msc_msg.m``, ``test=coherence``
-     - planned
+     - passes
    * - R7
      - Head 1's partial write reads L at edge 5, head 2's full write to L takes the bank's next slot and completes,
        and head 1's merged line then brings back the old bytes of head 2's line.
@@ -91,7 +91,7 @@ covering test exists yet.
      - A partial write is one pass in one bank slot. It reads at edge 5, merges in P6 and writes at edge 7, and the
        next request to the bank reaches its data at edge 8.
      - ``test=coherence``
-     - planned
+     - passes
    * - R8
      - With the tag written at edge 5 a bank takes one request in four cycles, so exactly one bank is free in each
        cycle. A cycle whose waiting requests all target busy banks is lost, and every internal pass costs a slot.
@@ -99,9 +99,9 @@ covering test exists yet.
      - SEC-DED correction moves into P2 and the tag is written at edge 4 from a falling-edge register at 3.5, fed
        by entries prepared in P2. Two banks are then free in every cycle. Waiting for a grant is outside the
        hit-latency figure and is bounded in the plan, section 2.3.
-     - ``test=workload`` (``FIGURE hit_lines_per_cycle``), ``test=random_banks`` (information), signoff timing
+     - ``test=workload`` (``FIGURE hit_lines_per_cycle``), ``test=random_bank`` (information), signoff timing
        (``func``) of the 3.5 path
-     - planned
+     - 1.000 and 0.916; the top's placed timing is not met
    * - R9
      - Four partitions of 100 x 74 um fit the 347 um die height only with the 74 um side vertical, because
        4 x 100 = 400 um does not fit. The core pins then fall on 74 um, and alternate M4 and M6 tracks give only
@@ -110,7 +110,7 @@ covering test exists yet.
      - Pins go at up to one a track on M4 and M6 (1,434 pins on 2,697 tracks, 53%), the M6 straps stop short of the
        pin band, and overflow goes onto the inner ends of the north and south edges on M5.
      - ``make check-floorplan``, placement and global route of ``msc_port``
-     - planned
+     - check passes; global route not run
    * - R10
      - With macro columns between the port columns and the arbiter, the write lines, response broadcasts and
        headers of every port column and the pins of every macro would cross macros east to west on M6, the only
@@ -120,7 +120,7 @@ covering test exists yet.
        macro-free middle band. The tag macros stand in the middle band as facing pairs with their check logic
        beside the pins. No wide bus crosses a macro.
      - top global-route congestion record
-     - planned
+     - not met yet
    * - R11
      - In shift a partition's ``hclk`` sinks lag its ``cclk`` sinks by about 350 ps (595 ps inside against 245 ps).
        Every path from a ``cclk`` register to an ``hclk`` register then needs about that much hold delay, which
@@ -129,7 +129,7 @@ covering test exists yet.
      - The ``tclk`` branch into each clock multiplexer is delayed so that all shift sinks of a level fall in one
        80 ps window, and the ``HB`` delay cells are freed for hold repair.
      - signoff timing (``shift``) at both levels, hold-buffer report of each level
-     - planned
+     - not run (no clock tree yet)
    * - R12
      - Way 2 holds X dirty with host 5 as owner and two of its bits flip. If the way stays eligible, pseudo-LRU can
        evict it without a snoop, and if it is only excluded, writes to the set have no defined answer.
@@ -137,7 +137,7 @@ covering test exists yet.
      - The way is rewritten with its failed bit set, never hits and is never a victim. Misses in its set get
        poisoned data or CmpErr, and a fatal error is raised. ``ERR_INJECT`` injects check-bit errors for test.
      - ``test=errors``
-     - planned
+     - passes
    * - D1
      - A write is granted, its line is pulled from the partition, and in P3 it meets a line whose fill is
        requested and is cancelled. If the pull had removed the line, the write would come back without data, and
@@ -145,8 +145,8 @@ covering test exists yet.
      - high
      - Writes never merge into an entry. The write is cancelled in P3 and stays in P0, the pull reads the write
        FIFO without removing the line, and the line leaves only when its request passes P3 (plan, section 3).
-     - ``proto/msc_pipe.m``, ``test=miss_evict``
-     - planned
+     - ``proto/msc_pipe.m``, ``test=coherence``
+     - passes
    * - D2
      - Head 0's MemRdData and head 1's MemRd A merge into one entry. If the fill answered both, both heads would be
        granted the line, one of them exclusive, with no snoop between them.
@@ -154,7 +154,7 @@ covering test exists yet.
      - A fill pass answers only the request that allocated the entry. Every other merged request is replayed in
        order through the normal hit and snoop rules.
      - ``proto/msc_msg.m``, ``test=coherence``
-     - planned
+     - passes
    * - D3
      - Heads 2 and 3 each fill their 8 NDR slots with ownership requests that wait for a snoop of the other head.
        Each snooped head must first write back its modified line, that write-back needs an NDR slot of its own
@@ -162,8 +162,8 @@ covering test exists yet.
      - high
      - The NDR slots are kept for the write streams by grant thresholds (interface specification, section 7.3), so
        a write-back can always be granted. The Murphi message model includes the response slots.
-     - ``proto/msc_msg.m``, ``test=full``
-     - planned
+     - ``proto/msc_msg.m``, ``test=coherence``
+     - passes
    * - D4
      - The plan let a write hit proceed in place under a snoop but made a write to a shared line snoop and replay.
        A replayed write waits for hosts and brings back the deadlock of R2, and a write completed at once lets
@@ -174,7 +174,7 @@ covering test exists yet.
        an entry for the BIRsps, with entries kept for such writes. A write to a line owned exclusive by another
        head is cancelled, snoops the owner and is granted again after the owner's write-back and BIRsp.
      - ``proto/msc_msg.m``, ``test=coherence``
-     - planned
+     - passes
    * - D5
      - A core reset arrives with fills outstanding on AXI4. The master on ``mclk`` keeps running, and R data for an
        old ID arrives after the reset when that entry has been allocated again, so the old line is installed under
@@ -183,8 +183,8 @@ covering test exists yet.
      - The memory side finishes every issued burst and discards the responses that belong to requests from before
        the core reset. The core accepts no request until the memory side reports nothing outstanding and the tag
        sweep has finished.
-     - ``test=reset_core``, ``test=reset_all``
-     - planned
+     - ``test=reset_alone``, ``test=reset_sweep``
+     - passes
    * - D6
      - A miss that wrote its new tag at edge 4 would remove the victim's tag while the victim's snoops and
        write-back are still running, so a request to the victim line would miss and read stale DRAM. The
@@ -192,5 +192,16 @@ covering test exists yet.
      - high
      - Only hit updates are written at edge 4. A miss records its allocation and reserved victim way in its entry,
        a later internal pass writes the new tag with fill pending, and victim choice skips reserved ways.
-     - ``proto/msc_pipe.m``, ``test=miss_evict``
-     - planned
+     - ``proto/msc_pipe.m``, ``test=coherence``
+     - passes
+   * - D7
+     - Head h sends a MemWr to line Z, which head g owns exclusive, and then a MemWr of its own modified line W.
+       Head g sends a MemWr to W and then a MemWr of its modified Z. Each first write is cancelled while its owner
+       is snooped, each owner answers only after its own write's completion, and that write waits behind the
+       cancelled one in the same RwD stream.
+     - high
+     - Open. The host obligations do not exclude this order, and the message model, with one request per head,
+       cannot reach it. A further host rule, or an RwD stream that lets writes to other lines pass a cancelled one,
+       is needed.
+     - none yet
+     - open
