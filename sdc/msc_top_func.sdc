@@ -30,6 +30,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The partition carries a 5-bit BITag (table entry and generation) and ties
+# bits 11 to 5 of its head BITag output low. Its timing view has no arc for
+# a tied pin, so the zero is declared on the top's ports.
+for {set head 0} {$head < 8} {incr head} {
+  for {set bit 5} {$bit < 12} {incr bit} {
+    set_case_analysis 0 [get_ports "h${head}_bisnp_bitag\[$bit\]"]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
@@ -96,11 +105,27 @@ set_output_delay {*}$outside -min 0   [get_ports ft_out*]
 # fatal_error goes to a status register elsewhere on the chip. It is given
 # half a cclk period outside, like the AXI4 ports. The scan ports carry no
 # data in this mode and get the same budget, so that no port is left free.
+# Each partition's chains 0 and 1 run on its head clock tree, so their ports
+# (scan_in and scan_out 4p and 4p+1) are timed against that head clock.
+set core_scan {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  if {$chain < 32 && $chain % 4 < 2} {
+    set outside [at_mean_arrival hclk[expr {$chain / 4}]]
+    set_input_delay  {*}$outside -max 625 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$outside -min 0   [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 625 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0   [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend core_scan $chain
+  }
+}
 set outside [at_mean_arrival cclk]
-set_output_delay {*}$outside -max 625 [get_ports {fatal_error scan_out*}]
-set_output_delay {*}$outside -min 0   [get_ports {fatal_error scan_out*}]
-set_input_delay  {*}$outside -max 625 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+set core_in  [get_ports [lmap chain $core_scan {format "scan_in\[%d\]" $chain}]]
+set core_out [concat [get_ports fatal_error] [get_ports [lmap chain $core_scan {format "scan_out\[%d\]" $chain}]]]
+set_input_delay  {*}$outside -max 625 $core_in
+set_input_delay  {*}$outside -min 0   $core_in
+set_output_delay {*}$outside -max 625 $core_out
+set_output_delay {*}$outside -min 0   $core_out
 
 # ----------------------------------------------------------------------------
 # Resets

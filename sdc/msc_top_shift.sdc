@@ -28,6 +28,15 @@ set_case_analysis 1 [get_ports scan_en]
 # partitions' hclk and cclk pins are held low.
 set_case_analysis 0 [get_ports {hclk* cclk mclk pclk}]
 
+# The partition carries a 5-bit BITag (table entry and generation) and ties
+# bits 11 to 5 of its head BITag output low. Its timing view has no arc for
+# a tied pin, so the zero is declared on the top's ports.
+for {set head 0} {$head < 8} {incr head} {
+  for {set bit 5} {$bit < 12} {incr bit} {
+    set_case_analysis 0 [get_ports "h${head}_bisnp_bitag\[$bit\]"]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

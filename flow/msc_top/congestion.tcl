@@ -117,7 +117,7 @@ set route_start [clock milliseconds]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock M4-$max_routing_layer
-global_route -allow_congestion -verbose -congestion_iterations 20 \
+global_route -allow_congestion -verbose -congestion_iterations 3 \
   -congestion_report_file $build/reports/congestion.rpt
 kit_stage_time global_route $route_start
 

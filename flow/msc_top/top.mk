@@ -84,7 +84,7 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_ABSTRACT)/SS/msc_port.lib
 # runs under a virtual display because the heat map is the GUI's, and it is
 # stopped after TOP_ROUTE_LIMIT_S seconds.
 TOP_PICTURES      := $(TOP_BUILD)/pictures
-TOP_ROUTE_LIMIT_S ?= 1500
+TOP_ROUTE_LIMIT_S ?= 1200
 
 $(TOP_PICTURES)/msc_top_congestion.csv: $(TOP_BUILD)/4_place.odb flow/msc_top/congestion.tcl | $(KIT_LIBS_SS)
 	@mkdir -p $(TOP_PICTURES) $(TOP_LOGS)
