@@ -30,6 +30,8 @@ steps=(
   "bench_top|signoff run signoff/msc_top.toml --only lock,design,bench --out build/ci/signoff_top"
   "bench_port|signoff run signoff/msc_port.toml --only lock,design,bench --out build/ci/signoff_port"
   "flow|make ci-port check-floorplan-bad && make early-top"
+  "mutants_top|signoff run signoff/msc_top.toml --only mutants --out build/ci/mutants_top"
+  "mutants_port|signoff run signoff/msc_port.toml --only mutants --out build/ci/mutants_port"
 )
 
 # Run every step in the background, at most four at once
