@@ -8,3 +8,6 @@ port_depth4,partition,d5019b7,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,2658
 port_depth5,partition,d5019b7,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,27298,n/a,4107,WDATA_DEPTH 5 with clock gates; 8622 flops and 57 gates
 port_depth6,partition,d5019b7,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,28220,n/a,4288,WDATA_DEPTH 6 (the RTL default) with clock gates; 9009 flops and 59 gates
 port_depth7,partition,d5019b7,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,29133,n/a,4421,WDATA_DEPTH 7 with clock gates; 9293 flops and 60 gates
+top_place_view_clock,top,ec0e890^,placement,-3985.1,-4095.4,n/a,-28091324.6,n/a,n/a,n/a,n/a,n/a,119749,139375,21605,partition view carried 3030 ps of unbuffered clock path; mclk -50.6 ps; pclk +369.5 ps; die 653.2 x 438.5 um at 52.8%; rejected
+top_place,top,ec0e890^,placement,-492.9,-1237.6,n/a,-1741872.9,n/a,n/a,n/a,n/a,n/a,119749,139375,21579,partition clocks ideal in the view; mclk +13.9 ps; pclk +369.5 ps; hclk misses are head-chain scan ports fixed in the SDC afterwards; cclk worst is the arbiter P1 address (16 logic cells)
+top_groute_trial,top,ec0e890^,global route,45.2,-1425.6,n/a,n/a,n/a,n/a,n/a,22221,n/a,119749,139375,21579,trial route on top_place with 3 overflow rounds in 402 s (20 rounds stopped in round 7 after 19 min); worst layer M4 8848; mclk +4.8 ps; pclk +366.6 ps
