@@ -432,4 +432,20 @@ its estimate.
 12 Measured figures
 ===================
 
-Measured figures are recorded in the run records.
+The first synthesis and placement replace the estimates of the sections above as follows. Each run is a row of the
+run records, and figures that rest on the typical-only SRAM views are estimates.
+
+===================================== ================== ============================================
+Figure                                Estimate           Measured (run)
+===================================== ================== ============================================
+Partition cells, ``WDATA_DEPTH`` 4    25,000             26,586 synthesized, 27,913 placed (``port_place_depth4``)
+Partition outline at 58%              100 x 74 um        119.3 x 74.0 um
+Top cells of its own                  19,000             119,749 synthesized (``top_place``)
+Die at 53%                            520 x 347 um       653.2 x 438.5 um, 52.8% (``top_place``)
+Channels between partitions           at most 12 um      10.8 um (``top_place``)
+Port columns                          about 40 um        27.2 um (``top_place``)
+===================================== ================== ============================================
+
+The ``WDATA_DEPTH`` of 4 is the accepted depth nearest the partition estimate (26,586, 27,298, 28,220 and 29,133
+cells for depths 4 to 7, with clock gates). The top is larger than planned mainly because every register loaded
+with an enable, the port columns' line registers and the write-back buffer's byte masks and addresses are flops.
