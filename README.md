@@ -26,14 +26,14 @@ recorded in `runs/runs.csv`. Figures that rest on the typical-only SRAM views ar
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.916 | same, `test=random_bank,seed=2` |
 | Mutants, top | 85% of 30, 70% of 20 control | 70% (21 of 30), control passes | `signoff run signoff/msc_top.toml --only mutants`, commit 8dd2c47 |
-| Partition cells | about 25,000 | 26,586 synthesized, 27,913 placed (`WDATA_DEPTH` 4) | CI flow, commit d5d5574 |
+| Partition cells | about 25,000 | 26,586 synthesized, 27,913 placed (`WDATA_DEPTH` 4) | `port_place_depth4`, runs.csv |
 | Top cells of its own | about 19,000 (sign-off size check 57,000) | 119,749 synthesized | `top_place`, runs.csv |
-| Partition setup at SS, placed | within about 5% of each period | worst +11.7 ps over `hclk` and `cclk` (func) | CI flow, commit d5d5574 |
+| Partition setup at SS, placed | within about 5% of each period | `hclk` +171.8 ps, `cclk` +11.7 ps, `tclk` +893.7 ps | `port_place_depth4`, runs.csv |
 | Top setup at SS, placed | within about 5% of each period | `cclk` -1,237.6 ps, `mclk` +13.9 ps, `pclk` +369.5 ps | `top_place`, runs.csv |
-| Partition utilization | 58% | 57% placed (die 119.3 x 74.0 um) | CI flow, commit d5d5574 |
+| Partition utilization | 58% | 57% placed (die 119.3 x 74.0 um) | `port_place_depth4`, runs.csv |
 | Top utilization | 53% | 52.8% (die 653.2 x 438.5 um) | `top_place`, runs.csv |
-| SLVT share | at most 28% of cells | 0.1% (partition) | CI flow, commit d5d5574 |
-| Partition core pins on the inner edge | one a track at most | 1,452 pins on 2,625 tracks (55.3%) | CI flow, commit d5d5574 |
+| SLVT share | at most 28% of cells | 0.1% (partition) | `port_place_depth4`, runs.csv |
+| Partition core pins on the inner edge | one a track at most | 1,452 pins on 2,625 tracks (55.3%) | `port_place_depth4`, runs.csv |
 | Hold, insertion delay, skew, hold buffers | see the plan | not measured: no clock tree yet | none |
 | Static IR drop | 0.75% partition, 2.25% top | not measured | none |
 | Routing, DRC, LVS, GDS | clean | not built | none |
