@@ -26,6 +26,8 @@ recorded in `runs/runs.csv`. Figures that rest on the typical-only SRAM views ar
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.916 | same, `test=random_bank,seed=2` |
 | Mutants, top | 85% of 30, 70% of 20 control | 70% (21 of 30), control passes | `signoff run signoff/msc_top.toml --only mutants`, commit 8dd2c47 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 80% (24 of 30), control passes | `signoff run signoff/msc_port.toml --only mutants`, commit 8dd2c47 |
+| Top trial global route | no overflow | 22,221 overflow after 3 rounds (M4 8,848, M2 6,495) | `top_place`, runs/msc_top_place.rst |
 | Partition cells | about 25,000 | 26,586 synthesized, 27,913 placed (`WDATA_DEPTH` 4) | `port_place_depth4`, runs.csv |
 | Top cells of its own | about 19,000 (sign-off size check 57,000) | 119,749 synthesized | `top_place`, runs.csv |
 | Partition setup at SS, placed | within about 5% of each period | `hclk` +171.8 ps, `cclk` +11.7 ps, `tclk` +893.7 ps | `port_place_depth4`, runs.csv |
