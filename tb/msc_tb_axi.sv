@@ -148,7 +148,8 @@ module msc_tb_axi
           w.resp = axi_wr_error[w.line];
           axi_wr_error.delete(w.line);
         end
-        w.ready_t  = $realtime + latency(axi_wr_lat_min, axi_wr_lat_max) * 1.25;
+        w.ready_t  = $realtime + (axi_wr_lat_line.exists(w.line) ? axi_wr_lat_line[w.line] :
+                                  latency(axi_wr_lat_min, axi_wr_lat_max)) * 1.25;
         writes.push_back(w);
         repeat (2) begin
           void'(w_data.pop_front());

@@ -199,6 +199,7 @@ package msc_tb_pkg;
   bit [1:0]    axi_rd_error[longint];   // one-shot error response by line
   bit [1:0]    axi_wr_error[longint];
   int          axi_rd_lat_line[longint]; // fixed fill latency of a line, in mclk cycles
+  int          axi_wr_lat_line[longint]; // fixed BRESP latency of a line, in mclk cycles
   int          axi_outstanding;
   realtime     axi_last_t;
   int          axi_reads;

@@ -279,6 +279,77 @@ module msc_tb_test
     seq::flush_hosts();
     seq::read_back(pool);
     sb::note($sformatf("evict: %0d fills, %0d write bursts", axi_reads, axi_writes));
+    victim_unshared();
+    fill_behind_slow_write();
+  endtask
+
+  // A set with one unshared way: the miss takes that way and snoops nobody.
+  // The unshared line is touched last so that pseudo-LRU points elsewhere.
+  task automatic victim_unshared();
+    bit [42:0] line;
+    bit [42:0] extra;
+    req_rec    r;
+    int        reads_before;
+
+    sb::set_stalls(0);
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        line = sb::make_line(600 + 8 * k + j, 50 + k, 1);
+        if (j != k)
+          seq::do_req(1, REQ_MEMRD, META_S, line, r);
+        else
+          seq::do_req(2, REQ_MEMRD, META_I, line, r);
+      end
+      seq::do_req(2, REQ_MEMRD, META_I, sb::make_line(600 + 8 * k + k, 50 + k, 1), r);
+      extra = sb::make_line(600 + 8 * k + 4, 50 + k, 1);
+      seq::mark_snoops();
+      r = sb::issue_req(3, REQ_MEMRD, META_I, sb::line_addr(extra), CLS_ANY);
+      seq::wait_done(r);
+      if (snoop_log[1].size() != snoop_mark[1])
+        sb::fail($sformatf("victim: round %0d, a miss snooped head 1 although way %0d of the set had no sharers", k, k));
+      reads_before = axi_reads;
+      for (int j = 0; j < 4; j++)
+        if (j != k)
+          seq::read_expect(4, sb::make_line(600 + 8 * k + j, 50 + k, 1),
+                           sb::pattern(sb::make_line(600 + 8 * k + j, 50 + k, 1)), "victim: shared line");
+      if (axi_reads != reads_before)
+        sb::fail($sformatf("victim: round %0d, a shared line was evicted instead of the unshared one", k));
+    end
+    seq::drain();
+  endtask
+
+  // Two write-arounds, the second answered late: the first one's BRESP must
+  // not let a fill of the second line pass. The lead write moves the pair to
+  // the other slot parity in the second round.
+  task automatic fill_behind_slow_write();
+    bit [42:0] fast;
+    bit [42:0] slow;
+    bit [42:0] lead;
+    req_rec    r;
+
+    for (int k = 0; k < 2; k++) begin
+      fast = sb::make_line(700 + 4 * k, 56 + k, 2);
+      slow = sb::make_line(701 + 4 * k, 56 + k, 3);
+      lead = sb::make_line(702 + 4 * k, 56 + k, 0);
+      axi_wr_lat_line[fast] = 10;
+      axi_wr_lat_line[slow] = 400;
+      if (k == 1) begin
+        void'(sb::get_line(lead, CLS_W));
+        r = sb::issue_write(2, sb::line_addr(lead), sb::random_line(), '1, META_I, CLS_W);
+        seq::wait_done(r);
+      end
+      void'(sb::get_line(fast, CLS_W));
+      void'(sb::get_line(slow, CLS_W));
+      void'(sb::issue_write(2, sb::line_addr(fast), sb::random_line(), '1, META_I, CLS_W));
+      r = sb::issue_write(2, sb::line_addr(slow), sb::random_line(), '1, META_I, CLS_W);
+      seq::wait_done(r);
+      wait_ns(150.0);
+      r = sb::issue_req(3, REQ_MEMRD, META_I, sb::line_addr(slow), CLS_W);
+      seq::wait_done(r);
+      seq::drain();
+      axi_wr_lat_line.delete(fast);
+      axi_wr_lat_line.delete(slow);
+    end
   endtask
 
   // ==========================================================================
@@ -366,6 +437,27 @@ module msc_tb_test
     foreach (owned[i])
       hot.push_back(owned[i]);
     seq::read_back(hot);
+    ndr_backlog();
+  endtask
+
+  // More NDR than the head's FIFO holds, with the head not taking any
+  task automatic ndr_backlog();
+    bit [42:0] line;
+
+    sb::set_stalls(0);
+    for (int h = 0; h < 8; h++) begin
+      ndr_block[h] = 1'b1;
+      for (int i = 0; i < 6; i++)
+        void'(sb::issue_req(h, REQ_MEMCLNEVCT, META_I, sb::line_addr(sb::make_line(800 + 16 * h + i, 60, 3)), CLS_ANY));
+      for (int i = 0; i < 8; i++) begin
+        line = sb::make_line(900 + 16 * h + i, 61 + i % 2, i % 4);
+        void'(sb::get_line(line, CLS_W));
+        void'(sb::issue_write(h, sb::line_addr(line), sb::random_line(), '1, META_I, CLS_W));
+      end
+      wait_ns(600.0);
+      ndr_block[h] = 1'b0;
+      seq::drain();
+    end
   endtask
 
   // ==========================================================================
@@ -602,6 +694,7 @@ module msc_tb_test
     realtime    t;
     bit [3:0]   kinds[5];
     bit [3:0]   reserved[4];
+    int         corrected;
 
     kinds    = '{REQ_MEMRD, REQ_MEMRDDATA, REQ_MEMINV, REQ_MEMCLNEVCT, REQ_BICONFLICT};
     reserved = '{4'h3, 4'h5, 4'h9, 4'hF};
@@ -721,6 +814,39 @@ module msc_tb_test
     if (fatal_error)
       sb::fail("fatal_error set by a corrected tag error");
 
+    // Single-bit errors in every check bit of every way
+    corrected = 1;
+    for (int w = 0; w < 4; w++) begin
+      line = sb::make_line(1100 + w, 20, 3);
+      seq::do_req(1, REQ_MEMRD, META_S, line, r);
+    end
+    for (int bit_index = 0; bit_index < 7; bit_index++)
+      for (int w = 0; w < 4; w++) begin
+        line = sb::make_line(1100 + w, 20, 3);
+        seq::cfg_write(REG_ERR_INJECT, 32'h100 | (32'd1 << bit_index));
+        seq::do_req(2, REQ_MEMRD, META_S, line, r);
+        seq::cfg_expect(REG_ERR_INJECT, 32'd1 << bit_index, "ERR_INJECT after the armed tag write");
+        seq::read_expect(4, line, sb::pattern(line), $sformatf("line with check bit %0d inverted", bit_index));
+        seq::read_expect(5, line, sb::pattern(line), $sformatf("line read again after check bit %0d", bit_index));
+        corrected++;
+        seq::cfg_expect(REG_ECC_CORRECTED, 32'(corrected),
+                        $sformatf("ECC_CORRECTED after check bit %0d of line %0d", bit_index, w));
+        seq::do_req(2, REQ_MEMCLNEVCT, META_I, line, r);
+      end
+    seq::cfg_expect(REG_ECC_FAILED, 32'd0, "ECC_FAILED after single-bit errors in check bits");
+
+    // Entries with the high tag bits set are written with clean check bits
+    for (int k = 0; k < 4; k++) begin
+      line = sb::make_line(int'(32'h8000_0000 | 32'(k << 20) | 32'h55), 21 + k, k);
+      seq::do_req(6, REQ_MEMRD, META_S, line, r);
+      seq::read_expect(7, line, sb::pattern(line), "line with high tag bits");
+      seq::read_expect(1, line, sb::pattern(line), "line with high tag bits read again");
+    end
+    seq::cfg_expect(REG_ECC_CORRECTED, 32'(corrected), "ECC_CORRECTED after clean lines with high tag bits");
+    seq::cfg_expect(REG_ECC_FAILED, 32'd0, "ECC_FAILED after clean lines with high tag bits");
+    if (fatal_error)
+      sb::fail("fatal_error set by clean lines with high tag bits");
+
     // Double-bit tag error (R12)
     line  = sb::make_line(1031, 9, 0);
     line2 = sb::make_line(1032, 9, 0);
@@ -757,31 +883,37 @@ module msc_tb_test
       sb::fail("fatal_error not set after a double-bit tag error");
     seq::flush_hosts();
 
-    // Silent head (R3)
+    // Silent head on every head but 0, which carries the packets (R3)
     seq::cfg_write(REG_SNOOP_TIMEOUT, 32'd300);
     for (int h = 0; h < 8; h++)
       snoop_keep_pct[h] = 100;
-    line = sb::make_line(1040, 11, 0);
-    r = sb::issue_req(4, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
-    seq::wait_done(r);
-    snoop_silent[4] = 1'b1;
-    r = sb::issue_req(5, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
-    seq::wait_done(r, 3000.0);
-    if (r.done && r.rsp_data != sb::pattern(line))
-      sb::fail("R3: data after a snoop time-out is not the slice's copy");
-    seq::cfg_expect(REG_HEAD_CTRL + 4, 32'h0, "HEAD_CTRL of the timed-out head");
-    seq::cfg_read(REG_STATUS, reg_value);
-    if (!reg_value[4] || !reg_value[9])
-      sb::fail($sformatf("STATUS %08h after a snoop time-out of head 4", reg_value));
-    model.enable[4] = 1'b0;
-    hosts[4].delete();
-    snoop_silent[4] = 1'b0;
-    void'(sb::issue_req(4, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ERR));
-    seq::drain();
-    seq::cfg_write(REG_HEAD_CTRL + 4, 32'h1);
-    seq::read_expect(4, line, sb::pattern(line), "head 4 enabled after the time-out");
-    if (!fatal_error)
-      sb::fail("fatal_error not set after a snoop time-out");
+    for (int k = 0; k < 7; k++) begin
+      int silent;
+      int reader;
+      silent = (3 + k) % 7 + 1;
+      reader = silent % 7 + 1;
+      line   = sb::make_line(1040 + k, 11, k % 4);
+      r = sb::issue_req(silent, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+      seq::wait_done(r);
+      snoop_silent[silent] = 1'b1;
+      r = sb::issue_req(reader, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+      seq::wait_done(r, 3000.0);
+      if (r.done && r.rsp_data != sb::pattern(line))
+        sb::fail($sformatf("R3: data after a snoop time-out of head %0d is not the slice's copy", silent));
+      seq::cfg_expect(REG_HEAD_CTRL + silent, 32'h0, $sformatf("HEAD_CTRL of the timed-out head %0d", silent));
+      seq::cfg_read(REG_STATUS, reg_value);
+      if (!reg_value[silent] || !reg_value[9])
+        sb::fail($sformatf("STATUS %08h after a snoop time-out of head %0d", reg_value, silent));
+      model.enable[silent] = 1'b0;
+      hosts[silent].delete();
+      snoop_silent[silent] = 1'b0;
+      void'(sb::issue_req(silent, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ERR));
+      seq::drain();
+      seq::cfg_write(REG_HEAD_CTRL + silent, 32'h1);
+      seq::read_expect(silent, line, sb::pattern(line), $sformatf("head %0d enabled after the time-out", silent));
+      if (!fatal_error)
+        sb::fail($sformatf("fatal_error not set after a snoop time-out of head %0d", silent));
+    end
   endtask
 
   // ==========================================================================
@@ -796,7 +928,9 @@ module msc_tb_test
     realtime    t;
     req_rec     r;
     bit [45:0]  edges[5];
+    bit [31:0]  selects[3];
 
+    selects = '{32'd5, 32'd32, 32'd40};
     sb::set_stalls(0);
 
     // Reset values and read-back of every register
@@ -823,23 +957,31 @@ module msc_tb_test
     seq::cfg_write(8'h3F, 32'hFFFF_FFFF);
     seq::cfg_expect(8'h3F, 32'h0, "unknown index after a write");
 
-    // Range limits at their edges, on both halves of the address
-    for (int h = 1; h < 8; h++) begin
-      bit [45:0] low;
-      bit [45:0] high;
-      low  = {14'(h * 3 + 1), 32'h0000_0000} + 46'($urandom_range(1000) * 8);
-      high = low + 46'd64;
-      seq::cfg_write(REG_BASE_LO + h, low[31:0]);
-      seq::cfg_write(REG_BASE_HI + h, 32'(low[45:32]));
-      seq::cfg_write(REG_LIMIT_LO + h, high[31:0]);
-      seq::cfg_write(REG_LIMIT_HI + h, 32'(high[45:32]));
-      edges = '{low - 46'd1, low, high, high + 46'd1, low ^ (46'd1 << 40)};
-      foreach (edges[i]) begin
-        void'(sb::issue_req(h, REQ_MEMRD, META_I, edges[i], CLS_ANY));
-        void'(sb::issue_req(h, REQ_MEMINV, META_I, edges[i], CLS_ANY));
+    // Range limits at their edges, on both halves of the address. The second
+    // round sets most high bits, below the configuration window. Heads 1 to 7
+    // are enabled again first, as the read-back above left them disabled.
+    for (int h = 1; h < 8; h++)
+      seq::cfg_write(REG_HEAD_CTRL + h, 32'h1);
+    for (int round = 0; round < 2; round++)
+      for (int h = 1; h < 8; h++) begin
+        bit [45:0] low;
+        bit [45:0] high;
+        bit [13:0] high_half;
+        high_half = round == 0 ? 14'(h * 3 + 1) : ~14'(h * 3 + 1) & 14'h3EFF;
+        low  = {high_half, 32'h0000_0000} + 46'($urandom_range(1000) * 8);
+        high = low + 46'd64;
+        seq::cfg_write(REG_BASE_LO + h, low[31:0]);
+        seq::cfg_write(REG_BASE_HI + h, 32'(low[45:32]));
+        seq::cfg_write(REG_LIMIT_LO + h, high[31:0]);
+        seq::cfg_write(REG_LIMIT_HI + h, 32'(high[45:32]));
+        edges = '{low - 46'd1, low, high, high + 46'd1, low ^ (46'd1 << 40)};
+        foreach (edges[i]) begin
+          void'(sb::issue_req(h, REQ_MEMRD, META_I, edges[i], CLS_ANY));
+          void'(sb::issue_req(h, REQ_MEMINV, META_I, edges[i], CLS_ANY));
+          void'(sb::issue_req(h, REQ_BICONFLICT, META_I, edges[i], CLS_ANY));
+        end
+        seq::drain();
       end
-      seq::drain();
-    end
     seq::cfg_write(REG_BASE_LO, 32'h0000_1000);
     void'(sb::issue_req(0, REQ_MEMRD, META_I, 46'h0000_0000_0800, CLS_ANY));
     void'(sb::issue_req(0, REQ_MEMRD, META_I, seq::cfg_addr(REG_BASE_LO, 0), CLS_CFG));
@@ -872,21 +1014,25 @@ module msc_tb_test
     seq::drain();
 
     // Slice select: addresses that differ in the removed bits are one line
-    core_reset(25.0);
-    seq::cfg_write(REG_SLICE_SEL, 32'd5);
-    line = sb::make_line(77, 13, 2);
-    t = $realtime;
-    r = sb::issue_write(1, model.global_line(line, 3'b000), sb::random_line(), '1, META_I, CLS_ANY);
-    seq::wait_done(r);
-    wait_ns(200.0);
-    if (!axi_write_t.exists(line) || axi_write_t[line] < t)
-      sb::fail("slice select 5: write around the cache did not reach DRAM at the local line address");
-    seq::read_expect(2, line, r.data, "write through slice select 5");
-    value = r.data[31:0];
-    r = sb::issue_req(3, REQ_MEMRD, META_I, model.global_line(line, 3'b101), CLS_ANY);
-    seq::wait_done(r);
-    if (r.done && r.rsp_data[31:0] != value)
-      sb::fail("slice select 5: addresses that differ only in the select bits read different data");
+    foreach (selects[k]) begin
+      core_reset(25.0);
+      seq::cfg_write(REG_SLICE_SEL, selects[k]);
+      line = sb::make_line(77 + k, 13, 2);
+      t = $realtime;
+      r = sb::issue_write(1, model.global_line(line, 3'b000), sb::random_line(), '1, META_I, CLS_ANY);
+      seq::wait_done(r);
+      wait_ns(200.0);
+      if (!axi_write_t.exists(line) || axi_write_t[line] < t)
+        sb::fail($sformatf("slice select %0d: write around the cache did not reach DRAM at the local line address",
+                           selects[k]));
+      seq::read_expect(2, line, r.data, $sformatf("write through slice select %0d", selects[k]));
+      value = r.data[31:0];
+      r = sb::issue_req(3, REQ_MEMRD, META_I, model.global_line(line, 3'b101), CLS_ANY);
+      seq::wait_done(r);
+      if (r.done && r.rsp_data[31:0] != value)
+        sb::fail($sformatf("slice select %0d: addresses that differ only in the select bits read different data",
+                           selects[k]));
+    end
     core_reset(25.0);
   endtask
 
