@@ -440,8 +440,8 @@ Figure                                Estimate           Measured (run)
 ===================================== ================== ============================================
 Partition cells, ``WDATA_DEPTH`` 4    25,000             26,586 synthesized, 27,913 placed (``port_place_depth4``)
 Partition outline at 58%              100 x 74 um        119.3 x 74.0 um
-Top cells of its own                  19,000             119,749 synthesized (``top_place``)
-Die at 53%                            520 x 347 um       653.2 x 438.5 um, 52.8% (``top_place``)
+Top cells of its own                  19,000             119,077 synthesized (``top_place_head``)
+Die at 53%                            520 x 347 um       586.7 x 393.1 um, 52.9% (``top_place_head``)
 Channels between partitions           at most 12 um      10.8 um (``top_place``)
 Port columns                          about 40 um        27.2 um (``top_place``)
 ===================================== ================== ============================================

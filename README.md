@@ -12,7 +12,7 @@ The picture shows the placed port partition (`make port-picture`): gated flops i
 gates in red, logic in grey, buffers in orange.
 
 **Status: not signed off.** The RTL is complete and passes its testbench at both levels. The partition is placed at
-800 MHz with positive slack. The top is placed but misses `cclk` by about 1.2 ns, and neither level has a clock tree,
+800 MHz with positive slack. The top is placed but misses `cclk` by about 1.45 ns, and neither level has a clock tree,
 routing or GDS yet.
 
 ## Targets and results
@@ -29,11 +29,11 @@ recorded in `runs/runs.csv`. Figures that rest on the typical-only SRAM views ar
 | Mutants, partition | 85% of 30, 70% of 20 control | 80% (24 of 30), control passes | `signoff run signoff/msc_port.toml --only mutants`, commit 8dd2c47 |
 | Top trial global route | no overflow | 22,221 overflow after 3 rounds (M4 8,848, M2 6,495) | `top_place`, runs/msc_top_place.rst |
 | Partition cells | about 25,000 | 26,586 synthesized, 27,913 placed (`WDATA_DEPTH` 4) | `port_place_depth4`, runs.csv |
-| Top cells of its own | about 19,000 (sign-off size check 57,000) | 119,749 synthesized | `top_place`, runs.csv |
+| Top cells of its own | about 19,000 (sign-off size check 57,000) | 119,077 synthesized, 139,238 placed | `top_place_head`, runs.csv |
 | Partition setup at SS, placed | within about 5% of each period | `hclk` +171.8 ps, `cclk` +11.7 ps, `tclk` +893.7 ps | `port_place_depth4`, runs.csv |
-| Top setup at SS, placed | within about 5% of each period | `cclk` -1,237.6 ps, `mclk` +13.9 ps, `pclk` +369.5 ps | `top_place`, runs.csv |
+| Top setup at SS, placed | within about 5% of each period | `cclk` -1,448.0 ps, `mclk` +5.9 ps, `pclk` +367.1 ps, `hclk0-7` +241.9 ps or more | `top_place_head`, runs.csv |
 | Partition utilization | 58% | 57% placed (die 119.3 x 74.0 um) | `port_place_depth4`, runs.csv |
-| Top utilization | 53% | 52.8% (die 653.2 x 438.5 um) | `top_place`, runs.csv |
+| Top utilization | 53% | 52.9% (die 586.7 x 393.1 um) | `top_place_head`, runs.csv |
 | SLVT share | at most 28% of cells | 0.1% (partition) | `port_place_depth4`, runs.csv |
 | Partition core pins on the inner edge | one a track at most | 1,452 pins on 2,625 tracks (55.3%) | `port_place_depth4`, runs.csv |
 | Hold, insertion delay, skew, hold buffers | see the plan | not measured: no clock tree yet | none |
@@ -52,9 +52,9 @@ Closed:
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- Top timing: the arbiter's P1 path is about 16 logic levels plus long wires across a 653 um die. The RTL must be
+- Top timing: the arbiter's P1 path is about 16 logic levels plus long wires across a 587 um die. The RTL must be
   restructured (eligibility a cycle ahead).
-- Top size: 119,749 cells of its own, over the sign-off size bar of 57,000 (1.5 times the locked 38,000).
+- Top size: 119,077 cells of its own, over the sign-off size bar of 57,000 (1.5 times the locked 38,000).
 - Mutants at the top: 21 of 30 caught.
 - Design-review finding D7 (RwD head-of-line blocking between two heads) has no fix yet.
 - Clock trees, routing, GDS, sign-off in full, the hold-buffer report, scan-shift simulation, four-state reset
@@ -73,4 +73,4 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
 
-The build goes to `build/`. Figures in this file come from commit d5d5574 and the runs it names.
+The build goes to `build/`. Figures in this file come from the runs they name, made on commits d5d5574 to 3328b23; the top's trial global route and pictures are from run `top_place` on the RTL before the BIConflict change.
