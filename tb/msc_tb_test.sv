@@ -306,7 +306,7 @@ module msc_tb_test
       r = sb::issue_req(3, REQ_MEMRD, META_I, sb::line_addr(extra), CLS_ANY);
       seq::wait_done(r);
       if (snoop_log[1].size() != snoop_mark[1])
-        sb::fail($sformatf("victim: round %0d, a miss snooped head 1 although way %0d of the set had no sharers", k, k));
+        sb::fail($sformatf("victim: round %0d, a miss snooped head 1 although line %0d of the set had no sharers", k, k));
       reads_before = axi_reads;
       for (int j = 0; j < 4; j++)
         if (j != k)
@@ -319,21 +319,21 @@ module msc_tb_test
   endtask
 
   // Two write-arounds, the second answered late: the first one's BRESP must
-  // not let a fill of the second line pass. The lead write moves the pair to
-  // the other slot parity in the second round.
+  // not let a fill of the second line pass. The pairs step through all 32
+  // buffer slots, and the lead write moves them to the other slot parity.
   task automatic fill_behind_slow_write();
     bit [42:0] fast;
     bit [42:0] slow;
     bit [42:0] lead;
     req_rec    r;
 
-    for (int k = 0; k < 2; k++) begin
-      fast = sb::make_line(700 + 4 * k, 56 + k, 2);
-      slow = sb::make_line(701 + 4 * k, 56 + k, 3);
-      lead = sb::make_line(702 + 4 * k, 56 + k, 0);
+    for (int k = 0; k < 34; k++) begin
+      fast = sb::make_line(700 + 4 * k, 56 + k % 4, 2);
+      slow = sb::make_line(701 + 4 * k, 56 + k % 4, 3);
+      lead = sb::make_line(702 + 4 * k, 56 + k % 4, 0);
       axi_wr_lat_line[fast] = 10;
-      axi_wr_lat_line[slow] = 400;
-      if (k == 1) begin
+      axi_wr_lat_line[slow] = 200;
+      if (k == 17) begin
         void'(sb::get_line(lead, CLS_W));
         r = sb::issue_write(2, sb::line_addr(lead), sb::random_line(), '1, META_I, CLS_W);
         seq::wait_done(r);
@@ -343,7 +343,7 @@ module msc_tb_test
       void'(sb::issue_write(2, sb::line_addr(fast), sb::random_line(), '1, META_I, CLS_W));
       r = sb::issue_write(2, sb::line_addr(slow), sb::random_line(), '1, META_I, CLS_W);
       seq::wait_done(r);
-      wait_ns(150.0);
+      wait_ns(100.0);
       r = sb::issue_req(3, REQ_MEMRD, META_I, sb::line_addr(slow), CLS_W);
       seq::wait_done(r);
       seq::drain();
@@ -695,6 +695,7 @@ module msc_tb_test
     bit [3:0]   kinds[5];
     bit [3:0]   reserved[4];
     int         corrected;
+    req_rec     readers[4];
 
     kinds    = '{REQ_MEMRD, REQ_MEMRDDATA, REQ_MEMINV, REQ_MEMCLNEVCT, REQ_BICONFLICT};
     reserved = '{4'h3, 4'h5, 4'h9, 4'hF};
@@ -892,14 +893,20 @@ module msc_tb_test
       int reader;
       silent = (3 + k) % 7 + 1;
       reader = silent % 7 + 1;
-      line   = sb::make_line(1040 + k, 11, k % 4);
-      r = sb::issue_req(silent, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
-      seq::wait_done(r);
+      for (int e = 0; e < 4; e++) begin
+        line = sb::make_line(1040 + 8 * k + e, 11, e);
+        r = sb::issue_req(silent, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+        seq::wait_done(r);
+      end
       snoop_silent[silent] = 1'b1;
-      r = sb::issue_req(reader, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
-      seq::wait_done(r, 3000.0);
-      if (r.done && r.rsp_data != sb::pattern(line))
-        sb::fail($sformatf("R3: data after a snoop time-out of head %0d is not the slice's copy", silent));
+      for (int e = 0; e < 4; e++)
+        readers[e] = sb::issue_req(reader, REQ_MEMRD, META_S, sb::line_addr(sb::make_line(1040 + 8 * k + e, 11, e)),
+                                   CLS_ANY);
+      for (int e = 0; e < 4; e++) begin
+        seq::wait_done(readers[e], 3000.0);
+        if (readers[e].done && readers[e].rsp_data != sb::pattern(sb::make_line(1040 + 8 * k + e, 11, e)))
+          sb::fail($sformatf("R3: data after snoop time-out %0d of head %0d is not the slice's copy", e, silent));
+      end
       seq::cfg_expect(REG_HEAD_CTRL + silent, 32'h0, $sformatf("HEAD_CTRL of the timed-out head %0d", silent));
       seq::cfg_read(REG_STATUS, reg_value);
       if (!reg_value[silent] || !reg_value[9])
@@ -928,9 +935,9 @@ module msc_tb_test
     realtime    t;
     req_rec     r;
     bit [45:0]  edges[5];
-    bit [31:0]  selects[3];
+    bit [31:0]  selects[4];
 
-    selects = '{32'd5, 32'd32, 32'd40};
+    selects = '{32'd5, 32'd32, 32'd40, 32'd43};
     sb::set_stalls(0);
 
     // Reset values and read-back of every register
@@ -1013,26 +1020,29 @@ module msc_tb_test
     join
     seq::drain();
 
-    // Slice select: addresses that differ in the removed bits are one line
-    foreach (selects[k]) begin
-      core_reset(25.0);
-      seq::cfg_write(REG_SLICE_SEL, selects[k]);
-      line = sb::make_line(77 + k, 13, 2);
-      t = $realtime;
-      r = sb::issue_write(1, model.global_line(line, 3'b000), sb::random_line(), '1, META_I, CLS_ANY);
-      seq::wait_done(r);
-      wait_ns(200.0);
-      if (!axi_write_t.exists(line) || axi_write_t[line] < t)
-        sb::fail($sformatf("slice select %0d: write around the cache did not reach DRAM at the local line address",
-                           selects[k]));
-      seq::read_expect(2, line, r.data, $sformatf("write through slice select %0d", selects[k]));
-      value = r.data[31:0];
-      r = sb::issue_req(3, REQ_MEMRD, META_I, model.global_line(line, 3'b101), CLS_ANY);
-      seq::wait_done(r);
-      if (r.done && r.rsp_data[31:0] != value)
-        sb::fail($sformatf("slice select %0d: addresses that differ only in the select bits read different data",
-                           selects[k]));
-    end
+    // Slice select: addresses that differ in the removed bits are one line.
+    // Each local line bit differs from the bit three above it in one of the
+    // two lines, so a wrong shift position moves the line.
+    foreach (selects[k])
+      for (int n = 0; n < 2; n++) begin
+        core_reset(25.0);
+        seq::cfg_write(REG_SLICE_SEL, selects[k]);
+        line = n == 0 ? 43'h0E3_8E38_E38E & 43'h0FF_FFFF_FFFF : ~43'h0E3_8E38_E38E & 43'h0FF_FFFF_FFFF;
+        t = $realtime;
+        r = sb::issue_write(1, model.global_line(line, 3'b000), sb::random_line(), '1, META_I, CLS_ANY);
+        seq::wait_done(r);
+        wait_ns(200.0);
+        if (!axi_write_t.exists(line) || axi_write_t[line] < t)
+          sb::fail($sformatf("slice select %0d: write around the cache did not reach DRAM at the local line address",
+                             selects[k]));
+        seq::read_expect(2, line, r.data, $sformatf("write through slice select %0d", selects[k]));
+        value = r.data[31:0];
+        r = sb::issue_req(3, REQ_MEMRD, META_I, model.global_line(line, 3'b101), CLS_ANY);
+        seq::wait_done(r);
+        if (r.done && r.rsp_data[31:0] != value)
+          sb::fail($sformatf("slice select %0d: addresses that differ only in the select bits read different data",
+                             selects[k]));
+      end
     core_reset(25.0);
   endtask
 
@@ -1423,7 +1433,7 @@ module msc_tb_test
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    limit_ns = 40000.0;
+    limit_ns = test_name == "evict" ? 60000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
     pclk_run = test_name == "workload" || test_name == "reset_min";
