@@ -695,7 +695,7 @@ module msc_tb_test
     bit [3:0]   kinds[5];
     bit [3:0]   reserved[4];
     int         corrected;
-    req_rec     readers[4];
+    req_rec     readers[16];
 
     kinds    = '{REQ_MEMRD, REQ_MEMRDDATA, REQ_MEMINV, REQ_MEMCLNEVCT, REQ_BICONFLICT};
     reserved = '{4'h3, 4'h5, 4'h9, 4'hF};
@@ -890,21 +890,19 @@ module msc_tb_test
       snoop_keep_pct[h] = 100;
     for (int k = 0; k < 7; k++) begin
       int silent;
-      int reader;
       silent = (3 + k) % 7 + 1;
-      reader = silent % 7 + 1;
-      for (int e = 0; e < 4; e++) begin
-        line = sb::make_line(1040 + 8 * k + e, 11, e);
+      for (int e = 0; e < 16; e++) begin
+        line = sb::make_line(1040 + 32 * k + e, 30 + e / 4, e % 4);
         r = sb::issue_req(silent, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
         seq::wait_done(r);
       end
       snoop_silent[silent] = 1'b1;
-      for (int e = 0; e < 4; e++)
-        readers[e] = sb::issue_req(reader, REQ_MEMRD, META_S, sb::line_addr(sb::make_line(1040 + 8 * k + e, 11, e)),
-                                   CLS_ANY);
-      for (int e = 0; e < 4; e++) begin
+      for (int e = 0; e < 16; e++)
+        readers[e] = sb::issue_req((silent + 1 + e % 6) % 8, REQ_MEMRD, META_S,
+                                   sb::line_addr(sb::make_line(1040 + 32 * k + e, 30 + e / 4, e % 4)), CLS_ANY);
+      for (int e = 0; e < 16; e++) begin
         seq::wait_done(readers[e], 3000.0);
-        if (readers[e].done && readers[e].rsp_data != sb::pattern(sb::make_line(1040 + 8 * k + e, 11, e)))
+        if (readers[e].done && readers[e].rsp_data != sb::pattern(sb::make_line(1040 + 32 * k + e, 30 + e / 4, e % 4)))
           sb::fail($sformatf("R3: data after snoop time-out %0d of head %0d is not the slice's copy", e, silent));
       end
       seq::cfg_expect(REG_HEAD_CTRL + silent, 32'h0, $sformatf("HEAD_CTRL of the timed-out head %0d", silent));
