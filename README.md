@@ -22,11 +22,11 @@ recorded in `runs/runs.csv`. Figures that rest on the typical-only SRAM views ar
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, both levels | every run passes | 12 of 12 pass at `msc_top` and `msc_port` | `signoff run ... --only lock,design,bench`, commit 8dd2c47 |
+| Testbench, both levels | every run passes | 12 of 12 pass at `msc_top` and `msc_port`, 12.2 s of run time | `signoff run ... --only lock,design,bench`, commit 68ccd04 |
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.916 | same, `test=random_bank,seed=2` |
-| Mutants, top | 85% of 30, 70% of 20 control | 90% (27 of 30), control 19 of 20 | `signoff run signoff/msc_top.toml --only mutants`, commit b020493 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 80% (24 of 30), control passes | `signoff run signoff/msc_port.toml --only mutants`, commit b020493 |
+| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, control 19 of 20 | `signoff run signoff/msc_top.toml --only mutants`, commit 68ccd04 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 26 of 30, control 15 of 20 | `signoff run signoff/msc_port.toml --only mutants`, commit 68ccd04 |
 | Top trial global route | no overflow | 22,221 overflow after 3 rounds (M4 8,848, M2 6,495) | `top_place`, runs/msc_top_place.rst |
 | Partition cells | about 25,000 | 26,586 synthesized, 27,913 placed (`WDATA_DEPTH` 4) | `port_place_depth4`, runs.csv |
 | Top cells of its own | about 19,000 (sign-off size check 57,000) | 119,077 synthesized, 139,238 placed | `top_place_head`, runs.csv |
@@ -46,7 +46,7 @@ Closed:
 
 - Interface specification, plan, review table, integration notes and protocol-model record in `doc/`.
 - Two Murphi models (`make model`) with no error found, and three broken variants each caught.
-- RTL of every unit of both levels, a self-checking testbench with a reference model, 12 runs in about 10 s.
+- RTL of every unit of both levels, a self-checking testbench with a reference model, 12 runs in about 12 s, and mutants at both levels above their bars.
 - Constraints for `func` and `shift` at both levels, the flow through placement at both levels, and the floorplan
   check with its failing cases.
 
@@ -55,7 +55,6 @@ Open, each in `signoff/pending` where `signoff` judges it:
 - Top timing: the arbiter's P1 path is about 16 logic levels plus long wires across a 587 um die. The RTL must be
   restructured (eligibility a cycle ahead).
 - Top size: 119,077 cells of its own, over the sign-off size bar of 57,000 (1.5 times the locked 38,000).
-- Mutants at the partition: 24 of 30 caught (85% needed).
 - Design-review finding D7 (RwD head-of-line blocking between two heads) has no fix yet.
 - Clock trees, routing, GDS, sign-off in full, the hold-buffer report, scan-shift simulation, four-state reset
   simulation and flat timing: not started.
