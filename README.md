@@ -45,7 +45,8 @@ recorded in `runs/runs.csv`. Figures that rest on the typical-only SRAM views ar
 Closed:
 
 - Interface specification, plan, review table, integration notes and protocol-model record in `doc/`.
-- Two Murphi models (`make model`) with no error found, and three broken variants each caught.
+- Two Murphi models (`make model`) with no error found, and three broken variants each caught. A fourth variant,
+  without the R1 grant count, is not caught by the pipeline model, so R1 rests on `test=full`.
 - RTL of every unit of both levels, a self-checking testbench with a reference model, 12 runs in about 12 s, and mutants at both levels above their bars.
 - Constraints for `func` and `shift` at both levels, the flow through placement at both levels, and the floorplan
   check with its failing cases.
@@ -55,11 +56,14 @@ Open, each in `signoff/pending` where `signoff` judges it:
 - Top timing: the arbiter's P1 path is about 16 logic levels plus long wires across a 587 um die. The RTL must be
   restructured (eligibility a cycle ahead).
 - Top size: 119,077 cells of its own, over the sign-off size bar of 57,000 (1.5 times the locked 38,000).
+- Four mutants of the partition and one control mutant of the top survive and need better tests.
 - Design-review finding D7 (RwD head-of-line blocking between two heads) has no fix yet.
 - Clock trees, routing, GDS, sign-off in full, the hold-buffer report, scan-shift simulation, four-state reset
   simulation and flat timing: not started.
 
 ## Use
+
+The test command that CI runs is `make ci` (through `.ci/run`).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus,
 KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is read from `$FLOW_HOME`.
@@ -72,4 +76,4 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
 
-The build goes to `build/`. Figures in this file come from the runs they name, made on commits d5d5574 to 3328b23; the top's trial global route and pictures are from run `top_place` on the RTL before the BIConflict change.
+The build goes to `build/`. Figures in this file come from the runs they name, made on commits d5d5574 to 68ccd04; the top's trial global route and pictures are from run `top_place` on the RTL before the BIConflict change.
