@@ -9,6 +9,7 @@ all: ci-port
 include flow/common/kit.mk
 include flow/msc_port/port.mk
 -include flow/msc_top/top.mk
+-include flow/signoff.mk
 
 .PHONY: all
 

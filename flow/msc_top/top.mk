@@ -2,7 +2,7 @@
 # top.mk  Top-level stages, partition views and CI target
 # ============================================================================
 
-TOP_BUILD    := build/msc_top
+TOP_BUILD    ?= build/msc_top
 TOP_LOGS     := $(TOP_BUILD)/logs
 TOP_ABSTRACT := $(TOP_BUILD)/abstract
 TOP_RTL      ?= rtl/msc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) \
