@@ -3,8 +3,8 @@
 # ============================================================================
 
 set design       msc_top
-set build        build/msc_top
-set abstract_dir build/msc_top/abstract
+set build        [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/msc_top"}]
+set abstract_dir $build/abstract
 set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ============================================================================
 
 TOP_BUILD    ?= build/msc_top
+export TOP_BUILD
 TOP_LOGS     := $(TOP_BUILD)/logs
 TOP_ABSTRACT := $(TOP_BUILD)/abstract
 TOP_RTL      ?= rtl/msc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) \
