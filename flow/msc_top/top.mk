@@ -119,3 +119,6 @@ early-top: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
 	  status=$$?; tail -3 $(TOP_LOGS)/early.log; exit $$status
 
 .PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-congestion top-pictures early-top
+
+# Clock trees, routing and GDS
+-include flow/msc_top/backend.mk
