@@ -9,8 +9,10 @@ module msc_axi_master (
 
   // Write-back buffer
   input  logic [5:0]        push_gray,
-  input  logic [32*43-1:0]  line_addr,
-  input  logic [32*64-1:0]  line_mask,
+  output logic [4:0]        aw_line,
+  input  logic [42:0]       aw_addr,
+  output logic [5:0]        strobe_beat,
+  input  logic [31:0]       strobe,
   output logic [5:0]        bresp_gray,
   output logic              wb_re,
   output logic [5:0]        wb_raddr,
@@ -18,7 +20,8 @@ module msc_axi_master (
 
   // Fill buffer
   input  logic [15:0]       fill_level,
-  input  logic [16*43-1:0]  fill_addr,
+  output logic [15:0]       ar_pick,
+  input  logic [42:0]       ar_addr,
   output logic [15:0]       fill_done,
   output logic [15:0]       fill_error,
   output logic              fill_we,
@@ -154,36 +157,40 @@ module msc_axi_master (
     end
   end
 
+  assign aw_line = aw_ptr[4:0];
+
   always_ff @(posedge clk) begin
     if (aw_load) begin
-      axi_awaddr <= {line_addr[aw_ptr[4:0]*43 +: 43], 6'd0};
+      axi_awaddr[48:6] <= aw_addr;
     end
   end
 
+  assign axi_awaddr[5:0] = 6'd0;
+
   // ==========================================================================
-  // W data, fetched from the buffer into a four-beat queue
+  // W data, streamed from the buffer through a skid register
   // ==========================================================================
 
-  // The buffer answers two cycles after the fetch, so four places (queued
-  // plus in flight) keep one beat a cycle going.
+  // A fetched beat stays on the buffer output until the next fetch. From
+  // there it moves to the output register, or to the skid register while
+  // the output is held. A fetch is made only when that move is certain, so
+  // one beat a cycle goes out without a queue.
   logic         fetch;
-  logic         fetch_valid;
-  logic [31:0]  fetch_strobe;
-  logic         fetch_last;
-  logic [2:0]   w_used;
-  logic         w_take;
-  logic [255:0] queue_data   [4];
-  logic [31:0]  queue_strobe [4];
-  logic [3:0]   queue_last;
-  logic [1:0]   queue_write;
-  logic [1:0]   queue_read;
-  logic [2:0]   queue_count;
+  logic         held_valid;
+  logic [5:0]   held_beat;
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic [31:0]  skid_strobe;
+  logic         skid_last;
+  logic         out_free;
+  logic         out_load;
+  logic         skid_load;
 
-  assign w_take = axi_wvalid && axi_wready;
-  assign fetch  = rst_n && (fetch_ptr[6:1] != aw_ptr) && (w_used != 3'd4);
+  assign fetch = rst_n && (fetch_ptr[6:1] != aw_ptr) && !(held_valid && skid_valid);
 
-  assign wb_re    = fetch;
-  assign wb_raddr = fetch_ptr[5:0];
+  assign wb_re       = fetch;
+  assign wb_raddr    = fetch_ptr[5:0];
+  assign strobe_beat = held_beat;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -196,48 +203,42 @@ module msc_axi_master (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_valid <= 1'b0;
-      w_used      <= 3'd0;
-    end else begin
-      fetch_valid <= fetch;
-      w_used      <= w_used + 3'(fetch) - 3'(w_take);
+    if (fetch) begin
+      held_beat <= fetch_ptr[5:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    fetch_strobe <= line_mask[fetch_ptr[5:0]*32 +: 32];
-    fetch_last   <= fetch_ptr[0];
-  end
+  assign out_free  = !axi_wvalid || axi_wready;
+  assign out_load  = out_free && (skid_valid || held_valid);
+  assign skid_load = held_valid && (skid_valid ? out_free : !out_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= 2'd0;
-      queue_read  <= 2'd0;
-      queue_count <= 3'd0;
+      held_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      axi_wvalid <= 1'b0;
     end else begin
-      if (fetch_valid) begin
-        queue_write <= queue_write + 2'd1;
-      end
-      if (w_take) begin
-        queue_read <= queue_read + 2'd1;
-      end
-      queue_count <= queue_count + 3'(fetch_valid) - 3'(w_take);
+      held_valid <= fetch || (held_valid && skid_valid && !out_free);
+      skid_valid <= skid_valid ? (!out_free || held_valid) : (held_valid && !out_free);
+      axi_wvalid <= out_load || !out_free;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      queue_data[queue_write]   <= wb_rdata;
-      queue_strobe[queue_write] <= fetch_strobe;
-      queue_last[queue_write]   <= fetch_last;
+    if (skid_load) begin
+      skid_data   <= wb_rdata;
+      skid_strobe <= strobe;
+      skid_last   <= held_beat[0];
     end
   end
 
-  assign axi_wvalid = queue_count != 3'd0;
-  assign axi_wdata  = queue_data[queue_read];
-  assign axi_wstrb  = queue_strobe[queue_read];
-  assign axi_wlast  = queue_last[queue_read];
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      axi_wdata <= skid_valid ? skid_data : wb_rdata;
+      axi_wstrb <= skid_valid ? skid_strobe : strobe;
+      axi_wlast <= skid_valid ? skid_last : held_beat[0];
+    end
+  end
 
   // ==========================================================================
   // B channel
@@ -296,12 +297,16 @@ module msc_axi_master (
     end
   end
 
+  assign ar_pick = pick;
+
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      axi_arid   <= pick_entry;
-      axi_araddr <= {fill_addr[pick_entry*43 +: 43], 6'd0};
+      axi_arid          <= pick_entry;
+      axi_araddr[48:6]  <= ar_addr;
     end
   end
+
+  assign axi_araddr[5:0] = 6'd0;
 
   // ==========================================================================
   // R channel into the fill buffer

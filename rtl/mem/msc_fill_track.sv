@@ -30,7 +30,8 @@ module msc_fill_track (
 
   // Crossing to the memory side
   output logic [15:0]       fill_level,
-  output logic [16*43-1:0]  fill_addr,
+  input  logic [15:0]       ar_pick,
+  output logic [42:0]       ar_addr,
   input  logic [15:0]       fill_done_sync,
   input  logic [15:0]       fill_error,
   input  logic              mem_ready,
@@ -46,6 +47,7 @@ module msc_fill_track (
   logic [15:0] finish;
   logic [15:0] finish_pick;
   logic [5:0]  snapshot [16];
+  logic [42:0] fill_addr_n [16];
 
   // ==========================================================================
   // Request register and hazard check
@@ -78,7 +80,7 @@ module msc_fill_track (
 
     always_ff @(posedge clk) begin
       if (take) begin
-        fill_addr[e*43 +: 43] <= request_addr;
+        fill_addr_n[e] <= ~request_addr;
         snapshot[e]           <= push_count;
       end
     end
@@ -112,6 +114,16 @@ module msc_fill_track (
     // cleared on the memory side, and one cycle after the address is written
     assign start[e]  = pending[e] && !take && !waiting[e] && !fill_level[e] && !fill_done_sync[e] && mem_ready;
     assign finish[e] = fill_level[e] && fill_done_sync[e];
+  end
+
+  // Address of the entry the memory side picks, read after its level has
+  // crossed. The table holds the complement, which the library's flops give
+  // without an inverter.
+  always_comb begin
+    ar_addr = '0;
+    for (int e = 0; e < 16; e++) begin
+      ar_addr = ar_addr | (~fill_addr_n[e] & {43{ar_pick[e]}});
+    end
   end
 
   // ==========================================================================

@@ -65,8 +65,10 @@ module msc_membuf (
   logic              wb_we;
   logic [5:0]        wb_waddr;
   logic [255:0]      wb_wdata;
-  logic [32*43-1:0]  line_addr;
-  logic [32*64-1:0]  line_mask;
+  logic [4:0]        aw_line;
+  logic [42:0]       aw_addr;
+  logic [5:0]        strobe_beat;
+  logic [31:0]       strobe;
   logic [5:0]        push_gray;
   logic [5:0]        bresp_gray;
   logic [5:0]        bresp_gray_core;
@@ -88,9 +90,11 @@ module msc_membuf (
     .buf_we      (wb_we),
     .buf_waddr   (wb_waddr),
     .buf_wdata   (wb_wdata),
-    .line_addr   (line_addr),
-    .line_mask   (line_mask),
     .push_gray   (push_gray),
+    .aw_line     (aw_line),
+    .aw_addr     (aw_addr),
+    .strobe_beat (strobe_beat),
+    .strobe      (strobe),
     .bresp_gray  (bresp_gray_core),
     .mem_ready   (mem_ready),
     .check_addr  (check_addr),
@@ -108,7 +112,8 @@ module msc_membuf (
   logic [5:0]        fill_raddr;
   logic [255:0]      fill_rdata;
   logic [15:0]       fill_level;
-  logic [16*43-1:0]  fill_addr;
+  logic [15:0]       ar_pick;
+  logic [42:0]       ar_addr;
   logic [15:0]       fill_done;
   logic [15:0]       fill_done_core;
   logic [15:0]       fill_error;
@@ -134,7 +139,8 @@ module msc_membuf (
     .push_count      (push_count),
     .freed_count     (freed_count),
     .fill_level      (fill_level),
-    .fill_addr       (fill_addr),
+    .ar_pick         (ar_pick),
+    .ar_addr         (ar_addr),
     .fill_done_sync  (fill_done_core),
     .fill_error      (fill_error),
     .mem_ready       (mem_ready),
@@ -201,14 +207,17 @@ module msc_membuf (
     .rst_n            (rst_m_n),
     .core_reset       (core_reset_mem),
     .push_gray        (push_gray_mem),
-    .line_addr        (line_addr),
-    .line_mask        (line_mask),
+    .aw_line          (aw_line),
+    .aw_addr          (aw_addr),
+    .strobe_beat      (strobe_beat),
+    .strobe           (strobe),
     .bresp_gray       (bresp_gray),
     .wb_re            (wb_re),
     .wb_raddr         (wb_raddr),
     .wb_rdata         (wb_rdata),
     .fill_level       (fill_level_mem),
-    .fill_addr        (fill_addr),
+    .ar_pick          (ar_pick),
+    .ar_addr          (ar_addr),
     .fill_done        (fill_done),
     .fill_error       (fill_error),
     .fill_we          (fill_we),

@@ -17,11 +17,13 @@ module msc_wb_push (
   output logic              buf_we,
   output logic [5:0]        buf_waddr,
   output logic [255:0]      buf_wdata,
-
-  // Line addresses and masks, read by the memory side after the pointer
-  output logic [32*43-1:0]  line_addr,
-  output logic [32*64-1:0]  line_mask,
   output logic [5:0]        push_gray,
+
+  // Line address and beat strobes, read by the memory side after the pointer
+  input  logic [4:0]        aw_line,
+  output logic [42:0]       aw_addr,
+  input  logic [5:0]        strobe_beat,
+  output logic [31:0]       strobe,
 
   // Lines answered by BRESP, from the memory side
   input  logic [5:0]        bresp_gray,
@@ -44,6 +46,8 @@ module msc_wb_push (
   logic [255:0] beat1_data;
   logic [5:0]   bresp_ptr;
   logic         freeing;
+  logic [42:0]  line_addr [32];
+  logic [63:0]  line_mask [32];
 
   // ==========================================================================
   // Push, beat 0 now and beat 1 in the next cycle
@@ -81,9 +85,37 @@ module msc_wb_push (
   for (genvar i = 0; i < 32; i++) begin : g_line
     always_ff @(posedge clk) begin
       if (wb_valid && push_ptr[4:0] == 5'(i)) begin
-        line_addr[i*43 +: 43] <= wb_addr;
-        line_mask[i*64 +: 64] <= wb_mask;
+        line_addr[i] <= wb_addr;
+        line_mask[i] <= wb_mask;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Memory-side reads, AND-OR over one-hot selects
+  // ==========================================================================
+
+  // Both indices are mclk registers. A line is read only after its push
+  // pointer has crossed, so its table entry is stable.
+  logic [31:0] aw_select;
+  logic [63:0] strobe_select;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      aw_select[i] = aw_line == 5'(i);
+    end
+    for (int i = 0; i < 64; i++) begin
+      strobe_select[i] = strobe_beat == 6'(i);
+    end
+  end
+
+  always_comb begin
+    aw_addr = '0;
+    strobe  = '0;
+    for (int i = 0; i < 32; i++) begin
+      aw_addr = aw_addr | (line_addr[i] & {43{aw_select[i]}});
+      strobe  = strobe | (line_mask[i][31:0] & {32{strobe_select[2*i]}})
+                       | (line_mask[i][63:32] & {32{strobe_select[2*i + 1]}});
     end
   end
 
@@ -132,7 +164,7 @@ module msc_wb_push (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      hit[i] = line_valid[i] && (line_addr[i*43 +: 43] == check_addr);
+      hit[i] = line_valid[i] && (line_addr[i] == check_addr);
     end
   end
 
