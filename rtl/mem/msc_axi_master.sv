@@ -232,13 +232,23 @@ module msc_axi_master (
     end
   end
 
+  // The output register holds the complement, which the library's flops
+  // drive without an inverter.
+  logic [255:0] wdata_n;
+  logic [31:0]  wstrb_n;
+  logic         wlast_n;
+
   always_ff @(posedge clk) begin
     if (out_load) begin
-      axi_wdata <= skid_valid ? skid_data : wb_rdata;
-      axi_wstrb <= skid_valid ? skid_strobe : strobe;
-      axi_wlast <= skid_valid ? skid_last : held_beat[0];
+      wdata_n <= ~(skid_valid ? skid_data : wb_rdata);
+      wstrb_n <= ~(skid_valid ? skid_strobe : strobe);
+      wlast_n <= ~(skid_valid ? skid_last : held_beat[0]);
     end
   end
+
+  assign axi_wdata = ~wdata_n;
+  assign axi_wstrb = ~wstrb_n;
+  assign axi_wlast = ~wlast_n;
 
   // ==========================================================================
   // B channel
