@@ -15,7 +15,7 @@ module msc_fill_track (
   output logic              fill_done_error,
   input  logic              fill_rd_valid,
   input  logic [3:0]        fill_rd_entry,
-  output logic [511:0]      fill_rd_data,
+  output logic [255:0]      fill_rd_low,
 
   // Fill buffer read port
   output logic              buf_re,
@@ -162,41 +162,38 @@ module msc_fill_track (
   assign busy = |{pending, fill_level, request_valid};
 
   // ==========================================================================
-  // Line read, beat 0 then beat 1, out three cycles after the request
+  // Line read, out three cycles after the request
   // ==========================================================================
 
-  logic       second_beat;
-  logic [3:0] second_entry;
-  logic       capture_low;
-  logic       capture_high;
+  // Beat 0 is read one cycle after the request and registered here. Beat 1
+  // is read one cycle later and goes to the core straight from the buffer
+  // output, which holds it until the next request's first read.
+  logic       read_first;
+  logic       read_second;
+  logic [3:0] read_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second_beat  <= 1'b0;
-      capture_low  <= 1'b0;
-      capture_high <= 1'b0;
+      read_first  <= 1'b0;
+      read_second <= 1'b0;
     end else begin
-      second_beat  <= fill_rd_valid;
-      capture_low  <= fill_rd_valid;
-      capture_high <= capture_low;
+      read_first  <= fill_rd_valid;
+      read_second <= read_first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fill_rd_valid) begin
-      second_entry <= fill_rd_entry;
+      read_entry <= fill_rd_entry;
     end
   end
 
-  assign buf_re    = fill_rd_valid || second_beat;
-  assign buf_raddr = second_beat ? {1'b0, second_entry, 1'b1} : {1'b0, fill_rd_entry, 1'b0};
+  assign buf_re    = read_first || read_second;
+  assign buf_raddr = {1'b0, read_entry, read_second};
 
   always_ff @(posedge clk) begin
-    if (capture_low) begin
-      fill_rd_data[255:0] <= buf_rdata;
-    end
-    if (capture_high) begin
-      fill_rd_data[511:256] <= buf_rdata;
+    if (read_second) begin
+      fill_rd_low <= buf_rdata;
     end
   end
 

@@ -130,7 +130,7 @@ module msc_membuf (
     .fill_done_error (fill_done_error),
     .fill_rd_valid   (fill_rd_valid),
     .fill_rd_entry   (fill_rd_entry),
-    .fill_rd_data    (fill_rd_data),
+    .fill_rd_low     (fill_rd_data[255:0]),
     .buf_re          (fill_re),
     .buf_raddr       (fill_raddr),
     .buf_rdata       (fill_rdata),
@@ -284,6 +284,8 @@ module msc_membuf (
     .raddr     (fill_raddr),
     .rdata     (fill_rdata)
   );
+
+  assign fill_rd_data[511:256] = fill_rdata;
 
   // ==========================================================================
   // Crossings into the core clock
