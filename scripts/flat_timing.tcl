@@ -1,0 +1,95 @@
+# ============================================================================
+# flat_timing.tcl  Flat setup and hold across top and partitions
+# ============================================================================
+
+# Run in sta, one mode and one corner a session:
+#   FLAT_MODE=func FLAT_CORNER=SS TOP_NETLIST=... TOP_SPEF=... PORT_NETLIST=... PORT_SPEF=...
+#   sta -no_init -exit scripts/flat_timing.tcl
+
+set check_name "FLAT TIMING"
+source scripts/flat_load.tcl
+
+# A case from tests/cases/ spoils the design or the constraints here.
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+# Every net with a load must carry parasitics, or the slack below is that
+# of a wireless netlist.
+set unannotated 0
+set annotation [sta::capture_output {report_parasitic_annotation}]
+if {[regexp {Found\s+([0-9]+)\s+unannotated drivers} $annotation -> count]} {
+  set unannotated $count
+} else {
+  fail annotation "report_parasitic_annotation gave no count"
+}
+puts "parasitics: $unannotated unannotated drivers"
+if {$unannotated > 0} {
+  fail annotation "$unannotated drivers without parasitics"
+  puts [join [lrange [split $annotation "\n"] 0 20] "\n"]
+}
+
+# ----------------------------------------------------------------------------
+# Slack per clock
+# ----------------------------------------------------------------------------
+
+proc worst_path_slack {clock delay} {
+  set worst ""
+  foreach path [find_timing_paths -to [get_clocks $clock] -path_delay $delay \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+puts [format "%-8s %12s %12s" clock "setup ps" "hold ps"]
+set clocks [lsort [get_full_name [all_clocks]]]
+if {![llength $clocks]} {
+  fail clocks "no clock in $sdc"
+}
+foreach clock $clocks {
+  set setup [worst_path_slack $clock max]
+  set hold  [worst_path_slack $clock min]
+  set row [format "%-8s" $clock]
+  foreach {kind slack} [list setup $setup hold $hold] {
+    if {$slack eq ""} {
+      append row [format " %12s" "-"]
+    } else {
+      append row [format " %12.1f" $slack]
+      if {$slack < 0} {
+        fail $kind [format "%s %.1f ps in %s at %s" $clock $slack $mode $corner]
+      }
+    }
+  }
+  puts $row
+}
+
+# Any path that no capture clock owns (an output with only a max delay)
+set setup_all [worst_slack -max]
+set hold_all  [worst_slack -min]
+puts [format "all paths: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" \
+  $setup_all $hold_all [total_negative_slack -max]]
+if {$setup_all < 0} {
+  fail setup [format "worst path %.1f ps" $setup_all]
+}
+if {$hold_all < 0} {
+  fail hold [format "worst path %.1f ps" $hold_all]
+}
+
+if {$setup_all < 0} {
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay max -fields {fanout cap slew}
+}
+if {$hold_all < 0} {
+  report_checks -path_delay min -group_path_count 3 -format end
+  report_checks -path_delay min
+}
+
+finish

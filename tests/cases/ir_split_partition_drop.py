@@ -1,0 +1,11 @@
+# ============================================================================
+# ir_split_partition_drop.py  Partition drop over its 0.75% share
+# ============================================================================
+
+# part: targets-ir
+# expect: IR SPLIT FAIL
+
+
+def spoil(drops):
+    drops["msc_port"] = 1.1
+    return drops

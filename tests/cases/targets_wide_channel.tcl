@@ -1,0 +1,10 @@
+# ============================================================================
+# targets_wide_channel.tcl  Partition 0 moved 5 um south of its stack
+# ============================================================================
+
+# part: targets-msc_top
+# expect: target channel .* FAIL
+set partition [$block findInst u_port0]
+lassign [$partition getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+$partition setLocation $x [expr {$y - 5 * $dbu}]
