@@ -10,7 +10,7 @@ module msc_axi_master (
   // Write-back buffer
   input  logic [5:0]        push_gray,
   output logic [4:0]        aw_line,
-  input  logic [42:0]       aw_addr,
+  input  logic [42:0]       aw_addr_n,
   output logic [5:0]        strobe_beat,
   input  logic [31:0]       strobe,
   output logic [5:0]        bresp_gray,
@@ -21,7 +21,7 @@ module msc_axi_master (
   // Fill buffer
   input  logic [15:0]       fill_level,
   output logic [15:0]       ar_pick,
-  input  logic [42:0]       ar_addr,
+  input  logic [42:0]       ar_addr_n,
   output logic [15:0]       fill_done,
   output logic [15:0]       fill_error,
   output logic              fill_we,
@@ -159,13 +159,15 @@ module msc_axi_master (
 
   assign aw_line = aw_ptr[4:0];
 
+  logic [42:0] awaddr_n;
+
   always_ff @(posedge clk) begin
     if (aw_load) begin
-      axi_awaddr[48:6] <= aw_addr;
+      awaddr_n <= aw_addr_n;
     end
   end
 
-  assign axi_awaddr[5:0] = 6'd0;
+  assign axi_awaddr = {~awaddr_n, 6'd0};
 
   // ==========================================================================
   // W data, streamed from the buffer through a skid register
@@ -309,14 +311,16 @@ module msc_axi_master (
 
   assign ar_pick = pick;
 
+  logic [42:0] araddr_n;
+
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      axi_arid          <= pick_entry;
-      axi_araddr[48:6]  <= ar_addr;
+      axi_arid <= pick_entry;
+      araddr_n <= ar_addr_n;
     end
   end
 
-  assign axi_araddr[5:0] = 6'd0;
+  assign axi_araddr = {~araddr_n, 6'd0};
 
   // ==========================================================================
   // R channel into the fill buffer

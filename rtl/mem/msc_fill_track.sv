@@ -31,7 +31,7 @@ module msc_fill_track (
   // Crossing to the memory side
   output logic [15:0]       fill_level,
   input  logic [15:0]       ar_pick,
-  output logic [42:0]       ar_addr,
+  output logic [42:0]       ar_addr_n,
   input  logic [15:0]       fill_done_sync,
   input  logic [15:0]       fill_error,
   input  logic              mem_ready,
@@ -119,12 +119,16 @@ module msc_fill_track (
   // Address of the entry the memory side picks, read after its level has
   // crossed. The table holds the complement, which the library's flops give
   // without an inverter.
+  logic [42:0] ar_addr;
+
   always_comb begin
     ar_addr = '0;
     for (int e = 0; e < 16; e++) begin
       ar_addr = ar_addr | (~fill_addr_n[e] & {43{ar_pick[e]}});
     end
   end
+
+  assign ar_addr_n = ~ar_addr;
 
   // ==========================================================================
   // Done pulses, one entry a cycle

@@ -66,7 +66,7 @@ module msc_membuf (
   logic [5:0]        wb_waddr;
   logic [255:0]      wb_wdata;
   logic [4:0]        aw_line;
-  logic [42:0]       aw_addr;
+  logic [42:0]       aw_addr_n;
   logic [5:0]        strobe_beat;
   logic [31:0]       strobe;
   logic [5:0]        push_gray;
@@ -92,7 +92,7 @@ module msc_membuf (
     .buf_wdata   (wb_wdata),
     .push_gray   (push_gray),
     .aw_line     (aw_line),
-    .aw_addr     (aw_addr),
+    .aw_addr_n   (aw_addr_n),
     .strobe_beat (strobe_beat),
     .strobe      (strobe),
     .bresp_gray  (bresp_gray_core),
@@ -113,7 +113,7 @@ module msc_membuf (
   logic [255:0]      fill_rdata;
   logic [15:0]       fill_level;
   logic [15:0]       ar_pick;
-  logic [42:0]       ar_addr;
+  logic [42:0]       ar_addr_n;
   logic [15:0]       fill_done;
   logic [15:0]       fill_done_core;
   logic [15:0]       fill_error;
@@ -140,7 +140,7 @@ module msc_membuf (
     .freed_count     (freed_count),
     .fill_level      (fill_level),
     .ar_pick         (ar_pick),
-    .ar_addr         (ar_addr),
+    .ar_addr_n       (ar_addr_n),
     .fill_done_sync  (fill_done_core),
     .fill_error      (fill_error),
     .mem_ready       (mem_ready),
@@ -208,7 +208,7 @@ module msc_membuf (
     .core_reset       (core_reset_mem),
     .push_gray        (push_gray_mem),
     .aw_line          (aw_line),
-    .aw_addr          (aw_addr),
+    .aw_addr_n        (aw_addr_n),
     .strobe_beat      (strobe_beat),
     .strobe           (strobe),
     .bresp_gray       (bresp_gray),
@@ -217,7 +217,7 @@ module msc_membuf (
     .wb_rdata         (wb_rdata),
     .fill_level       (fill_level_mem),
     .ar_pick          (ar_pick),
-    .ar_addr          (ar_addr),
+    .ar_addr_n        (ar_addr_n),
     .fill_done        (fill_done),
     .fill_error       (fill_error),
     .fill_we          (fill_we),

@@ -21,7 +21,7 @@ module msc_wb_push (
 
   // Line address and beat strobes, read by the memory side after the pointer
   input  logic [4:0]        aw_line,
-  output logic [42:0]       aw_addr,
+  output logic [42:0]       aw_addr_n,
   input  logic [5:0]        strobe_beat,
   output logic [31:0]       strobe,
 
@@ -96,9 +96,12 @@ module msc_wb_push (
   // ==========================================================================
 
   // Both indices are mclk registers. A line is read only after its push
-  // pointer has crossed, so its table entry is stable.
+  // pointer has crossed, so its table entry is stable. Addresses between the
+  // memory-side units travel as complements, which the library's flops take
+  // and give without inverters.
   logic [31:0] aw_select;
   logic [63:0] strobe_select;
+  logic [42:0] aw_addr;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -118,6 +121,8 @@ module msc_wb_push (
                        | (line_mask[i][63:32] & {32{strobe_select[2*i + 1]}});
     end
   end
+
+  assign aw_addr_n = ~aw_addr;
 
   // ==========================================================================
   // Credits, one per line answered
