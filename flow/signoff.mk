@@ -26,9 +26,9 @@ STA_RUN = $(STA) -no_init -exit
 # the message that it names on its '# expect:' line.
 define EXPECT_FAIL
 expect=$$(sed -n 's/^# expect: //p' $(1)); \
-if [ $$status -eq 0 ]; then echo "$(1): check passed on a bad input"; exit 1; fi; \
-if ! grep -q -- "$$expect" $(2); then echo "$(1): failed without '$$expect', see $(2)"; exit 1; fi; \
-echo "$(1): failed as expected ($$expect)"
+if [ $$status -eq 0 ]; then echo "$(1): check passed on a bad input"; missed=1; \
+elif ! grep -q -- "$$expect" $(2); then echo "$(1): failed without '$$expect', see $(2)"; missed=1; \
+else echo "$(1): failed as expected ($$expect)"; fi
 endef
 
 # ----------------------------------------------------------------------------
@@ -59,11 +59,11 @@ FLAT_CASES := $(sort $(wildcard tests/cases/flat_timing_*.tcl))
 
 flat-timing-bad: | $(KIT_LIBS)
 	@mkdir -p $(OWN_BUILD)
-	@for case in $(FLAT_CASES); do \
+	@missed=0; for case in $(FLAT_CASES); do \
 	  log=$(OWN_BUILD)/$$(basename $$case .tcl).log; \
 	  CHECK_CASE=$$case $(call FLAT_INPUT,func,SS) $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1; status=$$?; \
 	  $(call EXPECT_FAIL,$$case,$$log); \
-	done
+	done; exit $$missed
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
@@ -87,12 +87,12 @@ SCAN_CASES := $(sort $(wildcard tests/cases/scan_shift_*.py))
 
 scan-shift-bad:
 	@mkdir -p $(OWN_BUILD)
-	@for case in $(SCAN_CASES); do \
+	@missed=0; for case in $(SCAN_CASES); do \
 	  name=$$(basename $$case .py); log=$(OWN_BUILD)/$$name.log; \
 	  python3 scripts/scan_shift.py --level msc_port --netlist $(PORT_FINAL_NETLIST) \
 	    --out $(OWN_BUILD)/$$name --case $$case --threads $(OWN_THREADS) > $$log 2>&1; status=$$?; \
 	  $(call EXPECT_FAIL,$$case,$$log); \
-	done
+	done; exit $$missed
 
 # ----------------------------------------------------------------------------
 # Control outputs after reset
@@ -105,11 +105,11 @@ RESET_CASES := $(sort $(wildcard tests/cases/reset_x_*.py))
 
 reset-x-bad:
 	@mkdir -p $(OWN_BUILD)
-	@for case in $(RESET_CASES); do \
+	@missed=0; for case in $(RESET_CASES); do \
 	  name=$$(basename $$case .py); log=$(OWN_BUILD)/$$name.log; \
 	  python3 scripts/reset_x.py --out $(OWN_BUILD)/$$name --case $$case > $$log 2>&1; status=$$?; \
 	  $(call EXPECT_FAIL,$$case,$$log); \
-	done
+	done; exit $$missed
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
@@ -157,11 +157,11 @@ TARGET_CASES := $(sort $(wildcard tests/cases/targets_* tests/cases/flat_clocks_
 
 targets-bad:
 	@mkdir -p $(OWN_BUILD)
-	@for case in $(TARGET_CASES); do \
+	@missed=0; for case in $(TARGET_CASES); do \
 	  part=$$(sed -n 's/^# part: //p' $$case); log=$(OWN_BUILD)/$$(basename $${case%.*}).log; \
 	  CHECK_CASE=$$case $(MAKE) --no-print-directory $$part OWN_BUILD=$(OWN_BUILD)/bad > $$log 2>&1; status=$$?; \
 	  $(call EXPECT_FAIL,$$case,$$log); \
-	done
+	done; exit $$missed
 
 # ----------------------------------------------------------------------------
 # All own checks

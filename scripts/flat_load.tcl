@@ -114,6 +114,7 @@ progress "parasitics read"
 # every clock.
 set ::clock_tree_built 1
 read_sdc $sdc
+progress "constraints read"
 
 # The partition's own crossings between its head clock and cclk are
 # constrained in its own SDC, which the top reads only through the timing

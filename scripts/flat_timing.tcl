@@ -21,7 +21,9 @@ if {[info exists ::env(CHECK_CASE)]} {
 # Every net with a load must carry parasitics, or the slack below is that
 # of a wireless netlist.
 set unannotated 0
-set annotation [sta::capture_output {report_parasitic_annotation}]
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
 if {[regexp {Found\s+([0-9]+)\s+unannotated drivers} $annotation -> count]} {
   set unannotated $count
 } else {
@@ -49,6 +51,8 @@ proc worst_path_slack {clock delay} {
   return $worst
 }
 
+progress "annotation checked"
+
 puts [format "%-8s %12s %12s" clock "setup ps" "hold ps"]
 set clocks [lsort [get_full_name [all_clocks]]]
 if {![llength $clocks]} {
@@ -70,6 +74,7 @@ foreach clock $clocks {
   }
   puts $row
 }
+progress "slack per clock"
 
 # Any path that no capture clock owns (an output with only a max delay)
 set setup_all [worst_slack -max]

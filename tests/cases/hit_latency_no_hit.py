@@ -3,7 +3,7 @@
 # ============================================================================
 
 # part: targets-latency
-# expect: HIT LATENCY FAIL
+# expect: HIT LATENCY FAIL: [0-9.]* cycles measured
 
 
 def spoil(texts):

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # part: targets-ir
-# expect: IR SPLIT FAIL
+# expect: target ir drop msc_port .* FAIL
 
 
 def spoil(drops):

@@ -2,7 +2,7 @@
 # reset_x_valid_unreset.py  Partition request valid without its reset
 # ============================================================================
 
-# expect: c_req_valid
+# expect: unknown u_port0.c_req_valid
 
 
 def spoil(texts):
