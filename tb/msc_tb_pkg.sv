@@ -150,6 +150,7 @@ package msc_tb_pkg;
   int          ndr_stall_pct   [8];
   int          drs_stall_pct   [8];
   int          bisnp_stall_pct [8];
+  int          birsp_delay_min [8];
   int          birsp_delay_max [8];
   int          snoop_keep_pct  [8];
   bit          ndr_block       [8];
@@ -175,6 +176,7 @@ package msc_tb_pkg;
   host_line    hosts[8][longint];
   snoop_rec    snoops[8][$];
   snoop_log_t  snoop_log[8][$];
+  bit          snoops_presented[8][bit [11:0]];
   birsp_log_t  birsp_log[8][$];
   int          next_tag[8];
   int          next_write_id;
@@ -239,6 +241,7 @@ package msc_tb_pkg;
         ndr_stall_pct[h]   = 20;
         drs_stall_pct[h]   = 20;
         bisnp_stall_pct[h] = 20;
+        birsp_delay_min[h] = 0;
         birsp_delay_max[h] = 8;
         snoop_keep_pct[h]  = 50;
         next_tag[h]        = 16'h0100 * h;
@@ -757,6 +760,12 @@ package msc_tb_pkg;
       if (opcode != BISNP_DATA && opcode != BISNP_INV)
         fail($sformatf("head %0d: BISnp with reserved opcode %0h", head, opcode));
       // A silent host is taken as dead, and its copies as lost
+      if (!snoop_silent[head]) begin
+        snoops_presented[head][bitag] = 1'b1;
+        if (snoops_presented[head].num() > 4)
+          fail($sformatf("head %0d: %0d snoops presented and not yet answered, the partition keeps four",
+                         head, snoops_presented[head].num()));
+      end
       if (snoop_silent[head]) begin
         if (hosts[head].exists(s.line))
           hosts[head][s.line].state = HOST_I;
@@ -795,7 +804,7 @@ package msc_tb_pkg;
         end
         item.opcode     = s.keep ? BIRSP_S : BIRSP_I;
         item.bitag      = s.bitag;
-        item.not_before = $realtime + $urandom_range(birsp_delay_max[head]);
+        item.not_before = $realtime + birsp_delay_min[head] + $urandom_range(birsp_delay_max[head]);
         birsp_q[head].push_back(item);
         if (hosts[head].exists(s.line) && hosts[head][s.line].snoops_open > 0)
           hosts[head][s.line].snoops_open--;
@@ -809,6 +818,8 @@ package msc_tb_pkg;
       entry.bitag  = bitag;
       entry.t      = $realtime;
       birsp_log[head].push_back(entry);
+      if (snoops_presented[head].exists(bitag))
+        snoops_presented[head].delete(bitag);
     endfunction
 
     // ==========================================================================
@@ -848,6 +859,7 @@ package msc_tb_pkg;
       wb_q[head].delete();
       birsp_q[head].delete();
       snoops[head].delete();
+      snoops_presented[head].delete();
       hosts[head].delete();
       model.drop_head(head);
     endfunction

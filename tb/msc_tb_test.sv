@@ -135,6 +135,10 @@ module msc_tb_test
     rst_h_n[head] = 1'b1;
     head_block_to[head] = $realtime;
     host_hold[head]     = 1'b0;
+
+    // Snoops taken in the last cycles before the reset was seen are gone
+    // from the partition, whatever the host does with them
+    snoops_presented[head].delete();
   endtask
 
   req_rec first_reqs[$];
@@ -158,8 +162,10 @@ module msc_tb_test
     rst_c_n = 1'b1;
     release_t   = $realtime;
     core_out_to = release_t;
-    for (int h = 0; h < 8; h++)
+    for (int h = 0; h < 8; h++) begin
       host_hold[h] = 1'b0;
+      snoops_presented[h].delete();
+    end
     first_reqs.delete();
     foreach (first_lines[i])
       first_reqs.push_back(sb::issue_req(i % 8, REQ_MEMRD, META_I, sb::line_addr(first_lines[i]), CLS_ANY));
@@ -200,6 +206,7 @@ module msc_tb_test
         for (int h = 0; h < 8; h++) begin
           rst_h_n[h] = 1'b1;
           head_block_to[h] = $realtime;
+          snoops_presented[h].delete();
         end
       end
     join
@@ -438,6 +445,7 @@ module msc_tb_test
       hot.push_back(owned[i]);
     seq::read_back(hot);
     ndr_backlog();
+    drs_backlog();
   endtask
 
   // More NDR than the head's FIFO holds, with the head not taking any
@@ -458,6 +466,31 @@ module msc_tb_test
       ndr_block[h] = 1'b0;
       seq::drain();
     end
+  endtask
+
+  // More DRS lines than the head's FIFO holds, on every head at once
+  task automatic drs_backlog();
+    bit [42:0] line;
+    req_rec    reads[$];
+
+    sb::set_stalls(0);
+    for (int h = 0; h < 8; h++) begin
+      drs_block[h] = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        line = sb::make_line(1000 + 8 * h + i, 56 + i % 4, (h + i) % 4);
+        void'(sb::get_line(line, CLS_W));
+        reads.push_back(sb::issue_req(h, REQ_MEMRD, META_I, sb::line_addr(line), CLS_W));
+      end
+    end
+    wait_ns(800.0);
+    foreach (reads[i])
+      if (reads[i].done)
+        sb::fail($sformatf("DRS backlog: a read of head %0d completed with its DRS stream stopped", reads[i].head));
+    for (int h = 0; h < 8; h++)
+      drs_block[h] = 1'b0;
+    foreach (reads[i])
+      seq::wait_done(reads[i], 2000.0);
+    seq::drain();
   endtask
 
   // ==========================================================================
@@ -1134,6 +1167,57 @@ module msc_tb_test
     stop_background();
     seq::flush_hosts();
     seq::read_back(pool);
+    snoop_at_head_reset();
+  endtask
+
+  // Snoops that partition 3 answers itself because its head is in reset,
+  // whether outstanding when the reset came or arriving just after it, give
+  // back no slot, since the top restores the head's BISnp slots. After each
+  // reset head 3 answers slowly while more snoops wait for it than it can
+  // hold, so an extra slot shows as a fifth snoop presented before the first
+  // answer. Long fills hold the lowest miss-table entries, so that the
+  // snoops come from every entry in turn, and writes open the entries because
+  // a Req may not take the last two. The first four iterations reset the head
+  // with four snoops outstanding, the last four move the reset through the
+  // first snoops of the burst.
+  task automatic snoop_at_head_reset();
+    bit [42:0] lines[$];
+    bit [42:0] line;
+    req_rec    waits[$];
+    int        others[7] = '{0, 1, 2, 4, 5, 6, 7};
+    int        held;
+
+    sb::set_stalls(0);
+    for (int k = 0; k < 8; k++) begin
+      lines.delete();
+      for (int i = 0; i < 12; i++)
+        lines.push_back(sb::make_line(1400 + 12 * k + i, 42 + i % 8, i % 4));
+      for (int i = 0; i < 12; i++) begin
+        waits.push_back(sb::issue_req(3, REQ_MEMRD, META_S, sb::line_addr(lines[i]), CLS_ANY));
+        if (i % 6 == 5) begin
+          foreach (waits[j])
+            seq::wait_done(waits[j]);
+          waits.delete();
+        end
+      end
+
+      held = 4 * (k % 4);
+      for (int j = 0; j < held; j++) begin
+        line = sb::make_line(1600 + 16 * k + j, 50 + j % 4, j % 4);
+        axi_rd_lat_line[line] = 160;
+        void'(sb::issue_req(4 + j % 4, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ANY));
+      end
+      wait_ns(held > 0 ? 50.0 : 0.0);
+
+      birsp_delay_min[3] = 150;
+      for (int i = 0; i < 12; i++)
+        void'(sb::issue_write(others[i % 7], sb::line_addr(lines[i]), sb::random_line(), '1, META_I, CLS_ANY));
+      wait_ns(k < 4 ? 40.0 : 9.0 + 1.0 * (k - 4));
+      head_reset(3, 20.0);
+      seq::drain();
+      birsp_delay_min[3] = 0;
+    end
+    seq::flush_hosts();
   endtask
 
   task automatic test_reset_min();
@@ -1413,6 +1497,99 @@ module msc_tb_test
       sb::fail("victim_reserved: head 1 did not read line A");
     seq::read_expect(2, a, sb::pattern(a), "victim_reserved: A after both fills");
     seq::read_expect(3, c, sb::pattern(c), "victim_reserved: C after both fills");
+    seq::flush_hosts();
+
+    writeback_slots();
+    stray_birsp_behind_writeback();
+  endtask
+
+  // Four snoops outstanding at head 2, each line modified there, while its
+  // RwD stream waits behind a write to a line being filled. Every write-back
+  // must find its own snoop's address and overtake on the snoop write-back
+  // stream, or a reader gets the line from before it.
+  task automatic writeback_slots();
+    bit [42:0]  quad[4];
+    bit [511:0] value[4];
+    bit [42:0]  f;
+    req_rec     r;
+    req_rec     fill_read;
+    req_rec     stuck;
+    req_rec     readers[4];
+    int         others[4] = '{1, 4, 5, 6};
+
+    for (int i = 0; i < 4; i++) begin
+      quad[i] = sb::make_line(2600 + i, 26 + i, i);
+      r = sb::issue_req(2, REQ_MEMRD, META_A, sb::line_addr(quad[i]), CLS_ANY);
+      seq::wait_done(r);
+      value[i] = seq::host_modify(2, quad[i], '1);
+    end
+
+    f = sb::make_line(2610, 30, 0);
+    axi_rd_lat_line[f] = 500;
+    fill_read = sb::issue_req(0, REQ_MEMRD, META_I, sb::line_addr(f), CLS_ANY);
+    wait_ns(40.0);
+    stuck = sb::issue_write(2, sb::line_addr(f), sb::random_line(), '1, META_I, CLS_ANY);
+    wait_ns(40.0);
+
+    bisnp_block[2] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      readers[i] = sb::issue_req(others[i], REQ_MEMRD, META_S, sb::line_addr(quad[i]), CLS_ANY);
+    wait_ns(100.0);
+    bisnp_block[2] = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      seq::wait_done(readers[i]);
+      if (readers[i].done && readers[i].rsp_data != value[i])
+        sb::fail($sformatf("writeback_slots: head %0d read line %0d without head 2's write-back", others[i], i));
+    end
+    if (stuck.done)
+      sb::fail("writeback_slots: head 2's write completed before the fill of its line");
+    seq::wait_done(stuck);
+    seq::wait_done(fill_read);
+    seq::flush_hosts();
+  endtask
+
+  // A stray BIRsp sent right behind a snoop write-back waits for that
+  // write-back like any BIRsp, and is then counted as unmatched
+  task automatic stray_birsp_behind_writeback();
+    bit [42:0]   a;
+    bit [31:0]   unmatched_before;
+    bit [31:0]   unmatched_after;
+    req_rec      r;
+    req_rec      reader;
+    int          mark;
+    int          index;
+    int          wb_key;
+    birsp_item_t item;
+
+    seq::cfg_read(REG_BIRSP_UNMATCHED, unmatched_before);
+    a = sb::make_line(2620, 31, 1);
+    r = sb::issue_req(1, REQ_MEMRD, META_A, sb::line_addr(a), CLS_ANY);
+    seq::wait_done(r);
+    void'(seq::host_modify(1, a, '1));
+    birsp_delay_min[1] = 150;
+    mark = snoop_log[1].size();
+    reader = sb::issue_req(0, REQ_MEMRD, META_S, sb::line_addr(a), CLS_ANY);
+    wait_snoop(1, a, mark, index);
+    wb_key = -1;
+    foreach (reqs[k])
+      if (reqs[k].head == 1 && reqs[k].is_wb && reqs[k].line == a)
+        wb_key = k;
+    if (index < 0 || wb_key < 0) begin
+      sb::fail("stray_birsp: head 1 was not snooped for its modified line");
+    end else begin
+      while (reqs.exists(wb_key) && !reqs[wb_key].sent_all)
+        @(posedge hclk[1]);
+      item.opcode     = BIRSP_I;
+      item.bitag      = snoop_log[1][index].bitag ^ 12'h010;
+      item.not_before = 0.0;
+      birsp_q[1].push_front(item);
+    end
+    seq::wait_done(reader);
+    birsp_delay_min[1] = 0;
+    seq::drain();
+    seq::cfg_read(REG_BIRSP_UNMATCHED, unmatched_after);
+    if (unmatched_after != unmatched_before + 32'd1)
+      sb::fail($sformatf("stray_birsp: BIRSP_UNMATCHED went from %0d to %0d, expected one more", unmatched_before, unmatched_after));
     seq::flush_hosts();
   endtask
 
