@@ -127,14 +127,18 @@ targets-msc_port targets-msc_top: targets-%:
 	    echo "TARGETS FAIL: $* stopped, see $$log"; tail -5 $$log; fi; \
 	  exit $$status
 
-targets-clocks: | $(KIT_LIBS_SS)
+# Insertion and skew of the functional clocks, and of tclk in shift
+flat-clocks-func flat-clocks-shift: flat-clocks-%: | $(KIT_LIBS_SS)
 	@mkdir -p $(OWN_BUILD)
-	@log=$(OWN_BUILD)/flat_clocks.log; \
-	  $(call FLAT_INPUT,func,SS) $(STA_RUN) scripts/flat_clocks.tcl > $$log 2>&1; status=$$?; \
+	@log=$(OWN_BUILD)/flat_clocks_$*.log; \
+	  $(call FLAT_INPUT,$*,SS) $(STA_RUN) scripts/flat_clocks.tcl > $$log 2>&1; status=$$?; \
 	  grep -E '^(clock|CHECK FAIL|FLAT CLOCKS)' $$log; \
 	  if [ $$status -ne 0 ] && ! grep -q '^FLAT CLOCKS' $$log; then \
-	    echo "FLAT CLOCKS FAIL: stopped, see $$log"; tail -5 $$log; fi; \
+	    echo "FLAT CLOCKS FAIL: $* stopped, see $$log"; tail -5 $$log; fi; \
 	  exit $$status
+
+targets-clocks:
+	@$(MAKE) --no-print-directory -k -j$(OWN_THREADS) flat-clocks-func flat-clocks-shift
 
 targets-latency:
 	python3 scripts/hit_latency.py --out $(OWN_BUILD)/hit_latency $(if $(CHECK_CASE),--case $(CHECK_CASE))
@@ -200,5 +204,5 @@ signoff:
 SIGNOFF_STAGES ?= port-final port-views top-final
 
 .PHONY: flat-timing flat-timing-bad scan-shift scan-shift-port scan-shift-top scan-shift-bad reset-x reset-x-bad \
-        targets targets-msc_port targets-msc_top targets-clocks targets-latency targets-ir targets-bad \
+        targets targets-msc_port targets-msc_top targets-clocks flat-clocks-func flat-clocks-shift targets-latency targets-ir targets-bad \
         own-checks own-checks-bad signoff

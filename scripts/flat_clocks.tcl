@@ -2,10 +2,6 @@
 # flat_clocks.tcl  Clock insertion and skew per domain, flat
 # ============================================================================
 
-# Run in sta on the functional mode at SS:
-#   FLAT_MODE=func FLAT_CORNER=SS TOP_NETLIST=... TOP_SPEF=... PORT_NETLIST=... PORT_SPEF=...
-#   sta -no_init -exit scripts/flat_clocks.tcl
-
 set check_name "FLAT CLOCKS"
 source scripts/flat_load.tcl
 
@@ -84,29 +80,46 @@ progress "timing updated"
 set domain_window    80.0
 set hierarchy_window 100.0
 
-# cclk: top flops and SRAMs, each partition, all partitions together
-set core [sink_arrivals cclk]
-judge_group "cclk top" [select $core * u_port*] $domain_window 350.0
-set partitions {}
-for {set head 0} {$head < 8} {incr head} {
-  set sinks [select $core u_port$head/*]
-  judge_group "cclk u_port$head" $sinks $domain_window 595.0
-  lappend partitions {*}$sinks
-}
-judge_group "cclk partitions" $partitions $hierarchy_window 595.0
+if {$mode eq "func"} {
 
-# Head clocks: each partition, then all eight against each other
-set heads {}
-for {set head 0} {$head < 8} {incr head} {
-  set sinks [select [sink_arrivals hclk$head] u_port$head/*]
-  judge_group "hclk$head u_port$head" $sinks $domain_window 595.0
-  lappend heads {*}$sinks
-}
-judge_group "hclk all heads" $heads $hierarchy_window 595.0
+  # cclk: top flops and SRAMs, each partition, all partitions together
+  set core [sink_arrivals cclk]
+  judge_group "cclk top" [select $core * u_port*] $domain_window 350.0
+  set partitions {}
+  for {set head 0} {$head < 8} {incr head} {
+    set sinks [select $core u_port$head/*]
+    judge_group "cclk u_port$head" $sinks $domain_window 595.0
+    lappend partitions {*}$sinks
+  }
+  judge_group "cclk partitions" $partitions $hierarchy_window 595.0
 
-# Clocks without an insertion target
-foreach clock {mclk pclk} {
-  judge_group "$clock top" [sink_arrivals $clock] $domain_window ""
+  # Head clocks: each partition, then all eight against each other
+  set heads {}
+  for {set head 0} {$head < 8} {incr head} {
+    set sinks [select [sink_arrivals hclk$head] u_port$head/*]
+    judge_group "hclk$head u_port$head" $sinks $domain_window 595.0
+    lappend heads {*}$sinks
+  }
+  judge_group "hclk all heads" $heads $hierarchy_window 595.0
+
+  # Clocks without an insertion target
+  foreach clock {mclk pclk} {
+    judge_group "$clock top" [sink_arrivals $clock] $domain_window ""
+  }
+
+} else {
+
+  # Shift: every sink of one level in one window, and the partitions
+  # against each other
+  set shift [sink_arrivals tclk]
+  judge_group "tclk top" [select $shift * u_port*] $domain_window ""
+  set partitions {}
+  for {set head 0} {$head < 8} {incr head} {
+    set sinks [select $shift u_port$head/*]
+    judge_group "tclk u_port$head" $sinks $domain_window ""
+    lappend partitions {*}$sinks
+  }
+  judge_group "tclk partitions" $partitions $hierarchy_window ""
 }
 
 finish

@@ -2,10 +2,6 @@
 # flat_timing.tcl  Flat setup and hold across top and partitions
 # ============================================================================
 
-# Run in sta, one mode and one corner a session:
-#   FLAT_MODE=func FLAT_CORNER=SS TOP_NETLIST=... TOP_SPEF=... PORT_NETLIST=... PORT_SPEF=...
-#   sta -no_init -exit scripts/flat_timing.tcl
-
 set check_name "FLAT TIMING"
 source scripts/flat_load.tcl
 
@@ -54,7 +50,7 @@ proc worst_path_slack {clock delay} {
 progress "annotation checked"
 
 puts [format "%-8s %12s %12s" clock "setup ps" "hold ps"]
-set clocks [lsort [get_full_name [all_clocks]]]
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 if {![llength $clocks]} {
   fail clocks "no clock in $sdc"
 }

@@ -226,13 +226,16 @@ class Design:
             for target, source in module.assigns:
                 loads.setdefault(source, []).append(("assign", target, None))
             self.loads[name] = loads
+        self.outputs = {}
 
     def output_bits(self, module):
-        outputs = set()
-        for port in module.ports:
-            if module.direction[port] == "output":
-                outputs.update(module.bits(port))
-        return outputs
+        if module.name not in self.outputs:
+            outputs = set()
+            for port in module.ports:
+                if module.direction[port] == "output":
+                    outputs.update(module.bits(port))
+            self.outputs[module.name] = outputs
+        return self.outputs[module.name]
 
     # From one net, through buffers, inverters, assigns and hierarchy, to
     # the next chain element. Returns (element, path, inverted) where the

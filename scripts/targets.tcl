@@ -2,10 +2,6 @@
 # targets.tcl  Hold buffers, SLVT, utilization and channels per level
 # ============================================================================
 
-# Run in openroad, one level a session:
-#   TARGET_LEVEL=msc_port FINAL_DB=... PLACED_DB=... HOLD_REPORT=...
-#   openroad -no_init -exit scripts/targets.tcl
-
 set failures 0
 
 proc fail {what detail} {

@@ -2,7 +2,7 @@
 # flat_clocks_late_partition.tcl  Partition 3 core clock 150 ps late
 # ============================================================================
 
-# part: targets-clocks
+# part: flat-clocks-func
 # expect: clock cclk u_port3 .* FAIL
 foreach cell [get_cells -hierarchical *u_cclk_mux*] {
   if {[string match u_port3/* [get_full_name $cell]]} {
