@@ -32,6 +32,8 @@ steps=(
   "flow|make ci-port check-floorplan-bad && make early-top"
   "mutants_top|signoff run signoff/msc_top.toml --only mutants --out build/ci/mutants_top"
   "mutants_port|signoff run signoff/msc_port.toml --only mutants --out build/ci/mutants_port"
+  "coverage_top|signoff run signoff/msc_top.toml --only coverage --out build/ci/coverage_top"
+  "coverage_port|signoff run signoff/msc_port.toml --only coverage --out build/ci/coverage_port"
 )
 
 # Run every step in the background, at most four at once
