@@ -708,6 +708,19 @@ module msc_tb_test
       sb::fail("BIConflictAck reached the head before the BISnp that the slice sent before the BIConflict");
     seq::drain();
     seq::flush_hosts();
+
+    // Requested state 01 is taken as I: no sharer is added, so a later
+    // ownership read snoops only the head that asked for S
+    line = sb::make_line(950, 11, 2);
+    seq::do_req(3, REQ_MEMRD, META_S, line, r);
+    seq::do_req(4, REQ_MEMRD, 2'b01, line, r);
+    if (r.done && (!r.rsp_drs || r.rsp_meta != META_I))
+      sb::fail($sformatf("meta 01: MemRd answered DRS %0b meta %0b, expected DRS meta I", r.rsp_drs, r.rsp_meta));
+    seq::do_req(4, REQ_MEMINV, 2'b01, line, r);
+    if (r.done && (r.rsp_drs || r.rsp_opcode != NDR_CMP))
+      sb::fail($sformatf("meta 01: MemInv answered DRS %0b opcode %0h, expected NDR Cmp", r.rsp_drs, r.rsp_opcode));
+    seq::do_req(5, REQ_MEMRD, META_A, line, r);
+    seq::flush_hosts();
   endtask
 
   // ==========================================================================
@@ -798,6 +811,24 @@ module msc_tb_test
       sb::fail("STATUS.axi_error not set after AXI4 errors");
     if (fatal_error)
       sb::fail("fatal_error set by AXI4 errors");
+
+    // A read merged into a fill that fails gets poisoned data, or the line
+    // when it is served again as a miss
+    line = sb::make_line(1012, 6, 3);
+    axi_rd_error[line]    = 2'b10;
+    axi_rd_lat_line[line] = 80;
+    r1 = sb::issue_req(4, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ANY);
+    r1.check_outcome = 1'b0;
+    wait_ns(10.0);
+    r2 = sb::issue_req(5, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ANY);
+    r2.check_outcome = 1'b0;
+    seq::wait_done(r1);
+    seq::wait_done(r2);
+    if (r1.done && !r1.rsp_poison)
+      sb::fail("AXI4: the read that opened a failed fill was not answered with poisoned data");
+    if (r2.done && !r2.rsp_poison && r2.rsp_data != sb::pattern(line))
+      sb::fail("AXI4: a read merged into a failed fill got neither poisoned data nor the line");
+    seq::cfg_expect(REG_AXI_ERRORS, 32'd3, "AXI_ERRORS after a second R error");
 
     // Duplicate and unmatched BIRsp (R3)
     for (int h = 0; h < 8; h++)
@@ -952,6 +983,23 @@ module msc_tb_test
       if (!fatal_error)
         sb::fail($sformatf("fatal_error not set after a snoop time-out of head %0d", silent));
     end
+
+    // A time-out of 0 times out at once
+    seq::cfg_write(REG_SNOOP_TIMEOUT, 32'd0);
+    seq::cfg_expect(REG_SNOOP_TIMEOUT, 32'd0, "SNOOP_TIMEOUT of 0");
+    line = sb::make_line(1050, 11, 3);
+    r = sb::issue_req(2, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r);
+    snoop_silent[2] = 1'b1;
+    r1 = sb::issue_req(3, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+    seq::wait_done(r1, 500.0);
+    seq::cfg_expect(REG_HEAD_CTRL + 2, 32'h0, "HEAD_CTRL of head 2 after a time-out of 0");
+    model.enable[2] = 1'b0;
+    hosts[2].delete();
+    snoop_silent[2] = 1'b0;
+    seq::cfg_write(REG_SNOOP_TIMEOUT, 32'h10000);
+    seq::cfg_write(REG_HEAD_CTRL + 2, 32'h1);
+    seq::read_expect(2, line, sb::pattern(line), "head 2 enabled after a time-out of 0");
   endtask
 
   // ==========================================================================
@@ -1075,6 +1123,20 @@ module msc_tb_test
                              selects[k]));
       end
     core_reset(25.0);
+
+    // BIRSP_UNMATCHED saturates: stray BIRsps from every head, as fast as
+    // the heads send them, take it past 65,535
+    begin
+      birsp_item_t item;
+      item.opcode     = BIRSP_I;
+      item.bitag      = '0;
+      item.not_before = 0.0;
+      for (int h = 0; h < 8; h++)
+        for (int i = 0; i < 8200; i++)
+          birsp_q[h].push_back(item);
+      seq::drain(30000.0);
+      seq::cfg_expect(REG_BIRSP_UNMATCHED, 32'hFFFF, "BIRSP_UNMATCHED after 65,600 stray BIRsps");
+    end
   endtask
 
   // ==========================================================================
