@@ -180,3 +180,12 @@ sources.VSS = [
   ["M9", 481.360, 275.000], ["M9", 481.360, 281.000], ["M9", 481.360, 319.000], ["M9", 481.360, 325.000],
   ["M9", 481.360, 331.000], 
 ]
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "msc_bi_engine"
+text   = ["addr[i] = i >= 3 ? local_line[i - 3] : 1'b0;"]
+reason = "below bit 3 every snoop address bit is a local line bit under the select bits or one of the three select bits, whatever SLICE_SEL holds, so the arm that pads bits 0 to 2 with zero is never taken"
