@@ -45,7 +45,7 @@ flat-timing-%: | $(KIT_LIBS)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	  log=$(OWN_BUILD)/flat_timing_$*.log; \
 	  $(call FLAT_INPUT,$$mode,$$corner) $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1; status=$$?; \
-	  grep -E '^(clock|[a-z]+ +[-0-9.]+ +[-0-9.]+$$|all paths|parasitics|CHECK FAIL|FLAT TIMING)' $$log; \
+	  grep -E '^(clock|[a-z0-9]+ +[-0-9.]+ +[-0-9.]+$$|all paths|parasitics|CHECK FAIL|FLAT TIMING)' $$log; \
 	  if [ $$status -ne 0 ] && ! grep -q '^FLAT TIMING' $$log; then \
 	    echo "FLAT TIMING FAIL: $$mode $$corner stopped, see $$log"; tail -5 $$log; fi; \
 	  exit $$status

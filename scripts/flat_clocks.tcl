@@ -18,11 +18,15 @@ unset_timing_derate
 # Sinks
 # ----------------------------------------------------------------------------
 
-# Register clock pins and SRAM clock pins, each at its active edge
+# Register clock pins and SRAM clock pins, each at its active edge. Clock
+# gates are part of the tree, not sinks.
 proc sink_arrivals {clock} {
   set arrivals {}
   foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell]} {
+      continue
+    }
     set edge [expr {[regexp {^(SDFL|DFFL|DLL)} $cell] ? "fall" : "rise"}]
     set arrival [get_property $pin arrival_max_$edge]
     if {$arrival eq "" || $arrival > 1e20} {
