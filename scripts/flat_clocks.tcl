@@ -29,7 +29,7 @@ proc sink_arrivals {clock} {
     }
     set edge [expr {[regexp {^(SDFL|DFFL|DLL)} $cell] ? "fall" : "rise"}]
     set arrival [get_property $pin arrival_max_$edge]
-    if {$arrival eq "" || $arrival > 1e20} {
+    if {$arrival eq "" || abs($arrival) > 1e20} {
       continue
     }
     lappend arrivals [list [get_full_name $pin] $arrival]
