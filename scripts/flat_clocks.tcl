@@ -22,6 +22,7 @@ unset_timing_derate
 # gates are part of the tree, not sinks.
 proc sink_arrivals {clock} {
   set arrivals {}
+  set missing 0
   foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $cell]} {
@@ -30,9 +31,13 @@ proc sink_arrivals {clock} {
     set edge [expr {[regexp {^(SDFL|DFFL|DLL)} $cell] ? "fall" : "rise"}]
     set arrival [get_property $pin arrival_max_$edge]
     if {$arrival eq "" || abs($arrival) > 1e20} {
+      incr missing
       continue
     }
     lappend arrivals [list [get_full_name $pin] $arrival]
+  }
+  if {$missing} {
+    puts "clock $clock: $missing register clock pins without an arrival at their active edge, left out"
   }
   return $arrivals
 }
