@@ -1232,16 +1232,11 @@ module msc_tb_test
     snoop_at_head_reset();
   endtask
 
-  // Snoops that partition 3 answers itself because its head is in reset,
-  // whether outstanding when the reset came or arriving just after it, give
-  // back no slot, since the top restores the head's BISnp slots. After each
-  // reset head 3 answers slowly while more snoops wait for it than it can
-  // hold, so an extra slot shows as a fifth snoop presented before the first
-  // answer. Long fills hold the lowest miss-table entries, so that the
-  // snoops come from every entry in turn, and writes open the entries because
-  // a Req may not take the last two. The first four iterations reset the head
-  // with four snoops outstanding, the last four move the reset through the
-  // first snoops of the burst.
+  // Snoops that partition 3 answers itself during a head reset give back no
+  // BISnp slot, so with slow answers after the reset at most four snoops are
+  // presented. Long fills push the writes' entries up by four each time, so
+  // every entry has snoops outstanding at a reset (first four iterations) or
+  // arriving just as it starts (last four).
   task automatic snoop_at_head_reset();
     bit [42:0] lines[$];
     bit [42:0] line;
@@ -1563,6 +1558,23 @@ module msc_tb_test
 
     writeback_slots();
     stray_birsp_behind_writeback();
+    high_write_arounds();
+  endtask
+
+  // Write-arounds of lines whose address bits 8 to 41 are all 1, through
+  // every write-back buffer slot, then read back from DRAM
+  task automatic high_write_arounds();
+    bit [42:0] pool[$];
+    bit [42:0] line;
+
+    for (int k = 0; k < 34; k++) begin
+      line = {1'b0, 34'h3_FFFF_FFFF, 6'(k), 2'(k)};
+      pool.push_back(line);
+      void'(sb::get_line(line, CLS_W));
+      void'(sb::issue_write(k % 8, sb::line_addr(line), sb::random_line(), '1, META_I, CLS_W));
+    end
+    seq::drain();
+    seq::read_back(pool);
   endtask
 
   // Four snoops outstanding at head 2, each line modified there, while its
