@@ -10,20 +10,17 @@ module msc_arbiter (
   input  logic             rst_n,
   input  logic             enable,
 
-  input  logic [7:0]       col_req_valid,
   input  logic [8*4-1:0]   col_req_opcode,
   input  logic [8*2-1:0]   col_req_meta,
   input  logic [8*16-1:0]  col_req_tag,
   input  logic [8*46-1:0]  col_req_addr,
   input  logic [7:0]       col_req_error,
-  input  logic [7:0]       col_rwd_valid,
   input  logic [8*4-1:0]   col_rwd_opcode,
   input  logic [8*2-1:0]   col_rwd_meta,
   input  logic [8*16-1:0]  col_rwd_tag,
   input  logic [8*46-1:0]  col_rwd_addr,
   input  logic [7:0]       col_rwd_error,
   input  logic [7:0]       col_rwd_partial,
-  input  logic [7:0]       col_wb_valid,
   input  logic [8*2-1:0]   col_wb_meta,
   input  logic [8*16-1:0]  col_wb_tag,
   input  logic [8*46-1:0]  col_wb_addr,
@@ -34,12 +31,18 @@ module msc_arbiter (
   input  logic [7:0]       col_birsp_conflict,
   input  logic [7:0]       col_birsp_error,
   input  logic [8*16-1:0]  col_birsp_tag,
+  input  logic [8*4-1:0]   col_req_bank,
+  input  logic [7:0]       col_req_read,
+  input  logic [7:0]       col_req_lookup,
+  input  logic [7:0]       col_rwd_lookup,
+  input  logic [8*4-1:0]   col_rwd_bank,
+  input  logic [8*4-1:0]   col_wb_bank,
   input  logic [8*4-1:0]   col_ndr_free,
   input  logic [8*3-1:0]   col_drs_free,
   input  logic [7:0]       col_head_rst,
 
   // Address map
-  input  logic [1:0]       slice_below,
+  input  logic [7:0]       slice_below,
 
   // Miss table
   input  logic [15:0]      want,
@@ -51,8 +54,9 @@ module msc_arbiter (
   input  logic             wb_credit,
   input  logic             wb_release,
 
-  // P1 register
+  // Granted request, P1 cycle
   output logic             p1_valid,
+  output logic             p1_lookup,
   output logic [2:0]       p1_source,
   output logic [2:0]       p1_part,
   output logic [1:0]       p1_kind,
@@ -62,6 +66,7 @@ module msc_arbiter (
   output logic [15:0]      p1_tag,
   output logic [45:0]      p1_addr,
   output logic [1:0]       p1_bank,
+  output logic [5:0]       p1_set,
   output logic             p1_error,
   output logic             p1_partial,
   output logic             p1_cfg,
@@ -87,53 +92,104 @@ module msc_arbiter (
   output logic [7:0]       grant_drs
 );
 
-  localparam logic [2:0] SRC_REQ   = 3'd0;
-  localparam logic [2:0] SRC_BIRSP = 3'd3;
   localparam logic [2:0] SRC_INT   = 3'd4;
 
   localparam logic [1:0] KIND_ALLOC = 2'd0;
   localparam logic [1:0] KIND_FILL  = 2'd1;
 
+  // The grant is registered one-hot. The header of the granted stream is
+  // selected from the column's P0 register in the P1 cycle, which holds it
+  // unchanged while the stream is in flight. Everything the arbiter can learn
+  // from the columns and the miss table is registered a cycle ahead, and only
+  // the effects of the last grant are applied in the grant cycle.
+
   // ---------------------------------------------------------------------------
-  // Grant history
+  // Grant register and history
   // ---------------------------------------------------------------------------
 
-  logic       hist1_valid;
-  logic [1:0] hist1_bank;
-  logic       hist1_alloc;
-  logic       hist1_push;
-  logic       hist1_fill;
-  logic       hist1_write;
-  logic [2:0] hist1_part;
-  logic       hist1_ndr;
-  logic       hist1_drs;
-  logic       hist2_valid;
-  logic [1:0] hist2_bank;
-  logic       hist2_alloc;
-  logic       hist3_alloc;
+  logic [32:0] grant_q;
+  logic [32:0] grant_set_q;
+  logic        valid_q;
+  logic [3:0]  busy1_q;
+  logic [3:0]  busy2_q;
+  logic        push_q;
+  logic        fill_q;
+  logic        alloc_now;
+  logic        alloc2_q;
+  logic        alloc3_q;
+  logic [1:0]  kind_q;
+  logic [3:0]  cand_entry_q;
+  logic [5:0]  cand_set_q;
 
-  logic [3:0] bank_free;
+  logic [3:0]  bank_free;
+  logic [7:0]  part_granted;
+  logic [7:0]  part_cfg;
+  logic [7:0]  took_ndr;
+  logic [7:0]  took_drs;
+
+  assign bank_free = ~busy1_q & ~busy2_q;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_free[b] = !(hist1_valid && hist1_bank == 2'(b)) && !(hist2_valid && hist2_bank == 2'(b));
+    for (int p = 0; p < 8; p++) begin
+      part_granted[p] = |grant_q[4*p +: 4];
+      part_cfg[p]     = p == 0 && col_req_addr[46*p + 40 +: 6] == 6'h3F;
+      took_drs[p]     = grant_q[4*p] && col_req_read[p];
+      took_ndr[p]     = (grant_q[4*p] && !col_req_read[p]) || grant_q[4*p + 1] || grant_q[4*p + 2]
+                     || (grant_q[4*p + 3] && col_birsp_conflict[p]);
     end
   end
 
-  // Grants that may allocate an entry and have not yet passed P3
+  // ---------------------------------------------------------------------------
+  // Miss table room and write-back slots
+  // ---------------------------------------------------------------------------
+
+  // Room is judged on last cycle's free count, less nothing for the entries
+  // freed since, and with the grant of this cycle counted as an allocation
+  // whether it is one or not. It can therefore be late by a cycle, never
+  // early, and the grant cycle has no adder on it.
   logic [1:0] alloc_inflight;
-  logic       table_room_req;
-  logic       table_room_write;
+  logic       room_req;
+  logic       room_write;
+  logic       room_req_granted;
+  logic       room_write_granted;
 
-  assign alloc_inflight   = 2'(hist1_alloc) + 2'(hist2_alloc) + 2'(hist3_alloc);
-  assign table_room_req   = free_count > 5'(alloc_inflight) + 5'd2;
-  assign table_room_write = free_count > 5'(alloc_inflight);
+  always_comb begin
+    alloc_now = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      alloc_now = alloc_now || (grant_q[4*p] && room_req_granted) || (grant_q[4*p + 1] && room_write_granted);
+    end
+  end
 
-  // Without room a Req or RwD is still granted, because a hit needs no entry,
-  // but it is not counted and may not open an entry. Such a grant gives way
-  // to the table's candidate in its bank, and one that is cancelled is
-  // parked until the table frees an entry, so misses do not take the bank
-  // slots of the passes that free entries.
+  assign alloc_inflight = 2'(alloc_now) + 2'(alloc2_q) + 2'(alloc3_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_req           <= 1'b0;
+      room_write         <= 1'b0;
+      room_req_granted   <= 1'b0;
+      room_write_granted <= 1'b0;
+    end else begin
+      room_req           <= free_count > 5'(alloc_inflight) + 5'd3;
+      room_write         <= free_count > 5'(alloc_inflight) + 5'd1;
+      room_req_granted   <= room_req;
+      room_write_granted <= room_write;
+    end
+  end
+
+  // Write-back slots, reserved at the grant. Both outcomes of the grant are
+  // summed and tested ahead of it.
+  logic [5:0] wb_avail;
+  logic       wb_ok;
+  logic       kept_ok;
+  logic       taken_ok;
+  logic [5:0] wb_avail_kept;
+  logic [5:0] wb_avail_taken;
+
+  assign wb_avail_kept  = wb_avail + 6'(wb_credit) + 6'(wb_release);
+  assign wb_avail_taken = wb_avail_kept - 6'd1;
+  assign wb_ok          = push_q ? taken_ok : kept_ok;
+
+  // Requests without room that were cancelled wait for a freed entry
   logic [7:0] req_parked;
   logic [7:0] rwd_parked;
 
@@ -154,135 +210,155 @@ module msc_arbiter (
     end
   end
 
-  // Write-back slots, reserved at the grant
-  logic [5:0] wb_avail;
-  logic       wb_ok;
+  // ---------------------------------------------------------------------------
+  // Miss table candidate
+  // ---------------------------------------------------------------------------
 
-  assign wb_ok = wb_avail != 6'd0;
+  logic        cand_valid;
+  logic [15:0] cand_one;
+  logic [15:0] cand_above;
+  logic [1:0]  cand_kind;
+  logic [3:0]  cand_bank;
+  logic [5:0]  cand_set;
+  logic [3:0]  cand_entry;
+  logic [2:0]  cand_wait;
+  logic        cand_urgent;
+  logic        cand_alloc;
+  logic [3:0]  cand_ready_bank;
+  logic [3:0]  hold_bank;
+  logic        cand_elig;
 
-  // Both outcomes of the grant are summed ahead of it
-  logic [5:0] wb_avail_kept;
-  logic [5:0] wb_avail_taken;
-
-  assign wb_avail_kept  = wb_avail + 6'(wb_credit) + 6'(wb_release);
-  assign wb_avail_taken = wb_avail_kept - 6'd1;
-
-  // Candidate entry of the miss table
-  logic       cand_valid;
-  logic [3:0] cand_entry;
-  logic [1:0] cand_kind;
-  logic [1:0] cand_bank;
-  logic [2:0] cand_wait;
-  logic       cand_urgent;
 
   // A candidate kept waiting for seven cycles holds off the requests that
   // share its bank and, for an allocation, the write-back pushes, so it
-  // becomes eligible within three cycles.
-  assign cand_urgent = cand_valid && cand_wait == 3'd7;
-
-  // An allocation that waits for a write-back slot gains nothing from its
-  // bank, so it holds off only the pushes. Holding the bank as well stops
-  // every hit to that bank for as long as DRAM keeps the buffer full.
-  logic cand_ready;
-  logic cand_hold_bank;
-
-  assign cand_ready     = cand_valid && !(cand_kind == KIND_ALLOC && !wb_ok);
-  assign cand_hold_bank = cand_urgent && cand_ready;
+  // becomes eligible within three cycles. An allocation that waits for a
+  // write-back slot gains nothing from its bank, so it holds off only the
+  // pushes.
+  assign cand_ready_bank = (!cand_alloc || wb_ok) ? cand_bank : 4'd0;
+  assign hold_bank       = cand_urgent ? cand_ready_bank : 4'd0;
+  assign cand_elig       = enable && cand_valid && !(cand_kind == KIND_FILL && fill_q)
+                        && !(cand_alloc && (!wb_ok || push_q));
 
   // ---------------------------------------------------------------------------
-  // Eligibility
+  // Response slots a cycle ahead
   // ---------------------------------------------------------------------------
 
-  // Local address bits 1 to 0 skip the three slice-select bits
-  function automatic logic [1:0] bank_of(input logic [1:0] low, input logic [1:0] high, input logic [1:0] below);
-    logic [1:0] bank;
-    bank[0] = below[0] ? low[0] : high[0];
-    bank[1] = below[1] ? low[1] : high[1];
-    return bank;
-  endfunction
+  // The columns offer Req, RwD and wb headers with their bank, decoded as the
+  // header is registered. Slot counts are judged a cycle ahead, less the
+  // slots of the grant that the column has not yet counted. The lean flags
+  // hold when the grant of this cycle also took a slot of the same head.
+  // BIRsp streams are judged a cycle ahead as a whole, since their bank is
+  // looked up by entry.
+  logic [7:0]  slot_req_q;
+  logic [7:0]  slot_read_q;
+  logic [7:0]  slot_rwd_q;
+  logic [7:0]  slot_wb_q;
+  logic [7:0]  lean_req_q;
+  logic [7:0]  lean_read_q;
+  logic [7:0]  lean_rwd_q;
+  logic [7:0]  lean_wb_q;
+  logic [7:0]  lean_birsp_q;
+  logic [7:0]  birsp_q [4];
+  logic [5:0]  birsp_set_q [8];
 
-  function automatic logic drs_opcode(input logic [3:0] opcode, input logic cfg);
-    return opcode == 4'h1 || (opcode == 4'h2 && !cfg);
-  endfunction
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_req_q  <= '0;
+      slot_read_q <= '0;
+      slot_rwd_q  <= '0;
+      slot_wb_q   <= '0;
+      for (int b = 0; b < 4; b++) begin
+        birsp_q[b] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        logic [3:0] ndr_free;
+        logic [2:0] drs_free;
+        logic       base;
+        logic [3:0] birsp_entry;
+        logic [1:0] birsp_bank;
 
-  logic [32:0] eligible;
-  logic [7:0]  part_cfg;
-  logic [1:0]  stream_bank [33];
-  logic [7:0]  req_read;
+        ndr_free    = col_ndr_free[4*p +: 4] - 4'(took_ndr[p]);
+        drs_free    = col_drs_free[3*p +: 3] - 3'(took_drs[p]);
+        base        = enable && !col_head_rst[p];
+        birsp_entry = col_birsp_bitag[5*p +: 4];
+        // A BIConflict reads no tag, but it keeps the bank of its BITag field
+        // so that the BIRsp stream has one bank in the round robin.
+        birsp_bank  = entry_line[43*birsp_entry +: 2];
 
-  always_comb begin
-    eligible = '0;
+        slot_req_q[p]  <= base && ndr_free >= 4'd3;
+        slot_read_q[p] <= base && ndr_free >= 4'd3 && drs_free != 3'd0;
+        slot_rwd_q[p]  <= base && ndr_free >= 4'd2;
+        slot_wb_q[p]   <= base && ndr_free != 4'd0;
+        for (int b = 0; b < 4; b++) begin
+          birsp_q[b][p] <= base && col_birsp_valid[p] && !grant_q[4*p + 3] && birsp_bank == 2'(b)
+                        && (!col_birsp_conflict[p] || ndr_free != 4'd0);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       logic [3:0] ndr_free;
       logic [2:0] drs_free;
-      logic       ndr_used;
-      logic       drs_used;
-      logic       ndr_one;
-      logic       ndr_two;
-      logic       ndr_three;
-      logic       drs_one;
-      logic       same_part;
-      logic       read_type;
-      logic [1:0] req_bank;
-      logic [1:0] rwd_bank;
-      logic [1:0] wb_bank;
-      logic [1:0] birsp_bank;
-      logic [3:0] birsp_entry;
-
-      // The grant of last cycle is not yet in the column's counts
-      same_part   = hist1_valid && hist1_part == 3'(p);
-      ndr_free    = col_ndr_free[4*p +: 4];
-      drs_free    = col_drs_free[3*p +: 3];
-      ndr_used    = same_part && hist1_ndr;
-      drs_used    = same_part && hist1_drs;
-      ndr_one     = ndr_used ? ndr_free >= 4'd2 : ndr_free != 4'd0;
-      ndr_two     = ndr_used ? ndr_free >= 4'd3 : ndr_free >= 4'd2;
-      ndr_three   = ndr_used ? ndr_free >= 4'd4 : ndr_free >= 4'd3;
-      drs_one     = drs_used ? drs_free >= 3'd2 : drs_free != 3'd0;
-      part_cfg[p] = p == 0 && col_req_addr[46*p + 40 +: 6] == 6'h3F;
-      read_type   = drs_opcode(col_req_opcode[4*p +: 4], part_cfg[p]);
-      req_read[p] = read_type;
-      req_bank    = bank_of(col_req_addr[46*p +: 2], col_req_addr[46*p + 3 +: 2], slice_below);
-      rwd_bank    = bank_of(col_rwd_addr[46*p +: 2], col_rwd_addr[46*p + 3 +: 2], slice_below);
-      wb_bank     = bank_of(col_wb_addr[46*p +: 2], col_wb_addr[46*p + 3 +: 2], slice_below);
-      birsp_entry = col_birsp_bitag[5*p +: 4];
-      birsp_bank  = entry_line[43*birsp_entry +: 2];
-
-      stream_bank[4*p + 0] = req_bank;
-      stream_bank[4*p + 1] = rwd_bank;
-      stream_bank[4*p + 2] = wb_bank;
-      stream_bank[4*p + 3] = birsp_bank;
-
-      eligible[4*p + 0] = col_req_valid[p] && !col_head_rst[p] && bank_free[req_bank]
-                       && !(cand_hold_bank && req_bank == cand_bank)
-                       && ndr_three && (!read_type || drs_one)
-                       && (table_room_req || (!req_parked[p] && !(cand_ready && req_bank == cand_bank)))
-                       && !(same_part && hist1_valid && p1_source == SRC_REQ);
-      // A head's later write must not pass its own snoop write-back, which
-      // travels on the other write stream
-      eligible[4*p + 1] = col_rwd_valid[p] && !col_wb_valid[p] && !col_head_rst[p] && bank_free[rwd_bank]
-                       && !(cand_hold_bank && rwd_bank == cand_bank)
-                       && !(cand_urgent && cand_kind == KIND_ALLOC)
-                       && ndr_two && wb_ok && (table_room_write || (!rwd_parked[p] && !(cand_ready && rwd_bank == cand_bank)))
-                       && !(same_part && hist1_write) && !hist1_push;
-      eligible[4*p + 2] = col_wb_valid[p] && !col_head_rst[p] && bank_free[wb_bank]
-                       && !(cand_hold_bank && wb_bank == cand_bank)
-                       && !(cand_urgent && cand_kind == KIND_ALLOC)
-                       && ndr_one && wb_ok
-                       && !(same_part && hist1_write) && !hist1_push;
-      // A BIConflict reads no tag, but it keeps the bank of its BITag field
-      // so that the BIRsp stream has one bank in the round robin.
-      eligible[4*p + 3] = col_birsp_valid[p] && !col_head_rst[p] && bank_free[birsp_bank]
-                       && !(cand_hold_bank && birsp_bank == cand_bank)
-                       && (!col_birsp_conflict[p] || ndr_one)
-                       && !(same_part && hist1_valid && p1_source == SRC_BIRSP);
+      birsp_set_q[p] <= entry_line[43*col_birsp_bitag[5*p +: 4] + 2 +: 6];
+      ndr_free = col_ndr_free[4*p +: 4] - 4'(took_ndr[p]);
+      drs_free = col_drs_free[3*p +: 3] - 3'(took_drs[p]);
+      lean_req_q[p]   <= ndr_free >= 4'd4;
+      lean_read_q[p]  <= ndr_free >= 4'd4 && drs_free != 3'd0;
+      lean_rwd_q[p]   <= ndr_free >= 4'd3;
+      lean_wb_q[p]    <= ndr_free >= 4'd2;
+      lean_birsp_q[p] <= !col_birsp_conflict[p] || ndr_free >= 4'd2;
     end
-    stream_bank[32] = cand_bank;
-    eligible[32] = cand_valid && bank_free[cand_bank]
-                && !(cand_kind == KIND_FILL && hist1_fill)
-                && !(cand_kind == KIND_ALLOC && (!wb_ok || hist1_push));
-    if (!enable) begin
-      eligible = '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Eligibility in the grant cycle
+  // ---------------------------------------------------------------------------
+
+  logic        write_ok;
+  logic [31:0] stream_ok;
+  logic [32:0] mine [4];
+
+  // The core never pushes in two consecutive cycles. After a push the slots
+  // are not looked at, so only the count without it is registered.
+  logic write_room;
+
+  assign write_ok = write_room && !push_q;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic write_granted;
+      logic req_slot;
+      logic req_lean;
+      write_granted = grant_q[4*p + 1] || grant_q[4*p + 2];
+      req_slot      = col_req_read[p] ? slot_read_q[p] : slot_req_q[p];
+      req_lean      = col_req_read[p] ? lean_read_q[p] : lean_req_q[p];
+      stream_ok[4*p + 0] = req_slot && (!part_granted[p] || (req_lean && !grant_q[4*p]))
+                        && (room_req || !req_parked[p]);
+      stream_ok[4*p + 1] = slot_rwd_q[p] && (!part_granted[p] || (lean_rwd_q[p] && !write_granted))
+                        && (room_write || !rwd_parked[p]);
+      stream_ok[4*p + 2] = slot_wb_q[p] && (!part_granted[p] || (lean_wb_q[p] && !write_granted));
+      stream_ok[4*p + 3] = !part_granted[p] || (lean_birsp_q[p] && !grant_q[4*p + 3]);
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      logic gate_req;
+      logic gate_rwd;
+      logic gate_wb;
+      logic gate_birsp;
+      gate_birsp = bank_free[b] && !hold_bank[b];
+      gate_req   = gate_birsp && (room_req || !cand_ready_bank[b]);
+      gate_rwd   = gate_birsp && write_ok && (room_write || !cand_ready_bank[b]);
+      gate_wb    = gate_birsp && write_ok;
+      for (int p = 0; p < 8; p++) begin
+        mine[b][4*p + 0] = col_req_bank[4*p + b] && stream_ok[4*p + 0] && gate_req;
+        mine[b][4*p + 1] = col_rwd_bank[4*p + b] && stream_ok[4*p + 1] && gate_rwd;
+        mine[b][4*p + 2] = col_wb_bank[4*p + b] && stream_ok[4*p + 2] && gate_wb;
+        mine[b][4*p + 3] = birsp_q[b][p] && stream_ok[4*p + 3] && gate_birsp;
+      end
+      mine[b][32] = cand_elig && cand_bank[b] && bank_free[b];
     end
   end
 
@@ -290,7 +366,7 @@ module msc_arbiter (
   // Round robin
   // ---------------------------------------------------------------------------
 
-  // Bits above each set bit, as a prefix OR in log depth
+  // Bits above the lowest set bit, as a prefix OR in log depth
   function automatic logic [32:0] above_of(input logic [32:0] vector);
     logic [32:0] result;
     result = vector << 1;
@@ -302,31 +378,34 @@ module msc_arbiter (
 
   // Each bank keeps its own pointer, and the banks take turns. With a single
   // pointer, requests of one bank seen only every third cycle can be passed
-  // over for ever by requests of the other banks moving the pointer.
+  // over for ever by requests of the other banks moving the pointer. The
+  // pointer after a grant is the prefix OR already formed for the pick.
   logic [32:0] above [4];
+  logic [32:0] above_next [4];
   logic [32:0] bank_grant [4];
   logic [3:0]  bank_any;
   logic [3:0]  bank_above;
   logic [3:0]  bank_upper;
   logic [3:0]  bank_pick;
   logic [32:0] grant;
-  logic [5:0]  winner;
   logic        any;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [32:0] mine;
       logic [32:0] upper;
-      for (int r = 0; r < 33; r++) begin
-        mine[r] = eligible[r] && stream_bank[r] == 2'(b);
-      end
-      upper = mine & above[b];
+      logic [32:0] upper_above;
+      logic [32:0] mine_above;
+      upper       = mine[b] & above[b];
+      upper_above = above_of(upper);
+      mine_above  = above_of(mine[b]);
       if (upper != 33'd0) begin
-        bank_grant[b] = upper & ~above_of(upper);
+        bank_grant[b] = upper & ~upper_above;
+        above_next[b] = upper_above;
       end else begin
-        bank_grant[b] = mine & ~above_of(mine);
+        bank_grant[b] = mine[b] & ~mine_above;
+        above_next[b] = mine_above;
       end
-      bank_any[b] = mine != 33'd0;
+      bank_any[b] = mine[b] != 33'd0;
     end
 
     bank_upper = bank_any & bank_above;
@@ -340,171 +419,79 @@ module msc_arbiter (
     for (int b = 0; b < 4; b++) begin
       grant = grant | (bank_pick[b] ? bank_grant[b] : 33'd0);
     end
-    winner = '0;
-    for (int r = 0; r < 33; r++) begin
-      winner = winner | (grant[r] ? 6'(r) : 6'd0);
-    end
-    any = eligible != 33'd0;
+    any = bank_any != 4'd0;
   end
 
-  // ---------------------------------------------------------------------------
-  // Selected request
-  // ---------------------------------------------------------------------------
+  // Grant effects counted for the next cycle
+  logic next_push;
 
-  logic [2:0]  sel_part;
-  logic [1:0]  sel_stream;
-  logic        sel_internal;
-  logic [2:0]  next_source;
-  logic [3:0]  next_opcode;
-  logic [1:0]  next_meta;
-  logic [15:0] next_tag;
-  logic [45:0] next_addr;
-  logic [1:0]  next_bank;
-  logic        next_error;
-  logic        next_partial;
-  logic        next_cfg;
-  logic [3:0]  next_entry;
-  logic        next_gen;
-  logic        next_conflict;
-  logic        next_alloc;
-  logic        next_room;
-  logic        next_push;
-  logic        next_ndr;
-  logic        next_drs;
-
-  assign entry_grant       = any && sel_internal;
-  assign entry_grant_index = cand_entry;
-
-  assign sel_part     = winner[4:2];
-  assign sel_stream   = winner[1:0];
-  assign sel_internal = winner[5];
+  // Formed for each bank beside the pick, so that they are ready with it
+  logic [32:0] push_mask;
+  logic [3:0]  bank_push;
 
   always_comb begin
-    next_opcode  = '0;
-    next_meta    = '0;
-    next_tag     = '0;
-    next_addr    = '0;
-    next_error   = 1'b0;
-    next_partial = 1'b0;
-    next_cfg     = 1'b0;
-    next_entry   = '0;
-    next_gen     = 1'b0;
-    next_conflict = 1'b0;
-    next_bank    = stream_bank[winner];
-    next_source  = SRC_INT;
-    if (!sel_internal) begin
-      next_source = {1'b0, sel_stream};
-      case (sel_stream)
-        2'd0: begin
-          next_opcode = col_req_opcode[4*sel_part +: 4];
-          next_meta   = col_req_meta[2*sel_part +: 2];
-          next_tag    = col_req_tag[16*sel_part +: 16];
-          next_addr   = col_req_addr[46*sel_part +: 46];
-          next_cfg    = part_cfg[sel_part];
-          // Window packets of heads 1-7 are out of range, head 0's are never
-          next_error  = next_cfg ? 1'b0 : (col_req_error[sel_part] || next_addr[45:40] == 6'h3F);
-        end
-        2'd1: begin
-          next_opcode  = col_rwd_opcode[4*sel_part +: 4];
-          next_meta    = col_rwd_meta[2*sel_part +: 2];
-          next_tag     = col_rwd_tag[16*sel_part +: 16];
-          next_addr    = col_rwd_addr[46*sel_part +: 46];
-          next_error   = col_rwd_error[sel_part];
-          next_partial = col_rwd_partial[sel_part];
-        end
-        2'd2: begin
-          next_opcode  = 4'h1;
-          next_meta    = col_wb_meta[2*sel_part +: 2];
-          next_tag     = col_wb_tag[16*sel_part +: 16];
-          next_addr    = col_wb_addr[46*sel_part +: 46];
-          next_partial = col_wb_partial[sel_part];
-        end
-        default: begin
-          next_opcode   = {1'b0, col_birsp_opcode[3*sel_part +: 3]};
-          next_tag      = col_birsp_tag[16*sel_part +: 16];
-          next_entry    = col_birsp_bitag[5*sel_part +: 4];
-          next_gen      = col_birsp_bitag[5*sel_part + 4];
-          next_conflict = col_birsp_conflict[sel_part];
-          next_error    = col_birsp_error[sel_part];
-        end
-      endcase
-    end else begin
-      next_entry = cand_entry;
+    push_mask = '0;
+    for (int p = 0; p < 8; p++) begin
+      push_mask[4*p + 1] = 1'b1;
+      push_mask[4*p + 2] = 1'b1;
     end
-    next_alloc = !sel_internal && ((sel_stream == 2'd0 && table_room_req) || (sel_stream == 2'd1 && table_room_write));
-    next_room  = sel_internal || sel_stream[1] || next_alloc;
-    next_push  = sel_internal ? cand_kind == KIND_ALLOC : (sel_stream == 2'd1 || sel_stream == 2'd2);
-    next_drs   = !sel_internal && sel_stream == 2'd0 && req_read[sel_part];
-    next_ndr   = !sel_internal && (sel_stream != 2'd3 || next_conflict) && !next_drs;
+    push_mask[32] = cand_alloc;
+    for (int b = 0; b < 4; b++) begin
+      bank_push[b] = (bank_grant[b] & push_mask) != 33'd0;
+    end
+    next_push = (bank_pick & bank_push) != 4'd0;
   end
-
-  // ---------------------------------------------------------------------------
-  // P1 register and history
-  // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p1_valid    <= 1'b0;
+      grant_q     <= '0;
+      valid_q  <= 1'b0;
       for (int b = 0; b < 4; b++) begin
         above[b] <= '0;
       end
-      bank_above  <= '0;
-      hist1_valid <= 1'b0;
-      hist1_alloc <= 1'b0;
-      hist1_push  <= 1'b0;
-      hist1_fill  <= 1'b0;
-      hist1_write <= 1'b0;
-      hist1_ndr   <= 1'b0;
-      hist1_drs   <= 1'b0;
-      hist2_valid <= 1'b0;
-      hist2_alloc <= 1'b0;
-      hist3_alloc <= 1'b0;
-      wb_avail    <= 6'd32;
+      bank_above <= '0;
+      busy1_q  <= '0;
+      busy2_q  <= '0;
+      push_q   <= 1'b0;
+      fill_q   <= 1'b0;
+      alloc2_q <= 1'b0;
+      alloc3_q <= 1'b0;
+      wb_avail <= 6'd32;
+      kept_ok  <= 1'b1;
+      taken_ok <= 1'b1;
     end else begin
-      p1_valid    <= any;
-      if (any) begin
-        for (int b = 0; b < 4; b++) begin
-          if (bank_pick[b]) begin
-            above[b] <= above_of(grant);
-          end
+      grant_q     <= grant;
+      valid_q <= any;
+      for (int b = 0; b < 4; b++) begin
+        if (bank_pick[b]) begin
+          above[b] <= above_next[b];
         end
+      end
+      if (any) begin
         bank_above <= {bank_pick[2:0] | {bank_pick[1:0], 1'b0} | {bank_pick[0], 2'b00}, 1'b0};
       end
-      hist1_valid <= any;
-      hist1_alloc <= any && next_alloc;
-      hist1_push  <= any && next_push;
-      hist1_fill  <= any && sel_internal && cand_kind == KIND_FILL;
-      hist1_write <= any && !sel_internal && (sel_stream == 2'd1 || sel_stream == 2'd2);
-      hist1_ndr   <= any && next_ndr;
-      hist1_drs   <= any && next_drs;
-      hist2_valid <= hist1_valid;
-      hist2_alloc <= hist1_alloc;
-      hist3_alloc <= hist2_alloc;
-      wb_avail    <= (any && next_push) ? wb_avail_taken : wb_avail_kept;
+      busy1_q  <= bank_pick;
+      busy2_q  <= busy1_q;
+      push_q   <= next_push;
+      fill_q   <= grant[32] && cand_kind == KIND_FILL;
+      alloc2_q <= alloc_now;
+      alloc3_q <= alloc2_q;
+      wb_avail <= next_push ? wb_avail_taken : wb_avail_kept;
+      kept_ok  <= wb_avail_kept != 6'd0;
+      taken_ok <= wb_avail_taken != 6'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    hist1_bank     <= next_bank;
-    hist1_part     <= sel_part;
-    hist2_bank     <= hist1_bank;
-    p1_source      <= next_source;
-    p1_part        <= sel_part;
-    p1_kind        <= cand_kind;
-    p1_entry       <= next_entry;
-    p1_opcode      <= next_opcode;
-    p1_meta        <= next_meta;
-    p1_tag         <= next_tag;
-    p1_addr        <= next_addr;
-    p1_bank        <= next_bank;
-    p1_error       <= next_error;
-    p1_partial     <= next_partial;
-    p1_cfg         <= next_cfg;
-    p1_birsp_gen   <= next_gen;
-    p1_conflict    <= next_conflict;
-    p1_room        <= next_room;
-    p1_wb_reserved <= next_push;
+    grant_set_q  <= grant;
+    kind_q       <= cand_kind;
+    cand_set_q   <= cand_set;
+    cand_entry_q <= cand_entry;
+    p1_bank      <= {bank_pick[3] | bank_pick[2], bank_pick[3] | bank_pick[1]};
   end
+
+  assign entry_grant       = grant[32];
+  assign entry_grant_index = cand_entry;
 
   // ---------------------------------------------------------------------------
   // Miss table candidate, chosen a cycle ahead
@@ -520,46 +507,66 @@ module msc_arbiter (
   endfunction
 
   logic [15:0] cand_want;
-  logic [15:0] cand_above;
   logic [15:0] cand_upper;
   logic [15:0] cand_pick;
+  logic [15:0] cand_from;
   logic [3:0]  cand_next;
+  logic [1:0]  kind_next;
+  logic [1:0]  bank_next;
+  logic [5:0]  set_next;
   logic        cand_any;
+  logic        cand_step;
 
   always_comb begin
     // The candidate steps on once it has been eligible, whether or not it won,
     // to keep the final grant out of this path. Until then it is kept, because
     // stepping while its bank is busy can fall in step with the bank's
     // three-cycle pattern and pass over an entry for good.
-    cand_want = want;
-    if (cand_valid && eligible[32]) begin
-      cand_want[cand_entry] = 1'b0;
-    end
-    for (int e = 0; e < 16; e++) begin
-      cand_above[e] = 4'(e) >= cand_entry;
-    end
+    cand_step  = cand_elig && (cand_bank & bank_free) != 4'd0;
+    cand_want  = want & ~(cand_step ? cand_one : 16'd0);
     cand_upper = cand_want & cand_above;
     if (cand_upper != 16'd0) begin
       cand_pick = cand_upper & ~above_of_16(cand_upper);
+      cand_from = above_of_16(cand_upper);
     end else begin
       cand_pick = cand_want & ~above_of_16(cand_want);
+      cand_from = above_of_16(cand_want);
     end
     cand_next = '0;
+    kind_next = '0;
+    bank_next = '0;
+    set_next  = '0;
     for (int e = 0; e < 16; e++) begin
       cand_next = cand_next | (cand_pick[e] ? 4'(e) : 4'd0);
+      kind_next = kind_next | (cand_pick[e] ? want_kind[2*e +: 2] : 2'd0);
+      bank_next = bank_next | (cand_pick[e] ? entry_line[43*e +: 2] : 2'd0);
+      set_next  = set_next | (cand_pick[e] ? entry_line[43*e + 2 +: 6] : 6'd0);
     end
     cand_any = cand_want != 16'd0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cand_valid <= 1'b0;
+      cand_valid  <= 1'b0;
+      cand_urgent <= 1'b0;
+      write_room  <= 1'b0;
+      cand_alloc  <= 1'b0;
+      cand_bank   <= '0;
+      cand_one   <= '0;
+      cand_above <= '1;
       cand_entry <= '0;
       cand_wait  <= '0;
     end else begin
-      cand_valid <= cand_any;
-      cand_entry <= cand_next;
-      if (!cand_valid || eligible[32]) begin
+      cand_valid  <= cand_any;
+      cand_alloc  <= cand_any && kind_next == KIND_ALLOC;
+      cand_bank   <= cand_any ? 4'b0001 << bank_next : 4'd0;
+      cand_one    <= cand_pick;
+      cand_above  <= cand_pick | cand_from;
+      cand_entry  <= cand_next;
+      cand_urgent <= cand_any && cand_valid && !cand_step && cand_wait >= 3'd6;
+      write_room  <= wb_avail_kept != 6'd0
+                  && !(cand_any && cand_valid && !cand_step && cand_wait >= 3'd6 && kind_next == KIND_ALLOC);
+      if (!cand_valid || cand_step) begin
         cand_wait <= '0;
       end else if (!cand_urgent) begin
         cand_wait <= cand_wait + 3'd1;
@@ -568,26 +575,120 @@ module msc_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    cand_kind <= want_kind[2*cand_next +: 2];
-    cand_bank <= entry_line[43*cand_next +: 2];
+    cand_kind <= kind_next;
+    cand_set  <= set_next;
   end
+
+  // ---------------------------------------------------------------------------
+  // Granted request, selected from the columns' P0 registers
+  // ---------------------------------------------------------------------------
+
+  logic       stream_rwd;
+  logic       stream_wb;
+  logic       stream_birsp;
+  logic [2:0] part;
+
+  always_comb begin
+    stream_rwd   = 1'b0;
+    stream_wb    = 1'b0;
+    stream_birsp = 1'b0;
+    part         = '0;
+    p1_opcode    = '0;
+    p1_meta      = '0;
+    p1_tag       = '0;
+    p1_addr      = '0;
+    p1_error     = 1'b0;
+    p1_partial   = 1'b0;
+    p1_birsp_gen = 1'b0;
+    p1_conflict  = 1'b0;
+    p1_entry     = grant_q[32] ? cand_entry_q : 4'd0;
+    for (int p = 0; p < 8; p++) begin
+      logic req;
+      logic rwd;
+      logic wb;
+      logic birsp;
+      req   = grant_q[4*p];
+      rwd   = grant_q[4*p + 1];
+      wb    = grant_q[4*p + 2];
+      birsp = grant_q[4*p + 3];
+
+      stream_rwd   = stream_rwd | rwd;
+      stream_wb    = stream_wb | wb;
+      stream_birsp = stream_birsp | birsp;
+      part         = part | (part_granted[p] ? 3'(p) : 3'd0);
+
+      p1_opcode = p1_opcode | (req ? col_req_opcode[4*p +: 4] : 4'd0)
+                            | (rwd ? col_rwd_opcode[4*p +: 4] : 4'd0)
+                            | (wb ? 4'h1 : 4'd0)
+                            | (birsp ? {1'b0, col_birsp_opcode[3*p +: 3]} : 4'd0);
+      p1_meta   = p1_meta | (req ? col_req_meta[2*p +: 2] : 2'd0)
+                          | (rwd ? col_rwd_meta[2*p +: 2] : 2'd0)
+                          | (wb ? col_wb_meta[2*p +: 2] : 2'd0);
+      p1_tag    = p1_tag | (req ? col_req_tag[16*p +: 16] : 16'd0)
+                         | (rwd ? col_rwd_tag[16*p +: 16] : 16'd0)
+                         | (wb ? col_wb_tag[16*p +: 16] : 16'd0)
+                         | (birsp ? col_birsp_tag[16*p +: 16] : 16'd0);
+      p1_addr   = p1_addr | (req ? col_req_addr[46*p +: 46] : 46'd0)
+                          | (rwd ? col_rwd_addr[46*p +: 46] : 46'd0)
+                          | (wb ? col_wb_addr[46*p +: 46] : 46'd0);
+      // Window packets of heads 1-7 are out of range, head 0's are never
+      p1_error  = p1_error | (req && !part_cfg[p] && (col_req_error[p] || col_req_addr[46*p + 40 +: 6] == 6'h3F))
+                           | (rwd && col_rwd_error[p])
+                           | (birsp && col_birsp_error[p]);
+      p1_partial   = p1_partial | (rwd && col_rwd_partial[p]) | (wb && col_wb_partial[p]);
+      p1_birsp_gen = p1_birsp_gen | (birsp && col_birsp_bitag[5*p + 4]);
+      p1_conflict  = p1_conflict | (birsp && col_birsp_conflict[p]);
+      p1_entry     = p1_entry | (birsp ? col_birsp_bitag[5*p +: 4] : 4'd0);
+    end
+  end
+
+  // Tag set of the grant for the 1.5 register. Each stream's set is formed
+  // beside the grant, a BIRsp's from its entry a cycle ahead, so that the
+  // grant selects only once on this half-cycle path. The grant has a copy of
+  // its own here, which drives nothing else.
+  always_comb begin
+    p1_set = grant_set_q[32] ? cand_set_q : 6'd0;
+    for (int p = 0; p < 8; p++) begin
+      logic [5:0] req_set;
+      logic [5:0] rwd_set;
+      logic [5:0] wb_set;
+      for (int i = 2; i < 8; i++) begin
+        req_set[i - 2] = slice_below[i] ? col_req_addr[46*p + i] : col_req_addr[46*p + i + 3];
+        rwd_set[i - 2] = slice_below[i] ? col_rwd_addr[46*p + i] : col_rwd_addr[46*p + i + 3];
+        wb_set[i - 2]  = slice_below[i] ? col_wb_addr[46*p + i] : col_wb_addr[46*p + i + 3];
+      end
+      p1_set = p1_set | (grant_set_q[4*p] ? req_set : 6'd0) | (grant_set_q[4*p + 1] ? rwd_set : 6'd0)
+                      | (grant_set_q[4*p + 2] ? wb_set : 6'd0) | (grant_set_q[4*p + 3] ? birsp_set_q[p] : 6'd0);
+    end
+  end
+
+  // Tag read of the grant, ahead of the selected header for the 1.5 register
+  always_comb begin
+    p1_lookup = grant_q[32];
+    for (int p = 0; p < 8; p++) begin
+      p1_lookup = p1_lookup | (grant_q[4*p] && col_req_lookup[p]) | (grant_q[4*p + 1] && col_rwd_lookup[p])
+                            | grant_q[4*p + 2] | (grant_q[4*p + 3] && !col_birsp_conflict[p]);
+    end
+  end
+
+  assign p1_valid       = valid_q;
+  assign p1_source      = grant_q[32] ? SRC_INT : {1'b0, stream_wb | stream_birsp, stream_rwd | stream_birsp};
+  assign p1_part        = part;
+  assign p1_kind        = kind_q;
+  assign p1_cfg         = grant_q[0] && part_cfg[0];
+  assign p1_room        = grant_q[32] || stream_wb || stream_birsp || alloc_now;
+  assign p1_wb_reserved = push_q;
 
   // ---------------------------------------------------------------------------
   // Grants to the columns
   // ---------------------------------------------------------------------------
 
-  logic p1_ndr;
-  logic p1_drs;
-
-  assign p1_ndr = hist1_ndr;
-  assign p1_drs = hist1_drs;
-
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      grant_valid[p]       = p1_valid && !p1_source[2] && p1_part == 3'(p);
-      grant_stream[2*p +: 2] = p1_source[1:0];
-      grant_ndr[p]         = grant_valid[p] && p1_ndr;
-      grant_drs[p]         = grant_valid[p] && p1_drs;
+      grant_valid[p]         = part_granted[p];
+      grant_stream[2*p +: 2] = {grant_q[4*p + 2] | grant_q[4*p + 3], grant_q[4*p + 1] | grant_q[4*p + 3]};
+      grant_ndr[p]           = took_ndr[p];
+      grant_drs[p]           = took_drs[p];
     end
   end
 

@@ -28,8 +28,10 @@ module msc_cfg_unit (
 
   // Port register bus, launched on the falling edge
   output logic [7:0]    c_cfg_valid,
-  output logic [2:0]    c_cfg_index,
-  output logic [31:0]   c_cfg_data,
+  output logic [2:0]    c_cfg_index_west,
+  output logic [31:0]   c_cfg_data_west,
+  output logic [2:0]    c_cfg_index_east,
+  output logic [31:0]   c_cfg_data_east,
 
   output logic          fatal_error
 );
@@ -193,9 +195,14 @@ module msc_cfg_unit (
     end
   end
 
+  // One copy of the bus for each side, so that each can stand beside its
+  // port column. The east copy is zero while the write is not for its side,
+  // so that synthesis keeps the two.
   always_ff @(negedge clk) begin
-    c_cfg_index <= bus_index;
-    c_cfg_data  <= bus_data;
+    c_cfg_index_west <= bus_index;
+    c_cfg_data_west  <= bus_data;
+    c_cfg_index_east <= (bus_valid[7:4] != 4'd0) ? bus_index : 3'd0;
+    c_cfg_data_east  <= (bus_valid[7:4] != 4'd0) ? bus_data : 32'd0;
   end
 
 endmodule

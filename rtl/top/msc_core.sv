@@ -8,20 +8,17 @@ module msc_core (
   input  logic             test_mode,
 
   // Column P0 registers, partition p in bits [p*W +: W]
-  input  logic [7:0]       col_req_valid,
   input  logic [8*4-1:0]   col_req_opcode,
   input  logic [8*2-1:0]   col_req_meta,
   input  logic [8*16-1:0]  col_req_tag,
   input  logic [8*46-1:0]  col_req_addr,
   input  logic [7:0]       col_req_error,
-  input  logic [7:0]       col_rwd_valid,
   input  logic [8*4-1:0]   col_rwd_opcode,
   input  logic [8*2-1:0]   col_rwd_meta,
   input  logic [8*16-1:0]  col_rwd_tag,
   input  logic [8*46-1:0]  col_rwd_addr,
   input  logic [7:0]       col_rwd_error,
   input  logic [7:0]       col_rwd_partial,
-  input  logic [7:0]       col_wb_valid,
   input  logic [8*2-1:0]   col_wb_meta,
   input  logic [8*16-1:0]  col_wb_tag,
   input  logic [8*46-1:0]  col_wb_addr,
@@ -32,6 +29,13 @@ module msc_core (
   input  logic [7:0]       col_birsp_conflict,
   input  logic [7:0]       col_birsp_error,
   input  logic [8*16-1:0]  col_birsp_tag,
+  input  logic [8*4-1:0]   col_req_bank,
+  input  logic [7:0]       col_req_read,
+  input  logic [7:0]       col_req_lookup,
+  input  logic [7:0]       col_rwd_lookup,
+  input  logic [8*4-1:0]   col_rwd_bank,
+  input  logic [8*4-1:0]   col_wb_bank,
+  output logic [1:0]       bank_below,
   input  logic [8*4-1:0]   col_ndr_free,
   input  logic [8*3-1:0]   col_drs_free,
   input  logic [8*3-1:0]   col_bisnp_free,
@@ -52,8 +56,8 @@ module msc_core (
   output logic [7:0]       bisnp_take,
 
   // Partition inputs, launched on the falling edge. c_rsp_data_west goes to
-  // partitions 0-3 and c_rsp_data_east to partitions 4-7. c_cfg_index and
-  // c_cfg_data are one bus for all partitions, c_cfg_valid selects.
+  // partitions 0-3 and c_rsp_data_east to partitions 4-7, and the
+  // configuration bus likewise. c_cfg_valid selects the partition.
   output logic [7:0]       c_rsp_valid,
   output logic [7:0]       c_rsp_drs,
   output logic [8*3-1:0]   c_rsp_opcode,
@@ -67,8 +71,10 @@ module msc_core (
   output logic [8*5-1:0]   c_bisnp_bitag,
   output logic [8*46-1:0]  c_bisnp_addr,
   output logic [7:0]       c_cfg_valid,
-  output logic [2:0]       c_cfg_index,
-  output logic [31:0]      c_cfg_data,
+  output logic [2:0]       c_cfg_index_west,
+  output logic [31:0]      c_cfg_data_west,
+  output logic [2:0]       c_cfg_index_east,
+  output logic [31:0]      c_cfg_data_east,
 
   // Fill and write-back buffers, cclk side
   input  logic             wb_credit,
@@ -157,6 +163,8 @@ module msc_core (
   logic [31:0] cfg_data;
   logic [31:0] cfg_value;
 
+  assign bank_below = slice_below[1:0];
+
   msc_cfg_unit u_cfg (
     .clk            (cclk),
     .rst_n          (rst_n),
@@ -175,8 +183,10 @@ module msc_core (
     .inject_bits    (inject_bits),
     .inject_arm     (inject_arm),
     .c_cfg_valid    (c_cfg_valid),
-    .c_cfg_index    (c_cfg_index),
-    .c_cfg_data     (c_cfg_data),
+    .c_cfg_index_west (c_cfg_index_west),
+    .c_cfg_data_west  (c_cfg_data_west),
+    .c_cfg_index_east (c_cfg_index_east),
+    .c_cfg_data_east  (c_cfg_data_east),
     .fatal_error    (fatal_error)
   );
 
@@ -248,6 +258,7 @@ module msc_core (
   // ===========================================================================
 
   logic        p1_valid;
+  logic        p1_lookup;
   logic [2:0]  p1_source;
   logic [2:0]  p1_part;
   logic [1:0]  p1_kind;
@@ -257,6 +268,7 @@ module msc_core (
   logic [15:0] p1_tag;
   logic [45:0] p1_addr;
   logic [1:0]  p1_bank;
+  logic [5:0]  p1_set;
   logic        p1_error;
   logic        p1_partial;
   logic        p1_cfg;
@@ -273,20 +285,17 @@ module msc_core (
     .clk               (cclk),
     .rst_n             (rst_n),
     .enable            (started),
-    .col_req_valid     (col_req_valid),
     .col_req_opcode    (col_req_opcode),
     .col_req_meta      (col_req_meta),
     .col_req_tag       (col_req_tag),
     .col_req_addr      (col_req_addr),
     .col_req_error     (col_req_error),
-    .col_rwd_valid     (col_rwd_valid),
     .col_rwd_opcode    (col_rwd_opcode),
     .col_rwd_meta      (col_rwd_meta),
     .col_rwd_tag       (col_rwd_tag),
     .col_rwd_addr      (col_rwd_addr),
     .col_rwd_error     (col_rwd_error),
     .col_rwd_partial   (col_rwd_partial),
-    .col_wb_valid      (col_wb_valid),
     .col_wb_meta       (col_wb_meta),
     .col_wb_tag        (col_wb_tag),
     .col_wb_addr       (col_wb_addr),
@@ -297,10 +306,16 @@ module msc_core (
     .col_birsp_conflict (col_birsp_conflict),
     .col_birsp_error   (col_birsp_error),
     .col_birsp_tag     (col_birsp_tag),
+    .col_req_bank      (col_req_bank),
+    .col_req_read      (col_req_read),
+    .col_req_lookup    (col_req_lookup),
+    .col_rwd_lookup    (col_rwd_lookup),
+    .col_rwd_bank      (col_rwd_bank),
+    .col_wb_bank       (col_wb_bank),
     .col_ndr_free      (col_ndr_free),
     .col_drs_free      (col_drs_free),
     .col_head_rst      (col_head_rst),
-    .slice_below       (slice_below[1:0]),
+    .slice_below       (slice_below[7:0]),
     .want              (want),
     .want_kind         (want_kind),
     .entry_line        (entry_line),
@@ -308,6 +323,7 @@ module msc_core (
     .wb_credit         (wb_credit),
     .wb_release        (wb_release),
     .p1_valid          (p1_valid),
+    .p1_lookup         (p1_lookup),
     .p1_source         (p1_source),
     .p1_part           (p1_part),
     .p1_kind           (p1_kind),
@@ -317,6 +333,7 @@ module msc_core (
     .p1_tag            (p1_tag),
     .p1_addr           (p1_addr),
     .p1_bank           (p1_bank),
+    .p1_set            (p1_set),
     .p1_error          (p1_error),
     .p1_partial        (p1_partial),
     .p1_cfg            (p1_cfg),
@@ -526,9 +543,9 @@ module msc_core (
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .sweep_done      (sweep_done),
-    .p1_read         (p1_valid && p1_class != C_NOTAG),
+    .p1_read         (p1_lookup),
     .p1_bank         (p1_bank),
-    .p1_set          (p1_local[7:2]),
+    .p1_set          (p1_set),
     .p2_access       (p2_access),
     .p2_class        (p2_class_live),
     .p2_head         (p2_head),
@@ -923,7 +940,16 @@ module msc_core (
     end
   end
 
-  assign wb_release  = p3_valid && p3_wb_reserved && !d_push;
+  // A write-back slot reserved at the grant and not used goes back a cycle
+  // after P3, to keep the P3 decision off the arbiter's slot count
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      wb_release <= 1'b0;
+    end else begin
+      wb_release <= p3_valid && p3_wb_reserved && !d_push;
+    end
+  end
+
   assign entry_freed = update_valid && update_free;
   assign park_part   = p3_requester;
   assign park_stream = p3_source[0];

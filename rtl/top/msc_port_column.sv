@@ -4,9 +4,12 @@
 
 module msc_port_column
   import msc_pkg::*;
-(
+#(
+  parameter bit CFG_HEAD = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [1:0]   bank_below,
 
   // Partition outputs, registered on arrival
   input  logic         c_req_valid,
@@ -75,6 +78,14 @@ module msc_port_column
   output logic         col_birsp_conflict,
   output logic         col_birsp_error,
   output logic [15:0]  col_birsp_tag,
+
+  // Head banks one-hot, zero while the stream is not offered
+  output logic [3:0]   col_req_bank,
+  output logic         col_req_read,
+  output logic         col_req_lookup,
+  output logic         col_rwd_lookup,
+  output logic [3:0]   col_rwd_bank,
+  output logic [3:0]   col_wb_bank,
 
   // Response slots and status to the core
   output logic [3:0]   col_ndr_free,
@@ -152,6 +163,7 @@ module msc_port_column
   logic [WB_W-1:0]    wb_head;
   logic [BIRSP_W-1:0] birsp_head;
   logic [STREAMS-1:0] head_valid;
+  logic [STREAMS-1:0] head_next;
 
   assign req_in   = {c_req_opcode, c_req_meta, c_req_tag, c_req_addr, c_req_error};
   assign rwd_in   = {c_rwd_opcode, c_rwd_meta, c_rwd_tag, c_rwd_addr, c_rwd_error, c_rwd_partial};
@@ -163,6 +175,7 @@ module msc_port_column
 
     logic [W-1:0] payload_in;
     logic [W-1:0] slot0;
+    logic [W-1:0] slot0_next;
     logic [W-1:0] slot1;
     logic [1:0]   count;
     logic [1:0]   count_next;
@@ -194,6 +207,8 @@ module msc_port_column
       end
     end
 
+    assign head_next[s] = (count_next != 2'd0) && !flight_next;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count            <= 2'd0;
@@ -202,14 +217,24 @@ module msc_port_column
       end else begin
         count            <= count_next;
         in_flight[s]     <= flight_next;
-        head_valid[s]    <= (count_next != 2'd0) && !flight_next;
+        head_valid[s]    <= head_next[s];
       end
     end
 
     assign occupied[s] = count != 2'd0;
 
     // Slot data. A push lands in the first slot that is free after a pop of
-    // this cycle, so the oldest header is always in slot 0.
+    // this cycle, so the oldest header is always in slot 0. The arbiter's
+    // fields are decoded from the same choice.
+    always_comb begin
+      slot0_next = slot0;
+      if (passed[s]) begin
+        slot0_next = (push[s] && count == 2'd1) ? payload_in : slot1;
+      end else if (push[s] && count == 2'd0) begin
+        slot0_next = payload_in;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (passed[s]) begin
         slot0 <= (push[s] && count == 2'd1) ? payload_in : slot1;
@@ -220,6 +245,52 @@ module msc_port_column
         slot1 <= payload_in;
       end
     end
+  end
+
+  // ==========================================================================
+  // Head banks for the arbiter, decoded with the header
+  // ==========================================================================
+
+  // Local address bits 1 to 0 skip the three slice-select bits
+  function automatic logic [3:0] bank_of(input logic [45:0] addr, input logic [1:0] below);
+    logic [1:0] bank;
+    bank[0] = below[0] ? addr[0] : addr[3];
+    bank[1] = below[1] ? addr[1] : addr[4];
+    return 4'b0001 << bank;
+  endfunction
+
+  logic [REQ_W-1:0] req_next;
+  logic [RWD_W-1:0] rwd_next;
+  logic [WB_W-1:0]  wb_next;
+  logic             req_window;
+
+  assign req_next   = g_stream[0].slot0_next;
+  assign rwd_next   = g_stream[1].slot0_next;
+  assign wb_next    = g_stream[2].slot0_next;
+  assign req_window = CFG_HEAD && req_next[46:41] == 6'h3F;
+
+  // A write is not offered while a snoop write-back of its head waits, which
+  // it must not pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      col_req_bank <= '0;
+      col_rwd_bank <= '0;
+      col_wb_bank  <= '0;
+    end else begin
+      col_req_bank <= head_next[0] ? bank_of(req_next[46:1], bank_below) : 4'd0;
+      col_rwd_bank <= (head_next[1] && !head_next[2]) ? bank_of(rwd_next[47:2], bank_below) : 4'd0;
+      col_wb_bank  <= head_next[2] ? bank_of(wb_next[46:1], bank_below) : 4'd0;
+    end
+  end
+
+  // Requests that read the tags: no error, outside the configuration window
+  // and of a known opcode
+  always_ff @(posedge clk) begin
+    col_req_read   <= req_next[68:65] == 4'h1 || (req_next[68:65] == 4'h2 && !req_window);
+    col_req_lookup <= !req_next[0] && req_next[46:41] != 6'h3F
+                   && (req_next[68:65] == 4'h0 || req_next[68:65] == 4'h1 || req_next[68:65] == 4'h2
+                       || req_next[68:65] == 4'hA);
+    col_rwd_lookup <= !rwd_next[1] && rwd_next[69:66] == 4'h1;
   end
 
   assign req_head   = g_stream[0].slot0;

@@ -44,7 +44,17 @@ module msc_rsp_path (
   end
 
   // Header and line registers of each side load every cycle, because a
-  // partition samples them only with its own valid
+  // partition samples them only with its own valid. The east copy is zero
+  // while the response is for the west side, so that synthesis keeps two
+  // registers, one to stand beside each port column.
+  logic         east_side;
+  logic [15:0]  east_tag_in;
+  logic [511:0] east_data_in;
+
+  assign east_side    = p6_part[2];
+  assign east_tag_in  = east_side ? p6_tag : 16'd0;
+  assign east_data_in = east_side ? p6_data : 512'd0;
+
   logic        west_drs;
   logic [2:0]  west_opcode;
   logic [1:0]  west_meta;
@@ -63,12 +73,12 @@ module msc_rsp_path (
     west_tag        <= p6_tag;
     west_poison     <= p6_poison;
     c_rsp_data_west <= p6_data;
-    east_drs        <= p6_drs;
-    east_opcode     <= p6_opcode;
-    east_meta       <= p6_meta;
-    east_tag        <= p6_tag;
-    east_poison     <= p6_poison;
-    c_rsp_data_east <= p6_data;
+    east_drs        <= p6_drs && east_side;
+    east_opcode     <= east_side ? p6_opcode : 3'd0;
+    east_meta       <= east_side ? p6_meta : 2'd0;
+    east_tag        <= east_tag_in;
+    east_poison     <= p6_poison && east_side;
+    c_rsp_data_east <= east_data_in;
   end
 
   always_comb begin

@@ -456,22 +456,21 @@ module msc_top (
   logic [7:0]         core_cfg_valid;
   logic [511:0]       core_rsp_data_west;
   logic [511:0]       core_rsp_data_east;
-  logic [2:0]         core_cfg_index;
-  logic [31:0]        core_cfg_data;
-  logic [7:0]         col_req_valid;
+  logic [2:0]         core_cfg_index_west;
+  logic [31:0]        core_cfg_data_west;
+  logic [2:0]         core_cfg_index_east;
+  logic [31:0]        core_cfg_data_east;
   logic [8*4-1:0]     col_req_opcode;
   logic [8*2-1:0]     col_req_meta;
   logic [8*16-1:0]    col_req_tag;
   logic [8*46-1:0]    col_req_addr;
   logic [7:0]         col_req_error;
-  logic [7:0]         col_rwd_valid;
   logic [8*4-1:0]     col_rwd_opcode;
   logic [8*2-1:0]     col_rwd_meta;
   logic [8*16-1:0]    col_rwd_tag;
   logic [8*46-1:0]    col_rwd_addr;
   logic [7:0]         col_rwd_error;
   logic [7:0]         col_rwd_partial;
-  logic [7:0]         col_wb_valid;
   logic [8*2-1:0]     col_wb_meta;
   logic [8*16-1:0]    col_wb_tag;
   logic [8*46-1:0]    col_wb_addr;
@@ -482,6 +481,16 @@ module msc_top (
   logic [7:0]         col_birsp_conflict;
   logic [7:0]         col_birsp_error;
   logic [8*16-1:0]    col_birsp_tag;
+  logic [7:0]         col_req_valid;
+  logic [7:0]         col_rwd_valid;
+  logic [7:0]         col_wb_valid;
+  logic [8*4-1:0]     col_req_bank;
+  logic [7:0]         col_req_read;
+  logic [7:0]         col_req_lookup;
+  logic [7:0]         col_rwd_lookup;
+  logic [8*4-1:0]     col_rwd_bank;
+  logic [8*4-1:0]     col_wb_bank;
+  logic [1:0]         bank_below;
   logic [8*4-1:0]     col_ndr_free;
   logic [8*3-1:0]     col_drs_free;
   logic [8*3-1:0]     col_bisnp_free;
@@ -597,8 +606,8 @@ module msc_top (
     .c_bisnp_addr     (core_bisnp_addr[0 +: 46]),
     .c_cfg_valid      (core_cfg_valid[0]),
     .c_rsp_data       (core_rsp_data_west),
-    .c_cfg_index      (core_cfg_index),
-    .c_cfg_data       (core_cfg_data)
+    .c_cfg_index      (core_cfg_index_west),
+    .c_cfg_data       (core_cfg_data_west)
   );
 
   msc_port u_port1 (
@@ -695,8 +704,8 @@ module msc_top (
     .c_bisnp_addr     (core_bisnp_addr[46 +: 46]),
     .c_cfg_valid      (core_cfg_valid[1]),
     .c_rsp_data       (core_rsp_data_west),
-    .c_cfg_index      (core_cfg_index),
-    .c_cfg_data       (core_cfg_data)
+    .c_cfg_index      (core_cfg_index_west),
+    .c_cfg_data       (core_cfg_data_west)
   );
 
   msc_port u_port2 (
@@ -793,8 +802,8 @@ module msc_top (
     .c_bisnp_addr     (core_bisnp_addr[92 +: 46]),
     .c_cfg_valid      (core_cfg_valid[2]),
     .c_rsp_data       (core_rsp_data_west),
-    .c_cfg_index      (core_cfg_index),
-    .c_cfg_data       (core_cfg_data)
+    .c_cfg_index      (core_cfg_index_west),
+    .c_cfg_data       (core_cfg_data_west)
   );
 
   msc_port u_port3 (
@@ -891,8 +900,8 @@ module msc_top (
     .c_bisnp_addr     (core_bisnp_addr[138 +: 46]),
     .c_cfg_valid      (core_cfg_valid[3]),
     .c_rsp_data       (core_rsp_data_west),
-    .c_cfg_index      (core_cfg_index),
-    .c_cfg_data       (core_cfg_data)
+    .c_cfg_index      (core_cfg_index_west),
+    .c_cfg_data       (core_cfg_data_west)
   );
 
   msc_port u_port4 (
@@ -989,8 +998,8 @@ module msc_top (
     .c_bisnp_addr     (core_bisnp_addr[184 +: 46]),
     .c_cfg_valid      (core_cfg_valid[4]),
     .c_rsp_data       (core_rsp_data_east),
-    .c_cfg_index      (core_cfg_index),
-    .c_cfg_data       (core_cfg_data)
+    .c_cfg_index      (core_cfg_index_east),
+    .c_cfg_data       (core_cfg_data_east)
   );
 
   msc_port u_port5 (
@@ -1087,8 +1096,8 @@ module msc_top (
     .c_bisnp_addr     (core_bisnp_addr[230 +: 46]),
     .c_cfg_valid      (core_cfg_valid[5]),
     .c_rsp_data       (core_rsp_data_east),
-    .c_cfg_index      (core_cfg_index),
-    .c_cfg_data       (core_cfg_data)
+    .c_cfg_index      (core_cfg_index_east),
+    .c_cfg_data       (core_cfg_data_east)
   );
 
   msc_port u_port6 (
@@ -1185,8 +1194,8 @@ module msc_top (
     .c_bisnp_addr     (core_bisnp_addr[276 +: 46]),
     .c_cfg_valid      (core_cfg_valid[6]),
     .c_rsp_data       (core_rsp_data_east),
-    .c_cfg_index      (core_cfg_index),
-    .c_cfg_data       (core_cfg_data)
+    .c_cfg_index      (core_cfg_index_east),
+    .c_cfg_data       (core_cfg_data_east)
   );
 
   msc_port u_port7 (
@@ -1283,8 +1292,8 @@ module msc_top (
     .c_bisnp_addr     (core_bisnp_addr[322 +: 46]),
     .c_cfg_valid      (core_cfg_valid[7]),
     .c_rsp_data       (core_rsp_data_east),
-    .c_cfg_index      (core_cfg_index),
-    .c_cfg_data       (core_cfg_data)
+    .c_cfg_index      (core_cfg_index_east),
+    .c_cfg_data       (core_cfg_data_east)
   );
 
   assign scan_out[39:32] = 8'd0;
@@ -1294,9 +1303,12 @@ module msc_top (
   // ==========================================================================
 
   for (genvar p = 0; p < 8; p++) begin : g_column
-    msc_port_column u_column (
+    msc_port_column #(
+      .CFG_HEAD           (p == 0)
+    ) u_column (
       .clk                (cclk_root),
       .rst_n              (rst_core_n),
+      .bank_below         (bank_below),
       .c_req_valid        (part_req_valid[p]),
       .c_req_opcode       (part_req_opcode[p*4 +: 4]),
       .c_req_meta         (part_req_meta[p*2 +: 2]),
@@ -1359,6 +1371,12 @@ module msc_top (
       .col_birsp_conflict (col_birsp_conflict[p]),
       .col_birsp_error    (col_birsp_error[p]),
       .col_birsp_tag      (col_birsp_tag[p*16 +: 16]),
+      .col_req_bank       (col_req_bank[p*4 +: 4]),
+      .col_req_read       (col_req_read[p]),
+      .col_req_lookup     (col_req_lookup[p]),
+      .col_rwd_lookup     (col_rwd_lookup[p]),
+      .col_rwd_bank       (col_rwd_bank[p*4 +: 4]),
+      .col_wb_bank        (col_wb_bank[p*4 +: 4]),
       .col_ndr_free       (col_ndr_free[p*4 +: 4]),
       .col_drs_free       (col_drs_free[p*3 +: 3]),
       .col_bisnp_free     (col_bisnp_free[p*3 +: 3]),
@@ -1403,20 +1421,17 @@ module msc_top (
     .cclk               (cclk_root),
     .rst_n              (rst_core_n),
     .test_mode          (test_mode),
-    .col_req_valid      (col_req_valid),
     .col_req_opcode     (col_req_opcode),
     .col_req_meta       (col_req_meta),
     .col_req_tag        (col_req_tag),
     .col_req_addr       (col_req_addr),
     .col_req_error      (col_req_error),
-    .col_rwd_valid      (col_rwd_valid),
     .col_rwd_opcode     (col_rwd_opcode),
     .col_rwd_meta       (col_rwd_meta),
     .col_rwd_tag        (col_rwd_tag),
     .col_rwd_addr       (col_rwd_addr),
     .col_rwd_error      (col_rwd_error),
     .col_rwd_partial    (col_rwd_partial),
-    .col_wb_valid       (col_wb_valid),
     .col_wb_meta        (col_wb_meta),
     .col_wb_tag         (col_wb_tag),
     .col_wb_addr        (col_wb_addr),
@@ -1427,6 +1442,13 @@ module msc_top (
     .col_birsp_conflict (col_birsp_conflict),
     .col_birsp_error    (col_birsp_error),
     .col_birsp_tag      (col_birsp_tag),
+    .col_req_bank       (col_req_bank),
+    .col_req_read       (col_req_read),
+    .col_req_lookup     (col_req_lookup),
+    .col_rwd_lookup     (col_rwd_lookup),
+    .col_rwd_bank       (col_rwd_bank),
+    .col_wb_bank        (col_wb_bank),
+    .bank_below         (bank_below),
     .col_ndr_free       (col_ndr_free),
     .col_drs_free       (col_drs_free),
     .col_bisnp_free     (col_bisnp_free),
@@ -1456,8 +1478,10 @@ module msc_top (
     .c_bisnp_bitag      (core_bisnp_bitag),
     .c_bisnp_addr       (core_bisnp_addr),
     .c_cfg_valid        (core_cfg_valid),
-    .c_cfg_index        (core_cfg_index),
-    .c_cfg_data         (core_cfg_data),
+    .c_cfg_index_west   (core_cfg_index_west),
+    .c_cfg_data_west    (core_cfg_data_west),
+    .c_cfg_index_east   (core_cfg_index_east),
+    .c_cfg_data_east    (core_cfg_data_east),
     .wb_credit          (wb_credit),
     .wb_valid           (wb_valid),
     .wb_addr            (wb_addr),
