@@ -11,12 +11,13 @@ module msc_feedthrough (
   logic [543:0] stage1;
   logic [543:0] stage2;
 
-  // Pure data pipeline, no reset
+  // The second stage holds the complement. The kit's flops have only an
+  // inverted output, so neither stage then needs an inverter behind it.
   always_ff @(posedge pclk) begin
     stage1 <= ft_in;
-    stage2 <= stage1;
+    stage2 <= ~stage1;
   end
 
-  assign ft_out = stage2;
+  assign ft_out = ~stage2;
 
 endmodule
