@@ -250,3 +250,174 @@ proc scan_stitch {chains buffer_master} {
     incr index
   }
 }
+
+# ----------------------------------------------------------------------------
+# Order by clock leaf
+# ----------------------------------------------------------------------------
+
+proc scan_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc scan_is_repeater {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Follows a chain from its scan input through repeaters. Returns the net
+# that feeds the first SI, the flops in order, and the pin or port that the
+# last QN reaches at the scan output.
+proc scan_trace_chain {in_port out_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_port] getNet]
+  set head ""
+  set flops {}
+  set tail ""
+  while {$tail eq ""} {
+    set next ""
+    set queue [list $net]
+    while {[llength $queue] && $next eq "" && $tail eq ""} {
+      set current [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $out_port} {
+          set tail $bterm
+        }
+      }
+      foreach iterm [scan_net_loads $current] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next $iterm
+          break
+        }
+        if {[scan_is_repeater $inst]} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            set out_net [$output getNet]
+            if {[llength [$out_net getBTerms]] && [[lindex [$out_net getBTerms] 0] getName] eq $out_port} {
+              set tail [$inst findITerm A]
+              break
+            }
+            lappend queue $out_net
+          }
+        }
+      }
+    }
+    if {$tail ne ""} {
+      break
+    }
+    if {$next eq ""} {
+      error "$in_port: chain breaks after [llength $flops] flops"
+    }
+    if {$head eq ""} {
+      set head [$next getNet]
+    }
+    set flop [$next getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+    if {[llength $flops] > 100000} {
+      error "$in_port: chain loops"
+    }
+  }
+  return [list $head $flops $tail]
+}
+
+# Flops that share a leaf net of the clock tree follow each other, so most
+# links share their whole clock path and need no hold delay. Leaf groups are
+# visited in serpentine order of their centres. Falling-edge flops still
+# lead, and the chain still never ends on a synchronizer's first stage.
+proc scan_order_by_leaf {flops strip_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set strip [expr {int($strip_um * $dbu)}]
+  set ordered {}
+  foreach edge {SDFL SDFH} {
+    set groups {}
+    foreach inst $flops {
+      if {[string match $edge* [[$inst getMaster] getName]]} {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+      set x 0.0
+      set y 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+      }
+      set x [expr {$x / [llength $members]}]
+      set y [expr {$y / [llength $members]}]
+      set row [expr {int($y / $strip)}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+    }
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lappend ordered {*}[scan_serpentine [lindex $item 2] $strip_um]
+    }
+  }
+  set last [expr {[llength $ordered] - 1}]
+  for {set i $last} {$i > 0} {incr i -1} {
+    if {![string match *stage1* [[lindex $ordered $i] getName]]} {
+      break
+    }
+  }
+  if {$i != $last} {
+    set tail [lindex $ordered $i]
+    set ordered [lreplace $ordered $i $i]
+    lappend ordered $tail
+  }
+  return $ordered
+}
+
+# Repeaters that drive nothing once the links have moved are removed.
+proc scan_remove_idle_repeaters {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![scan_is_repeater $inst]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [scan_net_loads $net]] || [llength [$net getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+proc scan_restitch_by_leaf {chain_count strip_um} {
+  set block [ord::get_db_block]
+  for {set k 0} {$k < $chain_count} {incr k} {
+    lassign [scan_trace_chain "scan_in\[$k\]" "scan_out\[$k\]"] head flops tail
+    set previous $head
+    foreach inst [scan_order_by_leaf $flops $strip_um] {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    set leaves {}
+    foreach inst $flops {
+      dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
+    }
+    puts [format "scan chain %d: %5d flops on %4d clock leaves" $k [llength $flops] [dict size $leaves]]
+  }
+  puts "scan repeaters removed: [scan_remove_idle_repeaters]"
+}

@@ -4,10 +4,52 @@
 
 import pya
 
-boxes_path = boxes  # noqa: F821 (klayout -rd boxes=FILE)
 image_path = image  # noqa: F821 (klayout -rd image=FILE)
 width_px = 1000
 dbu = 0.001
+
+# ----------------------------------------------------------------------------
+# Routed partition from its GDS
+# ----------------------------------------------------------------------------
+
+# With -rd gds=FILE the routed layout is drawn, metal by metal, M6 on top.
+# Only the top cell's shapes are drawn, so the cells' own M1 stays out.
+metals = [
+    (235, 0xc0c0c0),
+    (20, 0x3f7fd0),
+    (30, 0x3fb35a),
+    (40, 0xd9a441),
+    (50, 0xc050c0),
+    (60, 0xe0303a),
+]
+
+if "gds" in globals():
+    routed = pya.LayoutView()
+    routed.set_config("background-color", "#000000")
+    routed.set_config("grid-visible", "false")
+    routed.set_config("text-visible", "false")
+    routed.load_layout(gds, False)  # noqa: F821 (klayout -rd gds=FILE)
+    routed.max_hier_levels = 1
+    routed.set_config("cell-box-visible", "false")
+    routed.clear_layers()
+    for number, color in reversed(metals):
+        properties = pya.LayerPropertiesNode()
+        properties.source = f"{number}/0"
+        properties.fill_color = color
+        properties.frame_color = color
+        properties.dither_pattern = 1 if number == 235 else 2
+        properties.width = 0
+        routed.insert_layer(routed.end_layers(), properties)
+    routed.zoom_fit()
+    outline = routed.active_cellview().cell.dbbox()
+    routed.save_image(image_path, width_px, int(width_px * outline.height() / outline.width()))
+    raise SystemExit(0)
+
+# ----------------------------------------------------------------------------
+# Placed partition from its cell boxes
+# ----------------------------------------------------------------------------
+
+boxes_path = boxes  # noqa: F821 (klayout -rd boxes=FILE)
 
 # Kind, colour and drawing order: later kinds lie on top
 kinds = [

@@ -46,6 +46,50 @@ $(PORT_BUILD)/4_place.odb: $(PORT_BUILD)/3_pdn.odb flow/msc_port/place.tcl $(POR
 	  || { tail -20 $(PORT_LOGS)/4_place.log; exit 1; }
 	@grep -E '^(scan chain|stage|worst slack|tns|Design area|cells)' $(PORT_LOGS)/4_place.log
 
+# Clock trees, then repair in shift, in the functional mode and in shift
+# again, each mode in a session of its own at SS and FF
+PORT_REPAIR = flow/msc_port/repair.tcl flow/msc_port/hold_report.tcl $(PORT_SDC) $(PORT_COMMON)
+
+$(PORT_BUILD)/5_1_cts.odb: $(PORT_BUILD)/4_place.odb flow/msc_port/cts.tcl $(PORT_SDC) $(PORT_COMMON) | $(KIT_LIBS)
+	$(OPENROAD_RUN) flow/msc_port/cts.tcl > $(PORT_LOGS)/5_1_cts.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/5_1_cts.log; exit 1; }
+	@grep -E '^(scan chain|stage cts|worst slack)' $(PORT_LOGS)/5_1_cts.log
+
+$(PORT_BUILD)/5_2_shift.odb: $(PORT_BUILD)/5_1_cts.odb $(PORT_REPAIR) | $(KIT_LIBS)
+	MODE=shift STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD_RUN) flow/msc_port/repair.tcl > $(PORT_LOGS)/5_2_shift.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/5_2_shift.log; exit 1; }
+	@grep -E '^(shift|scan chains|hold buffers|stage repair|worst slack|cells)' $(PORT_LOGS)/5_2_shift.log
+
+$(PORT_BUILD)/5_3_func.odb: $(PORT_BUILD)/5_2_shift.odb $(PORT_REPAIR) | $(KIT_LIBS)
+	MODE=func STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD_RUN) flow/msc_port/repair.tcl > $(PORT_LOGS)/5_3_func.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/5_3_func.log; exit 1; }
+	@grep -E '^(scan chains|hold buffers|stage repair|worst slack|cells)' $(PORT_LOGS)/5_3_func.log
+
+$(PORT_BUILD)/5_cts.odb: $(PORT_BUILD)/5_3_func.odb $(PORT_REPAIR) | $(KIT_LIBS)
+	MODE=shift STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD_RUN) flow/msc_port/repair.tcl > $(PORT_LOGS)/5_4_shift.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/5_4_shift.log; exit 1; }
+	@grep -E '^(shift|scan chains|hold buffers|stage repair|worst slack|cells)' $(PORT_LOGS)/5_4_shift.log
+
+$(PORT_BUILD)/6_route.odb: $(PORT_BUILD)/5_cts.odb flow/msc_port/route.tcl $(PORT_SDC) $(PORT_COMMON) | $(KIT_LIBS)
+	@mkdir -p $(PORT_BUILD)/reports
+	$(OPENROAD_RUN) flow/msc_port/route.tcl > $(PORT_LOGS)/6_route.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/6_route.log; exit 1; }
+	@grep -E '^(stage|worst slack|tns)|Total number of violations|Overflow|overflow' $(PORT_LOGS)/6_route.log | tail -12
+
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/6_route.odb flow/msc_port/final.tcl flow/msc_port/hold_report.tcl $(PORT_COMMON)
+	$(OPENROAD_RUN) flow/msc_port/final.tcl > $(PORT_LOGS)/6_final.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/6_final.log; exit 1; }
+	@grep -E '^(stage|cells)' $(PORT_LOGS)/6_final.log
+
+$(PORT_BUILD)/6_final.def: $(PORT_BUILD)/6_final.odb
+
+# The platform's layer map and cell layouts are read where they are installed.
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def flow/msc_port/gds.py
+	klayout -zz -rd in_def=$< -rd out_gds=$(PORT_BUILD)/6_final.tmp.gds -rd design_name=msc_port -r flow/msc_port/gds.py \
+	  > $(PORT_LOGS)/6_gds.log 2>&1 || { tail -20 $(PORT_LOGS)/6_gds.log; exit 1; }
+	@mv $(PORT_BUILD)/6_final.tmp.gds $@
+	@grep -E '^gds' $(PORT_LOGS)/6_gds.log
+
 # CI runs several targets at once that share the placed database. Each takes
 # the build lock and then lets a sub-make decide what is out of date, so a
 # stage is built once.
@@ -59,6 +103,12 @@ port-pdn:
 	$(PORT_LOCKED) $(PORT_BUILD)/3_pdn.odb
 port-place:
 	$(PORT_LOCKED) $(PORT_BUILD)/4_place.odb
+port-cts:
+	$(PORT_LOCKED) $(PORT_BUILD)/5_cts.odb
+port-route:
+	$(PORT_LOCKED) $(PORT_BUILD)/6_route.odb
+port-final:
+	$(PORT_LOCKED) $(PORT_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Placed timing at SS, both modes
@@ -72,7 +122,42 @@ port-timing: port-place | $(KIT_LIBS_SS)
 	@grep -hE '^(clock|mode)' $(PORT_LOGS)/5_timing_func.log $(PORT_LOGS)/5_timing_shift.log
 
 # ----------------------------------------------------------------------------
-# Picture of the placed partition
+# Timing of a later stage, both modes at SS and FF
+# ----------------------------------------------------------------------------
+
+# make port-report PORT_STAGE=6_final (or 5_cts, 6_route); routed stages are
+# extracted with the platform's rules.
+PORT_STAGE ?= 6_final
+
+port-report: | $(KIT_LIBS)
+	@for mode in func shift; do for corner in SS FF; do \
+	  log=$(PORT_LOGS)/report_$(PORT_STAGE)_$${mode}_$${corner}.log; \
+	  STAGE=$(PORT_STAGE) MODE=$$mode CORNER=$$corner $(OPENROAD_RUN) flow/msc_port/report_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep -hE '^(clock|mode)' $$log; \
+	done; done
+
+# ----------------------------------------------------------------------------
+# Timing views for the top and sign-off
+# ----------------------------------------------------------------------------
+
+# The top's own rules write the views, one corner a session, here from the
+# final database and the constraints without port drivers.
+PORT_VIEWS := $(PORT_BUILD)/views
+
+port-views: port-final
+	$(MAKE) --no-print-directory top-abstract TOP_ABSTRACT=$(PORT_VIEWS) TOP_LOGS=$(PORT_LOGS) \
+	  PORT_VIEW_DB=$(PORT_BUILD)/6_final.odb PORT_VIEW_SDC=sdc/msc_port_view.sdc
+	@ls -l $(PORT_VIEWS)/msc_port.lef $(PORT_VIEWS)/*/msc_port.lib
+
+PORT_SIGNOFF_OUT ?= build/port_signoff/full
+
+port-signoff: port-final
+	$(SIGNOFF) run signoff/msc_port.toml --out $(PORT_SIGNOFF_OUT) > $(PORT_LOGS)/signoff.log 2>&1; \
+	  status=$$?; tail -5 $(PORT_LOGS)/signoff.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures of the placed and the routed partition
 # ----------------------------------------------------------------------------
 
 PORT_PICTURE := runs/msc_port_place.png
@@ -82,6 +167,12 @@ port-picture: port-place
 	  || { tail -20 $(PORT_LOGS)/picture.log; exit 1; }
 	klayout -zz -rd boxes=$(PORT_BUILD)/picture/boxes.txt -rd image=$(PORT_PICTURE) -r flow/msc_port/picture.py
 	@ls -l $(PORT_PICTURE)
+
+PORT_ROUTE_PICTURE := runs/msc_port_route.png
+
+port-route-picture: port-final
+	klayout -zz -rd gds=$(PORT_BUILD)/6_final.gds -rd image=$(PORT_ROUTE_PICTURE) -r flow/msc_port/picture.py
+	@ls -l $(PORT_ROUTE_PICTURE)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -137,5 +228,5 @@ check-floorplan-bad: port-place | $(KIT_LIBS_SS)
 ci-port: port-place
 	@$(MAKE) --no-print-directory -j2 port-ci-checks port-ci-checks-bad port-early check-floorplan
 
-.PHONY: port-synth port-floorplan port-pdn port-place port-timing port-picture port-ci-checks port-ci-checks-bad port-early \
+.PHONY: port-synth port-floorplan port-pdn port-place port-cts port-route port-final port-report port-views port-signoff port-route-picture port-timing port-picture port-ci-checks port-ci-checks-bad port-early \
         check-floorplan check-floorplan-bad ci-port

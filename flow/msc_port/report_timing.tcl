@@ -5,17 +5,45 @@
 source flow/common/kit.tcl
 source flow/msc_port/settings.tcl
 
-set mode $::env(MODE)
+set mode   $::env(MODE)
+set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set sdc [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
 set reports $build/reports
 file mkdir $reports
+set suffix [expr {$stage eq "4_place" ? $mode : "${stage}_${mode}_$corner"}]
 
 kit_read_lefs
-kit_read_libs SS
-read_db $build/4_place.odb
+kit_read_libs $corner
+read_db $build/$stage.odb
+
+# After the trees, clocks are propagated. A routed database is extracted
+# with the platform's rules, anything earlier is estimated from placement.
+set block [ord::get_db_block]
+set ::clock_tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
 read_sdc $sdc
 kit_set_rc
-estimate_parasitics -placement
+set parasitics placement
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set parasitics extracted
+    break
+  }
+}
+if {$parasitics eq "extracted"} {
+  define_process_corner -ext_model_index 0 $kit_platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef $reports/$suffix.spef
+  read_spef $reports/$suffix.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Slack by capturing clock
@@ -34,7 +62,8 @@ proc path_depth {path} {
   return [expr {max($depth - 1, 0)}]
 }
 
-puts "mode $mode: SS, placement parasitics, ideal clocks, 5% OCV"
+puts [format "mode %s: %s, %s, %s parasitics, %s clocks, 5%% OCV" $mode $stage $corner $parasitics \
+  [expr {$::clock_tree_built ? "propagated" : "ideal"}]]
 set ranked {}
 foreach clock [get_clocks *] {
   set name [get_name $clock]
@@ -94,16 +123,16 @@ if {[llength $gate_pins]} {
 # Worst paths
 # ----------------------------------------------------------------------------
 
-set handle [open $reports/timing_$mode.txt w]
+set handle [open $reports/timing_$suffix.txt w]
 dict for {name lines} $ranked {
   puts $handle [join $lines \n]
 }
 close $handle
-puts "worst paths by clock in $reports/timing_$mode.txt"
+puts "worst paths by clock in $reports/timing_$suffix.txt"
 
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
-  > $reports/paths_$mode.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$mode.txt
+  > $reports/paths_$suffix.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$suffix.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -55,8 +55,37 @@ set scan_strip_um      4.0
 set vt_recovery_margin_ps 80
 
 # ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer    BUFx12_ASAP7_75t_L
+set clock_layers       M4-M6
+set repair_corners     {SS FF}
+set setup_margin_ps    20
+# Hold inside a block read 4 to 6 ps worse in flat timing than alone, and
+# the routed parasitics differ from the placement estimate.
+set hold_margin_ps     8
+# Delay on the tclk branch into a clock multiplexer, built from plain
+# buffers so that the HB cells stay free for hold repair
+set shift_delay_cell   BUFx2_ASAP7_75t_L
+set shift_window_ps    80
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set min_routing_layer  M2
 set max_routing_layer  M6
+# Share of each layer's tracks held back from global routing, so that
+# detailed routing finds room beside the pins
+set route_adjustment   0.25
+set route_end_iteration 64
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing
+# to the wires above them.
+set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -35,7 +35,20 @@ foreach line [split $text "\n"] {
     lappend lines $line
   }
 }
-set ::clock_tree_built [expr {[info exists ::env(PORT_CTS)] && $::env(PORT_CTS)}]
+# A database with the partition's trees (clkbuf_* buffers) is timed with
+# propagated clocks. PORT_CTS=0 or 1 overrides the guess.
+set block [ord::get_db_block]
+if {[info exists ::env(PORT_CTS)]} {
+  set ::clock_tree_built [expr {$::env(PORT_CTS) ? 1 : 0}]
+} else {
+  set ::clock_tree_built 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      set ::clock_tree_built 1
+      break
+    }
+  }
+}
 eval [join $lines "\n"]
 
 # ----------------------------------------------------------------------------
@@ -47,7 +60,6 @@ eval [join $lines "\n"]
 # path. In this session only, the sinks are moved onto the clock port and
 # the clock wires get no resistance, so the view's clocks are ideal like
 # the top's until the partition has a tree.
-set block [ord::get_db_block]
 if {!$::clock_tree_built} {
   set moved 0
   foreach clock [all_clocks] {
@@ -76,15 +88,32 @@ if {!$::clock_tree_built} {
   puts "abstract: $moved clock sinks moved onto their ports"
 }
 
-# A floorplan has no wires to estimate, a placed partition has.
+# A floorplan has no wires to estimate, a placed partition has, and a
+# routed one is extracted with the platform's rules.
 kit_set_rc
 if {!$::clock_tree_built} {
   set_wire_rc -clock -resistance 0 -capacitance 0
 }
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-    estimate_parasitics -placement
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
     break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 $kit_platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  file mkdir $out_dir/$corner
+  write_spef $out_dir/$corner/msc_port.spef
+  read_spef $out_dir/$corner/msc_port.spef
+  puts "abstract: parasitics extracted from the routed partition"
+} else {
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      estimate_parasitics -placement
+      break
+    }
   }
 }
 
