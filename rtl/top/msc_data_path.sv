@@ -17,8 +17,12 @@ module msc_data_path (
   input  logic             p5_use_line,
   input  logic [2:0]       p5_part,
   input  logic [31:0]      p5_value,
-  input  logic [8*512-1:0] col_line_data,
-  input  logic [8*64-1:0]  col_line_mask,
+  input  logic             line_west_valid,
+  input  logic [511:0]     line_west_data,
+  input  logic [63:0]      line_west_mask,
+  input  logic             line_east_valid,
+  input  logic [511:0]     line_east_data,
+  input  logic [63:0]      line_east_mask,
   input  logic [511:0]     fill_rd_data,
 
   // P6 write through the 6.5 register
@@ -66,20 +70,30 @@ module msc_data_path (
     );
   end
 
-  // Write line from the pulled partition
+  // Write line of each side, captured from the end of its column chain
+  logic [511:0] west_data;
+  logic [63:0]  west_mask;
+  logic [511:0] east_data;
+  logic [63:0]  east_mask;
+
+  always_ff @(posedge clk) begin
+    if (line_west_valid) begin
+      west_data <= line_west_data;
+      west_mask <= line_west_mask;
+    end
+    if (line_east_valid) begin
+      east_data <= line_east_data;
+      east_mask <= line_east_mask;
+    end
+  end
+
+  // Bytes outside the mask are taken from the base line, so the data needs
+  // no gating
   logic [511:0] line_data;
   logic [63:0]  line_mask;
 
-  always_comb begin
-    line_data = '0;
-    line_mask = '0;
-    for (int p = 0; p < 8; p++) begin
-      if (p5_use_line && p5_part == 3'(p)) begin
-        line_data = line_data | col_line_data[512*p +: 512];
-        line_mask = line_mask | col_line_mask[64*p +: 64];
-      end
-    end
-  end
+  assign line_data = p5_part[2] ? east_data : west_data;
+  assign line_mask = p5_use_line ? (p5_part[2] ? east_mask : west_mask) : 64'd0;
 
   // Base line and byte merge
   logic [511:0] base;

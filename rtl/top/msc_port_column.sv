@@ -94,8 +94,14 @@ module msc_port_column
   output logic         col_head_rst,
   output logic         col_stat_timeout,
   output logic         col_stat_unmatched,
-  output logic [511:0] col_line_data,
-  output logic [63:0]  col_line_mask,
+
+  // Write line chain of the side, one column after the other
+  input  logic         line_valid_in,
+  input  logic [511:0] line_data_in,
+  input  logic [63:0]  line_mask_in,
+  output logic         line_valid_out,
+  output logic [511:0] line_data_out,
+  output logic [63:0]  line_mask_out,
 
   // Grants and outcomes from the core
   input  logic         grant_valid,
@@ -421,6 +427,7 @@ module msc_port_column
   // ==========================================================================
 
   // Pull at 1.5, partition registers it at 2 and its line at 3, captured at 4
+  // at the end of the side's chain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pull_seen    <= 1'b0;
@@ -431,11 +438,11 @@ module msc_port_column
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_arrives) begin
-      col_line_data <= c_rwd_data;
-      col_line_mask <= c_rwd_mask;
-    end
-  end
+  // The line is registered once for the whole side, at the end of the
+  // chain. Write grants are at least two cycles apart, so a line is held
+  // from its arrival until its P5 cycle has used it.
+  assign line_valid_out = line_valid_in | line_arrives;
+  assign line_data_out  = line_data_in | (line_arrives ? c_rwd_data : 512'd0);
+  assign line_mask_out  = line_mask_in | (line_arrives ? c_rwd_mask : 64'd0);
 
 endmodule

@@ -497,8 +497,9 @@ module msc_top (
   logic [7:0]         col_head_rst;
   logic [7:0]         col_stat_timeout;
   logic [7:0]         col_stat_unmatched;
-  logic [8*512-1:0]   col_line_data;
-  logic [8*64-1:0]    col_line_mask;
+  logic [7:0]         chain_valid;
+  logic [8*512-1:0]   chain_data;
+  logic [8*64-1:0]    chain_mask;
   logic [7:0]         grant_valid;
   logic [8*2-1:0]     grant_stream;
   logic [7:0]         grant_ndr;
@@ -1383,8 +1384,12 @@ module msc_top (
       .col_head_rst       (col_head_rst[p]),
       .col_stat_timeout   (col_stat_timeout[p]),
       .col_stat_unmatched (col_stat_unmatched[p]),
-      .col_line_data      (col_line_data[p*512 +: 512]),
-      .col_line_mask      (col_line_mask[p*64 +: 64]),
+      .line_valid_in      ((p % 4 == 0) ? 1'b0 : chain_valid[(p + 7) % 8]),
+      .line_data_in       ((p % 4 == 0) ? 512'd0 : chain_data[((p + 7) % 8)*512 +: 512]),
+      .line_mask_in       ((p % 4 == 0) ? 64'd0 : chain_mask[((p + 7) % 8)*64 +: 64]),
+      .line_valid_out     (chain_valid[p]),
+      .line_data_out      (chain_data[p*512 +: 512]),
+      .line_mask_out      (chain_mask[p*64 +: 64]),
       .grant_valid        (grant_valid[p]),
       .grant_stream       (grant_stream[p*2 +: 2]),
       .grant_ndr          (grant_ndr[p]),
@@ -1455,8 +1460,12 @@ module msc_top (
     .col_head_rst       (col_head_rst),
     .col_stat_timeout   (col_stat_timeout),
     .col_stat_unmatched (col_stat_unmatched),
-    .col_line_data      (col_line_data),
-    .col_line_mask      (col_line_mask),
+    .line_west_valid    (chain_valid[3]),
+    .line_west_data     (chain_data[3*512 +: 512]),
+    .line_west_mask     (chain_mask[3*64 +: 64]),
+    .line_east_valid    (chain_valid[7]),
+    .line_east_data     (chain_data[7*512 +: 512]),
+    .line_east_mask     (chain_mask[7*64 +: 64]),
     .grant_valid        (grant_valid),
     .grant_stream       (grant_stream),
     .grant_ndr          (grant_ndr),
