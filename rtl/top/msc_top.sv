@@ -1304,6 +1304,21 @@ module msc_top (
   // ==========================================================================
 
   for (genvar p = 0; p < 8; p++) begin : g_column
+    logic         chain_valid_in;
+    logic [511:0] chain_data_in;
+    logic [63:0]  chain_mask_in;
+
+    // Partitions 0 and 4 start the chains of their sides
+    if (p % 4 == 0) begin : g_first
+      assign chain_valid_in = 1'b0;
+      assign chain_data_in  = '0;
+      assign chain_mask_in  = '0;
+    end else begin : g_next
+      assign chain_valid_in = chain_valid[p - 1];
+      assign chain_data_in  = chain_data[(p - 1)*512 +: 512];
+      assign chain_mask_in  = chain_mask[(p - 1)*64 +: 64];
+    end
+
     msc_port_column #(
       .CFG_HEAD           (p == 0)
     ) u_column (
@@ -1384,9 +1399,9 @@ module msc_top (
       .col_head_rst       (col_head_rst[p]),
       .col_stat_timeout   (col_stat_timeout[p]),
       .col_stat_unmatched (col_stat_unmatched[p]),
-      .line_valid_in      ((p % 4 == 0) ? 1'b0 : chain_valid[(p + 7) % 8]),
-      .line_data_in       ((p % 4 == 0) ? 512'd0 : chain_data[((p + 7) % 8)*512 +: 512]),
-      .line_mask_in       ((p % 4 == 0) ? 64'd0 : chain_mask[((p + 7) % 8)*64 +: 64]),
+      .line_valid_in      (chain_valid_in),
+      .line_data_in       (chain_data_in),
+      .line_mask_in       (chain_mask_in),
       .line_valid_out     (chain_valid[p]),
       .line_data_out      (chain_data[p*512 +: 512]),
       .line_mask_out      (chain_mask[p*64 +: 64]),
