@@ -108,7 +108,7 @@ module msc_arbiter (
   // ---------------------------------------------------------------------------
 
   logic [32:0] grant_q;
-  logic [32:0] grant_set_q;
+  logic [32:0] grant_tag_q;
   logic        valid_q;
   logic [3:0]  busy1_q;
   logic [3:0]  busy2_q;
@@ -425,27 +425,41 @@ module msc_arbiter (
   // Grant effects counted for the next cycle
   logic next_push;
 
-  // Formed for each bank beside the pick, so that they are ready with it
+  // Formed for each bank beside the pick, so that they are ready with it.
+  // The tag read of the grant is one of them, registered for the half-cycle
+  // path to the 1.5 register.
+  logic        next_lookup;
   logic [32:0] push_mask;
+  logic [32:0] lookup_mask;
   logic [3:0]  bank_push;
+  logic [3:0]  bank_lookup;
 
   always_comb begin
-    push_mask = '0;
+    push_mask   = '0;
+    lookup_mask = '0;
     for (int p = 0; p < 8; p++) begin
-      push_mask[4*p + 1] = 1'b1;
-      push_mask[4*p + 2] = 1'b1;
+      push_mask[4*p + 1]   = 1'b1;
+      push_mask[4*p + 2]   = 1'b1;
+      lookup_mask[4*p]     = col_req_lookup[p];
+      lookup_mask[4*p + 1] = col_rwd_lookup[p];
+      lookup_mask[4*p + 2] = 1'b1;
+      lookup_mask[4*p + 3] = !col_birsp_conflict[p];
     end
-    push_mask[32] = cand_alloc;
+    push_mask[32]   = cand_alloc;
+    lookup_mask[32] = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      bank_push[b] = (bank_grant[b] & push_mask) != 33'd0;
+      bank_push[b]   = (bank_grant[b] & push_mask) != 33'd0;
+      bank_lookup[b] = (bank_grant[b] & lookup_mask) != 33'd0;
     end
-    next_push = (bank_pick & bank_push) != 4'd0;
+    next_push   = (bank_pick & bank_push) != 4'd0;
+    next_lookup = (bank_pick & bank_lookup) != 4'd0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q     <= '0;
-      valid_q  <= 1'b0;
+      grant_q   <= '0;
+      valid_q   <= 1'b0;
+      p1_lookup <= 1'b0;
       for (int b = 0; b < 4; b++) begin
         above[b] <= '0;
       end
@@ -460,8 +474,9 @@ module msc_arbiter (
       kept_ok  <= 1'b1;
       taken_ok <= 1'b1;
     end else begin
-      grant_q     <= grant;
-      valid_q <= any;
+      grant_q   <= grant;
+      valid_q   <= any;
+      p1_lookup <= next_lookup;
       for (int b = 0; b < 4; b++) begin
         if (bank_pick[b]) begin
           above[b] <= above_next[b];
@@ -483,7 +498,7 @@ module msc_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    grant_set_q  <= grant;
+    grant_tag_q  <= grant;
     kind_q       <= cand_kind;
     cand_set_q   <= cand_set;
     cand_entry_q <= cand_entry;
@@ -642,32 +657,32 @@ module msc_arbiter (
     end
   end
 
-  // Tag set of the grant for the 1.5 register. Each stream's set is formed
-  // beside the grant, a BIRsp's from its entry a cycle ahead, so that the
-  // grant selects only once on this half-cycle path. The grant has a copy of
-  // its own here, which drives nothing else.
-  always_comb begin
-    p1_set = grant_set_q[32] ? cand_set_q : 6'd0;
+  // Set of each stream, a cycle behind its P0 register. The header does not
+  // change from the grant cycle to the end of P1, so in P1 these copies hold
+  // the granted header's set without reaching back to the columns or through
+  // the slice-select mux.
+  logic [5:0] req_set_q [8];
+  logic [5:0] rwd_set_q [8];
+  logic [5:0] wb_set_q [8];
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      logic [5:0] req_set;
-      logic [5:0] rwd_set;
-      logic [5:0] wb_set;
       for (int i = 2; i < 8; i++) begin
-        req_set[i - 2] = slice_below[i] ? col_req_addr[46*p + i] : col_req_addr[46*p + i + 3];
-        rwd_set[i - 2] = slice_below[i] ? col_rwd_addr[46*p + i] : col_rwd_addr[46*p + i + 3];
-        wb_set[i - 2]  = slice_below[i] ? col_wb_addr[46*p + i] : col_wb_addr[46*p + i + 3];
+        req_set_q[p][i - 2] <= slice_below[i] ? col_req_addr[46*p + i] : col_req_addr[46*p + i + 3];
+        rwd_set_q[p][i - 2] <= slice_below[i] ? col_rwd_addr[46*p + i] : col_rwd_addr[46*p + i + 3];
+        wb_set_q[p][i - 2]  <= slice_below[i] ? col_wb_addr[46*p + i] : col_wb_addr[46*p + i + 3];
       end
-      p1_set = p1_set | (grant_set_q[4*p] ? req_set : 6'd0) | (grant_set_q[4*p + 1] ? rwd_set : 6'd0)
-                      | (grant_set_q[4*p + 2] ? wb_set : 6'd0) | (grant_set_q[4*p + 3] ? birsp_set_q[p] : 6'd0);
     end
   end
 
-  // Tag read of the grant, ahead of the selected header for the 1.5 register
+  // Set of the grant for the 1.5 register. The grant has a copy of its own
+  // here, which drives nothing else, so this half-cycle path starts from
+  // lightly loaded flops and selects only once.
   always_comb begin
-    p1_lookup = grant_q[32];
+    p1_set = grant_tag_q[32] ? cand_set_q : 6'd0;
     for (int p = 0; p < 8; p++) begin
-      p1_lookup = p1_lookup | (grant_q[4*p] && col_req_lookup[p]) | (grant_q[4*p + 1] && col_rwd_lookup[p])
-                            | grant_q[4*p + 2] | (grant_q[4*p + 3] && !col_birsp_conflict[p]);
+      p1_set = p1_set | (grant_tag_q[4*p] ? req_set_q[p] : 6'd0) | (grant_tag_q[4*p + 1] ? rwd_set_q[p] : 6'd0)
+                      | (grant_tag_q[4*p + 2] ? wb_set_q[p] : 6'd0) | (grant_tag_q[4*p + 3] ? birsp_set_q[p] : 6'd0);
     end
   end
 

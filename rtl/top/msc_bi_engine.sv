@@ -140,7 +140,10 @@ module msc_bi_engine (
     end
   end
 
-  // One header register for each side, west for partitions 0-3
+  // One header register for each side, west for partitions 0-3. The east
+  // copy is zero while no snoop goes east, so that synthesis keeps the two
+  // and each can stand beside its port column.
+  logic        east_any;
   logic [2:0]  west_opcode;
   logic [4:0]  west_bitag;
   logic [45:0] west_addr;
@@ -148,13 +151,15 @@ module msc_bi_engine (
   logic [4:0]  east_bitag;
   logic [45:0] east_addr;
 
+  assign east_any = snoop_heads[7:4] != 4'd0;
+
   always_ff @(negedge clk) begin
     west_opcode <= snoop_opcode;
     west_bitag  <= snoop_bitag;
     west_addr   <= snoop_addr;
-    east_opcode <= snoop_opcode;
-    east_bitag  <= snoop_bitag;
-    east_addr   <= snoop_addr;
+    east_opcode <= east_any ? snoop_opcode : 3'd0;
+    east_bitag  <= east_any ? snoop_bitag : 5'd0;
+    east_addr   <= east_any ? snoop_addr : 46'd0;
   end
 
   always_comb begin

@@ -13,6 +13,11 @@ module msc_cfg_unit (
   input  logic [7:0]    read_index,
   output logic [31:0]   read_value,
 
+  // The same write in P3, for the port register bus
+  input  logic          bus_write,
+  input  logic [7:0]    bus_index,
+  input  logic [31:0]   bus_data,
+
   // Events
   input  logic [2:0]    ecc_corrected,
   input  logic [2:0]    ecc_failed,
@@ -162,47 +167,73 @@ module msc_cfg_unit (
     endcase
   end
 
-  // Port register bus
+  // Port register bus. It is decoded from the write in P3 and registered at
+  // edge 4, so the half cycle before its falling-edge launch at 4.5 holds no
+  // logic.
   logic [7:0]  bus_valid;
-  logic [2:0]  bus_index;
-  logic [31:0] bus_data;
+  logic [2:0]  bus_field;
+  logic [31:0] bus_value;
+  logic [2:0]  bus_head;
+
+  assign bus_head = bus_index[2:0];
 
   always_comb begin
     bus_valid = '0;
-    bus_index = write_index[5:3];
-    bus_data  = write_data;
-    if (write_valid && write_index < 8'h28) begin
-      bus_valid[head] = 1'b1;
-      if (write_index[5:3] == 3'd2 || write_index[5:3] == 3'd4) begin
-        bus_data = {18'd0, write_data[13:0]};
+    bus_field = bus_index[5:3];
+    bus_value = bus_data;
+    if (bus_write && bus_index < 8'h28) begin
+      bus_valid[bus_head] = 1'b1;
+      if (bus_index[5:3] == 3'd2 || bus_index[5:3] == 3'd4) begin
+        bus_value = {18'd0, bus_data[13:0]};
       end
-      if (write_index[5:3] == 3'd0) begin
-        bus_data = {31'd0, write_data[0]};
+      if (bus_index[5:3] == 3'd0) begin
+        bus_value = {31'd0, bus_data[0]};
       end
     end
-    if (write_valid && write_index == 8'h29) begin
+    if (bus_write && bus_index == 8'h29) begin
       bus_valid = '1;
-      bus_index = 3'd5;
-      bus_data  = {8'd0, write_data[23:0]};
-    end
-  end
-
-  always_ff @(negedge clk) begin
-    if (!rst_n) begin
-      c_cfg_valid <= '0;
-    end else begin
-      c_cfg_valid <= bus_valid;
+      bus_field = 3'd5;
+      bus_value = {8'd0, bus_data[23:0]};
     end
   end
 
   // One copy of the bus for each side, so that each can stand beside its
   // port column. The east copy is zero while the write is not for its side,
   // so that synthesis keeps the two.
+  logic [7:0]  bus_valid_q;
+  logic [2:0]  west_index;
+  logic [31:0] west_data;
+  logic [2:0]  east_index;
+  logic [31:0] east_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_valid_q <= '0;
+    end else begin
+      bus_valid_q <= bus_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_index <= bus_field;
+    west_data  <= bus_value;
+    east_index <= (bus_valid[7:4] != 4'd0) ? bus_field : 3'd0;
+    east_data  <= (bus_valid[7:4] != 4'd0) ? bus_value : 32'd0;
+  end
+
   always_ff @(negedge clk) begin
-    c_cfg_index_west <= bus_index;
-    c_cfg_data_west  <= bus_data;
-    c_cfg_index_east <= (bus_valid[7:4] != 4'd0) ? bus_index : 3'd0;
-    c_cfg_data_east  <= (bus_valid[7:4] != 4'd0) ? bus_data : 32'd0;
+    if (!rst_n) begin
+      c_cfg_valid <= '0;
+    end else begin
+      c_cfg_valid <= bus_valid_q;
+    end
+  end
+
+  always_ff @(negedge clk) begin
+    c_cfg_index_west <= west_index;
+    c_cfg_data_west  <= west_data;
+    c_cfg_index_east <= east_index;
+    c_cfg_data_east  <= east_data;
   end
 
 endmodule

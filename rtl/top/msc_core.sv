@@ -165,6 +165,9 @@ module msc_core (
   logic        cfg_write;
   logic [7:0]  cfg_index;
   logic [31:0] cfg_data;
+  logic        cfg_bus_write;
+  logic [7:0]  cfg_bus_index;
+  logic [31:0] cfg_bus_data;
   logic [31:0] cfg_value;
 
   assign bank_below = slice_below[1:0];
@@ -175,6 +178,9 @@ module msc_core (
     .write_valid    (cfg_write),
     .write_index    (cfg_index),
     .write_data     (cfg_data),
+    .bus_write      (cfg_bus_write),
+    .bus_index      (cfg_bus_index),
+    .bus_data       (cfg_bus_data),
     .read_index     (cfg_index),
     .read_value     (cfg_value),
     .ecc_corrected  (ecc_corrected),
@@ -215,11 +221,10 @@ module msc_core (
 
   logic [3:0]   reserve_way;
   logic [25:0]  peek_item;
-  logic [1:0]   peek_count;
+  logic         peek_empty;
+  logic         peek_last;
   logic         peek_fill_error;
-  logic         peek_valid;
-  logic         peek_gen;
-  logic [7:0]   peek_out;
+  logic         peek_waiting;
   logic         look_hit;
   logic         look_fill_requested;
   logic         look_full;
@@ -427,7 +432,10 @@ module msc_core (
   logic [2:0]  p2_source;
   logic [3:0]  p2_class;
   logic [2:0]  p2_part;
+  logic [7:0]  p2_part_one;
   logic [3:0]  p2_entry;
+  logic [15:0] p2_entry_one;
+  logic        p2_queued;
   logic [3:0]  p2_opcode;
   logic [1:0]  p2_meta;
   logic [15:0] p2_tag;
@@ -455,7 +463,10 @@ module msc_core (
     p2_source      <= p1_source;
     p2_class       <= p1_class;
     p2_part        <= p1_part;
+    p2_part_one    <= 8'd1 << p1_part;
     p2_entry       <= p1_entry;
+    p2_entry_one   <= 16'd1 << p1_entry;
+    p2_queued      <= p1_source == SRC_INT && (p1_class == C_REPLAY || p1_class == C_FILL);
     p2_opcode      <= p1_opcode;
     p2_meta        <= p1_meta;
     p2_tag         <= p1_tag;
@@ -476,7 +487,9 @@ module msc_core (
   // P2 cycle: live entry state of an internal pass
   // ===========================================================================
 
+  logic [3:0]  p2_class_pass;
   logic [3:0]  p2_class_live;
+  logic        p2_drop;
   logic [2:0]  p2_head;
   logic [3:0]  p2_opcode_live;
   logic [1:0]  p2_meta_live;
@@ -485,30 +498,31 @@ module msc_core (
   logic        p2_access;
 
   always_comb begin
-    p2_class_live  = p2_class;
+    p2_class_pass  = p2_class;
     p2_head        = p2_part;
     p2_opcode_live = p2_opcode;
     p2_meta_live   = p2_meta;
     p2_tag_live    = p2_tag;
-    p2_last        = peek_count == 2'd1;
-    if (p2_source == SRC_INT && (p2_class == C_REPLAY || p2_class == C_FILL)) begin
+    p2_last        = peek_last;
+    if (p2_queued) begin
       p2_head        = peek_item[24:22];
       p2_opcode_live = peek_item[21:18];
       p2_meta_live   = peek_item[17:16];
       p2_tag_live    = peek_item[15:0];
       if (p2_class == C_REPLAY) begin
-        if (peek_count == 2'd0) begin
-          p2_class_live = C_RELEASE;
+        if (peek_empty) begin
+          p2_class_pass = C_RELEASE;
         end else if (peek_item[25]) begin
-          p2_class_live = C_WCMP;
+          p2_class_pass = C_WCMP;
         end
       end
     end
 
-    // A BIRsp for a snoop that is no longer outstanding leaves the tags alone
-    if (p2_class == C_BIRSP && !(peek_valid && peek_gen == p2_birsp_gen && peek_out[p2_part])) begin
-      p2_class_live = C_DROP;
-    end
+    // A BIRsp for a snoop that is no longer outstanding leaves the tags alone.
+    // The tag update takes the class without this, and only its write is
+    // masked, to keep the select of the snoop state off the update's path.
+    p2_drop       = p2_class == C_BIRSP && !peek_waiting;
+    p2_class_live = p2_drop ? C_DROP : p2_class_pass;
   end
 
   assign p2_access = p2_valid && p2_class != C_NOTAG;
@@ -551,7 +565,8 @@ module msc_core (
     .p1_bank         (p1_bank),
     .p1_set          (p1_set),
     .p2_access       (p2_access),
-    .p2_class        (p2_class_live),
+    .p2_class        (p2_class_pass),
+    .p2_drop         (p2_drop),
     .p2_head         (p2_head),
     .p2_opcode       (p2_opcode_live),
     .p2_meta         (p2_meta_live),
@@ -968,13 +983,14 @@ module msc_core (
     .reserve_bank        (p2_local[1:0]),
     .reserve_set         (p2_local[7:2]),
     .reserve_way         (reserve_way),
-    .peek_entry          (p2_entry),
+    .peek_select         (p2_entry_one),
+    .peek_head           (p2_part_one),
+    .peek_gen            (p2_birsp_gen),
     .peek_item           (peek_item),
-    .peek_count          (peek_count),
+    .peek_empty          (peek_empty),
+    .peek_last           (peek_last),
     .peek_fill_error     (peek_fill_error),
-    .peek_valid          (peek_valid),
-    .peek_gen            (peek_gen),
-    .peek_out            (peek_out),
+    .peek_waiting        (peek_waiting),
     .look_line           (p3_local),
     .look_hit            (look_hit),
     .look_fill_requested (look_fill_requested),
@@ -1128,9 +1144,12 @@ module msc_core (
     p4_done_part   <= p3_requester;
   end
 
-  assign cfg_write = p4_cfg_write;
-  assign cfg_index = p4_cfg_index;
-  assign cfg_data  = p4_cfg_data;
+  assign cfg_write     = p4_cfg_write;
+  assign cfg_index     = p4_cfg_index;
+  assign cfg_data      = p4_cfg_data;
+  assign cfg_bus_write = d_cfg_write;
+  assign cfg_bus_index = p3_cfg_index;
+  assign cfg_bus_data  = p3_cfg_data;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin

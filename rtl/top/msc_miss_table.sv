@@ -17,14 +17,15 @@ module msc_miss_table #(
   input  logic [5:0]           reserve_set,
   output logic [3:0]           reserve_way,
 
-  // P2 live state of the entry of an internal pass
-  input  logic [3:0]           peek_entry,
+  // P2 live state of the entry of an internal pass, selected one-hot
+  input  logic [ENTRIES-1:0]   peek_select,
+  input  logic [7:0]           peek_head,
+  input  logic                 peek_gen,
   output logic [25:0]          peek_item,
-  output logic [1:0]           peek_count,
+  output logic                 peek_empty,
+  output logic                 peek_last,
   output logic                 peek_fill_error,
-  output logic                 peek_valid,
-  output logic                 peek_gen,
-  output logic [7:0]           peek_out,
+  output logic                 peek_waiting,
 
   // P3 merge loop lookup
   input  logic [42:0]          look_line,
@@ -119,7 +120,6 @@ module msc_miss_table #(
   logic [1:0]         count       [ENTRIES];
   logic [25:0]        items       [ENTRIES][QUEUE];
   logic [4:0]         free_q;
-  logic [3:0]         look_entry;
   logic [3:0]         alloc_entry;
 
   // Reserved victim ways
@@ -132,17 +132,29 @@ module msc_miss_table #(
     end
   end
 
-  // Peek for internal passes
-  assign peek_item       = items[peek_entry][0];
-  assign peek_count      = count[peek_entry];
-  assign peek_fill_error = fill_error[peek_entry];
-  assign peek_valid      = valid[peek_entry];
-  assign peek_gen        = gen[peek_entry];
-  assign peek_out        = snoop_out[peek_entry];
+  // Peek for internal passes and BIRsps, with the entry and the BIRsp's head
+  // one-hot. The queue length and the snoop still outstanding to that head,
+  // of its generation, are judged in every entry ahead of the select.
+  always_comb begin
+    peek_item       = '0;
+    peek_empty      = 1'b0;
+    peek_last       = 1'b0;
+    peek_fill_error = 1'b0;
+    peek_waiting    = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      peek_item       = peek_item | (peek_select[e] ? items[e][0] : 26'd0);
+      peek_empty      = peek_empty | (peek_select[e] && count[e] == 2'd0);
+      peek_last       = peek_last | (peek_select[e] && count[e] == 2'd1);
+      peek_fill_error = peek_fill_error | (peek_select[e] && fill_error[e]);
+      peek_waiting    = peek_waiting | (peek_select[e] && valid[e] && gen[e] == peek_gen
+                                         && (snoop_out[e] & peek_head) != 8'd0);
+    end
+  end
 
   // Merge loop compare. A victim under eviction stays valid in its way until
   // the allocation pass, so a request for it hits a reserved way and needs no
-  // compare here.
+  // compare here. No two valid entries hold one line, so a merge writes the
+  // matching entry straight from its compare, without encoding an index.
   logic [ENTRIES-1:0] line_match;
 
   always_comb begin
@@ -151,16 +163,13 @@ module msc_miss_table #(
     end
   end
 
-  always_comb begin
-    look_entry = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (line_match[e]) begin
-        look_entry = look_entry | 4'(e);
-      end
+  assign look_hit    = |line_match;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot0(line_match));
     end
   end
-
-  assign look_hit    = |line_match;
 
   always_comb begin
     look_fill_requested = 1'b0;
@@ -237,7 +246,7 @@ module msc_miss_table #(
         end
 
         // Merge
-        if (merge_valid && look_entry == 4'(e)) begin
+        if (merge_valid && line_match[e]) begin
           count[e] <= count[e] + 2'd1;
         end
 
@@ -302,7 +311,7 @@ module msc_miss_table #(
         victim_slice[e] <= alloc_victim_slice;
         items[e][0]     <= alloc_item;
       end
-      if (merge_valid && look_entry == 4'(e)) begin
+      if (merge_valid && line_match[e]) begin
         for (int q = 0; q < QUEUE; q++) begin
           if (count[e] == 2'(q)) begin
             items[e][q] <= merge_item;

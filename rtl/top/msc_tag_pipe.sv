@@ -16,6 +16,7 @@ module msc_tag_pipe (
   // P2 pass
   input  logic         p2_access,
   input  logic [3:0]   p2_class,
+  input  logic         p2_drop,
   input  logic [2:0]   p2_head,
   input  logic [3:0]   p2_opcode,
   input  logic [1:0]   p2_meta,
@@ -81,7 +82,7 @@ module msc_tag_pipe (
   // ---------------------------------------------------------------------------
 
   logic         write_enable;
-  logic [1:0]   write_bank;
+  logic [3:0]   write_bank;
   logic [5:0]   write_set;
   logic [255:0] write_data;
   logic [255:0] read_data [4];
@@ -102,7 +103,7 @@ module msc_tag_pipe (
         we    = 1'b1;
         addr  = sweep_count[5:0];
         wdata = '0;
-      end else if (write_enable && write_bank == 2'(b)) begin
+      end else if (write_bank[b]) begin
         ce   = 1'b1;
         we   = 1'b1;
         addr = write_set;
@@ -129,6 +130,8 @@ module msc_tag_pipe (
   // A way with a double-bit error is written back with only its failed bit
   // set, a constant word whose check bits are folded at elaboration.
   localparam logic [56:0] FAILED_DATA = 57'(1) << 42;
+  localparam logic [56:0] STATE_BITS  = 57'h1FFF << 38;
+  localparam logic [56:0] LINE_BITS   = (57'(1) << 38) - 57'd1;
 
   localparam logic [2:0] A_OPEN        = 3'd2;
   localparam logic [2:0] A_OPEN_WCMP   = 3'd3;
@@ -139,6 +142,7 @@ module msc_tag_pipe (
   logic [63:0]  corr_code [4];
   logic [63:0]  upd_code  [4];
   logic [3:0]   upd_write;
+  logic [3:0]   upd_open;
   logic [2:0]   upd_action [4];
   logic [7:0]   upd_snoop [4];
   logic [3:0]   upd_snoop_inv;
@@ -150,7 +154,9 @@ module msc_tag_pipe (
   logic [3:0]   way_single;
   logic [3:0]   way_double;
 
-  msc_secded_enc u_failed_enc (
+  msc_secded_enc #(
+    .USED  (FAILED_DATA)
+  ) u_failed_enc (
     .data  (FAILED_DATA),
     .check (failed_check)
   );
@@ -190,10 +196,26 @@ module msc_tag_pipe (
     .touch      (unused_fresh_touch)
   );
 
-  msc_secded_enc u_fresh_enc (
-    .data  (fresh_state),
-    .check (fresh_check)
+  // A fresh entry's tag and slice come from the P2 register, so their code
+  // is formed apart from that of the new state
+  logic [6:0] fresh_line_check;
+  logic [6:0] fresh_state_check;
+
+  msc_secded_enc #(
+    .USED  (LINE_BITS)
+  ) u_fresh_line_enc (
+    .data  ({19'd0, p2_slice, p2_tag}),
+    .check (fresh_line_check)
   );
+
+  msc_secded_enc #(
+    .USED  (STATE_BITS)
+  ) u_fresh_state_enc (
+    .data  ({6'd0, fresh_state[50:38], 38'd0}),
+    .check (fresh_state_check)
+  );
+
+  assign fresh_check = fresh_line_check ^ fresh_state_check;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic [56:0] data;
@@ -201,7 +223,9 @@ module msc_tag_pipe (
     logic        single_error;
     logic        double_error;
     logic [56:0] next_state;
-    logic [6:0]  delta_check;
+    logic [6:0]  old_check;
+    logic [6:0]  new_check;
+    logic [6:0]  base_check;
     logic [43:0] unused_next;
 
     msc_secded_dec u_dec (
@@ -236,19 +260,33 @@ module msc_tag_pipe (
     );
 
     // The update works on the word as read, beside the correction, and only
-    // state bits change, so the check bits move by the code of the change. A
+    // state bits change, so the check bits move by the code of the change. The
+    // code of the old state is taken out of the stored check bits while the
+    // update is formed, so the new state passes only its own parity trees. A
     // way that needed correction is written back corrected and its pass retried.
-    msc_secded_enc u_delta_enc (
-      .data  ({6'd0, next_state[50:38] ^ bank_data[64*w + 38 +: 13], 38'd0}),
-      .check (delta_check)
+    msc_secded_enc #(
+      .USED  (STATE_BITS)
+    ) u_old_enc (
+      .data  ({6'd0, bank_data[64*w + 38 +: 13], 38'd0}),
+      .check (old_check)
     );
 
+    msc_secded_enc #(
+      .USED  (STATE_BITS)
+    ) u_new_enc (
+      .data  ({6'd0, next_state[50:38], 38'd0}),
+      .check (new_check)
+    );
+
+    assign base_check = bank_data[64*w + 57 +: 7] ^ old_check;
+
+    assign upd_open[w]   = upd_action[w] == A_OPEN || upd_action[w] == A_OPEN_WCMP || upd_action[w] == A_OPEN_CANCEL;
     assign unused_next   = {next_state[56:51], next_state[37:0]};
     assign way_single[w] = single_error;
     assign way_double[w] = double_error;
     assign corr_code[w]  = double_error ? {failed_check, FAILED_DATA} : {check, data};
     assign upd_code[w]   = fresh_class ? {fresh_check, fresh_state}
-                                       : {bank_data[64*w + 57 +: 7] ^ delta_check, bank_data[64*w + 51 +: 6],
+                                       : {base_check ^ new_check, bank_data[64*w + 51 +: 6],
                                           next_state[50:38], bank_data[64*w +: 38]};
   end
 
@@ -283,7 +321,6 @@ module msc_tag_pipe (
   logic [2:0]  r3_plru;
   logic [63:0] r3_corr [4];
   logic [63:0] r3_upd [4];
-  logic [3:0]  r3_write;
   logic [2:0]  r3_action [4];
   logic [7:0]  r3_snoop [4];
   logic [3:0]  r3_snoop_inv;
@@ -296,18 +333,39 @@ module msc_tag_pipe (
   logic [3:0]  r3_double;
   logic [3:0]  r3_match;
   logic        r3_retry;
-  logic [3:0]  r3_open;
-  logic        r3_room;
+  logic [3:0]  r3_update;
+  logic [3:0]  r3_write_bank;
+
+  // The tag write, its bank and the ways that it takes from the update are
+  // chosen here, so that the half cycle before 3.5 only selects. A pass that
+  // would open an entry without one kept for it is cancelled in P3, a BIRsp
+  // for a snoop no longer outstanding is dropped, and a set that needs
+  // correction is written back as corrected, so their tags stay as read.
+  logic       any_error;
+  logic       retry;
+  logic [3:0] change_way;
+  logic [3:0] write_way;
+  logic       tag_write;
+
+  assign any_error  = (way_single | way_double) != 4'd0;
+  assign retry      = !fresh_class && any_error;
+  assign change_way = raw_match & upd_write & ~(upd_open & {4{!p2_room}}) & {4{!p2_drop}};
+  assign write_way  = change_way & {4{!retry}};
+  assign tag_write  = p2_access && (any_error || change_way != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r3_access <= 1'b0;
-      r3_match  <= '0;
-      r3_retry  <= 1'b0;
+      r3_access     <= 1'b0;
+      r3_match      <= '0;
+      r3_retry      <= 1'b0;
+      r3_update     <= '0;
+      r3_write_bank <= '0;
     end else begin
-      r3_access <= p2_access;
-      r3_match  <= p2_access ? raw_match : 4'd0;
-      r3_retry  <= p2_access && !fresh_class && (way_single | way_double) != 4'd0;
+      r3_access     <= p2_access;
+      r3_match      <= p2_access ? raw_match : 4'd0;
+      r3_retry      <= p2_access && retry;
+      r3_update     <= p2_access ? write_way : 4'd0;
+      r3_write_bank <= tag_write ? 4'b0001 << p2_bank : 4'd0;
     end
   end
 
@@ -316,8 +374,6 @@ module msc_tag_pipe (
     r3_set        <= p2_set;
     r3_reserved   <= p2_reserved;
     r3_plru       <= plru_read;
-    r3_write      <= upd_write;
-    r3_room       <= p2_room;
     r3_snoop_inv  <= upd_snoop_inv;
     r3_rsp_poison <= upd_rsp_poison;
     r3_touch      <= upd_touch;
@@ -327,7 +383,6 @@ module msc_tag_pipe (
       r3_corr[w]       <= corr_code[w];
       r3_upd[w]        <= upd_code[w];
       r3_action[w]     <= upd_action[w];
-      r3_open[w]       <= upd_action[w] == A_OPEN || upd_action[w] == A_OPEN_WCMP || upd_action[w] == A_OPEN_CANCEL;
       r3_snoop[w]      <= upd_snoop[w];
       r3_rsp_kind[w]   <= upd_rsp_kind[w];
       r3_rsp_opcode[w] <= upd_rsp_opcode[w];
@@ -340,10 +395,7 @@ module msc_tag_pipe (
   // ---------------------------------------------------------------------------
 
   logic [1:0] target;
-  logic [3:0] update_way;
   logic [3:0] inject_way;
-  logic       any_error;
-  logic       update;
 
   always_comb begin
     target = '0;
@@ -354,25 +406,20 @@ module msc_tag_pipe (
     end
   end
 
-  // A pass that would open an entry without one kept for it is cancelled in
-  // P3, so its tag stays as read
-  assign update_way  = r3_match & r3_write & ~(r3_open & {4{!r3_room}}) & {4{!r3_retry}};
-  assign update      = update_way != 4'd0;
-  assign p3_hit      = r3_match != 4'd0;
-  assign p3_retry    = r3_retry;
-  assign any_error   = (r3_single | r3_double) != 4'd0;
-  assign write_enable = r3_access && (update || any_error);
+  assign p3_hit       = r3_match != 4'd0;
+  assign p3_retry     = r3_retry;
+  assign write_enable = r3_write_bank != 4'd0;
 
   // An armed injection goes with the next tag write of any kind, into every
   // way that the write changes, a correction included
-  assign inject_way  = update_way | r3_single | r3_double;
-  assign inject_used = write_enable && inject_arm;
-  assign write_bank   = r3_bank;
+  assign inject_way   = r3_update | r3_single | r3_double;
+  assign inject_used  = write_enable && inject_arm;
+  assign write_bank   = r3_write_bank;
   assign write_set    = r3_set;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      if (update_way[w]) begin
+      if (r3_update[w]) begin
         write_data[64*w +: 64] = r3_upd[w];
       end else begin
         write_data[64*w +: 64] = r3_corr[w];
