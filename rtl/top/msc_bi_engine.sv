@@ -132,12 +132,10 @@ module msc_bi_engine (
 
   assign bisnp_take = snoop_heads;
 
+  // No reset, as snoop_heads is cleared at the edge before, to keep the
+  // reset net off this half-cycle path
   always_ff @(negedge clk) begin
-    if (!rst_n) begin
-      c_bisnp_valid <= '0;
-    end else begin
-      c_bisnp_valid <= snoop_heads;
-    end
+    c_bisnp_valid <= snoop_heads;
   end
 
   // One header register for each side, west for partitions 0-3. The east

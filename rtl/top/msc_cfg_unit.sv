@@ -221,12 +221,10 @@ module msc_cfg_unit (
     east_data  <= (bus_valid[7:4] != 4'd0) ? bus_value : 32'd0;
   end
 
+  // No reset, as bus_valid_q is cleared at the edge before, to keep the
+  // reset net off this half-cycle path
   always_ff @(negedge clk) begin
-    if (!rst_n) begin
-      c_cfg_valid <= '0;
-    end else begin
-      c_cfg_valid <= bus_valid_q;
-    end
+    c_cfg_valid <= bus_valid_q;
   end
 
   always_ff @(negedge clk) begin

@@ -404,22 +404,16 @@ module msc_port_column
 
   assign pull_now = granted[STREAM_RWD] || granted[STREAM_WB];
 
+  // These registers have no reset of their own. The core reset clears the
+  // grants and completions behind them at the edge before, and the reset
+  // net from the middle of the die would otherwise time in half a cycle.
   always_ff @(negedge clk) begin
-    if (!rst_n) begin
-      c_req_credit   <= 1'b0;
-      c_rwd_credit   <= 1'b0;
-      c_wb_credit    <= 1'b0;
-      c_birsp_credit <= 1'b0;
-      c_pull_valid   <= 1'b0;
-      c_pull_wb      <= 1'b0;
-    end else begin
-      c_req_credit   <= passed[STREAM_REQ];
-      c_rwd_credit   <= passed[STREAM_RWD];
-      c_wb_credit    <= passed[STREAM_WB];
-      c_birsp_credit <= passed[STREAM_BIRSP];
-      c_pull_valid   <= pull_now;
-      c_pull_wb      <= granted[STREAM_WB];
-    end
+    c_req_credit   <= passed[STREAM_REQ];
+    c_rwd_credit   <= passed[STREAM_RWD];
+    c_wb_credit    <= passed[STREAM_WB];
+    c_birsp_credit <= passed[STREAM_BIRSP];
+    c_pull_valid   <= pull_now;
+    c_pull_wb      <= granted[STREAM_WB];
   end
 
   // ==========================================================================

@@ -34,13 +34,11 @@ module msc_rsp_path (
     end
   end
 
-  // Launched on the falling edge into the partitions
+  // Launched on the falling edge into the partitions. The register has no
+  // reset of its own, because the reset clears p6_valid at the edge before,
+  // and the reset net would otherwise time in half a cycle across the die.
   always_ff @(negedge clk) begin
-    if (!rst_n) begin
-      c_rsp_valid <= '0;
-    end else begin
-      c_rsp_valid <= select & ~head_rst;
-    end
+    c_rsp_valid <= select & ~head_rst;
   end
 
   // Header and line registers of each side load every cycle, because a
