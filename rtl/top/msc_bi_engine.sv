@@ -32,11 +32,12 @@ module msc_bi_engine (
   localparam logic [2:0] BISNP_INV  = 3'h2;
 
   // Heads that can take a snoop now
+  logic [7:0] snoop_heads;
   logic [7:0] open_heads;
 
   always_comb begin
     for (int h = 0; h < 8; h++) begin
-      open_heads[h] = !col_head_rst[h] && col_bisnp_free[3*h +: 3] > 3'(bisnp_take[h]);
+      open_heads[h] = !col_head_rst[h] && col_bisnp_free[3*h +: 3] > 3'(snoop_heads[h]);
     end
   end
 
@@ -106,8 +107,10 @@ module msc_bi_engine (
     end
   end
 
-  // Snoop register, then the falling-edge launch
-  logic [7:0]  snoop_heads;
+  // Snoop register, then the falling-edge launch. The columns count their
+  // BISnp slots from a copy that holds the complement, so that synthesis
+  // keeps it apart and the register of this loop can stay beside it.
+  logic [7:0]  take_n;
   logic [2:0]  snoop_opcode;
   logic [4:0]  snoop_bitag;
   logic [45:0] snoop_addr;
@@ -115,9 +118,11 @@ module msc_bi_engine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snoop_heads <= '0;
+      take_n      <= '1;
       last        <= '0;
     end else begin
       snoop_heads <= sent_heads;
+      take_n      <= ~sent_heads;
       if (sent_valid) begin
         last <= pick;
       end
@@ -130,7 +135,7 @@ module msc_bi_engine (
     snoop_addr   <= addr;
   end
 
-  assign bisnp_take = snoop_heads;
+  assign bisnp_take = ~take_n;
 
   // No reset, as snoop_heads is cleared at the edge before, to keep the
   // reset net off this half-cycle path

@@ -7,7 +7,8 @@ module msc_secded_dec (
   output logic [56:0] data,
   output logic [6:0]  check,
   output logic        single_error,
-  output logic        double_error
+  output logic        double_error,
+  output logic        any_error
 );
 
   function automatic logic [5:0] data_position(input int d);
@@ -53,6 +54,7 @@ module msc_secded_dec (
 
   assign single_error = odd;
   assign double_error = ~odd & (syndrome != 6'd0);
+  assign any_error    = odd | (syndrome != 6'd0);
 
   // Data correction
   always_comb begin

@@ -87,6 +87,13 @@ module msc_tag_pipe (
   logic [255:0] write_data;
   logic [255:0] read_data [4];
 
+  // Each bank registers its own read at edge 2, with the macro, so the P2
+  // select of the read data is an OR of the banks, gated beside each bank,
+  // and the bank number need not fan out across the tag banks in P2. The
+  // enables are steady through the P1 cycle, so this register sees what the
+  // 1.5 register took.
+  logic [3:0] bank_read;
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic         ce;
     logic         we;
@@ -110,6 +117,10 @@ module msc_tag_pipe (
       end else if (p1_read && p1_bank == 2'(b)) begin
         ce = 1'b1;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_read[b] <= ce && !we;
     end
 
     msc_tag_sram u_sram (
@@ -153,6 +164,7 @@ module msc_tag_pipe (
   logic [3:0]   upd_touch;
   logic [3:0]   way_single;
   logic [3:0]   way_double;
+  logic [3:0]   way_error;
 
   msc_secded_enc #(
     .USED  (FAILED_DATA)
@@ -161,7 +173,12 @@ module msc_tag_pipe (
     .check (failed_check)
   );
 
-  assign bank_data = read_data[p2_bank];
+  always_comb begin
+    bank_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      bank_data = bank_data | (bank_read[b] ? read_data[b] : 256'd0);
+    end
+  end
 
   // Entry written by an allocation or a fill, independent of the read
   logic [56:0] fresh_state;
@@ -233,7 +250,8 @@ module msc_tag_pipe (
       .data         (data),
       .check        (check),
       .single_error (single_error),
-      .double_error (double_error)
+      .double_error (double_error),
+      .any_error    (way_error[w])
     );
 
     msc_tag_update u_update (
@@ -345,13 +363,15 @@ module msc_tag_pipe (
   logic       retry;
   logic [3:0] change_way;
   logic [3:0] write_way;
-  logic       tag_write;
+  logic [3:0] bank_access;
+  logic [3:0] bank_write;
 
-  assign any_error  = (way_single | way_double) != 4'd0;
-  assign retry      = !fresh_class && any_error;
-  assign change_way = raw_match & upd_write & ~(upd_open & {4{!p2_room}}) & {4{!p2_drop}};
-  assign write_way  = change_way & {4{!retry}};
-  assign tag_write  = p2_access && (any_error || change_way != 4'd0);
+  assign any_error   = way_error != 4'd0;
+  assign retry       = !fresh_class && any_error;
+  assign change_way  = raw_match & upd_write & ~(upd_open & {4{!p2_room}}) & {4{!p2_drop}};
+  assign write_way   = change_way & {4{!retry}};
+  assign bank_access = p2_access ? 4'b0001 << p2_bank : 4'd0;
+  assign bank_write  = bank_access & {4{any_error || change_way != 4'd0}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -365,7 +385,7 @@ module msc_tag_pipe (
       r3_match      <= p2_access ? raw_match : 4'd0;
       r3_retry      <= p2_access && retry;
       r3_update     <= p2_access ? write_way : 4'd0;
-      r3_write_bank <= tag_write ? 4'b0001 << p2_bank : 4'd0;
+      r3_write_bank <= bank_write;
     end
   end
 
