@@ -368,7 +368,6 @@ module msc_core (
 
   logic [3:0]  p1_class;
   logic [42:0] p1_local;
-  logic [2:0]  p1_slice;
 
   always_comb begin
     p1_class = C_NOTAG;
@@ -397,19 +396,15 @@ module msc_core (
     endcase
   end
 
-  // Slice-select bits removed from the line address
+  // Slice-select bits removed from the line address. The selected address
+  // crosses from the far columns in this cycle, so only the local address is
+  // formed here, and the slice bits are taken from the registered address
+  // in P2.
   logic [42:0] addr_local;
-  logic [2:0]  addr_slice;
 
   always_comb begin
     for (int i = 0; i < 43; i++) begin
       addr_local[i] = slice_below[i] ? p1_addr[i] : p1_addr[i + 3];
-    end
-    addr_slice = '0;
-    for (int i = 0; i < 44; i++) begin
-      if (!slice_below[i] && (i == 0 || slice_below[i - 1])) begin
-        addr_slice = addr_slice | p1_addr[i +: 3];
-      end
     end
   end
 
@@ -421,7 +416,6 @@ module msc_core (
     end else begin
       p1_local = addr_local;
     end
-    p1_slice = p1_source == SRC_INT ? entry_slice[3*p1_entry +: 3] : addr_slice;
   end
 
   // ===========================================================================
@@ -441,6 +435,8 @@ module msc_core (
   logic [15:0] p2_tag;
   logic [42:0] p2_local;
   logic [2:0]  p2_slice;
+  logic [2:0]  p2_entry_slice;
+  logic [45:0] p2_addr;
   logic [1:0]  p2_way;
   logic        p2_partial;
   logic        p2_cfg;
@@ -471,17 +467,33 @@ module msc_core (
     p2_meta        <= p1_meta;
     p2_tag         <= p1_tag;
     p2_local       <= p1_local;
-    p2_slice       <= p1_slice;
+    p2_entry_slice <= entry_slice[3*p1_entry +: 3];
+    p2_addr        <= p1_addr;
     p2_way         <= entry_way[2*p1_entry +: 2];
     p2_partial     <= p1_partial;
     p2_cfg         <= p1_cfg;
-    p2_cfg_data    <= p1_addr[31:0];
-    p2_cfg_index   <= p1_addr[39:32];
     p2_error       <= p1_error;
     p2_room        <= p1_room;
     p2_birsp_gen   <= p1_birsp_gen;
     p2_wb_reserved <= p1_wb_reserved;
   end
+
+  // Slice bits of the line, and the configuration access carried in the
+  // address of a window packet
+  logic [2:0] addr_slice;
+
+  always_comb begin
+    addr_slice = '0;
+    for (int i = 0; i < 44; i++) begin
+      if (!slice_below[i] && (i == 0 || slice_below[i - 1])) begin
+        addr_slice = addr_slice | p2_addr[i +: 3];
+      end
+    end
+  end
+
+  assign p2_slice     = p2_source == SRC_INT ? p2_entry_slice : addr_slice;
+  assign p2_cfg_data  = p2_addr[31:0];
+  assign p2_cfg_index = p2_addr[39:32];
 
   // ===========================================================================
   // P2 cycle: live entry state of an internal pass
