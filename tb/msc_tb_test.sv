@@ -1230,6 +1230,7 @@ module msc_tb_test
     seq::flush_hosts();
     seq::read_back(pool);
     snoop_at_head_reset();
+    writebacks_across_resets();
   endtask
 
   // Snoops that partition 3 answers itself during a head reset give back no
@@ -1273,6 +1274,47 @@ module msc_tb_test
       head_reset(3, 20.0);
       seq::drain();
       birsp_delay_min[3] = 0;
+    end
+    seq::flush_hosts();
+  endtask
+
+  // Snoop write-backs on every head around two head resets and two core
+  // resets. Three lines cross each write-back stream between resets, so at
+  // least one reset meets an odd count in the crossing, and a side that kept
+  // its pointer through that reset stalls the second line after it.
+  task automatic writebacks_across_resets();
+    bit [42:0]  line[8];
+    bit [511:0] value[8];
+    req_rec     owners[8];
+    req_rec     readers[8];
+
+    sb::set_stalls(0);
+    for (int round = 0; round < 5; round++) begin
+      for (int i = 0; i < 3; i++) begin
+        for (int h = 0; h < 8; h++) begin
+          line[h]   = sb::make_line(1900 + 32 * round + 8 * i + h, 8 * i + h, h % 4);
+          owners[h] = sb::issue_req(h, REQ_MEMRD, META_A, sb::line_addr(line[h]), CLS_ANY);
+        end
+        foreach (owners[h])
+          seq::wait_done(owners[h]);
+        for (int h = 0; h < 8; h++) begin
+          value[h]   = seq::host_modify(h, line[h], '1);
+          readers[h] = sb::issue_req((h + 1) % 8, REQ_MEMRD, META_S, sb::line_addr(line[h]), CLS_ANY);
+        end
+        foreach (readers[h]) begin
+          seq::wait_done(readers[h]);
+          if (readers[h].done && readers[h].rsp_data != value[h])
+            sb::fail($sformatf("write-back after resets: round %0d, head %0d read line %0d of head %0d without its write-back",
+                               round, (h + 1) % 8, i, h));
+        end
+      end
+
+      if (round < 2) begin
+        for (int h = 0; h < 8; h++)
+          head_reset(h, 20.0);
+      end else if (round < 4) begin
+        core_reset(20.0);
+      end
     end
     seq::flush_hosts();
   endtask
