@@ -26,15 +26,35 @@ foreach cell $filler_cells {
 kit_report_cells
 filler_placement $fillers
 check_placement -verbose
+
+# global_connect skips cells marked dont_touch, which left the tclk delay
+# buffers without supply pins in the netlist. The mark is lifted while the
+# supplies are connected.
+set untouched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 kit_connect_supplies
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+puts "supplies: [llength $untouched] dont_touch cells connected"
 report_hold_share
 
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 
-kit_write_checkpoint $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+# The top reads these files while the partition is rebuilt, so each is
+# written beside its final name and then renamed.
+kit_write_checkpoint $build/6_final.tmp.odb
+write_def $build/6_final.tmp.def
+write_verilog $build/6_final.tmp.v
+foreach suffix {v def odb} {
+  file rename -force $build/6_final.tmp.$suffix $build/6_final.$suffix
+}
 puts "def $build/6_final.def"
 kit_stage_time final $start

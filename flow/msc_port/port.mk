@@ -70,11 +70,29 @@ $(PORT_BUILD)/5_cts.odb: $(PORT_BUILD)/5_3_func.odb $(PORT_REPAIR) | $(KIT_LIBS)
 	  || { tail -20 $(PORT_LOGS)/5_4_shift.log; exit 1; }
 	@grep -E '^(shift|scan chains|hold buffers|stage repair|worst slack|cells)' $(PORT_LOGS)/5_4_shift.log
 
-$(PORT_BUILD)/6_route.odb: $(PORT_BUILD)/5_cts.odb flow/msc_port/route.tcl $(PORT_SDC) $(PORT_COMMON) | $(KIT_LIBS)
+$(PORT_BUILD)/6_2_droute.odb: $(PORT_BUILD)/5_cts.odb flow/msc_port/route.tcl $(PORT_SDC) $(PORT_COMMON) | $(KIT_LIBS)
 	@mkdir -p $(PORT_BUILD)/reports
 	$(OPENROAD_RUN) flow/msc_port/route.tcl > $(PORT_LOGS)/6_route.log 2>&1 \
 	  || { tail -20 $(PORT_LOGS)/6_route.log; exit 1; }
-	@grep -E '^(stage|worst slack|tns)|Total number of violations|Overflow|overflow' $(PORT_LOGS)/6_route.log | tail -12
+	@grep -E '^(stage|worst slack|tns)|^Total  |Number of violations' $(PORT_LOGS)/6_route.log | tail -12
+
+# Hold repair on the extracted wires, shift first, then the functional mode.
+# Each stage extracts its input in a session of its own.
+PORT_ECO = flow/msc_port/extract.tcl flow/msc_port/eco.tcl flow/msc_port/hold_report.tcl $(PORT_SDC) $(PORT_COMMON)
+
+define PORT_ECO_STAGE
+	STAGE_IN=$< SPEF=$(PORT_BUILD)/reports/eco_$(1).spef $(OPENROAD_RUN) flow/msc_port/extract.tcl \
+	  > $(PORT_LOGS)/$(2)_extract.log 2>&1 || { tail -20 $(PORT_LOGS)/$(2)_extract.log; exit 1; }
+	MODE=$(1) STAGE_IN=$< STAGE_OUT=$@ SPEF=$(PORT_BUILD)/reports/eco_$(1).spef \
+	  $(OPENROAD_RUN) flow/msc_port/eco.tcl > $(PORT_LOGS)/$(2).log 2>&1 || { tail -20 $(PORT_LOGS)/$(2).log; exit 1; }
+	@grep -E '^(eco|hold buffers|stage eco|worst slack)|Number of violations' $(PORT_LOGS)/$(2).log | tail -8
+endef
+
+$(PORT_BUILD)/6_3_eco_shift.odb: $(PORT_BUILD)/6_2_droute.odb $(PORT_ECO) | $(KIT_LIBS)
+	$(call PORT_ECO_STAGE,shift,6_3_eco_shift)
+
+$(PORT_BUILD)/6_route.odb: $(PORT_BUILD)/6_3_eco_shift.odb $(PORT_ECO) | $(KIT_LIBS)
+	$(call PORT_ECO_STAGE,func,6_4_eco_func)
 
 $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/6_route.odb flow/msc_port/final.tcl flow/msc_port/hold_report.tcl $(PORT_COMMON)
 	$(OPENROAD_RUN) flow/msc_port/final.tcl > $(PORT_LOGS)/6_final.log 2>&1 \

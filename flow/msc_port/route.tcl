@@ -67,5 +67,5 @@ detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_
 kit_stage_time detailed_route $start
 
 check_antennas -report_file $build/reports/antenna_route.rpt
-kit_write_checkpoint $build/6_route.odb
+kit_write_checkpoint $build/6_2_droute.odb
 kit_stage_time route $start

@@ -1,0 +1,107 @@
+# ============================================================================
+# eco.tcl  Timing repair on routed parasitics, one mode
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/msc_port/settings.tcl
+source flow/msc_port/hold_report.tcl
+
+set mode      $::env(MODE)
+set source_db $::env(STAGE_IN)
+set target_db $::env(STAGE_OUT)
+set sdc       [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
+set start     [clock milliseconds]
+
+# Sign-off's extraction read the core inputs 15 ps slower than the flow's
+# on the first routed run, so the functional repair keeps this much.
+set eco_setup_margin_ps 20
+
+kit_read_lefs
+kit_read_libs $repair_corners
+read_db $source_db
+set ::clock_tree_built 1
+read_sdc $sdc
+kit_set_rc
+set_thread_count $threads
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Routed wires cost up to 17 ps of hold against the placement estimate that
+# the repair after the trees used, so timing is repaired again here on the
+# extracted wires, at both corners. The SPEF comes from a session of its
+# own, because extraction in this one left wires that the detailed router
+# then read as broken (977,092 violations on the first ECO run).
+foreach corner $repair_corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering
+}
+kit_dont_use 1
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
+
+# Only new and resized cells move. Every net that reaches one loses its
+# wires and is routed again.
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts [format "eco %s: %d cells added or resized, %d nets routed again" $mode [llength $added] [dict size $touched]]
+kit_connect_supplies
+
+# Without a change the routed database is written as it came.
+if {[llength $added]} {
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$mode.rpt
+  kit_stage_time eco_repair $start
+
+  detailed_route -output_drc $build/reports/route_drc_eco_$mode.rpt -droute_end_iter $route_end_iteration -verbose 1
+  kit_stage_time eco_detailed_route $start
+} else {
+  global_route -end_incremental
+}
+
+check_antennas -report_file $build/reports/antenna_eco_$mode.rpt
+report_hold_share
+kit_write_checkpoint $target_db
+kit_stage_time eco_$mode $start
