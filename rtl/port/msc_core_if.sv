@@ -179,14 +179,32 @@ module msc_core_if
     end
   end
 
+  // Error flags are cleared with the valids, so no status output is unknown
+  // after a reset even though the core reads them only with a valid.
+  always_ff @(posedge clk) begin
+    if (!live) begin
+      c_req_error   <= 1'b0;
+      c_rwd_error   <= 1'b0;
+      c_birsp_error <= 1'b0;
+    end else begin
+      if (req_take) begin
+        c_req_error <= req_error;
+      end
+      if (rwd_take) begin
+        c_rwd_error <= rwd_error;
+      end
+      if (answer_take) begin
+        c_birsp_error <= answer_error;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (req_take) begin
       {c_req_opcode, c_req_meta, c_req_tag, c_req_addr} <= req_header;
-      c_req_error <= req_error;
     end
     if (rwd_take) begin
       {c_rwd_opcode, c_rwd_meta, c_rwd_tag, c_rwd_addr, c_rwd_partial} <= rwd_header;
-      c_rwd_error <= rwd_error;
     end
     if (wb_take) begin
       {c_wb_meta, c_wb_tag, c_wb_addr, c_wb_partial} <= wb_header;
@@ -195,7 +213,6 @@ module msc_core_if
       c_birsp_opcode   <= answer_opcode;
       c_birsp_bitag    <= answer_bitag;
       c_birsp_conflict <= answer_conflict;
-      c_birsp_error    <= answer_error;
       c_birsp_tag      <= answer_tag;
     end
   end
