@@ -13,3 +13,5 @@ top_place,top,ec0e890^,placement,-492.9,-1237.6,n/a,-1741872.9,n/a,n/a,n/a,n/a,n
 top_groute_trial,top,ec0e890^,global route,45.2,-1425.6,n/a,n/a,n/a,n/a,n/a,22221,n/a,119749,139375,21579,trial route on top_place with 3 overflow rounds in 402 s (20 rounds stopped in round 7 after 19 min); worst layer M4 8848; mclk +4.8 ps; pclk +366.6 ps
 port_place_depth4,partition,d5d5574,placement,171.8,11.7,893.7,0.0,10.5,32.6,10.5,n/a,n/a,26586,27913,4731,WDATA_DEPTH 4 with clock gates and the BIConflict pins; die 119.286 x 74.000 um at 57%; SLVT 0.1%; built by the CI flow from a clean clone; cclk worst is a core input into the snoop record
 top_place_head,top,3328b23,placement,241.9,-1448.0,n/a,-1687932.3,n/a,n/a,n/a,n/a,n/a,119077,139238,21885,on the WDATA_DEPTH 4 partition with BIConflict pins; die 586.7 x 393.1 um at 52.9%; mclk +5.9 ps; pclk +367.1 ps; 6308 cclk endpoints fail; no setup repair of the long cclk wires yet
+top_place_spread,top,376d773,placement,241.8,-291.5,n/a,-37621.3,n/a,n/a,n/a,n/a,n/a,102549,123960,20216,placed partition views; density 0.60 to 0.40; scan_en tree of 827 buffers built by location (repair_design had not finished it in 25 min); setup repair with arbiter-to-arbiter paths excluded (661 s); cclk -1448 to -291.5 ps and 6308 to 765 failing endpoints; mclk +35.7 ps; pclk +404.7 ps
+top_groute_trial_spread,top,376d773,global route,72.4,-394.1,n/a,n/a,n/a,n/a,n/a,2510,n/a,102549,123960,20216,trial route of top_place_spread on the final partition views with the flow's adjustments (0.15 and M2 0.30) and 3 rounds in 312 s; 22221 to 2510 (M2 955 and M4 739 worst); mclk -10.3 ps; pclk +410.1 ps

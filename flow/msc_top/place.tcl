@@ -4,6 +4,7 @@
 
 source flow/common/kit.tcl
 source flow/msc_top/settings.tcl
+source flow/msc_top/report.tcl
 
 set start [clock milliseconds]
 
@@ -141,6 +142,53 @@ puts "placement: $fenced cells of $ft_prefix fenced into the feed-through strip,
   [llength $south_order] at the ft_in end and [llength $north_order] at the ft_out end"
 
 # ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# scan_en reaches about 25,000 scan flops and clock gates. repair_design
+# rebuilds the Steiner tree of a net that size after each buffer and had
+# not finished it after 25 minutes, so the tree is built here by location.
+# Loads are taken in strips, south to north and back, and each run of
+# group loads gets a buffer at its centre.
+proc buffer_by_location {net_name group strip_um cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip [expr {round($strip_um * $dbu)}]
+  set keyed {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set column [expr {$x / $strip}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $key $x $y $pin]
+  }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set buffers {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $group} {
+    set members [lrange $sorted $first [expr {$first + $group - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach item $members {
+      incr sum_x [lindex $item 2]
+      incr sum_y [lindex $item 3]
+    }
+    set count [llength $members]
+    set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    set name ${prefix}_[llength $buffers]
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] \
+      -load_pins [lmap item $members {lindex $item 4}] -location $location -buffer_name $name
+    lappend buffers $name
+  }
+  return $buffers
+}
+
+set scan_start [clock milliseconds]
+set leaves [buffer_by_location scan_en 32 20.0 BUFx4_ASAP7_75t_L scan_en_leaf]
+set branches [buffer_by_location scan_en 16 80.0 BUFx8_ASAP7_75t_L scan_en_branch]
+set root [buffer_by_location scan_en 64 1000.0 BUFx12_ASAP7_75t_L scan_en_root]
+puts "placement: scan_en tree of [llength $root] root, [llength $branches] branch and [llength $leaves] leaf buffers"
+kit_stage_time scan_enable $scan_start
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 
@@ -161,18 +209,24 @@ kit_stage_time detailed_placement $place_start
 # Port path repair
 # ----------------------------------------------------------------------------
 
-# Setup repair here serves the port budgets of mclk, pclk and the heads.
-# The cclk paths are excluded from this pass only, because their misses are
-# the arbiter's logic depth, which repair cannot close, and a repair over
-# their ten thousand endpoints would run for hours. They are reported below
-# under the full constraints.
+# Setup repair serves the port budgets and the long cclk wires: the
+# configuration bus and the response broadcast out to the far partitions,
+# and the partition outputs into the port columns. Paths from the arbiter
+# back to itself are excluded for this pass only, because they miss by
+# logic depth, which buffering cannot close, and would hold the repair for
+# hours. They are reported below under the full constraints.
 set place_start [clock milliseconds]
 estimate_parasitics -placement
-set_false_path -from [get_clocks cclk]
-set_false_path -to [get_clocks cclk]
-repair_timing -setup -setup_margin 0 -max_passes 10
-unset_path_exceptions -from [get_clocks cclk]
-unset_path_exceptions -to [get_clocks cclk]
+set arbiter {}
+foreach cell [all_registers -cells] {
+  if {[string match u_core/u_arbiter/* [get_full_name $cell]]} {
+    lappend arbiter $cell
+  }
+}
+set_false_path -from $arbiter -to $arbiter
+repair_timing -setup -setup_margin 0 -max_passes $setup_passes
+unset_path_exceptions -from $arbiter -to $arbiter
+puts "placement: setup repair with [llength $arbiter] arbiter registers excluded among themselves"
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 kit_stage_time port_repair $place_start
@@ -209,6 +263,7 @@ foreach clock [all_clocks] {
   puts [format "clock %-6s wns %8s ps  tns %10.1f ps  failing endpoints %d" $name $wns $tns [llength $paths]]
 }
 report_checks -path_delay max -group_path_count 3 -format end
+report_unit_paths cclk 12 $build/reports/cclk_units.rpt
 
 kit_write_checkpoint $build/4_place.odb
 kit_stage_time place $start

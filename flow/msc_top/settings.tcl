@@ -67,7 +67,13 @@ set m9_width_um        1.6
 # ----------------------------------------------------------------------------
 
 set tap_distance_um    25
-set place_density      0.60
+
+# Standard cells take about a fifth of the area left by the partitions and
+# SRAMs. At a density of 0.60 the placer packed them into the north half
+# of the middle band, where the trial global route overflowed most, so
+# they are spread to 0.40.
+set place_density      0.40
+set setup_passes       10
 set port_buffer        BUFx2_ASAP7_75t_L
 set strip_end_um       70.0
 
@@ -77,3 +83,10 @@ set strip_end_um       70.0
 
 set min_routing_layer  M2
 set max_routing_layer  M7
+set clock_layers       M4-M7
+
+# Share of each layer's tracks held back from global routing. M2 keeps a
+# third for pin access.
+set route_adjustment   0.15
+set m2_adjustment      0.30
+set route_iterations   64

@@ -76,7 +76,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/msc_top/pdn.tcl $(TOP_
 	  || { tail -20 $(TOP_LOGS)/3_pdn.log; exit 1; }
 	@grep -E '^(grid|stage)' $(TOP_LOGS)/3_pdn.log
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_ABSTRACT)/SS/msc_port.lib flow/msc_top/place.tcl $(TOP_SDC) $(TOP_COMMON) | $(KIT_LIBS_SS)
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_ABSTRACT)/SS/msc_port.lib flow/msc_top/place.tcl flow/msc_top/report.tcl $(TOP_SDC) $(TOP_COMMON) | $(KIT_LIBS_SS)
 	$(OPENROAD_RUN) flow/msc_top/place.tcl > $(TOP_LOGS)/4_place.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/4_place.log; exit 1; }
 	@grep -E '^(placement|congestion|clock|stage|utilization)' $(TOP_LOGS)/4_place.log
@@ -86,10 +86,11 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_ABSTRACT)/SS/msc_port.lib
 # stopped after TOP_ROUTE_LIMIT_S seconds.
 TOP_PICTURES      := $(TOP_BUILD)/pictures
 TOP_ROUTE_LIMIT_S ?= 1200
+TOP_TRIAL_ROUNDS  ?= 3
 
 $(TOP_PICTURES)/msc_top_congestion.csv: $(TOP_BUILD)/4_place.odb flow/msc_top/congestion.tcl | $(KIT_LIBS_SS)
 	@mkdir -p $(TOP_PICTURES) $(TOP_LOGS)
-	PICTURE_DIR=$(TOP_PICTURES) timeout $(TOP_ROUTE_LIMIT_S) xvfb-run -a \
+	PICTURE_DIR=$(TOP_PICTURES) ROUTE_ROUNDS=$(TOP_TRIAL_ROUNDS) timeout $(TOP_ROUTE_LIMIT_S) xvfb-run -a \
 	  $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) flow/msc_top/congestion.tcl \
 	  > $(TOP_LOGS)/5_congestion.log 2>&1 || { tail -20 $(TOP_LOGS)/5_congestion.log; exit 1; }
 	@grep -E '^(clock|stage)|^M[2-7] |^Total' $(TOP_LOGS)/5_congestion.log

@@ -1,0 +1,117 @@
+# ============================================================================
+# report.tcl  Stage figures of the top: slack, hold buffers, area
+# ============================================================================
+
+# Worst setup slack of each clock at the slow corner, its total over the
+# clock's register endpoints (each pin's worst slack), and worst hold slack
+# at every loaded corner. Pin slack is read instead of enumerating paths,
+# which takes minutes at this size.
+proc report_stage_slack {label corners} {
+  set slow [lindex $corners 0]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set tns 0.0
+    set failing 0
+    foreach pin [all_registers -clock $name -data_pins] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr failing
+      }
+    }
+    set worst [find_timing_paths -path_group $name -path_delay max -corner $slow -group_path_count 1]
+    set wns [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+    set holds {}
+    foreach corner $corners {
+      set worst [find_timing_paths -path_group $name -path_delay min -corner $corner -group_path_count 1]
+      lappend holds $corner [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+    }
+    puts [format "slack %-12s %-6s setup wns %9s ps  tns %12.1f ps  failing pins %6d  hold %s" \
+      $label $name $wns $tns $failing $holds]
+  }
+}
+
+# Hold buffers are the cells that repair_timing -hold names hold*, and
+# their share is taken of the standard-cell area.
+proc report_stage_area {label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  set hold_area 0.0
+  set cells 0
+  set holds 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {$area + $cell_area}]
+    incr cells
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $cell_area}]
+      incr holds
+    }
+  }
+  puts [format "area %-10s cells %d  %.1f um2  hold buffers %d  %.1f um2 (%.2f%%)" \
+    $label $cells $area $holds $hold_area [expr {$area > 0 ? 100.0 * $hold_area / $area : 0}]]
+}
+
+# The worst path of each pair of start and end units on a clock, worst
+# first. A unit is the first two levels of the hierarchy. Depth counts the
+# cells between the registers, and logic depth leaves out buffers and
+# inverters.
+proc report_unit_paths_unit {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {![llength $cell]} {
+    return port
+  }
+  set name [get_full_name $cell]
+  if {[string first / $name] < 0} {
+    return $name
+  }
+  return [join [lrange [split [regsub {/[^/]+$} $name {}] /] 0 1] /]
+}
+
+proc report_unit_paths {clock rows file} {
+  set paths [find_timing_paths -path_group $clock -group_path_count 20000 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+  set worst [dict create]
+  set counts [dict create]
+  foreach path $paths {
+    set key "[report_unit_paths_unit [get_property $path startpoint]] [report_unit_paths_unit [get_property $path endpoint]]"
+    if {![dict exists $worst $key]} {
+      dict set worst $key $path
+    }
+    dict incr counts $key
+  }
+  file mkdir [file dirname $file]
+  set handle [open $file w]
+  puts $handle [format "%-34s %-34s %6s %6s %10s %8s" start end depth logic slack_ps paths]
+  set rank 0
+  dict for {key path} $worst {
+    set names {}
+    set masters {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] && [get_full_name $cell] ni $names} {
+        lappend names [get_full_name $cell]
+        lappend masters [get_property $cell ref_name]
+      }
+    }
+    set inner [lrange $masters 1 end-1]
+    set logic 0
+    foreach master $inner {
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        incr logic
+      }
+    }
+    set line [format "%-34s %-34s %6d %6d %10.1f %8d" {*}$key [llength $inner] $logic \
+      [get_property $path slack] [dict get $counts $key]]
+    puts $handle $line
+    if {[incr rank] <= $rows} {
+      puts "$clock group: $line"
+    }
+  }
+  close $handle
+}
