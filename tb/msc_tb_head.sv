@@ -118,6 +118,8 @@ module msc_tb_head
         rwd_beat <= 1'b1;
         rwd_data <= rwd_item.data[511:256];
         rwd_be   <= rwd_item.be[63:32];
+        if (beat_gap_pct[HEAD] > 0 && $urandom_range(99) < beat_gap_pct[HEAD])
+          rwd_valid <= 1'b0;
       end else begin
         sb::on_sent_last(HEAD, rwd_tag);
         rwd_beat  <= 1'b0;
@@ -127,6 +129,10 @@ module msc_tb_head
     if (host_hold[HEAD]) begin
       rwd_valid <= 1'b0;
       rwd_beat  <= 1'b0;
+    end else if (rwd_beat && !rwd_valid) begin
+      // Idle cycles between the beats of a line
+      if ($urandom_range(99) >= beat_gap_pct[HEAD])
+        rwd_valid <= 1'b1;
     end else if ((!rwd_valid || (rwd_ready && rwd_beat)) && (wb_q[HEAD].size() > 0 || rwd_q[HEAD].size() > 0) &&
                  $urandom_range(99) >= req_gap_pct[HEAD]) begin
       if (wb_q[HEAD].size() > 0)

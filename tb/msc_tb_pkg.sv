@@ -147,6 +147,7 @@ package msc_tb_pkg;
 
   // Per-head knobs
   int          req_gap_pct     [8];
+  int          beat_gap_pct    [8];
   int          ndr_stall_pct   [8];
   int          drs_stall_pct   [8];
   int          bisnp_stall_pct [8];
@@ -238,6 +239,7 @@ package msc_tb_pkg;
       model = new();
       for (int h = 0; h < 8; h++) begin
         req_gap_pct[h]     = 20;
+        beat_gap_pct[h]    = 20;
         ndr_stall_pct[h]   = 20;
         drs_stall_pct[h]   = 20;
         bisnp_stall_pct[h] = 20;
@@ -266,6 +268,7 @@ package msc_tb_pkg;
     static function void set_stalls(int pct);
       for (int h = 0; h < 8; h++) begin
         req_gap_pct[h]     = pct;
+        beat_gap_pct[h]    = pct;
         ndr_stall_pct[h]   = pct;
         drs_stall_pct[h]   = pct;
         bisnp_stall_pct[h] = pct;
