@@ -152,7 +152,7 @@ port-report: | $(KIT_LIBS)
 	  log=$(PORT_LOGS)/report_$(PORT_STAGE)_$${mode}_$${corner}.log; \
 	  STAGE=$(PORT_STAGE) MODE=$$mode CORNER=$$corner $(OPENROAD_RUN) flow/msc_port/report_timing.tcl > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
-	  grep -hE '^(clock|mode)' $$log; \
+	  grep -hE '^(clock|mode|insertion)' $$log; \
 	done; done
 
 # ----------------------------------------------------------------------------

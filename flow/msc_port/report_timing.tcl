@@ -19,6 +19,8 @@ read_db $build/$stage.odb
 
 # After the trees, clocks are propagated. A routed database is extracted
 # with the platform's rules, anything earlier is estimated from placement.
+# The SDC takes the mean clock arrival for the port budgets when it is read,
+# so extracted wires are read ahead of it.
 set block [ord::get_db_block]
 set ::clock_tree_built 0
 foreach inst [$block getInsts] {
@@ -27,7 +29,6 @@ foreach inst [$block getInsts] {
     break
   }
 }
-read_sdc $sdc
 kit_set_rc
 set parasitics placement
 foreach net [$block getNets] {
@@ -41,7 +42,9 @@ if {$parasitics eq "extracted"} {
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   write_spef $reports/$suffix.spef
   read_spef $reports/$suffix.spef
+  read_sdc $sdc
 } else {
+  read_sdc $sdc
   estimate_parasitics -placement
 }
 
@@ -113,10 +116,37 @@ set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =
 if {[llength $gate_pins]} {
   set figures {}
   foreach delay {max min} {
-    set paths [find_timing_paths -path_delay $delay -to $gate_pins -group_path_count 1]
-    lappend figures [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    # One path comes back for each path group, the worst of them first
+    # only by chance.
+    set slacks [lmap path [find_timing_paths -path_delay $delay -to $gate_pins -group_path_count 1] {
+      get_property $path slack
+    }]
+    lappend figures [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
   }
   puts [format "clock gates %d enable pins  setup WNS %s ps  hold WNS %s ps" [llength $gate_pins] {*}$figures]
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+# Late arrival of the rising edge at register clock pins, clock gates left
+# out. The spread is the skew that the specification limits to 80 ps.
+if {$::clock_tree_built} {
+  foreach clock [get_clocks *] {
+    set arrivals [lmap pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+      get_property $pin arrival_max_rise
+    }]
+    set arrivals [lsearch -all -inline -not $arrivals {}]
+    if {![llength $arrivals]} {
+      continue
+    }
+    set mean [expr {[::tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "insertion %-5s %5d registers  mean %6.1f ps  from %6.1f to %6.1f ps  spread %5.1f ps" \
+      [get_name $clock] [llength $arrivals] $mean $low $high [expr {$high - $low}]]
+  }
 }
 
 # ----------------------------------------------------------------------------
