@@ -19,9 +19,8 @@ set eco_setup_margin_ps 20
 kit_read_lefs
 kit_read_libs $repair_corners
 read_db $source_db
-set ::clock_tree_built 1
-read_sdc $sdc
 kit_set_rc
+kit_dont_use
 set_thread_count $threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
@@ -38,6 +37,13 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 foreach corner $repair_corners {
   read_spef -corner $corner $::env(SPEF)
 }
+
+# The port budgets count from the mean clock arrival, which the SDC takes
+# when it is read. Read ahead of the wires, it chose a register 17 ps early
+# on cclk, and the core inputs then had that much more slack than in
+# sign-off.
+set ::clock_tree_built 1
+read_sdc $sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -52,6 +58,60 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock gates are barred from repair, and a gate high in its tree sees a
+# core input late against its own clock pin. A gate whose enable misses
+# setup takes a faster flavour of the same footprint, so no wire moves.
+set flavours {R L SL}
+set gates_swapped 0
+if {$mode eq "func"} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICG\w+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/ENA]
+    foreach faster [lrange $flavours [expr {[lsearch $flavours $flavour] + 1}] end] {
+      set paths [find_timing_paths -path_delay max -to $pin]
+      if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $eco_setup_margin_ps} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $stem$faster]
+      incr gates_swapped
+    }
+  }
+}
+puts "eco $mode: $gates_swapped clock gate flavour swaps"
+
+# The last flop of a chain can lie 100 um from its scan_out pin, and its
+# wire reached 339 ps of slew at SS against Liberty's 320 ps. Buffering it
+# here left a neighbouring flop pin without router access (DRT-1231), so
+# the flop takes the SLVT flavour of its footprint instead.
+set chain_ends 0
+if {$mode eq "func"} {
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set input [[$iterm getInst] findITerm A]
+      if {$input eq "NULL"} {
+        continue
+      }
+      foreach source [[$input getNet] getITerms] {
+        set flop [$source getInst]
+        if {[$source isOutputSignal] && [regexp {^(SDF\w+_ASAP7_75t_)(L|R)$} [[$flop getMaster] getName] -> stem]} {
+          $flop swapMaster [[ord::get_db] findMaster ${stem}SL]
+          incr chain_ends
+        }
+      }
+    }
+  }
+}
+puts "eco $mode: $chain_ends chain end flops to SLVT"
+
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering
 }
