@@ -15,3 +15,6 @@ port_place_depth4,partition,d5d5574,placement,171.8,11.7,893.7,0.0,10.5,32.6,10.
 top_place_head,top,3328b23,placement,241.9,-1448.0,n/a,-1687932.3,n/a,n/a,n/a,n/a,n/a,119077,139238,21885,on the WDATA_DEPTH 4 partition with BIConflict pins; die 586.7 x 393.1 um at 52.9%; mclk +5.9 ps; pclk +367.1 ps; 6308 cclk endpoints fail; no setup repair of the long cclk wires yet
 top_place_spread,top,376d773,placement,241.8,-291.5,n/a,-37621.3,n/a,n/a,n/a,n/a,n/a,102549,123960,20216,placed partition views; density 0.60 to 0.40; scan_en tree of 827 buffers built by location (repair_design had not finished it in 25 min); setup repair with arbiter-to-arbiter paths excluded (661 s); cclk -1448 to -291.5 ps and 6308 to 765 failing endpoints; mclk +35.7 ps; pclk +404.7 ps
 top_groute_trial_spread,top,376d773,global route,72.4,-394.1,n/a,n/a,n/a,n/a,n/a,2510,n/a,102549,123960,20216,trial route of top_place_spread on the final partition views with the flow's adjustments (0.15 and M2 0.30) and 3 rounds in 312 s; 22221 to 2510 (M2 955 and M4 739 worst); mclk -10.3 ps; pclk +410.1 ps
+top_place_final,top,376d773,placement,27.1,-238.9,n/a,-55465.8,n/a,n/a,n/a,n/a,n/a,102549,123971,20170,on the final partition views (partition 119.07 um wide after the core interface change); die 581.5 x 391.0 um at 52.7%; 1266 cclk endpoints fail (tag pipe 3.5 register and bank addresses are logic); mclk +13.6 ps; pclk +401.8 ps; placement 1427 s on a loaded machine
+top_repair_func,top,376d773,clock tree and repair,-628.1,-331.6,n/a,-441682.0,-508.9,10.0,n/a,n/a,n/a,102549,135244,21738,trees cclk top sinks 665 to 877 ps (mean 795; target 350) and partitions 711 ps mean with the view (target 595); hclk 611 to 633 ps; head ports miss by the partition's hclk latency (hold -509 ps; left out of repair); no setup repair after the tree; hold at FF +9.9 ps on cclk; hold buffers 2.05%
+top_repair_shift,top,376d773,clock tree and repair,n/a,n/a,2204.1,0.0,n/a,n/a,2.0,n/a,n/a,102549,138759,22095,shift hold repair at SS and FF; tclk hold SS +22.2 ps and FF +2.0 ps; hold buffers 3.56% of cell area

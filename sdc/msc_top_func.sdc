@@ -99,33 +99,44 @@ set_output_delay {*}$outside -max 350 [get_ports ft_out*]
 set_output_delay {*}$outside -min 0   [get_ports ft_out*]
 
 # ----------------------------------------------------------------------------
-# Status and scan ports on cclk
+# Status and scan ports
 # ----------------------------------------------------------------------------
 
 # fatal_error goes to a status register elsewhere on the chip. It is given
 # half a cclk period outside, like the AXI4 ports. The scan ports carry no
 # data in this mode and get the same budget, so that no port is left free.
-# Each partition's chains 0 and 1 run on its head clock tree, so their ports
-# (scan_in and scan_out 4p and 4p+1) are timed against that head clock.
-set core_scan {}
+# Each port is timed on the clock tree of its chain: each partition's
+# chains 0 and 1 (ports 4p and 4p+1) run on its head clock and the rest on
+# cclk, and the top's chains 38 and 39 hold the mclk and pclk flops, one
+# chain for each tree.
+set outside [at_mean_arrival cclk]
+set_output_delay {*}$outside -max 625 [get_ports fatal_error]
+set_output_delay {*}$outside -min 0   [get_ports fatal_error]
 for {set chain 0} {$chain < 40} {incr chain} {
   if {$chain < 32 && $chain % 4 < 2} {
-    set outside [at_mean_arrival hclk[expr {$chain / 4}]]
-    set_input_delay  {*}$outside -max 625 [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$outside -min 0   [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 625 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0   [get_ports "scan_out\[$chain\]"]
+    set clock hclk[expr {$chain / 4}]
+  } elseif {$chain == 38} {
+    set clock mclk
+  } elseif {$chain == 39} {
+    set clock pclk
   } else {
-    lappend core_scan $chain
+    set clock cclk
   }
+  if {![info exists reference($clock)]} {
+    set reference($clock) [at_mean_arrival $clock]
+  }
+  set outside $reference($clock)
+  set_input_delay  {*}$outside -max 625 [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$outside -min 0   [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max 625 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0   [get_ports "scan_out\[$chain\]"]
 }
-set outside [at_mean_arrival cclk]
-set core_in  [get_ports [lmap chain $core_scan {format "scan_in\[%d\]" $chain}]]
-set core_out [concat [get_ports fatal_error] [get_ports [lmap chain $core_scan {format "scan_out\[%d\]" $chain}]]]
-set_input_delay  {*}$outside -max 625 $core_in
-set_input_delay  {*}$outside -min 0   $core_in
-set_output_delay {*}$outside -max 625 $core_out
-set_output_delay {*}$outside -min 0   $core_out
+
+# Each of the top's own chains starts on a falling-edge flop, whose SI pin
+# is unused here because scan_en is held at 0 above. Setup from these
+# scan_in ports is therefore false in this mode and is checked in shift.
+# Their hold check stays.
+set_false_path -setup -from [get_ports [lmap chain {32 33 34 35 36 37 38 39} {format "scan_in\[%d\]" $chain}]]
 
 # ----------------------------------------------------------------------------
 # Resets

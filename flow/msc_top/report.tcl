@@ -2,6 +2,11 @@
 # report.tcl  Stage figures of the top: slack, hold buffers, area
 # ============================================================================
 
+# A session with one corner reads it plainly, without a corner name.
+proc report_corner_args {corners corner} {
+  return [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+}
+
 # Worst setup slack of each clock at the slow corner, its total over the
 # clock's register endpoints (each pin's worst slack), and worst hold slack
 # at every loaded corner. Pin slack is read instead of enumerating paths,
@@ -19,11 +24,13 @@ proc report_stage_slack {label corners} {
         incr failing
       }
     }
-    set worst [find_timing_paths -path_group $name -path_delay max -corner $slow -group_path_count 1]
+    set worst [find_timing_paths -path_group $name -path_delay max {*}[report_corner_args $corners $slow] \
+      -group_path_count 1]
     set wns [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
     set holds {}
     foreach corner $corners {
-      set worst [find_timing_paths -path_group $name -path_delay min -corner $corner -group_path_count 1]
+      set worst [find_timing_paths -path_group $name -path_delay min {*}[report_corner_args $corners $corner] \
+        -group_path_count 1]
       lappend holds $corner [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
     }
     puts [format "slack %-12s %-6s setup wns %9s ps  tns %12.1f ps  failing pins %6d  hold %s" \

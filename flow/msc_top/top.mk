@@ -15,10 +15,11 @@ TOP_COMMON   := flow/common/kit.tcl flow/common/scan.tcl flow/msc_top/settings.t
 # which is flops alone.
 TOP_PERIOD_PS := 1250
 
-# The partition's views come from its placed database (PORT_VIEW_DB=... to
-# choose another stage).
-PORT_VIEW_DB  ?= build/msc_port/4_place.odb
-PORT_VIEW_SDC ?= sdc/msc_port_func.sdc
+# The partition's views come from its final database, written from its
+# constraints without port drivers. PORT_VIEW_DB=$(PORT_BUILD)/4_place.odb
+# lets the top start from the placed partition, whose clocks are ideal.
+PORT_VIEW_DB  ?= $(PORT_BUILD)/6_final.odb
+PORT_VIEW_SDC ?= sdc/msc_port_view.sdc
 
 SRAM_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
                fakeram7_256x256.lib fakeram7_64x256.lib fakeregfile_64x64.lib)
@@ -114,12 +115,17 @@ top-place:     $(TOP_BUILD)/4_place.odb
 # ----------------------------------------------------------------------------
 
 # Constraints of both modes against the locked limits, on the synthesized
-# netlist with the partition's views
-early-top: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
+# netlist. CI has only the placed partition, so its views are written from
+# that unless newer final views are already there.
+early-top:
+	@$(MAKE) --no-print-directory early-top-check PORT_VIEW_DB=$(PORT_BUILD)/4_place.odb \
+	  PORT_VIEW_SDC=sdc/msc_port_func.sdc
+
+early-top-check: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/msc_top.toml --early $(TOP_BUILD)/1_synth.v > $(TOP_LOGS)/early.log 2>&1; \
 	  status=$$?; tail -3 $(TOP_LOGS)/early.log; exit $$status
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-congestion top-pictures early-top
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-congestion top-pictures early-top early-top-check
 
 # Clock trees, routing and GDS
 -include flow/msc_top/backend.mk

@@ -1,0 +1,94 @@
+# ============================================================================
+# backend.mk  Top clock trees, routing, GDS and sign-off
+# ============================================================================
+
+TOP_BACK_COMMON := $(TOP_COMMON) flow/msc_top/report.tcl
+
+# Setup repair after the tree is capped (passes, share of failing
+# endpoints) and off by default, because placement has repaired setup.
+TOP_SETUP_PASSES     ?= 0
+TOP_SETUP_TNS_PCT    ?= 10
+TOP_ROUTE_ROUNDS     ?= 30
+
+# The partition's routed layout and the kit's cell layouts
+PORT_GDS  ?= $(PORT_BUILD)/6_final.gds
+TOP_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_64x256.lef fakeregfile_64x64.lef) \
+             $(TOP_ABSTRACT)/msc_port.lef
+TOP_CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+TOP_STAGE = THREADS=$(THREADS) $(OPENROAD_RUN) $(1) > $(TOP_LOGS)/$(2).log 2>&1 \
+  || { tail -20 $(TOP_LOGS)/$(2).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/4_place.odb flow/msc_top/cts.tcl flow/msc_top/clocks.tcl $(TOP_SDC) $(TOP_COMMON) | $(KIT_LIBS_SS)
+	$(call TOP_STAGE,flow/msc_top/cts.tcl,5_1_cts)
+	@grep -E '^(scan chain|clock: [a-z]+ |latency|stage)' $(TOP_LOGS)/5_1_cts.log
+
+$(TOP_BUILD)/5_2_func.odb: $(TOP_BUILD)/5_1_cts.odb flow/msc_top/repair.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
+	MODE=func STAGE_IN=$< STAGE_OUT=$@ SETUP_PASSES=$(TOP_SETUP_PASSES) SETUP_TNS_PCT=$(TOP_SETUP_TNS_PCT) \
+	  $(call TOP_STAGE,flow/msc_top/repair.tcl,5_2_func)
+	@grep -E '^(slack|area|cells|stage)' $(TOP_LOGS)/5_2_func.log
+
+$(TOP_BUILD)/5_3_shift.odb: $(TOP_BUILD)/5_2_func.odb flow/msc_top/repair.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
+	MODE=shift STAGE_IN=$< STAGE_OUT=$@ \
+	  $(call TOP_STAGE,flow/msc_top/repair.tcl,5_3_shift)
+	@grep -E '^(slack|area|cells|stage)' $(TOP_LOGS)/5_3_shift.log
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global route is judged on its own, and detailed routing starts from its
+# database.
+$(TOP_BUILD)/5_4_groute.odb: $(TOP_BUILD)/5_3_shift.odb flow/msc_top/groute.tcl $(TOP_BACK_COMMON) | $(KIT_LIBS_SS)
+	ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) $(call TOP_STAGE,flow/msc_top/groute.tcl,5_4_groute)
+	@grep -E '^(slack|antenna|stage)|^Total ' $(TOP_LOGS)/5_4_groute.log | tail -20
+
+$(TOP_BUILD)/5_5_route.odb: $(TOP_BUILD)/5_4_groute.odb flow/msc_top/route.tcl $(TOP_COMMON) | $(KIT_LIBS_SS)
+	$(call TOP_STAGE,flow/msc_top/route.tcl,5_5_route)
+	@grep -E '^(antenna|stage)|Number of violations' $(TOP_LOGS)/5_5_route.log | tail -8
+
+# ----------------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_route.odb flow/msc_top/final.tcl $(TOP_BACK_COMMON) | $(KIT_LIBS)
+	$(call TOP_STAGE,flow/msc_top/final.tcl,6_final)
+	@grep -E '^(slack|area|cells|stage)' $(TOP_LOGS)/6_final.log
+
+# The SRAMs are merged from the platform's layouts when it has them. The
+# fakeregfile ships none, so fake* cells may stay empty.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/msc_top/stream.py $(PORT_GDS)
+	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd out_file=$@.tmp \
+	  -rd lef_files="$(TOP_LEFS)" -rd gds_files="$(TOP_CELL_GDS)" \
+	  -rd block_gds="msc_port=$(PORT_GDS)" -rd allow_empty='fake.*' \
+	  -r flow/msc_top/stream.py > $(TOP_LOGS)/6_stream.log 2>&1 || { tail -20 $(TOP_LOGS)/6_stream.log; exit 1; }
+	@mv $@.tmp $@
+	@grep -E '^stream' $(TOP_LOGS)/6_stream.log | tail -8
+
+# ----------------------------------------------------------------------------
+# Routed picture and sign-off
+# ----------------------------------------------------------------------------
+
+runs/msc_top_route.png: $(TOP_BUILD)/6_final.gds flow/msc_top/route_picture.py
+	klayout -zz -rd gds=$< -rd image=$@ -r flow/msc_top/route_picture.py
+
+TOP_SIGNOFF_OUT ?= build/top_signoff/full
+
+top-signoff: $(TOP_BUILD)/6_final.gds
+	@mkdir -p $(TOP_LOGS)
+	$(SIGNOFF) run signoff/msc_top.toml --out $(TOP_SIGNOFF_OUT) > $(TOP_LOGS)/signoff.log 2>&1; \
+	  status=$$?; tail -5 $(TOP_LOGS)/signoff.log; exit $$status
+
+top-cts:     $(TOP_BUILD)/5_3_shift.odb
+top-groute:  $(TOP_BUILD)/5_4_groute.odb
+top-route:   $(TOP_BUILD)/5_5_route.odb
+top-final:   $(TOP_BUILD)/6_final.gds
+top-picture: runs/msc_top_route.png
+
+.PHONY: top-cts top-groute top-route top-final top-picture top-signoff

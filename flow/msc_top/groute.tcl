@@ -1,0 +1,52 @@
+# ============================================================================
+# groute.tcl  Top global route and antenna check
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/msc_top/settings.tcl
+source flow/msc_top/report.tcl
+
+set start [clock milliseconds]
+file mkdir $build/reports
+
+kit_read_libs SS [dict create SS [concat $macro_libs [format $port_lib SS]]]
+read_db $build/5_3_shift.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+kit_set_rc
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Clocks stay on M4 and up, where the tree's estimate was made. A
+# placement that still overflows after the capped rounds is written out
+# all the same, so the map and the overflow can be read.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_global_routing_layer_adjustment M2 $m2_adjustment
+global_route -allow_congestion -verbose \
+  -congestion_iterations $::env(ROUTE_ROUNDS) \
+  -congestion_report_file $build/reports/congestion.rpt
+kit_stage_time global_route $start
+
+estimate_parasitics -global_routing
+report_stage_slack global_route SS
+report_unit_paths cclk 12 $build/reports/cclk_units_groute.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules, so this finds nothing
+# there. It runs so that a changed LEF would be noticed.
+set violations [check_antennas -report_file $build/reports/antenna_groute.rpt]
+puts "antenna: $violations nets over the ratio after global route"
+if {$violations} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  kit_connect_supplies
+}
+
+kit_write_checkpoint $build/5_4_groute.odb
+kit_stage_time groute $start
