@@ -18,3 +18,7 @@ top_groute_trial_spread,top,376d773,global route,72.4,-394.1,n/a,n/a,n/a,n/a,n/a
 top_place_final,top,376d773,placement,27.1,-238.9,n/a,-55465.8,n/a,n/a,n/a,n/a,n/a,102549,123971,20170,on the final partition views (partition 119.07 um wide after the core interface change); die 581.5 x 391.0 um at 52.7%; 1266 cclk endpoints fail (tag pipe 3.5 register and bank addresses are logic); mclk +13.6 ps; pclk +401.8 ps; placement 1427 s on a loaded machine
 top_repair_func,top,376d773,clock tree and repair,-628.1,-331.6,n/a,-441682.0,-508.9,10.0,n/a,n/a,n/a,102549,135244,21738,trees cclk top sinks 665 to 877 ps (mean 795; target 350) and partitions 711 ps mean with the view (target 595); hclk 611 to 633 ps; head ports miss by the partition's hclk latency (hold -509 ps; left out of repair); no setup repair after the tree; hold at FF +9.9 ps on cclk; hold buffers 2.05%
 top_repair_shift,top,376d773,clock tree and repair,n/a,n/a,2204.1,0.0,n/a,n/a,2.0,n/a,n/a,102549,138759,22095,shift hold repair at SS and FF; tclk hold SS +22.2 ps and FF +2.0 ps; hold buffers 3.56% of cell area
+port_eco_extract_in_session,partition,376d773,eco route,n/a,n/a,n/a,n/a,n/a,n/a,-8.6,0,977092,26586,27913,n/a,shift ECO extracted its parasitics in the routing session; the router then read wires as broken (connectivity breaks on untouched nets); rejected
+port_final_376d773,partition,376d773,final,16.7,-6.5,486.2,-6.5,8.2,8.1,5.5,0,0,26586,27913,5176.9,ECO in its own extraction session; 92 shift hold buffers; sign-off setup miss at a clock gate enable on c_rsp_drs; hold buffers 4.72%; die 119.286 x 74.000 um; superseded by RTL 629c30d
+port_final_629c30d,partition,629c30d,final,21.4,24.7,481.0,0.0,7.8,8.0,5.7,0,0,26582,27863,5139.9,rebuilt from synthesis; SDC read after the SPEF in the ECO; 5 clock gates to a faster flavour; sign-off slew 339 of 320 ps at the scan_out[1] port buffer; die 119.070 x 74.000 um
+port_final_629c30d_eco,partition,629c30d,final,21.3,24.9,481.2,0.0,7.8,7.8,5.7,0,0,26582,27863,5139.9,chain end flops to SLVT (slew 294.8 ps worst); hold buffers 4.15%; SLVT 0.2%; utilization 57.3% placed and 62.7% final; sign-off fails only gatesim power and ir (bench on netlists)
