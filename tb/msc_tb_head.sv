@@ -194,13 +194,13 @@ module msc_tb_head
     drs_ready   <= !drs_block[HEAD] && $urandom_range(99) >= drs_stall_pct[HEAD];
     bisnp_ready <= !bisnp_block[HEAD] && $urandom_range(99) >= bisnp_stall_pct[HEAD];
 
-    if (ndr_valid && !ndr_shown)
+    if (sb::outputs_defined() && ndr_valid && !ndr_shown)
       sb::on_present(HEAD, ndr_tag);
     ndr_shown <= ndr_valid && !ndr_ready;
-    if (ndr_valid && ndr_ready)
+    if (sb::outputs_defined() && ndr_valid && ndr_ready)
       sb::on_response(HEAD, 1'b0, ndr_opcode, ndr_meta, ndr_tag, 1'b0, '0);
 
-    if (drs_valid && drs_ready) begin
+    if (sb::outputs_defined() && drs_valid && drs_ready) begin
       if (!drs_beat) begin
         drs_low          <= drs_data;
         drs_first_meta   <= drs_meta;
@@ -213,7 +213,7 @@ module msc_tb_head
       end
     end
 
-    if (bisnp_valid && bisnp_ready)
+    if (sb::outputs_defined() && bisnp_valid && bisnp_ready)
       sb::on_snoop(HEAD, bisnp_opcode, bisnp_bitag, bisnp_addr);
 
     if (sb::head_recent_reset(HEAD))

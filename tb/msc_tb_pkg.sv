@@ -24,6 +24,9 @@ package msc_tb_pkg;
 
   localparam realtime NEVER = 1.0e12;
 
+  // Minimum low time of every reset input, from the interface specification
+  localparam realtime RESET_MIN_NS = 20.0;
+
   typedef struct {
     bit [3:0]  opcode;
     bit [1:0]  meta;
@@ -171,6 +174,10 @@ package msc_tb_pkg;
   realtime     core_reset_t;
   realtime     head_reset_t    [8];
 
+  // Outputs follow the specification only once the power-up reset has been
+  // held for its minimum, because every register starts in an unknown state.
+  realtime     outputs_defined_t;
+
   // Scoreboard
   req_rec      reqs[int];
   line_rec     lines[longint];
@@ -257,6 +264,7 @@ package msc_tb_pkg;
       mem_block_from  = NEVER;
       mem_block_to    = 0.0;
       core_reset_t    = -NEVER;
+      outputs_defined_t = 0.0;
       axi_rd_lat_min  = 20;
       axi_rd_lat_max  = 60;
       axi_wr_lat_min  = 10;
@@ -887,6 +895,10 @@ package msc_tb_pkg;
       t = $realtime;
       return (t >= head_block_from[head] && t <= head_block_to[head]) ||
              (t >= core_block_from && t <= core_out_to);
+    endfunction
+
+    static function bit outputs_defined();
+      return $realtime >= outputs_defined_t;
     endfunction
 
     static function bit head_recent_reset(int head);

@@ -1731,12 +1731,15 @@ module msc_tb_test
     sb::note($sformatf("test %s seed %0d", test_name, seed));
 
     // All resets together from power-up
-    head_block_from = '{default: 0.0};
+    outputs_defined_t = RESET_MIN_NS;
+    head_reset_t    = '{default: 0.0};
+    core_reset_t    = 0.0;
+    head_block_from = '{default: RESET_MIN_NS};
     head_block_to   = '{default: 30.0};
-    core_block_from = 0.0;
+    core_block_from = RESET_MIN_NS;
     core_block_to   = 30.0 + 64 * 1.25;
     core_out_to     = 30.0;
-    mem_block_from  = 0.0;
+    mem_block_from  = RESET_MIN_NS;
     mem_block_to    = 30.0;
     #30.0;
     rst_h_n = '1;
