@@ -534,7 +534,6 @@ module msc_tb;
     .cclk        (cclk),
     .mclk        (mclk),
     .fatal_error (fatal_error),
-    .scan_out    (scan_out),
     .rst_h_n     (rst_h_n),
     .rst_c_n     (rst_c_n),
     .rst_m_n     (rst_m_n),

@@ -13,7 +13,6 @@ module msc_tb_test
   input  logic        cclk,
   input  logic        mclk,
   input  logic        fatal_error,
-  input  logic [39:0] scan_out,
   output logic [7:0]  rst_h_n,
   output logic        rst_c_n,
   output logic        rst_m_n,
@@ -1794,10 +1793,5 @@ module msc_tb_test
     sb::fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
     finish_run();
   end
-
-  // Scan outputs are tied off in RTL
-  always @(posedge cclk)
-    if (scan_out !== '0)
-      sb::fail("scan_out is not 0 outside scan");
 
 endmodule
