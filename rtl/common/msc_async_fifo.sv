@@ -12,7 +12,9 @@
 // A side leaves run on its own reset or when it sees the other side in flush.
 // It clears its pointer only in flush, after eight cycles there and
 // with the other side seen down, and it starts again once its own reset is
-// released and the other side is no longer seen in flush. The wait in flush
+// released and the other side is no longer seen in flush. A side held in
+// reset returns from clear to flush, so one that powers up in clear with a
+// random pointer still passes through flush before it runs. The wait in flush
 // covers a far side that came up from a view of this side taken just before
 // the flush. No side can therefore see the other's pointer jump back while it
 // is running, however short the reset pulse.
@@ -133,7 +135,9 @@ module msc_async_fifo #(
         end
       end
       2'b01: begin
-        if (w_rst_n && !r_flush_seen) begin
+        if (!w_rst_n) begin
+          w_state_clear <= 1'b0;
+        end else if (!r_flush_seen) begin
           w_state_up <= 1'b1;
         end
       end
@@ -235,7 +239,9 @@ module msc_async_fifo #(
         end
       end
       2'b01: begin
-        if (r_rst_n && !w_flush_seen) begin
+        if (!r_rst_n) begin
+          r_state_clear <= 1'b0;
+        end else if (!w_flush_seen) begin
           r_state_up <= 1'b1;
         end
       end
