@@ -112,8 +112,13 @@ if {$mode eq "func"} {
 }
 puts "eco $mode: $chain_ends chain end flops to SLVT"
 
+# A net that the shift ECO routed again can lack the global route that setup
+# repair rebuilds its tree from (RSZ-0074). The repair is then given up with a
+# line in the log, since setup is already positive and sign-off judges it.
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering
+  if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering} message]} {
+    puts "eco func: setup repair stopped: $message"
+  }
 }
 kit_dont_use 1
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
