@@ -22,3 +22,5 @@ port_eco_extract_in_session,partition,376d773,eco route,n/a,n/a,n/a,n/a,n/a,n/a,
 port_final_376d773,partition,376d773,final,16.7,-6.5,486.2,-6.5,8.2,8.1,5.5,0,0,26586,27913,5176.9,ECO in its own extraction session; 92 shift hold buffers; sign-off setup miss at a clock gate enable on c_rsp_drs; hold buffers 4.72%; die 119.286 x 74.000 um; superseded by RTL 629c30d
 port_final_629c30d,partition,629c30d,final,21.4,24.7,481.0,0.0,7.8,8.0,5.7,0,0,26582,27863,5139.9,rebuilt from synthesis; SDC read after the SPEF in the ECO; 5 clock gates to a faster flavour; sign-off slew 339 of 320 ps at the scan_out[1] port buffer; die 119.070 x 74.000 um
 port_final_629c30d_eco,partition,629c30d,final,21.3,24.9,481.2,0.0,7.8,7.8,5.7,0,0,26582,27863,5139.9,chain end flops to SLVT (slew 294.8 ps worst); hold buffers 4.15%; SLVT 0.2%; utilization 57.3% placed and 62.7% final; sign-off fails only gatesim power and ir (bench on netlists)
+top_groute_30_stopped,top,376d773,global route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,102549,138759,22095,30 overflow rounds at about 2 min a round on the loaded machine; stopped in round 7 after 14 min to keep time for detailed routing; no figures
+top_groute,top,376d773,global route,-633.8,-425.3,n/a,-739184.8,-512.9,-68.0,n/a,5458,n/a,102549,138759,22095,3 overflow rounds in 515 s; M4 2462 and M3 1114 worst; mclk -45.3 ps; pclk -338.5 ps; hclk figures are the head ports of 2.5 in the record; cclk hold at SS -68.0 ps on global route estimates

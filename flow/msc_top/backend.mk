@@ -9,6 +9,7 @@ TOP_BACK_COMMON := $(TOP_COMMON) flow/msc_top/report.tcl
 TOP_SETUP_PASSES     ?= 0
 TOP_SETUP_TNS_PCT    ?= 10
 TOP_ROUTE_ROUNDS     ?= 30
+TOP_ROUTE_ITERATIONS ?= 20
 
 # The partition's routed layout and the kit's cell layouts
 PORT_GDS  ?= $(PORT_BUILD)/6_final.gds
@@ -50,16 +51,24 @@ $(TOP_BUILD)/5_4_groute.odb: $(TOP_BUILD)/5_3_shift.odb flow/msc_top/groute.tcl 
 	@grep -E '^(slack|antenna|stage)|^Total ' $(TOP_LOGS)/5_4_groute.log | tail -20
 
 $(TOP_BUILD)/5_5_route.odb: $(TOP_BUILD)/5_4_groute.odb flow/msc_top/route.tcl $(TOP_COMMON) | $(KIT_LIBS_SS)
-	$(call TOP_STAGE,flow/msc_top/route.tcl,5_5_route)
+	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/route.tcl,5_5_route)
 	@grep -E '^(antenna|stage)|Number of violations' $(TOP_LOGS)/5_5_route.log | tail -8
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_route.odb flow/msc_top/final.tcl $(TOP_BACK_COMMON) | $(KIT_LIBS)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_route.odb flow/msc_top/final.tcl $(TOP_COMMON) | $(KIT_LIBS)
 	$(call TOP_STAGE,flow/msc_top/final.tcl,6_final)
-	@grep -E '^(slack|area|cells|stage)' $(TOP_LOGS)/6_final.log
+	@grep -E '^(checkpoint|stage)' $(TOP_LOGS)/6_final.log
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+
+# Extracted timing of each mode in a session of its own, beside sign-off
+top-final-timing: $(TOP_BUILD)/6_final.odb | $(KIT_LIBS)
+	MODE=func $(call TOP_STAGE,flow/msc_top/final_timing.tcl,6_timing_func)
+	MODE=shift $(call TOP_STAGE,flow/msc_top/final_timing.tcl,6_timing_shift)
+	@grep -hE '^(slack|area|cells)' $(TOP_LOGS)/6_timing_func.log $(TOP_LOGS)/6_timing_shift.log
 
 # The SRAMs are merged from the platform's layouts when it has them. The
 # fakeregfile ships none, so fake* cells may stay empty.
@@ -91,4 +100,4 @@ top-route:   $(TOP_BUILD)/5_5_route.odb
 top-final:   $(TOP_BUILD)/6_final.gds
 top-picture: runs/msc_top_route.png
 
-.PHONY: top-cts top-groute top-route top-final top-picture top-signoff
+.PHONY: top-final-timing top-cts top-groute top-route top-final top-picture top-signoff

@@ -41,34 +41,9 @@ kit_connect_supplies
 # Final database
 # ----------------------------------------------------------------------------
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 puts "checkpoint $build/6_final.odb"
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-
-# M8 and M9 carry only supplies but have no resistance in the platform.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-
-set extract_start [clock milliseconds]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/6_final.spef
-}
-kit_stage_time extraction $extract_start
-
-report_stage_slack final $corners
-report_stage_area final
-kit_report_cells
-report_clock_skew -setup
-report_clock_skew -hold
 
 kit_stage_time final $start

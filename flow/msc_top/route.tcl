@@ -21,9 +21,7 @@ set_thread_count $threads
 # The guides are the global route's, kept in the database.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
-  -droute_end_iter $route_iterations \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -output_drc $build/reports/5_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

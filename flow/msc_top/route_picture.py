@@ -9,7 +9,7 @@ import pya
 # Run as: klayout -zz -rd gds=FILE -rd image=FILE -r route_picture.py
 gds_file = gds  # noqa: F821 (set by klayout -rd)
 image_file = image  # noqa: F821
-width_px = 1200
+width_px = 800
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 view = pya.LayoutView()

@@ -90,6 +90,3 @@ set clock_layers       M4-M7
 set route_adjustment   0.15
 set m2_adjustment      0.30
 
-# Detailed routing stops after 20 iterations, so that a run with a few
-# violations left still ends in time to be signed off.
-set route_iterations   20
