@@ -5,9 +5,14 @@
 include = "signoff/msc_top.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out is doubled, because the top has about 140,000 cells and
+# eight partitions.
+patience = 2
+
 [files]
 synth = "build/msc_top/1_synth.v"
-odb   = "build/msc_top/4_place.odb"
+odb   = "build/msc_top/6_final.odb"
+gds   = "build/msc_top/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -48,10 +53,11 @@ load_ff = 4.0
 # ----------------------------------------------------------------------------
 
 # The partition's views are written by the abstract stage from its database,
-# one corner a session.
+# one corner a session. Its layout is the routed partition's.
 [[macro]]
 name = "msc_port"
 lef  = "build/msc_top/abstract/msc_port.lef"
+gds  = "build/msc_port/6_final.gds"
 lib  = { slow = "build/msc_top/abstract/SS/msc_port.lib", typical = "build/msc_top/abstract/TT/msc_port.lib", fast = "build/msc_top/abstract/FF/msc_port.lib" }
 
 [[macro]]
