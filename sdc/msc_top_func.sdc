@@ -135,8 +135,12 @@ for {set chain 0} {$chain < 40} {incr chain} {
 # Each of the top's own chains starts on a falling-edge flop, whose SI pin
 # is unused here because scan_en is held at 0 above. Setup from these
 # scan_in ports is therefore false in this mode and is checked in shift.
-# Their hold check stays.
-set_false_path -setup -from [get_ports [lmap chain {32 33 34 35 36 37 38 39} {format "scan_in\[%d\]" $chain}]]
+# Their hold check stays. The chains are stitched after placement, so on
+# the synthesized netlist the ports reach nothing and no exception is set.
+set top_scan_in [lmap chain {32 33 34 35 36 37 38 39} {format "scan_in\[%d\]" $chain}]
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet $top_scan_in]]]} {
+  set_false_path -setup -from [get_ports $top_scan_in]
+}
 
 # ----------------------------------------------------------------------------
 # Resets
