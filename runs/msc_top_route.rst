@@ -155,7 +155,10 @@ first ended as follows (M2 to M7 counted together)::
     eolKeepOut      0  18458      0   4059      0   3848      0   1224
 
 Most of them are shorts and end-of-line spacing on M2 to M4, where the
-global route overflowed.
+global route overflowed. The second iteration left 17,911, and the whole
+detailed route took 3,790 s::
+
+    [INFO DRT-0199]   Number of violations = 17911.
 
 3. Results
 ==========

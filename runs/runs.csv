@@ -25,4 +25,4 @@ port_final_629c30d_eco,partition,629c30d,final,21.3,24.9,481.2,0.0,7.8,7.8,5.7,0
 top_groute_30_stopped,top,376d773,global route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,102549,138759,22095,30 overflow rounds at about 2 min a round on the loaded machine; stopped in round 7 after 14 min to keep time for detailed routing; no figures
 top_groute,top,376d773,global route,-633.8,-425.3,n/a,-739184.8,-512.9,-68.0,n/a,5458,n/a,102549,138759,22095,3 overflow rounds in 515 s; M4 2462 and M3 1114 worst; mclk -45.3 ps; pclk -338.5 ps; hclk figures are the head ports of 2.5 in the record; cclk hold at SS -68.0 ps on global route estimates
 top_droute_20_stopped,top,376d773,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,n/a,102549,138759,22095,20 iterations allowed; iteration 0 took 28 min on the loaded machine (65000 violations at 90%); stopped to reach sign-off in time
-top_droute_1iter,top,376d773,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,80201,102549,138759,22095,TOP_ROUTE_ITERATIONS=1 (iterations 0 and 1); 80201 violations after iteration 0 (shorts and end-of-line spacing on M2 to M4); iteration 1 at 46238 at its midpoint when this row was written; final count not yet read
+top_droute_1iter,top,376d773,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,17911,102549,138759,22095,TOP_ROUTE_ITERATIONS=1 (iterations 0 and 1); 80201 violations after iteration 0 (shorts and end-of-line spacing on M2 to M4) and 17911 after iteration 1; 3790 s; 0 antenna violations (the LEF has no rules)
