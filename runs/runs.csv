@@ -25,7 +25,6 @@ port_final_629c30d_eco,partition,629c30d,final,21.3,24.9,481.2,0.0,7.8,7.8,5.7,0
 top_groute_30_stopped,top,376d773,global route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,102549,138759,22095,30 overflow rounds at about 2 min a round on the loaded machine; stopped in round 7 after 14 min to keep time for detailed routing; no figures
 top_groute,top,376d773,global route,-633.8,-425.3,n/a,-739184.8,-512.9,-68.0,n/a,5458,n/a,102549,138759,22095,3 overflow rounds in 515 s; M4 2462 and M3 1114 worst; mclk -45.3 ps; pclk -338.5 ps; hclk figures are the head ports of 2.5 in the record; cclk hold at SS -68.0 ps on global route estimates
 top_droute_20_stopped,top,376d773,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,n/a,102549,138759,22095,20 iterations allowed; iteration 0 took 28 min on the loaded machine (65000 violations at 90%); stopped to reach sign-off in time
-top_droute_1iter,top,376d773,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,80201,102549,138759,22095,TOP_ROUTE_ITERATIONS=1 (iterations 0 and 1); 80201 violations after iteration 0 (shorts and end-of-line spacing on M2 to M4); iteration 1 at 46238 at its midpoint when this row was written; final count not yet read
 top_place_cb25548,top,cb25548,placement,n/a,-99.4,n/a,-593.0,n/a,n/a,n/a,n/a,n/a,100473,121794,n/a,top cclk logic shortened (tag update and read a cycle ahead; merge from the compare; configuration decoded in P3; slice bits from a registered address copy); mclk +101.4 ps; pclk +403.3 ps; hclk +241.8 ps; 21 failing endpoints are wires from u_rsp_path and u_bi_engine to the west partitions; place scripts of 8f42931 on views of the placed partition
 top_place_rtl_final,top,e67b4f6,placement,50.7,-151.6,n/a,-71980.4,n/a,n/a,n/a,n/a,n/a,100460,121519,19951,the RTL of cb25548 on the final partition views with the place scripts of 0c978e8; die 581.0 x 388.8 um at 53.0%; mclk +103.5 ps; pclk +405.3 ps; 1613 failing endpoints; not routed
 port_final_f5edf11,partition,881a7cd,final,n/a,n/a,n/a,0.0,n/a,n/a,-1.1,0,0,26642,31332,5147.2,rebuilt on the dual-clock FIFO fix; sign-off setup +18.7 ps (func SS) and hold -1.1 ps (shift FF at 3 endpoints); power 4.55 mW; IR 0.19%; DRC and LVS clean; gatesim passes from random starts and stops at the miss-table assertion from all ones; die 118.962 x 74.000 um; functional setup repair in the ECO stopped on RSZ-0074
