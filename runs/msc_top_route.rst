@@ -197,10 +197,23 @@ Trial overflow         22,221         2,510
 Func scan_in to SI     -1,362 ps      false in func
 =====================  =============  =============
 
+3.1 Fill and GDS
+----------------
+
+The fill stage placed 3,011,620 filler cells in 291 s and wrote
+6_final.odb. The first stream of the GDS stopped because KLayout takes the
+format from the file name and the temporary name ended in .tmp::
+
+    ERROR: RuntimeError: Cannot determine format from filename in Layout.write
+
+The temporary file now ends in .gds. The second stream merged the three
+cell libraries and the routed partition (RTL 629c30d) and wrote 556 MB with
+0 errors. The full sign-off run of the top was not started in this pass.
+
 4. Not checked
 ==============
 
-The route has one detailed iteration, so its violations were not driven
+The route has two detailed iterations, so its violations were not driven
 down, and no timing repair was run on routed or extracted wires. Setup was
 not repaired after the tree. The insertion targets, the 80 ps skew and the
 head port budgets are missed for the causes in 2.4 and 2.5, and the cure

@@ -73,11 +73,11 @@ top-final-timing: $(TOP_BUILD)/6_final.odb | $(KIT_LIBS)
 # The SRAMs are merged from the platform's layouts when it has them. The
 # fakeregfile ships none, so fake* cells may stay empty.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/msc_top/stream.py $(PORT_GDS)
-	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd out_file=$@.tmp \
+	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd out_file=$(TOP_BUILD)/6_final.tmp.gds \
 	  -rd lef_files="$(TOP_LEFS)" -rd gds_files="$(TOP_CELL_GDS)" \
 	  -rd block_gds="msc_port=$(PORT_GDS)" -rd allow_empty='fake.*' \
 	  -r flow/msc_top/stream.py > $(TOP_LOGS)/6_stream.log 2>&1 || { tail -20 $(TOP_LOGS)/6_stream.log; exit 1; }
-	@mv $@.tmp $@
+	@mv $(TOP_BUILD)/6_final.tmp.gds $@
 	@grep -E '^stream' $(TOP_LOGS)/6_stream.log | tail -8
 
 # ----------------------------------------------------------------------------

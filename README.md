@@ -11,10 +11,12 @@ a top (`msc_top`) with 20 SRAMs.
 The picture shows the placed top (`make top-pictures`): partitions in grey, SRAMs in blue, standard cells in green
 and the feed-through stages in red. The routed partition is in `runs/msc_port_route.png`.
 
-**Status: not signed off.** Both levels have been taken to GDS and through `signoff`. The partition passes 23 of
-its 25 applicable checks: gatesim stops from an all-ones start at an assertion in the top's RTL, and hold in shift
-misses by 1.1 ps at three endpoints. The top is routed with one detailed-routing iteration and carries routing
-violations, its clock trees miss their insertion targets, and `cclk` misses setup.
+**Status: not signed off.** Both levels are routed and written to GDS. The partition was signed off in full and
+passes 23 of its 25 applicable checks: gatesim stops from an all-ones start at an assertion in the top's RTL, and
+hold in shift misses by 1.1 ps at three endpoints. The top is routed with two detailed-routing iterations and
+carries 17,911 routing violations, its clock trees miss their insertion targets, and `cclk` misses setup. Its GDS
+(run `top_droute_1iter`, with the routed partition merged and the SRAM cells empty) was written at the end of this
+pass, and its full sign-off run has not been made.
 
 ## RTL freeze
 
@@ -45,7 +47,7 @@ estimates.
 | Mutants, partition | 85% of 30, 70% of 20 control | 29 of 30, control 15 of 20 (survivors 31, 92, 93, 98, 106, 109) | `port_final_f5edf11` |
 | Coverage | 90% of lines and branches | partition 99.8% lines, 99.1% branches; top 99.6% and 99.3% | `port_final_f5edf11`; top on 1c5e54a |
 | Gate-level bench, partition | every run passes | 0 of 24 items: all 36 runs from random starts pass, all 12 from all ones stop at the miss table's assertion | `port_final_f5edf11` |
-| Gate-level bench, top | every run passes | not judged: the top's full sign-off run (`top_signoff_376d773`) was stopped at the landing before this check ended | none |
+| Gate-level bench, top | every run passes | not judged: the top's full sign-off run has not been made | none |
 | Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on 881a7cd |
 | Scan shift (own) | every chain shifts | partition: 4 chains, 8,319 flops, each exactly its length; top: not run | `make scan-shift-port` on `port_final_f5edf11` |
 | Partition cells | about 25,000 | 26,642 synthesized, 31,332 final | `port_final_f5edf11` |
@@ -64,7 +66,7 @@ estimates.
 | Power, workload | for information | partition 4.55 mW | `port_final_f5edf11` |
 | Routing | no violations | partition 0; top 17,911 after two iterations on a global route with 5,458 overflow | `port_final_f5edf11`; `top_droute_1iter` |
 | DRC, LVS | clean | partition clean; top not judged, and it carries the routing violations above | `port_final_f5edf11` |
-| Flat timing across the hierarchy (own) | not negative | not run: the top's sign-off extraction did not finish in this pass | none |
+| Flat timing across the hierarchy (own) | not negative | not run: the top's sign-off extraction has not been made | none |
 
 ## What is closed and what is open
 
@@ -77,7 +79,7 @@ Closed:
   mutants and coverage above their bars at both levels.
 - The partition from RTL to GDS with clock trees, scan chains, repair, routing, two ECO stages, fill and views per
   corner, signed off in full with two misses.
-- The top from RTL to GDS, and the project's own checks on the partition.
+- The top from RTL to a routed database and GDS (dirty), and the project's own checks on the partition.
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
@@ -97,8 +99,8 @@ Open, each in `signoff/pending` where `signoff` judges it:
   synchronizer's output falls, and must wait for a reset to have been seen (`msc_port:gatesim`).
 - Partition hold: shift at FF misses by 1.1 ps at three endpoints behind the input `c_rsp_tag[10]`
   (`msc_port:slack`).
-- Own checks not run on the routed top: flat timing, the top's scan shift and its insertion and skew figures, since
-  its sign-off extraction did not finish in this pass.
+- The top's full sign-off run, and the own checks that need its extraction (flat timing, the top's scan shift and
+  its insertion and skew figures), have not been run.
 - Six partition mutants survive (31, 92, 93, 98, 106, 109). None can be caught from the ports as the interface
   specification stands: each changes a payload while its valid is low, a delay that the specification does not
   bound, or a state that the top hides.
