@@ -165,11 +165,21 @@ module msc_miss_table #(
 
   assign look_hit    = |line_match;
 
+`ifndef SYNTHESIS
+  // Simulation check of the line compare. It holds from the first reset on:
+  // from a random start state the table may hold one line twice, and the
+  // check waits until this clock has seen its reset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ($onehot0(line_match));
     end
   end
+`endif
 
   always_comb begin
     look_fill_requested = 1'b0;
