@@ -39,8 +39,10 @@ Port            Period    Domain
 2.2 Resets
 ----------
 
-Each functional domain has one active-low reset input, asserted asynchronously and released synchronously to its
-own clock by a two-stage synchronizer. The feed-through has no reset. The reset inputs are listed in the following
+Each functional domain has one active-low reset input. The input may change at any time: a two-stage synchronizer
+samples it on the domain's own clock, so both assertion and release take effect two clock edges after the input
+changes, and every register behind it resets synchronously (no scan flop of the library has an asynchronous clear).
+The clock must therefore run while the reset is low. The feed-through has no reset. The reset inputs are listed in the following
 table with the minimum low time that guarantees a complete reset.
 
 =============== ============ ==================================================================
