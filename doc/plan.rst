@@ -295,8 +295,8 @@ SRAM input register to macro pin    625 ps     wire only
 7 Resets
 ========
 
-Each functional domain has one active-low reset port, asserted asynchronously and released through a two-stage
-synchronizer (``msc_reset_sync``) in every domain that uses it. Functional registers use the synchronized reset
+Each functional domain has one active-low reset port, sampled on assertion and release by a two-stage
+synchronizer (``msc_reset_sync``) in every domain that uses it, so both take effect two edges late. Functional registers use the synchronized reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset. The ``pclk`` feed-through has no reset. What
 each reset alone and all together clear, what the other domains see and the minimum length of each reset are
 given in the interface specification, section 2.2.
