@@ -66,7 +66,12 @@ source /opt/signoff/sdc.tcl
 # against tclk with the head ports' budget.
 set shift_clock [at_mean_arrival tclk]
 set_input_delay  {*}$shift_clock -max 400 $data_inputs
-set_input_delay  {*}$shift_clock -min 0   $data_inputs
+# The flow's shift ECO sets ::port_hold_margin_ps: there the port inputs'
+# hold read 26 ps better than in sign-off (c_rsp_tag[10], run
+# port_final_f5edf11), since the mean-arrival register that each session
+# picks differs. Unset, as in sign-off, the minimum stays 0.
+set port_hold_margin [expr {[info exists ::port_hold_margin_ps] ? $::port_hold_margin_ps : 0}]
+set_input_delay  {*}$shift_clock -min [expr {0 - $port_hold_margin}] $data_inputs
 set_output_delay {*}$shift_clock -max 400 $data_outputs
 set_output_delay {*}$shift_clock -min 0   $data_outputs
 

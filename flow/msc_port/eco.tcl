@@ -43,6 +43,14 @@ foreach corner $repair_corners {
 # on cclk, and the core inputs then had that much more slack than in
 # sign-off.
 set ::clock_tree_built 1
+# In shift, port inputs read 26 ps more hold here than in sign-off
+# (c_rsp_tag[10]: +24.7 ps here, -1.1 ps in run port_final_f5edf11, also
+# with FF alone loaded), because each session takes another register as
+# the mean arrival. The shift SDC lowers their minimum input delay by this
+# margin for the repair.
+if {$mode eq "shift"} {
+  set ::port_hold_margin_ps 30
+}
 read_sdc $sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -115,8 +123,9 @@ puts "eco $mode: $chain_ends chain end flops to SLVT"
 # A net that the shift ECO routed again can lack the global route that setup
 # repair rebuilds its tree from (RSZ-0074). The repair is then given up with a
 # line in the log, since setup is already positive and sign-off judges it.
+# Buffers are not removed, so that the shift stage's hold buffers stay.
 if {$mode eq "func"} {
-  if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering} message]} {
+  if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffering -skip_buffer_removal} message]} {
     puts "eco func: setup repair stopped: $message"
   }
 }

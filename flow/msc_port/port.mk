@@ -102,8 +102,10 @@ $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/6_route.odb flow/msc_port/final.tcl flo
 $(PORT_BUILD)/6_final.def: $(PORT_BUILD)/6_final.odb
 
 # The platform's layer map and cell layouts are read where they are installed.
-$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def flow/msc_port/gds.py
-	klayout -zz -rd in_def=$< -rd out_gds=$(PORT_BUILD)/6_final.tmp.gds -rd design_name=msc_port -r flow/msc_port/gds.py \
+# The DEF is written with the database and has no recipe of its own, so
+# make may keep its old date: the GDS follows the database as well.
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.odb $(PORT_BUILD)/6_final.def flow/msc_port/gds.py
+	klayout -zz -rd in_def=$(PORT_BUILD)/6_final.def -rd out_gds=$(PORT_BUILD)/6_final.tmp.gds -rd design_name=msc_port -r flow/msc_port/gds.py \
 	  > $(PORT_LOGS)/6_gds.log 2>&1 || { tail -20 $(PORT_LOGS)/6_gds.log; exit 1; }
 	@mv $(PORT_BUILD)/6_final.tmp.gds $@
 	@grep -E '^gds' $(PORT_LOGS)/6_gds.log
