@@ -130,9 +130,13 @@ proc clock_delay_root {clock target_ps cell} {
   set net [clock_root_net $clock]
   set added 0
   set mean $before
-  set step 0.0
-  for {set round 0} {$round < 2 && $target_ps - $mean > 10.0} {incr round} {
-    set count [expr {$round == 0 ? 1 : int(floor(($target_ps - $mean) / $step + 0.5))}]
+  for {set round 0} {$round < 10 && $target_ps - $mean > 10.0} {incr round} {
+    if {$added == 0} {
+      set count 1
+    } else {
+      set step [expr {max(5.0, ($mean - $before) / $added)}]
+      set count [expr {max(1, min(6, int(floor(0.8 * ($target_ps - $mean) / $step))))}]
+    }
     for {set i 0} {$i < $count} {incr i} {
       set location [clock_driver_location $net]
       insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
@@ -140,14 +144,11 @@ proc clock_delay_root {clock target_ps cell} {
       incr added
     }
     estimate_parasitics -placement
-    set previous $mean
     set mean [clock_mean [clock_arrivals $sample]]
-    if {$round == 0} {
-      set step [expr {max(5.0, $mean - $previous)}]
-    }
   }
   puts [format "clock: %-5s top sinks %d, mean arrival %.1f ps, %d delay cells at the root, now %.1f ps" \
     $clock [llength $sinks] $before $added $mean]
+  return $mean
 }
 
 # Delay cells go right in front of each partition clock pin until the pin's
@@ -160,9 +161,17 @@ proc clock_delay_partitions {clock target_ps cell} {
     set before [expr {$arrival + $view_ps}]
     set total $before
     set added 0
-    set step 0.0
-    for {set round 0} {$round < 2 && $target_ps - $total > 10.0} {incr round} {
-      set count [expr {$round == 0 ? 1 : int(floor(($target_ps - $total) / $step + 0.5))}]
+    for {set round 0} {$round < 10 && $target_ps - $total > 10.0} {incr round} {
+      # One cell is measured first; then each round adds four fifths of
+      # what the mean step so far calls for, at most six cells. The first
+      # cell shortens the slew at the pin and reads next to nothing, so a
+      # step taken from it alone overshot by 335 ps.
+      if {$added == 0} {
+        set count 1
+      } else {
+        set step [expr {max(5.0, ($total - $before) / $added)}]
+        set count [expr {max(1, min(6, int(floor(0.8 * ($target_ps - $total) / $step))))}]
+      }
       for {set i 0} {$i < $count} {incr i} {
         set db_pin [sta::sta_to_db_pin $pin]
         set net [$db_pin getNet]
@@ -173,11 +182,7 @@ proc clock_delay_partitions {clock target_ps cell} {
         incr added
       }
       estimate_parasitics -placement
-      set previous $total
       set total [expr {[get_property $pin arrival_max_rise] + $view_ps}]
-      if {$round == 0} {
-        set step [expr {max(5.0, $total - $previous)}]
-      }
     }
     puts [format "clock: %-5s %-14s view %6.1f ps, arrival %6.1f ps, %2d delay cells, total %6.1f ps" \
       $clock $name $view_ps $before $added $total]

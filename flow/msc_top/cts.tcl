@@ -103,6 +103,29 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $sram_clocks] SRAM clock pins taken off for the tree"
 
 # ----------------------------------------------------------------------------
+# cclk multiplexer beside its port
+# ----------------------------------------------------------------------------
+
+# The cclk port, tclk and test_mode enter on the south edge, but placement
+# left the multiplexer's gates mid-die and in the north-west, 320 um from
+# the ports, so the top tree started 140 ps down (run top_final_376d773).
+# They move to the free corner west of the south macro row next to the
+# port; the legalisation after the trees settles them.
+set cclk_port_box [[$block findBTerm cclk] getBBox]
+set mux_x [expr {[$cclk_port_box xMin] - 15 * $dbu}]
+set mux_y [expr {6 * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[string match u_cclk_mux/* [$inst getName]]} {
+    $inst setLocation $mux_x $mux_y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts [format "clock: %d cclk multiplexer cells moved to %.1f %.1f um" $moved \
+  [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -196,6 +219,54 @@ foreach item $sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# cclk multiplexer off the partitions' tree
+# ----------------------------------------------------------------------------
+
+# The cclk port feeds the eight partitions and the top's multiplexer, and
+# the tree builder balanced all nine, so the top's own tree began behind
+# the partitions' 140 ps. The plan clocks the partitions' sinks 245 ps
+# after the top's, so the multiplexer takes the port net itself, and the
+# partition pins get their delay in the trim below.
+set port_net [[$block findBTerm cclk] getNet]
+set tree_nets [dict create [$port_net getName] 1]
+set queue [list $port_net]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && ![dict exists $tree_nets [$next getName]]} {
+        dict set tree_nets [$next getName] 1
+        lappend queue $next
+      }
+    }
+  }
+}
+set rejoined 0
+foreach inst [$block getInsts] {
+  if {![string match u_cclk_mux/* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || $net eq $port_net} {
+      continue
+    }
+    if {[dict exists $tree_nets [$net getName]]} {
+      $iterm disconnect
+      $iterm connect $port_net
+      incr rejoined
+      puts "clock: [$inst getName]/[[$iterm getMTerm] getName] moved from [$net getName] to the cclk port net"
+    }
+  }
+}
+if {$rejoined != 1} {
+  error "cclk multiplexer: $rejoined inputs on the partitions' tree, one expected"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains of the top
 # ----------------------------------------------------------------------------
 
@@ -247,14 +318,23 @@ kit_stage_time scan_chains $start
 set top_target_ps 350.0
 set port_target_ps 595.0
 set delay_cell BUFx4_ASAP7_75t_L
+set top_mean_ps [dict create]
 
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 foreach clock {cclk mclk pclk} {
-  clock_delay_root $clock $top_target_ps $delay_cell
+  dict set top_mean_ps $clock [clock_delay_root $clock $top_target_ps $delay_cell]
 }
-foreach clock [concat cclk [lmap head {0 1 2 3 4 5 6 7} {format hclk%d $head}]] {
+
+# The plan clocks the partitions' cclk sinks 245 ps after the top's. Where
+# the top's tree is later than its target, the partitions follow it, so
+# that the paths between the levels keep the split of the cycle that the
+# partition's budgets assume.
+set cclk_port_target_ps [expr {max($port_target_ps, [dict get $top_mean_ps cclk] + $port_target_ps - $top_target_ps)}]
+puts [format "clock: cclk partition target %.1f ps" $cclk_port_target_ps]
+clock_delay_partitions cclk $cclk_port_target_ps $delay_cell
+foreach clock [lmap head {0 1 2 3 4 5 6 7} {format hclk%d $head}] {
   clock_delay_partitions $clock $port_target_ps $delay_cell
 }
 
