@@ -30,3 +30,4 @@ top_place_rtl_final,top,e67b4f6,placement,50.7,-151.6,n/a,-71980.4,n/a,n/a,n/a,n
 port_final_f5edf11,partition,881a7cd,final,n/a,n/a,n/a,0.0,n/a,n/a,-1.1,0,0,26642,31332,5147.2,rebuilt on the dual-clock FIFO fix; sign-off setup +18.7 ps (func SS) and hold -1.1 ps (shift FF at 3 endpoints); power 4.55 mW; IR 0.19%; DRC and LVS clean; gatesim passes from random starts and stops at the miss-table assertion from all ones; die 118.962 x 74.000 um; functional setup repair in the ECO stopped on RSZ-0074
 top_droute_1iter,top,376d773,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,17911,102549,138759,22095,TOP_ROUTE_ITERATIONS=1 (iterations 0 and 1); 80201 violations after iteration 0 (shorts and end-of-line spacing on M2 to M4) and 17911 after iteration 1; 3790 s; 0 antenna violations (the LEF has no rules)
 top_final_376d773,top,376d773,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,17911,102549,138759,22095,fill (3011620 filler cells) and GDS with the routed partition merged and the SRAM cells empty; 556 MB; no sign-off run
+port_signoff_ed367c4,partition,881a7cd,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,SIGNOFF PASS (26 checks) on the partition of 881a7cd with the ECO of ed367c4: setup +25.1 ps (func SS) and hold +5.9 ps (shift FF); the shift ECO added 789 cells at the port inputs (hold-buffer area 5.71%); gatesim 24 of 24 from random and all-ones starts; power 4.62 mW; DRC and LVS clean; die 118.962 x 74.000 um

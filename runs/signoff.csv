@@ -2,16 +2,16 @@ name,figure,value
 msc_port,bench_cycles,3452
 msc_port,bench_hit_lines_per_cycle,1
 msc_port,bench_random_bank_lines_per_cycle,0.91
-msc_port,cell_area_um2,5147.18
+msc_port,cell_area_um2,5218.6
 msc_port,core_area_um2,8233.59
 msc_port,die_area_um2,8803.19
 msc_port,excepted_endpoints,2562
 msc_port,exceptions,14
-msc_port,hold_slack_ns,-0.001055
+msc_port,hold_slack_ns,0.00586
 msc_port,max_delays_ns,1
 msc_port,period_ns,1.25
-msc_port,power_mw,4.54513
-msc_port,setup_slack_ns,0.018731
+msc_port,power_mw,4.62
+msc_port,setup_slack_ns,0.025095
 msc_port,synth_cells,26642
 msc_port,timed_endpoints,35794
-msc_port,wire_length_um,232922
+msc_port,wire_length_um,236898
