@@ -86,11 +86,45 @@ reason = "scan flops are swapped and chained after placement, the RTL ties scan_
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The raw resets of the heads and of the core also enter each hardened
+# partition, whose own two-stage synchronizers take them there; the
+# partition's sign-off judges those (crossings passed in its run).
+[[crossing]]
+scheme = "other"
+from   = ["rst_h*_n", "rst_c_n"]
+to     = ["u_port*.rst_h_n", "u_port*.rst_c_n"]
+modes  = ["func"]
+reason = "raw reset into a hardened partition, released there by its own two-stage synchronizer, which the partition's sign-off checks"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_c_n", "rst_m_n"]
 modes  = ["func"]
 reason = "raw resets, released through the two-stage synchronizers of the core and memory domains"
+
+# The core's synchronized reset also clears the memory side's view of the
+# core, through a two-stage synchronizer on mclk.
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2"]
+modes  = ["func"]
+reason = "the core's released reset, synchronized again on mclk in the buffers before it clears their memory side"
+
+# Between cclk and mclk in the fill and write-back buffers: Gray pointers,
+# and one level bit per fill entry or a done flag that a four-phase
+# handshake holds until the other side has answered.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_membuf.u_axi_master.bresp_gray", "u_membuf.u_axi_master.read_error_gray", "u_membuf.u_axi_master.write_error_gray", "u_membuf.u_wb_push.push_gray", "u_membuf.u_axi_master.fill_done", "u_membuf.u_axi_master.idle", "u_membuf.u_fill_track.fill_level"]
+modes  = ["func"]
+reason = "Gray counts, and per-entry request and done levels of a four-phase handshake, each through a two-stage synchronizer"
+
+# Data held in a register while the handshake that announces it crosses.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_membuf.u_wb_push.line_mask", "u_membuf.u_wb_push.line_addr", "u_membuf.u_fill_track.fill_addr_n", "u_membuf.u_axi_master.fill_error"]
+modes  = ["func"]
+reason = "write-back line address and byte mask held until the synchronized push count covers them; fill address held while its entry's request level is up; fill error held while its done level is up"
 
 [[crossing]]
 scheme = "static"
@@ -100,6 +134,17 @@ reason = "held by the tester for the whole of each mode"
 # ----------------------------------------------------------------------------
 # Constant outputs
 # ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "bursts start on a 64-byte line, so address bits 5 to 0 are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "every write uses ID 0; an error is SLVERR or DECERR, told apart from OKAY and EXOKAY by bit 1 alone"
 
 [[allow]]
 what   = "constant_output"
