@@ -31,3 +31,4 @@ port_final_f5edf11,partition,881a7cd,final,n/a,n/a,n/a,0.0,n/a,n/a,-1.1,0,0,2664
 top_droute_1iter,top,376d773,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,17911,102549,138759,22095,TOP_ROUTE_ITERATIONS=1 (iterations 0 and 1); 80201 violations after iteration 0 (shorts and end-of-line spacing on M2 to M4) and 17911 after iteration 1; 3790 s; 0 antenna violations (the LEF has no rules)
 top_final_376d773,top,376d773,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,17911,102549,138759,22095,fill (3011620 filler cells) and GDS with the routed partition merged and the SRAM cells empty; 556 MB; no sign-off run
 port_signoff_ed367c4,partition,881a7cd,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,SIGNOFF PASS (26 checks) on the partition of 881a7cd with the ECO of ed367c4: setup +25.1 ps (func SS) and hold +5.9 ps (shift FF); the shift ECO added 789 cells at the port inputs (hold-buffer area 5.71%); gatesim 24 of 24 from random and all-ones starts; power 4.62 mW; DRC and LVS clean; die 118.962 x 74.000 um
+top_final_rtl_frozen,top,881a7cd,final,n/a,-363.5,n/a,-229435.2,n/a,1.1,n/a,8126,21498,100667,135826,21879,frozen RTL on the views of port_signoff_ed367c4 at 12 threads; cclk multiplexer beside its port; placed cclk -141.0 ps; cclk and hclk figures at global route; sign-off setup func SS -630.4 ps and hold -458.4 ps (head inputs); fill and GDS with the partition merged

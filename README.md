@@ -11,12 +11,12 @@ a top (`msc_top`) with 20 SRAMs.
 The picture shows the placed top (`make top-pictures`): partitions in grey, SRAMs in blue, standard cells in green
 and the feed-through stages in red. The routed partition is in `runs/msc_port_route.png`.
 
-**Status: not signed off.** Both levels are routed and written to GDS. The partition was signed off in full and
-passes 23 of its 25 applicable checks: gatesim stops from an all-ones start at an assertion in the top's RTL, and
-hold in shift misses by 1.1 ps at three endpoints. The top is routed with two detailed-routing iterations and
-carries 17,911 routing violations, its clock trees miss their insertion targets, and `cclk` misses setup. Its GDS
-(run `top_droute_1iter`, with the routed partition merged and the SRAM cells empty) was written at the end of this
-pass, and its full sign-off run has not been made.
+**Status: the partition is signed off; the top is not.** `msc_port` passes its full sign-off run (SIGNOFF PASS,
+26 checks, run `port_signoff_ed367c4`). The top was rebuilt on the frozen RTL and the signed-off partition, routed with
+two detailed-routing iterations (21,498 violations left) and written to GDS, and its full sign-off run
+(`top_final_rtl_frozen`) was made: it fails on routing, DRC, slack, clock insertion, electrical limits, the RTL
+match, one gate-level start and size, each listed in `signoff/pending`. Its clock trees miss their insertion
+targets, and the head ports' budgets count from the ideal edge at the top (see below).
 
 ## RTL freeze
 
@@ -39,34 +39,34 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | `port_final_f5edf11` sign-off (bench), CI |
+| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | `port_signoff_ed367c4` sign-off (bench), CI |
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.91 | same, `test=random_bank,seed=2` |
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 881a7cd |
 | Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 19 of 20 (survivors 27 and 91) | `make ci` on the RTL of 881a7cd |
-| Mutants, partition | 85% of 30, 70% of 20 control | 29 of 30, control 15 of 20 (survivors 31, 92, 93, 98, 106, 109) | `port_final_f5edf11` |
+| Mutants, partition | 85% of 30, 70% of 20 control | 29 of 30, control 15 of 20 (survivors 31, 92, 93, 98, 106, 109) | `port_signoff_ed367c4` |
 | Coverage | 90% of lines and branches | partition 99.8% lines, 99.1% branches; top 99.6% and 99.3% | `port_final_f5edf11`; top on 1c5e54a |
-| Gate-level bench, partition | every run passes | 0 of 24 items: all 36 runs from random starts pass, all 12 from all ones stop at the miss table's assertion | `port_final_f5edf11` |
-| Gate-level bench, top | every run passes | not judged: the top's full sign-off run has not been made | none |
+| Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | `port_signoff_ed367c4` |
+| Gate-level bench, top | every run passes | 23 of 24 items: `test=config,seed=7` fails on the synthesized netlist from one random start | `top_final_rtl_frozen` |
 | Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on 881a7cd |
-| Scan shift (own) | every chain shifts | partition: 4 chains, 8,319 flops, each exactly its length; top: not run | `make scan-shift-port` on `port_final_f5edf11` |
-| Partition cells | about 25,000 | 26,642 synthesized, 31,332 final | `port_final_f5edf11` |
-| Top cells of its own | about 19,000 (sign-off size bar 57,000) | 100,460 synthesized | `top_place_rtl_final` |
-| Partition setup, SS | not negative | +18.7 ps (func) | `port_final_f5edf11` sign-off |
-| Partition hold, SS and FF, both modes | not negative | -1.1 ps (shift, FF, 3 endpoints); func FF +7.9 ps | `port_final_f5edf11` sign-off |
-| Top setup at SS, placed | within about 5% of each period | `cclk` -99.4 ps (21 endpoints), `mclk` +101.4 ps, `pclk` +403.3 ps, `hclk0-7` +241.8 ps | `top_place_cb25548` |
-| Top setup at SS, routed | not negative | `cclk` -425.3 ps at global route; head ports -633.8 ps (setup) and -512.9 ps (hold) | `top_groute` (RTL 376d773) |
-| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means); top: `cclk` 665 to 877 ps at its sinks, 711 ps mean into partitions, `hclk` 611 to 633 ps | `port_final_f5edf11`; `top_repair_func` |
-| Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; top `cclk` 211.5 ps | same |
-| Hold buffers | under 8% per partition, 10% at the top | 4.41% (2,222 cells); top 3.56% (7,741 cells) | `make targets-msc_port` on `port_final_f5edf11`; `top_repair_shift` |
-| SLVT share | at most 28% of cells | partition 0.2%; top 21.1% | same |
-| Utilization | 58% partition, 53% top | 57% placed (62.9% final); top 53.0% | `port_final_f5edf11`; `top_place_rtl_final` |
+| Scan shift (own) | every chain shifts | partition: 4 chains, 8,319 flops, each exactly its length; top: not run in this pass | `make scan-shift-port` on `port_signoff_ed367c4` |
+| Partition cells | about 25,000 | 26,642 synthesized, 32,029 final | `port_signoff_ed367c4` |
+| Top cells of its own | about 19,000 (sign-off size bar 57,000) | 100,667 synthesized; 92,548 as sign-off counts them | `top_final_rtl_frozen` |
+| Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
+| Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
+| Top setup at SS, placed | within about 5% of each period | `cclk` -141.0 ps (1,615 endpoints), `mclk` +61.4 ps, `pclk` +404.1 ps, `hclk0-7` at least +50.8 ps | `top_final_rtl_frozen` (placement) |
+| Top setup at SS, routed | not negative | sign-off: setup -630.4 ps (func SS), hold -458.4 ps at head inputs; `cclk` -363.5 ps at global route | `top_final_rtl_frozen` |
+| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); top: `cclk` 599 to 823 ps at its sinks (mean 707.5), 935 ps mean into partitions, `hclk` 610 to 614 ps (placement parasitics) | `top_final_rtl_frozen` |
+| Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; top `cclk` 224.1 ps, partitions 78.0 ps across | same |
+| Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 3.28% (7,054 cells, flow figure) | `make targets-msc_port` on `port_signoff_ed367c4`; `top_final_rtl_frozen` |
+| SLVT share | at most 28% of cells | partition 0.4%; top 21.1% (run `top_repair_func`, not measured on this run) | same |
+| Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 52.7% | `port_signoff_ed367c4`; `top_final_rtl_frozen` |
 | Channels between partitions | at most 12 um | 10.80 um | `top_place_rtl_final` |
-| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.19%; top not judged | `port_final_f5edf11` |
-| Power, workload | for information | partition 4.55 mW | `port_final_f5edf11` |
-| Routing | no violations | partition 0; top 17,911 after two iterations on a global route with 5,458 overflow | `port_final_f5edf11`; `top_droute_1iter` |
-| DRC, LVS | clean | partition clean; top not judged, and it carries the routing violations above | `port_final_f5edf11` |
-| Flat timing across the hierarchy (own) | not negative | not run: the top's sign-off extraction has not been made | none |
+| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition: passes; top: see `runs/msc_top_final.rst` | `port_signoff_ed367c4`; `top_final_rtl_frozen` |
+| Power, workload | for information | partition 4.62 mW | `port_signoff_ed367c4` |
+| Routing | no violations | partition 0; top 21,498 after two iterations on a global route with 8,126 overflow | `port_signoff_ed367c4`; `top_final_rtl_frozen` |
+| DRC, LVS | clean | partition clean; top fails DRC on the routing violations (16 of 19 items) | `port_signoff_ed367c4`; `top_final_rtl_frozen` |
+| Flat timing across the hierarchy (own) | not negative | not run in this pass: the top's sign-off run ended too late | none |
 
 ## What is closed and what is open
 
@@ -78,35 +78,33 @@ Closed:
 - RTL of every unit of both levels, a self-checking testbench with a reference model, 12 runs at both levels, and
   mutants and coverage above their bars at both levels.
 - The partition from RTL to GDS with clock trees, scan chains, repair, routing, two ECO stages, fill and views per
-  corner, signed off in full with two misses.
-- The top from RTL to a routed database and GDS (dirty), and the project's own checks on the partition.
+  corner: SIGNOFF PASS (run `port_signoff_ed367c4`), with its own checks (targets, scan shift) passing.
+- The top on the frozen RTL from synthesis to a routed database and GDS (dirty), run through sign-off in full.
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- The routed top is a first pass on older RTL (376d773, with the partition of 629c30d). The `cclk` logic changes
-  (cb25548) and the dual-clock FIFO fix (881a7cd) were placed and signed off at the partition, not routed at the top.
-- Top timing: placed `cclk` misses by 99.4 ps on the current RTL, in wires from `u_rsp_path` and `u_bi_engine` to the
-  west partitions, over the 62 ps of about 5% (`msc_top:slack`).
-- Top head ports: their registers are inside the partitions, where the top's port reference cannot see them, so the
-  budgets count from the ideal edge and miss by the partition's `hclk` latency. The budgets must be referenced to
-  the partition's sinks, or the top must add no `hclk` delay (`msc_top:slack`).
-- Top clock trees: `cclk` reaches the top's sinks at 795 ps mean with 211.5 ps of skew, against 350 ps and 80 ps,
-  because the clock ports stand at the south edge and the clock multiplexers in the middle of the die
-  (`msc_top:clocks`).
-- Top routing: one detailed-routing pass of two iterations left 17,911 violations (`msc_top:routing`, `msc_top:drc`).
-- Top size: 100,460 cells of its own against the bar of 57,000 (`msc_top:size`).
-- Partition gate-level bench: the miss table's one-match assertion fires from an all-ones start before the reset
-  synchronizer's output falls, and must wait for a reset to have been seen (`msc_port:gatesim`).
-- Partition hold: shift at FF misses by 1.1 ps at three endpoints behind the input `c_rsp_tag[10]`
-  (`msc_port:slack`).
-- The top's full sign-off run, and the own checks that need its extraction (flat timing, the top's scan shift and
-  its insertion and skew figures), have not been run.
+- Top timing (`msc_top:slack`): sign-off setup -630.4 ps at func SS; `cclk` misses are logic depth into the tag
+  pipe and miss table and wires to the far partitions (-363.5 ps at global route).
+- Top head ports (`msc_top:slack`): their registers are inside the partitions, which sign-off's port reference
+  (`at_mean_arrival`) leaves out as hardened blocks, so the budgets count from the ideal edge and miss by the
+  partition's `hclk` latency (hold -458.4 ps at the head inputs). The own flat timing, which sees the partitions'
+  registers, is the check meant to stand in, and has not been run on this pass.
+- Top clock trees (`msc_top:clocks`): `cclk` reaches the top's sinks at 707.5 ps mean with 224.1 ps of skew, against
+  350 ps and 80 ps; the multiplexer now sits beside the port, and the tree below it is ten buffer levels deep.
+- Top routing, DRC and electrical limits (`msc_top:routing`, `msc_top:drc`, `msc_top:electrical`): 21,498
+  violations after two detailed-routing iterations on 8,126 global-route overflow, mostly between the tag macros
+  and in the east column; broken nets read tens of nanoseconds of slew.
+- Top RTL match (`msc_top:rtl`): 2,031 registers differ, with many left unpaired; the top's synthesis does not keep
+  register names as the partition's does, which is the likely cause.
+- Top gate-level bench (`msc_top:gatesim`): one start of `test=config,seed=7` on the synthesized netlist reads a
+  byte that was never written; not yet explained.
+- Top size: 92,548 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
+- The own checks that need the top's extraction (flat timing, the top's scan shift, its insertion and skew) were
+  not run in this pass.
 - Six partition mutants survive (31, 92, 93, 98, 106, 109). None can be caught from the ports as the interface
   specification stands: each changes a payload while its valid is low, a delay that the specification does not
   bound, or a state that the top hides.
 - Design-review finding D7 (RwD head-of-line blocking between two heads) has no fix yet.
-- The interface specification says resets are asserted asynchronously, but the reset synchronizers sample the
-  assertion, which is seen two edges late.
 
 ## Use
 
@@ -126,4 +124,4 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
 
-The build goes to `build/`. Figures in this file come from the runs they name. The partition's are from commit 881a7cd with the flow of f5edf11, the placed top's from cb25548 and e67b4f6, and the routed top's from 376d773.
+The build goes to `build/`. Figures in this file come from the runs they name. The partition's are from the RTL of 881a7cd with the ECO stages of ed367c4 (run `port_signoff_ed367c4`), the top's from the same RTL and partition (run `top_final_rtl_frozen`, records in `runs/msc_top_final.rst`).
