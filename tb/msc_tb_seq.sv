@@ -74,8 +74,14 @@ package msc_tb_seq_pkg;
           out = model.predict_error(head, reqs[k].is_rwd, reqs[k].opcode, reqs[k].addr, 1'b0);
           if (out.error)
             reqs[k].allowed.push_back(out);
-          else
+          else begin
             reqs[k].allowed.push_back(sb::generic_outcome(reqs[k].is_rwd, reqs[k].opcode, reqs[k].meta));
+
+            // A write that the old range refused may now be taken, so its data joins the line's writes
+            if (reqs[k].is_rwd && reqs[k].opcode == RWD_MEMWR && !reqs[k].is_wb && reqs[k].write_id < 0 &&
+                (reqs[k].cls == CLS_W || reqs[k].cls == CLS_ANY))
+              reqs[k].write_id = sb::add_write(reqs[k].line, reqs[k].cls, reqs[k].data, reqs[k].be, reqs[k].issue_t, 1'b0);
+          end
         end
     endfunction
 
