@@ -77,6 +77,18 @@ hierarchy -check -top $top
 # Coarse synthesis, every module kept
 # ----------------------------------------------------------------------------
 
+# Register arrays become flops word by word before the coarse passes, when
+# SYNTH_MEMORY_WORDS is 1. memory_share and opt_mem_widen otherwise merge
+# an array that is read whole, such as the write-back buffer's 32 line
+# addresses, into a few wide words, and its flops are then named
+# line_addr[0][100] where the RTL has line_addr[2][14]: sign-off's RTL
+# comparison pairs registers by name and cannot pair those. The top sets
+# it; the partition keeps the netlist it was signed off with.
+if {[info exists ::env(SYNTH_MEMORY_WORDS)] && $::env(SYNTH_MEMORY_WORDS)} {
+  yosys proc
+  memory -nowiden
+}
+
 # Each RTL module stays a module of the netlist, so registers and cells carry
 # the instance path that placement, scan and sign-off reports use.
 synth -top $top -run :fine

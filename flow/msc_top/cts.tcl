@@ -130,13 +130,17 @@ puts [format "clock: %d cclk multiplexer cells moved to %.1f %.1f um" $moved \
 # ----------------------------------------------------------------------------
 
 # The partitions' own latency is left out of the balance, because the plan
-# clocks their sinks 245 ps after the top's. The trim below adds it.
+# clocks their sinks 245 ps after the top's. The trim below adds it. Each
+# clock gate is a sink of the main tree with a tree of its own behind it,
+# three levels deeper than the free registers (224 ps of skew at cclk in
+# run top_final_rtl_frozen), so the levels are balanced across the gates.
 set tree_start [clock milliseconds]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -balance_levels \
   -apply_ndr none \
   -no_insertion_delay \
   -repair_clock_nets

@@ -25,7 +25,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # ----------------------------------------------------------------------------
 
 set place_start [clock milliseconds]
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement {*}$place_modes -density $place_density -pad_left 1 -pad_right 1
 kit_stage_time global_placement $place_start
 
 # ----------------------------------------------------------------------------

@@ -73,6 +73,12 @@ set tap_distance_um    25
 # of the middle band, where the trial global route overflowed most, so
 # they are spread to 0.40.
 set place_density      0.40
+# Global placement runs without its timing-driven and routability-driven
+# modes. With the first, its trial repair_design had not finished after 15
+# minutes; with the second, placed cclk slack after the main repair pass
+# was -251.0 ps against -153.7 ps (runs top_place_routability and
+# top_place_memwords). TOP_PLACE_MODES sets them for a trial.
+set place_modes        [expr {[info exists ::env(TOP_PLACE_MODES)] ? $::env(TOP_PLACE_MODES) : {}}]
 set setup_passes       10
 set port_buffer        BUFx2_ASAP7_75t_L
 set strip_end_um       70.0

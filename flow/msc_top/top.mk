@@ -59,7 +59,7 @@ TOP_VIEWS := $(TOP_ABSTRACT)/msc_port.lef $(foreach corner,SS TT FF,$(TOP_ABSTRA
 # not read.
 $(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/common/synth.tcl $(TOP_ABSTRACT)/SS/msc_port.lib | $(KIT_LIBS_SS)
 	@mkdir -p $(TOP_LOGS)
-	SYNTH_TOP=msc_top SYNTH_FILES="$(TOP_RTL)" SYNTH_NETLIST=$@.tmp \
+	SYNTH_TOP=msc_top SYNTH_FILES="$(TOP_RTL)" SYNTH_NETLIST=$@.tmp SYNTH_MEMORY_WORDS=1 \
 	  SYNTH_REPORTS=$(TOP_BUILD)/reports SYNTH_PERIOD_PS=$(TOP_PERIOD_PS) THREADS=$(THREADS) \
 	  SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(TOP_ABSTRACT)/SS/msc_port.lib" \
 	  $(YOSYS) -c flow/common/synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1 \
