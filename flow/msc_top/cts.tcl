@@ -132,8 +132,10 @@ puts [format "clock: %d cclk multiplexer cells moved to %.1f %.1f um" $moved \
 # The partitions' own latency is left out of the balance, because the plan
 # clocks their sinks 245 ps after the top's. The trim below adds it. Each
 # clock gate is a sink of the main tree with a tree of its own behind it,
-# three levels deeper than the free registers (224 ps of skew at cclk in
-# run top_final_rtl_frozen), so the levels are balanced across the gates.
+# three levels deeper than the free registers, so the levels are balanced
+# across the gates. That did not narrow the spread: cclk's top sinks had
+# 260.1 ps of skew (run top_memwords), against 224.1 ps without it on the
+# earlier netlist (run top_final_rtl_frozen).
 set tree_start [clock milliseconds]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 clock_tree_synthesis \
