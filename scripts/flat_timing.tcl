@@ -16,19 +16,57 @@ if {[info exists ::env(CHECK_CASE)]} {
 
 # Every net with a load must carry parasitics, or the slack below is that
 # of a wireless netlist.
-set unannotated 0
+set unannotated {}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {[regexp {Found\s+([0-9]+)\s+unannotated drivers} $annotation -> count]} {
-  set unannotated $count
-} else {
+if {![regexp {Found\s+([0-9]+)\s+unannotated drivers} $annotation -> listed]} {
   fail annotation "report_parasitic_annotation gave no count"
 }
-puts "parasitics: $unannotated unannotated drivers"
-if {$unannotated > 0} {
-  fail annotation "$unannotated drivers without parasitics"
-  puts [join [lrange [split $annotation "\n"] 0 20] "\n"]
+
+# A driver whose net has no load (a tree's dummy load, an unread input
+# port) has no wire in the SPEF and is left out.
+set names {}
+set section 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found } $line]} {
+    set section [regexp {unannotated drivers} $line]
+    if {[regexp {partially} $line]} {
+      set section 0
+    }
+  } elseif {$section && [string trim $line] ne ""} {
+    lappend names [string trim $line]
+  }
+}
+if {[llength $names] != $listed} {
+  fail annotation "[llength $names] names read for $listed unannotated drivers"
+}
+set unloaded 0
+foreach name $names {
+  set driver [get_pins -quiet $name]
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail annotation "unannotated driver $name not found"
+    continue
+  }
+  set loads 0
+  if {[llength $net]} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
+  }
+}
+puts "parasitics: [llength $unannotated] unannotated drivers with loads, $unloaded without"
+if {[llength $unannotated]} {
+  fail annotation "[llength $unannotated] drivers with loads and without parasitics"
+  puts [join [lrange $unannotated 0 20] "\n"]
 }
 
 # ----------------------------------------------------------------------------
