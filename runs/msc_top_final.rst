@@ -127,5 +127,55 @@ power        pass          6 of 6
 ===========  ============  ==================================================
 
 The checks grid, routing, ir, lvs, clocks, sdc, constrained, exceptions,
-levels and record had not ended when this record was written; their
-results are for the next pass to read from the run's report.
+levels and record had not ended when this record was first written.
+
+4.1 Second full run
+-------------------
+
+The same command, at 10 threads, was run again on the same database with
+the configuration of 0980890, so that every check could end. Its
+clocks, sdc, constrained and exceptions checks took almost five hours,
+nearly all in sign-off's port audit at SS in each mode. Results that the
+first run did not give:
+
+===========  ============  ==================================================
+Check        Result        Figure or first failure
+===========  ============  ==================================================
+structure    pass          7 of 7
+crossings    pass          8 of 8
+grid         pass          7 of 7
+exceptions   pass          3 of 3
+sdc          pass          23 of 23
+constrained  pass          19 of 19
+clocks       open          6 of 16: port skew at func SS 115.3 ps at cclk
+                           and 102.0 ps at mclk (bar 62.5 ps); tclk port
+                           skew in shift 699.0 ps at the feed-through's
+                           first stage (bar 500 ps); clock slew 168.2 ps at
+                           59 sinks at TT (bar 60 ps)
+lvs          fail          1,334 shorts where the routing violations lie,
+                           VDD to VSS among them
+===========  ============  ==================================================
+
+The other checks repeated the first run's results. The gatesim miss was
+traced to the testbench: a write that the old range refused and a
+configuration change then let in was never added to the scoreboard's
+record of the line, so its data read back later looked impossible. The
+same fault failed 18 of 77 random starts of the RTL. It is fixed in
+a5b8b31.
+
+4.2 Own checks
+--------------
+
+Flat timing (``make flat-timing``, both netlists with their SPEF) gave at
+func SS: cclk -729.8 ps, mclk -151.5 ps, pclk -522.5 ps, and hclk0 to
+hclk7 -57.1 to -63.5 ps setup with +24.5 ps hold; at func FF cclk hold
+-24.3 ps, hclk hold +7.9 ps; in shift tclk hold -555.4 ps at SS and
+-444.3 ps at FF, from a partition's flop into a port column's register
+(its tclk arrives at 407 ps against 1,155 ps at the column). The head
+ports, whose budgets sign-off counts from the ideal edge, thus meet hold
+in flat timing. The check also failed on 5,822 drivers without
+parasitics, which were clock-tree dummy loads and unread input ports; it
+now counts only drivers with loads. Scan shift through all 40 chains
+(91,441 scan flops with the partitions) passed, each chain exactly its
+length. ``make targets-msc_top`` passed: utilization 54.8% placed,
+hold-buffer area 3.53% (7,602 cells), SLVT 20.6%, channels 10.86 um.

@@ -32,3 +32,8 @@ top_droute_1iter,top,376d773,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,179
 top_final_376d773,top,376d773,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5458,17911,102549,138759,22095,fill (3011620 filler cells) and GDS with the routed partition merged and the SRAM cells empty; 556 MB; no sign-off run
 port_signoff_ed367c4,partition,881a7cd,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,SIGNOFF PASS (26 checks) on the partition of 881a7cd with the ECO of ed367c4: setup +25.1 ps (func SS) and hold +5.9 ps (shift FF); the shift ECO added 789 cells at the port inputs (hold-buffer area 5.71%); gatesim 24 of 24 from random and all-ones starts; power 4.62 mW; DRC and LVS clean; die 118.962 x 74.000 um
 top_final_rtl_frozen,top,881a7cd,final,n/a,-363.5,n/a,-229435.2,n/a,1.1,n/a,8126,21498,100667,135826,21879,frozen RTL on the views of port_signoff_ed367c4 at 12 threads; cclk multiplexer beside its port; placed cclk -141.0 ps; cclk and hclk figures at global route; sign-off setup func SS -630.4 ps and hold -458.4 ps (head inputs); fill and GDS with the partition merged
+top_place_timing_driven,top,881a7cd,global placement (stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103980,n/a,n/a,global_placement -timing_driven (with and without -routability_driven) at 4 threads on the word-mapped netlist; its first timing-driven repair_design at overflow 0.63 had not finished after 15 minutes with the four nets of 1000 loads or more held; stopped
+top_place_routability,top,881a7cd,placement,n/a,-179.7,n/a,-111926.2,n/a,n/a,n/a,n/a,n/a,103980,125426,20450.6,global_placement -routability_driven at 4 threads on the word-mapped netlist; cclk -251.0 ps after the main repair pass against -153.7 ps without it; 2506 failing endpoints; not taken further
+top_place_memwords,top,881a7cd,placement,n/a,-113.3,n/a,-54161.4,n/a,n/a,n/a,n/a,n/a,103980,125240,20348.7,top synthesis with register arrays mapped word by word (names kept); stock global placement at 4 threads; 1898 failing cclk endpoints; mclk +60.9 ps; pclk +401.3 ps; hclk at least +52.7 ps; taken to the tree as run top_memwords
+port_signoff_a5b8b31,partition,881a7cd,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,the database of port_signoff_ed367c4 signed off again with the testbench fix of a5b8b31: SIGNOFF PASS (26 checks) with the same figures
+top_memwords,top,881a7cd,detailed route,n/a,-852.5,n/a,-438982.2,n/a,-9.6,n/a,6961,87000,103980,142057,22473.7,placement of top_place_memwords; tree at 10 threads with -balance_levels (cclk skew 260.1 ps at the top's sinks); func repair cclk -329.8 ps; shift hold buffers 4.32%; global route of three rounds at 12 threads (cclk and hold figures there); TOP_ROUTE_ITERATIONS=0 at 8 threads after a run at 12 was stopped by the memory limit; fill and GDS; sign-off of the netlist checks only
