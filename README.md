@@ -108,8 +108,9 @@ Open, each in `signoff/pending` where `signoff` judges it:
   mostly beside the second pair of tag macros; 1,334 shorts at LVS; broken nets read tens of nanoseconds of slew. A
   40 um tag channel did not lower the trial overflow (3,717 against 3,290).
 - Top size: 94,392 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
-- Flat timing's annotation step failed on the top of `top_final_rtl_frozen` with 5,822 drivers without parasitics,
-  all of them clock-tree dummy loads and unread input ports; the check now counts drivers with loads only.
+- Flat timing's annotation step had failed on the top of `top_final_rtl_frozen` with 5,822 drivers without
+  parasitics, all of them clock-tree dummy loads and unread input ports. It now counts drivers with loads only, and
+  finds none there (func SS, rerun); the slack figures above are unchanged by it.
 - Six partition mutants survive (31, 92, 93, 98, 106, 109). None can be caught from the ports as the interface
   specification stands: each changes a payload while its valid is low, a delay that the specification does not
   bound, or a state that the top hides.
