@@ -15,7 +15,7 @@ module msc_bi_engine (
   input  logic [47:0]      entry_snoop_slice,
   input  logic [45:0]      slice_below,
   input  logic [8*3-1:0]   col_bisnp_free,
-  input  logic [7:0]       col_head_rst,
+  input  logic [7:0]       part_head_rst,
 
   output logic             sent_valid,
   output logic [3:0]       sent_entry,
@@ -31,13 +31,29 @@ module msc_bi_engine (
   localparam logic [2:0] BISNP_DATA = 3'h1;
   localparam logic [2:0] BISNP_INV  = 3'h2;
 
+  // Heads out of reset, registered here from the partitions' head-reset
+  // outputs. This is the complement of the port columns' col_head_rst, on
+  // the same reset and edge, so the two agree in every cycle; synthesis
+  // keeps them apart and this copy can stand beside the snoop choice. Read
+  // from the west column, the head reset spent 242 ps of the top's slowest
+  // placed path (run top_place_memwords).
+  logic [7:0] head_run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_run <= '0;
+    end else begin
+      head_run <= ~part_head_rst;
+    end
+  end
+
   // Heads that can take a snoop now
   logic [7:0] snoop_heads;
   logic [7:0] open_heads;
 
   always_comb begin
     for (int h = 0; h < 8; h++) begin
-      open_heads[h] = !col_head_rst[h] && col_bisnp_free[3*h +: 3] > 3'(snoop_heads[h]);
+      open_heads[h] = head_run[h] && col_bisnp_free[3*h +: 3] > 3'(snoop_heads[h]);
     end
   end
 

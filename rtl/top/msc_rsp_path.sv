@@ -41,7 +41,7 @@ module msc_rsp_path (
     c_rsp_valid <= select & ~head_rst;
   end
 
-  // Header and line registers of each side load every cycle, because a
+  // The line and tag registers of each side load every cycle, because a
   // partition samples them only with its own valid. The east copy is zero
   // while the response is for the west side, so that synthesis keeps two
   // registers, one to stand beside each port column.
@@ -53,39 +53,35 @@ module msc_rsp_path (
   assign east_tag_in  = east_side ? p6_tag : 16'd0;
   assign east_data_in = east_side ? p6_data : 512'd0;
 
-  logic        west_drs;
-  logic [2:0]  west_opcode;
-  logic [1:0]  west_meta;
   logic [15:0] west_tag;
-  logic        west_poison;
-  logic        east_drs;
-  logic [2:0]  east_opcode;
-  logic [1:0]  east_meta;
   logic [15:0] east_tag;
-  logic        east_poison;
 
   always_ff @(negedge clk) begin
-    west_drs        <= p6_drs;
-    west_opcode     <= p6_opcode;
-    west_meta       <= p6_meta;
     west_tag        <= p6_tag;
-    west_poison     <= p6_poison;
     c_rsp_data_west <= p6_data;
-    east_drs        <= p6_drs && east_side;
-    east_opcode     <= east_side ? p6_opcode : 3'd0;
-    east_meta       <= east_side ? p6_meta : 2'd0;
     east_tag        <= east_tag_in;
-    east_poison     <= p6_poison && east_side;
     c_rsp_data_east <= east_data_in;
+  end
+
+  // The short header fields have a register for each partition, loaded
+  // with the response's fields when it is for that partition and zero
+  // otherwise, so that synthesis keeps the eight apart and each can stand
+  // beside its partition. One register for each side, driving its four
+  // partitions, gave the slowest placed paths of the top after repair
+  // (c_rsp_drs into u_port3 at -105.0 ps, a partition input with little
+  // of the half cycle left, run top_place_rerepair).
+  always_ff @(negedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      c_rsp_drs[p]           <= p6_drs && select[p];
+      c_rsp_opcode[3*p +: 3] <= select[p] ? p6_opcode : 3'd0;
+      c_rsp_meta[2*p +: 2]   <= select[p] ? p6_meta : 2'd0;
+      c_rsp_poison[p]        <= p6_poison && select[p];
+    end
   end
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      c_rsp_drs[p]           = p < 4 ? west_drs : east_drs;
-      c_rsp_opcode[3*p +: 3] = p < 4 ? west_opcode : east_opcode;
-      c_rsp_meta[2*p +: 2]   = p < 4 ? west_meta : east_meta;
-      c_rsp_tag[16*p +: 16]  = p < 4 ? west_tag : east_tag;
-      c_rsp_poison[p]        = p < 4 ? west_poison : east_poison;
+      c_rsp_tag[16*p +: 16] = p < 4 ? west_tag : east_tag;
     end
   end
 

@@ -1473,6 +1473,7 @@ module msc_top (
     .col_drs_free       (col_drs_free),
     .col_bisnp_free     (col_bisnp_free),
     .col_head_rst       (col_head_rst),
+    .part_head_rst      (part_head_rst),
     .col_stat_timeout   (col_stat_timeout),
     .col_stat_unmatched (col_stat_unmatched),
     .line_west_valid    (chain_valid[3]),
