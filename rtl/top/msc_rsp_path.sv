@@ -41,36 +41,47 @@ module msc_rsp_path (
     c_rsp_valid <= select & ~head_rst;
   end
 
-  // The line registers of each side load every cycle, because a partition
-  // samples them only with its own valid. The east copy is zero while the
-  // response is for the west side, so that synthesis keeps two registers,
-  // one to stand beside each port column.
+  // The line and tag registers of each side load every cycle, because a
+  // partition samples them only with its own valid. The east copy is zero
+  // while the response is for the west side, so that synthesis keeps two
+  // registers, one to stand beside each port column.
   logic         east_side;
+  logic [15:0]  east_tag_in;
   logic [511:0] east_data_in;
 
   assign east_side    = p6_part[2];
+  assign east_tag_in  = east_side ? p6_tag : 16'd0;
   assign east_data_in = east_side ? p6_data : 512'd0;
 
+  logic [15:0] west_tag;
+  logic [15:0] east_tag;
+
   always_ff @(negedge clk) begin
+    west_tag        <= p6_tag;
     c_rsp_data_west <= p6_data;
+    east_tag        <= east_tag_in;
     c_rsp_data_east <= east_data_in;
   end
 
-  // The header fields have a register for each partition, loaded with the
-  // response's fields when it is for that partition and zero otherwise, so
-  // that synthesis keeps the eight apart and each can stand beside its
-  // partition. One register for each side, driving its four partitions,
-  // gave the slowest placed paths of the top after repair (c_rsp_drs into
-  // u_port3 at -105.0 ps, a partition input with little of the half cycle
-  // left, run top_place_rerepair; then c_rsp_tag into u_port0 at -70.3 ps,
-  // run top_place_rerepair2).
+  // The short header fields have a register for each partition, loaded
+  // with the response's fields when it is for that partition and zero
+  // otherwise, so that synthesis keeps the eight apart and each can stand
+  // beside its partition. One register for each side, driving its four
+  // partitions, gave the slowest placed paths of the top after repair
+  // (c_rsp_drs into u_port3 at -105.0 ps, a partition input with little
+  // of the half cycle left, run top_place_rerepair).
   always_ff @(negedge clk) begin
     for (int p = 0; p < 8; p++) begin
       c_rsp_drs[p]           <= p6_drs && select[p];
       c_rsp_opcode[3*p +: 3] <= select[p] ? p6_opcode : 3'd0;
       c_rsp_meta[2*p +: 2]   <= select[p] ? p6_meta : 2'd0;
-      c_rsp_tag[16*p +: 16]  <= select[p] ? p6_tag : 16'd0;
       c_rsp_poison[p]        <= p6_poison && select[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      c_rsp_tag[16*p +: 16] = p < 4 ? west_tag : east_tag;
     end
   end
 
