@@ -96,6 +96,12 @@ proc clock_root_net {clock} {
   set block [ord::get_db_block]
   set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
   set net [[$block findBTerm $source] getNet]
+  # Through the port buffer, if there is one (cts.tcl): a port net whose
+  # only load is a buffer
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
   # Through the port net to the clock multiplexer of the top's own tree
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -187,6 +193,153 @@ proc clock_delay_partitions {clock target_ps cell} {
     puts [format "clock: %-5s %-14s view %6.1f ps, arrival %6.1f ps, %2d delay cells, total %6.1f ps" \
       $clock $name $view_ps $before $added $total]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate cloning
+# ----------------------------------------------------------------------------
+
+# Sinks of one clock gate, split in halves across their longer side until
+# each group has at most max_sinks registers within max_span_um of width
+# plus height. Each item is {x y iterm}.
+proc clock_gate_groups {items max_sinks max_span_dbu} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $max_sinks && $width + $height <= $max_span_dbu} {
+    return [list $items]
+  }
+  if {[llength $items] < 2} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [clock_gate_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span_dbu] \
+    [clock_gate_groups [lrange $sorted $half end] $max_sinks $max_span_dbu]]
+}
+
+# Each clock gate drives a group of nearby registers. Synthesis gives one
+# gate to each enable, however many registers it has, and the tree builder
+# hangs the gate at a leaf of the main tree with a tree of its own behind
+# it, two to four levels deep: the 12,480 gated registers were clocked
+# about 180 ps after the 5,214 free ones (run top_memwords). A gate whose
+# registers are many or spread is copied, one copy for each group of
+# nearby registers, placed at the group's centre and sharing the gate's
+# clock, enable and test enable, so that a gate's own net needs no tree.
+# Every gate becomes master_name, since a gate's own delay is then what
+# its registers stand behind the free ones.
+proc clock_gate_clone {max_sinks max_span_um master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock gate master $master_name not found"
+  }
+  set gates 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+    }
+    incr gates
+    set gated [[$inst findITerm GCLK] getNet]
+    set items {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {![llength $items]} {
+      continue
+    }
+    set groups [clock_gate_groups $items $max_sinks [expr {int($max_span_um * $dbu)}]]
+    set inputs {}
+    foreach pin {CLK ENA SE} {
+      lappend inputs $pin [[$inst findITerm $pin] getNet]
+    }
+    set index 0
+    foreach group $groups {
+      set xs [lmap item $group {lindex $item 0}]
+      set ys [lmap item $group {lindex $item 1}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $master "[$inst getName]_copy$index"]
+        set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+        foreach {pin input} $inputs {
+          [$gate findITerm $pin] connect $input
+        }
+        [$gate findITerm GCLK] connect $net
+        foreach item $group {
+          set iterm [lindex $item 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts [format "clock: %d clock gates, %d copies for groups of at most %d registers within %.0f um, all %s" \
+    $gates $copies $max_sinks $max_span_um $master_name]
+}
+
+# Mean clock arrival at registers behind a clock gate and at the others.
+proc clock_report_gated {clock} {
+  set block [ord::get_db_block]
+  set gated_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        if {[string match BUF* [[$sink getMaster] getName]]} {
+          lappend queue [[$sink findITerm Y] getNet]
+        } else {
+          dict set gated_pins "[$sink getName]/[[$iterm getMTerm] getName]" 1
+        }
+      }
+    }
+  }
+  set gated {}
+  set free {}
+  foreach pin [clock_top_sinks $clock] {
+    set arrival [clock_arrivals [list $pin]]
+    if {![llength $arrival]} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[dict exists $gated_pins "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]"]} {
+      lappend gated $arrival
+    } else {
+      lappend free $arrival
+    }
+  }
+  puts [format "latency %-6s gated %6d mean %7.1f ps, free %6d mean %7.1f ps" \
+    $clock [llength $gated] [clock_mean $gated] [llength $free] [clock_mean $free]]
 }
 
 # ----------------------------------------------------------------------------

@@ -103,46 +103,94 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $sram_clocks] SRAM clock pins taken off for the tree"
 
 # ----------------------------------------------------------------------------
-# cclk multiplexer beside its port
+# Clock multiplexers beside their ports
 # ----------------------------------------------------------------------------
 
-# The cclk port, tclk and test_mode enter on the south edge, but placement
-# left the multiplexer's gates mid-die and in the north-west, 320 um from
-# the ports, so the top tree started 140 ps down (run top_final_376d773).
-# They move to the free corner west of the south macro row next to the
-# port; the legalisation after the trees settles them.
-set cclk_port_box [[$block findBTerm cclk] getBBox]
-set mux_x [expr {[$cclk_port_box xMin] - 15 * $dbu}]
-set mux_y [expr {6 * $dbu}]
+# The clock ports, tclk and test_mode enter on the south edge, but placement
+# left the multiplexers' gates mid-die: the cclk multiplexer in the
+# north-west, 320 um from its port, so the top tree started 140 ps down
+# (run top_final_376d773), and the mclk one at 292 um up the die. Each
+# moves next to its port, cclk's and mclk's to the west of theirs and
+# pclk's to the east; the legalisation after the trees settles them.
 set moved 0
-foreach inst [$block getInsts] {
-  if {[string match u_cclk_mux/* [$inst getName]]} {
-    $inst setLocation $mux_x $mux_y
-    $inst setPlacementStatus PLACED
-    incr moved
+foreach {mux port side} {u_cclk_mux cclk -1 u_mclk_mux mclk -1 u_pclk_mux pclk 1} {
+  set port_box [[$block findBTerm $port] getBBox]
+  set mux_x [expr {[$port_box xMin] + $side * 15 * $dbu}]
+  set mux_y [expr {6 * $dbu}]
+  foreach inst [$block getInsts] {
+    if {[string match $mux/* [$inst getName]]} {
+      $inst setLocation $mux_x $mux_y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts [format "clock: %s cells moved to %.1f %.1f um" $mux \
+    [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+}
+
+# Placement's repair buffered tclk as one chain up the west side to where
+# the multiplexers then stood, so that in shift the cclk tree started
+# 635 ps after the port at FF against 412 ps for mclk's, and hold repair
+# put 14 delay cells (1.6 ns at SS) on the mclk-to-cclk fill-error input
+# of the fill tracker, which then missed setup in func by 849.4 ps at
+# global route (run top_rsp_headers). Each multiplexer's tclk input now
+# takes the port net itself; the chain keeps the partitions' tclk pins.
+set tclk_port_net [[$block findBTerm tclk] getNet]
+set tclk_nets [dict create [$tclk_port_net getName] 1]
+set queue [list $tclk_port_net]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && ![dict exists $tclk_nets [$next getName]]} {
+        dict set tclk_nets [$next getName] 1
+        lappend queue $next
+      }
+    }
   }
 }
-puts [format "clock: %d cclk multiplexer cells moved to %.1f %.1f um" $moved \
-  [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+set rejoined 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_[cmp]clk_mux/} [$inst getName]] || [string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || $net eq $tclk_port_net} {
+      continue
+    }
+    if {[dict exists $tclk_nets [$net getName]]} {
+      $iterm disconnect
+      $iterm connect $tclk_port_net
+      incr rejoined
+      puts "clock: [$inst getName]/[[$iterm getMTerm] getName] moved from [$net getName] to the tclk port net"
+    }
+  }
+}
+puts "clock: $rejoined multiplexer tclk inputs on the tclk port net"
 
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
 # The partitions' own latency is left out of the balance, because the plan
-# clocks their sinks 245 ps after the top's. The trim below adds it. Each
-# clock gate is a sink of the main tree with a tree of its own behind it,
-# three levels deeper than the free registers, so the levels are balanced
-# across the gates. That did not narrow the spread: cclk's top sinks had
-# 260.1 ps of skew (run top_memwords), against 224.1 ps without it on the
-# earlier netlist (run top_final_rtl_frozen).
+# clocks their sinks 245 ps after the top's. The trim below adds it. Clock
+# gates are copied first, one for each group of nearby registers, so that
+# the gated registers sit one gate behind the main tree's leaves instead of
+# a tree of their own (clocks.tcl). The tree builder's -balance_levels is
+# obsolete in this OpenROAD (CTS-0132) and is not given.
+clock_gate_clone $gate_max_sinks $gate_max_span_um $gate_master
+
 set tree_start [clock milliseconds]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set clock_buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $clock_vt}]
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf [lindex $clock_buffers end] \
+  -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -balance_levels \
   -apply_ndr none \
   -no_insertion_delay \
   -repair_clock_nets
@@ -273,6 +321,27 @@ if {$rejoined != 1} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+
+# Each clock port is driven by the SDC's BUFx4 cell, which took 137 ps
+# (rising) to 207 ps (falling) into the 58 fF of the cclk port net, with
+# a slew of 239 ps, so that the launch and capture edges of the paths
+# between the partitions and the port columns differed by 35 to 70 ps at
+# the port alone (run top_memwords, placement parasitics). A strong buffer
+# at each port with a tree behind it takes the net's load.
+foreach clock {cclk mclk pclk tclk} {
+  set bterm [$block findBTerm $clock]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell $clock_port_buffer -net [get_nets [$net getName]] -location $location \
+    -buffer_name ${clock}_port_buffer
+  puts "clock: $clock port buffer at $location"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains of the top
 # ----------------------------------------------------------------------------
 
@@ -318,9 +387,10 @@ kit_stage_time scan_chains $start
 # Insertion targets
 # ----------------------------------------------------------------------------
 
-# Top sinks of every functional tree sit at 350 ps, so the three trees also
-# meet in shift, where tclk enters each through its multiplexer. Partition
-# pins get the rest of 595 ps after the latency that their view gives.
+# Top sinks of every functional tree sit at 350 ps, or at the latest of the
+# three trees' own means where one is later, so the three trees also meet
+# in shift, where tclk enters each through its multiplexer. Partition pins
+# get the rest of 595 ps after the latency that their view gives.
 set top_target_ps 350.0
 set port_target_ps 595.0
 set delay_cell BUFx4_ASAP7_75t_L
@@ -329,8 +399,14 @@ set top_mean_ps [dict create]
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+set tree_target_ps $top_target_ps
 foreach clock {cclk mclk pclk} {
-  dict set top_mean_ps $clock [clock_delay_root $clock $top_target_ps $delay_cell]
+  set mean [clock_mean [clock_arrivals [lrange [clock_top_sinks $clock] 0 1999]]]
+  set tree_target_ps [expr {max($tree_target_ps, $mean)}]
+}
+puts [format "clock: top trees' target %.1f ps" $tree_target_ps]
+foreach clock {cclk mclk pclk} {
+  dict set top_mean_ps $clock [clock_delay_root $clock $tree_target_ps $delay_cell]
 }
 
 # The plan clocks the partitions' cclk sinks 245 ps after the top's. Where
@@ -354,6 +430,9 @@ kit_connect_supplies
 
 estimate_parasitics -placement
 clock_report_latency
+foreach clock {cclk mclk} {
+  clock_report_gated $clock
+}
 set buffers 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {

@@ -84,6 +84,26 @@ set port_buffer        BUFx2_ASAP7_75t_L
 set strip_end_um       70.0
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# A clock gate is copied until each copy drives at most this many registers
+# within this width plus height, about what one leaf buffer of the main
+# tree drives (clusters of 10 within 50 um).
+set gate_max_sinks     12
+set gate_max_span_um   40.0
+# Clock gate cell after cloning: synthesis maps to ICGx1 in RVT, whose own
+# delay is most of what the gated registers then trail the free ones
+set gate_master        ICGx2_ASAP7_75t_SL
+# Buffer right behind each clock port
+set clock_port_buffer  BUFx16f_ASAP7_75t_SL
+# Threshold voltage of the tree's buffers (TOP_CLOCK_VT for a trial). An
+# SLVT tree was tighter than an LVT one (cclk skew 142.4 against 172.1 ps)
+# but took the SLVT share to 27.4% of cells against the bar of 28% (runs
+# top_cts_clone_slvt and top_cts_clone_lvt).
+set clock_vt           [expr {[info exists ::env(TOP_CLOCK_VT)] ? $::env(TOP_CLOCK_VT) : "L"}]
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
