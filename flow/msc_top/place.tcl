@@ -214,7 +214,16 @@ kit_stage_time detailed_placement $place_start
 # and the partition outputs into the port columns. Paths from the arbiter
 # back to itself are excluded for this pass only, because they miss by
 # logic depth, which buffering cannot close, and would hold the repair for
-# hours. They are reported below under the full constraints.
+# hours. They are reported below under the full constraints. Buffer
+# removal is left out: with it, the repair took the buffers off nets such
+# as the response broadcast to the four partitions of a side (an INVx3
+# into 59.6 fF, 730 ps of slew) and ended at -113.3 ps with 1,898 failing
+# endpoints; repaired again without it, the same placement reached
+# -105.0 ps with 35 (runs top_place_memwords and top_place_rerepair).
+# One round ends with about 1,850 endpoints failing (-94.4 ps, run
+# top_rsp_headers); a second round on the legalised result took the same
+# placement to -70.3 ps and -1,897.6 ps in all (run top_place_rerepair2),
+# so the repair runs twice.
 set place_start [clock milliseconds]
 estimate_parasitics -placement
 set arbiter {}
@@ -224,9 +233,12 @@ foreach cell [all_registers -cells] {
   }
 }
 set_false_path -from $arbiter -to $arbiter
-repair_timing -setup -setup_margin 0 -max_passes $setup_passes
+repair_timing -setup -setup_margin 0 -max_passes $setup_passes -skip_buffer_removal
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes $setup_passes -skip_buffer_removal
 unset_path_exceptions -from $arbiter -to $arbiter
-puts "placement: setup repair with [llength $arbiter] arbiter registers excluded among themselves"
+puts "placement: setup repair in two rounds with [llength $arbiter] arbiter registers excluded among themselves"
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 kit_stage_time port_repair $place_start
