@@ -37,3 +37,14 @@ top_place_routability,top,881a7cd,placement,n/a,-179.7,n/a,-111926.2,n/a,n/a,n/a
 top_place_memwords,top,881a7cd,placement,n/a,-113.3,n/a,-54161.4,n/a,n/a,n/a,n/a,n/a,103980,125240,20348.7,top synthesis with register arrays mapped word by word (names kept); stock global placement at 4 threads; 1898 failing cclk endpoints; mclk +60.9 ps; pclk +401.3 ps; hclk at least +52.7 ps; taken to the tree as run top_memwords
 port_signoff_a5b8b31,partition,881a7cd,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,the database of port_signoff_ed367c4 signed off again with the testbench fix of a5b8b31: SIGNOFF PASS (26 checks) with the same figures
 top_memwords,top,881a7cd,detailed route,n/a,-852.5,n/a,-438982.2,n/a,-9.6,n/a,6961,87000,103980,142057,22473.7,placement of top_place_memwords; tree at 10 threads with -balance_levels (cclk skew 260.1 ps at the top's sinks); func repair cclk -329.8 ps; shift hold buffers 4.32%; global route of three rounds at 12 threads (cclk and hold figures there); TOP_ROUTE_ITERATIONS=0 at 8 threads after a run at 12 was stopped by the memory limit; fill and GDS; sign-off of the netlist checks only
+port_signoff_11fdecb,partition,11fdecb,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,the database of port_signoff_ed367c4 signed off with signoff 1.6d on the top RTL of 11fdecb (the partition's bench runs inside the top): SIGNOFF PASS (27 checks) with the same figures (setup +25.1 ps; hold +5.9 ps)
+top_place_rerepair,top,881a7cd,placement,n/a,-105.0,n/a,-823.5,n/a,n/a,n/a,n/a,n/a,103980,n/a,n/a,trial: the placed database of top_place_memwords repaired again at 4 threads (repair_design; repair_timing -max_passes 10 -skip_buffer_removal); 35 failing cclk endpoints against 1906; not kept as a database
+top_cts_clone_lvt,top,881a7cd,global route,n/a,-938.4,n/a,-303570.5,n/a,8.8,n/a,6738,n/a,103980,149366,24070.7,trial from the placement of top_memwords at 4 threads: clock gates copied to groups of 12 registers within 40 um (1647 copies); LVT tree; cclk skew 172.1 ps at the top's sinks; func repair cclk -354.4 ps (TNS -134961.4); SLVT 20.9%
+top_cts_clone_slvt,top,881a7cd,global route,n/a,-939.5,n/a,-283414.3,n/a,22.5,n/a,6072,n/a,103980,148823,24048.3,as top_cts_clone_lvt with an SLVT tree: cclk skew 142.4 ps; func repair cclk -346.0 ps (TNS -112501.4); SLVT 27.4% of cells against the bar of 28%
+top_cts_clone_icg,top,881a7cd,clock tree,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103980,n/a,n/a,tree stage only at 4 threads: copies as ICGx2 SLVT, SLVT tree, a BUFx16f at each clock port; cclk skew 125.1 ps, mean 586.8 ps; gated registers 64.2 ps after free ones
+top_cts_clone_icg_lvt,top,881a7cd,clock tree,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103980,n/a,n/a,tree stage only at 4 threads: as top_cts_clone_icg with an LVT tree (the stage's setting): cclk skew 154.5 ps, mean 653.7 ps; gated registers 70.6 ps after free ones; mclk skew 106.9 ps
+port_signoff_52dd56b,partition,52dd56b,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,the same partition database signed off with signoff 1.6d on the top RTL of 52dd56b: SIGNOFF PASS (27 checks); workload power 4.60 mW
+top_rsp_headers,top,11fdecb,global route,52.7,-849.4,n/a,-416085.5,n/a,21.9,n/a,8227,n/a,103925,149253,24126.0,synthesis to global route at 8 threads; placement with one repair round without buffer removal: cclk -94.4 ps (1853 endpoints); tree with clock-gate copies (ICGx2 SLVT) and port buffers: cclk skew 140.3 ps; func repair cclk -353.5 ps; shift hold buffers 4.30%; global route of three rounds (worst: the fill-error path behind 14 hold cells)
+top_place_rerepair2,top,11fdecb,placement,n/a,-70.3,n/a,-1897.6,n/a,n/a,n/a,n/a,n/a,103925,n/a,n/a,trial: the placed database of top_rsp_headers repaired a second round at 4 threads; worst c_rsp_tag into u_port0; not kept as a database
+top_tclk_muxes,top,11fdecb,global route,52.7,-397.6,n/a,-414488.8,n/a,23.0,n/a,8195,n/a,103925,144310,23620.6,placement of top_rsp_headers; tree stage at 8 threads with the multiplexers beside their ports, their tclk inputs on the tclk port net and the three trees trimmed to their latest mean (cclk 655.1 ps, mclk 657.7 ps, pclk 677.4 ps); func repair cclk -353.5 ps; shift hold buffers 2.35% (5473 cells); SLVT 23.0%; global route of three rounds; mclk -218.6 ps and pclk -147.1 ps there
+top_tag_registers,top,52dd56b,placement,52.7,-223.8,n/a,-4449.6,n/a,n/a,n/a,n/a,n/a,104296,125720,20473.8,synthesis and placement at 6 threads with the two-round repair; per-partition tag registers: the core's P6 registers into them miss by 223.8 ps (30 endpoints); 362 failing cclk endpoints; mclk +93.5 ps; pclk +402.3 ps; the RTL change was reverted in 4d2c547

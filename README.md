@@ -12,23 +12,29 @@ The picture shows the placed top (`make top-pictures`): partitions in grey, SRAM
 and the feed-through stages in red. The routed partition is in `runs/msc_port_route.png`.
 
 **Status: the partition is signed off; the top is not.** `msc_port` passes its full sign-off run (SIGNOFF PASS,
-26 checks), last on commit a5b8b31 with the testbench fix (run `port_signoff_a5b8b31`). The top's routed database of
+27 checks with signoff 1.6d) on the current RTL of 11fdecb (run `port_signoff_11fdecb`), and again on 52dd56b,
+whose top change was reverted (run `port_signoff_52dd56b`). The top's routed database of
 run `top_final_rtl_frozen` has been through sign-off in full and through the own checks: it fails on routing, DRC,
 slack, clock insertion, electrical limits and size, each listed in `signoff/pending`. The top was then rebuilt with
 register names kept in synthesis (run `top_memwords`) to a routed database after one detailed-routing iteration and
-to GDS; its sign-off run covers the netlist checks only (see below). The top's clock trees miss their insertion
-targets, and the head ports' budgets count from the ideal edge in sign-off's view of the top, where the own flat
-timing stands in.
+to GDS; its sign-off run covers the netlist checks only (see below). The top was rebuilt again on the RTL of 11fdecb with
+clock-gate cloning and balanced multiplexer inputs in the tree stage (runs `top_rsp_headers` and `top_tclk_muxes`,
+through global route; records in `runs/msc_top_tree_gates.rst`). The top's clock trees miss their insertion targets,
+and the head ports' budgets count from the ideal edge in sign-off's view of the top, where the own flat timing stands
+in.
 
 ## RTL freeze
 
-The RTL is frozen at commit 881a7cd (the dual-clock FIFO fix on top of the `cclk` logic changes). The areas and
-outlines of that RTL are given in the following table.
+The RTL was frozen at commit 881a7cd (the dual-clock FIFO fix on top of the `cclk` logic changes). Commits 11fdecb
+and 52dd56b follow with changes that the top's placed timing called for, each cycle for cycle at the partitions'
+inputs whenever a valid is set: the snoop engine registers the partitions' head resets itself, and each partition
+gets its own response header and tag registers (`runs/msc_top_tree_gates.rst`). The areas and outlines are given in the following
+table.
 
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
 |---|---|---|---|---|---|
 | `msc_port` | 26,642 cells, 3,953 um2 | 27,913 cells, 4,718 um2 | 118.962 x 74.000 um | 114.642 x 71.820 um | 58% target, 57% placed |
-| `msc_top` | 103,980 cells, 16,283 um2 with scan flops (run `top_memwords`) | 125,240 cells, 20,349 um2 | 581.9 x 391.0 um | 577.6 x 386.6 um | 53% target, 52.7% |
+| `msc_top` | 103,925 cells, 16,291 um2 with scan flops (run `top_rsp_headers`, RTL of 11fdecb) | 125,375 cells, 20,410 um2 | 581.9 x 391.0 um | 577.6 x 386.6 um | 53% target, 52.7% |
 
 The partition's outline follows from its synthesized area at 58%, the top's from the top's own area, the SRAMs and
 eight partitions at 53% in a 3:2 outline. Only the RTL changes that a sign-off run calls for may follow.
@@ -41,12 +47,12 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | `port_signoff_a5b8b31` and `top_memwords` sign-off (bench), CI |
+| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | `port_signoff_11fdecb`; `signoff run --only lock,design,bench` at the top on 11fdecb; CI |
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.91 | same, `test=random_bank,seed=2` |
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 881a7cd |
-| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 19 of 20 (survivors 27 and 91) | `make ci` on the RTL of 881a7cd |
-| Mutants, partition | 85% of 30, 70% of 20 control | 29 of 30, control 15 of 20 (survivors 31, 92, 93, 98, 106, 109) | `port_signoff_a5b8b31` |
+| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 19 of 20 (survivors 28 and 91) | `signoff run --only mutants` on the RTL of 11fdecb |
+| Mutants, partition | 85% of 30, 70% of 20 control | 29 of 30, control 15 of 20 (survivors 31, 92, 93, 98, 106, 109) | `port_signoff_11fdecb` |
 | Coverage | 90% of lines and branches | partition 99.8% lines, 99.1% branches; top 99.6% and 99.3% | `port_final_f5edf11`; top on 1c5e54a |
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | `port_signoff_a5b8b31` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists); the one miss of `top_final_rtl_frozen` was a scoreboard fault, fixed in a5b8b31 | `top_memwords` sign-off (gatesim) |
@@ -56,16 +62,16 @@ estimates.
 | Top cells of its own | about 19,000 (sign-off size bar 57,000) | 103,980 synthesized; 94,392 as sign-off counts them | `top_memwords` |
 | Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
 | Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
-| Top setup at SS, placed | within about 5% of each period | `cclk` -113.3 ps (1,898 endpoints), `mclk` +60.9 ps, `pclk` +401.3 ps, `hclk0-7` at least +52.7 ps | `top_memwords` (placement) |
-| Top setup at SS, routed | not negative | sign-off: setup -630.4 ps (func SS), hold -458.4 ps at head inputs; `cclk` -363.5 ps at global route; `top_memwords`: `cclk` -329.8 ps after the tree, -852.5 ps at global route | `top_final_rtl_frozen`, `top_memwords` |
-| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); top: `cclk` 582 to 842 ps at its sinks (mean 718.7), 941 ps mean into partitions, `hclk` 589 to 614 ps (placement parasitics) | `top_memwords` |
-| Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; top `cclk` 260.1 ps (gated registers about 180 ps after free ones), partitions 54.6 ps across | same |
-| Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 3.53% (7,602 cells) | `make targets-msc_port` on `port_signoff_ed367c4`; `make targets-msc_top` on `top_final_rtl_frozen` |
-| SLVT share | at most 28% of cells | partition 0.4%; top 20.6% (28,025 of 135,826) | same |
+| Top setup at SS, placed | within about 5% of each period | `cclk` -94.4 ps (1,853 endpoints) after one repair round, -70.3 ps (trial `top_place_rerepair2`) after a second, which the placement stage now runs; `mclk` +28.7 ps, `pclk` +403.7 ps, `hclk0-7` at least +52.7 ps | `top_rsp_headers` (placement, RTL of 11fdecb) |
+| Top setup at SS, routed | not negative | sign-off: setup -630.4 ps (func SS), hold -458.4 ps at head inputs (`top_final_rtl_frozen`); `top_tclk_muxes`: `cclk` -353.5 ps after the tree, -397.6 ps at global route (partition outputs into the port columns, clock-gate enables of the miss table, tag pipe), `mclk` -218.6 ps | `top_final_rtl_frozen`, `top_tclk_muxes` |
+| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); top: `cclk` 579.5 to 719.7 ps at its sinks (mean 655.1), 905.6 ps mean into partitions, `mclk` 657.7 ps and `pclk` 677.4 ps means (trimmed to meet `cclk`), `hclk` 589 to 614 ps (placement parasitics) | `top_tclk_muxes` |
+| Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; top `cclk` 140.3 ps (gated registers 71.4 ps after free ones, with clock gates copied by location), `mclk` 116.1 ps, partitions 80.0 ps across | same |
+| Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 2.35% of cell area after the shift repair (5,473 cells, flow report of `top_tclk_muxes`); 3.53% (7,602 cells) routed in `top_final_rtl_frozen` | `make targets-msc_port` on `port_signoff_ed367c4`; `top_tclk_muxes`; `make targets-msc_top` on `top_final_rtl_frozen` |
+| SLVT share | at most 28% of cells | partition 0.4%; top 23.0% after the shift repair (`top_tclk_muxes`, flow report); 20.6% routed (28,025 of 135,826, `top_final_rtl_frozen`) | same |
 | Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.8% placed (55.6% routed) | `port_signoff_ed367c4`; `make targets-msc_top` on `top_final_rtl_frozen` |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_final_rtl_frozen` |
 | Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition: passes; top: see `runs/msc_top_final.rst` | `port_signoff_ed367c4`; `top_final_rtl_frozen` |
-| Power, workload | for information | partition 4.62 mW | `port_signoff_ed367c4` |
+| Power, workload | for information | partition 4.62 mW | `port_signoff_11fdecb` |
 | Routing | no violations | partition 0; top 21,498 after two iterations on a global route with 8,126 overflow; 87,000 after one iteration on 6,961 overflow (`top_memwords`) | `port_signoff_ed367c4`; `top_final_rtl_frozen` |
 | DRC, LVS | clean | partition clean; top fails DRC on the routing violations (16 of 19 items) | `port_signoff_ed367c4`; `top_final_rtl_frozen` |
 | Flat timing across the hierarchy (own) | not negative | func SS: `cclk` -729.8 ps, `hclk0-7` -57.1 to -63.5 ps setup and +24.5 ps hold, `mclk` -151.5 ps, `pclk` -522.5 ps; func FF hold `cclk` -24.3 ps; shift SS `tclk` hold -555.4 ps (a partition's flop into a port column); drivers without parasitics failed the check too (see below) | `make flat-timing` on `top_final_rtl_frozen` and `port_signoff_ed367c4` |
@@ -90,19 +96,24 @@ Closed:
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- Top timing (`msc_top:slack`): sign-off setup -630.4 ps at func SS; `cclk` misses are logic depth into the tag
-  pipe and miss table, wires to the far partitions, and the clock gates' branches (below). Flat timing gives `cclk`
-  -729.8 ps setup at SS and -24.3 ps hold at FF, and -555.4 ps hold in shift where a partition's flop feeds a port
-  column.
+- Top timing (`msc_top:slack`): sign-off setup -630.4 ps at func SS (`top_final_rtl_frozen`). On the current RTL,
+  placed `cclk` is -94.4 ps after one repair round and -70.3 ps after a second (the flow now runs two, not yet run end
+  to end on this RTL), against about -62.5 ps; at global route `cclk` misses by 397.6 ps (`top_tclk_muxes`). The
+  partition outputs into the port columns are half-cycle paths that miss by up to 291.6 ps with the plan's 245 ps
+  between the top's sinks and the partitions' (the column's falling-edge pull and credit registers take the partition's
+  head reset in the same half cycle); the fix is in the RTL and is not made yet. The clock-gate enables of the miss
+  table and the tag pipe's logic follow. Flat timing gives `cclk` -729.8 ps setup at SS and -24.3 ps hold at FF, and
+  -555.4 ps hold in shift where a partition's flop feeds a port column (`top_final_rtl_frozen`).
 - Top head ports (`msc_top:slack:hold/func/*`, `msc_top:slack:output_setup/func/*`, rows starting with `tool:`):
   their registers are inside the partitions, which sign-off's port reference (`at_mean_arrival`) leaves out as
   hardened blocks, so the budgets count from the ideal edge and miss by the partition's `hclk` latency (hold
   -458.4 ps at the head inputs). The own flat timing, which sees the partitions' registers, stands in: head-port
-  hold +24.5 ps at SS and +7.9 ps at FF, setup -57.1 to -63.5 ps at SS.
-- Top clock trees (`msc_top:clocks`): `cclk` reaches the top's sinks at about 720 ps mean with 260 ps of skew,
-  against 350 ps and 80 ps. The 12,480 registers behind clock gates are clocked about 180 ps after the 5,214 free
-  ones, because each gate hangs at a leaf of the main tree; `-balance_levels` did not help. Port skew and clock slew
-  also miss.
+  hold +24.5 ps at SS and +7.9 ps at FF, setup -57.1 to -63.5 ps at SS. Tried again with signoff 1.6d on the top of
+  `top_memwords` (`--only slack`): unchanged (-459.1 ps at `h3_rwd_data[57]`).
+- Top clock trees (`msc_top:clocks`): `cclk` reaches the top's sinks at 655 ps mean with 140 ps of skew, against
+  350 ps and 80 ps (`top_tclk_muxes`). Clock gates are now copied by location, so the gated registers trail the free
+  ones by the gate's own delay (71 ps) instead of a tree of their own (260 ps of skew before). Insertion is eleven
+  buffer levels below the multiplexer. Port skew and clock slew also miss.
 - Top routing, DRC, LVS and electrical limits (`msc_top:routing`, `msc_top:drc`, `msc_top:lvs`,
   `msc_top:electrical`): 21,498 violations after two detailed-routing iterations on 8,126 global-route overflow,
   mostly beside the second pair of tag macros; 1,334 shorts at LVS; broken nets read tens of nanoseconds of slew. A
@@ -134,4 +145,5 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
 
-The build goes to `build/`. Figures in this file come from the runs they name. The partition's are from the RTL of 881a7cd with the ECO stages of ed367c4 (runs `port_signoff_ed367c4` and `port_signoff_a5b8b31`), the top's from the same RTL and partition (runs `top_final_rtl_frozen` and `top_memwords`, records in `runs/msc_top_final.rst` and `runs/msc_top_memwords.rst`).
+The build goes to `build/`. Figures in this file come from the runs they name. The current RTL is that of 11fdecb
+(runs `top_rsp_headers` and `top_tclk_muxes`, `runs/msc_top_tree_gates.rst`). The partition's are from the RTL of 881a7cd with the ECO stages of ed367c4 (runs `port_signoff_ed367c4` and `port_signoff_a5b8b31`), the top's from the same RTL and partition (runs `top_final_rtl_frozen` and `top_memwords`, records in `runs/msc_top_final.rst` and `runs/msc_top_memwords.rst`).
