@@ -25,10 +25,12 @@ in.
 
 ## RTL freeze
 
-The RTL was frozen at commit 881a7cd (the dual-clock FIFO fix on top of the `cclk` logic changes). Commits 11fdecb
-and 52dd56b follow with changes that the top's placed timing called for, each cycle for cycle at the partitions'
-inputs whenever a valid is set: the snoop engine registers the partitions' head resets itself, and each partition
-gets its own response header and tag registers (`runs/msc_top_tree_gates.rst`). The areas and outlines are given in the following
+The RTL was frozen at commit 881a7cd (the dual-clock FIFO fix on top of the `cclk` logic changes). Commit 11fdecb
+follows with two changes that the top's placed timing called for, each cycle for cycle at the partitions' inputs
+whenever a valid is set: the snoop engine registers the partitions' head resets itself, and each partition gets its
+own response header register. Commit 52dd56b gave the response tag a register for each partition too; placed, it
+made the core's paths into those registers miss by 223.8 ps, and it was reverted in 4d2c547
+(`runs/msc_top_tree_gates.rst`). The areas and outlines are given in the following
 table.
 
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
