@@ -8,7 +8,7 @@ a top (`msc_top`) with 20 SRAMs.
 
 ![Placed top](runs/msc_top_place.png)
 
-The picture shows the placed top (`make top-pictures`): partitions in grey, SRAMs in blue, standard cells in green
+The picture shows the placed top of run `top_rsp_headers` (`make top-pictures`): partitions in grey, SRAMs in blue, standard cells in green
 and the feed-through stages in red. The routed partition is in `runs/msc_port_route.png`.
 
 **Status: the partition is signed off; the top is not.** `msc_port` passes its full sign-off run (SIGNOFF PASS,
