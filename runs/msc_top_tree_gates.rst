@@ -207,5 +207,9 @@ their partitions, and the half-cycle paths into them from the core's P6
 registers missed by 223.8 ps (30 endpoints). The change was reverted
 (4d2c547); the side's tag register, after the same second round, had
 missed by 70.3 ps (run ``top_place_rerepair2``). The placement stage of
-the flow, with its two rounds, has not yet been run on the RTL of
-11fdecb.
+the flow, with its two rounds, was then run on the RTL of 11fdecb from the
+floorplan and grid of run ``top_rsp_headers`` (run
+``top_place_two_rounds``, 8 threads): cclk -70.6 ps (5.6% of the period),
+-1,929.5 ps in all, 93 endpoints, all of them the side's response tag and
+data registers into u_port0 and u_port3; mclk +28.7 ps, pclk +403.7 ps,
+hclk0-7 at least +52.7 ps.

@@ -64,7 +64,7 @@ estimates.
 | Top cells of its own | about 19,000 (sign-off size bar 57,000) | 103,980 synthesized; 94,392 as sign-off counts them | `top_memwords` |
 | Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
 | Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
-| Top setup at SS, placed | within about 5% of each period | `cclk` -94.4 ps (1,853 endpoints) after one repair round, -70.3 ps (trial `top_place_rerepair2`) after a second, which the placement stage now runs; `mclk` +28.7 ps, `pclk` +403.7 ps, `hclk0-7` at least +52.7 ps | `top_rsp_headers` (placement, RTL of 11fdecb) |
+| Top setup at SS, placed | within about 5% of each period | `cclk` -70.6 ps (5.6% of the period; 93 endpoints, the response tag and data into u_port0 and u_port3), `mclk` +28.7 ps, `pclk` +403.7 ps, `hclk0-7` at least +52.7 ps | `top_place_two_rounds` (placement stage with two repair rounds, RTL of 11fdecb) |
 | Top setup at SS, routed | not negative | sign-off: setup -630.4 ps (func SS), hold -458.4 ps at head inputs (`top_final_rtl_frozen`); `top_tclk_muxes`: `cclk` -353.5 ps after the tree, -397.6 ps at global route (partition outputs into the port columns, clock-gate enables of the miss table, tag pipe), `mclk` -218.6 ps | `top_final_rtl_frozen`, `top_tclk_muxes` |
 | Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); top: `cclk` 579.5 to 719.7 ps at its sinks (mean 655.1), 905.6 ps mean into partitions, `mclk` 657.7 ps and `pclk` 677.4 ps means (trimmed to meet `cclk`), `hclk` 589 to 614 ps (placement parasitics) | `top_tclk_muxes` |
 | Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; top `cclk` 140.3 ps (gated registers 71.4 ps after free ones, with clock gates copied by location), `mclk` 116.1 ps, partitions 80.0 ps across | same |
@@ -99,8 +99,8 @@ Closed:
 Open, each in `signoff/pending` where `signoff` judges it:
 
 - Top timing (`msc_top:slack`): sign-off setup -630.4 ps at func SS (`top_final_rtl_frozen`). On the current RTL,
-  placed `cclk` is -94.4 ps after one repair round and -70.3 ps after a second (the flow now runs two, not yet run end
-  to end on this RTL), against about -62.5 ps; at global route `cclk` misses by 397.6 ps (`top_tclk_muxes`). The
+  placed `cclk` is -70.6 ps with the placement stage's two repair rounds (`top_place_two_rounds`), against about
+  -62.5 ps; at global route `cclk` misses by 397.6 ps (`top_tclk_muxes`). The
   partition outputs into the port columns are half-cycle paths that miss by up to 291.6 ps with the plan's 245 ps
   between the top's sinks and the partitions' (the column's falling-edge pull and credit registers take the partition's
   head reset in the same half cycle); the fix is in the RTL and is not made yet. The clock-gate enables of the miss
