@@ -147,10 +147,27 @@ module msc_port_column
   // Grants and dones of a head in reset, or of a stream with nothing in
   // flight, are dropped. A done can arrive for a request granted before the
   // head reset cleared the stream.
+  //
+  // The column takes the head reset as registered here (col_head_rst, one
+  // cycle after c_head_rst), so that the partition's output drives one
+  // register only. Taken directly, it reached every slot, count and bank
+  // register and the falling-edge credit and pull registers, with less
+  // than a cycle left after the partition's tree (run top_tclk_muxes: 148
+  // endpoints of g_column[3] at -397.6 ps at global route, and the
+  // falling-edge registers of every column at -227.2 to -373.8 ps). The
+  // column then enters and leaves the reset one cycle later:
+  // - In the first cycle of the reset the partition offers nothing (its
+  //   valids are cleared with c_head_rst), and a grant or done of that
+  //   cycle is still taken. Its pull or credit reaches the partition while
+  //   the partition is still in reset, which lasts more than one cycle
+  //   (minimum reset low time), so the partition drops it, and the core
+  //   does not write the line of a head in reset.
+  // - In the first cycle after it the partition still offers nothing: it
+  //   starts sending three cycles after c_head_rst falls.
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      granted[s]   = grant_valid && (grant_stream == 2'(s)) && occupied[s] && !in_flight[s] && !c_head_rst;
-      finished[s]  = done_valid && (done_stream == 2'(s)) && in_flight[s] && !c_head_rst;
+      granted[s]   = grant_valid && (grant_stream == 2'(s)) && occupied[s] && !in_flight[s] && !col_head_rst;
+      finished[s]  = done_valid && (done_stream == 2'(s)) && in_flight[s] && !col_head_rst;
       passed[s]    = finished[s] && done_pass;
       cancelled[s] = finished[s] && !done_pass;
     end
@@ -207,7 +224,7 @@ module msc_port_column
         count_next = count_next + 2'd1;
       end
       flight_next = (in_flight[s] || granted[s]) && !finished[s];
-      if (c_head_rst) begin
+      if (col_head_rst) begin
         count_next  = 2'd0;
         flight_next = 1'b0;
       end
@@ -361,7 +378,7 @@ module msc_port_column
   // The partition's credit pulses are registered once more so that the
   // counter adder starts from flops only.
   always_ff @(posedge clk) begin
-    if (!rst_n || c_head_rst) begin
+    if (!rst_n || col_head_rst) begin
       ndr_credit_q   <= 1'b0;
       drs_credit_q   <= 1'b0;
       bisnp_credit_q <= 1'b0;
