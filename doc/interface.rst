@@ -476,7 +476,11 @@ head's write-back before its BIRsp.
 
 When ``c_head_rst`` is 1 the top cancels the head's P0 headers, drops the head's responses and snoops in flight,
 resets the head's response credits to the FIFO sizes and its request credits to 2, and the partition answers every
-outstanding snoop of the head with BIRspI.
+outstanding snoop of the head with BIRspI. The port column registers ``c_head_rst`` before it uses it (plan, section
+6.3: partition outputs are registered at the top with wire only before them), so it enters and leaves the head reset
+one cycle after the partition. A credit or pull that it sends in the first cycle of the reset reaches the partition
+while the partition is still in reset (the minimum reset low time lasts many cycles), and the partition drops it;
+the partition starts sending again three cycles after ``c_head_rst`` falls, when the column has left the reset.
 
 8 AXI4 master
 =============
