@@ -15,6 +15,32 @@ kit_set_rc
 kit_dont_use
 
 # ----------------------------------------------------------------------------
+# Synthesis buffers
+# ----------------------------------------------------------------------------
+
+# ABC limits fanout with a chain of buffers, each driving nine loads and the
+# next buffer. The tag pipeline's bank select (u_tag_pipe/bank_read) ran
+# through eight of them in series, 350 ps of its path after the tree (run
+# top_tclk_muxes). They are removed here, and repair_design and the setup
+# repair below build each net's buffer tree from its placement. The
+# arbiter keeps its own, since its paths among themselves are left out of
+# the setup repair (below): with them removed too, those paths missed by
+# 107.4 ps after placement (run top_remove_buffers).
+set buffers_before [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]
+set synthesis_buffers {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF*"] {
+  if {![string match u_core/u_arbiter/* [get_full_name $cell]]} {
+    lappend synthesis_buffers $cell
+  }
+}
+if {$synthesis_buffers eq ""} {
+  error "no synthesis buffers found outside the arbiter"
+}
+remove_buffers {*}$synthesis_buffers
+set buffers_after [llength [get_cells -hierarchical -filter "ref_name =~ BUF*"]]
+puts "placement: [expr {$buffers_before - $buffers_after}] synthesis buffers removed, $buffers_after kept in the arbiter"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -187,6 +213,184 @@ set branches [buffer_by_location scan_en 16 80.0 BUFx8_ASAP7_75t_L scan_en_branc
 set root [buffer_by_location scan_en 64 1000.0 BUFx12_ASAP7_75t_L scan_en_root]
 puts "placement: scan_en tree of [llength $root] root, [llength $branches] branch and [llength $leaves] leaf buffers"
 kit_stage_time scan_enable $scan_start
+
+# ----------------------------------------------------------------------------
+# Launch registers of the partition inputs
+# ----------------------------------------------------------------------------
+
+# A register between a source in the core and partition pins at the die's
+# edge has the same wirelength wherever it stands on the way, so the placer
+# leaves it where the density spreading puts it. The side's response tag
+# registers stood 280 um east of the partitions they drive (x = 404 um
+# against pins at x = 125 um) and missed by up to 70.6 ps, while their
+# inputs had 438 ps to spare (run top_place_two_rounds). Each register
+# whose outputs reach, through buffers and inverters only, nothing but
+# partition pins, whose input comes from another register through buffers
+# and inverters only, and whose input has launch_slack_ps of slack or
+# more, is therefore moved to the centre of those pins, with the buffers
+# and inverters behind it at the centres of their own pins. Registers with
+# logic before them stay: moved too, the response header registers (a
+# select before each) and the snoop engine's output registers missed at
+# their inputs after placement (run top_remove_buffers).
+proc place_is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc place_is_flop {inst} {
+  return [regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc place_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Partition pins behind inst's output, or {} if anything else is reached.
+# Repeaters on the way are collected in the array named by repeaters_var.
+proc place_partition_leaves {inst repeaters_var} {
+  upvar 1 $repeaters_var repeaters
+  set net [place_output_net $inst]
+  if {$net eq "NULL" || [$net getBTerms] ne ""} {
+    return {}
+  }
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      lappend leaves $iterm
+    } elseif {[place_is_repeater $load]} {
+      set below [place_partition_leaves $load repeaters]
+      if {$below eq ""} {
+        return {}
+      }
+      set repeaters($load) $below
+      lappend leaves {*}$below
+    } else {
+      return {}
+    }
+  }
+  return $leaves
+}
+
+# The instance that drives inst's input pin_name, past buffers and
+# inverters, or NULL.
+proc place_input_source {inst pin_name} {
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    return "NULL"
+  }
+  set net [$iterm getNet]
+  for {set hop 0} {$hop < 6 && $net ne "NULL"} {incr hop} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![place_is_repeater $driver]} {
+      return $driver
+    }
+    set net "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc place_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc place_launch_registers {launch_slack_ps} {
+  set block [ord::get_db_block]
+  set flops [dict create]
+  foreach part [$block getInsts] {
+    if {![[$part getMaster] isBlock] || [[$part getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$part getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      for {set hop 0} {$hop < 6 && $net ne "NULL"} {incr hop} {
+        set driver "NULL"
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "NULL"} {
+          break
+        }
+        if {[place_is_flop $driver]} {
+          dict set flops [$driver getName] $driver
+          break
+        }
+        if {![place_is_repeater $driver]} {
+          break
+        }
+        set net "NULL"
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            set net [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  set moved 0
+  set cells 0
+  dict for {name flop} $flops {
+    set d_pin [get_pins -quiet [get_full_name [sta::find_instance $name]]/D]
+    if {$d_pin eq ""} {
+      continue
+    }
+    set slack [get_property $d_pin slack_max]
+    if {$slack eq "" || $slack < $launch_slack_ps} {
+      continue
+    }
+    set source [place_input_source $flop D]
+    if {$source eq "NULL" || ![place_is_flop $source]} {
+      continue
+    }
+    array unset repeaters
+    set leaves [place_partition_leaves $flop repeaters]
+    if {$leaves eq ""} {
+      continue
+    }
+    $flop setLocation {*}[place_centre $leaves]
+    incr moved
+    foreach repeater [array names repeaters] {
+      $repeater setLocation {*}[place_centre $repeaters($repeater)]
+      incr cells
+    }
+  }
+  puts "placement: $moved launch registers and $cells repeaters moved to their partition pins"
+}
+
+set move_start [clock milliseconds]
+estimate_parasitics -placement
+place_launch_registers $launch_slack_ps
+kit_stage_time launch_registers $move_start
 
 # ----------------------------------------------------------------------------
 # Electrical repair

@@ -80,6 +80,9 @@ set place_density      0.40
 # top_place_memwords). TOP_PLACE_MODES sets them for a trial.
 set place_modes        [expr {[info exists ::env(TOP_PLACE_MODES)] ? $::env(TOP_PLACE_MODES) : {}}]
 set setup_passes       10
+# A register that launches into partition pins only is moved beside them
+# when its input has this much setup slack at global placement (ps).
+set launch_slack_ps    200.0
 set port_buffer        BUFx2_ASAP7_75t_L
 set strip_end_um       70.0
 
