@@ -5,8 +5,10 @@
 TOP_BACK_COMMON := $(TOP_COMMON) flow/msc_top/report.tcl
 
 # Setup repair after the tree is capped (passes, share of failing
-# endpoints) and off by default, because placement has repaired setup.
-TOP_SETUP_PASSES     ?= 0
+# endpoints). Placement repairs setup, but the tree's skew and the hold
+# buffers took cclk from -70.6 ps placed to -353.5 ps after the tree (runs
+# top_place_two_rounds and top_tclk_muxes), with nothing repairing it.
+TOP_SETUP_PASSES     ?= 10
 TOP_SETUP_TNS_PCT    ?= 10
 TOP_ROUTE_ROUNDS     ?= 30
 TOP_ROUTE_ITERATIONS ?= 20
@@ -30,15 +32,17 @@ $(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/4_place.odb flow/msc_top/cts.tcl flow/msc
 	$(call TOP_STAGE,flow/msc_top/cts.tcl,5_1_cts)
 	@grep -E '^(scan chain|clock: [a-z]+ |latency|stage)' $(TOP_LOGS)/5_1_cts.log
 
-$(TOP_BUILD)/5_2_func.odb: $(TOP_BUILD)/5_1_cts.odb flow/msc_top/repair.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
-	MODE=func STAGE_IN=$< STAGE_OUT=$@ SETUP_PASSES=$(TOP_SETUP_PASSES) SETUP_TNS_PCT=$(TOP_SETUP_TNS_PCT) \
-	  $(call TOP_STAGE,flow/msc_top/repair.tcl,5_2_func)
-	@grep -E '^(slack|area|cells|stage)' $(TOP_LOGS)/5_2_func.log
-
-$(TOP_BUILD)/5_3_shift.odb: $(TOP_BUILD)/5_2_func.odb flow/msc_top/repair.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
+# Shift first, then func, as in the partition: func's setup repair then
+# sees shift's hold buffers.
+$(TOP_BUILD)/5_2_shift.odb: $(TOP_BUILD)/5_1_cts.odb flow/msc_top/repair.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
 	MODE=shift STAGE_IN=$< STAGE_OUT=$@ \
-	  $(call TOP_STAGE,flow/msc_top/repair.tcl,5_3_shift)
-	@grep -E '^(slack|area|cells|stage)' $(TOP_LOGS)/5_3_shift.log
+	  $(call TOP_STAGE,flow/msc_top/repair.tcl,5_2_shift)
+	@grep -E '^(slack|area|cells|stage)' $(TOP_LOGS)/5_2_shift.log
+
+$(TOP_BUILD)/5_3_func.odb: $(TOP_BUILD)/5_2_shift.odb flow/msc_top/repair.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
+	MODE=func STAGE_IN=$< STAGE_OUT=$@ SETUP_PASSES=$(TOP_SETUP_PASSES) SETUP_TNS_PCT=$(TOP_SETUP_TNS_PCT) \
+	  $(call TOP_STAGE,flow/msc_top/repair.tcl,5_3_func)
+	@grep -E '^(slack|area|cells|stage)' $(TOP_LOGS)/5_3_func.log
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -46,7 +50,7 @@ $(TOP_BUILD)/5_3_shift.odb: $(TOP_BUILD)/5_2_func.odb flow/msc_top/repair.tcl $(
 
 # Global route is judged on its own, and detailed routing starts from its
 # database.
-$(TOP_BUILD)/5_4_groute.odb: $(TOP_BUILD)/5_3_shift.odb flow/msc_top/groute.tcl $(TOP_BACK_COMMON) | $(KIT_LIBS_SS)
+$(TOP_BUILD)/5_4_groute.odb: $(TOP_BUILD)/5_3_func.odb flow/msc_top/groute.tcl $(TOP_BACK_COMMON) | $(KIT_LIBS_SS)
 	ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) $(call TOP_STAGE,flow/msc_top/groute.tcl,5_4_groute)
 	@grep -E '^(slack|antenna|stage)|^Total ' $(TOP_LOGS)/5_4_groute.log | tail -20
 
@@ -94,7 +98,7 @@ top-signoff: $(TOP_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/msc_top.toml --out $(TOP_SIGNOFF_OUT) > $(TOP_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -5 $(TOP_LOGS)/signoff.log; exit $$status
 
-top-cts:     $(TOP_BUILD)/5_3_shift.odb
+top-cts:     $(TOP_BUILD)/5_3_func.odb
 top-groute:  $(TOP_BUILD)/5_4_groute.odb
 top-route:   $(TOP_BUILD)/5_5_route.odb
 top-final:   $(TOP_BUILD)/6_final.gds

@@ -10,7 +10,7 @@ set start [clock milliseconds]
 file mkdir $build/reports
 
 kit_read_libs SS [dict create SS [concat $macro_libs [format $port_lib SS]]]
-read_db $build/5_3_shift.odb
+read_db $build/5_3_func.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 kit_set_rc

@@ -33,15 +33,15 @@ estimate_parasitics -placement
 # Electrical repair
 # ----------------------------------------------------------------------------
 
-# scan_en is constant in functional mode, so its 28,000 loads are buffered
-# with the case lifted, because shift timing reaches them through it.
-if {$mode eq "func"} {
-  set repair_start [clock milliseconds]
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-  kit_stage_time repair_design $repair_start
-}
+# scan_en is constant in each mode, so its 28,000 loads are buffered with
+# the case lifted, because the other mode's timing reaches them through it.
+# Shift runs first, so it does the electrical repair, and func repeats it
+# for what shift's hold buffers changed.
+set repair_start [clock milliseconds]
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+kit_stage_time repair_design $repair_start
 
 # ----------------------------------------------------------------------------
 # Head ports
@@ -68,13 +68,18 @@ if {$mode eq "func"} {
 # Setup
 # ----------------------------------------------------------------------------
 
-# Setup was repaired at placement. After the tree it is capped in passes
-# and left out by default (SETUP_PASSES=0), because a pass over the few
-# thousand endpoints that the tree's skew pushes under zero took over 20
-# minutes here, and the misses that remain are logic depth.
+# Setup was repaired at placement, and after the tree it is repaired again
+# in func, capped in passes and in the share of failing endpoints
+# (SETUP_PASSES, SETUP_TNS_PCT). Func runs after shift, as in the
+# partition, so that it sees the shift hold buffers: run top_tclk_muxes
+# repaired func first, and a shift hold buffer (HB4xp67, 193 ps) then stood
+# on a miss table clock-gate enable path that missed by 341 ps after the
+# tree. Buffer removal is left out, since it would take shift's hold
+# buffers, which func does not see as needed.
 if {$mode eq "func" && $::env(SETUP_PASSES) > 0} {
   set repair_start [clock milliseconds]
-  repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_PASSES) -repair_tns $::env(SETUP_TNS_PCT)
+  repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_PASSES) -repair_tns $::env(SETUP_TNS_PCT) \
+    -skip_buffer_removal
   kit_stage_time repair_setup $repair_start
 }
 
