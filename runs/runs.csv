@@ -49,3 +49,6 @@ top_place_rerepair2,top,11fdecb,placement,n/a,-70.3,n/a,-1897.6,n/a,n/a,n/a,n/a,
 top_tclk_muxes,top,11fdecb,global route,52.7,-397.6,n/a,-414488.8,n/a,23.0,n/a,8195,n/a,103925,144310,23620.6,placement of top_rsp_headers; tree stage at 8 threads with the multiplexers beside their ports, their tclk inputs on the tclk port net and the three trees trimmed to their latest mean (cclk 655.1 ps, mclk 657.7 ps, pclk 677.4 ps); func repair cclk -353.5 ps; shift hold buffers 2.35% (5473 cells); SLVT 23.0%; global route of three rounds; mclk -218.6 ps and pclk -147.1 ps there
 top_tag_registers,top,52dd56b,placement,52.7,-223.8,n/a,-4449.6,n/a,n/a,n/a,n/a,n/a,104296,125720,20473.8,synthesis and placement at 6 threads with the two-round repair; per-partition tag registers: the core's P6 registers into them miss by 223.8 ps (30 endpoints); 362 failing cclk endpoints; mclk +93.5 ps; pclk +402.3 ps; the RTL change was reverted in 4d2c547
 top_place_two_rounds,top,11fdecb,placement,52.7,-70.6,n/a,-1929.5,n/a,n/a,n/a,n/a,n/a,103925,125837,20559.2,the placement stage as committed (repair without buffer removal in two rounds) at 8 threads on the floorplan and grid of top_rsp_headers: 93 failing cclk endpoints (response tag and data into u_port0 and u_port3, worst -70.6 ps = 5.6% of the period); mclk +28.7 ps; pclk +403.7 ps; hclk0-7 at least +52.7 ps
+top_remove_buffers,top,32ef391,func repair,53.9,-72.9,n/a,-11517.5,n/a,n/a,21.2,n/a,n/a,103737,119497,20398.3,synthesis to func repair at 8 threads; placement with every synthesis buffer removed and every launch register into partition pins with 200 ps of input slack moved beside its pins: cclk -107.4 ps placed (367 endpoints; the arbiter's own paths); tree cclk mean 655.8 ps skew 149.1 ps; shift first: 1755 hold buffers (0.76%); func -195.8 ps before and -72.9 ps after the new setup repair (66 endpoints); func hold repair stopped unfinished (hclk figure from placement; tclk hold at SS after shift)
+top_keep_buffers,top,32ef391,placement,n/a,-212.3,n/a,-79971.4,n/a,n/a,n/a,n/a,n/a,103737,n/a,n/a,trial at 6 threads: as top_remove_buffers with the synthesis buffers kept; stopped after the first repair round (top_remove_buffers stood at -147.8 ps there)
+top_place_launch,top,32ef391,placement,52.9,-34.8,n/a,-8804.0,n/a,n/a,n/a,n/a,n/a,103737,119981,20368.5,the placement stage of e099798 at 6 threads on the synthesis floorplan and grid of top_remove_buffers: synthesis buffers removed except the arbiter's; 366 launch registers moved beside their partition pins; cclk -34.8 ps (2.8% of the period; 651 endpoints); mclk -23.4 ps (one endpoint); pclk +404.5 ps; hclk0-7 at least +52.9 ps

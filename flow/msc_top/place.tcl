@@ -20,7 +20,7 @@ kit_dont_use
 
 # ABC limits fanout with a chain of buffers, each driving nine loads and the
 # next buffer. The tag pipeline's bank select (u_tag_pipe/bank_read) ran
-# through eight of them in series, 350 ps of its path after the tree (run
+# through seven of them in series, about 400 ps of its path after the tree (run
 # top_tclk_muxes). They are removed here, and repair_design and the setup
 # repair below build each net's buffer tree from its placement. The
 # arbiter keeps its own, since its paths among themselves are left out of

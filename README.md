@@ -8,8 +8,9 @@ a top (`msc_top`) with 20 SRAMs.
 
 ![Placed top](runs/msc_top_place.png)
 
-The picture shows the placed top of run `top_rsp_headers` (`make top-pictures`): partitions in grey, SRAMs in blue, standard cells in green
-and the feed-through stages in red. The routed partition is in `runs/msc_port_route.png`.
+The picture shows the placed top of run `top_place_launch` (`make top-pictures`, 4 threads): partitions in grey, SRAMs in blue, standard cells in green
+and the feed-through stages in red. Its trial global route (three rounds, `runs/msc_top_congestion.png`) left 1,916
+overflow, against 4,224 for run `top_rsp_headers`. The routed partition is in `runs/msc_port_route.png`.
 
 **Status: the partition is signed off; the top is not.** `msc_port` passes its full sign-off run (SIGNOFF PASS,
 27 checks with signoff 1.6d) on the current RTL of 11fdecb (run `port_signoff_11fdecb`), and again on 52dd56b,
@@ -19,7 +20,10 @@ slack, clock insertion, electrical limits and size, each listed in `signoff/pend
 register names kept in synthesis (run `top_memwords`) to a routed database after one detailed-routing iteration and
 to GDS; its sign-off run covers the netlist checks only (see below). The top was rebuilt again on the RTL of 11fdecb with
 clock-gate cloning and balanced multiplexer inputs in the tree stage (runs `top_rsp_headers` and `top_tclk_muxes`,
-through global route; records in `runs/msc_top_tree_gates.rst`). The top's clock trees miss their insertion targets,
+through global route; records in `runs/msc_top_tree_gates.rst`). On the RTL of 32ef391, with synthesis buffers removed
+and the launch registers of the partition inputs placed beside their pins, the placed top is within 5% of each period
+on every clock (run `top_place_launch`), and with shift repaired before func and a setup repair after the tree, func
+stood at -72.9 ps after its setup repair (run `top_remove_buffers`; `runs/msc_top_place_launch.rst`). The top's clock trees miss their insertion targets,
 and the head ports' budgets count from the ideal edge in sign-off's view of the top, where the own flat timing stands
 in.
 
@@ -30,13 +34,15 @@ follows with two changes that the top's placed timing called for, each cycle for
 whenever a valid is set: the snoop engine registers the partitions' head resets itself, and each partition gets its
 own response header register. Commit 52dd56b gave the response tag a register for each partition too; placed, it
 made the core's paths into those registers miss by 223.8 ps, and it was reverted in 4d2c547
-(`runs/msc_top_tree_gates.rst`). The areas and outlines are given in the following
-table.
+(`runs/msc_top_tree_gates.rst`). Commit 32ef391 has each port column take its partition's head reset as registered,
+so that no partition output reaches the column's logic in less than a cycle (the half-cycle paths below missed by up
+to 397.6 ps at global route in run `top_tclk_muxes`; `runs/msc_top_place_launch.rst`). The current RTL is that of
+32ef391. The areas and outlines are given in the following table.
 
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
 |---|---|---|---|---|---|
 | `msc_port` | 26,642 cells, 3,953 um2 | 27,913 cells, 4,718 um2 | 118.962 x 74.000 um | 114.642 x 71.820 um | 58% target, 57% placed |
-| `msc_top` | 103,925 cells, 16,291 um2 with scan flops (run `top_rsp_headers`, RTL of 11fdecb) | 125,375 cells, 20,410 um2 | 581.9 x 391.0 um | 577.6 x 386.6 um | 53% target, 52.7% |
+| `msc_top` | 103,737 cells, 16,289 um2 with scan flops (run `top_remove_buffers`, RTL of 32ef391) | 119,981 cells, 20,369 um2 (run `top_place_launch`) | 581.9 x 391.0 um | 577.6 x 386.6 um | 53% target, 52.7% |
 
 The partition's outline follows from its synthesized area at 58%, the top's from the top's own area, the SRAMs and
 eight partitions at 53% in a 3:2 outline. Only the RTL changes that a sign-off run calls for may follow.
@@ -49,12 +55,12 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | `port_signoff_11fdecb`; `signoff run --only lock,design,bench` at the top on 11fdecb; CI |
+| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | `signoff run --only lock,design,bench` at both levels on the RTL of 32ef391; CI |
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.91 | same, `test=random_bank,seed=2` |
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 881a7cd |
-| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 19 of 20 (survivors 28 and 91) | `signoff run --only mutants` on the RTL of 11fdecb |
-| Mutants, partition | 85% of 30, 70% of 20 control | 29 of 30, control 15 of 20 (survivors 31, 92, 93, 98, 106, 109) | `port_signoff_11fdecb` |
+| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 19 of 20 (survivors 28 and 91) | `signoff run --only mutants` on the RTL of 32ef391 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 29 of 30, control 15 of 20 (survivors 31, 92, 93, 98, 106, 109) | `signoff run --only mutants` on the RTL of 32ef391; `port_signoff_11fdecb` |
 | Coverage | 90% of lines and branches | partition 99.8% lines, 99.1% branches; top 99.6% and 99.3% | `port_final_f5edf11`; top on 1c5e54a |
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | `port_signoff_a5b8b31` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists); the one miss of `top_final_rtl_frozen` was a scoreboard fault, fixed in a5b8b31 | `top_memwords` sign-off (gatesim) |
@@ -64,7 +70,7 @@ estimates.
 | Top cells of its own | about 19,000 (sign-off size bar 57,000) | 103,980 synthesized; 94,392 as sign-off counts them | `top_memwords` |
 | Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
 | Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
-| Top setup at SS, placed | within about 5% of each period | `cclk` -70.6 ps (5.6% of the period; 93 endpoints, the response tag and data into u_port0 and u_port3), `mclk` +28.7 ps, `pclk` +403.7 ps, `hclk0-7` at least +52.7 ps | `top_place_two_rounds` (placement stage with two repair rounds, RTL of 11fdecb) |
+| Top setup at SS, placed | within about 5% of each period | `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_place_launch` (placement stage of e099798 at 6 threads, RTL of 32ef391) |
 | Top setup at SS, routed | not negative | sign-off: setup -630.4 ps (func SS), hold -458.4 ps at head inputs (`top_final_rtl_frozen`); `top_tclk_muxes`: `cclk` -353.5 ps after the tree, -397.6 ps at global route (partition outputs into the port columns, clock-gate enables of the miss table, tag pipe), `mclk` -218.6 ps | `top_final_rtl_frozen`, `top_tclk_muxes` |
 | Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); top: `cclk` 579.5 to 719.7 ps at its sinks (mean 655.1), 905.6 ps mean into partitions, `mclk` 657.7 ps and `pclk` 677.4 ps means (trimmed to meet `cclk`), `hclk` 589 to 614 ps (placement parasitics) | `top_tclk_muxes` |
 | Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; top `cclk` 140.3 ps (gated registers 71.4 ps after free ones, with clock gates copied by location), `mclk` 116.1 ps, partitions 80.0 ps across | same |
@@ -98,13 +104,12 @@ Closed:
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- Top timing (`msc_top:slack`): sign-off setup -630.4 ps at func SS (`top_final_rtl_frozen`). On the current RTL,
-  placed `cclk` is -70.6 ps with the placement stage's two repair rounds (`top_place_two_rounds`), against about
-  -62.5 ps; at global route `cclk` misses by 397.6 ps (`top_tclk_muxes`). The
-  partition outputs into the port columns are half-cycle paths that miss by up to 291.6 ps with the plan's 245 ps
-  between the top's sinks and the partitions' (the column's falling-edge pull and credit registers take the partition's
-  head reset in the same half cycle); the fix is in the RTL and is not made yet. The clock-gate enables of the miss
-  table and the tag pipe's logic follow. Flat timing gives `cclk` -729.8 ps setup at SS and -24.3 ps hold at FF, and
+- Top timing (`msc_top:slack`): sign-off setup -630.4 ps at func SS (`top_final_rtl_frozen`). On the current RTL
+  (32ef391) the placed top is within 5% on every clock (`top_place_launch`: `cclk` -34.8 ps, `mclk` -23.4 ps). After
+  the tree, func stood at -195.8 ps before and -72.9 ps after the new setup repair (66 endpoints, the snoop engine
+  first), where run `top_tclk_muxes` had -353.5 ps; the partition outputs into the port columns no longer lead, since
+  each column registers its partition's head reset (32ef391). Func hold repair after the setup repair had not finished
+  after 37 minutes and was stopped (`top_remove_buffers`), so there is no global route on the current RTL yet. Flat timing gives `cclk` -729.8 ps setup at SS and -24.3 ps hold at FF, and
   -555.4 ps hold in shift where a partition's flop feeds a port column (`top_final_rtl_frozen`).
 - Top head ports (`msc_top:slack:hold/func/*`, `msc_top:slack:output_setup/func/*`, rows starting with `tool:`):
   their registers are inside the partitions, which sign-off's port reference (`at_mean_arrival`) leaves out as
