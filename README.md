@@ -71,10 +71,10 @@ estimates.
 | Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
 | Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
 | Top setup at SS, placed | within about 5% of each period | `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_place_launch` (placement stage of e099798 at 6 threads, RTL of 32ef391) |
-| Top setup at SS, routed | not negative | sign-off: setup -630.4 ps (func SS), hold -458.4 ps at head inputs (`top_final_rtl_frozen`); `top_tclk_muxes`: `cclk` -353.5 ps after the tree, -397.6 ps at global route (partition outputs into the port columns, clock-gate enables of the miss table, tag pipe), `mclk` -218.6 ps | `top_final_rtl_frozen`, `top_tclk_muxes` |
+| Top setup at SS, routed | not negative | sign-off: setup -630.4 ps (func SS), hold -458.4 ps at head inputs (`top_final_rtl_frozen`); `top_tclk_muxes`: `cclk` -353.5 ps after the tree, -397.6 ps at global route (partition outputs into the port columns, clock-gate enables of the miss table, tag pipe), `mclk` -218.6 ps; RTL of 32ef391: -195.8 ps after the tree and -72.9 ps after its setup repair (func, placement parasitics; no global route yet) | `top_final_rtl_frozen`, `top_tclk_muxes`, `top_remove_buffers` |
 | Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); top: `cclk` 579.5 to 719.7 ps at its sinks (mean 655.1), 905.6 ps mean into partitions, `mclk` 657.7 ps and `pclk` 677.4 ps means (trimmed to meet `cclk`), `hclk` 589 to 614 ps (placement parasitics) | `top_tclk_muxes` |
 | Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; top `cclk` 140.3 ps (gated registers 71.4 ps after free ones, with clock gates copied by location), `mclk` 116.1 ps, partitions 80.0 ps across | same |
-| Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 2.35% of cell area after the shift repair (5,473 cells, flow report of `top_tclk_muxes`); 3.53% (7,602 cells) routed in `top_final_rtl_frozen` | `make targets-msc_port` on `port_signoff_ed367c4`; `top_tclk_muxes`; `make targets-msc_top` on `top_final_rtl_frozen` |
+| Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 0.76% of cell area after the shift repair, which now runs first (1,755 cells, flow report of `top_remove_buffers`; 2.35% in `top_tclk_muxes`); 3.53% (7,602 cells) routed in `top_final_rtl_frozen` | `make targets-msc_port` on `port_signoff_ed367c4`; `top_remove_buffers`, `top_tclk_muxes`; `make targets-msc_top` on `top_final_rtl_frozen` |
 | SLVT share | at most 28% of cells | partition 0.4%; top 23.0% after the shift repair (`top_tclk_muxes`, flow report); 20.6% routed (28,025 of 135,826, `top_final_rtl_frozen`) | same |
 | Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.8% placed (55.6% routed) | `port_signoff_ed367c4`; `make targets-msc_top` on `top_final_rtl_frozen` |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_final_rtl_frozen` |
