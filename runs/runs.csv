@@ -52,3 +52,4 @@ top_place_two_rounds,top,11fdecb,placement,52.7,-70.6,n/a,-1929.5,n/a,n/a,n/a,n/
 top_remove_buffers,top,32ef391,func repair,53.9,-72.9,n/a,-11517.5,n/a,n/a,21.2,n/a,n/a,103737,119497,20398.3,synthesis to func repair at 8 threads; placement with every synthesis buffer removed and every launch register into partition pins with 200 ps of input slack moved beside its pins: cclk -107.4 ps placed (367 endpoints; the arbiter's own paths); tree cclk mean 655.8 ps skew 149.1 ps; shift first: 1755 hold buffers (0.76%); func -195.8 ps before and -72.9 ps after the new setup repair (66 endpoints); func hold repair stopped unfinished (hclk figure from placement; tclk hold at SS after shift)
 top_keep_buffers,top,32ef391,placement,n/a,-212.3,n/a,-79971.4,n/a,n/a,n/a,n/a,n/a,103737,n/a,n/a,trial at 6 threads: as top_remove_buffers with the synthesis buffers kept; stopped after the first repair round (top_remove_buffers stood at -147.8 ps there)
 top_place_launch,top,32ef391,placement,52.9,-34.8,n/a,-8804.0,n/a,n/a,n/a,n/a,n/a,103737,119981,20368.5,the placement stage of e099798 at 6 threads on the synthesis floorplan and grid of top_remove_buffers: synthesis buffers removed except the arbiter's; 366 launch registers moved beside their partition pins; cclk -34.8 ps (2.8% of the period; 651 endpoints); mclk -23.4 ps (one endpoint); pclk +404.5 ps; hclk0-7 at least +52.9 ps
+top_hold_only,top,32ef391,func repair,n/a,-192.3,n/a,-91732.5,n/a,11.8,n/a,n/a,n/a,103737,138766,23653.4,trial at 3 threads on the shift database of top_remove_buffers: func repair with hold repair only (no setup repair): 4290 endpoints repaired in 400 s; cclk hold SS +11.8 ps FF -0.0 ps; hold buffers of both modes 5654 cells (2.43%); setup as after the tree (placement parasitics); not kept as a database

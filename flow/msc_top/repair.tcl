@@ -65,6 +65,19 @@ if {$mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# A margin of 10 ps covers the step from placement parasitics to
+# extraction. The buffers stay within the top's hold-buffer share. Hold
+# comes before the setup repair: after it, func hold repair had not
+# finished in 37 minutes (run top_remove_buffers), and alone it took
+# 400 s (trial top_hold_only).
+set repair_start [clock milliseconds]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 8
+kit_stage_time repair_hold $repair_start
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 
@@ -82,16 +95,6 @@ if {$mode eq "func" && $::env(SETUP_PASSES) > 0} {
     -skip_buffer_removal
   kit_stage_time repair_setup $repair_start
 }
-
-# ----------------------------------------------------------------------------
-# Hold
-# ----------------------------------------------------------------------------
-
-# A margin of 10 ps covers the step from placement parasitics to
-# extraction. The buffers stay within the top's hold-buffer share.
-set repair_start [clock milliseconds]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 8
-kit_stage_time repair_hold $repair_start
 
 if {$mode eq "func"} {
   unset_path_exceptions -from $head_ports
