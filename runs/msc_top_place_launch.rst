@@ -118,3 +118,21 @@ no setup repair after the tree) stood at -353.5 ps after its func repair.
 (ideal clocks, no tree) left 1,916 overflow (M4 890, M6 498, M2 399),
 against 4,224 for run ``top_rsp_headers``; cclk read -282.4 ps there and
 mclk -36.2 ps, with pclk +395.8 ps and hclk0 to hclk7 at least +52.7 ps.
+
+5. Hold before setup in func (d0f1e19)
+======================================
+
+In run ``top_remove_buffers`` func repaired setup first and hold second;
+its hold repair (4,315 endpoints) printed no progress line in 37 minutes
+and was stopped. Trial ``top_hold_only`` (3 threads, the same shift
+database, func with hold repair only) repaired 4,290 endpoints in 400 s:
+cclk hold +11.8 ps at SS and -0.0 ps at FF with placement parasitics,
+5,654 hold buffers of both modes (2.43% of cell area); the endpoints are
+mostly the ports' input paths (1,088 feed-through inputs, 273 of the AXI4
+master, the partitions' scan inputs) against trees of about 660 ps. The
+func stage now repairs hold first and setup second. Run
+``top_place_launch`` was taken on through the tree with it: cts, shift
+(1,703 hold buffers, 0.74%; tclk hold +16.2 ps at SS) and func hold
+(5,190 endpoints, 453 s at 8 threads); its func setup repair started from
+-253.5 ps at 1,869 endpoints and had not ended when this record was
+written, so it has no figure after the tree here.

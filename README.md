@@ -23,7 +23,8 @@ clock-gate cloning and balanced multiplexer inputs in the tree stage (runs `top_
 through global route; records in `runs/msc_top_tree_gates.rst`). On the RTL of 32ef391, with synthesis buffers removed
 and the launch registers of the partition inputs placed beside their pins, the placed top is within 5% of each period
 on every clock (run `top_place_launch`), and with shift repaired before func and a setup repair after the tree, func
-stood at -72.9 ps after its setup repair (run `top_remove_buffers`; `runs/msc_top_place_launch.rst`). The top's clock trees miss their insertion targets,
+stood at -72.9 ps after its setup repair (run `top_remove_buffers`, which repaired setup before hold; the stage now
+repairs hold first, `runs/msc_top_place_launch.rst`). The top's clock trees miss their insertion targets,
 and the head ports' budgets count from the ideal edge in sign-off's view of the top, where the own flat timing stands
 in.
 
