@@ -8,9 +8,13 @@ TOP_BACK_COMMON := $(TOP_COMMON) flow/msc_top/report.tcl
 # endpoints). Placement repairs setup, but the tree's skew and the hold
 # buffers took cclk from -70.6 ps placed to -353.5 ps after the tree (runs
 # top_place_two_rounds and top_tclk_muxes), with nothing repairing it.
-TOP_SETUP_PASSES     ?= 10
+# After the tree, setup repair and hold repair together did not end within
+# an hour in either order (runs top_place_launch and top_route_32ef391),
+# so func repairs hold only unless TOP_SETUP_PASSES is above 0; setup
+# after the tree stays open (msc_top:slack in signoff/pending).
+TOP_SETUP_PASSES     ?= 0
 TOP_SETUP_TNS_PCT    ?= 10
-TOP_ROUTE_ROUNDS     ?= 30
+TOP_ROUTE_ROUNDS     ?= 10
 TOP_ROUTE_ITERATIONS ?= 20
 
 # The partition's routed layout and the kit's cell layouts

@@ -51,31 +51,19 @@ kit_stage_time repair_design $repair_start
 # reference cannot see them, so in func its paths carry the partition's
 # whole hclk latency (about 600 ps) as a miss. No top buffer can mend
 # that, and hold repair would spend its whole budget there, so these
-# paths are left out of this stage's repair only.
+# ports' delays are taken off for this stage, so that neither repair
+# sees their paths; flat timing judges them. The stage's slack report
+# therefore has no head-port paths.
 if {$mode eq "func"} {
-  set head_scan {}
-  for {set chain 0} {$chain < 32} {incr chain} {
-    if {$chain % 4 < 2} {
-      lappend head_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  for {set head 0} {$head < 8} {incr head} {
+    set ports [get_ports h${head}_*]
+    foreach chain [list [expr {4 * $head}] [expr {4 * $head + 1}]] {
+      lappend ports [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
     }
+    unset_input_delay  -clock hclk$head [get_ports -filter "direction == input"  $ports]
+    unset_output_delay -clock hclk$head [get_ports -filter "direction == output" $ports]
   }
-  set head_ports [concat [get_ports {h?_*}] [get_ports $head_scan]]
-  set_false_path -from $head_ports
-  set_false_path -to $head_ports
 }
-
-# ----------------------------------------------------------------------------
-# Hold
-# ----------------------------------------------------------------------------
-
-# A margin of 10 ps covers the step from placement parasitics to
-# extraction. The buffers stay within the top's hold-buffer share. Hold
-# comes before the setup repair: after it, func hold repair had not
-# finished in 37 minutes (run top_remove_buffers), and alone it took
-# 400 s (trial top_hold_only).
-set repair_start [clock milliseconds]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 8
-kit_stage_time repair_hold $repair_start
 
 # ----------------------------------------------------------------------------
 # Setup
@@ -88,18 +76,35 @@ kit_stage_time repair_hold $repair_start
 # repaired func first, and a shift hold buffer (HB4xp67, 193 ps) then stood
 # on a miss table clock-gate enable path that missed by 341 ps after the
 # tree. Buffer removal is left out, since it would take shift's hold
-# buffers, which func does not see as needed.
+# buffers, which func does not see as needed. On the shift database of
+# run top_place_launch at 8 threads, 10 passes took func from -253.8 to
+# -117.0 ps in the first 90 iterations (about 5 minutes), and then ran at
+# about two iterations a minute (-103.3 ps at iteration 118, 18 minutes
+# in); -max_iterations did not end it. With one pass an endpoint and no
+# last-gasp round it took -253.8 to -131.7 ps (578 endpoints) in 1,183 s,
+# but the hold repair after it had not ended after 45 minutes. The flow
+# therefore runs it only when SETUP_PASSES is above 0 (TOP_SETUP_PASSES,
+# 0 by default, as in run top_route_32ef391); -verbose prints every
+# iteration, since without it the table shows only a few rows.
 if {$mode eq "func" && $::env(SETUP_PASSES) > 0} {
   set repair_start [clock milliseconds]
   repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_PASSES) -repair_tns $::env(SETUP_TNS_PCT) \
-    -skip_buffer_removal
+    -skip_buffer_removal -skip_last_gasp -verbose
   kit_stage_time repair_setup $repair_start
 }
 
-if {$mode eq "func"} {
-  unset_path_exceptions -from $head_ports
-  unset_path_exceptions -to $head_ports
-}
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# A margin of 10 ps covers the step from placement parasitics to
+# extraction. The buffers stay within the top's hold-buffer share. In
+# func, hold comes after the setup repair: on the shift database of run
+# top_place_launch, the setup repair found 1,869 failing endpoints after
+# a func hold repair (19 buffers, 9 cells resized) and 931 without it.
+set repair_start [clock milliseconds]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 8
+kit_stage_time repair_hold $repair_start
 
 # ----------------------------------------------------------------------------
 # Legal placement
