@@ -38,6 +38,31 @@ check_placement -verbose
 kit_connect_supplies
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# Synthesis names a constant net after an output port that the RTL ties
+# low (the scan outputs), and the scan stage then moves the port onto its
+# chain's net. The constant net keeps the port's name, which the written
+# Verilog would join to the port: in run top_route_32ef391 the tie-low net
+# called scan_out[32] (1,152 loads) did so, and sign-off's equivalence
+# check found 1,152 registers changed. Such a net is renamed here.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    set new_name "${name}_internal"
+    regsub -all {[][]} $new_name _ new_name
+    $net rename $new_name
+    puts "net $name renamed $new_name: port $name is on net [[$bterm getNet] getName]"
+    incr renamed
+  }
+}
+puts "net names: $renamed nets renamed"
+
+# ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 
