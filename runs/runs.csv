@@ -41,15 +41,17 @@ port_signoff_11fdecb,partition,11fdecb,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,266
 top_place_rerepair,top,881a7cd,placement,n/a,-105.0,n/a,-823.5,n/a,n/a,n/a,n/a,n/a,103980,n/a,n/a,trial: the placed database of top_place_memwords repaired again at 4 threads (repair_design; repair_timing -max_passes 10 -skip_buffer_removal); 35 failing cclk endpoints against 1906; not kept as a database
 top_cts_clone_lvt,top,881a7cd,global route,n/a,-938.4,n/a,-303570.5,n/a,8.8,n/a,6738,n/a,103980,149366,24070.7,trial from the placement of top_memwords at 4 threads: clock gates copied to groups of 12 registers within 40 um (1647 copies); LVT tree; cclk skew 172.1 ps at the top's sinks; func repair cclk -354.4 ps (TNS -134961.4); SLVT 20.9%
 top_cts_clone_slvt,top,881a7cd,global route,n/a,-939.5,n/a,-283414.3,n/a,22.5,n/a,6072,n/a,103980,148823,24048.3,as top_cts_clone_lvt with an SLVT tree: cclk skew 142.4 ps; func repair cclk -346.0 ps (TNS -112501.4); SLVT 27.4% of cells against the bar of 28%
-top_cts_clone_icg,top,881a7cd,clock tree,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103980,n/a,n/a,tree stage only at 4 threads: copies as ICGx2 SLVT, SLVT tree, a BUFx16f at each clock port; cclk skew 125.1 ps, mean 586.8 ps; gated registers 64.2 ps after free ones
-top_cts_clone_icg_lvt,top,881a7cd,clock tree,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103980,n/a,n/a,tree stage only at 4 threads: as top_cts_clone_icg with an LVT tree (the stage's setting): cclk skew 154.5 ps, mean 653.7 ps; gated registers 70.6 ps after free ones; mclk skew 106.9 ps
+top_cts_clone_icg,top,881a7cd,clock tree,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103980,n/a,n/a,"tree stage only at 4 threads: copies as ICGx2 SLVT, SLVT tree, a BUFx16f at each clock port; cclk skew 125.1 ps, mean 586.8 ps; gated registers 64.2 ps after free ones"
+top_cts_clone_icg_lvt,top,881a7cd,clock tree,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103980,n/a,n/a,"tree stage only at 4 threads: as top_cts_clone_icg with an LVT tree (the stage's setting): cclk skew 154.5 ps, mean 653.7 ps; gated registers 70.6 ps after free ones; mclk skew 106.9 ps"
 port_signoff_52dd56b,partition,52dd56b,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,the same partition database signed off with signoff 1.6d on the top RTL of 52dd56b: SIGNOFF PASS (27 checks); workload power 4.60 mW
 top_rsp_headers,top,11fdecb,global route,52.7,-849.4,n/a,-416085.5,n/a,21.9,n/a,8227,n/a,103925,149253,24126.0,synthesis to global route at 8 threads; placement with one repair round without buffer removal: cclk -94.4 ps (1853 endpoints); tree with clock-gate copies (ICGx2 SLVT) and port buffers: cclk skew 140.3 ps; func repair cclk -353.5 ps; shift hold buffers 4.30%; global route of three rounds (worst: the fill-error path behind 14 hold cells)
 top_place_rerepair2,top,11fdecb,placement,n/a,-70.3,n/a,-1897.6,n/a,n/a,n/a,n/a,n/a,103925,n/a,n/a,trial: the placed database of top_rsp_headers repaired a second round at 4 threads; worst c_rsp_tag into u_port0; not kept as a database
-top_tclk_muxes,top,11fdecb,global route,52.7,-397.6,n/a,-414488.8,n/a,23.0,n/a,8195,n/a,103925,144310,23620.6,placement of top_rsp_headers; tree stage at 8 threads with the multiplexers beside their ports, their tclk inputs on the tclk port net and the three trees trimmed to their latest mean (cclk 655.1 ps, mclk 657.7 ps, pclk 677.4 ps); func repair cclk -353.5 ps; shift hold buffers 2.35% (5473 cells); SLVT 23.0%; global route of three rounds; mclk -218.6 ps and pclk -147.1 ps there
+top_tclk_muxes,top,11fdecb,global route,52.7,-397.6,n/a,-414488.8,n/a,23.0,n/a,8195,n/a,103925,144310,23620.6,"placement of top_rsp_headers; tree stage at 8 threads with the multiplexers beside their ports, their tclk inputs on the tclk port net and the three trees trimmed to their latest mean (cclk 655.1 ps, mclk 657.7 ps, pclk 677.4 ps); func repair cclk -353.5 ps; shift hold buffers 2.35% (5473 cells); SLVT 23.0%; global route of three rounds; mclk -218.6 ps and pclk -147.1 ps there"
 top_tag_registers,top,52dd56b,placement,52.7,-223.8,n/a,-4449.6,n/a,n/a,n/a,n/a,n/a,104296,125720,20473.8,synthesis and placement at 6 threads with the two-round repair; per-partition tag registers: the core's P6 registers into them miss by 223.8 ps (30 endpoints); 362 failing cclk endpoints; mclk +93.5 ps; pclk +402.3 ps; the RTL change was reverted in 4d2c547
-top_place_two_rounds,top,11fdecb,placement,52.7,-70.6,n/a,-1929.5,n/a,n/a,n/a,n/a,n/a,103925,125837,20559.2,the placement stage as committed (repair without buffer removal in two rounds) at 8 threads on the floorplan and grid of top_rsp_headers: 93 failing cclk endpoints (response tag and data into u_port0 and u_port3, worst -70.6 ps = 5.6% of the period); mclk +28.7 ps; pclk +403.7 ps; hclk0-7 at least +52.7 ps
+top_place_two_rounds,top,11fdecb,placement,52.7,-70.6,n/a,-1929.5,n/a,n/a,n/a,n/a,n/a,103925,125837,20559.2,"the placement stage as committed (repair without buffer removal in two rounds) at 8 threads on the floorplan and grid of top_rsp_headers: 93 failing cclk endpoints (response tag and data into u_port0 and u_port3, worst -70.6 ps = 5.6% of the period); mclk +28.7 ps; pclk +403.7 ps; hclk0-7 at least +52.7 ps"
 top_remove_buffers,top,32ef391,func repair,53.9,-72.9,n/a,-11517.5,n/a,n/a,21.2,n/a,n/a,103737,119497,20398.3,synthesis to func repair at 8 threads; placement with every synthesis buffer removed and every launch register into partition pins with 200 ps of input slack moved beside its pins: cclk -107.4 ps placed (367 endpoints; the arbiter's own paths); tree cclk mean 655.8 ps skew 149.1 ps; shift first: 1755 hold buffers (0.76%); func -195.8 ps before and -72.9 ps after the new setup repair (66 endpoints); func hold repair stopped unfinished (hclk figure from placement; tclk hold at SS after shift)
 top_keep_buffers,top,32ef391,placement,n/a,-212.3,n/a,-79971.4,n/a,n/a,n/a,n/a,n/a,103737,n/a,n/a,trial at 6 threads: as top_remove_buffers with the synthesis buffers kept; stopped after the first repair round (top_remove_buffers stood at -147.8 ps there)
 top_place_launch,top,32ef391,placement,52.9,-34.8,n/a,-8804.0,n/a,n/a,n/a,n/a,n/a,103737,119981,20368.5,the placement stage of e099798 at 6 threads on the synthesis floorplan and grid of top_remove_buffers: synthesis buffers removed except the arbiter's; 366 launch registers moved beside their partition pins; cclk -34.8 ps (2.8% of the period; 651 endpoints); mclk -23.4 ps (one endpoint); pclk +404.5 ps; hclk0-7 at least +52.9 ps
 top_hold_only,top,32ef391,func repair,n/a,-192.3,n/a,-91732.5,n/a,11.8,n/a,n/a,n/a,103737,138766,23653.4,trial at 3 threads on the shift database of top_remove_buffers: func repair with hold repair only (no setup repair): 4290 endpoints repaired in 400 s; cclk hold SS +11.8 ps FF -0.0 ps; hold buffers of both modes 5654 cells (2.43%); setup as after the tree (placement parasitics); not kept as a database
+port_signoff_32ef391,partition,32ef391,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,the database of port_signoff_ed367c4 signed off again with signoff 1.6d (-j 4) on the RTL of 32ef391 with the flow of 8443cf6: SIGNOFF PASS (26 passed; not applicable: frozen; macros; antenna; rebuilt; levels; goals; faults; record); setup +25.1 ps (func SS); hold +5.9 ps; power 4.62 mW
+top_route_32ef391,top,32ef391,final,-62.4,-663.6,n/a,n/a,24.5,-52.4,-43.8,68,1635,103737,139542,23677.2,placement of top_place_launch; tree and shift of that run; func repair hold only at 6 threads (cclk -246.1 ps after it); ten global-route rounds (overflow 68; cclk -553.1 ps); detailed-route iterations 0 to 3 at 8 threads (76348 / 17094 / 14397 / 1635 violations); fill and GDS (flow of 28cccee); sign-off split by --only: setup func SS -663.6 ps (5939 endpoints) and FF -387.5 ps; hold shift FF -43.8 ps (the tclk hold figure); the hclk figures are the head ports in flat timing and the cclk hold figure flat func SS (flat shift hold -349.5 ps at SS); DRC 83 markers in 12 judged rules on the sampled windows; cells and area after the func repair

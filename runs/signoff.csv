@@ -10,7 +10,7 @@ msc_port,exceptions,14
 msc_port,hold_slack_ns,0.00586
 msc_port,max_delays_ns,1
 msc_port,period_ns,1.25
-msc_port,power_mw,4.62
+msc_port,power_mw,4.62103
 msc_port,setup_slack_ns,0.025095
 msc_port,synth_cells,26642
 msc_port,timed_endpoints,35794
