@@ -82,51 +82,7 @@ if {$unconnected} {
 }
 puts "grid: M1 and M2 rails, M5 and M6 at $m5_pitch_um um, M7 at $m7_pitch_um um, M8 and M9 at $m9_pitch_um um"
 
-# ----------------------------------------------------------------------------
-# Bump feed points
-# ----------------------------------------------------------------------------
-
-# The chip feeds the grid through flip-chip bumps on a 50 um array over the
-# die, with VDD and VSS in alternate columns, each bump centred on an M9
-# strap of its rail. Each 16 um pad is modelled as three points on that
-# strap, which sign-off takes as [power] sources.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_w [expr {[$die xMax] / double($dbu)}]
-set die_h [expr {[$die yMax] / double($dbu)}]
-set lines {}
-foreach net {VDD VSS} first_x {25.0 75.0} {
-  set straps {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
-        continue
-      }
-      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-    }
-  }
-  set straps [lsort -real -unique $straps]
-  set points {}
-  for {set x $first_x} {$x <= $die_w - 25.0} {set x [expr {$x + 100.0}]} {
-    set nearest [lindex $straps 0]
-    foreach strap $straps {
-      if {abs($strap - $x) < abs($nearest - $x)} {
-        set nearest $strap
-      }
-    }
-    for {set y 25.0} {$y <= $die_h - 25.0} {set y [expr {$y + 50.0}]} {
-      foreach offset {-6.0 0.0 6.0} {
-        lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $offset}]]
-      }
-    }
-  }
-  lappend lines "sources.$net = \[[join $points {, }]\]"
-}
-set handle [open $build/power_sources.toml w]
-puts $handle [join $lines "\n"]
-close $handle
-puts "grid: bump feed points written to $build/power_sources.toml"
+source flow/msc_top/bumps.tcl
 
 kit_write_checkpoint $build/3_pdn.odb
 kit_stage_time pdn $start

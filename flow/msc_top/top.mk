@@ -72,7 +72,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) flow/msc_top/f
 	  || { tail -20 $(TOP_LOGS)/2_floorplan.log; exit 1; }
 	@grep -E '^(outline|macros|channels|pins|scan swap|stage)' $(TOP_LOGS)/2_floorplan.log
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/msc_top/pdn.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/msc_top/pdn.tcl flow/msc_top/bumps.tcl $(TOP_COMMON)
 	$(OPENROAD_RUN) flow/msc_top/pdn.tcl > $(TOP_LOGS)/3_pdn.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/3_pdn.log; exit 1; }
 	@grep -E '^(grid|stage)' $(TOP_LOGS)/3_pdn.log

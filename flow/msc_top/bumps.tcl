@@ -1,0 +1,62 @@
+# ============================================================================
+# bumps.tcl  Bump feed points of the top grid
+# ============================================================================
+
+# The chip feeds the grid through flip-chip bumps on a 50 um array centred
+# on the die, with VDD and VSS in alternate columns, each bump centred on an
+# M9 strap of its rail. Each 16 um pad is modelled as three points on that
+# strap, which sign-off takes as [power] sources. The array is centred so
+# that no edge band of the die is left without bumps of either rail.
+set bump_pitch_um 50.0
+set bump_pad_um   16.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_w [expr {[$die xMax] / double($dbu)}]
+set die_h [expr {[$die yMax] / double($dbu)}]
+
+set columns [expr {int(floor(($die_w - $bump_pad_um) / $bump_pitch_um)) + 1}]
+set rows    [expr {int(floor(($die_h - $bump_pad_um) / $bump_pitch_um)) + 1}]
+set x0 [expr {($die_w - ($columns - 1) * $bump_pitch_um) / 2.0}]
+set y0 [expr {($die_h - ($rows - 1) * $bump_pitch_um) / 2.0}]
+
+set lines {}
+foreach net {VDD VSS} first_column {0 1} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+    }
+  }
+  set straps [lsort -real -unique $straps]
+  if {[llength $straps] == 0} {
+    error "no M9 strap of $net"
+  }
+
+  set points {}
+  for {set column $first_column} {$column < $columns} {incr column 2} {
+    set x [expr {$x0 + $column * $bump_pitch_um}]
+    set nearest [lindex $straps 0]
+    foreach strap $straps {
+      if {abs($strap - $x) < abs($nearest - $x)} {
+        set nearest $strap
+      }
+    }
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {$y0 + $row * $bump_pitch_um}]
+      foreach offset {-6.0 0.0 6.0} {
+        lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $offset}]]
+      }
+    }
+  }
+  lappend lines "sources.$net = \[[join $points {, }]\]"
+}
+
+set handle [open $build/power_sources.toml w]
+puts $handle [join $lines "\n"]
+close $handle
+puts "grid: $columns by $rows bumps, feed points written to $build/power_sources.toml"
