@@ -211,3 +211,93 @@ partition 4's head transmitter: the input is timed from the port
 reference at 639.9 ps, and the partition's tclk registers sit at
 1,177.0 ps, so 349.5 ps of hold is missing. The top's tclk tree does not
 bring the partitions' tclk pins in line with the top's own registers.
+
+6. Sign-off in one run
+======================
+
+The same database and GDS were signed off again in one run,
+``signoff run signoff/msc_top.toml -j 12 --record`` (signoff 1.6d, nothing
+else running on the machine). A first attempt beside a second detailed
+route (section 8) was stopped by the kernel's out-of-memory handler 40
+minutes in: the sign-off process itself holds about 21 GB on this top, and
+the router 20 GB.
+
+Where a check ran in both passes, its figures equal those of section 4.
+The checks that are new in this run are below; the check lines are
+appended to ``runs/msc_top_route_32ef391_signoff.txt``.
+
+===========  ==========  ======================================================
+Check        Result      Figure or first failure
+===========  ==========  ======================================================
+placement    pass        4 of 4 (420 s)
+grid         pass        7 of 7 (2,464 s)
+lvs          open        6 of 7: 114 shorts between nets, VDD to VSS among
+                         them (1,610 s); the detailed route left 339 shorts
+power        pass        6 of 6; 277 mW in the IR analysis (partitions at
+                         4.621 mW each from their own run)
+ir           fail        VDD 10.43%, VSS 9.55% against 2.25% (section 7)
+macros       pass        19 of 19
+drc          open        3 of 16, the same 83 markers in 12 judged rules as
+                         section 4 (2,948 s)
+others       as before   lock, bench, design, structure, coverage, equiv,
+                         crossings, gatesim, mutants (survivors 28 and 91),
+                         rtl, parasitics and corners pass; size, slack and
+                         electrical open with the figures of section 4
+===========  ==========  ======================================================
+
+Routing, clocks, SDC, constraints, exceptions, levels, goals, faults and
+the record had not ended when the run was stopped for this stop, 3 hours
+55 minutes in. The per-port audit of func at SS took 1 hour 39 minutes
+(8,229 ports, twice each); the one of shift at SS had reached 1,697 of the
+8,229 ports of its first pass after 24 minutes. The run therefore wrote
+no report.json and no row of ``runs/signoff.csv``.
+
+7. IR drop and the feed points
+==============================
+
+The full run gives the top's first static IR figures: 10.43% on VDD
+(73.0 mV at ``u_membuf/u_fill_buffer/g_slice[3].u_macro``) and 9.55% on VSS
+(66.9 mV at ``u_membuf/u_wb_buffer/g_slice[2].u_macro``), against the top's
+2.25% share of the 3% budget, at 277 mW in all.
+
+The bump array of the grid stage started 25 um from the die's corner and
+stopped 25 um short of each edge, so the northern 60 um band had no bump
+of either rail and the eastern 107 um no VSS column. The array is now
+centred on the die (``flow/msc_top/bumps.tcl``, 12 columns by 8 rows at
+50 um, 144 points a rail against 126 and 105) and ``signoff/msc_top.toml``
+carries the new points. ``signoff run --only ir`` on the same database
+(``--out`` of its own, 1,816 s at ``-j 3``):
+
+=======  ================  ===================
+Rail     Old array         Centred array
+=======  ================  ===================
+VDD      10.43% (73.0 mV)  10.12% (70.9 mV)
+VSS      9.55% (66.9 mV)   8.03% (56.2 mV)
+=======  ================  ===================
+
+The worst points stay at the membuf's register-file macros by the north
+edge. Over all 3,125,509 cell supply nodes of VDD the median drop is
+12.7 mV (1.8%), the tenth percentile 21.1 mV (3.0%), and 27% of the
+nodes drop more than 2.25%. The feed points are therefore not the main
+cause: the grid from M5 to M9 is too weak for 1.2 W/mm2, and it is set at
+the floorplan, so the fix needs a new layout pass (``msc_top:ir`` in
+``signoff/pending``).
+
+8. A second detailed route on the routed database
+=================================================
+
+To take the 1,635 violations further without routing again from the
+guides, ``detailed_route -droute_end_iter 8`` was run on the routed
+database (4 threads, trial only). It kept the wires: iteration 0 found 9
+violations at 10% of its workers and 1,431 at 70%, after 20 minutes at
+20.4 GB. It then stopped with
+
+::
+
+  [ERROR DRT-1231] Pin g_column\[5\].u_column/g_stream\[0\].slot1\[27\]$_DFF_P_/SE does not have access point
+
+on a net that the trial had not touched. The routed wires of neighbouring
+nets block every access point that the pin access step finds for that
+pin. The stage was not added to the flow. More iterations in the first
+detailed route (``TOP_ROUTE_ITERATIONS``), whose later iterations only
+reroute the regions with violations, are the next step.

@@ -55,3 +55,6 @@ top_place_launch,top,32ef391,placement,52.9,-34.8,n/a,-8804.0,n/a,n/a,n/a,n/a,n/
 top_hold_only,top,32ef391,func repair,n/a,-192.3,n/a,-91732.5,n/a,11.8,n/a,n/a,n/a,103737,138766,23653.4,trial at 3 threads on the shift database of top_remove_buffers: func repair with hold repair only (no setup repair): 4290 endpoints repaired in 400 s; cclk hold SS +11.8 ps FF -0.0 ps; hold buffers of both modes 5654 cells (2.43%); setup as after the tree (placement parasitics); not kept as a database
 port_signoff_32ef391,partition,32ef391,final,n/a,n/a,n/a,0.0,n/a,n/a,n/a,0,0,26642,32029,5218.6,the database of port_signoff_ed367c4 signed off again with signoff 1.6d (-j 4) on the RTL of 32ef391 with the flow of 8443cf6: SIGNOFF PASS (26 passed; not applicable: frozen; macros; antenna; rebuilt; levels; goals; faults; record); setup +25.1 ps (func SS); hold +5.9 ps; power 4.62 mW
 top_route_32ef391,top,32ef391,final,-62.4,-663.6,n/a,n/a,24.5,-52.4,-43.8,68,1635,103737,139542,23677.2,placement of top_place_launch; tree and shift of that run; func repair hold only at 6 threads (cclk -246.1 ps after it); ten global-route rounds (overflow 68; cclk -553.1 ps); detailed-route iterations 0 to 3 at 8 threads (76348 / 17094 / 14397 / 1635 violations); fill and GDS (flow of 28cccee); sign-off split by --only: setup func SS -663.6 ps (5939 endpoints) and FF -387.5 ps; hold shift FF -43.8 ps (the tclk hold figure); the hclk figures are the head ports in flat timing and the cclk hold figure flat func SS (flat shift hold -349.5 ps at SS); DRC 83 markers in 12 judged rules on the sampled windows; cells and area after the func repair
+top_signoff_full_32ef391,top,32ef391,sign-off,-62.4,-663.6,n/a,n/a,24.5,-52.4,-43.8,68,1635,103737,139542,23677.2,the database of top_route_32ef391 signed off in one run (signoff 1.6d; -j 12; stopped after 3 h 55 min with routing; clocks; sdc; constrained; exceptions; levels; goals; faults; record not ended): placement; grid; power; macros pass; LVS 114 shorts; IR drop VDD 10.43% VSS 9.55% (limit 2.25%); the other checks as in top_route_32ef391
+top_ir_centred_bumps,top,32ef391,sign-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,trial: signoff --only ir (-j 3) on the database of top_route_32ef391 with the bump array centred on the die (144 points a rail): VDD 10.12% VSS 8.03% (10.43% and 9.55% before); median cell node 1.8%; 27% of nodes over 2.25%
+top_reroute_trial,top,32ef391,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,trial: a second detailed_route (-droute_end_iter 8; 4 threads) on the routed database of top_route_32ef391: kept the wires (1431 violations at 70% of iteration 0; 20.4 GB) and stopped with DRT-1231 (a pin without access point) after 20 minutes; not added to the flow

@@ -16,11 +16,12 @@ in blue, standard cells in green and the feed-through stages in red. The routed 
 its full sign-off run (SIGNOFF PASS, 26 checks passed with signoff 1.6d) on the current RTL of 32ef391 (run
 `port_signoff_32ef391`). The top on the same RTL went from synthesis to GDS in run `top_route_32ef391` (placement of
 run `top_place_launch`, records in `runs/msc_top_route_32ef391.rst`): global route with 68 overflow, detailed route
-with 1,635 violations left after four iterations, fill and GDS. Sign-off ran on it in two runs split by `--only`
-(DRC alone beside the rest, to fit the time): lock, bench (18 of 18), design, structure, coverage, equivalence,
-crossings, gate-level bench (24 of 24), mutants, RTL match, parasitics and corners pass; size, slack (setup func SS
--663.6 ps), electrical limits and DRC are open; placement, grid, routing, LVS, clocks, SDC, constraints, exceptions,
-power and IR drop had not ended when this pass stopped, after 83 minutes. The own checks ran on it: scan
+with 1,635 violations left after four iterations, fill and GDS. Sign-off ran on it in full (one run, `-j 12`):
+lock, bench (18 of 18), design, structure, coverage, equivalence, crossings, gate-level bench (24 of 24), mutants,
+RTL match, placement, grid, power, macros, parasitics and corners pass; size, slack (setup func SS -663.6 ps),
+electrical limits, DRC and LVS (114 shorts) are open, and static IR drop fails (10.43% on VDD against 2.25%).
+Routing, clocks, SDC, constraints, exceptions and the closing checks had not ended after almost four hours, most of it in the per-port
+timing audits of the 8,229 ports, and the run was stopped with this stop. The own checks ran on it: scan
 shift through all 40 chains, control outputs after reset, hit latency and the targets of hold buffers, SLVT share,
 utilization and channels pass; flat timing fails (`cclk` -1,121.3 ps at SS, through a 151.7 fF net into partition 7). Each
 miss is in `signoff/pending`. The head ports' budgets count from the ideal edge in sign-off's view of the top, where
@@ -77,10 +78,10 @@ estimates.
 | SLVT share | at most 28% of cells | partition 0.4%; top 20.4% (28,517 of 139,542) | same |
 | Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.6% placed (56.0% routed) | same |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_route_32ef391` |
-| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition: passes; top: see `runs/msc_top_final.rst` | `port_signoff_ed367c4`; `top_final_rtl_frozen` |
-| Power, workload | for information | partition 4.62 mW | `port_signoff_11fdecb` |
+| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.21%; top 10.43% on VDD and 9.55% on VSS, 10.12% and 8.03% with the bump array centred on the die (worst at the membuf's register-file macros; median cell node 1.8%); own split: 10.33% summed, fail | `top_route_32ef391` sign-off in full, and `--only ir` with the centred array; `make targets-ir` on that run |
+| Power, workload | for information | partition 4.62 mW; top 277 mW in the IR analysis (an estimate: the SRAM views are typical only) | `port_signoff_11fdecb` |
 | Routing | no violations | partition 0; top 1,635 after detailed-route iterations 0 to 3 on a global route with 68 overflow | `port_signoff_ed367c4`; `top_route_32ef391` |
-| DRC, LVS | clean | partition clean; top DRC fails 13 of 16 items: 83 markers in 12 judged rules (M4 to M7 spacing and bends, V3 to V5) on 472 of the die's 2,360 windows, which sign-off samples; top LVS had not ended when this pass stopped (1,334 shorts in `top_final_rtl_frozen`) | `port_signoff_32ef391`; `top_route_32ef391` (`--only drc`, 4,040 s) |
+| DRC, LVS | clean | partition clean; top DRC fails 13 of 16 items: 83 markers in 12 judged rules (M4 to M7 spacing and bends, V3 to V5) on 472 of the die's 2,360 windows, which sign-off samples; top LVS fails on 114 shorts between nets (VDD to VSS among them) | `port_signoff_32ef391`; `top_route_32ef391` (sign-off in full) |
 | Flat timing across the hierarchy (own) | not negative | func SS: `cclk` -1,121.3 ps setup (a 151.7 fF net from `u_core/u_rsp_path` into partition 7, 1,675 ps in one stage) and -52.4 ps hold, `hclk0-7` -57.5 to -62.4 ps setup and +24.5 ps hold, `mclk` -247.7 ps, `pclk` -227.2 ps; func FF: `cclk` -732.2 ps setup and -58.3 ps hold, `mclk` and `pclk` hold +1.3 and +2.5 ps, `hclk0-7` hold +7.9 ps; shift: `tclk` hold -349.5 ps at SS and -313.9 ps at FF (a head input into partition 4, whose `tclk` registers sit at 1,177 ps against the port reference's 640 ps), setup +24.5 ps at SS | `make flat-timing` on `top_route_32ef391` and `port_signoff_32ef391` |
 
 ## What is closed and what is open
@@ -96,7 +97,7 @@ Closed:
   corner: SIGNOFF PASS on the current RTL (run `port_signoff_32ef391`), with its own checks (targets, scan shift)
   passing.
 - The top on the current RTL (32ef391) from synthesis to a routed database and GDS (dirty, run `top_route_32ef391`),
-  with sign-off run on it (two runs split by `--only`; ten checks had not ended, see the open items) and the own
+  with sign-off run on it in full (nine checks had not ended, see the open items) and the own
   checks run on it: scan shift through
   all 40 chains, control outputs after reset, hit latency, hold buffers, SLVT share, utilization and channels pass;
   flat timing and the clock targets fail (below). Records in `runs/msc_top_route_32ef391.rst`.
@@ -123,10 +124,13 @@ Open, each in `signoff/pending` where `signoff` judges it:
 - Top routing, DRC, LVS and electrical limits (`msc_top:routing`, `msc_top:drc`, `msc_top:lvs`,
   `msc_top:electrical`): 1,635 violations after four detailed-routing iterations on 68 global-route overflow (339
   shorts), still falling when the iterations ended; DRC 83 markers in 12 judged rules on the sampled windows;
-  LVS had not ended when this pass stopped; slew over the limit at 11,325 pins, up to tens of nanoseconds on nets among the routing violations.
-- Top sign-off in full: on `top_route_32ef391`, placement, grid, routing, LVS, clocks, SDC, constraints, exceptions,
-  power and IR drop had not ended after 83 minutes (the timing audits run one at a time), and the pass stopped
-  there; the targets that rest on them (the split of the IR drop) were not measured on this run.
+  LVS 114 shorts between nets; slew over the limit at 11,325 pins, up to tens of nanoseconds on nets among the routing violations.
+- Top static IR drop (`msc_top:ir`): 10.43% on VDD and 9.55% on VSS against the top's 2.25%. Centring the bump
+  array on the die gave 10.12% and 8.03%; the median cell node already drops 1.8%, so the grid from M5 to M9 needs
+  strengthening, which is set at the floorplan and needs a new layout pass.
+- Top sign-off checks not ended: routing, clocks, SDC, constraints, exceptions, levels, goals, faults and record had not ended on
+  `top_route_32ef391` after 3 hours 55 minutes of the full run (the func audit at SS alone took 1 hour 39 minutes),
+  and the run was stopped with this stop, so it wrote no report and no row of `runs/signoff.csv`.
 - Top size: 94,745 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
 - Six partition mutants survive (31, 92, 93, 98, 106, 109). None can be caught from the ports as the interface
   specification stands: each changes a payload while its valid is low, a delay that the specification does not
