@@ -252,6 +252,10 @@ the record had not ended when the run was stopped for this stop, 3 hours
 8,229 ports of its first pass after 24 minutes. The run therefore wrote
 no report.json and no row of ``runs/signoff.csv``.
 
+A run of ``signoff run signoff/msc_top.toml -j 4 --only routing`` on the
+same database (its own ``--out``) had not ended after 40 minutes and was
+stopped with this stop.
+
 7. IR drop and the feed points
 ==============================
 
