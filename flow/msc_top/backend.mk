@@ -16,9 +16,10 @@ TOP_SETUP_PASSES     ?= 0
 TOP_SETUP_TNS_PCT    ?= 10
 # Run top_route_32ef391: ten global-route rounds left 68 overflow in
 # 1,290 s; detailed-route iterations 0 to 3 left 76,348, 17,094, 14,397
-# and 1,635 violations in 5,382 s (8 threads), still falling.
+# and 1,635 violations in 5,382 s (8 threads), still falling, so the
+# router now goes on to iteration 10 unless it is clean sooner.
 TOP_ROUTE_ROUNDS     ?= 10
-TOP_ROUTE_ITERATIONS ?= 3
+TOP_ROUTE_ITERATIONS ?= 10
 
 # The partition's routed layout and the kit's cell layouts
 PORT_GDS  ?= $(PORT_BUILD)/6_final.gds

@@ -3,10 +3,11 @@
 # ============================================================================
 
 # The chip feeds the grid through flip-chip bumps on a 50 um array centred
-# on the die, with VDD and VSS in alternate columns, each bump centred on an
-# M9 strap of its rail. Each 16 um pad is modelled as three points on that
-# strap, which sign-off takes as [power] sources. The array is centred so
-# that no edge band of the die is left without bumps of either rail.
+# on the die, with VDD and VSS in alternate columns. Each 16 um pad lands on
+# every M9 strap of its rail that lies under it, and is modelled as three
+# points on each such strap, which sign-off takes as [power] sources. The
+# array is centred so that no edge band of the die is left without bumps of
+# either rail.
 set bump_pitch_um 50.0
 set bump_pad_um   16.0
 
@@ -40,16 +41,21 @@ foreach net {VDD VSS} first_column {0 1} {
   set points {}
   for {set column $first_column} {$column < $columns} {incr column 2} {
     set x [expr {$x0 + $column * $bump_pitch_um}]
-    set nearest [lindex $straps 0]
+    set landed {}
     foreach strap $straps {
-      if {abs($strap - $x) < abs($nearest - $x)} {
-        set nearest $strap
+      if {abs($strap - $x) <= ($bump_pad_um - $m9_width_um) / 2.0} {
+        lappend landed $strap
       }
+    }
+    if {[llength $landed] == 0} {
+      error "the $net bump at x $x um lands on no M9 strap"
     }
     for {set row 0} {$row < $rows} {incr row} {
       set y [expr {$y0 + $row * $bump_pitch_um}]
-      foreach offset {-6.0 0.0 6.0} {
-        lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $offset}]]
+      foreach strap $landed {
+        foreach offset {-6.0 0.0 6.0} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+        }
       }
     }
   }

@@ -30,8 +30,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch_um -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch_um -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width_um -spacing 0.544 -pitch $m7_pitch_um -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $m8_width_um -spacing 1.6 -pitch $m8_pitch_um -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width $m9_width_um -spacing 1.6 -pitch $m9_pitch_um -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width $m8_width_um -spacing $m89_spacing_um -pitch $m8_pitch_um -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width_um -spacing $m89_spacing_um -pitch $m9_pitch_um -offset 4.0
 
 # Vias above M6 get a wider cut pitch, because pdngen's default arrays
 # break the deck's V6 spacing and the M8 to M9 cut rules.

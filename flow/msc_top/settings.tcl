@@ -56,11 +56,17 @@ set strip_width_um     8.0
 set m5_pitch_um        5.4
 set m6_pitch_um        5.4
 set m7_pitch_um        10.8
-set m8_pitch_um        21.6
-set m9_pitch_um        21.6
 set m7_width_um        0.544
+
+# M8 and M9 carry no signals, so they are filled densely: 1.6 um straps
+# 1.12 um apart (wide metal needs 1.0) give each rail 29% of both layers.
+# At 21.6 um (7% a rail) the median cell supply node dropped 1.8% (run
+# top_route_32ef391).
+set m8_pitch_um        5.44
+set m9_pitch_um        5.44
 set m8_width_um        1.6
 set m9_width_um        1.6
+set m89_spacing_um     1.12
 
 # ----------------------------------------------------------------------------
 # Placement
