@@ -66,7 +66,7 @@ The rejected runs printed these::
 4. Before and after
 ===================
 
-The RTL changed between the earlier engineer's run and this one (the BIRsp
+The RTL changed between the earlier run and this one (the BIRsp
 conflict path was added), so the same flow was run on the new RTL with the
 gates switched off (``SYNTH_GATE_MIN_FLOPS=0``). All figures are at SS after
 placement, with placement parasitics, ideal clocks and 5% OCV.

@@ -1,5 +1,5 @@
 run,level,rtl,stage,wns_hclk_ps,wns_cclk_ps,wns_tclk_ps,tns_ps,hold_hclk_ps,hold_cclk_ps,hold_tclk_ps,overflow,drc,cells_synth,cells_placed,area_um2,note
-port_place_previous,partition,earlier,placement,23.8,10.1,945.7,0.0,17.0,26.0,17.0,n/a,n/a,47291,46998,6589,figures of the earlier flow engineer from the same flow; no clock gates; die 168.318 x 74.000 um at 55.9%
+port_place_previous,partition,earlier,placement,23.8,10.1,945.7,0.0,17.0,26.0,17.0,n/a,n/a,47291,46998,6589,figures of an earlier run of the same flow; no clock gates; die 168.318 x 74.000 um at 55.9%
 port_icg_first,partition,a3db3f4,placement,147.1,42.9,945.5,0.0,10.9,34.8,15.8,n/a,n/a,27156,28299,4878,clock gates; shift timed only 1591 of about 18700 endpoints because SE held at 1 blocks the clock in OpenSTA; rejected
 port_icg_free_se,partition,a3db3f4,placement,147.1,42.9,-30903.1,-1379265.5,10.9,34.8,10.9,n/a,n/a,27156,28299,4878,shift case moved to scan flop SE pins; scan_en left on one buffer for 8800 loads; rejected
 port_nogate,partition,d5019b7,placement,-8.9,2.2,948.1,-181.1,25.0,25.1,25.0,n/a,n/a,48927,48869,6901,clock gates off (SYNTH_GATE_MIN_FLOPS=0) for comparison; die 173.934 x 74.000 um at 56.6%; SLVT 10.0%
