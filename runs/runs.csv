@@ -58,3 +58,6 @@ top_route_32ef391,top,32ef391,final,-62.4,-663.6,n/a,n/a,24.5,-52.4,-43.8,68,163
 top_signoff_full_32ef391,top,32ef391,sign-off,-62.4,-663.6,n/a,n/a,24.5,-52.4,-43.8,68,1635,103737,139542,23677.2,the database of top_route_32ef391 signed off in one run (signoff 1.6d; -j 12; stopped after 3 h 55 min with routing; clocks; sdc; constrained; exceptions; levels; goals; faults; record not ended): placement; grid; power; macros pass; LVS 114 shorts; IR drop VDD 10.43% VSS 9.55% (limit 2.25%); the other checks as in top_route_32ef391
 top_ir_centred_bumps,top,32ef391,sign-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,trial: signoff --only ir (-j 3) on the database of top_route_32ef391 with the bump array centred on the die (144 points a rail): VDD 10.12% VSS 8.03% (10.43% and 9.55% before); median cell node 1.8%; 27% of nodes over 2.25%
 top_reroute_trial,top,32ef391,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,trial: a second detailed_route (-droute_end_iter 8; 4 threads) on the routed database of top_route_32ef391: kept the wires (1431 violations at 70% of iteration 0; 20.4 GB) and stopped with DRT-1231 (a pin without access point) after 20 minutes; not added to the flow
+top_ir_dense_trial,top,32ef391,sign-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,trial: the M8 and M9 straps; cuts and supply pins of the grid stage of top_grid_d95a6bc (5.44 um pitch) copied into the routed database of top_route_32ef391; signoff --only ir (-j 3; 1895 s): VDD 3.62% VSS 3.06% (10.12% and 8.03% with the 21.6 um straps); median VSS node 0.23%; the rest at the membuf's register-file macros
+top_grid_d95a6bc,top,32ef391,final,-57.8,-767.9,n/a,n/a,24.5,-61.8,-29.2,66,457,103737,139542,23677.2,grid stage to GDS at 8 threads with the flow of d95a6bc (M8 and M9 at 5.44 um; detailed route to iteration 10) on the synthesis and floorplan of top_remove_buffers; placement; tree and repair equal to top_route_32ef391; global route 66 overflow (cclk -778.8 ps); 457 router violations at the east partitions' edge; sign-off --only: setup func SS -767.9 ps; IR VDD 3.62% VSS 3.06%; DRC 24 markers in 3 rules; LVS 5 shorts; hclk and cclk hold figures from flat timing at func SS; tclk hold from sign-off shift TT
+top_audits_32ef391,top,32ef391,sign-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,signoff --only routing; clocks; sdc; constrained; exceptions; levels; goals; faults; record (-j 6) on the database of top_route_32ef391: sdc; constrained; exceptions pass; clocks open (cclk port skew 95.0 ps at SS; mclk 67.0 ps; clock slew 83.7 ps at TT); stopped after 3 h 44 min with routing; levels; goals; faults; record not ended
