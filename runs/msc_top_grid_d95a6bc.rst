@@ -36,7 +36,7 @@ Figure              M8, M9 at 21.6 um   M8, M9 at 5.44 um   limit (top share)
 ==================  ==================  ==================  ==================
 VDD worst drop      10.12%              3.62%               2.25%
 VSS worst drop      8.03%               3.06%               2.25%
-VSS median node     about 1.8%          0.23%
+Median cell node    about 1.8%          0.23% (VSS)
 VSS 90th percentile                     0.64%
 ==================  ==================  ==================  ==================
 

@@ -12,23 +12,25 @@ The picture shows the placed top of run `top_place_launch` (`make top-pictures`,
 in blue, standard cells in green and the feed-through stages in red. The routed top of run `top_grid_d95a6bc` is in
 `runs/msc_top_route.png` (M2 to M7), the routed partition in `runs/msc_port_route.png`.
 
-**Status: the partition is signed off; the top is routed and fails the sign-off checks that have ended on it.** `msc_port` passes
-its full sign-off run (SIGNOFF PASS, 26 checks passed with signoff 1.6d) on the current RTL of 32ef391 (run
-`port_signoff_32ef391`). The top on the same RTL was routed to GDS twice. Run `top_grid_d95a6bc` (records in
-`runs/msc_top_grid_d95a6bc.rst`) repeats the placement, tree and repair of run `top_route_32ef391` to the cell, with
-M8 and M9 straps four times as dense and detailed routing run to iteration 10: 457 router violations are left, all
-at the west edge of the east partitions, where the top's M5 straps run 0.15 um from the edge. Sign-off of its
-database (`--only`): placement, grid, parasitics, power and corners pass; slack (setup func SS -767.9 ps),
-electrical limits (1,154 loads on one tie-low net) and LVS (5 shorts, against 114) are open; static IR drop fails
-at 3.62% on VDD and 3.06% on VSS against 2.25% (10.43% and 9.55% before), at the membuf's register-file macros.
-DRC is open with 24 markers in 3 rules on the sampled windows, all on M6 at that edge (83 in 12 rules before). On run `top_route_32ef391`, the checks that rest on the per-port timing audits ended
-for the first time (3 h 44 min, `--only`): SDC, constraints and exceptions pass, clocks is open (port skew and
-clock slew). Its full run (lock, bench 18 of 18, design, structure, coverage, equivalence, crossings, gate-level
-bench 24 of 24, mutants, RTL match, placement, grid, power, macros pass) is in `runs/msc_top_route_32ef391.rst`.
-Routing, levels, goals, faults and record have not yet ended on the top in any run. The own checks ran on both
-databases: scan shift through all 40 chains, control outputs after reset, hit latency and the targets of hold
-buffers, SLVT share, utilization and channels pass; flat timing fails. Each miss is in `signoff/pending`. The head
-ports' budgets count from the ideal edge in sign-off's view of the top, where the own flat timing stands in.
+**Status: the partition is signed off; the top is routed and fails the sign-off checks that have ended on it.**
+`msc_port` passes its full sign-off run (SIGNOFF PASS, 26 checks passed with signoff 1.6d) on the current RTL of
+32ef391 (run `port_signoff_32ef391`). The top on the same RTL was routed to GDS twice. Run `top_grid_d95a6bc` (records
+in `runs/msc_top_grid_d95a6bc.rst`) repeats the placement, tree and repair of run `top_route_32ef391` to the cell,
+with M8 and M9 straps four times as dense and detailed routing run to iteration 10: 457 router violations are left,
+all at the west edge of the east partitions, where the top's M5 straps run 0.15 um from the edge. Sign-off of its
+database (`--only`): placement, grid, parasitics, power and corners pass; slack (setup func SS -767.9 ps), electrical
+limits (1,154 loads on one tie-low net) and LVS (5 shorts, against 114) are open; static IR drop fails at 3.62% on VDD
+and 3.06% on VSS against 2.25% (10.43% and 9.55% before), at the membuf's register-file macros. DRC is open with 24
+markers in 3 rules on the sampled windows, all on M6 at that edge (83 in 12 rules before). On run `top_route_32ef391`,
+the checks that rest on the per-port timing audits ended for the first time (3 h 44 min, `--only`): SDC, constraints
+and exceptions pass, clocks is open (port skew and clock slew). Its full run (lock, bench 18 of 18, design, structure,
+coverage, equivalence, crossings, gate-level bench 24 of 24, mutants, RTL match, placement, grid, power, macros pass)
+is in `runs/msc_top_route_32ef391.rst`. Routing, levels, goals, faults and record have not yet ended on the top in any
+run. The own checks ran on `top_route_32ef391` (scan shift through all 40 chains, control outputs after reset, hit
+latency and the targets of hold buffers, SLVT share, utilization and channels pass; flat timing fails), and scan
+shift, those targets and flat timing in func again on `top_grid_d95a6bc`, with the same outcome. Each miss is in
+`signoff/pending`. The head ports' budgets count from the ideal edge in sign-off's view of the top, where the own flat
+timing stands in.
 
 ## RTL freeze
 
