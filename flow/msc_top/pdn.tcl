@@ -47,8 +47,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # A partition's supply pins are its M6 straps. The top's M7 straps cross
-# them and drop vias onto every strap.
-define_pdn_grid -name partitions -macro -cells msc_port -voltage_domains CORE -halo {0 0 0 0}
+# them and drop vias onto every strap. The halo keeps the top's M5 and M6
+# straps off the partitions' edges: with none, an M5 strap ran 0.15 um from
+# the edge of each east partition, where the pins' access stubs met it, and
+# all 457 router violations, 24 DRC markers and 5 LVS shorts of run
+# top_grid_d95a6bc lay there.
+define_pdn_grid -name partitions -macro -cells msc_port -voltage_domains CORE \
+  -halo [list $partition_pdn_halo_um $partition_pdn_halo_um $partition_pdn_halo_um $partition_pdn_halo_um]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # ----------------------------------------------------------------------------
@@ -56,9 +61,29 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # ----------------------------------------------------------------------------
 
 # The SRAMs' supply pins are M4 rails. The M5 straps cross them.
-define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE \
+define_pdn_grid -name srams -macro -cells $sram_srams -voltage_domains CORE \
   -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The register files draw about 9 mA each (6.46 mW at sign-off) from an
+# 8.2 um wide footprint. Under the top's grid two 0.12 um M5 straps of each
+# rail crossed one, with two-cut vias to M6, and every node of run
+# top_grid_d95a6bc over 2% drop lay at the eight of them. Their own grid
+# puts several times the M5 and M6 metal and vias over them, and M7 straps
+# at half the top's pitch, since the top's M7 (10.8 um) misses some of the
+# 8.4 um wide footprints.
+define_pdn_grid -name regfiles -macro -cells $sram_regfiles -voltage_domains CORE \
+  -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+add_pdn_stripe -grid regfiles -layer M5 -width $regfile_m5_width_um -spacing $regfile_m5_spacing_um \
+  -pitch $regfile_m5_pitch_um -offset 0.3
+add_pdn_stripe -grid regfiles -layer M6 -width $regfile_m6_width_um -spacing $regfile_m6_spacing_um \
+  -pitch $regfile_m6_pitch_um -offset 0.5
+add_pdn_stripe -grid regfiles -layer M7 -width $m7_width_um -spacing $regfile_m7_spacing_um \
+  -pitch $regfile_m7_pitch_um -offset 0.5
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8}
 
 pdngen
 

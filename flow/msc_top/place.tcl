@@ -399,6 +399,16 @@ kit_stage_time launch_registers $move_start
 # Repair comes after the feed-through cells have moved, so the long nets
 # between the stages are buffered where they now run.
 set place_start [clock milliseconds]
+# Synthesis maps each constant to one shared tie cell (hilomap -singleton),
+# and in run top_grid_d95a6bc one tie-low cell drove 1,154 AO21 inputs in
+# the port columns at 35 ns of slew. Each load now gets a tie cell of its
+# own beside it.
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  set ties_before [llength [get_cells -quiet -hierarchical -filter "ref_name == [lindex [split $tie_pin /] 0]"]]
+  repair_tie_fanout -separation 0.5 $tie_pin
+  set ties_after [llength [get_cells -quiet -hierarchical -filter "ref_name == [lindex [split $tie_pin /] 0]"]]
+  puts "tie fanout: $tie_pin $ties_before cells before, $ties_after after"
+}
 estimate_parasitics -placement
 repair_design
 kit_stage_time repair_design $place_start

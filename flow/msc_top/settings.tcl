@@ -11,7 +11,9 @@ set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # Views
 # ----------------------------------------------------------------------------
 
-set sram_masters {fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64}
+set sram_srams    {fakeram7_256x256 fakeram7_64x256}
+set sram_regfiles {fakeregfile_64x64}
+set sram_masters  [concat $sram_srams $sram_regfiles]
 set macro_lefs   [lmap name $sram_masters {file join $kit_platform lef $name.lef}]
 lappend macro_lefs $abstract_dir/msc_port.lef
 set macro_libs   [lmap name $sram_masters {file join $kit_platform lib NLDM $name.lib}]
@@ -67,6 +69,22 @@ set m9_pitch_um        5.44
 set m8_width_um        1.6
 set m9_width_um        1.6
 set m89_spacing_um     1.12
+
+# M5 and M6 over the register files (their own macro grid): 0.312 um M5
+# straps 1.44 um apart for each rail against 0.12 um at 5.4 um, and
+# 0.544 um M6 straps 2.7 um apart against 0.288 um at 5.4 um, and M7
+# straps at 5.4 um against 10.8 um
+set regfile_m5_width_um   0.312
+set regfile_m5_spacing_um 0.408
+set regfile_m5_pitch_um   1.44
+set regfile_m6_width_um   0.544
+set regfile_m6_spacing_um 0.806
+set regfile_m6_pitch_um   2.7
+set regfile_m7_spacing_um 2.156
+set regfile_m7_pitch_um   5.4
+
+# The top's straps stay this far from a partition's edge
+set partition_pdn_halo_um 1.0
 
 # ----------------------------------------------------------------------------
 # Placement

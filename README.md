@@ -165,5 +165,5 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
 
-The build goes to `build/`. Figures in this file come from the runs they name. The current RTL is that of 11fdecb
-(runs `top_rsp_headers` and `top_tclk_muxes`, `runs/msc_top_tree_gates.rst`). The partition's are from the RTL of 881a7cd with the ECO stages of ed367c4 (runs `port_signoff_ed367c4` and `port_signoff_a5b8b31`), the top's from the same RTL and partition (runs `top_final_rtl_frozen` and `top_memwords`, records in `runs/msc_top_final.rst` and `runs/msc_top_memwords.rst`).
+The build goes to `build/`. Figures in this file come from the runs they name; the current RTL is that of 32ef391
+(see RTL freeze), and `runs/runs.csv` gives the RTL of each run.
