@@ -3,11 +3,18 @@
 # ============================================================================
 
 # The chip feeds the grid through flip-chip bumps on a 50 um array centred
-# on the die, with VDD and VSS in alternate columns. Each 16 um pad lands on
-# every M9 strap of its rail that lies under it, and is modelled as three
-# points on each such strap, which sign-off takes as [power] sources. The
-# array is centred so that no edge band of the die is left without bumps of
-# either rail.
+# on the die, with VDD and VSS alternating along rows and columns (a
+# checkerboard). Each 16 um pad lands on every M9 strap of its rail that
+# lies under it, and is modelled as three points on each such strap, which
+# sign-off takes as [power] sources. The array is centred so that no edge
+# band of the die is left without bumps of either rail. With the rails in
+# alternate columns, each rail's bumps stood 100 um apart across the die,
+# and the membuf's register files lay between two VDD columns: an IR trial
+# on the routed database of run top_grid_d95a6bc with the grid of
+# 919a288 read 3.07% on VDD and 2.26% on VSS in columns, and 2.74% and
+# 2.53% in the checkerboard.
+#
+# Sourced with the grid database loaded (flow/msc_top/power_sources.tcl).
 set bump_pitch_um 50.0
 set bump_pad_um   16.0
 
@@ -39,7 +46,7 @@ foreach net {VDD VSS} first_column {0 1} {
   }
 
   set points {}
-  for {set column $first_column} {$column < $columns} {incr column 2} {
+  for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$x0 + $column * $bump_pitch_um}]
     set landed {}
     foreach strap $straps {
@@ -47,11 +54,14 @@ foreach net {VDD VSS} first_column {0 1} {
         lappend landed $strap
       }
     }
-    if {[llength $landed] == 0} {
-      error "the $net bump at x $x um lands on no M9 strap"
-    }
     for {set row 0} {$row < $rows} {incr row} {
+      if {($column + $row) % 2 != $first_column} {
+        continue
+      }
       set y [expr {$y0 + $row * $bump_pitch_um}]
+      if {[llength $landed] == 0} {
+        error "the $net bump at x $x um lands on no M9 strap"
+      }
       foreach strap $landed {
         foreach offset {-6.0 0.0 6.0} {
           lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]

@@ -107,7 +107,5 @@ if {$unconnected} {
 }
 puts "grid: M1 and M2 rails, M5 and M6 at $m5_pitch_um um, M7 at $m7_pitch_um um, M8 and M9 at $m9_pitch_um um"
 
-source flow/msc_top/bumps.tcl
-
 kit_write_checkpoint $build/3_pdn.odb
 kit_stage_time pdn $start

@@ -72,10 +72,20 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) flow/msc_top/f
 	  || { tail -20 $(TOP_LOGS)/2_floorplan.log; exit 1; }
 	@grep -E '^(outline|macros|channels|pins|scan swap|stage)' $(TOP_LOGS)/2_floorplan.log
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/msc_top/pdn.tcl flow/msc_top/bumps.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/msc_top/pdn.tcl $(TOP_COMMON)
 	$(OPENROAD_RUN) flow/msc_top/pdn.tcl > $(TOP_LOGS)/3_pdn.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/3_pdn.log; exit 1; }
 	@grep -E '^(grid|stage)' $(TOP_LOGS)/3_pdn.log
+
+# Bump feed points for sign-off's [power] sources. signoff/msc_top.toml
+# carries them, rewritten by 'make top-power-sources'.
+$(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/3_pdn.odb flow/msc_top/power_sources.tcl flow/msc_top/bumps.tcl $(TOP_COMMON)
+	$(OPENROAD_RUN) flow/msc_top/power_sources.tcl > $(TOP_LOGS)/power_sources.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/power_sources.log; exit 1; }
+	@grep -E '^grid' $(TOP_LOGS)/power_sources.log
+
+top-power-sources: $(TOP_BUILD)/power_sources.toml
+	python3 flow/msc_top/sources_toml.py $(TOP_BUILD)/power_sources.toml signoff/msc_top.toml
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_ABSTRACT)/SS/msc_port.lib flow/msc_top/place.tcl flow/msc_top/report.tcl $(TOP_SDC) $(TOP_COMMON) | $(KIT_LIBS_SS)
 	$(OPENROAD_RUN) flow/msc_top/place.tcl > $(TOP_LOGS)/4_place.log 2>&1 \
@@ -125,7 +135,7 @@ early-top-check: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/msc_top.toml --early $(TOP_BUILD)/1_synth.v > $(TOP_LOGS)/early.log 2>&1; \
 	  status=$$?; tail -3 $(TOP_LOGS)/early.log; exit $$status
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-congestion top-pictures early-top early-top-check
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-power-sources top-place top-congestion top-pictures early-top early-top-check
 
 # Clock trees, routing and GDS
 -include flow/msc_top/backend.mk
