@@ -22,11 +22,16 @@ set_thread_count $threads
 
 # Clocks stay on M4 and up, where the tree's estimate was made. A
 # placement that still overflows after the capped rounds is written out
-# all the same, so the map and the overflow can be read.
+# all the same, so the map and the overflow can be read. The router
+# weighs each layer's resistance (-resistance_aware), so that long nets
+# climb to M6 and M7: in run top_grid_d95a6bc the worst cclk path at
+# sign-off ran 0.84 ns through one 93 fF net of 15 kOhm, about 28 Ohm/um,
+# which is M2 and M3. On the func database of run top_edge_919a288, cclk
+# read -354.6 ps at global route with it and -576.0 ps without.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -resistance_aware \
   -congestion_iterations $::env(ROUTE_ROUNDS) \
   -congestion_report_file $build/reports/congestion.rpt
 kit_stage_time global_route $start
