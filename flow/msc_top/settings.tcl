@@ -70,16 +70,22 @@ set m8_width_um        1.6
 set m9_width_um        1.6
 set m89_spacing_um     1.12
 
-# M5 and M6 over the register files (their own macro grid): 0.312 um M5
-# straps 1.44 um apart for each rail against 0.12 um at 5.4 um, and
-# 0.544 um M6 straps 2.7 um apart against 0.288 um at 5.4 um, and M7
-# straps at 5.4 um against 10.8 um
-set regfile_m5_width_um   0.312
-set regfile_m5_spacing_um 0.408
-set regfile_m5_pitch_um   1.44
+# M5, M6 and M7 over the register files (their own macro grid), for each
+# rail: 0.216 um M5 straps at 2.88 um against the top's 0.12 um at 5.4 um,
+# 0.544 um M6 straps at 5.4 um against 0.288 um, and M7 straps at 5.4 um
+# against 10.8 um, which missed some of the 8.4 um wide footprints. Run
+# top_edge_919a288 had M5 at 1.44 um (0.312 um) and M6 at 2.7 um: global
+# route then overflowed 400 times, 232 of them at and beside the register
+# files, and 37 of detailed routing's 76 violations lay on their M4 and M6
+# (the straps and their cuts). With the lighter
+# straps a trial on the same placement overflowed 81 times, and the IR
+# trial read 2.82% and 2.56% against 2.74% and 2.53%.
+set regfile_m5_width_um   0.216
+set regfile_m5_spacing_um 1.224
+set regfile_m5_pitch_um   2.88
 set regfile_m6_width_um   0.544
-set regfile_m6_spacing_um 0.806
-set regfile_m6_pitch_um   2.7
+set regfile_m6_spacing_um 2.156
+set regfile_m6_pitch_um   5.4
 set regfile_m7_spacing_um 2.156
 set regfile_m7_pitch_um   5.4
 
