@@ -61,3 +61,7 @@ top_reroute_trial,top,32ef391,detailed route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 top_ir_dense_trial,top,32ef391,sign-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,trial: the M8 and M9 straps; cuts and supply pins of the grid stage of top_grid_d95a6bc (5.44 um pitch) copied into the routed database of top_route_32ef391; signoff --only ir (-j 3; 1895 s): VDD 3.62% VSS 3.06% (10.12% and 8.03% with the 21.6 um straps); median VSS node 0.23%; the rest at the membuf's register-file macros
 top_grid_d95a6bc,top,32ef391,final,-57.8,-767.9,n/a,n/a,24.5,-61.8,-29.2,66,457,103737,139542,23677.2,grid stage to GDS at 8 threads with the flow of d95a6bc (M8 and M9 at 5.44 um; detailed route to iteration 10) on the synthesis and floorplan of top_remove_buffers; placement; tree and repair equal to top_route_32ef391; global route 66 overflow (cclk -778.8 ps); 457 router violations at the east partitions' edge; sign-off --only: setup func SS -767.9 ps; IR VDD 3.62% VSS 3.06%; DRC 24 markers in 3 rules; LVS 5 shorts; hclk and cclk hold figures from flat timing at func SS; tclk hold from sign-off shift TT
 top_audits_32ef391,top,32ef391,sign-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,signoff --only routing; clocks; sdc; constrained; exceptions; levels; goals; faults; record (-j 6) on the database of top_route_32ef391: sdc; constrained; exceptions pass; clocks open (cclk port skew 95.0 ps at SS; mclk 67.0 ps; clock slew 83.7 ps at TT); stopped after 3 h 44 min with routing; levels; goals; faults; record not ended
+top_ir_regfile_trial,top,32ef391,sign-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,trial: every supply shape (with its cuts and pins) of the grid stage of top_edge_919a288 (register-file grid of 919a288) copied into the routed database of top_grid_d95a6bc; signoff --only ir (-j 4; 1942 s): VDD 3.07% VSS 2.26% with the rails in alternate bump columns; the same database with the checkerboard bumps of adbcc1c: VDD 2.74% VSS 2.53%
+top_ir_light_trial,top,32ef391,sign-off,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,139542,23677.2,trial: the lighter register-file grid of 6b86103 (M5 0.216 um at 2.88 um; M6 at 5.4 um) copied the same way; checkerboard bumps; signoff --only ir (-j 4; 2105 s): VDD 2.82% VSS 2.56%
+top_groute_trials,top,32ef391,global route,n/a,-660.9,n/a,-416648.6,n/a,-5.5,n/a,81,n/a,103737,141589,23766.9,trial: global route (10 rounds; 3 and 4 threads) of the func database of top_edge_919a288: with the register-file grid of 919a288 and no -resistance_aware 402 overflow and cclk -576.0 ps (TNS -457458.5 ps); with -resistance_aware 400 and -354.6 ps (-379643.4 ps; taken by top_edge_919a288); the figures in the columns are those of the lighter grid of 6b86103 with -resistance_aware (81 overflow)
+top_edge_919a288,top,32ef391,final,-62.1,-475.8,n/a,n/a,24.5,-19.6,-29.4,400,76,103737,141589,23766.9,grid stage to GDS at 8 threads (global route at 4) with the flow of 919a288 (top straps 1 um off the partitions; register-file macro grid; repair_tie_fanout after placement) and the global route of ec790ab (-resistance_aware) on the synthesis and floorplan of top_remove_buffers; 122032 cells placed (cclk -34.7 ps); cclk -252.5 ps after the func repair and -354.6 ps at global route; detailed route 80765 to 76 violations over iterations 0 to 10 (5777 s); signoff --only (-j 12; 4803 s): setup func SS -475.8 ps; IR 2.80% VDD 2.56% VSS; DRC no judged marker; LVS 17 shorts; 8025 slew pins at SS; flat timing cclk -1225.8 ps setup and -19.6 ps hold at SS; hclk columns from flat timing; hold_tclk is sign-off shift hold at TT
