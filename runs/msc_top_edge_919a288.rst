@@ -36,7 +36,11 @@ at 898.0 ps mean (skew 66.0 ps), as in run ``top_grid_d95a6bc``. Shift
 repair added 1,784 hold buffers (1,706 kept, 0.74% of the area), func 1,822
 more: 141,589 cells and 23,766.9 um2, hold buffers 2.47% of the area, cclk
 -252.5 ps after the func repair (-246.1 ps before; failing endpoints 1,671
-against 1,512).
+against 1,512). The disk was full for about three minutes at the start of
+the tree stage, so its log may lack lines from then (33,670 lines against
+33,865 in run ``top_grid_d95a6bc``); the stage went on and wrote its
+database after space was freed, and its figures above match the earlier
+run's.
 
 2. Grid and IR drop trials
 ==========================
