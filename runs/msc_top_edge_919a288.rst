@@ -202,7 +202,13 @@ signal nets among themselves, where the router left its 27 shorts.
   -200.4 ps setup (the core reset input into partition 4's reset
   synchronizer) and -265.0 ps hold (a head input into partition 4), shift
   FF -87.8 and -245.0 ps: fail.
-* Clocks in shift (``make targets-clocks``): tclk reaches the partitions'
+* Clocks in func (``make targets-clocks``, extracted at SS): cclk reaches
+  the top's sinks at 504.2 to 1,327.6 ps (mean 728.9, skew 823.4 ps) and
+  the partitions' registers at 862.9 ps mean (skew 173.4 ps across them),
+  against 350 and 595 ps: fail; hclk0-7 at 598.6 ps mean with 64.4 ps across
+  the heads: pass (run ``top_route_32ef391``: cclk mean 791.1 ps, skew
+  863.2 ps).
+* Clocks in shift (same): tclk reaches the partitions'
   registers at 460.8 to 1,047.7 ps (skew 586.9 ps across them, 44.7 ps
   within each) and the top's at 439.0 to 5,775.1 ps: fail.
 
