@@ -23,6 +23,15 @@ unset_timing_derate
 proc sink_arrivals {clock} {
   set arrivals {}
   set missing 0
+  # A falling-edge sink's arrival counts from the clock's rising edge at
+  # the source, so the falling edge's own time in the waveform (half a
+  # period) is taken off: insertion is the latency alone.
+  set waveform [lmap edge [[get_clocks $clock] waveform] {sta::time_sta_ui $edge}]
+  if {[llength $waveform] != 2} {
+    fail clocks "$clock has a waveform of [llength $waveform] edges"
+    finish
+  }
+  set edge_time [dict create rise [lindex $waveform 0] fall [lindex $waveform 1]]
   foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $cell]} {
@@ -34,6 +43,7 @@ proc sink_arrivals {clock} {
       incr missing
       continue
     }
+    set arrival [expr {$arrival - [dict get $edge_time $edge]}]
     lappend arrivals [list [get_full_name $pin] $arrival]
   }
   if {$missing} {
