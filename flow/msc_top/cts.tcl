@@ -184,6 +184,42 @@ puts "clock: $rejoined multiplexer tclk inputs on the tclk port net"
 # obsolete in this OpenROAD (CTS-0132) and is not given.
 clock_gate_clone $gate_max_sinks $gate_max_span_um $gate_master
 
+# Each gate copy drives at most gate_max_sinks registers within
+# gate_max_span_um, which the gate drives alone. The tree builder gave
+# each copy's net a tree of two buffers in series (path depth 2 on every
+# one of them in run top_edge_919a288), about 45 ps at SS that every gated
+# register then trailed the free ones by. The builder is therefore given
+# the clock ports' nets and the multiplexers' outputs only, and builds no
+# tree behind a gate.
+set tree_nets {}
+foreach name {cclk cclk_root mclk mclk_root pclk pclk_root} {
+  if {[$block findNet $name] eq "NULL"} {
+    error "clock net $name not found"
+  }
+  lappend tree_nets $name
+}
+set gated_nets 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gated_nets
+  }
+}
+puts "clock: trees on [join $tree_nets {, }]; $gated_nets clock gates drive their registers alone"
+
+# The tree builder moved each multiplexer's output gate to its tree's
+# root, 230 to 390 um from the port where the gate's other two cells stay
+# (run top_edge_919a288: u_cclk_mux/_4_ at 289.5 195.5 um), so the test
+# clock crossed the die unbuffered from the AND gate, at up to 5.8 ns of
+# slew. The multiplexers' cells are held in place while the trees are
+# built.
+set mux_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_[cmp]clk_mux/} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend mux_cells $inst
+  }
+}
+
 set tree_start [clock milliseconds]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set clock_buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $clock_vt}]
@@ -193,8 +229,15 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -apply_ndr none \
   -no_insertion_delay \
+  -clk_nets $tree_nets \
   -repair_clock_nets
 kit_stage_time clock_tree $tree_start
+foreach inst $mux_cells {
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x y
+  puts [format "clock: %-20s at %.1f %.1f um after the trees" [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree

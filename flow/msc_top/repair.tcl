@@ -35,12 +35,16 @@ estimate_parasitics -placement
 
 # scan_en is constant in each mode, so its 28,000 loads are buffered with
 # the case lifted, because the other mode's timing reaches them through it.
-# Shift runs first, so it does the electrical repair, and func repeats it
-# for what shift's hold buffers changed.
+# test_mode likewise: left constant, its 27 loads across the die hung on
+# the port alone (5.81 ns of slew at SS in run top_edge_919a288). Shift
+# runs first, so it does the electrical repair, and func repeats it for
+# what shift's hold buffers changed.
 set repair_start [clock milliseconds]
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
 kit_stage_time repair_design $repair_start
 
 # ----------------------------------------------------------------------------
