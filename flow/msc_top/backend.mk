@@ -67,10 +67,31 @@ $(TOP_BUILD)/5_5_route.odb: $(TOP_BUILD)/5_4_groute.odb flow/msc_top/route.tcl $
 	@grep -E '^(antenna|stage)|Number of violations' $(TOP_LOGS)/5_5_route.log | tail -8
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Slew, capacitance, setup and hold are repaired again on the extracted
+# wires, and the nets of the router's violations are laid again. The setup
+# repair is capped like the one after the tree.
+TOP_ECO_SETUP_PASSES  ?= 5
+TOP_ECO_SETUP_TNS_PCT ?= 10
+
+$(TOP_BUILD)/5_6_eco.spef: $(TOP_BUILD)/5_5_route.odb flow/msc_top/extract.tcl $(TOP_COMMON)
+	STAGE_IN=$< SPEF=$@.tmp $(call TOP_STAGE,flow/msc_top/extract.tcl,5_6_extract)
+	@mv $@.tmp $@
+	@grep -E '^stage' $(TOP_LOGS)/5_6_extract.log
+
+$(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/5_5_route.odb $(TOP_BUILD)/5_6_eco.spef flow/msc_top/eco.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
+	STAGE_IN=$< STAGE_OUT=$@ SPEF=$(TOP_BUILD)/5_6_eco.spef DRC_IN=$(TOP_BUILD)/reports/5_route_drc.rpt \
+	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_SETUP_TNS_PCT=$(TOP_ECO_SETUP_TNS_PCT) \
+	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco.tcl,5_6_eco)
+	@grep -E '^(eco|slack|antenna|stage)|Number of violations' $(TOP_LOGS)/5_6_eco.log | tail -24
+
+# ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_route.odb flow/msc_top/final.tcl $(TOP_COMMON) | $(KIT_LIBS)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_6_eco.odb flow/msc_top/final.tcl $(TOP_COMMON) | $(KIT_LIBS)
 	$(call TOP_STAGE,flow/msc_top/final.tcl,6_final)
 	@grep -E '^(checkpoint|stage)' $(TOP_LOGS)/6_final.log
 
@@ -109,7 +130,8 @@ top-signoff: $(TOP_BUILD)/6_final.gds
 top-cts:     $(TOP_BUILD)/5_3_func.odb
 top-groute:  $(TOP_BUILD)/5_4_groute.odb
 top-route:   $(TOP_BUILD)/5_5_route.odb
+top-eco:     $(TOP_BUILD)/5_6_eco.odb
 top-final:   $(TOP_BUILD)/6_final.gds
 top-picture: runs/msc_top_route.png
 
-.PHONY: top-final-timing top-cts top-groute top-route top-final top-picture top-signoff
+.PHONY: top-final-timing top-cts top-groute top-route top-eco top-final top-picture top-signoff

@@ -14,7 +14,7 @@ foreach corner $corners {
   dict set extra $corner [concat $macro_libs [format $port_lib $corner]]
 }
 kit_read_libs $corners $extra
-read_db $build/5_5_route.odb
+read_db $build/5_6_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 kit_set_rc
