@@ -162,37 +162,72 @@ proc clock_delay_root {clock target_ps cell} {
 proc clock_delay_partitions {clock target_ps cell} {
   foreach item [clock_partition_pins $clock] {
     lassign $item pin view_ps
-    set name [get_full_name $pin]
-    set arrival [get_property $pin arrival_max_rise]
-    set before [expr {$arrival + $view_ps}]
-    set total $before
-    set added 0
-    for {set round 0} {$round < 10 && $target_ps - $total > 10.0} {incr round} {
-      # One cell is measured first; then each round adds four fifths of
-      # what the mean step so far calls for, at most six cells. The first
-      # cell shortens the slew at the pin and reads next to nothing, so a
-      # step taken from it alone overshot by 335 ps.
-      if {$added == 0} {
-        set count 1
-      } else {
-        set step [expr {max(5.0, ($total - $before) / $added)}]
-        set count [expr {max(1, min(6, int(floor(0.8 * ($target_ps - $total) / $step))))}]
-      }
-      for {set i 0} {$i < $count} {incr i} {
-        set db_pin [sta::sta_to_db_pin $pin]
-        set net [$db_pin getNet]
-        set box [$db_pin getBBox]
-        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [list $name] \
-          -location $location -buffer_name [string map {/ _} $name]_delay_$added
-        incr added
-      }
-      estimate_parasitics -placement
-      set total [expr {[get_property $pin arrival_max_rise] + $view_ps}]
-    }
-    puts [format "clock: %-5s %-14s view %6.1f ps, arrival %6.1f ps, %2d delay cells, total %6.1f ps" \
-      $clock $name $view_ps $before $added $total]
+    clock_delay_pin $clock $pin $view_ps $target_ps $cell
   }
+}
+
+proc clock_delay_pin {clock pin view_ps target_ps cell} {
+  set name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  set before [expr {$arrival + $view_ps}]
+  set total $before
+  set added 0
+  for {set round 0} {$round < 10 && $target_ps - $total > 10.0} {incr round} {
+    # One cell is measured first; then each round adds four fifths of
+    # what the mean step so far calls for, at most six cells. The first
+    # cell shortens the slew at the pin and reads next to nothing, so a
+    # step taken from it alone overshot by 335 ps.
+    if {$added == 0} {
+      set count 1
+    } else {
+      set step [expr {max(5.0, ($total - $before) / $added)}]
+      set count [expr {max(1, min(6, int(floor(0.8 * ($target_ps - $total) / $step))))}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set db_pin [sta::sta_to_db_pin $pin]
+      set net [$db_pin getNet]
+      set box [$db_pin getBBox]
+      set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [list $name] \
+        -location $location -buffer_name [string map {/ _} $name]_delay_$added
+      incr added
+    }
+    estimate_parasitics -placement
+    set total [expr {[get_property $pin arrival_max_rise] + $view_ps}]
+  }
+  puts [format "clock: %-5s %-14s view %6.1f ps, arrival %6.1f ps, %2d delay cells, total %6.1f ps" \
+    $clock $name $view_ps $before $added $total]
+}
+
+# tclk reaches the partitions' tclk pins through the chain that placement's
+# repair built from the south port, so the near partitions were clocked up
+# to 587 ps before the far ones in shift (run top_edge_919a288, extracted
+# at SS). The func constraints have no tclk, so a clock of its own is put
+# on the port for the trim and taken away after it. The partition's view
+# has no tclk arcs, and its tclk latency is the same in every copy, so
+# the pins are matched to the latest.
+proc clock_delay_tclk {cell} {
+  create_clock -name tclk_trim -period 10000 [get_ports tclk]
+  set_propagated_clock [get_clocks tclk_trim]
+  estimate_parasitics -placement
+  set pins [get_pins -quiet u_port*/tclk]
+  if {[llength $pins] != 8} {
+    error "tclk trim: [llength $pins] partition tclk pins, 8 expected"
+  }
+  # Each cell takes load off the chain, so the pins trimmed first arrive
+  # earlier once the rest are done (a first round left 561 to 648 ps out
+  # of 173 to 643 ps): a second round matches them again.
+  foreach round {1 2} {
+    set latest 0.0
+    foreach pin $pins {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    puts [format "clock: tclk  partition pins' target %.1f ps (round %d)" $latest $round]
+    foreach pin $pins {
+      clock_delay_pin tclk $pin 0.0 $latest $cell
+    }
+  }
+  delete_clock [get_clocks tclk_trim]
 }
 
 # ----------------------------------------------------------------------------

@@ -462,6 +462,7 @@ clock_delay_partitions cclk $cclk_port_target_ps $delay_cell
 foreach clock [lmap head {0 1 2 3 4 5 6 7} {format hclk%d $head}] {
   clock_delay_partitions $clock $port_target_ps $delay_cell
 }
+clock_delay_tclk $delay_cell
 
 # ----------------------------------------------------------------------------
 # Legal placement and reports
