@@ -211,6 +211,14 @@ signal nets among themselves, where the router left its 27 shorts.
 * Clocks in shift (same): tclk reaches the partitions'
   registers at 460.8 to 1,047.7 ps (skew 586.9 ps across them, 44.7 ps
   within each) and the top's at 439.0 to 5,775.1 ps: fail.
+* Correction: the clock check of that time took a falling-edge sink's
+  arrival with the falling edge's own time in it (half a period). With
+  the check of 3367a4e on the same netlist and parasitics, cclk reaches
+  the top's sinks at 504.2 to 702.6 ps (mean 594.7, skew 198.4 ps; the
+  rising-edge ones at 504.2 to 673.7 ps, the falling-edge ones at 562.6
+  to 702.6 ps), mclk at 509.1 to 616.8 ps (skew 107.7 ps), and tclk the
+  top's sinks in shift at 439.0 to 775.1 ps (skew 336.2 ps); the
+  partitions' figures do not change. Every clock but hclk still fails.
 
 7. Next
 =======

@@ -77,8 +77,8 @@ estimates.
 | Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
 | Top setup at SS, placed | within about 5% of each period | `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_place_launch` (placement stage of e099798 at 6 threads, RTL of 32ef391) |
 | Top setup at SS, routed | not negative | sign-off: setup func SS -475.8 ps (5,361 endpoints; a tag SRAM's read register into the tag pipe's correction register), TT -313.1 ps, FF -239.3 ps; hold shift -28.9 ps at SS (13 endpoints) and -29.4 ps at TT; the same placement and repair with a global route that did not weigh layer resistance read -767.9 ps at SS (`top_grid_d95a6bc`); after the func repair (hold only) `cclk` -252.5 ps, and -354.6 ps at global route | `top_edge_919a288` (`--only`); `top_grid_d95a6bc` |
-| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); routed top, extracted at SS: `cclk` 550.0 to 1,413.2 ps at its sinks (mean 791.1), 920.3 ps mean into the partitions' registers, `hclk0-7` 599.2 ps mean (pass), `mclk` 709.3 ps and `pclk` 670.4 ps means; after the tree, placement parasitics: `cclk` 591.5 to 731.2 ps (mean 656.4), partitions 898.0 ps | `make targets-clocks` on `top_route_32ef391`; tree stage of `top_place_launch` |
-| Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; routed top: `cclk` 863.2 ps at the top's sinks and 135.4 ps across the partitions, `mclk` 724.6 ps, `tclk` 5,344.3 ps at the top's sinks and 659.0 ps across the partitions in shift (nets among the routing violations reach several nanoseconds), `pclk` 61.9 ps and `hclk` 64.4 ps across the heads (pass); after the tree: `cclk` 139.7 ps, `mclk` 113.6 ps | same |
+| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); routed top, extracted at SS: `cclk` 504.2 to 702.6 ps at its sinks (mean 594.7), 862.9 ps mean into the partitions' registers, `hclk0-7` 598.6 ps mean (pass), `mclk` 573.8 ps and `pclk` 639.2 ps means; after the tree, placement parasitics: `cclk` 591.5 to 731.5 ps (mean 656.5), partitions 898.0 ps | `make targets-clocks` (flat clock check of 3367a4e) on `top_edge_919a288`; its tree stage |
+| Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; routed top: `cclk` 198.4 ps at the top's sinks and 173.4 ps across the partitions, `mclk` 107.7 ps, `pclk` 33.2 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 336.2 ps at the top's sinks and 586.9 ps across the partitions; after the tree: `cclk` 140.0 ps, `mclk` 113.6 ps. Before 3367a4e the check counted half a period into each falling-edge sink (it read 823.4 ps for `cclk` on the same run) | same |
 | Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 2.58% (6,036 cells, 613.3 um2) routed | `make targets-msc_port` and `make targets-msc_top` on `port_signoff_32ef391` and `top_edge_919a288` (2.59% on `top_route_32ef391`) |
 | SLVT share | at most 28% of cells | partition 0.4%; top 20.2% (28,648 of 141,589) | same |
 | Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.6% placed (56.1% routed) | same |
