@@ -72,8 +72,12 @@ $(TOP_BUILD)/5_5_route.odb: $(TOP_BUILD)/5_4_groute.odb flow/msc_top/route.tcl $
 
 # Slew, capacitance, setup and hold are repaired again on the extracted
 # wires, and the nets of the router's violations are laid again. The setup
-# repair is capped like the one after the tree.
-TOP_ECO_SETUP_PASSES  ?= 5
+# repair is capped like the one after the tree. On the routed database of
+# run top_edge_919a288 (6 threads) its first pass over a tenth of the
+# failing endpoints took cclk from -421.9 to -314.5 ps in 25 minutes (TNS
+# -607.7 to -233.2 ns); the second had reached -292.7 ps and -127.1 ns
+# another 45 minutes on and was stopped, so one pass is the default.
+TOP_ECO_SETUP_PASSES  ?= 1
 TOP_ECO_SETUP_TNS_PCT ?= 10
 
 $(TOP_BUILD)/5_6_eco.spef: $(TOP_BUILD)/5_5_route.odb flow/msc_top/extract.tcl $(TOP_COMMON)
