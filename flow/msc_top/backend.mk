@@ -79,6 +79,10 @@ $(TOP_BUILD)/5_5_route.odb: $(TOP_BUILD)/5_4_groute.odb flow/msc_top/route.tcl $
 # another 45 minutes on and was stopped, so one pass is the default.
 TOP_ECO_SETUP_PASSES  ?= 1
 TOP_ECO_SETUP_TNS_PCT ?= 10
+# TOP_ECO=0 takes the detailed router's database to the final stage as it
+# is, for a run that records the route alone.
+TOP_ECO               ?= 1
+TOP_ROUTED            := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),5_6_eco,5_5_route).odb
 
 $(TOP_BUILD)/5_6_eco.spef: $(TOP_BUILD)/5_5_route.odb flow/msc_top/extract.tcl $(TOP_COMMON)
 	STAGE_IN=$< SPEF=$@.tmp $(call TOP_STAGE,flow/msc_top/extract.tcl,5_6_extract)
@@ -95,8 +99,8 @@ $(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/5_5_route.odb $(TOP_BUILD)/5_6_eco.spef f
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_6_eco.odb flow/msc_top/final.tcl $(TOP_COMMON) | $(KIT_LIBS)
-	$(call TOP_STAGE,flow/msc_top/final.tcl,6_final)
+$(TOP_BUILD)/6_final.odb: $(TOP_ROUTED) flow/msc_top/final.tcl $(TOP_COMMON) | $(KIT_LIBS)
+	ROUTED_DB=$(TOP_ROUTED) $(call TOP_STAGE,flow/msc_top/final.tcl,6_final)
 	@grep -E '^(checkpoint|stage)' $(TOP_LOGS)/6_final.log
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb

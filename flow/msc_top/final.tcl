@@ -14,7 +14,8 @@ foreach corner $corners {
   dict set extra $corner [concat $macro_libs [format $port_lib $corner]]
 }
 kit_read_libs $corners $extra
-read_db $build/5_6_eco.odb
+# The ECO stage's database, or the router's (ROUTED_DB, make TOP_ECO=0)
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/5_6_eco.odb"}]
 set ::clock_tree_built 1
 read_sdc $sdc_func
 kit_set_rc
