@@ -92,7 +92,7 @@ $(TOP_BUILD)/5_6_eco.spef: $(TOP_BUILD)/5_5_route.odb flow/msc_top/extract.tcl $
 $(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/5_5_route.odb $(TOP_BUILD)/5_6_eco.spef flow/msc_top/eco.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
 	STAGE_IN=$< STAGE_OUT=$@ SPEF=$(TOP_BUILD)/5_6_eco.spef DRC_IN=$(TOP_BUILD)/reports/5_route_drc.rpt \
 	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_SETUP_TNS_PCT=$(TOP_ECO_SETUP_TNS_PCT) \
-	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco.tcl,5_6_eco)
+	  ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco.tcl,5_6_eco)
 	@grep -E '^(eco|slack|antenna|stage)|Number of violations' $(TOP_LOGS)/5_6_eco.log | tail -24
 
 # ----------------------------------------------------------------------------

@@ -175,7 +175,15 @@ kit_connect_supplies
 # Routing
 # ----------------------------------------------------------------------------
 
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+# The incremental route takes the global-route stage's settings: its
+# rounds capped, layer resistance weighed, and the overflow that stage
+# left allowed. Left at the default of 50 rounds without -allow_congestion
+# on the ECO of run top_edge_919a288, it spent 40 minutes on one thread in
+# its maze router, and would have stopped on the 400 overflows that the
+# stage had left.
+global_route -end_incremental -allow_congestion -resistance_aware \
+  -congestion_iterations $::env(ROUTE_ROUNDS) \
+  -congestion_report_file $build/reports/congestion_eco.rpt
 kit_stage_time eco_global_route $start
 
 detailed_route \
