@@ -6,7 +6,7 @@
 # expect: clock cclk u_port3 .* FAIL
 foreach cell [get_cells -hierarchical *u_cclk_mux*] {
   if {[string match u_port3/* [get_full_name $cell]]} {
-    set_annotated_delay -cell -from [get_pins -of_objects $cell -filter "direction == input"] \
+    set_assigned_delay -cell -from [get_pins -of_objects $cell -filter "direction == input"] \
       -to [get_pins -of_objects $cell -filter "direction == output"] 150
   }
 }
