@@ -71,7 +71,7 @@ $(TOP_BUILD)/5_5_route.odb: $(TOP_BUILD)/5_4_groute.odb flow/msc_top/route.tcl $
 # ----------------------------------------------------------------------------
 
 # Slew, capacitance, setup and hold are repaired again on the extracted
-# wires, and the nets of the router's violations are laid again. The setup
+# wires (func, then hold in shift), and the top is routed again. The setup
 # repair is capped like the one after the tree. On the routed database of
 # run top_edge_919a288 (6 threads) its first pass over a tenth of the
 # failing endpoints took cclk from -421.9 to -314.5 ps in 25 minutes (TNS
@@ -89,11 +89,16 @@ $(TOP_BUILD)/5_6_eco.spef: $(TOP_BUILD)/5_5_route.odb flow/msc_top/extract.tcl $
 	@mv $@.tmp $@
 	@grep -E '^stage' $(TOP_LOGS)/5_6_extract.log
 
-$(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/5_5_route.odb $(TOP_BUILD)/5_6_eco.spef flow/msc_top/eco.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
-	STAGE_IN=$< STAGE_OUT=$@ SPEF=$(TOP_BUILD)/5_6_eco.spef DRC_IN=$(TOP_BUILD)/reports/5_route_drc.rpt \
+$(TOP_BUILD)/5_6_eco_func.odb: $(TOP_BUILD)/5_5_route.odb $(TOP_BUILD)/5_6_eco.spef flow/msc_top/eco.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
+	STAGE_IN=$< STAGE_OUT=$@ SPEF=$(TOP_BUILD)/5_6_eco.spef \
 	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_SETUP_TNS_PCT=$(TOP_ECO_SETUP_TNS_PCT) \
-	  ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco.tcl,5_6_eco)
-	@grep -E '^(eco|slack|antenna|stage)|Number of violations' $(TOP_LOGS)/5_6_eco.log | tail -24
+	  $(call TOP_STAGE,flow/msc_top/eco.tcl,5_6_eco_func)
+	@grep -E '^(eco|slack|stage)' $(TOP_LOGS)/5_6_eco_func.log | tail -24
+
+$(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/5_6_eco_func.odb $(TOP_BUILD)/5_6_eco.spef flow/msc_top/eco_route.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
+	STAGE_IN=$< STAGE_OUT=$@ SPEF=$(TOP_BUILD)/5_6_eco.spef \
+	  ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco_route.tcl,5_6_eco)
+	@grep -E '^(eco|slack|antenna|stage)|Number of violations' $(TOP_LOGS)/5_6_eco.log | tail -30
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

@@ -223,10 +223,23 @@ foreach inst [$block getInsts] {
 set tree_start [clock milliseconds]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set clock_buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $clock_vt}]
+# The builder picks its own leaf clusters (10 sinks within 50 um for cclk
+# in run top_trees_a803705) unless TOP_CTS_CLUSTER_SIZE and
+# TOP_CTS_CLUSTER_DIAMETER (um) are set; TOP_CTS_BUFFER_DISTANCE (um) sets
+# the spacing of buffers along the trunk's wires. These are for trials.
+set tree_options {}
+foreach {variable option} {TOP_CTS_CLUSTER_SIZE -sink_clustering_size TOP_CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter
+                           TOP_CTS_BUFFER_DISTANCE -distance_between_buffers} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend tree_options $option $::env($variable)
+  }
+}
+puts "clock: tree builder options [list $tree_options], buffers $clock_buffers"
 clock_tree_synthesis \
   -root_buf [lindex $clock_buffers end] \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  {*}$tree_options \
   -apply_ndr none \
   -no_insertion_delay \
   -clk_nets $tree_nets \

@@ -6,8 +6,9 @@
 # database of run top_edge_919a288, sign-off read 8,025 slew pins at SS
 # (the median pin over the limit at 0.38 ns against 0.32 ns), setup func SS
 # -475.8 ps, and left 76 router violations. This stage repairs slew,
-# capacitance, setup and hold on the extracted wires, gives the wires of
-# the router's violations back to it, and routes what changed.
+# capacitance, setup and hold in func on the extracted wires and places
+# the new and resized cells; eco_route.tcl repairs shift hold on the same
+# wires and routes the whole top again.
 
 source flow/common/kit.tcl
 source flow/msc_top/settings.tcl
@@ -16,7 +17,6 @@ source flow/msc_top/report.tcl
 set source_db $::env(STAGE_IN)
 set target_db $::env(STAGE_OUT)
 set spef      $::env(SPEF)
-set drc_in    $::env(DRC_IN)
 set start     [clock milliseconds]
 file mkdir $build/reports
 
@@ -61,7 +61,6 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance
@@ -105,8 +104,8 @@ report_stage_slack eco-repaired $corners
 # Placement of new and resized cells
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells move. Every net that reaches one loses its
-# wires and is routed again.
+# Only new and resized cells move; their wires and every other net's are
+# laid again by eco_route.tcl.
 set added {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -123,78 +122,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-set touched {}
-proc eco_reroute {net} {
-  global touched
-  if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
-    return
-  }
-  dict set touched [$net getName] 1
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    eco_reroute [$iterm getNet]
-  }
-}
-set changed [dict size $touched]
-
-# ----------------------------------------------------------------------------
-# Router violations
-# ----------------------------------------------------------------------------
-
-# Each signal net named in the detailed router's last report loses its
-# wires, so that the router lays it again around what it touched. A name
-# that the database does not hold stops the stage.
-set handle [open $drc_in r]
-set report [read $handle]
-close $handle
-set named 0
-foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
-  if {$name in {VDD VSS}} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "router violation on net $name, which the database does not hold"
-  }
-  eco_reroute $net
-  incr named
-}
-puts [format "eco: %d cells added or resized, %d nets on them and %d more from %d router violation names routed again" \
-  [llength $added] $changed [expr {[dict size $touched] - $changed}] $named]
 kit_connect_supplies
+puts [format "eco: %d cells added or resized in func" [llength $added]]
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# The incremental route takes the global-route stage's settings: its
-# rounds capped, layer resistance weighed, and the overflow that stage
-# left allowed. Left at the default of 50 rounds without -allow_congestion
-# on the ECO of run top_edge_919a288, it spent 40 minutes on one thread in
-# its maze router, and would have stopped on the 400 overflows that the
-# stage had left.
-global_route -end_incremental -allow_congestion -resistance_aware \
-  -congestion_iterations $::env(ROUTE_ROUNDS) \
-  -congestion_report_file $build/reports/congestion_eco.rpt
-kit_stage_time eco_global_route $start
-
-detailed_route \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -output_drc $build/reports/5_6_eco_drc.rpt \
-  -verbose 1
-kit_stage_time eco_detailed_route $start
-
-set violations [check_antennas -report_file $build/reports/5_6_eco_antennas.rpt]
-puts "antenna: $violations nets over the ratio after the ECO route"
-
-report_stage_area eco
+report_stage_area eco_func
 kit_write_checkpoint $target_db
-kit_stage_time eco $start
+kit_stage_time eco_func $start
