@@ -67,3 +67,5 @@ top_groute_trials,top,32ef391,global route,n/a,-660.9,n/a,-416648.6,n/a,-5.5,n/a
 top_edge_919a288,top,32ef391,final,-62.1,-475.8,n/a,n/a,24.5,-19.6,-29.4,400,76,103737,141589,23766.9,grid stage to GDS at 8 threads (global route at 4) with the flow of 919a288 (top straps 1 um off the partitions; register-file macro grid; repair_tie_fanout after placement) and the global route of ec790ab (-resistance_aware) on the synthesis and floorplan of top_remove_buffers; 122032 cells placed (cclk -34.7 ps); cclk -252.5 ps after the func repair and -354.6 ps at global route; detailed route 80765 to 76 violations over iterations 0 to 10 (5777 s); signoff --only (-j 12; 4803 s): setup func SS -475.8 ps; IR 2.80% VDD 2.56% VSS; DRC no judged marker; LVS 17 shorts; 8025 slew pins at SS; flat timing cclk -1225.8 ps setup and -19.6 ps hold at SS; hclk columns from flat timing; hold_tclk is sign-off shift hold at TT
 top_trees_a803705,top,32ef391,final,-62.0,-573.8,n/a,-896400.0,24.5,-13.6,-50.6,98,0,103737,132600,22134.1,grid stage to route at 8 threads with the flow of a803705 (multiplexers held at their ports during the trees; no trees behind clock-gate copies: 4495 tree buffers against 11150; tclk trimmed into the partitions; test_mode buffered; lighter register-file grid of 6b86103) and the final stage of 4360f6e without the ECO (make TOP_ECO=0); same synthesis and floorplan as top_remove_buffers; placement identical to top_edge_919a288; cclk -234.0 ps after the func repair (hold buffers 1.59%) and -451.5 ps at global route; detailed route 77535 to 0 violations over iterations 0 to 10 (5601 s); signoff --only (-j 7; about 90 min): setup func SS -573.8 ps (TNS in the tns column); DRC and LVS clean; 7462 slew pins at SS; flat timing cclk -962.8 ps setup and -13.6 ps hold at SS; hclk columns from flat timing; hold_tclk is sign-off shift hold at TT
 top_eco_trials,top,32ef391,eco,n/a,-330.4,n/a,-327914.6,n/a,-6.5,n/a,n/a,n/a,103737,n/a,n/a,trial: ECO stage (flow of e20e366; 6 threads) on the routed database of top_edge_919a288: repair_design 1815 buffers and 2045 resizes for 3419 slew violations (cclk -475.8 to -421.9 ps); one setup pass 1408 s; hold 217 buffers; figures in the columns are the flow's own after the repairs (hold_cclk at FF); incremental global route stopped after 38 min (40 min at the default rounds before); on the routed database of top_trees_a803705 the same repairs took cclk from -573.8 to -387.9 ps (TNS -371312.4 ps; hold FF -5.2 ps) and its incremental global route was stopped after 23 min
+top_cts_trials,top,32ef391,tree,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,n/a,n/a,trial: tree stage only (flow of 30e4af9 and after; 2 to 4 threads) on the placement of top_trees_a803705 with seven settings (runs/msc_top_cts_trials.rst); cclk mean at the top's sinks after the stage (placement parasitics) 640.6 ps at the baseline and 523.3 to 641.1 ps in the trials; SLVT buffers every 80 um with the free registers behind a BUFx2 (trial f) 531.9 ps and 121.3 ps of skew
+top_tree_slvt_f,top,32ef391,global route,n/a,-695.0,n/a,-408048.3,n/a,11.0,n/a,113,n/a,103737,133641,22209.7,trial: shift and func stages and global route (4 threads) on the tree of trial f (SLVT tree; buffers every 80 um; free registers behind a BUFx2); after the func repair cclk -123.2 ps (TNS -38378.9 ps) and mclk -93.9 ps against -234.0 and -234.2 ps in top_trees_a803705; hold buffers 1.42% (1.59%); SLVT 23.7% of cells; at global route cclk -695.0 ps against -451.5 ps but TNS -408.0 ns against -485.3 ns; the worst path runs from u_core/u_tag_pipe/sweep_done through a 695 ps wire behind u_core/wire17913 (its fan-out to the tag write registers); not routed

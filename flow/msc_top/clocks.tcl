@@ -377,6 +377,80 @@ proc clock_report_gated {clock} {
     $clock [llength $gated] [clock_mean $gated] [llength $free] [clock_mean $free]]
 }
 
+# The tree builder balances the clock gates' copies as sinks, so every
+# gated register trails the free ones by the gate's own delay: 37 to 39 ps
+# at SS after the tree in the trials of the tree builder's options
+# (cclk gated 535.1 ps mean, free 495.7 ps). Each leaf net's free registers
+# get one buffer of their own, placed at their centre, so that they sit one
+# cell behind the leaf as the gated registers do. Returns the count.
+proc clock_delay_free {clock cell} {
+  set block [ord::get_db_block]
+  set root [$block findNet ${clock}_root]
+  if {$root eq "NULL"} {
+    error "clock_delay_free: net ${clock}_root not found"
+  }
+  # Walk the tree through its buffers; a register clock pin on one of its
+  # nets is free, one behind a clock gate is not reached.
+  set groups [dict create]
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend groups [$net getName] $iterm
+      }
+    }
+  }
+  set added 0
+  dict for {net_name pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    set names {}
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+    set wanted [dict create]
+    foreach name $names {
+      dict set wanted $name 1
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin ne "NULL" && $db_pin ne "" &&
+          [dict exists $wanted "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]"]} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] != [llength $names]} {
+      error "clock_delay_free: [llength $loads] of [llength $names] register pins found on $net_name"
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $loads \
+      -location $location -buffer_name ${clock}_free_$added -net_name ${clock}_free_net_$added
+    incr added
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %-5s %d free register groups behind a %s" $clock $added $cell]
+  return $added
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------

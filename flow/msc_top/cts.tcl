@@ -225,14 +225,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 set clock_buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $clock_vt}]
 # The builder picks its own leaf clusters (10 sinks within 50 um for cclk
 # in run top_trees_a803705) unless TOP_CTS_CLUSTER_SIZE and
-# TOP_CTS_CLUSTER_DIAMETER (um) are set; TOP_CTS_BUFFER_DISTANCE (um) sets
-# the spacing of buffers along the trunk's wires. These are for trials.
+# TOP_CTS_CLUSTER_DIAMETER (um) are set for a trial: clusters of 30 within
+# 60 um cut the buffers to 912 but widened cclk's skew to 170.1 ps (trial
+# b). The trunk's buffer spacing is clock_buffer_distance (settings.tcl).
 set tree_options {}
-foreach {variable option} {TOP_CTS_CLUSTER_SIZE -sink_clustering_size TOP_CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter
-                           TOP_CTS_BUFFER_DISTANCE -distance_between_buffers} {
+foreach {variable option} {TOP_CTS_CLUSTER_SIZE -sink_clustering_size TOP_CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     lappend tree_options $option $::env($variable)
   }
+}
+if {$clock_buffer_distance ne ""} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
 }
 puts "clock: tree builder options [list $tree_options], buffers $clock_buffers"
 clock_tree_synthesis \
@@ -454,6 +457,17 @@ set top_mean_ps [dict create]
 
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+
+# free_delay_cell (settings.tcl) delays each leaf's free registers
+# (clock_delay_free); empty leaves them on the leaf.
+if {$free_delay_cell ne ""} {
+  foreach clock {cclk mclk} {
+    clock_delay_free $clock $free_delay_cell
+  }
+  foreach clock {cclk mclk} {
+    clock_report_gated $clock
+  }
+}
 
 set tree_target_ps $top_target_ps
 foreach clock {cclk mclk pclk} {

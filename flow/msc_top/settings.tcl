@@ -133,8 +133,21 @@ set clock_port_buffer  BUFx16f_ASAP7_75t_SL
 # Threshold voltage of the tree's buffers (TOP_CLOCK_VT for a trial). An
 # SLVT tree was tighter than an LVT one (cclk skew 142.4 against 172.1 ps)
 # but took the SLVT share to 27.4% of cells against the bar of 28% (runs
-# top_cts_clone_slvt and top_cts_clone_lvt).
-set clock_vt           [expr {[info exists ::env(TOP_CLOCK_VT)] ? $::env(TOP_CLOCK_VT) : "L"}]
+# top_cts_clone_slvt and top_cts_clone_lvt) when the tree had 11,150
+# buffers. With 4,400 or so (no trees behind the clock-gate copies) an
+# SLVT tree took cclk from 640.6 to 578.2 ps mean after the tree stage, and
+# the share after the func repair was 23.7% (runs/msc_top_cts_trials.rst,
+# trials a and f).
+set clock_vt           [expr {[info exists ::env(TOP_CLOCK_VT)] ? $::env(TOP_CLOCK_VT) : "SL"}]
+# Buffer spacing on the trunks (um, TOP_CTS_BUFFER_DISTANCE; empty leaves it
+# to the tree builder): 80 um took cclk a further 55 ps down (trial c); 150
+# um widened its skew to 198.7 ps (trial d).
+set clock_buffer_distance [expr {[info exists ::env(TOP_CTS_BUFFER_DISTANCE)] ? $::env(TOP_CTS_BUFFER_DISTANCE) : 80}]
+# Cell in front of each leaf's free registers (TOP_FREE_DELAY_CELL; empty
+# for none), so that they trail the leaf as the gated registers trail
+# their gate: the gap fell from 39.4 to 9.4 ps and cclk's skew from 140.0
+# to 121.3 ps (trial f).
+set free_delay_cell    [expr {[info exists ::env(TOP_FREE_DELAY_CELL)] ? $::env(TOP_FREE_DELAY_CELL) : "BUFx2_ASAP7_75t_L"}]
 
 # ----------------------------------------------------------------------------
 # Routing
