@@ -82,7 +82,13 @@ TOP_ECO_SETUP_TNS_PCT ?= 10
 # TOP_ECO=0 takes the detailed router's database to the final stage as it
 # is, for a run that records the route alone.
 TOP_ECO               ?= 1
-TOP_ROUTED            := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),5_6_eco,5_5_route).odb
+# TOP_ECO_FIX=1 lays the ECO route's last violations again (eco_fix.tcl):
+# the ECO's route of run top_eco_30e4af9 ended with 15. Its one trial was
+# stopped in the router's first iteration, 30% through with 111 markers
+# at 21.5 GB, when memory ran short beside sign-off, so it is off by
+# default until a run has ended it.
+TOP_ECO_FIX           ?= 0
+TOP_ROUTED            := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_FIX)),5_7_eco_fix,5_6_eco),5_5_route).odb
 
 $(TOP_BUILD)/5_6_eco.spef: $(TOP_BUILD)/5_5_route.odb flow/msc_top/extract.tcl $(TOP_COMMON)
 	STAGE_IN=$< SPEF=$@.tmp $(call TOP_STAGE,flow/msc_top/extract.tcl,5_6_extract)
@@ -99,6 +105,11 @@ $(TOP_BUILD)/5_6_eco.odb: $(TOP_BUILD)/5_6_eco_func.odb $(TOP_BUILD)/5_6_eco.spe
 	STAGE_IN=$< STAGE_OUT=$@ SPEF=$(TOP_BUILD)/5_6_eco.spef \
 	  ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco_route.tcl,5_6_eco)
 	@grep -E '^(eco|slack|antenna|stage)|Number of violations' $(TOP_LOGS)/5_6_eco.log | tail -30
+
+$(TOP_BUILD)/5_7_eco_fix.odb: $(TOP_BUILD)/5_6_eco.odb flow/msc_top/eco_fix.tcl $(TOP_COMMON) | $(KIT_LIBS_SS)
+	STAGE_IN=$< STAGE_OUT=$@ DRC_IN=$(TOP_BUILD)/reports/5_6_eco_drc.rpt \
+	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco_fix.tcl,5_7_eco_fix)
+	@grep -E '^(eco_fix|antenna|stage)|Number of violations' $(TOP_LOGS)/5_7_eco_fix.log | tail -16
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
