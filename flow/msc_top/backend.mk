@@ -142,7 +142,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/msc_top/stream.py $(PORT
 # ----------------------------------------------------------------------------
 
 runs/msc_top_route.png: $(TOP_BUILD)/6_final.gds flow/msc_top/route_picture.py
-	klayout -zz -rd gds=$< -rd image=$@ -r flow/msc_top/route_picture.py
+	klayout -zz -rd gds=$< -rd image=$@ -rd zoom=runs/msc_top_route_zoom.png -r flow/msc_top/route_picture.py
 
 TOP_SIGNOFF_OUT ?= build/top_signoff/full
 
