@@ -69,3 +69,4 @@ top_trees_a803705,top,32ef391,final,-62.0,-573.8,n/a,-896400.0,24.5,-13.6,-50.6,
 top_eco_trials,top,32ef391,eco,n/a,-330.4,n/a,-327914.6,n/a,-6.5,n/a,n/a,n/a,103737,n/a,n/a,trial: ECO stage (flow of e20e366; 6 threads) on the routed database of top_edge_919a288: repair_design 1815 buffers and 2045 resizes for 3419 slew violations (cclk -475.8 to -421.9 ps); one setup pass 1408 s; hold 217 buffers; figures in the columns are the flow's own after the repairs (hold_cclk at FF); incremental global route stopped after 38 min (40 min at the default rounds before); on the routed database of top_trees_a803705 the same repairs took cclk from -573.8 to -387.9 ps (TNS -371312.4 ps; hold FF -5.2 ps) and its incremental global route was stopped after 23 min
 top_cts_trials,top,32ef391,tree,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,103737,n/a,n/a,trial: tree stage only (flow of 30e4af9 and after; 2 to 4 threads) on the placement of top_trees_a803705 with seven settings (runs/msc_top_cts_trials.rst); cclk mean at the top's sinks after the stage (placement parasitics) 640.6 ps at the baseline and 523.3 to 641.1 ps in the trials; SLVT buffers every 80 um with the free registers behind a BUFx2 (trial f) 531.9 ps and 121.3 ps of skew
 top_tree_slvt_f,top,32ef391,global route,n/a,-695.0,n/a,-408048.3,n/a,11.0,n/a,113,n/a,103737,133641,22209.7,trial: shift and func stages and global route (4 threads) on the tree of trial f (SLVT tree; buffers every 80 um; free registers behind a BUFx2); after the func repair cclk -123.2 ps (TNS -38378.9 ps) and mclk -93.9 ps against -234.0 and -234.2 ps in top_trees_a803705; hold buffers 1.42% (1.59%); SLVT 23.7% of cells; at global route cclk -695.0 ps against -451.5 ps but TNS -408.0 ns against -485.3 ns; the worst path runs from u_core/u_tag_pipe/sweep_done through a 695 ps wire behind u_core/wire17913 (its fan-out to the tag write registers); not routed
+top_eco_30e4af9,top,32ef391,final,-62.2,-513.9,n/a,-820000.0,24.5,-2.4,-23.0,114,15,103737,134597,22331.1,ECO stages of 30e4af9 (8 threads) on the routed database of top_trees_a803705 with the flow's own extraction: func repair_design (1787 buffers in 2827 nets; 1781 resized) and one setup pass took cclk from -573.8 to -387.9 ps in the flow's timing; shift hold one buffer; then every signal wire off and the top routed again (global route 1257 s with 114 overflow; detailed route 76623 to 15 violations over iterations 0 to 10 in 5321 s); signoff --only (-j 6; 4651 s): setup func SS -513.9 ps (TNS in the tns column); shift hold -12.9 ps at SS and -23.0 ps at TT (hold_tclk); LVS 4 shorts; DRC no judged marker; 2297 slew pins at SS; IR 2.96% VDD 2.74% VSS; flat timing cclk -1078.6 ps setup and -2.4 ps hold at SS; drc column is the router's violations

@@ -15,3 +15,13 @@ msc_port,setup_slack_ns,0.025095
 msc_port,synth_cells,26642
 msc_port,timed_endpoints,35794
 msc_port,wire_length_um,236898
+msc_top,bench_cycles,3452
+msc_top,bench_hit_lines_per_cycle,1
+msc_top,bench_random_bank_lines_per_cycle,0.91
+msc_top,cell_area_um2,22331.1
+msc_top,core_area_um2,223317
+msc_top,die_area_um2,227501
+msc_top,hold_slack_ns,-0.456992
+msc_top,period_ns,1.25
+msc_top,power_mw,275.936
+msc_top,setup_slack_ns,-0.556199

@@ -10,30 +10,35 @@ a top (`msc_top`) with 20 SRAMs.
 
 The picture shows the placed top of run `top_place_launch` (`make top-pictures`, 4 threads): partitions in grey, SRAMs
 in blue, standard cells in green and the feed-through stages in red. The routed top is in
-`runs/msc_top_route.png` (M2 to M7; run `top_trees_a803705`), the routed partition in `runs/msc_port_route.png`.
+`runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
+`runs/msc_top_route_zoom.png`; run `top_eco_30e4af9`), the routed partition in `runs/msc_port_route.png`.
 
 **Status: the partition is signed off; the top is routed and fails the sign-off checks that have ended on it.**
 `msc_port` passes its full sign-off run (SIGNOFF PASS, 26 checks passed with signoff 1.6d) on the current RTL of
-32ef391 (run `port_signoff_32ef391`). The top on the same RTL was routed to GDS four times. The latest, run
-`top_trees_a803705` (records in `runs/msc_top_trees_a803705.rst`), holds the clock multiplexers at their ports while
-the trees are built, builds no tree behind a clock-gate copy (4,495 tree buffers against 11,150), trims `tclk` into
-the partitions, buffers `test_mode`, and gives the register files a lighter grid: the detailed router left no
-violation (76 before) and LVS is clean (17 shorts before). Sign-off of its database (`--only`): placement, grid,
-parasitics, power, corners, macros and DRC pass, LVS passes all its items and fails only on the stale pending row (removed);
-slack is open (setup func SS -573.8 ps, against -475.8 ps in `top_edge_919a288`, on a data path whose long wires
-read 1.44 ns of slew), as are electrical limits (7,462 slew pins at SS, against 8,025; none left on the test-mode
-nets) and static IR drop (2.94% on VDD and 2.82% on VSS against 2.25%, with the lighter register-file grid; 2.80% and 2.56% before). An ECO stage on the extracted wires (repair_design, a setup pass, hold, and a
-new route of what changed) is now part of the flow; on both routed databases it took cclk from -475.8 to -330.4 ps and
-from -573.8 to -387.9 ps in the flow's own timing, but its incremental global route, on one thread, had not ended
-after 38 and 23 minutes and was stopped, so no ECO'd database is signed off yet. On run `top_route_32ef391`, the
-checks that rest on the per-port timing audits ended (3 h 44 min, `--only`): SDC, constraints and exceptions pass,
-clocks is open (port skew and clock slew). Its full run (lock, bench 18 of 18, design, structure, coverage,
-equivalence, crossings, gate-level bench 24 of 24, mutants, RTL match, placement, grid, power, macros pass) is in
-`runs/msc_top_route_32ef391.rst`. Routing, levels, goals, faults and record have not yet ended on the top in any run
-(the routing check was stopped on `top_edge_919a288` when memory ran short, and left out since). The own checks ran
-on `top_trees_a803705`: scan shift through all 40 chains and the targets of hold buffers, SLVT share, utilization and
-channels pass; flat timing and the clock targets fail. Each miss is in `signoff/pending`. The head ports' budgets
-count from the ideal edge in sign-off's view of the top, where the own flat timing stands in.
+32ef391 (run `port_signoff_32ef391`). The top on the same RTL was routed to GDS five times. Run `top_trees_a803705`
+(records in `runs/msc_top_trees_a803705.rst`) holds the clock multiplexers at their ports while the trees are built,
+builds no tree behind a clock-gate copy, trims `tclk` into the partitions and gives the register files a lighter
+grid: the detailed router left no violation, DRC and LVS are clean, setup func SS reads -573.8 ps at sign-off. Run
+`top_eco_30e4af9` (records in `runs/msc_top_eco_30e4af9.rst`) takes that routed database through the ECO stages:
+func repairs on the extracted wires, shift hold, and a new route of the whole top, since the incremental global
+route of the changes had not ended in two trials. Its sign-off (`--only`, two runs side by side): bench, placement,
+grid, DRC, power, parasitics, corners, macros, levels, goals, design, structure, equivalence, crossings, RTL match
+and the gate-level bench (24 of 24) pass; setup func SS -513.9 ps (the tag read's multiplexing and check bits, 1.64
+ns of logic and wire against 1.25 ns), shift hold -12.9 to -26.8 ps (-45.6 to -51.9 before), 2,297 slew pins at SS
+(7,462 before) and 7 capacitance pins (84), IR 2.96% and 2.74% against 2.25%, and size are open; LVS fails on 4
+shorts, the four among the 15 violations that the new route left. The ECO's setup repair (-387.9 ps in its own
+timing) was judged on the old route's wires, and the new route gave most of it back. Sign-off's routing check has
+not ended on the top: run alone on `top_trees_a803705` it was stopped after 57 minutes in its second pass (17 markers
+so far) when memory ran short beside the ECO's router. On run `top_route_32ef391`, the timing audits ended (3 h 44
+min, `--only`): SDC, constraints and exceptions pass, clocks is open (port skew and clock slew); coverage and
+mutants pass on the same RTL (`runs/msc_top_route_32ef391.rst`). Faults has nothing to judge (no `[[fault]]` listed);
+record wrote the figures of the run on `top_eco_30e4af9` to `runs/signoff.csv`, against which later runs are compared. The own checks ran on
+`top_eco_30e4af9`: scan shift through all 40 chains and the targets of hold buffers, SLVT share, utilization and
+channels pass; flat timing, the clock targets and the IR split fail. Each miss is in `signoff/pending`. The head
+ports' budgets count from the ideal edge in sign-off's view of the top, where the own flat timing stands in. Trials
+of the tree stage (`runs/msc_top_cts_trials.rst`) took `cclk` from 640.6 to 531.9 ps mean after the tree with SLVT
+buffers every 80 um and the free registers behind a buffer, and the func repair after it from -234.0 to -123.2 ps;
+the flow now builds the tree so, but no routed run has it yet.
 
 ## RTL freeze
 
@@ -79,18 +84,18 @@ estimates.
 | Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
 | Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
 | Top setup at SS, placed | within about 5% of each period | `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_place_launch` (placement stage of e099798 at 6 threads, RTL of 32ef391) |
-| Top setup at SS, routed | not negative | sign-off: setup func SS -573.8 ps (5,872 endpoints; the core's P6 data into the write-back buffer's falling-edge registers, through long wires at 1.44 ns of slew), TT -445.4 ps, FF -337.7 ps; hold shift -45.6 ps at SS (16 endpoints), -50.6 ps at TT and -51.9 ps at FF; run `top_edge_919a288` read -475.8 ps at SS; after the func repair (hold only) `cclk` -234.0 ps, and -451.5 ps at global route; the ECO stage's setup pass reached -387.9 ps in the flow's own timing before its route was stopped | `top_trees_a803705` (`--only`); `top_edge_919a288` |
-| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); routed top, extracted at SS: `cclk` 530.2 to 764.7 ps at its sinks (mean 602.0), 867.2 ps mean into the partitions' registers, `hclk0-7` 598.6 ps mean (pass), `mclk` 602.0 ps and `pclk` 608.8 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps | `make targets-clocks` on `top_trees_a803705`; its tree stage |
-| Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; routed top: `cclk` 234.5 ps at the top's sinks and 126.6 ps across the partitions, `mclk` 118.1 ps, `pclk` 42.3 ps and `hclk` 64.3 ps across the heads (pass); shift: `tclk` 235.5 ps at the top's sinks and 153.7 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
-| Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 1.65% (3,586 cells, 365.9 um2) routed | `make targets-msc_port` and `make targets-msc_top` on `port_signoff_32ef391` and `top_trees_a803705` (2.58% on `top_edge_919a288`) |
-| SLVT share | at most 28% of cells | partition 0.4%; top 21.5% (28,485 of 132,600) | same |
-| Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.6% placed (56.1% routed) | same |
-| Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_trees_a803705` |
-| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.21%; top 2.94% on VDD and 2.82% on VSS with the lighter register-file grid (`top_trees_a803705`), 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.94%, partition 0.21%, 3.15% summed against 3%, fail (3.01% on `top_edge_919a288`) | `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on both |
-| Power, workload | for information | partition 4.62 mW; top 277 mW in the IR analysis (an estimate: the SRAM views are typical only) | `port_signoff_11fdecb` |
-| Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (76 in `top_edge_919a288`); sign-off's routing check has not ended on the top | `port_signoff_ed367c4`; `top_trees_a803705` |
-| DRC, LVS | clean | partition clean; top DRC clean on the windows that sign-off samples, LVS clean (7 of 8 items pass; the eighth failed only on the stale pending row, now removed; 17 shorts in `top_edge_919a288`) | `port_signoff_32ef391`; `top_trees_a803705` (`--only`) |
-| Flat timing across the hierarchy (own) | not negative | func SS: `cclk` -962.8 ps setup and -13.6 ps hold, `hclk0-7` -57.0 to -62.0 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -260.5 ps, `pclk` -67.1 ps; func FF: `cclk` -503.2 ps setup and -43.8 ps hold; shift: `tclk` setup +48.3 ps at SS and +151.3 ps at FF, hold -223.6 ps at SS (head inputs into the heads' registers) and -196.7 ps at FF | `make flat-timing` on `top_trees_a803705` and `port_signoff_32ef391`; on `top_edge_919a288` func SS read `cclk` -1,225.8 ps and shift hold -265.0 ps |
+| Top setup at SS, routed | not negative | sign-off: setup func SS -513.9 ps (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps; hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF; before the ECO (`top_trees_a803705`) -573.8 ps at SS and shift hold -45.6 to -51.9 ps; the ECO's setup pass reached -387.9 ps in the flow's own timing on the old route's wires | `top_eco_30e4af9` (`--only`); `top_trees_a803705` |
+| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9`; tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
+| Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
+| Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` and `make targets-msc_top` on `port_signoff_32ef391` and `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
+| SLVT share | at most 28% of cells | partition 0.4%; top 21.7% (29,157 of 134,597); 23.7% after the func repair with the SLVT tree of trial f | same; `runs/msc_top_cts_trials.rst` |
+| Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.6% placed (55.4% routed) | same |
+| Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_eco_30e4af9` |
+| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.21%; top 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
+| Power, workload | for information | partition 4.62 mW; top 275.9 mW (an estimate: the SRAM views are typical only) | `port_signoff_11fdecb`; `top_eco_30e4af9` |
+| Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`); sign-off's routing check has not ended on the top (stopped after 57 minutes on `top_trees_a803705`) | `port_signoff_ed367c4`; `top_trees_a803705`; `top_eco_30e4af9` |
+| DRC, LVS | clean | partition clean; top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's) | `port_signoff_32ef391`; `top_trees_a803705` and `top_eco_30e4af9` (`--only`) |
+| Flat timing across the hierarchy (own) | not negative | func SS: `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -129.0 ps, `pclk` -151.0 ps; func FF: `cclk` -625.0 ps setup and -9.6 ps hold; shift: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -155.6 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF | `make flat-timing` on `top_eco_30e4af9` and `port_signoff_32ef391`; on `top_trees_a803705` func SS read `cclk` -962.8 ps and shift hold -223.6 ps |
 
 ## What is closed and what is open
 
@@ -123,45 +128,57 @@ Closed:
   `top_trees_a803705`, records in `runs/msc_top_trees_a803705.rst`): no router violation, DRC and LVS clean, hold
   buffers from 2.47% to 1.59% of the area after repair, `tclk` skew across the partitions from 586.9 to 153.7 ps, flat
   func SS setup from -1,225.8 to -962.8 ps; scan shift through all 40 chains passes on its netlist.
-- An ECO stage on the routed database (`make top-eco`; extraction, repair_design, one setup pass, hold, and a new
-  route of the changed nets and of the nets in the router's violation report). Its repairs ran on two routed
-  databases; its route has not yet ended (open items).
+- ECO stages on the routed database (`make top-eco`): extraction; func repair_design, one setup pass and hold on the
+  extracted wires; shift hold; a new route of the whole top (run `top_eco_30e4af9`, records in
+  `runs/msc_top_eco_30e4af9.rst`): slew pins at SS from 7,462 to 2,297, capacitance pins from 84 to 7, shift hold
+  from -45.6 to -12.9 ps at SS, setup func SS from -573.8 to -513.9 ps; its gate-level bench, equivalence, RTL match,
+  structure and crossings pass. A fix stage for the router's last violations (`make TOP_ECO_FIX=1`) is written but has
+  not yet ended a run.
+- Trials of the tree stage (`runs/msc_top_cts_trials.rst`): SLVT tree buffers, a buffer every 80 um on the trunks
+  and each leaf's free registers behind a buffer took `cclk` from 640.6 to 531.9 ps mean and the func repair after
+  the tree from -234.0 to -123.2 ps; these are the flow's defaults now.
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- Top timing (`msc_top:slack`): sign-off setup -573.8 ps at func SS (5,872 endpoints), -337.7 ps at FF, and shift
-  hold -45.6 ps at SS (16 endpoints) to -51.9 ps at FF (`top_trees_a803705`; -475.8 ps at SS in `top_edge_919a288`).
-  The worst paths run through long wires that repair_design buffered on placement estimates (1.44 ns of slew at the
-  write-back buffer's inputs). The ECO stage repairs them on the extracted wires (cclk -573.8 to -387.9 ps in its own
-  timing), but its incremental global route ran on one thread for 23 and 38 minutes on the two databases without
-  ending and was stopped; the next step is to route its nets with few global-route rounds or with the detailed
-  router alone. Flat timing gives `cclk` -962.8 ps at SS, and shift hold -223.6 ps at the head inputs.
+- Top timing (`msc_top:slack`): sign-off setup -513.9 ps at func SS (5,052 endpoints), -274.4 ps at FF, and shift
+  hold -12.9 ps at SS (4 endpoints) to -26.8 ps at FF (`top_eco_30e4af9`; -573.8 ps and -45.6 to -51.9 ps before the
+  ECO). The worst path is now the tag read's multiplexing and check-bit trees (1.64 ns from clock to data against
+  1.25 ns), which needs a pipeline change or a placement that shortens it; behind it are long data wires. The ECO
+  judged its setup repair on the old route's wires (-387.9 ps) and the new route gave most of it back; the next ECO
+  should keep the untouched wires or repair again on the new extraction, and read sign-off's SPEF of each corner (the
+  flow's single extraction read shift hold +10.1 ps at FF where sign-off reads -26.8 ps). Flat timing gives `cclk`
+  -1,078.6 ps at SS, and shift hold -155.6 ps at the head inputs.
 - Top head ports (`msc_top:slack:hold/func/*`, `msc_top:slack:output_setup/func/*`, rows starting with `tool:`):
   their registers are inside the partitions, which sign-off's port reference (`at_mean_arrival`) leaves out as
   hardened blocks, so the budgets count from the ideal edge and miss by the partition's `hclk` latency (hold
-  -456.7 ps at `h3_rwd_data[57]`, unchanged with signoff 1.6d on `top_edge_919a288`). The own flat timing, which
+  -457.0 ps at `h3_rwd_data[57]`, unchanged with signoff 1.6d on `top_eco_30e4af9`). The own flat timing, which
   sees the partitions' registers, stands in: head-port hold +24.5 ps at SS and +7.9 ps at FF, setup -57.4 to
   -62.1 ps at SS (`top_edge_919a288`).
 - Top clock trees (`msc_top:clocks`): sign-off's port skew of `cclk` 95.0 ps and of `mclk` 67.0 ps at SS against
   62.5 ps, and clock slew 83.7 ps at 21 clock pins at TT (`top_route_32ef391`); routed and extracted, `cclk` reaches
-  the top's sinks at 602.0 ps mean with 234.5 ps of skew and the partitions at 867.2 ps, against 350 and 595 ps and an
-  80 ps window; the tree has ten to eleven buffer levels below the multiplexer (`top_trees_a803705`). `tclk` spreads
-  153.7 ps across the partitions after the trim. The `hclk` trees pass.
-- Top routing (`msc_top:routing`): the detailed router left no violation in `top_trees_a803705`, but sign-off's
-  routing check, which reads the routed database in tiles one at a time, has not ended on the top (stopped after 16
-  minutes on `top_edge_919a288` when memory ran short, left out of the `--only` runs since).
-- Top electrical limits (`msc_top:electrical`): slew over the limit at 7,462 pins at SS (8,025 in
-  `top_edge_919a288`), worst 1.44 ns on long data wires; none is left on the test-mode and clock-multiplexer nets;
-  84 outputs over their capacitance limit. Electrical repair before routing runs on placement estimates; the ECO
-  stage's repair_design found 3,419 slew violations on the extracted wires of `top_edge_919a288` and buffered them in
-  53 s, which waits on its route.
-- Top static IR drop (`msc_top:ir`): 2.94% on VDD and 2.82% on VSS against the top's 2.25% with the lighter
-  register-file grid that the clean route needed (`top_trees_a803705`; 2.80% and 2.56% with the heavier grid of
+  the top's sinks at 603.1 ps mean with 228.2 ps of skew and the partitions at 858.2 ps, against 350 and 595 ps and an
+  80 ps window (`top_eco_30e4af9`); the tree has ten to eleven buffer levels below the multiplexer. `tclk` spreads
+  144.8 ps across the partitions after the trim. The `hclk` trees pass. The tree of trial f (the flow's default now)
+  reads 531.9 ps mean and 121.3 ps of skew after the tree stage; `pclk`'s skew rose there from 24.3 to 114.8 ps, for
+  a cause not yet read.
+- Top routing and LVS (`msc_top:routing`, `msc_top:lvs`): the ECO's new route left 15 violations, 4 of them shorts
+  that LVS reads (`top_eco_30e4af9`; `top_trees_a803705` was clean); the fix stage that routes those nets again was
+  stopped in its first iteration when memory ran short. Sign-off's routing check, which reads the routed database in
+  strips of tiles, has not ended on the top: alone on `top_trees_a803705` it found 384 markers in its first pass and
+  17 in 7 strips of its second before it was stopped after 57 minutes (its session at 13.4 GB beside the ECO's router
+  at 25.2 GB); it needs a run of its own with the memory to itself.
+- Top electrical limits (`msc_top:electrical`): slew over the limit at 2,297 pins at SS after the ECO (7,462 before),
+  worst 1.454 ns at the wire buffers on the write data of data bank 1, which the ECO's repair_design left; 7 outputs
+  over their capacitance limit (84 before).
+- Top static IR drop (`msc_top:ir`): 2.96% on VDD and 2.74% on VSS against the top's 2.25% with the lighter
+  register-file grid that the clean route needed (`top_eco_30e4af9`; 2.94% and 2.82% on `top_trees_a803705`, 2.80% and 2.56% with the heavier grid of
   `top_edge_919a288`), worst among the cells between the membuf's eight register files. Three grids and two bump plans
   were tried; what is left is the M8 and M9 mesh spreading about 0.1 A into that 60 by 60 um cluster, so the cluster
   needs spreading over the middle band at the floorplan.
-- Top sign-off checks not yet ended in any run: routing (above), levels, goals, faults and record; no full run of the top has
-  written a report or a row of `runs/signoff.csv`.
+- Top sign-off: every check has run on the top, split over `--only` runs, but no single full run: routing has not
+  ended (above), the timing audits (clocks, sdc, constrained, exceptions) last ran on `top_route_32ef391`, and coverage
+  and mutants on its RTL, which is the current one. Levels and goals pass (on `top_trees_a803705` and `top_eco_30e4af9`), faults has no
+  `[[fault]]` to judge, and record's figures in `runs/signoff.csv` come from the `--only` run on `top_eco_30e4af9`.
 - Top size: 94,745 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
 - Six partition mutants survive (31, 92, 93, 98, 106, 109). None can be caught from the ports as the interface
   specification stands: each changes a payload while its valid is low, a delay that the specification does not
