@@ -83,11 +83,11 @@ TOP_ECO_SETUP_TNS_PCT ?= 10
 # is, for a run that records the route alone.
 TOP_ECO               ?= 1
 # TOP_ECO_FIX=1 lays the ECO route's last violations again (eco_fix.tcl):
-# the ECO's route of run top_eco_30e4af9 ended with 15. Its one trial was
-# stopped in the router's first iteration, 30% through with 111 markers
-# at 21.5 GB, when memory ran short beside sign-off, so it is off by
-# default until a run has ended it.
-TOP_ECO_FIX           ?= 0
+# the ECO's route of run top_eco_30e4af9 ended with 15 (4 of them shorts);
+# on that database the fix stage read 217 / 35 / 22 / 17 / 17 / 2 / 2 / 1 /
+# 1 / 1 / 1 over iterations 0 to 10 (2,723 s at 6 threads, 22.6 GB), the one
+# left a metal spacing between data bank 1's macro and a net on M2.
+TOP_ECO_FIX           ?= 1
 TOP_ROUTED            := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_FIX)),5_7_eco_fix,5_6_eco),5_5_route).odb
 
 $(TOP_BUILD)/5_6_eco.spef: $(TOP_BUILD)/5_5_route.odb flow/msc_top/extract.tcl $(TOP_COMMON)

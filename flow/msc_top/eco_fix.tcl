@@ -7,7 +7,8 @@
 # top_eco_30e4af9), where the route before it had ended clean. Each
 # signal net in the router's report loses its wires, and the router runs
 # again on the kept guides with every other net's wires in place. A net
-# name that the database does not hold stops the stage.
+# name that the database does not hold stops the stage. On run
+# top_eco_30e4af9 it took the 15 to 1 in 2,723 s (6 threads).
 
 source flow/common/kit.tcl
 source flow/msc_top/settings.tcl
