@@ -64,9 +64,19 @@ Shift and route (6,854 s):
 * 134,597 cells, 22,331.1 um2, hold buffers 1.65%.
 
 The fix stage (``make TOP_ECO_FIX=1``, ``flow/msc_top/eco_fix.tcl``)
-took the wires off the 13 nets in the router's report and started the
-router around the rest; it was stopped 30% into its first iteration
-(111 markers, 21.5 GB) when memory ran short beside sign-off.
+took the wires off the 13 nets in the router's report and ran the
+router around the rest. A first trial was stopped 30% into its first
+iteration (111 markers, 21.5 GB) when memory ran short beside sign-off;
+the second, after sign-off, read 217 / 35 / 22 / 17 / 17 / 2 / 2 / 1 /
+1 / 1 / 1 violations over iterations 0 to 10 (2,723 s at 6 threads, 22.6 GB
+at its peak). The one left is a metal spacing on M2 between data bank
+1's macro (``u_core/u_data_path/g_bank[1].u_sram/u_macro_high``) and
+``u_core/u_data_path/net31511``. The sign-off of section 3 is of the
+database before this stage. The final stage and GDS of the fixed
+database (run ``top_eco_fix_a7e5137``) then passed LVS (``signoff run
+--only lvs``, -j 4, 615 s): every item passes, and the check failed only
+on the pending row ``msc_top:lvs``, which was then removed. Its other
+checks were not run.
 
 3. Sign-off
 ===========
