@@ -120,8 +120,13 @@ side:
   the project; it passes in the project, with design, bench, levels and
   goals, in a third run on the same RTL and partition).
 
-Not run on this database: routing (see section 2 and ``signoff/pending``),
-the timing audits (clocks, sdc, constrained, exceptions; 3 h 44 min on
+* Run 5, alone after the others (-j 1, 5,454 s): the routing check ended
+  on the top for the first time. 4 of its 11 items pass; its 15 markers
+  are the router's 15 violations (shorts on M3 and M6, 8 metal spacings
+  of which 6 to VDD on M3, 3 end-of-line keep-outs on M6), and its trace
+  finds the same 4 shorts that LVS read.
+
+Not run on this database: the timing audits (clocks, sdc, constrained, exceptions; 3 h 44 min on
 run ``top_route_32ef391``), coverage and mutants (the RTL is that of
 32ef391, where both passed).
 

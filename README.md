@@ -28,9 +28,9 @@ ns of logic and wire against 1.25 ns), shift hold -12.9 to -26.8 ps (-45.6 to -5
 (7,462 before) and 7 capacitance pins (84), IR 2.96% and 2.74% against 2.25%, and size are open; LVS fails on 4
 shorts, the four among the 15 violations that the new route left; the fix stage that routes those nets again (now
 the flow's default) left 1 violation, and LVS passes on its database (run `top_eco_fix_a7e5137`, `--only lvs`). The ECO's setup repair (-387.9 ps in its own
-timing) was judged on the old route's wires, and the new route gave most of it back. Sign-off's routing check has
-not ended on the top: run alone on `top_trees_a803705` it was stopped after 57 minutes in its second pass (17 markers
-so far) when memory ran short beside the ECO's router. On run `top_route_32ef391`, the timing audits ended (3 h 44
+timing) was judged on the old route's wires, and the new route gave most of it back. Sign-off's routing check ended
+on the top for the first time (run alone on `top_eco_30e4af9`, 91 minutes): its 15 markers are the router's 15
+violations, and it has not yet read the fixed database. On run `top_route_32ef391`, the timing audits ended (3 h 44
 min, `--only`): SDC, constraints and exceptions pass, clocks is open (port skew and clock slew); coverage and
 mutants pass on the same RTL (`runs/msc_top_route_32ef391.rst`). Faults has nothing to judge (no `[[fault]]` listed);
 record wrote the figures of the run on `top_eco_30e4af9` to `runs/signoff.csv`, against which later runs are compared. The own checks ran on
@@ -94,7 +94,7 @@ estimates.
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_eco_30e4af9` |
 | Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.21%; top 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
 | Power, workload | for information | partition 4.62 mW; top 275.9 mW (an estimate: the SRAM views are typical only) | `port_signoff_11fdecb`; `top_eco_30e4af9` |
-| Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check has not ended on the top (stopped after 57 minutes on `top_trees_a803705`) | `port_signoff_ed367c4`; `top_trees_a803705`; `top_eco_30e4af9` |
+| Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_signoff_ed367c4`; `top_trees_a803705`; `top_eco_30e4af9` |
 | DRC, LVS | clean | partition clean; top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_signoff_32ef391`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
 | Flat timing across the hierarchy (own) | not negative | func SS: `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -129.0 ps, `pclk` -151.0 ps; func FF: `cclk` -625.0 ps setup and -9.6 ps hold; shift: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -155.6 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF | `make flat-timing` on `top_eco_30e4af9` and `port_signoff_32ef391`; on `top_trees_a803705` func SS read `cclk` -962.8 ps and shift hold -223.6 ps |
 
@@ -166,9 +166,8 @@ Open, each in `signoff/pending` where `signoff` judges it:
   that LVS reads (`top_eco_30e4af9`; `top_trees_a803705` was clean); the fix stage that routes those nets again left
   1 (a metal spacing on M2 beside data bank 1's macro), and LVS passes on its database (`top_eco_fix_a7e5137`,
   `--only lvs`; the pending row `msc_top:lvs` is removed). Sign-off's routing check, which reads the routed database in
-  strips of tiles, has not ended on the top: alone on `top_trees_a803705` it found 384 markers in its first pass and
-  17 in 7 strips of its second before it was stopped after 57 minutes (its session at 13.4 GB beside the ECO's router
-  at 25.2 GB); it needs a run of its own with the memory to itself.
+  strips of tiles, ended on the top for the first time, run alone on `top_eco_30e4af9` (5,454 s): its 15 markers are
+  the router's 15 violations, 4 of them shorts; it has not yet read the fixed database.
 - Top electrical limits (`msc_top:electrical`): slew over the limit at 2,297 pins at SS after the ECO (7,462 before),
   worst 1.454 ns at the wire buffers on the write data of data bank 1, which the ECO's repair_design left; 7 outputs
   over their capacitance limit (84 before).
@@ -177,8 +176,8 @@ Open, each in `signoff/pending` where `signoff` judges it:
   `top_edge_919a288`), worst among the cells between the membuf's eight register files. Three grids and two bump plans
   were tried; what is left is the M8 and M9 mesh spreading about 0.1 A into that 60 by 60 um cluster, so the cluster
   needs spreading over the middle band at the floorplan.
-- Top sign-off: every check has run on the top, split over `--only` runs, but no single full run: routing has not
-  ended (above), the timing audits (clocks, sdc, constrained, exceptions) last ran on `top_route_32ef391`, and coverage
+- Top sign-off: every check has run on the top, split over `--only` runs, but no single full run: routing ended only
+  on the database before the fix stage (above), the timing audits (clocks, sdc, constrained, exceptions) last ran on `top_route_32ef391`, and coverage
   and mutants on its RTL, which is the current one. Levels and goals pass (on `top_trees_a803705` and `top_eco_30e4af9`), faults has no
   `[[fault]]` to judge, and record's figures in `runs/signoff.csv` come from the `--only` run on `top_eco_30e4af9`.
 - Top size: 94,745 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
