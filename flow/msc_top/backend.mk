@@ -88,7 +88,18 @@ TOP_ECO               ?= 1
 # 1 / 1 / 1 over iterations 0 to 10 (2,723 s at 6 threads, 22.6 GB), the one
 # left a metal spacing between data bank 1's macro and a net on M2.
 TOP_ECO_FIX           ?= 1
-TOP_ROUTED            := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_FIX)),5_7_eco_fix,5_6_eco),5_5_route).odb
+TOP_ECO_ROUTED        := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_FIX)),5_7_eco_fix,5_6_eco),5_5_route).odb
+# TOP_ECO_VT=1 swaps cells on failing setup paths to SLVT on the routed
+# database (eco_vt.tcl), which keeps every wire: the same cell has the same
+# layout in each flavour. ECO_VT_SHARE caps SLVT below the specification's
+# 28%; a cell is swapped only with hold slack above ECO_VT_HOLD_MARGIN ps
+# in func and shift at SS and FF (eco_vt_guard.tcl, one session each).
+TOP_ECO_VT            ?= 1
+TOP_ECO_VT_SHARE      ?= 0.27
+TOP_ECO_VT_MARGIN     ?= 60
+TOP_ECO_VT_PASSES     ?= 6
+TOP_ECO_VT_PATHS      ?= 5000
+TOP_ROUTED            := $(if $(filter 1,$(TOP_ECO_VT)),$(TOP_BUILD)/5_8_eco_vt.odb,$(TOP_ECO_ROUTED))
 
 $(TOP_BUILD)/5_6_eco.spef: $(TOP_BUILD)/5_5_route.odb flow/msc_top/extract.tcl $(TOP_COMMON)
 	STAGE_IN=$< SPEF=$@.tmp $(call TOP_STAGE,flow/msc_top/extract.tcl,5_6_extract)
@@ -110,6 +121,26 @@ $(TOP_BUILD)/5_7_eco_fix.odb: $(TOP_BUILD)/5_6_eco.odb flow/msc_top/eco_fix.tcl 
 	STAGE_IN=$< STAGE_OUT=$@ DRC_IN=$(TOP_BUILD)/reports/5_6_eco_drc.rpt \
 	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco_fix.tcl,5_7_eco_fix)
 	@grep -E '^(eco_fix|antenna|stage)|Number of violations' $(TOP_LOGS)/5_7_eco_fix.log | tail -16
+
+TOP_VT_GUARDS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_BUILD)/reports/5_8_vt_guard_$(mode)_$(corner).txt))
+
+$(TOP_BUILD)/5_8_eco_vt_in.spef: $(TOP_ECO_ROUTED) flow/msc_top/extract.tcl $(TOP_COMMON)
+	STAGE_IN=$< SPEF=$@.tmp $(call TOP_STAGE,flow/msc_top/extract.tcl,5_8_extract)
+	@mv $@.tmp $@
+	@grep -E '^stage' $(TOP_LOGS)/5_8_extract.log
+
+$(TOP_BUILD)/reports/5_8_vt_guard_%.txt: $(TOP_ECO_ROUTED) $(TOP_BUILD)/5_8_eco_vt_in.spef flow/msc_top/eco_vt_guard.tcl $(TOP_SDC) $(TOP_COMMON) | $(KIT_LIBS)
+	@mkdir -p $(TOP_BUILD)/reports
+	STAGE_IN=$< SPEF=$(TOP_BUILD)/5_8_eco_vt_in.spef MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  GUARD_OUT=$@ $(call TOP_STAGE,flow/msc_top/eco_vt_guard.tcl,5_8_vt_guard_$*)
+	@grep -E '^(vt_guard|stage)' $(TOP_LOGS)/5_8_vt_guard_$*.log
+
+$(TOP_BUILD)/5_8_eco_vt.odb: $(TOP_ECO_ROUTED) $(TOP_BUILD)/5_8_eco_vt_in.spef $(TOP_VT_GUARDS) flow/msc_top/eco_vt.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS_SS)
+	STAGE_IN=$< STAGE_OUT=$@ SPEF=$(TOP_BUILD)/5_8_eco_vt_in.spef GUARD_FILES="$(TOP_VT_GUARDS)" \
+	  ECO_VT_SHARE=$(TOP_ECO_VT_SHARE) ECO_VT_HOLD_MARGIN=$(TOP_ECO_VT_MARGIN) \
+	  ECO_VT_PASSES=$(TOP_ECO_VT_PASSES) ECO_VT_PATHS=$(TOP_ECO_VT_PATHS) \
+	  $(call TOP_STAGE,flow/msc_top/eco_vt.tcl,5_8_eco_vt)
+	@grep -E '^(eco_vt|slack|cells|stage)' $(TOP_LOGS)/5_8_eco_vt.log | tail -24
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
@@ -155,7 +186,8 @@ top-cts:     $(TOP_BUILD)/5_3_func.odb
 top-groute:  $(TOP_BUILD)/5_4_groute.odb
 top-route:   $(TOP_BUILD)/5_5_route.odb
 top-eco:     $(TOP_BUILD)/5_6_eco.odb
+top-eco-vt:  $(TOP_BUILD)/5_8_eco_vt.odb
 top-final:   $(TOP_BUILD)/6_final.gds
 top-picture: runs/msc_top_route.png
 
-.PHONY: top-final-timing top-cts top-groute top-route top-eco top-final top-picture top-signoff
+.PHONY: top-final-timing top-cts top-groute top-route top-eco top-eco-vt top-final top-picture top-signoff
