@@ -116,6 +116,29 @@ set ::clock_tree_built 1
 read_sdc $sdc
 progress "constraints read"
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, and
+# the top's shift constraints hold scan_en at 1 on its port, so every
+# register behind a clock gate, at the top and in the partitions, would be
+# untimed in shift. As in the partition's own shift constraints, the case
+# goes on the scan flops' SE pins instead, and the gates' SE pins are timed
+# from the scan_en port. No scan flop found is a failure.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enables [get_pins -hierarchical -filter "lib_pin_name == SE" *]
+  set flop_enables {}
+  foreach pin $enables {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend flop_enables $pin
+    }
+  }
+  if {![llength $flop_enables]} {
+    fail constraints "no scan flop SE pin found for the shift case"
+    finish
+  }
+  set_case_analysis 1 $flop_enables
+  progress "shift case on [llength $flop_enables] scan flop SE pins"
+}
+
 # The partition's own crossings between its head clock and cclk are
 # constrained in its own SDC, which the top reads only through the timing
 # view. They are restated here for each copy's head clock.

@@ -99,7 +99,13 @@ TOP_ECO_VT_SHARE      ?= 0.27
 TOP_ECO_VT_MARGIN     ?= 60
 TOP_ECO_VT_PASSES     ?= 6
 TOP_ECO_VT_PATHS      ?= 5000
-TOP_ROUTED            := $(if $(filter 1,$(TOP_ECO_VT)),$(TOP_BUILD)/5_8_eco_vt.odb,$(TOP_ECO_ROUTED))
+# Hold by threshold voltage after it (eco_vt_hold.tcl), shift then func at
+# FF: a cell on a failing hold path goes to RVT if its setup slack at SS is
+# above TOP_ECO_VT_SETUP_MARGIN ps, until hold is above TOP_ECO_VT_HOLD_TARGET.
+TOP_ECO_VT_SETUP_MARGIN ?= 150
+TOP_ECO_VT_HOLD_TARGET  ?= 5
+TOP_ECO_VT_HOLD_PASSES  ?= 8
+TOP_ROUTED            := $(if $(filter 1,$(TOP_ECO_VT)),$(TOP_BUILD)/5_9_vt_hold.odb,$(TOP_ECO_ROUTED))
 
 $(TOP_BUILD)/5_6_eco.spef: $(TOP_BUILD)/5_5_route.odb flow/msc_top/extract.tcl $(TOP_COMMON)
 	STAGE_IN=$< SPEF=$@.tmp $(call TOP_STAGE,flow/msc_top/extract.tcl,5_6_extract)
@@ -141,6 +147,24 @@ $(TOP_BUILD)/5_8_eco_vt.odb: $(TOP_ECO_ROUTED) $(TOP_BUILD)/5_8_eco_vt_in.spef $
 	  ECO_VT_PASSES=$(TOP_ECO_VT_PASSES) ECO_VT_PATHS=$(TOP_ECO_VT_PATHS) \
 	  $(call TOP_STAGE,flow/msc_top/eco_vt.tcl,5_8_eco_vt)
 	@grep -E '^(eco_vt|slack|cells|stage)' $(TOP_LOGS)/5_8_eco_vt.log | tail -24
+
+TOP_VT_SETUP_GUARDS := $(TOP_BUILD)/reports/5_8_vt_guard_func_SS.txt $(TOP_BUILD)/reports/5_8_vt_guard_shift_SS.txt
+TOP_VT_HOLD_VARS     = SPEF=$(TOP_BUILD)/5_8_eco_vt_in.spef SETUP_GUARDS="$(TOP_VT_SETUP_GUARDS)" \
+  ECO_VT_SETUP_MARGIN=$(TOP_ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_TARGET=$(TOP_ECO_VT_HOLD_TARGET) \
+  ECO_VT_HOLD_PASSES=$(TOP_ECO_VT_HOLD_PASSES)
+
+$(TOP_BUILD)/5_9_vt_hold_shift.odb: $(TOP_BUILD)/5_8_eco_vt.odb flow/msc_top/eco_vt_hold.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
+	STAGE_IN=$< STAGE_OUT=$@ MODE=shift $(TOP_VT_HOLD_VARS) \
+	  SWAPS_IN=$(TOP_BUILD)/reports/5_8_eco_vt_swaps.txt SWAPS_OUT=$(TOP_BUILD)/reports/5_9_vt_hold_shift_swaps.txt \
+	  $(call TOP_STAGE,flow/msc_top/eco_vt_hold.tcl,5_9_vt_hold_shift)
+	@grep -E '^(eco_vt_hold|slack|cells|stage)' $(TOP_LOGS)/5_9_vt_hold_shift.log | tail -16
+
+$(TOP_BUILD)/5_9_vt_hold.odb: $(TOP_BUILD)/5_9_vt_hold_shift.odb flow/msc_top/eco_vt_hold.tcl $(TOP_SDC) $(TOP_BACK_COMMON) | $(KIT_LIBS)
+	STAGE_IN=$< STAGE_OUT=$@ MODE=func $(TOP_VT_HOLD_VARS) \
+	  SWAPS_IN="$(TOP_BUILD)/reports/5_8_eco_vt_swaps.txt $(TOP_BUILD)/reports/5_9_vt_hold_shift_swaps.txt" \
+	  SWAPS_OUT=$(TOP_BUILD)/reports/5_9_vt_hold_func_swaps.txt \
+	  $(call TOP_STAGE,flow/msc_top/eco_vt_hold.tcl,5_9_vt_hold)
+	@grep -E '^(eco_vt_hold|slack|cells|stage)' $(TOP_LOGS)/5_9_vt_hold.log | tail -24
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
@@ -186,7 +210,7 @@ top-cts:     $(TOP_BUILD)/5_3_func.odb
 top-groute:  $(TOP_BUILD)/5_4_groute.odb
 top-route:   $(TOP_BUILD)/5_5_route.odb
 top-eco:     $(TOP_BUILD)/5_6_eco.odb
-top-eco-vt:  $(TOP_BUILD)/5_8_eco_vt.odb
+top-eco-vt:  $(TOP_BUILD)/5_9_vt_hold.odb
 top-final:   $(TOP_BUILD)/6_final.gds
 top-picture: runs/msc_top_route.png
 

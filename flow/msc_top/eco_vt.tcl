@@ -16,19 +16,20 @@
 # between. The budget keeps SLVT at most ECO_VT_SHARE of the standard cells
 # (the specification allows 28%). A cell is swapped only if its worst hold
 # slack in every guard file (eco_vt_guard.tcl: func and shift, SS and FF)
-# is above ECO_VT_HOLD_MARGIN ps, since the flow's single extraction reads
-# hold at FF about 37 ps better than sign-off's minimum-RC extraction did on
-# run top_eco_30e4af9 (shift hold +10.1 ps against -26.8 ps).
+# is above ECO_VT_HOLD_MARGIN ps, a margin for the later hold swaps and
+# for the cells that share a path.
 #
-# On the fixed ECO database of run top_eco_fix_a7e5137 (4 threads, 241 s
-# after 100 s of extraction and four guard sessions of 140 to 210 s), six
-# passes swapped 3,494 cells (SLVT 22.0% to 24.3% of the cells) and took
-# cclk at SS from -513.9 to -435.9 ps (TNS -676.3 to -514.2 ns, 4,368 to
-# 3,163 failing register pins); a session on sign-off's own SPEF of that
-# database read the same figures, and shift hold +3.6 ps at SS before and
-# after. From the second pass on, the worst path had no cell left to swap:
-# a half-cycle path from r3_update into a tag bank's falling-edge write
-# registers, all SLVT, with 347 ps in one long wire.
+# On the fixed ECO database of run top_eco_fix_a7e5137 (4 threads, 248 s
+# after 100 s of extraction and four guard sessions of 130 to 180 s), six
+# passes swapped 3,913 cells, registers among them (SLVT 22.0% to 24.6% of
+# the cells), and took cclk at SS from -513.9 to -435.9 ps (TNS -676.3 to
+# -502.5 ns, 4,368 to 2,916 failing register pins). An earlier version of
+# this stage, which found no register by name, swapped 3,494 cells for
+# -435.9 ps and -514.2 ns, and sign-off read the same (-435.9 ps at SS,
+# 3,821 endpoints against 5,052) with shift hold unchanged. From the second
+# pass on, the worst path had no cell left to swap: a half-cycle path from
+# r3_update into a tag bank's falling-edge write registers, all SLVT, with
+# 347 ps in one long wire.
 
 source flow/common/kit.tcl
 source flow/msc_top/settings.tcl
@@ -71,22 +72,20 @@ set block [ord::get_db_block]
 # Candidates and budget
 # ----------------------------------------------------------------------------
 
-# A cell is allowed if every guard file lists it with hold slack above the
-# margin or on no hold path. A guard file that lists no cell stops the stage.
+# A cell is allowed if it is LVT or RVT with an SLVT twin, is no hold
+# buffer or delay cell, and every guard file lists it with hold slack above
+# the margin or on no hold path. A guard file that lists no cell or a line
+# that does not parse stops the stage.
 set allowed [dict create]
 set first 1
 foreach file $guards {
   set handle [open $file r]
   set listed [dict create]
   while {[gets $handle line] >= 0} {
-    if {![regexp {^(\S+) (none|-?[0-9.]+)$} $line -> name slack]} {
+    if {![regexp {^(\S+) (L|R|SL) (none|-?[0-9.]+) (none|-?[0-9.]+)$} $line -> name flavour slack setup]} {
       error "guard file $file: unparsed line '$line'"
     }
-    if {$slack eq "none" || $slack > $margin} {
-      dict set listed $name 1
-    } else {
-      dict set listed $name 0
-    }
+    dict set listed $name [expr {$slack eq "none" || $slack > $margin}]
   }
   close $handle
   if {![dict size $listed]} {
@@ -101,6 +100,18 @@ foreach file $guards {
         dict set allowed $name 0
       }
     }
+  }
+}
+foreach name [dict keys $allowed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "guard files name $name, which the database does not hold"
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> stem flavour]
+      || [string match HB* $master] || [string match hold* $name]
+      || [$db findMaster ${stem}_ASAP7_75t_SL] eq "NULL"} {
+    dict set allowed $name 0
   }
 }
 set free 0
@@ -151,15 +162,11 @@ for {set pass 0} {$pass < $passes && $used < $budget} {incr pass} {
     set weight [expr {-$slack / double(-$worst) + 0.1}]
     set seen [dict create]
     foreach point [get_property $end points] {
-      # A pin's name is its cell's and its own after the last divider; ports
-      # have none. The guard files hold the database's names, which the
-      # timer prints with brackets escaped.
-      set pin_name [string map {\\ {}} [get_full_name [get_property $point pin]]]
-      set divider [string last / $pin_name]
-      if {$divider < 0} {
+      set inst [top_pin_inst [get_full_name [get_property $point pin]]]
+      if {$inst eq "NULL"} {
         continue
       }
-      set inst_name [string range $pin_name 0 [expr {$divider - 1}]]
+      set inst_name [$inst getName]
       if {[dict exists $seen $inst_name]} {
         continue
       }

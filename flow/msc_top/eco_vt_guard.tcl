@@ -1,18 +1,23 @@
 # ============================================================================
-# eco_vt_guard.tcl  Hold slack of each swappable cell, one mode and corner
+# eco_vt_guard.tcl  Hold and setup slack of each standard cell, one mode and corner
 # ============================================================================
 
-# The threshold-voltage ECO (eco_vt.tcl) speeds cells up on failing setup
-# paths. A faster cell also shortens every hold path through it, so each
-# candidate's worst hold slack is read first, in a session of its own for
-# each mode and corner (several corners in one session mix clock latencies
-# at generated clocks). A candidate is a standard cell in LVT or RVT with an
-# SLVT twin, outside the clock trees, and not a hold buffer or delay cell.
-# Its slack is the worst slack_min over its output pins; a cell on no hold
-# path is written as "none".
+# The threshold-voltage ECO swaps cells between flavours on the routed top:
+# eco_vt.tcl speeds cells up on failing setup paths, which shortens every
+# hold path through them, and eco_vt_hold.tcl slows cells down on failing
+# hold paths, which lengthens every setup path through them. Each cell's
+# worst slack is read first, in a session of its own for each mode and
+# corner (several corners in one session mix clock latencies at generated
+# clocks). A cell's slack is the worst slack_min and slack_max over all its
+# pins, so that a register's own checks count as well as the paths that it
+# launches; a cell on no such path is written with "none". Cells that
+# drive a clock net are left out: the ECO touches no clock tree.
+#
+# Line format: instance flavour hold_ps setup_ps
 
 source flow/common/kit.tcl
 source flow/msc_top/settings.tcl
+source flow/msc_top/report.tcl
 
 set source_db $::env(STAGE_IN)
 set spef      $::env(SPEF)
@@ -27,14 +32,15 @@ kit_set_rc
 set_thread_count $threads
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
+if {$mode eq "func"} {
+  read_sdc $sdc_func
+} else {
+  read_sdc $sdc_shift
+  top_shift_gates_open
+}
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Clock-tree cells carry no data slack and never lie on a data path's
-# points, which is all that eco_vt.tcl swaps; cells that drive a net of
-# signal type CLOCK are left out here as well.
 proc guard_drives_clock {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -45,41 +51,48 @@ proc guard_drives_clock {inst} {
   return 0
 }
 
+proc guard_format {slack} {
+  if {$slack eq "" || abs($slack) > 1e20} {
+    return none
+  }
+  return [format %.2f $slack]
+}
+
 set handle [open $out.tmp w]
 set count 0
 set timed 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> stem flavour]} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> stem flavour] || [string match TAPCELL* $name]} {
     continue
   }
-  if {[string match HB* $name] || [string match hold* [$inst getName]] || [string match TAPCELL* $name]} {
-    continue
-  }
-  if {[$db findMaster ${stem}_ASAP7_75t_SL] eq "NULL"} {
-    continue
-  }
-  set inst_name [$inst getName]
-  set worst ""
   if {[guard_drives_clock $inst]} {
     continue
   }
-  foreach pin [get_pins -of_objects [sta::find_instance $inst_name] -filter "direction == output"] {
+  set inst_name [$inst getName]
+  set hold ""
+  set setup ""
+  foreach pin [get_pins -of_objects [sta::find_instance $inst_name]] {
     set slack [get_property $pin slack_min]
-    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
+    if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+      set hold $slack
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($setup eq "" || $slack < $setup)} {
+      set setup $slack
     }
   }
   incr count
-  if {$worst eq "" || abs($worst) > 1e20} {
-    puts $handle "$inst_name none"
-  } else {
-    puts $handle [format "%s %.2f" $inst_name $worst]
+  set hold [guard_format $hold]
+  if {$hold ne "none"} {
     incr timed
   }
+  puts $handle "$inst_name $flavour $hold [guard_format $setup]"
 }
 close $handle
+if {!$count} {
+  error "no standard cell found"
+}
 file rename -force $out.tmp $out
-puts [format "vt_guard %s %s: %d candidate cells, %d on hold paths -> %s" $mode $corner $count $timed $out]
+puts [format "vt_guard %s %s: %d cells, %d on hold paths -> %s" $mode $corner $count $timed $out]
 kit_stage_time vt_guard_${mode}_$corner $start

@@ -43,8 +43,12 @@ set repair_start [clock milliseconds]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
+if {$mode eq "shift"} {
+  top_shift_gates_open
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 kit_stage_time repair_design $repair_start
 
 # ----------------------------------------------------------------------------

@@ -122,3 +122,48 @@ proc report_unit_paths {clock rows file} {
   }
   close $handle
 }
+
+# ----------------------------------------------------------------------------
+# Shift mode in flow sessions
+# ----------------------------------------------------------------------------
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
+# with the shift constraints as written (scan_en held at 1 on its port)
+# every register behind a clock gate is untimed in a flow session, while
+# sign-off times them: on run top_eco_fix_a7e5137 it read shift hold
+# -12.9 ps at SS from u_membuf/u_fill_track/fill_addr_n[8][15] (behind a
+# gate copy) to u_membuf/u_axi_master/araddr_n[15], a path that a flow
+# session on sign-off's own SPEF did not find at all. As in the
+# partition's shift constraints, the case goes on the scan flops' SE pins
+# instead, and the gates' SE pins are timed from the scan_en port. Call
+# after read_sdc of the shift constraints.
+proc top_shift_gates_open {} {
+  unset_case_analysis [get_ports scan_en]
+  set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+                 -filter "lib_pin_name == SE"]
+  if {![llength $enables]} {
+    error "no scan flop SE pin found for the shift case"
+  }
+  set_case_analysis 1 $enables
+  puts "shift: case 1 on [llength $enables] scan flop SE pins, scan_en port free"
+}
+
+# The database instance of a pin named by the timer, or NULL for a port.
+# Database names keep the netlist's escaped brackets (fill_addr_n\[6\]...),
+# which the timer may print with or without the escapes.
+proc top_pin_inst {pin_name} {
+  set divider [string last / $pin_name]
+  if {$divider < 0} {
+    return NULL
+  }
+  set block [ord::get_db_block]
+  set raw [string range $pin_name 0 [expr {$divider - 1}]]
+  set plain [string map {\\ {}} $raw]
+  foreach name [list $raw $plain [regsub -all {([][])} $plain {\\\1}]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
