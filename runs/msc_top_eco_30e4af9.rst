@@ -180,4 +180,8 @@ timing sees only the partition's view at that pin.
 * The flow's single extraction does not show sign-off's fast corner
   (minimum RC): shift hold read +10.1 ps at FF in the flow and -26.8 ps
   at sign-off. Reading sign-off's SPEF of each corner in the ECO, as its
-  parasitics are written per corner, would close that gap.
+  parasitics are written per corner, would close that gap. (Corrected in
+  runs/msc_top_vt_0938571.rst: the extraction was not the cause. The flow's
+  shift sessions held scan_en at 1, so the registers behind clock gates,
+  araddr_n among them, were untimed there; with the case on the scan
+  flops' SE pins the flow reads sign-off's -26.8 ps on its own extraction.)

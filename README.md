@@ -13,7 +13,7 @@ in blue, standard cells in green and the feed-through stages in red. The routed 
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
 `runs/msc_top_route_zoom.png`; run `top_eco_30e4af9`), the routed partition in `runs/msc_port_route.png`.
 
-**Status: the partition is signed off; the top is routed and fails the sign-off checks that have ended on it.**
+**Status: the partition is signed off; the top is routed and fails sign-off.**
 `msc_port` passes its full sign-off run (SIGNOFF PASS, 26 checks passed with signoff 1.6d) on the current RTL of
 32ef391 (run `port_signoff_32ef391`). The top on the same RTL was routed to GDS five times. Run `top_trees_a803705`
 (records in `runs/msc_top_trees_a803705.rst`) holds the clock multiplexers at their ports while the trees are built,
@@ -21,25 +21,23 @@ builds no tree behind a clock-gate copy, trims `tclk` into the partitions and gi
 grid: the detailed router left no violation, DRC and LVS are clean, setup func SS reads -573.8 ps at sign-off. Run
 `top_eco_30e4af9` (records in `runs/msc_top_eco_30e4af9.rst`) takes that routed database through the ECO stages:
 func repairs on the extracted wires, shift hold, and a new route of the whole top, since the incremental global
-route of the changes had not ended in two trials. Its sign-off (`--only`, two runs side by side): bench, placement,
-grid, DRC, power, parasitics, corners, macros, levels, goals, design, structure, equivalence, crossings, RTL match
-and the gate-level bench (24 of 24) pass; setup func SS -513.9 ps (the tag read's multiplexing and check bits, 1.64
-ns of logic and wire against 1.25 ns), shift hold -12.9 to -26.8 ps (-45.6 to -51.9 before), 2,297 slew pins at SS
-(7,462 before) and 7 capacitance pins (84), IR 2.96% and 2.74% against 2.25%, and size are open; LVS fails on 4
-shorts, the four among the 15 violations that the new route left; the fix stage that routes those nets again (now
-the flow's default) left 1 violation, and LVS passes on its database (run `top_eco_fix_a7e5137`, `--only lvs`). The ECO's setup repair (-387.9 ps in its own
-timing) was judged on the old route's wires, and the new route gave most of it back. Sign-off's routing check ended
-on the top for the first time (run alone on `top_eco_30e4af9`, 91 minutes): its 15 markers are the router's 15
-violations, and it has not yet read the fixed database. On run `top_route_32ef391`, the timing audits ended (3 h 44
-min, `--only`): SDC, constraints and exceptions pass, clocks is open (port skew and clock slew); coverage and
-mutants pass on the same RTL (`runs/msc_top_route_32ef391.rst`). Faults has nothing to judge (no `[[fault]]` listed);
-record wrote the figures of the run on `top_eco_30e4af9` to `runs/signoff.csv`, against which later runs are compared. The own checks ran on
-`top_eco_30e4af9`: scan shift through all 40 chains and the targets of hold buffers, SLVT share, utilization and
-channels pass; flat timing, the clock targets and the IR split fail. Each miss is in `signoff/pending`. The head
-ports' budgets count from the ideal edge in sign-off's view of the top, where the own flat timing stands in. Trials
-of the tree stage (`runs/msc_top_cts_trials.rst`) took `cclk` from 640.6 to 531.9 ps mean after the tree with SLVT
-buffers every 80 um and the free registers behind a buffer, and the func repair after it from -234.0 to -123.2 ps;
-the flow now builds the tree so, but no routed run has it yet.
+route of the changes had not ended in two trials; setup func SS -513.9 ps (the tag read's multiplexing and check
+bits, 1.64 ns of logic and wire against 1.25 ns), shift hold -12.9 to -26.8 ps (-45.6 to -51.9 before), 2,297 slew
+pins at SS (7,462 before) and 7 capacitance pins (84). Its new route left 15 violations, 4 of them shorts; the fix
+stage that routes those nets again (the flow's default) left 1, and LVS passes on its database (run
+`top_eco_fix_a7e5137`). FULL_RUN_STATUS The threshold-voltage ECO stages (records in `runs/msc_top_vt_0938571.rst`)
+swap cells between flavours on that routed database, with no cell moved and no wire changed: sign-off read setup
+func SS -435.9 ps (3,821 endpoints against 5,052) on the first version (run `top_vt_b385296`, `--only`), and the
+hold swaps of run `top_vt_0938571` read shift hold +15.2 / -6.0 / -16.1 ps at SS / TT / FF in a flow session on
+sign-off's SPEF, where sign-off had read -12.9 / -23.0 / -26.8 ps; sign-off has not yet run on it. Flow sessions had
+left every register behind a clock gate untimed in shift, since OpenSTA passes no edge through a gate whose SE is held
+at 1; they now set the case on the scan flops' SE pins, as the partition's shift constraints do. The own checks ran on
+`top_eco_30e4af9` (flat timing in shift again on `top_vt_0938571`): scan shift through all 40 chains and the
+targets of hold buffers, SLVT share, utilization and channels pass; flat timing, the clock targets and the IR split
+fail. Each miss is in `signoff/pending`. The head ports' budgets count from the ideal edge in sign-off's view of the
+top, where the own flat timing stands in. Trials of the tree stage (`runs/msc_top_cts_trials.rst`) took `cclk` from
+640.6 to 531.9 ps mean after the tree with SLVT buffers every 80 um and the free registers behind a buffer, and the
+func repair after it from -234.0 to -123.2 ps; the flow now builds the tree so, but no routed run has it yet.
 
 ## RTL freeze
 
@@ -85,18 +83,18 @@ estimates.
 | Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
 | Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
 | Top setup at SS, placed | within about 5% of each period | `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_place_launch` (placement stage of e099798 at 6 threads, RTL of 32ef391) |
-| Top setup at SS, routed | not negative | sign-off: setup func SS -513.9 ps (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps; hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF; before the ECO (`top_trees_a803705`) -573.8 ps at SS and shift hold -45.6 to -51.9 ps; the ECO's setup pass reached -387.9 ps in the flow's own timing on the old route's wires | `top_eco_30e4af9` (`--only`); `top_trees_a803705` |
+| Top setup at SS, routed | not negative | sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF at sign-off; with the hold swaps of `top_vt_0938571`, in a flow session on sign-off's SPEF (not sign-off): shift hold +15.2 ps at SS, -6.0 ps at TT, -16.1 ps at FF, func hold +0.7 ps at FF, setup -435.9 ps at SS (2,916 register pins) | `top_vt_b385296` (`--only`); `top_vt_0938571`; `top_eco_30e4af9` |
 | Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9`; tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
 | Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
 | Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` and `make targets-msc_top` on `port_signoff_32ef391` and `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
-| SLVT share | at most 28% of cells | partition 0.4%; top 21.7% (29,157 of 134,597); 23.7% after the func repair with the SLVT tree of trial f | same; `runs/msc_top_cts_trials.rst` |
+| SLVT share | at most 28% of cells | partition 0.4%; top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (`top_vt_0938571`, as the flow counts them); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9`; `top_vt_0938571` stage log; `runs/msc_top_cts_trials.rst` |
 | Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.6% placed (55.4% routed) | same |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_eco_30e4af9` |
 | Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.21%; top 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
 | Power, workload | for information | partition 4.62 mW; top 275.9 mW (an estimate: the SRAM views are typical only) | `port_signoff_11fdecb`; `top_eco_30e4af9` |
 | Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_signoff_ed367c4`; `top_trees_a803705`; `top_eco_30e4af9` |
 | DRC, LVS | clean | partition clean; top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_signoff_32ef391`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
-| Flat timing across the hierarchy (own) | not negative | func SS: `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -129.0 ps, `pclk` -151.0 ps; func FF: `cclk` -625.0 ps setup and -9.6 ps hold; shift: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -155.6 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF | `make flat-timing` on `top_eco_30e4af9` and `port_signoff_32ef391`; on `top_trees_a803705` func SS read `cclk` -962.8 ps and shift hold -223.6 ps |
+| Flat timing across the hierarchy (own) | not negative | `top_vt_0938571`: func SS `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -108.7 ps, `pclk` -62.5 ps; func FF `cclk` -625.0 ps setup and +0.7 ps hold; shift, with the registers behind clock gates timed: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -163.3 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF; on `top_eco_30e4af9` func FF hold read -9.6 ps and `mclk` -129.0 ps | `make flat-timing` on `top_vt_0938571` (sign-off's SPEF of the fixed database, whose wires it keeps) and `port_signoff_32ef391`; `top_eco_30e4af9` |
 
 ## What is closed and what is open
 
@@ -135,20 +133,31 @@ Closed:
   from -45.6 to -12.9 ps at SS, setup func SS from -573.8 to -513.9 ps; its gate-level bench, equivalence, RTL match,
   structure and crossings pass. A fix stage for the router's last violations (`make TOP_ECO_FIX=1`, the default now)
   took its 15 to 1 in 2,723 s.
+- Threshold-voltage ECO stages on the routed database (`make TOP_ECO_VT=1`, the default; `runs/msc_top_vt_0938571.rst`):
+  cells on failing setup paths to SLVT within 27% and hold by RVT swaps, with no cell moved and no wire changed. On
+  the fixed ECO database sign-off read setup func SS -435.9 ps against -513.9 ps (run `top_vt_b385296`); the hold
+  swaps of run `top_vt_0938571` took shift hold from -12.9 / -23.0 / -26.8 ps to +15.2 / -6.0 / -16.1 ps at SS / TT /
+  FF in a flow session on sign-off's SPEF. Flow sessions and the own flat check now time the registers behind clock
+  gates in shift (case on the scan flops' SE pins, as in the partition's shift constraints): with `scan_en` held on
+  its port, OpenSTA passed no edge through the gates and the flow saw none of sign-off's shift hold misses.
 - Trials of the tree stage (`runs/msc_top_cts_trials.rst`): SLVT tree buffers, a buffer every 80 um on the trunks
   and each leaf's free registers behind a buffer took `cclk` from 640.6 to 531.9 ps mean and the func repair after
   the tree from -234.0 to -123.2 ps; these are the flow's defaults now.
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- Top timing (`msc_top:slack`): sign-off setup -513.9 ps at func SS (5,052 endpoints), -274.4 ps at FF, and shift
-  hold -12.9 ps at SS (4 endpoints) to -26.8 ps at FF (`top_eco_30e4af9`; -573.8 ps and -45.6 to -51.9 ps before the
-  ECO). The worst path is now the tag read's multiplexing and check-bit trees (1.64 ns from clock to data against
-  1.25 ns), which needs a pipeline change or a placement that shortens it; behind it are long data wires. The ECO
-  judged its setup repair on the old route's wires (-387.9 ps) and the new route gave most of it back; the next ECO
-  should keep the untouched wires or repair again on the new extraction, and read sign-off's SPEF of each corner (the
-  flow's single extraction read shift hold +10.1 ps at FF where sign-off reads -26.8 ps). Flat timing gives `cclk`
-  -1,078.6 ps at SS, and shift hold -155.6 ps at the head inputs.
+- Top timing (`msc_top:slack`): sign-off setup -435.9 ps at func SS (3,821 endpoints), -274.4 ps at FF, after the
+  threshold-voltage ECO (`top_vt_b385296`; -513.9 ps and 5,052 endpoints before it, `top_eco_30e4af9`), and shift
+  hold -12.9 ps at SS (4 endpoints) to -26.8 ps at FF; the hold swaps of `top_vt_0938571` leave -6.0 ps at TT and
+  -16.1 ps at FF in a flow session on sign-off's SPEF, which sign-off has not yet judged. The worst setup path is now a
+  half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, with 347 ps in one wire:
+  the tag write data fans out to four tag banks some 220 um apart in one row, which a floorplan that groups them or a
+  buffered new route must shorten; behind it are the tag read's multiplexing and check-bit trees (1.64 ns from clock
+  to data against 1.25 ns before the ECO), which need a pipeline change or a shorter placement, and long data wires.
+  The shift hold paths left (AO22, OR4 and an inverter, RVT already) need delay cells, so placement and routing
+  again. The first ECO judged its setup repair on the old route's wires (-387.9 ps) and the new route gave most of it
+  back. Flat timing gives `cclk` -1,078.6 ps at SS, and shift hold -155.6 ps at the head inputs (`top_eco_30e4af9`,
+  before the shift case on the scan flops' SE pins).
 - Top head ports (`msc_top:slack:hold/func/*`, `msc_top:slack:output_setup/func/*`, rows starting with `tool:`):
   their registers are inside the partitions, which sign-off's port reference (`at_mean_arrival`) leaves out as
   hardened blocks, so the budgets count from the ideal edge and miss by the partition's `hclk` latency (hold
