@@ -256,9 +256,19 @@ set band_y1 [expr {$y1 - $data_h}]
 set tag_y [expr {floor(($band_y0 + $band_y1 - $tag_h) / 2 / 0.27) * 0.27}]
 set tag_pair_w [expr {2 * $tag_w + $tag_channel_um}]
 set middle_w [expr {$row_x1 - $row_x0}]
-foreach quarter {1 3} pair [list [lrange $tag_macros 0 1] [lrange $tag_macros 2 3]] {
-  set x [expr {$row_x0 + $quarter * $middle_w / 4.0 - $tag_pair_w / 2}]
-  place_facing_pair {*}$pair $x $tag_y $tag_channel_um MY R0
+if {$tag_layout eq "row"} {
+  foreach quarter {1 3} pair [list [lrange $tag_macros 0 1] [lrange $tag_macros 2 3]] {
+    set x [expr {$row_x0 + $quarter * $middle_w / 4.0 - $tag_pair_w / 2}]
+    place_facing_pair {*}$pair $x $tag_y $tag_channel_um MY R0
+  }
+} elseif {$tag_layout eq "stack"} {
+  set x [expr {floor(($row_x0 + $middle_w / 2.0 - $tag_pair_w / 2) / 0.054) * 0.054}]
+  set y_low [expr {floor((($band_y0 + $band_y1 - $tag_stack_gap_um) / 2 - $tag_h) / 0.27) * 0.27}]
+  set y_high [expr {ceil(($y_low + $tag_h + $tag_stack_gap_um) / 0.27) * 0.27}]
+  place_facing_pair {*}[lrange $tag_macros 0 1] $x $y_low $tag_channel_um MY R0
+  place_facing_pair {*}[lrange $tag_macros 2 3] $x $y_high $tag_channel_um MY R0
+} else {
+  error "TOP_TAG_LAYOUT must be row or stack, not $tag_layout"
 }
 
 foreach inst [$block getInsts] {

@@ -44,10 +44,19 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
-if {$mode eq "shift"} {
+# With scan_en held at 1 the registers behind clock gates are untimed in
+# shift (see top_shift_gates_open). Timing them here (TOP_SHIFT_GATED=1)
+# was tried on the tree of the flow's defaults (run top_shift_gated_trial):
+# the shift stage then placed 3,071 hold buffers against 1,751, and since
+# its repair sees only the 10 ns shift period, some went onto func paths:
+# cclk after the func stage read -226.2 ps against -123.2 ps (TNS -144.8
+# against -38.4 ns), and -529.5 ps at global route (TNS -514.6 ns against
+# -408.0 ns). So the stage leaves them to the ECO's shift hold and the
+# threshold-voltage hold swaps, which time them, unless asked.
+if {$mode eq "shift" && [info exists ::env(TOP_SHIFT_GATED)] && $::env(TOP_SHIFT_GATED)} {
   top_shift_gates_open
 } else {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 kit_stage_time repair_design $repair_start
 

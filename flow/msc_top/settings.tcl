@@ -46,6 +46,13 @@ set column_halo_um     2.16
 # the east column
 set bank_channel_um    25.0
 set tag_channel_um     25.0
+# Tag macros (TOP_TAG_LAYOUT): "row" puts one facing pair in each half of
+# the middle band; "stack" puts both pairs at the band's centre, one above
+# the other, tag_stack_gap_um apart. The tag write data reaches all four
+# macros, and with "row" they stand about 190 um apart (run top_vt_0938571:
+# 347 ps in one wire on the worst setup path).
+set tag_layout         [expr {[info exists ::env(TOP_TAG_LAYOUT)] ? $::env(TOP_TAG_LAYOUT) : "row"}]
+set tag_stack_gap_um   10.8
 set buffer_channel_um  10.0
 set macro_gap_um       4.0
 set macro_halo_um      2.0
