@@ -46,6 +46,16 @@ the cells of that path at -12.94 ps at SS and -26.77 ps at FF, sign-off's
 flow, -26.8 ps at sign-off), was not it. With the case so, 113,239 cells
 are on shift hold paths against 45,112 before.
 
+The shift stage before routing was tried the same way (run
+``top_shift_gated_trial``, tree, shift and func stages and global route on
+the placement of run ``top_trees_a803705``, 6 threads): it placed 3,071
+hold buffers against 1,751 (run ``top_tree_slvt_f``, 4 threads), and as
+its repair sees only the 10 ns shift period some went onto func paths;
+``cclk`` read -226.2 ps after the func stage against -123.2 ps (TNS -144.8
+against -38.4 ns) and -529.5 ps at global route (TNS -514.6 against
+-408.0 ns). That stage therefore keeps ``scan_en`` held unless
+``TOP_SHIFT_GATED=1``.
+
 3. Run top_vt_b385296 (the first version)
 =========================================
 

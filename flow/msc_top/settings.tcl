@@ -50,7 +50,11 @@ set tag_channel_um     25.0
 # the middle band; "stack" puts both pairs at the band's centre, one above
 # the other, tag_stack_gap_um apart. The tag write data reaches all four
 # macros, and with "row" they stand about 190 um apart (run top_vt_0938571:
-# 347 ps in one wire on the worst setup path).
+# 347 ps in one wire on the worst setup path). At placement "stack" cut the
+# tag pipe's wire 4% and its repair buffers from 639 to 565, but its paths
+# read -12.4 and -13.1 ps against +0.1 and +3.0 ps after repair, and cclk's
+# worst -130.0 ps against -34.8 ps (run top_tag_stack_trial), so "row"
+# stays.
 set tag_layout         [expr {[info exists ::env(TOP_TAG_LAYOUT)] ? $::env(TOP_TAG_LAYOUT) : "row"}]
 set tag_stack_gap_um   10.8
 set buffer_channel_um  10.0

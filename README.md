@@ -31,7 +31,7 @@ func SS -435.9 ps (3,821 endpoints against 5,052) on the first version (run `top
 hold swaps of run `top_vt_0938571` read shift hold +15.2 / -6.0 / -16.1 ps at SS / TT / FF in a flow session on
 sign-off's SPEF, where sign-off had read -12.9 / -23.0 / -26.8 ps; sign-off has not yet run on it. Flow sessions had
 left every register behind a clock gate untimed in shift, since OpenSTA passes no edge through a gate whose SE is held
-at 1; they now set the case on the scan flops' SE pins, as the partition's shift constraints do. The own checks ran on
+at 1; the ECO's shift hold, the threshold-voltage stages and the own flat check now set the case on the scan flops' SE pins, as the partition's shift constraints do (in the shift stage before routing it cost func setup, run `top_shift_gated_trial`, and is left as an option). The own checks ran on
 `top_eco_30e4af9` (flat timing in shift again on `top_vt_0938571`): scan shift through all 40 chains and the
 targets of hold buffers, SLVT share, utilization and channels pass; flat timing, the clock targets and the IR split
 fail. Each miss is in `signoff/pending`. The head ports' budgets count from the ideal edge in sign-off's view of the
@@ -137,7 +137,7 @@ Closed:
   cells on failing setup paths to SLVT within 27% and hold by RVT swaps, with no cell moved and no wire changed. On
   the fixed ECO database sign-off read setup func SS -435.9 ps against -513.9 ps (run `top_vt_b385296`); the hold
   swaps of run `top_vt_0938571` took shift hold from -12.9 / -23.0 / -26.8 ps to +15.2 / -6.0 / -16.1 ps at SS / TT /
-  FF in a flow session on sign-off's SPEF. Flow sessions and the own flat check now time the registers behind clock
+  FF in a flow session on sign-off's SPEF. The ECO's shift hold, these stages and the own flat check now time the registers behind clock
   gates in shift (case on the scan flops' SE pins, as in the partition's shift constraints): with `scan_en` held on
   its port, OpenSTA passed no edge through the gates and the flow saw none of sign-off's shift hold misses.
 - Trials of the tree stage (`runs/msc_top_cts_trials.rst`): SLVT tree buffers, a buffer every 80 um on the trunks
@@ -155,7 +155,9 @@ Open, each in `signoff/pending` where `signoff` judges it:
   buffered new route must shorten; behind it are the tag read's multiplexing and check-bit trees (1.64 ns from clock
   to data against 1.25 ns before the ECO), which need a pipeline change or a shorter placement, and long data wires.
   The shift hold paths left (AO22, OR4 and an inverter, RVT already) need delay cells, so placement and routing
-  again. The first ECO judged its setup repair on the old route's wires (-387.9 ps) and the new route gave most of it
+  again. A floorplan with the four tag macros stacked at the centre (`TOP_TAG_LAYOUT=stack`, run
+  `top_tag_stack_trial`) cut the tag pipe's wire by 4% at placement but read its paths and `cclk`'s worst no better
+  there, and was not taken further. The first ECO judged its setup repair on the old route's wires (-387.9 ps) and the new route gave most of it
   back. Flat timing gives `cclk` -1,078.6 ps at SS, and shift hold -155.6 ps at the head inputs (`top_eco_30e4af9`,
   before the shift case on the scan flops' SE pins).
 - Top head ports (`msc_top:slack:hold/func/*`, `msc_top:slack:output_setup/func/*`, rows starting with `tool:`):
