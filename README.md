@@ -25,7 +25,7 @@ route of the changes had not ended in two trials; setup func SS -513.9 ps (the t
 bits, 1.64 ns of logic and wire against 1.25 ns), shift hold -12.9 to -26.8 ps (-45.6 to -51.9 before), 2,297 slew
 pins at SS (7,462 before) and 7 capacitance pins (84). Its new route left 15 violations, 4 of them shorts; the fix
 stage that routes those nets again (the flow's default) left 1, and LVS passes on its database (run
-`top_eco_fix_a7e5137`). FULL_RUN_STATUS The threshold-voltage ECO stages (records in `runs/msc_top_vt_0938571.rst`)
+`top_eco_fix_a7e5137`). A full sign-off run of that fixed database (`signoff run` with no `--only`, -j 6, 4 h 20 min by the stop) passed lock, bench, design, structure, equivalence, coverage, mutants, RTL match, crossings, gate-level bench, placement, grid, power, parasitics, corners, DRC, LVS and macros, with size, electrical, slack (-513.9 ps at func SS) and IR (2.96% and 2.74%) open; the timing audits, routing, levels, goals, faults and record had not ended when the session stopped, so the top still has no complete full run (sign-off runs its heavy steps one at a time here, about 94 minutes for each mode's audit). The threshold-voltage ECO stages (records in `runs/msc_top_vt_0938571.rst`)
 swap cells between flavours on that routed database, with no cell moved and no wire changed: sign-off read setup
 func SS -435.9 ps (3,821 endpoints against 5,052) on the first version (run `top_vt_b385296`, `--only`), and the
 hold swaps of run `top_vt_0938571` read shift hold +15.2 / -6.0 / -16.1 ps at SS / TT / FF in a flow session on
