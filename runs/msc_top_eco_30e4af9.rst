@@ -185,3 +185,31 @@ timing sees only the partition's view at that pin.
   shift sessions held scan_en at 1, so the registers behind clock gates,
   araddr_n among them, were untimed there; with the case on the scan
   flops' SE pins the flow reads sign-off's -26.8 ps on its own extraction.)
+
+6. Full sign-off run of the fixed database
+==========================================
+
+A later session ran ``signoff run signoff/msc_top.toml --record -j 6``
+(every check, no ``--only``) on the fixed database of run
+``top_eco_fix_a7e5137``, first in the session and beside the
+threshold-voltage trials (``runs/msc_top_vt_0938571.rst``). Its check lines
+are in ``runs/msc_top_eco_fix_a7e5137_signoff.txt``.
+
+* Pass: lock, structure, bench (18 of 18), design, equivalence, coverage,
+  placement, RTL match, crossings, gate-level bench (24 of 24), mutants,
+  grid, power (an estimate), parasitics, corners, DRC, LVS (7 of 7),
+  macros (19 of 19), SDC (23 of 23) and constraints (19 of 19).
+* Open: size (94,745 cells against 57,000); electrical (2,297 slew pins
+  at SS, 7 capacitance pins, as on ``top_eco_30e4af9``); slack (setup func
+  SS -513.9 ps at 5,052 endpoints, TT -377.8 ps, FF -274.4 ps; shift hold
+  -12.9 / -23.0 / -26.8 ps at SS / TT / FF; the head ports' tool rows
+  unchanged at -457.0 ps of hold at ``h3_rwd_data[57]`` and -556.2 ps of
+  output setup); IR (2.96% on VDD, 2.74% on VSS); clocks (port skew of
+  ``cclk`` 64.4 ps against 62.5 ps at 1 of 8 port registers; clock slew
+  91.3 ps at TT at 78 register clock pins against 60 ps; 13 of 16 items
+  pass).
+* Not ended when the run was stopped in the routing check after 4 h 46
+  min, since at that pace it could not end within the session: exceptions, the routing
+  check (its tiles began only after both modes' audits, about 94 minutes
+  each, as sign-off ran its heavy steps one at a time), levels, goals,
+  faults and record.

@@ -49,7 +49,7 @@ set tag_channel_um     25.0
 # Tag macros (TOP_TAG_LAYOUT): "row" puts one facing pair in each half of
 # the middle band; "stack" puts both pairs at the band's centre, one above
 # the other, tag_stack_gap_um apart. The tag write data reaches all four
-# macros, and with "row" they stand about 190 um apart (run top_vt_0938571:
+# macros, and with "row" they spread over about 220 um (run top_vt_0938571:
 # 347 ps in one wire on the worst setup path). At placement "stack" cut the
 # tag pipe's wire 4% and its repair buffers from 639 to 565, but its paths
 # read -12.4 and -13.1 ps against +0.1 and +3.0 ps after repair, and cclk's

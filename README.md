@@ -25,7 +25,7 @@ route of the changes had not ended in two trials; setup func SS -513.9 ps (the t
 bits, 1.64 ns of logic and wire against 1.25 ns), shift hold -12.9 to -26.8 ps (-45.6 to -51.9 before), 2,297 slew
 pins at SS (7,462 before) and 7 capacitance pins (84). Its new route left 15 violations, 4 of them shorts; the fix
 stage that routes those nets again (the flow's default) left 1, and LVS passes on its database (run
-`top_eco_fix_a7e5137`). A full sign-off run of that fixed database (`signoff run` with no `--only`, -j 6, 4 h 20 min by the stop) passed lock, bench, design, structure, equivalence, coverage, mutants, RTL match, crossings, gate-level bench, placement, grid, power, parasitics, corners, DRC, LVS and macros, with size, electrical, slack (-513.9 ps at func SS) and IR (2.96% and 2.74%) open; the timing audits, routing, levels, goals, faults and record had not ended when the session stopped, so the top still has no complete full run (sign-off runs its heavy steps one at a time here, about 94 minutes for each mode's audit). The threshold-voltage ECO stages (records in `runs/msc_top_vt_0938571.rst`)
+`top_eco_fix_a7e5137`). A full sign-off run of that fixed database (`signoff run` with no `--only`, -j 6) passed lock, bench, design, structure, equivalence, coverage, mutants, RTL match, crossings, gate-level bench, placement, grid, power, parasitics, corners, DRC, LVS and macros, with size, electrical, slack (-513.9 ps at func SS) and IR (2.96% and 2.74%) open; of the timing audits (about 94 minutes for each mode), SDC and constraints pass and clocks is open (port skew of `cclk` 64.4 ps against 62.5 ps at 1 of 8 port registers, clock slew 91.3 ps at TT at 78 register clock pins against 60 ps); exceptions, the routing check (begun after the audits, since sign-off runs its heavy steps one at a time here), levels, goals, faults and record had not ended when the run was stopped after 4 h 46 min (it could not end within the session), so the top still has no complete full run (`runs/msc_top_eco_fix_a7e5137_signoff.txt`). The threshold-voltage ECO stages (records in `runs/msc_top_vt_0938571.rst`)
 swap cells between flavours on that routed database, with no cell moved and no wire changed: sign-off read setup
 func SS -435.9 ps (3,821 endpoints against 5,052) on the first version (run `top_vt_b385296`, `--only`), and the
 hold swaps of run `top_vt_0938571` read shift hold +15.2 / -6.0 / -16.1 ps at SS / TT / FF in a flow session on
@@ -117,7 +117,8 @@ Closed:
 - The top again to GDS with M8 and M9 four times as dense and ten detailed-routing iterations (run
   `top_grid_d95a6bc`, records in `runs/msc_top_grid_d95a6bc.rst`): IR drop from 10.43% to 3.62%, router violations
   from 1,635 to 457, LVS shorts from 114 to 5; scan shift through all 40 chains passes on its netlist.
-- SDC, constraints and exceptions pass sign-off on the top (`--only` on `top_route_32ef391`, 3 h 44 min).
+- SDC, constraints and exceptions pass sign-off on the top (`--only` on `top_route_32ef391`, 3 h 44 min); SDC and
+  constraints pass again in the full run of `top_eco_fix_a7e5137`.
 - The top a third time to GDS with the straps off the partitions' edges, the register files on a grid of their own,
   split tie nets and a resistance-aware global route (run `top_edge_919a288`, records in
   `runs/msc_top_edge_919a288.rst`): router violations from 457 to 76, DRC clean on the sampled windows, setup func SS
@@ -166,8 +167,10 @@ Open, each in `signoff/pending` where `signoff` judges it:
   -457.0 ps at `h3_rwd_data[57]`, unchanged with signoff 1.6d on `top_eco_30e4af9`). The own flat timing, which
   sees the partitions' registers, stands in: head-port hold +24.5 ps at SS and +7.9 ps at FF, setup -57.4 to
   -62.1 ps at SS (`top_edge_919a288`).
-- Top clock trees (`msc_top:clocks`): sign-off's port skew of `cclk` 95.0 ps and of `mclk` 67.0 ps at SS against
-  62.5 ps, and clock slew 83.7 ps at 21 clock pins at TT (`top_route_32ef391`); routed and extracted, `cclk` reaches
+- Top clock trees (`msc_top:clocks`): sign-off's port skew of `cclk` 64.4 ps at SS against 62.5 ps (1 of 8 port
+  registers, `u_core/u_cfg/snoop_fatal`) and clock slew 91.3 ps at TT at 78 register clock pins against 60 ps, the
+  other 13 items passing (full run of `top_eco_fix_a7e5137`; on `top_route_32ef391` `cclk` 95.0 ps and `mclk` 67.0 ps
+  of port skew, slew 83.7 ps at 21 pins); routed and extracted, `cclk` reaches
   the top's sinks at 603.1 ps mean with 228.2 ps of skew and the partitions at 858.2 ps, against 350 and 595 ps and an
   80 ps window (`top_eco_30e4af9`); the tree has ten to eleven buffer levels below the multiplexer. `tclk` spreads
   144.8 ps across the partitions after the trim. The `hclk` trees pass. The tree of trial f (the flow's default now)
@@ -187,15 +190,21 @@ Open, each in `signoff/pending` where `signoff` judges it:
   `top_edge_919a288`), worst among the cells between the membuf's eight register files. Three grids and two bump plans
   were tried; what is left is the M8 and M9 mesh spreading about 0.1 A into that 60 by 60 um cluster, so the cluster
   needs spreading over the middle band at the floorplan.
-- Top sign-off: every check has run on the top, split over `--only` runs, but no single full run: routing ended only
-  on the database before the fix stage (above), the timing audits (clocks, sdc, constrained, exceptions) last ran on `top_route_32ef391`, and coverage
-  and mutants on its RTL, which is the current one. Levels and goals pass (on `top_trees_a803705` and `top_eco_30e4af9`), faults has no
+- Top sign-off: every check has run on the top, but no single full run has ended. The full run of the fixed ECO
+  database (`top_eco_fix_a7e5137`, started first in the session) had passed or judged every check but exceptions,
+  routing, levels, goals, faults and record when it was stopped in the routing check after 4 h 46 min, since at that
+  pace it could not end within the session;
+  sign-off ran its heavy steps one at a time (each mode's audit about 94 minutes, the routing check 91 minutes alone
+  before). On `--only` runs: routing ended on the database before the fix stage, exceptions passed on
+  `top_route_32ef391`, levels and goals pass (on `top_trees_a803705` and `top_eco_30e4af9`), faults has no
   `[[fault]]` to judge, and record's figures in `runs/signoff.csv` come from the `--only` run on `top_eco_30e4af9`.
 - Top size: 94,745 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
 - Six partition mutants survive (31, 92, 93, 98, 106, 109). None can be caught from the ports as the interface
   specification stands: each changes a payload while its valid is low, a delay that the specification does not
   bound, or a state that the top hides.
 - Design-review finding D7 (RwD head-of-line blocking between two heads) has no fix yet.
+- The own flat check's shift case on the scan flops' SE pins (added with run `top_vt_0938571`) has no bad-input case
+  of its own; the check's other bad inputs (`make flat-timing-bad`) run in func only.
 
 ## Use
 
