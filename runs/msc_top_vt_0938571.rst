@@ -100,7 +100,16 @@ found no register: the timer prints the registers' escaped names
   (TNS -502.5 ns, 2,916 pins), -326.1 ps at TT, -274.4 ps at FF; func hold
   +18.1 ps at SS, +12.4 ps at TT, +0.7 ps at FF; shift hold +15.2 ps at
   SS, -6.0 ps at TT, -16.1 ps at FF (sign-off on the fixed database:
-  -12.9, -23.0 and -26.8 ps). Sign-off has not run on this database.
+  -12.9, -23.0 and -26.8 ps).
+* Sign-off (``signoff run --only parasitics,slack,electrical``, -j 4, 2,606
+  s): setup func SS -435.9 ps (3,548 endpoints, 621.9 ns in all), TT
+  -326.1 ps (486), FF -274.4 ps (319); shift hold -10.2 ps at SS (2
+  endpoints), -12.4 ps at TT (6) and -16.1 ps at FF (11, ``fill_addr_n[6][15]``
+  to ``araddr_n[15]``); 2,111 slew pins at SS and 7 capacitance pins. The
+  worst shift hold at SS and TT is a scan-in path, ``u_core/u_arbiter/cand_above[14]``
+  straight into ``u_core/u_miss_table/snoop_out[9][2]/SI`` behind a clock
+  gate (sign-off reads it in func as well), which the flow session on the
+  same SPEF did not report at all: a second blind spot, cause not yet found.
 
 5. Findings
 ===========

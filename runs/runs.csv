@@ -72,6 +72,6 @@ top_tree_slvt_f,top,32ef391,global route,n/a,-695.0,n/a,-408048.3,n/a,11.0,n/a,1
 top_eco_30e4af9,top,32ef391,final,-62.2,-513.9,n/a,-820000.0,24.5,-2.4,-23.0,114,15,103737,134597,22331.1,ECO stages of 30e4af9 (8 threads) on the routed database of top_trees_a803705 with the flow's own extraction: func repair_design (1787 buffers in 2827 nets; 1781 resized) and one setup pass took cclk from -573.8 to -387.9 ps in the flow's timing; shift hold one buffer; then every signal wire off and the top routed again (global route 1257 s with 114 overflow; detailed route 76623 to 15 violations over iterations 0 to 10 in 5321 s); signoff --only (-j 6; 4651 s): setup func SS -513.9 ps (TNS in the tns column); shift hold -12.9 ps at SS and -23.0 ps at TT (hold_tclk); LVS 4 shorts; DRC no judged marker; 2297 slew pins at SS; IR 2.96% VDD 2.74% VSS; flat timing cclk -1078.6 ps setup and -2.4 ps hold at SS; drc column is the router's violations
 top_eco_fix_a7e5137,top,32ef391,final,n/a,-513.9,n/a,-820100.0,n/a,n/a,-26.8,n/a,1,103737,134597,22331.1,fix stage of a7e5137 (6 threads) on the ECO database of top_eco_30e4af9: the 13 nets in the router's report routed again around the rest; 217 35 22 17 17 2 2 1 1 1 1 violations over iterations 0 to 10 (2723 s; 22.6 GB peak); the one left a metal spacing on M2 beside u_core/u_data_path/g_bank[1].u_sram/u_macro_high; final stage and GDS (flow of a7e5137); signoff --only lvs (-j 4; 615 s): every item passes; failed only on the pending row msc_top:lvs (removed); other checks not run on it; then a full sign-off run (every check; --record -j 6; started first in the next session and stopped in the routing check after 4 h 46 min): lock structure bench design equiv coverage placement rtl crossings gatesim (24 of 24) mutants grid power parasitics corners drc lvs macros sdc and constrained pass; size electrical (2297 slew pins at SS) slack (setup func SS -513.9 ps with TNS in the tns column; shift hold -26.8 ps at FF in hold_tclk) ir (2.96% and 2.74%) and clocks (cclk port skew 64.4 ps; clock slew 91.3 ps at TT) open; exceptions routing levels goals faults and record not ended
 top_vt_b385296,top,32ef391,final,n/a,-435.9,n/a,-634900.0,n/a,n/a,-26.8,n/a,1,103737,134597,22331.1,threshold-voltage ECO of b385296 (4 threads) on the fixed ECO database of top_eco_fix_a7e5137: 3494 cells to SLVT in six passes (SLVT 22.0% to 24.3%) only where hold slack in func and shift at SS and FF was above 60 ps; no cell moved and no wire changed; final stage and GDS; signoff --only parasitics corners slack electrical power equiv (-j 3; 2395 s): setup func SS -435.9 ps (3821 endpoints; TNS in the tns column) TT -326.1 ps FF -274.4 ps; shift hold -12.9 ps at SS and -26.8 ps at FF (hold_tclk) as before; 2162 slew pins at SS; power 277.4 mW (an estimate); its guards listed no register (escaped names)
-top_vt_0938571,top,32ef391,final,n/a,-435.9,n/a,-502520.2,n/a,0.7,-16.1,n/a,1,103737,134597,22331.1,threshold-voltage ECO of 0938571 (4 threads) on the same fixed ECO database: guards on every pin with the shift case on the scan flops' SE pins; 3913 cells to SLVT (registers among them; SLVT 24.6%); hold by RVT swaps at FF: shift -26.8 to -19.6 ps (159 cells) and func -9.6 to +0.7 ps; final stage and GDS; figures in the columns from a flow session on sign-off's SPEF of the same wires (not sign-off): func setup cclk at SS and TNS over its register pins; hold_cclk func at FF; hold_tclk shift at FF (+15.2 ps at SS and -6.0 ps at TT); sign-off not run on it
+top_vt_0938571,top,32ef391,final,n/a,-435.9,n/a,-621900.0,n/a,n/a,-16.1,n/a,1,103737,134597,22331.1,threshold-voltage ECO of 0938571 (4 threads) on the same fixed ECO database: guards on every pin with the shift case on the scan flops' SE pins; 3913 cells to SLVT (registers among them; SLVT 24.6%); hold by RVT swaps at FF: shift -26.8 to -19.6 ps (159 cells) and func -9.6 to +0.7 ps; final stage and GDS; signoff --only parasitics slack electrical (-j 4; 2606 s): setup func SS -435.9 ps (3548 endpoints; TNS in the tns column) TT -326.1 ps FF -274.4 ps; shift hold -10.2 ps at SS (2 endpoints; a scan-in path from u_core/u_arbiter/cand_above[14] into u_core/u_miss_table/snoop_out[9][2] that flow sessions do not time) -12.4 ps at TT (6) and -16.1 ps at FF (11; hold_tclk); 2111 slew pins at SS; a flow session on sign-off's SPEF had read shift hold +15.2 -6.0 and -16.1 ps
 top_shift_gated_trial,top,32ef391,global route,n/a,-529.5,n/a,-514649.5,n/a,8.0,n/a,108,n/a,103737,133766,22222.5,trial: tree shift func and global route (flow of 0938571 with the shift stage timing the registers behind clock gates; 6 threads) on the placement of top_trees_a803705 with the tree of the flow's defaults (trial f); the shift stage placed 3071 hold buffers against 1751 in top_tree_slvt_f (4 threads) and some went onto func paths: cclk after the func stage -226.2 ps (TNS -144778.7 ps) against -123.2 ps (-38378.9 ps); at global route -529.5 ps (TNS in the tns column) against -695.0 ps (-408048.3 ps); so the shift stage leaves them by default (TOP_SHIFT_GATED=0); not routed
 top_tag_stack_trial,top,32ef391,placement,n/a,-130.0,n/a,-7173.8,n/a,42.8,n/a,n/a,n/a,103737,121985,20584.6,trial: floorplan pdn and placement (flow of d8585b2 with TOP_TAG_LAYOUT=stack; 6 threads): the four tag macros in two facing pairs stacked at the middle band's centre (x 245.2 to 336.7 um; y 143.1 and 200.9 um) in place of one pair in each half; against the placement of top_trees_a803705 (same flow stages; estimated wires; ideal clocks): tag-pipe nets 198534 um against 206423 um of half-perimeter (cell centres); 565 repair buffers in the tag pipe against 639; r3_update to the tag banks' write registers -12.4 ps against +0.1 ps and bank_read into r3 -13.1 ps against +3.0 ps after repair; cclk TNS -7.2 ns against -7.6 ns but worst -130.0 ps against -34.8 ps (port column 0 into u_core/u_bi_engine); not adopted (the default stays row); not taken to the tree

@@ -28,8 +28,10 @@ stage that routes those nets again (the flow's default) left 1, and LVS passes o
 `top_eco_fix_a7e5137`). A full sign-off run of that fixed database (`signoff run` with no `--only`, -j 6) passed lock, bench, design, structure, equivalence, coverage, mutants, RTL match, crossings, gate-level bench, placement, grid, power, parasitics, corners, DRC, LVS and macros, with size, electrical, slack (-513.9 ps at func SS) and IR (2.96% and 2.74%) open; of the timing audits (about 94 minutes for each mode), SDC and constraints pass and clocks is open (port skew of `cclk` 64.4 ps against 62.5 ps at 1 of 8 port registers, clock slew 91.3 ps at TT at 78 register clock pins against 60 ps); exceptions, the routing check (begun after the audits, since sign-off runs its heavy steps one at a time here), levels, goals, faults and record had not ended when the run was stopped after 4 h 46 min (it could not end within the session), so the top still has no complete full run (`runs/msc_top_eco_fix_a7e5137_signoff.txt`). The threshold-voltage ECO stages (records in `runs/msc_top_vt_0938571.rst`)
 swap cells between flavours on that routed database, with no cell moved and no wire changed: sign-off read setup
 func SS -435.9 ps (3,821 endpoints against 5,052) on the first version (run `top_vt_b385296`, `--only`), and the
-hold swaps of run `top_vt_0938571` read shift hold +15.2 / -6.0 / -16.1 ps at SS / TT / FF in a flow session on
-sign-off's SPEF, where sign-off had read -12.9 / -23.0 / -26.8 ps; sign-off has not yet run on it. Flow sessions had
+hold swaps of run `top_vt_0938571` took sign-off's shift hold to -10.2 / -12.4 / -16.1 ps at SS / TT / FF (2, 6 and
+11 endpoints) from -12.9 / -23.0 / -26.8 ps (4, 9 and 38), with setup func SS -435.9 ps at 3,548 endpoints and 2,111
+slew pins (`--only parasitics,slack,electrical`); its worst shift hold at SS and TT is now a scan-in path
+(`cand_above[14]` to `snoop_out[9][2]/SI`) that the flow's sessions do not time. Flow sessions had
 left every register behind a clock gate untimed in shift, since OpenSTA passes no edge through a gate whose SE is held
 at 1; the ECO's shift hold, the threshold-voltage stages and the own flat check now set the case on the scan flops' SE pins, as the partition's shift constraints do (in the shift stage before routing it cost func setup, run `top_shift_gated_trial`, and is left as an option). The own checks ran on
 `top_eco_30e4af9` (flat timing in shift again on `top_vt_0938571`): scan shift through all 40 chains and the
@@ -83,7 +85,7 @@ estimates.
 | Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
 | Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
 | Top setup at SS, placed | within about 5% of each period | `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_place_launch` (placement stage of e099798 at 6 threads, RTL of 32ef391) |
-| Top setup at SS, routed | not negative | sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF at sign-off; with the hold swaps of `top_vt_0938571`, in a flow session on sign-off's SPEF (not sign-off): shift hold +15.2 ps at SS, -6.0 ps at TT, -16.1 ps at FF, func hold +0.7 ps at FF, setup -435.9 ps at SS (2,916 register pins) | `top_vt_b385296` (`--only`); `top_vt_0938571`; `top_eco_30e4af9` |
+| Top setup at SS, routed | not negative | sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF before the hold swaps; with them (`top_vt_0938571`, `--only`): shift hold -10.2 ps at SS (2 endpoints, a scan-in path that the flow does not time), -12.4 ps at TT (6) and -16.1 ps at FF (11), setup -435.9 ps at SS (3,548 endpoints) | `top_vt_b385296` and `top_vt_0938571` (`--only`); `top_eco_30e4af9` |
 | Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9`; tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
 | Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
 | Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` and `make targets-msc_top` on `port_signoff_32ef391` and `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
@@ -137,8 +139,8 @@ Closed:
 - Threshold-voltage ECO stages on the routed database (`make TOP_ECO_VT=1`, the default; `runs/msc_top_vt_0938571.rst`):
   cells on failing setup paths to SLVT within 27% and hold by RVT swaps, with no cell moved and no wire changed. On
   the fixed ECO database sign-off read setup func SS -435.9 ps against -513.9 ps (run `top_vt_b385296`); the hold
-  swaps of run `top_vt_0938571` took shift hold from -12.9 / -23.0 / -26.8 ps to +15.2 / -6.0 / -16.1 ps at SS / TT /
-  FF in a flow session on sign-off's SPEF. The ECO's shift hold, these stages and the own flat check now time the registers behind clock
+  swaps of run `top_vt_0938571` took sign-off's shift hold from -12.9 / -23.0 / -26.8 ps to -10.2 / -12.4 / -16.1 ps
+  at SS / TT / FF (38 to 11 endpoints at FF). The ECO's shift hold, these stages and the own flat check now time the registers behind clock
   gates in shift (case on the scan flops' SE pins, as in the partition's shift constraints): with `scan_en` held on
   its port, OpenSTA passed no edge through the gates and the flow saw none of sign-off's shift hold misses.
 - Trials of the tree stage (`runs/msc_top_cts_trials.rst`): SLVT tree buffers, a buffer every 80 um on the trunks
@@ -147,20 +149,21 @@ Closed:
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- Top timing (`msc_top:slack`): sign-off setup -435.9 ps at func SS (3,821 endpoints), -274.4 ps at FF, after the
-  threshold-voltage ECO (`top_vt_b385296`; -513.9 ps and 5,052 endpoints before it, `top_eco_30e4af9`), and shift
-  hold -12.9 ps at SS (4 endpoints) to -26.8 ps at FF; the hold swaps of `top_vt_0938571` leave -6.0 ps at TT and
-  -16.1 ps at FF in a flow session on sign-off's SPEF, which sign-off has not yet judged. The worst setup path is now a
-  half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, with 347 ps in one wire:
-  the tag write data fans out to four tag banks some 220 um apart in one row, which a floorplan that groups them or a
-  buffered new route must shorten; behind it are the tag read's multiplexing and check-bit trees (1.64 ns from clock
-  to data against 1.25 ns before the ECO), which need a pipeline change or a shorter placement, and long data wires.
-  The shift hold paths left (AO22, OR4 and an inverter, RVT already) need delay cells, so placement and routing
-  again. A floorplan with the four tag macros stacked at the centre (`TOP_TAG_LAYOUT=stack`, run
-  `top_tag_stack_trial`) cut the tag pipe's wire by 4% at placement but read its paths and `cclk`'s worst no better
-  there, and was not taken further. The first ECO judged its setup repair on the old route's wires (-387.9 ps) and the new route gave most of it
-  back. Flat timing gives `cclk` -1,078.6 ps at SS, and shift hold -155.6 ps at the head inputs (`top_eco_30e4af9`,
-  before the shift case on the scan flops' SE pins).
+- Top timing (`msc_top:slack`): sign-off setup -435.9 ps at func SS (3,548 endpoints), -274.4 ps at FF, and shift
+  hold -10.2 ps at SS (2 endpoints), -12.4 ps at TT (6) and -16.1 ps at FF (11) after the threshold-voltage stages
+  (`top_vt_0938571`; -513.9 ps at 5,052 endpoints and -12.9 / -23.0 / -26.8 ps before them, `top_eco_30e4af9`). The
+  worst setup path is a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT,
+  with 347 ps in one wire: the tag write data fans out to four tag banks spread over about 220 um in one row, which a
+  floorplan that groups them or a buffered new route must shorten; behind it are the tag read's multiplexing and
+  check-bit trees (1.64 ns from clock to data against 1.25 ns before the ECO), which need a pipeline change or a
+  shorter placement, and long data wires. The shift hold paths left at FF (AO22, OR4 and an inverter, RVT already)
+  need delay cells, so placement and routing again; the worst at SS and TT, a scan-in path from
+  `u_core/u_arbiter/cand_above[14]` into `u_core/u_miss_table/snoop_out[9][2]` behind a clock gate, is one that the
+  flow's sessions do not time at all (sign-off reads it in func too), for a cause not yet found. A floorplan with the
+  four tag macros stacked at the centre (`TOP_TAG_LAYOUT=stack`, run `top_tag_stack_trial`) cut the tag pipe's wire
+  by 4% at placement but read its paths and `cclk`'s worst no better there, and was not taken further. The first ECO
+  judged its setup repair on the old route's wires (-387.9 ps) and the new route gave most of it back. Flat timing
+  gives `cclk` -1,078.6 ps at SS, and shift hold -163.3 ps at the head inputs (`top_vt_0938571`).
 - Top head ports (`msc_top:slack:hold/func/*`, `msc_top:slack:output_setup/func/*`, rows starting with `tool:`):
   their registers are inside the partitions, which sign-off's port reference (`at_mean_arrival`) leaves out as
   hardened blocks, so the budgets count from the ideal edge and miss by the partition's `hclk` latency (hold
