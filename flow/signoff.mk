@@ -55,13 +55,15 @@ flat-timing:
 	  && echo "FLAT TIMING PASS: every mode and corner" \
 	  || { echo "FLAT TIMING FAIL: see $(OWN_BUILD)/flat_timing_*.log"; exit 1; }
 
+# A case runs in func at SS unless its '# mode:' line names shift.
 FLAT_CASES := $(sort $(wildcard tests/cases/flat_timing_*.tcl))
 
 flat-timing-bad: | $(KIT_LIBS)
 	@mkdir -p $(OWN_BUILD)
 	@missed=0; for case in $(FLAT_CASES); do \
 	  log=$(OWN_BUILD)/$$(basename $$case .tcl).log; \
-	  CHECK_CASE=$$case $(call FLAT_INPUT,func,SS) $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1; status=$$?; \
+	  mode=$$(sed -n 's/^# mode: //p' $$case); mode=$${mode:-func}; \
+	  CHECK_CASE=$$case $(call FLAT_INPUT,$$mode,SS) $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1; status=$$?; \
 	  $(call EXPECT_FAIL,$$case,$$log); \
 	done; exit $$missed
 

@@ -116,6 +116,27 @@ set ::clock_tree_built 1
 read_sdc $sdc
 progress "constraints read"
 
+# OpenSTA passes no edge through an ICG whose ENA is held at 1 either, and
+# synthesis tied 32 of the miss table's gates high (their enable is always
+# true), which left their 256 registers untimed. A don't-care on each such
+# ENA pin lets the timer through, as the gate lets the clock through.
+set tied_gates 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  set net [get_nets -quiet -of_objects $enable]
+  if {![llength $net]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set_logic_dc $enable
+      incr tied_gates
+      break
+    }
+  }
+}
+progress "$tied_gates clock gates with a tied-high enable timed through"
+
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, and
 # the top's shift constraints hold scan_en at 1 on its port, so every
 # register behind a clock gate, at the top and in the partitions, would be

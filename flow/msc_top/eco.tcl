@@ -42,6 +42,7 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_func
+top_tied_gates_open
 
 # Head ports are left to flat timing, as in the func repair stage, since
 # their registers lie inside the partitions where no top buffer helps.

@@ -45,6 +45,7 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_shift
+top_tied_gates_open
 top_shift_gates_open
 
 # ----------------------------------------------------------------------------

@@ -53,6 +53,7 @@ set_thread_count $threads
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
+top_tied_gates_open
 
 # Head ports are left to flat timing, as in the func repair stages: their
 # registers lie inside the partitions, where no top cell helps.

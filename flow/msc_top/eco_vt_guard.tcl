@@ -34,8 +34,10 @@ read_spef $spef
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_sdc $sdc_func
+  top_tied_gates_open
 } else {
   read_sdc $sdc_shift
+  top_tied_gates_open
   top_shift_gates_open
 }
 

@@ -50,6 +50,7 @@ read_spef $spef
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_sdc $sdc_func
+  top_tied_gates_open
   for {set head 0} {$head < 8} {incr head} {
     set ports [get_ports h${head}_*]
     foreach chain [list [expr {4 * $head}] [expr {4 * $head + 1}]] {
@@ -60,6 +61,7 @@ if {$mode eq "func"} {
   }
 } else {
   read_sdc $sdc_shift
+  top_tied_gates_open
   top_shift_gates_open
 }
 

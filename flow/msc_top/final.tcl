@@ -18,6 +18,7 @@ kit_read_libs $corners $extra
 read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/5_6_eco.odb"}]
 set ::clock_tree_built 1
 read_sdc $sdc_func
+top_tied_gates_open
 kit_set_rc
 set_thread_count $threads
 

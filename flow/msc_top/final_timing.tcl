@@ -18,6 +18,7 @@ kit_read_libs $corners $extra
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
+top_tied_gates_open
 kit_set_rc
 set_thread_count $threads
 

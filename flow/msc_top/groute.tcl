@@ -13,6 +13,7 @@ kit_read_libs SS [dict create SS [concat $macro_libs [format $port_lib SS]]]
 read_db $build/5_3_func.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+top_tied_gates_open
 kit_set_rc
 set_thread_count $threads
 

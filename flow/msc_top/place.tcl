@@ -11,6 +11,7 @@ set start [clock milliseconds]
 kit_read_libs SS [dict create SS [concat $macro_libs [format $port_lib SS]]]
 read_db $build/3_pdn.odb
 read_sdc $sdc_func
+top_tied_gates_open
 kit_set_rc
 kit_dont_use
 

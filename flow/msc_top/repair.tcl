@@ -22,6 +22,7 @@ kit_read_libs $corners $extra
 read_db $input
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
+top_tied_gates_open
 kit_set_rc
 kit_dont_use 1
 set_thread_count $threads

@@ -148,6 +148,40 @@ proc top_shift_gates_open {} {
   puts "shift: case 1 on [llength $enables] scan flop SE pins, scan_en port free"
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates with a tied-high enable
+# ----------------------------------------------------------------------------
+
+# OpenSTA passes no edge through an ICG whose ENA is held at 1, whether by
+# a case or by a tie cell. Synthesis left 32 gates in the miss table whose
+# enable it found always true (snoop_out is written every cycle) with ENA
+# on a tie-high cell, so their 256 registers (entry_snoop_pending and
+# snoop_out) were untimed in every flow session, in both modes, while
+# sign-off times them: it read -367.1 ps of setup into
+# entry_snoop_pending and -10.2 ps of shift hold at snoop_out[9][2]/SI on
+# run top_vt_0938571, paths that a flow session on sign-off's own SPEF did
+# not report. A don't-care on each such ENA pin lets the timer through,
+# as the gate lets the clock through in the circuit. Call after read_sdc.
+proc top_tied_gates_open {} {
+  set opened 0
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set net [get_nets -quiet -of_objects $enable]
+    if {![llength $net]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set_logic_dc $enable
+        incr opened
+        break
+      }
+    }
+  }
+  puts "clock gates: $opened with a tied-high enable timed through"
+  return $opened
+}
+
 # The database instance of a pin named by the timer, or NULL for a port.
 # Database names keep the netlist's escaped brackets (fill_addr_n\[6\]...),
 # which the timer may print with or without the escapes.
