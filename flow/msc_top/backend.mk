@@ -19,6 +19,10 @@ TOP_SETUP_TNS_PCT    ?= 10
 # and 1,635 violations in 5,382 s (8 threads), still falling, so the
 # router now goes on to iteration 10 unless it is clean sooner.
 TOP_ROUTE_ROUNDS     ?= 10
+# Setup repair on the global route's wires (groute.tcl), capped as after
+# the tree; 0 leaves it out.
+TOP_GROUTE_SETUP_PASSES  ?= 0
+TOP_GROUTE_SETUP_TNS_PCT ?= 10
 TOP_ROUTE_ITERATIONS ?= 10
 
 # The partition's routed layout and the kit's cell layouts
@@ -59,7 +63,8 @@ $(TOP_BUILD)/5_3_func.odb: $(TOP_BUILD)/5_2_shift.odb flow/msc_top/repair.tcl $(
 # Global route is judged on its own, and detailed routing starts from its
 # database.
 $(TOP_BUILD)/5_4_groute.odb: $(TOP_BUILD)/5_3_func.odb flow/msc_top/groute.tcl $(TOP_BACK_COMMON) | $(KIT_LIBS_SS)
-	ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) $(call TOP_STAGE,flow/msc_top/groute.tcl,5_4_groute)
+	ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) GROUTE_SETUP_PASSES=$(TOP_GROUTE_SETUP_PASSES) \
+	  GROUTE_SETUP_TNS_PCT=$(TOP_GROUTE_SETUP_TNS_PCT) $(call TOP_STAGE,flow/msc_top/groute.tcl,5_4_groute)
 	@grep -E '^(slack|antenna|stage)|^Total ' $(TOP_LOGS)/5_4_groute.log | tail -20
 
 $(TOP_BUILD)/5_5_route.odb: $(TOP_BUILD)/5_4_groute.odb flow/msc_top/route.tcl $(TOP_COMMON) | $(KIT_LIBS_SS)

@@ -54,5 +54,65 @@ if {$violations} {
   kit_connect_supplies
 }
 
+# ----------------------------------------------------------------------------
+# Setup repair on the global route's wires
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at placement on estimated wires, and after the tree
+# only hold is repaired by default (TOP_SETUP_PASSES), so the step from
+# the placement estimate to routed wires went unrepaired until the ECO on
+# the routed database: cclk read -123.2 ps after the func stage and
+# -529.5 ps at global route in run top_shift_gated_trial. With
+# GROUTE_SETUP_PASSES above 0 the global route's parasitics are repaired
+# here, capped in passes and in the share of failing endpoints
+# (GROUTE_SETUP_TNS_PCT), and the placement is routed again. Head ports
+# are left out as in the func stage (see repair.tcl).
+set groute_passes [expr {[info exists ::env(GROUTE_SETUP_PASSES)] ? $::env(GROUTE_SETUP_PASSES) : 0}]
+if {$groute_passes > 0} {
+  set repair_start [clock milliseconds]
+  kit_dont_use
+  for {set head 0} {$head < 8} {incr head} {
+    set ports [get_ports h${head}_*]
+    foreach chain [list [expr {4 * $head}] [expr {4 * $head + 1}]] {
+      lappend ports [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+    }
+    unset_input_delay  -clock hclk$head [get_ports -filter "direction == input"  $ports]
+    unset_output_delay -clock hclk$head [get_ports -filter "direction == output" $ports]
+  }
+  # The resizer re-routes every net that it changes when its parasitics
+  # come from the global route, one net at a time (updateDirtyRoutes):
+  # repair_design had made no visible progress after 30 minutes on the
+  # func database of run top_trees_a803705. The global route's parasitics
+  # are therefore written out and read back as annotations, with the
+  # placement estimate for the nets that the repair changes.
+  estimate_parasitics -global_routing -spef_file $build/5_4_groute.spef
+  estimate_parasitics -placement
+  read_spef $build/5_4_groute.spef
+  report_stage_slack global_route_ports_out SS
+  flush stdout
+  repair_design
+  kit_stage_time groute_repair_design $repair_start
+  flush stdout
+  repair_timing -setup -setup_margin 0 -max_passes $groute_passes -repair_tns $::env(GROUTE_SETUP_TNS_PCT) \
+    -skip_buffer_removal -skip_last_gasp -verbose
+  kit_stage_time groute_repair_setup $repair_start
+  flush stdout
+  detailed_placement -max_displacement {2000 400}
+  check_placement -verbose
+  kit_connect_supplies
+  # The changed placement is routed again in full: an incremental route
+  # of the changes stopped with GRT-0232 (congestion) on the func database
+  # of run top_trees_a803705.
+  global_route -allow_congestion -verbose -resistance_aware \
+    -congestion_iterations $::env(ROUTE_ROUNDS) \
+    -congestion_report_file $build/reports/congestion_repair.rpt
+  kit_stage_time groute_repair $repair_start
+  estimate_parasitics -global_routing
+  report_stage_slack global_route_repair SS
+  report_stage_area global_route_repair
+  kit_report_cells
+  report_unit_paths cclk 12 $build/reports/cclk_units_grepair.rpt
+}
+
 kit_write_checkpoint $build/5_4_groute.odb
 kit_stage_time groute $start
