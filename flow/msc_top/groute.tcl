@@ -108,11 +108,14 @@ if {$groute_passes > 0} {
     -congestion_report_file $build/reports/congestion_repair.rpt
   kit_stage_time groute_repair $repair_start
   estimate_parasitics -global_routing
+  kit_write_checkpoint $build/5_4_groute.odb
   report_stage_slack global_route_repair SS
   report_stage_area global_route_repair
   kit_report_cells
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1
   report_unit_paths cclk 12 $build/reports/cclk_units_grepair.rpt
+} else {
+  kit_write_checkpoint $build/5_4_groute.odb
 }
-
-kit_write_checkpoint $build/5_4_groute.odb
 kit_stage_time groute $start

@@ -100,7 +100,10 @@ proc report_unit_paths {clock rows file} {
     set names {}
     set masters {}
     foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      # A port on the path has no cell (and get_cells may stop on it).
+      if {[catch {get_cells -quiet -of_objects [get_property $point pin]} cell]} {
+        set cell {}
+      }
       if {[llength $cell] && [get_full_name $cell] ni $names} {
         lappend names [get_full_name $cell]
         lappend masters [get_property $cell ref_name]
