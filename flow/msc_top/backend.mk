@@ -20,7 +20,8 @@ TOP_SETUP_TNS_PCT    ?= 10
 # router now goes on to iteration 10 unless it is clean sooner.
 TOP_ROUTE_ROUNDS     ?= 10
 # Setup repair on the global route's wires (groute.tcl), capped as after
-# the tree; 0 leaves it out.
+# the tree; 0 leaves it out. Above 0 the repair's session writes
+# 5_4_grepair.odb and a second session routes it again.
 TOP_GROUTE_SETUP_PASSES  ?= 0
 TOP_GROUTE_SETUP_TNS_PCT ?= 10
 TOP_ROUTE_ITERATIONS ?= 10
@@ -63,8 +64,15 @@ $(TOP_BUILD)/5_3_func.odb: $(TOP_BUILD)/5_2_shift.odb flow/msc_top/repair.tcl $(
 # Global route is judged on its own, and detailed routing starts from its
 # database.
 $(TOP_BUILD)/5_4_groute.odb: $(TOP_BUILD)/5_3_func.odb flow/msc_top/groute.tcl $(TOP_BACK_COMMON) | $(KIT_LIBS_SS)
-	ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) GROUTE_SETUP_PASSES=$(TOP_GROUTE_SETUP_PASSES) \
-	  GROUTE_SETUP_TNS_PCT=$(TOP_GROUTE_SETUP_TNS_PCT) $(call TOP_STAGE,flow/msc_top/groute.tcl,5_4_groute)
+	@if [ $(TOP_GROUTE_SETUP_PASSES) -gt 0 ]; then \
+	  ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) GROUTE_SETUP_PASSES=$(TOP_GROUTE_SETUP_PASSES) \
+	    GROUTE_SETUP_TNS_PCT=$(TOP_GROUTE_SETUP_TNS_PCT) GROUTE_OUTPUT=$(TOP_BUILD)/5_4_grepair.odb \
+	    $(call TOP_STAGE,flow/msc_top/groute.tcl,5_4_grepair); \
+	  ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) GROUTE_SETUP_PASSES=0 GROUTE_INPUT=$(TOP_BUILD)/5_4_grepair.odb \
+	    $(call TOP_STAGE,flow/msc_top/groute.tcl,5_4_groute); \
+	else \
+	  ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) GROUTE_SETUP_PASSES=0 $(call TOP_STAGE,flow/msc_top/groute.tcl,5_4_groute); \
+	fi
 	@grep -E '^(slack|antenna|stage)|^Total ' $(TOP_LOGS)/5_4_groute.log | tail -20
 
 $(TOP_BUILD)/5_5_route.odb: $(TOP_BUILD)/5_4_groute.odb flow/msc_top/route.tcl $(TOP_COMMON) | $(KIT_LIBS_SS)

@@ -10,7 +10,11 @@ set start [clock milliseconds]
 file mkdir $build/reports
 
 kit_read_libs SS [dict create SS [concat $macro_libs [format $port_lib SS]]]
-read_db $build/5_3_func.odb
+# The input is the func stage's database, or the repaired placement of a
+# first session (GROUTE_INPUT); GROUTE_OUTPUT names what this one writes.
+set groute_input  [expr {[info exists ::env(GROUTE_INPUT)] ? $::env(GROUTE_INPUT) : "$build/5_3_func.odb"}]
+set groute_output [expr {[info exists ::env(GROUTE_OUTPUT)] ? $::env(GROUTE_OUTPUT) : "$build/5_4_groute.odb"}]
+read_db $groute_input
 set ::clock_tree_built 1
 read_sdc $sdc_func
 top_tied_gates_open
@@ -100,22 +104,16 @@ if {$groute_passes > 0} {
   detailed_placement -max_displacement {2000 400}
   check_placement -verbose
   kit_connect_supplies
-  # The changed placement is routed again in full: an incremental route
-  # of the changes stopped with GRT-0232 (congestion) on the func database
-  # of run top_trees_a803705.
-  global_route -allow_congestion -verbose -resistance_aware \
-    -congestion_iterations $::env(ROUTE_ROUNDS) \
-    -congestion_report_file $build/reports/congestion_repair.rpt
-  kit_stage_time groute_repair $repair_start
-  estimate_parasitics -global_routing
-  kit_write_checkpoint $build/5_4_groute.odb
-  report_stage_slack global_route_repair SS
+  # The repaired placement is routed again in a session of its own. A
+  # second global_route in this session left the nets of moved cells with
+  # routes that miss their pins (EST-0026), and a 29.6 fF net read 986 ps
+  # (cclk -867.9 ps on run top_tied_358bc74); the incremental form
+  # (-start_incremental before the repair) stopped with GRT-0232
+  # (congestion) on the func database of run top_trees_a803705.
   report_stage_area global_route_repair
   kit_report_cells
-  report_checks -path_delay max -group_path_count 5 -format end
-  report_checks -path_delay max -fields {fanout cap slew} -digits 1
-  report_unit_paths cclk 12 $build/reports/cclk_units_grepair.rpt
+  kit_write_checkpoint $groute_output
 } else {
-  kit_write_checkpoint $build/5_4_groute.odb
+  kit_write_checkpoint $groute_output
 }
 kit_stage_time groute $start
