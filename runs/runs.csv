@@ -75,3 +75,7 @@ top_vt_b385296,top,32ef391,final,n/a,-435.9,n/a,-634900.0,n/a,n/a,-26.8,n/a,1,10
 top_vt_0938571,top,32ef391,final,n/a,-435.9,n/a,-621900.0,n/a,n/a,-16.1,n/a,1,103737,134597,22331.1,threshold-voltage ECO of 0938571 (4 threads) on the same fixed ECO database: guards on every pin with the shift case on the scan flops' SE pins; 3913 cells to SLVT (registers among them; SLVT 24.6%); hold by RVT swaps at FF: shift -26.8 to -19.6 ps (159 cells) and func -9.6 to +0.7 ps; final stage and GDS; signoff --only parasitics slack electrical (-j 4; 2606 s): setup func SS -435.9 ps (3548 endpoints; TNS in the tns column) TT -326.1 ps FF -274.4 ps; shift hold -10.2 ps at SS (2 endpoints; a scan-in path from u_core/u_arbiter/cand_above[14] into u_core/u_miss_table/snoop_out[9][2] that flow sessions do not time) -12.4 ps at TT (6) and -16.1 ps at FF (11; hold_tclk); 2111 slew pins at SS; a flow session on sign-off's SPEF had read shift hold +15.2 -6.0 and -16.1 ps
 top_shift_gated_trial,top,32ef391,global route,n/a,-529.5,n/a,-514649.5,n/a,8.0,n/a,108,n/a,103737,133766,22222.5,trial: tree shift func and global route (flow of 0938571 with the shift stage timing the registers behind clock gates; 6 threads) on the placement of top_trees_a803705 with the tree of the flow's defaults (trial f); the shift stage placed 3071 hold buffers against 1751 in top_tree_slvt_f (4 threads) and some went onto func paths: cclk after the func stage -226.2 ps (TNS -144778.7 ps) against -123.2 ps (-38378.9 ps); at global route -529.5 ps (TNS in the tns column) against -695.0 ps (-408048.3 ps); so the shift stage leaves them by default (TOP_SHIFT_GATED=0); not routed
 top_tag_stack_trial,top,32ef391,placement,n/a,-130.0,n/a,-7173.8,n/a,42.8,n/a,n/a,n/a,103737,121985,20584.6,trial: floorplan pdn and placement (flow of d8585b2 with TOP_TAG_LAYOUT=stack; 6 threads): the four tag macros in two facing pairs stacked at the middle band's centre (x 245.2 to 336.7 um; y 143.1 and 200.9 um) in place of one pair in each half; against the placement of top_trees_a803705 (same flow stages; estimated wires; ideal clocks): tag-pipe nets 198534 um against 206423 um of half-perimeter (cell centres); 565 repair buffers in the tag pipe against 639; r3_update to the tag banks' write registers -12.4 ps against +0.1 ps and bank_read into r3 -13.1 ps against +3.0 ps after repair; cclk TNS -7.2 ns against -7.6 ns but worst -130.0 ps against -34.8 ps (port column 0 into u_core/u_bi_engine); not adopted (the default stays row); not taken to the tree
+top_groute_repair_trial,top,32ef391,global route,n/a,-446.3,n/a,-487600.1,n/a,-63.2,n/a,101,n/a,103737,n/a,n/a,"trial (flow of 3544854 and its forms before it; 6 threads) on the func database of top_trees_a803705: setup repair after the global route; the first form (incremental route of the changes) stopped with GRT-0232; the second (the router's parasitics for changed nets) made no visible progress in repair_design after 30 minutes; the third (SPEF read back; figures of this row at the repair's start with head ports left out, -449.5 ps and TNS -530.7 ns from the router's parasitics with the tied-high clock gates timed, -451.5 ps and -485.3 ns without them) took repair_design 84 s and repair_timing to -240.3 ps (TNS -141.6 ns in the resizer's count) in 466 iterations and 47 minutes, stopped before its second route; runs/msc_top_groute_repair.rst"
+top_tied_358bc74,top,32ef391,placement,n/a,-91.8,n/a,-45542.8,n/a,n/a,n/a,n/a,n/a,103737,122261,20494.9,"placement stage of 358bc74 (6 threads, 3677 s) on the floorplan and grid of top_trees_a803705: the 256 registers behind the 32 tied-high clock gates timed; -34.8 ps and TNS -7.6 ns at 578 endpoints with them untimed (top_trees_a803705); mclk -23.4 ps, pclk +404.5 ps"
+top_tied_358bc74,top,32ef391,func repair,n/a,-286.2,n/a,-232035.6,n/a,14.8,n/a,n/a,n/a,103737,133709,22226.1,"tree of the flow's defaults (trial f; 4325 tree buffers, cclk 532.2 ps mean and 121.3 ps skew at the top's sinks), shift (1584 hold buffers, 0.73%) and func stages (hold +10.0 ps at FF, 2925 hold buffers, 1.34%; SLVT 23.4%); 6 threads"
+top_tied_358bc74,top,32ef391,global route,n/a,-528.7,n/a,-324889.0,n/a,-87.7,n/a,129,n/a,103737,134926,22441.1,"global route with one setup-repair pass (TOP_GROUTE_SETUP_PASSES=1; e454a95, the second route in a session of its own): -384.5 ps, TNS -514.0 ns at 3983 pins and hold -11.7 ps before the repair; after it and the new route -528.7 ps, -324.9 ns at 3393 pins, hold -87.7 ps (worst the half-cycle p6_data paths into the write-back buffer and the response path); a second route in the repair's own session read -867.9 ps from routes that miss moved pins (EST-0026); not adopted; runs/msc_top_groute_repair.rst"

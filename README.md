@@ -31,7 +31,9 @@ func SS -435.9 ps (3,821 endpoints against 5,052) on the first version (run `top
 hold swaps of run `top_vt_0938571` took sign-off's shift hold to -10.2 / -12.4 / -16.1 ps at SS / TT / FF (2, 6 and
 11 endpoints) from -12.9 / -23.0 / -26.8 ps (4, 9 and 38), with setup func SS -435.9 ps at 3,548 endpoints and 2,111
 slew pins (`--only parasitics,slack,electrical`); its worst shift hold at SS and TT is now a scan-in path
-(`cand_above[14]` to `snoop_out[9][2]/SI`) that the flow's sessions do not time. Flow sessions had
+(`cand_above[14]` to `snoop_out[9][2]/SI`) behind one of 32 clock gates whose enable synthesis tied high, which
+OpenSTA does not pass an edge through, so their 256 registers were untimed in every flow session (358bc74 times
+them through). Flow sessions had
 left every register behind a clock gate untimed in shift, since OpenSTA passes no edge through a gate whose SE is held
 at 1; the ECO's shift hold, the threshold-voltage stages and the own flat check now set the case on the scan flops' SE pins, as the partition's shift constraints do (in the shift stage before routing it cost func setup, run `top_shift_gated_trial`, and is left as an option). The own checks ran on
 `top_eco_30e4af9` (flat timing in shift again on `top_vt_0938571`): scan shift through all 40 chains and the
@@ -79,14 +81,14 @@ estimates.
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | `port_signoff_a5b8b31` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) | `top_route_32ef391` sign-off (gatesim) |
 | Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on 28cccee (RTL of 32ef391) |
-| Scan shift (own) | every chain shifts | partition: 4 chains, 8,319 flops, each exactly its length; top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift` on `port_signoff_32ef391` and `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288` and `top_trees_a803705` |
+| Scan shift (own) | every chain shifts | partition: 4 chains, 8,319 flops, each exactly its length; top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift` on `port_signoff_32ef391` and `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
 | Partition cells | about 25,000 | 26,642 synthesized, 32,029 final | `port_signoff_ed367c4` |
 | Top cells of its own | about 19,000 (sign-off size bar 57,000) | 103,737 synthesized; 94,745 as sign-off counts them | `top_route_32ef391` |
 | Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
 | Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
 | Top setup at SS, placed | within about 5% of each period | `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_place_launch` (placement stage of e099798 at 6 threads, RTL of 32ef391) |
 | Top setup at SS, routed | not negative | sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF before the hold swaps; with them (`top_vt_0938571`, `--only`): shift hold -10.2 ps at SS (2 endpoints, a scan-in path that the flow does not time), -12.4 ps at TT (6) and -16.1 ps at FF (11), setup -435.9 ps at SS (3,548 endpoints) | `top_vt_b385296` and `top_vt_0938571` (`--only`); `top_eco_30e4af9` |
-| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9`; tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
+| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9` (the same figures on `top_vt_0938571`, whose swaps left the trees as they were); tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
 | Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
 | Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` and `make targets-msc_top` on `port_signoff_32ef391` and `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
 | SLVT share | at most 28% of cells | partition 0.4%; top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
@@ -96,7 +98,7 @@ estimates.
 | Power, workload | for information | partition 4.62 mW; top 275.9 mW (an estimate: the SRAM views are typical only) | `port_signoff_11fdecb`; `top_eco_30e4af9` |
 | Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_signoff_ed367c4`; `top_trees_a803705`; `top_eco_30e4af9` |
 | DRC, LVS | clean | partition clean; top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_signoff_32ef391`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
-| Flat timing across the hierarchy (own) | not negative | `top_vt_0938571`: func SS `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -108.7 ps, `pclk` -62.5 ps; func FF `cclk` -625.0 ps setup and +0.7 ps hold; shift, with the registers behind clock gates timed: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -163.3 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF; on `top_eco_30e4af9` func FF hold read -9.6 ps and `mclk` -129.0 ps | `make flat-timing` on `top_vt_0938571` (sign-off's SPEF of the fixed database, whose wires it keeps) and `port_signoff_32ef391`; `top_eco_30e4af9` |
+| Flat timing across the hierarchy (own) | not negative | `top_vt_0938571`: func SS `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -108.7 ps, `pclk` -62.5 ps; func FF `cclk` -625.0 ps setup and +0.7 ps hold; shift, with the registers behind clock gates timed: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -163.3 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF; with the 32 tied-high clock gates timed through (358bc74; sign-off's SPEF of the full run of `top_vt_0938571`): func hold -10.2 ps at SS and -15.1 ps at FF at `snoop_out[9][2]/SI`, as sign-off reads it, setup and shift as above; on `top_eco_30e4af9` func FF hold read -9.6 ps and `mclk` -129.0 ps | `make flat-timing` on `top_vt_0938571` (sign-off's SPEF of the fixed database, whose wires it keeps, and of its own full run) and `port_signoff_32ef391`; `top_eco_30e4af9` |
 
 ## What is closed and what is open
 
@@ -146,6 +148,11 @@ Closed:
 - Trials of the tree stage (`runs/msc_top_cts_trials.rst`): SLVT tree buffers, a buffer every 80 um on the trunks
   and each leaf's free registers behind a buffer took `cclk` from 640.6 to 531.9 ps mean and the func repair after
   the tree from -234.0 to -123.2 ps; these are the flow's defaults now.
+- The own flat check's shift case on the scan flops' SE pins, its don't-care on the tied-high clock-gate enables and
+  the flat clock check's falling-edge arithmetic each have a bad-input case since 358bc74
+  (`tests/cases/flat_timing_shift_gated_hold.tcl`, run in shift, `flat_timing_tied_gate_hold.tcl` and
+  `flat_clocks_falling_late.tcl`); each failed as expected on the threshold-voltage database with sign-off's SPEF of
+  its full run (`make flat-timing-bad`, `make targets-bad`).
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
@@ -159,9 +166,19 @@ Open, each in `signoff/pending` where `signoff` judges it:
   shorter placement, and long data wires. The shift hold paths left at FF (AO22, OR4 and an inverter, RVT already)
   need delay cells, so placement and routing again; the worst at SS and TT, a scan-in path from
   `u_core/u_arbiter/cand_above[14]` into `u_core/u_miss_table/snoop_out[9][2]` behind a clock gate, is one that the
-  flow's sessions do not time at all (sign-off reads it in func too), for a cause not yet found. A floorplan with the
+  flow's sessions did not time at all: synthesis found the enable of 32 of the miss table's clock gates always true
+  and tied it high, and OpenSTA passes no edge through a gate whose enable is held at 1, so the 256 registers behind
+  them (`entry_snoop_pending`, `snoop_out`) were untimed in every flow session and in the flat check, in both modes,
+  and never repaired (sign-off times them: setup -367.1 ps into `entry_snoop_pending`). Since 358bc74 each flow
+  session and the flat check put a don't-care on those enable pins; on the func database of run
+  `top_trees_a803705` the global route then read `cclk` -449.5 ps (TNS -530.7 ns, 3,835 pins) and hold -60.5 ps at
+  SS, against -451.5 ps (-485.3 ns, 3,770 pins) and -1.2 ps without it (trial `top_groute_repair_trial`). A floorplan with the
   four tag macros stacked at the centre (`TOP_TAG_LAYOUT=stack`, run `top_tag_stack_trial`) cut the tag pipe's wire
-  by 4% at placement but read its paths and `cclk`'s worst no better there, and was not taken further. The first ECO
+  by 4% at placement but read its paths and `cclk`'s worst no better there, and was not taken further. Setup repair
+  after the global route (`TOP_GROUTE_SETUP_PASSES`, off by default; `runs/msc_top_groute_repair.rst`) took the total
+  from -514.0 to -324.9 ns and the failing pins from 3,983 to 3,393 on the new run `top_tied_358bc74`, but the worst
+  path from -384.5 to -528.7 ps and hold at SS from -11.7 to -87.7 ps, since the nets that it changes are judged on
+  the placement estimate and then routed around congestion; judging them on the router's parasitics was too slow. The first ECO
   judged its setup repair on the old route's wires (-387.9 ps) and the new route gave most of it back. Flat timing
   gives `cclk` -1,078.6 ps at SS, and shift hold -163.3 ps at the head inputs (`top_vt_0938571`).
 - Top head ports (`msc_top:slack:hold/func/*`, `msc_top:slack:output_setup/func/*`, rows starting with `tool:`):
@@ -206,8 +223,6 @@ Open, each in `signoff/pending` where `signoff` judges it:
   specification stands: each changes a payload while its valid is low, a delay that the specification does not
   bound, or a state that the top hides.
 - Design-review finding D7 (RwD head-of-line blocking between two heads) has no fix yet.
-- The own flat check's shift case on the scan flops' SE pins (added with run `top_vt_0938571`) has no bad-input case
-  of its own; the check's other bad inputs (`make flat-timing-bad`) run in func only.
 
 ## Use
 
