@@ -79,3 +79,4 @@ top_groute_repair_trial,top,32ef391,global route,n/a,-446.3,n/a,-487600.1,n/a,-6
 top_tied_358bc74,top,32ef391,placement,n/a,-91.8,n/a,-45542.8,n/a,n/a,n/a,n/a,n/a,103737,122261,20494.9,"placement stage of 358bc74 (6 threads, 3677 s) on the floorplan and grid of top_trees_a803705: the 256 registers behind the 32 tied-high clock gates timed; -34.8 ps and TNS -7.6 ns at 578 endpoints with them untimed (top_trees_a803705); mclk -23.4 ps, pclk +404.5 ps"
 top_tied_358bc74,top,32ef391,func repair,n/a,-286.2,n/a,-232035.6,n/a,14.8,n/a,n/a,n/a,103737,133709,22226.1,"tree of the flow's defaults (trial f; 4325 tree buffers, cclk 532.2 ps mean and 121.3 ps skew at the top's sinks), shift (1584 hold buffers, 0.73%) and func stages (hold +10.0 ps at FF, 2925 hold buffers, 1.34%; SLVT 23.4%); 6 threads"
 top_tied_358bc74,top,32ef391,global route,n/a,-528.7,n/a,-324889.0,n/a,-87.7,n/a,129,n/a,103737,134926,22441.1,"global route with one setup-repair pass (TOP_GROUTE_SETUP_PASSES=1; e454a95, the second route in a session of its own): -384.5 ps, TNS -514.0 ns at 3983 pins and hold -11.7 ps before the repair; after it and the new route -528.7 ps, -324.9 ns at 3393 pins, hold -87.7 ps (worst the half-cycle p6_data paths into the write-back buffer and the response path); a second route in the repair's own session read -867.9 ps from routes that miss moved pins (EST-0026); not adopted; runs/msc_top_groute_repair.rst"
+top_vt_0938571,top,32ef391,sign-off,n/a,-435.9,n/a,-621900.0,n/a,n/a,-16.1,n/a,n/a,103737,134597,22331.1,"full sign-off run (signoff run signoff/msc_top.toml --record -j 12, every check; stopped at the session's landing point after 5 h 58 min in the routing check's third tile set): 27 checks judged; exceptions, SDC, constraints, DRC, LVS, power, macros and 14 more pass; size, electrical (2111 slew pins at SS), slack (as in the --only run), clocks (port skew 64.4 ps, clock slew 91.3 ps at TT) and IR (3.17% VDD, 2.76% VSS) open; routing, levels, goals, faults and record not ended; runs/msc_top_vt_0938571_signoff.txt"

@@ -42,6 +42,18 @@ fail. Each miss is in `signoff/pending`. The head ports' budgets count from the 
 top, where the own flat timing stands in. Trials of the tree stage (`runs/msc_top_cts_trials.rst`) took `cclk` from
 640.6 to 531.9 ps mean after the tree with SLVT buffers every 80 um and the free registers behind a buffer, and the
 func repair after it from -234.0 to -123.2 ps; the flow now builds the tree so, but no routed run has it yet.
+A full sign-off run of the threshold-voltage database of run `top_vt_0938571` (`signoff run` with no `--only`,
+-j 12, started first in the session; `runs/msc_top_vt_0938571_signoff.txt`) judged 27 checks before it was stopped
+at the session's landing point after 5 h 58 min, in the routing check's third set of tiles: lock, bench, structure,
+design, coverage, equivalence, crossings, gate-level bench, mutants, RTL match, parasitics, corners, LVS, grid,
+placement, DRC, exceptions (in a full run for the first time), SDC, constraints, power and macros pass; size,
+electrical (2,111 slew pins at SS), slack (setup func SS -435.9 ps, shift hold -10.2 / -12.4 / -16.1 ps), clocks
+(the same two items) and IR (3.17% on VDD, 2.76% on VSS, up from 2.96% and 2.74% with 3,913 more cells on SLVT)
+are open; routing, levels, goals, faults and record had not ended. Each mode's timing audit took 94 and 135
+minutes here (94 each before), with flow trials beside it. The worst shift hold at SS and TT, a scan-in path that
+the flow did not time, sits behind one of 32 clock gates whose enable synthesis tied high, which OpenSTA passes no
+edge through, so their 256 registers were untimed in every flow session; since 358bc74 the flow and the flat check
+time them through, and flat timing then reads sign-off's -10.2 ps (SS) and -15.1 ps (FF) there.
 
 ## RTL freeze
 
@@ -94,7 +106,7 @@ estimates.
 | SLVT share | at most 28% of cells | partition 0.4%; top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
 | Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.6% placed (55.4% routed) | same |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_eco_30e4af9` |
-| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.21%; top 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
+| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.21%; top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
 | Power, workload | for information | partition 4.62 mW; top 275.9 mW (an estimate: the SRAM views are typical only) | `port_signoff_11fdecb`; `top_eco_30e4af9` |
 | Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_signoff_ed367c4`; `top_trees_a803705`; `top_eco_30e4af9` |
 | DRC, LVS | clean | partition clean; top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_signoff_32ef391`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
@@ -215,7 +227,10 @@ Open, each in `signoff/pending` where `signoff` judges it:
   routing, levels, goals, faults and record when it was stopped in the routing check after 4 h 46 min, since at that
   pace it could not end within the session;
   sign-off ran its heavy steps one at a time (each mode's audit about 94 minutes, the routing check 91 minutes alone
-  before). On `--only` runs: routing ended on the database before the fix stage, exceptions passed on
+  before). The full run of the threshold-voltage database (`top_vt_0938571`, -j 12) judged 27 checks, exceptions
+  among them, and was stopped at the landing point after 5 h 58 min with routing (two of its tile sets read, the
+  same markers as on the fixed database), levels, goals, faults and record not ended; its audits took 94 and 135
+  minutes with flow runs beside them. A full run needs a session with nothing heavy beside it from its first minute. On `--only` runs: routing ended on the database before the fix stage, exceptions passed on
   `top_route_32ef391`, levels and goals pass (on `top_trees_a803705` and `top_eco_30e4af9`), faults has no
   `[[fault]]` to judge, and record's figures in `runs/signoff.csv` come from the `--only` run on `top_eco_30e4af9`.
 - Top size: 94,745 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
