@@ -146,26 +146,26 @@ Signal             Dir Width  Meaning
 
 The opcodes used by the slice are listed in the following table. An opcode not listed is reserved.
 
-============ ========== ===== ==============================================================
-Stream       Name       Code  Use
-============ ========== ===== ==============================================================
-Req          MemInv     0x0   ownership without data (meta A), or give up the copy (meta I)
-Req          MemRd      0x1   read, granted the state asked in ``req_meta``
-Req          MemRdData  0x2   read, granted A when no other host holds the line, else S
-Req          BIConflict 0x4   host request met a snoop to the same line
-Req          MemClnEvct 0xA   host drops a clean copy
-RwD          MemWr      0x1   write the enabled bytes of the line
-BIRsp        BIRspI     0x0   host holds no copy now
-BIRsp        BIRspS     0x1   host keeps a shared copy
-BIRsp        BIRspE     0x2   host keeps an exclusive copy (only for BISnpCur, not sent)
-NDR          Cmp        0x0   completion
-NDR          Cmp-S      0x1   completion, host may hold the line shared
-NDR          Cmp-E      0x2   completion, host holds the line exclusive
-NDR          BIConflictAck 0x4 answer to BIConflict
-NDR          CmpErr     0x7   error completion (out of range, reserved opcode, failed set)
-BISnp        BISnpData  0x1   host must drop to S or I, writing back modified data first
-BISnp        BISnpInv   0x2   host must drop to I, writing back modified data first
-============ ========== ===== ==============================================================
+============ ============= ===== ==============================================================
+Stream       Name          Code  Use
+============ ============= ===== ==============================================================
+Req          MemInv        0x0   ownership without data (meta A), or give up the copy (meta I)
+Req          MemRd         0x1   read, granted the state asked in ``req_meta``
+Req          MemRdData     0x2   read, granted A when no other host holds the line, else S
+Req          BIConflict    0x4   host request met a snoop to the same line
+Req          MemClnEvct    0xA   host drops a clean copy
+RwD          MemWr         0x1   write the enabled bytes of the line
+BIRsp        BIRspI        0x0   host holds no copy now
+BIRsp        BIRspS        0x1   host keeps a shared copy
+BIRsp        BIRspE        0x2   host keeps an exclusive copy (only for BISnpCur, not sent)
+NDR          Cmp           0x0   completion
+NDR          Cmp-S         0x1   completion, host may hold the line shared
+NDR          Cmp-E         0x2   completion, host holds the line exclusive
+NDR          BIConflictAck 0x4   answer to BIConflict
+NDR          CmpErr        0x7   error completion (out of range, reserved opcode, failed set)
+BISnp        BISnpData     0x1   host must drop to S or I, writing back modified data first
+BISnp        BISnpInv      0x2   host must drop to I, writing back modified data first
+============ ============= ===== ==============================================================
 
 The BITag of a snoop is ``{7'b0, generation, entry[3:0]}``, where ``entry`` is the miss-table entry that sent it and
 ``generation`` flips each time the entry is allocated.
@@ -393,62 +393,62 @@ partition are launched on the falling edge of the top's clock. A pulse signal is
 
 The core side of ``msc_port`` is listed in the following table. Direction is seen from the partition.
 
-=================== === ====== ================================================================
-Signal              Dir Width  Meaning
-=================== === ====== ================================================================
-``c_req_valid``     out 1      pulse: one Req header, sent only with a Req credit
-``c_req_opcode``    out 4      as ``h_req_opcode``
-``c_req_meta``      out 2      as ``h_req_meta``
-``c_req_tag``       out 16     as ``h_req_tag``
-``c_req_addr``      out 46     as ``h_req_addr``
-``c_req_error``     out 1      out of range, head disabled
-``c_rwd_valid``     out 1      pulse: one RwD header, with an RwD credit
-``c_rwd_opcode``    out 4      as ``h_rwd_opcode``
-``c_rwd_meta``      out 2      as ``h_rwd_meta``
-``c_rwd_tag``       out 16     as ``h_rwd_tag``
-``c_rwd_addr``      out 46     as ``h_rwd_addr``
-``c_rwd_error``     out 1      out of range, head disabled
-``c_rwd_partial``   out 1      some byte enable of the line is 0
-``c_wb_valid``      out 1      pulse: one snoop write-back header, with a wb credit
-``c_wb_meta``       out 2      as ``h_rwd_meta``
-``c_wb_tag``        out 16     as ``h_rwd_tag``
-``c_wb_addr``       out 46     as ``h_rwd_addr``
-``c_wb_partial``    out 1      some byte enable of the line is 0
-``c_birsp_valid``   out 1      pulse: one matched BIRsp, with a BIRsp credit
-``c_birsp_opcode``  out 3      as ``h_birsp_opcode``
-``c_birsp_bitag``   out 5      {generation, entry}
-``c_birsp_conflict`` out 1     the entry is a BIConflict, not a BIRsp
-``c_birsp_tag``     out 16     request tag of the BIConflict
-``c_birsp_error``   out 1      the BIConflict is out of range, from a disabled head or in the window
-``c_rwd_data``      out 512    line pulled by ``c_pull_valid``, one cycle after the pull is seen
-``c_rwd_mask``      out 64     byte enables of that line
-``c_ndr_credit``    out 1      pulse: one NDR FIFO slot freed
-``c_drs_credit``    out 1      pulse: one DRS FIFO line freed
-``c_bisnp_credit``  out 1      pulse: one BISnp FIFO slot freed
-``c_head_rst``      out 1      head or partition in reset, from either side
-``c_stat_timeout``  out 1      head disabled by snoop time-out
-``c_stat_unmatched`` out 1     pulse: a BIRsp matched no snoop and was dropped
-``c_req_credit``    in  1      pulse: the top took one Req header out of its P0 register
-``c_rwd_credit``    in  1      pulse: the top took one RwD header; its line leaves the write FIFO
-``c_wb_credit``     in  1      pulse: the top took one snoop write-back; its line leaves the FIFO
-``c_birsp_credit``  in  1      pulse: the top took one BIRsp
-``c_pull_valid``    in  1      pulse: present the head line of a write stream on ``c_rwd_data``
-``c_pull_wb``       in  1      with ``c_pull_valid``: 1 snoop write-back stream, 0 RwD stream
-``c_rsp_valid``     in  1      pulse: one response for this head
-``c_rsp_drs``       in  1      1 DRS line, 0 NDR
-``c_rsp_opcode``    in  3      NDR opcode
-``c_rsp_meta``      in  2      granted state
-``c_rsp_tag``       in  16     request tag
-``c_rsp_poison``    in  1      DRS poison
-``c_rsp_data``      in  512    DRS line (broadcast to all partitions of one side)
-``c_bisnp_valid``   in  1      pulse: one snoop for this head
-``c_bisnp_opcode``  in  3      BISnp opcode
-``c_bisnp_bitag``   in  5      {generation, entry}
-``c_bisnp_addr``    in  46     line address
-``c_cfg_valid``     in  1      pulse: write one port register
-``c_cfg_index``     in  3      0 HEAD_CTRL, 1 BASE_LO, 2 BASE_HI, 3 LIMIT_LO, 4 LIMIT_HI, 5 SNOOP_TIMEOUT
-``c_cfg_data``      in  32     register value
-=================== === ====== ================================================================
+==================== === ====== ================================================================
+Signal               Dir Width  Meaning
+==================== === ====== ================================================================
+``c_req_valid``      out 1      pulse: one Req header, sent only with a Req credit
+``c_req_opcode``     out 4      as ``h_req_opcode``
+``c_req_meta``       out 2      as ``h_req_meta``
+``c_req_tag``        out 16     as ``h_req_tag``
+``c_req_addr``       out 46     as ``h_req_addr``
+``c_req_error``      out 1      out of range, head disabled
+``c_rwd_valid``      out 1      pulse: one RwD header, with an RwD credit
+``c_rwd_opcode``     out 4      as ``h_rwd_opcode``
+``c_rwd_meta``       out 2      as ``h_rwd_meta``
+``c_rwd_tag``        out 16     as ``h_rwd_tag``
+``c_rwd_addr``       out 46     as ``h_rwd_addr``
+``c_rwd_error``      out 1      out of range, head disabled
+``c_rwd_partial``    out 1      some byte enable of the line is 0
+``c_wb_valid``       out 1      pulse: one snoop write-back header, with a wb credit
+``c_wb_meta``        out 2      as ``h_rwd_meta``
+``c_wb_tag``         out 16     as ``h_rwd_tag``
+``c_wb_addr``        out 46     as ``h_rwd_addr``
+``c_wb_partial``     out 1      some byte enable of the line is 0
+``c_birsp_valid``    out 1      pulse: one matched BIRsp, with a BIRsp credit
+``c_birsp_opcode``   out 3      as ``h_birsp_opcode``
+``c_birsp_bitag``    out 5      {generation, entry}
+``c_birsp_conflict`` out 1      the entry is a BIConflict, not a BIRsp
+``c_birsp_tag``      out 16     request tag of the BIConflict
+``c_birsp_error``    out 1      the BIConflict is out of range, from a disabled head or in the window
+``c_rwd_data``       out 512    line pulled by ``c_pull_valid``, one cycle after the pull is seen
+``c_rwd_mask``       out 64     byte enables of that line
+``c_ndr_credit``     out 1      pulse: one NDR FIFO slot freed
+``c_drs_credit``     out 1      pulse: one DRS FIFO line freed
+``c_bisnp_credit``   out 1      pulse: one BISnp FIFO slot freed
+``c_head_rst``       out 1      head or partition in reset, from either side
+``c_stat_timeout``   out 1      head disabled by snoop time-out
+``c_stat_unmatched`` out 1      pulse: a BIRsp matched no snoop and was dropped
+``c_req_credit``     in  1      pulse: the top took one Req header out of its P0 register
+``c_rwd_credit``     in  1      pulse: the top took one RwD header; its line leaves the write FIFO
+``c_wb_credit``      in  1      pulse: the top took one snoop write-back; its line leaves the FIFO
+``c_birsp_credit``   in  1      pulse: the top took one BIRsp
+``c_pull_valid``     in  1      pulse: present the head line of a write stream on ``c_rwd_data``
+``c_pull_wb``        in  1      with ``c_pull_valid``: 1 snoop write-back stream, 0 RwD stream
+``c_rsp_valid``      in  1      pulse: one response for this head
+``c_rsp_drs``        in  1      1 DRS line, 0 NDR
+``c_rsp_opcode``     in  3      NDR opcode
+``c_rsp_meta``       in  2      granted state
+``c_rsp_tag``        in  16     request tag
+``c_rsp_poison``     in  1      DRS poison
+``c_rsp_data``       in  512    DRS line (broadcast to all partitions of one side)
+``c_bisnp_valid``    in  1      pulse: one snoop for this head
+``c_bisnp_opcode``   in  3      BISnp opcode
+``c_bisnp_bitag``    in  5      {generation, entry}
+``c_bisnp_addr``     in  46     line address
+``c_cfg_valid``      in  1      pulse: write one port register
+``c_cfg_index``      in  3      0 HEAD_CTRL, 1 BASE_LO, 2 BASE_HI, 3 LIMIT_LO, 4 LIMIT_HI, 5 SNOOP_TIMEOUT
+``c_cfg_data``       in  32     register value
+==================== === ====== ================================================================
 
 7.3 Credits and flow
 --------------------
