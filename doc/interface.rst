@@ -63,18 +63,20 @@ from either side of a crossing, its ``ready`` (for inputs) and ``valid`` (for ou
 is accepted or offered.
 
 Head reset alone (``rst_hN_n``)
-  Requests, write data and responses held in partition N are lost. Every snoop outstanding to head N is answered
-  by the partition with BIRspI, so the miss-table entries that wait for it go on. The top drops head N's responses
-  in flight, restores its response credits, and cancels head N's requests still in P0. Other heads see no effect
-  except that snoops to head N complete at once. Port registers (base, limit, enable) keep their values.
+  Requests, write data and responses held in partition N are lost. Every snoop outstanding to head N is answered by
+  the partition with BIRspI, so the miss-table entries that wait for it go on. The top drops head N's responses in
+  flight, restores its response credits, and cancels head N's requests still in P0. Other heads see no effect except
+  that snoops to head N complete at once. Port registers (base, limit, enable) keep their values. Head N's sharer
+  bits, and the exclusive bit of any line it owns, are kept. The host comes out of its reset holding no copy and
+  answers later snoops with BIRspI.
 
 Core reset alone (``rst_c_n``)
-  Every cached line, the miss table and every partition's queued requests and responses are lost, on both clocks
-  of each partition. Heads see ``ready`` low from assertion until the tag array has been swept (64 ``cclk``
-  cycles after release) and the memory side reports no AXI4 transfer outstanding. Bursts already issued on AXI4
-  are finished by the memory side, and their R and B responses are discarded. Configuration registers return to
-  their reset values. Host copies are not snooped: the hosts must be reset or must drop their copies, since the
-  slice no longer tracks them.
+  Every cached line, the miss table and every partition's queued requests and responses are lost, on both clocks of
+  each partition. Heads see ``ready`` low from assertion until the tag array has been swept (64 ``cclk`` cycles
+  after release). Requests accepted after that wait until the memory side reports no AXI4 transfer outstanding.
+  Bursts already issued on AXI4 are finished by the memory side, and their R and B responses are discarded.
+  Configuration registers return to their reset values. Host copies are not snooped: the hosts must be reset or must
+  drop their copies, since the slice no longer tracks them.
 
 Memory reset alone (``rst_m_n``)
   The buffers keep their contents. AXI4 outputs are idle during reset. After release the core side issues again
@@ -93,7 +95,8 @@ All resets together
 Every head stream is a valid/ready stream on ``hclkN``. A transfer takes place on a rising edge where both
 ``valid`` and ``ready`` are 1. Once ``valid`` is 1, the sender holds ``valid`` and the payload until the transfer.
 ``ready`` may depend on nothing but registers, so it can be 0 in any cycle. Lines on RwD and DRS move as two beats,
-bytes 0 to 31 first. The header of an RwD line is held equal on both beats and is sampled on the first.
+bytes 0 to 31 first. The header of an RwD line is held equal on both beats and is sampled on the first. The header
+of a DRS line is equal on both beats.
 
 At the top the signals carry the prefix ``hN_`` (``h0_req_valid``), in the partition the prefix ``h_``.
 
@@ -181,6 +184,7 @@ The slice relies on the following behaviour of each host:
 * A host with any other request outstanding to the snooped line sends BIConflict and answers the snoop after the
   BIConflictAck.
 * A host sends no new request for a line while it is answering a snoop to that line.
+* A host takes every BISnp without waiting for a BIConflictAck or a completion.
 
 4 Requests and their outcome
 ============================
@@ -196,8 +200,9 @@ a line that the slice caches. A request never snoops its own head.
 4.2 Reads and ownership requests
 --------------------------------
 
-The outcome of a request from head ``r`` to line ``L`` is given in the following table. "Others" are the heads other
-than ``r`` whose sharer bits are set.
+A read (MemRd or MemRdData) completes with its DRS line alone, and every other request with one NDR. The outcome of
+a request from head ``r`` to line ``L`` is given in the following table. "Others" are the heads other than ``r``
+whose sharer bits are set.
 
 ================ ================================= ===========================================================
 Request          Line state                        Outcome
@@ -211,6 +216,7 @@ MemRd A          hit, others share                 BISnpInv to each other sharer
 any read         hit, another head owns exclusive  BISnpData to the owner (BISnpInv for MemRd A), then as above
 MemInv A         hit                               as MemRd A, answered with NDR Cmp-E and no data
 MemInv I         hit                               ``r`` removed from the sharers; NDR Cmp
+MemInv I         miss                              NDR Cmp
 MemInv S         hit                               as MemRd S, answered with NDR Cmp-S and no data
 MemClnEvct       hit, ``r`` a sharer               ``r`` removed from the sharers (and the exclusive bit); NDR Cmp
 MemClnEvct       hit, ``r`` not a sharer           state unchanged; NDR Cmp
@@ -258,7 +264,8 @@ request of the entry is answered. Every other request that merged into the entry
 again in order by the rules of section 4.2.
 
 When the miss table, the write-back buffer or the entry's merge slots are full, or every way of the set is pending or
-reserved, the request waits in the top and is retried. Waiting never blocks another head's streams.
+reserved, the request waits in the top and is retried. A Req that waits holds back the later requests of the head's
+Req stream. Waiting never blocks another head's streams.
 
 4.5 Where requests meet
 -----------------------
@@ -277,8 +284,9 @@ write against a snoop to the same line the write completes first when it is the 
                                        before that head's BIRsp); any other head's write waits for the snoop
 fill against a write                   a write to a line whose fill was requested waits for the fill; a write around the
                                        cache that is older than a fill reaches DRAM before the fill read
-BIConflict against BISnp               BIConflictAck is presented after every BISnp that the slice presented to that head
-                                       before it and after every completion already queued for the head
+BIConflict against BISnp               BIConflictAck is presented after the head has taken every BISnp that the slice sent
+                                       to it before the Ack, and after every completion already queued for the head, DRS
+                                       lines included
 configuration write against traffic    takes effect for every request that enters the partition after its NDR Cmp has been
                                        presented; earlier requests may see the old or the new value
 two partial writes, or partial and     each write is one read, merge and write pass in one bank slot, so no write is lost
@@ -300,33 +308,42 @@ far less otherwise. Read hits spread over the four banks sustain one line per ``
 5.1 Request errors
 ------------------
 
-A request whose line address lies outside ``[BASE, LIMIT]`` of its head, or any request of a disabled head, is out
-of range. An out-of-range read or MemRdData is answered with DRS, ``drs_poison`` 1 and zero data, meta I. Any other
-out-of-range request and any reserved opcode is answered with NDR CmpErr. The write data of a failed MemWr is
-discarded. The line state is never changed by a failed request.
+A request whose line address lies outside ``[BASE, LIMIT]`` of its head, or any request of a disabled head except a
+configuration packet, is out of range. A snoop write-back is not range checked. An out-of-range read or MemRdData is
+answered with DRS, ``drs_poison`` 1 and zero data, meta I. Any other out-of-range request and any reserved opcode is
+answered with NDR CmpErr. The write data of a failed MemWr is discarded. The line state is never changed by a failed
+request.
 
 5.2 Tag errors
 --------------
 
 Every tag entry carries SEC-DED check bits. A single-bit error is corrected, the corrected entry is written back and
 ``ECC_CORRECTED`` is incremented. A way with a double-bit error is rewritten as a correctly encoded entry with its
-failed bit set: it never hits and is never a victim. A miss in a set with a failed way is answered with poisoned
-data (reads) or CmpErr (writes and ownership requests), ``ECC_FAILED`` is incremented and ``STATUS.tag_fatal`` and the
-``fatal_error`` output are set, because the failed line's owner cannot be snooped.
+failed bit set: it never hits and is never a victim. ``ECC_FAILED`` is incremented once for each way found with a
+double-bit error. A miss in a set with a failed way is answered with poisoned data (reads) or CmpErr (writes and
+ownership requests), and ``STATUS.tag_fatal`` and the ``fatal_error`` output are set, because the failed line's
+owner cannot be snooped.
 
 5.3 Snoop errors
 ----------------
 
 A BIRsp that matches no outstanding snoop of its head (wrong entry, wrong generation or already answered) is
-dropped and counted in ``BIRSP_UNMATCHED``. A snoop unanswered after ``SNOOP_TIMEOUT`` ``cclk`` cycles is answered by
-the partition with BIRspI, the head is disabled (``HEAD_CTRL.enable`` reads 0) and ``STATUS.snoop_fatal`` and
-``fatal_error`` are set.
+dropped and counted in ``BIRSP_UNMATCHED``.
+
+A snoop to head N that the host has not answered in time is answered by the partition with BIRspI, the head is
+disabled (the time-out clears ``HEAD_CTRL[N]`` bit 0) and ``STATUS`` bit N, ``STATUS.snoop_fatal`` and
+``fatal_error`` are set. The time-out is counted in nine ticks of ceil(T / 8) ``cclk`` cycles, where T is the value
+of ``SNOOP_TIMEOUT``. The ninth tick comes more than T and at most 9 x ceil(T / 8) cycles after the snoop reaches
+the partition (``c_bisnp_valid``), and the BIRspI appears on ``c_birsp_valid`` 3 cycles after that tick unless the
+partition is waiting for a BIRsp credit or sending another answer. A snoop that times out while it still waits in
+the partition stays queued for the head, and the host's answer to it is counted in ``BIRSP_UNMATCHED``.
 
 5.4 AXI4 errors
 ---------------
 
-A fill whose R beats carry SLVERR or DECERR is answered with poisoned data and is not installed. A BRESP of
-SLVERR or DECERR is counted. Both set ``STATUS.axi_error`` and increment ``AXI_ERRORS``.
+A fill whose R beats carry SLVERR or DECERR is not installed. The read that waits for it is answered with poisoned
+data and meta I, and a MemInv whose fill fails is answered with CmpErr. A BRESP of SLVERR or DECERR is counted. Both
+set ``STATUS.axi_error`` and increment ``AXI_ERRORS``.
 
 6 Configuration
 ===============
@@ -348,7 +365,8 @@ MemRd       register read; DRS with the value in data bits 31 to 0, all other
 other       NDR CmpErr
 =========== ==================================================================
 
-A request of heads 1 to 7 in this window is out of range. An unknown index reads 0 and ignores writes.
+A request of heads 1 to 7 in this window, a MemWr included, is out of range. An unknown index reads 0 and ignores
+writes.
 
 6.2 Registers
 -------------
@@ -358,16 +376,18 @@ The registers are listed in the following table. N is the head number, 0 to 7.
 ======= ===================== ====== =========== ====================================================
 Index   Name                  Access Reset       Contents
 ======= ===================== ====== =========== ====================================================
-0x00+N  HEAD_CTRL[N]          RW     0x1         bit 0 enable
+0x00+N  HEAD_CTRL[N]          RW     0x1         bit 0 enable, cleared by a snoop time-out of head N
 0x08+N  BASE_LO[N]            RW     0x0         line address bits 31 to 0 of the head's lowest line
 0x10+N  BASE_HI[N]            RW     0x0         bits 13 to 0: line address bits 45 to 32
 0x18+N  LIMIT_LO[N]           RW     0xFFFFFFFF  line address bits 31 to 0 of the head's highest line
 0x20+N  LIMIT_HI[N]           RW     0x3FFF      bits 13 to 0: line address bits 45 to 32
 0x28    SLICE_SEL             RW     0x0         bits 5 to 0: lowest bit of the three slice-select bits
-0x29    SNOOP_TIMEOUT         RW     0x10000     bits 23 to 0: snoop time-out in ``cclk`` cycles
+0x29    SNOOP_TIMEOUT         RW     0x10000     bits 23 to 0: snoop time-out T in ``cclk`` cycles
+                                                 (section 5.3), must not be 0
 0x2A    ERR_INJECT            RW     0x0         bits 6 to 0: check bits inverted on the next tag write;
                                                  bit 8 arm (cleared by that write)
-0x30    STATUS                RO     0x0         bits 7 to 0 head disabled by time-out, bit 8 tag_fatal,
+0x30    STATUS                RO     0x0         bit N (0 to 7) head N disabled by a snoop time-out
+                                                 (held until a core reset), bit 8 tag_fatal,
                                                  bit 9 snoop_fatal, bit 10 axi_error
 0x31    ECC_CORRECTED         RO     0x0         bits 15 to 0, saturating
 0x32    ECC_FAILED            RO     0x0         bits 15 to 0, saturating
@@ -401,7 +421,8 @@ Signal               Dir Width  Meaning
 ``c_req_meta``       out 2      as ``h_req_meta``
 ``c_req_tag``        out 16     as ``h_req_tag``
 ``c_req_addr``       out 46     as ``h_req_addr``
-``c_req_error``      out 1      out of range, head disabled
+``c_req_error``      out 1      out of range or head disabled, 0 in the configuration window (decided
+                                by the top)
 ``c_rwd_valid``      out 1      pulse: one RwD header, with an RwD credit
 ``c_rwd_opcode``     out 4      as ``h_rwd_opcode``
 ``c_rwd_meta``       out 2      as ``h_rwd_meta``
@@ -462,16 +483,17 @@ a request cancelled in P3 is granted again with its line still at the head of th
 The response FIFOs of a partition hold 8 NDR, 4 DRS lines and 4 BISnp. The top keeps one credit counter per FIFO and
 head. It grants a Req only with at least 3 free NDR slots (and one free DRS line for a read), an RwD write with at
 least 2, and a snoop write-back with at least 1, so write-backs can always finish. A response slot is taken at the
-grant and given back by the partition's credit pulse once the head has accepted the response.
+grant and given back by the partition's credit pulse when the response leaves the FIFO for the head-transmit
+register (a DRS line when its second beat is loaded).
 
 A BIConflict is taken off the Req stream at the head receive, ahead of the request FIFO, and travels on the BIRsp
 stream, so it never waits behind a request of its own head. The top grants it with at least 1 free NDR slot and
 answers it with BIConflictAck without a tag lookup. With at most 6 Req outstanding at the host and room for 4 in the
 request FIFO and 2 in P0, the Req input of the partition is never blocked when a BIConflict arrives.
 
-The head side of the partition keeps the line addresses of the (at most 4) snoops it has presented and not yet seen
-answered. A MemWr to one of them is sorted onto the snoop write-back stream, whose FIFO holds one line. A BIRsp is
-passed to the top only after the snoop write-back stream is empty in the core domain, so the top always applies a
+The head side of the partition keeps the line addresses of the (at most 4) snoops that the head has taken and not
+yet answered. A MemWr to one of them is sorted onto the snoop write-back stream, whose FIFO holds one line. A BIRsp
+is passed to the top only after the snoop write-back stream is empty in the core domain, so the top always applies a
 head's write-back before its BIRsp.
 
 When ``c_head_rst`` is 1 the top cancels the head's P0 headers, drops the head's responses and snoops in flight,

@@ -160,7 +160,7 @@ Writes to lines held by other heads
 
 Core reset and the memory side
   The AXI4 master runs on ``mclk`` and is not cleared by a core reset. It finishes every burst it has issued and
-  discards the R and B responses that belong to requests from before the core reset. The core accepts no request
+  discards the R and B responses that belong to requests from before the core reset. The core grants no request
   until the memory side reports nothing outstanding and the tag sweep has finished.
 
 Tag writes

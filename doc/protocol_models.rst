@@ -63,12 +63,13 @@ progress                stuttering deadlock check and the liveness property of s
 2.2 Left out
 ------------
 
-The message model leaves out partial writes and byte enables, MemRdData, MemInv with meta I, MemWr with meta S
-from an eviction, CmpErr and poison, resets, snoop time-outs, configuration requests and AXI4 timing (a write-back
-drains and a fill returns at any time). Each head has one request outstanding. MemRd with meta I was in the first
-runs and was removed to bring the run under 5 minutes. The victim is chosen in a fixed order (invalid, unshared,
-lowest way) instead of pseudo-LRU. Two entries with one kept for writes means that two Req entries never exist at
-once, so conflicts between two Req entries are covered only by the pipeline model.
+The message model leaves out partial writes and byte enables, MemRdData, MemInv with meta I, MemWr with meta S from
+an eviction, CmpErr and poison, resets, snoop time-outs, configuration requests and AXI4 timing (a write-back drains
+and a fill returns at any time). Each head has one request outstanding. A host whose MemWr of a line it holds no
+copy of is in flight answers a snoop of that line at once, not after the write's Cmp. MemRd with meta I was in the
+first runs and was removed to bring the run under 5 minutes. The victim is chosen in a fixed order (invalid,
+unshared, lowest way) instead of pseudo-LRU. Two entries with one kept for writes means that two Req entries never
+exist at once, so conflicts between two Req entries are covered only by the pipeline model.
 
 3 Pipeline model
 ================
@@ -170,9 +171,11 @@ example by keeping one FIFO place free for it while a snoop is outstanding to th
 6.2 Responses and slots
 -----------------------
 
-Every request completes with exactly one NDR. A MemRd is answered by MemData on DRS and Cmp-S, Cmp-E (meta S, A) or
-Cmp in the same pass. A BIConflictAck enters the NDR FIFO behind every completion already sent to the head, so a host
-that sees its completion before the BIConflictAck answers the snoop from its new state.
+A read completes with its DRS line alone, which carries the granted state, and every other request with exactly one
+NDR. A BIConflictAck is presented after the head has taken every BISnp sent to it before the Ack, and after every
+completion already queued for the head, DRS lines included, so a host that sees its completion before the
+BIConflictAck answers the snoop from its new state. In the message model a MemData comes with Cmp-S or Cmp-E on
+NDR, and the BIConflictAck follows that NDR in the NDR FIFO, which gives the same order.
 
 The grant thresholds are given in the following table. A request holds its NDR slot (and its DRS slot for a read)
 from the cycle it passes P3 until its response enters the FIFO, also while it waits in an entry.
@@ -218,12 +221,12 @@ as a sharer, and changes nothing otherwise (test ``tests/cases/murphi_clean_evic
 6.5 Host behaviour assumed
 --------------------------
 
-The models assume the following of a host, and the testbench's host model must follow it:
+The models assume the following of a host, except where section 2.2 says otherwise, and the testbench's host model
+must follow it:
 
 * A host answers a snoop of a modified line with MemWr on the snoop write-back stream and sends its BIRsp after that
   MemWr's Cmp.
-* A host with its own MemWr of a modified line in flight answers a snoop of that line after the Cmp. A host with a
-  MemWr of a line it holds no copy of answers at once.
+* A host with its own MemWr of the snooped line in flight answers the snoop after that write's Cmp.
 * A host with any other request outstanding to the snooped line sends BIConflict and answers after BIConflictAck.
 * A host sends no request for a line while it is answering a snoop to it. Without this rule, a MemClnEvct sent after
   a BISnpData write-back overtook that write-back and cleared the owner's exclusive bit while the line's data was in
