@@ -117,7 +117,10 @@ module msc_core_if
     end
   end
 
-  assign send_ok = ~c_head_rst & (holdoff == '0);
+  // Nothing is taken in the cycle where live falls, because the valids are
+  // cleared at that edge and a take there would drop its header. A snoop
+  // answer taken then would clear its record with no answer sent.
+  assign send_ok = live & ~c_head_rst & (holdoff == '0);
 
   // Head ready stays low until the tag sweep after a core reset is over
   always_ff @(posedge clk) begin

@@ -11,13 +11,16 @@ module msc_head_tx
   // Response FIFOs
   input  logic         ndr_fifo_valid,
   output logic         ndr_pop,
-  input  logic [23:0]  ndr_fifo_data,
+  input  logic [20:0]  ndr_fifo_data,
   input  logic         drs_fifo_valid,
   output logic         drs_pop,
   input  logic [530:0] drs_fifo_data,
   input  logic         snoop_fifo_valid,
   output logic         snoop_pop,
   input  logic [53:0]  snoop_fifo_data,
+  input  logic         ack_fifo_valid,
+  output logic         ack_fifo_pop,
+  input  logic         taken_room,
 
   // S2M NDR
   output logic         h_ndr_valid,
@@ -51,14 +54,22 @@ module msc_head_tx
   // NDR
   // ==========================================================================
 
-  logic [2:0] snoops_sent;
-  logic       ndr_free;
-  logic       ndr_hold;
+  logic drs_free;
+  logic drs_load;
+  logic drs_high;
+  logic ndr_free;
+  logic ndr_hold;
+  logic ndr_is_ack;
+  logic drs_high_shown;
 
-  // A BIConflictAck waits until every snoop pushed before it has been taken
-  assign ndr_hold = (ndr_fifo_data[23:21] == NDR_BICONFACK) & (ndr_fifo_data[2:0] != snoops_sent);
-  assign ndr_free = ~h_ndr_valid | h_ndr_ready;
-  assign ndr_pop  = ndr_free & ndr_fifo_valid & ~ndr_hold;
+  // A BIConflictAck waits for its release from the core side and for the
+  // second beat of a DRS line already in the output register
+  assign ndr_is_ack     = ndr_fifo_data[20:18] == NDR_BICONFACK;
+  assign drs_high_shown = h_drs_valid & ~drs_high;
+  assign ndr_hold       = ndr_is_ack & (~ack_fifo_valid | drs_high_shown);
+  assign ndr_free       = ~h_ndr_valid | h_ndr_ready;
+  assign ndr_pop        = ndr_free & ndr_fifo_valid & ~ndr_hold;
+  assign ack_fifo_pop   = ndr_pop & ndr_is_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,17 +81,13 @@ module msc_head_tx
 
   always_ff @(posedge clk) begin
     if (ndr_pop) begin
-      {h_ndr_opcode, h_ndr_meta, h_ndr_tag} <= ndr_fifo_data[23:3];
+      {h_ndr_opcode, h_ndr_meta, h_ndr_tag} <= ndr_fifo_data;
     end
   end
 
   // ==========================================================================
   // DRS, low beat first
   // ==========================================================================
-
-  logic drs_free;
-  logic drs_load;
-  logic drs_high;
 
   assign drs_free = ~h_drs_valid | h_drs_ready;
   assign drs_load = drs_free & drs_fifo_valid;
@@ -112,20 +119,15 @@ module msc_head_tx
   logic       snoop_free;
   logic [4:0] snoop_bitag;
 
+  // A snoop is loaded only with room for the token of its take
   assign snoop_free = ~h_bisnp_valid | h_bisnp_ready;
-  assign snoop_pop  = snoop_free & snoop_fifo_valid;
+  assign snoop_pop  = snoop_free & snoop_fifo_valid & taken_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h_bisnp_valid <= 1'b0;
-      snoops_sent   <= '0;
-    end else begin
-      if (snoop_free) begin
-        h_bisnp_valid <= snoop_fifo_valid;
-      end
-      if (h_bisnp_valid && h_bisnp_ready) begin
-        snoops_sent <= snoops_sent + 1'b1;
-      end
+    end else if (snoop_free) begin
+      h_bisnp_valid <= snoop_fifo_valid & taken_room;
     end
   end
 

@@ -214,13 +214,16 @@ module msc_port
   logic [45:0]  snoop_sent_addr;
   logic         ndr_fifo_valid;
   logic         ndr_pop;
-  logic [23:0]  ndr_fifo_data;
+  logic [20:0]  ndr_fifo_data;
   logic         drs_fifo_valid;
   logic         drs_pop;
   logic [530:0] drs_fifo_data;
   logic         snoop_fifo_valid;
   logic         snoop_pop;
   logic [53:0]  snoop_fifo_data;
+  logic         ack_fifo_valid;
+  logic         ack_fifo_pop;
+  logic         taken_room;
 
   assign h_open = h_live_n & core_settled_seen & req_h_up & rwd_h_up & wb_h_up & birsp_h_up & rsp_h_up;
 
@@ -280,6 +283,9 @@ module msc_port
     .snoop_fifo_valid (snoop_fifo_valid),
     .snoop_pop        (snoop_pop),
     .snoop_fifo_data  (snoop_fifo_data),
+    .ack_fifo_valid   (ack_fifo_valid),
+    .ack_fifo_pop     (ack_fifo_pop),
+    .taken_room       (taken_room),
     .h_ndr_valid      (h_ndr_valid),
     .h_ndr_ready      (h_ndr_ready),
     .h_ndr_opcode     (h_ndr_opcode),
@@ -330,6 +336,9 @@ module msc_port
   logic         snoop_push_ready;
   logic         ndr_credit;
   logic         drs_credit;
+  logic         snoop_freed;
+  logic         snoop_took;
+  logic         snoop_shown;
 
   msc_req_fifo u_req_fifo (
     .h_clk      (h_clk),
@@ -416,6 +425,9 @@ module msc_port
     .snoop_push_ready (snoop_push_ready),
     .ndr_credit       (ndr_credit),
     .drs_credit       (drs_credit),
+    .snoop_freed      (snoop_freed),
+    .snoop_took       (snoop_took),
+    .snoop_shown      (snoop_shown),
     .h_clk            (h_clk),
     .h_rst_n          (h_rst_n),
     .ndr_valid        (ndr_fifo_valid),
@@ -427,6 +439,10 @@ module msc_port
     .snoop_valid      (snoop_fifo_valid),
     .snoop_pop        (snoop_pop),
     .snoop_data       (snoop_fifo_data),
+    .snoop_taken      (snoop_sent),
+    .taken_room       (taken_room),
+    .ack_valid        (ack_fifo_valid),
+    .ack_pop          (ack_fifo_pop),
     .h_up             (rsp_h_up)
   );
 
@@ -438,6 +454,7 @@ module msc_port
   logic [45:0]  base;
   logic [45:0]  limit;
   logic [20:0]  tick_last;
+  logic         reenable;
   logic         timeout_disable;
   logic         stat_timeout;
   logic         unmatched;
@@ -473,7 +490,8 @@ module msc_port
     .enable          (enable),
     .base            (base),
     .limit           (limit),
-    .tick_last       (tick_last)
+    .tick_last       (tick_last),
+    .reenable        (reenable)
   );
 
   // Configuration packets are left unchecked here, and the top marks those
@@ -533,6 +551,7 @@ module msc_port
     .rst_n            (c_rst_n),
     .live             (c_live_n),
     .tick_last        (tick_last),
+    .reenable         (reenable),
     .snoop_valid      (c_bisnp_valid),
     .snoop_opcode     (c_bisnp_opcode),
     .snoop_bitag      (c_bisnp_bitag),
@@ -540,6 +559,9 @@ module msc_port
     .snoop_push       (snoop_push),
     .snoop_push_data  (snoop_push_data),
     .snoop_push_ready (snoop_push_ready),
+    .snoop_freed      (snoop_freed),
+    .snoop_took       (snoop_took),
+    .snoop_shown      (snoop_shown),
     .birsp_valid      (birsp_checked_valid),
     .birsp_pop        (birsp_checked_pop),
     .birsp_data       (birsp_checked_data),

@@ -14,13 +14,15 @@ module msc_port_regs
   output logic        enable,
   output logic [45:0] base,
   output logic [45:0] limit,
-  output logic [20:0] tick_last
+  output logic [20:0] tick_last,
+  output logic        reenable
 );
 
   logic [23:0] snoop_timeout;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reenable      <= 1'b0;
       enable        <= 1'b1;
       base          <= '0;
       limit         <= '1;
@@ -37,6 +39,7 @@ module msc_port_regs
           default:            ;
         endcase
       end
+      reenable <= cfg_valid && cfg_index == PORT_HEAD_CTRL && cfg_data[0];
       if (timeout_disable) begin
         enable <= 1'b0;
       end

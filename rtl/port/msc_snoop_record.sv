@@ -9,6 +9,7 @@ module msc_snoop_record
   input  logic        rst_n,
   input  logic        live,
   input  logic [20:0] tick_last,
+  input  logic        reenable,
 
   // Snoops from the core
   input  logic        snoop_valid,
@@ -18,6 +19,9 @@ module msc_snoop_record
   output logic        snoop_push,
   output logic [53:0] snoop_push_data,
   input  logic        snoop_push_ready,
+  input  logic        snoop_freed,
+  input  logic        snoop_took,
+  input  logic        snoop_shown,
 
   // BIRsp from the head
   input  logic        birsp_valid,
@@ -162,21 +166,32 @@ module msc_snoop_record
 
   logic [3:0]         cleared_entry;
   logic               cleared;
+  logic               stage_hit;
+  logic               answer_now;
+  logic [ENTRIES-1:0] expired;
   logic [ENTRIES-1:0] timeout_now;
+  logic               stuck;
 
-  assign snoop_push      = snoop_valid & live;
+  // A snoop to a head in reset or stuck is answered by the partition at
+  // once and never queued. With the BISnp credits held until a snoop leaves
+  // its slot, the FIFO is full only while it starts up after a reset.
+  assign answer_now      = ~live | stuck | ~snoop_push_ready;
+  assign snoop_push      = snoop_valid & live & ~stuck;
   assign snoop_push_data = {snoop_opcode, snoop_bitag, snoop_addr};
-  assign cleared         = synth_take | (stage_take & stage_valid & stage_wb_done & stage_match);
+  assign stage_hit       = stage_valid & stage_wb_done & stage_match;
+  assign cleared         = synth_take | (stage_take & stage_hit);
   assign cleared_entry   = synth_any ? synth_entry : stage_entry;
 
+  // A host answer that has reached the stage wins over the time-out of its
+  // entry, even while it waits for a BIRsp credit, so the two never both
+  // take effect.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      timeout_now[i] = live & record_valid[i] & ~record_pending[i] & (record_age[i] == AGE_LIMIT);
+      expired[i]     = live & record_valid[i] & ~record_pending[i] & (record_age[i] == AGE_LIMIT);
+      timeout_now[i] = expired[i] & ~(stage_hit & (stage_entry == 4'(i)));
     end
   end
 
-  // A snoop that cannot be queued to the head, because the head is in reset,
-  // is answered by the partition at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid   <= '0;
@@ -186,7 +201,7 @@ module msc_snoop_record
       for (int i = 0; i < ENTRIES; i++) begin
         if (snoop_valid && snoop_bitag[3:0] == 4'(i)) begin
           record_valid[i]   <= 1'b1;
-          record_pending[i] <= ~live | ~snoop_push_ready;
+          record_pending[i] <= answer_now;
           record_owed[i]    <= live;
         end else if (cleared && cleared_entry == 4'(i)) begin
           record_valid[i]   <= 1'b0;
@@ -214,17 +229,83 @@ module msc_snoop_record
   end
 
   // ==========================================================================
+  // Stuck head
+  // ==========================================================================
+
+  // A head that leaves a BISnp in its output register untaken for
+  // STUCK_CYCLES after a time-out is taken as stuck, and later snoops are
+  // answered at once. Until then the credits stay here, so the snoops
+  // queued behind that one never take the last credit. The wait is longer
+  // than the trip of a take back to this clock. HEAD_CTRL written 1 starts
+  // the head afresh.
+  localparam logic [4:0] STUCK_CYCLES = 5'd31;
+
+  logic       stalled;
+  logic [4:0] stall_age;
+  logic       holding;
+
+  assign stuck   = stall_age == STUCK_CYCLES;
+  assign holding = stalled & snoop_shown & ~stuck;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !live) begin
+      stalled   <= 1'b0;
+      stall_age <= '0;
+    end else begin
+      if (snoop_took || reenable) begin
+        stalled <= 1'b0;
+      end else if (|timeout_now) begin
+        stalled <= 1'b1;
+      end
+      if (!stalled || !snoop_shown || snoop_took || reenable) begin
+        stall_age <= '0;
+      end else if (!stuck) begin
+        stall_age <= stall_age + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // BISnp credits
+  // ==========================================================================
+
+  // A credit goes back for a snoop that is both answered and out of its
+  // FIFO slot. Answers and freed slots are counted apart because a snoop
+  // answered by time-out can stay in the FIFO behind one the host holds.
+  // A snoop answered at once never takes a slot.
+  logic       kept_out;
+  logic [2:0] answers_owed;
+  logic [2:0] slots_free;
+  logic       answer_owed;
+  logic       credit_now;
+
+  assign answer_owed = cleared & record_owed[cleared_entry];
+  assign credit_now  = (answers_owed != '0) & (slots_free != '0) & ~holding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !live) begin
+      kept_out     <= 1'b0;
+      answers_owed <= '0;
+      slots_free   <= '0;
+      snoop_credit <= 1'b0;
+    end else begin
+      kept_out     <= snoop_valid & answer_now;
+      answers_owed <= answers_owed + 3'(answer_owed) - 3'(credit_now);
+      slots_free   <= slots_free + 3'(snoop_freed) + 3'(kept_out) - 3'(credit_now);
+      snoop_credit <= credit_now;
+    end
+  end
+
+  // ==========================================================================
   // Events
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snoop_credit    <= 1'b0;
       unmatched       <= 1'b0;
       timeout_disable <= 1'b0;
       stat_timeout    <= 1'b0;
     end else begin
-      snoop_credit    <= cleared & record_owed[cleared_entry];
       unmatched       <= stage_valid & stage_wb_done & ~stage_match & ~stage_conflict;
       timeout_disable <= |timeout_now;
       if (|timeout_now) begin
