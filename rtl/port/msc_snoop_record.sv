@@ -174,7 +174,8 @@ module msc_snoop_record
 
   // A snoop to a head in reset or stuck is answered by the partition at
   // once and never queued. With the BISnp credits held until a snoop leaves
-  // its slot, the FIFO is full only while it starts up after a reset.
+  // its slot, the FIFO is full when a snoop arrives only while it starts up
+  // after a reset, or after a credit given ahead to a stuck head.
   assign answer_now      = ~live | stuck | ~snoop_push_ready;
   assign snoop_push      = snoop_valid & live & ~stuck;
   assign snoop_push_data = {snoop_opcode, snoop_bitag, snoop_addr};
@@ -273,26 +274,47 @@ module msc_snoop_record
   // FIFO slot. Answers and freed slots are counted apart because a snoop
   // answered by time-out can stay in the FIFO behind one the host holds.
   // A snoop answered at once never takes a slot.
+  //
+  // A stuck head whose queued snoops hold every credit, which happens once
+  // HEAD_CTRL has been written 1 while its host still takes none, gets one
+  // credit for an answered snoop still queued, so snoops to it go on. The
+  // next slot freed then gives no credit. Until then the FIFO can be full
+  // when a snoop arrives, and that snoop is answered at once.
   logic       kept_out;
   logic [2:0] answers_owed;
   logic [2:0] slots_free;
+  logic [2:0] outstanding;
+  logic       advanced;
   logic       answer_owed;
   logic       credit_now;
+  logic       advance_now;
+  logic       slot_back;
 
   assign answer_owed = cleared & record_owed[cleared_entry];
   assign credit_now  = (answers_owed != '0) & (slots_free != '0) & ~holding;
+  assign advance_now = stuck & ~advanced & ~snoop_credit & ~kept_out & (outstanding == 3'(BISNP_SLOTS))
+                     & (answers_owed != '0) & (slots_free == '0);
+  assign slot_back   = snoop_freed & ~advanced;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !live) begin
       kept_out     <= 1'b0;
       answers_owed <= '0;
       slots_free   <= '0;
+      outstanding  <= '0;
+      advanced     <= 1'b0;
       snoop_credit <= 1'b0;
     end else begin
       kept_out     <= snoop_valid & answer_now;
-      answers_owed <= answers_owed + 3'(answer_owed) - 3'(credit_now);
-      slots_free   <= slots_free + 3'(snoop_freed) + 3'(kept_out) - 3'(credit_now);
-      snoop_credit <= credit_now;
+      answers_owed <= answers_owed + 3'(answer_owed) - 3'(credit_now | advance_now);
+      slots_free   <= slots_free + 3'(slot_back) + 3'(kept_out) - 3'(credit_now);
+      outstanding  <= outstanding + 3'(snoop_valid) - 3'(snoop_credit);
+      snoop_credit <= credit_now | advance_now;
+      if (advance_now) begin
+        advanced <= 1'b1;
+      end else if (snoop_freed) begin
+        advanced <= 1'b0;
+      end
     end
   end
 
