@@ -16,20 +16,27 @@ module msc_data_sram (
   logic         we_fall;
   logic [7:0]   addr_fall;
   logic [511:0] wdata_fall;
+  logic         ce_pin;
+  logic         we_pin;
 
   // Falling-edge input registers
   always_ff @(negedge clk) begin
-    ce_fall    <= ce & ~test_mode;
-    we_fall    <= we & ~test_mode;
+    ce_fall    <= ce;
+    we_fall    <= we;
     addr_fall  <= addr;
     wdata_fall <= wdata;
   end
 
+  // The enables are held off after the registers, because in scan shift
+  // those registers are scan flops whose outputs follow the chain
+  assign ce_pin = ce_fall & ~test_mode;
+  assign we_pin = we_fall & ~test_mode;
+
   // Low and high halves of the line
   fakeram7_256x256 u_macro_low (
     .clk     (clk),
-    .ce_in   (ce_fall),
-    .we_in   (we_fall),
+    .ce_in   (ce_pin),
+    .we_in   (we_pin),
     .addr_in (addr_fall),
     .wd_in   (wdata_fall[255:0]),
     .rd_out  (rdata[255:0])
@@ -37,8 +44,8 @@ module msc_data_sram (
 
   fakeram7_256x256 u_macro_high (
     .clk     (clk),
-    .ce_in   (ce_fall),
-    .we_in   (we_fall),
+    .ce_in   (ce_pin),
+    .we_in   (we_pin),
     .addr_in (addr_fall),
     .wd_in   (wdata_fall[511:256]),
     .rd_out  (rdata[511:256])

@@ -19,19 +19,26 @@ module msc_tag_sram (
   logic         we_fall;
   logic [5:0]   addr_fall;
   logic [255:0] wdata_fall;
+  logic         ce_pin;
+  logic         we_pin;
 
   // Falling-edge input registers
   always_ff @(negedge clk) begin
-    ce_fall    <= ce & ~test_mode;
-    we_fall    <= we & ~test_mode;
+    ce_fall    <= ce;
+    we_fall    <= we;
     addr_fall  <= addr;
     wdata_fall <= wdata;
   end
 
+  // The enables are held off after the registers, because in scan shift
+  // those registers are scan flops whose outputs follow the chain
+  assign ce_pin = ce_fall & ~test_mode;
+  assign we_pin = we_fall & ~test_mode;
+
   fakeram7_64x256 u_macro (
     .clk     (clk),
-    .ce_in   (ce_fall),
-    .we_in   (we_fall),
+    .ce_in   (ce_pin),
+    .we_in   (we_pin),
     .addr_in (addr_fall),
     .wd_in   (wdata_fall),
     .rd_out  (rdata)
