@@ -439,7 +439,6 @@ module msc_port
   logic [45:0]  limit;
   logic [20:0]  tick_last;
   logic         timeout_disable;
-  logic         stat_timeout;
   logic         unmatched;
   logic         snoop_credit;
   logic         req_checked_valid;
@@ -554,8 +553,7 @@ module msc_port
     .answer_tag       (answer_tag),
     .snoop_credit     (snoop_credit),
     .unmatched        (unmatched),
-    .timeout_disable  (timeout_disable),
-    .stat_timeout     (stat_timeout)
+    .timeout_disable  (timeout_disable)
   );
 
   assign wb_header_pop = wb_take;
@@ -593,7 +591,7 @@ module msc_port
     .drs_credit       (drs_credit),
     .snoop_credit     (snoop_credit),
     .unmatched        (unmatched),
-    .stat_timeout     (stat_timeout),
+    .stat_timeout     (timeout_disable),
     .c_req_valid      (c_req_valid),
     .c_req_opcode     (c_req_opcode),
     .c_req_meta       (c_req_meta),

@@ -37,8 +37,7 @@ module msc_snoop_record
 
   output logic        snoop_credit,
   output logic        unmatched,
-  output logic        timeout_disable,
-  output logic        stat_timeout
+  output logic        timeout_disable
 );
 
   localparam int         TIMEOUT_TICKS = 9;
@@ -222,14 +221,10 @@ module msc_snoop_record
       snoop_credit    <= 1'b0;
       unmatched       <= 1'b0;
       timeout_disable <= 1'b0;
-      stat_timeout    <= 1'b0;
     end else begin
       snoop_credit    <= cleared & record_owed[cleared_entry];
       unmatched       <= stage_valid & stage_wb_done & ~stage_match & ~stage_conflict;
       timeout_disable <= |timeout_now;
-      if (|timeout_now) begin
-        stat_timeout <= 1'b1;
-      end
     end
   end
 

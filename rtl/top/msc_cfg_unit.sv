@@ -56,6 +56,7 @@ module msc_cfg_unit (
   logic [15:0] count_failed;
   logic [15:0] count_unmatched;
   logic [15:0] count_axi;
+  logic [7:0]  status_timeout;
 
   logic [2:0]  head;
 
@@ -79,6 +80,7 @@ module msc_cfg_unit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_enable     <= '1;
+      status_timeout  <= '0;
       slice_sel       <= '0;
       snoop_timeout   <= 24'h010000;
       inject_bits     <= '0;
@@ -115,6 +117,13 @@ module msc_cfg_unit (
         end
       end
 
+      // A time-out clears the head's enable after a write in the same cycle
+      for (int p = 0; p < 8; p++) begin
+        if (stat_timeout[p]) begin
+          head_enable[p] <= 1'b0;
+        end
+      end
+
       if (write_valid && write_index == 8'h2A) begin
         inject_bits <= write_data[6:0];
         inject_arm  <= write_data[8];
@@ -122,6 +131,7 @@ module msc_cfg_unit (
         inject_arm <= 1'b0;
       end
 
+      status_timeout  <= status_timeout | stat_timeout;
       tag_fatal       <= tag_fatal || ecc_failed != 3'd0;
       snoop_fatal     <= snoop_fatal || stat_timeout != 8'd0;
       axi_fatal       <= axi_fatal || axi_error;
@@ -145,7 +155,7 @@ module msc_cfg_unit (
   always_comb begin
     read_value = '0;
     case (read_index[7:3])
-      5'h00: read_value = {31'd0, head_enable[read_index[2:0]] && !stat_timeout[read_index[2:0]]};
+      5'h00: read_value = {31'd0, head_enable[read_index[2:0]]};
       5'h01: read_value = base_low[read_index[2:0]];
       5'h02: read_value = {18'd0, base_high[read_index[2:0]]};
       5'h03: read_value = limit_low[read_index[2:0]];
@@ -157,7 +167,7 @@ module msc_cfg_unit (
       8'h28: read_value = {26'd0, slice_sel};
       8'h29: read_value = {8'd0, snoop_timeout};
       8'h2A: read_value = {23'd0, inject_arm, 1'b0, inject_bits};
-      8'h30: read_value = {21'd0, axi_fatal, snoop_fatal, tag_fatal, stat_timeout};
+      8'h30: read_value = {21'd0, axi_fatal, snoop_fatal, tag_fatal, status_timeout};
       8'h31: read_value = {16'd0, count_corrected};
       8'h32: read_value = {16'd0, count_failed};
       8'h33: read_value = {16'd0, count_unmatched};
