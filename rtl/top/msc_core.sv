@@ -128,12 +128,17 @@ module msc_core (
   localparam logic [3:0] C_RELEASE = 4'd10;
   localparam logic [3:0] C_DROP    = 4'd11;
 
-  localparam logic [2:0] A_SERVE       = 3'd1;
-  localparam logic [2:0] A_OPEN        = 3'd2;
-  localparam logic [2:0] A_OPEN_WCMP   = 3'd3;
-  localparam logic [2:0] A_OPEN_CANCEL = 3'd4;
-  localparam logic [2:0] A_LOCKED      = 3'd5;
-  localparam logic [2:0] A_SNOOP       = 3'd7;
+  localparam logic [3:0] A_SERVE       = 4'd1;
+  localparam logic [3:0] A_OPEN        = 4'd2;
+  localparam logic [3:0] A_OPEN_WCMP   = 4'd3;
+  localparam logic [3:0] A_OPEN_CANCEL = 4'd4;
+  localparam logic [3:0] A_LOCKED      = 4'd5;
+  localparam logic [3:0] A_SNOOP       = 4'd7;
+  localparam logic [3:0] A_CLAIM       = 4'd8;
+  localparam logic [3:0] A_WAIT        = 4'd9;
+  localparam logic [3:0] A_CLAIM_SNOOP = 4'd10;
+  localparam logic [3:0] A_CLAIM_SERVE = 4'd11;
+  localparam logic [3:0] A_HOLD        = 4'd12;
 
   localparam logic [1:0] RSP_NONE = 2'd0;
   localparam logic [1:0] RSP_DRS  = 2'd2;
@@ -221,6 +226,14 @@ module msc_core (
   // ===========================================================================
 
   logic [3:0]   reserve_way;
+  logic [3:0]   lock_snooped;
+  logic [3:0]   lock_awaited;
+  logic [3:0]   lock_quiet;
+  logic [3:0]   lock_claimed;
+  logic [3:0]   lock_mine;
+  logic [3:0]   lock_turn;
+  logic [15:0]  lock_entry;
+  logic         peek_claimed;
   logic [25:0]  peek_item;
   logic         peek_empty;
   logic         peek_last;
@@ -254,6 +267,11 @@ module msc_core (
   logic [7:0]   alloc_snoop;
   logic         alloc_snoop_inv;
   logic         alloc_item_valid;
+  logic         alloc_claim;
+  logic         claim_take;
+  logic         claim_snoop;
+  logic         claim_done;
+  logic         claim_hold;
   logic         merge_valid;
   logic         update_valid;
   logic         update_alloc_done;
@@ -531,10 +549,11 @@ module msc_core (
       end
     end
 
-    // A BIRsp for a snoop that is no longer outstanding leaves the tags alone.
+    // A BIRsp for a snoop that is no longer outstanding leaves the tags alone,
+    // and so does the release of an entry that a write claimed since its grant.
     // The tag update takes the class without this, and only its write is
     // masked, to keep the select of the snoop state off the update's path.
-    p2_drop       = p2_class == C_BIRSP && !peek_waiting;
+    p2_drop       = (p2_class == C_BIRSP && !peek_waiting) || (p2_class_pass == C_RELEASE && peek_claimed);
     p2_class_live = p2_drop ? C_DROP : p2_class_pass;
   end
 
@@ -551,7 +570,8 @@ module msc_core (
   logic         p3_hit;
   logic         p3_retry;
   logic [1:0]   p3_way;
-  logic [2:0]   p3_action;
+  logic [3:0]   p3_action;
+  logic [3:0]   p3_lock_entry;
   logic [7:0]   p3_snoop;
   logic         p3_snoop_inv;
   logic [1:0]   p3_rsp_kind;
@@ -593,6 +613,13 @@ module msc_core (
     .p2_way          (p2_way),
     .p2_reserved     (reserve_way),
     .p2_room         (p2_room),
+    .p2_lock_snooped (lock_snooped),
+    .p2_lock_awaited (lock_awaited),
+    .p2_lock_quiet   (lock_quiet),
+    .p2_lock_claimed (lock_claimed),
+    .p2_lock_mine    (lock_mine),
+    .p2_lock_turn    (lock_turn),
+    .p2_lock_entry   (lock_entry),
     .inject_bits     (inject_bits),
     .inject_arm      (inject_arm),
     .inject_used     (inject_used),
@@ -600,6 +627,7 @@ module msc_core (
     .p3_retry        (p3_retry),
     .p3_way          (p3_way),
     .p3_action       (p3_action),
+    .p3_lock_entry   (p3_lock_entry),
     .p3_snoop        (p3_snoop),
     .p3_snoop_inv    (p3_snoop_inv),
     .p3_rsp_kind     (p3_rsp_kind),
@@ -701,6 +729,7 @@ module msc_core (
   logic        d_error_rsp;
   logic        d_read_type;
   logic        d_touch_data;
+  logic        d_hold;
 
   assign d_read_type = p3_opcode == REQ_MEMRD || p3_opcode == REQ_MEMRDDATA;
 
@@ -724,6 +753,7 @@ module msc_core (
     d_write_around     = 1'b0;
     d_error_rsp        = 1'b0;
     d_touch_data       = 1'b0;
+    d_hold             = 1'b0;
     alloc_valid        = 1'b0;
     alloc_miss         = 1'b0;
     alloc_way          = p3_way;
@@ -731,6 +761,11 @@ module msc_core (
     alloc_snoop        = p3_snoop;
     alloc_snoop_inv    = p3_snoop_inv;
     alloc_item_valid   = 1'b1;
+    alloc_claim        = 1'b0;
+    claim_take         = 1'b0;
+    claim_snoop        = 1'b0;
+    claim_done         = 1'b0;
+    claim_hold         = 1'b0;
     merge_valid        = 1'b0;
     update_valid       = 1'b0;
     update_alloc_done  = 1'b0;
@@ -790,18 +825,28 @@ module msc_core (
       end
 
       C_WRITE: begin
-        if (p3_hit && p3_action == A_SERVE) begin
-          d_rsp   = 1'b1;
-          d_write = 1'b1;
+        if (p3_hit && (p3_action == A_SERVE || p3_action == A_CLAIM_SERVE)) begin
+          d_rsp      = 1'b1;
+          d_write    = 1'b1;
+          claim_done = p3_action == A_CLAIM_SERVE;
         end else if (p3_hit && p3_action == A_OPEN_WCMP) begin
           d_write          = 1'b1;
           alloc_valid      = 1'b1;
         end else if (p3_hit && p3_action == A_OPEN_CANCEL) begin
           alloc_valid      = 1'b1;
           alloc_item_valid = 1'b0;
+          alloc_claim      = 1'b1;
           d_pass           = 1'b0;
         end else if (p3_hit) begin
-          d_pass = 1'b0;
+          // A write that waits for its turn on the line, or for the answers
+          // of other snooped heads, is not parked: no entry is freed until
+          // it is served
+          d_pass      = 1'b0;
+          claim_take  = p3_action == A_CLAIM;
+          claim_snoop = p3_action == A_CLAIM_SNOOP;
+          claim_hold  = p3_action == A_HOLD;
+          d_hold      = p3_action == A_CLAIM || p3_action == A_CLAIM_SNOOP || p3_action == A_WAIT
+                     || p3_action == A_HOLD;
         end else if (look_hit && look_fill_requested) begin
           d_pass = 1'b0;
         end else if (p3_set_failed && !look_hit) begin
@@ -812,7 +857,11 @@ module msc_core (
       end
 
       C_WB: begin
-        if (p3_hit) begin
+        if (p3_hit && p3_action == A_HOLD) begin
+          d_pass     = 1'b0;
+          d_hold     = 1'b1;
+          claim_hold = 1'b1;
+        end else if (p3_hit) begin
           d_rsp   = 1'b1;
           d_write = 1'b1;
         end else begin
@@ -941,7 +990,7 @@ module msc_core (
 
     // Such a request that is cancelled for any reason waits until an entry is
     // freed, because its cause goes away with the work of some entry
-    park_valid = p3_valid && !p3_retry && !p3_room && !d_pass;
+    park_valid = p3_valid && !p3_retry && !p3_room && !d_pass && !d_hold;
 
     // A set that needed correction is written back alone and the pass is tried
     // again
@@ -955,6 +1004,10 @@ module msc_core (
       alloc_valid        = 1'b0;
       merge_valid        = 1'b0;
       update_valid       = 1'b0;
+      claim_take         = 1'b0;
+      claim_snoop        = 1'b0;
+      claim_done         = 1'b0;
+      claim_hold         = 1'b0;
     end
 
     if (!p3_valid) begin
@@ -969,6 +1022,10 @@ module msc_core (
       alloc_valid    = 1'b0;
       merge_valid    = 1'b0;
       update_valid   = 1'b0;
+      claim_take     = 1'b0;
+      claim_snoop    = 1'b0;
+      claim_done     = 1'b0;
+      claim_hold     = 1'b0;
     end
   end
 
@@ -995,7 +1052,15 @@ module msc_core (
     .rst_n               (rst_n),
     .reserve_bank        (p2_local[1:0]),
     .reserve_set         (p2_local[7:2]),
+    .reserve_head        (p2_part),
     .reserve_way         (reserve_way),
+    .lock_snooped        (lock_snooped),
+    .lock_awaited        (lock_awaited),
+    .lock_quiet          (lock_quiet),
+    .lock_claimed        (lock_claimed),
+    .lock_mine           (lock_mine),
+    .lock_turn           (lock_turn),
+    .lock_entry          (lock_entry),
     .peek_select         (p2_entry_one),
     .peek_head           (p2_part_one),
     .peek_gen            (p2_birsp_gen),
@@ -1004,6 +1069,7 @@ module msc_core (
     .peek_last           (peek_last),
     .peek_fill_error     (peek_fill_error),
     .peek_waiting        (peek_waiting),
+    .peek_claimed        (peek_claimed),
     .look_line           (p3_local),
     .look_hit            (look_hit),
     .look_fill_requested (look_fill_requested),
@@ -1021,6 +1087,7 @@ module msc_core (
     .alloc_snoop_inv     (alloc_snoop_inv),
     .alloc_item_valid    (alloc_item_valid),
     .alloc_item          ({p3_class == C_WRITE, p3_part, p3_opcode, p3_meta, p3_tag}),
+    .alloc_claim         (alloc_claim),
     .merge_valid         (merge_valid),
     .merge_item          ({1'b0, p3_part, p3_opcode, p3_meta, p3_tag}),
     .update_valid        (update_valid),
@@ -1035,6 +1102,15 @@ module msc_core (
     .update_snoop        (p3_snoop),
     .update_snoop_inv    (p3_snoop_inv),
     .update_free         (update_free),
+    .claim_valid         (claim_take || claim_snoop || claim_done || claim_hold),
+    .claim_entry         (p3_lock_entry),
+    .claim_take          (claim_take),
+    .claim_snoop         (claim_snoop),
+    .claim_done          (claim_done),
+    .claim_hold          (claim_hold),
+    .claim_head          (p3_part),
+    .claim_snoop_heads   (p3_snoop),
+    .head_rst            (col_head_rst),
     .grant_valid         (entry_grant),
     .grant_entry         (entry_grant_index),
     .finish_valid        (p3_valid && p3_source == SRC_INT),

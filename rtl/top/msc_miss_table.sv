@@ -3,8 +3,8 @@
 // ============================================================================
 
 // An entry owns one line from the miss or snooping hit that opened it until
-// its last queued request has been served. A queue item is
-// {write_completion, head[2:0], opcode[3:0], meta[1:0], tag[15:0]}.
+// its last queued request, and the write that claimed it, have been served. A
+// queue item is {write_completion, head[2:0], opcode[3:0], meta[1:0], tag[15:0]}.
 module msc_miss_table #(
   parameter int ENTRIES = 16,
   parameter int QUEUE   = 3
@@ -12,10 +12,18 @@ module msc_miss_table #(
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // P2 reserved victim ways of one set
+  // P2 reserved victim ways of one set, and the entry that holds each way
   input  logic [1:0]           reserve_bank,
   input  logic [5:0]           reserve_set,
+  input  logic [2:0]           reserve_head,
   output logic [3:0]           reserve_way,
+  output logic [3:0]           lock_snooped,
+  output logic [3:0]           lock_awaited,
+  output logic [3:0]           lock_quiet,
+  output logic [3:0]           lock_claimed,
+  output logic [3:0]           lock_mine,
+  output logic [3:0]           lock_turn,
+  output logic [15:0]          lock_entry,
 
   // P2 live state of the entry of an internal pass, selected one-hot
   input  logic [ENTRIES-1:0]   peek_select,
@@ -26,6 +34,7 @@ module msc_miss_table #(
   output logic                 peek_last,
   output logic                 peek_fill_error,
   output logic                 peek_waiting,
+  output logic                 peek_claimed,
 
   // P3 merge loop lookup
   input  logic [42:0]          look_line,
@@ -47,6 +56,7 @@ module msc_miss_table #(
   input  logic                 alloc_snoop_inv,
   input  logic                 alloc_item_valid,
   input  logic [25:0]          alloc_item,
+  input  logic                 alloc_claim,
 
   // P3 merge into the looked-up entry
   input  logic                 merge_valid,
@@ -65,6 +75,17 @@ module msc_miss_table #(
   input  logic [7:0]           update_snoop,
   input  logic                 update_snoop_inv,
   input  logic                 update_free,
+
+  // P3 write claim on the entry that holds its line
+  input  logic                 claim_valid,
+  input  logic [3:0]           claim_entry,
+  input  logic                 claim_take,
+  input  logic                 claim_snoop,
+  input  logic                 claim_done,
+  input  logic                 claim_hold,
+  input  logic [2:0]           claim_head,
+  input  logic [7:0]           claim_snoop_heads,
+  input  logic [7:0]           head_rst,
 
   // Internal pass granted and finished
   input  logic                 grant_valid,
@@ -118,16 +139,49 @@ module msc_miss_table #(
   logic [7:0]         snoop_pend  [ENTRIES];
   logic [7:0]         snoop_out   [ENTRIES];
   logic [1:0]         count       [ENTRIES];
+  logic [ENTRIES-1:0] claimed;
+  logic [2:0]         claim_owner [ENTRIES];
+  logic [1:0]         claim_ahead [ENTRIES];
+  logic [7:0]         writing     [ENTRIES];
   logic [25:0]        items       [ENTRIES][QUEUE];
   logic [4:0]         free_q;
   logic [3:0]         alloc_entry;
 
-  // Reserved victim ways
+  // Reserved victim ways, and the state of the entry that holds each way
+  // of the set, as seen by the head of the P2 request: whether the entry
+  // snoops it, awaits another head's answer (not that of a head whose own
+  // write waits) or awaits none, and the entry's write claim
   always_comb begin
-    reserve_way = '0;
+    reserve_way  = '0;
+    lock_snooped = '0;
+    lock_awaited = '0;
+    lock_quiet   = '0;
+    lock_claimed = '0;
+    lock_mine    = '0;
+    lock_turn    = '0;
+    lock_entry   = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (valid[e] && miss[e] && !alloc_done[e] && line[e][1:0] == reserve_bank && line[e][7:2] == reserve_set) begin
+      logic       here;
+      logic       mine;
+      logic [7:0] snooping;
+      logic [7:0] awaited;
+      here     = valid[e] && line[e][1:0] == reserve_bank && line[e][7:2] == reserve_set;
+      mine     = claimed[e] && claim_owner[e] == reserve_head;
+      snooping = snoop_pend[e] | snoop_out[e];
+      awaited  = snooping & ~writing[e] & ~(8'(1) << reserve_head);
+      if (here && miss[e] && !alloc_done[e]) begin
         reserve_way[way[e]] = 1'b1;
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (here && way[e] == 2'(w)) begin
+          lock_snooped[w]      = lock_snooped[w] | snooping[reserve_head];
+          lock_awaited[w]      = lock_awaited[w] | (awaited != 8'd0);
+          lock_quiet[w]        = lock_quiet[w] | (snooping == 8'd0);
+          lock_claimed[w]      = lock_claimed[w] | claimed[e];
+          lock_mine[w]         = lock_mine[w] | mine;
+          lock_turn[w]         = lock_turn[w] | (mine && claim_ahead[e] == 2'd0);
+          lock_entry[4*w +: 4] = lock_entry[4*w +: 4] | 4'(e);
+        end
       end
     end
   end
@@ -141,10 +195,12 @@ module msc_miss_table #(
     peek_last       = 1'b0;
     peek_fill_error = 1'b0;
     peek_waiting    = 1'b0;
+    peek_claimed    = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       peek_item       = peek_item | (peek_select[e] ? items[e][0] : 26'd0);
       peek_empty      = peek_empty | (peek_select[e] && count[e] == 2'd0);
-      peek_last       = peek_last | (peek_select[e] && count[e] == 2'd1);
+      peek_last       = peek_last | (peek_select[e] && count[e] == 2'd1 && !claimed[e]);
+      peek_claimed    = peek_claimed | (peek_select[e] && claimed[e]);
       peek_fill_error = peek_fill_error | (peek_select[e] && fill_error[e]);
       peek_waiting    = peek_waiting | (peek_select[e] && valid[e] && gen[e] == peek_gen
                                          && (snoop_out[e] & peek_head) != 8'd0);
@@ -225,11 +281,14 @@ module msc_miss_table #(
       fill_error <= '0;
       filled     <= '0;
       snoop_inv  <= '0;
+      claimed    <= '0;
       free_q     <= 5'(ENTRIES);
       for (int e = 0; e < ENTRIES; e++) begin
-        snoop_pend[e] <= '0;
-        snoop_out[e]  <= '0;
-        count[e]      <= '0;
+        snoop_pend[e]  <= '0;
+        snoop_out[e]   <= '0;
+        count[e]       <= '0;
+        claim_ahead[e] <= '0;
+        writing[e]     <= '0;
       end
     end else begin
       free_q <= free_q - 5'(alloc_valid) + 5'(update_valid & update_free);
@@ -237,22 +296,26 @@ module msc_miss_table #(
       for (int e = 0; e < ENTRIES; e++) begin
         logic [7:0] sent;
         logic [7:0] answered;
+        logic       claim;
         sent     = (snoop_sent_valid && snoop_sent_entry == 4'(e)) ? snoop_sent_heads : 8'd0;
         answered = '0;
+        claim    = claim_valid && claim_entry == 4'(e);
 
         // Allocation
         if (alloc_valid && alloc_entry == 4'(e)) begin
-          valid[e]      <= 1'b1;
-          gen[e]        <= ~gen[e];
-          miss[e]       <= alloc_miss;
-          evict[e]      <= alloc_evict;
-          alloc_done[e] <= 1'b0;
-          fill_done[e]  <= 1'b0;
-          fill_error[e] <= 1'b0;
-          filled[e]     <= 1'b0;
-          snoop_inv[e]  <= alloc_snoop_inv;
-          snoop_pend[e] <= alloc_snoop;
-          count[e]      <= alloc_item_valid ? 2'd1 : 2'd0;
+          valid[e]       <= 1'b1;
+          gen[e]         <= ~gen[e];
+          miss[e]        <= alloc_miss;
+          evict[e]       <= alloc_evict;
+          alloc_done[e]  <= 1'b0;
+          fill_done[e]   <= 1'b0;
+          fill_error[e]  <= 1'b0;
+          filled[e]      <= 1'b0;
+          snoop_inv[e]   <= alloc_snoop_inv;
+          snoop_pend[e]  <= alloc_snoop;
+          count[e]       <= alloc_item_valid ? 2'd1 : 2'd0;
+          claimed[e]     <= alloc_claim;
+          claim_ahead[e] <= 2'd0;
         end
 
         // Merge
@@ -274,6 +337,9 @@ module msc_miss_table #(
           end
           if (update_pop) begin
             count[e] <= count[e] - 2'd1;
+            if (claim_ahead[e] != 2'd0) begin
+              claim_ahead[e] <= claim_ahead[e] - 2'd1;
+            end
           end
           if (update_snoop_valid) begin
             snoop_pend[e] <= update_snoop;
@@ -284,8 +350,31 @@ module msc_miss_table #(
           end
         end
 
+        // A write claim takes its place behind the requests queued so far.
+        // The entry is held for the claim's write once they are served, and
+        // snoops for that write go out from the entry.
+        if (claim && claim_take) begin
+          claimed[e]     <= 1'b1;
+          claim_ahead[e] <= count[e];
+        end
+        if (claim && claim_snoop) begin
+          snoop_pend[e] <= claim_snoop_heads;
+          snoop_inv[e]  <= 1'b1;
+        end
+        if ((claim && claim_done) || (claimed[e] && head_rst[claim_owner[e]])) begin
+          claimed[e] <= 1'b0;
+        end
+
+        // Snooped heads whose own write of the line waits, until they answer
+        if (alloc_valid && alloc_entry == 4'(e)) begin
+          writing[e] <= '0;
+        end else begin
+          writing[e] <= (writing[e] | (claim && claim_hold ? 8'(1) << claim_head : 8'd0)) & ~answered;
+        end
+
         // Snoops sent and answered
-        if (!(alloc_valid && alloc_entry == 4'(e)) && !(update_valid && update_entry == 4'(e) && update_snoop_valid)) begin
+        if (!(alloc_valid && alloc_entry == 4'(e)) && !(update_valid && update_entry == 4'(e) && update_snoop_valid)
+            && !(claim && claim_snoop)) begin
           snoop_pend[e] <= snoop_pend[e] & ~sent;
         end
         if (alloc_valid && alloc_entry == 4'(e)) begin
@@ -320,6 +409,10 @@ module msc_miss_table #(
         victim_tag[e]   <= alloc_victim_tag;
         victim_slice[e] <= alloc_victim_slice;
         items[e][0]     <= alloc_item;
+        claim_owner[e]  <= alloc_item[24:22];
+      end
+      if (claim_valid && claim_entry == 4'(e) && claim_take) begin
+        claim_owner[e] <= claim_head;
       end
       if (merge_valid && line_match[e]) begin
         for (int q = 0; q < QUEUE; q++) begin
@@ -346,7 +439,7 @@ module msc_miss_table #(
       quiet       = snoop_pend[e] == 8'd0 && snoop_out[e] == 8'd0;
       want_alloc  = miss[e] && !alloc_done[e] && quiet;
       want_fill   = miss[e] && alloc_done[e] && fill_done[e] && !filled[e];
-      want_replay = (!miss[e] || filled[e]) && quiet;
+      want_replay = (!miss[e] || filled[e]) && quiet && !(claimed[e] && claim_ahead[e] == 2'd0);
       want[e]     = valid[e] && !inflight[e] && (want_alloc || want_fill || want_replay);
       want_kind[2*e +: 2] = want_alloc ? KIND_ALLOC : want_fill ? KIND_FILL : KIND_REPLAY;
 

@@ -31,6 +31,15 @@ module msc_tag_pipe (
   input  logic [3:0]   p2_reserved,
   input  logic         p2_room,
 
+  // P2 entry that holds each way
+  input  logic [3:0]   p2_lock_snooped,
+  input  logic [3:0]   p2_lock_awaited,
+  input  logic [3:0]   p2_lock_quiet,
+  input  logic [3:0]   p2_lock_claimed,
+  input  logic [3:0]   p2_lock_mine,
+  input  logic [3:0]   p2_lock_turn,
+  input  logic [15:0]  p2_lock_entry,
+
   // Error injection
   input  logic [6:0]   inject_bits,
   input  logic         inject_arm,
@@ -40,7 +49,8 @@ module msc_tag_pipe (
   output logic         p3_hit,
   output logic         p3_retry,
   output logic [1:0]   p3_way,
-  output logic [2:0]   p3_action,
+  output logic [3:0]   p3_action,
+  output logic [3:0]   p3_lock_entry,
   output logic [7:0]   p3_snoop,
   output logic         p3_snoop_inv,
   output logic [1:0]   p3_rsp_kind,
@@ -144,9 +154,9 @@ module msc_tag_pipe (
   localparam logic [56:0] STATE_BITS  = 57'h1FFF << 38;
   localparam logic [56:0] LINE_BITS   = (57'(1) << 38) - 57'd1;
 
-  localparam logic [2:0] A_OPEN        = 3'd2;
-  localparam logic [2:0] A_OPEN_WCMP   = 3'd3;
-  localparam logic [2:0] A_OPEN_CANCEL = 3'd4;
+  localparam logic [3:0] A_OPEN        = 4'd2;
+  localparam logic [3:0] A_OPEN_WCMP   = 4'd3;
+  localparam logic [3:0] A_OPEN_CANCEL = 4'd4;
 
   logic [6:0]   failed_check;
   logic [255:0] bank_data;
@@ -154,7 +164,7 @@ module msc_tag_pipe (
   logic [63:0]  upd_code  [4];
   logic [3:0]   upd_write;
   logic [3:0]   upd_open;
-  logic [2:0]   upd_action [4];
+  logic [3:0]   upd_action [4];
   logic [7:0]   upd_snoop [4];
   logic [3:0]   upd_snoop_inv;
   logic [1:0]   upd_rsp_kind [4];
@@ -184,33 +194,39 @@ module msc_tag_pipe (
   logic [56:0] fresh_state;
   logic [6:0]  fresh_check;
   logic        fresh_class;
-  logic [19:0] unused_fresh;
+  logic [20:0] unused_fresh;
   logic        unused_fresh_poison;
   logic        unused_fresh_touch;
 
   assign fresh_class = p2_class == 4'd6 || p2_class == 4'd7;
 
   msc_tag_update u_fresh (
-    .pass_class (p2_class),
-    .head       (p2_head),
-    .opcode     (p2_opcode),
-    .meta       (p2_meta),
-    .last       (p2_last),
-    .fill_error (p2_fill_error),
-    .new_tag    (p2_tag),
-    .new_slice  (p2_slice),
-    .state      (57'd0),
-    .reserved   (1'b0),
-    .next_state (fresh_state),
-    .write      (unused_fresh[0]),
-    .action     (unused_fresh[3:1]),
-    .snoop      (unused_fresh[11:4]),
-    .snoop_inv  (unused_fresh[12]),
-    .rsp_kind   (unused_fresh[14:13]),
-    .rsp_opcode (unused_fresh[17:15]),
-    .rsp_meta   (unused_fresh[19:18]),
-    .rsp_poison (unused_fresh_poison),
-    .touch      (unused_fresh_touch)
+    .pass_class   (p2_class),
+    .head         (p2_head),
+    .opcode       (p2_opcode),
+    .meta         (p2_meta),
+    .last         (p2_last),
+    .fill_error   (p2_fill_error),
+    .new_tag      (p2_tag),
+    .new_slice    (p2_slice),
+    .state        (57'd0),
+    .reserved     (1'b0),
+    .lock_snooped (1'b0),
+    .lock_awaited (1'b0),
+    .lock_quiet   (1'b0),
+    .lock_claimed (1'b0),
+    .lock_mine    (1'b0),
+    .lock_turn    (1'b0),
+    .next_state   (fresh_state),
+    .write        (unused_fresh[0]),
+    .action       (unused_fresh[4:1]),
+    .snoop        (unused_fresh[12:5]),
+    .snoop_inv    (unused_fresh[13]),
+    .rsp_kind     (unused_fresh[15:14]),
+    .rsp_opcode   (unused_fresh[18:16]),
+    .rsp_meta     (unused_fresh[20:19]),
+    .rsp_poison   (unused_fresh_poison),
+    .touch        (unused_fresh_touch)
   );
 
   // A fresh entry's tag and slice come from the P2 register, so their code
@@ -255,26 +271,32 @@ module msc_tag_pipe (
     );
 
     msc_tag_update u_update (
-      .pass_class (p2_class),
-      .head       (p2_head),
-      .opcode     (p2_opcode),
-      .meta       (p2_meta),
-      .last       (p2_last),
-      .fill_error (p2_fill_error),
-      .new_tag    (p2_tag),
-      .new_slice  (p2_slice),
-      .state      (bank_data[64*w +: 57]),
-      .reserved   (p2_reserved[w]),
-      .next_state (next_state),
-      .write      (upd_write[w]),
-      .action     (upd_action[w]),
-      .snoop      (upd_snoop[w]),
-      .snoop_inv  (upd_snoop_inv[w]),
-      .rsp_kind   (upd_rsp_kind[w]),
-      .rsp_opcode (upd_rsp_opcode[w]),
-      .rsp_meta   (upd_rsp_meta[w]),
-      .rsp_poison (upd_rsp_poison[w]),
-      .touch      (upd_touch[w])
+      .pass_class   (p2_class),
+      .head         (p2_head),
+      .opcode       (p2_opcode),
+      .meta         (p2_meta),
+      .last         (p2_last),
+      .fill_error   (p2_fill_error),
+      .new_tag      (p2_tag),
+      .new_slice    (p2_slice),
+      .state        (bank_data[64*w +: 57]),
+      .reserved     (p2_reserved[w]),
+      .lock_snooped (p2_lock_snooped[w]),
+      .lock_awaited (p2_lock_awaited[w]),
+      .lock_quiet   (p2_lock_quiet[w]),
+      .lock_claimed (p2_lock_claimed[w]),
+      .lock_mine    (p2_lock_mine[w]),
+      .lock_turn    (p2_lock_turn[w]),
+      .next_state   (next_state),
+      .write        (upd_write[w]),
+      .action       (upd_action[w]),
+      .snoop        (upd_snoop[w]),
+      .snoop_inv    (upd_snoop_inv[w]),
+      .rsp_kind     (upd_rsp_kind[w]),
+      .rsp_opcode   (upd_rsp_opcode[w]),
+      .rsp_meta     (upd_rsp_meta[w]),
+      .rsp_poison   (upd_rsp_poison[w]),
+      .touch        (upd_touch[w])
     );
 
     // The update works on the word as read, beside the correction, and only
@@ -339,7 +361,8 @@ module msc_tag_pipe (
   logic [2:0]  r3_plru;
   logic [63:0] r3_corr [4];
   logic [63:0] r3_upd [4];
-  logic [2:0]  r3_action [4];
+  logic [3:0]  r3_action [4];
+  logic [3:0]  r3_lock_entry [4];
   logic [7:0]  r3_snoop [4];
   logic [3:0]  r3_snoop_inv;
   logic [1:0]  r3_rsp_kind [4];
@@ -403,6 +426,7 @@ module msc_tag_pipe (
       r3_corr[w]       <= corr_code[w];
       r3_upd[w]        <= upd_code[w];
       r3_action[w]     <= upd_action[w];
+      r3_lock_entry[w] <= p2_lock_entry[4*w +: 4];
       r3_snoop[w]      <= upd_snoop[w];
       r3_rsp_kind[w]   <= upd_rsp_kind[w];
       r3_rsp_opcode[w] <= upd_rsp_opcode[w];
@@ -481,6 +505,7 @@ module msc_tag_pipe (
 
   assign p3_way          = target;
   assign p3_action       = r3_action[target];
+  assign p3_lock_entry   = r3_lock_entry[target];
   assign p3_snoop        = r3_snoop[target];
   assign p3_snoop_inv    = r3_snoop_inv[target];
   assign p3_rsp_kind     = r3_rsp_kind[target];

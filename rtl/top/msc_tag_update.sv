@@ -16,9 +16,19 @@ module msc_tag_update (
   input  logic [56:0] state,
   input  logic        reserved,
 
+  // Entry that holds the way: it snoops this head, it awaits the answer of
+  // another head that is not writing the line, it awaits no answer, and its
+  // write claim
+  input  logic        lock_snooped,
+  input  logic        lock_awaited,
+  input  logic        lock_quiet,
+  input  logic        lock_claimed,
+  input  logic        lock_mine,
+  input  logic        lock_turn,
+
   output logic [56:0] next_state,
   output logic        write,
-  output logic [2:0]  action,
+  output logic [3:0]  action,
   output logic [7:0]  snoop,
   output logic        snoop_inv,
   output logic [1:0]  rsp_kind,
@@ -41,14 +51,19 @@ module msc_tag_update (
   localparam logic [3:0] C_RELEASE = 4'd10;
 
   // Actions
-  localparam logic [2:0] A_NONE        = 3'd0;
-  localparam logic [2:0] A_SERVE       = 3'd1;
-  localparam logic [2:0] A_OPEN        = 3'd2;
-  localparam logic [2:0] A_OPEN_WCMP   = 3'd3;
-  localparam logic [2:0] A_OPEN_CANCEL = 3'd4;
-  localparam logic [2:0] A_LOCKED      = 3'd5;
-  localparam logic [2:0] A_CANCEL      = 3'd6;
-  localparam logic [2:0] A_SNOOP       = 3'd7;
+  localparam logic [3:0] A_NONE        = 4'd0;
+  localparam logic [3:0] A_SERVE       = 4'd1;
+  localparam logic [3:0] A_OPEN        = 4'd2;
+  localparam logic [3:0] A_OPEN_WCMP   = 4'd3;
+  localparam logic [3:0] A_OPEN_CANCEL = 4'd4;
+  localparam logic [3:0] A_LOCKED      = 4'd5;
+  localparam logic [3:0] A_CANCEL      = 4'd6;
+  localparam logic [3:0] A_SNOOP       = 4'd7;
+  localparam logic [3:0] A_CLAIM       = 4'd8;
+  localparam logic [3:0] A_WAIT        = 4'd9;
+  localparam logic [3:0] A_CLAIM_SNOOP = 4'd10;
+  localparam logic [3:0] A_CLAIM_SERVE = 4'd11;
+  localparam logic [3:0] A_HOLD        = 4'd12;
 
   localparam logic [1:0] RSP_NONE = 2'd0;
   localparam logic [1:0] RSP_NDR  = 2'd1;
@@ -79,6 +94,9 @@ module msc_tag_update (
   logic       other_excl;
   logic       is_sharer;
   logic       locked;
+  logic       owner;
+  logic       held;
+  logic       turn;
   logic [1:0] asked;
   logic       ownership;
   logic       drs_type;
@@ -93,6 +111,9 @@ module msc_tag_update (
   assign other_excl = excl && has_others;
   assign is_sharer  = sharers[head];
   assign locked     = pend || reserved;
+  assign owner      = excl && is_sharer;
+  assign held       = locked && lock_snooped && !owner && lock_awaited;
+  assign turn       = pend && lock_turn;
   assign asked      = meta == 2'b01 ? META_I : meta;
   assign ownership  = (opcode == REQ_MEMRD || opcode == REQ_MEMINV) && asked == META_A;
   assign drs_type   = opcode == REQ_MEMRD || opcode == REQ_MEMRDDATA;
@@ -218,13 +239,38 @@ module msc_tag_update (
 
       C_WRITE, C_WB: begin
         rsp_kind = RSP_NDR;
-        if (pass_class == C_WB || (locked && is_sharer) || (!locked && !has_others)) begin
-          action            = A_SERVE;
+        // On a locked line the exclusive owner writes at once. A head that
+        // the entry snoops answers only after its write's Cmp, so its write
+        // goes ahead of the entry's queue, write-backs included, but only once
+        // every other head that the entry snoops has answered. A head whose
+        // own write of the line waits too is not waited for, as the two
+        // would deadlock.
+        if (pass_class == C_WB ? !held
+                               : ((!locked && !has_others) || (locked && (owner || lock_snooped) && !held)
+                                  || (turn && lock_quiet && !has_others))) begin
+          action            = pass_class == C_WRITE && turn ? A_CLAIM_SERVE : A_SERVE;
           touch             = 1'b1;
           next_state[39]    = 1'b1;
           next_state[50:43] = write_sharers;
           next_state[40]    = write_excl;
           write             = 1'b1;
+        end else if (held) begin
+          action   = A_HOLD;
+          rsp_kind = RSP_NONE;
+
+        // Any other write on a locked line claims the entry and waits behind
+        // the requests queued before it. At its turn the entry snoops the
+        // other sharers for it, and the write is served once they answered.
+        end else if (turn && lock_quiet) begin
+          action    = A_CLAIM_SNOOP;
+          rsp_kind  = RSP_NONE;
+          snoop_inv = 1'b1;
+        end else if (pend && lock_mine) begin
+          action   = A_WAIT;
+          rsp_kind = RSP_NONE;
+        end else if (pend && !lock_claimed) begin
+          action   = A_CLAIM;
+          rsp_kind = RSP_NONE;
         end else if (locked) begin
           action   = A_CANCEL;
           rsp_kind = RSP_NONE;
@@ -235,14 +281,16 @@ module msc_tag_update (
           next_state[41] = 1'b1;
           write          = 1'b1;
         end else begin
-          // Other heads share it clean: write now, withhold the completion
+          // Other heads share it clean: write now, withhold the completion.
+          // They stay listed until they answer, and a write for ownership
+          // takes the exclusive bit with its completion.
           action            = A_OPEN_WCMP;
           rsp_kind          = RSP_NONE;
           snoop_inv         = 1'b1;
           next_state[39]    = 1'b1;
           next_state[41]    = 1'b1;
-          next_state[50:43] = asked == META_I ? 8'd0 : self;
-          next_state[40]    = asked == META_A;
+          next_state[50:43] = asked == META_I ? sharers & ~self : sharers | self;
+          next_state[40]    = 1'b0;
           write             = 1'b1;
         end
       end
@@ -272,7 +320,8 @@ module msc_tag_update (
         action         = A_SERVE;
         rsp_kind       = RSP_NDR;
         next_state[41] = !last;
-        write          = last;
+        next_state[40] = asked == META_A && is_sharer && !has_others;
+        write          = last || asked == META_A;
       end
 
       C_RELEASE: begin
