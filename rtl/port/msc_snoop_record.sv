@@ -41,8 +41,7 @@ module msc_snoop_record
 
   output logic        snoop_credit,
   output logic        unmatched,
-  output logic        timeout_disable,
-  output logic        stat_timeout
+  output logic        timeout_disable
 );
 
   localparam int         TIMEOUT_TICKS = 9;
@@ -326,13 +325,9 @@ module msc_snoop_record
     if (!rst_n) begin
       unmatched       <= 1'b0;
       timeout_disable <= 1'b0;
-      stat_timeout    <= 1'b0;
     end else begin
       unmatched       <= stage_valid & stage_wb_done & ~stage_match & ~stage_conflict;
       timeout_disable <= |timeout_now;
-      if (|timeout_now) begin
-        stat_timeout <= 1'b1;
-      end
     end
   end
 
