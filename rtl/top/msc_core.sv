@@ -222,6 +222,7 @@ module msc_core (
 
   logic [3:0]   reserve_way;
   logic [25:0]  peek_item;
+  logic         peek_answer;
   logic         peek_empty;
   logic         peek_last;
   logic         peek_fill_error;
@@ -507,6 +508,7 @@ module msc_core (
   logic [3:0]  p2_opcode_live;
   logic [1:0]  p2_meta_live;
   logic [15:0] p2_tag_live;
+  logic        p2_answer;
   logic        p2_last;
   logic        p2_access;
 
@@ -516,8 +518,10 @@ module msc_core (
     p2_opcode_live = p2_opcode;
     p2_meta_live   = p2_meta;
     p2_tag_live    = p2_tag;
+    p2_answer      = 1'b1;
     p2_last        = peek_last;
     if (p2_queued) begin
+      p2_answer      = peek_answer;
       p2_head        = peek_item[24:22];
       p2_opcode_live = peek_item[21:18];
       p2_meta_live   = peek_item[17:16];
@@ -632,6 +636,7 @@ module msc_core (
   logic [3:0]  p3_opcode;
   logic [1:0]  p3_meta;
   logic [15:0] p3_tag;
+  logic        p3_answer;
   logic [42:0] p3_local;
   logic [2:0]  p3_slice;
   logic        p3_partial;
@@ -663,6 +668,7 @@ module msc_core (
     p3_opcode      <= p2_opcode_live;
     p3_meta        <= p2_meta_live;
     p3_tag         <= p2_tag_live;
+    p3_answer      <= p2_answer;
     p3_local       <= p2_local;
     p3_slice       <= p2_slice;
     p3_partial     <= p2_partial;
@@ -993,6 +999,7 @@ module msc_core (
   msc_miss_table u_miss_table (
     .clk                 (cclk),
     .rst_n               (rst_n),
+    .head_rst            (col_head_rst),
     .reserve_bank        (p2_local[1:0]),
     .reserve_set         (p2_local[7:2]),
     .reserve_way         (reserve_way),
@@ -1000,6 +1007,7 @@ module msc_core (
     .peek_head           (p2_part_one),
     .peek_gen            (p2_birsp_gen),
     .peek_item           (peek_item),
+    .peek_answer         (peek_answer),
     .peek_empty          (peek_empty),
     .peek_last           (peek_last),
     .peek_fill_error     (peek_fill_error),
@@ -1092,6 +1100,7 @@ module msc_core (
   logic [2:0]  p4_rsp_opcode;
   logic [1:0]  p4_rsp_meta;
   logic [15:0] p4_tag;
+  logic        p4_answer;
   logic        p4_poison;
   logic [1:0]  p4_base;
   logic        p4_read;
@@ -1140,6 +1149,7 @@ module msc_core (
     p4_rsp_opcode  <= d_rsp_opcode;
     p4_rsp_meta    <= d_rsp_meta;
     p4_tag         <= p3_tag;
+    p4_answer      <= p3_answer;
     p4_poison      <= d_poison;
     p4_base        <= d_base;
     p4_use_line    <= d_use_line;
@@ -1182,6 +1192,7 @@ module msc_core (
   logic [2:0]  p5_rsp_opcode;
   logic [1:0]  p5_rsp_meta;
   logic [15:0] p5_tag;
+  logic        p5_answer;
   logic        p5_poison;
   logic [1:0]  p5_base;
   logic        p5_write;
@@ -1216,6 +1227,7 @@ module msc_core (
     p5_rsp_opcode <= p4_rsp_opcode;
     p5_rsp_meta   <= p4_rsp_meta;
     p5_tag        <= p4_tag;
+    p5_answer     <= p4_answer;
     p5_poison     <= p4_poison;
     p5_base       <= p4_base;
     p5_use_line   <= p4_use_line;
@@ -1273,6 +1285,7 @@ module msc_core (
   logic [2:0]  p6_rsp_opcode;
   logic [1:0]  p6_rsp_meta;
   logic [15:0] p6_tag;
+  logic        p6_answer;
   logic        p6_poison;
   logic        p6_push;
   logic [42:0] p6_push_addr;
@@ -1300,6 +1313,7 @@ module msc_core (
     p6_rsp_opcode <= p5_rsp_opcode;
     p6_rsp_meta   <= p5_rsp_meta;
     p6_tag        <= p5_tag;
+    p6_answer     <= p5_answer;
     p6_poison     <= p5_poison;
     p6_bank       <= p5_bank;
     p6_addr       <= p5_addr;
@@ -1329,6 +1343,7 @@ module msc_core (
     .p6_opcode       (p6_rsp_opcode),
     .p6_meta         (p6_rsp_meta),
     .p6_tag          (p6_tag),
+    .p6_answer       (p6_answer),
     .p6_poison       (p6_poison),
     .p6_data         (p6_data),
     .head_rst        (col_head_rst),

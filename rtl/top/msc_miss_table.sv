@@ -11,6 +11,7 @@ module msc_miss_table #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic [7:0]           head_rst,
 
   // P2 reserved victim ways of one set
   input  logic [1:0]           reserve_bank,
@@ -22,6 +23,7 @@ module msc_miss_table #(
   input  logic [7:0]           peek_head,
   input  logic                 peek_gen,
   output logic [25:0]          peek_item,
+  output logic                 peek_answer,
   output logic                 peek_empty,
   output logic                 peek_last,
   output logic                 peek_fill_error,
@@ -119,6 +121,7 @@ module msc_miss_table #(
   logic [7:0]         snoop_out   [ENTRIES];
   logic [1:0]         count       [ENTRIES];
   logic [25:0]        items       [ENTRIES][QUEUE];
+  logic               item_answer [ENTRIES][QUEUE];
   logic [4:0]         free_q;
   logic [3:0]         alloc_entry;
 
@@ -137,12 +140,14 @@ module msc_miss_table #(
   // of its generation, are judged in every entry ahead of the select.
   always_comb begin
     peek_item       = '0;
+    peek_answer     = 1'b0;
     peek_empty      = 1'b0;
     peek_last       = 1'b0;
     peek_fill_error = 1'b0;
     peek_waiting    = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       peek_item       = peek_item | (peek_select[e] ? items[e][0] : 26'd0);
+      peek_answer     = peek_answer | (peek_select[e] && item_answer[e][0]);
       peek_empty      = peek_empty | (peek_select[e] && count[e] == 2'd0);
       peek_last       = peek_last | (peek_select[e] && count[e] == 2'd1);
       peek_fill_error = peek_fill_error | (peek_select[e] && fill_error[e]);
@@ -332,6 +337,37 @@ module msc_miss_table #(
         for (int q = 0; q < QUEUE - 1; q++) begin
           items[e][q] <= items[e][q + 1];
         end
+      end
+    end
+  end
+
+  // A request whose head has been reset since it was queued is still served,
+  // but its answer is dropped, because the host after its reset knows none of
+  // the old tags and its response slots were given back at the reset.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic [QUEUE-1:0] owed;
+      for (int q = 0; q < QUEUE; q++) begin
+        owed[q] = item_answer[e][q] && !head_rst[items[e][q][24:22]];
+      end
+
+      for (int q = 0; q < QUEUE; q++) begin
+        item_answer[e][q] <= owed[q];
+      end
+      if (update_valid && update_entry == 4'(e) && update_pop) begin
+        for (int q = 0; q < QUEUE - 1; q++) begin
+          item_answer[e][q] <= owed[q + 1];
+        end
+      end
+      if (merge_valid && line_match[e]) begin
+        for (int q = 0; q < QUEUE; q++) begin
+          if (count[e] == 2'(q)) begin
+            item_answer[e][q] <= 1'b1;
+          end
+        end
+      end
+      if (alloc_valid && alloc_entry == 4'(e)) begin
+        item_answer[e][0] <= 1'b1;
       end
     end
   end

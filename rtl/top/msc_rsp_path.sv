@@ -12,6 +12,7 @@ module msc_rsp_path (
   input  logic [2:0]       p6_opcode,
   input  logic [1:0]       p6_meta,
   input  logic [15:0]      p6_tag,
+  input  logic             p6_answer,
   input  logic             p6_poison,
   input  logic [511:0]     p6_data,
   input  logic [7:0]       head_rst,
@@ -27,10 +28,18 @@ module msc_rsp_path (
 );
 
   logic [7:0] select;
+  logic       answer;
+
+  // No request from before a head reset is answered after it. One queued in
+  // the miss table at the reset comes with p6_answer low. One between P1 and
+  // P6 reaches this register while the reset is still seen, because the
+  // minimum reset low time is far longer than the pipeline, and head_rst
+  // drops it.
+  assign answer = p6_valid && p6_answer;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      select[p] = p6_valid && p6_part == 3'(p);
+      select[p] = answer && p6_part == 3'(p);
     end
   end
 
