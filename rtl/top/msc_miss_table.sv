@@ -84,6 +84,10 @@ module msc_miss_table #(
   input  logic [3:0]           snoop_sent_entry,
   input  logic [7:0]           snoop_sent_heads,
 
+  // BIRsps held in the port columns at a head reset
+  input  logic [7:0]           kept_valid,
+  input  logic [39:0]          kept_bitag,
+
   // Entry state for the arbiter and the back-invalidate engine
   output logic [ENTRIES-1:0]   want,
   output logic [2*ENTRIES-1:0] want_kind,
@@ -244,6 +248,9 @@ module msc_miss_table #(
         logic [7:0] answered;
         sent     = (snoop_sent_valid && snoop_sent_entry == 4'(e)) ? snoop_sent_heads : 8'd0;
         answered = '0;
+        for (int p = 0; p < 8; p++) begin
+          answered[p] = kept_valid[p] && kept_bitag[5*p +: 5] == {gen[e], 4'(e)};
+        end
 
         // Allocation
         if (alloc_valid && alloc_entry == 4'(e)) begin

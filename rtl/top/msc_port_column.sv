@@ -79,6 +79,10 @@ module msc_port_column
   output logic         col_birsp_error,
   output logic [15:0]  col_birsp_tag,
 
+  // BIRsp held at the head reset, applied to the miss table
+  output logic         col_birsp_kept_valid,
+  output logic [4:0]   col_birsp_kept_bitag,
+
   // Head banks one-hot, zero while the stream is not offered
   output logic [3:0]   col_req_bank,
   output logic         col_req_read,
@@ -268,6 +272,65 @@ module msc_port_column
         slot1 <= payload_in;
       end
     end
+  end
+
+  // ==========================================================================
+  // BIRsps held at the head reset
+  // ==========================================================================
+
+  // An answer still waiting here at the head reset is applied to its
+  // miss-table entry directly. The partition has forgotten that snoop, so it
+  // will not answer it again, and it restarts with two BIRsp credits, so the
+  // answer cannot keep its slot. The tags keep the head as a sharer, and a
+  // later request for the line snoops it again. The pipeline applies the
+  // oldest answer itself when it is in flight or when its grant reaches P1
+  // in one of the first two cycles of the reset. A BIConflict is dropped.
+  logic [4:0] first_bitag;
+  logic       first_conflict;
+  logic [4:0] second_bitag;
+  logic       second_conflict;
+  logic       reset_q1;
+  logic       reset_q2;
+  logic       reset_first;
+  logic       birsp_taken;
+  logic       keep_first;
+  logic       keep_second;
+
+  assign first_bitag     = g_stream[3].slot0[22:18];
+  assign first_conflict  = g_stream[3].slot0[17];
+  assign second_bitag    = g_stream[3].slot1[22:18];
+  assign second_conflict = g_stream[3].slot1[17];
+  assign reset_first     = col_head_rst && !reset_q1;
+  assign birsp_taken     = grant_valid && grant_stream == STREAM_BIRSP;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_q1             <= 1'b1;
+      reset_q2             <= 1'b1;
+      keep_first           <= 1'b0;
+      keep_second          <= 1'b0;
+      col_birsp_kept_valid <= 1'b0;
+    end else begin
+      reset_q1             <= col_head_rst;
+      reset_q2             <= reset_q1;
+      col_birsp_kept_valid <= 1'b0;
+      if (reset_first) begin
+        keep_first  <= g_stream[3].count != 2'd0 && !in_flight[STREAM_BIRSP] && !birsp_taken && !first_conflict;
+        keep_second <= g_stream[3].count == 2'd2 && !second_conflict;
+      end else if (!reset_q2) begin
+        keep_first <= keep_first && !birsp_taken;
+      end else if (keep_first) begin
+        keep_first           <= 1'b0;
+        col_birsp_kept_valid <= 1'b1;
+      end else if (keep_second) begin
+        keep_second          <= 1'b0;
+        col_birsp_kept_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    col_birsp_kept_bitag <= keep_first ? first_bitag : second_bitag;
   end
 
   // ==========================================================================

@@ -481,6 +481,8 @@ module msc_top (
   logic [7:0]         col_birsp_conflict;
   logic [7:0]         col_birsp_error;
   logic [8*16-1:0]    col_birsp_tag;
+  logic [7:0]         col_birsp_kept_valid;
+  logic [8*5-1:0]     col_birsp_kept_bitag;
   logic [7:0]         col_req_valid;
   logic [7:0]         col_rwd_valid;
   logic [7:0]         col_wb_valid;
@@ -1387,6 +1389,8 @@ module msc_top (
       .col_birsp_conflict (col_birsp_conflict[p]),
       .col_birsp_error    (col_birsp_error[p]),
       .col_birsp_tag      (col_birsp_tag[p*16 +: 16]),
+      .col_birsp_kept_valid (col_birsp_kept_valid[p]),
+      .col_birsp_kept_bitag (col_birsp_kept_bitag[p*5 +: 5]),
       .col_req_bank       (col_req_bank[p*4 +: 4]),
       .col_req_read       (col_req_read[p]),
       .col_req_lookup     (col_req_lookup[p]),
@@ -1462,6 +1466,8 @@ module msc_top (
     .col_birsp_conflict (col_birsp_conflict),
     .col_birsp_error    (col_birsp_error),
     .col_birsp_tag      (col_birsp_tag),
+    .col_birsp_kept_valid (col_birsp_kept_valid),
+    .col_birsp_kept_bitag (col_birsp_kept_bitag),
     .col_req_bank       (col_req_bank),
     .col_req_read       (col_req_read),
     .col_req_lookup     (col_req_lookup),
