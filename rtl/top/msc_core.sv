@@ -1120,7 +1120,6 @@ module msc_core (
     .claim_hold          (claim_hold),
     .claim_head          (p3_part),
     .claim_snoop_heads   (p3_snoop),
-    .head_rst            (col_head_rst),
     .grant_valid         (entry_grant),
     .grant_entry         (entry_grant_index),
     .finish_valid        (p3_valid && p3_source == SRC_INT),

@@ -87,7 +87,6 @@ module msc_miss_table #(
   input  logic                 claim_hold,
   input  logic [2:0]           claim_head,
   input  logic [7:0]           claim_snoop_heads,
-  input  logic [7:0]           head_rst,
 
   // Internal pass granted and finished
   input  logic                 grant_valid,
