@@ -646,9 +646,10 @@ module msc_arbiter (
       p1_addr   = p1_addr | (req ? col_req_addr[46*p +: 46] : 46'd0)
                           | (rwd ? col_rwd_addr[46*p +: 46] : 46'd0)
                           | (wb ? col_wb_addr[46*p +: 46] : 46'd0);
-      // Window packets of heads 1-7 are out of range, head 0's are never
+      // Window packets of heads 1-7 are out of range, head 0's are never.
+      // Writes of heads 1-7 in the window are out of range too.
       p1_error  = p1_error | (req && !part_cfg[p] && (col_req_error[p] || col_req_addr[46*p + 40 +: 6] == 6'h3F))
-                           | (rwd && col_rwd_error[p])
+                           | (rwd && (col_rwd_error[p] || (p != 0 && col_rwd_addr[46*p + 40 +: 6] == 6'h3F)))
                            | (birsp && col_birsp_error[p]);
       p1_partial   = p1_partial | (rwd && col_rwd_partial[p]) | (wb && col_wb_partial[p]);
       p1_birsp_gen = p1_birsp_gen | (birsp && col_birsp_bitag[5*p + 4]);

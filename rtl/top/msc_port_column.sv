@@ -313,7 +313,7 @@ module msc_port_column
     col_req_lookup <= !req_next[0] && req_next[46:41] != 6'h3F
                    && (req_next[68:65] == 4'h0 || req_next[68:65] == 4'h1 || req_next[68:65] == 4'h2
                        || req_next[68:65] == 4'hA);
-    col_rwd_lookup <= !rwd_next[1] && rwd_next[69:66] == 4'h1;
+    col_rwd_lookup <= !rwd_next[1] && rwd_next[69:66] == 4'h1 && (CFG_HEAD || rwd_next[47:42] != 6'h3F);
   end
 
   assign req_head   = g_stream[0].slot0;
