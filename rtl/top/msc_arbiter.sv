@@ -221,21 +221,13 @@ module msc_arbiter (
   logic [3:0]  cand_bank;
   logic [5:0]  cand_set;
   logic [3:0]  cand_entry;
-  logic [2:0]  cand_wait;
-  logic        cand_urgent;
   logic        cand_alloc;
   logic [3:0]  cand_ready_bank;
-  logic [3:0]  hold_bank;
   logic        cand_elig;
 
-
-  // A candidate kept waiting for seven cycles holds off the requests that
-  // share its bank and, for an allocation, the write-back pushes, so it
-  // becomes eligible within three cycles. An allocation that waits for a
-  // write-back slot gains nothing from its bank, so it holds off only the
-  // pushes.
+  // Requests without miss-table room give way to the candidate's bank,
+  // unless it is an allocation that waits for a write-back slot
   assign cand_ready_bank = (!cand_alloc || wb_ok) ? cand_bank : 4'd0;
-  assign hold_bank       = cand_urgent ? cand_ready_bank : 4'd0;
   assign cand_elig       = enable && cand_valid && !(cand_kind == KIND_FILL && fill_q)
                         && !(cand_alloc && (!wb_ok || push_q));
 
@@ -320,6 +312,7 @@ module msc_arbiter (
   logic        write_ok;
   logic [31:0] stream_ok;
   logic [32:0] mine [4];
+  logic [32:0] held [4];
 
   // The core never pushes in two consecutive cycles. After a push the slots
   // are not looked at, so only the count without it is registered.
@@ -348,17 +341,17 @@ module msc_arbiter (
       logic gate_rwd;
       logic gate_wb;
       logic gate_birsp;
-      gate_birsp = bank_free[b] && !hold_bank[b];
+      gate_birsp = bank_free[b];
       gate_req   = gate_birsp && (room_req || !cand_ready_bank[b]);
       gate_rwd   = gate_birsp && write_ok && (room_write || !cand_ready_bank[b]);
       gate_wb    = gate_birsp && write_ok;
       for (int p = 0; p < 8; p++) begin
-        mine[b][4*p + 0] = col_req_bank[4*p + b] && stream_ok[4*p + 0] && gate_req;
-        mine[b][4*p + 1] = col_rwd_bank[4*p + b] && stream_ok[4*p + 1] && gate_rwd;
-        mine[b][4*p + 2] = col_wb_bank[4*p + b] && stream_ok[4*p + 2] && gate_wb;
-        mine[b][4*p + 3] = birsp_q[b][p] && stream_ok[4*p + 3] && gate_birsp;
+        mine[b][4*p + 0] = col_req_bank[4*p + b] && stream_ok[4*p + 0] && gate_req && !held[b][4*p + 0];
+        mine[b][4*p + 1] = col_rwd_bank[4*p + b] && stream_ok[4*p + 1] && gate_rwd && !held[b][4*p + 1];
+        mine[b][4*p + 2] = col_wb_bank[4*p + b] && stream_ok[4*p + 2] && gate_wb && !held[b][4*p + 2];
+        mine[b][4*p + 3] = birsp_q[b][p] && stream_ok[4*p + 3] && gate_birsp && !held[b][4*p + 3];
       end
-      mine[b][32] = cand_elig && cand_bank[b] && bank_free[b];
+      mine[b][32] = cand_elig && cand_bank[b] && bank_free[b] && !held[b][32];
     end
   end
 
@@ -422,6 +415,161 @@ module msc_arbiter (
     any = bank_any != 4'd0;
   end
 
+  // ---------------------------------------------------------------------------
+  // Requesters passed over
+  // ---------------------------------------------------------------------------
+
+  // The pointers alone give no bound, because the eligibility of a requester
+  // follows the grants of others (bank busy, no push in the cycle after a
+  // push, lean slots after a grant of its partition, the candidate's bank
+  // pattern), and a requester eligible only in some cycles can be passed
+  // over for ever. A requester that could take a grant and was not granted
+  // is therefore owed one. The owed requesters are taken in turn, first as
+  // the next favoured requester, whose bank is held for it, and then as the
+  // favoured one: the others of its bank and of its partition are held off,
+  // and so are the other pushes when it is a push, and the bank turn starts
+  // at its bank. Holding the next one's bank ahead keeps the favoured grants
+  // at most three cycles apart.
+  logic [32:0] req_push;
+  logic [32:0] req_ready;
+  logic [32:0] req_bank [4];
+  logic [32:0] seen_q;
+  logic [32:0] owed;
+  logic [32:0] owed_next;
+  logic [32:0] favour_one;
+  logic [32:0] favour_next;
+  logic [32:0] next_one;
+  logic [32:0] next_next;
+  logic [32:0] turn_above;
+  logic [32:0] turn_wants;
+  logic [32:0] turn_upper;
+  logic [32:0] turn_pick;
+  logic [32:0] turn_from;
+  logic [32:0] favour_part;
+  logic [32:0] favour_pushers;
+  logic [3:0]  favour_hold;
+  logic [3:0]  next_hold;
+  logic        favour_done;
+  logic        next_ok;
+  logic        turn_taken;
+  logic [3:0]  favour_bank_next;
+  logic        favour_push_next;
+  logic        favour_waits_next;
+  logic [7:0]  favour_part_next;
+  logic [3:0]  next_bank_now;
+  logic        next_waits_now;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic req_slot;
+      req_slot = col_req_read[p] ? slot_read_q[p] : slot_req_q[p];
+      req_push[4*p +: 4]  = 4'b0110;
+      req_ready[4*p + 0]  = col_req_bank[4*p +: 4] != 4'd0 && req_slot
+                         && (room_req || (!req_parked[p] && (col_req_bank[4*p +: 4] & cand_ready_bank) == 4'd0));
+      req_ready[4*p + 1]  = col_rwd_bank[4*p +: 4] != 4'd0 && slot_rwd_q[p]
+                         && (room_write || (!rwd_parked[p] && (col_rwd_bank[4*p +: 4] & cand_ready_bank) == 4'd0));
+      req_ready[4*p + 2]  = col_wb_bank[4*p +: 4] != 4'd0 && slot_wb_q[p];
+      req_ready[4*p + 3]  = birsp_q[0][p] || birsp_q[1][p] || birsp_q[2][p] || birsp_q[3][p];
+      for (int b = 0; b < 4; b++) begin
+        req_bank[b][4*p + 0] = col_req_bank[4*p + b];
+        req_bank[b][4*p + 1] = col_rwd_bank[4*p + b];
+        req_bank[b][4*p + 2] = col_wb_bank[4*p + b];
+        req_bank[b][4*p + 3] = birsp_q[b][p];
+      end
+    end
+    req_push[32]  = cand_alloc;
+    req_ready[32] = enable && cand_valid;
+    for (int b = 0; b < 4; b++) begin
+      req_bank[b][32] = cand_bank[b];
+    end
+
+    // Owed since it was last granted; a head reset drops the debt
+    owed_next = (owed | (seen_q & ~grant_q)) & ~grant_q;
+    for (int p = 0; p < 8; p++) begin
+      if (col_head_rst[p]) begin
+        owed_next[4*p +: 4] = 4'd0;
+      end
+    end
+
+    // Next in turn among the owed requesters that can take a grant. While
+    // no write-back slot is free, pushes are not taken as the next one, so
+    // that the turn goes on for the others.
+    turn_wants = owed_next & req_ready & ~favour_one & ~next_one & ~(write_room ? 33'd0 : req_push);
+    turn_upper = turn_wants & turn_above;
+    if (turn_upper != 33'd0) begin
+      turn_pick = turn_upper & ~above_of(turn_upper);
+      turn_from = above_of(turn_upper);
+    end else begin
+      turn_pick = turn_wants & ~above_of(turn_wants);
+      turn_from = above_of(turn_wants);
+    end
+
+    // Each is kept until it is granted or can no longer take the grant
+    favour_done = (favour_one & (grant_q | ~req_ready)) != 33'd0 || favour_one == 33'd0;
+    next_ok     = (next_one & (grant_q | ~req_ready | (write_room ? 33'd0 : req_push))) == 33'd0 && next_one != 33'd0;
+    if (favour_done) begin
+      favour_next = next_ok ? next_one : 33'd0;
+      next_next   = turn_pick;
+    end else begin
+      favour_next = favour_one;
+      next_next   = next_ok ? next_one : turn_pick;
+    end
+    turn_taken = (favour_done || !next_ok) && turn_wants != 33'd0;
+
+    // A push that waits for a write-back slot gains nothing from its bank,
+    // its partition or the bank turn. A favoured one then holds off only the
+    // other pushes, which would take the slots it waits for.
+    favour_push_next  = (favour_next & req_push) != 33'd0;
+    favour_waits_next = favour_push_next && wb_avail_kept == 6'd0;
+    next_waits_now    = (next_one & req_push) != 33'd0 && wb_avail_kept == 6'd0;
+    for (int b = 0; b < 4; b++) begin
+      favour_bank_next[b] = (favour_next & req_bank[b]) != 33'd0;
+      next_bank_now[b]    = (next_one & req_bank[b]) != 33'd0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      favour_part_next[p] = favour_next[4*p +: 4] != 4'd0 && !favour_waits_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_q         <= '0;
+      owed           <= '0;
+      favour_one     <= '0;
+      next_one       <= '0;
+      turn_above     <= '1;
+      favour_hold    <= '0;
+      next_hold      <= '0;
+      favour_part    <= '0;
+      favour_pushers <= '0;
+    end else begin
+      seen_q       <= req_ready;
+      owed         <= owed_next;
+      favour_one   <= favour_next;
+      next_one     <= next_next;
+      if (turn_taken) begin
+        turn_above <= turn_from;
+      end
+      favour_hold  <= favour_waits_next ? 4'd0 : favour_bank_next;
+      next_hold    <= next_waits_now ? 4'd0 : next_bank_now;
+      for (int p = 0; p < 8; p++) begin
+        favour_part[4*p +: 4] <= favour_part_next[p] ? ~favour_next[4*p +: 4] : 4'd0;
+      end
+      favour_part[32] <= 1'b0;
+      favour_pushers  <= favour_push_next ? {1'b1, req_push[31:0]} & ~favour_next : 33'd0;
+    end
+  end
+
+  // Held off in the grant cycle, from registers only. The favoured
+  // requester's bank is held for it alone, and the next one's, a cycle after
+  // it is chosen, for both.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      held[b] = {favour_pushers[32] && cand_alloc, favour_pushers[31:0]} | favour_part
+              | (favour_hold[b] ? ~favour_one : 33'd0) | (next_hold[b] ? ~(favour_one | next_one) : 33'd0);
+    end
+  end
+
   // Grant effects counted for the next cycle
   logic next_push;
 
@@ -482,7 +630,10 @@ module msc_arbiter (
           above[b] <= above_next[b];
         end
       end
-      if (any) begin
+      if (favour_bank_next != 4'd0 && !favour_waits_next) begin
+        bank_above <= favour_bank_next | {favour_bank_next[2:0], 1'b0} | {favour_bank_next[1:0], 2'b00}
+                    | {favour_bank_next[0], 3'b000};
+      end else if (any) begin
         bank_above <= {bank_pick[2:0] | {bank_pick[1:0], 1'b0} | {bank_pick[0], 2'b00}, 1'b0};
       end
       busy1_q  <= bank_pick;
@@ -533,11 +684,13 @@ module msc_arbiter (
   logic        cand_step;
 
   always_comb begin
-    // The candidate steps on once it has been eligible, whether or not it won,
-    // to keep the final grant out of this path. Until then it is kept, because
-    // stepping while its bank is busy can fall in step with the bank's
-    // three-cycle pattern and pass over an entry for good.
-    cand_step  = cand_elig && (cand_bank & bank_free) != 4'd0;
+    // The candidate steps on only after its own grant, taken from the grant
+    // register so that the final grant stays out of this path. Stepping on
+    // any cycle where it could have won falls in step with requests that
+    // rotate through the banks, and the candidate is then never on the bank
+    // that wins. The entry granted is not offered again in the cycle after
+    // its grant, because its bank is busy.
+    cand_step  = grant_q[32];
     cand_want  = want & ~(cand_step ? cand_one : 16'd0);
     cand_upper = cand_want & cand_above;
     if (cand_upper != 16'd0) begin
@@ -562,30 +715,21 @@ module msc_arbiter (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cand_valid  <= 1'b0;
-      cand_urgent <= 1'b0;
-      write_room  <= 1'b0;
-      cand_alloc  <= 1'b0;
-      cand_bank   <= '0;
+      cand_valid <= 1'b0;
+      write_room <= 1'b0;
+      cand_alloc <= 1'b0;
+      cand_bank  <= '0;
       cand_one   <= '0;
       cand_above <= '1;
       cand_entry <= '0;
-      cand_wait  <= '0;
     end else begin
-      cand_valid  <= cand_any;
-      cand_alloc  <= cand_any && kind_next == KIND_ALLOC;
-      cand_bank   <= cand_any ? 4'b0001 << bank_next : 4'd0;
-      cand_one    <= cand_pick;
-      cand_above  <= cand_pick | cand_from;
-      cand_entry  <= cand_next;
-      cand_urgent <= cand_any && cand_valid && !cand_step && cand_wait >= 3'd6;
-      write_room  <= wb_avail_kept != 6'd0
-                  && !(cand_any && cand_valid && !cand_step && cand_wait >= 3'd6 && kind_next == KIND_ALLOC);
-      if (!cand_valid || cand_step) begin
-        cand_wait <= '0;
-      end else if (!cand_urgent) begin
-        cand_wait <= cand_wait + 3'd1;
-      end
+      cand_valid <= cand_any;
+      cand_alloc <= cand_any && kind_next == KIND_ALLOC;
+      cand_bank  <= cand_any ? 4'b0001 << bank_next : 4'd0;
+      cand_one   <= cand_pick;
+      cand_above <= cand_pick | cand_from;
+      cand_entry <= cand_next;
+      write_room <= wb_avail_kept != 6'd0;
     end
   end
 
