@@ -88,8 +88,10 @@ module msc_core_if
   input  logic         c_rwd_credit,
   input  logic         c_wb_credit,
   input  logic         c_birsp_credit,
+  input  logic         c_rwd_hold,
   input  logic         c_pull_valid,
-  input  logic         c_pull_wb
+  input  logic         c_pull_wb,
+  input  logic         c_pull_held
 );
 
   // Length of the top's tag sweep after a core reset
@@ -144,7 +146,7 @@ module msc_core_if
   assign rwd_take    = send_ok & rwd_valid & (rwd_credits != '0);
   assign wb_take     = send_ok & wb_valid & (wb_credits != '0);
   assign answer_take = send_ok & answer_valid & (birsp_credits != '0);
-  assign rwd_remove  = live & c_rwd_credit;
+  assign rwd_remove  = live & (c_rwd_credit ^ c_rwd_hold);
   assign wb_remove   = live & c_wb_credit;
 
   always_ff @(posedge clk) begin
@@ -221,8 +223,11 @@ module msc_core_if
   // Line pull
   // ==========================================================================
 
-  logic pull;
-  logic pull_wb;
+  logic         pull;
+  logic         pull_wb;
+  logic         pull_held;
+  logic [511:0] held_data;
+  logic [63:0]  held_mask;
 
   always_ff @(posedge clk) begin
     if (!live) begin
@@ -230,13 +235,22 @@ module msc_core_if
     end else begin
       pull <= c_pull_valid;
     end
-    pull_wb <= c_pull_wb;
+    pull_wb   <= c_pull_wb;
+    pull_held <= c_pull_held;
+  end
+
+  // Line of a cancelled write, set aside so that later writes can pass it
+  always_ff @(posedge clk) begin
+    if (live && c_rwd_hold && !c_rwd_credit) begin
+      held_data <= rwd_line_data;
+      held_mask <= rwd_line_mask;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (pull) begin
-      c_rwd_data <= pull_wb ? wb_line_data : rwd_line_data;
-      c_rwd_mask <= pull_wb ? wb_line_mask : rwd_line_mask;
+      c_rwd_data <= pull_wb ? wb_line_data : pull_held ? held_data : rwd_line_data;
+      c_rwd_mask <= pull_wb ? wb_line_mask : pull_held ? held_mask : rwd_line_mask;
     end
   end
 

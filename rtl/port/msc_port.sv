@@ -90,8 +90,10 @@ module msc_port
   input  logic         c_rwd_credit,
   input  logic         c_wb_credit,
   input  logic         c_birsp_credit,
+  input  logic         c_rwd_hold,
   input  logic         c_pull_valid,
   input  logic         c_pull_wb,
+  input  logic         c_pull_held,
   input  logic         c_rsp_valid,
   input  logic         c_rsp_drs,
   input  logic [2:0]   c_rsp_opcode,
@@ -630,8 +632,10 @@ module msc_port
     .c_rwd_credit     (c_rwd_credit),
     .c_wb_credit      (c_wb_credit),
     .c_birsp_credit   (c_birsp_credit),
+    .c_rwd_hold       (c_rwd_hold),
     .c_pull_valid     (c_pull_valid),
-    .c_pull_wb        (c_pull_wb)
+    .c_pull_wb        (c_pull_wb),
+    .c_pull_held      (c_pull_held)
   );
 
 endmodule

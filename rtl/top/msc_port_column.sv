@@ -50,10 +50,12 @@ module msc_port_column
   output logic         c_rwd_credit,
   output logic         c_wb_credit,
   output logic         c_birsp_credit,
+  output logic         c_rwd_hold,
   output logic         c_pull_valid,
   output logic         c_pull_wb,
+  output logic         c_pull_held,
 
-  // Oldest P0 headers to the core
+  // Offered P0 headers to the core
   output logic         col_req_valid,
   output logic [3:0]   col_req_opcode,
   output logic [1:0]   col_req_meta,
@@ -174,7 +176,43 @@ module msc_port_column
   end
 
   // ==========================================================================
-  // P0 registers, two per stream, oldest in slot 0
+  // RwD set-aside
+  // ==========================================================================
+
+  // A cancelled write must not hold back the writes behind it, because the
+  // snoop that it waits for can itself wait for one of them (the owner's
+  // own write of the snooped line). At its first cancel the oldest write's
+  // line moves from the head of the partition's write FIFO into the
+  // partition's held register, and at each cancel the two headers swap
+  // when they are of different lines. Writes to one line stay in order, and
+  // one write at a time is set aside.
+  logic rwd_held0;
+  logic rwd_held1;
+  logic rwd_differ;
+  logic rwd_set_aside;
+  logic rwd_swap;
+
+  assign rwd_differ    = g_stream[1].slot0[47:2] != g_stream[1].slot1[47:2];
+  assign rwd_set_aside = cancelled[STREAM_RWD] && !rwd_held0 && !rwd_held1;
+  assign rwd_swap      = cancelled[STREAM_RWD] && g_stream[1].count == 2'd2 && rwd_differ;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || col_head_rst) begin
+      rwd_held0 <= 1'b0;
+      rwd_held1 <= 1'b0;
+    end else if (passed[STREAM_RWD]) begin
+      rwd_held0 <= rwd_held1;
+      rwd_held1 <= 1'b0;
+    end else if (rwd_swap) begin
+      rwd_held0 <= rwd_held1;
+      rwd_held1 <= rwd_held0 || rwd_set_aside;
+    end else if (rwd_set_aside) begin
+      rwd_held0 <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // P0 registers, two per stream
   // ==========================================================================
 
   logic [REQ_W-1:0]   req_in;
@@ -247,25 +285,34 @@ module msc_port_column
     assign occupied[s] = count != 2'd0;
 
     // Slot data. A push lands in the first slot that is free after a pop of
-    // this cycle, so the oldest header is always in slot 0. The arbiter's
+    // this cycle, and slot 0 holds the header offered to the arbiter, the
+    // oldest except where the RwD stream swaps its two slots. The arbiter's
     // fields are decoded from the same choice.
+    logic swap;
+
+    if (s == 1) begin : g_swap
+      assign swap = rwd_swap;
+    end else begin : g_keep
+      assign swap = 1'b0;
+    end
+
     always_comb begin
       slot0_next = slot0;
       if (passed[s]) begin
         slot0_next = (push[s] && count == 2'd1) ? payload_in : slot1;
       end else if (push[s] && count == 2'd0) begin
         slot0_next = payload_in;
+      end else if (swap) begin
+        slot0_next = slot1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (passed[s]) begin
-        slot0 <= (push[s] && count == 2'd1) ? payload_in : slot1;
-      end else if (push[s] && count == 2'd0) begin
-        slot0 <= payload_in;
-      end
+      slot0 <= slot0_next;
       if (push[s] && count_next == 2'd2) begin
         slot1 <= payload_in;
+      end else if (swap) begin
+        slot1 <= slot0;
       end
     end
   end
@@ -424,13 +471,18 @@ module msc_port_column
   // These registers have no reset of their own. The core reset clears the
   // grants and completions behind them at the edge before, and the reset
   // net from the middle of the die would otherwise time in half a cycle.
+  // With a credit, c_rwd_hold frees the held line and leaves the write FIFO
+  // alone. Without one, it moves the FIFO's head line into the held
+  // register.
   always_ff @(negedge clk) begin
     c_req_credit   <= passed[STREAM_REQ];
     c_rwd_credit   <= passed[STREAM_RWD];
+    c_rwd_hold     <= (passed[STREAM_RWD] && rwd_held0) || rwd_set_aside;
     c_wb_credit    <= passed[STREAM_WB];
     c_birsp_credit <= passed[STREAM_BIRSP];
     c_pull_valid   <= pull_now;
     c_pull_wb      <= granted[STREAM_WB];
+    c_pull_held    <= granted[STREAM_RWD] && rwd_held0;
   end
 
   // ==========================================================================

@@ -439,10 +439,12 @@ module msc_top (
   logic [7:0]         part_stat_unmatched;
   logic [7:0]         colp_req_credit;
   logic [7:0]         colp_rwd_credit;
+  logic [7:0]         colp_rwd_hold;
   logic [7:0]         colp_wb_credit;
   logic [7:0]         colp_birsp_credit;
   logic [7:0]         colp_pull_valid;
   logic [7:0]         colp_pull_wb;
+  logic [7:0]         colp_pull_held;
   logic [7:0]         core_rsp_valid;
   logic [7:0]         core_rsp_drs;
   logic [8*3-1:0]     core_rsp_opcode;
@@ -593,8 +595,10 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[0]),
     .c_wb_credit      (colp_wb_credit[0]),
     .c_birsp_credit   (colp_birsp_credit[0]),
+    .c_rwd_hold       (colp_rwd_hold[0]),
     .c_pull_valid     (colp_pull_valid[0]),
     .c_pull_wb        (colp_pull_wb[0]),
+    .c_pull_held      (colp_pull_held[0]),
     .c_rsp_valid      (core_rsp_valid[0]),
     .c_rsp_drs        (core_rsp_drs[0]),
     .c_rsp_opcode     (core_rsp_opcode[0 +: 3]),
@@ -691,8 +695,10 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[1]),
     .c_wb_credit      (colp_wb_credit[1]),
     .c_birsp_credit   (colp_birsp_credit[1]),
+    .c_rwd_hold       (colp_rwd_hold[1]),
     .c_pull_valid     (colp_pull_valid[1]),
     .c_pull_wb        (colp_pull_wb[1]),
+    .c_pull_held      (colp_pull_held[1]),
     .c_rsp_valid      (core_rsp_valid[1]),
     .c_rsp_drs        (core_rsp_drs[1]),
     .c_rsp_opcode     (core_rsp_opcode[3 +: 3]),
@@ -789,8 +795,10 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[2]),
     .c_wb_credit      (colp_wb_credit[2]),
     .c_birsp_credit   (colp_birsp_credit[2]),
+    .c_rwd_hold       (colp_rwd_hold[2]),
     .c_pull_valid     (colp_pull_valid[2]),
     .c_pull_wb        (colp_pull_wb[2]),
+    .c_pull_held      (colp_pull_held[2]),
     .c_rsp_valid      (core_rsp_valid[2]),
     .c_rsp_drs        (core_rsp_drs[2]),
     .c_rsp_opcode     (core_rsp_opcode[6 +: 3]),
@@ -887,8 +895,10 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[3]),
     .c_wb_credit      (colp_wb_credit[3]),
     .c_birsp_credit   (colp_birsp_credit[3]),
+    .c_rwd_hold       (colp_rwd_hold[3]),
     .c_pull_valid     (colp_pull_valid[3]),
     .c_pull_wb        (colp_pull_wb[3]),
+    .c_pull_held      (colp_pull_held[3]),
     .c_rsp_valid      (core_rsp_valid[3]),
     .c_rsp_drs        (core_rsp_drs[3]),
     .c_rsp_opcode     (core_rsp_opcode[9 +: 3]),
@@ -985,8 +995,10 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[4]),
     .c_wb_credit      (colp_wb_credit[4]),
     .c_birsp_credit   (colp_birsp_credit[4]),
+    .c_rwd_hold       (colp_rwd_hold[4]),
     .c_pull_valid     (colp_pull_valid[4]),
     .c_pull_wb        (colp_pull_wb[4]),
+    .c_pull_held      (colp_pull_held[4]),
     .c_rsp_valid      (core_rsp_valid[4]),
     .c_rsp_drs        (core_rsp_drs[4]),
     .c_rsp_opcode     (core_rsp_opcode[12 +: 3]),
@@ -1083,8 +1095,10 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[5]),
     .c_wb_credit      (colp_wb_credit[5]),
     .c_birsp_credit   (colp_birsp_credit[5]),
+    .c_rwd_hold       (colp_rwd_hold[5]),
     .c_pull_valid     (colp_pull_valid[5]),
     .c_pull_wb        (colp_pull_wb[5]),
+    .c_pull_held      (colp_pull_held[5]),
     .c_rsp_valid      (core_rsp_valid[5]),
     .c_rsp_drs        (core_rsp_drs[5]),
     .c_rsp_opcode     (core_rsp_opcode[15 +: 3]),
@@ -1181,8 +1195,10 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[6]),
     .c_wb_credit      (colp_wb_credit[6]),
     .c_birsp_credit   (colp_birsp_credit[6]),
+    .c_rwd_hold       (colp_rwd_hold[6]),
     .c_pull_valid     (colp_pull_valid[6]),
     .c_pull_wb        (colp_pull_wb[6]),
+    .c_pull_held      (colp_pull_held[6]),
     .c_rsp_valid      (core_rsp_valid[6]),
     .c_rsp_drs        (core_rsp_drs[6]),
     .c_rsp_opcode     (core_rsp_opcode[18 +: 3]),
@@ -1279,8 +1295,10 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[7]),
     .c_wb_credit      (colp_wb_credit[7]),
     .c_birsp_credit   (colp_birsp_credit[7]),
+    .c_rwd_hold       (colp_rwd_hold[7]),
     .c_pull_valid     (colp_pull_valid[7]),
     .c_pull_wb        (colp_pull_wb[7]),
+    .c_pull_held      (colp_pull_held[7]),
     .c_rsp_valid      (core_rsp_valid[7]),
     .c_rsp_drs        (core_rsp_drs[7]),
     .c_rsp_opcode     (core_rsp_opcode[21 +: 3]),
@@ -1361,8 +1379,10 @@ module msc_top (
       .c_rwd_credit       (colp_rwd_credit[p]),
       .c_wb_credit        (colp_wb_credit[p]),
       .c_birsp_credit     (colp_birsp_credit[p]),
+      .c_rwd_hold         (colp_rwd_hold[p]),
       .c_pull_valid       (colp_pull_valid[p]),
       .c_pull_wb          (colp_pull_wb[p]),
+      .c_pull_held        (colp_pull_held[p]),
       .col_req_valid      (col_req_valid[p]),
       .col_req_opcode     (col_req_opcode[p*4 +: 4]),
       .col_req_meta       (col_req_meta[p*2 +: 2]),
