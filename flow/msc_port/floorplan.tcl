@@ -100,7 +100,7 @@ set core_pins [concat \
   [pin_group {c_ndr_credit c_drs_credit c_bisnp_credit c_head_rst c_stat_timeout c_stat_unmatched}] \
   [byte_interleave c_rwd_data c_rwd_mask 64] \
   [pin_group {cclk rst_c_n tclk}] \
-  [pin_group {c_req_credit c_rwd_credit c_wb_credit c_birsp_credit c_pull_valid c_pull_wb}] \
+  [pin_group {c_req_credit c_rwd_credit c_wb_credit c_birsp_credit c_rwd_hold c_pull_valid c_pull_wb c_pull_held}] \
   [pin_group {c_rsp_valid c_rsp_drs c_rsp_opcode* c_rsp_meta* c_rsp_tag* c_rsp_poison c_rsp_data*}] \
   [pin_group {c_bisnp_valid c_bisnp_opcode* c_bisnp_bitag* c_bisnp_addr*}] \
   [pin_group {c_cfg_valid c_cfg_index* c_cfg_data*}]]
