@@ -8,6 +8,7 @@ module msc_tb_test
   import msc_model_pkg::*;
   import msc_tb_pkg::*;
   import msc_tb_seq_pkg::*;
+  import msc_tb_progress_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -1709,6 +1710,85 @@ module msc_tb_test
   endtask
 
   // ==========================================================================
+  // Grant bounds and write ordering
+  // ==========================================================================
+
+  // A case that fails can leave the slice hung, so the core is reset before
+  // the next one.
+  task automatic recover(int errors_before);
+    if (errors == errors_before)
+      return;
+    seq::lose_all();
+    core_reset(RESET_MIN_NS);
+  endtask
+
+  // Random reads and writes around the cache by eight heads on four hot
+  // lines, one in each bank, from cold, in rounds of fresh lines. The bound
+  // of a round is not specified, so it is a generous one.
+  task automatic hot_lines();
+    bit [42:0] pool[$];
+    bit        finished;
+    realtime   t0;
+    int        errors_before;
+
+    errors_before = errors;
+    progress::quiet_hosts();
+    sb::set_stalls(10);
+    for (int round = 0; round < HOT_ROUNDS && errors == errors_before; round++) begin
+      pool.delete();
+      for (int b = 0; b < 4; b++) begin
+        pool.push_back(sb::make_line(3500 + 4 * round + b, 20 + round % 4, b));
+        void'(sb::get_line(pool[b], CLS_W));
+      end
+      finished = 1'b0;
+      t0 = $realtime;
+      fork
+        begin
+          traffic_all(pool, HOT_COUNT, 6);
+          finished = 1'b1;
+        end
+        begin
+          while (!finished && $realtime - t0 < HOT_CYCLES * CCLK_NS)
+            @(posedge cclk);
+          if (!finished) begin
+            sb::fail($sformatf("hot lines, round %0d: %0d requests of each head not issued and answered within %0d cclk cycles, %0d outstanding",
+                               round, HOT_COUNT, HOT_CYCLES, sb::outstanding()));
+            traffic_stop = 1'b1;
+          end
+        end
+      join
+      traffic_stop = 1'b0;
+      if (errors == errors_before)
+        seq::drain(DRAIN_CYCLES * CCLK_NS);
+    end
+  endtask
+
+  task automatic test_progress();
+    int errors_before;
+    errors_before = errors;
+    progress::burst_reads();
+    recover(errors_before);
+    errors_before = errors;
+    hot_lines();
+    recover(errors_before);
+    errors_before = errors;
+    progress::writeback_under_writes();
+    recover(errors_before);
+    errors_before = errors;
+    progress::taken_line_write();
+    recover(errors_before);
+    errors_before = errors;
+    progress::sharer_write_first();
+    recover(errors_before);
+    errors_before = errors;
+    progress::sharer_writes_cross();
+    recover(errors_before);
+    errors_before = errors;
+    progress::cross_owner_writes();
+    recover(errors_before);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1723,7 +1803,7 @@ module msc_tb_test
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    limit_ns = test_name == "evict" ? 60000.0 : 40000.0;
+    limit_ns = test_name == "evict" || test_name == "progress" ? 60000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
     pclk_run = test_name == "workload" || test_name == "reset_min";
@@ -1758,6 +1838,7 @@ module msc_tb_test
       "reset_min":    test_reset_min();
       "reset_sweep":  test_reset_sweep();
       "protocol":     test_protocol();
+      "progress":     test_progress();
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
     seq::drain();
