@@ -203,5 +203,5 @@ covering test on the current design.
      - Open. The host obligations do not exclude this order, and the message model, with one request per head,
        cannot reach it. A further host rule, or an RwD stream that lets writes to other lines pass a cancelled one,
        is needed.
-     - none yet
-     - open
+     - ``test=progress`` (the four writes must complete)
+     - open, the case fails
