@@ -12,13 +12,14 @@
   "bench": {
     "top": "msc_tb",
     "files": ["model/msc_model.sv", "tb/msc_tb_pkg.sv", "tb/msc_tb_head.sv", "tb/msc_tb_axi.sv",
-              "tb/msc_tb_ft.sv", "tb/msc_tb_seq.sv", "tb/msc_tb_test.sv", "tb/msc_tb.sv", "models/*.sv"],
+              "tb/msc_tb_ft.sv", "tb/msc_tb_seq.sv", "tb/msc_tb_order.sv", "tb/msc_tb_test.sv", "tb/msc_tb.sv",
+              "models/*.sv"],
     "inc": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random_bank +seed=2", "+test=evict +seed=3", "+test=full +seed=4",
                  "+test=coherence +seed=5", "+test=errors +seed=6", "+test=config +seed=7",
                  "+test=reset_alone +seed=8", "+test=reset_min +seed=9", "+test=reset_sweep +seed=10",
-                 "+test=protocol +seed=11", "+test=evict +seed=12"]
+                 "+test=protocol +seed=11", "+test=answers +seed=12"]
   },
   "spec": "doc/interface.rst",
   "model": "model/msc_model.sv",

@@ -42,6 +42,7 @@
       "tb/msc_tb_axi.sv",
       "tb/msc_tb_ft.sv",
       "tb/msc_tb_seq.sv",
+      "tb/msc_tb_order.sv",
       "tb/msc_tb_test.sv",
       "tb/msc_tb.sv",
       "models/*.sv"
@@ -60,7 +61,7 @@
       "+test=reset_min +seed=9",
       "+test=reset_sweep +seed=10",
       "+test=protocol +seed=11",
-      "+test=evict +seed=12"
+      "+test=answers +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -136,6 +136,13 @@ package msc_model_pkg;
       exclusive.delete();
     endfunction
 
+    // A snoop time-out disables the head until HEAD_CTRL is written again
+    function void snoop_timed_out(int head);
+      enable[head]          = 1'b0;
+      status_disabled[head] = 1'b1;
+      snoop_fatal           = 1'b1;
+    endfunction
+
     function void drop_head(int head);
       foreach (sharers[line]) begin
         sharers[line][head] = 1'b0;

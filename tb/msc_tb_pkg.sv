@@ -190,6 +190,7 @@ package msc_tb_pkg;
   int          next_write_id;
   int          write_line[int];
   int          lost_tags[int];
+  realtime     reset_lost_t[int];       // head reset that lost the request
   int          late_responses;
   int          drs_lines[8];
   int          ndr_count[8];
@@ -668,6 +669,9 @@ package msc_tb_pkg;
         if (lost_tags.exists(key)) begin
           if (lost_tags[key] == 2 && $realtime > core_block_from)
             fail($sformatf("head %0d: response with tag %04h of a request lost in a core reset", head, tag));
+          if (reset_lost_t.exists(key) && $realtime > reset_lost_t[key] + 6.0)
+            fail($sformatf("head %0d: %s with tag %04h of a request from before the head reset at %0.1f ns",
+                           head, drs ? "DRS" : "NDR", tag, reset_lost_t[key]));
           late_responses++;
           return;
         end

@@ -8,6 +8,7 @@ module msc_tb_test
   import msc_model_pkg::*;
   import msc_tb_pkg::*;
   import msc_tb_seq_pkg::*;
+  import msc_tb_order_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -127,8 +128,10 @@ module msc_tb_test
     head_block_to[head]   = NEVER;
     host_hold[head]       = 1'b1;
     foreach (reqs[k])
-      if (reqs[k].head == head)
-        lost_tags[k] = 1;
+      if (reqs[k].head == head) begin
+        lost_tags[k]    = 1;
+        reset_lost_t[k] = t;
+      end
     sb::lose_head(head);
     #(low);
     rst_h_n[head] = 1'b1;
@@ -210,6 +213,20 @@ module msc_tb_test
       end
     join
   endtask
+
+  // Resets that the ordering cases ask for
+  initial begin
+    forever begin
+      wait (reset_head_request >= 0 || core_reset_request);
+      if (core_reset_request) begin
+        core_reset(reset_low_request);
+        core_reset_request = 1'b0;
+      end else begin
+        head_reset(reset_head_request, reset_low_request);
+        reset_head_request = -1;
+      end
+    end
+  end
 
   // ==========================================================================
   // Workload: read hits over the four banks
@@ -1723,7 +1740,7 @@ module msc_tb_test
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    limit_ns = test_name == "evict" ? 60000.0 : 40000.0;
+    limit_ns = test_name == "evict" || test_name == "answers" ? 60000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
     pclk_run = test_name == "workload" || test_name == "reset_min";
@@ -1758,6 +1775,7 @@ module msc_tb_test
       "reset_min":    test_reset_min();
       "reset_sweep":  test_reset_sweep();
       "protocol":     test_protocol();
+      "answers":      order::test_answers();
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
     seq::drain();
