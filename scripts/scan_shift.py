@@ -13,7 +13,8 @@ import sys
 KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 KIT_COMBINATIONAL = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
                      "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
-SRAM_MODELS = ["models/fakeram7_256x256.sv", "models/fakeram7_64x256.sv", "models/fakeregfile_64x64.sv"]
+SRAM_ENABLES = {"fakeram7_256x256": ("ce_in", "we_in"), "fakeram7_64x256": ("ce_in", "we_in"),
+                "fakeregfile_64x64": ("wen_in", "ren_in")}
 CELL_NAME = re.compile(r"^(.*)_ASAP7_75t_(L|R|SL)$")
 CHECK_CYCLES = 256
 
@@ -351,6 +352,16 @@ def scan_flops(design, module_name, prefix=""):
     return flops
 
 
+def sram_macros(design, module_name, prefix=""):
+    macros = []
+    for instance in design.modules[module_name].instances:
+        if instance.cell in design.modules:
+            macros += sram_macros(design, instance.cell, f"{prefix}{instance.name}/")
+        elif instance.cell in SRAM_ENABLES:
+            macros.append((prefix + instance.name, instance.cell))
+    return macros
+
+
 # ----------------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------------
@@ -430,6 +441,26 @@ def write_models(design, path):
             unknown.append(cell)
     if unknown:
         raise CheckFailure(f"no model for {', '.join(unknown[:8])}")
+    with open(path, "w") as handle:
+        handle.write("`timescale 1ns/10ps\n")
+        handle.write("\n".join(texts))
+
+
+# Each macro model counts the times that an enable is high, at the start or
+# after a change, and reports the count and the last level at the finish.
+def write_sram_models(cells, path):
+    texts = []
+    for cell in sorted(cells):
+        with open(f"models/{cell}.sv") as handle:
+            text = handle.read()
+        monitor = []
+        for pin in SRAM_ENABLES[cell]:
+            monitor += [f"  integer {pin}_high = 0;",
+                        f"  initial #0.1 if ({pin}) {pin}_high = {pin}_high + 1;",
+                        f"  always @({pin}) if ({pin}) {pin}_high = {pin}_high + 1;",
+                        f'  final $display("macro %m {pin} %0d %0b", {pin}_high, {pin});']
+        end = text.rindex("endmodule")
+        texts.append(text[:end] + "\n".join(monitor) + "\n\n" + text[end:])
     with open(path, "w") as handle:
         handle.write("`timescale 1ns/10ps\n")
         handle.write("\n".join(texts))
@@ -628,13 +659,14 @@ def run(options):
             handle.write(text)
         netlist_files.append(path)
     write_models(design, os.path.join(out, "cells.v"))
+    macros = sram_macros(design, options.level)
+    write_sram_models({cell for _, cell in macros}, os.path.join(out, "macros.v"))
     write_bench(design, chains, os.path.join(out, "scan_shift_tb.sv"),
                 os.path.join(out, "pattern.mem"), os.path.join(out, "expect.mem"),
                 os.path.join(out, "mask.mem"), cycles)
 
     # Build and run
-    sources = [os.path.join(out, "cells.v")] + netlist_files + \
-              [os.path.abspath(m) for m in SRAM_MODELS if options.level == "msc_top"] + \
+    sources = [os.path.join(out, "cells.v"), os.path.join(out, "macros.v")] + netlist_files + \
               [os.path.join(out, "scan_shift_tb.sv")]
     build = ["verilator", "--binary", "--timing", "-j", str(options.threads), "--top-module", "scan_shift_tb",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-COMBDLY",
@@ -675,6 +707,22 @@ def run(options):
                   f"wrong at {scan_out} in cycle {match.group(3)} (expected after {latency})")
     if seen != len(chains):
         raise CheckFailure(f"simulation reported {seen} of {len(chains)} chains")
+
+    # SRAM enables, which test_mode must hold inactive through shift
+    reports = re.findall(r"^macro \S+?\.dut\.(\S+) (\w+) (\d+) ([01])$", result.stdout, flags=re.M)
+    pins = sum(len(SRAM_ENABLES[cell]) for _, cell in macros)
+    if len(reports) != pins:
+        raise CheckFailure(f"simulation reported {len(reports)} of {pins} SRAM enable pins")
+    active = {}
+    for path, pin, highs, level in reports:
+        if int(highs) or level == "1":
+            active.setdefault(path, []).append(f"{pin} high {highs} times, {level} at the end")
+    for path, notes in sorted(active.items()):
+        print(f"CHECK FAIL: {path}: {', '.join(notes)} in shift")
+    print(f"check SRAM enables: {len(macros) - len(active)} of {len(macros)} macros held inactive "
+          f"through {cycles} shift cycles")
+    if active:
+        failures += 1
     return 1 if failures else 0
 
 
