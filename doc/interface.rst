@@ -63,12 +63,16 @@ from either side of a crossing, its ``ready`` (for inputs) and ``valid`` (for ou
 is accepted or offered.
 
 Head reset alone (``rst_hN_n``)
-  Requests, write data and responses held in partition N are lost. Every snoop outstanding to head N is answered by
-  the partition with BIRspI, so the miss-table entries that wait for it go on. The top drops head N's responses in
-  flight, restores its response credits, and cancels head N's requests still in P0. Other heads see no effect except
-  that snoops to head N complete at once. Port registers (base, limit, enable) keep their values. Head N's sharer
-  bits, and the exclusive bit of any line it owns, are kept. The host comes out of its reset holding no copy and
-  answers later snoops with BIRspI.
+  Requests, write data and responses held in partition N are lost, and so are head N's requests and writes still
+  waiting in the top's P0 registers. Every snoop outstanding to head N is answered by the partition with BIRspI, so
+  the miss-table entries that wait for it go on, and a BIRsp of head N that has already reached the top is applied
+  to its entry. A request of head N that the top has granted or queued in the miss table before the reset is still
+  carried out (fills, write-backs, snoops and tag updates), except that a write which reaches the tag compare while
+  the top sees the reset is not written. No response to a request from before the reset reaches head N after it,
+  and the top restores head N's response credits to the FIFO sizes. Other heads see no effect except that snoops to
+  head N complete at once. Port registers (base, limit, enable) keep their values. Head N's sharer bits, and the
+  exclusive bit of any line it owns, are kept, so a later request to such a line snoops head N once more. The host
+  comes out of its reset holding no copy and answers those snoops with BIRspI.
 
 Core reset alone (``rst_c_n``)
   Every cached line, the miss table and every partition's queued requests and responses are lost, on both clocks of
@@ -265,7 +269,15 @@ again in order by the rules of section 4.2.
 
 When the miss table, the write-back buffer or the entry's merge slots are full, or every way of the set is pending or
 reserved, the request waits in the top and is retried. A Req that waits holds back the later requests of the head's
-Req stream. Waiting never blocks another head's streams.
+Req stream. A write that waits holds back only the later writes of its head to the same line. Its line is set aside
+in the partition, and a later write of the head to another line is offered in its place and may complete first.
+One write of a head is set aside at a time, so while both of the head's RwD P0 registers hold waiting writes, a
+third write of the head waits in the partition. Waiting never blocks another head's streams.
+
+This leaves one limit. A head whose two RwD P0 registers hold writes that wait for snoops cannot send a third
+write. When that third write is the host's own MemWr of a line snooped for another head's waiting write, the host
+answers the snoop only after that write's Cmp (section 3.4), and when the other head is held in the same way, none
+of these writes completes. The case is known from analysis and is not covered by a test.
 
 4.5 Where requests meet
 -----------------------
@@ -285,8 +297,8 @@ write against a snoop to the same line the write completes first when it is the 
 fill against a write                   a write to a line whose fill was requested waits for the fill; a write around the
                                        cache that is older than a fill reaches DRAM before the fill read
 BIConflict against BISnp               BIConflictAck is presented after the head has taken every BISnp that the slice sent
-                                       to it before the Ack, and after every completion already queued for the head, DRS
-                                       lines included
+                                       to it before the Ack and every completion queued for it before the Ack, DRS lines
+                                       included
 configuration write against traffic    takes effect for every request that enters the partition after its NDR Cmp has been
                                        presented; earlier requests may see the old or the new value
 two partial writes, or partial and     each write is one read, merge and write pass in one bank slot, so no write is lost
@@ -297,10 +309,18 @@ full, to one line
 --------------------------
 
 A read hit that is granted at once returns its line at the top's response register 6.5 ``cclk`` cycles after it
-enters the top's request register (limit 8). The arbiter is round-robin among the 32 partition streams and one
-place for the internal passes, and an eligible request is passed over by every other requester at most once. A
-request therefore waits for its grant at most 32 x 3 + 2 = 98 cycles when every other requester targets its bank, and
-far less otherwise. Read hits spread over the four banks sustain one line per ``cclk`` cycle.
+enters the top's request register (limit 8). Read hits spread over the four banks sustain one line per ``cclk``
+cycle.
+
+The arbiter grants one of 33 requesters in each cycle: the four streams of each partition and the miss table's
+candidate entry, which carries the internal passes and moves on to the next entry only after its own grant. A
+requester is ready while it offers a request, its head has the response slots that the grant takes (section 7.3)
+and, for a request that may allocate, the miss table has room. A ready requester that is not granted is owed a
+grant, and the owed requesters are favoured in turn. A requester that stays ready and is first passed over in
+cycle t0 is granted by cycle t0 + 100, also when every requester targets its bank (plan, section 2.3). Each time
+the favoured requester or the next one in turn stops being ready before its grant, the bound grows by up to 2
+cycles. The bound does not hold while a favoured requester that pushes into the write-back buffer (a write, a
+snoop write-back or an allocation pass) waits for a free slot. A request cancelled in P3 starts its wait again.
 
 5 Errors
 ========
@@ -332,11 +352,19 @@ dropped and counted in ``BIRSP_UNMATCHED``.
 
 A snoop to head N that the host has not answered in time is answered by the partition with BIRspI, the head is
 disabled (the time-out clears ``HEAD_CTRL[N]`` bit 0) and ``STATUS`` bit N, ``STATUS.snoop_fatal`` and
-``fatal_error`` are set. The time-out is counted in nine ticks of ceil(T / 8) ``cclk`` cycles, where T is the value
-of ``SNOOP_TIMEOUT``. The ninth tick comes more than T and at most 9 x ceil(T / 8) cycles after the snoop reaches
-the partition (``c_bisnp_valid``), and the BIRspI appears on ``c_birsp_valid`` 3 cycles after that tick unless the
-partition is waiting for a BIRsp credit or sending another answer. A snoop that times out while it still waits in
-the partition stays queued for the head, and the host's answer to it is counted in ``BIRSP_UNMATCHED``.
+``fatal_error`` are set. Writing ``HEAD_CTRL[N]`` with 1 enables the head again. The time-out is counted in nine
+ticks of a free-running counter with a period of P = ceil(T / 8) ``cclk`` cycles, where T is the value of
+``SNOOP_TIMEOUT``. For a snoop sampled on ``c_bisnp_valid`` at rising edge A, ``c_birsp_valid`` rises with its
+BIRspI at one of the edges A + 8P + 3 to A + 9P + 2, given a free BIRsp credit and no other answer of the partition
+waiting. A host answer that is ready in the partition (its snoop write-backs taken by the top) when the snoop
+expires wins, also while it waits for a BIRsp credit, and the snoop does not time out. Otherwise the time-out wins,
+and the host's answer is counted in ``BIRSP_UNMATCHED``.
+
+A snoop that times out while it still waits in the partition stays queued for the head, and the host's answer to it
+is counted in ``BIRSP_UNMATCHED``. A snoop to a head that a time-out has disabled is presented and timed out like
+any other. The exception is a stuck head, one that leaves a presented BISnp untaken for 31 consecutive ``cclk``
+cycles after a time-out. Later snoops to a stuck head are answered with BIRspI at once and are not presented, until
+the host takes a snoop, ``HEAD_CTRL[N]`` is written 1 or the head is reset.
 
 5.4 AXI4 errors
 ---------------
@@ -365,8 +393,8 @@ MemRd       register read; DRS with the value in data bits 31 to 0, all other
 other       NDR CmpErr
 =========== ==================================================================
 
-A request of heads 1 to 7 in this window, a MemWr included, is out of range. An unknown index reads 0 and ignores
-writes.
+A request of heads 1 to 7 in this window, a MemWr included, is out of range. A MemWr of head 0 in the window is not
+a packet and is range checked and served as any other write. An unknown index reads 0 and ignores writes.
 
 6.2 Registers
 -------------
@@ -376,7 +404,8 @@ The registers are listed in the following table. N is the head number, 0 to 7.
 ======= ===================== ====== =========== ====================================================
 Index   Name                  Access Reset       Contents
 ======= ===================== ====== =========== ====================================================
-0x00+N  HEAD_CTRL[N]          RW     0x1         bit 0 enable, cleared by a snoop time-out of head N
+0x00+N  HEAD_CTRL[N]          RW     0x1         bit 0 enable, reads back as written, cleared by a
+                                                 snoop time-out of head N
 0x08+N  BASE_LO[N]            RW     0x0         line address bits 31 to 0 of the head's lowest line
 0x10+N  BASE_HI[N]            RW     0x0         bits 13 to 0: line address bits 45 to 32
 0x18+N  LIMIT_LO[N]           RW     0xFFFFFFFF  line address bits 31 to 0 of the head's highest line
@@ -428,7 +457,7 @@ Signal               Dir Width  Meaning
 ``c_rwd_meta``       out 2      as ``h_rwd_meta``
 ``c_rwd_tag``        out 16     as ``h_rwd_tag``
 ``c_rwd_addr``       out 46     as ``h_rwd_addr``
-``c_rwd_error``      out 1      out of range, head disabled
+``c_rwd_error``      out 1      out of range or head disabled, the configuration window included
 ``c_rwd_partial``    out 1      some byte enable of the line is 0
 ``c_wb_valid``       out 1      pulse: one snoop write-back header, with a wb credit
 ``c_wb_meta``        out 2      as ``h_rwd_meta``
@@ -445,16 +474,21 @@ Signal               Dir Width  Meaning
 ``c_rwd_mask``       out 64     byte enables of that line
 ``c_ndr_credit``     out 1      pulse: one NDR FIFO slot freed
 ``c_drs_credit``     out 1      pulse: one DRS FIFO line freed
-``c_bisnp_credit``   out 1      pulse: one BISnp FIFO slot freed
+``c_bisnp_credit``   out 1      pulse: one BISnp credit given back (section 7.3)
 ``c_head_rst``       out 1      head or partition in reset, from either side
-``c_stat_timeout``   out 1      head disabled by snoop time-out
+``c_stat_timeout``   out 1      pulse: a snoop of the head timed out and the head is disabled
 ``c_stat_unmatched`` out 1      pulse: a BIRsp matched no snoop and was dropped
 ``c_req_credit``     in  1      pulse: the top took one Req header out of its P0 register
-``c_rwd_credit``     in  1      pulse: the top took one RwD header; its line leaves the write FIFO
+``c_rwd_credit``     in  1      pulse: the top took one RwD header. Without ``c_rwd_hold`` its line
+                                leaves the write FIFO
 ``c_wb_credit``      in  1      pulse: the top took one snoop write-back; its line leaves the FIFO
 ``c_birsp_credit``   in  1      pulse: the top took one BIRsp
+``c_rwd_hold``       in  1      pulse without ``c_rwd_credit``: move the line at the head of the
+                                write FIFO into the held register. With ``c_rwd_credit``: the held
+                                write has passed, its register is free, the FIFO is left alone
 ``c_pull_valid``     in  1      pulse: present the head line of a write stream on ``c_rwd_data``
 ``c_pull_wb``        in  1      with ``c_pull_valid``: 1 snoop write-back stream, 0 RwD stream
+``c_pull_held``      in  1      with ``c_pull_valid``: present the held line, not the FIFO's head
 ``c_rsp_valid``      in  1      pulse: one response for this head
 ``c_rsp_drs``        in  1      1 DRS line, 0 NDR
 ``c_rsp_opcode``     in  3      NDR opcode
@@ -476,9 +510,15 @@ Signal               Dir Width  Meaning
 
 The top holds two request registers (P0) for each of the four request streams of each partition, so each stream
 starts with two credits after reset. A header is removed from P0, and its credit returned, when the request passes
-the tag compare (P3) or is answered as an error. A write line stays in the partition's write FIFO until that credit
-comes back, and a pull reads it without removing it. At most one request of each stream is between P1 and P3, so
-a request cancelled in P3 is granted again with its line still at the head of the FIFO.
+the tag compare (P3) or is answered as an error. At most one request of each stream is between P1 and P3. A pull
+reads a write line without removing it, and the line stays in the partition until that credit comes back. A snoop
+write-back cancelled in P3 is granted again with its line still at the head of its FIFO.
+
+An RwD write cancelled in P3 is set aside. At its first cancel the top sends ``c_rwd_hold``, and the partition
+moves the write's line from the head of the write FIFO into its held register, one for the head, from which
+``c_pull_held`` presents it at later grants. At each cancel of the offered RwD header the top swaps the head's two
+RwD P0 registers when they hold writes of different lines, so the other write is offered next with its line at the
+head of the FIFO. The credit of the held write comes with ``c_rwd_hold``, which frees the held register.
 
 The response FIFOs of a partition hold 8 NDR, 4 DRS lines and 4 BISnp. The top keeps one credit counter per FIFO and
 head. It grants a Req only with at least 3 free NDR slots (and one free DRS line for a read), an RwD write with at
@@ -496,13 +536,31 @@ yet answered. A MemWr to one of them is sorted onto the snoop write-back stream,
 is passed to the top only after the snoop write-back stream is empty in the core domain, so the top always applies a
 head's write-back before its BIRsp.
 
-When ``c_head_rst`` is 1 the top cancels the head's P0 headers, drops the head's responses and snoops in flight,
-resets the head's response credits to the FIFO sizes and its request credits to 2, and the partition answers every
-outstanding snoop of the head with BIRspI. The port column registers ``c_head_rst`` before it uses it (plan, section
-6.3: partition outputs are registered at the top with wire only before them), so it enters and leaves the head reset
-one cycle after the partition. A credit or pull that it sends in the first cycle of the reset reaches the partition
-while the partition is still in reset (the minimum reset low time lasts many cycles), and the partition drops it;
-the partition starts sending again three cycles after ``c_head_rst`` falls, when the column has left the reset.
+The partition pulses ``c_bisnp_credit`` once for each snoop that has been answered (by a BIRsp passed to the top,
+or by the partition) and has left its FIFO slot for the head-transmit register, and once for each snoop that it
+answers at once without queueing it. After a time-out, while the head leaves a presented snoop untaken, the credits
+are held back until the host takes a snoop or the head is found stuck (section 5.3). A stuck head whose queued
+snoops hold all four credits gets one credit ahead, and the next slot freed then gives none.
+
+While ``c_head_rst`` is 1 the top empties the head's Req, RwD and snoop write-back P0 registers, sets the head's
+response and BISnp credits to the FIFO sizes, and sends the head no response and no new snoop. A BIRsp waiting in
+the head's BIRsp P0 registers is applied to its miss-table entry, whose snoop of the head then counts as answered,
+and the tag keeps the head as a sharer. A BIConflict waiting there is dropped. A request of the head that was
+granted or queued in the miss table is carried out, but each queued request carries an answer flag that is cleared
+while its head is in reset, so no response to a request from before the reset is sent, also after the reset ends,
+and the credits set back at the reset stay exact. The partition sets its stream credits to 2 and answers every
+outstanding snoop of the head with BIRspI. In the cycle where it enters the reset it takes nothing from its
+streams, so no header or answer is lost between a stream and the core outputs.
+
+A snoop that the partition samples at any of the 11 rising ``cclk`` edges after the edge where ``c_head_rst``
+falls may be answered by the partition with BIRspI, as at the reset, because its BISnp FIFO is still starting up.
+From the 12th edge on, a snoop is queued for the head.
+
+The port column registers ``c_head_rst`` before it uses it (plan, section 6.3: partition outputs are registered at
+the top with wire only before them), so it enters and leaves the head reset one cycle after the partition. A credit
+or pull that it sends in the first cycle of the reset reaches the partition while the partition is still in reset
+(the minimum reset low time lasts many cycles), and the partition drops it. The partition starts sending again
+three cycles after ``c_head_rst`` falls, when the column has left the reset.
 
 8 AXI4 master
 =============
