@@ -115,8 +115,8 @@ Mode        ``test_mode`` ``scan_en`` Clocks
 ``shift``   1             1           ``tclk`` at up to 100 MHz
 =========== ============= =========== ====================================================
 
-Chip and write enables of every SRAM are forced inactive in shift. The chains are stitched after placement, and
-their order is that of the routed netlist.
+The chip, write and read enables of every SRAM are held inactive at the macro pins while ``test_mode`` is 1. The
+chains are stitched after placement, and their order is that of the routed netlist.
 
 6 Supply and IR drop
 ====================

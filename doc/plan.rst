@@ -122,12 +122,24 @@ random banks, for information.
 An uncontended read hit takes 6.5 cycles from P0 to P6.5, 6.5 x 1.25 = 8.1 ns, against the limit of 8 cycles
 (10 ns), which leaves 1.5 cycles. Cycles spent in P0 waiting for the grant are not part of this figure.
 
-The arbiter keeps a rotating priority, so after a request becomes eligible every other requester is granted at
-most once before it. The requesters are the 31 other partition streams and the internal requester (fill passes,
-replays and new-tag writes of the miss table), 32 in all. In the worst case all of them target the same bank, which
-takes one grant in three cycles, and that bank has just been granted. An eligible request is then granted within
-32 x 3 + 2 = 98 cycles. A request is eligible while its head has the response slots that the grant takes. A
-cancelled request starts its wait again.
+The arbiter has 33 requesters: the 32 partition streams and the miss table's candidate entry, which carries the
+fill passes, replays and new-tag writes and steps to the next entry that wants a pass only after its own grant. A
+requester is ready while it offers a request, its head has the response slots that the grant takes and, for a
+request that may allocate, the miss table has room. Each bank keeps a rotating pointer and the banks take turns,
+but whether a requester can be granted in a cycle follows the grants of others (bank busy, no push in the cycle
+after a push, fewer slots after a grant of the same partition), so the pointers alone give no bound. A ready
+requester that is not granted is therefore owed a grant. The owed requesters are taken in turn, first as the next
+one, whose bank is held for it from the cycle after it is chosen, and then as the favoured one, for which the other
+requesters of its bank and of its partition are held off, and the other pushes too when it pushes into the
+write-back buffer.
+
+A requester that stays ready and is first passed over at cycle t0 is owed from t0 + 1. Each of the other 32
+requesters is favoured at most once before it, and two favoured grants are at most 3 cycles apart, because the next
+one's bank has been held for it since before the grant of the one ahead, and its other holds act from the cycle
+after that grant. Its own grant is at the latest the 33rd favoured grant, so it comes by t0 + 1 + 3 x 33 = t0 + 100,
+also when every requester targets one bank. Each time a favoured or next requester stops being ready before its
+grant, up to 2 cycles are added. While a favoured push waits for a write-back slot the bound does not hold, because
+that wait ends only when the memory side frees a slot. A cancelled request starts its wait again.
 
 3 Design rules
 ==============
@@ -137,9 +149,19 @@ specified in the interface specification, sections 2.2 and 4.
 
 Writes and the miss table
   A write never merges into a miss-table entry. A write that meets a line whose fill has been requested is
-  cancelled in P3 and granted again later from its P0 register. A pull reads the partition's write FIFO without
-  removing the line, and the line is removed only when its request passes P3 and the stream's credit returns. A
-  cancelled write is therefore granted again with its line still at the head of the FIFO.
+  cancelled in P3 and granted again later from its P0 register. A pull reads the write line without removing it,
+  and the line leaves the partition only when its request passes P3 and the stream's credit returns, so a cancelled
+  write keeps its data.
+
+RwD stream order
+  A cancelled write must not hold back the later writes of its head, because the snoop that it waits for can itself
+  wait for one of them (the owner's own write of the snooped line, interface specification, section 3.4). At its
+  first cancel the oldest write's line moves from the head of the partition's write FIFO into a held register of
+  the partition, one per head. At each cancel the port column swaps the two RwD P0 headers when they are for
+  different lines, so the other write is offered next with its line at the head of the FIFO. Writes of one head to
+  one line keep their order, and one write of a head is set aside at a time. A head with two cancelled writes ahead
+  of its own write of a snooped line can still deadlock with another head held in the same way (interface
+  specification, section 4.4).
 
 Fill pass
   A fill pass answers only the oldest requester of its entry, the one that allocated it. Every other request
@@ -188,13 +210,14 @@ response FIFOs      cclk to hclk    NDR, DRS lines and BISnp, each in its own fl
 range check         ``cclk``        marks a request outside the head's base and limit
 snoop record        ``cclk``        outstanding snoops by BITag, answered on head reset or time-out
 port registers      ``cclk``        base, limit, enable and snoop time-out, written over the configuration bus
-core interface      ``cclk``        registered outputs to the top, credits for the top's responses
+core interface      ``cclk``        registered outputs to the top, credits for the top's responses, the held
+                                    line of a cancelled write
 =================== =============== ==========================================================================
 
 The write FIFO depth ``WDATA_DEPTH`` is counted in 256-bit beats, 6 planned and 4 to 7 accepted. At 4 beats the
-FIFO holds exactly the two lines whose headers can wait in the top's two RwD P0 registers, so a third write of the
-head waits until the first passes P3. Each further pair of beats lets the head land one more line meanwhile. The
-depth changes how long a burst a head can send without stalling, not the throughput of the slice.
+FIFO holds the two lines whose headers can wait in the top's two RwD P0 registers, and the header of a third write
+of the head waits until one of them passes P3. While one of the two lines is in the held register, the FIFO has
+room for the third line. Each further pair of beats lets the head land one more line meanwhile. The depth changes how long a burst a head can send without stalling, not the throughput of the slice.
 
 5 Memories
 ==========
@@ -213,7 +236,9 @@ write-back buffer   ``fakeregfile_64x64`` 4     8.36 x 28.0    234.1      writte
 The macros cover 8 x 2,793.0 + 4 x 1,556.1 + 8 x 234.1 = 30,441 um2. Each is behind its own wrapper, and every
 input is driven by a falling-edge register inside the wrapper beside the macro's pins. The inputs counted from the
 LEFs are 8 x 266 + 4 x 264 + 8 x 142 = 4,320 pins (address, enables, write data and, on the register files, the
-write mask). Chip and write enables are forced inactive while ``test_mode`` is 1.
+write mask). The enables (chip and write enables of the SRAMs, write and read enables of the register files) pass
+one AND gate after their register, which holds them inactive at the macro pins while ``test_mode`` is 1, because in
+shift the registers are scan flops whose outputs follow the chain.
 
 The register and the macro are on one clock tree, so the macro samples each input half a period after it was
 launched. With the 80 ps skew window of the tree and the 50 ps hold time of the macro's view, the hold slack at
@@ -274,7 +299,7 @@ The partition's ``cclk`` sinks are clocked 595 - 350 = 245 ps after those of the
 partition is launched by a falling-edge register at the top, at 350 + 625 = 975 ps, and captured by the partition
 at 595 + 1,250 = 1,845 ps. Its setup window is 1,845 - 975 = 870 ps, and its hold slack is 975 - 595 = 380 ps, which
 is 625 - 245. A rising-edge launch would instead have a hold slack of 350 - 595 = -245 ps and need about 255 ps of
-delay on each of 8 x 633 = 5,064 partition inputs. A path from a partition to the top is launched at 595 ps and
+delay on each of 8 x 635 = 5,080 partition inputs. A path from a partition to the top is launched at 595 ps and
 captured at 350 + 1,250 = 1,600 ps, so it has 1,005 ps and a hold slack of 245 ps.
 
 The paths that start or end on a falling edge are listed in the following table.
@@ -289,7 +314,7 @@ P3 to tag entry, 3 to 3.5           625 ps     selection among four entries prep
 write line to data input, 4 to 4.5  625 ps     write-line AND-OR chain and the wire to the bank channel
 merged line to data input, 6 to 6.5 625 ps     wire from the merge register to the bank channel
 P6 to response register, 6 to 6.5   625 ps     wire to the west or east response register
-SRAM input register to macro pin    625 ps     wire only
+SRAM input register to macro pin    625 ps     wire only, and one AND gate with ``test_mode`` on each enable
 =================================== ========== ===================================================================
 
 7 Resets
@@ -316,7 +341,7 @@ Utilization is standard cells, macros and partition footprints over the core are
 placement. The figures below are first estimates from register counts and are replaced by the synthesized areas.
 
 In a partition the registers fixed by width are about 7,500. They are the head pins and skid stages (808 + 439),
-the core pins (1,431), the write FIFO (6 x 288 = 1,728), the snoop write-back line (576), the DRS FIFO (4 x 531 =
+the core pins (1,451), the write FIFO (6 x 288 = 1,728), the snoop write-back line (576), the DRS FIFO (4 x 531 =
 2,124) and the NDR and BISnp FIFOs (8 x 21 + 4 x 54 = 384). With a scan flop at 0.36 um2 and the other 17,500
 cells at about 0.09 um2, the partition has 7,500 x 0.36 + 17,500 x 0.09 = 4,300 um2 of cells, and at 58% it needs
 4,300 / 0.58 = 7,400 um2, so the partition is 100 x 74 um.
@@ -335,9 +360,9 @@ on the die edge and its 74 um side vertical. The plain channels between partitio
 is 4 x 74 + 3 x 12 = 332 um tall and leaves 15 um of the die height.
 
 A partition's core pins are on its inner 74 um edge, on M4 and M6 at up to one pin a track. The edge has
-74 / 0.048 = 1,541 M4 tracks and 74 / 0.064 = 1,156 M6 tracks, 2,697 in all. The pins are the 1,431 signals of the
-interface specification, section 7.2, with ``cclk``, ``tclk`` and ``rst_c_n``, 1,434 in all, which use
-1,434 / 2,697 = 53% of the tracks. The partition's M6 straps stop short of the pin band. Pins that do not fit go
+74 / 0.048 = 1,541 M4 tracks and 74 / 0.064 = 1,156 M6 tracks, 2,697 in all. The pins are the 1,451 signals of the
+interface specification, section 7.2, with ``cclk``, ``tclk`` and ``rst_c_n``, 1,454 in all, which use
+1,454 / 2,697 = 54% of the tracks. The partition's M6 straps stop short of the pin band. Pins that do not fit go
 onto the inner ends of the north and south edges on M5. The head edge carries 808 head signals, ``hclk``,
 ``rst_h_n``, the eight scan pins, ``test_mode`` and ``scan_en``, 820 pins on 820 / 2,697 = 30% of the tracks. The
 floorplan check counts the pin slots.
