@@ -12,7 +12,8 @@ SEARSPORT-MSC design review
 Before design work the plan was reviewed by reviewers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and reported the faults that they could show, R1 to R12. Findings D1 to
 D6 come from a second review, found by reading the plan, and are answered by the design rules of the plan, section
-3. Every finding but D7, found later by reasoning about the RwD stream, is answered in the plan as it stands.
+3. Finding D7 was found later by reasoning about the RwD stream. Every finding is answered in the plan as it stands,
+D7 with the limit given in its row.
 
 The findings are listed in the following table with the test or run that covers each. Testbench runs are named by
 their ``test=`` argument, the Murphi models run with ``make model`` and the floorplan check with
@@ -101,13 +102,13 @@ covering test on the current design.
        hit-latency figure and is bounded in the plan, section 2.3.
      - ``test=workload`` (``FIGURE hit_lines_per_cycle``), ``test=random_bank`` (information), signoff timing
        (``func``) of the 3.5 path
-     - 1.000 and 0.916; the top's placed timing is not met
+     - 1.000 and 0.917; the top's placed timing is not met
    * - R9
      - Four partitions of 100 x 74 um fit the 347 um die height only with the 74 um side vertical, because
        4 x 100 = 400 um does not fit. The core pins then fall on 74 um, and alternate M4 and M6 tracks give only
        770 + 578 = 1,348 slots before the straps.
      - high
-     - Pins go at up to one a track on M4 and M6 (1,434 pins on 2,697 tracks, 53%), the M6 straps stop short of the
+     - Pins go at up to one a track on M4 and M6 (1,454 pins on 2,697 tracks, 54%), the M6 straps stop short of the
        pin band, and overflow goes onto the inner ends of the north and south edges on M5.
      - ``make check-floorplan``, placement and global route of ``msc_port``
      - check passes; global route not run
@@ -143,8 +144,8 @@ covering test on the current design.
        requested and is cancelled. If the pull had removed the line, the write would come back without data, and
        merging it into the entry instead would need a line of storage in every entry.
      - high
-     - Writes never merge into an entry. The write is cancelled in P3 and stays in P0, the pull reads the write
-       FIFO without removing the line, and the line leaves only when its request passes P3 (plan, section 3).
+     - Writes never merge into an entry. The write is cancelled in P3 and stays in P0, the pull reads the line
+       without removing it, and the line leaves the partition only when its request passes P3 (plan, section 3).
      - ``proto/msc_pipe.m``, ``test=coherence``
      - passes
    * - D2
@@ -200,8 +201,11 @@ covering test on the current design.
        is snooped, each owner answers only after its own write's completion, and that write waits behind the
        cancelled one in the same RwD stream.
      - high
-     - Open. The host obligations do not exclude this order, and the message model, with one request per head,
-       cannot reach it. A further host rule, or an RwD stream that lets writes to other lines pass a cancelled one,
-       is needed.
-     - ``test=progress`` (the four writes must complete)
-     - open, the case fails
+     - The host obligations do not exclude this order, and the message model, with one request per head, cannot
+       reach it. At its first cancel a write's line is set aside in a held register of the partition, and the port
+       column swaps the two RwD P0 headers when they are for different lines, so a write to another line passes the
+       cancelled one (plan, section 3). Writes of one head to one line keep their order. A head with two cancelled
+       writes ahead of its own write of a snooped line can still deadlock two hosts (interface specification,
+       section 4.4), a limit known by reasoning and without a test.
+     - ``test=ordering`` (the four writes must complete)
+     - passes; the limit case is not tested
