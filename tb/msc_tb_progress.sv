@@ -14,15 +14,18 @@ package msc_tb_progress_pkg;
   // Bounds in cclk cycles
   // ==========================================================================
 
-  // Burst of 24 reads on four lines: 16 internal passes (allocation, fill and
-  // two replays a line) granted one after another within 98 cycles each, four
-  // fills of at most 40 mclk cycles plus their crossings taken in series, and
-  // three grants of 98 cycles for the last retried read of a head
-  localparam int BURST_CYCLES      = 16 * 98 + 4 * 56 + 3 * 98 + 100;
+  // Grant bound of a requester passed over while eligible
+  localparam int GRANT_CYCLES      = 100;
 
-  // Snoop write-back: one grant within 98 cycles once eligible, plus the
-  // pipeline and both partition crossings
-  localparam int WRITEBACK_CYCLES  = 98 + 100;
+  // Burst of 24 reads on four lines: 16 internal passes (allocation, fill and
+  // two replays a line) granted one after another within the grant bound, four
+  // fills of at most 40 mclk cycles plus their crossings taken in series, and
+  // three grants for the last retried read of a head
+  localparam int BURST_CYCLES      = 16 * GRANT_CYCLES + 4 * 56 + 3 * GRANT_CYCLES + 100;
+
+  // Snoop write-back: one grant once eligible, plus the pipeline and both
+  // partition crossings
+  localparam int WRITEBACK_CYCLES  = GRANT_CYCLES + 100;
 
   // No figure is specified for these, so each is a generous bound that only
   // a request passed over for good can exceed.

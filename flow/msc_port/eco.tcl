@@ -169,7 +169,46 @@ if {[llength $added]} {
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$mode.rpt
   kit_stage_time eco_repair $start
 
-  detailed_route -output_drc $build/reports/route_drc_eco_$mode.rpt -droute_end_iter $route_end_iteration -verbose 1
+  # The router can stop with DRT-1231 on a pin of a cell next to a moved
+  # one, on a net that the ECO did not touch. That cell's nets then lose
+  # their wires too and the route is run again, at most four times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $build/reports/route_drc_eco_$mode.rpt -droute_end_iter $route_end_iteration -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt > 4 || ![llength $blocked]} {
+      error $message
+    }
+    global_route -start_incremental
+    set released 0
+    foreach {line pin} $blocked {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      set pin_name $pin
+      if {$inst eq "NULL"} {
+        error "eco $mode: no instance for blocked pin $pin_name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr released
+        }
+      }
+      puts "eco $mode: route attempt $attempt stopped at $pin_name"
+    }
+    puts "eco $mode: $released nets routed again"
+    global_route -end_incremental
+  }
   kit_stage_time eco_detailed_route $start
 } else {
   global_route -end_incremental
