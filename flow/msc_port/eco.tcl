@@ -161,6 +161,30 @@ foreach inst $added {
     }
   }
 }
+if {[info exists ::env(ECO_RELEASE)] && [file exists $::env(ECO_RELEASE)]} {
+  set release [open $::env(ECO_RELEASE)]
+  set released [split [string trim [read $release]] "\n"]
+  close $release
+  foreach name $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco $mode: no instance $name on the release list"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  puts "eco $mode: [llength $released] cells on the release list"
+}
 puts [format "eco %s: %d cells added or resized, %d nets routed again" $mode [llength $added] [dict size $touched]]
 kit_connect_supplies
 
@@ -169,45 +193,26 @@ if {[llength $added]} {
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$mode.rpt
   kit_stage_time eco_repair $start
 
-  # The router can stop with DRT-1231 on a pin of a cell next to a moved
-  # one, on a net that the ECO did not touch. That cell's nets then lose
-  # their wires too and the route is run again, at most four times.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $build/reports/route_drc_eco_$mode.rpt -droute_end_iter $route_end_iteration -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
+  # The router can stop with DRT-1231 on a pin of a cell beside a moved one,
+  # on a net that the ECO did not touch. The cell is then written to the
+  # release list, and the stage runs again from its input with that cell's
+  # nets routed again too.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $build/reports/route_drc_eco_$mode.rpt -droute_end_iter $route_end_iteration -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt > 4 || ![llength $blocked]} {
-      error $message
+    if {[info exists ::env(ECO_RELEASE)] && [llength $blocked]} {
+      set release [open $::env(ECO_RELEASE) a]
+      foreach {line pin} $blocked {
+        puts $release [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        puts "eco $mode: route stopped at $pin"
+      }
+      close $release
     }
-    global_route -start_incremental
-    set released 0
-    foreach {line pin} $blocked {
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      set pin_name $pin
-      if {$inst eq "NULL"} {
-        error "eco $mode: no instance for blocked pin $pin_name"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr released
-        }
-      }
-      puts "eco $mode: route attempt $attempt stopped at $pin_name"
-    }
-    puts "eco $mode: $released nets routed again"
-    global_route -end_incremental
+    error $message
   }
   kit_stage_time eco_detailed_route $start
 } else {

@@ -83,8 +83,15 @@ PORT_ECO = flow/msc_port/extract.tcl flow/msc_port/eco.tcl flow/msc_port/hold_re
 define PORT_ECO_STAGE
 	STAGE_IN=$< SPEF=$(PORT_BUILD)/reports/eco_$(1).spef $(OPENROAD_RUN) flow/msc_port/extract.tcl \
 	  > $(PORT_LOGS)/$(2)_extract.log 2>&1 || { tail -20 $(PORT_LOGS)/$(2)_extract.log; exit 1; }
-	MODE=$(1) STAGE_IN=$< STAGE_OUT=$@ SPEF=$(PORT_BUILD)/reports/eco_$(1).spef \
-	  $(OPENROAD_RUN) flow/msc_port/eco.tcl > $(PORT_LOGS)/$(2).log 2>&1 || { tail -20 $(PORT_LOGS)/$(2).log; exit 1; }
+	rm -f $(PORT_BUILD)/reports/eco_$(1)_release.txt
+	for attempt in 1 2 3; do \
+	  MODE=$(1) STAGE_IN=$< STAGE_OUT=$@ SPEF=$(PORT_BUILD)/reports/eco_$(1).spef \
+	    ECO_RELEASE=$(PORT_BUILD)/reports/eco_$(1)_release.txt \
+	    $(OPENROAD_RUN) flow/msc_port/eco.tcl > $(PORT_LOGS)/$(2).log 2>&1 && break; \
+	  grep -q '^eco $(1): route stopped at' $(PORT_LOGS)/$(2).log && [ $$attempt -lt 3 ] \
+	    || { tail -20 $(PORT_LOGS)/$(2).log; exit 1; }; \
+	  cp $(PORT_LOGS)/$(2).log $(PORT_LOGS)/$(2)_attempt$$attempt.log; \
+	done
 	@grep -E '^(eco|hold buffers|stage eco|worst slack)|Number of violations' $(PORT_LOGS)/$(2).log | tail -8
 endef
 
