@@ -139,6 +139,7 @@ module msc_core (
   localparam logic [3:0] A_CLAIM_SNOOP = 4'd10;
   localparam logic [3:0] A_CLAIM_SERVE = 4'd11;
   localparam logic [3:0] A_HOLD        = 4'd12;
+  localparam logic [3:0] A_DEFER       = 4'd13;
 
   localparam logic [1:0] RSP_NONE = 2'd0;
   localparam logic [1:0] RSP_DRS  = 2'd2;
@@ -232,8 +233,11 @@ module msc_core (
   logic [3:0]   lock_claimed;
   logic [3:0]   lock_mine;
   logic [3:0]   lock_turn;
+  logic [3:0]   lock_refuse;
+  logic [3:0]   lock_settled;
   logic [15:0]  lock_entry;
-  logic         peek_claimed;
+  logic         peek_held;
+  logic         peek_busy;
   logic [25:0]  peek_item;
   logic         peek_empty;
   logic         peek_last;
@@ -242,6 +246,7 @@ module msc_core (
   logic         look_hit;
   logic         look_fill_requested;
   logic         look_full;
+  logic         look_refuse;
   logic [4:0]   free_count;
   logic [15:0]  want;
   logic [31:0]  want_kind;
@@ -272,12 +277,16 @@ module msc_core (
   logic         claim_snoop;
   logic         claim_done;
   logic         claim_hold;
+  logic         claim_share;
+  logic         claim_wait;
   logic         merge_valid;
+  logic         merge_refused;
   logic         update_valid;
   logic         update_alloc_done;
   logic         update_filled;
   logic         update_pop;
   logic         update_snoop_valid;
+  logic         update_share;
   logic         update_free;
   logic         wb_release;
 
@@ -550,10 +559,11 @@ module msc_core (
     end
 
     // A BIRsp for a snoop that is no longer outstanding leaves the tags alone,
-    // and so does the release of an entry that a write claimed since its grant.
-    // The tag update takes the class without this, and only its write is
-    // masked, to keep the select of the snoop state off the update's path.
-    p2_drop       = (p2_class == C_BIRSP && !peek_waiting) || (p2_class_pass == C_RELEASE && peek_claimed);
+    // and so does the release of an entry that a write claimed, or a head
+    // began to wait for, since its grant. The tag update takes the class
+    // without this, and only its write is masked, to keep the select of the
+    // snoop state off the update's path.
+    p2_drop       = (p2_class == C_BIRSP && !peek_waiting) || (p2_class_pass == C_RELEASE && peek_held);
     p2_class_live = p2_drop ? C_DROP : p2_class_pass;
   end
 
@@ -574,6 +584,7 @@ module msc_core (
   logic [3:0]   p3_lock_entry;
   logic [7:0]   p3_snoop;
   logic         p3_snoop_inv;
+  logic         p3_share;
   logic [1:0]   p3_rsp_kind;
   logic [2:0]   p3_rsp_opcode;
   logic [1:0]   p3_rsp_meta;
@@ -619,6 +630,8 @@ module msc_core (
     .p2_lock_claimed (lock_claimed),
     .p2_lock_mine    (lock_mine),
     .p2_lock_turn    (lock_turn),
+    .p2_lock_refuse  (lock_refuse),
+    .p2_lock_settled (lock_settled),
     .p2_lock_entry   (lock_entry),
     .inject_bits     (inject_bits),
     .inject_arm      (inject_arm),
@@ -630,6 +643,7 @@ module msc_core (
     .p3_lock_entry   (p3_lock_entry),
     .p3_snoop        (p3_snoop),
     .p3_snoop_inv    (p3_snoop_inv),
+    .p3_share        (p3_share),
     .p3_rsp_kind     (p3_rsp_kind),
     .p3_rsp_opcode   (p3_rsp_opcode),
     .p3_rsp_meta     (p3_rsp_meta),
@@ -672,6 +686,7 @@ module msc_core (
   logic        p3_wb_reserved;
   logic        p3_last;
   logic        p3_fill_error;
+  logic        p3_busy;
   logic [2:0]  p3_requester;
 
   always_ff @(posedge cclk) begin
@@ -703,6 +718,7 @@ module msc_core (
     p3_wb_reserved <= p2_wb_reserved;
     p3_last        <= p2_last;
     p3_fill_error  <= peek_fill_error;
+    p3_busy        <= peek_busy;
   end
 
   // ===========================================================================
@@ -766,12 +782,16 @@ module msc_core (
     claim_snoop        = 1'b0;
     claim_done         = 1'b0;
     claim_hold         = 1'b0;
+    claim_share        = 1'b0;
+    claim_wait         = 1'b0;
     merge_valid        = 1'b0;
+    merge_refused      = 1'b0;
     update_valid       = 1'b0;
     update_alloc_done  = 1'b0;
     update_filled      = 1'b0;
     update_pop         = 1'b0;
     update_snoop_valid = 1'b0;
+    update_share       = 1'b0;
     update_free        = 1'b0;
 
     case (p3_class)
@@ -800,12 +820,15 @@ module msc_core (
           d_touch_data = 1'b1;
         end else if (p3_hit && p3_action == A_OPEN) begin
           alloc_valid = 1'b1;
+        end else if (look_hit && (!p3_hit || p3_action == A_LOCKED)) begin
+          // A read that finds the entry full, or heads waiting ahead of it,
+          // waits for its turn and is not parked: the entry is held for it
+          merge_valid   = !look_full && !look_refuse;
+          merge_refused = !merge_valid;
+          d_pass        = merge_valid;
+          d_hold        = merge_refused;
         end else if (p3_hit && p3_action == A_LOCKED) begin
-          merge_valid = look_hit && !look_full;
-          d_pass      = merge_valid;
-        end else if (look_hit) begin
-          merge_valid = !look_full;
-          d_pass      = merge_valid;
+          d_pass = 1'b0;
         end else if (p3_set_failed) begin
           d_error_rsp = 1'b1;
         end else if (p3_victim_found) begin
@@ -826,9 +849,10 @@ module msc_core (
 
       C_WRITE: begin
         if (p3_hit && (p3_action == A_SERVE || p3_action == A_CLAIM_SERVE)) begin
-          d_rsp      = 1'b1;
-          d_write    = 1'b1;
-          claim_done = p3_action == A_CLAIM_SERVE;
+          d_rsp       = 1'b1;
+          d_write     = 1'b1;
+          claim_done  = p3_action == A_CLAIM_SERVE;
+          claim_share = p3_share;
         end else if (p3_hit && p3_action == A_OPEN_WCMP) begin
           d_write          = 1'b1;
           alloc_valid      = 1'b1;
@@ -845,8 +869,9 @@ module msc_core (
           claim_take  = p3_action == A_CLAIM;
           claim_snoop = p3_action == A_CLAIM_SNOOP;
           claim_hold  = p3_action == A_HOLD;
+          claim_wait  = p3_action == A_DEFER;
           d_hold      = p3_action == A_CLAIM || p3_action == A_CLAIM_SNOOP || p3_action == A_WAIT
-                     || p3_action == A_HOLD;
+                     || p3_action == A_HOLD || p3_action == A_DEFER;
         end else if (look_hit && look_fill_requested) begin
           d_pass = 1'b0;
         end else if (p3_set_failed && !look_hit) begin
@@ -862,8 +887,9 @@ module msc_core (
           d_hold     = 1'b1;
           claim_hold = 1'b1;
         end else if (p3_hit) begin
-          d_rsp   = 1'b1;
-          d_write = 1'b1;
+          d_rsp       = 1'b1;
+          d_write     = 1'b1;
+          claim_share = p3_share;
         end else begin
           d_write_around = 1'b1;
         end
@@ -908,10 +934,13 @@ module msc_core (
         end
       end
 
+      // A writer that keeps a copy is snooped when its completion goes out
+      // ahead of snooped heads whose own writes are still to be served
       C_WCMP: begin
         update_valid = 1'b1;
         update_pop   = 1'b1;
         update_free  = p3_last;
+        update_share = p3_busy && p3_meta[1];
         d_rsp        = 1'b1;
       end
 
@@ -1008,6 +1037,10 @@ module msc_core (
       claim_snoop        = 1'b0;
       claim_done         = 1'b0;
       claim_hold         = 1'b0;
+      claim_share        = 1'b0;
+      claim_wait         = 1'b0;
+      merge_refused      = 1'b0;
+      update_share       = 1'b0;
     end
 
     if (!p3_valid) begin
@@ -1026,6 +1059,10 @@ module msc_core (
       claim_snoop    = 1'b0;
       claim_done     = 1'b0;
       claim_hold     = 1'b0;
+      claim_share    = 1'b0;
+      claim_wait     = 1'b0;
+      merge_refused  = 1'b0;
+      update_share   = 1'b0;
     end
   end
 
@@ -1060,6 +1097,8 @@ module msc_core (
     .lock_claimed        (lock_claimed),
     .lock_mine           (lock_mine),
     .lock_turn           (lock_turn),
+    .lock_refuse         (lock_refuse),
+    .lock_settled        (lock_settled),
     .lock_entry          (lock_entry),
     .peek_select         (p2_entry_one),
     .peek_head           (p2_part_one),
@@ -1069,11 +1108,13 @@ module msc_core (
     .peek_last           (peek_last),
     .peek_fill_error     (peek_fill_error),
     .peek_waiting        (peek_waiting),
-    .peek_claimed        (peek_claimed),
+    .peek_held           (peek_held),
+    .peek_busy           (peek_busy),
     .look_line           (p3_local),
     .look_hit            (look_hit),
     .look_fill_requested (look_fill_requested),
     .look_full           (look_full),
+    .look_refuse         (look_refuse),
     .free_count          (free_count),
     .alloc_valid         (alloc_valid),
     .alloc_line          (p3_local),
@@ -1089,6 +1130,7 @@ module msc_core (
     .alloc_item          ({p3_class == C_WRITE, p3_part, p3_opcode, p3_meta, p3_tag}),
     .alloc_claim         (alloc_claim),
     .merge_valid         (merge_valid),
+    .merge_refused       (merge_refused),
     .merge_item          ({1'b0, p3_part, p3_opcode, p3_meta, p3_tag}),
     .update_valid        (update_valid),
     .update_entry        (p3_entry),
@@ -1101,13 +1143,17 @@ module msc_core (
     .update_snoop_valid  (update_snoop_valid),
     .update_snoop        (p3_snoop),
     .update_snoop_inv    (p3_snoop_inv),
+    .update_share        (update_share),
     .update_free         (update_free),
-    .claim_valid         (claim_take || claim_snoop || claim_done || claim_hold),
+    .claim_valid         (claim_take || claim_snoop || claim_done || claim_hold || claim_share || claim_wait),
     .claim_entry         (p3_lock_entry),
     .claim_take          (claim_take),
     .claim_snoop         (claim_snoop),
     .claim_done          (claim_done),
     .claim_hold          (claim_hold),
+    .claim_share         (claim_share),
+    .claim_wait          (claim_wait),
+    .claim_copy          (p3_meta[1]),
     .claim_head          (p3_part),
     .claim_snoop_heads   (p3_snoop),
     .head_rst            (col_head_rst),

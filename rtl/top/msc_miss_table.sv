@@ -3,8 +3,9 @@
 // ============================================================================
 
 // An entry owns one line from the miss or snooping hit that opened it until
-// its last queued request, and the write that claimed it, have been served. A
-// queue item is {write_completion, head[2:0], opcode[3:0], meta[1:0], tag[15:0]}.
+// its last queued request, and the write that claimed it, have been served
+// and no head waits for a place in it. A queue item is {write_completion,
+// head[2:0], opcode[3:0], meta[1:0], tag[15:0]}.
 module msc_miss_table #(
   parameter int ENTRIES = 16,
   parameter int QUEUE   = 3
@@ -23,6 +24,8 @@ module msc_miss_table #(
   output logic [3:0]           lock_claimed,
   output logic [3:0]           lock_mine,
   output logic [3:0]           lock_turn,
+  output logic [3:0]           lock_refuse,
+  output logic [3:0]           lock_settled,
   output logic [15:0]          lock_entry,
 
   // P2 live state of the entry of an internal pass, selected one-hot
@@ -34,13 +37,15 @@ module msc_miss_table #(
   output logic                 peek_last,
   output logic                 peek_fill_error,
   output logic                 peek_waiting,
-  output logic                 peek_claimed,
+  output logic                 peek_held,
+  output logic                 peek_busy,
 
   // P3 merge loop lookup
   input  logic [42:0]          look_line,
   output logic                 look_hit,
   output logic                 look_fill_requested,
   output logic                 look_full,
+  output logic                 look_refuse,
   output logic [4:0]           free_count,
 
   // P3 allocation, written at the next edge
@@ -60,6 +65,7 @@ module msc_miss_table #(
 
   // P3 merge into the looked-up entry
   input  logic                 merge_valid,
+  input  logic                 merge_refused,
   input  logic [25:0]          merge_item,
 
   // P3 update of the entry of an internal pass or BIRsp
@@ -74,6 +80,7 @@ module msc_miss_table #(
   input  logic                 update_snoop_valid,
   input  logic [7:0]           update_snoop,
   input  logic                 update_snoop_inv,
+  input  logic                 update_share,
   input  logic                 update_free,
 
   // P3 write claim on the entry that holds its line
@@ -83,6 +90,9 @@ module msc_miss_table #(
   input  logic                 claim_snoop,
   input  logic                 claim_done,
   input  logic                 claim_hold,
+  input  logic                 claim_share,
+  input  logic                 claim_wait,
+  input  logic                 claim_copy,
   input  logic [2:0]           claim_head,
   input  logic [7:0]           claim_snoop_heads,
   input  logic [7:0]           head_rst,
@@ -143,6 +153,17 @@ module msc_miss_table #(
   logic [2:0]         claim_owner [ENTRIES];
   logic [1:0]         claim_ahead [ENTRIES];
   logic [7:0]         writing     [ENTRIES];
+  logic [ENTRIES-1:0] copy_wait;
+  logic [ENTRIES-1:0] claim_keeps;
+  logic [7:0]         waiters     [ENTRIES];
+  logic [2:0]         turn        [ENTRIES];
+  logic [ENTRIES-1:0] turn_old;
+  logic [6:0]         age_count;
+  logic               age_tick;
+  logic [ENTRIES-1:0] snooping_q;
+  logic [ENTRIES-1:0] waiting_q;
+  logic [ENTRIES-1:0] refuse;
+  logic [ENTRIES-1:0] refuse_q;
   logic [25:0]        items       [ENTRIES][QUEUE];
   logic [4:0]         free_q;
   logic [3:0]         alloc_entry;
@@ -150,7 +171,9 @@ module msc_miss_table #(
   // Reserved victim ways, and the state of the entry that holds each way
   // of the set, as seen by the head of the P2 request: whether the entry
   // snoops it, awaits another head's answer (not that of a head whose own
-  // write waits) or awaits none, and the entry's write claim
+  // write waits) or its own write completion of a head that keeps a copy,
+  // awaits no answer, its write claim, and whether a head that waited
+  // longer has the next place
   always_comb begin
     reserve_way  = '0;
     lock_snooped = '0;
@@ -159,6 +182,8 @@ module msc_miss_table #(
     lock_claimed = '0;
     lock_mine    = '0;
     lock_turn    = '0;
+    lock_refuse  = '0;
+    lock_settled = '0;
     lock_entry   = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       logic       here;
@@ -169,17 +194,21 @@ module msc_miss_table #(
       mine     = claimed[e] && claim_owner[e] == reserve_head;
       snooping = snoop_pend[e] | snoop_out[e];
       awaited  = snooping & ~writing[e] & ~(8'(1) << reserve_head);
+      refuse[e] = waiters[e] != 8'd0 && !(turn[e] == reserve_head && waiters[e][turn[e]]);
       if (here && miss[e] && !alloc_done[e]) begin
         reserve_way[way[e]] = 1'b1;
       end
       for (int w = 0; w < 4; w++) begin
         if (here && way[e] == 2'(w)) begin
           lock_snooped[w]      = lock_snooped[w] | snooping[reserve_head];
-          lock_awaited[w]      = lock_awaited[w] | (awaited != 8'd0);
+          lock_awaited[w]      = lock_awaited[w] | (awaited != 8'd0) | copy_wait[e]
+                               | (claimed[e] && claim_ahead[e] == 2'd0 && claim_keeps[e]);
+          lock_settled[w]      = lock_settled[w] | (awaited == 8'd0);
           lock_quiet[w]        = lock_quiet[w] | (snooping == 8'd0);
           lock_claimed[w]      = lock_claimed[w] | claimed[e];
           lock_mine[w]         = lock_mine[w] | mine;
           lock_turn[w]         = lock_turn[w] | (mine && claim_ahead[e] == 2'd0);
+          lock_refuse[w]       = lock_refuse[w] | refuse[e];
           lock_entry[4*w +: 4] = lock_entry[4*w +: 4] | 4'(e);
         end
       end
@@ -195,12 +224,15 @@ module msc_miss_table #(
     peek_last       = 1'b0;
     peek_fill_error = 1'b0;
     peek_waiting    = 1'b0;
-    peek_claimed    = 1'b0;
+    peek_held       = 1'b0;
+    peek_busy       = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       peek_item       = peek_item | (peek_select[e] ? items[e][0] : 26'd0);
       peek_empty      = peek_empty | (peek_select[e] && count[e] == 2'd0);
-      peek_last       = peek_last | (peek_select[e] && count[e] == 2'd1 && !claimed[e]);
-      peek_claimed    = peek_claimed | (peek_select[e] && claimed[e]);
+      peek_last       = peek_last | (peek_select[e] && count[e] == 2'd1 && !claimed[e] && !snooping_q[e]
+                                     && !waiting_q[e]);
+      peek_held       = peek_held | (peek_select[e] && (claimed[e] || snooping_q[e] || waiting_q[e]));
+      peek_busy       = peek_busy | (peek_select[e] && snooping_q[e]);
       peek_fill_error = peek_fill_error | (peek_select[e] && fill_error[e]);
       peek_waiting    = peek_waiting | (peek_select[e] && valid[e] && gen[e] == peek_gen
                                          && (snoop_out[e] & peek_head) != 8'd0);
@@ -246,6 +278,12 @@ module msc_miss_table #(
     end
   end
 
+  // A read that finds heads waiting for a place in the entry merges only in
+  // its own turn, so that every head that waits is served within a bound
+  assign look_refuse = |(line_match & refuse_q);
+
+  assign age_tick = age_count == 7'd0;
+
   // Free entry for an allocation, the lowest one
   function automatic logic [ENTRIES-1:0] above_of(input logic [ENTRIES-1:0] vector);
     logic [ENTRIES-1:0] result;
@@ -282,6 +320,13 @@ module msc_miss_table #(
       filled     <= '0;
       snoop_inv  <= '0;
       claimed    <= '0;
+      claim_keeps <= '0;
+      copy_wait  <= '0;
+      snooping_q <= '0;
+      waiting_q  <= '0;
+      refuse_q   <= '0;
+      turn_old   <= '0;
+      age_count  <= '0;
       free_q     <= 5'(ENTRIES);
       for (int e = 0; e < ENTRIES; e++) begin
         snoop_pend[e]  <= '0;
@@ -289,17 +334,28 @@ module msc_miss_table #(
         count[e]       <= '0;
         claim_ahead[e] <= '0;
         writing[e]     <= '0;
+        waiters[e]     <= '0;
+        turn[e]        <= '0;
       end
     end else begin
       free_q <= free_q - 5'(alloc_valid) + 5'(update_valid & update_free);
+
+      refuse_q  <= refuse;
+      age_count <= age_count + 7'd1;
 
       for (int e = 0; e < ENTRIES; e++) begin
         logic [7:0] sent;
         logic [7:0] answered;
         logic       claim;
+        logic [7:0] shared;
+        logic [7:0] queued;
         sent     = (snoop_sent_valid && snoop_sent_entry == 4'(e)) ? snoop_sent_heads : 8'd0;
         answered = '0;
         claim    = claim_valid && claim_entry == 4'(e);
+        shared   = (claim && claim_share ? claim_snoop_heads : 8'd0)
+                 | (update_valid && update_entry == 4'(e) && update_share ? update_snoop : 8'd0);
+        shared   = shared & ~snoop_pend[e] & ~snoop_out[e];
+        queued   = waiters[e];
 
         // Allocation
         if (alloc_valid && alloc_entry == 4'(e)) begin
@@ -315,7 +371,9 @@ module msc_miss_table #(
           snoop_pend[e]  <= alloc_snoop;
           count[e]       <= alloc_item_valid ? 2'd1 : 2'd0;
           claimed[e]     <= alloc_claim;
+          claim_keeps[e] <= alloc_item[17];
           claim_ahead[e] <= 2'd0;
+          copy_wait[e]   <= alloc_item_valid && alloc_item[25] && alloc_item[17];
         end
 
         // Merge
@@ -336,7 +394,8 @@ module msc_miss_table #(
             filled[e] <= 1'b1;
           end
           if (update_pop) begin
-            count[e] <= count[e] - 2'd1;
+            count[e]     <= count[e] - 2'd1;
+            copy_wait[e] <= 1'b0;
             if (claim_ahead[e] != 2'd0) begin
               claim_ahead[e] <= claim_ahead[e] - 2'd1;
             end
@@ -355,6 +414,7 @@ module msc_miss_table #(
         // snoops for that write go out from the entry.
         if (claim && claim_take) begin
           claimed[e]     <= 1'b1;
+          claim_keeps[e] <= claim_copy;
           claim_ahead[e] <= count[e];
         end
         if (claim && claim_snoop) begin
@@ -364,6 +424,39 @@ module msc_miss_table #(
         if ((claim && claim_done) || (claimed[e] && head_rst[claim_owner[e]])) begin
           claimed[e] <= 1'b0;
         end
+
+        // Heads that wait for a place in the entry, and whose turn it is
+        if (merge_valid && line_match[e]) begin
+          queued[merge_item[24:22]] = 1'b0;
+        end
+        if (merge_refused && line_match[e]) begin
+          queued[merge_item[24:22]] = 1'b1;
+        end
+        if (claim && claim_take) begin
+          queued[claim_head] = 1'b0;
+        end
+        if (claim && claim_wait) begin
+          queued[claim_head] = 1'b1;
+        end
+        if (alloc_valid && alloc_entry == 4'(e)) begin
+          waiters[e] <= '0;
+        end else begin
+          waiters[e] <= queued & ~head_rst;
+        end
+        // The turn steps through the heads one a cycle until it finds one
+        // that waits. A turn not taken by the second age tick that finds room
+        // in the entry passes on, so that a head whose host holds back its
+        // responses does not hold the line for the others.
+        if (waiters[e] == 8'd0) begin
+          turn_old[e] <= 1'b0;
+        end else if (!waiters[e][turn[e]] || (age_tick && turn_old[e] && count[e] != 2'(QUEUE) && !claimed[e])) begin
+          turn[e]     <= turn[e] + 3'd1;
+          turn_old[e] <= 1'b0;
+        end else if (age_tick && count[e] != 2'(QUEUE) && !claimed[e]) begin
+          turn_old[e] <= 1'b1;
+        end
+        snooping_q[e] <= (snoop_pend[e] | snoop_out[e]) != 8'd0;
+        waiting_q[e]  <= waiters[e] != 8'd0;
 
         // Snooped heads whose own write of the line waits, until they answer
         if (alloc_valid && alloc_entry == 4'(e)) begin
@@ -375,7 +468,10 @@ module msc_miss_table #(
         // Snoops sent and answered
         if (!(alloc_valid && alloc_entry == 4'(e)) && !(update_valid && update_entry == 4'(e) && update_snoop_valid)
             && !(claim && claim_snoop)) begin
-          snoop_pend[e] <= snoop_pend[e] & ~sent;
+          snoop_pend[e] <= (snoop_pend[e] & ~sent) | shared;
+        end
+        if (shared != 8'd0) begin
+          snoop_inv[e] <= 1'b1;
         end
         if (alloc_valid && alloc_entry == 4'(e)) begin
           snoop_out[e] <= '0;
@@ -433,13 +529,16 @@ module msc_miss_table #(
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic quiet;
+      logic quiet_replay;
       logic want_alloc;
       logic want_fill;
       logic want_replay;
-      quiet       = snoop_pend[e] == 8'd0 && snoop_out[e] == 8'd0;
-      want_alloc  = miss[e] && !alloc_done[e] && quiet;
-      want_fill   = miss[e] && alloc_done[e] && fill_done[e] && !filled[e];
-      want_replay = (!miss[e] || filled[e]) && quiet && !(claimed[e] && claim_ahead[e] == 2'd0);
+      quiet        = snoop_pend[e] == 8'd0 && snoop_out[e] == 8'd0;
+      quiet_replay = ((snoop_pend[e] | snoop_out[e]) & ~(copy_wait[e] ? writing[e] : 8'd0)) == 8'd0;
+      want_alloc   = miss[e] && !alloc_done[e] && quiet;
+      want_fill    = miss[e] && alloc_done[e] && fill_done[e] && !filled[e];
+      want_replay  = (!miss[e] || filled[e]) && quiet_replay && !(claimed[e] && claim_ahead[e] == 2'd0)
+                  && !(count[e] == 2'd0 && waiting_q[e]);
       want[e]     = valid[e] && !inflight[e] && (want_alloc || want_fill || want_replay);
       want_kind[2*e +: 2] = want_alloc ? KIND_ALLOC : want_fill ? KIND_FILL : KIND_REPLAY;
 

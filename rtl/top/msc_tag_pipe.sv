@@ -38,6 +38,8 @@ module msc_tag_pipe (
   input  logic [3:0]   p2_lock_claimed,
   input  logic [3:0]   p2_lock_mine,
   input  logic [3:0]   p2_lock_turn,
+  input  logic [3:0]   p2_lock_refuse,
+  input  logic [3:0]   p2_lock_settled,
   input  logic [15:0]  p2_lock_entry,
 
   // Error injection
@@ -53,6 +55,7 @@ module msc_tag_pipe (
   output logic [3:0]   p3_lock_entry,
   output logic [7:0]   p3_snoop,
   output logic         p3_snoop_inv,
+  output logic         p3_share,
   output logic [1:0]   p3_rsp_kind,
   output logic [2:0]   p3_rsp_opcode,
   output logic [1:0]   p3_rsp_meta,
@@ -167,6 +170,7 @@ module msc_tag_pipe (
   logic [3:0]   upd_action [4];
   logic [7:0]   upd_snoop [4];
   logic [3:0]   upd_snoop_inv;
+  logic [3:0]   upd_share;
   logic [1:0]   upd_rsp_kind [4];
   logic [2:0]   upd_rsp_opcode [4];
   logic [1:0]   upd_rsp_meta [4];
@@ -197,6 +201,7 @@ module msc_tag_pipe (
   logic [20:0] unused_fresh;
   logic        unused_fresh_poison;
   logic        unused_fresh_touch;
+  logic        unused_fresh_share;
 
   assign fresh_class = p2_class == 4'd6 || p2_class == 4'd7;
 
@@ -217,11 +222,14 @@ module msc_tag_pipe (
     .lock_claimed (1'b0),
     .lock_mine    (1'b0),
     .lock_turn    (1'b0),
+    .lock_refuse  (1'b0),
+    .lock_settled (1'b0),
     .next_state   (fresh_state),
     .write        (unused_fresh[0]),
     .action       (unused_fresh[4:1]),
     .snoop        (unused_fresh[12:5]),
     .snoop_inv    (unused_fresh[13]),
+    .share        (unused_fresh_share),
     .rsp_kind     (unused_fresh[15:14]),
     .rsp_opcode   (unused_fresh[18:16]),
     .rsp_meta     (unused_fresh[20:19]),
@@ -287,11 +295,14 @@ module msc_tag_pipe (
       .lock_claimed (p2_lock_claimed[w]),
       .lock_mine    (p2_lock_mine[w]),
       .lock_turn    (p2_lock_turn[w]),
+      .lock_refuse  (p2_lock_refuse[w]),
+      .lock_settled (p2_lock_settled[w]),
       .next_state   (next_state),
       .write        (upd_write[w]),
       .action       (upd_action[w]),
       .snoop        (upd_snoop[w]),
       .snoop_inv    (upd_snoop_inv[w]),
+      .share        (upd_share[w]),
       .rsp_kind     (upd_rsp_kind[w]),
       .rsp_opcode   (upd_rsp_opcode[w]),
       .rsp_meta     (upd_rsp_meta[w]),
@@ -365,6 +376,7 @@ module msc_tag_pipe (
   logic [3:0]  r3_lock_entry [4];
   logic [7:0]  r3_snoop [4];
   logic [3:0]  r3_snoop_inv;
+  logic [3:0]  r3_share;
   logic [1:0]  r3_rsp_kind [4];
   logic [2:0]  r3_rsp_opcode [4];
   logic [1:0]  r3_rsp_meta [4];
@@ -418,6 +430,7 @@ module msc_tag_pipe (
     r3_reserved   <= p2_reserved;
     r3_plru       <= plru_read;
     r3_snoop_inv  <= upd_snoop_inv;
+    r3_share      <= upd_share;
     r3_rsp_poison <= upd_rsp_poison;
     r3_touch      <= upd_touch;
     r3_single     <= way_single;
@@ -508,6 +521,7 @@ module msc_tag_pipe (
   assign p3_lock_entry   = r3_lock_entry[target];
   assign p3_snoop        = r3_snoop[target];
   assign p3_snoop_inv    = r3_snoop_inv[target];
+  assign p3_share        = r3_share[target];
   assign p3_rsp_kind     = r3_rsp_kind[target];
   assign p3_rsp_opcode   = r3_rsp_opcode[target];
   assign p3_rsp_meta     = r3_rsp_meta[target];

@@ -17,20 +17,25 @@ module msc_tag_update (
   input  logic        reserved,
 
   // Entry that holds the way: it snoops this head, it awaits the answer of
-  // another head that is not writing the line, it awaits no answer, and its
-  // write claim
+  // another head that is not writing the line (or its own write of a head
+  // that keeps a copy), it awaits no answer, its write claim, whether this
+  // head must leave the next place to a head that waited longer, and whether
+  // every other head that it snoops has answered or waits to write
   input  logic        lock_snooped,
   input  logic        lock_awaited,
   input  logic        lock_quiet,
   input  logic        lock_claimed,
   input  logic        lock_mine,
   input  logic        lock_turn,
+  input  logic        lock_refuse,
+  input  logic        lock_settled,
 
   output logic [56:0] next_state,
   output logic        write,
   output logic [3:0]  action,
   output logic [7:0]  snoop,
   output logic        snoop_inv,
+  output logic        share,
   output logic [1:0]  rsp_kind,
   output logic [2:0]  rsp_opcode,
   output logic [1:0]  rsp_meta,
@@ -64,6 +69,7 @@ module msc_tag_update (
   localparam logic [3:0] A_CLAIM_SNOOP = 4'd10;
   localparam logic [3:0] A_CLAIM_SERVE = 4'd11;
   localparam logic [3:0] A_HOLD        = 4'd12;
+  localparam logic [3:0] A_DEFER       = 4'd13;
 
   localparam logic [1:0] RSP_NONE = 2'd0;
   localparam logic [1:0] RSP_NDR  = 2'd1;
@@ -168,6 +174,7 @@ module msc_tag_update (
     action     = A_NONE;
     snoop      = others;
     snoop_inv  = ownership;
+    share      = 1'b0;
     rsp_kind   = RSP_NONE;
     rsp_opcode = NDR_CMP;
     rsp_meta   = META_I;
@@ -242,13 +249,22 @@ module msc_tag_update (
         // On a locked line the exclusive owner writes at once. A head that
         // the entry snoops answers only after its write's Cmp, so its write
         // goes ahead of the entry's queue, write-backs included, but only once
-        // every other head that the entry snoops has answered. A head whose
-        // own write of the line waits too is not waited for, as the two
-        // would deadlock.
+        // every other head that the entry snoops has answered, and after the
+        // entry's own write of a head that keeps a copy. A head whose own
+        // write of the line waits too is not waited for, as the two would
+        // deadlock. For the same reason a claimed write in its turn is served
+        // once the heads that it snoops have answered or wait to write. Its
+        // head is then snooped if it keeps a copy, and their writes wait for
+        // that answer. Any write served on a locked line has the entry snoop
+        // the heads that may still hold an older copy and are not snooped yet.
         if (pass_class == C_WB ? !held
                                : ((!locked && !has_others) || (locked && (owner || lock_snooped) && !held)
-                                  || (turn && lock_quiet && !has_others))) begin
-          action            = pass_class == C_WRITE && turn ? A_CLAIM_SERVE : A_SERVE;
+                                  || (turn && lock_quiet && !has_others) || (turn && !lock_quiet && lock_settled))) begin
+          action            = pass_class == C_WRITE && (turn || (pend && lock_mine)) ? A_CLAIM_SERVE : A_SERVE;
+          share             = locked;
+          if (pass_class == C_WRITE && turn && !lock_snooped) begin
+            snoop = !lock_quiet && asked != META_I ? self : 8'd0;
+          end
           touch             = 1'b1;
           next_state[39]    = 1'b1;
           next_state[50:43] = write_sharers;
@@ -261,6 +277,8 @@ module msc_tag_update (
         // Any other write on a locked line claims the entry and waits behind
         // the requests queued before it. At its turn the entry snoops the
         // other sharers for it, and the write is served once they answered.
+        // A write that finds the claim taken, or another head first in line,
+        // waits among the entry's waiting heads for its turn to claim.
         end else if (turn && lock_quiet) begin
           action    = A_CLAIM_SNOOP;
           rsp_kind  = RSP_NONE;
@@ -268,8 +286,11 @@ module msc_tag_update (
         end else if (pend && lock_mine) begin
           action   = A_WAIT;
           rsp_kind = RSP_NONE;
-        end else if (pend && !lock_claimed) begin
+        end else if (pend && !lock_claimed && !lock_refuse) begin
           action   = A_CLAIM;
+          rsp_kind = RSP_NONE;
+        end else if (pend) begin
+          action   = A_DEFER;
           rsp_kind = RSP_NONE;
         end else if (locked) begin
           action   = A_CANCEL;
@@ -316,9 +337,13 @@ module msc_tag_update (
         write             = 1'b1;
       end
 
+      // The writer is snooped after its completion when snooped heads with
+      // writes of their own are still to be served
       C_WCMP: begin
         action         = A_SERVE;
         rsp_kind       = RSP_NDR;
+        snoop          = self;
+        snoop_inv      = 1'b1;
         next_state[41] = !last;
         next_state[40] = asked == META_A && is_sharer && !has_others;
         write          = last || asked == META_A;
