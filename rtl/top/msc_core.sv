@@ -882,11 +882,7 @@ module msc_core (
       end
 
       C_WB: begin
-        if (p3_hit && p3_action == A_HOLD) begin
-          d_pass     = 1'b0;
-          d_hold     = 1'b1;
-          claim_hold = 1'b1;
-        end else if (p3_hit) begin
+        if (p3_hit) begin
           d_rsp       = 1'b1;
           d_write     = 1'b1;
           claim_share = p3_share;

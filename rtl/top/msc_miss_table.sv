@@ -202,7 +202,7 @@ module msc_miss_table #(
         if (here && way[e] == 2'(w)) begin
           lock_snooped[w]      = lock_snooped[w] | snooping[reserve_head];
           lock_awaited[w]      = lock_awaited[w] | (awaited != 8'd0) | copy_wait[e]
-                               | (claimed[e] && claim_ahead[e] == 2'd0 && claim_keeps[e]);
+                               | (claimed[e] && claim_ahead[e] == 2'd0 && claim_keeps[e] && !mine);
           lock_settled[w]      = lock_settled[w] | (awaited == 8'd0);
           lock_quiet[w]        = lock_quiet[w] | (snooping == 8'd0);
           lock_claimed[w]      = lock_claimed[w] | claimed[e];
@@ -458,11 +458,17 @@ module msc_miss_table #(
         snooping_q[e] <= (snoop_pend[e] | snoop_out[e]) != 8'd0;
         waiting_q[e]  <= waiters[e] != 8'd0;
 
-        // Snooped heads whose own write of the line waits, until they answer
+        // Snooped heads whose own write of the line waits, until they answer.
+        // While the entry withholds the completion of a writer that keeps a
+        // copy, the only head that a write served ahead can add to its
+        // snoops is that writer, which then counts as one whose write waits
+        // until its completion has gone out.
         if (alloc_valid && alloc_entry == 4'(e)) begin
           writing[e] <= '0;
         end else begin
-          writing[e] <= (writing[e] | (claim && claim_hold ? 8'(1) << claim_head : 8'd0)) & ~answered;
+          writing[e] <= (writing[e] | (claim && claim_hold ? 8'(1) << claim_head : 8'd0)
+                         | (copy_wait[e] ? shared : 8'd0))
+                      & ~answered & ~(update_valid && update_entry == 4'(e) && update_share ? update_snoop : 8'd0);
         end
 
         // Snoops sent and answered

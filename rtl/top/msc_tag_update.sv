@@ -248,18 +248,20 @@ module msc_tag_update (
         rsp_kind = RSP_NDR;
         // On a locked line the exclusive owner writes at once. A head that
         // the entry snoops answers only after its write's Cmp, so its write
-        // goes ahead of the entry's queue, write-backs included, but only once
-        // every other head that the entry snoops has answered, and after the
-        // entry's own write of a head that keeps a copy. A head whose own
-        // write of the line waits too is not waited for, as the two would
-        // deadlock. For the same reason a claimed write in its turn is served
-        // once the heads that it snoops have answered or wait to write. Its
-        // head is then snooped if it keeps a copy, and their writes wait for
-        // that answer. Any write served on a locked line has the entry snoop
-        // the heads that may still hold an older copy and are not snooped yet.
-        if (pass_class == C_WB ? !held
-                               : ((!locked && !has_others) || (locked && (owner || lock_snooped) && !held)
-                                  || (turn && lock_quiet && !has_others) || (turn && !lock_quiet && lock_settled))) begin
+        // goes ahead of the entry's queue, but only once every other head
+        // that the entry snoops has answered, and after the entry's own write
+        // of a head that keeps a copy. A head whose own write of the line
+        // waits too is not waited for, as the two would deadlock. For the
+        // same reason a claimed write in its turn is served once the heads
+        // that it snoops have answered or wait to write. Its head is then
+        // snooped if it keeps a copy, and their writes wait for that answer.
+        // A snoop write-back is never held: the head's BIRsps wait behind it
+        // in the partition, so holding it for another head's answer can
+        // close a circle through a second line. Any write served on a locked
+        // line has the entry snoop the heads that may still hold an older
+        // copy and are not snooped yet.
+        if (pass_class == C_WB || (!locked && !has_others) || (locked && (owner || lock_snooped) && !held)
+            || (turn && lock_quiet && !has_others) || (turn && !lock_quiet && lock_settled)) begin
           action            = pass_class == C_WRITE && (turn || (pend && lock_mine)) ? A_CLAIM_SERVE : A_SERVE;
           share             = locked;
           if (pass_class == C_WRITE && turn && !lock_snooped) begin
