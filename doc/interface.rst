@@ -190,6 +190,12 @@ The slice relies on the following behaviour of each host:
 * A host sends no new request for a line while it is answering a snoop to that line.
 * A host takes every BISnp without waiting for a BIConflictAck or a completion.
 
+These rules leave one case open. A MemWr that the partition sorts onto the snoop write-back stream (section 7.3) is
+served at once, also while a miss-table entry withholds the Cmp of another head's write of the same line (section
+4.3). When that other write has meta A, its Cmp can reach the writing host before the BISnpInv that the entry then
+sends it. A host that modifies the line and writes it back before it takes that snoop overwrites the bytes of the
+snoop write-back. The slice does not detect this case.
+
 4 Requests and their outcome
 ============================
 
@@ -199,7 +205,8 @@ The slice relies on the following behaviour of each host:
 For every cached line the slice keeps a valid bit, a dirty bit (the line differs from DRAM), an exclusive bit and
 eight sharer bits, one for each head. A head whose sharer bit is set may hold a copy. When the exclusive bit is set
 exactly one sharer bit is set, and that head may hold the line modified. The cache is inclusive: a head can hold only
-a line that the slice caches. A request never snoops its own head.
+a line that the slice caches. A request never snoops its own head, except after a write on a line that a miss-table
+entry holds (section 4.3). The entry can then snoop its own requester, and the head of a write that keeps a copy.
 
 4.2 Reads and ownership requests
 --------------------------------
@@ -240,20 +247,65 @@ been written into the data bank.
 A MemWr writes the bytes whose enables are 1 and leaves the others. Its ``rwd_meta`` gives the head's state after the
 write: I removes the head from the sharers, S keeps it as a sharer without the exclusive bit, A keeps it as the
 exclusive owner. A write never makes a head an owner of a line that another head shares. The outcome of a write
-from head ``w`` is given in the following table.
+from head ``w`` to a line that no miss-table entry holds is given in the following table.
 
 =================================== ===========================================================================
 Line state                          Outcome
 =================================== ===========================================================================
 hit, no others                      written in place, dirty set; NDR Cmp
-hit, others share (clean)           written in place; BISnpInv to every other sharer; NDR Cmp once all answered
-hit, another head owns exclusive    BISnpInv to the owner; written in place after its write-back and BIRsp; Cmp
-miss, no entry for the line         written around the cache to DRAM with byte strobes; NDR Cmp when buffered
-miss, entry waiting for snoops      written around the cache; the entry's fill is issued after this write
-fill requested for the line         waits for the fill, then as for a hit
+hit, others share (clean)           written in place; an entry sends BISnpInv to every other sharer; NDR Cmp
+                                    once all answered, with the exception given at the end of this section
+hit, another head owns exclusive    an entry sends BISnpInv to the owner; written in place after its write-back
+                                    and BIRsp; NDR Cmp
+miss                                written around the cache to DRAM with byte strobes; NDR Cmp when buffered
 =================================== ===========================================================================
 
-A write around the cache leaves no host state: the head is taken as holding no copy.
+A write around the cache leaves no host state: the head is taken as holding no copy. When a write finds the line
+shared, the other sharers stay listed until they answer, and a write with meta A takes the exclusive bit with its
+Cmp when no other sharer is listed by then. A write that opens an entry to snoop an exclusive owner holds that
+entry's claim (below).
+
+A line is held by a miss-table entry from the request that opens the entry until its queued requests and its claimed
+write have been served, its snoops have been answered and no head waits for it. A valid line is also held while an
+entry evicts it. A write to a missing line whose entry is still evicting its victim, and has not requested its fill,
+is written around the cache, and the entry's fill is issued after this write. Any other write to a held line, a line
+whose fill has been requested included, has the outcome of the first row of the following table that applies.
+
+=================================== ===========================================================================
+Write from head ``w``               Outcome
+=================================== ===========================================================================
+``w`` is the exclusive owner        written in place at once; NDR Cmp
+snoop write-back (section 7.3)      written in place at once; NDR Cmp
+``w`` is snooped by the entry       written in place ahead of the entry's queue once every other head that the
+                                    entry snoops has answered or waits with a write of its own; NDR Cmp
+line being evicted                  cancelled until the eviction ends
+any other write                     claims the entry; written in place in its turn; NDR Cmp
+=================================== ===========================================================================
+
+A snoop write-back is never held for another head's answer, because the partition passes its head's BIRsps only
+after the snoop write-back stream is empty (section 7.3).
+
+A write that claims the entry takes its place behind the requests queued in the entry so far, and requests that
+come later merge behind the claim. An entry holds one claim at a time. A write that finds the claim taken, or other
+heads waiting for the entry, waits for its turn to claim (section 4.4). In the claimed write's turn, the entry sends
+BISnpInv to the line's other sharers, and the write is then written in place once they have answered. A claim is
+dropped when its head is reset.
+
+A write with meta S or A leaves its head with a copy, which must not miss a later write of the line. While the
+entry withholds the Cmp of such a write, or such a write holds the claim in its turn, the RwD writes of the heads
+that the entry snoops are held. The Cmp goes out once every snooped head has answered or waits with a write of its
+own. When a snooped head is still to answer at that point, the entry snoops the writer with BISnpInv and does not
+end before the writer answers, and the held writes are written only after that answer.
+
+Any write that is written in place on a held line has the entry send BISnpInv to every other head that is still
+listed as a sharer and that the entry does not snoop yet. This includes the entry's own requester, for example a
+head in S whose MemInv A opened the entry, which answers by the BIConflict rule of section 3.4.
+
+A Cmp on a held line does not wait for a snooped head whose own write of the line waits. This holds for the write
+of a head that the entry snoops, a snoop write-back, a claimed write in its turn and the withheld Cmp of a write
+that keeps a copy. That head answers only after its own Cmp (section 3.4) and keeps its copy under the entry's
+BISnpInv until then. No read and no MemInv with meta S or A is served on the line before every snoop of the entry
+has been answered.
 
 4.4 Misses and evictions
 ------------------------
@@ -267,17 +319,41 @@ received). When the fill data has arrived, the line is written into the data ban
 request of the entry is answered. Every other request that merged into the entry (reads only) is then served
 again in order by the rules of section 4.2.
 
-When the miss table, the write-back buffer or the entry's merge slots are full, or every way of the set is pending or
-reserved, the request waits in the top and is retried. A Req that waits holds back the later requests of the head's
-Req stream. A write that waits holds back only the later writes of its head to the same line. Its line is set aside
-in the partition, and a later write of the head to another line is offered in its place and may complete first.
-One write of a head is set aside at a time, so while both of the head's RwD P0 registers hold waiting writes, a
-third write of the head waits in the partition. Waiting never blocks another head's streams.
+When the miss table or the write-back buffer is full, or every way of the set is pending or reserved, the request
+waits in the top and is retried. An entry queues at most three requests, the one that opened it included. A read
+that finds the line's entry with three requests queued, a read or a claiming write that finds other heads waiting
+for the entry, and a write that finds the entry claimed by another head wait and are retried in the same way, and
+their heads join the entry's waiting heads. A Req that waits holds back the later requests of the head's Req
+stream. A write that waits holds back only the later writes of its head to the same line. Its line is set aside in
+the partition, and a later write of the head to another line is offered in its place and may complete first. One
+write of a head is set aside at a time, so while both of the head's RwD P0 registers hold waiting writes, a third
+write of the head waits in the partition. Waiting never blocks another head's streams.
 
-This leaves one limit. A head whose two RwD P0 registers hold writes that wait for snoops cannot send a third
-write. When that third write is the host's own MemWr of a line snooped for another head's waiting write, the host
-answers the snoop only after that write's Cmp (section 3.4), and when the other head is held in the same way, none
-of these writes completes. The case is known from analysis and is not covered by a test.
+While heads wait for an entry, only the head whose turn it is may merge a read into it or claim it. The turn steps
+through the heads in order, one head per cycle, and stops at a head that waits. A turn that is not taken by the
+second tick of a free-running 128-cycle counter at which the entry has a free queue place and no claim passes to
+the next head. An entry is not released while heads wait for it, and a head reset takes its head off the list.
+
+Let G be the grant bound of section 4.6 and T the time that an entry takes to serve its oldest request, which is at
+most G + 4 cycles for a read that needs no snoop and about A + 3G for one that does, where A is the time in which
+the hosts answer a snoop (bounded by the snoop time-out of section 5.3). A waiting head has at most seven turns
+ahead of its own. A turn ends within T + G + 11 cycles when its head's host takes its responses, and a turn that is
+not taken passes on within T + 264 cycles. When every turn ahead is taken, a refused read is answered within
+11T + 8(G + 11) cycles of its first refusal.
+
+A write of a head without a copy that claims the entry of a line held for another head is served within 4A + 11G
+cycles of its first cancel, plus a few pipeline cycles for each pass and the fill time when the entry waits for a
+fill. A write that finds the claim taken waits for at most seven claims ahead of its own. Several such writes from
+different heads to one line are therefore served in claim order, and only the first has the bound above.
+
+The following waits have no bound: a request retried because the miss table is full or because every way of its
+set is pending or reserved, and a read or write to a line that is being evicted, which is cancelled without a turn
+or a claim until the eviction ends.
+
+Writes can also deadlock in one case. A head whose two RwD P0 registers hold writes that wait for snoops cannot
+send a third write. When that third write is the host's own MemWr of a line snooped for another head's waiting
+write, the host answers the snoop only after that write's Cmp (section 3.4), and when the other head is held in the
+same way, none of these writes completes. The case is known from analysis and is not covered by a test.
 
 4.5 Where requests meet
 -----------------------
@@ -291,9 +367,11 @@ two requests of one head, one stream   served in arrival order when on the same 
                                        return in any order (matched by tag)
 Req and RwD of one head, same line     order is free between the two streams
 two heads, same line                   serialized; the request that reaches the miss table or the tag compare first is
-                                       served first
-write against a snoop to the same line the write completes first when it is the snooped head's write-back (it must come
-                                       before that head's BIRsp); any other head's write waits for the snoop
+                                       served first, except the writes that section 4.3 serves ahead of an entry's queue;
+                                       heads that an entry refuses merge or claim in turn (section 4.4)
+write against a snoop to the same line a write of the snooped head completes before that head's BIRsp; a write of another head
+                                       is written only after the snooped head has answered or waits with a write of its
+                                       own (section 4.3)
 fill against a write                   a write to a line whose fill was requested waits for the fill; a write around the
                                        cache that is older than a fill reaches DRAM before the fill read
 BIConflict against BISnp               BIConflictAck is presented after the head has taken every BISnp that the slice sent

@@ -148,10 +148,11 @@ The rules below decide how requests meet in the miss table and around resets. Th
 specified in the interface specification, sections 2.2 and 4.
 
 Writes and the miss table
-  A write never merges into a miss-table entry. A write that meets a line whose fill has been requested is
-  cancelled in P3 and granted again later from its P0 register. A pull reads the write line without removing it,
-  and the line leaves the partition only when its request passes P3 and the stream's credit returns, so a cancelled
-  write keeps its data.
+  A write never merges into a miss-table entry. A write to a line that an entry holds, a line whose fill has been
+  requested included, is served ahead of the entry's queue or claims the entry and is served in its turn, by the
+  rules of the interface specification, section 4.3. Until then it is cancelled in P3 and granted again from its
+  P0 register. A pull reads the write line without removing it, and the line leaves the partition only when its
+  request passes P3 and the stream's credit returns, so a cancelled write keeps its data.
 
 RwD stream order
   A cancelled write must not hold back the later writes of its head, because the snoop that it waits for can itself
@@ -174,11 +175,12 @@ Response slots
 
 Writes to lines held by other heads
   A write to a line that other heads hold shared (clean) is done in place, BISnpInv goes to the other sharers, and
-  only the completion (NDR Cmp) is held in a miss-table entry until every BIRsp is in. Entries are kept for such
-  writes, and a Req may allocate only while more than 2 entries, plus the grants between P1 and P3, are free. A
-  write to a line that another head holds exclusive (possibly modified) is cancelled in P3 and opens an entry that
-  sends BISnpInv to the owner. The write is granted again and proceeds once the owner's write-back and BIRsp are
-  in. The owner's write-back uses its own snoop write-back stream, which nothing blocks.
+  only the completion (NDR Cmp) is held in a miss-table entry until the sharers have answered, with the exception
+  given in the interface specification, section 4.3. Entries are kept for such writes, and a Req may allocate only
+  while more than 2 entries, plus the grants between P1 and P3, are free. A write to a line that another head holds
+  exclusive (possibly modified) is cancelled in P3 and opens an entry that sends BISnpInv to the owner and holds the
+  write's claim. The write is granted again and proceeds once the owner's write-back and BIRsp are in. The owner's
+  write-back uses its own snoop write-back stream, which nothing blocks.
 
 Core reset and the memory side
   The AXI4 master runs on ``mclk`` and is not cleared by a core reset. It finishes every burst it has issued and

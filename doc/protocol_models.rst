@@ -65,11 +65,13 @@ progress                stuttering deadlock check and the liveness property of s
 
 The message model leaves out partial writes and byte enables, MemRdData, MemInv with meta I, MemWr with meta S from
 an eviction, CmpErr and poison, resets, snoop time-outs, configuration requests and AXI4 timing (a write-back drains
-and a fill returns at any time). Each head has one request outstanding. A host whose MemWr of a line it holds no
-copy of is in flight answers a snoop of that line at once, not after the write's Cmp. MemRd with meta I was in the
-first runs and was removed to bring the run under 5 minutes. The victim is chosen in a fixed order (invalid,
-unshared, lowest way) instead of pseudo-LRU. Two entries with one kept for writes means that two Req entries never
-exist at once, so conflicts between two Req entries are covered only by the pipeline model.
+and a fill returns at any time). Each head has one request outstanding. A host whose MemWr of a line it holds no copy
+of is in flight answers a snoop of that line at once, not after the write's Cmp. A host writes only as the owner or
+without a copy, and a write without a copy leaves none. Write claims, the turns of waiting heads, writes served ahead
+of an entry's queue and writes that keep a copy are therefore not modelled. MemRd with meta I was in the first runs
+and was removed to bring the run under 5 minutes. The victim is chosen in a fixed order (invalid, unshared, lowest
+way) instead of pseudo-LRU. Two entries with one kept for writes means that two Req entries never exist at once, so
+conflicts between two Req entries are covered only by the pipeline model.
 
 3 Pipeline model
 ================
@@ -212,10 +214,13 @@ the miss table holds, and clears or keeps the owner's sharer bit by its meta. Un
 to that head, so a read from another head snoops the owner even though the owner has dropped the line (test
 ``tests/cases/murphi_owner_writeback_in_flight.txt``).
 
-A MemWr from a head without a copy is cancelled while its line or victim line has an entry. Otherwise it goes around
-the cache when the line is not resident, is written in place when no other head holds it, opens an entry that snoops
-the owner and is cancelled when another head holds it exclusive, and is written in place with its Cmp withheld in a
-new entry when other heads share it.
+A MemWr from a head without a copy goes around the cache when the line is not resident, is written in place when no
+other head holds it, opens an entry that snoops the owner and is cancelled when another head holds it exclusive, and
+is written in place with its Cmp withheld in a new entry when other heads share it. The message model cancels such a
+write while its line or victim line has an entry. The RTL cancels it without a claim only while its line is a victim
+under eviction. On a line that an entry holds, the write claims the entry and is served in its turn, and a snoop
+write-back is served at once. The outcome of every write on such a line is given in the interface specification,
+section 4.3.
 
 A MemClnEvct is done in place. It clears the sender's sharer bit and the exclusive bit only when the sender is listed
 as a sharer, and changes nothing otherwise (test ``tests/cases/murphi_clean_evict_not_sharer.txt``).
@@ -233,6 +238,9 @@ must follow it:
 * A host sends no request for a line while it is answering a snoop to it. Without this rule, a MemClnEvct sent after
   a BISnpData write-back overtook that write-back and cleared the owner's exclusive bit while the line's data was in
   flight.
+
+Because of the second rule, the RTL serves the write of a head that an entry snoops ahead of that entry's queue,
+without waiting for other snooped heads whose own writes of the line wait.
 
 6.6 Pipeline
 ------------
