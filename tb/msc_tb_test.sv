@@ -10,6 +10,7 @@ module msc_tb_test
   import msc_tb_seq_pkg::*;
   import msc_tb_progress_pkg::*;
   import msc_tb_order_pkg::*;
+  import msc_tb_edge_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -214,6 +215,14 @@ module msc_tb_test
       end
     join
   endtask
+
+  // Head 0's write-backs at the core side of its partition
+  always @(posedge cclk) begin
+    if (wb_watch && msc_tb.dut.u_port0.c_wb_valid && msc_tb.dut.u_port0.c_wb_addr == wb_watch_addr)
+      wb_seen++;
+    if (wb_watch && msc_tb.dut.u_port0.c_rwd_valid && msc_tb.dut.u_port0.c_rwd_addr == wb_watch_addr)
+      wb_on_rwd++;
+  end
 
   // Resets that the ordering cases ask for
   initial begin
@@ -1861,6 +1870,7 @@ module msc_tb_test
       "ordering": begin
         test_progress();
         order::test_answers();
+        edge_cases::test_head0();
       end
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
