@@ -14,11 +14,14 @@ package msc_tb_edge_pkg;
   // Common period of the head and core clocks
   localparam realtime CLOCKS_NS = 5.0;
 
-  // Write-back line watched at the partition of head 0, set by the test
+  // Write-back lines watched at the partition of head 0, by place in the list
   bit        wb_watch;
-  bit [45:0] wb_watch_addr;
-  int        wb_seen;
-  int        wb_on_rwd;
+  bit [45:0] wb_watch_lines[$];
+  int        wb_seen[int];
+  int        wb_on_rwd[int];
+
+  // Trials of the time-out race, each on lines of its own
+  int        trials;
 
   class edge_cases;
 
@@ -51,74 +54,126 @@ package msc_tb_edge_pkg;
     // Time-out race
     // ==========================================================================
 
-    // One trial: head 0 holds the line in A and answers BIRspS after the
-    // delay, while head 2's MemRd S waits for that answer. Returns 1 when
-    // the snoop timed out. Only the two outcomes of section 5.3 are legal.
-    static task race_trial(int delay, int k, output bit timed_out);
+    // Requests that outlast a trial hold the lowest miss-table entries, so
+    // that the next one takes the given entry. A Req is granted only with
+    // four entries free, so reads of heads 4 to 7 with slow fills hold up to
+    // twelve. Writes of heads 6 and 7 to lines of head 3, which answers
+    // their snoops within its time-out, hold the next two for long enough.
+    static task hold_entries(int count, bit [42:0] shared[2]);
       bit [42:0] line;
+      for (int i = 0; i < count && i < 12; i++) begin
+        line = sb::make_line(4000 + 16 * trials + i, 48 + i % 8, i % 4);
+        axi_rd_lat_line[line] = 240;
+        void'(sb::issue_req(4 + i % 4, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ANY));
+      end
+      #(40.0);
+      for (int i = 12; i < count; i++)
+        void'(sb::issue_write(6 + i % 2, sb::line_addr(shared[i - 12]), sb::random_line(), '1, META_I, CLS_ANY));
+      if (count > 12)
+        #(10.0);
+    endtask
+
+    // One trial: head 0 shares the line and answers its BISnpInv with BIRspI
+    // after the delay, while head 2's MemWr on the given miss-table entry
+    // waits for that answer. Only the two outcomes of section 5.3 are legal.
+    static task race_trial(int entry, int delay, output bit timed_out);
+      bit [42:0] line;
+      bit [42:0] shared[2];
       bit [31:0] status;
       bit [31:0] unmatched;
       bit [31:0] control;
-      req_rec    reader;
+      req_rec    writer;
+      int        index;
 
       fresh_core();
       seq::cfg_write(REG_SNOOP_TIMEOUT, 32'd60);
-      line = sb::make_line(3800 + k, 30, 1);
-      order::share(0, line, META_A);
+      line = sb::make_line(3800 + trials, 30, 1);
+      order::share(0, line);
+      for (int i = 0; i < 2; i++) begin
+        shared[i] = sb::make_line(4300 + 2 * trials + i, 56 + i, i);
+        if (entry > 12 + i)
+          order::share(3, shared[i]);
+      end
+      birsp_delay_min[3] = 30;
+      birsp_delay_max[3] = 0;
+      hold_entries(entry, shared);
+      trials++;
       birsp_delay_min[0] = delay;
       birsp_delay_max[0] = 0;
-      reader = sb::issue_req(2, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
-      seq::wait_done(reader, 2000.0);
+      writer = sb::issue_write(2, sb::line_addr(line), sb::random_line(), '1, META_I, CLS_ANY);
+      order::wait_snoop(0, line, 0, index);
+      seq::wait_done(writer, 2000.0);
       birsp_delay_min[0] = 0;
+      birsp_delay_min[3] = 0;
       #(150.0);
       seq::cfg_read(REG_STATUS, status);
       seq::cfg_read(REG_BIRSP_UNMATCHED, unmatched);
       seq::cfg_read(REG_HEAD_CTRL, control);
       timed_out = status[0];
+      if (index < 0)
+        sb::fail($sformatf("head 0 time-out race: head 2's MemWr did not snoop head 0 (entry %0d, delay %0d ns)", entry, delay));
+      else if (snoop_log[0][index].bitag[3:0] != 4'(entry))
+        sb::fail($sformatf("head 0 time-out race: the snoop came from entry %0d, not from entry %0d", snoop_log[0][index].bitag[3:0], entry));
       if (status[0]) begin
         if (unmatched != 32'd1 || control[0] || !status[9])
-          sb::fail($sformatf("head 0 time-out race: BIRspS after %0d ns timed out, but BIRSP_UNMATCHED %0d (expected 1), HEAD_CTRL %08h, STATUS %08h",
-                             delay, unmatched, control, status));
+          sb::fail($sformatf("head 0 time-out race, entry %0d: BIRspI after %0d ns timed out, but BIRSP_UNMATCHED %0d (expected 1), HEAD_CTRL %08h, STATUS %08h",
+                             entry, delay, unmatched, control, status));
       end else begin
         if (unmatched != 32'd0 || !control[0] || status[9])
-          sb::fail($sformatf("head 0 time-out race: BIRspS after %0d ns won, but BIRSP_UNMATCHED %0d (expected 0), HEAD_CTRL %08h, STATUS %08h",
-                             delay, unmatched, control, status));
+          sb::fail($sformatf("head 0 time-out race, entry %0d: BIRspI after %0d ns won, but BIRSP_UNMATCHED %0d (expected 0), HEAD_CTRL %08h, STATUS %08h",
+                             entry, delay, unmatched, control, status));
       end
     endtask
 
-    // The host's answer is swept one hclk cycle at a time, less than a cclk
-    // cycle, so the trials near the boundary put it at the BIRsp stage in
-    // each cycle around the expiry, that cycle included.
+    // Each trial starts at the same phase of every clock, so the outcome
+    // follows the delay alone, and one more ns of delay moves the answer's
+    // arrival at the BIRsp stage by at most one cclk cycle. The last delay
+    // that is answered in time therefore puts the answer at the stage in
+    // the very cycle of the expiry. It is found by halving for entries 0 to
+    // 14, every entry that a write can take (it needs two entries free).
     static task timeout_race_exact();
       bit timed_out;
-      bit answered_seen;
-      int first_late;
-      int k;
+      int answered;
+      int late;
+      int middle;
+      int guess;
 
       fixed_memory();
-      snoop_keep_pct[0] = 100;
-      first_late = -1;
-      k = 0;
-      for (int delay = 20; delay <= 140 && first_late < 0; delay += 4) begin
-        race_trial(delay, k++, timed_out);
-        if (timed_out)
-          first_late = delay;
-      end
-      if (first_late < 0) begin
-        sb::fail("head 0 time-out race: no trial with a BIRspS delay of up to 140 ns timed out");
-      end else begin
-        answered_seen = 1'b0;
-        for (int delay = first_late - 7; delay <= first_late + 1; delay++) begin
-          race_trial(delay, k++, timed_out);
-          if (!timed_out)
-            answered_seen = 1'b1;
+      guess = 76;
+      for (int entry = 0; entry < 15; entry++) begin
+        answered = guess - 8;
+        late     = guess + 8;
+        race_trial(entry, answered, timed_out);
+        while (timed_out && answered > 12) begin
+          late = answered;
+          answered -= 16;
+          race_trial(entry, answered, timed_out);
         end
-        if (!answered_seen)
-          sb::fail($sformatf("head 0 time-out race: the fine sweep below %0d ns never answered in time", first_late));
-        sb::note($sformatf("head 0 time-out race: first time-out at a delay of %0d ns in 4 ns steps, swept by 1 ns below it",
-                           first_late));
+        if (timed_out) begin
+          sb::fail($sformatf("head 0 time-out race, entry %0d: timed out with a BIRspI delay of %0d ns", entry, answered));
+          continue;
+        end
+        race_trial(entry, late, timed_out);
+        while (!timed_out && late < 200) begin
+          answered = late;
+          late += 16;
+          race_trial(entry, late, timed_out);
+        end
+        if (!timed_out) begin
+          sb::fail($sformatf("head 0 time-out race, entry %0d: no time-out with a BIRspI delay of %0d ns", entry, late));
+          continue;
+        end
+        while (late - answered > 1) begin
+          middle = (answered + late) / 2;
+          race_trial(entry, middle, timed_out);
+          if (timed_out)
+            late = middle;
+          else
+            answered = middle;
+        end
+        guess = late;
       end
-      snoop_keep_pct[0] = 50;
+      sb::note($sformatf("head 0 time-out race: %0d trials, last boundary at a delay of %0d ns", trials, guess));
       order::settle();
     endtask
 
@@ -126,44 +181,57 @@ package msc_tb_edge_pkg;
     // Answer inside the time-out
     // ==========================================================================
 
-    // With T of 800 cycles the snoop expires no earlier than 8 ticks of 100
+    // With T of 800 cycles a snoop expires no earlier than 8 ticks of 100
     // cycles after it arrives, so an answer after about T / 2 gets through.
+    // Sixteen reads at once snoop head 0 from the miss-table entries that a
+    // Req can take.
     static task answer_in_window();
-      bit [42:0] line;
+      bit [42:0] lines[16];
       bit [31:0] status;
       bit [31:0] unmatched;
       bit [31:0] control;
-      req_rec    reader;
+      req_rec    readers[$];
       int        index;
+      int        entries;
       realtime   answer_t;
 
       fresh_core();
       seq::cfg_write(REG_SNOOP_TIMEOUT, 32'd800);
       snoop_keep_pct[0] = 100;
-      line = sb::make_line(3900, 31, 2);
-      order::share(0, line, META_A);
+      for (int i = 0; i < 16; i++) begin
+        lines[i] = sb::make_line(3900 + i, 31 + i % 8, i % 4);
+        order::share(0, lines[i], META_A);
+      end
       birsp_delay_min[0] = 500;
       birsp_delay_max[0] = 0;
-      reader = sb::issue_req(3, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
-      order::wait_snoop(0, line, 0, index);
-      seq::wait_done(reader, 3000.0);
+      for (int i = 0; i < 16; i++)
+        readers.push_back(sb::issue_req(1 + i % 7, REQ_MEMRD, META_S, sb::line_addr(lines[i]), CLS_ANY));
+      order::wait_all(readers, 4000.0);
       birsp_delay_min[0] = 0;
       snoop_keep_pct[0]  = 50;
       #(100.0);
       seq::cfg_read(REG_STATUS, status);
       seq::cfg_read(REG_BIRSP_UNMATCHED, unmatched);
       seq::cfg_read(REG_HEAD_CTRL, control);
-      answer_t = index < 0 ? NEVER : order::answer_time(0, index);
-      if (index < 0)
-        sb::fail("answer in window: head 3's MemRd S did not snoop head 0");
-      else if (answer_t == NEVER || answer_t - snoop_log[0][index].t < 450.0)
-        sb::fail("answer in window: head 0 did not answer its snoop about 500 ns after taking it");
+      entries = 0;
+      foreach (readers[i]) begin
+        index = order::find_snoop(0, lines[i], 0);
+        answer_t = index < 0 ? NEVER : order::answer_time(0, index);
+        if (index < 0)
+          sb::fail($sformatf("answer in window: head %0d's MemRd S did not snoop head 0", readers[i].head));
+        else
+          entries = entries | (1 << snoop_log[0][index].bitag[3:0]);
+        if (!readers[i].done)
+          sb::fail($sformatf("answer in window: head %0d's MemRd S not answered", readers[i].head));
+        else if (readers[i].done_t < answer_t)
+          sb::fail($sformatf("answer in window: head %0d's MemRd S completed at %0.1f ns, before head 0's answer at %0.1f ns",
+                             readers[i].head, readers[i].done_t, answer_t));
+      end
+      if ((entries & 32'h0FFF) != 32'h0FFF)
+        sb::fail($sformatf("answer in window: the snoops came from entries %04h, not from the twelve lowest at least", entries));
       if (status[0] || status[9] || !control[0] || unmatched != 0)
-        sb::fail($sformatf("answer in window: BIRspS 500 ns after the snoop with SNOOP_TIMEOUT 800 timed out (STATUS %08h, HEAD_CTRL %08h, BIRSP_UNMATCHED %0d)",
+        sb::fail($sformatf("answer in window: BIRspS 500 ns after each snoop with SNOOP_TIMEOUT 800 timed out (STATUS %08h, HEAD_CTRL %08h, BIRSP_UNMATCHED %0d)",
                            status, control, unmatched));
-      if (reader.done && reader.done_t < answer_t)
-        sb::fail($sformatf("answer in window: head 3's MemRd S completed at %0.1f ns, before head 0's answer at %0.1f ns",
-                           reader.done_t, answer_t));
       order::settle();
     endtask
 
@@ -251,32 +319,42 @@ package msc_tb_edge_pkg;
     // Snoop write-back stream
     // ==========================================================================
 
-    // Head 0's write-back of a snooped line leaves the partition on the
-    // snoop write-back stream, never on the RwD stream.
+    // Head 0's write-backs of snooped lines leave the partition on the
+    // snoop write-back stream, never on the RwD stream. Its answers wait,
+    // so the four snoops take the four places of the head's address table.
     static task writeback_sorted();
-      bit [42:0] line;
+      bit [42:0] lines[4];
       req_rec    owner;
-      req_rec    reader;
+      req_rec    readers[$];
 
       fresh_core();
-      line  = sb::make_line(3930, 40, 3);
-      owner = sb::issue_req(0, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
-      seq::wait_done(owner, 2000.0);
-      void'(seq::host_modify(0, line, '1));
-      wb_watch_addr = sb::line_addr(line);
-      wb_seen       = 0;
-      wb_on_rwd     = 0;
-      wb_watch      = 1'b1;
-      reader = sb::issue_req(1, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
-      seq::wait_done(reader, 2000.0);
+      wb_watch_lines.delete();
+      wb_seen.delete();
+      wb_on_rwd.delete();
+      for (int i = 0; i < 4; i++) begin
+        lines[i] = sb::make_line(3930 + i, 40 + i, i);
+        owner = sb::issue_req(0, REQ_MEMRD, META_A, sb::line_addr(lines[i]), CLS_ANY);
+        seq::wait_done(owner, 2000.0);
+        void'(seq::host_modify(0, lines[i], '1));
+        wb_watch_lines.push_back(sb::line_addr(lines[i]));
+      end
+      birsp_delay_min[0] = 300;
+      birsp_delay_max[0] = 0;
+      wb_watch = 1'b1;
+      for (int i = 0; i < 4; i++)
+        readers.push_back(sb::issue_req(1 + i, REQ_MEMRD, META_S, sb::line_addr(lines[i]), CLS_ANY));
+      order::wait_all(readers, 3000.0);
+      birsp_delay_min[0] = 0;
       #(100.0);
       wb_watch = 1'b0;
-      if (wb_on_rwd != 0)
-        sb::fail($sformatf("write-back stream: head 0's write-back of snooped line %012h left the partition on the RwD stream",
-                           wb_watch_addr));
-      else if (wb_seen != 1)
-        sb::fail($sformatf("write-back stream: %0d write-backs of snooped line %012h left head 0's partition, expected 1",
-                           wb_seen, wb_watch_addr));
+      foreach (wb_watch_lines[i]) begin
+        if (wb_on_rwd.exists(i))
+          sb::fail($sformatf("write-back stream: head 0's write-back of snooped line %012h left the partition on the RwD stream",
+                             wb_watch_lines[i]));
+        else if (!wb_seen.exists(i) || wb_seen[i] != 1)
+          sb::fail($sformatf("write-back stream: %0d write-backs of snooped line %012h left head 0's partition, expected 1",
+                             wb_seen.exists(i) ? wb_seen[i] : 0, wb_watch_lines[i]));
+      end
       order::settle();
     endtask
 

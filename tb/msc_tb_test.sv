@@ -218,10 +218,13 @@ module msc_tb_test
 
   // Head 0's write-backs at the core side of its partition
   always @(posedge cclk) begin
-    if (wb_watch && msc_tb.dut.u_port0.c_wb_valid && msc_tb.dut.u_port0.c_wb_addr == wb_watch_addr)
-      wb_seen++;
-    if (wb_watch && msc_tb.dut.u_port0.c_rwd_valid && msc_tb.dut.u_port0.c_rwd_addr == wb_watch_addr)
-      wb_on_rwd++;
+    if (wb_watch)
+      foreach (wb_watch_lines[i]) begin
+        if (msc_tb.dut.u_port0.c_wb_valid && msc_tb.dut.u_port0.c_wb_addr == wb_watch_lines[i])
+          wb_seen[i] = wb_seen.exists(i) ? wb_seen[i] + 1 : 1;
+        if (msc_tb.dut.u_port0.c_rwd_valid && msc_tb.dut.u_port0.c_rwd_addr == wb_watch_lines[i])
+          wb_on_rwd[i] = 1;
+      end
   end
 
   // Resets that the ordering cases ask for
@@ -1830,7 +1833,7 @@ module msc_tb_test
       seed = 1;
     void'($urandom(seed));
     limit_ns = test_name == "evict" || test_name == "progress" || test_name == "answers" ? 60000.0 :
-               test_name == "ordering" ? 120000.0 : 40000.0;
+               test_name == "ordering" ? 400000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
     pclk_run = test_name == "workload" || test_name == "reset_min";
