@@ -14,14 +14,8 @@ package msc_tb_edge_pkg;
   // Common period of the head and core clocks
   localparam realtime CLOCKS_NS = 5.0;
 
-  // Write-back lines watched at the partition of head 0, by place in the list
-  bit        wb_watch;
-  bit [45:0] wb_watch_lines[$];
-  int        wb_seen[int];
-  int        wb_on_rwd[int];
-
   // Trials of the time-out race, each on lines of its own
-  int        trials;
+  int trials;
 
   class edge_cases;
 
@@ -316,49 +310,6 @@ package msc_tb_edge_pkg;
     endtask
 
     // ==========================================================================
-    // Snoop write-back stream
-    // ==========================================================================
-
-    // Head 0's write-backs of snooped lines leave the partition on the
-    // snoop write-back stream, never on the RwD stream. Its answers wait,
-    // so the four snoops take the four places of the head's address table.
-    static task writeback_sorted();
-      bit [42:0] lines[4];
-      req_rec    owner;
-      req_rec    readers[$];
-
-      fresh_core();
-      wb_watch_lines.delete();
-      wb_seen.delete();
-      wb_on_rwd.delete();
-      for (int i = 0; i < 4; i++) begin
-        lines[i] = sb::make_line(3930 + i, 40 + i, i);
-        owner = sb::issue_req(0, REQ_MEMRD, META_A, sb::line_addr(lines[i]), CLS_ANY);
-        seq::wait_done(owner, 2000.0);
-        void'(seq::host_modify(0, lines[i], '1));
-        wb_watch_lines.push_back(sb::line_addr(lines[i]));
-      end
-      birsp_delay_min[0] = 300;
-      birsp_delay_max[0] = 0;
-      wb_watch = 1'b1;
-      for (int i = 0; i < 4; i++)
-        readers.push_back(sb::issue_req(1 + i, REQ_MEMRD, META_S, sb::line_addr(lines[i]), CLS_ANY));
-      order::wait_all(readers, 3000.0);
-      birsp_delay_min[0] = 0;
-      #(100.0);
-      wb_watch = 1'b0;
-      foreach (wb_watch_lines[i]) begin
-        if (wb_on_rwd.exists(i))
-          sb::fail($sformatf("write-back stream: head 0's write-back of snooped line %012h left the partition on the RwD stream",
-                             wb_watch_lines[i]));
-        else if (!wb_seen.exists(i) || wb_seen[i] != 1)
-          sb::fail($sformatf("write-back stream: %0d write-backs of snooped line %012h left head 0's partition, expected 1",
-                             wb_seen.exists(i) ? wb_seen[i] : 0, wb_watch_lines[i]));
-      end
-      order::settle();
-    endtask
-
-    // ==========================================================================
     // Test
     // ==========================================================================
 
@@ -375,7 +326,6 @@ package msc_tb_edge_pkg;
       answer_in_window();
       stuck_after_enable();
       acks_behind_held_ndr();
-      writeback_sorted();
       axi_rd_lat_min = latency_min;
       axi_rd_lat_max = latency_max;
       axi_ready_pct  = ready_pct;

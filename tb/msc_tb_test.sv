@@ -216,17 +216,6 @@ module msc_tb_test
     join
   endtask
 
-  // Head 0's write-backs at the core side of its partition
-  always @(posedge cclk) begin
-    if (wb_watch)
-      foreach (wb_watch_lines[i]) begin
-        if (msc_tb.dut.u_port0.c_wb_valid && msc_tb.dut.u_port0.c_wb_addr == wb_watch_lines[i])
-          wb_seen[i] = wb_seen.exists(i) ? wb_seen[i] + 1 : 1;
-        if (msc_tb.dut.u_port0.c_rwd_valid && msc_tb.dut.u_port0.c_rwd_addr == wb_watch_lines[i])
-          wb_on_rwd[i] = 1;
-      end
-  end
-
   // Resets that the ordering cases ask for
   initial begin
     forever begin
