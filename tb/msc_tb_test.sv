@@ -10,6 +10,7 @@ module msc_tb_test
   import msc_tb_seq_pkg::*;
   import msc_tb_progress_pkg::*;
   import msc_tb_order_pkg::*;
+  import msc_tb_edge_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -1821,7 +1822,7 @@ module msc_tb_test
       seed = 1;
     void'($urandom(seed));
     limit_ns = test_name == "evict" || test_name == "progress" || test_name == "answers" ? 60000.0 :
-               test_name == "ordering" ? 120000.0 : 40000.0;
+               test_name == "ordering" ? 400000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
     pclk_run = test_name == "workload" || test_name == "reset_min";
@@ -1861,6 +1862,7 @@ module msc_tb_test
       "ordering": begin
         test_progress();
         order::test_answers();
+        edge_cases::test_head0();
       end
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
