@@ -120,6 +120,15 @@ if {$mode eq "func"} {
 }
 puts "eco $mode: $chain_ends chain end flops to SLVT"
 
+# Routed wires take some nets of the response FIFOs past Liberty's 320 ps
+# slew limit, which the placement estimate did not show, so slew and
+# capacitance are repaired on the extracted wires first.
+if {$mode eq "func"} {
+  if {[catch {repair_design -slew_margin 5} message]} {
+    puts "eco func: slew repair stopped: $message"
+  }
+}
+
 # A net that the shift ECO routed again can lack the global route that setup
 # repair rebuilds its tree from (RSZ-0074). The repair is then given up with a
 # line in the log, since setup is already positive and sign-off judges it.
