@@ -12,8 +12,8 @@
   "bench": {
     "top": "msc_tb",
     "files": ["model/msc_model.sv", "tb/msc_tb_pkg.sv", "tb/msc_tb_head.sv", "tb/msc_tb_axi.sv",
-              "tb/msc_tb_ft.sv", "tb/msc_tb_seq.sv", "tb/msc_tb_progress.sv", "tb/msc_tb_order.sv", "tb/msc_tb_test.sv",
-              "tb/msc_tb.sv", "models/*.sv"],
+              "tb/msc_tb_ft.sv", "tb/msc_tb_seq.sv", "tb/msc_tb_progress.sv", "tb/msc_tb_order.sv",
+              "tb/msc_tb_queued.sv", "tb/msc_tb_test.sv", "tb/msc_tb.sv", "models/*.sv"],
     "inc": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random_bank +seed=2", "+test=evict +seed=3", "+test=full +seed=4",

@@ -44,6 +44,7 @@
       "tb/msc_tb_seq.sv",
       "tb/msc_tb_progress.sv",
       "tb/msc_tb_order.sv",
+      "tb/msc_tb_queued.sv",
       "tb/msc_tb_test.sv",
       "tb/msc_tb.sv",
       "models/*.sv"

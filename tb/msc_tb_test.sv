@@ -10,6 +10,7 @@ module msc_tb_test
   import msc_tb_seq_pkg::*;
   import msc_tb_progress_pkg::*;
   import msc_tb_order_pkg::*;
+  import msc_tb_queued_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -1858,9 +1859,11 @@ module msc_tb_test
       "protocol":     test_protocol();
       "progress":     test_progress();
       "answers":      order::test_answers();
+      "queued":       queued::test_queued();
       "ordering": begin
         test_progress();
         order::test_answers();
+        queued::test_queued();
       end
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase

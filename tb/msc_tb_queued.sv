@@ -1,0 +1,190 @@
+// ============================================================================
+// msc_tb_queued.sv  Merged answers, Ack release order, tag updates
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package msc_tb_queued_pkg;
+
+  import msc_model_pkg::*;
+  import msc_tb_pkg::*;
+  import msc_tb_seq_pkg::*;
+  import msc_tb_order_pkg::*;
+
+  class queued;
+
+    // ==========================================================================
+    // Merged requests at a head reset
+    // ==========================================================================
+
+    // Reads of three heads wait in one entry for a fill of 300 mclk cycles,
+    // and one of them is reset meanwhile. Its old read is served without an
+    // answer, and its new read and the reads of the others are answered.
+    // With late set, the third read merges after the reset.
+    static task merged_at_reset(int first, int second, int third, int reset_head, bit late, int tag_part);
+      bit [42:0] line;
+      req_rec    reads[3];
+      req_rec    renewed;
+      int        heads[3];
+      string     what;
+      string     moment;
+
+      line   = sb::make_line(tag_part, 30 + tag_part % 8, tag_part % 4);
+      heads  = '{first, second, third};
+      moment = late ? "before" : "after";
+      what   = $sformatf("merged reads of heads %0d, %0d and %0d with head %0d reset %s the third",
+                         first, second, third, reset_head, moment);
+      axi_rd_lat_line[line] = 300;
+
+      for (int i = 0; i < 3; i++) begin
+        if (i == 2 && late) begin
+          #40.0;
+          order::head_reset(reset_head);
+          #20.0;
+        end
+        reads[i] = sb::issue_req(heads[i], REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+        #15.0;
+      end
+      if (!late) begin
+        #40.0;
+        order::head_reset(reset_head);
+      end
+      #20.0;
+      renewed = sb::issue_req(reset_head, REQ_MEMRD, META_S, sb::line_addr(line), CLS_ANY);
+
+      for (int i = 0; i < 3; i++)
+        if (heads[i] != reset_head) begin
+          order::wait_one(reads[i], 2000.0);
+          if (!reads[i].done)
+            sb::fail($sformatf("%s: head %0d's read was never answered", what, heads[i]));
+        end
+      order::wait_one(renewed, 2000.0);
+      if (!renewed.done)
+        sb::fail($sformatf("%s: head %0d's read after its reset was never answered", what, reset_head));
+      order::settle();
+    endtask
+
+    // ==========================================================================
+    // BIConflictAck release
+    // ==========================================================================
+
+    // Head h queues two Acks, each behind a DRS line and a BISnp pushed to it
+    // since the Ack before. The host releases one stream, then the other, and
+    // each Ack must follow every line and snoop queued ahead of it.
+    static task ack_release(int head, bit snoops_first, int tag_part);
+      bit [42:0] held[2];
+      bit [42:0] read_line[2];
+      req_rec    reads[2];
+      req_rec    takers[2];
+      req_rec    acks[2];
+      int        mark[2];
+      int        index;
+      int        taker_head;
+      realtime   snoop_t;
+      string     stream;
+      string     what;
+
+      taker_head = (head + 1) % 8;
+      stream     = snoops_first ? "BISnp" : "DRS";
+      what       = $sformatf("Ack release, head %0d, %s first", head, stream);
+      for (int i = 0; i < 2; i++) begin
+        held[i]      = sb::make_line(tag_part + i, 40 + head, i);
+        read_line[i] = sb::make_line(tag_part + 2 + i, 40 + head, 2 + i);
+        order::share(head, held[i]);
+      end
+
+      drs_block[head]   = 1'b1;
+      bisnp_block[head] = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        reads[i] = sb::issue_req(head, REQ_MEMRD, META_S, sb::line_addr(read_line[i]), CLS_ANY);
+        #150.0;
+        mark[i]   = snoop_log[head].size();
+        takers[i] = sb::issue_req(taker_head, REQ_MEMRD, META_A, sb::line_addr(held[i]), CLS_ANY);
+        #100.0;
+        acks[i] = sb::issue_req(head, REQ_BICONFLICT, META_I, sb::line_addr(sb::make_line(tag_part + 4 + i, 40 + head, i)),
+                                CLS_ANY);
+        #60.0;
+      end
+
+      // One stream at a time
+      if (snoops_first)
+        bisnp_block[head] = 1'b0;
+      else
+        drs_block[head] = 1'b0;
+      #200.0;
+      bisnp_block[head] = 1'b0;
+      drs_block[head]   = 1'b0;
+
+      for (int i = 0; i < 2; i++) begin
+        order::wait_one(acks[i], 1500.0);
+        order::wait_one(reads[i], 1000.0);
+        order::wait_snoop(head, held[i], mark[i], index, 1000.0);
+        if (!acks[i].done) begin
+          sb::fail($sformatf("%s: BIConflictAck %0d never appeared", what, i));
+          continue;
+        end
+        if (!reads[i].done)
+          sb::fail($sformatf("%s: the read ahead of Ack %0d was never answered", what, i));
+        else if (reads[i].done_t > acks[i].done_t)
+          sb::fail($sformatf("%s: Ack %0d at %0.1f ns, before the DRS line of %011h queued ahead of it at %0.1f ns",
+                             what, i, acks[i].done_t, read_line[i], reads[i].done_t));
+        if (index < 0) begin
+          sb::fail($sformatf("%s: the BISnp of %011h queued ahead of Ack %0d never reached the host", what, held[i], i));
+        end else begin
+          snoop_t = snoop_log[head][index].t;
+          if (snoop_t > acks[i].done_t)
+            sb::fail($sformatf("%s: Ack %0d at %0.1f ns, before the BISnp of %011h queued ahead of it at %0.1f ns",
+                               what, i, acks[i].done_t, held[i], snoop_t));
+        end
+      end
+      for (int i = 0; i < 2; i++)
+        order::wait_one(takers[i], 2000.0);
+      seq::drain(1500.0);
+    endtask
+
+    // ==========================================================================
+    // Tag updates in place
+    // ==========================================================================
+
+    // Four lines fill the four ways of one set, and each is then taken in S
+    // by more heads. Each hit rewrites its way's check bits by the code of
+    // the state change, so no later read may find an error.
+    static task shared_updates();
+      bit [42:0] line;
+      bit [31:0] count_before;
+      req_rec    r;
+
+      seq::cfg_read(REG_ECC_CORRECTED, count_before);
+      for (int w = 0; w < 4; w++)
+        order::share(2, sb::make_line(4300 + w, 50, 1));
+      for (int w = 0; w < 4; w++) begin
+        line = sb::make_line(4300 + w, 50, 1);
+        order::share(3, line);
+        order::share(6, line);
+        r = sb::issue_req(7, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ANY);
+        seq::wait_done(r, 2000.0);
+      end
+      seq::cfg_expect(REG_ECC_CORRECTED, count_before, "ECC_CORRECTED after hits that add sharers, with no error injected");
+      order::settle();
+    endtask
+
+    // ==========================================================================
+    // Test
+    // ==========================================================================
+
+    static task test_queued();
+      case_errors = errors;
+      merged_at_reset(2, 1, 3, 2, 1'b0, 4000);
+      merged_at_reset(1, 2, 3, 2, 1'b0, 4001);
+      merged_at_reset(5, 6, 7, 6, 1'b1, 4002);
+      shared_updates();
+      for (int h = 0; h < 8; h++) begin
+        ack_release(h, 1'b0, 4100 + 16 * h);
+        ack_release(h, 1'b1, 4108 + 16 * h);
+      end
+      order::settle();
+    endtask
+
+  endclass
+
+endpackage
