@@ -68,6 +68,41 @@ package msc_tb_queued_pkg;
     // BIConflictAck release
     // ==========================================================================
 
+    static task send_acks(int head, int count, int tag_part);
+      req_rec acks[$];
+      for (int i = 0; i < count; i++) begin
+        acks.push_back(sb::issue_req(head, REQ_BICONFLICT, META_I, sb::line_addr(sb::make_line(tag_part, 60, i % 4)),
+                                     CLS_ANY));
+        if (i % 4 == 3 || i == count - 1) begin
+          order::wait_all(acks, 1000.0);
+          foreach (acks[k])
+            if (!acks[k].done)
+              sb::fail($sformatf("Ack release, head %0d: a BIConflictAck with nothing queued ahead never appeared", head));
+          acks.delete();
+        end
+      end
+    endtask
+
+    // The release queue keeps the counts of its places over a core reset.
+    // Two Acks with nothing ahead and six behind four DRS lines and two
+    // snoops leave the first two places met after the reset and the others
+    // not, so a pointer that walks past an empty queue stops off its place.
+    static task seed_ack_queue(int head, int tag_part);
+      bit [42:0] line;
+      req_rec    takers[$];
+
+      send_acks(head, 2, tag_part);
+      for (int i = 0; i < 4; i++) begin
+        line = sb::make_line(tag_part + 1 + i, 61, i);
+        order::share(head, line);
+        if (i < 2)
+          takers.push_back(sb::issue_req((head + 1) % 8, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY));
+      end
+      order::wait_all(takers, 2000.0);
+      send_acks(head, 6, tag_part);
+      order::settle();
+    endtask
+
     // Head h queues two Acks, each behind a DRS line and a BISnp pushed to it
     // since the Ack before. The host releases one stream, then the other, and
     // each Ack must follow every line and snoop queued ahead of it.
@@ -87,6 +122,7 @@ package msc_tb_queued_pkg;
       taker_head = (head + 1) % 8;
       stream     = snoops_first ? "BISnp" : "DRS";
       what       = $sformatf("Ack release, head %0d, %s first", head, stream);
+      seed_ack_queue(head, tag_part + 6);
       for (int i = 0; i < 2; i++) begin
         held[i]      = sb::make_line(tag_part + i, 40 + head, i);
         read_line[i] = sb::make_line(tag_part + 2 + i, 40 + head, 2 + i);
