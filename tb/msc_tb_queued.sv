@@ -65,6 +65,55 @@ package msc_tb_queued_pkg;
       order::settle();
     endtask
 
+    // One read of heads 5 to 7 and one of heads 0 to 4 on each of sixteen
+    // lines, so that every entry of the miss table holds a pair, the reset
+    // head first or second. Heads 5 to 7 are reset while the fills of 600
+    // mclk cycles wait, and then read each line again.
+    static task merged_every_entry(bit reset_second, int tag_part);
+      bit [42:0] lines[16];
+      req_rec    others[$];
+      req_rec    renewed[$];
+      int        reset_head;
+      int        other_head;
+      string     place;
+
+      place = reset_second ? "second" : "first";
+      for (int i = 0; i < 16; i++) begin
+        lines[i]   = sb::make_line(tag_part + i, 8 + i / 4, i % 4);
+        reset_head = 5 + i % 3;
+        other_head = i % 5;
+        axi_rd_lat_line[lines[i]] = 600;
+        if (reset_second)
+          others.push_back(sb::issue_req(other_head, REQ_MEMRD, META_S, sb::line_addr(lines[i]), CLS_ANY));
+        else
+          void'(sb::issue_req(reset_head, REQ_MEMRD, META_S, sb::line_addr(lines[i]), CLS_ANY));
+        #6.0;
+        if (reset_second)
+          void'(sb::issue_req(reset_head, REQ_MEMRD, META_S, sb::line_addr(lines[i]), CLS_ANY));
+        else
+          others.push_back(sb::issue_req(other_head, REQ_MEMRD, META_S, sb::line_addr(lines[i]), CLS_ANY));
+        #6.0;
+      end
+      #60.0;
+      for (int h = 5; h < 8; h++)
+        order::head_reset(h);
+      #20.0;
+      for (int i = 0; i < 16; i++)
+        renewed.push_back(sb::issue_req(5 + i % 3, REQ_MEMRD, META_S, sb::line_addr(lines[i]), CLS_ANY));
+
+      order::wait_all(others, 3000.0);
+      order::wait_all(renewed, 2000.0);
+      foreach (others[i])
+        if (!others[i].done)
+          sb::fail($sformatf("merged reads in every entry, reset head %s: head %0d's read of line %011h was never answered",
+                             place, others[i].head, others[i].line));
+      foreach (renewed[i])
+        if (!renewed[i].done)
+          sb::fail($sformatf("merged reads in every entry: head %0d's read of line %011h after its reset was never answered",
+                             renewed[i].head, renewed[i].line));
+      order::settle();
+    endtask
+
     // ==========================================================================
     // BIConflictAck release
     // ==========================================================================
@@ -271,6 +320,8 @@ package msc_tb_queued_pkg;
       merged_at_reset(2, 1, 3, 2, 1'b0, 4000);
       merged_at_reset(1, 2, 3, 2, 1'b0, 4001);
       merged_at_reset(5, 6, 7, 6, 1'b1, 4002);
+      merged_every_entry(1'b0, 4500);
+      merged_every_entry(1'b1, 4520);
       shared_updates();
       sharer_write_order();
       for (int h = 0; h < 8; h++) begin
