@@ -232,14 +232,14 @@ package msc_tb_queued_pkg;
     // Writes of snooped sharers
     // ==========================================================================
 
-    // Heads 1 and 2 share a line that head 3 asks for in A. Each takes its
-    // snoop and writes the line before answering, head 2 first, and head 1
-    // answers 300 ns after its own Cmp. Head 2's write is another head's
-    // write against the snoop of head 1, so it must wait for that answer.
+    // Heads 1 and 2 share a line that head 3 asks for in A. Head 2 takes its
+    // snoop and writes the line before answering, so its partition sends the
+    // write as a snoop write-back, and head 1 answers 300 ns late. A snoop
+    // write-back is served at once, ahead of head 1's answer, and head 3's
+    // read is answered once both heads have answered.
     static task sharer_write_order();
       bit [42:0] line;
       req_rec    taker;
-      req_rec    first;
       req_rec    second;
       int        mark[3];
       int        index[3];
@@ -249,39 +249,31 @@ package msc_tb_queued_pkg;
       order::share(1, line);
       order::share(2, line);
 
-      // Both hosts hold their answers for their own writes
-      for (int h = 1; h <= 2; h++) begin
-        hosts[h][line].evict_wb = 1;
+      // Head 2 holds its answer for its own write, head 1 answers late
+      hosts[2][line].evict_wb = 1;
+      for (int h = 1; h <= 2; h++)
         mark[h] = snoop_log[h].size();
-      end
       birsp_delay_min[1] = 300;
       taker = sb::issue_req(3, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
       for (int h = 1; h <= 2; h++)
         order::wait_snoop(h, line, mark[h], index[h]);
       if (index[1] < 0 || index[2] < 0) begin
         sb::fail("sharer write order: head 3's MemRd A did not snoop heads 1 and 2");
-        for (int h = 1; h <= 2; h++)
-          hosts[h][line].evict_wb = 0;
+        hosts[2][line].evict_wb = 0;
       end else begin
         second = progress::own_write(2, line, sb::random_line(), '1, META_I);
         progress::wait_sent(second, 400);
-        #(20 * CCLK_NS);
-        first = progress::own_write(1, line, sb::random_line(), '1, META_I);
-        order::wait_one(first, 1500.0);
         order::wait_one(second, 1500.0);
-        answer_t = order::answer_time(1, index[1]);
-        if (!first.done)
-          sb::fail("sharer write order: head 1's write never completed");
         if (!second.done)
-          sb::fail("sharer write order: head 2's write never completed");
-        else if (answer_t == NEVER)
-          sb::fail($sformatf("sharer write order: head 2's write completed at %0.1f ns, and head 1 has not answered its snoop",
-                             second.done_t));
-        else if (second.done_t < answer_t)
-          sb::fail($sformatf("sharer write order: head 2's write completed at %0.1f ns, before head 1 answered its snoop at %0.1f ns",
-                             second.done_t, answer_t));
+          sb::fail("sharer write order: head 2's snoop write-back never completed");
       end
       seq::wait_done(taker, 2000.0);
+      answer_t = order::answer_time(1, index[1]);
+      if (!taker.done)
+        sb::fail("sharer write order: head 3's MemRd A never completed");
+      else if (answer_t == NEVER || taker.done_t < answer_t)
+        sb::fail($sformatf("sharer write order: head 3's MemRd A completed at %0.1f ns, before head 1 answered its snoop",
+                           taker.done_t));
       order::settle();
     endtask
 
