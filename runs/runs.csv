@@ -80,3 +80,6 @@ top_tied_358bc74,top,32ef391,placement,n/a,-91.8,n/a,-45542.8,n/a,n/a,n/a,n/a,n/
 top_tied_358bc74,top,32ef391,func repair,n/a,-286.2,n/a,-232035.6,n/a,14.8,n/a,n/a,n/a,103737,133709,22226.1,"tree of the flow's defaults (trial f; 4325 tree buffers, cclk 532.2 ps mean and 121.3 ps skew at the top's sinks), shift (1584 hold buffers, 0.73%) and func stages (hold +10.0 ps at FF, 2925 hold buffers, 1.34%; SLVT 23.4%); 6 threads"
 top_tied_358bc74,top,32ef391,global route,n/a,-528.7,n/a,-324889.0,n/a,-87.7,n/a,129,n/a,103737,134926,22441.1,"global route with one setup-repair pass (TOP_GROUTE_SETUP_PASSES=1; e454a95, the second route in a session of its own): -384.5 ps, TNS -514.0 ns at 3983 pins and hold -11.7 ps before the repair; after it and the new route -528.7 ps, -324.9 ns at 3393 pins, hold -87.7 ps (worst the half-cycle p6_data paths into the write-back buffer and the response path); a second route in the repair's own session read -867.9 ps from routes that miss moved pins (EST-0026); not adopted; runs/msc_top_groute_repair.rst"
 top_vt_0938571,top,32ef391,sign-off,n/a,-435.9,n/a,-621900.0,n/a,n/a,-16.1,n/a,n/a,103737,134597,22331.1,"full sign-off run (signoff run signoff/msc_top.toml --record -j 12, every check; stopped at the session's landing point after 5 h 58 min in the routing check's third tile set): 27 checks judged; exceptions, SDC, constraints, DRC, LVS, power, macros and 14 more pass; size, electrical (2111 slew pins at SS), slack (as in the --only run), clocks (port skew 64.4 ps, clock slew 91.3 ps at TT) and IR (3.17% VDD, 2.76% VSS) open; routing, levels, goals, faults and record not ended; runs/msc_top_vt_0938571_signoff.txt"
+port_repair_6cf00c4,partition,15a679f,final,n/a,+1.8,n/a,0.0,n/a,n/a,n/a,0,0,29741,36018,5833.7,synthesis to GDS at 6 threads with the flow of 6cf00c4 on the partition RTL of 4991605 (unchanged to 15a679f): placement +38.2 ps; func repair +1.8 ps; global route -134.1 ps before repair and 0.0 ps after; both ECO stages stopped once with DRT-1231 and routed clean at the second attempt with the release list (73b0dbc); the slew repair of 6cf00c4 re-ran the func ECO (94 cells); hold buffers 6.43%; outline 131.112 x 74.000 um
+port_repair_6cf00c4,partition,15a679f,sign-off,n/a,+17.1,n/a,0.0,n/a,+8.0,+6.7,0,0,29741,36018,5833.7,signoff run --record -j 6 on 62e76a2 (22 min): SIGNOFF FAIL with 25 passed and rtl failed (6109 of 9072 registers' next states differ; equiv and gatesim 24 of 24 pass; pending msc_port:rtl); setup +17.1 ps func SS; hold +6.7 ps shift FF; power 5.08 mW; IR 0.17%; mutants 27 of 30 and 17 of 20; the run before the slew repair also failed electrical (62 slew pins at SS)
+top_repair_2de6d40,top,15a679f,place,+69.8,-129.2,n/a,-132153.7,n/a,n/a,n/a,n/a,n/a,114895,133398,22021.7,synthesis to placement at 6 threads on the current RTL with the partition views of port_repair_6cf00c4 before its slew repair; die 602.6 x 403.9 um at 52.8%; cclk -129.2 ps at 3199 endpoints (u_core into the tag pipe -129.2 ps; data path -122.9 ps; miss table -108.4 ps at 836 paths; response path into partitions 3 and 7 -107.9 ps); mclk +46.6 ps; pclk +403.0 ps; later stages not run in the session

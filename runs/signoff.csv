@@ -1,20 +1,20 @@
 name,figure,value
-msc_port,bench_cycles,3452
+msc_port,bench_cycles,3507
 msc_port,bench_hit_lines_per_cycle,1
-msc_port,bench_random_bank_lines_per_cycle,0.91
-msc_port,cell_area_um2,5218.6
-msc_port,core_area_um2,8233.59
-msc_port,die_area_um2,8803.19
-msc_port,excepted_endpoints,2562
+msc_port,bench_random_bank_lines_per_cycle,0.917
+msc_port,cell_area_um2,5833.75
+msc_port,core_area_um2,9106.2
+msc_port,die_area_um2,9702.29
+msc_port,excepted_endpoints,3758
 msc_port,exceptions,14
-msc_port,hold_slack_ns,0.00586
+msc_port,hold_slack_ns,0.006734
 msc_port,max_delays_ns,1
 msc_port,period_ns,1.25
-msc_port,power_mw,4.62103
-msc_port,setup_slack_ns,0.025095
-msc_port,synth_cells,26642
-msc_port,timed_endpoints,35794
-msc_port,wire_length_um,236898
+msc_port,power_mw,5.07524
+msc_port,setup_slack_ns,0.017116
+msc_port,synth_cells,29741
+msc_port,timed_endpoints,38981
+msc_port,wire_length_um,269444
 msc_top,bench_cycles,3452
 msc_top,bench_hit_lines_per_cycle,1
 msc_top,bench_random_bank_lines_per_cycle,0.91

@@ -13,67 +13,43 @@ in blue, standard cells in green and the feed-through stages in red. The routed 
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
 `runs/msc_top_route_zoom.png`; run `top_eco_30e4af9`), the routed partition in `runs/msc_port_route.png`.
 
-**Status: the partition is signed off; the top is routed and fails sign-off.**
-`msc_port` passes its full sign-off run (SIGNOFF PASS, 26 checks passed with signoff 1.6d) on the current RTL of
-32ef391 (run `port_signoff_32ef391`). The top on the same RTL was routed to GDS five times. Run `top_trees_a803705`
-(records in `runs/msc_top_trees_a803705.rst`) holds the clock multiplexers at their ports while the trees are built,
-builds no tree behind a clock-gate copy, trims `tclk` into the partitions and gives the register files a lighter
-grid: the detailed router left no violation, DRC and LVS are clean, setup func SS reads -573.8 ps at sign-off. Run
-`top_eco_30e4af9` (records in `runs/msc_top_eco_30e4af9.rst`) takes that routed database through the ECO stages:
-func repairs on the extracted wires, shift hold, and a new route of the whole top, since the incremental global
-route of the changes had not ended in two trials; setup func SS -513.9 ps (the tag read's multiplexing and check
-bits, 1.64 ns of logic and wire against 1.25 ns), shift hold -12.9 to -26.8 ps (-45.6 to -51.9 before), 2,297 slew
-pins at SS (7,462 before) and 7 capacitance pins (84). Its new route left 15 violations, 4 of them shorts; the fix
-stage that routes those nets again (the flow's default) left 1, and LVS passes on its database (run
-`top_eco_fix_a7e5137`). A full sign-off run of that fixed database (`signoff run` with no `--only`, -j 6) passed lock, bench, design, structure, equivalence, coverage, mutants, RTL match, crossings, gate-level bench, placement, grid, power, parasitics, corners, DRC, LVS and macros, with size, electrical, slack (-513.9 ps at func SS) and IR (2.96% and 2.74%) open; of the timing audits (about 94 minutes for each mode), SDC and constraints pass and clocks is open (port skew of `cclk` 64.4 ps against 62.5 ps at 1 of 8 port registers, clock slew 91.3 ps at TT at 78 register clock pins against 60 ps); exceptions, the routing check (begun after the audits, since sign-off runs its heavy steps one at a time here), levels, goals, faults and record had not ended when the run was stopped after 4 h 46 min (it could not end within the session), so the top still has no complete full run (`runs/msc_top_eco_fix_a7e5137_signoff.txt`). The threshold-voltage ECO stages (records in `runs/msc_top_vt_0938571.rst`)
-swap cells between flavours on that routed database, with no cell moved and no wire changed: sign-off read setup
-func SS -435.9 ps (3,821 endpoints against 5,052) on the first version (run `top_vt_b385296`, `--only`), and the
-hold swaps of run `top_vt_0938571` took sign-off's shift hold to -10.2 / -12.4 / -16.1 ps at SS / TT / FF (2, 6 and
-11 endpoints) from -12.9 / -23.0 / -26.8 ps (4, 9 and 38), with setup func SS -435.9 ps at 3,548 endpoints and 2,111
-slew pins (`--only parasitics,slack,electrical`); its worst shift hold at SS and TT is now a scan-in path
-(`cand_above[14]` to `snoop_out[9][2]/SI`) behind one of 32 clock gates whose enable synthesis tied high, which
-OpenSTA does not pass an edge through, so their 256 registers were untimed in every flow session (358bc74 times
-them through). Flow sessions had
-left every register behind a clock gate untimed in shift, since OpenSTA passes no edge through a gate whose SE is held
-at 1; the ECO's shift hold, the threshold-voltage stages and the own flat check now set the case on the scan flops' SE pins, as the partition's shift constraints do (in the shift stage before routing it cost func setup, run `top_shift_gated_trial`, and is left as an option). The own checks ran on
-`top_eco_30e4af9` (flat timing in shift again on `top_vt_0938571`): scan shift through all 40 chains and the
-targets of hold buffers, SLVT share, utilization and channels pass; flat timing, the clock targets and the IR split
-fail. Each miss is in `signoff/pending`. The head ports' budgets count from the ideal edge in sign-off's view of the
-top, where the own flat timing stands in. Trials of the tree stage (`runs/msc_top_cts_trials.rst`) took `cclk` from
-640.6 to 531.9 ps mean after the tree with SLVT buffers every 80 um and the free registers behind a buffer, and the
-func repair after it from -234.0 to -123.2 ps; the flow now builds the tree so, but no routed run has it yet.
-A full sign-off run of the threshold-voltage database of run `top_vt_0938571` (`signoff run` with no `--only`,
--j 12, started first in the session; `runs/msc_top_vt_0938571_signoff.txt`) judged 27 checks before it was stopped
-at the session's landing point after 5 h 58 min, in the routing check's third set of tiles: lock, bench, structure,
-design, coverage, equivalence, crossings, gate-level bench, mutants, RTL match, parasitics, corners, LVS, grid,
-placement, DRC, exceptions (in a full run for the first time), SDC, constraints, power and macros pass; size,
-electrical (2,111 slew pins at SS), slack (setup func SS -435.9 ps, shift hold -10.2 / -12.4 / -16.1 ps), clocks
-(the same two items) and IR (3.17% on VDD, 2.76% on VSS, up from 2.96% and 2.74% with 3,913 more cells on SLVT)
-are open; routing, levels, goals, faults and record had not ended. Each mode's timing audit took 94 and 135
-minutes here (94 each before), with flow trials beside it. The worst shift hold at SS and TT, a scan-in path that
-the flow did not time, sits behind one of 32 clock gates whose enable synthesis tied high, which OpenSTA passes no
-edge through, so their 256 registers were untimed in every flow session; since 358bc74 the flow and the flat check
-time them through, and flat timing then reads sign-off's -10.2 ps (SS) and -15.1 ps (FF) there.
+**Status: the RTL has changed since the last layouts. The partition is laid out again on the current RTL; the top is
+not, and its sign-off figures come from layouts of the earlier RTL of 32ef391.**
 
-## RTL freeze
+The current RTL (see RTL changes) mends defects seen at the ports of the slice and the partition: arbiter grants
+that were never given while retried requests rotated through the banks, writes that waited for ever on a locked
+line, lost or early BIConflictAcks, answers lost or sent to a head after its reset, snoop time-out races, the
+configuration window on the write stream, HEAD_CTRL read-back, design-review finding D7 and SRAM enables in scan
+shift. Each has a case in the testbench's `test=ordering` run (12 of 12 runs pass at both levels), and the SRAM enables a
+check in the scan shift simulation of the top's netlist (`make scan-shift-top`), which fails on the earlier RTL and
+has not yet run on the current one. The partition was rebuilt from synthesis to GDS on that RTL (run
+`port_repair_6cf00c4`), and its full sign-off run passes every check but the RTL match (`msc_port:rtl`, open below).
+The top was
+synthesized and placed on it (run `top_repair_2de6d40`: 114,895 cells synthesized, 133,398 placed, `cclk` -129.2 ps
+at 3,199 endpoints after placement, against -91.8 ps at 1,638 on the earlier RTL in run `top_tied_358bc74`); its later stages have not run, so
+every routed or signed-off top figure below is of the earlier RTL.
 
-The RTL was frozen at commit 881a7cd (the dual-clock FIFO fix on top of the `cclk` logic changes). Commit 11fdecb
-follows with two changes that the top's placed timing called for, each cycle for cycle at the partitions' inputs
-whenever a valid is set: the snoop engine registers the partitions' head resets itself, and each partition gets its
-own response header register. Commit 52dd56b gave the response tag a register for each partition too; placed, it
-made the core's paths into those registers miss by 223.8 ps, and it was reverted in 4d2c547
-(`runs/msc_top_tree_gates.rst`). Commit 32ef391 has each port column take its partition's head reset as registered,
-so that no partition output reaches the column's logic in less than a cycle (the half-cycle paths below missed by up
-to 397.6 ps at global route in run `top_tclk_muxes`; `runs/msc_top_place_launch.rst`). The current RTL is that of
-32ef391. The areas and outlines are given in the following table.
+The top's last layouts (RTL of 32ef391, the partition of that RTL) are recorded in `runs/`. The best of them, the
+threshold-voltage database of run `top_vt_0938571`, passed 22 checks of a full sign-off run, with setup func SS
+-435.9 ps at 3,548 endpoints, shift hold -10.2 / -12.4 / -16.1 ps at SS / TT / FF, 2,111 slew pins at SS, IR drop
+3.17% on VDD and 2.76% on VSS, cell count 94,745 against 57,000, and the routing, levels, goals, faults and record
+checks not ended when the run was stopped after 5 h 58 min (`runs/msc_top_vt_0938571_signoff.txt`). Those databases
+are not kept on this machine, and `make` lays the top out again from the committed files.
 
-| Level | Synthesized | Placed | Outline (die) | Core | Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.6% placed (55.4% routed) | same |
+## RTL changes
+
+The RTL was frozen at commit 881a7cd. Commits 11fdecb and 32ef391 followed with changes that the top's placed timing
+called for, each cycle for cycle at the partitions' inputs (`runs/msc_top_tree_gates.rst`,
+`runs/msc_top_place_launch.rst`). Commits 9f6ad5f to ef0601a mend the defects at the ports named in the status above,
+and the current RTL is that of 15a679f. The areas and outlines are given in the following table.
+
+| Level | Synthesized | Placed | Outline (die) | Core | Utilization |
 |---|---|---|---|---|---|
-| `msc_port` | 26,642 cells, 3,953 um2 | 27,913 cells, 4,718 um2 | 118.962 x 74.000 um | 114.642 x 71.820 um | 58% target, 57% placed |
-| `msc_top` | 103,737 cells, 16,289 um2 with scan flops (run `top_remove_buffers`, RTL of 32ef391) | 119,981 cells, 20,369 um2 (run `top_place_launch`) | 581.9 x 391.0 um | 577.6 x 386.6 um | 53% target, 52.7% |
+| `msc_port` | 29,741 cells, 4,396 um2 | 30,993 cells, 5,229 um2 (run `port_repair_6cf00c4`) | 131.112 x 74.000 um | 126.792 x 71.820 um | 58% target, 56.7% placed |
+| `msc_top` | 114,895 cells, 17,660 um2 with scan flops (run `top_repair_2de6d40`) | 133,398 cells, 22,022 um2 (same run) | 602.6 x 403.9 um | 598.3 x 399.6 um | 53% target, 52.8% at the floorplan |
 
 The partition's outline follows from its synthesized area at 58%, the top's from the top's own area, the SRAMs and
-eight partitions at 53% in a 3:2 outline. Only the RTL changes that a sign-off run calls for may follow.
+eight partitions at 53% in a 3:2 outline.
 
 ## Targets and results
 
@@ -83,33 +59,33 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | `signoff run --only lock,design,bench` at both levels on the RTL of 32ef391; CI |
+| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | `signoff run --only lock,design,bench` at both levels on 62e76a2; sign-off of `port_repair_6cf00c4`; CI |
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
-| Random-bank throughput | for information | 0.91 | same, `test=random_bank,seed=2` |
-| Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 28cccee |
-| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 19 of 20 (survivors 28 and 91) | `signoff run --only mutants` on the RTL of 32ef391 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 29 of 30, control 15 of 20 (survivors 31, 92, 93, 98, 106, 109) | `signoff run --only mutants` on the RTL of 32ef391; `port_signoff_11fdecb` |
-| Coverage | 90% of lines and branches | partition 99.8% lines, 99.1% branches; top 99.6% and 99.3% | `port_final_f5edf11`; top on 1c5e54a |
-| Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | `port_signoff_a5b8b31` |
-| Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) | `top_route_32ef391` sign-off (gatesim) |
-| Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on 28cccee (RTL of 32ef391) |
-| Scan shift (own) | every chain shifts | partition: 4 chains, 8,319 flops, each exactly its length; top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift` on `port_signoff_32ef391` and `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
-| Partition cells | about 25,000 | 26,642 synthesized, 32,029 final | `port_signoff_ed367c4` |
-| Top cells of its own | about 19,000 (sign-off size bar 57,000) | 103,737 synthesized; 94,745 as sign-off counts them | `top_route_32ef391` |
-| Partition setup, SS | not negative | +25.1 ps (func) | `port_signoff_ed367c4` sign-off |
-| Partition hold, SS and FF, both modes | not negative | +5.9 ps (shift, FF); func FF +7.9 ps | `port_signoff_ed367c4` sign-off |
-| Top setup at SS, placed | within about 5% of each period | `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_place_launch` (placement stage of e099798 at 6 threads, RTL of 32ef391) |
+| Random-bank throughput | for information | 0.917 | same, `test=random_bank,seed=2` |
+| Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 62e76a2 |
+| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 16 of 20 (survivors 1, 92, 100, 108 and 109) | `signoff run --only mutants` on 62e76a2 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 27 of 30, control 17 of 20 (survivors 19, 20, 26, 91, 93 and 98) | sign-off of `port_repair_6cf00c4` on 62e76a2 |
+| Coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top COVTOP | sign-off of `port_repair_6cf00c4`; top `signoff run --only coverage` on 62e76a2 |
+| Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_repair_6cf00c4` |
+| Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) on the RTL of 32ef391 | `top_route_32ef391` sign-off (gatesim) |
+| Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on c038ac0 (RTL of 15a679f) |
+| Scan shift (own) | every chain shifts | partition: 4 chains, 9,109 flops, each exactly its length (`port_repair_6cf00c4`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-port` on `port_repair_6cf00c4`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
+| Partition cells | about 25,000 | 29,741 synthesized, 36,018 final | `port_repair_6cf00c4` |
+| Top cells of its own | about 19,000 (sign-off size bar 57,000) | 114,895 synthesized (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
+| Partition setup, SS | not negative | +17.1 ps (func) | sign-off of `port_repair_6cf00c4` |
+| Partition hold, SS and FF, both modes | not negative | +6.7 ps (shift, FF); func FF +8.0 ps | sign-off of `port_repair_6cf00c4` |
+| Top setup at SS, placed | within about 5% of each period | current RTL: `cclk` -129.2 ps (10.3% of the period; 3,199 endpoints, the tag pipe, the miss table and the response path into the partitions), `mclk` +46.6 ps, `pclk` +403.0 ps, `hclk0-7` at least +69.8 ps (`top_repair_2de6d40`); RTL of 32ef391: `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_repair_2de6d40` (placement stage at 6 threads); `top_place_launch` (RTL of 32ef391) |
 | Top setup at SS, routed | not negative | sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF before the hold swaps; with them (`top_vt_0938571`, `--only`): shift hold -10.2 ps at SS (2 endpoints, a scan-in path that the flow does not time), -12.4 ps at TT (6) and -16.1 ps at FF (11), setup -435.9 ps at SS (3,548 endpoints) | `top_vt_b385296` and `top_vt_0938571` (`--only`); `top_eco_30e4af9` |
-| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 284 ps, `cclk` 298 ps, `tclk` 354 ps (SS means, `port_final_f5edf11`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9` (the same figures on `top_vt_0938571`, whose swaps left the trees as they were); tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
-| Skew | 80 ps within a domain, 100 ps across | partition 43.5 ps; routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
-| Hold buffers | under 8% per partition, 10% at the top | 5.71% (2,919 cells); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` and `make targets-msc_top` on `port_signoff_32ef391` and `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
-| SLVT share | at most 28% of cells | partition 0.4%; top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
-| Utilization | 58% partition, 53% top | 56.6% placed (63.8% final); top 54.6% placed (55.4% routed) | same |
+| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 304 ps, `cclk` 323 ps, `tclk` 433 ps (SS means, `port_repair_6cf00c4`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9` (the same figures on `top_vt_0938571`, whose swaps left the trees as they were); tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
+| Skew | 80 ps within a domain, 100 ps across | partition 66.8 ps (`port_repair_6cf00c4`); routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
+| Hold buffers | under 8% per partition, 10% at the top | 6.43% (3,676 cells); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` and `make targets-msc_top` on `port_repair_6cf00c4` and `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
+| SLVT share | at most 28% of cells | partition 0.5%; top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
+| Utilization | 58% partition, 53% top | 56.7% placed (64.4% final); top 54.6% placed (55.4% routed) | same |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_eco_30e4af9` |
-| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.21%; top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
-| Power, workload | for information | partition 4.62 mW; top 275.9 mW (an estimate: the SRAM views are typical only) | `port_signoff_11fdecb`; `top_eco_30e4af9` |
-| Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_signoff_ed367c4`; `top_trees_a803705`; `top_eco_30e4af9` |
-| DRC, LVS | clean | partition clean; top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_signoff_32ef391`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
+| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.17%; top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
+| Power, workload | for information | partition 5.08 mW; top 275.9 mW (an estimate: the SRAM views are typical only) | `port_repair_6cf00c4`; `top_eco_30e4af9` |
+| Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_repair_6cf00c4`; `top_trees_a803705`; `top_eco_30e4af9` |
+| DRC, LVS | clean | partition clean; top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_repair_6cf00c4`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
 | Flat timing across the hierarchy (own) | not negative | `top_vt_0938571`: func SS `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -108.7 ps, `pclk` -62.5 ps; func FF `cclk` -625.0 ps setup and +0.7 ps hold; shift, with the registers behind clock gates timed: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -163.3 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF; with the 32 tied-high clock gates timed through (358bc74; sign-off's SPEF of the full run of `top_vt_0938571`): func hold -10.2 ps at SS and -15.1 ps at FF at `snoop_out[9][2]/SI`, as sign-off reads it, setup and shift as above; on `top_eco_30e4af9` func FF hold read -9.6 ps and `mclk` -129.0 ps | `make flat-timing` on `top_vt_0938571` (sign-off's SPEF of the fixed database, whose wires it keeps, and of its own full run) and `port_signoff_32ef391`; `top_eco_30e4af9` |
 
 ## What is closed and what is open
@@ -122,9 +98,10 @@ Closed:
 - RTL of every unit of both levels, a self-checking testbench with a reference model, 12 runs at both levels, and
   mutants and coverage above their bars at both levels.
 - The partition from RTL to GDS with clock trees, scan chains, repair, routing, two ECO stages, fill and views per
-  corner: SIGNOFF PASS on the current RTL (run `port_signoff_32ef391`), with its own checks (targets, scan shift)
-  passing.
-- The top on the current RTL (32ef391) from synthesis to a routed database and GDS (dirty, run `top_route_32ef391`),
+  corner on the current RTL (run `port_repair_6cf00c4`, records in `runs/msc_port_repair_6cf00c4.rst`): its full
+  sign-off run passes every check but the RTL match, and its own checks (targets, scan shift) pass. The partition of
+  the RTL of 32ef391 had SIGNOFF PASS (run `port_signoff_32ef391`).
+- The top on the RTL of 32ef391 from synthesis to a routed database and GDS (dirty, run `top_route_32ef391`),
   with sign-off run on it in full (nine checks had not ended, see the open items) and the own
   checks run on it: scan shift through
   all 40 chains, control outputs after reset, hit latency, hold buffers, SLVT share, utilization and channels pass;
@@ -167,6 +144,33 @@ Closed:
   its full run (`make flat-timing-bad`, `make targets-bad`).
 
 Open, each in `signoff/pending` where `signoff` judges it:
+
+- The top on the current RTL: synthesized and placed only (`top_repair_2de6d40`, `cclk` -129.2 ps at 3,199
+  endpoints after placement, with the partition of `port_repair_6cf00c4`); its trees, repair, routing, ECO stages and
+  sign-off have not run. The repairs added about 11% to the top's synthesized cells and 11% to the partition's area.
+  The top rows of `signoff/pending` and every routed top figure in this file are of the RTL of 32ef391.
+- Partition RTL match (`msc_port:rtl`): sign-off's rtl check reads 6,109 of 9,072 registers' next states as
+  different from the RTL, among them the head-side FIFOs (`u_req_fifo`, `u_birsp_fifo`) whose RTL did not change
+  since the check last passed. Its notes list registers that the netlist names after the nets they drive
+  (`u_req_fifo.u_fifo.w_read_ptr[2]` for the RTL's `r_position[2]`), array registers named in another order
+  (`u_snoop_record.record_age[0][4]` to `[0][7]` for `record_age[8][0]` to `[8][3]`) and 39 netlist registers
+  without a partner. The equivalence check of the final against the synthesized netlist passes, and the
+  gate-level bench passes 24 of 24 on both netlists. The cause was not found.
+- Limits of the repaired design, stated in the interface specification: the grant bound of 100 cycles does not hold
+  while a favoured push waits for a write-back slot (section 4.6); requests retried on a full miss table or on a set
+  whose every way is pending or reserved, and requests to a line being evicted, have no bound, and of several
+  copy-less writes to one line only the first has the strict bound (section 4.4); a first writer with meta A can
+  receive its Cmp before its BISnpInv when a write-back raced its snoop, and a host that then writes the line back
+  before handling the snoop overwrites the write-back's bytes (section 3.4). A claimed write of a head that keeps a
+  copy has no directed test.
+- Partition behaviour found by reasoning, not tested: after a time-out, a live host that holds BISnp back for more
+  than 31 cycles has its later snoops answered at once; with a credit given ahead to a stuck head, a snoop that finds
+  the FIFO full is answered at once; a HEAD_CTRL write of 1 ends a stuck state of a head that never timed out; a
+  HEAD_CTRL write within a few cycles of a time-out can leave HEAD_CTRL and the partition's enable disagreeing. The
+  11-cycle window after `c_head_rst` falls (interface 7.3) was measured over 426 random runs, not derived.
+- Bench: at a head reset the scoreboard undoes a write that had already reached the slice, which made false errors
+  in a random-reset stress outside the 12 runs. The sign-off bench holds at most 12 runs, so the second `evict` run
+  (seed 12) gave its place to `test=ordering`.
 
 - Top timing (`msc_top:slack`): sign-off setup -435.9 ps at func SS (3,548 endpoints), -274.4 ps at FF, and shift
   hold -10.2 ps at SS (2 endpoints), -12.4 ps at TT (6) and -16.1 ps at FF (11) after the threshold-voltage stages
@@ -234,10 +238,14 @@ Open, each in `signoff/pending` where `signoff` judges it:
   `top_route_32ef391`, levels and goals pass (on `top_trees_a803705` and `top_eco_30e4af9`), faults has no
   `[[fault]]` to judge, and record's figures in `runs/signoff.csv` come from the `--only` run on `top_eco_30e4af9`.
 - Top size: 94,745 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
-- Six partition mutants survive (31, 92, 93, 98, 106, 109). None can be caught from the ports as the interface
-  specification stands: each changes a payload while its valid is low, a delay that the specification does not
-  bound, or a state that the top hides.
-- Design-review finding D7 (RwD head-of-line blocking between two heads) has no fix yet.
+- Surviving mutants, each above its bar: partition 19 (an entry expiring in the cycle its head's reset starts, which a port sees as the legal order of time-out first), 20 and 91 (a shorter flush wait after a head reset, which the wait for the write side hides), 26 (an address place compared with another, seen only when a BIRsp overtakes its write-back behind two older unanswered snoops), 93 (a DRS payload loaded while its valid is low) and 98 (a BIRsp held longer while a second beat waits); top 1 (the time-out race's
+  suppression stuck off, caught at the partition's own level on head 0 only), 92 (a tag read in idle cycles whose data
+  no output uses), 100 (a stale `writing` bit that only a one-to-two-cycle race leaves), 108 (the merge slot of the
+  answer flag) and 109 (a serve arm that falls to an arm with the same outcome). No case at the ports was found for
+  them in the time given.
+- Design-review finding D7 is answered by the RwD set-aside (`test=ordering`). By reasoning, a head with two
+  cancelled writes ahead of its own write of a snooped line can still deadlock two hosts (interface specification,
+  section 4.4); no test has been written for it.
 
 ## Use
 
@@ -257,5 +265,5 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
 
-The build goes to `build/`. Figures in this file come from the runs they name; the current RTL is that of 32ef391
-(see RTL freeze), and `runs/runs.csv` gives the RTL of each run.
+The build goes to `build/`. Figures in this file come from the runs they name; the current RTL is that of 15a679f
+(see RTL changes), and `runs/runs.csv` gives the RTL of each run.
