@@ -83,3 +83,4 @@ top_vt_0938571,top,32ef391,sign-off,n/a,-435.9,n/a,-621900.0,n/a,n/a,-16.1,n/a,n
 port_repair_6cf00c4,partition,15a679f,final,n/a,+1.8,n/a,0.0,n/a,n/a,n/a,0,0,29741,36018,5833.7,synthesis to GDS at 6 threads with the flow of 6cf00c4 on the partition RTL of 4991605 (unchanged to 15a679f): placement +38.2 ps; func repair +1.8 ps; global route -134.1 ps before repair and 0.0 ps after; both ECO stages stopped once with DRT-1231 and routed clean at the second attempt with the release list (73b0dbc); the slew repair of 6cf00c4 re-ran the func ECO (94 cells); hold buffers 6.43%; outline 131.112 x 74.000 um
 port_repair_6cf00c4,partition,15a679f,sign-off,n/a,+17.1,n/a,0.0,n/a,+8.0,+6.7,0,0,29741,36018,5833.7,signoff run --record -j 6 on 62e76a2 (22 min): SIGNOFF FAIL with 25 passed and rtl failed (6109 of 9072 registers' next states differ; equiv and gatesim 24 of 24 pass; pending msc_port:rtl); setup +17.1 ps func SS; hold +6.7 ps shift FF; power 5.08 mW; IR 0.17%; mutants 27 of 30 and 17 of 20; the run before the slew repair also failed electrical (62 slew pins at SS)
 top_repair_2de6d40,top,15a679f,place,+69.8,-129.2,n/a,-132153.7,n/a,n/a,n/a,n/a,n/a,114895,133398,22021.7,synthesis to placement at 6 threads on the current RTL with the partition views of port_repair_6cf00c4 before its slew repair; die 602.6 x 403.9 um at 52.8%; cclk -129.2 ps at 3199 endpoints (u_core into the tag pipe -129.2 ps; data path -122.9 ps; miss table -108.4 ps at 836 paths; response path into partitions 3 and 7 -107.9 ps); mclk +46.6 ps; pclk +403.0 ps; later stages not run in the session
+top_repair_2de6d40,top,15a679f,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,114895,n/a,n/a,tree stage at 6 threads (2218.5 s): 4496 tree buffers; 1818 clock-gate copies; cclk 535.2 ps mean and 111.9 ps skew at 18109 top sinks and 754.4 ps mean into the partitions; mclk 538.3 ps mean and 68.0 ps skew; pclk 138.9 ps skew; hclk0-7 602.7 to 604.4 ps

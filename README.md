@@ -26,8 +26,9 @@ has not yet run on the current one. The partition was rebuilt from synthesis to 
 `port_repair_6cf00c4`), and its full sign-off run passes every check but the RTL match (`msc_port:rtl`, open below).
 The top was
 synthesized and placed on it (run `top_repair_2de6d40`: 114,895 cells synthesized, 133,398 placed, `cclk` -129.2 ps
-at 3,199 endpoints after placement, against -91.8 ps at 1,638 on the earlier RTL in run `top_tied_358bc74`); its later stages have not run, so
-every routed or signed-off top figure below is of the earlier RTL.
+at 3,199 endpoints after placement, against -91.8 ps at 1,638 on the earlier RTL in run `top_tied_358bc74`), and its
+clock trees were built (`cclk` 535.2 ps mean with 111.9 ps of skew at the top's sinks); its repair, routing and
+sign-off have not run, so every routed or signed-off top figure below is of the earlier RTL.
 
 The top's last layouts (RTL of 32ef391, the partition of that RTL) are recorded in `runs/`. The best of them, the
 threshold-voltage database of run `top_vt_0938571`, passed 22 checks of a full sign-off run, with setup func SS
@@ -65,7 +66,7 @@ estimates.
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 62e76a2 |
 | Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 16 of 20 (survivors 1, 92, 100, 108 and 109) | `signoff run --only mutants` on 62e76a2 |
 | Mutants, partition | 85% of 30, 70% of 20 control | 27 of 30, control 17 of 20 (survivors 19, 20, 26, 91, 93 and 98) | sign-off of `port_repair_6cf00c4` on 62e76a2 |
-| Coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top COVTOP | sign-off of `port_repair_6cf00c4`; top `signoff run --only coverage` on 62e76a2 |
+| Coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top 99.5% and 99.0% | sign-off of `port_repair_6cf00c4`; top `signoff run --only coverage` on 6563e28 (CI dry run) |
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_repair_6cf00c4` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) on the RTL of 32ef391 | `top_route_32ef391` sign-off (gatesim) |
 | Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on c038ac0 (RTL of 15a679f) |
@@ -145,9 +146,9 @@ Closed:
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- The top on the current RTL: synthesized and placed only (`top_repair_2de6d40`, `cclk` -129.2 ps at 3,199
-  endpoints after placement, with the partition of `port_repair_6cf00c4`); its trees, repair, routing, ECO stages and
-  sign-off have not run. The repairs added about 11% to the top's synthesized cells and 11% to the partition's area.
+- The top on the current RTL: synthesized, placed and its trees built only (`top_repair_2de6d40`, `cclk` -129.2 ps
+  at 3,199 endpoints after placement, with the partition of `port_repair_6cf00c4` from before its slew repair); its
+  repair, routing, ECO stages and sign-off have not run. The repairs added about 11% to the top's synthesized cells and 11% to the partition's area.
   The top rows of `signoff/pending` and every routed top figure in this file are of the RTL of 32ef391.
 - Partition RTL match (`msc_port:rtl`): sign-off's rtl check reads 6,109 of 9,072 registers' next states as
   different from the RTL, among them the head-side FIFOs (`u_req_fifo`, `u_birsp_fifo`) whose RTL did not change
