@@ -22,7 +22,8 @@ line, lost or early BIConflictAcks, answers lost or sent to a head after its res
 configuration window on the write stream, HEAD_CTRL read-back, design-review finding D7 and SRAM enables in scan
 shift. Each has a case in the testbench's `test=ordering` run (12 of 12 runs pass at both levels), and the SRAM enables a
 check in the scan shift simulation of the top's netlist (`make scan-shift-top`), which fails on the earlier RTL and
-has not yet run on the current one. The partition was rebuilt from synthesis to GDS on that RTL (run
+passes on the current one (netlist after the tree stage of run `top_repair_2de6d40`: 20 of 20 macros held inactive
+through 4,155 shift cycles). The partition was rebuilt from synthesis to GDS on that RTL (run
 `port_repair_6cf00c4`), and its full sign-off run passes every check but the RTL match (`msc_port:rtl`, open below).
 The top was
 synthesized and placed on it (run `top_repair_2de6d40`: 114,895 cells synthesized, 133,398 placed, `cclk` -129.2 ps
@@ -70,7 +71,7 @@ estimates.
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_repair_6cf00c4` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) on the RTL of 32ef391 | `top_route_32ef391` sign-off (gatesim) |
 | Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on c038ac0 (RTL of 15a679f) |
-| Scan shift (own) | every chain shifts | partition: 4 chains, 9,109 flops, each exactly its length (`port_repair_6cf00c4`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-port` on `port_repair_6cf00c4`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
+| Scan shift (own) | every chain shifts | partition: 4 chains, 9,109 flops, each exactly its length (`port_repair_6cf00c4`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-port` on `port_repair_6cf00c4`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
 | Partition cells | about 25,000 | 29,741 synthesized, 36,018 final | `port_repair_6cf00c4` |
 | Top cells of its own | about 19,000 (sign-off size bar 57,000) | 114,895 synthesized (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
 | Partition setup, SS | not negative | +17.1 ps (func) | sign-off of `port_repair_6cf00c4` |
