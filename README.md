@@ -11,7 +11,7 @@ a top (`msc_top`) with 20 SRAMs.
 The picture shows the placed top of run `top_place_launch` (`make top-pictures`, 4 threads): partitions in grey, SRAMs
 in blue, standard cells in green and the feed-through stages in red. The routed top is in
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
-`runs/msc_top_route_zoom.png`; run `top_eco_30e4af9`), the routed partition in `runs/msc_port_route.png`.
+`runs/msc_top_route_zoom.png`; run `top_eco_30e4af9`), the routed partition of run `port_repair_6cf00c4` in `runs/msc_port_route.png`.
 
 **Status: the RTL has changed since the last layouts. The partition is laid out again on the current RTL; the top is
 not, and its sign-off figures come from layouts of the earlier RTL of 32ef391.**
