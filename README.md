@@ -42,7 +42,7 @@ are not kept on this machine, and `make` lays the top out again from the committ
 
 The RTL was frozen at commit 881a7cd. Commits 11fdecb and 32ef391 followed with changes that the top's placed timing
 called for, each cycle for cycle at the partitions' inputs (`runs/msc_top_tree_gates.rst`,
-`runs/msc_top_place_launch.rst`). Commits 9f6ad5f to ef0601a mend the defects at the ports named in the status above,
+`runs/msc_top_place_launch.rst`). The merges from 1f154d0 to 15a679f bring in the repairs of the defects at the ports named in the status above,
 and the current RTL is that of 15a679f. The areas and outlines are given in the following table.
 
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
