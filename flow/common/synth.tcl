@@ -82,8 +82,10 @@ hierarchy -check -top $top
 # an array that is read whole, such as the write-back buffer's 32 line
 # addresses, into a few wide words, and its flops are then named
 # line_addr[0][100] where the RTL has line_addr[2][14]: sign-off's RTL
-# comparison pairs registers by name and cannot pair those. The top sets
-# it; the partition keeps the netlist it was signed off with.
+# comparison pairs registers by name and cannot pair those. Both levels set
+# it: in the partition of the RTL of 15a679f without it, the snoop record's
+# ages came out as record_age[0][4] to [0][7] for record_age[8][0] to [8][3],
+# and the RTL comparison failed (run port_repair_6cf00c4).
 if {[info exists ::env(SYNTH_MEMORY_WORDS)] && $::env(SYNTH_MEMORY_WORDS)} {
   yosys proc
   memory -nowiden

@@ -22,7 +22,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 $(PORT_BUILD)/1_synth.v: $(PORT_RTL) flow/common/synth.tcl | $(KIT_LIBS_SS)
 	@mkdir -p $(PORT_LOGS)
-	SYNTH_TOP=msc_port SYNTH_FILES="$(PORT_RTL)" SYNTH_NETLIST=$@.tmp \
+	SYNTH_TOP=msc_port SYNTH_FILES="$(PORT_RTL)" SYNTH_NETLIST=$@.tmp SYNTH_MEMORY_WORDS=1 \
 	  SYNTH_REPORTS=$(PORT_BUILD)/reports SYNTH_PERIOD_PS=$(PORT_PERIOD_PS) THREADS=$(THREADS) \
 	  $(YOSYS) -c flow/common/synth.tcl > $(PORT_LOGS)/1_synth.log 2>&1 \
 	  || { tail -20 $(PORT_LOGS)/1_synth.log; exit 1; }
