@@ -24,6 +24,16 @@ foreach cell $filler_cells {
   }
 }
 kit_report_cells
+
+# The margin keep-outs served the router only, and would otherwise fill the
+# abstract's obstructions to the die's edges.
+set keepouts 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+  incr keepouts
+}
+puts "route bands: $keepouts keep-outs removed"
+
 filler_placement $fillers
 check_placement -verbose
 

@@ -182,6 +182,22 @@ tapcell \
   -tapcell_master $kit_tap_cell \
   -endcap_master $kit_tap_cell
 
+# ----------------------------------------------------------------------------
+# Routing keep-out at the north and south margins
+# ----------------------------------------------------------------------------
+
+set die_width_dbu [expr {round($die_width * $dbu)}]
+set bands [list \
+  [list 0 [expr {round($route_floor_um * $dbu)}]] \
+  [list [expr {round($route_ceiling_um * $dbu)}] [expr {round($die_height_um * $dbu)}]]]
+foreach name $route_band_layers {
+  set layer [[ord::get_db_tech] findLayer $name]
+  foreach band $bands {
+    odb::dbObstruction_create $block $layer 0 [lindex $band 0] $die_width_dbu [lindex $band 1]
+  }
+}
+puts "route bands: [llength [$block getObstructions]] keep-outs below $route_floor_um um and above $route_ceiling_um um"
+
 kit_write_checkpoint $build/2_floorplan.odb
 write_verilog $build/2_floorplan.v
 kit_stage_time floorplan $start

@@ -35,6 +35,15 @@ set site_width_um      0.054
 set pin_band_um        2.16
 set core_margin_y_um   1.08
 
+# Signal wires stay between these heights on M1 to M6, inside the
+# obstructions of the abstract that the top was routed with (run
+# top_repair_2de6d40), so the top's wires in the margins beside the channels
+# meet none of them. The RTL of 15a679f synthesized word by word had routed
+# M2 to M4 down to 0.373 um and M2 and M3 up to 73.265 um.
+set route_floor_um     0.811
+set route_ceiling_um   73.067
+set route_band_layers  {M1 M2 M3 M4 M5 M6}
+
 # Pin slots: west (head) and east (core) edges on horizontal layers,
 # overflow onto the inner ends of the north and south edges on M5.
 set edge_layers        {M4 M6}
