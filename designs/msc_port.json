@@ -46,6 +46,7 @@
       "tb/msc_tb_order.sv",
       "tb/msc_tb_edge.sv",
       "tb/msc_tb_queued.sv",
+      "tb/msc_tb_held.sv",
       "tb/msc_tb_test.sv",
       "tb/msc_tb.sv",
       "models/*.sv"

@@ -12,6 +12,7 @@ module msc_tb_test
   import msc_tb_order_pkg::*;
   import msc_tb_edge_pkg::*;
   import msc_tb_queued_pkg::*;
+  import msc_tb_held_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -1861,11 +1862,13 @@ module msc_tb_test
       "progress":     test_progress();
       "answers":      order::test_answers();
       "queued":       queued::test_queued();
+      "held":         held_answers::test_held();
       "ordering": begin
         test_progress();
         order::test_answers();
         edge_cases::test_head0();
         queued::test_queued();
+        held_answers::test_held();
       end
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
