@@ -9,7 +9,7 @@ source flow/msc_port/hold_report.tcl
 set start [clock milliseconds]
 
 kit_read_lefs
-read_db $build/6_route.odb
+read_db $build/6_5_unhold.odb
 
 # ----------------------------------------------------------------------------
 # Fill

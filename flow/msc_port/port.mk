@@ -101,7 +101,22 @@ $(PORT_BUILD)/6_3_eco_shift.odb: $(PORT_BUILD)/6_2_droute.odb $(PORT_ECO) | $(KI
 $(PORT_BUILD)/6_route.odb: $(PORT_BUILD)/6_3_eco_shift.odb $(PORT_ECO) | $(KIT_LIBS)
 	$(call PORT_ECO_STAGE,func,6_4_eco_func)
 
-$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/6_route.odb flow/msc_port/final.tcl flow/msc_port/hold_report.tcl $(PORT_COMMON)
+# Hold buffers on failing functional setup paths come off where shift hold
+# can spare them (unhold_list.tcl, unhold.tcl).
+PORT_UNHOLD = flow/msc_port/extract.tcl flow/msc_port/unhold_list.tcl flow/msc_port/unhold.tcl $(PORT_SDC) $(PORT_COMMON)
+
+$(PORT_BUILD)/6_5_unhold.odb: $(PORT_BUILD)/6_route.odb $(PORT_UNHOLD) | $(KIT_LIBS)
+	STAGE_IN=$< SPEF=$(PORT_BUILD)/reports/unhold.spef $(OPENROAD_RUN) flow/msc_port/extract.tcl \
+	  > $(PORT_LOGS)/6_5_unhold_extract.log 2>&1 || { tail -20 $(PORT_LOGS)/6_5_unhold_extract.log; exit 1; }
+	STAGE_IN=$< SPEF=$(PORT_BUILD)/reports/unhold.spef UNHOLD_LIST=$(PORT_BUILD)/reports/unhold_list.txt \
+	  $(OPENROAD_RUN) flow/msc_port/unhold_list.tcl > $(PORT_LOGS)/6_5_unhold_list.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/6_5_unhold_list.log; exit 1; }
+	STAGE_IN=$< STAGE_OUT=$@ SPEF=$(PORT_BUILD)/reports/unhold.spef UNHOLD_LIST=$(PORT_BUILD)/reports/unhold_list.txt \
+	  $(OPENROAD_RUN) flow/msc_port/unhold.tcl > $(PORT_LOGS)/6_5_unhold.log 2>&1 \
+	  || { tail -20 $(PORT_LOGS)/6_5_unhold.log; exit 1; }
+	@grep -hE '^unhold' $(PORT_LOGS)/6_5_unhold_list.log $(PORT_LOGS)/6_5_unhold.log
+
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/6_5_unhold.odb flow/msc_port/final.tcl flow/msc_port/hold_report.tcl $(PORT_COMMON)
 	$(OPENROAD_RUN) flow/msc_port/final.tcl > $(PORT_LOGS)/6_final.log 2>&1 \
 	  || { tail -20 $(PORT_LOGS)/6_final.log; exit 1; }
 	@grep -E '^(stage|cells)' $(PORT_LOGS)/6_final.log
