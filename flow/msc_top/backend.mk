@@ -101,7 +101,10 @@ TOP_ECO               ?= 1
 # 1 / 1 / 1 over iterations 0 to 10 (2,723 s at 6 threads, 22.6 GB), the one
 # left a metal spacing between data bank 1's macro and a net on M2.
 TOP_ECO_FIX           ?= 1
-TOP_ECO_ROUTED        := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_FIX)),5_7_eco_fix,5_6_eco),5_5_route).odb
+# With TOP_ECO=0 the fix stage lays the detailed router's own last
+# violations again (5_5_route_fix): the route of run top_repair_2de6d40
+# ended with 243, 67 of them shorts.
+TOP_ECO_ROUTED        := $(TOP_BUILD)/$(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_ECO_FIX)),5_7_eco_fix,5_6_eco),$(if $(filter 1,$(TOP_ECO_FIX)),5_5_route_fix,5_5_route)).odb
 # TOP_ECO_VT=1 swaps cells on failing setup paths to SLVT on the routed
 # database (eco_vt.tcl), which keeps every wire: the same cell has the same
 # layout in each flavour. ECO_VT_SHARE caps SLVT below the specification's
@@ -140,6 +143,11 @@ $(TOP_BUILD)/5_7_eco_fix.odb: $(TOP_BUILD)/5_6_eco.odb flow/msc_top/eco_fix.tcl 
 	STAGE_IN=$< STAGE_OUT=$@ DRC_IN=$(TOP_BUILD)/reports/5_6_eco_drc.rpt \
 	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco_fix.tcl,5_7_eco_fix)
 	@grep -E '^(eco_fix|antenna|stage)|Number of violations' $(TOP_LOGS)/5_7_eco_fix.log | tail -16
+
+$(TOP_BUILD)/5_5_route_fix.odb: $(TOP_BUILD)/5_5_route.odb flow/msc_top/eco_fix.tcl $(TOP_COMMON) | $(KIT_LIBS_SS)
+	STAGE_IN=$< STAGE_OUT=$@ DRC_IN=$(TOP_BUILD)/reports/5_route_drc.rpt \
+	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco_fix.tcl,5_5_route_fix)
+	@grep -E '^(eco_fix|antenna|stage)|Number of violations' $(TOP_LOGS)/5_5_route_fix.log | tail -16
 
 TOP_VT_GUARDS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_BUILD)/reports/5_8_vt_guard_$(mode)_$(corner).txt))
 
