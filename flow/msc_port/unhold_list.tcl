@@ -7,9 +7,10 @@
 # setup (run port_memwords_c30bbad: c_rsp_drs through two hold buffers into
 # u_rsp_fifo/u_drs/_8961_/ENA, -17.3 ps at SS in sign-off, -1.5 ps left by
 # the functional ECO, whose repair keeps every buffer). This session lists
-# the hold buffers on paths below the margin with their functional hold
-# slack; unhold.tcl judges them in shift and takes off those that hold in
-# both modes can spare.
+# the hold and port buffers on paths below the margin with their functional
+# hold slack; unhold.tcl judges them in shift, takes off the hold buffers
+# and moves the port buffers to their pins where hold in both modes can
+# spare it.
 
 source flow/common/kit.tcl
 source flow/msc_port/settings.tcl
@@ -32,9 +33,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 
 # ----------------------------------------------------------------------------
-# Failing paths and their hold buffers
+# Failing paths, their hold buffers and their port buffers
 # ----------------------------------------------------------------------------
 
+# A port buffer counts when the path enters at a port: placement puts it
+# beside its loads, so the port's own wire can cross the block (c_rsp_valid
+# from the east edge to a buffer 100 um away, 77 ps at SS, into the same
+# clock gate).
 set paths [find_timing_paths -path_delay max -slack_max $unhold_setup_margin_ps \
   -group_path_count 1000 -endpoint_path_count 4 -sort_by_slack]
 set block [ord::get_db_block]
@@ -43,26 +48,34 @@ foreach path $paths {
   set slack [get_property $path slack]
   foreach point [get_property $path points] {
     set pin_name [get_full_name [get_property $point pin]]
-    if {![regexp {^(hold[0-9]+)/Y$} $pin_name -> name]} {
+    if {[regexp {^(hold[0-9]+)/Y$} $pin_name -> name]} {
+      set kind hold
+    } elseif {[regexp {^(input[0-9]+)/Y$} $pin_name -> name]} {
+      set kind port
+    } else {
       continue
     }
-    set master [[[$block findInst $name] getMaster] getName]
-    if {![string match BUF* $master]} {
+    set inst [$block findInst $name]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
-      dict set found $name $slack
+    if {$kind eq "port" && ![llength [[[$inst findITerm A] getNet] getBTerms]]} {
+      continue
+    }
+    if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 1]} {
+      dict set found $name [list $kind $slack]
     }
   }
 }
 
 set handle [open $out.tmp w]
-dict for {name slack} $found {
+dict for {name entry} $found {
+  lassign $entry kind slack
   set hold [get_property [get_pins $name/Y] slack_min]
-  puts $handle [format "%s %.2f %.2f" $name $slack $hold]
+  puts $handle [format "%s %s %.2f %.2f" $kind $name $slack $hold]
 }
 close $handle
 file rename -force $out.tmp $out
-puts [format "unhold list: %d paths below %d ps, %d hold buffers on them" \
+puts [format "unhold list: %d paths below %d ps, %d hold or port buffers on them" \
   [llength $paths] $unhold_setup_margin_ps [dict size $found]]
 kit_stage_time unhold_list $start
