@@ -145,8 +145,15 @@ $(TOP_BUILD)/5_7_eco_fix.odb: $(TOP_BUILD)/5_6_eco.odb flow/msc_top/eco_fix.tcl 
 	@grep -E '^(eco_fix|antenna|stage)|Number of violations' $(TOP_LOGS)/5_7_eco_fix.log | tail -16
 
 $(TOP_BUILD)/5_5_route_fix.odb: $(TOP_BUILD)/5_5_route.odb flow/msc_top/eco_fix.tcl $(TOP_COMMON) | $(KIT_LIBS_SS)
-	STAGE_IN=$< STAGE_OUT=$@ DRC_IN=$(TOP_BUILD)/reports/5_route_drc.rpt \
-	  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(call TOP_STAGE,flow/msc_top/eco_fix.tcl,5_5_route_fix)
+	rm -f $(TOP_BUILD)/reports/5_5_route_fix_release.txt
+	for attempt in 1 2 3; do \
+	  STAGE_IN=$< STAGE_OUT=$@ DRC_IN=$(TOP_BUILD)/reports/5_route_drc.rpt \
+	    ECO_RELEASE=$(TOP_BUILD)/reports/5_5_route_fix_release.txt ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	    THREADS=$(THREADS) $(OPENROAD_RUN) flow/msc_top/eco_fix.tcl > $(TOP_LOGS)/5_5_route_fix.log 2>&1 && break; \
+	  grep -q '^eco_fix: route stopped at' $(TOP_LOGS)/5_5_route_fix.log && [ $$attempt -lt 3 ] \
+	    || { tail -20 $(TOP_LOGS)/5_5_route_fix.log; exit 1; }; \
+	  cp $(TOP_LOGS)/5_5_route_fix.log $(TOP_LOGS)/5_5_route_fix_attempt$$attempt.log; \
+	done
 	@grep -E '^(eco_fix|antenna|stage)|Number of violations' $(TOP_LOGS)/5_5_route_fix.log | tail -16
 
 TOP_VT_GUARDS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_BUILD)/reports/5_8_vt_guard_$(mode)_$(corner).txt))

@@ -54,10 +54,55 @@ if {![dict size $names]} {
   puts "eco_fix: nothing to route"
 }
 
-detailed_route \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -output_drc $build/reports/5_7_eco_fix_drc.rpt \
-  -verbose 1
+# The router can stop with DRT-1231 at a pin beside a net that lost its
+# wires (u_core/u_cfg/base_high[7][10] on the route of run
+# top_repair_2de6d40, after 25 minutes). The cell goes on the release list,
+# and the stage runs again from its input with that cell's nets taken off
+# too, as in the partition's ECO.
+if {[info exists ::env(ECO_RELEASE)] && [file exists $::env(ECO_RELEASE)]} {
+  set handle [open $::env(ECO_RELEASE)]
+  set released [split [string trim [read $handle]] "\n"]
+  close $handle
+  set freed 0
+  foreach name $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco_fix: no instance $name on the release list"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  puts "eco_fix: [llength $released] cells on the release list, wires of $freed more nets taken off"
+}
+
+utl::teeStringBegin
+set failed [catch {
+  detailed_route \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -output_drc $build/reports/5_7_eco_fix_drc.rpt \
+    -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[info exists ::env(ECO_RELEASE)] && [llength $blocked]} {
+    set handle [open $::env(ECO_RELEASE) a]
+    foreach {line pin} $blocked {
+      puts $handle [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      puts "eco_fix: route stopped at $pin"
+    }
+    close $handle
+  }
+  error $message
+}
 kit_stage_time eco_fix_detailed_route $start
 
 set violations [check_antennas -report_file $build/reports/5_7_eco_fix_antennas.rpt]
