@@ -84,3 +84,10 @@ port_repair_6cf00c4,partition,15a679f,final,n/a,+1.8,n/a,0.0,n/a,n/a,n/a,0,0,297
 port_repair_6cf00c4,partition,15a679f,sign-off,n/a,+17.1,n/a,0.0,n/a,+8.0,+6.7,0,0,29741,36018,5833.7,signoff run --record -j 6 on 62e76a2 (22 min): SIGNOFF FAIL with 25 passed and rtl failed (6109 of 9072 registers' next states differ; equiv and gatesim 24 of 24 pass; pending msc_port:rtl); setup +17.1 ps func SS; hold +6.7 ps shift FF; power 5.08 mW; IR 0.17%; mutants 27 of 30 and 17 of 20; the run before the slew repair also failed electrical (62 slew pins at SS)
 top_repair_2de6d40,top,15a679f,place,+69.8,-129.2,n/a,-132153.7,n/a,n/a,n/a,n/a,n/a,114895,133398,22021.7,synthesis to placement at 6 threads on the current RTL with the partition views of port_repair_6cf00c4 before its slew repair; die 602.6 x 403.9 um at 52.8%; cclk -129.2 ps at 3199 endpoints (u_core into the tag pipe -129.2 ps; data path -122.9 ps; miss table -108.4 ps at 836 paths; response path into partitions 3 and 7 -107.9 ps); mclk +46.6 ps; pclk +403.0 ps; later stages not run in the session
 top_repair_2de6d40,top,15a679f,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,114895,n/a,n/a,tree stage at 6 threads (2218.5 s): 4496 tree buffers; 1818 clock-gate copies; cclk 535.2 ps mean and 111.9 ps skew at 18109 top sinks and 754.4 ps mean into the partitions; mclk 538.3 ps mean and 68.0 ps skew; pclk 138.9 ps skew; hclk0-7 602.7 to 604.4 ps
+port_memwords_c30bbad,partition,15a679f,sign-off,n/a,-17.3,n/a,-17.8,n/a,+8.1,+8.1,0,0,29568,34647,5691.0,synthesis to GDS at 6 threads with register arrays mapped word by word (c30bbad) in the 131.112 um slot (sized 130.788 um); signoff run --record -j 6 (not kept): 24 passed; rtl's proof passed and failed only on the stale pending row; setup func SS -17.3 ps from c_rsp_drs through two shift hold buffers into the clock gate u_rsp_fifo/u_drs/_8961_/ENA (2 endpoints); its abstract's obstructions reached 0.373 to 73.265 um past those the top was routed with
+port_words_c3679ad,partition,15a679f,sign-off,n/a,-15.1,n/a,-15.1,n/a,n/a,n/a,0,0,29568,34762,5702.9,the same netlist with M1 to M6 kept off the margins (8307674) and hold buffers on failing setup paths removed (c3679ad: hold5042 off); signoff --record -j 6 stopped after 14 checks: setup func SS -15.1 ps from c_rsp_valid (its port buffer 100 um from the pin) into the same clock gate; the other 13 passed
+port_words_16f3f5c,partition,15a679f,final,n/a,+3.7,n/a,0.0,n/a,n/a,n/a,0,0,29568,34762,5702.8,the same database with the port buffer input582 moved to its pin by the stage of 16f3f5c (674 s at 6 threads; shift hold 40.2 ps with 21.3 ps left); flow extraction +3.7 ps on the worst path below 10 ps; hold buffers 4.65%; SLVT 0.6%; final 63.0%; the router's last route reports one spacing against its own keep-out at c_req_valid's pin access (not in the final layout)
+port_words_16f3f5c,partition,15a679f,sign-off,n/a,+3.3,n/a,0.0,n/a,+8.0,+8.0,0,0,29568,34762,5702.8,signoff run --record -j 6 on 3df5b57, which removes the pending row msc_port:rtl (27 min; the run before it on 2981806 failed rtl only on that row): SIGNOFF PASS (26 passed); setup func SS +3.3 ps; hold +8.0 ps at FF in both modes; power 5.00 mW; IR 0.22%; skew 59.7 ps; mutants 28 of 30 and 17 of 20; coverage 99.8 and 99.2; gatesim 24 of 24; own scan shift 4 chains and 9103 flops pass
+top_repair_2de6d40,top,15a679f,groute,n/a,-368.7,n/a,-722896.5,n/a,+12.6,n/a,775,n/a,114895,133398,n/a,shift and func repair (no setup repair after the tree) and global route at 6 threads: func repair cclk -380.8 ps at 3263 pins with 3148 hold buffers (1.35%); global route 775 overflow in 1467 s; cclk worst groups miss table -368.7 ps (2473 endpoints) tag pipe -337.0 ps response path into partitions 5 to 7 -318.1 to -284.7 ps; hclk head ports read about -545 ps setup and -451 ps hold against the ideal edge as before
+top_repair_2de6d40,top,15a679f,route,n/a,-565.1,n/a,-1175725.3,n/a,-9.2,n/a,n/a,243,114895,145500,n/a,detailed route at 8 threads (8748 s): 81248 / 20333 / 17698 / 1486 / 668 / 544 / 451 / 430 / 394 / 390 / 243 violations over iterations 0 to 10 (67 shorts); extracted cclk -565.1 ps at 8128 pins; the ECO stages were not run (TOP_ECO=0); the fix stage stopped once at DRT-1231 and its second attempt was stopped for time after iteration 0 (2416 violations)
+top_repair_2de6d40,top,15a679f,vt,n/a,-536.6,n/a,-585914.9,n/a,n/a,-47.7,n/a,243,114895,145500,n/a,threshold-voltage stages on the routed database with the views of port_words_16f3f5c (make -j 4 at 4 threads; 6876 cells to SLVT then 568 to RVT in shift and 10 in func): cclk -536.6 ps at 4240 pins after the speed-up; shift hold at FF -47.7 ps (240 endpoints; no ECO hold repair on extracted wires since TOP_ECO=0) and func hold at FF -70.3 ps (30 endpoints without a candidate); SLVT 26.2%; final stage 257 s
