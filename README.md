@@ -11,10 +11,12 @@ a top (`msc_top`) with 20 SRAMs.
 The picture shows the placed top of run `top_place_launch` (`make top-pictures`, 4 threads): partitions in grey, SRAMs
 in blue, standard cells in green and the feed-through stages in red. The routed top is in
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
-`runs/msc_top_route_zoom.png`; run `top_eco_30e4af9`), the routed partition of run `port_repair_6cf00c4` in `runs/msc_port_route.png`.
+`runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_words_16f3f5c` in `runs/msc_port_route.png`.
 
-**Status: the RTL has changed since the last layouts. The partition is laid out again on the current RTL; the top is
-not, and its sign-off figures come from layouts of the earlier RTL of 32ef391.**
+**Status: both levels are laid out on the current RTL. The partition passes its full sign-off run (run
+`port_words_16f3f5c`, SIGNOFF PASS). The top is routed and its threshold-voltage stages have run (run
+`top_repair_2de6d40`), with the detailed router's last 243 violations left and sign-off run on it in part; its open
+items are in `signoff/pending` and below.**
 
 The current RTL (see RTL changes) mends defects seen at the ports of the slice and the partition: arbiter grants
 that were never given while retried requests rotated through the banks, writes that waited for ever on a locked
@@ -23,13 +25,18 @@ configuration window on the write stream, HEAD_CTRL read-back, design-review fin
 shift. Each has a case in the testbench's `test=ordering` run (12 of 12 runs pass at both levels), and the SRAM enables a
 check in the scan shift simulation of the top's netlist (`make scan-shift-top`), which fails on the earlier RTL and
 passes on the current one (netlist after the tree stage of run `top_repair_2de6d40`: 20 of 20 macros held inactive
-through 4,155 shift cycles). The partition was rebuilt from synthesis to GDS on that RTL (run
-`port_repair_6cf00c4`), and its full sign-off run passes every check but the RTL match (`msc_port:rtl`, open below).
-The top was
-synthesized and placed on it (run `top_repair_2de6d40`: 114,895 cells synthesized, 133,398 placed, `cclk` -129.2 ps
-at 3,199 endpoints after placement, against -91.8 ps at 1,638 on the earlier RTL in run `top_tied_358bc74`), and its
-clock trees were built (`cclk` 535.2 ps mean with 111.9 ps of skew at the top's sinks); its repair, routing and
-sign-off have not run, so every routed or signed-off top figure below is of the earlier RTL.
+through 4,155 shift cycles).
+
+The partition was laid out three times on that RTL. The first layout (run `port_repair_6cf00c4`) failed sign-off's
+RTL match, because synthesis had widened register arrays into memories whose flops no longer carried the RTL's
+names; arrays are now mapped word by word at both levels. The netlist that gave was laid out in the same
+131.112 um slot, with routing kept off the margins that the top's abstract leaves free, and a last stage that takes
+shift hold buffers off failing setup paths and moves port buffers to their pins
+(`runs/msc_port_words_16f3f5c.rst`). The top was synthesized, placed, routed and taken through its
+threshold-voltage stages on it (`runs/msc_top_repair_2de6d40.rst`): `cclk` -129.2 ps after placement,
+-368.7 ps at global route, and -565.1 ps routed and -536.6 ps after the threshold-voltage stages on the flow's
+own extraction (4,240 failing pins). Its ECO stages with their new route of the whole top
+take about two hours here and did not run.
 
 The top's last layouts (RTL of 32ef391, the partition of that RTL) are recorded in `runs/`. The best of them, the
 threshold-voltage database of run `top_vt_0938571`, passed 22 checks of a full sign-off run, with setup func SS
@@ -47,11 +54,13 @@ and the current RTL is that of 15a679f. The areas and outlines are given in the 
 
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
 |---|---|---|---|---|---|
-| `msc_port` | 29,741 cells, 4,396 um2 | 30,993 cells, 5,229 um2 (run `port_repair_6cf00c4`) | 131.112 x 74.000 um | 126.792 x 71.820 um | 58% target, 56.7% placed |
+| `msc_port` | 29,568 cells, 4,385 um2 (run `port_words_16f3f5c`) | 30,833 cells, 5,212 um2 (same run) | 131.112 x 74.000 um | 126.792 x 71.820 um | 58% target, 57% placed |
 | `msc_top` | 114,895 cells, 17,660 um2 with scan flops (run `top_repair_2de6d40`) | 133,398 cells, 22,022 um2 (same run) | 602.6 x 403.9 um | 598.3 x 399.6 um | 53% target, 52.8% at the floorplan |
 
-The partition's outline follows from its synthesized area at 58%, the top's from the top's own area, the SRAMs and
-eight partitions at 53% in a 3:2 outline.
+The partition's outline is the slot that its synthesized area needed at 58% in run `port_repair_6cf00c4`; the
+floorplan checks that a new netlist fits it at 58% (it needed 130.788 um) and keeps it, so the top's pins and
+abstract stay. The top's outline follows from the top's own area, the SRAMs and eight partitions at 53% in a 3:2
+outline.
 
 ## Targets and results
 
@@ -61,33 +70,33 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | `signoff run --only lock,design,bench` at both levels on 62e76a2; sign-off of `port_repair_6cf00c4`; CI |
+| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | sign-off of `port_words_16f3f5c`; `signoff run --only lock,design,bench,mutants` at both levels on e1b6767 (the bench of f333d4d); CI |
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.917 | same, `test=random_bank,seed=2` |
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 62e76a2 |
-| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 16 of 20 (survivors 1, 92, 100, 108 and 109) | `signoff run --only mutants` on 62e76a2 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 27 of 30, control 17 of 20 (survivors 19, 20, 26, 91, 93 and 98) | sign-off of `port_repair_6cf00c4` on 62e76a2 |
-| Coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top 99.5% and 99.0% | sign-off of `port_repair_6cf00c4`; top `signoff run --only coverage` on 6563e28 (CI dry run) |
-| Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_repair_6cf00c4` |
+| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, control 16 of 20 (survivors 92, 100, 108 and 109) | `signoff run --only lock,design,bench,mutants` on e1b6767 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 28 of 30, control 17 of 20 (survivors 19, 20, 91, 93 and 98) | sign-off of `port_words_16f3f5c` on 3df5b57 |
+| Coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top 99.5% and 99.0% | sign-off of `port_words_16f3f5c`; top `signoff run --only coverage` on 6563e28 (CI dry run) |
+| Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_words_16f3f5c` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) on the RTL of 32ef391 | `top_route_32ef391` sign-off (gatesim) |
 | Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on c038ac0 (RTL of 15a679f) |
-| Scan shift (own) | every chain shifts | partition: 4 chains, 9,109 flops, each exactly its length (`port_repair_6cf00c4`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-port` on `port_repair_6cf00c4`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
-| Partition cells | about 25,000 | 29,741 synthesized, 36,018 final | `port_repair_6cf00c4` |
-| Top cells of its own | about 19,000 (sign-off size bar 57,000) | 114,895 synthesized (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
-| Partition setup, SS | not negative | +17.1 ps (func) | sign-off of `port_repair_6cf00c4` |
-| Partition hold, SS and FF, both modes | not negative | +6.7 ps (shift, FF); func FF +8.0 ps | sign-off of `port_repair_6cf00c4` |
+| Scan shift (own) | every chain shifts | partition: 4 chains, 9,103 flops, each exactly its length (`port_words_16f3f5c`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `scripts/scan_shift.py` on sign-off's final netlist of `port_words_16f3f5c`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
+| Partition cells | about 25,000 | 29,568 synthesized, 34,762 final | `port_words_16f3f5c` |
+| Top cells of its own | about 19,000 (sign-off size bar 57,000) | 114,895 synthesized and 104,870 as sign-off counts them (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
+| Partition setup, SS | not negative | +3.3 ps (func) | sign-off of `port_words_16f3f5c` |
+| Partition hold, SS and FF, both modes | not negative | +8.0 ps (func and shift, FF) | sign-off of `port_words_16f3f5c` |
 | Top setup at SS, placed | within about 5% of each period | current RTL: `cclk` -129.2 ps (10.3% of the period; 3,199 endpoints, the tag pipe, the miss table and the response path into the partitions), `mclk` +46.6 ps, `pclk` +403.0 ps, `hclk0-7` at least +69.8 ps (`top_repair_2de6d40`); RTL of 32ef391: `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_repair_2de6d40` (placement stage at 6 threads); `top_place_launch` (RTL of 32ef391) |
-| Top setup at SS, routed | not negative | sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF before the hold swaps; with them (`top_vt_0938571`, `--only`): shift hold -10.2 ps at SS (2 endpoints, a scan-in path that the flow does not time), -12.4 ps at TT (6) and -16.1 ps at FF (11), setup -435.9 ps at SS (3,548 endpoints) | `top_vt_b385296` and `top_vt_0938571` (`--only`); `top_eco_30e4af9` |
-| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 304 ps, `cclk` 323 ps, `tclk` 433 ps (SS means, `port_repair_6cf00c4`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9` (the same figures on `top_vt_0938571`, whose swaps left the trees as they were); tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
-| Skew | 80 ps within a domain, 100 ps across | partition 66.8 ps (`port_repair_6cf00c4`); routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
-| Hold buffers | under 8% per partition, 10% at the top | 6.43% (3,676 cells); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` and `make targets-msc_top` on `port_repair_6cf00c4` and `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
-| SLVT share | at most 28% of cells | partition 0.5%; top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
-| Utilization | 58% partition, 53% top | 56.7% placed (64.4% final); top 54.6% placed (55.4% routed) | same |
+| Top setup at SS, routed | not negative | current RTL, flow extraction: `cclk` -565.1 ps routed, -536.6 ps after the threshold-voltage stages (4,240 pins; `top_repair_2de6d40`, no sign-off figure); RTL of 32ef391, sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF before the hold swaps; with them (`top_vt_0938571`, `--only`): shift hold -10.2 ps at SS (2 endpoints, a scan-in path that the flow does not time), -12.4 ps at TT (6) and -16.1 ps at FF (11), setup -435.9 ps at SS (3,548 endpoints) | `top_vt_b385296` and `top_vt_0938571` (`--only`); `top_eco_30e4af9` |
+| Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 298 ps, `cclk` 320 ps, `tclk` 353 ps (SS means, sign-off of `port_words_16f3f5c`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9` (the same figures on `top_vt_0938571`, whose swaps left the trees as they were); tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
+| Skew | 80 ps within a domain, 100 ps across | partition 59.7 ps (`port_words_16f3f5c`); routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
+| Hold buffers | under 8% per partition, 10% at the top | 4.65% (2,598 cells, `port_words_16f3f5c`); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` on `port_words_16f3f5c` and `make targets-msc_top` on `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
+| SLVT share | at most 28% of cells | partition 0.6% (`port_words_16f3f5c`); top of the current RTL 26.2% after the threshold-voltage stages (`top_repair_2de6d40`, flow count); top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
+| Utilization | 58% partition, 53% top | 56.6% after global placement, 57% placed and 63.0% final (`port_words_16f3f5c`); top 54.6% placed (55.4% routed) | same |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_eco_30e4af9` |
-| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.17%; top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
-| Power, workload | for information | partition 5.08 mW; top 275.9 mW (an estimate: the SRAM views are typical only) | `port_repair_6cf00c4`; `top_eco_30e4af9` |
-| Routing | no violations | partition 0; top: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_repair_6cf00c4`; `top_trees_a803705`; `top_eco_30e4af9` |
-| DRC, LVS | clean | partition clean; top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_repair_6cf00c4`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
+| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.22% (`port_words_16f3f5c`); top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
+| Power, workload | for information | partition 5.00 mW (`port_words_16f3f5c`); top 275.9 mW (an estimate: the SRAM views are typical only) | `port_words_16f3f5c`; `top_eco_30e4af9` |
+| Routing | no violations | partition 0 (`port_words_16f3f5c`); top of the current RTL: 243 left by the detailed router, 67 of them shorts (`top_repair_2de6d40`); top of the RTL of 32ef391: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_repair_6cf00c4`; `top_trees_a803705`; `top_eco_30e4af9` |
+| DRC, LVS | clean | partition clean (`port_words_16f3f5c`); top of the current RTL: LVS 38 shorts, the router's (`top_repair_2de6d40`, `--only`); top of the RTL of 32ef391: top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_repair_6cf00c4`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
 | Flat timing across the hierarchy (own) | not negative | `top_vt_0938571`: func SS `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -108.7 ps, `pclk` -62.5 ps; func FF `cclk` -625.0 ps setup and +0.7 ps hold; shift, with the registers behind clock gates timed: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -163.3 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF; with the 32 tied-high clock gates timed through (358bc74; sign-off's SPEF of the full run of `top_vt_0938571`): func hold -10.2 ps at SS and -15.1 ps at FF at `snoop_out[9][2]/SI`, as sign-off reads it, setup and shift as above; on `top_eco_30e4af9` func FF hold read -9.6 ps and `mclk` -129.0 ps | `make flat-timing` on `top_vt_0938571` (sign-off's SPEF of the fixed database, whose wires it keeps, and of its own full run) and `port_signoff_32ef391`; `top_eco_30e4af9` |
 
 ## What is closed and what is open
@@ -99,10 +108,12 @@ Closed:
   without the R1 grant count, is not caught by the pipeline model, so R1 rests on `test=full`.
 - RTL of every unit of both levels, a self-checking testbench with a reference model, 12 runs at both levels, and
   mutants and coverage above their bars at both levels.
-- The partition from RTL to GDS with clock trees, scan chains, repair, routing, two ECO stages, fill and views per
-  corner on the current RTL (run `port_repair_6cf00c4`, records in `runs/msc_port_repair_6cf00c4.rst`): its full
-  sign-off run passes every check but the RTL match, and its own checks (targets, scan shift) pass. The partition of
-  the RTL of 32ef391 had SIGNOFF PASS (run `port_signoff_32ef391`).
+- The partition from RTL to GDS with clock trees, scan chains, repair, routing, two ECO stages, the hold and port
+  buffer stage, fill and views per corner on the current RTL (run `port_words_16f3f5c`, records in
+  `runs/msc_port_words_16f3f5c.rst`): SIGNOFF PASS in a full sign-off run (`signoff run signoff/msc_port.toml
+  --record -j 6` on 3df5b57, 27 min), and its own checks (targets, scan shift) pass. The first layout of the current
+  RTL (`port_repair_6cf00c4`, `runs/msc_port_repair_6cf00c4.rst`) had failed the RTL match; the partition of the RTL
+  of 32ef391 had SIGNOFF PASS (run `port_signoff_32ef391`).
 - The top on the RTL of 32ef391 from synthesis to a routed database and GDS (dirty, run `top_route_32ef391`),
   with sign-off run on it in full (nine checks had not ended, see the open items) and the own
   checks run on it: scan shift through
@@ -147,17 +158,17 @@ Closed:
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- The top on the current RTL: synthesized, placed and its trees built only (`top_repair_2de6d40`, `cclk` -129.2 ps
-  at 3,199 endpoints after placement, with the partition of `port_repair_6cf00c4` from before its slew repair); its
-  repair, routing, ECO stages and sign-off have not run. The repairs added about 11% to the top's synthesized cells and 11% to the partition's area.
-  The top rows of `signoff/pending` and every routed top figure in this file are of the RTL of 32ef391.
-- Partition RTL match (`msc_port:rtl`): sign-off's rtl check reads 6,109 of 9,072 registers' next states as
-  different from the RTL, among them the head-side FIFOs (`u_req_fifo`, `u_birsp_fifo`) whose RTL did not change
-  since the check last passed. Its notes list registers that the netlist names after the nets they drive
-  (`u_req_fifo.u_fifo.w_read_ptr[2]` for the RTL's `r_position[2]`), array registers named in another order
-  (`u_snoop_record.record_age[0][4]` to `[0][7]` for `record_age[8][0]` to `[8][3]`) and 39 netlist registers
-  without a partner. The equivalence check of the final against the synthesized netlist passes, and the
-  gate-level bench passes 24 of 24 on both netlists. The cause was not found.
+- The top on the current RTL (run `top_repair_2de6d40`, `runs/msc_top_repair_2de6d40.rst`): routed, with the
+  detailed router's last 243 violations left (67 shorts) after iterations 0 to 10 on a global route with 775
+  overflow. The ECO stages with their new route of the whole top (about two hours) did not run, and the fix stage
+  for the router's violations was stopped for time after its first iteration (243 to 2,416). The
+  threshold-voltage stages ran on the routed database (`cclk` -565.1 to -536.6 ps on the flow's extraction; hold at
+  FF -47.7 ps in shift and -70.3 ps in func, since the ECO's hold repair on extracted wires did not run). Sign-off
+  `--only` on it (16 checks, -j 12, on 85a7365): structure, equivalence, placement, grid, crossings and the RTL
+  match (7 of 7) pass; size reads 104,870 cells against 57,000; LVS finds 38 shorts, the router's; parasitics,
+  corners, slack, electrical, power, IR, macros and levels had not ended at the landing point (about 60 minutes
+  in), so no sign-off timing figure of this top is given. The top rows of `signoff/pending` name the
+  run that measured them; clocks, routing, exceptions and the full run are still of the RTL of 32ef391.
 - Limits of the repaired design, stated in the interface specification: the grant bound of 100 cycles does not hold
   while a favoured push waits for a write-back slot (section 4.6); requests retried on a full miss table or on a set
   whose every way is pending or reserved, and requests to a line being evicted, have no bound, and of several
@@ -240,11 +251,21 @@ Open, each in `signoff/pending` where `signoff` judges it:
   `top_route_32ef391`, levels and goals pass (on `top_trees_a803705` and `top_eco_30e4af9`), faults has no
   `[[fault]]` to judge, and record's figures in `runs/signoff.csv` come from the `--only` run on `top_eco_30e4af9`.
 - Top size: 94,745 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
-- Surviving mutants, each above its bar: partition 19 (an entry expiring in the cycle its head's reset starts, which a port sees as the legal order of time-out first), 20 and 91 (a shorter flush wait after a head reset, which the wait for the write side hides), 26 (an address place compared with another, seen only when a BIRsp overtakes its write-back behind two older unanswered snoops), 93 (a DRS payload loaded while its valid is low) and 98 (a BIRsp held longer while a second beat waits); top 1 (the time-out race's
-  suppression stuck off, caught at the partition's own level on head 0 only), 92 (a tag read in idle cycles whose data
-  no output uses), 100 (a stale `writing` bit that only a one-to-two-cycle race leaves), 108 (the merge slot of the
-  answer flag) and 109 (a serve arm that falls to an arm with the same outcome). No case at the ports was found for
-  them in the time given.
+- Surviving mutants, each above its bar: partition 19 (an entry expiring in the cycle its head's reset starts, which a
+  port sees as the legal order of time-out first), 20 and 91 (a shorter flush wait after a head reset, which the
+  write side's own wait hides), 93 (a DRS payload loaded while its valid is low) and 98 (a BIRsp held longer while a
+  second beat waits, in no cycle of the 12 runs); top 92 (a tag read in idle cycles whose data no output uses), 100
+  (a stale `writing` bit that no allocation in the 12 runs met), 108 (the answer flag of the miss table's 16th entry,
+  which is never allocated) and 109 (a serve arm that falls to an arm with the same outcome). Partition 26 and top 1
+  are caught since f333d4d (write-back sorting through every snoop place, and a BIRsp that waits for a credit through
+  its time-out). The reasons for the others rest on reading and probes, not proofs.
+- By reasoning and probes over the 12 runs, the miss table never allocates its 16th entry: a request needs more free
+  entries than those in flight plus three, a write plus one, and each check misses only the grant of the cycle before.
+  The interface specification speaks of 16 entries; neither the rule nor the specification was changed.
+- The partition's router reports one metal spacing against its own margin keep-out, at the pin access of
+  `c_req_valid` on M5; the keep-out is removed before the final layout, whose routing check passes. The hold and port
+  buffer stage bounds a buffer's slow-corner delay by twice its fast-corner minimum delay rather than measuring each
+  corner.
 - Design-review finding D7 is answered by the RwD set-aside (`test=ordering`). By reasoning, a head with two
   cancelled writes ahead of its own write of a snooped line can still deadlock two hosts (interface specification,
   section 4.4); no test has been written for it.
