@@ -80,10 +80,20 @@ rtl                        pass, 7 of 7
 lvs                        fail: 38 shorts (VSS to
                            ``u_core/u_data_path/read_data[1837]`` and
                            37 more), the router's shorts
-parasitics, corners,       not ended at the landing point, about 60
+macros                     fail, 18 of 19: the partition's LEF given
+                           to sign-off was the new abstract, whose
+                           obstructions differ from the LEF that the
+                           top was laid out with (12 layers); the
+                           latter is back in place, not judged again
+parasitics, corners,       not ended at the landing point, about 65
 slack, electrical, power,  minutes in (its extraction had been written)
-ir, macros, levels
+ir, levels
 =========================  ===========================================
+
+The new abstract's obstructions (0.877 to 73.003 um) lie inside the old
+ones (0.811 to 73.067 um), so the top's wires keep their distance from the
+new partition's shapes; a rebuild from the committed files writes the new
+abstract first and lays the top out with it.
 
 4. Not run
 ==========

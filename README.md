@@ -165,9 +165,11 @@ Open, each in `signoff/pending` where `signoff` judges it:
   threshold-voltage stages ran on the routed database (`cclk` -565.1 to -536.6 ps on the flow's extraction; hold at
   FF -47.7 ps in shift and -70.3 ps in func, since the ECO's hold repair on extracted wires did not run). Sign-off
   `--only` on it (16 checks, -j 12, on 85a7365): structure, equivalence, placement, grid, crossings and the RTL
-  match (7 of 7) pass; size reads 104,870 cells against 57,000; LVS finds 38 shorts, the router's; parasitics,
-  corners, slack, electrical, power, IR, macros and levels had not ended at the landing point (about 60 minutes
-  in), so no sign-off timing figure of this top is given. The top rows of `signoff/pending` name the
+  match (7 of 7) pass; size reads 104,870 cells against 57,000; LVS finds 38 shorts, the router's; macros failed
+  because the partition's new abstract was given in place of the LEF that the top was laid out with (obstructions on
+  12 layers differ; the old LEF is back in place, not judged again); parasitics, corners, slack, electrical, power,
+  IR and levels had not ended at the landing point (about 65 minutes in), so no sign-off timing figure of this top
+  is given. The top rows of `signoff/pending` name the
   run that measured them; clocks, routing, exceptions and the full run are still of the RTL of 32ef391.
 - Limits of the repaired design, stated in the interface specification: the grant bound of 100 cycles does not hold
   while a favoured push waits for a write-back slot (section 4.6); requests retried on a full miss table or on a set
