@@ -190,12 +190,6 @@ The slice relies on the following behaviour of each host:
 * A host sends no new request for a line while it is answering a snoop to that line.
 * A host takes every BISnp without waiting for a BIConflictAck or a completion.
 
-These rules leave one case open. A MemWr that the partition sorts onto the snoop write-back stream (section 7.3) is
-served at once, also while a miss-table entry withholds the Cmp of another head's write of the same line (section
-4.3). When that other write has meta A, its Cmp can reach the writing host before the BISnpInv that the entry then
-sends it. A host that modifies the line and writes it back before it takes that snoop overwrites the bytes of the
-snoop write-back. The slice does not detect this case.
-
 4 Requests and their outcome
 ============================
 
@@ -205,7 +199,7 @@ snoop write-back. The slice does not detect this case.
 For every cached line the slice keeps a valid bit, a dirty bit (the line differs from DRAM), an exclusive bit and
 eight sharer bits, one for each head. A head whose sharer bit is set may hold a copy. When the exclusive bit is set
 exactly one sharer bit is set, and that head may hold the line modified. The cache is inclusive: a head can hold only
-a line that the slice caches. A request never snoops its own head, except after a write on a line that a miss-table
+a line that the slice caches. A request never snoops its own head, except for a write on a line that a miss-table
 entry holds (section 4.3). The entry can then snoop its own requester, and the head of a write that keeps a copy.
 
 4.2 Reads and ownership requests
@@ -254,7 +248,7 @@ Line state                          Outcome
 =================================== ===========================================================================
 hit, no others                      written in place, dirty set; NDR Cmp
 hit, others share (clean)           written in place; an entry sends BISnpInv to every other sharer; NDR Cmp
-                                    once all answered, with the exception given at the end of this section
+                                    once all answered, except a head whose own write of the line waits
 hit, another head owns exclusive    an entry sends BISnpInv to the owner; written in place after its write-back
                                     and BIRsp; NDR Cmp
 miss                                written around the cache to DRAM with byte strobes; NDR Cmp when buffered
@@ -275,15 +269,28 @@ whose fill has been requested included, has the outcome of the first row of the 
 Write from head ``w``               Outcome
 =================================== ===========================================================================
 ``w`` is the exclusive owner        written in place at once; NDR Cmp
-snoop write-back (section 7.3)      written in place at once; NDR Cmp
-``w`` is snooped by the entry       written in place ahead of the entry's queue once every other head that the
-                                    entry snoops has answered or waits with a write of its own; NDR Cmp
+snoop write-back (section 7.3)      written in place once no other head may hold an older copy; NDR Cmp
+``w`` is snooped by the entry       written in place ahead of the entry's queue once no other head may hold an
+                                    older copy; NDR Cmp
 line being evicted                  cancelled until the eviction ends
-any other write                     claims the entry; written in place in its turn; NDR Cmp
+any other write                     claims the entry; written in place in its turn, once no other head may
+                                    hold an older copy; NDR Cmp
 =================================== ===========================================================================
 
-A snoop write-back is never held for another head's answer, because the partition passes its head's BIRsps only
-after the snoop write-back stream is empty (section 7.3).
+A write on a held line is written, and its Cmp sent in the same pass, only when no head other than ``w`` may still
+hold a copy older than the write. That is the case once every head that the entry snoops has answered and every
+other head that is listed as a sharer has been snooped and has answered. Until then the write waits: a write of a
+snooped head and a snoop write-back are held and granted again, and a claimed write keeps its turn. The pass that
+holds the write sends BISnpInv to every listed sharer that the entry does not snoop yet. This includes the entry's
+own requester, for example a head in S whose MemInv A opened the entry, which answers by the BIConflict rule of
+section 3.4.
+
+Two exceptions keep every write completing. A head whose own write of the line waits in the top is not waited for,
+because it answers only after that write's Cmp (section 3.4). Its write is written after the one served, so a
+full write or a write with meta I leaves that head no older copy. A snoop write-back is not held for a head whose
+own snoop write-back is held, because the partition passes a head's BIRsps only after its snoop write-back stream
+is empty (section 7.3), and the two waits would close a circle. Such a write-back is written and completed at once
+and sends BISnpInv to the listed sharers, and a head that it did not wait for keeps its older copy until it answers.
 
 A write that claims the entry takes its place behind the requests queued in the entry so far, and requests that
 come later merge behind the claim. An entry holds one claim at a time. A write that finds the claim taken, or other
@@ -291,21 +298,15 @@ heads waiting for the entry, waits for its turn to claim (section 4.4). In the c
 BISnpInv to the line's other sharers, and the write is then written in place once they have answered. A claim is
 dropped when its head is reset.
 
-A write with meta S or A leaves its head with a copy, which must not miss a later write of the line. While the
-entry withholds the Cmp of such a write, or such a write holds the claim in its turn, the RwD writes of the heads
-that the entry snoops are held. The Cmp goes out once every snooped head has answered or waits with a write of its
-own. When a snooped head is still to answer at that point, the entry snoops the writer with BISnpInv and does not
-end before the writer answers, and the held writes are written only after that answer.
+A write with meta S or A leaves its head with a copy. While the entry withholds the Cmp of such a write (the second
+row of the first table), the writes of the heads that the entry snoops are held, so the writer's copy stays equal
+to the line until its Cmp. The Cmp goes out once every snooped head has answered or waits with a write of its own.
+The held writes then wait for the writer's answer to the BISnpInv that holds them.
 
-Any write that is written in place on a held line has the entry send BISnpInv to every other head that is still
-listed as a sharer and that the entry does not snoop yet. This includes the entry's own requester, for example a
-head in S whose MemInv A opened the entry, which answers by the BIConflict rule of section 3.4.
-
-A Cmp on a held line does not wait for a snooped head whose own write of the line waits. This holds for the write
-of a head that the entry snoops, a snoop write-back, a claimed write in its turn and the withheld Cmp of a write
-that keeps a copy. That head answers only after its own Cmp (section 3.4) and keeps its copy under the entry's
-BISnpInv until then. No read and no MemInv with meta S or A is served on the line before every snoop of the entry
-has been answered.
+No read and no MemInv with meta S or A is served on the line before every snoop of the entry has been answered.
+A partial write with meta S or A that waits while another head's write of the line is served leaves its head with
+the bytes of its old copy that it does not write. That head answers only after its Cmp, so its copy can lack the
+other write's bytes until it answers. These two cases are not detected.
 
 4.4 Misses and evictions
 ------------------------

@@ -231,6 +231,9 @@ module msc_core (
   logic [3:0]   reserve_way;
   logic [3:0]   lock_snooped;
   logic [3:0]   lock_awaited;
+  logic [31:0]  lock_snooping;
+  logic [3:0]   lock_circle;
+  logic [7:0]   wb_held;
   logic [3:0]   lock_quiet;
   logic [3:0]   lock_claimed;
   logic [3:0]   lock_mine;
@@ -239,7 +242,6 @@ module msc_core (
   logic [3:0]   lock_settled;
   logic [15:0]  lock_entry;
   logic         peek_held;
-  logic         peek_busy;
   logic [25:0]  peek_item;
   logic         peek_answer;
   logic         peek_empty;
@@ -289,7 +291,8 @@ module msc_core (
   logic         update_filled;
   logic         update_pop;
   logic         update_snoop_valid;
-  logic         update_share;
+  logic         update_written;
+  logic         claim_written;
   logic         update_free;
   logic         wb_release;
 
@@ -632,6 +635,9 @@ module msc_core (
     .p2_room         (p2_room),
     .p2_lock_snooped (lock_snooped),
     .p2_lock_awaited (lock_awaited),
+    .p2_lock_snooping (lock_snooping),
+    .p2_lock_circle  (lock_circle),
+    .p2_wb_held      (wb_held),
     .p2_lock_quiet   (lock_quiet),
     .p2_lock_claimed (lock_claimed),
     .p2_lock_mine    (lock_mine),
@@ -693,7 +699,6 @@ module msc_core (
   logic        p3_wb_reserved;
   logic        p3_last;
   logic        p3_fill_error;
-  logic        p3_busy;
   logic [2:0]  p3_requester;
 
   always_ff @(posedge cclk) begin
@@ -726,7 +731,6 @@ module msc_core (
     p3_wb_reserved <= p2_wb_reserved;
     p3_last        <= p2_last;
     p3_fill_error  <= peek_fill_error;
-    p3_busy        <= peek_busy;
   end
 
   // ===========================================================================
@@ -799,8 +803,9 @@ module msc_core (
     update_filled      = 1'b0;
     update_pop         = 1'b0;
     update_snoop_valid = 1'b0;
-    update_share       = 1'b0;
+    update_written     = 1'b0;
     update_free        = 1'b0;
+    claim_written      = 1'b0;
 
     case (p3_class)
       C_NOTAG: begin
@@ -857,10 +862,11 @@ module msc_core (
 
       C_WRITE: begin
         if (p3_hit && (p3_action == A_SERVE || p3_action == A_CLAIM_SERVE)) begin
-          d_rsp       = 1'b1;
-          d_write     = 1'b1;
-          claim_done  = p3_action == A_CLAIM_SERVE;
-          claim_share = p3_share;
+          d_rsp         = 1'b1;
+          d_write       = 1'b1;
+          claim_done    = p3_action == A_CLAIM_SERVE;
+          claim_share   = p3_share;
+          claim_written = p3_share;
         end else if (p3_hit && p3_action == A_OPEN_WCMP) begin
           d_write          = 1'b1;
           alloc_valid      = 1'b1;
@@ -878,6 +884,7 @@ module msc_core (
           claim_snoop = p3_action == A_CLAIM_SNOOP;
           claim_hold  = p3_action == A_HOLD;
           claim_wait  = p3_action == A_DEFER;
+          claim_share = p3_share && (p3_action == A_HOLD || p3_action == A_WAIT);
           d_hold      = p3_action == A_CLAIM || p3_action == A_CLAIM_SNOOP || p3_action == A_WAIT
                      || p3_action == A_HOLD || p3_action == A_DEFER;
         end else if (look_hit && look_fill_requested) begin
@@ -889,11 +896,19 @@ module msc_core (
         end
       end
 
+      // A snoop write-back held for other heads' answers is granted again
+      // with its line still in the partition
       C_WB: begin
-        if (p3_hit) begin
-          d_rsp       = 1'b1;
-          d_write     = 1'b1;
+        if (p3_hit && p3_action == A_HOLD) begin
+          d_pass      = 1'b0;
+          d_hold      = 1'b1;
+          claim_hold  = 1'b1;
           claim_share = p3_share;
+        end else if (p3_hit) begin
+          d_rsp         = 1'b1;
+          d_write       = 1'b1;
+          claim_share   = p3_share;
+          claim_written = p3_share;
         end else begin
           d_write_around = 1'b1;
         end
@@ -938,14 +953,14 @@ module msc_core (
         end
       end
 
-      // A writer that keeps a copy is snooped when its completion goes out
-      // ahead of snooped heads whose own writes are still to be served
+      // The writer no longer counts as one whose write waits once its
+      // completion has gone out
       C_WCMP: begin
-        update_valid = 1'b1;
-        update_pop   = 1'b1;
-        update_free  = p3_last;
-        update_share = p3_busy && p3_meta[1];
-        d_rsp        = 1'b1;
+        update_valid   = 1'b1;
+        update_pop     = 1'b1;
+        update_free    = p3_last;
+        update_written = 1'b1;
+        d_rsp          = 1'b1;
       end
 
       C_RELEASE: begin
@@ -1043,8 +1058,8 @@ module msc_core (
       claim_hold         = 1'b0;
       claim_share        = 1'b0;
       claim_wait         = 1'b0;
+      claim_written      = 1'b0;
       merge_refused      = 1'b0;
-      update_share       = 1'b0;
     end
 
     if (!p3_valid) begin
@@ -1065,8 +1080,8 @@ module msc_core (
       claim_hold     = 1'b0;
       claim_share    = 1'b0;
       claim_wait     = 1'b0;
+      claim_written  = 1'b0;
       merge_refused  = 1'b0;
-      update_share   = 1'b0;
     end
   end
 
@@ -1077,6 +1092,21 @@ module msc_core (
       wb_release <= 1'b0;
     end else begin
       wb_release <= p3_valid && p3_wb_reserved && !d_push;
+    end
+  end
+
+  // Heads whose snoop write-back was held and is not written yet
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      wb_held <= '0;
+    end else begin
+      for (int h = 0; h < 8; h++) begin
+        if (col_head_rst[h]) begin
+          wb_held[h] <= 1'b0;
+        end else if (p3_valid && p3_class == C_WB && p3_part == 3'(h)) begin
+          wb_held[h] <= claim_hold || (wb_held[h] && !d_pass);
+        end
+      end
     end
   end
 
@@ -1098,6 +1128,8 @@ module msc_core (
     .reserve_way         (reserve_way),
     .lock_snooped        (lock_snooped),
     .lock_awaited        (lock_awaited),
+    .lock_snooping       (lock_snooping),
+    .lock_circle         (lock_circle),
     .lock_quiet          (lock_quiet),
     .lock_claimed        (lock_claimed),
     .lock_mine           (lock_mine),
@@ -1105,6 +1137,7 @@ module msc_core (
     .lock_refuse         (lock_refuse),
     .lock_settled        (lock_settled),
     .lock_entry          (lock_entry),
+    .wb_held             (wb_held),
     .peek_select         (p2_entry_one),
     .peek_head           (p2_part_one),
     .peek_gen            (p2_birsp_gen),
@@ -1115,7 +1148,6 @@ module msc_core (
     .peek_fill_error     (peek_fill_error),
     .peek_waiting        (peek_waiting),
     .peek_held           (peek_held),
-    .peek_busy           (peek_busy),
     .look_line           (p3_local),
     .look_hit            (look_hit),
     .look_fill_requested (look_fill_requested),
@@ -1149,9 +1181,10 @@ module msc_core (
     .update_snoop_valid  (update_snoop_valid),
     .update_snoop        (p3_snoop),
     .update_snoop_inv    (p3_snoop_inv),
-    .update_share        (update_share),
+    .update_written      (update_written),
     .update_free         (update_free),
-    .claim_valid         (claim_take || claim_snoop || claim_done || claim_hold || claim_share || claim_wait),
+    .claim_valid         (claim_take || claim_snoop || claim_done || claim_hold || claim_share || claim_wait
+                          || claim_written),
     .claim_entry         (p3_lock_entry),
     .claim_take          (claim_take),
     .claim_snoop         (claim_snoop),
@@ -1159,7 +1192,7 @@ module msc_core (
     .claim_hold          (claim_hold),
     .claim_share         (claim_share),
     .claim_wait          (claim_wait),
-    .claim_copy          (p3_meta[1]),
+    .claim_written       (claim_written),
     .claim_head          (p3_part),
     .claim_snoop_heads   (p3_snoop),
     .grant_valid         (entry_grant),

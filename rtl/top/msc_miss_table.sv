@@ -21,6 +21,8 @@ module msc_miss_table #(
   output logic [3:0]           reserve_way,
   output logic [3:0]           lock_snooped,
   output logic [3:0]           lock_awaited,
+  output logic [31:0]          lock_snooping,
+  output logic [3:0]           lock_circle,
   output logic [3:0]           lock_quiet,
   output logic [3:0]           lock_claimed,
   output logic [3:0]           lock_mine,
@@ -28,6 +30,7 @@ module msc_miss_table #(
   output logic [3:0]           lock_refuse,
   output logic [3:0]           lock_settled,
   output logic [15:0]          lock_entry,
+  input  logic [7:0]           wb_held,
 
   // P2 live state of the entry of an internal pass, selected one-hot
   input  logic [ENTRIES-1:0]   peek_select,
@@ -40,7 +43,6 @@ module msc_miss_table #(
   output logic                 peek_fill_error,
   output logic                 peek_waiting,
   output logic                 peek_held,
-  output logic                 peek_busy,
 
   // P3 merge loop lookup
   input  logic [42:0]          look_line,
@@ -82,7 +84,7 @@ module msc_miss_table #(
   input  logic                 update_snoop_valid,
   input  logic [7:0]           update_snoop,
   input  logic                 update_snoop_inv,
-  input  logic                 update_share,
+  input  logic                 update_written,
   input  logic                 update_free,
 
   // P3 write claim on the entry that holds its line
@@ -94,7 +96,7 @@ module msc_miss_table #(
   input  logic                 claim_hold,
   input  logic                 claim_share,
   input  logic                 claim_wait,
-  input  logic                 claim_copy,
+  input  logic                 claim_written,
   input  logic [2:0]           claim_head,
   input  logic [7:0]           claim_snoop_heads,
 
@@ -159,7 +161,6 @@ module msc_miss_table #(
   logic [1:0]         claim_ahead [ENTRIES];
   logic [7:0]         writing     [ENTRIES];
   logic [ENTRIES-1:0] copy_wait;
-  logic [ENTRIES-1:0] claim_keeps;
   logic [7:0]         waiters     [ENTRIES];
   logic [2:0]         turn        [ENTRIES];
   logic [ENTRIES-1:0] turn_old;
@@ -178,12 +179,15 @@ module msc_miss_table #(
   // of the set, as seen by the head of the P2 request: whether the entry
   // snoops it, awaits another head's answer (not that of a head whose own
   // write waits) or its own write completion of a head that keeps a copy,
-  // awaits no answer, its write claim, and whether a head that waited
-  // longer has the next place
+  // the heads that it snoops, whether an awaited head has a snoop
+  // write-back held, awaits no answer, its write claim, and whether a head
+  // that waited longer has the next place
   always_comb begin
     reserve_way  = '0;
     lock_snooped = '0;
     lock_awaited = '0;
+    lock_snooping = '0;
+    lock_circle  = '0;
     lock_quiet   = '0;
     lock_claimed = '0;
     lock_mine    = '0;
@@ -207,8 +211,9 @@ module msc_miss_table #(
       for (int w = 0; w < 4; w++) begin
         if (here && way[e] == 2'(w)) begin
           lock_snooped[w]      = lock_snooped[w] | snooping[reserve_head];
-          lock_awaited[w]      = lock_awaited[w] | (awaited != 8'd0) | copy_wait[e]
-                               | (claimed[e] && claim_ahead[e] == 2'd0 && claim_keeps[e] && !mine);
+          lock_awaited[w]      = lock_awaited[w] | (awaited != 8'd0) | copy_wait[e];
+          lock_snooping[8*w +: 8] = lock_snooping[8*w +: 8] | snooping;
+          lock_circle[w]       = lock_circle[w] | ((awaited & wb_held) != 8'd0);
           lock_settled[w]      = lock_settled[w] | (awaited == 8'd0);
           lock_quiet[w]        = lock_quiet[w] | (snooping == 8'd0);
           lock_claimed[w]      = lock_claimed[w] | claimed[e];
@@ -232,7 +237,6 @@ module msc_miss_table #(
     peek_fill_error = 1'b0;
     peek_waiting    = 1'b0;
     peek_held       = 1'b0;
-    peek_busy       = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       peek_item       = peek_item | (peek_select[e] ? items[e][0] : 26'd0);
       peek_answer     = peek_answer | (peek_select[e] && item_answer[e][0]);
@@ -240,7 +244,6 @@ module msc_miss_table #(
       peek_last       = peek_last | (peek_select[e] && count[e] == 2'd1 && !claimed[e] && !snooping_q[e]
                                      && !waiting_q[e]);
       peek_held       = peek_held | (peek_select[e] && (claimed[e] || snooping_q[e] || waiting_q[e]));
-      peek_busy       = peek_busy | (peek_select[e] && snooping_q[e]);
       peek_fill_error = peek_fill_error | (peek_select[e] && fill_error[e]);
       peek_waiting    = peek_waiting | (peek_select[e] && valid[e] && gen[e] == peek_gen
                                          && (snoop_out[e] & peek_head) != 8'd0);
@@ -328,7 +331,6 @@ module msc_miss_table #(
       filled     <= '0;
       snoop_inv  <= '0;
       claimed    <= '0;
-      claim_keeps <= '0;
       copy_wait  <= '0;
       snooping_q <= '0;
       waiting_q  <= '0;
@@ -363,8 +365,7 @@ module msc_miss_table #(
         for (int p = 0; p < 8; p++) begin
           answered[p] = kept_valid[p] && kept_bitag[5*p +: 5] == {gen[e], 4'(e)};
         end
-        shared   = (claim && claim_share ? claim_snoop_heads : 8'd0)
-                 | (update_valid && update_entry == 4'(e) && update_share ? update_snoop : 8'd0);
+        shared   = claim && claim_share ? claim_snoop_heads : 8'd0;
         shared   = shared & ~snoop_pend[e] & ~snoop_out[e];
         queued   = waiters[e];
 
@@ -382,7 +383,6 @@ module msc_miss_table #(
           snoop_pend[e]  <= alloc_snoop;
           count[e]       <= alloc_item_valid ? 2'd1 : 2'd0;
           claimed[e]     <= alloc_claim;
-          claim_keeps[e] <= alloc_item[17];
           claim_ahead[e] <= 2'd0;
           copy_wait[e]   <= alloc_item_valid && alloc_item[25] && alloc_item[17];
         end
@@ -425,7 +425,6 @@ module msc_miss_table #(
         // snoops for that write go out from the entry.
         if (claim && claim_take) begin
           claimed[e]     <= 1'b1;
-          claim_keeps[e] <= claim_copy;
           claim_ahead[e] <= count[e];
         end
         if (claim && claim_snoop) begin
@@ -469,17 +468,19 @@ module msc_miss_table #(
         snooping_q[e] <= (snoop_pend[e] | snoop_out[e]) != 8'd0;
         waiting_q[e]  <= waiters[e] != 8'd0;
 
-        // Snooped heads whose own write of the line waits, until they answer.
-        // While the entry withholds the completion of a writer that keeps a
-        // copy, the only head that a write served ahead can add to its
-        // snoops is that writer, which then counts as one whose write waits
-        // until its completion has gone out.
+        // Snooped heads whose own write of the line waits, until it is
+        // written or they answer. While the entry withholds the completion
+        // of a writer that keeps a copy, the only head that a held write can
+        // add to its snoops is that writer, which then counts as one whose
+        // write waits until its completion has gone out.
         if (alloc_valid && alloc_entry == 4'(e)) begin
           writing[e] <= '0;
         end else begin
           writing[e] <= (writing[e] | (claim && claim_hold ? 8'(1) << claim_head : 8'd0)
                          | (copy_wait[e] ? shared : 8'd0))
-                      & ~answered & ~(update_valid && update_entry == 4'(e) && update_share ? update_snoop : 8'd0);
+                      & ~answered
+                      & ~(claim && claim_written ? 8'(1) << claim_head : 8'd0)
+                      & ~(update_valid && update_entry == 4'(e) && update_written ? 8'(1) << update_birsp_head : 8'd0);
         end
 
         // Snoops sent and answered

@@ -18,17 +18,24 @@ module msc_tag_update (
 
   // Entry that holds the way: it snoops this head, it awaits the answer of
   // another head that is not writing the line (or its own write of a head
-  // that keeps a copy), it awaits no answer, its write claim, whether this
-  // head must leave the next place to a head that waited longer, and whether
-  // every other head that it snoops has answered or waits to write
+  // that keeps a copy), the heads that it snoops, whether such an awaited
+  // head has a snoop write-back held, it awaits no answer, its write claim,
+  // whether this head must leave the next place to a head that waited
+  // longer, and whether every other head that it snoops has answered or
+  // waits to write
   input  logic        lock_snooped,
   input  logic        lock_awaited,
+  input  logic [7:0]  lock_snooping,
+  input  logic        lock_circle,
   input  logic        lock_quiet,
   input  logic        lock_claimed,
   input  logic        lock_mine,
   input  logic        lock_turn,
   input  logic        lock_refuse,
   input  logic        lock_settled,
+
+  // Heads whose snoop write-back waits in the top
+  input  logic [7:0]  wb_held,
 
   output logic [56:0] next_state,
   output logic        write,
@@ -102,6 +109,9 @@ module msc_tag_update (
   logic       locked;
   logic       owner;
   logic       held;
+  logic [7:0] listed;
+  logic       awaited;
+  logic       circle;
   logic       turn;
   logic [1:0] asked;
   logic       ownership;
@@ -118,7 +128,10 @@ module msc_tag_update (
   assign is_sharer  = sharers[head];
   assign locked     = pend || reserved;
   assign owner      = excl && is_sharer;
-  assign held       = locked && lock_snooped && !owner && lock_awaited;
+  assign listed     = others & ~lock_snooping;
+  assign awaited    = lock_awaited || listed != 8'd0;
+  assign circle     = pass_class == C_WB && (lock_circle || (listed & wb_held) != 8'd0);
+  assign held       = locked && lock_snooped && !owner && awaited && !circle;
   assign turn       = pend && lock_turn;
   assign asked      = meta == 2'b01 ? META_I : meta;
   assign ownership  = (opcode == REQ_MEMRD || opcode == REQ_MEMINV) && asked == META_A;
@@ -246,27 +259,22 @@ module msc_tag_update (
 
       C_WRITE, C_WB: begin
         rsp_kind = RSP_NDR;
-        // On a locked line the exclusive owner writes at once. A head that
-        // the entry snoops answers only after its write's Cmp, so its write
-        // goes ahead of the entry's queue, but only once every other head
-        // that the entry snoops has answered, and after the entry's own write
-        // of a head that keeps a copy. A head whose own write of the line
-        // waits too is not waited for, as the two would deadlock. For the
-        // same reason a claimed write in its turn is served once the heads
-        // that it snoops have answered or wait to write. Its head is then
-        // snooped if it keeps a copy, and their writes wait for that answer.
-        // A snoop write-back is never held: the head's BIRsps wait behind it
-        // in the partition, so holding it for another head's answer can
-        // close a circle through a second line. Any write served on a locked
-        // line has the entry snoop the heads that may still hold an older
-        // copy and are not snooped yet.
-        if (pass_class == C_WB || (!locked && !has_others) || (locked && (owner || lock_snooped) && !held)
-            || (turn && lock_quiet && !has_others) || (turn && !lock_quiet && lock_settled)) begin
+        // A write on a locked line is written, and completed, only when no
+        // other head may still hold a copy older than it: every head that
+        // the entry snoops has answered, and every other listed sharer has
+        // been snooped and has answered. A head whose own write of the line
+        // waits is not waited for, because it answers only after that write's
+        // Cmp, and that write is then written after this one and leaves the
+        // head with its own data. The exclusive owner writes at once. A
+        // snooped head's write, a snoop write-back included, is held; the
+        // holding pass snoops the listed sharers not snooped yet. A snoop
+        // write-back is not held for a head whose own snoop write-back is
+        // held, because a head's BIRsps wait behind its write-back in the
+        // partition and the two would close a circle.
+        if ((pass_class == C_WB && !held) || (!locked && !has_others) || (locked && (owner || lock_snooped) && !held)
+            || (turn && lock_quiet && !has_others) || (turn && !lock_quiet && lock_settled && listed == 8'd0)) begin
           action            = pass_class == C_WRITE && (turn || (pend && lock_mine)) ? A_CLAIM_SERVE : A_SERVE;
           share             = locked;
-          if (pass_class == C_WRITE && turn && !lock_snooped) begin
-            snoop = !lock_quiet && asked != META_I ? self : 8'd0;
-          end
           touch             = 1'b1;
           next_state[39]    = 1'b1;
           next_state[50:43] = write_sharers;
@@ -275,6 +283,7 @@ module msc_tag_update (
         end else if (held) begin
           action   = A_HOLD;
           rsp_kind = RSP_NONE;
+          share    = 1'b1;
 
         // Any other write on a locked line claims the entry and waits behind
         // the requests queued before it. At its turn the entry snoops the
@@ -288,6 +297,7 @@ module msc_tag_update (
         end else if (pend && lock_mine) begin
           action   = A_WAIT;
           rsp_kind = RSP_NONE;
+          share    = turn;
         end else if (pend && !lock_claimed && !lock_refuse) begin
           action   = A_CLAIM;
           rsp_kind = RSP_NONE;
@@ -339,13 +349,9 @@ module msc_tag_update (
         write             = 1'b1;
       end
 
-      // The writer is snooped after its completion when snooped heads with
-      // writes of their own are still to be served
       C_WCMP: begin
         action         = A_SERVE;
         rsp_kind       = RSP_NDR;
-        snoop          = self;
-        snoop_inv      = 1'b1;
         next_state[41] = !last;
         next_state[40] = asked == META_A && is_sharer && !has_others;
         write          = last || asked == META_A;
