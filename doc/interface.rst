@@ -317,7 +317,8 @@ snooped with BISnpInv at each sharer. A dirty victim is then written back throug
 read is issued after every older write to the same line in the write-back buffer has been accepted by AXI4 (BRESP
 received). When the fill data has arrived, the line is written into the data bank and the tag array, and the oldest
 request of the entry is answered. Every other request that merged into the entry (reads only) is then served
-again in order by the rules of section 4.2.
+again in order by the rules of section 4.2. Requests of the Req stream hold at most 14 entries at a time, and
+the last two are kept for writes that open an entry (section 4.3).
 
 When the miss table or the write-back buffer is full, or every way of the set is pending or reserved, the request
 waits in the top and is retried. An entry queues at most three requests, the one that opened it included. A read

@@ -176,8 +176,11 @@ Response slots
 Writes to lines held by other heads
   A write to a line that other heads hold shared (clean) is done in place, BISnpInv goes to the other sharers, and
   only the completion (NDR Cmp) is held in a miss-table entry until the sharers have answered, with the exception
-  given in the interface specification, section 4.3. Entries are kept for such writes, and a Req may allocate only
-  while more than 2 entries, plus the grants between P1 and P3, are free. A write to a line that another head holds
+  given in the interface specification, section 4.3. Entries are kept for such writes. A Req may allocate only
+  while more than 2 entries, plus the grants between P1 and P3, are free, and a write only while more entries than
+  those grants are free, so Req misses hold at most 14 entries and the last two are left to writes. The arbiter
+  registers both decisions a cycle ahead from the free count and the grants of the cycle that uses them. They are
+  therefore exact, and no allocation finds the table full. A write to a line that another head holds
   exclusive (possibly modified) is cancelled in P3 and opens an entry that sends BISnpInv to the owner and holds the
   write's claim. The write is granted again and proceeds once the owner's write-back and BIRsp are in. The owner's
   write-back uses its own snoop write-back stream, which nothing blocks.

@@ -49,6 +49,7 @@ module msc_arbiter (
   input  logic [31:0]      want_kind,
   input  logic [687:0]     entry_line,
   input  logic [4:0]       free_count,
+  input  logic             alloc_valid,
 
   // Write-back slots
   input  logic             wb_credit,
@@ -114,9 +115,8 @@ module msc_arbiter (
   logic [3:0]  busy2_q;
   logic        push_q;
   logic        fill_q;
-  logic        alloc_now;
+  logic        alloc1_q;
   logic        alloc2_q;
-  logic        alloc3_q;
   logic [1:0]  kind_q;
   logic [3:0]  cand_entry_q;
   logic [5:0]  cand_set_q;
@@ -143,38 +143,53 @@ module msc_arbiter (
   // Miss table room and write-back slots
   // ---------------------------------------------------------------------------
 
-  // Room is judged on last cycle's free count, less nothing for the entries
-  // freed since, and with the grant of this cycle counted as an allocation
-  // whether it is one or not. It can therefore be late by a cycle, never
-  // early, and the grant cycle has no adder on it.
-  logic [1:0] alloc_inflight;
+  // Room is registered with the values of the cycle that uses it, so it is
+  // exact. A Req needs more than two free entries beyond the grants with
+  // room in P1 to P3, and a write needs one. This cycle's allocation and
+  // release in P3 and this cycle's grant arrive late, so they only steer
+  // selects among comparisons made from registers, and the allocation
+  // drives the last one.
   logic       room_req;
   logic       room_write;
-  logic       room_req_granted;
-  logic       room_write_granted;
+  logic [5:0] room_from;
+  logic [4:0] room_freed;
+  logic [3:0] room_granted;
+  logic [2:0] room_next;
+  logic       next_alloc;
 
   always_comb begin
-    alloc_now = 1'b0;
-    for (int p = 0; p < 8; p++) begin
-      alloc_now = alloc_now || (grant_q[4*p] && room_req_granted) || (grant_q[4*p + 1] && room_write_granted);
+    // At least i entries beyond the grants in P1 and P2
+    for (int i = 0; i < 6; i++) begin
+      room_from[i] = free_count >= 5'(alloc1_q) + 5'(alloc2_q) + 5'(i);
     end
+    room_freed   = entry_freed ? room_from[4:0] : room_from[5:1];
+    room_granted = next_alloc ? room_freed[4:1] : room_freed[3:0];
+    room_next    = alloc_valid ? room_granted[3:1] : room_granted[2:0];
   end
-
-  assign alloc_inflight = 2'(alloc_now) + 2'(alloc2_q) + 2'(alloc3_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room_req           <= 1'b0;
-      room_write         <= 1'b0;
-      room_req_granted   <= 1'b0;
-      room_write_granted <= 1'b0;
+      room_req   <= 1'b0;
+      room_write <= 1'b0;
     end else begin
-      room_req           <= free_count > 5'(alloc_inflight) + 5'd3;
-      room_write         <= free_count > 5'(alloc_inflight) + 5'd1;
-      room_req_granted   <= room_req;
-      room_write_granted <= room_write;
+      room_req   <= room_next[2];
+      room_write <= room_next[0];
     end
   end
+
+`ifndef SYNTHESIS
+  // Simulation check of the room rule, from the first reset on
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
+      assert (!alloc_valid || free_count != 5'd0);
+    end
+  end
+`endif
 
   // Write-back slots, reserved at the grant. Both outcomes of the grant are
   // summed and tested ahead of it.
@@ -578,16 +593,21 @@ module msc_arbiter (
   // path to the 1.5 register.
   logic        next_lookup;
   logic [32:0] push_mask;
+  logic [32:0] alloc_mask;
   logic [32:0] lookup_mask;
   logic [3:0]  bank_push;
+  logic [3:0]  bank_alloc;
   logic [3:0]  bank_lookup;
 
   always_comb begin
     push_mask   = '0;
+    alloc_mask  = '0;
     lookup_mask = '0;
     for (int p = 0; p < 8; p++) begin
       push_mask[4*p + 1]   = 1'b1;
       push_mask[4*p + 2]   = 1'b1;
+      alloc_mask[4*p]      = room_req;
+      alloc_mask[4*p + 1]  = room_write;
       lookup_mask[4*p]     = col_req_lookup[p];
       lookup_mask[4*p + 1] = col_rwd_lookup[p];
       lookup_mask[4*p + 2] = 1'b1;
@@ -597,9 +617,11 @@ module msc_arbiter (
     lookup_mask[32] = 1'b1;
     for (int b = 0; b < 4; b++) begin
       bank_push[b]   = (bank_grant[b] & push_mask) != 33'd0;
+      bank_alloc[b]  = (bank_grant[b] & alloc_mask) != 33'd0;
       bank_lookup[b] = (bank_grant[b] & lookup_mask) != 33'd0;
     end
     next_push   = (bank_pick & bank_push) != 4'd0;
+    next_alloc  = (bank_pick & bank_alloc) != 4'd0;
     next_lookup = (bank_pick & bank_lookup) != 4'd0;
   end
 
@@ -616,8 +638,8 @@ module msc_arbiter (
       busy2_q  <= '0;
       push_q   <= 1'b0;
       fill_q   <= 1'b0;
+      alloc1_q <= 1'b0;
       alloc2_q <= 1'b0;
-      alloc3_q <= 1'b0;
       wb_avail <= 6'd32;
       kept_ok  <= 1'b1;
       taken_ok <= 1'b1;
@@ -640,8 +662,8 @@ module msc_arbiter (
       busy2_q  <= busy1_q;
       push_q   <= next_push;
       fill_q   <= grant[32] && cand_kind == KIND_FILL;
-      alloc2_q <= alloc_now;
-      alloc3_q <= alloc2_q;
+      alloc1_q <= next_alloc;
+      alloc2_q <= alloc1_q;
       wb_avail <= next_push ? wb_avail_taken : wb_avail_kept;
       kept_ok  <= wb_avail_kept != 6'd0;
       taken_ok <= wb_avail_taken != 6'd0;
@@ -836,7 +858,7 @@ module msc_arbiter (
   assign p1_part        = part;
   assign p1_kind        = kind_q;
   assign p1_cfg         = grant_q[0] && part_cfg[0];
-  assign p1_room        = grant_q[32] || stream_wb || stream_birsp || alloc_now;
+  assign p1_room        = grant_q[32] || stream_wb || stream_birsp || alloc1_q;
   assign p1_wb_reserved = push_q;
 
   // ---------------------------------------------------------------------------

@@ -360,6 +360,7 @@ module msc_core (
     .want_kind         (want_kind),
     .entry_line        (entry_line),
     .free_count        (free_count),
+    .alloc_valid       (alloc_valid),
     .wb_credit         (wb_credit),
     .wb_release        (wb_release),
     .p1_valid          (p1_valid),

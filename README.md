@@ -258,12 +258,9 @@ Open, each in `signoff/pending` where `signoff` judges it:
   write side's own wait hides), 93 (a DRS payload loaded while its valid is low) and 98 (a BIRsp held longer while a
   second beat waits, in no cycle of the 12 runs); top 92 (a tag read in idle cycles whose data no output uses), 100
   (a stale `writing` bit that no allocation in the 12 runs met), 108 (the answer flag of the miss table's 16th entry,
-  which is never allocated) and 109 (a serve arm that falls to an arm with the same outcome). Partition 26 and top 1
-  are caught since f333d4d (write-back sorting through every snoop place, and a BIRsp that waits for a credit through
-  its time-out). The reasons for the others rest on reading and probes, not proofs.
-- By reasoning and probes over the 12 runs, the miss table never allocates its 16th entry: a request needs more free
-  entries than those in flight plus three, a write plus one, and each check misses only the grant of the cycle before.
-  The interface specification speaks of 16 entries; neither the rule nor the specification was changed.
+  which the RTL of that run never allocated) and 109 (a serve arm that falls to an arm with the same outcome).
+  Partition 26 and top 1 are caught since f333d4d (write-back sorting through every snoop place, and a BIRsp that
+  waits for a credit through its time-out). The reasons for the others rest on reading and probes, not proofs.
 - The partition's router reports one metal spacing against its own margin keep-out, at the pin access of
   `c_req_valid` on M5; the keep-out is removed before the final layout, whose routing check passes. The hold and port
   buffer stage bounds a buffer's slow-corner delay by twice its fast-corner minimum delay rather than measuring each
