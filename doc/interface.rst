@@ -380,6 +380,9 @@ BIConflict against BISnp               BIConflictAck is presented after the head
                                        included
 configuration write against traffic    takes effect for every request that enters the partition after its NDR Cmp has been
                                        presented; earlier requests may see the old or the new value
+HEAD_CTRL[N] write against a snoop     either may take effect last, and HEAD_CTRL[N], the head's range check and its
+time-out of head N                     stuck state (section 5.3) take the same one, so HEAD_CTRL[N] reads 1 exactly
+                                       when the head's requests that follow both are served
 two partial writes, or partial and     each write is one read, merge and write pass in one bank slot, so no write is lost
 full, to one line
 ====================================== ==================================================================================

@@ -457,6 +457,7 @@ module msc_port
   logic [45:0]  limit;
   logic [20:0]  tick_last;
   logic         reenable;
+  logic         snoop_expiring;
   logic         timeout_disable;
   logic         unmatched;
   logic         snoop_credit;
@@ -487,7 +488,7 @@ module msc_port
     .cfg_valid       (c_cfg_valid),
     .cfg_index       (c_cfg_index),
     .cfg_data        (c_cfg_data),
-    .timeout_disable (timeout_disable),
+    .timeout_disable (snoop_expiring),
     .enable          (enable),
     .base            (base),
     .limit           (limit),
@@ -577,6 +578,7 @@ module msc_port
     .answer_tag       (answer_tag),
     .snoop_credit     (snoop_credit),
     .unmatched        (unmatched),
+    .expiring         (snoop_expiring),
     .timeout_disable  (timeout_disable)
   );
 

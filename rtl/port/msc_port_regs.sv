@@ -22,7 +22,6 @@ module msc_port_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reenable      <= 1'b0;
       enable        <= 1'b1;
       base          <= '0;
       limit         <= '1;
@@ -39,12 +38,14 @@ module msc_port_regs
           default:            ;
         endcase
       end
-      reenable <= cfg_valid && cfg_index == PORT_HEAD_CTRL && cfg_data[0];
       if (timeout_disable) begin
         enable <= 1'b0;
       end
     end
   end
+
+  // The snoop record takes the write at the same edge as the enable
+  assign reenable = cfg_valid && cfg_index == PORT_HEAD_CTRL && cfg_data[0];
 
   // The time-out is counted in ticks of one eighth of it, rounded up, and
   // a tick is the cycle where the tick counter reaches tick_last.

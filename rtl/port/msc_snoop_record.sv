@@ -41,6 +41,7 @@ module msc_snoop_record
 
   output logic        snoop_credit,
   output logic        unmatched,
+  output logic        expiring,
   output logic        timeout_disable
 );
 
@@ -237,7 +238,9 @@ module msc_snoop_record
   // answered at once. Until then the credits stay here, so the snoops
   // queued behind that one never take the last credit. The wait is longer
   // than the trip of a take back to this clock. HEAD_CTRL written 1 starts
-  // the head afresh.
+  // the head afresh. A write and a time-out take effect here at the same
+  // edges as in the head enable, and when they meet, both take the
+  // time-out last.
   localparam logic [4:0] STUCK_CYCLES = 5'd31;
 
   logic       stalled;
@@ -252,10 +255,12 @@ module msc_snoop_record
       stalled   <= 1'b0;
       stall_age <= '0;
     end else begin
-      if (snoop_took || reenable) begin
+      if (snoop_took) begin
         stalled <= 1'b0;
-      end else if (|timeout_now) begin
+      end else if (expiring) begin
         stalled <= 1'b1;
+      end else if (reenable) begin
+        stalled <= 1'b0;
       end
       if (!stalled || !snoop_shown || snoop_took || reenable) begin
         stall_age <= '0;
@@ -321,13 +326,15 @@ module msc_snoop_record
   // Events
   // ==========================================================================
 
+  assign expiring = |timeout_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unmatched       <= 1'b0;
       timeout_disable <= 1'b0;
     end else begin
       unmatched       <= stage_valid & stage_wb_done & ~stage_match & ~stage_conflict;
-      timeout_disable <= |timeout_now;
+      timeout_disable <= expiring;
     end
   end
 

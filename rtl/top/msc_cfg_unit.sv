@@ -77,6 +77,32 @@ module msc_cfg_unit (
     end
   end
 
+  // HEAD_CTRL follows the partition's own head enable. A time-out reaches
+  // this unit three cycles after it clears the partition's enable, so a
+  // HEAD_CTRL write is applied here three cycles after it reaches the
+  // partition, and both copies take a write and a time-out in one order.
+  localparam int CTRL_DELAY = 3;
+
+  logic [CTRL_DELAY-1:0] ctrl_valid;
+  logic [2:0]            ctrl_head [CTRL_DELAY];
+  logic [CTRL_DELAY-1:0] ctrl_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_valid <= '0;
+    end else begin
+      ctrl_valid <= {ctrl_valid[CTRL_DELAY-2:0], write_valid && write_index[7:3] == 5'h00};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctrl_head[0] <= head;
+    ctrl_value   <= {ctrl_value[CTRL_DELAY-2:0], write_data[0]};
+    for (int i = 1; i < CTRL_DELAY; i++) begin
+      ctrl_head[i] <= ctrl_head[i - 1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_enable     <= '1;
@@ -101,7 +127,6 @@ module msc_cfg_unit (
     end else begin
       if (write_valid) begin
         case (write_index[7:3])
-          5'h00: head_enable[head] <= write_data[0];
           5'h01: base_low[head]    <= write_data;
           5'h02: base_high[head]   <= write_data[13:0];
           5'h03: limit_low[head]   <= write_data;
@@ -119,6 +144,9 @@ module msc_cfg_unit (
 
       // A time-out clears the head's enable after a write in the same cycle
       for (int p = 0; p < 8; p++) begin
+        if (ctrl_valid[CTRL_DELAY-1] && ctrl_head[CTRL_DELAY-1] == 3'(p)) begin
+          head_enable[p] <= ctrl_value[CTRL_DELAY-1];
+        end
         if (stat_timeout[p]) begin
           head_enable[p] <= 1'b0;
         end

@@ -180,8 +180,7 @@ Open, each in `signoff/pending` where `signoff` judges it:
   copy has no directed test.
 - Partition behaviour found by reasoning, not tested: after a time-out, a live host that holds BISnp back for more
   than 31 cycles has its later snoops answered at once; with a credit given ahead to a stuck head, a snoop that finds
-  the FIFO full is answered at once; a HEAD_CTRL write of 1 ends a stuck state of a head that never timed out; a
-  HEAD_CTRL write within a few cycles of a time-out can leave HEAD_CTRL and the partition's enable disagreeing. The
+  the FIFO full is answered at once; a HEAD_CTRL write of 1 ends a stuck state of a head that never timed out. The
   11-cycle window after `c_head_rst` falls (interface 7.3) was measured over 426 random runs, not derived.
 - Bench: at a head reset the scoreboard undoes a write that had already reached the slice, which made false errors
   in a random-reset stress outside the 12 runs. The sign-off bench holds at most 12 runs, so the second `evict` run
