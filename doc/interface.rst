@@ -318,7 +318,8 @@ snooped with BISnpInv at each sharer. A dirty victim is then written back throug
 read is issued after every older write to the same line in the write-back buffer has been accepted by AXI4 (BRESP
 received). When the fill data has arrived, the line is written into the data bank and the tag array, and the oldest
 request of the entry is answered. Every other request that merged into the entry (reads only) is then served
-again in order by the rules of section 4.2.
+again in order by the rules of section 4.2. Requests of the Req stream hold at most 14 entries at a time, and
+the last two are kept for writes that open an entry (section 4.3).
 
 When the miss table or the write-back buffer is full, or every way of the set is pending or reserved, the request
 waits in the top and is retried. An entry queues at most three requests, the one that opened it included. A read
@@ -380,6 +381,9 @@ BIConflict against BISnp               BIConflictAck is presented after the head
                                        included
 configuration write against traffic    takes effect for every request that enters the partition after its NDR Cmp has been
                                        presented; earlier requests may see the old or the new value
+HEAD_CTRL[N] write against a snoop     either may take effect last, and HEAD_CTRL[N], the head's range check and its
+time-out of head N                     stuck state (section 5.3) take the same one, so HEAD_CTRL[N] reads 1 exactly
+                                       when the head's requests that follow both are served
 two partial writes, or partial and     each write is one read, merge and write pass in one bank slot, so no write is lost
 full, to one line
 ====================================== ==================================================================================
