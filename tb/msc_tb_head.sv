@@ -183,10 +183,12 @@ module msc_tb_head
   logic         drs_first_poison;
   logic         drs_beat;
   logic         ndr_shown;
+  logic         bisnp_shown;
 
   initial begin
-    drs_beat  = 1'b0;
-    ndr_shown = 1'b0;
+    drs_beat    = 1'b0;
+    ndr_shown   = 1'b0;
+    bisnp_shown = 1'b0;
   end
 
   always @(posedge hclk) begin
@@ -213,6 +215,9 @@ module msc_tb_head
       end
     end
 
+    if (sb::outputs_defined() && bisnp_valid && !bisnp_shown)
+      sb::on_snoop_shown(HEAD, bisnp_opcode, bisnp_bitag, bisnp_addr);
+    bisnp_shown <= bisnp_valid && !bisnp_ready;
     if (sb::outputs_defined() && bisnp_valid && bisnp_ready)
       sb::on_snoop(HEAD, bisnp_opcode, bisnp_bitag, bisnp_addr);
 

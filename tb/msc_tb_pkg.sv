@@ -184,6 +184,7 @@ package msc_tb_pkg;
   host_line    hosts[8][longint];
   snoop_rec    snoops[8][$];
   snoop_log_t  snoop_log[8][$];
+  snoop_log_t  snoop_shown_log[8][$];    // snoops presented, taken or not
   bit          snoops_presented[8][bit [11:0]];
   birsp_log_t  birsp_log[8][$];
   int          next_tag[8];
@@ -825,6 +826,15 @@ package msc_tb_pkg;
           hosts[head][s.line].snoops_open--;
         snoops[head].delete(i);
       end
+    endfunction
+
+    static function void on_snoop_shown(int head, bit [2:0] opcode, bit [11:0] bitag, bit [45:0] addr);
+      snoop_log_t entry;
+      entry.opcode = opcode;
+      entry.bitag  = bitag;
+      entry.line   = model.local_line(addr);
+      entry.t      = $realtime;
+      snoop_shown_log[head].push_back(entry);
     endfunction
 
     static function void on_birsp(int head, bit [2:0] opcode, bit [11:0] bitag);
