@@ -20,8 +20,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random_bank +seed=2", "+test=evict +seed=3", "+test=full +seed=4",
                  "+test=coherence +seed=5", "+test=errors +seed=6", "+test=config +seed=7",
-                 "+test=reset_alone +seed=8", "+test=reset_min +seed=9", "+test=reset_sweep +seed=10",
-                 "+test=protocol +seed=11", "+test=ordering +seed=12"]
+                 "+test=resets +seed=8", "+test=protocol +seed=11", "+test=ordering +seed=12"]
   },
   "spec": "doc/interface.rst",
   "model": "model/msc_model.sv",

@@ -61,9 +61,7 @@
       "+test=coherence +seed=5",
       "+test=errors +seed=6",
       "+test=config +seed=7",
-      "+test=reset_alone +seed=8",
-      "+test=reset_min +seed=9",
-      "+test=reset_sweep +seed=10",
+      "+test=resets +seed=8",
       "+test=protocol +seed=11",
       "+test=ordering +seed=12"
     ]

@@ -1823,11 +1823,12 @@ module msc_tb_test
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    limit_ns = test_name == "evict" || test_name == "progress" || test_name == "answers" ? 60000.0 :
+    limit_ns = test_name == "evict" || test_name == "progress" || test_name == "answers" ||
+               test_name == "resets" ? 60000.0 :
                test_name == "ordering" ? 400000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
-    pclk_run = test_name == "workload" || test_name == "reset_min";
+    pclk_run = test_name == "workload" || test_name == "reset_min" || test_name == "resets";
     sb::note($sformatf("test %s seed %0d", test_name, seed));
 
     // All resets together from power-up
@@ -1858,6 +1859,17 @@ module msc_tb_test
       "reset_alone":  test_reset_alone();
       "reset_min":    test_reset_min();
       "reset_sweep":  test_reset_sweep();
+      "resets": begin
+        test_reset_alone();
+        seq::drain();
+        core_reset(RESET_MIN_NS);
+        void'($urandom(seed + 1));
+        test_reset_min();
+        seq::drain();
+        core_reset(RESET_MIN_NS);
+        void'($urandom(seed + 2));
+        test_reset_sweep();
+      end
       "protocol":     test_protocol();
       "progress":     test_progress();
       "answers":      order::test_answers();
