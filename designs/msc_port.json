@@ -47,6 +47,7 @@
       "tb/msc_tb_edge.sv",
       "tb/msc_tb_queued.sv",
       "tb/msc_tb_held.sv",
+      "tb/msc_tb_completion.sv",
       "tb/msc_tb_test.sv",
       "tb/msc_tb.sv",
       "models/*.sv"
@@ -63,7 +64,8 @@
       "+test=config +seed=7",
       "+test=resets +seed=8",
       "+test=protocol +seed=11",
-      "+test=ordering +seed=12"
+      "+test=ordering +seed=12",
+      "+test=write_completion +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,6 +13,7 @@ module msc_tb_test
   import msc_tb_edge_pkg::*;
   import msc_tb_queued_pkg::*;
   import msc_tb_held_pkg::*;
+  import msc_tb_completion_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -1825,6 +1826,7 @@ module msc_tb_test
     void'($urandom(seed));
     limit_ns = test_name == "evict" || test_name == "progress" || test_name == "answers" ||
                test_name == "resets" ? 60000.0 :
+               test_name == "write_completion" ? 200000.0 :
                test_name == "ordering" ? 400000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
@@ -1882,6 +1884,7 @@ module msc_tb_test
         queued::test_queued();
         held_answers::test_held();
       end
+      "write_completion": completion::test_completion();
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
     seq::drain();
