@@ -48,6 +48,8 @@
       "tb/msc_tb_queued.sv",
       "tb/msc_tb_held.sv",
       "tb/msc_tb_completion.sv",
+      "tb/msc_tb_entries.sv",
+      "tb/msc_tb_enable.sv",
       "tb/msc_tb_test.sv",
       "tb/msc_tb.sv",
       "models/*.sv"
@@ -65,7 +67,8 @@
       "+test=resets +seed=8",
       "+test=protocol +seed=11",
       "+test=ordering +seed=12",
-      "+test=write_completion +seed=13"
+      "+test=write_completion +seed=13",
+      "+test=entries_timeout +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

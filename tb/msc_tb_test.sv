@@ -14,6 +14,8 @@ module msc_tb_test
   import msc_tb_queued_pkg::*;
   import msc_tb_held_pkg::*;
   import msc_tb_completion_pkg::*;
+  import msc_tb_entries_pkg::*;
+  import msc_tb_enable_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -1826,7 +1828,7 @@ module msc_tb_test
     void'($urandom(seed));
     limit_ns = test_name == "evict" || test_name == "progress" || test_name == "answers" ||
                test_name == "resets" ? 60000.0 :
-               test_name == "write_completion" ? 200000.0 :
+               test_name == "write_completion" || test_name == "entries_timeout" ? 200000.0 :
                test_name == "ordering" ? 400000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
@@ -1885,6 +1887,12 @@ module msc_tb_test
         held_answers::test_held();
       end
       "write_completion": completion::test_completion();
+      "entries":      entries::test_entries();
+      "enable":       enable_race::test_enable();
+      "entries_timeout": begin
+        entries::test_entries();
+        enable_race::test_enable();
+      end
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
     seq::drain();
