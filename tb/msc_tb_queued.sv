@@ -234,9 +234,10 @@ package msc_tb_queued_pkg;
 
     // Heads 1 and 2 share a line that head 3 asks for in A. Head 2 takes its
     // snoop and writes the line before answering, so its partition sends the
-    // write as a snoop write-back, and head 1 answers 300 ns late. A snoop
-    // write-back is served at once, ahead of head 1's answer, and head 3's
-    // read is answered once both heads have answered.
+    // write as a snoop write-back, and head 1 answers 300 ns late. Head 1
+    // holds the old line in S until it answers, so the write-back's Cmp must
+    // wait for that answer, and head 3's read is answered once both heads
+    // have answered.
     static task sharer_write_order();
       bit [42:0] line;
       req_rec    taker;
@@ -274,6 +275,9 @@ package msc_tb_queued_pkg;
       else if (answer_t == NEVER || taker.done_t < answer_t)
         sb::fail($sformatf("sharer write order: head 3's MemRd A completed at %0.1f ns, before head 1 answered its snoop",
                            taker.done_t));
+      if (second != null && second.done && second.done_t < answer_t)
+        sb::fail($sformatf("sharer write order: head 2's snoop write-back completed at %0.1f ns, while head 1 held the line in S until its BIRspI at %0.1f ns",
+                           second.done_t, answer_t));
       order::settle();
     endtask
 
