@@ -83,16 +83,16 @@ package msc_tb_entries_pkg;
     endtask
 
     // ==========================================================================
-    // Reads and writes to shared lines
+    // Reads and writes to lines of sharers
     // ==========================================================================
 
     // Heads 5, 6 and 7 each share a line. Heads 0 to 3 send 16 reads of
-    // missing lines with slow fills, and head 4 then writes the three shared
+    // missing lines with slow fills, and head 4 then writes the three sharers'
     // lines, each of which opens an entry that presents a BISnpInv to the
     // sharer, which takes none. Fills and writes together must use all 16
     // entries.
     static task reads_and_writes();
-      bit [42:0] shared[3];
+      bit [42:0] sharer_lines[3];
       bit [42:0] lines[$];
       req_rec    group[$];
       int        mark[8];
@@ -105,8 +105,8 @@ package msc_tb_entries_pkg;
 
       progress::quiet_hosts();
       for (int i = 0; i < 3; i++) begin
-        shared[i] = sb::make_line(6900 + i, 40 + i, i);
-        order::share(5 + i, shared[i]);
+        sharer_lines[i] = sb::make_line(6900 + i, 40 + i, i);
+        order::share(5 + i, sharer_lines[i]);
         bisnp_block[5 + i] = 1'b1;
         mark[5 + i] = snoop_shown_log[5 + i].size();
       end
@@ -120,7 +120,7 @@ package msc_tb_entries_pkg;
       end
       #(100 * STEP_NS);
       for (int i = 0; i < 3; i++)
-        group.push_back(sb::issue_write(4, sb::line_addr(shared[i]), sb::random_line(), '1, META_I, CLS_ANY));
+        group.push_back(sb::issue_write(4, sb::line_addr(sharer_lines[i]), sb::random_line(), '1, META_I, CLS_ANY));
 
       most = 0;
       most_fills = 0;
@@ -130,7 +130,7 @@ package msc_tb_entries_pkg;
         fills  = fills_open(lines, t0);
         opened = 0;
         for (int i = 0; i < 3; i++)
-          if (shown_since(5 + i, shared[i], mark[5 + i]))
+          if (shown_since(5 + i, sharer_lines[i], mark[5 + i]))
             opened++;
         if (fills + opened > most) begin
           most        = fills + opened;
