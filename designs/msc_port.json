@@ -47,6 +47,9 @@
       "tb/msc_tb_edge.sv",
       "tb/msc_tb_queued.sv",
       "tb/msc_tb_held.sv",
+      "tb/msc_tb_completion.sv",
+      "tb/msc_tb_entries.sv",
+      "tb/msc_tb_enable.sv",
       "tb/msc_tb_test.sv",
       "tb/msc_tb.sv",
       "models/*.sv"
@@ -61,11 +64,11 @@
       "+test=coherence +seed=5",
       "+test=errors +seed=6",
       "+test=config +seed=7",
-      "+test=reset_alone +seed=8",
-      "+test=reset_min +seed=9",
-      "+test=reset_sweep +seed=10",
+      "+test=resets +seed=8",
       "+test=protocol +seed=11",
-      "+test=ordering +seed=12"
+      "+test=ordering +seed=12",
+      "+test=write_completion +seed=13",
+      "+test=entries_timeout +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,6 +13,9 @@ module msc_tb_test
   import msc_tb_edge_pkg::*;
   import msc_tb_queued_pkg::*;
   import msc_tb_held_pkg::*;
+  import msc_tb_completion_pkg::*;
+  import msc_tb_entries_pkg::*;
+  import msc_tb_enable_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -1823,11 +1826,13 @@ module msc_tb_test
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    limit_ns = test_name == "evict" || test_name == "progress" || test_name == "answers" ? 60000.0 :
+    limit_ns = test_name == "evict" || test_name == "progress" || test_name == "answers" ||
+               test_name == "resets" ? 60000.0 :
+               test_name == "write_completion" || test_name == "entries_timeout" ? 200000.0 :
                test_name == "ordering" ? 400000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
-    pclk_run = test_name == "workload" || test_name == "reset_min";
+    pclk_run = test_name == "workload" || test_name == "reset_min" || test_name == "resets";
     sb::note($sformatf("test %s seed %0d", test_name, seed));
 
     // All resets together from power-up
@@ -1858,6 +1863,17 @@ module msc_tb_test
       "reset_alone":  test_reset_alone();
       "reset_min":    test_reset_min();
       "reset_sweep":  test_reset_sweep();
+      "resets": begin
+        test_reset_alone();
+        seq::drain();
+        core_reset(RESET_MIN_NS);
+        void'($urandom(seed + 1));
+        test_reset_min();
+        seq::drain();
+        core_reset(RESET_MIN_NS);
+        void'($urandom(seed + 2));
+        test_reset_sweep();
+      end
       "protocol":     test_protocol();
       "progress":     test_progress();
       "answers":      order::test_answers();
@@ -1869,6 +1885,13 @@ module msc_tb_test
         edge_cases::test_head0();
         queued::test_queued();
         held_answers::test_held();
+      end
+      "write_completion": completion::test_completion();
+      "entries":      entries::test_entries();
+      "enable":       enable_race::test_enable();
+      "entries_timeout": begin
+        entries::test_entries();
+        enable_race::test_enable();
       end
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
