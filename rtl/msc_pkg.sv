@@ -79,4 +79,9 @@ package msc_pkg;
   localparam int BISNP_SLOTS  = 4;
   localparam int P0_DEPTH     = 2;
 
+  // Write FIFO depth of every partition in 256-bit beats, and the RwD header
+  // registers that each port column keeps, one per line of that FIFO
+  localparam int WDATA_BEATS  = 4;
+  localparam int RWD_LINES    = WDATA_BEATS / 2;
+
 endpackage

@@ -108,13 +108,18 @@ reason = "FIFO side states, run, flush, clear and start, one bit changes per ste
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["*r_removed*"]
+reason = "removal toggles of the write-line slots, one bit per slot and each read alone, through a two-stage synchronizer; both sides clear theirs while the partition is out of service"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["*core_settled*"]
 reason = "level set once the core side is out of reset, synchronized into hclk"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["*memory*", "*r_data*"]
-reason = "FIFO words (a one-entry FIFO's word is named after its output), read only behind the synchronized write pointer"
+reason = "FIFO words (a one-entry FIFO's word is named after its output) and write lines, read only behind the synchronized write pointer of their own FIFO or of their header's"
 
 [[crossing]]
 scheme = "static"

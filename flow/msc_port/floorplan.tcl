@@ -103,13 +103,13 @@ proc byte_interleave {data mask bytes} {
 # configuration in.
 set core_pins [concat \
   [pin_group {c_req_valid c_req_opcode* c_req_meta* c_req_tag* c_req_addr* c_req_error}] \
-  [pin_group {c_rwd_valid c_rwd_opcode* c_rwd_meta* c_rwd_tag* c_rwd_addr* c_rwd_error c_rwd_partial}] \
+  [pin_group {c_rwd_valid c_rwd_opcode* c_rwd_meta* c_rwd_tag* c_rwd_addr* c_rwd_error c_rwd_partial c_rwd_slot*}] \
   [pin_group {c_wb_valid c_wb_meta* c_wb_tag* c_wb_addr* c_wb_partial}] \
   [pin_group {c_birsp_valid c_birsp_opcode* c_birsp_bitag* c_birsp_conflict c_birsp_error c_birsp_tag*}] \
   [pin_group {c_ndr_credit c_drs_credit c_bisnp_credit c_head_rst c_stat_timeout c_stat_unmatched}] \
   [byte_interleave c_rwd_data c_rwd_mask 64] \
   [pin_group {cclk rst_c_n tclk}] \
-  [pin_group {c_req_credit c_rwd_credit c_wb_credit c_birsp_credit c_rwd_hold c_pull_valid c_pull_wb c_pull_held}] \
+  [pin_group {c_req_credit c_rwd_credit c_wb_credit c_birsp_credit c_pull_valid c_pull_wb c_line_slot*}] \
   [pin_group {c_rsp_valid c_rsp_drs c_rsp_opcode* c_rsp_meta* c_rsp_tag* c_rsp_poison c_rsp_data*}] \
   [pin_group {c_bisnp_valid c_bisnp_opcode* c_bisnp_bitag* c_bisnp_addr*}] \
   [pin_group {c_cfg_valid c_cfg_index* c_cfg_data*}]]

@@ -19,7 +19,7 @@ module msc_core_if
   // RwD after the range check
   input  logic         rwd_valid,
   output logic         rwd_take,
-  input  logic [68:0]  rwd_header,
+  input  logic [70:0]  rwd_header,
   input  logic         rwd_error,
 
   // Snoop write-back headers
@@ -41,6 +41,7 @@ module msc_core_if
   input  logic [63:0]  rwd_line_mask,
   input  logic [511:0] wb_line_data,
   input  logic [63:0]  wb_line_mask,
+  output logic [1:0]   read_slot,
   output logic         rwd_remove,
   output logic         wb_remove,
 
@@ -65,6 +66,7 @@ module msc_core_if
   output logic [45:0]  c_rwd_addr,
   output logic         c_rwd_error,
   output logic         c_rwd_partial,
+  output logic [1:0]   c_rwd_slot,
   output logic         c_wb_valid,
   output logic [1:0]   c_wb_meta,
   output logic [15:0]  c_wb_tag,
@@ -88,10 +90,9 @@ module msc_core_if
   input  logic         c_rwd_credit,
   input  logic         c_wb_credit,
   input  logic         c_birsp_credit,
-  input  logic         c_rwd_hold,
   input  logic         c_pull_valid,
   input  logic         c_pull_wb,
-  input  logic         c_pull_held
+  input  logic [1:0]   c_line_slot
 );
 
   // Length of the top's tag sweep after a core reset
@@ -141,26 +142,25 @@ module msc_core_if
   // ==========================================================================
 
   logic [1:0] req_credits;
-  logic [1:0] rwd_credits;
   logic [1:0] wb_credits;
   logic [1:0] birsp_credits;
 
+  // RwD headers need no credit. The top has a header register for each line
+  // slot, and a slot holds one line until the top removes it.
   assign req_take    = send_ok & req_valid & (req_credits != '0);
-  assign rwd_take    = send_ok & rwd_valid & (rwd_credits != '0);
+  assign rwd_take    = send_ok & rwd_valid;
   assign wb_take     = send_ok & wb_valid & (wb_credits != '0);
   assign answer_take = send_ok & answer_valid & (birsp_credits != '0);
-  assign rwd_remove  = live & (c_rwd_credit ^ c_rwd_hold);
+  assign rwd_remove  = live & c_rwd_credit;
   assign wb_remove   = live & c_wb_credit;
 
   always_ff @(posedge clk) begin
     if (!live) begin
       req_credits   <= 2'(P0_DEPTH);
-      rwd_credits   <= 2'(P0_DEPTH);
       wb_credits    <= 2'(P0_DEPTH);
       birsp_credits <= 2'(P0_DEPTH);
     end else begin
       req_credits   <= req_credits - 2'(req_take) + 2'(c_req_credit);
-      rwd_credits   <= rwd_credits - 2'(rwd_take) + 2'(c_rwd_credit);
       wb_credits    <= wb_credits - 2'(wb_take) + 2'(c_wb_credit);
       birsp_credits <= birsp_credits - 2'(answer_take) + 2'(c_birsp_credit);
     end
@@ -209,7 +209,7 @@ module msc_core_if
       {c_req_opcode, c_req_meta, c_req_tag, c_req_addr} <= req_header;
     end
     if (rwd_take) begin
-      {c_rwd_opcode, c_rwd_meta, c_rwd_tag, c_rwd_addr, c_rwd_partial} <= rwd_header;
+      {c_rwd_opcode, c_rwd_meta, c_rwd_tag, c_rwd_addr, c_rwd_partial, c_rwd_slot} <= rwd_header;
     end
     if (wb_take) begin
       {c_wb_meta, c_wb_tag, c_wb_addr, c_wb_partial} <= wb_header;
@@ -226,11 +226,8 @@ module msc_core_if
   // Line pull
   // ==========================================================================
 
-  logic         pull;
-  logic         pull_wb;
-  logic         pull_held;
-  logic [511:0] held_data;
-  logic [63:0]  held_mask;
+  logic pull;
+  logic pull_wb;
 
   always_ff @(posedge clk) begin
     if (!live) begin
@@ -239,21 +236,13 @@ module msc_core_if
       pull <= c_pull_valid;
     end
     pull_wb   <= c_pull_wb;
-    pull_held <= c_pull_held;
-  end
-
-  // Line of a cancelled write, set aside so that later writes can pass it
-  always_ff @(posedge clk) begin
-    if (live && c_rwd_hold && !c_rwd_credit) begin
-      held_data <= rwd_line_data;
-      held_mask <= rwd_line_mask;
-    end
+    read_slot <= c_line_slot;
   end
 
   always_ff @(posedge clk) begin
     if (pull) begin
-      c_rwd_data <= pull_wb ? wb_line_data : pull_held ? held_data : rwd_line_data;
-      c_rwd_mask <= pull_wb ? wb_line_mask : pull_held ? held_mask : rwd_line_mask;
+      c_rwd_data <= pull_wb ? wb_line_data : rwd_line_data;
+      c_rwd_mask <= pull_wb ? wb_line_mask : rwd_line_mask;
     end
   end
 

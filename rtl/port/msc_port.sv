@@ -5,7 +5,7 @@
 module msc_port
   import msc_pkg::*;
 #(
-  parameter int WDATA_DEPTH = 4
+  parameter int WDATA_DEPTH = WDATA_BEATS
 ) (
   input  logic         hclk,
   input  logic         cclk,
@@ -67,6 +67,7 @@ module msc_port
   output logic [45:0]  c_rwd_addr,
   output logic         c_rwd_error,
   output logic         c_rwd_partial,
+  output logic [1:0]   c_rwd_slot,
   output logic         c_wb_valid,
   output logic [1:0]   c_wb_meta,
   output logic [15:0]  c_wb_tag,
@@ -90,10 +91,9 @@ module msc_port
   input  logic         c_rwd_credit,
   input  logic         c_wb_credit,
   input  logic         c_birsp_credit,
-  input  logic         c_rwd_hold,
   input  logic         c_pull_valid,
   input  logic         c_pull_wb,
-  input  logic         c_pull_held,
+  input  logic [1:0]   c_line_slot,
   input  logic         c_rsp_valid,
   input  logic         c_rsp_drs,
   input  logic [2:0]   c_rsp_opcode,
@@ -109,6 +109,8 @@ module msc_port
   input  logic [2:0]   c_cfg_index,
   input  logic [31:0]  c_cfg_data
 );
+
+  localparam int WRITE_LINES = WDATA_DEPTH / 2;
 
   // Chains are stitched after placement
   assign scan_out = 4'b0;
@@ -319,7 +321,8 @@ module msc_port
   logic         rwd_header_valid;
   logic         rwd_header_pop;
   logic [68:0]  rwd_header_data;
-  logic         unused_rwd_line_valid;
+  logic [1:0]   rwd_header_slot;
+  logic [1:0]   rwd_read_slot;
   logic [511:0] rwd_line_data;
   logic [63:0]  rwd_line_mask;
   logic         rwd_remove;
@@ -356,9 +359,13 @@ module msc_port
     .data       (req_fifo_data)
   );
 
-  msc_wdata_fifo #(.BEATS(WDATA_DEPTH), .HEADER_W(69)) u_rwd_fifo (
+  // An odd beat of WDATA_DEPTH is not built. A first beat taken into a store
+  // with no free line would wait there for a line to leave, and a host's own
+  // write of a snooped line must not be held behind it.
+  msc_line_store #(.LINES(WRITE_LINES), .HEADER_W(69)) u_rwd_store (
     .h_clk        (h_clk),
     .h_rst_n      (h_rst_n),
+    .h_live       (h_live_n),
     .first_push   (rwd_first_push),
     .second_push  (rwd_second_push),
     .beat_data    (beat_data),
@@ -368,13 +375,16 @@ module msc_port
     .h_up         (rwd_h_up),
     .c_clk        (c_clk),
     .c_rst_n      (c_rst_n),
+    .c_live       (c_live_n),
     .header_valid (rwd_header_valid),
     .header_pop   (rwd_header_pop),
     .header_data  (rwd_header_data),
-    .line_valid   (unused_rwd_line_valid),
+    .header_slot  (rwd_header_slot),
+    .read_slot    (rwd_read_slot),
     .line_data    (rwd_line_data),
     .line_mask    (rwd_line_mask),
-    .line_remove  (rwd_remove)
+    .remove       (rwd_remove),
+    .remove_slot  (c_line_slot)
   );
 
   msc_wdata_fifo #(.BEATS(2), .HEADER_W(65)) u_wb_fifo (
@@ -466,7 +476,7 @@ module msc_port
   logic         req_error;
   logic         rwd_checked_valid;
   logic         rwd_take;
-  logic [68:0]  rwd_checked_header;
+  logic [70:0]  rwd_checked_header;
   logic         rwd_error;
   logic         wb_take;
   logic         answer_valid;
@@ -513,7 +523,7 @@ module msc_port
     .out_error  (req_error)
   );
 
-  msc_range_check #(.HEADER_W(69), .CHECK_WINDOW(1'b0)) u_rwd_range (
+  msc_range_check #(.HEADER_W(71), .CHECK_WINDOW(1'b0)) u_rwd_range (
     .clk        (c_clk),
     .rst_n      (c_live_n),
     .enable     (enable),
@@ -521,7 +531,7 @@ module msc_port
     .limit      (limit),
     .in_valid   (rwd_header_valid),
     .in_pop     (rwd_header_pop),
-    .in_header  (rwd_header_data),
+    .in_header  ({rwd_header_data, rwd_header_slot}),
     .in_addr    (rwd_header_data[46:1]),
     .out_valid  (rwd_checked_valid),
     .out_take   (rwd_take),
@@ -609,6 +619,7 @@ module msc_port
     .rwd_line_mask    (rwd_line_mask),
     .wb_line_data     (wb_line_data),
     .wb_line_mask     (wb_line_mask),
+    .read_slot        (rwd_read_slot),
     .rwd_remove       (rwd_remove),
     .wb_remove        (wb_remove),
     .ndr_credit       (ndr_credit),
@@ -629,6 +640,7 @@ module msc_port
     .c_rwd_addr       (c_rwd_addr),
     .c_rwd_error      (c_rwd_error),
     .c_rwd_partial    (c_rwd_partial),
+    .c_rwd_slot       (c_rwd_slot),
     .c_wb_valid       (c_wb_valid),
     .c_wb_meta        (c_wb_meta),
     .c_wb_tag         (c_wb_tag),
@@ -652,10 +664,9 @@ module msc_port
     .c_rwd_credit     (c_rwd_credit),
     .c_wb_credit      (c_wb_credit),
     .c_birsp_credit   (c_birsp_credit),
-    .c_rwd_hold       (c_rwd_hold),
     .c_pull_valid     (c_pull_valid),
     .c_pull_wb        (c_pull_wb),
-    .c_pull_held      (c_pull_held)
+    .c_line_slot      (c_line_slot)
   );
 
 endmodule

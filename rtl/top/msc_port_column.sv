@@ -5,7 +5,8 @@
 module msc_port_column
   import msc_pkg::*;
 #(
-  parameter bit CFG_HEAD = 1'b0
+  parameter bit CFG_HEAD = 1'b0,
+  parameter int LINES    = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,6 +26,7 @@ module msc_port_column
   input  logic [45:0]  c_rwd_addr,
   input  logic         c_rwd_error,
   input  logic         c_rwd_partial,
+  input  logic [1:0]   c_rwd_slot,
   input  logic         c_wb_valid,
   input  logic [1:0]   c_wb_meta,
   input  logic [15:0]  c_wb_tag,
@@ -50,10 +52,9 @@ module msc_port_column
   output logic         c_rwd_credit,
   output logic         c_wb_credit,
   output logic         c_birsp_credit,
-  output logic         c_rwd_hold,
   output logic         c_pull_valid,
   output logic         c_pull_wb,
-  output logic         c_pull_held,
+  output logic [1:0]   c_line_slot,
 
   // Offered P0 headers to the core
   output logic         col_req_valid,
@@ -180,42 +181,6 @@ module msc_port_column
   end
 
   // ==========================================================================
-  // RwD set-aside
-  // ==========================================================================
-
-  // A cancelled write must not hold back the writes behind it, because the
-  // snoop that it waits for can itself wait for one of them (the owner's
-  // own write of the snooped line). At its first cancel the oldest write's
-  // line moves from the head of the partition's write FIFO into the
-  // partition's held register, and at each cancel the two headers swap
-  // when they are of different lines. Writes to one line stay in order, and
-  // one write at a time is set aside.
-  logic rwd_held0;
-  logic rwd_held1;
-  logic rwd_differ;
-  logic rwd_set_aside;
-  logic rwd_swap;
-
-  assign rwd_differ    = g_stream[1].slot0[47:2] != g_stream[1].slot1[47:2];
-  assign rwd_set_aside = cancelled[STREAM_RWD] && !rwd_held0 && !rwd_held1;
-  assign rwd_swap      = cancelled[STREAM_RWD] && g_stream[1].count == 2'd2 && rwd_differ;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || col_head_rst) begin
-      rwd_held0 <= 1'b0;
-      rwd_held1 <= 1'b0;
-    end else if (passed[STREAM_RWD]) begin
-      rwd_held0 <= rwd_held1;
-      rwd_held1 <= 1'b0;
-    end else if (rwd_swap) begin
-      rwd_held0 <= rwd_held1;
-      rwd_held1 <= rwd_held0 || rwd_set_aside;
-    end else if (rwd_set_aside) begin
-      rwd_held0 <= 1'b1;
-    end
-  end
-
-  // ==========================================================================
   // P0 registers, two per stream
   // ==========================================================================
 
@@ -235,88 +200,271 @@ module msc_port_column
   assign wb_in    = {c_wb_meta, c_wb_tag, c_wb_addr, c_wb_partial};
   assign birsp_in = {c_birsp_opcode, c_birsp_bitag, c_birsp_conflict, c_birsp_error, c_birsp_tag};
 
+  // The RwD stream has registers of its own (RwD lines, below)
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    localparam int W = (s == 0) ? REQ_W : (s == 1) ? RWD_W : (s == 2) ? WB_W : BIRSP_W;
+    if (s != 1) begin : g_pair
+      localparam int W = (s == 0) ? REQ_W : (s == 2) ? WB_W : BIRSP_W;
 
-    logic [W-1:0] payload_in;
-    logic [W-1:0] slot0;
-    logic [W-1:0] slot0_next;
-    logic [W-1:0] slot1;
-    logic [1:0]   count;
-    logic [1:0]   count_next;
-    logic         flight_next;
+      logic [W-1:0] payload_in;
+      logic [W-1:0] slot0;
+      logic [W-1:0] slot0_next;
+      logic [W-1:0] slot1;
+      logic [1:0]   count;
+      logic [1:0]   count_next;
+      logic         flight_next;
 
-    if (s == 0) begin : g_req
-      assign payload_in = req_in;
-    end else if (s == 1) begin : g_rwd
-      assign payload_in = rwd_in;
-    end else if (s == 2) begin : g_wb
-      assign payload_in = wb_in;
-    end else begin : g_birsp
-      assign payload_in = birsp_in;
+      if (s == 0) begin : g_req
+        assign payload_in = req_in;
+      end else if (s == 2) begin : g_wb
+        assign payload_in = wb_in;
+      end else begin : g_birsp
+        assign payload_in = birsp_in;
+      end
+
+      // Occupancy and flight
+      always_comb begin
+        count_next = count;
+        if (passed[s]) begin
+          count_next = count_next - 2'd1;
+        end
+        if (push[s]) begin
+          count_next = count_next + 2'd1;
+        end
+        flight_next = (in_flight[s] || granted[s]) && !finished[s];
+        if (col_head_rst) begin
+          count_next  = 2'd0;
+          flight_next = 1'b0;
+        end
+      end
+
+      assign head_next[s] = (count_next != 2'd0) && !flight_next;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          count            <= 2'd0;
+          in_flight[s]     <= 1'b0;
+          head_valid[s]    <= 1'b0;
+        end else begin
+          count            <= count_next;
+          in_flight[s]     <= flight_next;
+          head_valid[s]    <= head_next[s];
+        end
+      end
+
+      assign occupied[s] = count != 2'd0;
+
+      // Slot data. A push lands in the first slot that is free after a pop
+      // of this cycle, and slot 0 holds the oldest header, offered to the
+      // arbiter. The arbiter's fields are decoded from the same choice.
+      always_comb begin
+        slot0_next = slot0;
+        if (passed[s]) begin
+          slot0_next = (push[s] && count == 2'd1) ? payload_in : slot1;
+        end else if (push[s] && count == 2'd0) begin
+          slot0_next = payload_in;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        slot0 <= slot0_next;
+        if (push[s] && count_next == 2'd2) begin
+          slot1 <= payload_in;
+        end
+      end
     end
+  end
 
-    // Occupancy and flight
-    always_comb begin
-      count_next = count;
-      if (passed[s]) begin
-        count_next = count_next - 2'd1;
-      end
-      if (push[s]) begin
-        count_next = count_next + 2'd1;
-      end
-      flight_next = (in_flight[s] || granted[s]) && !finished[s];
-      if (col_head_rst) begin
-        count_next  = 2'd0;
-        flight_next = 1'b0;
+  // ==========================================================================
+  // RwD lines
+  // ==========================================================================
+
+  // A cancelled write must not hold back the writes behind it, because the
+  // snoop that it waits for can itself wait for one of them (the owner's
+  // own write of the snooped line). Every line that the partition holds has
+  // its header here, in the register of its partition slot. The offered
+  // header is a copy of one of them, so the grant path starts from flops.
+  // At each cancel the offer moves on to the oldest write that may go and
+  // has not waited since the round began, and once every such write has
+  // waited the round starts again from the oldest. A write may go once
+  // every older write of its line has passed. Its line is compared with
+  // the older ones in the cycle after it arrives, and until then it may
+  // go only when it is alone.
+  logic [RWD_W-1:0] line_header [LINES];
+  logic [LINES-1:0] line_older  [LINES];
+  logic [LINES-1:0] line_after  [LINES];
+  logic [LINES-1:0] line_same   [LINES];
+  logic [LINES-1:0] line_valid;
+  logic [LINES-1:0] line_fresh;
+  logic [LINES-1:0] line_waited;
+  logic [LINES-1:0] push_line;
+  logic [LINES-1:0] offer_line;
+  logic [LINES-1:0] offer_line_next;
+  logic             offer_valid;
+  logic             offer_valid_next;
+  logic [RWD_W-1:0] offer_next;
+  logic             rwd_flight_next;
+  logic [1:0]       offer_slot;
+
+  // Oldest member of a set of lines
+  function automatic logic [LINES-1:0] oldest_of(input logic [LINES-1:0] set,
+                                                 input logic [LINES-1:0] older [LINES]);
+    logic [LINES-1:0] pick;
+    for (int k = 0; k < LINES; k++) begin
+      pick[k] = set[k] && (older[k] & set) == '0;
+    end
+    return pick;
+  endfunction
+
+  // Lines that may go among those that stay
+  function automatic logic [LINES-1:0] may_go_of(input logic [LINES-1:0] stay,
+                                                 input logic [LINES-1:0] fresh,
+                                                 input logic [LINES-1:0] after [LINES]);
+    logic [LINES-1:0] ready;
+    for (int k = 0; k < LINES; k++) begin
+      ready[k] = stay[k] && (after[k] & stay) == '0
+              && !(fresh[k] && (stay & ~(LINES'(1) << k)) != '0);
+    end
+    return ready;
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < LINES; k++) begin
+      push_line[k] = push[STREAM_RWD] && c_rwd_slot == 2'(k);
+      for (int j = 0; j < LINES; j++) begin
+        line_same[k][j] = j != k && line_header[k][47:2] == line_header[j][47:2];
       end
     end
+  end
 
-    assign head_next[s] = (count_next != 2'd0) && !flight_next;
+  // Choices at a pass and at a cancel, both from registers only
+  logic [LINES-1:0] pass_stay;
+  logic [LINES-1:0] pass_ready;
+  logic [LINES-1:0] pass_turn;
+  logic [LINES-1:0] pass_pick;
+  logic [LINES-1:0] cancel_ready;
+  logic [LINES-1:0] cancel_turn;
+  logic [LINES-1:0] cancel_pick;
+  logic             pass_restart;
+  logic             cancel_restart;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        count            <= 2'd0;
-        in_flight[s]     <= 1'b0;
-        head_valid[s]    <= 1'b0;
+  always_comb begin
+    pass_stay      = line_valid & ~offer_line;
+    pass_ready     = may_go_of(pass_stay, line_fresh, line_after);
+    pass_turn      = pass_ready & ~line_waited;
+    pass_restart   = pass_turn == '0;
+    pass_pick      = oldest_of(pass_restart ? pass_ready : pass_turn, line_older);
+    cancel_ready   = may_go_of(line_valid, line_fresh, line_after);
+    cancel_turn    = cancel_ready & ~line_waited & ~offer_line;
+    cancel_restart = cancel_turn == '0;
+    cancel_pick    = oldest_of(cancel_restart ? cancel_ready : cancel_turn, line_older);
+  end
+
+  // Offer of the next cycle. A header that arrives while no other is held
+  // is offered at once.
+  always_comb begin
+    offer_line_next  = offer_line;
+    offer_valid_next = offer_valid;
+    offer_next       = rwd_head;
+    if (passed[STREAM_RWD]) begin
+      offer_line_next  = pass_pick;
+      offer_valid_next = pass_stay != '0;
+    end else if (cancelled[STREAM_RWD]) begin
+      offer_line_next  = cancel_pick;
+    end
+    if (passed[STREAM_RWD] || cancelled[STREAM_RWD]) begin
+      offer_next = '0;
+      for (int k = 0; k < LINES; k++) begin
+        offer_next = offer_next | (offer_line_next[k] ? line_header[k] : '0);
+      end
+    end
+    if (push[STREAM_RWD] && !offer_valid_next) begin
+      offer_line_next  = push_line;
+      offer_valid_next = 1'b1;
+      offer_next       = rwd_in;
+    end
+    rwd_flight_next = (in_flight[STREAM_RWD] || granted[STREAM_RWD]) && !finished[STREAM_RWD];
+    if (col_head_rst) begin
+      offer_valid_next = 1'b0;
+      rwd_flight_next  = 1'b0;
+    end
+  end
+
+  assign head_next[STREAM_RWD] = offer_valid_next && !rwd_flight_next;
+  assign occupied[STREAM_RWD]  = offer_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid           <= 1'b0;
+      in_flight[STREAM_RWD] <= 1'b0;
+      head_valid[STREAM_RWD] <= 1'b0;
+    end else begin
+      offer_valid           <= offer_valid_next;
+      in_flight[STREAM_RWD] <= rwd_flight_next;
+      head_valid[STREAM_RWD] <= head_next[STREAM_RWD];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_line <= '0;
+    end else begin
+      offer_line <= offer_line_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rwd_head <= offer_next;
+  end
+
+  always_comb begin
+    offer_slot = '0;
+    for (int k = 0; k < LINES; k++) begin
+      offer_slot = offer_slot | (offer_line[k] ? 2'(k) : 2'd0);
+    end
+  end
+
+  // Line state
+  always_ff @(posedge clk) begin
+    if (!rst_n || col_head_rst) begin
+      line_valid  <= '0;
+      line_fresh  <= '0;
+      line_waited <= '0;
+    end else begin
+      if (passed[STREAM_RWD]) begin
+        line_valid <= (line_valid & ~offer_line) | push_line;
       end else begin
-        count            <= count_next;
-        in_flight[s]     <= flight_next;
-        head_valid[s]    <= head_next[s];
+        line_valid <= line_valid | push_line;
+      end
+      line_fresh <= push_line;
+      if ((passed[STREAM_RWD] && pass_restart) || (cancelled[STREAM_RWD] && cancel_restart)) begin
+        line_waited <= '0;
+      end else if (cancelled[STREAM_RWD]) begin
+        line_waited <= (line_waited | offer_line) & ~push_line;
+      end else begin
+        line_waited <= line_waited & ~push_line;
       end
     end
+  end
 
-    assign occupied[s] = count != 2'd0;
-
-    // Slot data. A push lands in the first slot that is free after a pop of
-    // this cycle, and slot 0 holds the header offered to the arbiter, the
-    // oldest except where the RwD stream swaps its two slots. The arbiter's
-    // fields are decoded from the same choice.
-    logic swap;
-
-    if (s == 1) begin : g_swap
-      assign swap = rwd_swap;
-    end else begin : g_keep
-      assign swap = 1'b0;
-    end
-
-    always_comb begin
-      slot0_next = slot0;
-      if (passed[s]) begin
-        slot0_next = (push[s] && count == 2'd1) ? payload_in : slot1;
-      end else if (push[s] && count == 2'd0) begin
-        slot0_next = payload_in;
-      end else if (swap) begin
-        slot0_next = slot1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      slot0 <= slot0_next;
-      if (push[s] && count_next == 2'd2) begin
-        slot1 <= payload_in;
-      end else if (swap) begin
-        slot1 <= slot0;
+  // A line that arrives is younger than every line held, so its slot is
+  // cleared from the other lines' order and each line held is older. Its
+  // own line is compared a cycle later.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LINES; k++) begin
+      if (push_line[k]) begin
+        line_header[k] <= rwd_in;
+        line_older[k]  <= line_valid;
+        line_after[k]  <= '0;
+      end else begin
+        for (int j = 0; j < LINES; j++) begin
+          if (push_line[j]) begin
+            line_older[k][j] <= 1'b0;
+            line_after[k][j] <= 1'b0;
+          end
+        end
+        if (line_fresh[k]) begin
+          line_after[k] <= line_same[k] & line_valid;
+        end
       end
     end
   end
@@ -343,10 +491,10 @@ module msc_port_column
   logic       keep_first;
   logic       keep_second;
 
-  assign first_bitag     = g_stream[3].slot0[22:18];
-  assign first_conflict  = g_stream[3].slot0[17];
-  assign second_bitag    = g_stream[3].slot1[22:18];
-  assign second_conflict = g_stream[3].slot1[17];
+  assign first_bitag     = g_stream[3].g_pair.slot0[22:18];
+  assign first_conflict  = g_stream[3].g_pair.slot0[17];
+  assign second_bitag    = g_stream[3].g_pair.slot1[22:18];
+  assign second_conflict = g_stream[3].g_pair.slot1[17];
   assign reset_first     = col_head_rst && !reset_q1;
   assign birsp_taken     = grant_valid && grant_stream == STREAM_BIRSP;
 
@@ -362,8 +510,8 @@ module msc_port_column
       reset_q2             <= reset_q1;
       col_birsp_kept_valid <= 1'b0;
       if (reset_first) begin
-        keep_first  <= g_stream[3].count != 2'd0 && !in_flight[STREAM_BIRSP] && !birsp_taken && !first_conflict;
-        keep_second <= g_stream[3].count == 2'd2 && !second_conflict;
+        keep_first  <= g_stream[3].g_pair.count != 2'd0 && !in_flight[STREAM_BIRSP] && !birsp_taken && !first_conflict;
+        keep_second <= g_stream[3].g_pair.count == 2'd2 && !second_conflict;
       end else if (!reset_q2) begin
         keep_first <= keep_first && !birsp_taken;
       end else if (keep_first) begin
@@ -397,9 +545,9 @@ module msc_port_column
   logic [WB_W-1:0]  wb_next;
   logic             req_window;
 
-  assign req_next   = g_stream[0].slot0_next;
-  assign rwd_next   = g_stream[1].slot0_next;
-  assign wb_next    = g_stream[2].slot0_next;
+  assign req_next   = g_stream[0].g_pair.slot0_next;
+  assign rwd_next   = offer_next;
+  assign wb_next    = g_stream[2].g_pair.slot0_next;
   assign req_window = CFG_HEAD && req_next[46:41] == 6'h3F;
 
   // A write is not offered while a snoop write-back of its head waits, which
@@ -426,10 +574,9 @@ module msc_port_column
     col_rwd_lookup <= !rwd_next[1] && rwd_next[69:66] == 4'h1 && (CFG_HEAD || rwd_next[47:42] != 6'h3F);
   end
 
-  assign req_head   = g_stream[0].slot0;
-  assign rwd_head   = g_stream[1].slot0;
-  assign wb_head    = g_stream[2].slot0;
-  assign birsp_head = g_stream[3].slot0;
+  assign req_head   = g_stream[0].g_pair.slot0;
+  assign wb_head    = g_stream[2].g_pair.slot0;
+  assign birsp_head = g_stream[3].g_pair.slot0;
 
   assign col_req_valid   = head_valid[0];
   assign col_rwd_valid   = head_valid[1];
@@ -534,18 +681,16 @@ module msc_port_column
   // These registers have no reset of their own. The core reset clears the
   // grants and completions behind them at the edge before, and the reset
   // net from the middle of the die would otherwise time in half a cycle.
-  // With a credit, c_rwd_hold frees the held line and leaves the write FIFO
-  // alone. Without one, it moves the FIFO's head line into the held
-  // register.
+  // The slot is that of the offered write, which is the one pulled at its
+  // grant and removed at its pass.
   always_ff @(negedge clk) begin
     c_req_credit   <= passed[STREAM_REQ];
     c_rwd_credit   <= passed[STREAM_RWD];
-    c_rwd_hold     <= (passed[STREAM_RWD] && rwd_held0) || rwd_set_aside;
     c_wb_credit    <= passed[STREAM_WB];
     c_birsp_credit <= passed[STREAM_BIRSP];
     c_pull_valid   <= pull_now;
     c_pull_wb      <= granted[STREAM_WB];
-    c_pull_held    <= granted[STREAM_RWD] && rwd_held0;
+    c_line_slot    <= offer_slot;
   end
 
   // ==========================================================================

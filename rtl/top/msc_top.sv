@@ -418,6 +418,7 @@ module msc_top (
   logic [8*46-1:0]    part_rwd_addr;
   logic [7:0]         part_rwd_error;
   logic [7:0]         part_rwd_partial;
+  logic [15:0]        part_rwd_slot;
   logic [7:0]         part_wb_valid;
   logic [8*2-1:0]     part_wb_meta;
   logic [8*16-1:0]    part_wb_tag;
@@ -439,12 +440,11 @@ module msc_top (
   logic [7:0]         part_stat_unmatched;
   logic [7:0]         colp_req_credit;
   logic [7:0]         colp_rwd_credit;
-  logic [7:0]         colp_rwd_hold;
   logic [7:0]         colp_wb_credit;
   logic [7:0]         colp_birsp_credit;
   logic [7:0]         colp_pull_valid;
   logic [7:0]         colp_pull_wb;
-  logic [7:0]         colp_pull_held;
+  logic [15:0]        colp_line_slot;
   logic [7:0]         core_rsp_valid;
   logic [7:0]         core_rsp_drs;
   logic [8*3-1:0]     core_rsp_opcode;
@@ -574,6 +574,7 @@ module msc_top (
     .c_rwd_addr       (part_rwd_addr[0 +: 46]),
     .c_rwd_error      (part_rwd_error[0]),
     .c_rwd_partial    (part_rwd_partial[0]),
+    .c_rwd_slot       (part_rwd_slot[0 +: 2]),
     .c_wb_valid       (part_wb_valid[0]),
     .c_wb_meta        (part_wb_meta[0 +: 2]),
     .c_wb_tag         (part_wb_tag[0 +: 16]),
@@ -597,10 +598,9 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[0]),
     .c_wb_credit      (colp_wb_credit[0]),
     .c_birsp_credit   (colp_birsp_credit[0]),
-    .c_rwd_hold       (colp_rwd_hold[0]),
     .c_pull_valid     (colp_pull_valid[0]),
     .c_pull_wb        (colp_pull_wb[0]),
-    .c_pull_held      (colp_pull_held[0]),
+    .c_line_slot      (colp_line_slot[0 +: 2]),
     .c_rsp_valid      (core_rsp_valid[0]),
     .c_rsp_drs        (core_rsp_drs[0]),
     .c_rsp_opcode     (core_rsp_opcode[0 +: 3]),
@@ -674,6 +674,7 @@ module msc_top (
     .c_rwd_addr       (part_rwd_addr[46 +: 46]),
     .c_rwd_error      (part_rwd_error[1]),
     .c_rwd_partial    (part_rwd_partial[1]),
+    .c_rwd_slot       (part_rwd_slot[2 +: 2]),
     .c_wb_valid       (part_wb_valid[1]),
     .c_wb_meta        (part_wb_meta[2 +: 2]),
     .c_wb_tag         (part_wb_tag[16 +: 16]),
@@ -697,10 +698,9 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[1]),
     .c_wb_credit      (colp_wb_credit[1]),
     .c_birsp_credit   (colp_birsp_credit[1]),
-    .c_rwd_hold       (colp_rwd_hold[1]),
     .c_pull_valid     (colp_pull_valid[1]),
     .c_pull_wb        (colp_pull_wb[1]),
-    .c_pull_held      (colp_pull_held[1]),
+    .c_line_slot      (colp_line_slot[2 +: 2]),
     .c_rsp_valid      (core_rsp_valid[1]),
     .c_rsp_drs        (core_rsp_drs[1]),
     .c_rsp_opcode     (core_rsp_opcode[3 +: 3]),
@@ -774,6 +774,7 @@ module msc_top (
     .c_rwd_addr       (part_rwd_addr[92 +: 46]),
     .c_rwd_error      (part_rwd_error[2]),
     .c_rwd_partial    (part_rwd_partial[2]),
+    .c_rwd_slot       (part_rwd_slot[4 +: 2]),
     .c_wb_valid       (part_wb_valid[2]),
     .c_wb_meta        (part_wb_meta[4 +: 2]),
     .c_wb_tag         (part_wb_tag[32 +: 16]),
@@ -797,10 +798,9 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[2]),
     .c_wb_credit      (colp_wb_credit[2]),
     .c_birsp_credit   (colp_birsp_credit[2]),
-    .c_rwd_hold       (colp_rwd_hold[2]),
     .c_pull_valid     (colp_pull_valid[2]),
     .c_pull_wb        (colp_pull_wb[2]),
-    .c_pull_held      (colp_pull_held[2]),
+    .c_line_slot      (colp_line_slot[4 +: 2]),
     .c_rsp_valid      (core_rsp_valid[2]),
     .c_rsp_drs        (core_rsp_drs[2]),
     .c_rsp_opcode     (core_rsp_opcode[6 +: 3]),
@@ -874,6 +874,7 @@ module msc_top (
     .c_rwd_addr       (part_rwd_addr[138 +: 46]),
     .c_rwd_error      (part_rwd_error[3]),
     .c_rwd_partial    (part_rwd_partial[3]),
+    .c_rwd_slot       (part_rwd_slot[6 +: 2]),
     .c_wb_valid       (part_wb_valid[3]),
     .c_wb_meta        (part_wb_meta[6 +: 2]),
     .c_wb_tag         (part_wb_tag[48 +: 16]),
@@ -897,10 +898,9 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[3]),
     .c_wb_credit      (colp_wb_credit[3]),
     .c_birsp_credit   (colp_birsp_credit[3]),
-    .c_rwd_hold       (colp_rwd_hold[3]),
     .c_pull_valid     (colp_pull_valid[3]),
     .c_pull_wb        (colp_pull_wb[3]),
-    .c_pull_held      (colp_pull_held[3]),
+    .c_line_slot      (colp_line_slot[6 +: 2]),
     .c_rsp_valid      (core_rsp_valid[3]),
     .c_rsp_drs        (core_rsp_drs[3]),
     .c_rsp_opcode     (core_rsp_opcode[9 +: 3]),
@@ -974,6 +974,7 @@ module msc_top (
     .c_rwd_addr       (part_rwd_addr[184 +: 46]),
     .c_rwd_error      (part_rwd_error[4]),
     .c_rwd_partial    (part_rwd_partial[4]),
+    .c_rwd_slot       (part_rwd_slot[8 +: 2]),
     .c_wb_valid       (part_wb_valid[4]),
     .c_wb_meta        (part_wb_meta[8 +: 2]),
     .c_wb_tag         (part_wb_tag[64 +: 16]),
@@ -997,10 +998,9 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[4]),
     .c_wb_credit      (colp_wb_credit[4]),
     .c_birsp_credit   (colp_birsp_credit[4]),
-    .c_rwd_hold       (colp_rwd_hold[4]),
     .c_pull_valid     (colp_pull_valid[4]),
     .c_pull_wb        (colp_pull_wb[4]),
-    .c_pull_held      (colp_pull_held[4]),
+    .c_line_slot      (colp_line_slot[8 +: 2]),
     .c_rsp_valid      (core_rsp_valid[4]),
     .c_rsp_drs        (core_rsp_drs[4]),
     .c_rsp_opcode     (core_rsp_opcode[12 +: 3]),
@@ -1074,6 +1074,7 @@ module msc_top (
     .c_rwd_addr       (part_rwd_addr[230 +: 46]),
     .c_rwd_error      (part_rwd_error[5]),
     .c_rwd_partial    (part_rwd_partial[5]),
+    .c_rwd_slot       (part_rwd_slot[10 +: 2]),
     .c_wb_valid       (part_wb_valid[5]),
     .c_wb_meta        (part_wb_meta[10 +: 2]),
     .c_wb_tag         (part_wb_tag[80 +: 16]),
@@ -1097,10 +1098,9 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[5]),
     .c_wb_credit      (colp_wb_credit[5]),
     .c_birsp_credit   (colp_birsp_credit[5]),
-    .c_rwd_hold       (colp_rwd_hold[5]),
     .c_pull_valid     (colp_pull_valid[5]),
     .c_pull_wb        (colp_pull_wb[5]),
-    .c_pull_held      (colp_pull_held[5]),
+    .c_line_slot      (colp_line_slot[10 +: 2]),
     .c_rsp_valid      (core_rsp_valid[5]),
     .c_rsp_drs        (core_rsp_drs[5]),
     .c_rsp_opcode     (core_rsp_opcode[15 +: 3]),
@@ -1174,6 +1174,7 @@ module msc_top (
     .c_rwd_addr       (part_rwd_addr[276 +: 46]),
     .c_rwd_error      (part_rwd_error[6]),
     .c_rwd_partial    (part_rwd_partial[6]),
+    .c_rwd_slot       (part_rwd_slot[12 +: 2]),
     .c_wb_valid       (part_wb_valid[6]),
     .c_wb_meta        (part_wb_meta[12 +: 2]),
     .c_wb_tag         (part_wb_tag[96 +: 16]),
@@ -1197,10 +1198,9 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[6]),
     .c_wb_credit      (colp_wb_credit[6]),
     .c_birsp_credit   (colp_birsp_credit[6]),
-    .c_rwd_hold       (colp_rwd_hold[6]),
     .c_pull_valid     (colp_pull_valid[6]),
     .c_pull_wb        (colp_pull_wb[6]),
-    .c_pull_held      (colp_pull_held[6]),
+    .c_line_slot      (colp_line_slot[12 +: 2]),
     .c_rsp_valid      (core_rsp_valid[6]),
     .c_rsp_drs        (core_rsp_drs[6]),
     .c_rsp_opcode     (core_rsp_opcode[18 +: 3]),
@@ -1274,6 +1274,7 @@ module msc_top (
     .c_rwd_addr       (part_rwd_addr[322 +: 46]),
     .c_rwd_error      (part_rwd_error[7]),
     .c_rwd_partial    (part_rwd_partial[7]),
+    .c_rwd_slot       (part_rwd_slot[14 +: 2]),
     .c_wb_valid       (part_wb_valid[7]),
     .c_wb_meta        (part_wb_meta[14 +: 2]),
     .c_wb_tag         (part_wb_tag[112 +: 16]),
@@ -1297,10 +1298,9 @@ module msc_top (
     .c_rwd_credit     (colp_rwd_credit[7]),
     .c_wb_credit      (colp_wb_credit[7]),
     .c_birsp_credit   (colp_birsp_credit[7]),
-    .c_rwd_hold       (colp_rwd_hold[7]),
     .c_pull_valid     (colp_pull_valid[7]),
     .c_pull_wb        (colp_pull_wb[7]),
-    .c_pull_held      (colp_pull_held[7]),
+    .c_line_slot      (colp_line_slot[14 +: 2]),
     .c_rsp_valid      (core_rsp_valid[7]),
     .c_rsp_drs        (core_rsp_drs[7]),
     .c_rsp_opcode     (core_rsp_opcode[21 +: 3]),
@@ -1340,7 +1340,8 @@ module msc_top (
     end
 
     msc_port_column #(
-      .CFG_HEAD           (p == 0)
+      .CFG_HEAD           (p == 0),
+      .LINES              (msc_pkg::RWD_LINES)
     ) u_column (
       .clk                (cclk_root),
       .rst_n              (rst_core_n),
@@ -1358,6 +1359,7 @@ module msc_top (
       .c_rwd_addr         (part_rwd_addr[p*46 +: 46]),
       .c_rwd_error        (part_rwd_error[p]),
       .c_rwd_partial      (part_rwd_partial[p]),
+      .c_rwd_slot         (part_rwd_slot[p*2 +: 2]),
       .c_wb_valid         (part_wb_valid[p]),
       .c_wb_meta          (part_wb_meta[p*2 +: 2]),
       .c_wb_tag           (part_wb_tag[p*16 +: 16]),
@@ -1381,10 +1383,9 @@ module msc_top (
       .c_rwd_credit       (colp_rwd_credit[p]),
       .c_wb_credit        (colp_wb_credit[p]),
       .c_birsp_credit     (colp_birsp_credit[p]),
-      .c_rwd_hold         (colp_rwd_hold[p]),
       .c_pull_valid       (colp_pull_valid[p]),
       .c_pull_wb          (colp_pull_wb[p]),
-      .c_pull_held        (colp_pull_held[p]),
+      .c_line_slot        (colp_line_slot[p*2 +: 2]),
       .col_req_valid      (col_req_valid[p]),
       .col_req_opcode     (col_req_opcode[p*4 +: 4]),
       .col_req_meta       (col_req_meta[p*2 +: 2]),
