@@ -202,10 +202,12 @@ covering test on the current design.
        cancelled one in the same RwD stream.
      - high
      - The host obligations do not exclude this order, and the message model, with one request per head, cannot
-       reach it. At its first cancel a write's line is set aside in a held register of the partition, and the port
-       column swaps the two RwD P0 headers when they are for different lines, so a write to another line passes the
-       cancelled one (plan, section 3). Writes of one head to one line keep their order. A head with two cancelled
-       writes ahead of its own write of a snooped line can still deadlock two hosts (interface specification,
-       section 4.4), a limit known by reasoning and without a test.
+       reach it. The partition keeps its write lines in slots that the core reads and removes in any order, and a
+       slot is given back to the head side only when its line leaves. The port column has an RwD register for each
+       slot and offers the writes in turn, so the owner's own write is offered past the cancelled one, or is sorted
+       onto the snoop write-back stream while it is still in the head receive (plan, section 3). Writes of one head
+       to one line keep their order. A head with more writes ahead of its own write of a snooped line than its
+       partition holds lines, all of them waiting, can still deadlock two hosts (interface specification,
+       section 4.4).
      - ``test=ordering`` (the four writes must complete)
-     - passes; the limit case is not tested
+     - passes; the orders with two writes of each line ahead of the owner's write are not in the testbench

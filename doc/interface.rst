@@ -324,10 +324,9 @@ waits in the top and is retried. An entry queues at most three requests, the one
 that finds the line's entry with three requests queued, a read or a claiming write that finds other heads waiting
 for the entry, and a write that finds the entry claimed by another head wait and are retried in the same way, and
 their heads join the entry's waiting heads. A Req that waits holds back the later requests of the head's Req
-stream. A write that waits holds back only the later writes of its head to the same line. Its line is set aside in
-the partition, and a later write of the head to another line is offered in its place and may complete first. One
-write of a head is set aside at a time, so while both of the head's RwD P0 registers hold waiting writes, a third
-write of the head waits in the partition. Waiting never blocks another head's streams.
+stream. A write that waits holds back only the later writes of its head to the same line. Every write line that
+the partition holds is offered to the top (section 7.3), so a later write of the head to another line may complete
+first. Waiting never blocks another head's streams.
 
 While heads wait for an entry, only the head whose turn it is may merge a read into it or claim it. The turn steps
 through the heads in order, one head per cycle, and stops at a head that waits. A turn that is not taken by the
@@ -350,10 +349,16 @@ The following waits have no bound: a request retried because the miss table is f
 set is pending or reserved, and a read or write to a line that is being evicted, which is cancelled without a turn
 or a claim until the eviction ends.
 
-Writes can also deadlock in one case. A head whose two RwD P0 registers hold writes that wait for snoops cannot
-send a third write. When that third write is the host's own MemWr of a line snooped for another head's waiting
-write, the host answers the snoop only after that write's Cmp (section 3.4), and when the other head is held in the
-same way, none of these writes completes. The case is known from analysis and is not covered by a test.
+A host's own MemWr of a line snooped for another head's waiting write never waits behind that write. The head
+receive sorts it onto the snoop write-back stream when the host has taken the snoop, and once the partition holds
+it, it is offered past the waiting writes. Writes can still deadlock when more writes stand ahead of that MemWr than
+the partition holds lines. When every line in the partition is a write that waits for a snoop answer, the next write
+of the head stays in the head receive, and the host's MemWr behind it is neither sorted nor offered. The host
+answers the snoop only after that MemWr's Cmp (section 3.4), so when the other hosts concerned are held in the same
+way, none of these writes completes before the snoop time-out of section 5.3. At a ``WDATA_DEPTH`` of 4, for
+example, head h sends three MemWr of line Z, which head g holds modified, and then its own write-back of line W,
+while head g sends three MemWr of W and then its own write-back of Z. Two such writes ahead of the write-back
+complete at every depth, and three at a depth of 6 or 7.
 
 4.5 Where requests meet
 -----------------------
@@ -530,13 +535,14 @@ Signal               Dir Width  Meaning
 ``c_req_addr``       out 46     as ``h_req_addr``
 ``c_req_error``      out 1      out of range or head disabled, 0 in the configuration window (decided
                                 by the top)
-``c_rwd_valid``      out 1      pulse: one RwD header, with an RwD credit
+``c_rwd_valid``      out 1      pulse: one RwD header, sent once for each line taken into a slot
 ``c_rwd_opcode``     out 4      as ``h_rwd_opcode``
 ``c_rwd_meta``       out 2      as ``h_rwd_meta``
 ``c_rwd_tag``        out 16     as ``h_rwd_tag``
 ``c_rwd_addr``       out 46     as ``h_rwd_addr``
 ``c_rwd_error``      out 1      out of range or head disabled, the configuration window included
 ``c_rwd_partial``    out 1      some byte enable of the line is 0
+``c_rwd_slot``       out 2      slot of the header's line (section 7.3)
 ``c_wb_valid``       out 1      pulse: one snoop write-back header, with a wb credit
 ``c_wb_meta``        out 2      as ``h_rwd_meta``
 ``c_wb_tag``         out 16     as ``h_rwd_tag``
@@ -557,16 +563,13 @@ Signal               Dir Width  Meaning
 ``c_stat_timeout``   out 1      pulse: a snoop of the head timed out and the head is disabled
 ``c_stat_unmatched`` out 1      pulse: a BIRsp matched no snoop and was dropped
 ``c_req_credit``     in  1      pulse: the top took one Req header out of its P0 register
-``c_rwd_credit``     in  1      pulse: the top took one RwD header. Without ``c_rwd_hold`` its line
-                                leaves the write FIFO
+``c_rwd_credit``     in  1      pulse: the top took one RwD header. The line of slot ``c_line_slot``
+                                leaves the partition
 ``c_wb_credit``      in  1      pulse: the top took one snoop write-back; its line leaves the FIFO
 ``c_birsp_credit``   in  1      pulse: the top took one BIRsp
-``c_rwd_hold``       in  1      pulse without ``c_rwd_credit``: move the line at the head of the
-                                write FIFO into the held register. With ``c_rwd_credit``: the held
-                                write has passed, its register is free, the FIFO is left alone
 ``c_pull_valid``     in  1      pulse: present the head line of a write stream on ``c_rwd_data``
 ``c_pull_wb``        in  1      with ``c_pull_valid``: 1 snoop write-back stream, 0 RwD stream
-``c_pull_held``      in  1      with ``c_pull_valid``: present the held line, not the FIFO's head
+``c_line_slot``      in  2      RwD slot presented by ``c_pull_valid`` and removed by ``c_rwd_credit``
 ``c_rsp_valid``      in  1      pulse: one response for this head
 ``c_rsp_drs``        in  1      1 DRS line, 0 NDR
 ``c_rsp_opcode``     in  3      NDR opcode
@@ -586,17 +589,21 @@ Signal               Dir Width  Meaning
 7.3 Credits and flow
 --------------------
 
-The top holds two request registers (P0) for each of the four request streams of each partition, so each stream
-starts with two credits after reset. A header is removed from P0, and its credit returned, when the request passes
-the tag compare (P3) or is answered as an error. At most one request of each stream is between P1 and P3. A pull
-reads a write line without removing it, and the line stays in the partition until that credit comes back. A snoop
-write-back cancelled in P3 is granted again with its line still at the head of its FIFO.
+The top holds two request registers (P0) for each of the Req, snoop write-back and BIRsp streams of each
+partition, so each of these streams starts with two credits after reset. A header is removed from P0, and its
+credit returned, when the request passes the tag compare (P3) or is answered as an error. At most one request of
+each stream is between P1 and P3. A pull reads a write line without removing it, and the line stays in the
+partition until that credit comes back. A snoop write-back cancelled in P3 is granted again with its line still at
+the head of its FIFO.
 
-An RwD write cancelled in P3 is set aside. At its first cancel the top sends ``c_rwd_hold``, and the partition
-moves the write's line from the head of the write FIFO into its held register, one for the head, from which
-``c_pull_held`` presents it at later grants. At each cancel of the offered RwD header the top swaps the head's two
-RwD P0 registers when they hold writes of different lines, so the other write is offered next with its line at the
-head of the FIFO. The credit of the held write comes with ``c_rwd_hold``, which frees the held register.
+The partition keeps RwD lines in slots, ``WDATA_DEPTH`` / 2 of them rounded down (2 at a depth of 4 or 5, 3 at 6
+or 7), and takes the first beat of a line only into a free slot. Each RwD header carries the slot of its line, and
+the top holds one RwD P0 register for each slot, so RwD headers need no credit. The pull and the credit of a write
+name its slot on ``c_line_slot``, and the slot is free for a new line of the head once its line has been removed.
+Lines leave their slots in any order. The top offers one RwD header at a time, the oldest that may go and has not
+been cancelled since its round began. A write may go once every older write of the head to the same line has
+passed. At each cancel the offer moves on to the next such write, and when every write that may go has been
+cancelled, a new round begins with the oldest.
 
 The response FIFOs of a partition hold 8 NDR, 4 DRS lines and 4 BISnp. The top keeps one credit counter per FIFO and
 head. It grants a Req only with at least 3 free NDR slots (and one free DRS line for a read), an RwD write with at
@@ -626,8 +633,8 @@ the head's BIRsp P0 registers is applied to its miss-table entry, whose snoop of
 and the tag keeps the head as a sharer. A BIConflict waiting there is dropped. A request of the head that was
 granted or queued in the miss table is carried out, but each queued request carries an answer flag that is cleared
 while its head is in reset, so no response to a request from before the reset is sent, also after the reset ends,
-and the credits set back at the reset stay exact. The partition sets its stream credits to 2 and answers every
-outstanding snoop of the head with BIRspI. In the cycle where it enters the reset it takes nothing from its
+and the credits set back at the reset stay exact. The partition sets its stream credits to 2, frees its RwD slots
+and answers every outstanding snoop of the head with BIRspI. In the cycle where it enters the reset it takes nothing from its
 streams, so no header or answer is lost between a stream and the core outputs.
 
 A snoop that the partition samples at any of the 11 rising ``cclk`` edges after the edge where ``c_head_rst``

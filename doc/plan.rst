@@ -74,7 +74,8 @@ n, and n.5 is the falling edge half a cycle after it.
 ======= ====== ========================================================================================
 Stage   Edge   Work
 ======= ====== ========================================================================================
-P0      0      request registers, two for each of the four streams of each partition, in the port column
+P0      0      request registers in the port column, two for each Req, snoop write-back and BIRsp stream and
+               one for each RwD line of each partition, and a copy of the offered RwD header
 P1      1      arbitration among the 32 partition streams and the internal requester, grant registered
 P2      2      tag bank read (address from a falling-edge register at 1.5), SEC-DED check and correction
                of four ways, updated entries prepared for each way
@@ -156,13 +157,16 @@ Writes and the miss table
 
 RwD stream order
   A cancelled write must not hold back the later writes of its head, because the snoop that it waits for can itself
-  wait for one of them (the owner's own write of the snooped line, interface specification, section 3.4). At its
-  first cancel the oldest write's line moves from the head of the partition's write FIFO into a held register of
-  the partition, one per head. At each cancel the port column swaps the two RwD P0 headers when they are for
-  different lines, so the other write is offered next with its line at the head of the FIFO. Writes of one head to
-  one line keep their order, and one write of a head is set aside at a time. A head with two cancelled writes ahead
-  of its own write of a snooped line can still deadlock with another head held in the same way (interface
-  specification, section 4.4).
+  wait for one of them (the owner's own write of the snooped line, interface specification, section 3.4). Freeing
+  the place of a waiting write does not help, since the host fills it again. The partition therefore keeps its
+  write lines in slots that the core reads and removes in any order, and a slot is given back to the head side only
+  when its line is removed. The port column has an RwD register for each slot, so every write that the partition
+  holds is visible to the top. It offers a registered copy of the oldest write that may go and has not been
+  cancelled in the current round, and moves on at each cancel. Writes of one head to one line keep their order,
+  because a write may go only once the older writes of its line have passed. The column compares a new header's
+  line with the older ones in the cycle after it arrives, so no wide compare is in the grant path. A head can still
+  deadlock when more writes stand ahead of its own write of a snooped line than its partition holds lines, and all
+  the lines held wait (interface specification, section 4.4).
 
 Fill pass
   A fill pass answers only the oldest requester of its entry, the one that allocated it. Every other request
@@ -205,21 +209,25 @@ head receive        ``hclk``        registers Req, RwD and BIRsp at the pins wit
                                     write-backs onto their own stream
 head transmit       ``hclk``        registers NDR, DRS (two beats a line) and BISnp at the pins
 request FIFO        hclk to cclk    Req headers, Gray-coded pointers
-write FIFOs         hclk to cclk    256-bit beats with byte enables, ``WDATA_DEPTH`` deep, read as one line and
-                                    mask, and a one-line FIFO for snoop write-backs
+write lines         hclk to cclk    RwD lines of two 256-bit beats with byte enables in ``WDATA_DEPTH`` / 2
+                                    slots, read and removed by slot, and a one-line FIFO for snoop write-backs
 BIRsp FIFO          hclk to cclk    back-invalidate responses
 response FIFOs      cclk to hclk    NDR, DRS lines and BISnp, each in its own flop FIFO
 range check         ``cclk``        marks a request outside the head's base and limit
 snoop record        ``cclk``        outstanding snoops by BITag, answered on head reset or time-out
 port registers      ``cclk``        base, limit, enable and snoop time-out, written over the configuration bus
-core interface      ``cclk``        registered outputs to the top, credits for the top's responses, the held
-                                    line of a cancelled write
+core interface      ``cclk``        registered outputs to the top, credits for the top's responses, the pulled
+                                    write line
 =================== =============== ==========================================================================
 
-The write FIFO depth ``WDATA_DEPTH`` is counted in 256-bit beats, 6 planned and 4 to 7 accepted. At 4 beats the
-FIFO holds the two lines whose headers can wait in the top's two RwD P0 registers, and the header of a third write
-of the head waits until one of them passes P3. While one of the two lines is in the held register, the FIFO has
-room for the third line. Each further pair of beats lets the head land one more line meanwhile. The depth changes how long a burst a head can send without stalling, not the throughput of the slice.
+The write FIFO depth ``WDATA_DEPTH`` is counted in 256-bit beats, 6 planned and 4 to 7 accepted. The RwD store
+holds ``WDATA_DEPTH`` / 2 lines, rounded down, because the first beat of a line is taken only into a free slot. A
+first beat that waited in the store for a slot would hold back the host's own write of a snooped line behind it,
+and the head receive can sort that write onto the snoop write-back stream only while it is still ahead of the
+store. An odd depth therefore builds no more than the even depth below it. At 4 beats the store holds two lines,
+and each further pair of beats lets the head land one more line while two writes wait. The depth changes how long
+a burst a head can send without stalling and how many waiting writes may stand ahead of a host's own write-back,
+not the throughput of the slice.
 
 5 Memories
 ==========
@@ -453,8 +461,8 @@ write-line AND-OR. The AND-OR alone takes about one cell a bit, 8 x 576 = 4,608 
 grow beyond its estimate, and its outline is resized from the synthesized area.
 
 The partition's lever is ``WDATA_DEPTH`` (section 4). One beat is 288 flops and about as many
-read-multiplexer cells, about 576 cells, so the accepted range moves the partition by 3 x 576 = 1,728 cells, 7% of
-its estimate.
+read-multiplexer cells, about 576 cells. An odd depth builds no more than the even depth below it, so the accepted
+range moves the partition by 2 x 576 = 1,152 cells, 5% of its estimate.
 
 12 Measured figures
 ===================

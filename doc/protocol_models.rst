@@ -105,8 +105,8 @@ progress                            stuttering deadlock check and the liveness p
 ------------
 
 Hosts are not modelled. A BIRsp arrives on its stream at any time after the snoop, and the write-back of a snooped
-owner is folded into its BIRsp. Only head 0 writes, with one P0 register, so the set-aside of a cancelled write and
-the swap of the two RwD P0 headers (plan, section 3) are not modelled. The model's arbiter has no turn for owed
+owner is folded into its BIRsp. Only head 0 writes, with one P0 register, so the RwD line slots and the order in
+which the port column offers them (plan, section 3) are not modelled. The model's arbiter has no turn for owed
 requesters. The RTL's arbiter can leave a free bank idle for the favoured requester, and the model has no such idle
 cycle. P5 and P6 are left out, so a read's data is checked at P4, and the partial write at edge 7 is not modelled.
 Response slots are checked in the message model only. The entry reserve for writes is 0 here, so that two Req

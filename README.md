@@ -268,9 +268,11 @@ Open, each in `signoff/pending` where `signoff` judges it:
   `c_req_valid` on M5; the keep-out is removed before the final layout, whose routing check passes. The hold and port
   buffer stage bounds a buffer's slow-corner delay by twice its fast-corner minimum delay rather than measuring each
   corner.
-- Design-review finding D7 is answered by the RwD set-aside (`test=ordering`). By reasoning, a head with two
-  cancelled writes ahead of its own write of a snooped line can still deadlock two hosts (interface specification,
-  section 4.4); no test has been written for it.
+- Design-review finding D7 is answered by the RwD line slots, every one of which the port column offers
+  (`test=ordering`). A head with more writes ahead of its own write of a snooped line than its partition holds
+  lines (2 at a `WDATA_DEPTH` of 4 or 5, 3 at 6 or 7), all of them waiting, can still deadlock two hosts until the
+  snoop time-out (interface specification, section 4.4). Such an order was run at depths 4 and 7 and hangs, and
+  the testbench has no case of it.
 
 ## Use
 
