@@ -290,24 +290,24 @@ module msc_port_column
   // the older ones in the cycle after it arrives, and until then it may
   // go only when it is alone.
   logic [RWD_W-1:0] line_header [LINES];
-  logic [LINES-1:0] line_older  [LINES];
-  logic [LINES-1:0] line_after  [LINES];
-  logic [LINES-1:0] line_same   [LINES];
-  logic [LINES-1:0] line_valid;
-  logic [LINES-1:0] line_fresh;
-  logic [LINES-1:0] line_waited;
-  logic [LINES-1:0] push_line;
-  logic [LINES-1:0] offer_line;
-  logic [LINES-1:0] offer_line_next;
-  logic             offer_valid;
-  logic             offer_valid_next;
-  logic [RWD_W-1:0] offer_next;
-  logic             rwd_flight_next;
-  logic [1:0]       offer_slot;
+  logic [LINES-1:0][LINES-1:0] line_older;
+  logic [LINES-1:0][LINES-1:0] line_after;
+  logic [LINES-1:0][LINES-1:0] line_same;
+  logic [LINES-1:0]            line_valid;
+  logic [LINES-1:0]            line_fresh;
+  logic [LINES-1:0]            line_waited;
+  logic [LINES-1:0]            push_line;
+  logic [LINES-1:0]            offer_line;
+  logic [LINES-1:0]            offer_line_next;
+  logic                        offer_valid;
+  logic                        offer_valid_next;
+  logic [RWD_W-1:0]            offer_next;
+  logic                        rwd_flight_next;
+  logic [1:0]                  offer_slot;
 
   // Oldest member of a set of lines
-  function automatic logic [LINES-1:0] oldest_of(input logic [LINES-1:0] set,
-                                                 input logic [LINES-1:0] older [LINES]);
+  function automatic logic [LINES-1:0] oldest_of(input logic [LINES-1:0]            set,
+                                                 input logic [LINES-1:0][LINES-1:0] older);
     logic [LINES-1:0] pick;
     for (int k = 0; k < LINES; k++) begin
       pick[k] = set[k] && (older[k] & set) == '0;
@@ -316,9 +316,9 @@ module msc_port_column
   endfunction
 
   // Lines that may go among those that stay
-  function automatic logic [LINES-1:0] may_go_of(input logic [LINES-1:0] stay,
-                                                 input logic [LINES-1:0] fresh,
-                                                 input logic [LINES-1:0] after [LINES]);
+  function automatic logic [LINES-1:0] may_go_of(input logic [LINES-1:0]            stay,
+                                                 input logic [LINES-1:0]            fresh,
+                                                 input logic [LINES-1:0][LINES-1:0] after);
     logic [LINES-1:0] ready;
     for (int k = 0; k < LINES; k++) begin
       ready[k] = stay[k] && (after[k] & stay) == '0
@@ -327,11 +327,14 @@ module msc_port_column
     return ready;
   endfunction
 
-  always_comb begin
-    for (int k = 0; k < LINES; k++) begin
-      push_line[k] = push[STREAM_RWD] && c_rwd_slot == 2'(k);
-      for (int j = 0; j < LINES; j++) begin
-        line_same[k][j] = j != k && line_header[k][47:2] == line_header[j][47:2];
+  for (genvar k = 0; k < LINES; k++) begin : g_slot
+    assign push_line[k] = push[STREAM_RWD] && c_rwd_slot == 2'(k);
+
+    for (genvar j = 0; j < LINES; j++) begin : g_other
+      if (j == k) begin : g_self
+        assign line_same[k][j] = 1'b0;
+      end else begin : g_pair
+        assign line_same[k][j] = line_header[k][47:2] == line_header[j][47:2];
       end
     end
   end
@@ -394,12 +397,12 @@ module msc_port_column
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_valid           <= 1'b0;
-      in_flight[STREAM_RWD] <= 1'b0;
+      offer_valid            <= 1'b0;
+      in_flight[STREAM_RWD]  <= 1'b0;
       head_valid[STREAM_RWD] <= 1'b0;
     end else begin
-      offer_valid           <= offer_valid_next;
-      in_flight[STREAM_RWD] <= rwd_flight_next;
+      offer_valid            <= offer_valid_next;
+      in_flight[STREAM_RWD]  <= rwd_flight_next;
       head_valid[STREAM_RWD] <= head_next[STREAM_RWD];
     end
   end
@@ -449,21 +452,18 @@ module msc_port_column
   // A line that arrives is younger than every line held, so its slot is
   // cleared from the other lines' order and each line held is older. Its
   // own line is compared a cycle later.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LINES; k++) begin
+  for (genvar k = 0; k < LINES; k++) begin : g_order
+    always_ff @(posedge clk) begin
       if (push_line[k]) begin
         line_header[k] <= rwd_in;
         line_older[k]  <= line_valid;
         line_after[k]  <= '0;
       end else begin
-        for (int j = 0; j < LINES; j++) begin
-          if (push_line[j]) begin
-            line_older[k][j] <= 1'b0;
-            line_after[k][j] <= 1'b0;
-          end
-        end
+        line_older[k] <= line_older[k] & ~push_line;
         if (line_fresh[k]) begin
           line_after[k] <= line_same[k] & line_valid;
+        end else begin
+          line_after[k] <= line_after[k] & ~push_line;
         end
       end
     end
