@@ -108,7 +108,7 @@ covering test on the current design.
        4 x 100 = 400 um does not fit. The core pins then fall on 74 um, and alternate M4 and M6 tracks give only
        770 + 578 = 1,348 slots before the straps.
      - high
-     - Pins go at up to one a track on M4 and M6 (1,454 pins on 2,697 tracks, 54%), the M6 straps stop short of the
+     - Pins go at up to one a track on M4 and M6 (1,456 pins on 2,697 tracks, 54%), the M6 straps stop short of the
        pin band, and overflow goes onto the inner ends of the north and south edges on M5.
      - ``make check-floorplan``, placement and global route of ``msc_port``
      - check passes; global route not run

@@ -352,10 +352,10 @@ or a claim until the eviction ends.
 A host's own MemWr of a line snooped for another head's waiting write never waits behind that write. The head
 receive sorts it onto the snoop write-back stream when the host has taken the snoop, and once the partition holds
 it, it is offered past the waiting writes. Writes can still deadlock when more writes stand ahead of that MemWr than
-the partition holds lines. When every line in the partition is a write that waits for a snoop answer, the next write
-of the head stays in the head receive, and the host's MemWr behind it is neither sorted nor offered. The host
-answers the snoop only after that MemWr's Cmp (section 3.4), so when the other hosts concerned are held in the same
-way, none of these writes completes before the snoop time-out of section 5.3. At a ``WDATA_DEPTH`` of 4, for
+the partition holds lines. When every RwD slot of the partition holds a write that waits for a snoop answer, the
+next write of the head stays in the head receive, and the host's MemWr behind it is neither sorted nor offered. The
+host answers the snoop only after that MemWr's Cmp (section 3.4), so when the other hosts concerned are held in the
+same way, none of these writes completes before the snoop time-out of section 5.3. At a ``WDATA_DEPTH`` of 4, for
 example, head h sends three MemWr of line Z, which head g holds modified, and then its own write-back of line W,
 while head g sends three MemWr of W and then its own write-back of Z. Two such writes ahead of the write-back
 complete at every depth, and three at a depth of 6 or 7.
@@ -567,7 +567,8 @@ Signal               Dir Width  Meaning
                                 leaves the partition
 ``c_wb_credit``      in  1      pulse: the top took one snoop write-back; its line leaves the FIFO
 ``c_birsp_credit``   in  1      pulse: the top took one BIRsp
-``c_pull_valid``     in  1      pulse: present the head line of a write stream on ``c_rwd_data``
+``c_pull_valid``     in  1      pulse: present a write line on ``c_rwd_data``, the head line of the
+                                snoop write-back FIFO or the RwD line of slot ``c_line_slot``
 ``c_pull_wb``        in  1      with ``c_pull_valid``: 1 snoop write-back stream, 0 RwD stream
 ``c_line_slot``      in  2      RwD slot presented by ``c_pull_valid`` and removed by ``c_rwd_credit``
 ``c_rsp_valid``      in  1      pulse: one response for this head
@@ -634,8 +635,8 @@ and the tag keeps the head as a sharer. A BIConflict waiting there is dropped. A
 granted or queued in the miss table is carried out, but each queued request carries an answer flag that is cleared
 while its head is in reset, so no response to a request from before the reset is sent, also after the reset ends,
 and the credits set back at the reset stay exact. The partition sets its stream credits to 2, frees its RwD slots
-and answers every outstanding snoop of the head with BIRspI. In the cycle where it enters the reset it takes nothing from its
-streams, so no header or answer is lost between a stream and the core outputs.
+and answers every outstanding snoop of the head with BIRspI. In the cycle where it enters the reset it takes
+nothing from its streams, so no header or answer is lost between a stream and the core outputs.
 
 A snoop that the partition samples at any of the 11 rising ``cclk`` edges after the edge where ``c_head_rst``
 falls may be answered by the partition with BIRspI, as at the reset, because its BISnp FIFO is still starting up.

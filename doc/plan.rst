@@ -351,7 +351,7 @@ Utilization is standard cells, macros and partition footprints over the core are
 placement. The figures below are first estimates from register counts and are replaced by the synthesized areas.
 
 In a partition the registers fixed by width are about 7,500. They are the head pins and skid stages (808 + 439),
-the core pins (1,451), the write FIFO (6 x 288 = 1,728), the snoop write-back line (576), the DRS FIFO (4 x 531 =
+the core pins (1,453), the write FIFO (6 x 288 = 1,728), the snoop write-back line (576), the DRS FIFO (4 x 531 =
 2,124) and the NDR and BISnp FIFOs (8 x 21 + 4 x 54 = 384). With a scan flop at 0.36 um2 and the other 17,500
 cells at about 0.09 um2, the partition has 7,500 x 0.36 + 17,500 x 0.09 = 4,300 um2 of cells, and at 58% it needs
 4,300 / 0.58 = 7,400 um2, so the partition is 100 x 74 um.
@@ -370,9 +370,9 @@ on the die edge and its 74 um side vertical. The plain channels between partitio
 is 4 x 74 + 3 x 12 = 332 um tall and leaves 15 um of the die height.
 
 A partition's core pins are on its inner 74 um edge, on M4 and M6 at up to one pin a track. The edge has
-74 / 0.048 = 1,541 M4 tracks and 74 / 0.064 = 1,156 M6 tracks, 2,697 in all. The pins are the 1,451 signals of the
-interface specification, section 7.2, with ``cclk``, ``tclk`` and ``rst_c_n``, 1,454 in all, which use
-1,454 / 2,697 = 54% of the tracks. The partition's M6 straps stop short of the pin band. Pins that do not fit go
+74 / 0.048 = 1,541 M4 tracks and 74 / 0.064 = 1,156 M6 tracks, 2,697 in all. The pins are the 1,453 signals of the
+interface specification, section 7.2, with ``cclk``, ``tclk`` and ``rst_c_n``, 1,456 in all, which use
+1,456 / 2,697 = 54% of the tracks. The partition's M6 straps stop short of the pin band. Pins that do not fit go
 onto the inner ends of the north and south edges on M5. The head edge carries 808 head signals, ``hclk``,
 ``rst_h_n``, the eight scan pins, ``test_mode`` and ``scan_en``, 820 pins on 820 / 2,697 = 30% of the tracks. The
 floorplan check counts the pin slots.
