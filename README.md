@@ -13,7 +13,8 @@ in blue, standard cells in green and the feed-through stages in red. The routed 
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
 `runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_words_16f3f5c` in `runs/msc_port_route.png`.
 
-**Status: both levels are laid out on the current RTL. The partition passes its full sign-off run (run
+**Status: both levels are laid out on the RTL of 15a679f, not yet with the RwD line slots that followed it (see
+RTL changes). The partition passes its full sign-off run (run
 `port_words_16f3f5c`, SIGNOFF PASS). The top is routed and its threshold-voltage stages have run (run
 `top_repair_2de6d40`), with the detailed router's last 243 violations left and sign-off run on it in part; its open
 items are in `signoff/pending` and below.**
@@ -50,7 +51,9 @@ are not kept on this machine, and `make` lays the top out again from the committ
 The RTL was frozen at commit 881a7cd. Commits 11fdecb and 32ef391 followed with changes that the top's placed timing
 called for, each cycle for cycle at the partitions' inputs (`runs/msc_top_tree_gates.rst`,
 `runs/msc_top_place_launch.rst`). The merges from 1f154d0 to 15a679f bring in the repairs of the defects at the ports named in the status above,
-and the current RTL is that of 15a679f. The areas and outlines are given in the following table.
+and the RwD line slots that answer design-review finding D7 follow 15a679f. They change the partition's core pins
+(`c_rwd_hold` and `c_pull_held` removed, `c_rwd_slot` and `c_line_slot` added), and neither level has been laid out
+with them. The areas and outlines are given in the following table.
 
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
 |---|---|---|---|---|---|
@@ -292,5 +295,5 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
 
-The build goes to `build/`. Figures in this file come from the runs they name; the current RTL is that of 15a679f
+The build goes to `build/`. Figures in this file come from the runs they name, on the RTL of 15a679f or earlier
 (see RTL changes), and `runs/runs.csv` gives the RTL of each run.
