@@ -13,7 +13,8 @@ in blue, standard cells in green and the feed-through stages in red. The routed 
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
 `runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_words_16f3f5c` in `runs/msc_port_route.png`.
 
-**Status: both levels are laid out on the current RTL. The partition passes its full sign-off run (run
+**Status: both levels are laid out on the RTL of 15a679f, not yet with the RwD line slots that followed it (see
+RTL changes). The partition passes its full sign-off run (run
 `port_words_16f3f5c`, SIGNOFF PASS). The top is routed and its threshold-voltage stages have run (run
 `top_repair_2de6d40`), with the detailed router's last 243 violations left and sign-off run on it in part; its open
 items are in `signoff/pending` and below.**
@@ -50,7 +51,9 @@ are not kept on this machine, and `make` lays the top out again from the committ
 The RTL was frozen at commit 881a7cd. Commits 11fdecb and 32ef391 followed with changes that the top's placed timing
 called for, each cycle for cycle at the partitions' inputs (`runs/msc_top_tree_gates.rst`,
 `runs/msc_top_place_launch.rst`). The merges from 1f154d0 to 15a679f bring in the repairs of the defects at the ports named in the status above,
-and the current RTL is that of 15a679f. The areas and outlines are given in the following table.
+and the RwD line slots that answer design-review finding D7 follow 15a679f. They change the partition's core pins
+(`c_rwd_hold` and `c_pull_held` removed, `c_rwd_slot` and `c_line_slot` added), and neither level has been laid out
+with them. The areas and outlines are given in the following table.
 
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
 |---|---|---|---|---|---|
@@ -264,9 +267,11 @@ Open, each in `signoff/pending` where `signoff` judges it:
   `c_req_valid` on M5; the keep-out is removed before the final layout, whose routing check passes. The hold and port
   buffer stage bounds a buffer's slow-corner delay by twice its fast-corner minimum delay rather than measuring each
   corner.
-- Design-review finding D7 is answered by the RwD set-aside (`test=ordering`). By reasoning, a head with two
-  cancelled writes ahead of its own write of a snooped line can still deadlock two hosts (interface specification,
-  section 4.4); no test has been written for it.
+- Design-review finding D7 is answered by the RwD line slots, every one of which the port column offers
+  (`test=ordering`). A head with more writes ahead of its own write of a snooped line than its partition holds
+  lines (2 at a `WDATA_DEPTH` of 4 or 5, 3 at 6 or 7), all of them waiting, can still deadlock two hosts until the
+  snoop time-out (interface specification, section 4.4). Such an order was run at depths 4 and 7 and hangs, and
+  the testbench has no case of it.
 
 ## Use
 
@@ -286,5 +291,5 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
 
-The build goes to `build/`. Figures in this file come from the runs they name; the current RTL is that of 15a679f
+The build goes to `build/`. Figures in this file come from the runs they name, on the RTL of 15a679f or earlier
 (see RTL changes), and `runs/runs.csv` gives the RTL of each run.
