@@ -47,13 +47,23 @@ module msc_bi_engine (
     end
   end
 
-  // Heads that can take a snoop now
+  // Heads that can take a snoop, registered from the slots left after the
+  // snoop in flight and the one chosen now. A slot given back by the
+  // partition is seen a cycle later, which keeps the columns' counters off
+  // the choice loop.
   logic [7:0] snoop_heads;
+  logic [7:0] sent_heads_now;
   logic [7:0] open_heads;
 
-  always_comb begin
-    for (int h = 0; h < 8; h++) begin
-      open_heads[h] = head_run[h] && col_bisnp_free[3*h +: 3] > 3'(snoop_heads[h]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_heads <= '0;
+    end else begin
+      for (int h = 0; h < 8; h++) begin
+        logic [2:0] left;
+        left          = col_bisnp_free[3*h +: 3] - 3'(snoop_heads[h]);
+        open_heads[h] <= !part_head_rst[h] && (left >= 3'd2 || (left == 3'd1 && !sent_heads_now[h]));
+      end
     end
   end
 
@@ -67,7 +77,10 @@ module msc_bi_engine (
     return result;
   endfunction
 
+  // The miss table takes a snoop as sent a cycle late, so the heads of the
+  // last snoop are still pending there and are left out here
   logic [15:0] ready;
+  logic [7:0]  fresh [16];
   logic [15:0] above;
   logic [15:0] upper;
   logic [15:0] chosen;
@@ -76,7 +89,8 @@ module msc_bi_engine (
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      ready[e] = (entry_snoop_pending[8*e +: 8] & open_heads) != 8'd0;
+      fresh[e] = entry_snoop_pending[8*e +: 8] & ~(last == 4'(e) ? snoop_heads : 8'd0);
+      ready[e] = (fresh[e] & open_heads) != 8'd0;
       above[e] = 4'(e) > last;
     end
     upper = ready & above;
@@ -91,9 +105,11 @@ module msc_bi_engine (
     end
   end
 
-  assign sent_valid = ready != 16'd0;
-  assign sent_entry = pick;
-  assign sent_heads = sent_valid ? entry_snoop_pending[8*pick +: 8] & open_heads : 8'd0;
+  assign sent_heads_now = ready != 16'd0 ? fresh[pick] & open_heads : 8'd0;
+
+  assign sent_valid = snoop_heads != 8'd0;
+  assign sent_entry = last;
+  assign sent_heads = snoop_heads;
 
   // Line address with the slice-select bits put back
   logic [42:0] local_line;
@@ -137,9 +153,9 @@ module msc_bi_engine (
       take_n      <= '1;
       last        <= '0;
     end else begin
-      snoop_heads <= sent_heads;
-      take_n      <= ~sent_heads;
-      if (sent_valid) begin
+      snoop_heads <= sent_heads_now;
+      take_n      <= ~sent_heads_now;
+      if (ready != 16'd0) begin
         last <= pick;
       end
     end

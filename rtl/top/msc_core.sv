@@ -229,17 +229,17 @@ module msc_core (
   // ===========================================================================
 
   logic [3:0]   reserve_way;
-  logic [3:0]   lock_snooped;
-  logic [3:0]   lock_awaited;
   logic [31:0]  lock_snooping;
-  logic [3:0]   lock_circle;
-  logic [7:0]   wb_held;
+  logic [31:0]  lock_pending;
+  logic [3:0]   lock_copy_wait;
   logic [3:0]   lock_quiet;
   logic [3:0]   lock_claimed;
-  logic [3:0]   lock_mine;
-  logic [3:0]   lock_turn;
-  logic [3:0]   lock_refuse;
-  logic [3:0]   lock_settled;
+  logic [11:0]  lock_owner;
+  logic [3:0]   lock_ahead0;
+  logic [3:0]   lock_waiting;
+  logic [11:0]  lock_turn_head;
+  logic [3:0]   lock_turn_waits;
+  logic [7:0]   wb_held;
   logic [15:0]  lock_entry;
   logic         peek_held;
   logic [25:0]  peek_item;
@@ -634,17 +634,17 @@ module msc_core (
     .p2_way          (p2_way),
     .p2_reserved     (reserve_way),
     .p2_room         (p2_room),
-    .p2_lock_snooped (lock_snooped),
-    .p2_lock_awaited (lock_awaited),
-    .p2_lock_snooping (lock_snooping),
-    .p2_lock_circle  (lock_circle),
-    .p2_wb_held      (wb_held),
-    .p2_lock_quiet   (lock_quiet),
-    .p2_lock_claimed (lock_claimed),
-    .p2_lock_mine    (lock_mine),
-    .p2_lock_turn    (lock_turn),
-    .p2_lock_refuse  (lock_refuse),
-    .p2_lock_settled (lock_settled),
+    .p2_lock_snooping   (lock_snooping),
+    .p2_lock_pending    (lock_pending),
+    .p2_lock_copy_wait  (lock_copy_wait),
+    .p2_lock_quiet      (lock_quiet),
+    .p2_lock_claimed    (lock_claimed),
+    .p2_lock_owner      (lock_owner),
+    .p2_lock_ahead0     (lock_ahead0),
+    .p2_lock_waiting    (lock_waiting),
+    .p2_lock_turn_head  (lock_turn_head),
+    .p2_lock_turn_waits (lock_turn_waits),
+    .p2_wb_held         (wb_held),
     .p2_lock_entry   (lock_entry),
     .inject_bits     (inject_bits),
     .inject_arm      (inject_arm),
@@ -1127,18 +1127,17 @@ module msc_core (
     .reserve_set         (p2_local[7:2]),
     .reserve_head        (p2_part),
     .reserve_way         (reserve_way),
-    .lock_snooped        (lock_snooped),
-    .lock_awaited        (lock_awaited),
     .lock_snooping       (lock_snooping),
-    .lock_circle         (lock_circle),
+    .lock_pending        (lock_pending),
+    .lock_copy_wait      (lock_copy_wait),
     .lock_quiet          (lock_quiet),
     .lock_claimed        (lock_claimed),
-    .lock_mine           (lock_mine),
-    .lock_turn           (lock_turn),
-    .lock_refuse         (lock_refuse),
-    .lock_settled        (lock_settled),
+    .lock_owner          (lock_owner),
+    .lock_ahead0         (lock_ahead0),
+    .lock_waiting        (lock_waiting),
+    .lock_turn_head      (lock_turn_head),
+    .lock_turn_waits     (lock_turn_waits),
     .lock_entry          (lock_entry),
-    .wb_held             (wb_held),
     .peek_select         (p2_entry_one),
     .peek_head           (p2_part_one),
     .peek_gen            (p2_birsp_gen),

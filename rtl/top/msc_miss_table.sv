@@ -19,18 +19,17 @@ module msc_miss_table #(
   input  logic [5:0]           reserve_set,
   input  logic [2:0]           reserve_head,
   output logic [3:0]           reserve_way,
-  output logic [3:0]           lock_snooped,
-  output logic [3:0]           lock_awaited,
   output logic [31:0]          lock_snooping,
-  output logic [3:0]           lock_circle,
+  output logic [31:0]          lock_pending,
+  output logic [3:0]           lock_copy_wait,
   output logic [3:0]           lock_quiet,
   output logic [3:0]           lock_claimed,
-  output logic [3:0]           lock_mine,
-  output logic [3:0]           lock_turn,
-  output logic [3:0]           lock_refuse,
-  output logic [3:0]           lock_settled,
+  output logic [11:0]          lock_owner,
+  output logic [3:0]           lock_ahead0,
+  output logic [3:0]           lock_waiting,
+  output logic [11:0]          lock_turn_head,
+  output logic [3:0]           lock_turn_waits,
   output logic [15:0]          lock_entry,
-  input  logic [7:0]           wb_held,
 
   // P2 live state of the entry of an internal pass, selected one-hot
   input  logic [ENTRIES-1:0]   peek_select,
@@ -176,51 +175,46 @@ module msc_miss_table #(
   logic [3:0]         alloc_entry;
 
   // Reserved victim ways, and the state of the entry that holds each way
-  // of the set, as seen by the head of the P2 request: whether the entry
-  // snoops it, awaits another head's answer (not that of a head whose own
-  // write waits) or its own write completion of a head that keeps a copy,
-  // the heads that it snoops, whether an awaited head has a snoop
-  // write-back held, awaits no answer, its write claim, and whether a head
-  // that waited longer has the next place
+  // of the set: the heads that it snoops, those of them whose own write
+  // does not wait, whether it withholds the completion of a writer that
+  // keeps a copy, its write claim and whose it is, and the heads that wait
+  // for it. Nothing here depends on the P2 head, whose register would
+  // otherwise fan out to every entry; the tag update applies it per way.
   always_comb begin
-    reserve_way  = '0;
-    lock_snooped = '0;
-    lock_awaited = '0;
-    lock_snooping = '0;
-    lock_circle  = '0;
-    lock_quiet   = '0;
-    lock_claimed = '0;
-    lock_mine    = '0;
-    lock_turn    = '0;
-    lock_refuse  = '0;
-    lock_settled = '0;
-    lock_entry   = '0;
+    reserve_way     = '0;
+    lock_snooping   = '0;
+    lock_pending    = '0;
+    lock_copy_wait  = '0;
+    lock_quiet      = '0;
+    lock_claimed    = '0;
+    lock_owner      = '0;
+    lock_ahead0     = '0;
+    lock_waiting    = '0;
+    lock_turn_head  = '0;
+    lock_turn_waits = '0;
+    lock_entry      = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       logic       here;
-      logic       mine;
       logic [7:0] snooping;
-      logic [7:0] awaited;
-      here     = valid[e] && line[e][1:0] == reserve_bank && line[e][7:2] == reserve_set;
-      mine     = claimed[e] && claim_owner[e] == reserve_head;
-      snooping = snoop_pend[e] | snoop_out[e];
-      awaited  = snooping & ~writing[e] & ~(8'(1) << reserve_head);
+      here      = valid[e] && line[e][1:0] == reserve_bank && line[e][7:2] == reserve_set;
+      snooping  = snoop_pend[e] | snoop_out[e];
       refuse[e] = waiters[e] != 8'd0 && !(turn[e] == reserve_head && waiters[e][turn[e]]);
       if (here && miss[e] && !alloc_done[e]) begin
         reserve_way[way[e]] = 1'b1;
       end
       for (int w = 0; w < 4; w++) begin
         if (here && way[e] == 2'(w)) begin
-          lock_snooped[w]      = lock_snooped[w] | snooping[reserve_head];
-          lock_awaited[w]      = lock_awaited[w] | (awaited != 8'd0) | copy_wait[e];
-          lock_snooping[8*w +: 8] = lock_snooping[8*w +: 8] | snooping;
-          lock_circle[w]       = lock_circle[w] | ((awaited & wb_held) != 8'd0);
-          lock_settled[w]      = lock_settled[w] | (awaited == 8'd0);
-          lock_quiet[w]        = lock_quiet[w] | (snooping == 8'd0);
-          lock_claimed[w]      = lock_claimed[w] | claimed[e];
-          lock_mine[w]         = lock_mine[w] | mine;
-          lock_turn[w]         = lock_turn[w] | (mine && claim_ahead[e] == 2'd0);
-          lock_refuse[w]       = lock_refuse[w] | refuse[e];
-          lock_entry[4*w +: 4] = lock_entry[4*w +: 4] | 4'(e);
+          lock_snooping[8*w +: 8]  = lock_snooping[8*w +: 8] | snooping;
+          lock_pending[8*w +: 8]   = lock_pending[8*w +: 8] | (snooping & ~writing[e]);
+          lock_copy_wait[w]        = lock_copy_wait[w] | copy_wait[e];
+          lock_quiet[w]            = lock_quiet[w] | (snooping == 8'd0);
+          lock_claimed[w]          = lock_claimed[w] | claimed[e];
+          lock_owner[3*w +: 3]     = lock_owner[3*w +: 3] | claim_owner[e];
+          lock_ahead0[w]           = lock_ahead0[w] | (claim_ahead[e] == 2'd0);
+          lock_waiting[w]          = lock_waiting[w] | (waiters[e] != 8'd0);
+          lock_turn_head[3*w +: 3] = lock_turn_head[3*w +: 3] | turn[e];
+          lock_turn_waits[w]       = lock_turn_waits[w] | waiters[e][turn[e]];
+          lock_entry[4*w +: 4]     = lock_entry[4*w +: 4] | 4'(e);
         end
       end
     end

@@ -16,23 +16,21 @@ module msc_tag_update (
   input  logic [56:0] state,
   input  logic        reserved,
 
-  // Entry that holds the way: it snoops this head, it awaits the answer of
-  // another head that is not writing the line (or its own write of a head
-  // that keeps a copy), the heads that it snoops, whether such an awaited
-  // head has a snoop write-back held, it awaits no answer, its write claim,
-  // whether this head must leave the next place to a head that waited
-  // longer, and whether every other head that it snoops has answered or
-  // waits to write
-  input  logic        lock_snooped,
-  input  logic        lock_awaited,
+  // Entry that holds the way: the heads that it snoops, those of them whose
+  // own write does not wait, whether it withholds the completion of a
+  // writer that keeps a copy, whether it snoops no head, its write claim
+  // and whose it is, whether the claim is next in its queue, and the heads
+  // that wait for it with the one whose turn it is
   input  logic [7:0]  lock_snooping,
-  input  logic        lock_circle,
+  input  logic [7:0]  lock_pending,
+  input  logic        lock_copy_wait,
   input  logic        lock_quiet,
   input  logic        lock_claimed,
-  input  logic        lock_mine,
-  input  logic        lock_turn,
-  input  logic        lock_refuse,
-  input  logic        lock_settled,
+  input  logic [2:0]  lock_owner,
+  input  logic        lock_ahead0,
+  input  logic        lock_waiting,
+  input  logic [2:0]  lock_turn_head,
+  input  logic        lock_turn_waits,
 
   // Heads whose snoop write-back waits in the top
   input  logic [7:0]  wb_held,
@@ -128,11 +126,32 @@ module msc_tag_update (
   assign is_sharer  = sharers[head];
   assign locked     = pend || reserved;
   assign owner      = excl && is_sharer;
+  // Entry state as seen by this head: it is snooped, another head that it
+  // snoops and whose own write does not wait is still to answer (or the
+  // entry withholds a writer's completion), such a head has a snoop
+  // write-back held, the claim is this head's, and a head that waited
+  // longer has the next place
+  logic [7:0] awaiting;
+  logic       lock_snooped;
+  logic       lock_awaited;
+  logic       lock_settled;
+  logic       lock_circle;
+  logic       lock_mine;
+  logic       lock_refuse;
+
+  assign awaiting     = lock_pending & ~self;
+  assign lock_snooped = lock_snooping[head];
+  assign lock_settled = awaiting == 8'd0;
+  assign lock_awaited = !lock_settled || lock_copy_wait;
+  assign lock_circle  = (awaiting & wb_held) != 8'd0;
+  assign lock_mine    = lock_claimed && lock_owner == head;
+  assign lock_refuse  = lock_waiting && !(lock_turn_head == head && lock_turn_waits);
+
   assign listed     = others & ~lock_snooping;
   assign awaited    = lock_awaited || listed != 8'd0;
   assign circle     = pass_class == C_WB && (lock_circle || (listed & wb_held) != 8'd0);
   assign held       = locked && lock_snooped && !owner && awaited && !circle;
-  assign turn       = pend && lock_turn;
+  assign turn       = pend && lock_mine && lock_ahead0;
   assign asked      = meta == 2'b01 ? META_I : meta;
   assign ownership  = (opcode == REQ_MEMRD || opcode == REQ_MEMINV) && asked == META_A;
   assign drs_type   = opcode == REQ_MEMRD || opcode == REQ_MEMRDDATA;
