@@ -134,8 +134,9 @@ module msc_line_store #(
   // Core side
   // ==========================================================================
 
-  logic [287:0] read_first;
-  logic [287:0] read_second;
+  logic [LINES-1:0] r_arrived;
+  logic [287:0]     read_first;
+  logic [287:0]     read_second;
 
   always_ff @(posedge c_clk) begin
     if (!c_live) begin
@@ -149,11 +150,28 @@ module msc_line_store #(
     end
   end
 
+  // A slot is read only while its header has crossed and its line is not
+  // removed, so its words are qualified by the header FIFO's synchronized
+  // pointer. A read of any other slot gives zeros.
+  always_ff @(posedge c_clk) begin
+    if (!c_live) begin
+      r_arrived <= '0;
+    end else begin
+      for (int i = 0; i < LINES; i++) begin
+        if (header_pop && header_valid && header_slot == 2'(i)) begin
+          r_arrived[i] <= 1'b1;
+        end else if (remove && remove_slot == 2'(i)) begin
+          r_arrived[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     read_first  = '0;
     read_second = '0;
     for (int i = 0; i < LINES; i++) begin
-      if (read_slot == 2'(i)) begin
+      if (read_slot == 2'(i) && r_arrived[i]) begin
         read_first  = first_memory[i];
         read_second = second_memory[i];
       end
