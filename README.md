@@ -177,10 +177,12 @@ Open, each in `signoff/pending` where `signoff` judges it:
 - Limits of the repaired design, stated in the interface specification: the grant bound of 100 cycles does not hold
   while a favoured push waits for a write-back slot (section 4.6); requests retried on a full miss table or on a set
   whose every way is pending or reserved, and requests to a line being evicted, have no bound, and of several
-  copy-less writes to one line only the first has the strict bound (section 4.4); a first writer with meta A can
-  receive its Cmp before its BISnpInv when a write-back raced its snoop, and a host that then writes the line back
-  before handling the snoop overwrites the write-back's bytes (section 3.4). A claimed write of a head that keeps a
-  copy has no directed test.
+  copy-less writes to one line only the first has the strict bound (section 4.4). A write on a held line completes
+  only when no other head may still hold an older copy (section 4.3), with two cases left by the host obligations:
+  a partial write with meta S or A that waits while another head's write of the line is served leaves its own head
+  without that write's bytes until it answers, and a snoop write-back that meets another head's held snoop
+  write-back is completed without waiting for that head. Neither case has a directed test, nor has a claimed write
+  of a head that keeps a copy.
 - Partition behaviour found by reasoning, not tested: after a time-out, a live host that holds BISnp back for more
   than 31 cycles has its later snoops answered at once; with a credit given ahead to a stuck head, a snoop that finds
   the FIFO full is answered at once; a HEAD_CTRL write of 1 ends a stuck state of a head that never timed out. The
@@ -268,10 +270,13 @@ Open, each in `signoff/pending` where `signoff` judges it:
   buffer stage bounds a buffer's slow-corner delay by twice its fast-corner minimum delay rather than measuring each
   corner.
 - Design-review finding D7 is answered by the RwD line slots, every one of which the port column offers
-  (`test=ordering`). A head with more writes ahead of its own write of a snooped line than its partition holds
-  lines (2 at a `WDATA_DEPTH` of 4 or 5, 3 at 6 or 7), all of them waiting, can still deadlock two hosts until the
-  snoop time-out (interface specification, section 4.4). Such an order was run at depths 4 and 7 and hangs, and
-  the testbench has no case of it.
+  (`test=write_completion`, at the bench's `WDATA_DEPTH` of 4). A head with more writes ahead of its own write of a
+  snooped line than its partition holds lines (2 at a `WDATA_DEPTH` of 4 or 5, 3 at 6 or 7), all of them waiting,
+  can still deadlock two hosts until the snoop time-out (interface specification, section 4.4). Such an order was
+  run at depths 4 and 7 and hangs, and the testbench has no case of it. By reasoning, no finite store removes this
+  order: a write to a line that another head holds modified can complete only after that head's answer, so each such
+  write keeps a place in the slice until then, the head's RwD channel is in order, and the host may send any number
+  of such writes ahead of its own write-back.
 
 ## Use
 
