@@ -1149,6 +1149,7 @@ module msc_core (
     .peek_waiting        (peek_waiting),
     .peek_held           (peek_held),
     .look_line           (p3_local),
+    .look_next_line      (p2_local),
     .look_hit            (look_hit),
     .look_fill_requested (look_fill_requested),
     .look_full           (look_full),

@@ -45,6 +45,7 @@ module msc_miss_table #(
 
   // P3 merge loop lookup
   input  logic [42:0]          look_line,
+  input  logic [42:0]          look_next_line,
   output logic                 look_hit,
   output logic                 look_fill_requested,
   output logic                 look_full,
@@ -248,13 +249,46 @@ module msc_miss_table #(
   // the allocation pass, so a request for it hits a reserved way and needs no
   // compare here. No two valid entries hold one line, so a merge writes the
   // matching entry straight from its compare, without encoding an index.
+  //
+  // The compare is made a cycle early on the P2 address and registered, so
+  // that the one-cycle merge loop starts from flops. An entry changes its
+  // line or validity only by this cycle's allocation or release, which is
+  // taken into the registered result.
   logic [ENTRIES-1:0] line_match;
+  logic [ENTRIES-1:0] line_match_next;
+  logic               alloc_match;
+
+  assign alloc_match = alloc_line == look_next_line;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      line_match[e] = valid[e] && line[e] == look_line;
+      if (alloc_valid && alloc_entry == 4'(e)) begin
+        line_match_next[e] = alloc_match;
+      end else begin
+        line_match_next[e] = valid[e] && line[e] == look_next_line
+                          && !(update_valid && update_entry == 4'(e) && update_free);
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_match <= '0;
+    end else begin
+      line_match <= line_match_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The registered compare matches the compare on the P3 address
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (line_match[e] == (valid[e] && line[e] == look_line));
+      end
+    end
+  end
+`endif
 
   assign look_hit    = |line_match;
 
