@@ -279,17 +279,6 @@ module msc_miss_table #(
     end
   end
 
-`ifndef SYNTHESIS
-  // The registered compare matches the compare on the P3 address
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        assert (line_match[e] == (valid[e] && line[e] == look_line));
-      end
-    end
-  end
-`endif
-
   assign look_hit    = |line_match;
 
 `ifndef SYNTHESIS
@@ -304,6 +293,15 @@ module msc_miss_table #(
     end
     if (rst_n && reset_seen) begin
       assert ($onehot0(line_match));
+    end
+  end
+
+  // The registered compare matches the compare on the P3 address
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (line_match[e] == (valid[e] && line[e] == look_line));
+      end
     end
   end
 `endif
