@@ -91,3 +91,5 @@ port_words_16f3f5c,partition,15a679f,sign-off,n/a,+3.3,n/a,0.0,n/a,+8.0,+8.0,0,0
 top_repair_2de6d40,top,15a679f,groute,n/a,-368.7,n/a,-722896.5,n/a,+12.6,n/a,775,n/a,114895,133398,n/a,shift and func repair (no setup repair after the tree) and global route at 6 threads: func repair cclk -380.8 ps at 3263 pins with 3148 hold buffers (1.35%); global route 775 overflow in 1467 s; cclk worst groups miss table -368.7 ps (2473 endpoints) tag pipe -337.0 ps response path into partitions 5 to 7 -318.1 to -284.7 ps; hclk head ports read about -545 ps setup and -451 ps hold against the ideal edge as before
 top_repair_2de6d40,top,15a679f,route,n/a,-565.1,n/a,-1175725.3,n/a,-9.2,n/a,n/a,243,114895,145500,n/a,detailed route at 8 threads (8748 s): 81248 / 20333 / 17698 / 1486 / 668 / 544 / 451 / 430 / 394 / 390 / 243 violations over iterations 0 to 10 (67 shorts); extracted cclk -565.1 ps at 8128 pins; the ECO stages were not run (TOP_ECO=0); the fix stage stopped once at DRT-1231 and its second attempt was stopped for time after iteration 0 (2416 violations)
 top_repair_2de6d40,top,15a679f,vt,n/a,-536.6,n/a,-585914.9,n/a,n/a,-47.7,n/a,243,114895,145500,n/a,threshold-voltage stages on the routed database with the views of port_words_16f3f5c (make -j 4 at 4 threads; 6876 cells to SLVT then 568 to RVT in shift and 10 in func): cclk -536.6 ps at 4240 pins after the speed-up; shift hold at FF -47.7 ps (240 endpoints; no ECO hold repair on extracted wires since TOP_ECO=0) and func hold at FF -70.3 ps (30 endpoints without a candidate); SLVT 26.2%; final stage 257 s
+top_write_31cbe86,top,31cbe86,place,n/a,-217.9,n/a,-119654.4,n/a,n/a,n/a,n/a,n/a,115172,134166,22184.2,trial placement at 4 threads with the views of port_words_16f3f5c; worst the snoop choice loop (col_bisnp_free to snoop_pend) and p2_part fanned out to the lock terms; not routed
+top_slots_a34f41c,top,a34f41c,place,n/a,-132.5,n/a,-23974.2,n/a,n/a,n/a,n/a,n/a,116304,135834,22630.5,trial placement at 4 threads with views of the placed partition of port_slots_a34f41c (ideal partition clocks); 645 endpoints; worst the merge loop (p3_local to the queue counts); not routed
