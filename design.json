@@ -14,7 +14,7 @@
     "files": ["model/msc_model.sv", "tb/msc_tb_pkg.sv", "tb/msc_tb_head.sv", "tb/msc_tb_axi.sv",
               "tb/msc_tb_ft.sv", "tb/msc_tb_seq.sv", "tb/msc_tb_progress.sv", "tb/msc_tb_order.sv",
               "tb/msc_tb_edge.sv", "tb/msc_tb_queued.sv", "tb/msc_tb_held.sv",
-              "tb/msc_tb_completion.sv", "tb/msc_tb_entries.sv", "tb/msc_tb_enable.sv",
+              "tb/msc_tb_completion.sv", "tb/msc_tb_after_wb.sv", "tb/msc_tb_entries.sv", "tb/msc_tb_enable.sv",
               "tb/msc_tb_test.sv", "tb/msc_tb.sv",
               "models/*.sv"],
     "inc": [],

@@ -48,6 +48,7 @@
       "tb/msc_tb_queued.sv",
       "tb/msc_tb_held.sv",
       "tb/msc_tb_completion.sv",
+      "tb/msc_tb_after_wb.sv",
       "tb/msc_tb_entries.sv",
       "tb/msc_tb_enable.sv",
       "tb/msc_tb_test.sv",

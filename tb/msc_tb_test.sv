@@ -14,6 +14,7 @@ module msc_tb_test
   import msc_tb_queued_pkg::*;
   import msc_tb_held_pkg::*;
   import msc_tb_completion_pkg::*;
+  import msc_tb_after_wb_pkg::*;
   import msc_tb_entries_pkg::*;
   import msc_tb_enable_pkg::*;
 (
@@ -1886,7 +1887,10 @@ module msc_tb_test
         queued::test_queued();
         held_answers::test_held();
       end
-      "write_completion": completion::test_completion();
+      "write_completion": begin
+        completion::test_completion();
+        after_wb::late_sharer();
+      end
       "entries":      entries::test_entries();
       "enable":       enable_race::test_enable();
       "entries_timeout": begin
