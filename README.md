@@ -13,31 +13,36 @@ in blue, standard cells in green and the feed-through stages in red. The routed 
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
 `runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_words_16f3f5c` in `runs/msc_port_route.png`.
 
-**Status: both levels are laid out on the RTL of 15a679f, not yet with the RwD line slots that followed it (see
-RTL changes). The partition passes its full sign-off run (run
-`port_words_16f3f5c`, SIGNOFF PASS). The top is routed and its threshold-voltage stages have run (run
-`top_repair_2de6d40`), with the detailed router's last 243 violations left and sign-off run on it in part; its open
-items are in `signoff/pending` and below.**
+**Status: the partition of the current RTL is laid out and signed off (run `port_slots_a34f41c`). The top of the
+current RTL is being laid out again (run `top_slots_26ab89e`); its last routed layout (run `top_repair_2de6d40`) is
+of the RTL of 15a679f, before the repairs below, and its open items are in `signoff/pending` and below.**
 
-The current RTL (see RTL changes) mends defects seen at the ports of the slice and the partition: arbiter grants
-that were never given while retried requests rotated through the banks, writes that waited for ever on a locked
-line, lost or early BIConflictAcks, answers lost or sent to a head after its reset, snoop time-out races, the
-configuration window on the write stream, HEAD_CTRL read-back, design-review finding D7 and SRAM enables in scan
-shift. Each has a case in the testbench's `test=ordering` run (12 of 12 runs pass at both levels), and the SRAM enables a
-check in the scan shift simulation of the top's netlist (`make scan-shift-top`), which fails on the earlier RTL and
-passes on the current one (netlist after the tree stage of run `top_repair_2de6d40`: 20 of 20 macros held inactive
-through 4,155 shift cycles).
+The RTL of 15a679f mends defects seen at the ports of the slice and the partition: arbiter grants that were never
+given while retried requests rotated through the banks, writes that waited for ever on a locked line, lost or early
+BIConflictAcks, answers lost or sent to a head after its reset, snoop time-out races, the configuration window on
+the write stream, HEAD_CTRL read-back and SRAM enables in scan shift. Each has a case in the testbench's
+`test=ordering` run, and the SRAM enables a check in the scan shift simulation of the top's netlist
+(`make scan-shift-top`: 20 of 20 macros held inactive through 4,155 shift cycles after the tree stage of run
+`top_repair_2de6d40`). The current RTL adds four repairs, each with cases in `test=write_completion` or
+`test=entries_timeout` that fail on 15a679f:
 
-The partition was laid out three times on that RTL. The first layout (run `port_repair_6cf00c4`) failed sign-off's
-RTL match, because synthesis had widened register arrays into memories whose flops no longer carried the RTL's
-names; arrays are now mapped word by word at both levels. The netlist that gave was laid out in the same
-131.112 um slot, with routing kept off the margins that the top's abstract leaves free, and a last stage that takes
-shift hold buffers off failing setup paths and moves port buffers to their pins
-(`runs/msc_port_words_16f3f5c.rst`). The top was synthesized, placed, routed and taken through its
-threshold-voltage stages on it (`runs/msc_top_repair_2de6d40.rst`): `cclk` -129.2 ps after placement,
--368.7 ps at global route, and -565.1 ps routed and -536.6 ps after the threshold-voltage stages on the flow's
-own extraction (4,240 failing pins). Its ECO stages with their new route of the whole top
-take about two hours here and did not run.
+- A write on a line that a miss-table entry holds completes only when no other head may still hold an older copy
+  (interface specification, section 4.3).
+- Every write held in a partition is offered to the top (the RwD line slots), so two waiting writes no longer
+  block a head's own write-back (design-review finding D7; the order that still hangs is listed below).
+- The miss table's room is decided exactly, so all 16 entries are used (14 for Req misses, section 4.4).
+- HEAD_CTRL and the partition's head enable take a HEAD_CTRL write and a snoop time-out in one order.
+
+Three changes after them shorten the top's paths that the repairs had lengthened (runs `top_write_31cbe86` and
+`top_slots_a34f41c`, `runs/msc_top_place_write_rule.rst`): the miss table's lock state is given per way without
+the P2 head, the snoop choice loop is registered at both ends, and the merge loop's line compare is made a cycle
+early. The placed top went from `cclk` -217.9 ps at 2,148 endpoints to -132.5 ps at 645 with the first two; the
+third is in the top's current run. The 12 bench runs pass at both levels.
+
+The layouts of the RTL of 15a679f are recorded in `runs/msc_port_words_16f3f5c.rst` (the partition, SIGNOFF
+PASS) and `runs/msc_top_repair_2de6d40.rst` (the top: `cclk` -129.2 ps after placement, -368.7 ps at global
+route, -565.1 ps routed and -536.6 ps after the threshold-voltage stages on the flow's own extraction, with the
+detailed router's last 243 violations left and no sign-off timing figure).
 
 The top's last layouts (RTL of 32ef391, the partition of that RTL) are recorded in `runs/`. The best of them, the
 threshold-voltage database of run `top_vt_0938571`, passed 22 checks of a full sign-off run, with setup func SS
@@ -51,18 +56,18 @@ are not kept on this machine, and `make` lays the top out again from the committ
 The RTL was frozen at commit 881a7cd. Commits 11fdecb and 32ef391 followed with changes that the top's placed timing
 called for, each cycle for cycle at the partitions' inputs (`runs/msc_top_tree_gates.rst`,
 `runs/msc_top_place_launch.rst`). The merges from 1f154d0 to 15a679f bring in the repairs of the defects at the ports named in the status above,
-and the RwD line slots that answer design-review finding D7 follow 15a679f. They change the partition's core pins
-(`c_rwd_hold` and `c_pull_held` removed, `c_rwd_slot` and `c_line_slot` added), and neither level has been laid out
-with them. The areas and outlines are given in the following table.
+and commits 31cbe86 to b41c022 the later repairs and the timing changes. The RwD line slots change the partition's
+core pins (`c_rwd_hold` and `c_pull_held` removed, `c_rwd_slot` and `c_line_slot` added). The areas and outlines
+are given in the following table.
 
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
 |---|---|---|---|---|---|
-| `msc_port` | 29,568 cells, 4,385 um2 (run `port_words_16f3f5c`) | 30,833 cells, 5,212 um2 (same run) | 131.112 x 74.000 um | 126.792 x 71.820 um | 58% target, 57% placed |
-| `msc_top` | 114,895 cells, 17,660 um2 with scan flops (run `top_repair_2de6d40`) | 133,398 cells, 22,022 um2 (same run) | 602.6 x 403.9 um | 598.3 x 399.6 um | 53% target, 52.8% at the floorplan |
+| `msc_port` | 26,246 cells, 4,027 um2 (4,644 um2 with scan flops; run `port_slots_a34f41c`) | 27,599 cells placed, 31,484 final, 5,282 um2 (same run) | 131.112 x 74.000 um | 126.792 x 71.820 um | 53% at the floorplan, 58.0% final |
+| `msc_top` | 116,304 cells (trial run `top_slots_a34f41c`, RTL of a34f41c) | 135,834 cells, 22,631 um2 (same run) | 602.6 x 403.9 um | 598.3 x 399.6 um | 53% target |
 
 The partition's outline is the slot that its synthesized area needed at 58% in run `port_repair_6cf00c4`; the
-floorplan checks that a new netlist fits it at 58% (it needed 130.788 um) and keeps it, so the top's pins and
-abstract stay. The top's outline follows from the top's own area, the SRAMs and eight partitions at 53% in a 3:2
+floorplan checks that a new netlist fits it at 58% (the current one needs 121.068 um) and keeps it, so the top's
+outline stays. The top's outline follows from the top's own area, the SRAMs and eight partitions at 53% in a 3:2
 outline.
 
 ## Targets and results
