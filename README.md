@@ -77,8 +77,8 @@ estimates.
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.917 | same, `test=random_bank,seed=2` |
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 62e76a2 |
-| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, control 16 of 20 (survivors 92, 100, 108 and 109) | `signoff run --only lock,design,bench,mutants` on e1b6767 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 28 of 30, control 17 of 20 (survivors 19, 20, 91, 93 and 98) | sign-off of `port_words_16f3f5c` on 3df5b57 |
+| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 18 of 20 (survivors 9, 93 and 101) | `signoff run --only mutants` on a740c52 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 28 of 30, control 16 of 20 (survivors 21, 22, 92, 93, 98 and 110) | `signoff run --only mutants` on a740c52 |
 | Coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top 99.5% and 99.0% | sign-off of `port_words_16f3f5c`; top `signoff run --only coverage` on 6563e28 (CI dry run) |
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_words_16f3f5c` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) on the RTL of 32ef391 | `top_route_32ef391` sign-off (gatesim) |
@@ -257,14 +257,18 @@ Open, each in `signoff/pending` where `signoff` judges it:
   `top_route_32ef391`, levels and goals pass (on `top_trees_a803705` and `top_eco_30e4af9`), faults has no
   `[[fault]]` to judge, and record's figures in `runs/signoff.csv` come from the `--only` run on `top_eco_30e4af9`.
 - Top size: 94,745 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
-- Surviving mutants, each above its bar: partition 19 (an entry expiring in the cycle its head's reset starts, which a
-  port sees as the legal order of time-out first), 20 and 91 (a shorter flush wait after a head reset, which the
-  write side's own wait hides), 93 (a DRS payload loaded while its valid is low) and 98 (a BIRsp held longer while a
-  second beat waits, in no cycle of the 12 runs); top 92 (a tag read in idle cycles whose data no output uses), 100
-  (a stale `writing` bit that no allocation in the 12 runs met), 108 (the answer flag of the miss table's 16th entry,
-  which the RTL of that run never allocated) and 109 (a serve arm that falls to an arm with the same outcome).
-  Partition 26 and top 1 are caught since f333d4d (write-back sorting through every snoop place, and a BIRsp that
-  waits for a credit through its time-out). The reasons for the others rest on reading and probes, not proofs.
+- Surviving mutants, each above its bar (`signoff run --only mutants` at both levels on a740c52): partition 21 (an
+  entry that expires in the cycle where its head's reset reaches the core side, which a port sees as the legal order
+  of time-out first), 22 and 92 (a shorter flush wait in a response FIFO after a head reset, which the write side's
+  own wait hides), 93 (a DRS payload loaded while its valid is low), 98 (a BIRsp held longer while a second beat
+  waits) and 110 (the write pointer of the snoop write-back header FIFO inverted, which only holds `rwd_ready` low
+  for a cycle on the second beat of some write-backs, as the handshake allows, because that FIFO never holds two
+  headers); top 9 (the hold claim of the snoop write-back arm applied in every pass class, which changes nothing
+  because only a write or a snoop write-back gets the hold action from the tag update), 93 (a tag read in cycles
+  with no tag pass, whose data no output uses) and 101 (the `writing` bits kept at allocation, which none of about
+  5,100 allocations in the 12 runs found set, because a head's bit is cleared when its held write is written on the
+  locked line or when the head answers, before the entry can be freed). The reasons rest on reading and probes, not
+  proofs.
 - The partition's router reports one metal spacing against its own margin keep-out, at the pin access of
   `c_req_valid` on M5; the keep-out is removed before the final layout, whose routing check passes. The hold and port
   buffer stage bounds a buffer's slow-corner delay by twice its fast-corner minimum delay rather than measuring each
