@@ -64,8 +64,15 @@ Run ``top_slots_a34f41c``'s slowest groups::
    u_core/u_miss_table -> u_core/u_arbiter  -44.2 ps  7 paths
 
 The first is the one-cycle merge loop, whose 16 line compares now run a
-cycle early on the P2 address (26ab89e). That change has not been placed on
-its own; the top's next layout starts from it.
+cycle early on the P2 address (26ab89e). Run ``top_slots_26ab89e``, the top's
+layout of that RTL with the final views of run ``port_slots_a34f41c`` at six
+threads, placed at -108.9 ps (548 endpoints, TNS -7,877 ps), with the merge
+loop no longer among its slowest groups::
+
+   u_core/u_bi_engine (its own loop)          -108.9 ps  42 paths
+   u_core/u_data_path (SRAM half-cycle)        -87.8 ps   9 paths
+   u_core      -> u_core/u_tag_pipe            -75.8 ps  21 paths
+   u_core/u_miss_table -> u_core/u_bi_engine   -60.4 ps   9 paths
 
 4. Not checked
 ==============

@@ -11,7 +11,7 @@ a top (`msc_top`) with 20 SRAMs.
 The picture shows the placed top of run `top_place_launch` (`make top-pictures`, 4 threads): partitions in grey, SRAMs
 in blue, standard cells in green and the feed-through stages in red. The routed top is in
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
-`runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_words_16f3f5c` in `runs/msc_port_route.png`.
+`runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_slots_a34f41c` in `runs/msc_port_route.png`.
 
 **Status: the partition of the current RTL is laid out and signed off (run `port_slots_a34f41c`). The top of the
 current RTL is being laid out again (run `top_slots_26ab89e`); its last routed layout (run `top_repair_2de6d40`) is
@@ -36,8 +36,8 @@ the write stream, HEAD_CTRL read-back and SRAM enables in scan shift. Each has a
 Three changes after them shorten the top's paths that the repairs had lengthened (runs `top_write_31cbe86` and
 `top_slots_a34f41c`, `runs/msc_top_place_write_rule.rst`): the miss table's lock state is given per way without
 the P2 head, the snoop choice loop is registered at both ends, and the merge loop's line compare is made a cycle
-early. The placed top went from `cclk` -217.9 ps at 2,148 endpoints to -132.5 ps at 645 with the first two; the
-third is in the top's current run. The 12 bench runs pass at both levels.
+early. The placed top went from `cclk` -217.9 ps at 2,148 endpoints to -132.5 ps at 645 with the first two, and to
+-108.9 ps at 548 with the third (run `top_slots_26ab89e`, the top's current layout, placed at the landing point). The 12 bench runs pass at both levels.
 
 The layouts of the RTL of 15a679f are recorded in `runs/msc_port_words_16f3f5c.rst` (the partition, SIGNOFF
 PASS) and `runs/msc_top_repair_2de6d40.rst` (the top: `cclk` -129.2 ps after placement, -368.7 ps at global
@@ -78,33 +78,33 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | sign-off of `port_words_16f3f5c`; `signoff run --only lock,design,bench,mutants` at both levels on e1b6767 (the bench of f333d4d); CI |
+| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | sign-off of `port_slots_a34f41c` (on ec18f98); `signoff run --only lock,design,bench` at the top on a740c52; CI |
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.917 | same, `test=random_bank,seed=2` |
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 62e76a2 |
 | Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 18 of 20 (survivors 9, 93 and 101) | `signoff run --only mutants` on a740c52 |
 | Mutants, partition | 85% of 30, 70% of 20 control | 28 of 30, control 16 of 20 (survivors 21, 22, 92, 93, 98 and 110) | `signoff run --only mutants` on a740c52 |
-| Coverage | 90% of lines and branches | partition 99.8% lines, 99.2% branches; top 99.5% and 99.0% | sign-off of `port_words_16f3f5c`; top `signoff run --only coverage` on 6563e28 (CI dry run) |
-| Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_words_16f3f5c` |
+| Coverage | 90% of lines and branches | partition 99.8% lines, 99.3% branches; top 99.5% and 99.1% | sign-off of `port_slots_a34f41c`; top `signoff run --only coverage` on 45a4819 |
+| Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_slots_a34f41c` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) on the RTL of 32ef391 | `top_route_32ef391` sign-off (gatesim) |
 | Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on c038ac0 (RTL of 15a679f) |
-| Scan shift (own) | every chain shifts | partition: 4 chains, 9,103 flops, each exactly its length (`port_words_16f3f5c`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `scripts/scan_shift.py` on sign-off's final netlist of `port_words_16f3f5c`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
-| Partition cells | about 25,000 | 29,568 synthesized, 34,762 final | `port_words_16f3f5c` |
-| Top cells of its own | about 19,000 (sign-off size bar 57,000) | 114,895 synthesized and 104,870 as sign-off counts them (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
-| Partition setup, SS | not negative | +3.3 ps (func) | sign-off of `port_words_16f3f5c` |
-| Partition hold, SS and FF, both modes | not negative | +8.0 ps (func and shift, FF) | sign-off of `port_words_16f3f5c` |
-| Top setup at SS, placed | within about 5% of each period | current RTL: `cclk` -129.2 ps (10.3% of the period; 3,199 endpoints, the tag pipe, the miss table and the response path into the partitions), `mclk` +46.6 ps, `pclk` +403.0 ps, `hclk0-7` at least +69.8 ps (`top_repair_2de6d40`); RTL of 32ef391: `cclk` -34.8 ps (2.8% of the period; 651 endpoints), `mclk` -23.4 ps (1.9%, one endpoint), `pclk` +404.5 ps, `hclk0-7` at least +52.9 ps | `top_repair_2de6d40` (placement stage at 6 threads); `top_place_launch` (RTL of 32ef391) |
+| Scan shift (own) | every chain shifts | partition: 4 chains, 8,470 flops, each exactly its length (`port_slots_a34f41c`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-port` on sign-off's final netlist of `port_slots_a34f41c`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
+| Partition cells | about 25,000 | 26,246 synthesized, 31,484 final | `port_slots_a34f41c` |
+| Top cells of its own | about 19,000 (sign-off size bar 57,000) | current RTL 115,784 synthesized (`top_slots_26ab89e`); 114,895 synthesized and 104,870 as sign-off counts them (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
+| Partition setup, SS | not negative | +5.6 ps (func) | sign-off of `port_slots_a34f41c` |
+| Partition hold, SS and FF, both modes | not negative | +8.0 ps (func and shift, FF) | sign-off of `port_slots_a34f41c` |
+| Top setup at SS, placed | within about 5% of each period | current RTL: `cclk` -108.9 ps (8.7% of the period; 548 endpoints, the snoop choice loop inside the back-invalidate engine, then the data path's SRAM half-cycle paths and the tag pipe), `mclk`, `pclk` and `hclk0-7` positive (`top_slots_26ab89e`); trials before the last timing change: -132.5 ps at 645 endpoints (`top_slots_a34f41c`) and -217.9 ps at 2,148 (`top_write_31cbe86`); RTL of 15a679f: -129.2 ps at 3,199 endpoints (`top_repair_2de6d40`); RTL of 32ef391: `cclk` -34.8 ps (651 endpoints), `mclk` -23.4 ps (one endpoint) | `top_slots_26ab89e` (placement stage at 6 threads); `runs/msc_top_place_write_rule.rst`; `top_place_launch` |
 | Top setup at SS, routed | not negative | current RTL, flow extraction: `cclk` -565.1 ps routed, -536.6 ps after the threshold-voltage stages (4,240 pins; `top_repair_2de6d40`, no sign-off figure); RTL of 32ef391, sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF before the hold swaps; with them (`top_vt_0938571`, `--only`): shift hold -10.2 ps at SS (2 endpoints, a scan-in path that the flow does not time), -12.4 ps at TT (6) and -16.1 ps at FF (11), setup -435.9 ps at SS (3,548 endpoints) | `top_vt_b385296` and `top_vt_0938571` (`--only`); `top_eco_30e4af9` |
 | Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 298 ps, `cclk` 320 ps, `tclk` 353 ps (SS means, sign-off of `port_words_16f3f5c`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9` (the same figures on `top_vt_0938571`, whose swaps left the trees as they were); tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
-| Skew | 80 ps within a domain, 100 ps across | partition 59.7 ps (`port_words_16f3f5c`); routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
-| Hold buffers | under 8% per partition, 10% at the top | 4.65% (2,598 cells, `port_words_16f3f5c`); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` on `port_words_16f3f5c` and `make targets-msc_top` on `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
-| SLVT share | at most 28% of cells | partition 0.6% (`port_words_16f3f5c`); top of the current RTL 26.2% after the threshold-voltage stages (`top_repair_2de6d40`, flow count); top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
-| Utilization | 58% partition, 53% top | 56.6% after global placement, 57% placed and 63.0% final (`port_words_16f3f5c`); top 54.6% placed (55.4% routed) | same |
+| Skew | 80 ps within a domain, 100 ps across | partition 30.6 ps (`port_slots_a34f41c`); routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
+| Hold buffers | under 8% per partition, 10% at the top | partition 5.07% (2,625 cells, 268.0 um2, `port_slots_a34f41c`, flow count); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` on `port_words_16f3f5c` and `make targets-msc_top` on `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
+| SLVT share | at most 28% of cells | partition 0.6% (`port_slots_a34f41c`); top of the current RTL 26.2% after the threshold-voltage stages (`top_repair_2de6d40`, flow count); top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
+| Utilization | 58% partition, 53% top | partition 53% at the floorplan and 58.0% final (`port_slots_a34f41c`); top 54.6% placed (55.4% routed) | same |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_eco_30e4af9` |
-| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.22% (`port_words_16f3f5c`); top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
-| Power, workload | for information | partition 5.00 mW (`port_words_16f3f5c`); top 275.9 mW (an estimate: the SRAM views are typical only) | `port_words_16f3f5c`; `top_eco_30e4af9` |
-| Routing | no violations | partition 0 (`port_words_16f3f5c`); top of the current RTL: 243 left by the detailed router, 67 of them shorts (`top_repair_2de6d40`); top of the RTL of 32ef391: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_repair_6cf00c4`; `top_trees_a803705`; `top_eco_30e4af9` |
-| DRC, LVS | clean | partition clean (`port_words_16f3f5c`); top of the current RTL: LVS 38 shorts, the router's (`top_repair_2de6d40`, `--only`); top of the RTL of 32ef391: top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_repair_6cf00c4`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
+| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.19% (`port_slots_a34f41c`); top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
+| Power, workload | for information | partition 4.85 mW (`port_slots_a34f41c`); top 275.9 mW (an estimate: the SRAM views are typical only) | `port_slots_a34f41c`; `port_words_16f3f5c`; `top_eco_30e4af9` |
+| Routing | no violations | partition 0 (`port_slots_a34f41c`); top of the current RTL: 243 left by the detailed router, 67 of them shorts (`top_repair_2de6d40`); top of the RTL of 32ef391: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_repair_6cf00c4`; `top_trees_a803705`; `top_eco_30e4af9` |
+| DRC, LVS | clean | partition clean (`port_slots_a34f41c`); top of the current RTL: LVS 38 shorts, the router's (`top_repair_2de6d40`, `--only`); top of the RTL of 32ef391: top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_repair_6cf00c4`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
 | Flat timing across the hierarchy (own) | not negative | `top_vt_0938571`: func SS `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -108.7 ps, `pclk` -62.5 ps; func FF `cclk` -625.0 ps setup and +0.7 ps hold; shift, with the registers behind clock gates timed: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -163.3 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF; with the 32 tied-high clock gates timed through (358bc74; sign-off's SPEF of the full run of `top_vt_0938571`): func hold -10.2 ps at SS and -15.1 ps at FF at `snoop_out[9][2]/SI`, as sign-off reads it, setup and shift as above; on `top_eco_30e4af9` func FF hold read -9.6 ps and `mclk` -129.0 ps | `make flat-timing` on `top_vt_0938571` (sign-off's SPEF of the fixed database, whose wires it keeps, and of its own full run) and `port_signoff_32ef391`; `top_eco_30e4af9` |
 
 ## What is closed and what is open
@@ -117,11 +117,10 @@ Closed:
 - RTL of every unit of both levels, a self-checking testbench with a reference model, 12 runs at both levels, and
   mutants and coverage above their bars at both levels.
 - The partition from RTL to GDS with clock trees, scan chains, repair, routing, two ECO stages, the hold and port
-  buffer stage, fill and views per corner on the current RTL (run `port_words_16f3f5c`, records in
-  `runs/msc_port_words_16f3f5c.rst`): SIGNOFF PASS in a full sign-off run (`signoff run signoff/msc_port.toml
-  --record -j 6` on 3df5b57, 27 min), and its own checks (targets, scan shift) pass. The first layout of the current
-  RTL (`port_repair_6cf00c4`, `runs/msc_port_repair_6cf00c4.rst`) had failed the RTL match; the partition of the RTL
-  of 32ef391 had SIGNOFF PASS (run `port_signoff_32ef391`).
+  buffer stage, fill and views per corner on the current RTL (run `port_slots_a34f41c`, records in
+  `runs/msc_port_slots_a34f41c.rst`): SIGNOFF PASS in a full sign-off run (`signoff run signoff/msc_port.toml
+  --record -j 6` on ec18f98, 33 min). The partition of the RTL of 15a679f had SIGNOFF PASS too (run
+  `port_words_16f3f5c`).
 - The top on the RTL of 32ef391 from synthesis to a routed database and GDS (dirty, run `top_route_32ef391`),
   with sign-off run on it in full (nine checks had not ended, see the open items) and the own
   checks run on it: scan shift through
