@@ -87,7 +87,7 @@ estimates.
 | Coverage | 90% of lines and branches | partition 99.8% lines, 99.3% branches; top 99.5% and 99.1% | sign-off of `port_slots_a34f41c`; top `signoff run --only coverage` on 45a4819 |
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_slots_a34f41c` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) on the RTL of 32ef391 | `top_route_32ef391` sign-off (gatesim) |
-| Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on c038ac0 (RTL of 15a679f) |
+| Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on ca8e7a9 |
 | Scan shift (own) | every chain shifts | partition: 4 chains, 8,470 flops, each exactly its length (`port_slots_a34f41c`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-port` on sign-off's final netlist of `port_slots_a34f41c`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
 | Partition cells | about 25,000 | 26,246 synthesized, 31,484 final | `port_slots_a34f41c` |
 | Top cells of its own | about 19,000 (sign-off size bar 57,000) | current RTL 115,784 synthesized (`top_slots_26ab89e`); 114,895 synthesized and 104,870 as sign-off counts them (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
@@ -304,5 +304,5 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
 
-The build goes to `build/`. Figures in this file come from the runs they name, on the RTL of 15a679f or earlier
-(see RTL changes), and `runs/runs.csv` gives the RTL of each run.
+The build goes to `build/`. Figures in this file come from the runs they name, and `runs/runs.csv` gives the RTL
+of each run.
