@@ -58,16 +58,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set needed [expr {($cell_area + $buffer_area + $tap_area) / $utilization}]
   set core_width [expr {ceil($needed / $core_height / $site_width_um) * $site_width_um}]
 }
-set sized_width [expr {$core_width + 2 * $pin_band_um}]
-if {$sized_width > $die_width_um + 1e-6} {
-  error [format "outline: the cells need a die %.3f um wide at %.0f%%, wider than the slot of %.3f um" \
-    $sized_width [expr {100 * $utilization}] $die_width_um]
-}
-set die_width   $die_width_um
-set core_width  [expr {$die_width - 2 * $pin_band_um}]
-set tap_area    [expr {$rows * ($core_width / $tap_distance_um + 2) * $tap_area_each}]
-set utilization [expr {($cell_area + $buffer_area + $tap_area) / ($core_width * $core_height)}]
-puts [format "outline: sized %.3f um wide at the target utilization, slot %.3f um" $sized_width $die_width_um]
+set die_width [expr {$core_width + 2 * $pin_band_um}]
 
 puts [format "outline: cells %d, %.1f um2 with scan flops, port buffers %.1f um2, taps %.1f um2" \
   $cell_count $cell_area $buffer_area $tap_area]

@@ -18,15 +18,9 @@ set sdc_shift    sdc/msc_port_shift.sdc
 # ----------------------------------------------------------------------------
 
 # The height is the inner edge that four stacked partitions share on the
-# die's west and east sides. The width is the slot that the top's floorplan
-# gives each partition: the outline that the cells of the RTL of 15a679f
-# needed at 58% (run port_repair_6cf00c4). The floorplan sizes the core at
-# the utilization below, stops if that is wider than the slot, and
-# otherwise takes the slot, so that a new netlist keeps the pins and the
-# abstract that the top was laid out with.
+# die's west and east sides. The width follows from the cell area.
 set utilization        0.58
 set die_height_um      74.0
-set die_width_um       131.112
 set row_height_um      0.27
 set site_width_um      0.054
 

@@ -65,9 +65,10 @@ are given in the following table.
 | `msc_port` | 26,246 cells, 4,027 um2 (4,644 um2 with scan flops; run `port_slots_a34f41c`) | 27,599 cells placed, 31,484 final, 5,282 um2 (same run) | 131.112 x 74.000 um | 126.792 x 71.820 um | 53% at the floorplan, 58.0% final |
 | `msc_top` | 116,304 cells (trial run `top_slots_a34f41c`, RTL of a34f41c) | 135,834 cells, 22,631 um2 (same run) | 602.6 x 403.9 um | 598.3 x 399.6 um | 53% target |
 
-The partition's outline is the slot that its synthesized area needed at 58% in run `port_repair_6cf00c4`; the
-floorplan checks that a new netlist fits it at 58% (the current one needs 121.068 um) and keeps it, so the top's
-outline stays. The top's outline follows from the top's own area, the SRAMs and eight partitions at 53% in a 3:2
+The partition's outline follows from its synthesized area at 58%. Run `port_slots_a34f41c` was laid out with the
+flow of ca8e7a9, which kept the 131.112 um slot of the RTL of 15a679f, so it stood at 53% at the floorplan and
+52.7% placed against the target of 58%. The floorplan now sizes the outline again (121.068 um for the current
+netlist), and the next layout of both levels takes it. The top's outline follows from the top's own area, the SRAMs and eight partitions at 53% in a 3:2
 outline.
 
 ## Targets and results
@@ -99,7 +100,7 @@ estimates.
 | Skew | 80 ps within a domain, 100 ps across | partition 30.6 ps (`port_slots_a34f41c`); routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
 | Hold buffers | under 8% per partition, 10% at the top | partition 5.07% (2,625 cells, 268.0 um2, `port_slots_a34f41c`, flow count); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` on `port_words_16f3f5c` and `make targets-msc_top` on `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
 | SLVT share | at most 28% of cells | partition 0.6% (`port_slots_a34f41c`); top of the current RTL 26.2% after the threshold-voltage stages (`top_repair_2de6d40`, flow count); top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
-| Utilization | 58% partition, 53% top | partition 53% at the floorplan and 58.0% final (`port_slots_a34f41c`); top 54.6% placed (55.4% routed) | same |
+| Utilization | 58% partition, 53% top | partition 53% at the floorplan, 52.7% placed and 58.0% final in the kept slot, a miss (`port_slots_a34f41c`; the sized outline is not laid out yet); top 54.6% placed (55.4% routed) | same |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_eco_30e4af9` |
 | Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.19% (`port_slots_a34f41c`); top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
 | Power, workload | for information | partition 4.85 mW (`port_slots_a34f41c`); top 275.9 mW (an estimate: the SRAM views are typical only) | `port_slots_a34f41c`; `port_words_16f3f5c`; `top_eco_30e4af9` |
