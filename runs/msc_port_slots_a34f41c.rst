@@ -24,7 +24,8 @@ Synthesized cells          29,568 (4,385 um2)     26,246 (4,027 um2)
 Flops                      9,103                  8,470
 Outline (die)              131.112 x 74.000 um    131.112 x 74.000 um
 Utilization                57% placed             53% at the floorplan,
-                                                  58.0% final
+                                                  52.7% placed, 58.0%
+                                                  final
 Final cells                34,762                 31,484
 Hold buffers               4.65% (2,598 cells)    5.07% (2,625 cells)
 SLVT share                 0.6%                   0.6%
@@ -65,7 +66,16 @@ Crossings                   10 of 10 items, with the slots' removal toggles
                             and the qualified line words
 ==========================  ===============================================
 
-4. Own checks and not run
+4. Outline
+==========
+
+The flow of this run kept the 131.112 um slot of the RTL of 15a679f, so the
+smaller netlist was placed at 52.7%, which misses the partition's target of
+58% and fails the project's floorplan check. The floorplan sizes the
+outline from the cells again since a0bb12c (121.068 um, 57% placed in a
+``make ci-port`` run of its own); this run is not laid out in that outline.
+
+5. Own checks and not run
 =========================
 
 ``make scan-shift-port`` on sign-off's final netlist: 4 chains, 8,470 scan

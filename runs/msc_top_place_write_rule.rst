@@ -67,7 +67,8 @@ The first is the one-cycle merge loop, whose 16 line compares now run a
 cycle early on the P2 address (26ab89e). Run ``top_slots_26ab89e``, the top's
 layout of that RTL with the final views of run ``port_slots_a34f41c`` at six
 threads, placed at -108.9 ps (548 endpoints, TNS -7,877 ps), with the merge
-loop no longer among its slowest groups::
+loop no longer among its slowest groups (the run was stopped in its tree
+stage when the partition's outline went back to its sized width)::
 
    u_core/u_bi_engine (its own loop)          -108.9 ps  42 paths
    u_core/u_data_path (SRAM half-cycle)        -87.8 ps   9 paths

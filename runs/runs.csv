@@ -95,4 +95,4 @@ top_write_31cbe86,top,31cbe86,place,n/a,-217.9,n/a,-119654.4,n/a,n/a,n/a,n/a,n/a
 top_slots_a34f41c,top,a34f41c,place,n/a,-132.5,n/a,-23974.2,n/a,n/a,n/a,n/a,n/a,116304,135834,22630.5,trial placement at 4 threads with views of the placed partition of port_slots_a34f41c (ideal partition clocks); 645 endpoints; worst the merge loop (p3_local to the queue counts); not routed
 port_slots_a34f41c,partition,a34f41c,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,0,26246,31484,5281.8,make THREADS=6 port-final; RwD line store and head enable order; hold buffers 5.07% (2625 cells); SLVT 0.6%; 58.0% final; one port buffer moved to its pin by the unhold stage
 port_slots_a34f41c,partition,a34f41c,sign-off,n/a,+5.6,n/a,0.0,n/a,+8.0,+8.0,0,0,26246,31484,5281.8,signoff run --record -j 6 on ec18f98 (33 min): SIGNOFF PASS (26 passed); power 4.85 mW; IR 0.19%; skew 30.6 ps; coverage 99.82 and 99.27; gatesim 24 of 24; mutants 28 of 30 and 16 of 20; the run before on 26ab89e failed gatesim on a top simulation check before reset (mended in b41c022)
-top_slots_26ab89e,top,26ab89e,place,n/a,-108.9,n/a,-7876.9,n/a,n/a,n/a,n/a,n/a,115784,134835,22471.6,make THREADS=6 through placement with the views of port_slots_a34f41c; 548 endpoints; worst the snoop choice loop inside the back-invalidate engine; trees and global route running at the landing point
+top_slots_26ab89e,top,26ab89e,place,n/a,-108.9,n/a,-7876.9,n/a,n/a,n/a,n/a,n/a,115784,134835,22471.6,make THREADS=6 through placement with the views of port_slots_a34f41c; 548 endpoints; worst the snoop choice loop inside the back-invalidate engine; stopped in the tree stage when the partition's outline went back to its sized width (a0bb12c), since this floor has the 131.112 um slot

@@ -13,9 +13,11 @@ in blue, standard cells in green and the feed-through stages in red. The routed 
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
 `runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_slots_a34f41c` in `runs/msc_port_route.png`.
 
-**Status: the partition of the current RTL is laid out and signed off (run `port_slots_a34f41c`). The top of the
-current RTL is being laid out again (run `top_slots_26ab89e`); its last routed layout (run `top_repair_2de6d40`) is
-of the RTL of 15a679f, before the repairs below, and its open items are in `signoff/pending` and below.**
+**Status: the partition of the current RTL is laid out and signed off (run `port_slots_a34f41c`, SIGNOFF PASS) in
+the outline of the earlier flow, whose utilization misses its target; the flow now sizes the outline, and neither
+level is laid out in it yet. The top of the current RTL has been placed (run `top_slots_26ab89e`) but not routed;
+its last routed layout (run `top_repair_2de6d40`) is of the RTL of 15a679f, before the repairs below, and its open
+items are in `signoff/pending` and below.**
 
 The RTL of 15a679f mends defects seen at the ports of the slice and the partition: arbiter grants that were never
 given while retried requests rotated through the banks, writes that waited for ever on a locked line, lost or early
@@ -37,7 +39,7 @@ Three changes after them shorten the top's paths that the repairs had lengthened
 `top_slots_a34f41c`, `runs/msc_top_place_write_rule.rst`): the miss table's lock state is given per way without
 the P2 head, the snoop choice loop is registered at both ends, and the merge loop's line compare is made a cycle
 early. The placed top went from `cclk` -217.9 ps at 2,148 endpoints to -132.5 ps at 645 with the first two, and to
--108.9 ps at 548 with the third (run `top_slots_26ab89e`, the top's current layout, placed at the landing point). The 12 bench runs pass at both levels.
+-108.9 ps at 548 with the third (run `top_slots_26ab89e`, placed and then stopped). The 12 bench runs pass at both levels.
 
 The layouts of the RTL of 15a679f are recorded in `runs/msc_port_words_16f3f5c.rst` (the partition, SIGNOFF
 PASS) and `runs/msc_top_repair_2de6d40.rst` (the top: `cclk` -129.2 ps after placement, -368.7 ps at global
