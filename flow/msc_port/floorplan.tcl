@@ -131,8 +131,8 @@ if {[llength $missing]} {
   error "ports without an edge: [join $missing { }]"
 }
 
-set lo $corner_keepout_um
-set hi [expr {$die_height_um - $corner_keepout_um}]
+set lo [expr {max($corner_keepout_um, $route_floor_um + $pin_band_clear_um)}]
+set hi [expr {min($die_height_um - $corner_keepout_um, $route_ceiling_um - $pin_band_clear_um)}]
 set east_slots [pin_edge_slots east $edge_layers $lo $hi]
 set west_slots [pin_edge_slots west $edge_layers $lo $hi]
 

@@ -46,6 +46,12 @@ set overflow_reach_um  20.0
 set pin_length_um      0.192
 set corner_keepout_um  1.0
 
+# East and west pins also stay this far inside the routing band above, so
+# that the via stack down from a pin keeps its spacing to the band's
+# obstructions (run port_c718362: a pin 0.07 um below the ceiling left an
+# M5 spacing error and broke the ECO route of c_req_opcode[3]).
+set pin_band_clear_um  0.216
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
