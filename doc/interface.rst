@@ -231,9 +231,9 @@ any other Req    miss                              fill from DRAM (section 4.4),
 ================ ================================= ===========================================================
 
 A snooped head answers BISnpData with BIRspS or BIRspI and BISnpInv with BIRspI. A head that holds the line modified
-must first write it back with MemWr (meta S or I), which the partition sorts onto the snoop write-back stream
-(section 7.3). The request is served once every snoop it caused has been answered and every such write-back has
-been written into the data bank.
+must first write it back with MemWr (meta S or I), which the partition sorts onto the snoop write-back stream or the
+RwD stream (section 7.3). The request is served once every snoop it caused has been answered and every such
+write-back has been written into the data bank.
 
 4.3 Writes
 ----------
@@ -352,8 +352,8 @@ set is pending or reserved, and a read or write to a line that is being evicted,
 or a claim until the eviction ends.
 
 A host's own MemWr of a line snooped for another head's waiting write never waits behind that write. The head
-receive sorts it onto the snoop write-back stream when the host has taken the snoop, and once the partition holds
-it, it is offered past the waiting writes. Writes can still deadlock when more writes stand ahead of that MemWr than
+receive sorts it onto the snoop write-back stream by the rule of section 7.3, and once the partition holds it, it
+is offered past the waiting writes. Writes can still deadlock when more writes stand ahead of that MemWr than
 the partition holds lines. When every RwD slot of the partition holds a write that waits for a snoop answer, the
 next write of the head stays in the head receive, and the host's MemWr behind it is neither sorted nor offered. The
 host answers the snoop only after that MemWr's Cmp (section 3.4), so when the other hosts concerned are held in the
@@ -623,9 +623,14 @@ answers it with BIConflictAck without a tag lookup. With at most 6 Req outstandi
 request FIFO and 2 in P0, the Req input of the partition is never blocked when a BIConflict arrives.
 
 The head side of the partition keeps the line addresses of the (at most 4) snoops that the head has taken and not
-yet answered. A MemWr to one of them is sorted onto the snoop write-back stream, whose FIFO holds one line. A BIRsp
-is passed to the top only after the snoop write-back stream is empty in the core domain, so the top always applies a
-head's write-back before its BIRsp.
+yet answered. A MemWr is sorted when its first beat leaves the head receive. It goes onto the snoop write-back
+stream, whose FIFO holds one line, when its line is one of these and no older MemWr of the head to that line holds
+an RwD slot. Every other MemWr goes onto the RwD stream. The rule does not depend on when the host sent the MemWr,
+so it also applies to a MemWr sent before the host took the snoop whose first beat is still in the head receive at
+the take. An RwD line holds its slot from its first beat until the slot is free for a new line of the head. A MemWr
+behind an older write of its head to the same line therefore follows that write on the RwD stream, and the top takes
+the writes of one head to one line in the order sent. A BIRsp is passed to the top only after the snoop write-back
+stream is empty in the core domain, so the top always applies a head's write-back before its BIRsp.
 
 The partition pulses ``c_bisnp_credit`` once for each snoop that has been answered (by a BIRsp passed to the top,
 or by the partition) and has left its FIFO slot for the head-transmit register, and once for each snoop that it

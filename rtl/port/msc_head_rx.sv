@@ -4,7 +4,9 @@
 
 module msc_head_rx
   import msc_pkg::*;
-(
+#(
+  parameter int LINES = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         open,
@@ -50,6 +52,9 @@ module msc_head_rx
   output logic [68:0]  rwd_header,
   input  logic         rwd_first_ready,
   input  logic         rwd_second_ready,
+
+  // RwD slots holding a line
+  input  logic [LINES-1:0] slot_taken,
 
   // Snoop write-back FIFO
   output logic         wb_first_push,
@@ -151,6 +156,8 @@ module msc_head_rx
   logic              wb_pending;
   logic              beat_move;
   logic              partial;
+  logic              main_memwr;
+  logic [SNOOPS-1:0] sortable;
 
   // The spare beat is compared while the main register holds a second
   // beat, so one comparator serves the sorting and the BIRsp hold.
@@ -163,8 +170,9 @@ module msc_head_rx
     end
   end
 
-  assign snoop_hit  = |addr_hit;
-  assign main_to_wb = (main_opcode == RWD_MEMWR) & snoop_hit;
+  assign main_memwr = main_opcode == RWD_MEMWR;
+  assign snoop_hit  = |(addr_hit & sortable);
+  assign main_to_wb = main_memwr & snoop_hit;
 
   // Target of each beat
   always_comb begin
@@ -320,5 +328,59 @@ module msc_head_rx
       end
     end
   end
+
+  // ==========================================================================
+  // Write order against snoops
+  // ==========================================================================
+
+  // A MemWr of a snooped line goes on the RwD stream while an older MemWr of
+  // the head to that line still holds an RwD slot, so that the top keeps the
+  // two in order.
+  logic [45:0]       slot_addr [LINES];
+  logic [LINES-1:0]  slot_write;
+  logic [LINES-1:0]  slot_sent_match;
+  logic              main_sent_match;
+  logic [LINES-1:0]  line_held [SNOOPS];
+  logic [SNOOPS-1:0] older_held;
+
+  // A free slot follows the main register, so it holds the address of its
+  // line from the first beat's push on
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < LINES; s++) begin
+      if (!slot_taken[s]) begin
+        slot_addr[s]  <= main_addr;
+        slot_write[s] <= main_memwr;
+      end
+    end
+  end
+
+  assign main_sent_match = main_memwr & (main_addr == snoop_sent_addr);
+
+  always_comb begin
+    for (int s = 0; s < LINES; s++) begin
+      slot_sent_match[s] = slot_write[s] & (slot_addr[s] == snoop_sent_addr);
+    end
+  end
+
+  // Older MemWrs of each snoop's line in the slots
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SNOOPS; i++) begin
+      for (int s = 0; s < LINES; s++) begin
+        if (insert[i]) begin
+          line_held[i][s] <= slot_taken[s] ? slot_sent_match[s] : main_sent_match;
+        end else if (!slot_taken[s]) begin
+          line_held[i][s] <= main_memwr & addr_hit[i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SNOOPS; i++) begin
+      older_held[i] = |(line_held[i] & slot_taken);
+    end
+  end
+
+  assign sortable = ~older_held;
 
 endmodule

@@ -23,6 +23,7 @@ module msc_line_store #(
   output logic                first_ready,
   output logic                second_ready,
   output logic                h_up,
+  output logic [LINES-1:0]    slot_taken,
 
   input  logic                c_clk,
   input  logic                c_rst_n,
@@ -79,6 +80,7 @@ module msc_line_store #(
   assign first_write  = first_push & first_ready;
   assign second_write = second_push & second_ready;
   assign h_up         = header_up;
+  assign slot_taken   = ~slot_free;
 
   always_ff @(posedge h_clk) begin
     if (!h_live) begin

@@ -202,6 +202,7 @@ module msc_port
   logic         rwd_first_ready;
   logic         rwd_second_ready;
   logic         rwd_h_up;
+  logic [WRITE_LINES-1:0] rwd_slot_taken;
   logic         wb_first_push;
   logic         wb_second_push;
   logic [64:0]  wb_header;
@@ -231,7 +232,7 @@ module msc_port
 
   assign h_open = h_live_n & core_settled_seen & req_h_up & rwd_h_up & wb_h_up & birsp_h_up & rsp_h_up;
 
-  msc_head_rx u_head_rx (
+  msc_head_rx #(.LINES(WRITE_LINES)) u_head_rx (
     .clk              (h_clk),
     .rst_n            (h_live_n),
     .open             (h_open),
@@ -265,6 +266,7 @@ module msc_port
     .rwd_header       (rwd_header),
     .rwd_first_ready  (rwd_first_ready),
     .rwd_second_ready (rwd_second_ready),
+    .slot_taken       (rwd_slot_taken),
     .wb_first_push    (wb_first_push),
     .wb_second_push   (wb_second_push),
     .wb_header        (wb_header),
@@ -373,6 +375,7 @@ module msc_port
     .first_ready  (rwd_first_ready),
     .second_ready (rwd_second_ready),
     .h_up         (rwd_h_up),
+    .slot_taken   (rwd_slot_taken),
     .c_clk        (c_clk),
     .c_rst_n      (c_rst_n),
     .c_live       (c_live_n),
