@@ -72,9 +72,12 @@ package msc_tb_completion_pkg;
     // copy taken before X was sent is older than X. A later copy is older
     // when one of X's bytes differs from X and from every write that may be
     // ordered after X (sent before the copy was taken, and not completed
-    // before X was sent). A copy that the host's own write gave it is older
-    // only when that write completed before X was sent, because writes of
-    // two heads that are in flight together may be ordered either way.
+    // before X was sent). A copy that the host's own write gave it follows
+    // the same rule while that write was in flight with X, as one of the
+    // writes that may be ordered after X. A partial write with meta S or A
+    // keeps the host's old bytes where it does not write, so its copy is
+    // older than X wherever X wrote those bytes. A copy from an own write
+    // completed before X was sent is older when one of X's bytes differs.
 
     static task watch();
       watched.delete();
@@ -227,14 +230,13 @@ package msc_tb_completion_pkg;
           foreach (copies[i]) begin
             if (copies[i].to_t <= present_time(w) || copies[i].write_index == x)
               continue;
-            if (copies[i].write_index >= 0 || copies[i].from_t < w.issue_t) begin
+            if (copies[i].write_index >= 0 ? completed(watched[copies[i].write_index]) &&
+                                             present_time(watched[copies[i].write_index]) < w.issue_t :
+                                             copies[i].from_t < w.issue_t) begin
               older = 1'b0;
               for (int k = 0; k < 64; k++)
                 if (w.be[k] && copies[i].data[k*8 +: 8] != w.data[k*8 +: 8])
                   older = 1'b1;
-              if (copies[i].write_index >= 0)
-                older = older && completed(watched[copies[i].write_index]) &&
-                        present_time(watched[copies[i].write_index]) < w.issue_t;
             end else begin
               older = lacks(x, copies[i].data, copies[i].from_t, lines[n]) >= 0;
             end
