@@ -20,9 +20,9 @@
     "inc": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random_bank +seed=2", "+test=evict +seed=3", "+test=full +seed=4",
-                 "+test=coherence +seed=5", "+test=errors +seed=6", "+test=config +seed=7",
-                 "+test=resets +seed=8", "+test=protocol +seed=11", "+test=ordering +seed=12",
-                 "+test=write_completion +seed=13", "+test=entries_timeout +seed=14"]
+                 "+test=coherence_protocol +seed=5", "+test=errors +seed=6", "+test=config +seed=7",
+                 "+test=resets +seed=8", "+test=ordering +seed=12", "+test=write_completion +seed=13",
+                 "+test=entries_timeout +seed=14"]
   },
   "spec": "doc/interface.rst",
   "model": "model/msc_model.sv",

@@ -62,11 +62,10 @@
       "+test=random_bank +seed=2",
       "+test=evict +seed=3",
       "+test=full +seed=4",
-      "+test=coherence +seed=5",
+      "+test=coherence_protocol +seed=5",
       "+test=errors +seed=6",
       "+test=config +seed=7",
       "+test=resets +seed=8",
-      "+test=protocol +seed=11",
       "+test=ordering +seed=12",
       "+test=write_completion +seed=13",
       "+test=entries_timeout +seed=14"

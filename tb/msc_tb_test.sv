@@ -1876,6 +1876,13 @@ module msc_tb_test
         test_reset_sweep();
       end
       "protocol":     test_protocol();
+      "coherence_protocol": begin
+        test_coherence();
+        seq::drain();
+        core_reset(RESET_MIN_NS);
+        void'($urandom(seed + 1));
+        test_protocol();
+      end
       "progress":     test_progress();
       "answers":      order::test_answers();
       "queued":       queued::test_queued();
