@@ -15,14 +15,14 @@
               "tb/msc_tb_ft.sv", "tb/msc_tb_seq.sv", "tb/msc_tb_progress.sv", "tb/msc_tb_order.sv",
               "tb/msc_tb_edge.sv", "tb/msc_tb_queued.sv", "tb/msc_tb_held.sv",
               "tb/msc_tb_completion.sv", "tb/msc_tb_after_wb.sv", "tb/msc_tb_entries.sv", "tb/msc_tb_enable.sv",
-              "tb/msc_tb_test.sv", "tb/msc_tb.sv",
+              "tb/msc_tb_held_writes.sv", "tb/msc_tb_test.sv", "tb/msc_tb.sv",
               "models/*.sv"],
     "inc": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random_bank +seed=2", "+test=evict +seed=3", "+test=full +seed=4",
                  "+test=coherence_protocol +seed=5", "+test=errors +seed=6", "+test=config +seed=7",
                  "+test=resets +seed=8", "+test=ordering +seed=12", "+test=write_completion +seed=13",
-                 "+test=entries_timeout +seed=14"]
+                 "+test=entries_timeout +seed=14", "+test=held_writes +seed=15"]
   },
   "spec": "doc/interface.rst",
   "model": "model/msc_model.sv",

@@ -51,6 +51,7 @@
       "tb/msc_tb_after_wb.sv",
       "tb/msc_tb_entries.sv",
       "tb/msc_tb_enable.sv",
+      "tb/msc_tb_held_writes.sv",
       "tb/msc_tb_test.sv",
       "tb/msc_tb.sv",
       "models/*.sv"
@@ -68,7 +69,8 @@
       "+test=resets +seed=8",
       "+test=ordering +seed=12",
       "+test=write_completion +seed=13",
-      "+test=entries_timeout +seed=14"
+      "+test=entries_timeout +seed=14",
+      "+test=held_writes +seed=15"
     ]
   },
   "spec": "doc/interface.rst",

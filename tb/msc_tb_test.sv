@@ -17,6 +17,7 @@ module msc_tb_test
   import msc_tb_after_wb_pkg::*;
   import msc_tb_entries_pkg::*;
   import msc_tb_enable_pkg::*;
+  import msc_tb_held_writes_pkg::*;
 (
   input  logic [7:0]  hclk,
   input  logic        cclk,
@@ -1830,7 +1831,8 @@ module msc_tb_test
     limit_ns = test_name == "evict" || test_name == "progress" || test_name == "answers" ||
                test_name == "resets" ? 60000.0 :
                test_name == "write_completion" || test_name == "entries_timeout" ? 200000.0 :
-               test_name == "ordering" ? 400000.0 : 40000.0;
+               test_name == "ordering" ? 400000.0 :
+               test_name == "held_writes" ? 100000.0 : 40000.0;
     if ($value$plusargs("limit_ns=%f", limit_ns))
       ;
     pclk_run = test_name == "workload" || test_name == "reset_min" || test_name == "resets";
@@ -1904,6 +1906,7 @@ module msc_tb_test
         entries::test_entries();
         enable_race::test_enable();
       end
+      "held_writes":  held_writes::test_held_writes();
       default:        sb::fail($sformatf("unknown test %s", test_name));
     endcase
     seq::drain();

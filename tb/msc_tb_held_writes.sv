@@ -1,0 +1,634 @@
+// ============================================================================
+// msc_tb_held_writes.sv  Writes and snoop answers on held lines
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package msc_tb_held_writes_pkg;
+
+  import msc_model_pkg::*;
+  import msc_tb_pkg::*;
+  import msc_tb_seq_pkg::*;
+  import msc_tb_progress_pkg::*;
+  import msc_tb_order_pkg::*;
+  import msc_tb_completion_pkg::*;
+
+  localparam realtime CYCLE_NS      = 1.25;
+
+  // Rounds of each case
+  localparam int      ORDER_ROUNDS  = 4;
+  localparam int      KEEPER_ROUNDS = 3;
+  localparam int      CHAIN_ROUNDS  = 2;
+  localparam int      FILL_ROUNDS   = 4;
+
+  // No figure is specified for these, so each is a generous bound that only
+  // a write or a snoop that is never answered can exceed.
+  localparam int      CASE_CYCLES   = 3000;
+  localparam int      OWNER_CYCLES  = 4000;
+  localparam int      FILL_CYCLES   = 2000;
+
+  // Fill latency of the failed-fill case, in mclk cycles
+  localparam int      FILL_LATENCY  = 300;
+
+  localparam bit [63:0] KEEPER_BE   = 64'hFFFF0000000000FF;
+  localparam bit [63:0] PARTIAL_BE  = 64'h00FFFF000000FFFF;
+
+  class held_writes;
+
+    // ==========================================================================
+    // Steps
+    // ==========================================================================
+
+    static function string at(realtime t);
+      if (t == NEVER)
+        return "no time";
+      return $sformatf("%0.1f ns", t);
+    endfunction
+
+    static function string done_at(req_rec r);
+      return r.done ? $sformatf("%0.1f ns", completion::present_time(r)) : "never";
+    endfunction
+
+    static task wait_sent_first(req_rec r, int limit_cycles);
+      realtime t0;
+      t0 = $realtime;
+      while (!r.sent && $realtime - t0 < limit_cycles * CYCLE_NS)
+        #(CYCLE_NS);
+    endtask
+
+    static function int open_count(req_rec list[$]);
+      int open;
+      open = 0;
+      foreach (list[i])
+        if (!list[i].done && !list[i].lost)
+          open++;
+      return open;
+    endfunction
+
+    static function void note_open(req_rec list[$]);
+      foreach (list[i])
+        if (!list[i].done && !list[i].lost)
+          sb::note($sformatf("  unanswered: %s", sb::describe(list[i])));
+    endfunction
+
+    // First byte where the data differs from the expected line, or -1
+    static function int first_difference(bit [511:0] data, bit [511:0] expected);
+      for (int b = 0; b < 64; b++)
+        if (data[b*8 +: 8] != expected[b*8 +: 8])
+          return b;
+      return -1;
+    endfunction
+
+    // A host that keeps its copy through its own write with meta S, after
+    // taking a BISnpInv, gives it up with its BIRspI
+    static task drop_at_answer(int head, bit [42:0] line, int index);
+      realtime t0;
+      t0 = $realtime;
+      while (order::answer_time(head, index) == NEVER && $realtime - t0 < 2 * CASE_CYCLES * CYCLE_NS)
+        #(CYCLE_NS);
+      if (hosts[head].exists(line))
+        hosts[head][line].state = HOST_I;
+    endtask
+
+    static task read_line(int head, bit [42:0] line, output req_rec r);
+      r = sb::issue_req(head, REQ_MEMRD, META_I, sb::line_addr(line), CLS_ANY);
+      order::wait_one(r, CASE_CYCLES * CYCLE_NS);
+    endtask
+
+    // ==========================================================================
+    // Writes of one head waiting behind its own RwD slots
+    // ==========================================================================
+
+    // Heads 1 and 3 share L and hold their snoops. Head 2's MemRd A snoops
+    // both, and 40 cycles later head 1 sends three MemWr of L with meta I.
+    // The first two fill head 1's RwD slots and wait for head 3's answer, and
+    // the third waits in the head receive. Head 1 takes its snoop 200 cycles
+    // later and answers after its three Cmps, and head 3 takes its own 150
+    // cycles after that. All three writes were sent before head 1 took the
+    // snoop, so none of them is a snoop write-back. They are written and
+    // completed in the order sent, and L ends with the third over the second.
+    static task three_writes();
+      bit [42:0]  line;
+      bit [511:0] data[3];
+      bit [63:0]  last_be;
+      req_rec     taker;
+      req_rec     writes[3];
+      req_rec     all[$];
+      req_rec     reader;
+      bit [511:0] expected;
+      int         mark[8];
+      int         index1;
+      int         index3;
+      int         rank[3];
+      int         swap;
+      int         b;
+      string      what;
+      string      seen;
+
+      for (int k = 0; k < ORDER_ROUNDS; k++) begin
+        completion::quiet();
+        line    = sb::make_line(7000 + k, 8 + k, k % 4);
+        last_be = k % 2 ? PARTIAL_BE : '1;
+        what    = $sformatf("three writes, round %0d (W3 %s)", k, completion::either(k % 2, "partial", "whole"));
+        order::share(1, line);
+        order::share(3, line);
+        for (int h = 0; h < 8; h++)
+          mark[h] = snoop_log[h].size();
+
+        bisnp_block[1] = 1'b1;
+        bisnp_block[3] = 1'b1;
+        taker = sb::issue_req(2, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+        wait_sent_first(taker, 400);
+        #(40 * CYCLE_NS);
+
+        // Head 1 answers after the Cmps of all three
+        hosts[1][line].evict_wb = 3;
+        hosts[1][line].state    = HOST_I;
+        for (int i = 0; i < 3; i++) begin
+          data[i]   = sb::random_line();
+          writes[i] = sb::issue_write(1, sb::line_addr(line), data[i], i == 2 ? last_be : '1, META_I, CLS_ANY);
+        end
+        #(200 * CYCLE_NS);
+        for (int i = 0; i < 3; i++)
+          if (!writes[i].sent)
+            sb::fail($sformatf("%s: bench: head 1's W%0d of line %011h not taken at the pins within 200 cycles", what, i + 1, line));
+        bisnp_block[1] = 1'b0;
+        order::wait_snoop(1, line, mark[1], index1, CASE_CYCLES * CYCLE_NS);
+        #(150 * CYCLE_NS);
+        bisnp_block[3] = 1'b0;
+
+        all = {writes[0], writes[1], writes[2], taker};
+        order::wait_all(all, CASE_CYCLES * CYCLE_NS);
+        order::wait_snoop(3, line, mark[3], index3, 10.0);
+        if (index1 < 0 || index3 < 0)
+          sb::fail($sformatf("%s: head 2's MemRd A of line %011h did not snoop both sharers (head 1 %0b, head 3 %0b)",
+                             what, line, index1 >= 0, index3 >= 0));
+        for (int i = 0; i < 3; i++)
+          if (!writes[i].done)
+            sb::fail($sformatf("%s: head 1's W%0d of line %011h not completed within %0d cycles after head 3 took its snoop",
+                               what, i + 1, line, CASE_CYCLES));
+        if (!taker.done)
+          sb::fail($sformatf("%s: head 2's MemRd A of line %011h not answered within %0d cycles", what, line, CASE_CYCLES));
+
+        // Cmp order
+        if (writes[0].done && writes[1].done && writes[2].done) begin
+          rank = '{0, 1, 2};
+          for (int i = 0; i < 3; i++)
+            for (int j = 0; j < 2; j++)
+              if (completion::present_time(writes[rank[j]]) > completion::present_time(writes[rank[j + 1]])) begin
+                swap        = rank[j];
+                rank[j]     = rank[j + 1];
+                rank[j + 1] = swap;
+              end
+          if (rank[0] != 0 || rank[1] != 1) begin
+            seen = "";
+            for (int i = 0; i < 3; i++)
+              seen = {seen, $sformatf("%sW%0d at %s", completion::either(i > 0, ", ", ""), rank[i] + 1, done_at(writes[rank[i]]))};
+            sb::fail($sformatf("%s: head 1's Cmps of line %011h were presented in the order %s, expected W1, W2, W3",
+                               what, line, seen));
+          end
+        end
+
+        // Line after all three
+        if (taker.done && writes[2].done) begin
+          expected = sb::merge(data[1], data[2], last_be);
+          read_line(4, line, reader);
+          if (!reader.done) begin
+            sb::fail($sformatf("%s: head 4's MemRd of line %011h not answered within %0d cycles", what, line, CASE_CYCLES));
+          end else begin
+            b = first_difference(reader.rsp_data, expected);
+            if (b >= 0)
+              sb::fail($sformatf("%s: head 4's MemRd of line %011h returned byte %0d as %02h, expected %02h, W3's bytes over W2's (the line holds %s)",
+                                 what, line, b, reader.rsp_data[b*8 +: 8], expected[b*8 +: 8],
+                                 completion::either(reader.rsp_data == data[1], "W2 without W3's bytes",
+                                 completion::either(reader.rsp_data == data[0], "W1", "neither W2 nor W3 alone"))));
+          end
+        end
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
+    // Snoop write-back against a sharer whose partial write keeps a copy
+    // ==========================================================================
+
+    // Heads 1, 3 and 6 share L, and head 6 holds its snoop for 600 cycles.
+    // Head 2's MemRd A snoops all three. Heads 1 and 3 take their snoops and
+    // then write L, so both writes travel as snoop write-backs: head 1's whole
+    // with meta I, head 3's partial with meta S, which leaves head 3 a copy
+    // without head 1's bytes outside its own. Each answers after its own Cmp.
+    // Head 1's Cmp may be presented only once head 3 has answered, whatever
+    // order the two writes are written in.
+    static task copy_keeper();
+      bit [42:0]  line;
+      bit [42:0]  checked[$];
+      bit [511:0] first;
+      bit [511:0] kept;
+      bit [511:0] both;
+      req_rec     taker;
+      req_rec     write1;
+      req_rec     write3;
+      req_rec     reader;
+      req_rec     all[$];
+      int         mark[8];
+      int         index1;
+      int         index3;
+      int         index6;
+      realtime    start_t;
+      realtime    answer_t;
+      string      what;
+
+      for (int k = 0; k < KEEPER_ROUNDS; k++) begin
+        completion::quiet();
+        line = sb::make_line(7100 + k, 16 + k, k % 4);
+        what = $sformatf("copy keeper, round %0d", k);
+        fork
+          completion::watch();
+        join_none
+        order::share(1, line);
+        order::share(3, line);
+        order::share(6, line);
+        for (int h = 0; h < 8; h++)
+          mark[h] = snoop_log[h].size();
+
+        // Heads 1 and 3 answer after their own Cmps
+        hosts[1][line].evict_wb = 1;
+        hosts[3][line].evict_wb = 1;
+        bisnp_block[6] = 1'b1;
+        start_t = $realtime;
+        taker = sb::issue_req(2, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+        write1 = null;
+        write3 = null;
+        order::wait_snoop(1, line, mark[1], index1, CASE_CYCLES * CYCLE_NS);
+        if (index1 >= 0) begin
+          first  = sb::random_line();
+          write1 = progress::own_write(1, line, first, '1, META_I);
+        end
+        order::wait_snoop(3, line, mark[3], index3, CASE_CYCLES * CYCLE_NS);
+        if (index3 >= 0) begin
+          kept   = sb::merge(hosts[3][line].data, sb::random_line(), KEEPER_BE);
+          write3 = progress::own_write(3, line, kept, KEEPER_BE, META_S);
+          hosts[3][line].data = kept;
+        end
+        if (write1 == null || write3 == null) begin
+          sb::fail($sformatf("%s: head 2's MemRd A of line %011h did not snoop heads 1 and 3", what, line));
+          hosts[1][line].evict_wb = 0;
+          hosts[3][line].evict_wb = 0;
+          bisnp_block[6] = 1'b0;
+          watch_running  = 1'b0;
+          order::settle();
+          continue;
+        end
+        fork
+          drop_at_answer(3, line, index3);
+        join_none
+        completion::wait_time(start_t + 600 * CYCLE_NS);
+        bisnp_block[6] = 1'b0;
+
+        all = {write1, write3, taker};
+        order::wait_all(all, CASE_CYCLES * CYCLE_NS);
+        order::wait_snoop(6, line, mark[6], index6, 10.0);
+        answer_t = order::answer_time(3, index3);
+        if (!write1.done)
+          sb::fail($sformatf("%s: head 1's snoop write-back of line %011h not completed within %0d cycles", what, line, CASE_CYCLES));
+        if (!write3.done)
+          sb::fail($sformatf("%s: head 3's snoop write-back of line %011h (meta S, byte enables %016h) not completed within %0d cycles",
+                             what, line, KEEPER_BE, CASE_CYCLES));
+        if (!taker.done)
+          sb::fail($sformatf("%s: head 2's MemRd A of line %011h not answered within %0d cycles", what, line, CASE_CYCLES));
+        if (index6 < 0)
+          sb::fail($sformatf("%s: head 2's MemRd A of line %011h did not snoop head 6", what, line));
+        if (write1.done && completion::present_time(write1) < answer_t)
+          sb::fail($sformatf("%s: head 1's snoop write-back of line %011h had its Cmp presented at %0.1f ns, before the slice took head 3's BIRspI at %s, while head 3 held L in S from its partial write with meta S (Cmp at %s)",
+                             what, line, completion::present_time(write1), at(answer_t), done_at(write3)));
+
+        // The line holds head 3's bytes over head 1's write, or head 1's write alone
+        if (write1.done && write3.done && taker.done) begin
+          both = sb::merge(first, kept, KEEPER_BE);
+          read_line(4, line, reader);
+          if (!reader.done)
+            sb::fail($sformatf("%s: head 4's MemRd of line %011h not answered within %0d cycles", what, line, CASE_CYCLES));
+          else if (reader.rsp_data != both && reader.rsp_data != first)
+            sb::fail($sformatf("%s: head 4's MemRd of line %011h returned neither head 3's bytes over head 1's write nor head 1's write alone",
+                               what, line));
+          #(40 * CYCLE_NS);
+        end
+        watch_running = 1'b0;
+        #(CYCLE_NS);
+        checked = {line};
+        void'(completion::check_copies(checked, what));
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
+    // Snoop write-back held while its head's answers of other lines wait
+    // ==========================================================================
+
+    // Heads 2 and 3 share X, and head 3 also shares Y1 to Y3 and Z1 to Z3.
+    // Head 2 holds its snoops. Head 0's MemRd A of X snoops both, and head 3
+    // takes its snoop and writes X, which waits at the top as a snoop
+    // write-back for head 2's answer. Heads 4 to 6 then ask for Y1 to Y3 in
+    // A, and head 3 answers those three snoops at once, which takes its four
+    // snoop places. Head 2 then writes three lines and after them its own X,
+    // and takes its snoop of X last, answering after that MemWr's Cmp. In
+    // round 0 it writes Y1 to Y3, whose entries wait for head 3's answers.
+    // In round 1 heads 7 and 1 first ask for Z1 and Z2 in A, whose entries
+    // wait to snoop head 3, and head 2 writes Z1 to Z3. Every request and
+    // every snoop must be answered.
+    static task answers_behind_writeback();
+      bit [42:0]  x;
+      bit [42:0]  y[3];
+      bit [42:0]  z[3];
+      bit [42:0]  target[3];
+      bit [511:0] into[3];
+      req_rec     taker;
+      req_rec     writeback;
+      req_rec     own_x;
+      req_rec     readers[$];
+      req_rec     writes[3];
+      req_rec     all[$];
+      req_rec     reader;
+      int         mark[8];
+      int         index;
+      int         open;
+      int         unanswered;
+      realtime    release_t;
+      string      what;
+
+      for (int k = 0; k < CHAIN_ROUNDS; k++) begin
+        completion::quiet();
+        what = $sformatf("answers behind a held write-back, round %0d", k);
+        x = sb::make_line(7200 + 8 * k, 24 + k, 0);
+        for (int i = 0; i < 3; i++) begin
+          y[i]    = sb::make_line(7201 + 8 * k + i, 24 + k, 1 + i);
+          z[i]    = sb::make_line(7204 + 8 * k + i, 26 + k, i);
+          into[i] = sb::random_line();
+        end
+        order::share(2, x);
+        order::share(3, x);
+        for (int i = 0; i < 3; i++) begin
+          order::share(3, y[i]);
+          order::share(3, z[i]);
+        end
+        for (int h = 0; h < 8; h++)
+          mark[h] = snoop_log[h].size();
+
+        // Head 3's snoop write-back of X, held for head 2
+        bisnp_block[2] = 1'b1;
+        hosts[3][x].evict_wb = 1;
+        taker = sb::issue_req(0, REQ_MEMRD, META_A, sb::line_addr(x), CLS_ANY);
+        order::wait_snoop(3, x, mark[3], index, CASE_CYCLES * CYCLE_NS);
+        if (index < 0) begin
+          sb::fail($sformatf("%s: head 0's MemRd A of line %011h did not snoop head 3", what, x));
+          hosts[3][x].evict_wb = 0;
+          order::settle();
+          continue;
+        end
+        writeback = progress::own_write(3, x, sb::random_line(), '1, META_I);
+        progress::wait_sent(writeback, 400);
+        #(40 * CYCLE_NS);
+
+        // Three answers of head 3 on other lines
+        readers.delete();
+        for (int i = 0; i < 3; i++)
+          readers.push_back(sb::issue_req(4 + i, REQ_MEMRD, META_A, sb::line_addr(y[i]), CLS_ANY));
+        for (int i = 0; i < 3; i++)
+          order::wait_snoop(3, y[i], mark[3], index, 400 * CYCLE_NS);
+        #(60 * CYCLE_NS);
+        if (k == 1) begin
+          readers.push_back(sb::issue_req(7, REQ_MEMRD, META_A, sb::line_addr(z[0]), CLS_ANY));
+          readers.push_back(sb::issue_req(1, REQ_MEMRD, META_A, sb::line_addr(z[1]), CLS_ANY));
+          #(60 * CYCLE_NS);
+        end
+
+        // Head 2's writes of three lines, then its own MemWr of X
+        for (int i = 0; i < 3; i++) begin
+          target[i] = k == 0 ? y[i] : z[i];
+          writes[i] = sb::issue_write(2, sb::line_addr(target[i]), into[i], '1, META_I, CLS_ANY);
+        end
+        own_x = progress::own_write(2, x, sb::random_line(), '1, META_I);
+        #(100 * CYCLE_NS);
+        release_t = $realtime;
+        bisnp_block[2] = 1'b0;
+
+        all = {taker, writeback, own_x, writes[0], writes[1], writes[2]};
+        foreach (readers[i])
+          all.push_back(readers[i]);
+        order::wait_all(all, CASE_CYCLES * CYCLE_NS);
+        open = open_count(all);
+        if (open > 0) begin
+          sb::fail($sformatf("%s: %0d of %0d requests not answered within %0d cycles after head 2 took its snoop of X (head 3's snoop write-back of X %s, head 2's MemWr of X %s)",
+                             what, open, all.size(), CASE_CYCLES,
+                             completion::either(writeback.done, "completed", "not completed"),
+                             completion::either(own_x.done, "completed", "not completed")));
+          note_open(all);
+        end
+
+        // Every snoop that heads 2 and 3 took since the case began
+        unanswered = 0;
+        for (int h = 2; h <= 3; h++)
+          for (int i = mark[h]; i < snoop_log[h].size(); i++)
+            if (order::answer_time(h, i) == NEVER)
+              unanswered++;
+        if (unanswered > 0)
+          sb::fail($sformatf("%s: %0d snoops taken by heads 2 and 3 not answered within %0d cycles after %0.1f ns",
+                             what, unanswered, CASE_CYCLES, release_t));
+
+        if (open == 0) begin
+          read_line(1, x, reader);
+          if (!reader.done)
+            sb::fail($sformatf("%s: head 1's MemRd of line %011h not answered", what, x));
+          else if (reader.rsp_data != writeback.data && reader.rsp_data != own_x.data)
+            sb::fail($sformatf("%s: line %011h holds neither head 3's snoop write-back nor head 2's MemWr", what, x));
+          for (int i = 0; i < 3; i++) begin
+            read_line(3, target[i], reader);
+            if (!reader.done)
+              sb::fail($sformatf("%s: head 3's MemRd of line %011h not answered", what, target[i]));
+            else if (reader.rsp_data != into[i])
+              sb::fail($sformatf("%s: line %011h does not hold head 2's MemWr", what, target[i]));
+          end
+        end
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
+    // Design review D7 with three waiting writes ahead of each write-back
+    // ==========================================================================
+
+    // Head 5 owns Z and head 1 owns W, both modified, and neither takes a
+    // snoop. Head 1 sends three MemWr of Z and then writes back W with meta
+    // I, and head 5 sends three MemWr of W and then writes back Z. At a
+    // WDATA_DEPTH of 4 the first two writes of each head fill its RwD slots
+    // and the third waits in the head receive, ahead of the write-back. Both
+    // take their snoops 300 cycles later and answer after their write-backs'
+    // Cmps. All eight writes must complete.
+    static task eight_writes();
+      bit [42:0]  z;
+      bit [42:0]  w;
+      bit [511:0] into_z[3];
+      bit [511:0] into_w[3];
+      bit [511:0] own_z;
+      bit [511:0] own_w;
+      req_rec     r;
+      req_rec     writes[$];
+      int         open;
+      string      what;
+
+      completion::quiet();
+      what = "D7 with three writes ahead of each write-back";
+      z = sb::make_line(7300, 32, 0);
+      w = sb::make_line(7301, 33, 1);
+      for (int i = 0; i < 3; i++) begin
+        into_z[i] = sb::random_line();
+        into_w[i] = sb::random_line();
+      end
+      r = sb::issue_req(5, REQ_MEMRD, META_A, sb::line_addr(z), CLS_ANY);
+      seq::wait_done(r);
+      r = sb::issue_req(1, REQ_MEMRD, META_A, sb::line_addr(w), CLS_ANY);
+      seq::wait_done(r);
+      own_z = seq::host_modify(5, z, '1);
+      own_w = seq::host_modify(1, w, '1);
+
+      bisnp_block[1] = 1'b1;
+      bisnp_block[5] = 1'b1;
+      for (int i = 0; i < 3; i++)
+        writes.push_back(sb::issue_write(1, sb::line_addr(z), into_z[i], '1, META_I, CLS_ANY));
+      writes.push_back(progress::own_write(1, w, own_w, '1, META_I));
+      for (int i = 0; i < 3; i++)
+        writes.push_back(sb::issue_write(5, sb::line_addr(w), into_w[i], '1, META_I, CLS_ANY));
+      writes.push_back(progress::own_write(5, z, own_z, '1, META_I));
+      #(300 * CYCLE_NS);
+      bisnp_block[1] = 1'b0;
+      bisnp_block[5] = 1'b0;
+
+      order::wait_all(writes, OWNER_CYCLES * CYCLE_NS);
+      open = open_count(writes);
+      if (open > 0) begin
+        sb::fail($sformatf("%s: %0d of %0d writes not completed within %0d cycles after heads 1 and 5 took their snoops",
+                           what, open, writes.size(), OWNER_CYCLES));
+        note_open(writes);
+      end else begin
+        seq::read_expect(3, z, into_z[2], $sformatf("%s: head 1's third write of Z after head 5's write-back", what));
+        seq::read_expect(3, w, into_w[2], $sformatf("%s: head 5's third write of W after head 1's write-back", what));
+      end
+      order::settle();
+    endtask
+
+    // ==========================================================================
+    // Write behind a fill that fails
+    // ==========================================================================
+
+    // From a core reset, head 6's MemInv A or MemRd S of L misses, and its
+    // fill returns SLVERR after 300 mclk cycles. Head 1 sends a whole MemWr
+    // of L 20 to 50 cycles after head 6's request. Head 6 gets CmpErr or
+    // poisoned data, head 1's write must complete, and L then holds it.
+    static task failed_fill();
+      bit [42:0]  line;
+      bit [511:0] data;
+      bit         ownership;
+      req_rec     first;
+      req_rec     write;
+      req_rec     reader;
+      int         gap;
+      string      what;
+
+      for (int k = 0; k < FILL_ROUNDS; k++) begin
+        completion::quiet();
+        line      = sb::make_line(7400 + k, 36 + k, k % 4);
+        ownership = k % 2 == 0;
+        gap       = $urandom_range(50, 20);
+        what      = $sformatf("failed fill, round %0d (%s)", k, completion::either(ownership, "MemInv A", "MemRd S"));
+        axi_rd_lat_line[line] = FILL_LATENCY;
+        axi_rd_error[line]    = 2'b10;
+        first = sb::issue_req(6, ownership ? REQ_MEMINV : REQ_MEMRD, ownership ? META_A : META_S,
+                              sb::line_addr(line), CLS_ANY);
+        first.check_outcome = 1'b0;
+        wait_sent_first(first, 400);
+        #(gap * CYCLE_NS);
+        data  = sb::random_line();
+        write = sb::issue_write(1, sb::line_addr(line), data, '1, META_I, CLS_ANY);
+
+        order::wait_one(first, FILL_CYCLES * CYCLE_NS);
+        order::wait_one(write, FILL_CYCLES * CYCLE_NS);
+        if (!first.done)
+          sb::fail($sformatf("%s: head 6's request of line %011h not answered within %0d cycles", what, line, FILL_CYCLES));
+        else if (ownership && (first.rsp_drs || first.rsp_opcode != NDR_CMPERR))
+          sb::fail($sformatf("%s: head 6's MemInv A of line %011h, whose fill ended with SLVERR, answered %s op %0h, expected CmpErr",
+                             what, line, completion::either(first.rsp_drs, "DRS", "NDR"), first.rsp_opcode));
+        else if (!ownership && (!first.rsp_drs || !first.rsp_poison || first.rsp_meta != META_I))
+          sb::fail($sformatf("%s: head 6's MemRd S of line %011h, whose fill ended with SLVERR, answered %s poison %0b meta %0b, expected poisoned data with meta I",
+                             what, line, completion::either(first.rsp_drs, "DRS", "NDR"), first.rsp_poison, first.rsp_meta));
+        if (!write.done) begin
+          sb::fail($sformatf("%s: head 1's MemWr of line %011h, sent %0d cycles after head 6's request whose fill ended with SLVERR, not answered within %0d cycles",
+                             what, line, gap, FILL_CYCLES));
+        end else if (write.rsp_drs || write.rsp_opcode != NDR_CMP) begin
+          sb::fail($sformatf("%s: head 1's MemWr of line %011h answered op %0h, expected Cmp", what, line, write.rsp_opcode));
+        end else begin
+          read_line(4, line, reader);
+          if (!reader.done)
+            sb::fail($sformatf("%s: head 4's MemRd of line %011h not answered within %0d cycles", what, line, CASE_CYCLES));
+          else if (reader.rsp_poison || reader.rsp_data != data)
+            sb::fail($sformatf("%s: head 4's MemRd of line %011h after head 1's Cmp returned %s, expected head 1's write",
+                               what, line, completion::either(reader.rsp_poison, "poisoned data", "other data")));
+        end
+        axi_rd_lat_line.delete(line);
+        axi_rd_error.delete(line);
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
+    // Snoop answers whose pass meets a tag set that needs correction
+    // ==========================================================================
+
+    // Heads 1 and 4 share L. One check bit is armed in ERR_INJECT, and head
+    // 2's whole MemWr of L with meta I carries it into its tag update. The
+    // write snoops heads 1 and 4, which answer BIRspI at once. Once head 2
+    // has its Cmp no other host holds L, so head 5's MemRdData is granted A.
+    static task corrected_answers();
+      bit [42:0] line;
+      req_rec    r;
+      req_rec    write;
+      string     what;
+
+      for (int b = 0; b < 7; b++) begin
+        completion::quiet();
+        line = sb::make_line(7500 + b, 44 + b, b % 4);
+        what = $sformatf("corrected answers, check bit %0d", b);
+        seq::do_req(1, REQ_MEMRD, META_S, line, r);
+        seq::do_req(4, REQ_MEMRD, META_S, line, r);
+        seq::cfg_write(REG_ERR_INJECT, 32'h100 | (32'd1 << b));
+        seq::do_write(2, line, sb::random_line(), '1, META_I, write);
+        if (!write.done || write.rsp_opcode != NDR_CMP) begin
+          sb::fail($sformatf("%s: head 2's MemWr of line %011h not completed with Cmp", what, line));
+          order::settle();
+          continue;
+        end
+        seq::do_req(5, REQ_MEMRDDATA, META_I, line, r);
+        if (r.done && r.rsp_drs && r.rsp_meta != META_A)
+          sb::fail($sformatf("%s: head 5's MemRdData of line %011h was granted meta %s after heads 1 and 4 answered head 2's write with BIRspI, expected A",
+                             what, line, completion::meta_name(r.rsp_meta)));
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
+    // Test
+    // ==========================================================================
+
+    static task test_held_writes();
+      sb::set_stalls(0);
+      case_errors = errors;
+      three_writes();
+      copy_keeper();
+      answers_behind_writeback();
+      eight_writes();
+      failed_fill();
+      corrected_answers();
+    endtask
+
+  endclass
+
+endpackage
