@@ -51,6 +51,7 @@
       "tb/msc_tb_after_wb.sv",
       "tb/msc_tb_entries.sv",
       "tb/msc_tb_enable.sv",
+      "tb/msc_tb_held_writes.sv",
       "tb/msc_tb_test.sv",
       "tb/msc_tb.sv",
       "models/*.sv"
@@ -62,14 +63,14 @@
       "+test=random_bank +seed=2",
       "+test=evict +seed=3",
       "+test=full +seed=4",
-      "+test=coherence +seed=5",
+      "+test=coherence_protocol +seed=5",
       "+test=errors +seed=6",
       "+test=config +seed=7",
       "+test=resets +seed=8",
-      "+test=protocol +seed=11",
       "+test=ordering +seed=12",
       "+test=write_completion +seed=13",
-      "+test=entries_timeout +seed=14"
+      "+test=entries_timeout +seed=14",
+      "+test=held_writes +seed=15"
     ]
   },
   "spec": "doc/interface.rst",
