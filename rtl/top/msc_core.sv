@@ -701,6 +701,7 @@ module msc_core (
   logic        p3_last;
   logic        p3_fill_error;
   logic [2:0]  p3_requester;
+  logic        p3_head_reset;
 
   always_ff @(posedge cclk) begin
     if (!rst_n) begin
@@ -715,6 +716,7 @@ module msc_core (
     p3_class       <= p2_class_live;
     p3_part        <= p2_head;
     p3_requester   <= p2_part;
+    p3_head_reset  <= (part_head_rst & p2_part_one) != 8'd0;
     p3_entry       <= p2_entry;
     p3_opcode      <= p2_opcode_live;
     p3_meta        <= p2_meta_live;
@@ -1042,8 +1044,11 @@ module msc_core (
     park_valid = p3_valid && !p3_retry && !p3_room && !d_pass && !d_hold;
 
     // A set that needed correction is written back alone and the pass is tried
-    // again
-    if (p3_retry && p3_class != C_BIRSP) begin
+    // again, a BIRsp included, so that its answer is counted only with its tag
+    // update. A BIRsp whose head is in reset is applied at once instead,
+    // because the reset empties its P0 register. The tag then keeps the head
+    // as a sharer, as for an answer held at the reset.
+    if (p3_retry && !(p3_class == C_BIRSP && p3_head_reset)) begin
       d_pass             = 1'b0;
       d_rsp              = 1'b0;
       d_read             = 1'b0;

@@ -479,7 +479,10 @@ module msc_port_column
   // answer cannot keep its slot. The tags keep the head as a sharer, and a
   // later request for the line snoops it again. The pipeline applies the
   // oldest answer itself when it is in flight or when its grant reaches P1
-  // in one of the first two cycles of the reset. A BIConflict is dropped.
+  // in one of the first two cycles of the reset. An answer whose pass is
+  // tried again just before the reset is held here like one that waits,
+  // because its cancel arrives in the first cycle of the reset and is
+  // dropped. A BIConflict is dropped.
   logic [4:0] first_bitag;
   logic       first_conflict;
   logic [4:0] second_bitag;
@@ -488,6 +491,7 @@ module msc_port_column
   logic       reset_q2;
   logic       reset_first;
   logic       birsp_taken;
+  logic       birsp_back;
   logic       keep_first;
   logic       keep_second;
 
@@ -497,6 +501,7 @@ module msc_port_column
   assign second_conflict = g_stream[3].g_pair.slot1[17];
   assign reset_first     = col_head_rst && !reset_q1;
   assign birsp_taken     = grant_valid && grant_stream == STREAM_BIRSP;
+  assign birsp_back      = done_valid && done_stream == STREAM_BIRSP && !done_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -510,7 +515,8 @@ module msc_port_column
       reset_q2             <= reset_q1;
       col_birsp_kept_valid <= 1'b0;
       if (reset_first) begin
-        keep_first  <= g_stream[3].g_pair.count != 2'd0 && !in_flight[STREAM_BIRSP] && !birsp_taken && !first_conflict;
+        keep_first  <= g_stream[3].g_pair.count != 2'd0 && (!in_flight[STREAM_BIRSP] || birsp_back) && !birsp_taken
+                    && !first_conflict;
         keep_second <= g_stream[3].g_pair.count == 2'd2 && !second_conflict;
       end else if (!reset_q2) begin
         keep_first <= keep_first && !birsp_taken;
