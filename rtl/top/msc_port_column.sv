@@ -6,7 +6,8 @@ module msc_port_column
   import msc_pkg::*;
 #(
   parameter bit CFG_HEAD = 1'b0,
-  parameter int LINES    = 2
+  parameter int LINES    = 2,
+  parameter int RECORDS  = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -70,6 +71,7 @@ module msc_port_column
   output logic [45:0]  col_rwd_addr,
   output logic         col_rwd_error,
   output logic         col_rwd_partial,
+  output logic         col_rwd_written,
   output logic         col_wb_valid,
   output logic [1:0]   col_wb_meta,
   output logic [15:0]  col_wb_tag,
@@ -102,6 +104,9 @@ module msc_port_column
   output logic         col_stat_timeout,
   output logic         col_stat_unmatched,
 
+  // Miss-table entries named by completion records
+  output logic [15:0]  col_rec_entries,
+
   // Write line chain of the side, one column after the other
   input  logic         line_valid_in,
   input  logic [511:0] line_data_in,
@@ -118,6 +123,8 @@ module msc_port_column
   input  logic         done_valid,
   input  logic [1:0]   done_stream,
   input  logic         done_pass,
+  input  logic         done_written,
+  input  logic [3:0]   done_entry,
   input  logic         bisnp_take
 );
 
@@ -140,11 +147,14 @@ module msc_port_column
   logic [STREAMS-1:0] granted;
   logic [STREAMS-1:0] finished;
   logic [STREAMS-1:0] passed;
+  logic [STREAMS-1:0] written;
   logic [STREAMS-1:0] cancelled;
+  logic [STREAMS-1:0] leaving;
   logic [STREAMS-1:0] occupied;
   logic [STREAMS-1:0] in_flight;
   logic [STREAMS-1:0] took_ndr;
   logic [STREAMS-1:0] took_drs;
+  logic               offer_is_record;
 
   assign push[0] = c_req_valid;
   assign push[1] = c_rwd_valid;
@@ -171,12 +181,19 @@ module msc_port_column
   //   does not write the line of a head in reset.
   // - In the first cycle after it the partition still offers nothing: it
   //   starts sending three cycles after c_head_rst falls.
+  //
+  // A written item leaves its stream as at a pass, but its Cmp is withheld.
+  // Only a write line or a snoop write-back can be written, and a record
+  // that is reported written counts as cancelled.
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       granted[s]   = grant_valid && (grant_stream == 2'(s)) && occupied[s] && !in_flight[s] && !col_head_rst;
       finished[s]  = done_valid && (done_stream == 2'(s)) && in_flight[s] && !col_head_rst;
       passed[s]    = finished[s] && done_pass;
-      cancelled[s] = finished[s] && !done_pass;
+      written[s]   = finished[s] && done_written && !done_pass
+                  && (2'(s) == STREAM_WB || (2'(s) == STREAM_RWD && !offer_is_record));
+      cancelled[s] = finished[s] && !done_pass && !written[s];
+      leaving[s]   = passed[s] || written[s];
     end
   end
 
@@ -224,7 +241,7 @@ module msc_port_column
       // Occupancy and flight
       always_comb begin
         count_next = count;
-        if (passed[s]) begin
+        if (leaving[s]) begin
           count_next = count_next - 2'd1;
         end
         if (push[s]) begin
@@ -258,7 +275,7 @@ module msc_port_column
       // arbiter. The arbiter's fields are decoded from the same choice.
       always_comb begin
         slot0_next = slot0;
-        if (passed[s]) begin
+        if (leaving[s]) begin
           slot0_next = (push[s] && count == 2'd1) ? payload_in : slot1;
         end else if (push[s] && count == 2'd0) begin
           slot0_next = payload_in;
@@ -362,38 +379,237 @@ module msc_port_column
     cancel_pick    = oldest_of(cancel_restart ? cancel_ready : cancel_turn, line_older);
   end
 
-  // Offer of the next cycle. A header that arrives while no other is held
-  // is offered at once.
+  // ==========================================================================
+  // Completion records
+  // ==========================================================================
+
+  // A write that was written with its Cmp withheld is kept here with the
+  // miss-table entry that it waits on, and offered again on the RwD stream
+  // until its Cmp goes. A write line or a snoop write-back is offered only
+  // while a record is free beyond those reserved by the write grants in
+  // flight, so a written outcome always finds one. The bank registers are
+  // loaded from next-state values, so the reservation of a grant in this
+  // cycle is counted at once.
+  localparam int USED_W = $clog2(RECORDS + 3);
+
+  logic [RWD_W-1:0]   record_header [RECORDS];
+  logic [3:0]         record_entry  [RECORDS];
+  logic [RECORDS-1:0] record_valid;
+  logic [RECORDS-1:0] record_valid_next;
+  logic [RECORDS-1:0] record_waited;
+  logic [RECORDS-1:0] record_new;
+  logic [RWD_W-1:0]   record_in;
+  logic [RECORDS-1:0] offer_record;
+  logic [RECORDS-1:0] offer_record_next;
+  logic               record_passes;
+  logic               record_cancel;
+  logic               written_now;
+  logic               reserve_now;
+  logic               release_now;
+  logic [USED_W-1:0]  records_used;
+  logic               record_open_next;
+  logic [15:0]        record_entries_next;
+  logic [15:0]        entries_all;
+  logic [15:0]        entries_stay;
+
+  // Lowest member of a set of records
+  function automatic logic [RECORDS-1:0] first_of(input logic [RECORDS-1:0] set);
+    return set & ~(set - RECORDS'(1));
+  endfunction
+
+  assign offer_is_record = offer_record != '0;
+  assign record_passes   = passed[STREAM_RWD] && offer_is_record;
+  assign record_cancel   = cancelled[STREAM_RWD] && offer_is_record;
+
+  // A snoop write-back is kept as a MemWr header with no error
+  assign record_new = written_now ? first_of(~record_valid) : '0;
+  assign record_in  = written[STREAM_WB] ? {RWD_MEMWR, wb_head[WB_W-1:1], 1'b0, wb_head[0]} : rwd_head;
+
   always_comb begin
-    offer_line_next  = offer_line;
-    offer_valid_next = offer_valid;
-    offer_next       = rwd_head;
-    if (passed[STREAM_RWD]) begin
-      offer_line_next  = pass_pick;
-      offer_valid_next = pass_stay != '0;
-    end else if (cancelled[STREAM_RWD]) begin
-      offer_line_next  = cancel_pick;
+    record_valid_next = (record_valid & ~(record_passes ? offer_record : '0)) | record_new;
+    if (col_head_rst) begin
+      record_valid_next = '0;
     end
-    if (passed[STREAM_RWD] || cancelled[STREAM_RWD]) begin
-      offer_next = '0;
-      for (int k = 0; k < LINES; k++) begin
-        offer_next = offer_next | (offer_line_next[k] ? line_header[k] : '0);
+  end
+
+  // Records taken or reserved now. A cycle has one grant and one outcome
+  // at most, so the count after it is judged from registers, and the
+  // events only select the result.
+  assign reserve_now = (granted[STREAM_RWD] && !offer_is_record) || granted[STREAM_WB];
+  assign release_now = (finished[STREAM_RWD] && !written[STREAM_RWD] && !offer_is_record)
+                    || (finished[STREAM_WB] && !written[STREAM_WB]) || record_passes;
+  assign written_now = written[STREAM_RWD] || written[STREAM_WB];
+
+  always_comb begin
+    records_used = USED_W'(in_flight[STREAM_RWD] && !offer_is_record) + USED_W'(in_flight[STREAM_WB]);
+    for (int r = 0; r < RECORDS; r++) begin
+      records_used = records_used + USED_W'(record_valid[r]);
+    end
+  end
+
+  always_comb begin
+    if (reserve_now && !release_now) begin
+      record_open_next = records_used < USED_W'(RECORDS - 1);
+    end else if (release_now && !reserve_now) begin
+      record_open_next = records_used <= USED_W'(RECORDS);
+    end else begin
+      record_open_next = records_used < USED_W'(RECORDS);
+    end
+    if (col_head_rst) begin
+      record_open_next = 1'b1;
+    end
+  end
+
+  // Entries named after this cycle
+  always_comb begin
+    entries_all  = '0;
+    entries_stay = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      entries_all  = entries_all | (record_valid[r] ? 16'd1 << record_entry[r] : 16'd0);
+      entries_stay = entries_stay | (record_valid[r] && !offer_record[r] ? 16'd1 << record_entry[r] : 16'd0);
+    end
+    record_entries_next = (record_passes ? entries_stay : entries_all) | (written_now ? 16'd1 << done_entry : 16'd0);
+    if (col_head_rst) begin
+      record_entries_next = '0;
+    end
+  end
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_record
+    always_ff @(posedge clk) begin
+      if (record_new[r]) begin
+        record_header[r] <= record_in;
+        record_entry[r]  <= done_entry;
       end
     end
+  end
+
+  // Record choices, from registers only. Records keep no order.
+  logic [RECORDS-1:0] record_stay;
+  logic [RECORDS-1:0] record_turn;
+  logic               record_round_over;
+  logic [RECORDS-1:0] record_pass_pick;
+  logic [RECORDS-1:0] record_cancel_pick;
+
+  always_comb begin
+    record_stay        = record_valid & ~offer_record;
+    record_turn        = record_stay & ~record_waited;
+    record_round_over  = record_turn == '0;
+    record_pass_pick   = first_of(record_round_over ? record_stay : record_turn);
+    record_cancel_pick = first_of(record_round_over ? record_valid : record_turn);
+  end
+
+  // ==========================================================================
+  // RwD offer
+  // ==========================================================================
+
+  // While lines and records are both held they take turns at the offer,
+  // each kind in rounds of its own, so that neither can hold back the
+  // other for long. A line that may not be offered (no free record, or a
+  // snoop write-back of its head waiting) hands the offer to a record
+  // without being marked waited, because only a record's Cmp can free one.
+  // A header that arrives while nothing is offered is offered at once.
+  //
+  // The hand-over waits until the line has been held back for two cycles,
+  // so that no grant can still arrive for it (a grant follows an offer by
+  // one cycle) and the grant stays out of the offer select.
+  logic line_leaves;
+  logic line_cancel;
+  logic line_held;
+  logic line_held_q;
+  logic line_open_next;
+  logic offer_skip;
+  logic line_restart;
+  logic record_restart;
+
+  assign line_leaves = leaving[STREAM_RWD] && !offer_is_record;
+  assign line_cancel = cancelled[STREAM_RWD] && !offer_is_record;
+  assign offer_skip  = (!offer_valid || (line_held && line_held_q)) && record_valid != '0 && !in_flight[STREAM_RWD];
+
+  // Headers of the choices
+  logic [RWD_W-1:0] line_pass_header;
+  logic [RWD_W-1:0] line_cancel_header;
+  logic [RWD_W-1:0] record_pass_header;
+  logic [RWD_W-1:0] record_cancel_header;
+
+  always_comb begin
+    line_pass_header     = '0;
+    line_cancel_header   = '0;
+    record_pass_header   = '0;
+    record_cancel_header = '0;
+    for (int k = 0; k < LINES; k++) begin
+      line_pass_header   = line_pass_header | (pass_pick[k] ? line_header[k] : '0);
+      line_cancel_header = line_cancel_header | (cancel_pick[k] ? line_header[k] : '0);
+    end
+    for (int r = 0; r < RECORDS; r++) begin
+      record_pass_header   = record_pass_header | (record_pass_pick[r] ? record_header[r] : '0);
+      record_cancel_header = record_cancel_header | (record_cancel_pick[r] ? record_header[r] : '0);
+    end
+  end
+
+  always_comb begin
+    offer_line_next   = offer_line;
+    offer_record_next = offer_record;
+    offer_valid_next  = offer_valid;
+    offer_next        = rwd_head;
+    line_restart      = 1'b0;
+    record_restart    = 1'b0;
+
+    // After a line, or in its place
+    if (line_leaves || line_cancel || offer_skip) begin
+      if (record_valid != '0) begin
+        offer_line_next   = '0;
+        offer_record_next = record_pass_pick;
+        offer_valid_next  = 1'b1;
+        offer_next        = record_pass_header;
+        record_restart    = record_round_over;
+      end else if (line_leaves) begin
+        offer_line_next  = pass_pick;
+        offer_valid_next = pass_stay != '0;
+        offer_next       = line_pass_header;
+        line_restart     = pass_restart;
+      end else begin
+        offer_line_next = cancel_pick;
+        offer_next      = line_cancel_header;
+        line_restart    = cancel_restart;
+      end
+    end
+
+    // After a record
+    if (record_passes || record_cancel) begin
+      if (pass_ready != '0) begin
+        offer_line_next   = pass_pick;
+        offer_record_next = '0;
+        offer_next        = line_pass_header;
+        line_restart      = pass_restart;
+      end else if (record_passes) begin
+        offer_record_next = record_pass_pick;
+        offer_valid_next  = record_stay != '0;
+        offer_next        = record_pass_header;
+        record_restart    = record_round_over;
+      end else begin
+        offer_record_next = record_cancel_pick;
+        offer_next        = record_cancel_header;
+        record_restart    = record_round_over;
+      end
+    end
+
     if (push[STREAM_RWD] && !offer_valid_next) begin
-      offer_line_next  = push_line;
-      offer_valid_next = 1'b1;
-      offer_next       = rwd_in;
+      offer_line_next   = push_line;
+      offer_record_next = '0;
+      offer_valid_next  = 1'b1;
+      offer_next        = rwd_in;
     end
     rwd_flight_next = (in_flight[STREAM_RWD] || granted[STREAM_RWD]) && !finished[STREAM_RWD];
     if (col_head_rst) begin
-      offer_valid_next = 1'b0;
-      rwd_flight_next  = 1'b0;
+      offer_valid_next  = 1'b0;
+      offer_record_next = '0;
+      rwd_flight_next   = 1'b0;
     end
   end
 
   assign head_next[STREAM_RWD] = offer_valid_next && !rwd_flight_next;
   assign occupied[STREAM_RWD]  = offer_valid;
+  assign line_open_next        = !head_next[STREAM_WB] && record_open_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -409,9 +625,11 @@ module msc_port_column
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_line <= '0;
+      offer_line   <= '0;
+      offer_record <= '0;
     end else begin
-      offer_line <= offer_line_next;
+      offer_line   <= offer_line_next;
+      offer_record <= offer_record_next;
     end
   end
 
@@ -433,18 +651,37 @@ module msc_port_column
       line_fresh  <= '0;
       line_waited <= '0;
     end else begin
-      if (passed[STREAM_RWD]) begin
+      if (line_leaves) begin
         line_valid <= (line_valid & ~offer_line) | push_line;
       end else begin
         line_valid <= line_valid | push_line;
       end
       line_fresh <= push_line;
-      if ((passed[STREAM_RWD] && pass_restart) || (cancelled[STREAM_RWD] && cancel_restart)) begin
+      if (line_restart) begin
         line_waited <= '0;
-      end else if (cancelled[STREAM_RWD]) begin
+      end else if (line_cancel) begin
         line_waited <= (line_waited | offer_line) & ~push_line;
       end else begin
         line_waited <= line_waited & ~push_line;
+      end
+    end
+  end
+
+  // Record state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid    <= '0;
+      record_waited   <= '0;
+      col_rec_entries <= '0;
+    end else begin
+      record_valid    <= record_valid_next;
+      col_rec_entries <= record_entries_next;
+      if (col_head_rst || record_restart) begin
+        record_waited <= '0;
+      end else if (record_cancel) begin
+        record_waited <= record_waited | offer_record;
+      end else begin
+        record_waited <= record_waited & ~record_new;
       end
     end
   end
@@ -550,17 +787,25 @@ module msc_port_column
   assign wb_next    = g_stream[2].g_pair.slot0_next;
   assign req_window = CFG_HEAD && req_next[46:41] == 6'h3F;
 
-  // A write is not offered while a snoop write-back of its head waits, which
-  // it must not pass
+  // A write line is not offered while a snoop write-back of its head waits,
+  // which it must not pass. A record has been written and is offered
+  // regardless.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      col_req_bank <= '0;
-      col_rwd_bank <= '0;
-      col_wb_bank  <= '0;
+      col_req_bank    <= '0;
+      col_rwd_bank    <= '0;
+      col_wb_bank     <= '0;
+      col_rwd_written <= 1'b0;
+      line_held       <= 1'b0;
+      line_held_q     <= 1'b0;
     end else begin
-      col_req_bank <= head_next[0] ? bank_of(req_next[46:1], bank_below) : 4'd0;
-      col_rwd_bank <= (head_next[1] && !head_next[2]) ? bank_of(rwd_next[47:2], bank_below) : 4'd0;
-      col_wb_bank  <= head_next[2] ? bank_of(wb_next[46:1], bank_below) : 4'd0;
+      col_req_bank    <= head_next[0] ? bank_of(req_next[46:1], bank_below) : 4'd0;
+      col_rwd_bank    <= (head_next[1] && (offer_record_next != '0 || line_open_next))
+                       ? bank_of(rwd_next[47:2], bank_below) : 4'd0;
+      col_wb_bank     <= (head_next[2] && record_open_next) ? bank_of(wb_next[46:1], bank_below) : 4'd0;
+      col_rwd_written <= offer_record_next != '0;
+      line_held       <= head_next[1] && offer_record_next == '0 && !line_open_next;
+      line_held_q     <= line_held;
     end
   end
 
@@ -607,8 +852,10 @@ module msc_port_column
     end
   end
 
-  assign ndr_back   = cancelled & took_ndr;
-  assign drs_back   = cancelled & took_drs;
+  // A written item returns its slot, because its Cmp is sent at a later
+  // grant of its record
+  assign ndr_back   = (cancelled | written) & took_ndr;
+  assign drs_back   = (cancelled | written) & took_drs;
   assign ndr_return = |ndr_back;
   assign drs_return = |drs_back;
 
@@ -676,17 +923,17 @@ module msc_port_column
   logic pull_seen;
   logic line_arrives;
 
-  assign pull_now = granted[STREAM_RWD] || granted[STREAM_WB];
+  assign pull_now = (granted[STREAM_RWD] && !offer_is_record) || granted[STREAM_WB];
 
   // These registers have no reset of their own. The core reset clears the
   // grants and completions behind them at the edge before, and the reset
   // net from the middle of the die would otherwise time in half a cycle.
   // The slot is that of the offered write, which is the one pulled at its
-  // grant and removed at its pass.
+  // grant and removed at its pass or written outcome.
   always_ff @(negedge clk) begin
     c_req_credit   <= passed[STREAM_REQ];
-    c_rwd_credit   <= passed[STREAM_RWD];
-    c_wb_credit    <= passed[STREAM_WB];
+    c_rwd_credit   <= line_leaves;
+    c_wb_credit    <= leaving[STREAM_WB];
     c_birsp_credit <= passed[STREAM_BIRSP];
     c_pull_valid   <= pull_now;
     c_pull_wb      <= granted[STREAM_WB];

@@ -473,6 +473,7 @@ module msc_top (
   logic [8*46-1:0]    col_rwd_addr;
   logic [7:0]         col_rwd_error;
   logic [7:0]         col_rwd_partial;
+  logic [7:0]         col_rwd_written;
   logic [8*2-1:0]     col_wb_meta;
   logic [8*16-1:0]    col_wb_tag;
   logic [8*46-1:0]    col_wb_addr;
@@ -501,6 +502,7 @@ module msc_top (
   logic [7:0]         col_head_rst;
   logic [7:0]         col_stat_timeout;
   logic [7:0]         col_stat_unmatched;
+  logic [8*16-1:0]    col_rec_entries;
   logic [7:0]         chain_valid;
   logic [8*512-1:0]   chain_data;
   logic [8*64-1:0]    chain_mask;
@@ -511,6 +513,8 @@ module msc_top (
   logic [7:0]         done_valid;
   logic [8*2-1:0]     done_stream;
   logic [7:0]         done_pass;
+  logic [7:0]         done_written;
+  logic [8*4-1:0]     done_entry;
   logic [7:0]         bisnp_take;
 
   // ==========================================================================
@@ -1399,6 +1403,7 @@ module msc_top (
       .col_rwd_addr       (col_rwd_addr[p*46 +: 46]),
       .col_rwd_error      (col_rwd_error[p]),
       .col_rwd_partial    (col_rwd_partial[p]),
+      .col_rwd_written    (col_rwd_written[p]),
       .col_wb_valid       (col_wb_valid[p]),
       .col_wb_meta        (col_wb_meta[p*2 +: 2]),
       .col_wb_tag         (col_wb_tag[p*16 +: 16]),
@@ -1424,6 +1429,7 @@ module msc_top (
       .col_head_rst       (col_head_rst[p]),
       .col_stat_timeout   (col_stat_timeout[p]),
       .col_stat_unmatched (col_stat_unmatched[p]),
+      .col_rec_entries    (col_rec_entries[p*16 +: 16]),
       .line_valid_in      (chain_valid_in),
       .line_data_in       (chain_data_in),
       .line_mask_in       (chain_mask_in),
@@ -1437,6 +1443,8 @@ module msc_top (
       .done_valid         (done_valid[p]),
       .done_stream        (done_stream[p*2 +: 2]),
       .done_pass          (done_pass[p]),
+      .done_written       (done_written[p]),
+      .done_entry         (done_entry[p*4 +: 4]),
       .bisnp_take         (bisnp_take[p])
     );
   end
@@ -1477,6 +1485,7 @@ module msc_top (
     .col_rwd_addr       (col_rwd_addr),
     .col_rwd_error      (col_rwd_error),
     .col_rwd_partial    (col_rwd_partial),
+    .col_rwd_written    (col_rwd_written),
     .col_wb_meta        (col_wb_meta),
     .col_wb_tag         (col_wb_tag),
     .col_wb_addr        (col_wb_addr),
@@ -1503,6 +1512,7 @@ module msc_top (
     .part_head_rst      (part_head_rst),
     .col_stat_timeout   (col_stat_timeout),
     .col_stat_unmatched (col_stat_unmatched),
+    .col_rec_entries    (col_rec_entries),
     .line_west_valid    (chain_valid[3]),
     .line_west_data     (chain_data[3*512 +: 512]),
     .line_west_mask     (chain_mask[3*64 +: 64]),
@@ -1516,6 +1526,8 @@ module msc_top (
     .done_valid         (done_valid),
     .done_stream        (done_stream),
     .done_pass          (done_pass),
+    .done_written       (done_written),
+    .done_entry         (done_entry),
     .bisnp_take         (bisnp_take),
     .c_rsp_valid        (core_rsp_valid),
     .c_rsp_drs          (core_rsp_drs),
