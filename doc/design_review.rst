@@ -12,8 +12,8 @@ SEARSPORT-MSC design review
 Before design work the plan was reviewed by reviewers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and reported the faults that they could show, R1 to R12. Findings D1 to
 D6 come from a second review, found by reading the plan, and are answered by the design rules of the plan, section
-3. Finding D7 was found later by reasoning about the RwD stream. Every finding is answered in the plan as it stands,
-D7 with the limit given in its row.
+3. Finding D7 was found later by reasoning about the RwD stream, and finding D8 by simulating the repairs of the
+write rule at the slice's ports. Every finding is answered in the plan as it stands.
 
 The findings are listed in the following table with the test or run that covers each. Testbench runs are named by
 their ``test=`` argument, the Murphi models run with ``make model`` and the floorplan check with
@@ -171,9 +171,9 @@ covering test on the current design.
        another head read its stale shared copy after the Cmp. A write done in place on a line that another head
        holds modified is later overwritten by that owner's write-back.
      - high
-     - A write to a line shared by others is done in place, BISnpInv goes to the sharers, and only its Cmp waits in
-       an entry for the BIRsps, with entries kept for such writes. A write to a line owned exclusive by another
-       head is cancelled, snoops the owner and is granted again after the owner's write-back and BIRsp.
+     - A write to a line shared or owned by others is done in place, BISnpInv goes to the others, and only its Cmp
+       waits, as a completion record, for the BIRsps, with entries kept for such writes. The entry keeps the bytes
+       of every write of a head that it does not snoop, and the owner's write-back leaves them unchanged.
      - ``proto/msc_msg.m``, ``test=coherence``
      - passes
    * - D5
@@ -197,17 +197,29 @@ covering test on the current design.
      - passes
    * - D7
      - Head h sends a MemWr to line Z, which head g owns exclusive, and then a MemWr of its own modified line W.
-       Head g sends a MemWr to W and then a MemWr of its modified Z. Each first write is cancelled while its owner
-       is snooped, each owner answers only after its own write's completion, and that write waits behind the
-       cancelled one in the same RwD stream.
+       Head g sends a MemWr to W and then a MemWr of its modified Z. Each first write waits while its owner is
+       snooped, each owner answers only after its own write's completion, and that write waits behind the
+       waiting one in the same RwD stream.
      - high
-     - The host obligations do not exclude this order, and the message model, with one request per head, cannot
-       reach it. The partition keeps its write lines in slots that the core reads and removes in any order, and a
-       slot is given back to the head side only when its line leaves. The port column has an RwD register for each
-       slot and offers the writes in turn, so the owner's own write is offered past the cancelled one, or is sorted
-       onto the snoop write-back stream while it is still in the head receive (plan, section 3). Writes of one head
-       to one line keep their order. A head with more writes ahead of its own write of a snooped line than its
-       partition holds lines, all of them waiting, can still deadlock two hosts (interface specification,
-       section 4.4).
-     - ``test=ordering`` (the four writes must complete)
-     - passes; the orders with two writes of each line ahead of the owner's write are not in the testbench
+     - The partition keeps its write lines in slots that the core reads and removes in any order, and the port
+       column offers the writes in turn. A write that waits for an owner's answer is written at once and leaves its
+       slot as a completion record (D8), so the owner's own write is reached behind any number of waiting writes up
+       to the obligation of 4 MemWr outstanding. Writes of one head to one line keep their order.
+     - ``test=ordering``, ``test=held_writes`` (three writes of each line ahead of each owner's write-back)
+     - passes
+   * - D8
+     - The first repair of the write rule held a write on a held line in its partition slot, and a snoop
+       write-back in the top's P0 register, until the other heads had answered. With three waiting writes ahead
+       of a write-back at ``WDATA_DEPTH`` 4, two hosts deadlock as in D7. A held snoop write-back keeps the head's
+       BIRsps of other lines in the partition, so its BISnp slots stay taken and other entries cannot snoop it. The
+       exceptions that kept every write completing (a head whose own write waits, a head with a held snoop
+       write-back) completed writes while a head kept an older copy.
+     - high
+     - Writes never wait for a host: data is written at once, and only the Cmp waits as a completion record in the
+       port column, 4 for each head, reserved at the grant of a write line or snoop write-back. Protected bytes keep
+       older data from overwriting a later write. A head is not waited for only when its own written write holds
+       no copy, or when both writes keep a copy, which no order can complete (interface specification, section
+       4.3). With K writes of each of two hosts ahead of its own write-back, the slice must keep K tags, so the
+       host obligations bound the MemWr outstanding.
+     - ``test=held_writes``, ``proto/msc_msg.m``
+     - passes

@@ -183,6 +183,7 @@ The BITag of a snoop is ``{7'b0, generation, entry[3:0]}``, where ``entry`` is t
 The slice relies on the following behaviour of each host:
 
 * A host keeps at most 6 M2S Req outstanding (sent and not yet completed), BIConflict not counted.
+* A host keeps at most 4 MemWr outstanding (sent and not yet completed), its write-backs included.
 * A host that holds a snooped line modified writes it back with MemWr and sends its BIRsp after that MemWr's Cmp.
 * A host with its own MemWr of the snooped line in flight answers the snoop after that write's Cmp.
 * A host with any other request outstanding to the snooped line sends BIConflict and answers the snoop after the
@@ -200,7 +201,8 @@ For every cached line the slice keeps a valid bit, a dirty bit (the line differs
 eight sharer bits, one for each head. A head whose sharer bit is set may hold a copy. When the exclusive bit is set
 exactly one sharer bit is set, and that head may hold the line modified. The cache is inclusive: a head can hold only
 a line that the slice caches. A request never snoops its own head, except for a write on a line that a miss-table
-entry holds (section 4.3). The entry can then snoop its own requester, and the head of a write that keeps a copy.
+entry holds (section 4.3). The entry can then snoop its own requester, and the head of a write that keeps a copy of
+a line that the entry evicts.
 
 4.2 Reads and ownership requests
 --------------------------------
@@ -240,73 +242,59 @@ write-back has been written into the data bank.
 
 A MemWr writes the bytes whose enables are 1 and leaves the others. Its ``rwd_meta`` gives the head's state after the
 write: I removes the head from the sharers, S keeps it as a sharer without the exclusive bit, A keeps it as the
-exclusive owner. A write never makes a head an owner of a line that another head shares. The outcome of a write
-from head ``w`` to a line that no miss-table entry holds is given in the following table.
+exclusive owner once no other head is listed. A write never makes a head an owner of a line that another head shares.
+A snoop write-back (section 7.3) is a write like any other. The outcome of a write from head ``w`` to line ``L`` is
+given by the first row of the following table that applies.
 
 =================================== ===========================================================================
 Line state                          Outcome
 =================================== ===========================================================================
-hit, no others                      written in place, dirty set; NDR Cmp
-hit, others share (clean)           written in place; an entry sends BISnpInv to every other sharer; NDR Cmp
-                                    once all answered, except a head whose own write of the line waits
-hit, another head owns exclusive    an entry sends BISnpInv to the owner; written in place after its write-back
-                                    and BIRsp; NDR Cmp
+fill of ``L`` requested, not ended  waits until the fill has ended, then as below; a failed fill (section 5.4)
+                                    leaves ``L`` missing
 miss                                written around the cache to DRAM with byte strobes; NDR Cmp when buffered
+hit, not held, no others            written in place, dirty set; NDR Cmp
+hit, not held, others listed        an entry opens and sends BISnpInv to the others; written in place at once,
+                                    dirty set; NDR Cmp withheld until they have answered
+hit, held by an entry               written in place at once, ahead of the entry's queued requests, dirty set;
+                                    NDR Cmp in the same pass or withheld (below)
 =================================== ===========================================================================
 
-A write around the cache leaves no host state: the head is taken as holding no copy. When a write finds the line
-shared, the other sharers stay listed until they answer, and a write with meta A takes the exclusive bit with its
-Cmp when no other sharer is listed by then. A write that opens an entry to snoop an exclusive owner holds that
-entry's claim (below).
+A write around the cache leaves no host state: the head is taken as holding no copy. A line is held by a miss-table
+entry from the request that opens the entry until its queued requests have been served, its snoops have been
+answered, no withheld Cmp of a write on the line is left and no head waits for the entry. A valid line is also held
+while an entry evicts it, and a write to it is written into the victim before the victim's write-back. A write to a
+missing line whose entry is still evicting its victim, and has not requested its fill, is written around the cache,
+and the entry's fill is issued after this write.
 
-A line is held by a miss-table entry from the request that opens the entry until its queued requests and its claimed
-write have been served, its snoops have been answered and no head waits for it. A valid line is also held while an
-entry evicts it. A write to a missing line whose entry is still evicting its victim, and has not requested its fill,
-is written around the cache, and the entry's fill is issued after this write. Any other write to a held line, a line
-whose fill has been requested included, has the outcome of the first row of the following table that applies.
+The Cmp of a write on a held line is sent once no head other than ``w`` may still hold a copy older than the write.
+That is the case once every other head that is listed as a sharer, or that the entry snoops, has answered. Two kinds
+of head are not waited for:
 
-=================================== ===========================================================================
-Write from head ``w``               Outcome
-=================================== ===========================================================================
-``w`` is the exclusive owner        written in place at once; NDR Cmp
-snoop write-back (section 7.3)      written in place once no other head may hold an older copy; NDR Cmp
-``w`` is snooped by the entry       written in place ahead of the entry's queue once no other head may hold an
-                                    older copy; NDR Cmp
-line being evicted                  cancelled until the eviction ends
-any other write                     claims the entry; written in place in its turn, once no other head may
-                                    hold an older copy; NDR Cmp
-=================================== ===========================================================================
+* a head whose own write of ``L`` with meta I has been written and waits for its Cmp, since it holds no copy;
+* for a write with meta S or A, a head whose own write of ``L`` with meta S or A has been written and waits for its
+  Cmp.
 
-A write on a held line is written, and its Cmp sent in the same pass, only when no head other than ``w`` may still
-hold a copy older than the write. That is the case once every head that the entry snoops has answered and every
-other head that is listed as a sharer has been snooped and has answered. Until then the write waits: a write of a
-snooped head and a snoop write-back are held and granted again, and a claimed write keeps its turn. The pass that
-holds the write sends BISnpInv to every listed sharer that the entry does not snoop yet. This includes the entry's
-own requester, for example a head in S whose MemInv A opened the entry, which answers by the BIConflict rule of
-section 3.4.
+The second case has no order in which both writes complete with every other copy current, because each of the two
+heads answers its snoop only after its own Cmp (section 3.4). Each write then completes without the other head's
+answer, and the copy of each head lacks the bytes of the other's write until it answers its snoop. The pass that
+finds a listed head not yet snooped sends it BISnpInv. A write with meta S or A on a line that an entry evicts also
+snoops its own head, so the line leaves the cache only after that head has answered.
 
-Two exceptions keep every write completing. A head whose own write of the line waits in the top is not waited for,
-because it answers only after that write's Cmp (section 3.4). Its write is written after the one served, so a
-full write or a write with meta I leaves that head no older copy. A snoop write-back is not held for a head whose
-own snoop write-back is held, because the partition passes a head's BIRsps only after its snoop write-back stream
-is empty (section 7.3), and the two waits would close a circle. Such a write-back is written and completed at once
-and sends BISnpInv to the listed sharers, and a head that it did not wait for keeps its older copy until it answers.
+While its Cmp is withheld, a write is kept in the top as a completion record of its head, in place of its line,
+and is tried again in turn with the head's other writes (section 7.3). The top keeps 4 records for each head, and a
+write line or snoop write-back is granted only while its head has a free record. By the obligation of at most 4
+MemWr outstanding (section 3.4), every write that must wait for other heads' answers gets a record and leaves its
+partition, so the later writes of its head reach the top.
 
-A write that claims the entry takes its place behind the requests queued in the entry so far, and requests that
-come later merge behind the claim. An entry holds one claim at a time. A write that finds the claim taken, or other
-heads waiting for the entry, waits for its turn to claim (section 4.4). In the claimed write's turn, the entry sends
-BISnpInv to the line's other sharers, and the write is then written in place once they have answered. A claim is
-dropped when its head is reset.
+While an entry snoops a head that has not answered, the data of that head (its copy and every MemWr that it sends
+before it answers) is older than every write on the line of a head that the entry does not snoop. The entry keeps
+the byte enables of each write of a head that it does not snoop, and a write of a head that it snoops leaves those
+bytes unchanged. An exclusive owner's write-back therefore never overwrites the bytes of a write that another head
+made after the owner was snooped.
 
-A write with meta S or A leaves its head with a copy. While the entry withholds the Cmp of such a write (the second
-row of the first table), the writes of the heads that the entry snoops are held, so the writer's copy stays equal
-to the line until its Cmp. The Cmp goes out once every snooped head has answered or waits with a write of its own.
-The held writes then wait for the writer's answer to the BISnpInv that holds them.
-
-No read and no MemInv with meta S or A is served on the line before every snoop of the entry has been answered.
-A partial write with meta S or A that waits while another head's write of the line is served leaves its head with
-the bytes of its old copy that it does not write. That head answers only after its Cmp, so its copy can lack the
-other write's bytes until it answers. These two cases are not detected.
+The exclusive bit is cleared while a write's Cmp is withheld, and a write with meta A takes it with its Cmp when
+``w`` is then the only sharer. No read and no MemInv with meta S or A is served on a held line before every snoop
+of the entry has been answered and every withheld Cmp of the line has been sent.
 
 4.4 Misses and evictions
 ------------------------
@@ -323,17 +311,15 @@ the last two are kept for writes that open an entry (section 4.3).
 
 When the miss table or the write-back buffer is full, or every way of the set is pending or reserved, the request
 waits in the top and is retried. An entry queues at most three requests, the one that opened it included. A read
-that finds the line's entry with three requests queued, a read or a claiming write that finds other heads waiting
-for the entry, and a write that finds the entry claimed by another head wait and are retried in the same way, and
-their heads join the entry's waiting heads. A Req that waits holds back the later requests of the head's Req
-stream. A write that waits holds back only the later writes of its head to the same line. Every write line that
+that finds the line's entry with three requests queued, or other heads waiting for the entry, waits and is retried
+in the same way, and its head joins the entry's waiting heads. A Req that waits holds back the later requests of the
+head's Req stream. A write that waits holds back only the later writes of its head to the same line. Every write line that
 the partition holds is offered to the top (section 7.3), so a later write of the head to another line may complete
 first. Waiting never blocks another head's streams.
 
-While heads wait for an entry, only the head whose turn it is may merge a read into it or claim it. The turn steps
-through the heads in order, one head per cycle, and stops at a head that waits. A turn that is not taken by the
-second tick of a free-running 128-cycle counter at which the entry has a free queue place and no claim passes to
-the next head. An entry is not released while heads wait for it, and a head reset takes its head off the list.
+While heads wait for an entry, only the head whose turn it is may merge a read into it. The turn steps through the
+heads in order, one head per cycle, and stops at a head that waits. A turn that is not taken by the second tick of a
+free-running 128-cycle counter at which the entry has a free queue place passes to the next head. An entry is not released while heads wait for it, and a head reset takes its head off the list.
 
 Let G be the grant bound of section 4.6 and T the time that an entry takes to serve its oldest request, which is at
 most G + 4 cycles for a read that needs no snoop and about A + 3G for one that does, where A is the time in which
@@ -342,25 +328,17 @@ ahead of its own. A turn ends within T + G + 11 cycles when its head's host take
 not taken passes on within T + 264 cycles. When every turn ahead is taken, a refused read is answered within
 11T + 8(G + 11) cycles of its first refusal.
 
-A write of a head without a copy that claims the entry of a line held for another head is served within 4A + 11G
-cycles of its first cancel, plus a few pipeline cycles for each pass and the fill time when the entry waits for a
-fill. A write that finds the claim taken waits for at most seven claims ahead of its own. Several such writes from
-different heads to one line are therefore served in claim order, and only the first has the bound above.
+A write is written in its first pass once the fill of its line, if one was requested, has ended. A withheld Cmp is
+sent by a retry of the write's completion record after the last answer that it waits for. The column offers the
+head's records and write lines in turn, so that retry comes within seven grants of the head's RwD stream.
 
 The following waits have no bound: a request retried because the miss table is full or because every way of its
-set is pending or reserved, and a read or write to a line that is being evicted, which is cancelled without a turn
-or a claim until the eviction ends.
+set is pending or reserved, and a read of a line that is being evicted, which is cancelled without a turn until the
+eviction ends.
 
-A host's own MemWr of a line snooped for another head's waiting write never waits behind that write. The head
-receive sorts it onto the snoop write-back stream by the rule of section 7.3, and once the partition holds it, it
-is offered past the waiting writes. Writes can still deadlock when more writes stand ahead of that MemWr than
-the partition holds lines. When every RwD slot of the partition holds a write that waits for a snoop answer, the
-next write of the head stays in the head receive, and the host's MemWr behind it is neither sorted nor offered. The
-host answers the snoop only after that MemWr's Cmp (section 3.4), so when the other hosts concerned are held in the
-same way, none of these writes completes before the snoop time-out of section 5.3. At a ``WDATA_DEPTH`` of 4, for
-example, head h sends three MemWr of line Z, which head g holds modified, and then its own write-back of line W,
-while head g sends three MemWr of W and then its own write-back of Z. Two such writes ahead of the write-back
-complete at every depth, and three at a depth of 6 or 7.
+A host's own MemWr of a line snooped for another head's write never waits behind that write. A write that waits for
+other heads' answers leaves its partition slot as a completion record, so the host's later writes reach the top and
+are written like any other.
 
 4.5 Where requests meet
 -----------------------
@@ -374,11 +352,11 @@ two requests of one head, one stream   served in arrival order when on the same 
                                        return in any order (matched by tag)
 Req and RwD of one head, same line     order is free between the two streams
 two heads, same line                   serialized; the request that reaches the miss table or the tag compare first is
-                                       served first, except the writes that section 4.3 serves ahead of an entry's queue;
-                                       heads that an entry refuses merge or claim in turn (section 4.4)
+                                       served first, except writes, which are written ahead of an entry's queued requests
+                                       (section 4.3); heads that an entry refuses merge in turn (section 4.4)
 write against a snoop to the same line a write of the snooped head completes before that head's BIRsp; a write of another head
-                                       is written only after the snooped head has answered or waits with a write of its
-                                       own (section 4.3)
+                                       is written at once, its bytes are kept from the snooped head's later writes, and its
+                                       Cmp follows the snooped head's answer (section 4.3)
 fill against a write                   a write to a line whose fill was requested waits for the fill; a write around the
                                        cache that is older than a fill reaches DRAM before the fill read
 BIConflict against BISnp               BIConflictAck is presented after the head has taken every BISnp that the slice sent
@@ -402,8 +380,9 @@ cycle.
 
 The arbiter grants one of 33 requesters in each cycle: the four streams of each partition and the miss table's
 candidate entry, which carries the internal passes and moves on to the next entry only after its own grant. A
-requester is ready while it offers a request, its head has the response slots that the grant takes (section 7.3)
-and, for a request that may allocate, the miss table has room. A ready requester that is not granted is owed a
+requester is ready while it offers a request, its head has the response slots that the grant takes (section 7.3),
+for a request that may allocate the miss table has room, and for a write line or a snoop write-back its head has a
+free completion record (section 4.3). A ready requester that is not granted is owed a
 grant, and the owed requesters are favoured in turn. A requester that stays ready and is first passed over in
 cycle t0 is granted by cycle t0 + 100, also when every requester targets its bank (plan, section 2.3). Each time
 the favoured requester or the next one in turn stops being ready before its grant, the bound grows by up to 2
@@ -609,7 +588,10 @@ name its slot on ``c_line_slot``, and the slot is free for a new line of the hea
 Lines leave their slots in any order. The top offers one RwD header at a time, the oldest that may go and has not
 been cancelled since its round began. A write may go once every older write of the head to the same line has
 passed. At each cancel the offer moves on to the next such write, and when every write that may go has been
-cancelled, a new round begins with the oldest.
+cancelled, a new round begins with the oldest. A write that is written with its Cmp withheld passes too: its line
+leaves its slot, and its header stays in the column as a completion record of the head (section 4.3). The records
+are offered in the same rounds as the lines, pull no line and need no slot, and a snoop write-back whose Cmp is
+withheld becomes a record in the same way.
 
 The response FIFOs of a partition hold 8 NDR, 4 DRS lines and 4 BISnp. The top keeps one credit counter per FIFO and
 head. It grants a Req only with at least 3 free NDR slots (and one free DRS line for a read), an RwD write with at

@@ -149,11 +149,31 @@ The rules below decide how requests meet in the miss table and around resets. Th
 specified in the interface specification, sections 2.2 and 4.
 
 Writes and the miss table
-  A write never merges into a miss-table entry. A write to a line that an entry holds, a line whose fill has been
-  requested included, is served ahead of the entry's queue or claims the entry and is served in its turn, by the
-  rules of the interface specification, section 4.3. Until then it is cancelled in P3 and granted again from its
-  P0 register. A pull reads the write line without removing it, and the line leaves the partition only when its
-  request passes P3 and the stream's credit returns, so a cancelled write keeps its data.
+  A write never merges into a miss-table entry and never waits for a host. A write to a line whose fill has been
+  requested is cancelled in P3 and granted again from its P0 register until the fill has ended. Every other write
+  to a cached line is written in its first pass, ahead of the queue of the entry that holds the line, by the rules
+  of the interface specification, section 4.3. A pull reads the write line without removing it, and the line
+  leaves the partition only when its request passes P3 and the stream's credit returns, so a cancelled write keeps
+  its data.
+
+Completion records
+  A write on a held line whose Cmp must wait for other heads' answers passes P3 as written. Its line leaves the
+  partition, and its header stays in the port column as a completion record of its head, with the entry that holds
+  the line. The column offers its records in the rounds of its write lines, and a record's pass sends the Cmp once
+  no other head may hold an older copy. Each column holds 4 records and offers a write line or a snoop write-back
+  only while a free record can be reserved for it, so a write that must wait never keeps a line slot, the
+  write-back register or the head receive. The host obligation of at most 4 MemWr outstanding bounds the records.
+  Some bound is needed: when two hosts each hold the other's target line modified and each sends K writes of that
+  line ahead of its own write-back, every one of one host's K writes must be taken before either write-back can be
+  reached, none of them can complete before the other host answers, and the slice must keep K distinct tags. An
+  entry is not released, evicts nothing and serves no queued request while a record refers to it, and for three
+  cycles after each write on its line, which covers the time until the record is seen.
+
+Protected bytes
+  The data of a head that an entry snoops is older than every write on the line of a head that the entry does not
+  snoop. Each entry keeps the byte enables of such writes (64 bits), and a write of a snooped head is merged under
+  them, so an owner's write-back never overwrites a later write. The bytes are added and read in P5, one write a
+  cycle, so a write in P5 always sees the bytes of every write ahead of it without a bypass.
 
 RwD stream order
   A cancelled write must not hold back the later writes of its head, because the snoop that it waits for can itself
@@ -164,9 +184,8 @@ RwD stream order
   holds is visible to the top. It offers a registered copy of the oldest write that may go and has not been
   cancelled in the current round, and moves on at each cancel. Writes of one head to one line keep their order,
   because a write may go only once the older writes of its line have passed. The column compares a new header's
-  line with the older ones in the cycle after it arrives, so no wide compare is in the grant path. A head can still
-  deadlock when more writes stand ahead of its own write of a snooped line than its partition holds lines, and all
-  the lines held wait (interface specification, section 4.4).
+  line with the older ones in the cycle after it arrives, so no wide compare is in the grant path. A write that
+  waits for other heads leaves its slot as a completion record, so the slots never fill with waiting writes.
 
 Fill pass
   A fill pass answers only the oldest requester of its entry, the one that allocated it. Every other request
@@ -178,16 +197,14 @@ Response slots
   can always finish. The Murphi message model includes the response slots.
 
 Writes to lines held by other heads
-  A write to a line that other heads hold shared (clean) is done in place, BISnpInv goes to the other sharers, and
-  only the completion (NDR Cmp) is held in a miss-table entry until the sharers have answered, with the exception
-  given in the interface specification, section 4.3. Entries are kept for such writes. A Req may allocate only
+  A write to a line that other heads hold, shared or exclusive, is done in place at once, an entry opened for it
+  sends BISnpInv to the others, and only the completion (NDR Cmp) waits as a completion record until they have
+  answered, with the exceptions given in the interface specification, section 4.3. Entries are kept for such
+  writes. A Req may allocate only
   while more than 2 entries, plus the grants between P1 and P3, are free, and a write only while more entries than
   those grants are free, so Req misses hold at most 14 entries and the last two are left to writes. The arbiter
   registers both decisions a cycle ahead from the free count and the grants of the cycle that uses them. They are
-  therefore exact, and no allocation finds the table full. A write to a line that another head holds
-  exclusive (possibly modified) is cancelled in P3 and opens an entry that sends BISnpInv to the owner and holds the
-  write's claim. The write is granted again and proceeds once the owner's write-back and BIRsp are in. The owner's
-  write-back uses its own snoop write-back stream, which nothing blocks.
+  therefore exact, and no allocation finds the table full.
 
 Core reset and the memory side
   The AXI4 master runs on ``mclk`` and is not cleared by a core reset. It finishes every burst it has issued and
@@ -227,10 +244,9 @@ The write FIFO depth ``WDATA_DEPTH`` is counted in 256-bit beats, 6 planned and 
 holds ``WDATA_DEPTH`` / 2 lines, rounded down, because the first beat of a line is taken only into a free slot. A
 first beat that waited in the store for a slot would hold back the host's own write of a snooped line behind it,
 and the head receive can sort that write onto the snoop write-back stream only while it is still ahead of the
-store. An odd depth therefore builds no more than the even depth below it. At 4 beats the store holds two lines,
-and each further pair of beats lets the head land one more line while two writes wait. The depth changes how long
-a burst a head can send without stalling and how many waiting writes may stand ahead of a host's own write-back,
-not the throughput of the slice.
+store. An odd depth therefore builds no more than the even depth below it. At 4 beats the store holds two lines.
+The depth changes how long a burst a head can send without stalling, not the throughput of the slice, since a write
+that waits for other heads leaves the store as a completion record in the top.
 
 5 Memories
 ==========

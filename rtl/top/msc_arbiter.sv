@@ -21,6 +21,8 @@ module msc_arbiter (
   input  logic [8*46-1:0]  col_rwd_addr,
   input  logic [7:0]       col_rwd_error,
   input  logic [7:0]       col_rwd_partial,
+  input  logic [7:0]       col_rwd_written,
+  input  logic [8*4-1:0]   col_rwd_entry,
   input  logic [8*2-1:0]   col_wb_meta,
   input  logic [8*16-1:0]  col_wb_tag,
   input  logic [8*46-1:0]  col_wb_addr,
@@ -70,6 +72,7 @@ module msc_arbiter (
   output logic [5:0]       p1_set,
   output logic             p1_error,
   output logic             p1_partial,
+  output logic             p1_written,
   output logic             p1_cfg,
   output logic             p1_birsp_gen,
   output logic             p1_conflict,
@@ -346,7 +349,7 @@ module msc_arbiter (
       stream_ok[4*p + 0] = req_slot && (!part_granted[p] || (req_lean && !grant_q[4*p]))
                         && (room_req || !req_parked[p]);
       stream_ok[4*p + 1] = slot_rwd_q[p] && (!part_granted[p] || (lean_rwd_q[p] && !write_granted))
-                        && (room_write || !rwd_parked[p]);
+                        && (room_write || !rwd_parked[p] || col_rwd_written[p]);
       stream_ok[4*p + 2] = slot_wb_q[p] && (!part_granted[p] || (lean_wb_q[p] && !write_granted));
       stream_ok[4*p + 3] = !part_granted[p] || (lean_birsp_q[p] && !grant_q[4*p + 3]);
     end
@@ -362,7 +365,8 @@ module msc_arbiter (
       gate_wb    = gate_birsp && write_ok;
       for (int p = 0; p < 8; p++) begin
         mine[b][4*p + 0] = col_req_bank[4*p + b] && stream_ok[4*p + 0] && gate_req && !held[b][4*p + 0];
-        mine[b][4*p + 1] = col_rwd_bank[4*p + b] && stream_ok[4*p + 1] && gate_rwd && !held[b][4*p + 1];
+        mine[b][4*p + 1] = col_rwd_bank[4*p + b] && stream_ok[4*p + 1] && (col_rwd_written[p] ? gate_birsp : gate_rwd)
+                        && !held[b][4*p + 1];
         mine[b][4*p + 2] = col_wb_bank[4*p + b] && stream_ok[4*p + 2] && gate_wb && !held[b][4*p + 2];
         mine[b][4*p + 3] = birsp_q[b][p] && stream_ok[4*p + 3] && gate_birsp && !held[b][4*p + 3];
       end
@@ -478,11 +482,12 @@ module msc_arbiter (
     for (int p = 0; p < 8; p++) begin
       logic req_slot;
       req_slot = col_req_read[p] ? slot_read_q[p] : slot_req_q[p];
-      req_push[4*p +: 4]  = 4'b0110;
+      req_push[4*p +: 4]  = {2'b01, !col_rwd_written[p], 1'b0};
       req_ready[4*p + 0]  = col_req_bank[4*p +: 4] != 4'd0 && req_slot
                          && (room_req || (!req_parked[p] && (col_req_bank[4*p +: 4] & cand_ready_bank) == 4'd0));
       req_ready[4*p + 1]  = col_rwd_bank[4*p +: 4] != 4'd0 && slot_rwd_q[p]
-                         && (room_write || (!rwd_parked[p] && (col_rwd_bank[4*p +: 4] & cand_ready_bank) == 4'd0));
+                         && (room_write || col_rwd_written[p]
+                             || (!rwd_parked[p] && (col_rwd_bank[4*p +: 4] & cand_ready_bank) == 4'd0));
       req_ready[4*p + 2]  = col_wb_bank[4*p +: 4] != 4'd0 && slot_wb_q[p];
       req_ready[4*p + 3]  = birsp_q[0][p] || birsp_q[1][p] || birsp_q[2][p] || birsp_q[3][p];
       for (int b = 0; b < 4; b++) begin
@@ -604,10 +609,10 @@ module msc_arbiter (
     alloc_mask  = '0;
     lookup_mask = '0;
     for (int p = 0; p < 8; p++) begin
-      push_mask[4*p + 1]   = 1'b1;
+      push_mask[4*p + 1]   = !col_rwd_written[p];
       push_mask[4*p + 2]   = 1'b1;
       alloc_mask[4*p]      = room_req;
-      alloc_mask[4*p + 1]  = room_write;
+      alloc_mask[4*p + 1]  = room_write && !col_rwd_written[p];
       lookup_mask[4*p]     = col_req_lookup[p];
       lookup_mask[4*p + 1] = col_rwd_lookup[p];
       lookup_mask[4*p + 2] = 1'b1;
@@ -780,6 +785,7 @@ module msc_arbiter (
     p1_addr      = '0;
     p1_error     = 1'b0;
     p1_partial   = 1'b0;
+    p1_written   = 1'b0;
     p1_birsp_gen = 1'b0;
     p1_conflict  = 1'b0;
     p1_entry     = grant_q[32] ? cand_entry_q : 4'd0;
@@ -818,9 +824,11 @@ module msc_arbiter (
                            | (rwd && (col_rwd_error[p] || (p != 0 && col_rwd_addr[46*p + 40 +: 6] == 6'h3F)))
                            | (birsp && col_birsp_error[p]);
       p1_partial   = p1_partial | (rwd && col_rwd_partial[p]) | (wb && col_wb_partial[p]);
+      p1_written   = p1_written | (rwd && col_rwd_written[p]);
       p1_birsp_gen = p1_birsp_gen | (birsp && col_birsp_bitag[5*p + 4]);
       p1_conflict  = p1_conflict | (birsp && col_birsp_conflict[p]);
-      p1_entry     = p1_entry | (birsp ? col_birsp_bitag[5*p +: 4] : 4'd0);
+      p1_entry     = p1_entry | (birsp ? col_birsp_bitag[5*p +: 4] : 4'd0)
+                              | (rwd && col_rwd_written[p] ? col_rwd_entry[4*p +: 4] : 4'd0);
     end
   end
 

@@ -19,6 +19,8 @@ module msc_core (
   input  logic [8*46-1:0]  col_rwd_addr,
   input  logic [7:0]       col_rwd_error,
   input  logic [7:0]       col_rwd_partial,
+  input  logic [7:0]       col_rwd_written,
+  input  logic [8*4-1:0]   col_rwd_entry,
   input  logic [8*2-1:0]   col_wb_meta,
   input  logic [8*16-1:0]  col_wb_tag,
   input  logic [8*46-1:0]  col_wb_addr,
@@ -41,6 +43,7 @@ module msc_core (
   input  logic [8*4-1:0]   col_ndr_free,
   input  logic [8*3-1:0]   col_drs_free,
   input  logic [8*3-1:0]   col_bisnp_free,
+  input  logic [8*16-1:0]  col_rec_entries,
   input  logic [7:0]       col_head_rst,
   input  logic [7:0]       part_head_rst,
   input  logic [7:0]       col_stat_timeout,
@@ -60,6 +63,8 @@ module msc_core (
   output logic [7:0]       done_valid,
   output logic [8*2-1:0]   done_stream,
   output logic [7:0]       done_pass,
+  output logic [7:0]       done_written,
+  output logic [8*4-1:0]   done_entry,
   output logic [7:0]       bisnp_take,
 
   // Partition inputs, launched on the falling edge. c_rsp_data_west goes to
@@ -126,22 +131,16 @@ module msc_core (
   localparam logic [3:0] C_ALLOC   = 4'd6;
   localparam logic [3:0] C_FILL    = 4'd7;
   localparam logic [3:0] C_REPLAY  = 4'd8;
-  localparam logic [3:0] C_WCMP    = 4'd9;
   localparam logic [3:0] C_RELEASE = 4'd10;
   localparam logic [3:0] C_DROP    = 4'd11;
 
-  localparam logic [3:0] A_SERVE       = 4'd1;
-  localparam logic [3:0] A_OPEN        = 4'd2;
-  localparam logic [3:0] A_OPEN_WCMP   = 4'd3;
-  localparam logic [3:0] A_OPEN_CANCEL = 4'd4;
-  localparam logic [3:0] A_LOCKED      = 4'd5;
-  localparam logic [3:0] A_SNOOP       = 4'd7;
-  localparam logic [3:0] A_CLAIM       = 4'd8;
-  localparam logic [3:0] A_WAIT        = 4'd9;
-  localparam logic [3:0] A_CLAIM_SNOOP = 4'd10;
-  localparam logic [3:0] A_CLAIM_SERVE = 4'd11;
-  localparam logic [3:0] A_HOLD        = 4'd12;
-  localparam logic [3:0] A_DEFER       = 4'd13;
+  localparam logic [3:0] A_SERVE        = 4'd1;
+  localparam logic [3:0] A_OPEN         = 4'd2;
+  localparam logic [3:0] A_OPEN_WRITTEN = 4'd3;
+  localparam logic [3:0] A_LOCKED       = 4'd5;
+  localparam logic [3:0] A_SNOOP        = 4'd7;
+  localparam logic [3:0] A_WRITTEN      = 4'd8;
+  localparam logic [3:0] A_HOLD         = 4'd12;
 
   localparam logic [1:0] RSP_NONE = 2'd0;
   localparam logic [1:0] RSP_DRS  = 2'd2;
@@ -230,19 +229,15 @@ module msc_core (
 
   logic [3:0]   reserve_way;
   logic [31:0]  lock_snooping;
-  logic [31:0]  lock_pending;
-  logic [3:0]   lock_copy_wait;
-  logic [3:0]   lock_quiet;
-  logic [3:0]   lock_claimed;
-  logic [11:0]  lock_owner;
-  logic [3:0]   lock_ahead0;
-  logic [3:0]   lock_waiting;
-  logic [11:0]  lock_turn_head;
-  logic [3:0]   lock_turn_waits;
-  logic [7:0]   wb_held;
+  logic [31:0]  lock_owner;
+  logic [31:0]  lock_recorded;
+  logic [31:0]  lock_nocopy;
+  logic [31:0]  lock_keeping;
+  logic [3:0]   lock_unfilled;
+  logic [3:0]   lock_busy;
   logic [15:0]  lock_entry;
   logic         peek_held;
-  logic [25:0]  peek_item;
+  logic [24:0]  peek_item;
   logic         peek_answer;
   logic         peek_empty;
   logic         peek_last;
@@ -250,9 +245,16 @@ module msc_core (
   logic         peek_waiting;
   logic         look_hit;
   logic         look_fill_requested;
+  logic         look_fill_failed;
   logic         look_full;
   logic         look_refuse;
   logic [4:0]   free_count;
+  logic [3:0]   alloc_index;
+  logic [63:0]  protect_bytes;
+  logic [127:0] recorded;
+  logic         p5_mask_or;
+  logic [3:0]   p5_write_entry;
+  logic [63:0]  p5_bytes;
   logic [15:0]  want;
   logic [31:0]  want_kind;
   logic [687:0] entry_line;
@@ -275,15 +277,14 @@ module msc_core (
   logic [1:0]   alloc_way;
   logic         alloc_evict;
   logic [7:0]   alloc_snoop;
+  logic         alloc_owner;
   logic         alloc_snoop_inv;
   logic         alloc_item_valid;
-  logic         alloc_claim;
-  logic         claim_take;
-  logic         claim_snoop;
-  logic         claim_done;
-  logic         claim_hold;
-  logic         claim_share;
-  logic         claim_wait;
+  logic         alloc_written;
+  logic         wr_valid;
+  logic         wr_share;
+  logic         wr_written;
+  logic         wr_done;
   logic         merge_valid;
   logic         merge_refused;
   logic         update_valid;
@@ -291,8 +292,6 @@ module msc_core (
   logic         update_filled;
   logic         update_pop;
   logic         update_snoop_valid;
-  logic         update_written;
-  logic         claim_written;
   logic         update_free;
   logic         wb_release;
 
@@ -314,6 +313,7 @@ module msc_core (
   logic [5:0]  p1_set;
   logic        p1_error;
   logic        p1_partial;
+  logic        p1_written;
   logic        p1_cfg;
   logic        p1_birsp_gen;
   logic        p1_conflict;
@@ -339,6 +339,8 @@ module msc_core (
     .col_rwd_addr      (col_rwd_addr),
     .col_rwd_error     (col_rwd_error),
     .col_rwd_partial   (col_rwd_partial),
+    .col_rwd_written   (col_rwd_written),
+    .col_rwd_entry     (col_rwd_entry),
     .col_wb_meta       (col_wb_meta),
     .col_wb_tag        (col_wb_tag),
     .col_wb_addr       (col_wb_addr),
@@ -380,6 +382,7 @@ module msc_core (
     .p1_set            (p1_set),
     .p1_error          (p1_error),
     .p1_partial        (p1_partial),
+    .p1_written        (p1_written),
     .p1_cfg            (p1_cfg),
     .p1_birsp_gen      (p1_birsp_gen),
     .p1_conflict       (p1_conflict),
@@ -445,8 +448,9 @@ module msc_core (
 
   always_comb begin
     // A snooped victim shares its set and bank with the entry's line, and
-    // passes of an entry use its way without a tag compare
-    if (p1_source == SRC_BIRSP || p1_source == SRC_INT) begin
+    // passes of an entry use its way without a tag compare. So does the
+    // retry of a completion record, whose entry holds its line.
+    if (p1_source == SRC_BIRSP || p1_source == SRC_INT || p1_written) begin
       p1_local = entry_line[43*p1_entry +: 43];
     end else begin
       p1_local = addr_local;
@@ -474,6 +478,7 @@ module msc_core (
   logic [45:0] p2_addr;
   logic [1:0]  p2_way;
   logic        p2_partial;
+  logic        p2_written;
   logic        p2_cfg;
   logic [31:0] p2_cfg_data;
   logic [7:0]  p2_cfg_index;
@@ -506,6 +511,7 @@ module msc_core (
     p2_addr        <= p1_addr;
     p2_way         <= entry_way[2*p1_entry +: 2];
     p2_partial     <= p1_partial;
+    p2_written     <= p1_written;
     p2_cfg         <= p1_cfg;
     p2_error       <= p1_error;
     p2_room        <= p1_room;
@@ -559,18 +565,14 @@ module msc_core (
       p2_opcode_live = peek_item[21:18];
       p2_meta_live   = peek_item[17:16];
       p2_tag_live    = peek_item[15:0];
-      if (p2_class == C_REPLAY) begin
-        if (peek_empty) begin
-          p2_class_pass = C_RELEASE;
-        end else if (peek_item[25]) begin
-          p2_class_pass = C_WCMP;
-        end
+      if (p2_class == C_REPLAY && peek_empty) begin
+        p2_class_pass = C_RELEASE;
       end
     end
 
     // A BIRsp for a snoop that is no longer outstanding leaves the tags alone,
-    // and so does the release of an entry that a write claimed, or a head
-    // began to wait for, since its grant. The tag update takes the class
+    // and so does the release of an entry that a write, a completion record
+    // or a waiting head has taken up since its grant. The tag update takes the class
     // without this, and only its write is masked, to keep the select of the
     // snoop state off the update's path.
     p2_drop       = (p2_class == C_BIRSP && !peek_waiting) || (p2_class_pass == C_RELEASE && peek_held);
@@ -595,6 +597,9 @@ module msc_core (
   logic [7:0]   p3_snoop;
   logic         p3_snoop_inv;
   logic         p3_share;
+  logic         p3_protect;
+  logic         p3_snoop_owner;
+  logic         p3_locked;
   logic [1:0]   p3_rsp_kind;
   logic [2:0]   p3_rsp_opcode;
   logic [1:0]   p3_rsp_meta;
@@ -608,6 +613,7 @@ module msc_core (
   logic [34:0]  p3_victim_tag;
   logic [2:0]   p3_victim_slice;
   logic [7:0]   p3_victim_sharers;
+  logic         p3_victim_excl;
   logic         p3_set_failed;
 
   msc_tag_pipe u_tag_pipe (
@@ -630,21 +636,18 @@ module msc_core (
     .p2_set          (p2_local[7:2]),
     .p2_tag          (p2_local[42:8]),
     .p2_slice        (p2_slice),
-    .p2_forced       (p2_source[2] || p2_source == SRC_BIRSP),
+    .p2_forced       (p2_source[2] || p2_source == SRC_BIRSP || p2_written),
     .p2_way          (p2_way),
     .p2_reserved     (reserve_way),
     .p2_room         (p2_room),
-    .p2_lock_snooping   (lock_snooping),
-    .p2_lock_pending    (lock_pending),
-    .p2_lock_copy_wait  (lock_copy_wait),
-    .p2_lock_quiet      (lock_quiet),
-    .p2_lock_claimed    (lock_claimed),
-    .p2_lock_owner      (lock_owner),
-    .p2_lock_ahead0     (lock_ahead0),
-    .p2_lock_waiting    (lock_waiting),
-    .p2_lock_turn_head  (lock_turn_head),
-    .p2_lock_turn_waits (lock_turn_waits),
-    .p2_wb_held         (wb_held),
+    .p2_written      (p2_written),
+    .p2_lock_snooping (lock_snooping),
+    .p2_lock_owner    (lock_owner),
+    .p2_lock_recorded (lock_recorded),
+    .p2_lock_nocopy   (lock_nocopy),
+    .p2_lock_keeping  (lock_keeping),
+    .p2_lock_unfilled (lock_unfilled),
+    .p2_lock_busy     (lock_busy),
     .p2_lock_entry   (lock_entry),
     .inject_bits     (inject_bits),
     .inject_arm      (inject_arm),
@@ -657,6 +660,9 @@ module msc_core (
     .p3_snoop        (p3_snoop),
     .p3_snoop_inv    (p3_snoop_inv),
     .p3_share        (p3_share),
+    .p3_protect      (p3_protect),
+    .p3_snoop_owner  (p3_snoop_owner),
+    .p3_locked       (p3_locked),
     .p3_rsp_kind     (p3_rsp_kind),
     .p3_rsp_opcode   (p3_rsp_opcode),
     .p3_rsp_meta     (p3_rsp_meta),
@@ -670,6 +676,7 @@ module msc_core (
     .p3_victim_tag     (p3_victim_tag),
     .p3_victim_slice   (p3_victim_slice),
     .p3_victim_sharers (p3_victim_sharers),
+    .p3_victim_excl    (p3_victim_excl),
     .p3_set_failed   (p3_set_failed),
     .p3_corrected    (ecc_corrected),
     .p3_failed       (ecc_failed)
@@ -691,6 +698,7 @@ module msc_core (
   logic [42:0] p3_local;
   logic [2:0]  p3_slice;
   logic        p3_partial;
+  logic        p3_written;
   logic        p3_cfg;
   logic [31:0] p3_cfg_data;
   logic [7:0]  p3_cfg_index;
@@ -725,6 +733,7 @@ module msc_core (
     p3_local       <= p2_local;
     p3_slice       <= p2_slice;
     p3_partial     <= p2_partial;
+    p3_written     <= p2_written;
     p3_cfg         <= p2_cfg;
     p3_cfg_data    <= p2_cfg_data;
     p3_cfg_index   <= p2_cfg_index;
@@ -761,6 +770,10 @@ module msc_core (
   logic        d_read_type;
   logic        d_touch_data;
   logic        d_hold;
+  logic        d_written;
+  logic        d_protect;
+  logic        d_mask_or;
+  logic [3:0]  d_write_entry;
 
   assign d_read_type = p3_opcode == REQ_MEMRD || p3_opcode == REQ_MEMRDDATA;
 
@@ -785,20 +798,23 @@ module msc_core (
     d_error_rsp        = 1'b0;
     d_touch_data       = 1'b0;
     d_hold             = 1'b0;
+    d_written          = 1'b0;
+    d_protect          = 1'b0;
+    d_mask_or          = 1'b0;
+    d_write_entry      = p3_lock_entry;
     alloc_valid        = 1'b0;
     alloc_miss         = 1'b0;
     alloc_way          = p3_way;
     alloc_evict        = 1'b0;
     alloc_snoop        = p3_snoop;
+    alloc_owner        = p3_snoop_owner;
     alloc_snoop_inv    = p3_snoop_inv;
     alloc_item_valid   = 1'b1;
-    alloc_claim        = 1'b0;
-    claim_take         = 1'b0;
-    claim_snoop        = 1'b0;
-    claim_done         = 1'b0;
-    claim_hold         = 1'b0;
-    claim_share        = 1'b0;
-    claim_wait         = 1'b0;
+    alloc_written      = 1'b0;
+    wr_valid           = 1'b0;
+    wr_share           = 1'b0;
+    wr_written         = 1'b0;
+    wr_done            = 1'b0;
     merge_valid        = 1'b0;
     merge_refused      = 1'b0;
     update_valid       = 1'b0;
@@ -806,9 +822,7 @@ module msc_core (
     update_filled      = 1'b0;
     update_pop         = 1'b0;
     update_snoop_valid = 1'b0;
-    update_written     = 1'b0;
     update_free        = 1'b0;
-    claim_written      = 1'b0;
 
     case (p3_class)
       C_NOTAG: begin
@@ -853,6 +867,7 @@ module msc_core (
           alloc_way       = p3_victim_way;
           alloc_evict     = p3_victim_valid;
           alloc_snoop     = p3_victim_valid ? p3_victim_sharers : 8'd0;
+          alloc_owner     = p3_victim_valid && p3_victim_excl;
           alloc_snoop_inv = 1'b1;
         end else begin
           d_pass = 1'b0;
@@ -863,55 +878,48 @@ module msc_core (
         d_rsp = 1'b1;
       end
 
-      C_WRITE: begin
-        if (p3_hit && (p3_action == A_SERVE || p3_action == A_CLAIM_SERVE)) begin
-          d_rsp         = 1'b1;
-          d_write       = 1'b1;
-          claim_done    = p3_action == A_CLAIM_SERVE;
-          claim_share   = p3_share;
-          claim_written = p3_share;
-        end else if (p3_hit && p3_action == A_OPEN_WCMP) begin
+      // Writes and snoop write-backs. A written write leaves its line slot
+      // or write-back register for a completion record of its head, and a
+      // record's retry only completes. A write from a head that the line's
+      // entry snoops keeps the entry's protected bytes; any other write on
+      // a held line adds its bytes to them.
+      C_WRITE, C_WB: begin
+        if (p3_written) begin
+          wr_valid = p3_hit;
+          wr_share = p3_share;
+          if (p3_hit && p3_action == A_HOLD) begin
+            d_pass = 1'b0;
+            d_hold = 1'b1;
+          end else begin
+            d_rsp   = 1'b1;
+            wr_done = 1'b1;
+          end
+        end else if (p3_hit && (p3_action == A_SERVE || p3_action == A_WRITTEN)) begin
+          d_rsp      = p3_action == A_SERVE;
+          d_write    = 1'b1;
+          d_written  = p3_action == A_WRITTEN;
+          d_pass     = p3_action == A_SERVE;
+          d_protect  = p3_protect;
+          d_mask_or  = p3_locked && !p3_protect;
+          wr_valid   = p3_locked;
+          wr_share   = p3_share;
+          wr_written = d_written;
+        end else if (p3_hit && p3_action == A_OPEN_WRITTEN) begin
           d_write          = 1'b1;
-          alloc_valid      = 1'b1;
-        end else if (p3_hit && p3_action == A_OPEN_CANCEL) begin
+          d_written        = 1'b1;
+          d_pass           = 1'b0;
+          d_mask_or        = 1'b1;
+          d_write_entry    = alloc_index;
           alloc_valid      = 1'b1;
           alloc_item_valid = 1'b0;
-          alloc_claim      = 1'b1;
-          d_pass           = 1'b0;
+          alloc_written    = 1'b1;
         end else if (p3_hit) begin
-          // A write that waits for its turn on the line, or for the answers
-          // of other snooped heads, is not parked: no entry is freed until
-          // it is served
-          d_pass      = 1'b0;
-          claim_take  = p3_action == A_CLAIM;
-          claim_snoop = p3_action == A_CLAIM_SNOOP;
-          claim_hold  = p3_action == A_HOLD;
-          claim_wait  = p3_action == A_DEFER;
-          claim_share = p3_share && (p3_action == A_HOLD || p3_action == A_WAIT);
-          d_hold      = p3_action == A_CLAIM || p3_action == A_CLAIM_SNOOP || p3_action == A_WAIT
-                     || p3_action == A_HOLD || p3_action == A_DEFER;
-        end else if (look_hit && look_fill_requested) begin
+          // The line waits for its fill, or its entry has a pass in flight
+          d_pass = 1'b0;
+        end else if (look_hit && look_fill_requested && !look_fill_failed) begin
           d_pass = 1'b0;
         end else if (p3_set_failed && !look_hit) begin
           d_error_rsp = 1'b1;
-        end else begin
-          d_write_around = 1'b1;
-        end
-      end
-
-      // A snoop write-back held for other heads' answers is granted again
-      // with its line still in the partition
-      C_WB: begin
-        if (p3_hit && p3_action == A_HOLD) begin
-          d_pass      = 1'b0;
-          d_hold      = 1'b1;
-          claim_hold  = 1'b1;
-          claim_share = p3_share;
-        end else if (p3_hit) begin
-          d_rsp         = 1'b1;
-          d_write       = 1'b1;
-          claim_share   = p3_share;
-          claim_written = p3_share;
         end else begin
           d_write_around = 1'b1;
         end
@@ -956,16 +964,6 @@ module msc_core (
         end
       end
 
-      // The writer no longer counts as one whose write waits once its
-      // completion has gone out
-      C_WCMP: begin
-        update_valid   = 1'b1;
-        update_pop     = 1'b1;
-        update_free    = p3_last;
-        update_written = 1'b1;
-        d_rsp          = 1'b1;
-      end
-
       C_RELEASE: begin
         update_valid = 1'b1;
         update_free  = 1'b1;
@@ -995,7 +993,7 @@ module msc_core (
 
     // Writes read the line at 5 when some bytes are kept, merge and write at 7
     if (d_write && p3_class != C_FILL) begin
-      d_read     = p3_partial;
+      d_read     = p3_partial || d_protect;
       d_base     = BASE_BANK;
       d_use_line = 1'b1;
     end
@@ -1022,26 +1020,31 @@ module msc_core (
     // The line of a head in reset may be lost in its partition, so it is not
     // written
     if ((p3_source == SRC_RWD || p3_source == SRC_WB) && col_head_rst[p3_requester]) begin
-      d_write = 1'b0;
-      d_push  = 1'b0;
+      d_write    = 1'b0;
+      d_push     = 1'b0;
+      d_mask_or  = 1'b0;
+      wr_written = 1'b0;
     end
 
     // A request granted while the table had no entry kept for it may not open
     // one, so it is cancelled
     if (!p3_room && alloc_valid) begin
-      d_pass       = 1'b0;
-      d_rsp        = 1'b0;
-      d_read       = 1'b0;
-      d_write      = 1'b0;
-      d_push       = 1'b0;
-      alloc_valid  = 1'b0;
-      merge_valid  = 1'b0;
-      update_valid = 1'b0;
+      d_pass        = 1'b0;
+      d_rsp         = 1'b0;
+      d_read        = 1'b0;
+      d_write       = 1'b0;
+      d_push        = 1'b0;
+      alloc_valid   = 1'b0;
+      merge_valid   = 1'b0;
+      update_valid  = 1'b0;
+      alloc_written = 1'b0;
+      d_written     = 1'b0;
+      d_mask_or     = 1'b0;
     end
 
     // Such a request that is cancelled for any reason waits until an entry is
     // freed, because its cause goes away with the work of some entry
-    park_valid = p3_valid && !p3_retry && !p3_room && !d_pass && !d_hold;
+    park_valid = p3_valid && !p3_retry && !p3_room && !d_pass && !d_hold && !d_written;
 
     // A set that needed correction is written back alone and the pass is tried
     // again, a BIRsp included, so that its answer is counted only with its tag
@@ -1058,13 +1061,10 @@ module msc_core (
       alloc_valid        = 1'b0;
       merge_valid        = 1'b0;
       update_valid       = 1'b0;
-      claim_take         = 1'b0;
-      claim_snoop        = 1'b0;
-      claim_done         = 1'b0;
-      claim_hold         = 1'b0;
-      claim_share        = 1'b0;
-      claim_wait         = 1'b0;
-      claim_written      = 1'b0;
+      alloc_written      = 1'b0;
+      wr_valid           = 1'b0;
+      d_written          = 1'b0;
+      d_mask_or          = 1'b0;
       merge_refused      = 1'b0;
     end
 
@@ -1080,16 +1080,29 @@ module msc_core (
       alloc_valid    = 1'b0;
       merge_valid    = 1'b0;
       update_valid   = 1'b0;
-      claim_take     = 1'b0;
-      claim_snoop    = 1'b0;
-      claim_done     = 1'b0;
-      claim_hold     = 1'b0;
-      claim_share    = 1'b0;
-      claim_wait     = 1'b0;
-      claim_written  = 1'b0;
+      alloc_written  = 1'b0;
+      wr_valid       = 1'b0;
+      d_written      = 1'b0;
+      d_mask_or      = 1'b0;
       merge_refused  = 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // A completion record refers to an entry that holds its line until the
+  // record has completed. From a random start state this holds only after a
+  // reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && p3_valid && !p3_retry && p3_written && p3_class == C_WRITE) begin
+      assert (p3_hit && p3_locked);
+    end
+  end
+`endif
 
   // A write-back slot reserved at the grant and not used goes back a cycle
   // after P3, to keep the P3 decision off the arbiter's slot count
@@ -1101,16 +1114,15 @@ module msc_core (
     end
   end
 
-  // Heads whose snoop write-back was held and is not written yet
+  // Heads whose completion records refer to each entry, entry e in bits
+  // [8*e +: 8]
   always_ff @(posedge cclk) begin
     if (!rst_n) begin
-      wb_held <= '0;
+      recorded <= '0;
     end else begin
-      for (int h = 0; h < 8; h++) begin
-        if (col_head_rst[h]) begin
-          wb_held[h] <= 1'b0;
-        end else if (p3_valid && p3_class == C_WB && p3_part == 3'(h)) begin
-          wb_held[h] <= claim_hold || (wb_held[h] && !d_pass);
+      for (int e = 0; e < 16; e++) begin
+        for (int p = 0; p < 8; p++) begin
+          recorded[8*e + p] <= col_rec_entries[16*p + e];
         end
       end
     end
@@ -1133,15 +1145,12 @@ module msc_core (
     .reserve_head        (p2_part),
     .reserve_way         (reserve_way),
     .lock_snooping       (lock_snooping),
-    .lock_pending        (lock_pending),
-    .lock_copy_wait      (lock_copy_wait),
-    .lock_quiet          (lock_quiet),
-    .lock_claimed        (lock_claimed),
     .lock_owner          (lock_owner),
-    .lock_ahead0         (lock_ahead0),
-    .lock_waiting        (lock_waiting),
-    .lock_turn_head      (lock_turn_head),
-    .lock_turn_waits     (lock_turn_waits),
+    .lock_recorded       (lock_recorded),
+    .lock_nocopy         (lock_nocopy),
+    .lock_keeping        (lock_keeping),
+    .lock_unfilled       (lock_unfilled),
+    .lock_busy           (lock_busy),
     .lock_entry          (lock_entry),
     .peek_select         (p2_entry_one),
     .peek_head           (p2_part_one),
@@ -1157,9 +1166,11 @@ module msc_core (
     .look_next_line      (p2_local),
     .look_hit            (look_hit),
     .look_fill_requested (look_fill_requested),
+    .look_fill_failed    (look_fill_failed),
     .look_full           (look_full),
     .look_refuse         (look_refuse),
     .free_count          (free_count),
+    .alloc_index         (alloc_index),
     .alloc_valid         (alloc_valid),
     .alloc_line          (p3_local),
     .alloc_slice         (p3_slice),
@@ -1169,13 +1180,15 @@ module msc_core (
     .alloc_victim_tag    (p3_victim_tag),
     .alloc_victim_slice  (p3_victim_slice),
     .alloc_snoop         (alloc_snoop),
+    .alloc_owner         (alloc_owner),
     .alloc_snoop_inv     (alloc_snoop_inv),
     .alloc_item_valid    (alloc_item_valid),
-    .alloc_item          ({p3_class == C_WRITE, p3_part, p3_opcode, p3_meta, p3_tag}),
-    .alloc_claim         (alloc_claim),
+    .alloc_item          ({p3_part, p3_opcode, p3_meta, p3_tag}),
+    .alloc_written       (alloc_written),
+    .alloc_keeps         (p3_meta[1]),
     .merge_valid         (merge_valid),
     .merge_refused       (merge_refused),
-    .merge_item          ({1'b0, p3_part, p3_opcode, p3_meta, p3_tag}),
+    .merge_item          ({p3_part, p3_opcode, p3_meta, p3_tag}),
     .update_valid        (update_valid),
     .update_entry        (p3_entry),
     .update_birsp        (p3_class == C_BIRSP),
@@ -1186,21 +1199,24 @@ module msc_core (
     .update_pop          (update_pop),
     .update_snoop_valid  (update_snoop_valid),
     .update_snoop        (p3_snoop),
+    .update_owner        (p3_snoop_owner),
     .update_snoop_inv    (p3_snoop_inv),
-    .update_written      (update_written),
     .update_free         (update_free),
-    .claim_valid         (claim_take || claim_snoop || claim_done || claim_hold || claim_share || claim_wait
-                          || claim_written),
-    .claim_entry         (p3_lock_entry),
-    .claim_take          (claim_take),
-    .claim_snoop         (claim_snoop),
-    .claim_done          (claim_done),
-    .claim_hold          (claim_hold),
-    .claim_share         (claim_share),
-    .claim_wait          (claim_wait),
-    .claim_written       (claim_written),
-    .claim_head          (p3_part),
-    .claim_snoop_heads   (p3_snoop),
+    .wr_valid            (wr_valid),
+    .wr_entry            (p3_lock_entry),
+    .wr_head             (p3_part),
+    .wr_share            (wr_share),
+    .wr_snoop_heads      (p3_snoop),
+    .wr_owner            (p3_snoop_owner),
+    .wr_written          (wr_written),
+    .wr_done             (wr_done),
+    .wr_keeps            (p3_meta[1]),
+    .mask_valid          (p5_mask_or),
+    .mask_entry          (p5_write_entry),
+    .mask_bytes          (p5_bytes),
+    .protect_entry       (p5_write_entry),
+    .protect_bytes       (protect_bytes),
+    .recorded            (recorded),
     .grant_valid         (entry_grant),
     .grant_entry         (entry_grant_index),
     .finish_valid        (p3_valid && p3_source == SRC_INT),
@@ -1281,7 +1297,11 @@ module msc_core (
   logic        p4_done;
   logic [1:0]  p4_done_stream;
   logic        p4_done_pass;
+  logic        p4_done_written;
   logic [2:0]  p4_done_part;
+  logic        p4_protect;
+  logic        p4_mask_or;
+  logic [3:0]  p4_write_entry;
 
   always_ff @(posedge cclk) begin
     if (!rst_n) begin
@@ -1292,6 +1312,7 @@ module msc_core (
       p4_fill_req  <= 1'b0;
       p4_cfg_write <= 1'b0;
       p4_done      <= 1'b0;
+      p4_mask_or   <= 1'b0;
     end else begin
       p4_rsp       <= d_rsp;
       p4_read      <= d_read;
@@ -1300,6 +1321,7 @@ module msc_core (
       p4_fill_req  <= d_fill_req;
       p4_cfg_write <= d_cfg_write;
       p4_done      <= p3_valid && !p3_source[2];
+      p4_mask_or   <= d_mask_or && d_write;
     end
   end
 
@@ -1323,8 +1345,11 @@ module msc_core (
     p4_cfg_index   <= p3_cfg_index;
     p4_cfg_data    <= p3_cfg_data;
     p4_done_stream <= p3_source[1:0];
-    p4_done_pass   <= d_pass;
-    p4_done_part   <= p3_requester;
+    p4_done_pass    <= d_pass;
+    p4_done_written <= d_written;
+    p4_done_part    <= p3_requester;
+    p4_protect      <= d_protect;
+    p4_write_entry  <= d_write_entry;
   end
 
   assign cfg_write     = p4_cfg_write;
@@ -1339,6 +1364,8 @@ module msc_core (
       done_valid[p]         = p4_done && p4_done_part == 3'(p);
       done_stream[2*p +: 2] = p4_done_stream;
       done_pass[p]          = done_valid[p] && p4_done_pass;
+      done_written[p]       = done_valid[p] && p4_done_written;
+      done_entry[4*p +: 4]  = p4_write_entry;
     end
   end
 
@@ -1366,6 +1393,7 @@ module msc_core (
   logic [3:0]  p5_entry;
   logic [42:0] p5_local;
   logic [31:0] p5_value;
+  logic        p5_protect;
 
   always_ff @(posedge cclk) begin
     if (!rst_n) begin
@@ -1373,7 +1401,9 @@ module msc_core (
       p5_write    <= 1'b0;
       p5_push     <= 1'b0;
       p5_fill_req <= 1'b0;
+      p5_mask_or  <= 1'b0;
     end else begin
+      p5_mask_or  <= p4_mask_or;
       p5_rsp      <= p4_rsp;
       p5_write    <= p4_write;
       p5_push     <= p4_push;
@@ -1382,22 +1412,24 @@ module msc_core (
   end
 
   always_ff @(posedge cclk) begin
-    p5_part       <= p4_part;
-    p5_drs        <= p4_drs;
-    p5_rsp_opcode <= p4_rsp_opcode;
-    p5_rsp_meta   <= p4_rsp_meta;
-    p5_tag        <= p4_tag;
-    p5_answer     <= p4_answer;
-    p5_poison     <= p4_poison;
-    p5_base       <= p4_base;
-    p5_use_line   <= p4_use_line;
-    p5_line_part  <= p4_line_part;
-    p5_bank       <= p4_bank;
-    p5_addr       <= p4_addr;
-    p5_push_addr  <= p4_push_addr;
-    p5_entry      <= p4_entry;
-    p5_local      <= p4_local;
-    p5_value      <= p4_cfg_read ? cfg_value : 32'd0;
+    p5_part        <= p4_part;
+    p5_drs         <= p4_drs;
+    p5_rsp_opcode  <= p4_rsp_opcode;
+    p5_rsp_meta    <= p4_rsp_meta;
+    p5_tag         <= p4_tag;
+    p5_answer      <= p4_answer;
+    p5_poison      <= p4_poison;
+    p5_base        <= p4_base;
+    p5_use_line    <= p4_use_line;
+    p5_line_part   <= p4_line_part;
+    p5_bank        <= p4_bank;
+    p5_addr        <= p4_addr;
+    p5_push_addr   <= p4_push_addr;
+    p5_entry       <= p4_entry;
+    p5_local       <= p4_local;
+    p5_value       <= p4_cfg_read ? cfg_value : 32'd0;
+    p5_protect     <= p4_protect;
+    p5_write_entry <= p4_write_entry;
   end
 
   // ===========================================================================
@@ -1421,6 +1453,8 @@ module msc_core (
     .p5_use_line   (p5_use_line),
     .p5_part       (p5_line_part),
     .p5_value      (p5_value),
+    .p5_keep       (p5_protect ? protect_bytes : 64'd0),
+    .p5_bytes      (p5_bytes),
     .line_west_valid (line_west_valid),
     .line_west_data  (line_west_data),
     .line_west_mask  (line_west_mask),

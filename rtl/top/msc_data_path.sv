@@ -17,6 +17,7 @@ module msc_data_path (
   input  logic             p5_use_line,
   input  logic [2:0]       p5_part,
   input  logic [31:0]      p5_value,
+  input  logic [63:0]      p5_keep,
   input  logic             line_west_valid,
   input  logic [511:0]     line_west_data,
   input  logic [63:0]      line_west_mask,
@@ -30,6 +31,7 @@ module msc_data_path (
   input  logic [1:0]       p6_bank,
   input  logic [7:0]       p6_addr,
 
+  output logic [63:0]      p5_bytes,
   output logic [511:0]     p6_data,
   output logic [63:0]      p6_mask
 );
@@ -88,12 +90,13 @@ module msc_data_path (
   end
 
   // Bytes outside the mask are taken from the base line, so the data needs
-  // no gating
+  // no gating. Protected bytes of the line's entry are kept from the base.
   logic [511:0] line_data;
   logic [63:0]  line_mask;
 
   assign line_data = p5_part[2] ? east_data : west_data;
-  assign line_mask = p5_use_line ? (p5_part[2] ? east_mask : west_mask) : 64'd0;
+  assign p5_bytes  = p5_use_line ? (p5_part[2] ? east_mask : west_mask) : 64'd0;
+  assign line_mask = p5_bytes & ~p5_keep;
 
   // Base line and byte merge
   logic [511:0] base;

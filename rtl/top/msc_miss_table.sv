@@ -3,9 +3,9 @@
 // ============================================================================
 
 // An entry owns one line from the miss or snooping hit that opened it until
-// its last queued request, and the write that claimed it, have been served
-// and no head waits for a place in it. A queue item is {write_completion,
-// head[2:0], opcode[3:0], meta[1:0], tag[15:0]}.
+// its last queued request has been served, no completion record refers to it
+// and no head waits for a place in it. A queue item is {head[2:0],
+// opcode[3:0], meta[1:0], tag[15:0]}.
 module msc_miss_table #(
   parameter int ENTRIES = 16,
   parameter int QUEUE   = 3
@@ -20,22 +20,19 @@ module msc_miss_table #(
   input  logic [2:0]           reserve_head,
   output logic [3:0]           reserve_way,
   output logic [31:0]          lock_snooping,
-  output logic [31:0]          lock_pending,
-  output logic [3:0]           lock_copy_wait,
-  output logic [3:0]           lock_quiet,
-  output logic [3:0]           lock_claimed,
-  output logic [11:0]          lock_owner,
-  output logic [3:0]           lock_ahead0,
-  output logic [3:0]           lock_waiting,
-  output logic [11:0]          lock_turn_head,
-  output logic [3:0]           lock_turn_waits,
+  output logic [31:0]          lock_owner,
+  output logic [31:0]          lock_recorded,
+  output logic [31:0]          lock_nocopy,
+  output logic [31:0]          lock_keeping,
+  output logic [3:0]           lock_unfilled,
+  output logic [3:0]           lock_busy,
   output logic [15:0]          lock_entry,
 
   // P2 live state of the entry of an internal pass, selected one-hot
   input  logic [ENTRIES-1:0]   peek_select,
   input  logic [7:0]           peek_head,
   input  logic                 peek_gen,
-  output logic [25:0]          peek_item,
+  output logic [24:0]          peek_item,
   output logic                 peek_answer,
   output logic                 peek_empty,
   output logic                 peek_last,
@@ -48,9 +45,11 @@ module msc_miss_table #(
   input  logic [42:0]          look_next_line,
   output logic                 look_hit,
   output logic                 look_fill_requested,
+  output logic                 look_fill_failed,
   output logic                 look_full,
   output logic                 look_refuse,
   output logic [4:0]           free_count,
+  output logic [3:0]           alloc_index,
 
   // P3 allocation, written at the next edge
   input  logic                 alloc_valid,
@@ -62,15 +61,17 @@ module msc_miss_table #(
   input  logic [34:0]          alloc_victim_tag,
   input  logic [2:0]           alloc_victim_slice,
   input  logic [7:0]           alloc_snoop,
+  input  logic                 alloc_owner,
   input  logic                 alloc_snoop_inv,
   input  logic                 alloc_item_valid,
-  input  logic [25:0]          alloc_item,
-  input  logic                 alloc_claim,
+  input  logic [24:0]          alloc_item,
+  input  logic                 alloc_written,
+  input  logic                 alloc_keeps,
 
   // P3 merge into the looked-up entry
   input  logic                 merge_valid,
   input  logic                 merge_refused,
-  input  logic [25:0]          merge_item,
+  input  logic [24:0]          merge_item,
 
   // P3 update of the entry of an internal pass or BIRsp
   input  logic                 update_valid,
@@ -83,22 +84,32 @@ module msc_miss_table #(
   input  logic                 update_pop,
   input  logic                 update_snoop_valid,
   input  logic [7:0]           update_snoop,
+  input  logic                 update_owner,
   input  logic                 update_snoop_inv,
-  input  logic                 update_written,
   input  logic                 update_free,
 
-  // P3 write claim on the entry that holds its line
-  input  logic                 claim_valid,
-  input  logic [3:0]           claim_entry,
-  input  logic                 claim_take,
-  input  logic                 claim_snoop,
-  input  logic                 claim_done,
-  input  logic                 claim_hold,
-  input  logic                 claim_share,
-  input  logic                 claim_wait,
-  input  logic                 claim_written,
-  input  logic [2:0]           claim_head,
-  input  logic [7:0]           claim_snoop_heads,
+  // P3 write on a line that the entry holds: snoops that it adds, a record
+  // made or completed and whether its write keeps a copy
+  input  logic                 wr_valid,
+  input  logic [3:0]           wr_entry,
+  input  logic [2:0]           wr_head,
+  input  logic                 wr_share,
+  input  logic [7:0]           wr_snoop_heads,
+  input  logic                 wr_owner,
+  input  logic                 wr_written,
+  input  logic                 wr_done,
+  input  logic                 wr_keeps,
+
+  // P5 bytes of a write from a head that the entry does not snoop, and the
+  // protected bytes of the entry of a write from a head that it snoops
+  input  logic                 mask_valid,
+  input  logic [3:0]           mask_entry,
+  input  logic [63:0]          mask_bytes,
+  input  logic [3:0]           protect_entry,
+  output logic [63:0]          protect_bytes,
+
+  // Heads whose completion records refer to each entry
+  input  logic [8*ENTRIES-1:0] recorded,
 
   // Internal pass granted and finished
   input  logic                 grant_valid,
@@ -156,11 +167,13 @@ module msc_miss_table #(
   logic [7:0]         snoop_pend  [ENTRIES];
   logic [7:0]         snoop_out   [ENTRIES];
   logic [1:0]         count       [ENTRIES];
-  logic [ENTRIES-1:0] claimed;
-  logic [2:0]         claim_owner [ENTRIES];
-  logic [1:0]         claim_ahead [ENTRIES];
-  logic [7:0]         writing     [ENTRIES];
-  logic [ENTRIES-1:0] copy_wait;
+  logic [7:0]         owner       [ENTRIES];
+  logic [7:0]         nocopy      [ENTRIES];
+  logic [7:0]         keeping     [ENTRIES];
+  logic [63:0]        protect     [ENTRIES];
+  logic [1:0]         write_hold  [ENTRIES];
+  logic [7:0]         writers     [ENTRIES];
+  logic [ENTRIES-1:0] held;
   logic [7:0]         waiters     [ENTRIES];
   logic [2:0]         turn        [ENTRIES];
   logic [ENTRIES-1:0] turn_old;
@@ -170,52 +183,44 @@ module msc_miss_table #(
   logic [ENTRIES-1:0] waiting_q;
   logic [ENTRIES-1:0] refuse;
   logic [ENTRIES-1:0] refuse_q;
-  logic [25:0]        items       [ENTRIES][QUEUE];
+  logic [24:0]        items       [ENTRIES][QUEUE];
   logic               item_answer [ENTRIES][QUEUE];
   logic [4:0]         free_q;
   logic [3:0]         alloc_entry;
 
   // Reserved victim ways, and the state of the entry that holds each way
-  // of the set: the heads that it snoops, those of them whose own write
-  // does not wait, whether it withholds the completion of a writer that
-  // keeps a copy, its write claim and whose it is, and the heads that wait
-  // for it. Nothing here depends on the P2 head, whose register would
-  // otherwise fan out to every entry; the tag update applies it per way.
+  // of the set: the heads that it snoops, the heads whose written write of
+  // the line waits for its Cmp, without and with a copy kept, whether the
+  // way waits for its fill and whether a pass of the entry is in flight.
+  // Nothing here depends on the P2 head, whose register would otherwise fan
+  // out to every entry; the tag update applies it per way.
   always_comb begin
-    reserve_way     = '0;
-    lock_snooping   = '0;
-    lock_pending    = '0;
-    lock_copy_wait  = '0;
-    lock_quiet      = '0;
-    lock_claimed    = '0;
-    lock_owner      = '0;
-    lock_ahead0     = '0;
-    lock_waiting    = '0;
-    lock_turn_head  = '0;
-    lock_turn_waits = '0;
-    lock_entry      = '0;
+    reserve_way   = '0;
+    lock_snooping = '0;
+    lock_owner    = '0;
+    lock_recorded = '0;
+    lock_nocopy   = '0;
+    lock_keeping  = '0;
+    lock_unfilled = '0;
+    lock_busy     = '0;
+    lock_entry    = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      logic       here;
-      logic [7:0] snooping;
+      logic here;
       here      = valid[e] && line[e][1:0] == reserve_bank && line[e][7:2] == reserve_set;
-      snooping  = snoop_pend[e] | snoop_out[e];
       refuse[e] = waiters[e] != 8'd0 && !(turn[e] == reserve_head && waiters[e][turn[e]]);
       if (here && miss[e] && !alloc_done[e]) begin
         reserve_way[way[e]] = 1'b1;
       end
       for (int w = 0; w < 4; w++) begin
         if (here && way[e] == 2'(w)) begin
-          lock_snooping[8*w +: 8]  = lock_snooping[8*w +: 8] | snooping;
-          lock_pending[8*w +: 8]   = lock_pending[8*w +: 8] | (snooping & ~writing[e]);
-          lock_copy_wait[w]        = lock_copy_wait[w] | copy_wait[e];
-          lock_quiet[w]            = lock_quiet[w] | (snooping == 8'd0);
-          lock_claimed[w]          = lock_claimed[w] | claimed[e];
-          lock_owner[3*w +: 3]     = lock_owner[3*w +: 3] | claim_owner[e];
-          lock_ahead0[w]           = lock_ahead0[w] | (claim_ahead[e] == 2'd0);
-          lock_waiting[w]          = lock_waiting[w] | (waiters[e] != 8'd0);
-          lock_turn_head[3*w +: 3] = lock_turn_head[3*w +: 3] | turn[e];
-          lock_turn_waits[w]       = lock_turn_waits[w] | waiters[e][turn[e]];
-          lock_entry[4*w +: 4]     = lock_entry[4*w +: 4] | 4'(e);
+          lock_snooping[8*w +: 8] = lock_snooping[8*w +: 8] | snoop_pend[e] | snoop_out[e];
+          lock_owner[8*w +: 8]    = lock_owner[8*w +: 8] | owner[e];
+          lock_recorded[8*w +: 8] = lock_recorded[8*w +: 8] | recorded[8*e +: 8] | writers[e];
+          lock_nocopy[8*w +: 8]   = lock_nocopy[8*w +: 8] | nocopy[e];
+          lock_keeping[8*w +: 8]  = lock_keeping[8*w +: 8] | keeping[e];
+          lock_unfilled[w]        = lock_unfilled[w] | (miss[e] && alloc_done[e] && !filled[e]);
+          lock_busy[w]            = lock_busy[w] | inflight[e];
+          lock_entry[4*w +: 4]    = lock_entry[4*w +: 4] | 4'(e);
         end
       end
     end
@@ -233,12 +238,12 @@ module msc_miss_table #(
     peek_waiting    = 1'b0;
     peek_held       = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      peek_item       = peek_item | (peek_select[e] ? items[e][0] : 26'd0);
+      peek_item       = peek_item | (peek_select[e] ? items[e][0] : 25'd0);
       peek_answer     = peek_answer | (peek_select[e] && item_answer[e][0]);
       peek_empty      = peek_empty | (peek_select[e] && count[e] == 2'd0);
-      peek_last       = peek_last | (peek_select[e] && count[e] == 2'd1 && !claimed[e] && !snooping_q[e]
+      peek_last       = peek_last | (peek_select[e] && count[e] == 2'd1 && !held[e] && !snooping_q[e]
                                      && !waiting_q[e]);
-      peek_held       = peek_held | (peek_select[e] && (claimed[e] || snooping_q[e] || waiting_q[e]));
+      peek_held       = peek_held | (peek_select[e] && (held[e] || snooping_q[e] || waiting_q[e]));
       peek_fill_error = peek_fill_error | (peek_select[e] && fill_error[e]);
       peek_waiting    = peek_waiting | (peek_select[e] && valid[e] && gen[e] == peek_gen
                                          && (snoop_out[e] & peek_head) != 8'd0);
@@ -308,9 +313,11 @@ module msc_miss_table #(
 
   always_comb begin
     look_fill_requested = 1'b0;
+    look_fill_failed    = 1'b0;
     look_full           = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       look_fill_requested = look_fill_requested | (line_match[e] & alloc_done[e]);
+      look_fill_failed    = look_fill_failed | (line_match[e] & fill_done[e] & fill_error[e]);
       look_full           = look_full | (line_match[e] & (count[e] == 2'(QUEUE)));
     end
   end
@@ -341,7 +348,47 @@ module msc_miss_table #(
     end
   end
 
-  assign free_count = free_q;
+  assign free_count  = free_q;
+  assign alloc_index = alloc_entry;
+
+  // Protected bytes, read in P5
+  always_comb begin
+    protect_bytes = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      protect_bytes = protect_bytes | (protect_entry == 4'(e) ? protect[e] : 64'd0);
+    end
+  end
+
+  // The bytes count from the pass that starts the snoop of an exclusive
+  // owner, whose copy is then the newest before them
+  logic [ENTRIES-1:0] owner_start;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      owner_start[e] = (alloc_valid && alloc_entry == 4'(e))
+                    || (update_valid && update_entry == 4'(e) && update_snoop_valid && update_owner)
+                    || (wr_valid && wr_entry == 4'(e) && wr_share && wr_owner);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (owner_start[e]) begin
+        protect[e] <= '0;
+      end else if (mask_valid && mask_entry == 4'(e)) begin
+        protect[e] <= protect[e] | mask_bytes;
+      end
+    end
+  end
+
+  // An entry is held while completion records refer to it, and for a few
+  // cycles after a write on its line, until its records and snoops are seen.
+  // The heads of written writes in those cycles count as holding records.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      held[e] = recorded[8*e +: 8] != 8'd0 || write_hold[e] != 2'd0;
+    end
+  end
 
   // Entry update
   always_ff @(posedge clk) begin
@@ -356,8 +403,6 @@ module msc_miss_table #(
       fill_error <= '0;
       filled     <= '0;
       snoop_inv  <= '0;
-      claimed    <= '0;
-      copy_wait  <= '0;
       snooping_q <= '0;
       waiting_q  <= '0;
       refuse_q   <= '0;
@@ -368,8 +413,11 @@ module msc_miss_table #(
         snoop_pend[e]  <= '0;
         snoop_out[e]   <= '0;
         count[e]       <= '0;
-        claim_ahead[e] <= '0;
-        writing[e]     <= '0;
+        owner[e]       <= '0;
+        nocopy[e]      <= '0;
+        keeping[e]     <= '0;
+        write_hold[e]  <= '0;
+        writers[e]     <= '0;
         waiters[e]     <= '0;
         turn[e]        <= '0;
       end
@@ -382,16 +430,18 @@ module msc_miss_table #(
       for (int e = 0; e < ENTRIES; e++) begin
         logic [7:0] sent;
         logic [7:0] answered;
-        logic       claim;
+        logic       write;
+        logic [7:0] writer;
         logic [7:0] shared;
         logic [7:0] queued;
         sent     = (snoop_sent_valid && snoop_sent_entry == 4'(e)) ? snoop_sent_heads : 8'd0;
         answered = '0;
-        claim    = claim_valid && claim_entry == 4'(e);
+        write    = wr_valid && wr_entry == 4'(e);
+        writer   = 8'(1) << wr_head;
         for (int p = 0; p < 8; p++) begin
           answered[p] = kept_valid[p] && kept_bitag[5*p +: 5] == {gen[e], 4'(e)};
         end
-        shared   = claim && claim_share ? claim_snoop_heads : 8'd0;
+        shared   = write && wr_share ? wr_snoop_heads : 8'd0;
         shared   = shared & ~snoop_pend[e] & ~snoop_out[e];
         queued   = waiters[e];
 
@@ -408,9 +458,6 @@ module msc_miss_table #(
           snoop_inv[e]   <= alloc_snoop_inv;
           snoop_pend[e]  <= alloc_snoop;
           count[e]       <= alloc_item_valid ? 2'd1 : 2'd0;
-          claimed[e]     <= alloc_claim;
-          claim_ahead[e] <= 2'd0;
-          copy_wait[e]   <= alloc_item_valid && alloc_item[25] && alloc_item[17];
         end
 
         // Merge
@@ -431,11 +478,7 @@ module msc_miss_table #(
             filled[e] <= 1'b1;
           end
           if (update_pop) begin
-            count[e]     <= count[e] - 2'd1;
-            copy_wait[e] <= 1'b0;
-            if (claim_ahead[e] != 2'd0) begin
-              claim_ahead[e] <= claim_ahead[e] - 2'd1;
-            end
+            count[e] <= count[e] - 2'd1;
           end
           if (update_snoop_valid) begin
             snoop_pend[e] <= update_snoop;
@@ -446,33 +489,12 @@ module msc_miss_table #(
           end
         end
 
-        // A write claim takes its place behind the requests queued so far.
-        // The entry is held for the claim's write once they are served, and
-        // snoops for that write go out from the entry.
-        if (claim && claim_take) begin
-          claimed[e]     <= 1'b1;
-          claim_ahead[e] <= count[e];
-        end
-        if (claim && claim_snoop) begin
-          snoop_pend[e] <= claim_snoop_heads;
-          snoop_inv[e]  <= 1'b1;
-        end
-        if ((claim && claim_done) || (claimed[e] && head_rst[claim_owner[e]])) begin
-          claimed[e] <= 1'b0;
-        end
-
         // Heads that wait for a place in the entry, and whose turn it is
         if (merge_valid && line_match[e]) begin
           queued[merge_item[24:22]] = 1'b0;
         end
         if (merge_refused && line_match[e]) begin
           queued[merge_item[24:22]] = 1'b1;
-        end
-        if (claim && claim_take) begin
-          queued[claim_head] = 1'b0;
-        end
-        if (claim && claim_wait) begin
-          queued[claim_head] = 1'b1;
         end
         if (alloc_valid && alloc_entry == 4'(e)) begin
           waiters[e] <= '0;
@@ -485,33 +507,51 @@ module msc_miss_table #(
         // responses does not hold the line for the others.
         if (waiters[e] == 8'd0) begin
           turn_old[e] <= 1'b0;
-        end else if (!waiters[e][turn[e]] || (age_tick && turn_old[e] && count[e] != 2'(QUEUE) && !claimed[e])) begin
+        end else if (!waiters[e][turn[e]] || (age_tick && turn_old[e] && count[e] != 2'(QUEUE))) begin
           turn[e]     <= turn[e] + 3'd1;
           turn_old[e] <= 1'b0;
-        end else if (age_tick && count[e] != 2'(QUEUE) && !claimed[e]) begin
+        end else if (age_tick && count[e] != 2'(QUEUE)) begin
           turn_old[e] <= 1'b1;
         end
         snooping_q[e] <= (snoop_pend[e] | snoop_out[e]) != 8'd0;
         waiting_q[e]  <= waiters[e] != 8'd0;
 
-        // Snooped heads whose own write of the line waits, until it is
-        // written or they answer. While the entry withholds the completion
-        // of a writer that keeps a copy, the only head that a held write can
-        // add to its snoops is that writer, which then counts as one whose
-        // write waits until its completion has gone out.
+        // Exclusive owner that the entry snoops, until it answers
         if (alloc_valid && alloc_entry == 4'(e)) begin
-          writing[e] <= '0;
+          owner[e] <= alloc_owner ? alloc_snoop : 8'd0;
+        end else if (update_valid && update_entry == 4'(e) && update_snoop_valid) begin
+          owner[e] <= update_owner ? update_snoop : 8'd0;
         end else begin
-          writing[e] <= (writing[e] | (claim && claim_hold ? 8'(1) << claim_head : 8'd0)
-                         | (copy_wait[e] ? shared : 8'd0))
-                      & ~answered
-                      & ~(claim && claim_written ? 8'(1) << claim_head : 8'd0)
-                      & ~(update_valid && update_entry == 4'(e) && update_written ? 8'(1) << update_birsp_head : 8'd0);
+          owner[e] <= (owner[e] | (write && wr_share && wr_owner ? shared : 8'd0)) & ~answered;
+        end
+
+        // Heads whose written write of the line waits for its Cmp, by
+        // whether it keeps a copy, until that Cmp or the head's answer. The
+        // entry is held for a few cycles after each write on its line.
+        if (alloc_valid && alloc_entry == 4'(e)) begin
+          nocopy[e]     <= alloc_written && !alloc_keeps ? 8'(1) << alloc_item[24:22] : 8'd0;
+          keeping[e]    <= alloc_written && alloc_keeps ? 8'(1) << alloc_item[24:22] : 8'd0;
+          write_hold[e] <= alloc_written ? 2'd3 : 2'd0;
+          writers[e]    <= alloc_written ? 8'(1) << alloc_item[24:22] : 8'd0;
+        end else begin
+          nocopy[e]  <= (nocopy[e] | (write && wr_written && !wr_keeps ? writer : 8'd0))
+                      & ~(write && (wr_done || (wr_written && wr_keeps)) ? writer : 8'd0) & ~answered;
+          keeping[e] <= (keeping[e] | (write && wr_written && wr_keeps ? writer : 8'd0))
+                      & ~(write && (wr_done || (wr_written && !wr_keeps)) ? writer : 8'd0) & ~answered;
+          if (write) begin
+            write_hold[e] <= 2'd3;
+          end else if (write_hold[e] != 2'd0) begin
+            write_hold[e] <= write_hold[e] - 2'd1;
+          end
+          if (write && wr_written) begin
+            writers[e] <= writers[e] | writer;
+          end else if (write_hold[e] == 2'd1 || head_rst != 8'd0) begin
+            writers[e] <= writers[e] & ~head_rst & {8{write_hold[e] != 2'd1}};
+          end
         end
 
         // Snoops sent and answered
-        if (!(alloc_valid && alloc_entry == 4'(e)) && !(update_valid && update_entry == 4'(e) && update_snoop_valid)
-            && !(claim && claim_snoop)) begin
+        if (!(alloc_valid && alloc_entry == 4'(e)) && !(update_valid && update_entry == 4'(e) && update_snoop_valid)) begin
           snoop_pend[e] <= (snoop_pend[e] & ~sent) | shared;
         end
         if (shared != 8'd0) begin
@@ -549,10 +589,6 @@ module msc_miss_table #(
         victim_tag[e]   <= alloc_victim_tag;
         victim_slice[e] <= alloc_victim_slice;
         items[e][0]     <= alloc_item;
-        claim_owner[e]  <= alloc_item[24:22];
-      end
-      if (claim_valid && claim_entry == 4'(e) && claim_take) begin
-        claim_owner[e] <= claim_head;
       end
       if (merge_valid && line_match[e]) begin
         for (int q = 0; q < QUEUE; q++) begin
@@ -604,16 +640,13 @@ module msc_miss_table #(
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic quiet;
-      logic quiet_replay;
       logic want_alloc;
       logic want_fill;
       logic want_replay;
       quiet        = snoop_pend[e] == 8'd0 && snoop_out[e] == 8'd0;
-      quiet_replay = ((snoop_pend[e] | snoop_out[e]) & ~(copy_wait[e] ? writing[e] : 8'd0)) == 8'd0;
-      want_alloc   = miss[e] && !alloc_done[e] && quiet;
+      want_alloc   = miss[e] && !alloc_done[e] && quiet && !held[e];
       want_fill    = miss[e] && alloc_done[e] && fill_done[e] && !filled[e];
-      want_replay  = (!miss[e] || filled[e]) && quiet_replay && !(claimed[e] && claim_ahead[e] == 2'd0)
-                  && !(count[e] == 2'd0 && waiting_q[e]);
+      want_replay  = (!miss[e] || filled[e]) && quiet && !held[e] && !(count[e] == 2'd0 && waiting_q[e]);
       want[e]     = valid[e] && !inflight[e] && (want_alloc || want_fill || want_replay);
       want_kind[2*e +: 2] = want_alloc ? KIND_ALLOC : want_fill ? KIND_FILL : KIND_REPLAY;
 

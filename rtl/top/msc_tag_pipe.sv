@@ -30,19 +30,16 @@ module msc_tag_pipe (
   input  logic [1:0]   p2_way,
   input  logic [3:0]   p2_reserved,
   input  logic         p2_room,
+  input  logic         p2_written,
 
   // P2 entry that holds each way
   input  logic [31:0]  p2_lock_snooping,
-  input  logic [31:0]  p2_lock_pending,
-  input  logic [3:0]   p2_lock_copy_wait,
-  input  logic [3:0]   p2_lock_quiet,
-  input  logic [3:0]   p2_lock_claimed,
-  input  logic [11:0]  p2_lock_owner,
-  input  logic [3:0]   p2_lock_ahead0,
-  input  logic [3:0]   p2_lock_waiting,
-  input  logic [11:0]  p2_lock_turn_head,
-  input  logic [3:0]   p2_lock_turn_waits,
-  input  logic [7:0]   p2_wb_held,
+  input  logic [31:0]  p2_lock_owner,
+  input  logic [31:0]  p2_lock_recorded,
+  input  logic [31:0]  p2_lock_nocopy,
+  input  logic [31:0]  p2_lock_keeping,
+  input  logic [3:0]   p2_lock_unfilled,
+  input  logic [3:0]   p2_lock_busy,
   input  logic [15:0]  p2_lock_entry,
 
   // Error injection
@@ -59,6 +56,9 @@ module msc_tag_pipe (
   output logic [7:0]   p3_snoop,
   output logic         p3_snoop_inv,
   output logic         p3_share,
+  output logic         p3_protect,
+  output logic         p3_snoop_owner,
+  output logic         p3_locked,
   output logic [1:0]   p3_rsp_kind,
   output logic [2:0]   p3_rsp_opcode,
   output logic [1:0]   p3_rsp_meta,
@@ -72,6 +72,7 @@ module msc_tag_pipe (
   output logic [34:0]  p3_victim_tag,
   output logic [2:0]   p3_victim_slice,
   output logic [7:0]   p3_victim_sharers,
+  output logic         p3_victim_excl,
   output logic         p3_set_failed,
   output logic [2:0]   p3_corrected,
   output logic [2:0]   p3_failed
@@ -160,9 +161,8 @@ module msc_tag_pipe (
   localparam logic [56:0] STATE_BITS  = 57'h1FFF << 38;
   localparam logic [56:0] LINE_BITS   = (57'(1) << 38) - 57'd1;
 
-  localparam logic [3:0] A_OPEN        = 4'd2;
-  localparam logic [3:0] A_OPEN_WCMP   = 4'd3;
-  localparam logic [3:0] A_OPEN_CANCEL = 4'd4;
+  localparam logic [3:0] A_OPEN         = 4'd2;
+  localparam logic [3:0] A_OPEN_WRITTEN = 4'd3;
 
   logic [6:0]   failed_check;
   logic [255:0] bank_data;
@@ -174,6 +174,8 @@ module msc_tag_pipe (
   logic [7:0]   upd_snoop [4];
   logic [3:0]   upd_snoop_inv;
   logic [3:0]   upd_share;
+  logic [3:0]   upd_protect;
+  logic [3:0]   upd_owner;
   logic [1:0]   upd_rsp_kind [4];
   logic [2:0]   upd_rsp_opcode [4];
   logic [1:0]   upd_rsp_meta [4];
@@ -205,6 +207,8 @@ module msc_tag_pipe (
   logic        unused_fresh_poison;
   logic        unused_fresh_touch;
   logic        unused_fresh_share;
+  logic        unused_fresh_protect;
+  logic        unused_fresh_owner;
 
   assign fresh_class = p2_class == 4'd6 || p2_class == 4'd7;
 
@@ -219,23 +223,22 @@ module msc_tag_pipe (
     .new_slice    (p2_slice),
     .state        (57'd0),
     .reserved     (1'b0),
+    .written      (1'b0),
+    .lock_recorded   (8'd0),
     .lock_snooping   (8'd0),
-    .lock_pending    (8'd0),
-    .lock_copy_wait  (1'b0),
-    .lock_quiet      (1'b0),
-    .lock_claimed    (1'b0),
-    .lock_owner      (3'd0),
-    .lock_ahead0     (1'b0),
-    .lock_waiting    (1'b0),
-    .lock_turn_head  (3'd0),
-    .lock_turn_waits (1'b0),
-    .wb_held      (8'd0),
+    .lock_owner      (8'd0),
+    .lock_nocopy     (8'd0),
+    .lock_keeping    (8'd0),
+    .lock_unfilled   (1'b0),
+    .lock_busy       (1'b0),
     .next_state   (fresh_state),
     .write        (unused_fresh[0]),
     .action       (unused_fresh[4:1]),
     .snoop        (unused_fresh[12:5]),
     .snoop_inv    (unused_fresh[13]),
     .share        (unused_fresh_share),
+    .protect      (unused_fresh_protect),
+    .snoop_owner  (unused_fresh_owner),
     .rsp_kind     (unused_fresh[15:14]),
     .rsp_opcode   (unused_fresh[18:16]),
     .rsp_meta     (unused_fresh[20:19]),
@@ -295,23 +298,22 @@ module msc_tag_pipe (
       .new_slice    (p2_slice),
       .state        (bank_data[64*w +: 57]),
       .reserved     (p2_reserved[w]),
+      .written      (p2_written),
+      .lock_recorded   (p2_lock_recorded[8*w +: 8]),
       .lock_snooping   (p2_lock_snooping[8*w +: 8]),
-      .lock_pending    (p2_lock_pending[8*w +: 8]),
-      .lock_copy_wait  (p2_lock_copy_wait[w]),
-      .lock_quiet      (p2_lock_quiet[w]),
-      .lock_claimed    (p2_lock_claimed[w]),
-      .lock_owner      (p2_lock_owner[3*w +: 3]),
-      .lock_ahead0     (p2_lock_ahead0[w]),
-      .lock_waiting    (p2_lock_waiting[w]),
-      .lock_turn_head  (p2_lock_turn_head[3*w +: 3]),
-      .lock_turn_waits (p2_lock_turn_waits[w]),
-      .wb_held      (p2_wb_held),
+      .lock_owner      (p2_lock_owner[8*w +: 8]),
+      .lock_nocopy     (p2_lock_nocopy[8*w +: 8]),
+      .lock_keeping    (p2_lock_keeping[8*w +: 8]),
+      .lock_unfilled   (p2_lock_unfilled[w]),
+      .lock_busy       (p2_lock_busy[w]),
       .next_state   (next_state),
       .write        (upd_write[w]),
       .action       (upd_action[w]),
       .snoop        (upd_snoop[w]),
       .snoop_inv    (upd_snoop_inv[w]),
       .share        (upd_share[w]),
+      .protect      (upd_protect[w]),
+      .snoop_owner  (upd_owner[w]),
       .rsp_kind     (upd_rsp_kind[w]),
       .rsp_opcode   (upd_rsp_opcode[w]),
       .rsp_meta     (upd_rsp_meta[w]),
@@ -340,7 +342,7 @@ module msc_tag_pipe (
 
     assign base_check = bank_data[64*w + 57 +: 7] ^ old_check;
 
-    assign upd_open[w]   = upd_action[w] == A_OPEN || upd_action[w] == A_OPEN_WCMP || upd_action[w] == A_OPEN_CANCEL;
+    assign upd_open[w]   = upd_action[w] == A_OPEN || upd_action[w] == A_OPEN_WRITTEN;
     assign unused_next   = {next_state[56:51], next_state[37:0]};
     assign way_single[w] = single_error;
     assign way_double[w] = double_error;
@@ -386,6 +388,8 @@ module msc_tag_pipe (
   logic [7:0]  r3_snoop [4];
   logic [3:0]  r3_snoop_inv;
   logic [3:0]  r3_share;
+  logic [3:0]  r3_protect;
+  logic [3:0]  r3_owner;
   logic [1:0]  r3_rsp_kind [4];
   logic [2:0]  r3_rsp_opcode [4];
   logic [1:0]  r3_rsp_meta [4];
@@ -440,6 +444,8 @@ module msc_tag_pipe (
     r3_plru       <= plru_read;
     r3_snoop_inv  <= upd_snoop_inv;
     r3_share      <= upd_share;
+    r3_protect    <= upd_protect;
+    r3_owner      <= upd_owner;
     r3_rsp_poison <= upd_rsp_poison;
     r3_touch      <= upd_touch;
     r3_single     <= way_single;
@@ -531,6 +537,9 @@ module msc_tag_pipe (
   assign p3_snoop        = r3_snoop[target];
   assign p3_snoop_inv    = r3_snoop_inv[target];
   assign p3_share        = r3_share[target];
+  assign p3_protect      = r3_protect[target];
+  assign p3_snoop_owner  = r3_owner[target];
+  assign p3_locked       = r3_corr[target][41] || r3_reserved[target];
   assign p3_rsp_kind     = r3_rsp_kind[target];
   assign p3_rsp_opcode   = r3_rsp_opcode[target];
   assign p3_rsp_meta     = r3_rsp_meta[target];
@@ -542,6 +551,7 @@ module msc_tag_pipe (
   assign p3_victim_tag     = r3_corr[p3_victim_way][34:0];
   assign p3_victim_slice   = r3_corr[p3_victim_way][37:35];
   assign p3_victim_sharers = r3_corr[p3_victim_way][50:43];
+  assign p3_victim_excl    = r3_corr[p3_victim_way][40];
   assign p3_set_failed   = way_failed != 4'd0;
   assign p3_corrected    = r3_access ? 3'(r3_single[0]) + 3'(r3_single[1]) + 3'(r3_single[2]) + 3'(r3_single[3]) : 3'd0;
   assign p3_failed       = r3_access ? 3'(r3_double[0]) + 3'(r3_double[1]) + 3'(r3_double[2]) + 3'(r3_double[3]) : 3'd0;

@@ -16,24 +16,21 @@ module msc_tag_update (
   input  logic [56:0] state,
   input  logic        reserved,
 
-  // Entry that holds the way: the heads that it snoops, those of them whose
-  // own write does not wait, whether it withholds the completion of a
-  // writer that keeps a copy, whether it snoops no head, its write claim
-  // and whose it is, whether the claim is next in its queue, and the heads
-  // that wait for it with the one whose turn it is
+  // Entry that holds the way: the heads that it snoops and that have not
+  // answered, the exclusive owner among them whose data is older than the
+  // other heads' writes, the heads whose written write of the line waits for its Cmp
+  // (without and with a copy kept), whether the way waits for its fill, and
+  // whether a pass of the entry is in flight. A written pass is the retry
+  // of such a write, whose line is in the bank already. A write of a head
+  // that has a record of the line withholds its Cmp too, to keep their order.
+  input  logic        written,
   input  logic [7:0]  lock_snooping,
-  input  logic [7:0]  lock_pending,
-  input  logic        lock_copy_wait,
-  input  logic        lock_quiet,
-  input  logic        lock_claimed,
-  input  logic [2:0]  lock_owner,
-  input  logic        lock_ahead0,
-  input  logic        lock_waiting,
-  input  logic [2:0]  lock_turn_head,
-  input  logic        lock_turn_waits,
-
-  // Heads whose snoop write-back waits in the top
-  input  logic [7:0]  wb_held,
+  input  logic [7:0]  lock_owner,
+  input  logic [7:0]  lock_recorded,
+  input  logic [7:0]  lock_nocopy,
+  input  logic [7:0]  lock_keeping,
+  input  logic        lock_unfilled,
+  input  logic        lock_busy,
 
   output logic [56:0] next_state,
   output logic        write,
@@ -41,6 +38,8 @@ module msc_tag_update (
   output logic [7:0]  snoop,
   output logic        snoop_inv,
   output logic        share,
+  output logic        protect,
+  output logic        snoop_owner,
   output logic [1:0]  rsp_kind,
   output logic [2:0]  rsp_opcode,
   output logic [1:0]  rsp_meta,
@@ -57,24 +56,18 @@ module msc_tag_update (
   localparam logic [3:0] C_ALLOC   = 4'd6;
   localparam logic [3:0] C_FILL    = 4'd7;
   localparam logic [3:0] C_REPLAY  = 4'd8;
-  localparam logic [3:0] C_WCMP    = 4'd9;
   localparam logic [3:0] C_RELEASE = 4'd10;
 
   // Actions
   localparam logic [3:0] A_NONE        = 4'd0;
   localparam logic [3:0] A_SERVE       = 4'd1;
-  localparam logic [3:0] A_OPEN        = 4'd2;
-  localparam logic [3:0] A_OPEN_WCMP   = 4'd3;
-  localparam logic [3:0] A_OPEN_CANCEL = 4'd4;
-  localparam logic [3:0] A_LOCKED      = 4'd5;
-  localparam logic [3:0] A_CANCEL      = 4'd6;
-  localparam logic [3:0] A_SNOOP       = 4'd7;
-  localparam logic [3:0] A_CLAIM       = 4'd8;
-  localparam logic [3:0] A_WAIT        = 4'd9;
-  localparam logic [3:0] A_CLAIM_SNOOP = 4'd10;
-  localparam logic [3:0] A_CLAIM_SERVE = 4'd11;
-  localparam logic [3:0] A_HOLD        = 4'd12;
-  localparam logic [3:0] A_DEFER       = 4'd13;
+  localparam logic [3:0] A_OPEN         = 4'd2;
+  localparam logic [3:0] A_OPEN_WRITTEN = 4'd3;
+  localparam logic [3:0] A_LOCKED       = 4'd5;
+  localparam logic [3:0] A_CANCEL       = 4'd6;
+  localparam logic [3:0] A_SNOOP        = 4'd7;
+  localparam logic [3:0] A_WRITTEN      = 4'd8;
+  localparam logic [3:0] A_HOLD         = 4'd12;
 
   localparam logic [1:0] RSP_NONE = 2'd0;
   localparam logic [1:0] RSP_NDR  = 2'd1;
@@ -105,12 +98,12 @@ module msc_tag_update (
   logic       other_excl;
   logic       is_sharer;
   logic       locked;
-  logic       owner;
-  logic       held;
+  logic       keeps;
   logic [7:0] listed;
-  logic       awaited;
-  logic       circle;
-  logic       turn;
+  logic [7:0] exempt;
+  logic [7:0] waiting;
+  logic [7:0] adds;
+  logic       behind;
   logic [1:0] asked;
   logic       ownership;
   logic       drs_type;
@@ -125,36 +118,27 @@ module msc_tag_update (
   assign other_excl = excl && has_others;
   assign is_sharer  = sharers[head];
   assign locked     = pend || reserved;
-  assign owner      = excl && is_sharer;
-  // Entry state as seen by this head: it is snooped, another head that it
-  // snoops and whose own write does not wait is still to answer (or the
-  // entry withholds a writer's completion), such a head has a snoop
-  // write-back held, the claim is this head's, and a head that waited
-  // longer has the next place
-  logic [7:0] awaiting;
-  logic       lock_snooped;
-  logic       lock_awaited;
-  logic       lock_settled;
-  logic       lock_circle;
-  logic       lock_mine;
-  logic       lock_refuse;
-
-  assign awaiting     = lock_pending & ~self;
-  assign lock_snooped = lock_snooping[head];
-  assign lock_settled = awaiting == 8'd0;
-  assign lock_awaited = !lock_settled || lock_copy_wait;
-  assign lock_circle  = (awaiting & wb_held) != 8'd0;
-  assign lock_mine    = lock_claimed && lock_owner == head;
-  assign lock_refuse  = lock_waiting && !(lock_turn_head == head && lock_turn_waits);
-
-  assign listed     = others & ~lock_snooping;
-  assign awaited    = lock_awaited || listed != 8'd0;
-  assign circle     = pass_class == C_WB && (lock_circle || (listed & wb_held) != 8'd0);
-  assign held       = locked && lock_snooped && !owner && awaited && !circle;
-  assign turn       = pend && lock_mine && lock_ahead0;
   assign asked      = meta == 2'b01 ? META_I : meta;
+  assign keeps      = asked != META_I;
   assign ownership  = (opcode == REQ_MEMRD || opcode == REQ_MEMINV) && asked == META_A;
   assign drs_type   = opcode == REQ_MEMRD || opcode == REQ_MEMRDDATA;
+
+  // Heads that a write of this head waits for before its Cmp: every other
+  // head that the entry snoops or that is listed, except a head whose own
+  // written write of the line holds no copy, and, for a write that keeps a
+  // copy, a head whose own written write keeps one too. Two such writers
+  // would otherwise wait for each other, since each answers its snoop only
+  // after its own Cmp. Listed heads not snooped yet are snooped now, and the
+  // writer itself when its copy would outlive an evicted line.
+  assign listed  = others & ~lock_snooping;
+  assign exempt  = lock_nocopy | (keeps ? lock_keeping : 8'd0);
+  assign waiting = (lock_snooping | others) & ~self & ~exempt;
+  assign adds    = listed | (reserved && keeps && !written ? self : 8'd0);
+  assign protect = locked && (lock_owner & self) != 8'd0;
+  assign behind  = (lock_recorded & self) != 8'd0;
+
+  // The snoop that a pass starts goes to an exclusive owner
+  assign snoop_owner = other_excl;
 
   // Read outcome on a line with the given sharers
   logic [1:0] read_meta;
@@ -276,73 +260,49 @@ module msc_tag_update (
         write             = is_sharer;
       end
 
+      // A write is written at once into a line that is present, ahead of
+      // the entry's queue; only a line that waits for its fill holds it back.
+      // Its Cmp goes out in the same pass when no other head may still hold
+      // an older copy, and is otherwise withheld: the write is kept as a
+      // completion record of its head and tried again. A written retry only
+      // completes. A write on a shared or owned line that no entry holds
+      // opens one, which snoops the others.
       C_WRITE, C_WB: begin
-        rsp_kind = RSP_NDR;
-        // A write on a locked line is written, and completed, only when no
-        // other head may still hold a copy older than it: every head that
-        // the entry snoops has answered, and every other listed sharer has
-        // been snooped and has answered. A head whose own write of the line
-        // waits is not waited for, because it answers only after that write's
-        // Cmp, and that write is then written after this one and leaves the
-        // head with its own data. The exclusive owner writes at once. A
-        // snooped head's write, a snoop write-back included, is held; the
-        // holding pass snoops the listed sharers not snooped yet. A snoop
-        // write-back is not held for a head whose own snoop write-back is
-        // held, because a head's BIRsps wait behind its write-back in the
-        // partition and the two would close a circle.
-        if ((pass_class == C_WB && !held) || (!locked && !has_others) || (locked && (owner || lock_snooped) && !held)
-            || (turn && lock_quiet && !has_others) || (turn && !lock_quiet && lock_settled && listed == 8'd0)) begin
-          action            = pass_class == C_WRITE && (turn || (pend && lock_mine)) ? A_CLAIM_SERVE : A_SERVE;
-          share             = locked;
+        rsp_kind  = RSP_NDR;
+        snoop     = adds;
+        snoop_inv = 1'b1;
+        share     = adds != 8'd0;
+        if (written) begin
+          if (waiting == 8'd0) begin
+            action         = A_SERVE;
+            next_state[40] = asked == META_A && is_sharer && !has_others;
+            write          = asked == META_A;
+          end else begin
+            action   = A_HOLD;
+            rsp_kind = RSP_NONE;
+          end
+        end else if (locked && (lock_unfilled || lock_busy)) begin
+          action   = A_CANCEL;
+          rsp_kind = RSP_NONE;
+          share    = 1'b0;
+        end else if (!locked && has_others) begin
+          action            = A_OPEN_WRITTEN;
+          rsp_kind          = RSP_NONE;
+          snoop             = others;
+          share             = 1'b0;
+          touch             = 1'b1;
+          next_state[39]    = 1'b1;
+          next_state[41]    = 1'b1;
+          next_state[50:43] = write_sharers;
+          next_state[40]    = 1'b0;
+          write             = 1'b1;
+        end else begin
+          action            = waiting == 8'd0 && !behind ? A_SERVE : A_WRITTEN;
+          rsp_kind          = waiting == 8'd0 && !behind ? RSP_NDR : RSP_NONE;
           touch             = 1'b1;
           next_state[39]    = 1'b1;
           next_state[50:43] = write_sharers;
-          next_state[40]    = write_excl;
-          write             = 1'b1;
-        end else if (held) begin
-          action   = A_HOLD;
-          rsp_kind = RSP_NONE;
-          share    = 1'b1;
-
-        // Any other write on a locked line claims the entry and waits behind
-        // the requests queued before it. At its turn the entry snoops the
-        // other sharers for it, and the write is served once they answered.
-        // A write that finds the claim taken, or another head first in line,
-        // waits among the entry's waiting heads for its turn to claim.
-        end else if (turn && lock_quiet) begin
-          action    = A_CLAIM_SNOOP;
-          rsp_kind  = RSP_NONE;
-          snoop_inv = 1'b1;
-        end else if (pend && lock_mine) begin
-          action   = A_WAIT;
-          rsp_kind = RSP_NONE;
-          share    = turn;
-        end else if (pend && !lock_claimed && !lock_refuse) begin
-          action   = A_CLAIM;
-          rsp_kind = RSP_NONE;
-        end else if (pend) begin
-          action   = A_DEFER;
-          rsp_kind = RSP_NONE;
-        end else if (locked) begin
-          action   = A_CANCEL;
-          rsp_kind = RSP_NONE;
-        end else if (other_excl) begin
-          action         = A_OPEN_CANCEL;
-          rsp_kind       = RSP_NONE;
-          snoop_inv      = 1'b1;
-          next_state[41] = 1'b1;
-          write          = 1'b1;
-        end else begin
-          // Other heads share it clean: write now, withhold the completion.
-          // They stay listed until they answer, and a write for ownership
-          // takes the exclusive bit with its completion.
-          action            = A_OPEN_WCMP;
-          rsp_kind          = RSP_NONE;
-          snoop_inv         = 1'b1;
-          next_state[39]    = 1'b1;
-          next_state[41]    = 1'b1;
-          next_state[50:43] = asked == META_I ? sharers & ~self : sharers | self;
-          next_state[40]    = 1'b0;
+          next_state[40]    = waiting == 8'd0 && !behind && write_excl;
           write             = 1'b1;
         end
       end
@@ -366,14 +326,6 @@ module msc_tag_update (
         next_state[38]    = 1'b1;
         next_state[41]    = 1'b1;
         write             = 1'b1;
-      end
-
-      C_WCMP: begin
-        action         = A_SERVE;
-        rsp_kind       = RSP_NDR;
-        next_state[41] = !last;
-        next_state[40] = asked == META_A && is_sharer && !has_others;
-        write          = last || asked == META_A;
       end
 
       C_RELEASE: begin
