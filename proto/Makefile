@@ -4,15 +4,22 @@
 
 BUILD  := $(abspath $(CURDIR)/../build/proto)
 LIMIT  := 300
-RUMUR  := rumur --threads 4 --colour off
+RUMUR  := rumur --threads 4 --pack-state off --colour off
 CC     := cc
 CFLAGS := -O2 -mcx16
 
 MODELS := msc_msg msc_pipe
 
-# Broken variants: model, BUG value, error text the run must report
+# Broken variants and the D7 witness: model, BUG value, error text the run
+# must report
 BROKEN := msc_msg:1:invariant..single.writer..failed \
           msc_msg:2:read.returns.stale.data \
+          msc_msg:3:invariant..cache.data..failed \
+          msc_msg:4:deadlock \
+          msc_msg:5:deadlock \
+          msc_msg:6:deadlock \
+          msc_msg:7:invariant..cache.data..failed \
+          msc_msg:8:invariant..D7.order.not.reached..failed \
           msc_pipe:4:invariant..no.way.reserved.twice..failed
 
 .PHONY: all tool models broken clean

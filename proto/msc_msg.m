@@ -5,6 +5,7 @@
 const
   HEADS        : 2;
   LINES        : 3;
+  UNITS        : 2;
   WAYS         : 2;
   ENTRIES      : 2;
   QUEUE        : 2;
@@ -13,38 +14,47 @@ const
   NDR_DEPTH    : 3;
   BISNP_DEPTH  : 2;
   BIRSP_DEPTH  : 2;
-  WB_SLOTS     : 1;
+  WB_SLOTS     : 2;
   ENTRY_KEEP   : 1;
+  WRITES       : 2;
+  RUN          : 4;
 
   -- Set by the build to break one rule on purpose (0 is the design)
   BUG          : 0;
 
+  -- completion records of a head, one fewer than the host's MemWr with BUG 4
+  RECORDS      : WRITES - (BUG = 4 ? 1 : 0);
+
 type
   Head     : scalarset(HEADS);
   Line     : scalarset(LINES);
+  Unit     : scalarset(UNITS);
   Way      : 0..WAYS-1;
   Entry    : 0..ENTRIES-1;
-  -- data is one bit per copy: 1 while the copy holds the last write
+  -- data is one bit per unit of a copy: 1 while it holds the last write
   Value    : 0..1;
+  Data     : array [Unit] of Value;
+  Mask     : array [Unit] of boolean;
   Slot     : 0..DEPTH-1;
   Count    : 0..DEPTH;
   Position : 0..QUEUE-1;
+  Writes   : 0..WRITES;
 
-  -- RD_S, RD_A, RD_I: MemRd with meta S, A, I
+  -- RD_S, RD_A: MemRd with meta S, A
   -- INV: MemInv meta A, CLN_EVCT: MemClnEvct, CONFLICT: BIConflict
-  -- WR: MemWr from a host without a copy, WB_EVICT: MemWr of a modified line
-  Op : enum { RD_S, RD_A, RD_I, INV, CLN_EVCT, CONFLICT, WR, WB_EVICT,
-              WB_SNOOP, BIRSP_I, BIRSP_S, CMP, CMP_S, CMP_E, CONFLICT_ACK,
+  -- WR: MemWr of new data, WB_EVICT and WB_SNOOP: MemWr of a modified line
+  Op : enum { RD_S, RD_A, INV, CLN_EVCT, CONFLICT, WR, WB_EVICT, WB_SNOOP,
+              BIRSP_I, BIRSP_S, CMP, CMP_S, CMP_E, CONFLICT_ACK,
               SNP_DATA, SNP_INV };
 
-  -- NDR classes: completion of the host's request, of its snoop write-back,
-  -- or the answer to its BIConflict
-  Class : enum { C_REQ, C_WB, C_ACK };
+  -- NDR classes: completion of a Req, of a MemWr, or the BIConflictAck
+  Class : enum { C_REQ, C_WR, C_ACK };
 
   Message : record
     op    : Op;
     line  : Line;
-    value : Value;
+    data  : Data;
+    mask  : Mask;
     keep  : boolean;
     entry : Entry;
     class : Class;
@@ -56,11 +66,11 @@ type
   end;
 
   HostState  : enum { H_I, H_S, H_E, H_M };
-  SnoopPhase : enum { S_IDLE, S_CONFLICT, S_AFTER, S_WB };
+  SnoopPhase : enum { S_IDLE, S_CONFLICT, S_AFTER };
 
   Copy : record
     state : HostState;
-    data  : Value;
+    data  : Data;
   end;
 
   Pending : record
@@ -69,12 +79,13 @@ type
     line     : Line;
     got_cmp  : boolean;
     got_data : boolean;
-    data     : Value;
+    data     : Data;
   end;
 
   Host : record
     copy    : array [Line] of Copy;
     pending : Pending;
+    writes  : array [Line] of Writes;
     phase   : SnoopPhase;
   end;
 
@@ -85,7 +96,7 @@ type
     pending : boolean;
     excl    : boolean;
     sharer  : array [Head] of boolean;
-    data    : Value;
+    data    : Data;
   end;
 
   Requester : record
@@ -93,24 +104,32 @@ type
     op    : Op;
   end;
 
-  EntryPhase : enum { E_SNOOP, E_VICTIM, E_FILL, E_REPLAY };
+  EntryPhase : enum { E_VICTIM, E_FILL, E_REPLAY };
 
   MissEntry : record
-    busy     : boolean;
-    line     : Line;
-    phase    : EntryPhase;
-    evicting : boolean;
-    target   : Line;
-    victim   : Way;
-    wb_slot  : boolean;
-    waiting  : array [Head] of boolean;
-    count    : 0..QUEUE;
-    queue    : array [Position] of Requester;
+    busy      : boolean;
+    line      : Line;
+    phase     : EntryPhase;
+    evicting  : boolean;
+    target    : Line;
+    victim    : Way;
+    wb_slot   : boolean;
+    waiting   : array [Head] of boolean;
+    protected : Mask;
+    count     : 0..QUEUE;
+    queue     : array [Position] of Requester;
+  end;
+
+  -- completion records of one head and line, by the meta of the write
+  Records : record
+    kept    : 0..RECORDS;
+    dropped : 0..RECORDS;
   end;
 
   WbEntry : record
-    line  : Line;
-    value : Value;
+    line : Line;
+    data : Data;
+    mask : Mask;
   end;
 
 var
@@ -126,10 +145,12 @@ var
   drs_reserved : array [Head] of Count;
   tag          : array [Way] of TagWay;
   entry        : array [Entry] of MissEntry;
+  records      : array [Head] of array [Line] of Records;
   wb_buffer    : array [0..WB_SLOTS-1] of WbEntry;
   wb_count     : 0..WB_SLOTS;
   wb_reserved  : 0..WB_SLOTS;
-  memory       : array [Line] of Value;
+  memory       : array [Line] of Data;
+  issued       : 0..RUN;
 
 -- ============================================================================
 -- Queues
@@ -172,6 +193,16 @@ begin
   push(ndr[h], NDR_DEPTH, m);
 end;
 
+procedure send_write_cmp(h : Head; a : Line);
+var m : Message;
+begin
+  undefine m;
+  m.op := CMP;
+  m.class := C_WR;
+  m.line := a;
+  push(ndr[h], NDR_DEPTH, m);
+end;
+
 -- ============================================================================
 -- Slice state helpers
 -- ============================================================================
@@ -203,7 +234,7 @@ end;
 
 function is_read(op : Op) : boolean;
 begin
-  return op = RD_S | op = RD_A | op = RD_I;
+  return op = RD_S | op = RD_A;
 end;
 
 function resident(a : Line) : boolean;
@@ -245,6 +276,51 @@ begin
   end;
 end;
 
+-- entry that holds a resident line: its own entry, or the one evicting it
+function holder_exists(a : Line) : boolean;
+begin
+  return entry_for(a) | victim_busy(a);
+end;
+
+function holder(a : Line) : Entry;
+begin
+  for e : Entry do
+    if entry[e].busy & (entry[e].line = a | entry[e].evicting & entry[e].target = a) then
+      return e;
+    end;
+  end;
+  error "holder: no entry";
+end;
+
+-- line whose sharers the entry snoops
+function held_line(e : Entry) : Line;
+begin
+  if entry[e].evicting then
+    return entry[e].target;
+  end;
+  return entry[e].line;
+end;
+
+function snooping(e : Entry) : boolean;
+begin
+  return exists o : Head do entry[e].waiting[o] end;
+end;
+
+function has_records(a : Line) : boolean;
+begin
+  return exists o : Head do records[o][a].kept + records[o][a].dropped > 0 end;
+end;
+
+function records_of(h : Head) : 0..HEADS*RECORDS*LINES;
+var n : 0..HEADS*RECORDS*LINES;
+begin
+  n := 0;
+  for a : Line do
+    n := n + records[h][a].kept + records[h][a].dropped;
+  end;
+  return n;
+end;
+
 function others_hold(w : Way; h : Head) : boolean;
 begin
   return exists o : Head do o != h & tag[w].sharer[o] end;
@@ -266,59 +342,75 @@ begin
 end;
 
 -- what a read of DRAM would return once the buffer has drained
-function dram_value(a : Line) : Value;
+function dram_value(a : Line; u : Unit) : Value;
 var v : Value;
 begin
-  v := memory[a];
+  v := memory[a][u];
   for i : 0..WB_SLOTS-1 do
-    if i < wb_count & wb_buffer[i].line = a then
-      v := wb_buffer[i].value;
+    if i < wb_count & wb_buffer[i].line = a & wb_buffer[i].mask[u] then
+      v := wb_buffer[i].data[u];
     end;
   end;
   return v;
 end;
 
-procedure wb_push(a : Line; v : Value);
+function full() : Mask;
+var k : Mask;
+begin
+  for u : Unit do
+    k[u] := true;
+  end;
+  return k;
+end;
+
+procedure wb_push(a : Line; d : Data; k : Mask);
 begin
   assert wb_count < WB_SLOTS "write-back buffer overflow";
   wb_buffer[wb_count].line := a;
-  wb_buffer[wb_count].value := v;
+  for u : Unit do
+    if k[u] then
+      wb_buffer[wb_count].data[u] := d[u];
+    else
+      undefine wb_buffer[wb_count].data[u];
+    end;
+  end;
+  wb_buffer[wb_count].mask := k;
   wb_count := wb_count + 1;
 end;
 
--- a write to the line turns every other copy stale
-procedure stale(a : Line);
+-- a write of one unit turns every other copy of that unit stale
+procedure stale(a : Line; u : Unit);
 begin
   for h : Head do
     if host[h].copy[a].state != H_I then
-      host[h].copy[a].data := 0;
+      host[h].copy[a].data[u] := 0;
     end;
     if host[h].pending.active & host[h].pending.line = a & host[h].pending.got_data then
-      host[h].pending.data := 0;
+      host[h].pending.data[u] := 0;
     end;
     if drs[h].count > 0 & host[h].pending.line = a then
-      drs[h].slot[0].value := 0;
+      drs[h].slot[0].data[u] := 0;
     end;
     for i : Slot do
       if i < wbs[h].count & wbs[h].slot[i].line = a then
-        wbs[h].slot[i].value := 0;
+        wbs[h].slot[i].data[u] := 0;
       end;
       if i < rwd[h].count & rwd[h].slot[i].line = a & rwd[h].slot[i].op = WB_EVICT then
-        rwd[h].slot[i].value := 0;
+        rwd[h].slot[i].data[u] := 0;
       end;
     end;
   end;
   for w : Way do
     if tag[w].valid & tag[w].line = a & !tag[w].pending then
-      tag[w].data := 0;
+      tag[w].data[u] := 0;
     end;
   end;
   for i : 0..WB_SLOTS-1 do
-    if i < wb_count & wb_buffer[i].line = a then
-      wb_buffer[i].value := 0;
+    if i < wb_count & wb_buffer[i].line = a & wb_buffer[i].mask[u] then
+      wb_buffer[i].data[u] := 0;
     end;
   end;
-  memory[a] := 0;
+  memory[a][u] := 0;
 end;
 
 -- ============================================================================
@@ -329,10 +421,10 @@ procedure respond(h : Head; op : Op; w : Way);
 var m : Message;
 begin
   if is_read(op) then
-    assert tag[w].data = 1 "read returns stale data";
+    assert forall u : Unit do tag[w].data[u] = 1 end "read returns stale data";
     undefine m;
     m.op := CMP;
-    m.value := tag[w].data;
+    m.data := tag[w].data;
     drs_reserved[h] := drs_reserved[h] - 1;
     push(drs[h], 1, m);
   end;
@@ -346,19 +438,23 @@ begin
   end;
 end;
 
-procedure snoop(e : Entry; w : Way; op : Op; except : Head; all : boolean);
+procedure snoop_head(e : Entry; o : Head; op : Op);
 var m : Message;
 begin
-  entry[e].phase := E_SNOOP;
-  entry[e].target := tag[w].line;
+  undefine m;
+  m.op := op;
+  m.line := held_line(e);
+  m.entry := e;
+  push(bisnp[o], BISNP_DEPTH, m);
+  entry[e].waiting[o] := true;
+end;
+
+procedure snoop(e : Entry; w : Way; op : Op; except : Head; all : boolean);
+begin
   for o : Head do
-    if (all | o != except) & tag[w].sharer[o] & (op = SNP_INV | tag[w].excl) then
-      undefine m;
-      m.op := op;
-      m.line := tag[w].line;
-      m.entry := e;
-      push(bisnp[o], BISNP_DEPTH, m);
-      entry[e].waiting[o] := true;
+    if (all | o != except) & tag[w].sharer[o] & !entry[e].waiting[o] &
+       (op = SNP_INV | tag[w].excl) then
+      snoop_head(e, o, op);
     end;
   end;
 end;
@@ -367,14 +463,12 @@ end;
 function serve(h : Head; op : Op; w : Way; e : Entry) : boolean;
 begin
   assert tag[w].valid & !tag[w].pending "serve from a line not present";
-  if op = RD_S | op = RD_I then
+  if op = RD_S then
     if other_owner(w, h) then
       snoop(e, w, SNP_DATA, h, false);
       return false;
     end;
-    if op = RD_S then
-      tag[w].sharer[h] := true;
-    end;
+    tag[w].sharer[h] := true;
   elsif op = RD_A | op = INV then
     if others_hold(w, h) then
       snoop(e, w, SNP_INV, h, false);
@@ -398,11 +492,15 @@ begin
   undefine entry[e];
   entry[e].busy := true;
   entry[e].line := a;
+  entry[e].phase := E_REPLAY;
   entry[e].evicting := false;
   entry[e].wb_slot := false;
   entry[e].count := 0;
   for o : Head do
     entry[e].waiting[o] := false;
+  end;
+  for u : Unit do
+    entry[e].protected[u] := false;
   end;
 end;
 
@@ -469,7 +567,7 @@ begin
 end;
 
 -- ============================================================================
--- Processing one message from a head's stream
+-- Requests
 -- ============================================================================
 
 -- true when the request leaves its stream
@@ -515,7 +613,7 @@ begin
     if is_read(m.op) then
       drs_reserved[h] := drs_reserved[h] + 1;
     end;
-    if (m.op = RD_S | m.op = RD_I) & !other_owner(w, h) |
+    if m.op = RD_S & !other_owner(w, h) |
        (m.op = RD_A | m.op = INV) & !others_hold(w, h) then
       served := serve(h, m.op, w, 0);
       assert served "hit not served";
@@ -556,9 +654,7 @@ begin
     entry[e].wb_slot := true;
     entry[e].evicting := true;
     entry[e].target := tag[w].line;
-    if sharers(w) then
-      snoop(e, w, SNP_INV, h, true);
-    end;
+    snoop(e, w, SNP_INV, h, true);
   end;
   ndr_reserved[h] := ndr_reserved[h] + 1;
   if is_read(m.op) then
@@ -568,90 +664,158 @@ begin
   return true;
 end;
 
--- owner's write-back, from either write stream
-procedure owner_write(h : Head; m : Message);
+-- ============================================================================
+-- Writes
+-- ============================================================================
+
+-- no head other than h may hold a copy older than h's write
+function completes(h : Head; a : Line; keep : boolean) : boolean;
+var e : Entry;
+    w : Way;
+begin
+  e := holder(a);
+  w := way_of(a);
+  return forall o : Head do
+    o = h |
+    !(tag[w].sharer[o] | entry[e].waiting[o]) |
+    records[o][a].dropped > 0 & BUG != 6 |
+    keep & records[o][a].kept > 0 & BUG != 5
+  end;
+end;
+
+-- Protected bytes are older than every copy obtained while the entry had no
+-- snoop and no record open, so they are cleared at such a pass.
+procedure settle(e : Entry);
+begin
+  if BUG != 7 & !snooping(e) & !has_records(held_line(e)) then
+    for u : Unit do
+      entry[e].protected[u] := false;
+    end;
+  end;
+end;
+
+-- BISnpInv to every listed head that the entry does not snoop yet
+procedure snoop_sharers(e : Entry; h : Head);
 var w : Way;
 begin
-  w := way_of(m.line);
-  tag[w].data := m.value;
+  w := way_of(held_line(e));
+  for o : Head do
+    if o != h & tag[w].sharer[o] & !entry[e].waiting[o] then
+      snoop_head(e, o, SNP_INV);
+    end;
+  end;
+end;
+
+-- the data and tag update of the write pass
+procedure write_line(h : Head; m : Message; w : Way; held : boolean; e : Entry);
+var masked : boolean;
+begin
+  for u : Unit do
+    if m.mask[u] then
+      masked := held & entry[e].waiting[h] & entry[e].protected[u] & BUG != 3;
+      if masked then
+        -- the write is older than the bytes a head not snooped wrote
+        if m.keep then
+          host[h].copy[m.line].data[u] := 0;
+        end;
+      else
+        if held & !entry[e].waiting[h] then
+          entry[e].protected[u] := true;
+        end;
+        if m.op = WR then
+          stale(m.line, u);
+          tag[w].data[u] := 1;
+          if m.keep then
+            host[h].copy[m.line].data[u] := 1;
+          end;
+        else
+          tag[w].data[u] := m.data[u];
+        end;
+      end;
+    end;
+  end;
   tag[w].dirty := true;
   tag[w].excl := false;
   tag[w].sharer[h] := m.keep;
-end;
-
-function owner_of(h : Head; a : Line) : boolean;
-var w : Way;
-begin
-  if !resident(a) then
-    return false;
-  end;
-  w := way_of(a);
-  return tag[w].valid & !tag[w].pending & tag[w].excl & tag[w].sharer[h];
 end;
 
 -- true when the write leaves its stream
 function take_write(h : Head; m : Message) : boolean;
 var w : Way;
     e : Entry;
+    d : Data;
 begin
-  if m.op = WB_EVICT then
-    assert owner_of(h, m.line) "write-back from a host that is not the owner";
-    owner_write(h, m);
-    send_ndr(h, CMP, C_REQ);
-    return true;
-  end;
-
-  -- write from a host without a copy
-  if entry_for(m.line) | victim_busy(m.line) then
-    return false;
-  end;
-
+  -- miss: around the cache
   if !resident(m.line) then
+    assert m.op = WR "write-back of a line that is not cached";
     if wb_count + wb_reserved = WB_SLOTS then
       return false;
     end;
-    stale(m.line);
-    wb_push(m.line, 1);
-    send_ndr(h, CMP, C_REQ);
+    for u : Unit do
+      if m.mask[u] then
+        stale(m.line, u);
+        d[u] := 1;
+      else
+        undefine d[u];
+      end;
+    end;
+    wb_push(m.line, d, m.mask);
+    send_write_cmp(h, m.line);
     return true;
   end;
 
+  -- fill pending: wait for it
   w := way_of(m.line);
-  if other_owner(w, h) then
-    if free_entries() = 0 then
-      return false;
-    end;
-    e := free_entry_index();
-    open_entry(e, m.line);
-    snoop(e, w, SNP_INV, h, false);
+  if tag[w].pending then
     return false;
   end;
+  assert m.op = WR | tag[w].sharer[h] "write-back from a head that is not listed";
 
-  if others_hold(w, h) then
+  -- hit, nobody else: in place
+  if !holder_exists(m.line) & !others_hold(w, h) then
+    write_line(h, m, w, false, 0);
+    send_write_cmp(h, m.line);
+    return true;
+  end;
+
+  -- every other hit: in place at once, Cmp when the rule holds
+  if !holder_exists(m.line) then
     if free_entries() = 0 then
       return false;
     end;
     e := free_entry_index();
     open_entry(e, m.line);
-    stale(m.line);
-    tag[w].data := 1;
-    tag[w].dirty := true;
-    snoop(e, w, SNP_INV, h, false);
-    ndr_reserved[h] := ndr_reserved[h] + 1;
-    enqueue(e, h, WR);
-    return true;
   end;
-
-  stale(m.line);
-  tag[w].data := 1;
-  tag[w].dirty := true;
-  send_ndr(h, CMP, C_REQ);
+  e := holder(m.line);
+  settle(e);
+  write_line(h, m, w, true, e);
+  if entry[e].evicting & m.keep & !entry[e].waiting[h] then
+    snoop_head(e, h, SNP_INV);
+  end;
+  snoop_sharers(e, h);
+  if completes(h, m.line, m.keep) then
+    send_write_cmp(h, m.line);
+  elsif m.keep then
+    records[h][m.line].kept := records[h][m.line].kept + 1;
+  else
+    records[h][m.line].dropped := records[h][m.line].dropped + 1;
+  end;
   return true;
 end;
 
 -- ============================================================================
 -- Host side
 -- ============================================================================
+
+function writes_of(h : Head) : 0..WRITES*LINES;
+var n : 0..WRITES*LINES;
+begin
+  n := 0;
+  for a : Line do
+    n := n + host[h].writes[a];
+  end;
+  return n;
+end;
 
 procedure issue(h : Head; op : Op; a : Line);
 begin
@@ -661,7 +825,7 @@ begin
   host[h].pending.line := a;
   host[h].pending.got_cmp := false;
   host[h].pending.got_data := false;
-
+  issued := issued + 1;
 end;
 
 -- a host makes no new request for a line whose snoop it is answering
@@ -670,85 +834,21 @@ begin
   return host[h].phase != S_IDLE & bisnp[h].slot[0].line = a;
 end;
 
-procedure drop(h : Head; a : Line);
+-- one request of a host to a line at a time, writes of the line excepted
+function busy_line(h : Head; a : Line) : boolean;
 begin
-  host[h].copy[a].state := H_I;
-  undefine host[h].copy[a].data;
+  return answering(h, a) | host[h].pending.active & host[h].pending.line = a;
 end;
 
-procedure complete(h : Head);
-var p : Pending;
-begin
-  p := host[h].pending;
-  if p.op = RD_S then
-    host[h].copy[p.line].state := H_S;
-    host[h].copy[p.line].data := p.data;
-  elsif p.op = RD_A then
-    host[h].copy[p.line].state := H_E;
-    host[h].copy[p.line].data := p.data;
-  elsif p.op = INV then
-    -- MemInv is followed by the full-line store it was asked for
-    host[h].copy[p.line].state := H_M;
-    stale(p.line);
-    host[h].copy[p.line].data := 1;
-  end;
-  undefine host[h].pending;
-  host[h].pending.active := false;
-end;
-
-function needs_data(op : Op) : boolean;
-begin
-  return op = RD_S | op = RD_A | op = RD_I;
-end;
-
--- answer the snoop at the head of the host's BISnp queue
-procedure answer(h : Head);
-var s : Message;
-    m : Message;
-    c : Copy;
-begin
-  s := bisnp[h].slot[0];
-  c := host[h].copy[s.line];
-  if c.state = H_M then
-    undefine m;
-    m.op := WB_SNOOP;
-    m.line := s.line;
-    m.value := c.data;
-    m.keep := s.op = SNP_DATA;
-    push(wbs[h], 1, m);
-    if s.op = SNP_DATA then
-      host[h].copy[s.line].state := H_S;
-    else
-      drop(h, s.line);
-    end;
-    host[h].phase := S_WB;
-    return;
-  end;
-
-  undefine m;
-  m.entry := s.entry;
-  if c.state != H_I & s.op = SNP_DATA then
-    host[h].copy[s.line].state := H_S;
-    m.op := BIRSP_S;
-  else
-    drop(h, s.line);
-    m.op := BIRSP_I;
-  end;
-  push(birsp[h], BIRSP_DEPTH, m);
-  pop(bisnp[h]);
-  host[h].phase := S_IDLE;
-end;
-
--- ============================================================================
--- Start state
--- ============================================================================
-
-startstate
+procedure reset();
 begin
   for h : Head do
     for a : Line do
       host[h].copy[a].state := H_I;
       undefine host[h].copy[a].data;
+      host[h].writes[a] := 0;
+      records[h][a].kept := 0;
+      records[h][a].dropped := 0;
     end;
     undefine host[h].pending;
     host[h].pending.active := false;
@@ -775,10 +875,152 @@ begin
   undefine wb_buffer;
   wb_count := 0;
   wb_reserved := 0;
+  issued := 0;
   for a : Line do
-    memory[a] := 1;
-
+    for u : Unit do
+      memory[a][u] := 1;
+    end;
   end;
+end;
+
+function quiet() : boolean;
+begin
+  return forall h : Head do
+           !host[h].pending.active & host[h].phase = S_IDLE & writes_of(h) = 0
+         end &
+         forall e : Entry do !entry[e].busy end;
+end;
+
+-- a run that has taken all its requests starts again from reset once quiet
+procedure next_run();
+begin
+  if issued = RUN & quiet() then
+    reset();
+  end;
+end;
+
+function can_request(h : Head; a : Line) : boolean;
+begin
+  return !busy_line(h, a) & host[h].writes[a] = 0 & !host[h].pending.active &
+         req[h].count < REQ_DEPTH & issued < RUN;
+end;
+
+function can_write(h : Head; a : Line) : boolean;
+begin
+  return !busy_line(h, a) & writes_of(h) < WRITES & rwd[h].count < WRITES &
+         issued < RUN;
+end;
+
+procedure drop(h : Head; a : Line);
+begin
+  host[h].copy[a].state := H_I;
+  undefine host[h].copy[a].data;
+end;
+
+procedure send_write(h : Head; op : Op; a : Line; k : Mask; keep : boolean);
+var m : Message;
+begin
+  m := message(op, a);
+  m.mask := k;
+  m.keep := keep;
+  if op = WR then
+    undefine m.data;
+  else
+    m.data := host[h].copy[a].data;
+  end;
+  host[h].writes[a] := host[h].writes[a] + 1;
+  if op = WB_SNOOP then
+    push(wbs[h], 1, m);
+  else
+    push(rwd[h], WRITES, m);
+    issued := issued + 1;
+  end;
+end;
+
+function protected_against(h : Head; a : Line; u : Unit) : boolean;
+begin
+  return exists e : Entry do
+    entry[e].busy & held_line(e) = a & entry[e].waiting[h] & entry[e].protected[u]
+  end;
+end;
+
+-- A store of a snooped head to a protected unit is older than the write that
+-- set the unit, so the store is lost and the copy stays stale.
+procedure store(h : Head; a : Line; u : Unit);
+begin
+  if protected_against(h, a, u) then
+    host[h].copy[a].data[u] := 0;
+  else
+    stale(a, u);
+    host[h].copy[a].data[u] := 1;
+  end;
+end;
+
+procedure complete(h : Head);
+var p : Pending;
+begin
+  p := host[h].pending;
+  if p.op = RD_S then
+    host[h].copy[p.line].state := H_S;
+    host[h].copy[p.line].data := p.data;
+  elsif p.op = RD_A then
+    host[h].copy[p.line].state := H_E;
+    host[h].copy[p.line].data := p.data;
+  elsif p.op = INV then
+    -- MemInv is followed by the full-line store it was asked for
+    host[h].copy[p.line].state := H_M;
+    for u : Unit do
+      store(h, p.line, u);
+    end;
+  end;
+  undefine host[h].pending;
+  host[h].pending.active := false;
+end;
+
+-- true when the host answered the snoop at the head of its BISnp queue
+function answer(h : Head) : boolean;
+var s : Message;
+    m : Message;
+    c : Copy;
+begin
+  s := bisnp[h].slot[0];
+  c := host[h].copy[s.line];
+  if c.state = H_M then
+    -- the write-back counts against the host's MemWr limit
+    if writes_of(h) = WRITES then
+      return false;
+    end;
+    send_write(h, WB_SNOOP, s.line, full(), s.op = SNP_DATA);
+    if s.op = SNP_DATA then
+      host[h].copy[s.line].state := H_S;
+    else
+      drop(h, s.line);
+    end;
+    return false;
+  end;
+
+  undefine m;
+  m.entry := s.entry;
+  if c.state != H_I & s.op = SNP_DATA then
+    host[h].copy[s.line].state := H_S;
+    m.op := BIRSP_S;
+  else
+    drop(h, s.line);
+    m.op := BIRSP_I;
+  end;
+  push(birsp[h], BIRSP_DEPTH, m);
+  pop(bisnp[h]);
+  host[h].phase := S_IDLE;
+  return true;
+end;
+
+-- ============================================================================
+-- Start state
+-- ============================================================================
+
+startstate
+begin
+  reset();
 end;
 
 -- ============================================================================
@@ -788,8 +1030,7 @@ end;
 ruleset h : Head; a : Line do
 
   rule "host reads shared"
-    !host[h].pending.active & !answering(h, a) & host[h].copy[a].state = H_I &
-    req[h].count < REQ_DEPTH
+    can_request(h, a) & host[h].copy[a].state = H_I
   ==>
   begin
     issue(h, RD_S, a);
@@ -797,18 +1038,24 @@ ruleset h : Head; a : Line do
   end;
 
   rule "host reads exclusive"
-    !host[h].pending.active & !answering(h, a) & host[h].copy[a].state = H_I &
-    req[h].count < REQ_DEPTH
+    can_request(h, a) & host[h].copy[a].state = H_I
   ==>
   begin
     issue(h, RD_A, a);
     push(req[h], REQ_DEPTH, message(RD_A, a));
   end;
 
+  rule "host asks ownership without data"
+    can_request(h, a) & host[h].copy[a].state = H_S
+  ==>
+  begin
+    issue(h, INV, a);
+    push(req[h], REQ_DEPTH, message(INV, a));
+  end;
+
   rule "host drops a clean copy"
-    !host[h].pending.active & !answering(h, a) &
-    (host[h].copy[a].state = H_S | host[h].copy[a].state = H_E) &
-    req[h].count < REQ_DEPTH
+    can_request(h, a) &
+    (host[h].copy[a].state = H_S | host[h].copy[a].state = H_E)
   ==>
   begin
     issue(h, CLN_EVCT, a);
@@ -816,52 +1063,64 @@ ruleset h : Head; a : Line do
     push(req[h], REQ_DEPTH, message(CLN_EVCT, a));
   end;
 
-  rule "host evicts a modified line"
-    !host[h].pending.active & !answering(h, a) & host[h].copy[a].state = H_M &
-    rwd[h].count = 0
+endruleset;
+
+ruleset h : Head; a : Line; u : Unit do
+
+  rule "host stores"
+    (host[h].copy[a].state = H_E |
+     host[h].copy[a].state = H_M & host[h].copy[a].data[u] = 0) &
+    !protected_against(h, a, u)
   ==>
-  var m : Message;
   begin
-    issue(h, WB_EVICT, a);
-    m := message(WB_EVICT, a);
-    m.value := host[h].copy[a].data;
-    m.keep := false;
-    drop(h, a);
-    push(rwd[h], 1, m);
+    host[h].copy[a].state := H_M;
+    store(h, a, u);
   end;
 
 endruleset;
 
-ruleset h : Head; a : Line do
-
-  rule "host asks ownership without data"
-    !host[h].pending.active & !answering(h, a) & host[h].copy[a].state = H_S &
-    req[h].count < REQ_DEPTH
-  ==>
-  begin
-    issue(h, INV, a);
-    push(req[h], REQ_DEPTH, message(INV, a));
-  end;
+-- Writes with a whole-line or a one-unit mask; keep is meta S, else meta I
+ruleset h : Head; a : Line; part : Unit; whole : boolean; keep : boolean do
 
   rule "host writes without a copy"
-    !host[h].pending.active & !answering(h, a) & host[h].copy[a].state = H_I &
-    rwd[h].count = 0
+    host[h].copy[a].state = H_I & !keep & can_write(h, a)
   ==>
-  var m : Message;
+  var k : Mask;
   begin
-    issue(h, WR, a);
-    m := message(WR, a);
-    m.keep := false;
-    push(rwd[h], 1, m);
+    for u : Unit do
+      k[u] := whole | u = part;
+    end;
+    send_write(h, WR, a, k, false);
   end;
 
-  rule "host stores"
-    host[h].copy[a].state = H_E
+  rule "host writes a shared copy"
+    host[h].copy[a].state = H_S & can_write(h, a)
+  ==>
+  var k : Mask;
+  begin
+    for u : Unit do
+      k[u] := whole | u = part;
+    end;
+    send_write(h, WR, a, k, keep);
+    if !keep then
+      drop(h, a);
+    end;
+  end;
+
+endruleset;
+
+ruleset h : Head; a : Line; keep : boolean do
+
+  rule "host evicts a modified line"
+    host[h].copy[a].state = H_M & can_write(h, a)
   ==>
   begin
-    host[h].copy[a].state := H_M;
-    stale(a);
-    host[h].copy[a].data := 1;
+    send_write(h, WB_EVICT, a, full(), keep);
+    if keep then
+      host[h].copy[a].state := H_S;
+    else
+      drop(h, a);
+    end;
   end;
 
 endruleset;
@@ -872,6 +1131,7 @@ ruleset h : Head do
     ndr[h].count > 0
   ==>
   var m : Message;
+      done : boolean;
   begin
     m := ndr[h].slot[0];
     pop(ndr[h]);
@@ -886,31 +1146,25 @@ ruleset h : Head do
           assert m.op = CMP "wrong completion";
         end;
         p.got_cmp := true;
-        if !needs_data(p.op) | p.got_data then
+        if !is_read(p.op) | p.got_data then
           complete(h);
         end;
       end;
-    elsif m.class = C_WB then
-      assert host[h].phase = S_WB "unexpected write-back completion";
-      undefine m;
-      m.op := BIRSP_I;
-      if host[h].copy[bisnp[h].slot[0].line].state = H_S then
-        m.op := BIRSP_S;
-      end;
-      m.entry := bisnp[h].slot[0].entry;
-      push(birsp[h], BIRSP_DEPTH, m);
-      pop(bisnp[h]);
-      host[h].phase := S_IDLE;
+    elsif m.class = C_WR then
+      assert host[h].writes[m.line] > 0 "unexpected write completion";
+      host[h].writes[m.line] := host[h].writes[m.line] - 1;
     else
       assert host[h].phase = S_CONFLICT "unexpected BIConflictAck";
       if host[h].pending.active & host[h].pending.line = bisnp[h].slot[0].line &
          !host[h].pending.got_cmp then
         -- the snoop was ordered first, answer from the state held now
-        answer(h);
+        done := answer(h);
+        assert done "answer after BIConflictAck";
       else
         host[h].phase := S_AFTER;
       end;
     end;
+    next_run();
   end;
 
   rule "host takes DRS"
@@ -918,43 +1172,47 @@ ruleset h : Head do
   ==>
   begin
     alias p : host[h].pending do
-      assert p.active & needs_data(p.op) & !p.got_data "unexpected data";
+      assert p.active & is_read(p.op) & !p.got_data "unexpected data";
       p.got_data := true;
-      p.data := drs[h].slot[0].value;
+      p.data := drs[h].slot[0].data;
       pop(drs[h]);
       if p.got_cmp then
         complete(h);
       end;
     end;
+    next_run();
   end;
 
   rule "host takes snoop"
     host[h].phase = S_IDLE & bisnp[h].count > 0
   ==>
   var s : Message;
+      done : boolean;
   begin
     s := bisnp[h].slot[0];
-    if host[h].pending.active & host[h].pending.line = s.line &
-       host[h].pending.op != WR & host[h].pending.op != WB_EVICT then
+    if host[h].pending.active & host[h].pending.line = s.line then
       -- BIConflict is sorted onto the BIRsp stream at the head receive, so
       -- that it never waits behind a cancelled request of its own head
       push(birsp[h], BIRSP_DEPTH, message(CONFLICT, s.line));
       host[h].phase := S_CONFLICT;
-    elsif host[h].pending.active & host[h].pending.line = s.line &
-          host[h].pending.op = WB_EVICT then
-      -- a modified line in flight is answered after its completion
-      host[h].phase := S_AFTER;
     else
-      answer(h);
+      host[h].phase := S_AFTER;
+      if host[h].writes[s.line] = 0 then
+        done := answer(h);
+      end;
     end;
   end;
 
-  rule "host answers after its request"
+  -- after the host's own MemWr of the line, a write-back included
+  rule "host answers after its writes"
     host[h].phase = S_AFTER &
-    !(host[h].pending.active & host[h].pending.line = bisnp[h].slot[0].line)
+    !(host[h].pending.active & host[h].pending.line = bisnp[h].slot[0].line) &
+    host[h].writes[bisnp[h].slot[0].line] = 0 &
+    (host[h].copy[bisnp[h].slot[0].line].state != H_M | writes_of(h) < WRITES)
   ==>
+  var done : boolean;
   begin
-    answer(h);
+    done := answer(h);
   end;
 
 endruleset;
@@ -976,8 +1234,9 @@ ruleset h : Head do
     end;
   end;
 
+  -- a write is granted only with a free completion record of its head
   rule "slice takes RwD"
-    rwd[h].count > 0 & ndr_free(h) >= 2
+    rwd[h].count > 0 & ndr_free(h) >= 2 & records_of(h) < RECORDS
   ==>
   begin
     if take_write(h, rwd[h].slot[0]) then
@@ -986,15 +1245,12 @@ ruleset h : Head do
   end;
 
   rule "slice takes snoop write-back"
-    wbs[h].count > 0 & ndr_free(h) >= 1
+    wbs[h].count > 0 & ndr_free(h) >= 1 & records_of(h) < RECORDS
   ==>
-  var m : Message;
   begin
-    m := wbs[h].slot[0];
-    assert owner_of(h, m.line) "snoop write-back from a host that is not the owner";
-    owner_write(h, m);
-    send_ndr(h, CMP, C_WB);
-    pop(wbs[h]);
+    if take_write(h, wbs[h].slot[0]) then
+      pop(wbs[h]);
+    end;
   end;
 
   rule "slice takes BIConflict"
@@ -1014,9 +1270,9 @@ ruleset h : Head do
     m := birsp[h].slot[0];
     pop(birsp[h]);
     alias e : entry[m.entry] do
-      assert e.busy & e.phase = E_SNOOP & e.waiting[h] "BIRsp matches no snoop";
+      assert e.busy & e.waiting[h] "BIRsp matches no snoop";
       e.waiting[h] := false;
-      w := way_of(e.target);
+      w := way_of(held_line(m.entry));
       if m.op = BIRSP_I then
         tag[w].sharer[h] := false;
       end;
@@ -1026,29 +1282,41 @@ ruleset h : Head do
 
 endruleset;
 
-ruleset e : Entry do
+ruleset h : Head; a : Line; keep : boolean do
 
-  rule "entry snoops done"
-    entry[e].busy & entry[e].phase = E_SNOOP &
-    !(exists o : Head do entry[e].waiting[o] end)
+  -- a completion record is offered again until the rule holds
+  rule "slice retries a completion record"
+    (keep & records[h][a].kept > 0 | !keep & records[h][a].dropped > 0) &
+    ndr_free(h) >= 2
   ==>
+  var e : Entry;
   begin
-    if entry[e].evicting then
-      entry[e].phase := E_VICTIM;
-    else
-      entry[e].phase := E_REPLAY;
+    e := holder(a);
+    snoop_sharers(e, h);
+    if completes(h, a, keep) then
+      if keep then
+        records[h][a].kept := records[h][a].kept - 1;
+      else
+        records[h][a].dropped := records[h][a].dropped - 1;
+      end;
+      send_write_cmp(h, a);
     end;
   end;
 
+endruleset;
+
+ruleset e : Entry do
+
   rule "entry writes the new tag"
-    entry[e].busy & entry[e].phase = E_VICTIM
+    entry[e].busy & entry[e].phase = E_VICTIM & !snooping(e) &
+    !(entry[e].evicting & has_records(entry[e].target))
   ==>
   begin
     alias t : tag[entry[e].victim] do
       if t.valid then
         assert !sharers(entry[e].victim) "victim still held by a host";
         if t.dirty then
-          wb_push(t.line, t.data);
+          wb_push(t.line, t.data, full());
         end;
       end;
       if entry[e].wb_slot then
@@ -1067,6 +1335,7 @@ ruleset e : Entry do
     end;
     entry[e].evicting := false;
     undefine entry[e].target;
+    settle(e);
     entry[e].phase := E_FILL;
   end;
 
@@ -1106,27 +1375,23 @@ ruleset e : Entry do
     entry[e].phase := E_REPLAY;
   end;
 
+  -- no queued request is served while a snoop or a record is open
   rule "entry replays a request"
-    entry[e].busy & entry[e].phase = E_REPLAY
+    entry[e].busy & entry[e].phase = E_REPLAY & !snooping(e) &
+    !has_records(entry[e].line)
   ==>
   var served : boolean;
       r : Requester;
-      w : Way;
   begin
+    settle(e);
     if entry[e].count = 0 then
       free_entry(e);
+      next_run();
     else
       r := entry[e].queue[0];
-      if r.op = WR then
-        ndr_reserved[r.head] := ndr_reserved[r.head] - 1;
-        send_ndr(r.head, CMP, C_REQ);
+      served := serve(r.head, r.op, way_of(entry[e].line), e);
+      if served then
         dequeue(e);
-      else
-        w := way_of(entry[e].line);
-        served := serve(r.head, r.op, w, e);
-        if served then
-          dequeue(e);
-        end;
       end;
     end;
   end;
@@ -1137,7 +1402,11 @@ rule "memory takes a write-back"
   wb_count > 0
 ==>
 begin
-  memory[wb_buffer[0].line] := wb_buffer[0].value;
+  for u : Unit do
+    if wb_buffer[0].mask[u] then
+      memory[wb_buffer[0].line][u] := wb_buffer[0].data[u];
+    end;
+  end;
   for i : 0..WB_SLOTS-1 do
     if i + 1 < wb_count then
       wb_buffer[i] := wb_buffer[i + 1];
@@ -1151,41 +1420,65 @@ end;
 -- Properties
 -- ============================================================================
 
+-- a modified copy of the line, or its write-back, is still outside the slice
+function modified_outside(a : Line) : boolean;
+begin
+  return exists h : Head do
+    host[h].copy[a].state = H_M |
+    exists i : Slot do
+      i < wbs[h].count & wbs[h].slot[i].line = a |
+      i < rwd[h].count & rwd[h].slot[i].line = a & rwd[h].slot[i].op = WB_EVICT
+    end
+  end;
+end;
+
 invariant "single writer"
   forall a : Line do forall h : Head do forall o : Head do
     h = o | !(host[h].copy[a].state = H_E | host[h].copy[a].state = H_M) |
     host[o].copy[a].state = H_I
   end end end;
 
+function snooped(h : Head; a : Line) : boolean;
+begin
+  return exists e : Entry do
+    entry[e].busy & held_line(e) = a & entry[e].waiting[h]
+  end;
+end;
+
+-- another head's write clears the exclusive bit and snoops the owner
 invariant "inclusion"
   forall a : Line do forall h : Head do
     host[h].copy[a].state = H_I |
     resident(a) & !tag[way_of(a)].pending & tag[way_of(a)].sharer[h] &
-    (host[h].copy[a].state = H_S | tag[way_of(a)].excl)
+    (host[h].copy[a].state = H_S | tag[way_of(a)].excl | snooped(h, a))
   end end;
 
 -- a stale copy is allowed only while an invalidation to it is outstanding
 invariant "host data"
-  forall a : Line do forall h : Head do
-    host[h].copy[a].state = H_I | host[h].copy[a].data = 1 |
-    exists e : Entry do
-      entry[e].busy & entry[e].phase = E_SNOOP & entry[e].target = a & entry[e].waiting[h]
-    end
-  end end;
+  forall a : Line do forall h : Head do forall u : Unit do
+    host[h].copy[a].state = H_I | host[h].copy[a].data[u] = 1 | snooped(h, a)
+  end end end;
 
 invariant "cache data"
-  forall w : Way do
-    !tag[w].valid | tag[w].pending | tag[w].excl |
-    tag[w].data = 1
-  end;
+  forall w : Way do forall u : Unit do
+    !tag[w].valid | tag[w].pending | tag[w].data[u] = 1 |
+    modified_outside(tag[w].line)
+  end end;
 
 invariant "memory data"
-  forall a : Line do
-    resident(a) | dram_value(a) = 1
-  end;
+  forall a : Line do forall u : Unit do
+    resident(a) | dram_value(a, u) = 1
+  end end;
+
+-- BUG 8 turns this into a witness that the D7 order is reached: each host
+-- holds a write of the other's line while its own write-back is in flight
+invariant "D7 order not reached"
+  BUG != 8 |
+  !exists h : Head do exists g : Head do exists z : Line do exists w : Line do
+    h != g & z != w &
+    host[h].writes[z] > 0 & wbs[h].count > 0 & wbs[h].slot[0].line = w &
+    host[g].writes[w] > 0 & wbs[g].count > 0 & wbs[g].slot[0].line = z
+  end end end end;
 
 liveness "every request completes"
-  forall h : Head do
-    !host[h].pending.active & host[h].phase = S_IDLE
-  end &
-  forall e : Entry do !entry[e].busy end;
+  quiet();
