@@ -19,8 +19,9 @@ The models are listed in the following table.
 ============ ============================================================================================
 Model        Contents
 ============ ============================================================================================
-msc_msg.m    message protocol: hosts, the head streams, per-head response slots, tag array, miss table,
-             write-back buffer and DRAM, each message taken in one atomic step
+msc_msg.m    message protocol: hosts, the head streams, per-head response slots, tag array, miss table
+             with protected bytes, completion records, write-back buffer and DRAM, each message taken
+             in one atomic step
 msc_pipe.m   P1 to P4 cycle by cycle: arbiter, bank busy, P3 compare and miss table, P4 tag write,
              internal passes of the entries, write-back slot reservation, fill pending and reserved ways
 ============ ============================================================================================
@@ -35,15 +36,35 @@ reached from every reachable state.
 2.1 Contents
 ------------
 
-Three lines map to the one set. Each head has the streams Req, RwD, snoop write-back and BIRsp towards the slice,
-and NDR, DRS and BISnp back, each a FIFO in order. The hosts issue MemRd (meta S and A), MemInv (meta A, followed by a
-full-line store), MemClnEvct, MemWr of a modified line, MemWr without a copy, and BIConflict, and they answer BISnpData
-and BISnpInv with BIRspS or BIRspI after writing back a modified line. The slice answers with MemData on DRS together
-with Cmp-S or Cmp-E on NDR, Cmp, and BIConflictAck.
+Three lines map to the one set of two ways, and each line has two data units, so that partial writes merge. Each
+head has the streams Req, RwD, snoop write-back and BIRsp towards the slice, and NDR, DRS and BISnp back, each a FIFO
+in order. The RwD stream holds the head's writes in order and the slice takes only the oldest. This stands for a
+store of one write line in the partition, fewer than the RTL's line slots, so a write that waits holds back every
+later write of its head.
 
-Data is one bit per copy (host caches, data bank, messages in flight, write-back buffer, DRAM). A write sets its own
-copy to 1 and every other copy of the line to 0, so a read that returns 0 is a read of a value older than the last
-completed write.
+The hosts issue MemRd (meta S and A), MemInv (meta A, followed by a full-line store), MemClnEvct, and MemWr. A MemWr
+writes the whole line or one unit. It is sent by a host without a copy (meta I), by a host in S that keeps its copy
+(meta S) or drops it (meta I), and by a host in M as a write-back that keeps S or drops the line. A host keeps at
+most ``WRITES`` (2) MemWr outstanding, its snoop write-backs included, and one Req. It sends no Req for a line while
+its own MemWr of that line is outstanding and no MemWr while its Req of the line is outstanding. Hosts answer snoops
+by the host obligations of section 6.5. The slice answers with MemData on DRS together with Cmp-S or Cmp-E on NDR,
+Cmp, and BIConflictAck.
+
+Writes follow the write rule of the interface specification. A write is written into a present line at once,
+ahead of the requests queued in the line's entry. Its Cmp is sent in the same pass when the completion rule holds,
+and otherwise the slice keeps a completion record of the head and retries it. A head is granted a write only while
+it has a free record, and it has ``RECORDS`` (2) of them. Writes to a missing line go around the cache through the
+write-back buffer, writes to a line whose fill is pending wait for the fill, and writes to an evicted victim are
+written in place before the eviction ends. Each entry keeps protected bytes per unit, cleared as section 6.4
+requires. Two records a head is the smallest number at which the D7 order of the design review is reached,
+because each host then has its write of the other host's line and its own write-back outstanding at once. The
+RTL's 4 records and the host limit of 4 MemWr are scaled to 2.
+
+Data is one bit per unit of every copy (host caches, data bank, messages in flight, write-back buffer, DRAM). A
+write of new data sets its own unit to 1 and the same unit of every other copy to 0, so a read that returns 0 is a
+read of a value older than the last write. A write-back carries the bits of the copy it was made from. A unit that
+the protected bytes mask is not written, and the writer's copy of it becomes 0. A store of a snooped host to a
+protected unit is older than the write that set the unit, so it is lost in the same way.
 
 The properties are listed in the following table.
 
@@ -51,27 +72,43 @@ The properties are listed in the following table.
 Property                Checked as
 ======================= ==========================================================================================
 single writer           a host in E or M excludes every other host's copy
-inclusion               a host copy implies a resident line with the host's sharer bit (and the exclusive bit)
-host data               a host copy is current unless a BISnp to it is still unanswered
-cache data              a resident line is current unless the tag records an exclusive owner
-memory data             a line that is not resident is current in DRAM or in the write-back buffer
-read data               every MemData sent is current (assertion)
+inclusion               a host copy implies a resident line with the host's sharer bit, and for E or M the
+                        exclusive bit unless an entry that holds the line snoops the host
+host data               every unit of a host copy is current unless an entry that holds the line snoops the host
+cache data              every unit of a resident line is current unless a host holds the line modified or its
+                        write-back is in flight
+memory data             every unit of a line that is not resident is current in DRAM or in the write-back buffer
+read data               every MemData sent is current in both units (assertion)
 order                   completions arrive in the order the host expects, Cmp before BIConflictAck
 progress                stuttering deadlock check and the liveness property of section 1
 ======================= ==========================================================================================
 
+The inclusion property was restated for the write rule. A write of another head clears the exclusive bit and sends BISnpInv to the owner in the same pass, so the owner holds the line in E or M without the exclusive bit
+until it answers. The host data property is unchanged. Exception (b) of the completion rule did not need a weaker
+one in any state reached, because every head that it does not wait for is snooped by the same pass.
+
 2.2 Left out
 ------------
 
-The message model leaves out partial writes and byte enables, MemRdData, MemInv with meta I, MemWr with meta S from
-an eviction, CmpErr and poison, resets, snoop time-outs, configuration requests and AXI4 timing (a write-back drains
-and a fill returns at any time). Each head has one request outstanding. A host whose MemWr of a line it holds no copy
-of is in flight answers a snoop of that line at once, not after the write's Cmp. A host writes only as the owner or
-without a copy, and a write without a copy leaves none. Write claims, the turns of waiting heads, writes served ahead
-of an entry's queue and writes that keep a copy are therefore not modelled. MemRd with meta I was in the first runs
-and was removed to bring the run under 5 minutes. The victim is chosen in a fixed order (invalid, unshared, lowest
-way) instead of pseudo-LRU. Two entries with one kept for writes means that two Req entries never exist at once, so
-conflicts between two Req entries are covered only by the pipeline model.
+The message model leaves out MemRdData, MemRd I, MemInv with meta I or S, MemWr with meta A, CmpErr and poison
+(a failed fill included), resets, snoop time-outs, configuration requests and AXI4 timing (a write-back drains and
+a fill returns at any time). The victim is chosen in a fixed order (invalid, unshared, lowest way) instead of
+pseudo-LRU. Two entries with one kept for writes means that two Req entries never exist at once, so conflicts
+between two Req entries are covered only by the pipeline model, and only one entry evicts at a time.
+
+A run takes at most ``RUN`` (4) requests and writes from the hosts and then starts again from reset once the slice
+is quiet. Snoop write-backs are not counted. At this size the D7 order is reached with one write of the other
+host's line and a snoop write-back (BUG 8 of section 5). The form in which each host evicts its line ahead of the
+snoop needs six operations, and orders in which a host holds two writes of another host's line need five or six.
+A run of 5, with one-unit writes only and without write-backs that keep S, explored 6.0 million states in 199 s
+without an error, but its liveness proof did not finish within 5
+minutes, and a run of 6 was not made. The write-back buffer has two lines, one more than the entries that can
+evict at once, as the RTL's buffer has more lines than its entries can reserve. With one line, a write around the
+cache waited for an eviction that waited for a write behind it on the same head.
+
+The model cannot tell a write of new data that the protected bytes mask correctly from one that they mask wrongly,
+because both leave a current value in the line. The mask is checked through the write-backs of modified lines
+and through the host stores, whose data is marked.
 
 3 Pipeline model
 ================
@@ -119,20 +156,31 @@ slice is quiet. A budget of 4 gave 8.2 million states, and its liveness proof di
 The runs that were made are listed in the following table. Each used 4 threads, except the first, and the times
 include the liveness proof.
 
-============================================= ========= ========== ============================================
-Run                                           States    Time       Result
-============================================= ========= ========== ============================================
-msc_msg, cache data check without owner       1,989     0 s        cache data failed (section 6.4)
-msc_msg, BIConflict on the Req stream         90,795    1 s        deadlock (section 6.1)
-msc_msg, MemClnEvct after snoop write-back    118,114   1 s        cache data failed (section 6.5)
-msc_msg, MemClnEvct clears the exclusive bit  1,012,012 9 s        inclusion failed (section 6.4)
-msc_msg, data as two values and a ghost copy  > 21 M    > 300 s    cut at the time limit
-msc_pipe, 4 requests a run, 1 slot            8.2 M     > 200 s    cut in the liveness proof
-``make -C proto``: msc_msg                    1,754,925 70 s       No error found
-``make -C proto``: msc_pipe                   661,202   21 s       No error found
-============================================= ========= ========== ============================================
+============================================= ========== ========== ===========================================
+Run                                           States     Time       Result
+============================================= ========== ========== ===========================================
+msc_msg, cache data check without owner       1,989      0 s        cache data failed (section 6.4)
+msc_msg, BIConflict on the Req stream         90,795     1 s        deadlock (section 6.1)
+msc_msg, MemClnEvct after snoop write-back    118,114    1 s        cache data failed (section 6.5)
+msc_msg, MemClnEvct clears the exclusive bit  1,012,012  9 s        inclusion failed (section 6.4)
+msc_msg, data as two values and a ghost copy  > 21 M     > 300 s    cut at the time limit
+msc_pipe, 4 requests a run, 1 slot            8.2 M      > 200 s    cut in the liveness proof
+msc_msg, write rule, inclusion unchanged      225,034    6 s        inclusion failed (section 2.1)
+msc_msg, write rule, no run limit             > 8.8 M    > 300 s    cut at the time limit
+msc_msg, protected bytes kept to release      288,981    31 s       cache data failed (section 6.4), 1 thread
+msc_msg, one write-back line                  677,751    73 s       deadlock (section 2.2), 1 thread
+msc_msg, 4 per busy period, two lines         > 32 M     > 900 s    cut at the time limit
+msc_msg, 5 a run, one-unit writes only        6.0 M      > 300 s    no error, cut in the liveness proof
+msc_msg, one MemWr and one record a head      231,648    9 s        deadlock (section 6.5)
+``make -C proto``: msc_msg                    886,524    168 s      No error found (4,183,499 rules fired)
+``make -C proto``: msc_pipe                   661,202    20 s       No error found
+============================================= ========== ========== ===========================================
 
-The whole ``make -C proto`` took 2 minutes 54 seconds, the broken variants of section 5 included.
+Two runs failed on faults of the model itself and are not listed: a full-line store after MemInv that ignored the
+protected bytes, and a lost store that left its unit undefined. The run of 5 a run also left out meta S
+write-backs, meta I writes from S and the second place of the Req stream. The whole ``make -C proto`` took
+11 minutes 49 seconds, the broken variants of section 5 included, most
+of it in compiling the generated C. State counts of the variants vary a little between runs with 4 threads.
 
 5 Broken variants
 =================
@@ -140,13 +188,23 @@ The whole ``make -C proto`` took 2 minutes 54 seconds, the broken variants of se
 Each model has a constant ``BUG``, 0 in the source. The Makefile writes a copy with another value into
 ``build/proto`` and requires that the run reports the error in the following table.
 
-======== ===== ================================================ ====================================== ========
+======== ===== ================================================ ====================================== =========
 Model    BUG   Rule broken                                      Reported                               States
-======== ===== ================================================ ====================================== ========
-msc_msg  1     a fill answers every merged requester            invariant "single writer" failed       4,508
-msc_msg  2     a fill reads DRAM before an older write-back     read returns stale data                227
-msc_pipe 4     victim choice ignores reserved and pending ways  invariant "no way reserved twice"      3,082
-======== ===== ================================================ ====================================== ========
+======== ===== ================================================ ====================================== =========
+msc_msg  1     a fill answers every merged requester            invariant "single writer" failed       127,913
+msc_msg  2     a fill reads DRAM before an older write-back     read returns stale data                10,247
+msc_msg  3     writes ignore the protected bytes                invariant "cache data" failed          124,992
+msc_msg  4     one record a head, two MemWr a host              deadlock                               325,264
+msc_msg  5     no exception (b) of the completion rule          deadlock                               513,686
+msc_msg  6     no exception (a) of the completion rule          deadlock                               503,123
+msc_msg  7     protected bytes cleared only at allocation       invariant "cache data" failed          111,422
+msc_msg  8     none, the D7 order is a reachable state          invariant "D7 order not reached"       457,875
+msc_pipe 4     victim choice ignores reserved and pending ways  invariant "no way reserved twice"      362
+======== ===== ================================================ ====================================== =========
+
+BUG 5 and 6 show that each exception is needed. Without (b), two heads in S that each write a unit with meta S
+while the other's snoop is outstanding wait for each other. Without (a), the same happens when one of the two writes
+has meta I. BUG 4 is the D7 order with more writes than records, and BUG 8 reaches the D7 order in the design.
 
 The pipeline model also has ``BUG`` 3, which drops the count of allocating grants between P1 and P3. It was run
 with 3 requests a run and one write-back line, and with 4 requests a run and one and two write-back lines, and the
@@ -209,18 +267,20 @@ for writes.
 6.4 Writes and clean evictions
 ------------------------------
 
-A MemWr from the head that the tag records as exclusive owner is written in place on either write stream, whatever
-the miss table holds, and clears or keeps the owner's sharer bit by its meta. Until it arrives, the line stays exclusive
-to that head, so a read from another head snoops the owner even though the owner has dropped the line (test
-``tests/cases/murphi_owner_writeback_in_flight.txt``).
+Every write follows the write rule of the interface specification. A write is never held in a partition resource
+for a snoop answer. Only its Cmp waits, in a completion record, and the record pass that finds a listed sharer not
+yet snooped sends it BISnpInv. A write-back of a snooped owner is masked by the protected bytes, so the bytes of a
+head that the entry does not snoop are never overwritten by older data (confirmed by BUG 3).
 
-A MemWr from a head without a copy goes around the cache when the line is not resident, is written in place when no
-other head holds it, opens an entry that snoops the owner and is cancelled when another head holds it exclusive, and
-is written in place with its Cmp withheld in a new entry when other heads share it. The message model cancels such a
-write while its line or victim line has an entry. The RTL cancels it without a claim only while its line is a victim
-under eviction. On a line that an entry holds, the write claims the entry and is served in its turn, and a snoop
-write-back is served at once. The outcome of every write on such a line is given in the interface specification,
-section 4.3.
+The protected bytes must be cleared by every pass that finds the entry with no snoop outstanding and no completion
+record, and not only at allocation. At such a pass every copy is current, so a write recorded before it is older
+than any copy obtained after it. An entry kept busy by its queue otherwise masks the write-back of a head that took
+ownership in the same entry after the recorded write, and the head's stores are lost (BUG 7, test
+``tests/cases/murphi_protected_bytes_stale.txt``). The same holds for a miss whose victim took writes, at the pass
+that writes the new tag.
+
+Until an owner's write-back arrives, the line stays exclusive to that head, so a read from another head snoops the
+owner even though the owner has dropped the line (test ``tests/cases/murphi_owner_writeback_in_flight.txt``).
 
 A MemClnEvct is done in place. It clears the sender's sharer bit and the exclusive bit only when the sender is listed
 as a sharer, and changes nothing otherwise (test ``tests/cases/murphi_clean_evict_not_sharer.txt``).
@@ -228,19 +288,26 @@ as a sharer, and changes nothing otherwise (test ``tests/cases/murphi_clean_evic
 6.5 Host behaviour assumed
 --------------------------
 
-The models assume the following of a host, except where section 2.2 says otherwise, and the testbench's host model
-must follow it:
+The models assume the following of a host, and the testbench's host model must follow it:
 
 * A host answers a snoop of a modified line with MemWr on the snoop write-back stream and sends its BIRsp after that
   MemWr's Cmp.
-* A host with its own MemWr of the snooped line in flight answers the snoop after that write's Cmp.
+* A host with its own MemWr of the snooped line outstanding answers the snoop after the Cmps of those writes.
 * A host with any other request outstanding to the snooped line sends BIConflict and answers after BIConflictAck.
 * A host sends no request for a line while it is answering a snoop to it. Without this rule, a MemClnEvct sent after
   a BISnpData write-back overtook that write-back and cleared the owner's exclusive bit while the line's data was in
   flight.
+* A host keeps at most as many MemWr outstanding as it has completion records, its write-backs included.
+* A host sends no Req for a line while its own MemWr of the line is outstanding, and no MemWr of a line while its
+  own Req of the line is outstanding.
 
-Because of the second rule, the RTL serves the write of a head that an entry snoops ahead of that entry's queue,
-without waiting for other snooped heads whose own writes of the line wait.
+The fifth rule leaves a host that has reached its limit unable to answer a snoop of a line that it holds modified,
+because the write-back would exceed the limit. With one record and one MemWr a head, the model deadlocks when each of
+two hosts owns a line and sends one write of the other's line: each write waits for the other host's answer, and
+neither host can send its write-back. With 4 records the same order needs four writes of the other host's line from
+each host, which the runs of section 4 do not reach, but the argument is the same. The write-back that answers a
+snoop therefore needs a record that the host's other writes cannot take, for example by a host limit of one MemWr
+fewer than the records, besides that write-back.
 
 6.6 Pipeline
 ------------
@@ -265,4 +332,6 @@ murphi_owner_writeback_in_flight.txt     read from one head while the owner's Me
 murphi_fill_answers_merged.txt           two heads merged in one entry, MemRd S then MemRd A
 murphi_fill_after_writeback.txt          fill of a line whose write-around is still in the buffer
 murphi_victim_reserved.txt               two misses to one empty set, fills returned out of order
+murphi_protected_bytes_stale.txt         write-back masked by the protected bytes of an older write
+murphi_write_limit_writeback.txt         each host at its MemWr limit owns the line the other writes
 ======================================== ===================================================================
