@@ -115,8 +115,11 @@ estimates.
 Closed:
 
 - Interface specification, plan, review table, integration notes and protocol-model record in `doc/`.
-- Two Murphi models (`make model`) with no error found, and three broken variants each caught. A fourth variant,
-  without the R1 grant count, is not caught by the pipeline model, so R1 rests on `test=full`.
+- Two Murphi models (`make model`) with no error found, eight broken variants each caught, and a witness that the
+  message model reaches the D7 order. The message model checks the write rule with records and protected bytes,
+  which must be cleared whenever an entry has no snoop and no record open, and it shows that a host at its MemWr
+  limit cannot write back a snooped modified line. A variant without the R1 grant count is not caught by the
+  pipeline model, so R1 rests on `test=full`.
 - RTL of every unit of both levels, a self-checking testbench with a reference model, 12 runs at both levels, and
   mutants and coverage above their bars at both levels.
 - The partition from RTL to GDS with clock trees, scan chains, repair, routing, two ECO stages, the hold and port
