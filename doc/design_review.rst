@@ -204,7 +204,8 @@ covering test on the current design.
      - The partition keeps its write lines in slots that the core reads and removes in any order, and the port
        column offers the writes in turn. A write that waits for an owner's answer is written at once and leaves its
        slot as a completion record (D8), so the owner's own write is reached behind any number of waiting writes up
-       to the obligation of 4 MemWr outstanding. Writes of one head to one line keep their order.
+       to the obligations of 3 MemWr and one write-back of a modified line outstanding. Writes of one head to one line
+       keep their order.
      - ``test=ordering``, ``test=held_writes`` (three writes of each line ahead of each owner's write-back)
      - passes
    * - D8
@@ -220,6 +221,7 @@ covering test on the current design.
        older data from overwriting a later write. A head is not waited for only when its own written write holds
        no copy, or when both writes keep a copy, which no order can complete (interface specification, section
        4.3). With K writes of each of two hosts ahead of its own write-back, the slice must keep K tags, so the
-       host obligations bound the MemWr outstanding.
+       host obligations bound the MemWr outstanding, with room for the write-back that a host's answer needs (a
+       bound that counts it leaves a host with full records unable to send it, found by the message model).
      - ``test=held_writes``, ``proto/msc_msg.m``
      - passes

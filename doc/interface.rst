@@ -183,7 +183,8 @@ The BITag of a snoop is ``{7'b0, generation, entry[3:0]}``, where ``entry`` is t
 The slice relies on the following behaviour of each host:
 
 * A host keeps at most 6 M2S Req outstanding (sent and not yet completed), BIConflict not counted.
-* A host keeps at most 4 MemWr outstanding (sent and not yet completed), its write-backs included.
+* A host keeps at most 3 MemWr outstanding (sent and not yet completed), and besides them at most one MemWr that
+  writes back a line that it holds modified.
 * A host that holds a snooped line modified writes it back with MemWr and sends its BIRsp after that MemWr's Cmp.
 * A host with its own MemWr of the snooped line in flight answers the snoop after that write's Cmp.
 * A host with any other request outstanding to the snooped line sends BIConflict and answers the snoop after the
@@ -282,15 +283,18 @@ snoops its own head, so the line leaves the cache only after that head has answe
 
 While its Cmp is withheld, a write is kept in the top as a completion record of its head, in place of its line,
 and is tried again in turn with the head's other writes (section 7.3). The top keeps 4 records for each head, and a
-write line or snoop write-back is granted only while its head has a free record. By the obligation of at most 4
-MemWr outstanding (section 3.4), every write that must wait for other heads' answers gets a record and leaves its
-partition, so the later writes of its head reach the top.
+write line or snoop write-back is granted only while its head has a free record. By the obligations of section 3.4
+(at most 3 MemWr and one write-back of a modified line outstanding), every write that must wait for other heads'
+answers gets a record and leaves its partition, so the later writes of its head, and its write-back, reach the top.
+Completions of one head's writes to one line are sent in the order of the writes: a write of a head that has a
+withheld write of the line withholds its Cmp too.
 
-While an entry snoops a head that has not answered, the data of that head (its copy and every MemWr that it sends
-before it answers) is older than every write on the line of a head that the entry does not snoop. The entry keeps
-the byte enables of each write of a head that it does not snoop, and a write of a head that it snoops leaves those
-bytes unchanged. An exclusive owner's write-back therefore never overwrites the bytes of a write that another head
-made after the owner was snooped.
+While an entry snoops the line's exclusive owner and the owner has not answered, the owner's data (its copy and
+every MemWr that it sends before it answers) is older than every write of another head on the line from the pass
+that sent the snoop on. The entry keeps the byte enables of those writes, counted from that pass, and a write of the
+owner leaves those bytes unchanged. An owner's write-back therefore never overwrites the bytes of a write that
+another head made after the owner was snooped. Writes of heads that hold no exclusive copy are written in the order
+in which they reach the tag compare.
 
 The exclusive bit is cleared while a write's Cmp is withheld, and a write with meta A takes it with its Cmp when
 ``w`` is then the only sharer. No read and no MemInv with meta S or A is served on a held line before every snoop

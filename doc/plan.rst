@@ -162,7 +162,9 @@ Completion records
   the line. The column offers its records in the rounds of its write lines, and a record's pass sends the Cmp once
   no other head may hold an older copy. Each column holds 4 records and offers a write line or a snoop write-back
   only while a free record can be reserved for it, so a write that must wait never keeps a line slot, the
-  write-back register or the head receive. The host obligation of at most 4 MemWr outstanding bounds the records.
+  write-back register or the head receive. The host obligations bound the records: at most 3 MemWr and one
+  write-back of a modified line outstanding, so a host that waits for other heads with three writes can still send
+  the write-back that its own answer needs.
   Some bound is needed: when two hosts each hold the other's target line modified and each sends K writes of that
   line ahead of its own write-back, every one of one host's K writes must be taken before either write-back can be
   reached, none of them can complete before the other host answers, and the slice must keep K distinct tags. An
@@ -170,10 +172,12 @@ Completion records
   cycles after each write on its line, which covers the time until the record is seen.
 
 Protected bytes
-  The data of a head that an entry snoops is older than every write on the line of a head that the entry does not
-  snoop. Each entry keeps the byte enables of such writes (64 bits), and a write of a snooped head is merged under
-  them, so an owner's write-back never overwrites a later write. The bytes are added and read in P5, one write a
-  cycle, so a write in P5 always sees the bytes of every write ahead of it without a bypass.
+  The data of an exclusive owner that an entry snoops is older than every write of another head on the line from
+  the pass that sent the snoop. Each entry keeps the byte enables of those writes (64 bits), cleared by that pass,
+  and a write of the owner is merged under them, so an owner's write-back never overwrites a later write. A head
+  that obtained the line after an earlier write has a copy that holds it, so the bytes count only from the snoop.
+  The bytes are added and read in P5, one write a cycle, so a write in P5 always sees the bytes of every write ahead
+  of it without a bypass.
 
 RwD stream order
   A cancelled write must not hold back the later writes of its head, because the snoop that it waits for can itself

@@ -58,7 +58,7 @@ write-back buffer, writes to a line whose fill is pending wait for the fill, and
 written in place before the eviction ends. Each entry keeps protected bytes per unit, cleared as section 6.4
 requires. Two records a head is the smallest number at which the D7 order of the design review is reached,
 because each host then has its write of the other host's line and its own write-back outstanding at once. The
-RTL's 4 records and the host limit of 4 MemWr are scaled to 2.
+RTL's 4 records and the host limits of 3 MemWr and one write-back are scaled to 2 MemWr in all.
 
 Data is one bit per unit of every copy (host caches, data bank, messages in flight, write-back buffer, DRAM). A
 write of new data sets its own unit to 1 and the same unit of every other copy to 0, so a read that returns 0 is a
@@ -269,15 +269,13 @@ for writes.
 
 Every write follows the write rule of the interface specification. A write is never held in a partition resource
 for a snoop answer. Only its Cmp waits, in a completion record, and the record pass that finds a listed sharer not
-yet snooped sends it BISnpInv. A write-back of a snooped owner is masked by the protected bytes, so the bytes of a
-head that the entry does not snoop are never overwritten by older data (confirmed by BUG 3).
+yet snooped sends it BISnpInv. A write of a snooped exclusive owner is masked by the protected bytes, so the bytes
+that other heads wrote after the owner was snooped are never overwritten by its older data (confirmed by BUG 3).
 
-The protected bytes must be cleared by every pass that finds the entry with no snoop outstanding and no completion
-record, and not only at allocation. At such a pass every copy is current, so a write recorded before it is older
-than any copy obtained after it. An entry kept busy by its queue otherwise masks the write-back of a head that took
-ownership in the same entry after the recorded write, and the head's stores are lost (BUG 7, test
-``tests/cases/murphi_protected_bytes_stale.txt``). The same holds for a miss whose victim took writes, at the pass
-that writes the new tag.
+The protected bytes count from the pass that snoops the exclusive owner and are cleared by it, as in the RTL. Kept
+from allocation on, they hold writes older than a copy that a head obtained later in the same entry, and the write-back of
+that head, once it owns the line and is snooped, loses its stores (BUG 7, test
+``tests/cases/murphi_protected_bytes_stale.txt``).
 
 Until an owner's write-back arrives, the line stays exclusive to that head, so a read from another head snoops the
 owner even though the owner has dropped the line (test ``tests/cases/murphi_owner_writeback_in_flight.txt``).
@@ -306,8 +304,10 @@ because the write-back would exceed the limit. With one record and one MemWr a h
 two hosts owns a line and sends one write of the other's line: each write waits for the other host's answer, and
 neither host can send its write-back. With 4 records the same order needs four writes of the other host's line from
 each host, which the runs of section 4 do not reach, but the argument is the same. The write-back that answers a
-snoop therefore needs a record that the host's other writes cannot take, for example by a host limit of one MemWr
-fewer than the records, besides that write-back.
+snoop therefore needs a record that the host's other writes cannot take. The interface specification takes this
+form: with 4 records a head, a host keeps at most 3 MemWr and besides them one write-back of a modified line
+outstanding. The model's limit of 2 MemWr in all counts the write-back, which is the second MemWr of each host in
+the D7 order that it reaches. A run with the limit in the specification's form was not made.
 
 6.6 Pipeline
 ------------

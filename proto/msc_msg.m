@@ -115,6 +115,7 @@ type
     victim    : Way;
     wb_slot   : boolean;
     waiting   : array [Head] of boolean;
+    owner     : array [Head] of boolean;
     protected : Mask;
     count     : 0..QUEUE;
     queue     : array [Position] of Requester;
@@ -438,9 +439,21 @@ begin
   end;
 end;
 
+-- The snoop of an exclusive owner starts its protected bytes: the owner's copy
+-- is the newest data before them.
 procedure snoop_head(e : Entry; o : Head; op : Op);
 var m : Message;
+    w : Way;
 begin
+  w := way_of(held_line(e));
+  if tag[w].excl & tag[w].sharer[o] then
+    entry[e].owner[o] := true;
+    if BUG != 7 then
+      for u : Unit do
+        entry[e].protected[u] := false;
+      end;
+    end;
+  end;
   undefine m;
   m.op := op;
   m.line := held_line(e);
@@ -498,6 +511,7 @@ begin
   entry[e].count := 0;
   for o : Head do
     entry[e].waiting[o] := false;
+    entry[e].owner[o] := false;
   end;
   for u : Unit do
     entry[e].protected[u] := false;
@@ -683,17 +697,6 @@ begin
   end;
 end;
 
--- Protected bytes are older than every copy obtained while the entry had no
--- snoop and no record open, so they are cleared at such a pass.
-procedure settle(e : Entry);
-begin
-  if BUG != 7 & !snooping(e) & !has_records(held_line(e)) then
-    for u : Unit do
-      entry[e].protected[u] := false;
-    end;
-  end;
-end;
-
 -- BISnpInv to every listed head that the entry does not snoop yet
 procedure snoop_sharers(e : Entry; h : Head);
 var w : Way;
@@ -712,14 +715,14 @@ var masked : boolean;
 begin
   for u : Unit do
     if m.mask[u] then
-      masked := held & entry[e].waiting[h] & entry[e].protected[u] & BUG != 3;
+      masked := held & entry[e].owner[h] & entry[e].protected[u] & BUG != 3;
       if masked then
         -- the write is older than the bytes a head not snooped wrote
         if m.keep then
           host[h].copy[m.line].data[u] := 0;
         end;
       else
-        if held & !entry[e].waiting[h] then
+        if held & !entry[e].owner[h] then
           entry[e].protected[u] := true;
         end;
         if m.op = WR then
@@ -787,12 +790,11 @@ begin
     open_entry(e, m.line);
   end;
   e := holder(m.line);
-  settle(e);
+  snoop_sharers(e, h);
   write_line(h, m, w, true, e);
   if entry[e].evicting & m.keep & !entry[e].waiting[h] then
     snoop_head(e, h, SNP_INV);
   end;
-  snoop_sharers(e, h);
   if completes(h, m.line, m.keep) then
     send_write_cmp(h, m.line);
   elsif m.keep then
@@ -940,7 +942,7 @@ end;
 function protected_against(h : Head; a : Line; u : Unit) : boolean;
 begin
   return exists e : Entry do
-    entry[e].busy & held_line(e) = a & entry[e].waiting[h] & entry[e].protected[u]
+    entry[e].busy & held_line(e) = a & entry[e].owner[h] & entry[e].protected[u]
   end;
 end;
 
@@ -1272,6 +1274,7 @@ ruleset h : Head do
     alias e : entry[m.entry] do
       assert e.busy & e.waiting[h] "BIRsp matches no snoop";
       e.waiting[h] := false;
+      e.owner[h] := false;
       w := way_of(held_line(m.entry));
       if m.op = BIRSP_I then
         tag[w].sharer[h] := false;
@@ -1335,7 +1338,6 @@ ruleset e : Entry do
     end;
     entry[e].evicting := false;
     undefine entry[e].target;
-    settle(e);
     entry[e].phase := E_FILL;
   end;
 
@@ -1383,7 +1385,6 @@ ruleset e : Entry do
   var served : boolean;
       r : Requester;
   begin
-    settle(e);
     if entry[e].count = 0 then
       free_entry(e);
       next_run();
