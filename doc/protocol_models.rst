@@ -167,12 +167,12 @@ msc_msg, data as two values and a ghost copy  > 21 M     > 300 s    cut at the t
 msc_pipe, 4 requests a run, 1 slot            8.2 M      > 200 s    cut in the liveness proof
 msc_msg, write rule, inclusion unchanged      225,034    6 s        inclusion failed (section 2.1)
 msc_msg, write rule, no run limit             > 8.8 M    > 300 s    cut at the time limit
-msc_msg, protected bytes kept to release      288,981    31 s       cache data failed (section 6.4), 1 thread
+msc_msg, protected bytes kept from allocation 288,981    31 s       cache data failed (section 6.4), 1 thread
 msc_msg, one write-back line                  677,751    73 s       deadlock (section 2.2), 1 thread
 msc_msg, 4 per busy period, two lines         > 32 M     > 900 s    cut at the time limit
 msc_msg, 5 a run, one-unit writes only        6.0 M      > 300 s    no error, cut in the liveness proof
 msc_msg, one MemWr and one record a head      231,648    9 s        deadlock (section 6.5)
-``make -C proto``: msc_msg                    886,524    168 s      No error found (4,183,499 rules fired)
+``make -C proto``: msc_msg                    915,602    170 s      No error found (4,297,251 rules fired)
 ``make -C proto``: msc_pipe                   661,202    20 s       No error found
 ============================================= ========== ========== ===========================================
 
@@ -191,14 +191,14 @@ Each model has a constant ``BUG``, 0 in the source. The Makefile writes a copy w
 ======== ===== ================================================ ====================================== =========
 Model    BUG   Rule broken                                      Reported                               States
 ======== ===== ================================================ ====================================== =========
-msc_msg  1     a fill answers every merged requester            invariant "single writer" failed       127,913
-msc_msg  2     a fill reads DRAM before an older write-back     read returns stale data                10,247
-msc_msg  3     writes ignore the protected bytes                invariant "cache data" failed          124,992
-msc_msg  4     one record a head, two MemWr a host              deadlock                               325,264
-msc_msg  5     no exception (b) of the completion rule          deadlock                               513,686
-msc_msg  6     no exception (a) of the completion rule          deadlock                               503,123
-msc_msg  7     protected bytes cleared only at allocation       invariant "cache data" failed          111,422
-msc_msg  8     none, the D7 order is a reachable state          invariant "D7 order not reached"       457,875
+msc_msg  1     a fill answers every merged requester            invariant "single writer" failed       55,447
+msc_msg  2     a fill reads DRAM before an older write-back     read returns stale data                13,763
+msc_msg  3     writes ignore the protected bytes                invariant "cache data" failed          96,169
+msc_msg  4     one record a head, two MemWr a host              deadlock                               438,205
+msc_msg  5     no exception (b) of the completion rule          deadlock                               642,652
+msc_msg  6     no exception (a) of the completion rule          deadlock                               108,351
+msc_msg  7     protected bytes not cleared at the owner's snoop invariant "cache data" failed          112,221
+msc_msg  8     none, the D7 order is a reachable state          invariant "D7 order not reached"       383,709
 msc_pipe 4     victim choice ignores reserved and pending ways  invariant "no way reserved twice"      362
 ======== ===== ================================================ ====================================== =========
 
