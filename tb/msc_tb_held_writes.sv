@@ -30,8 +30,15 @@ package msc_tb_held_writes_pkg;
   // Fill latency of the failed-fill case, in mclk cycles
   localparam int      FILL_LATENCY  = 300;
 
+  // Fills that hold the lowest miss-table entries, in mclk cycles
+  localparam int      PARK_LATENCY  = 500;
+  localparam int      ENTRIES       = 16;
+  localparam int      PARK_HEADS[4] = '{0, 4, 5, 7};
+
   localparam bit [63:0] KEEPER_BE   = 64'hFFFF0000000000FF;
   localparam bit [63:0] PARTIAL_BE  = 64'h00FFFF000000FFFF;
+  localparam bit [63:0] FIRST_BE    = 64'h0000FFFF0000FF00;
+  localparam bit [63:0] SECOND_BE   = 64'hFF0000000FF00001;
 
   class held_writes;
 
@@ -88,6 +95,19 @@ package msc_tb_held_writes_pkg;
         #(CYCLE_NS);
       if (hosts[head].exists(line))
         hosts[head][line].state = HOST_I;
+    endtask
+
+    static task wait_shown(int head, bit [42:0] line, int from, int limit_cycles, output bit shown);
+      realtime t0;
+      t0    = $realtime;
+      shown = 1'b0;
+      while (!shown && $realtime - t0 < limit_cycles * CYCLE_NS) begin
+        for (int i = from; i < snoop_shown_log[head].size(); i++)
+          if (snoop_shown_log[head][i].line == line)
+            shown = 1'b1;
+        if (!shown)
+          #(CYCLE_NS);
+      end
     endtask
 
     static task read_line(int head, bit [42:0] line, output req_rec r);
@@ -615,6 +635,138 @@ package msc_tb_held_writes_pkg;
     endtask
 
     // ==========================================================================
+    // Two sharers whose written writes keep their copies
+    // ==========================================================================
+
+    // Head 0 reads another line of L's set first, so L comes to way 1 when
+    // heads 1 and 3 read it with meta S. Heads 0, 4, 5 and 7 then hold the
+    // lowest entries of the miss table with slow fills, in round k the k
+    // lowest. Round 15 also needs head 7's write of a line that head 6
+    // shares, whose entry waits for head 6's snoop. Head 2's whole MemWr of
+    // L then opens entry k and snoops heads 1 and 3, which hold their snoops
+    // while each writes other bytes of L with meta S. Both keep a copy and
+    // answer only after their own Cmp, so neither write may wait for the
+    // other head. Both complete, and L holds both writes over head 2's.
+    static task keeping_writers();
+      bit [42:0]  line;
+      bit [42:0]  front;
+      bit [42:0]  spare;
+      bit [42:0]  parked[$];
+      bit [511:0] whole;
+      bit [511:0] data1;
+      bit [511:0] data3;
+      bit [511:0] expected;
+      bit         shown;
+      bit         shown3;
+      req_rec     r;
+      req_rec     opener;
+      req_rec     holder;
+      req_rec     write1;
+      req_rec     write3;
+      req_rec     reader;
+      req_rec     all[$];
+      int         mark[8];
+      int         count;
+      int         opened;
+      int         b;
+      realtime    t0;
+      string      what;
+
+      for (int k = 0; k < ENTRIES; k++) begin
+        completion::quiet();
+        what  = $sformatf("keeping writers, entry %0d", k);
+        line  = sb::make_line(7600 + k, 52, 1);
+        front = sb::make_line(7620 + k, 52, 1);
+        spare = sb::make_line(7640 + k, 53, 2);
+        count = k < ENTRIES - 1 ? k : ENTRIES - 2;
+        holder = null;
+
+        // L in way 1, shared by heads 1 and 3
+        seq::do_req(0, REQ_MEMRD, META_I, front, r, 1'b0);
+        order::share(1, line);
+        order::share(3, line);
+        if (k == ENTRIES - 1)
+          order::share(6, spare);
+
+        // Lower entries held by slow fills
+        parked.delete();
+        t0 = $realtime;
+        for (int i = 0; i < count; i++) begin
+          parked.push_back(sb::make_line(7700 + 16 * k + i, 56 + i / 4, i % 4));
+          axi_rd_lat_line[parked[i]] = PARK_LATENCY;
+          all.push_back(sb::issue_req(PARK_HEADS[i % 4], REQ_MEMRD, META_I, sb::line_addr(parked[i]), CLS_ANY));
+        end
+        opened = 0;
+        while (opened < count && $realtime - t0 < 400 * CYCLE_NS) begin
+          #(CYCLE_NS);
+          opened = 0;
+          foreach (parked[i])
+            if (axi_read_t.exists(parked[i]) && axi_read_t[parked[i]] > t0)
+              opened++;
+        end
+        if (opened < count)
+          sb::fail($sformatf("%s: bench: %0d of %0d slow fills requested within 400 cycles", what, opened, count));
+        for (int h = 0; h < 8; h++)
+          mark[h] = snoop_shown_log[h].size();
+        if (k == ENTRIES - 1) begin
+          bisnp_block[6] = 1'b1;
+          holder = sb::issue_write(7, sb::line_addr(spare), sb::random_line(), '1, META_I, CLS_ANY);
+          wait_shown(6, spare, mark[6], 400, shown);
+          if (!shown)
+            sb::fail($sformatf("%s: bench: head 7's MemWr of line %011h presented no BISnpInv to head 6", what, spare));
+        end
+
+        // Head 2's write opens the entry, and the two sharers write
+        bisnp_block[1] = 1'b1;
+        bisnp_block[3] = 1'b1;
+        whole  = sb::random_line();
+        opener = sb::issue_write(2, sb::line_addr(line), whole, '1, META_I, CLS_ANY);
+        wait_shown(1, line, mark[1], 400, shown);
+        wait_shown(3, line, mark[3], 10, shown3);
+        if (!shown || !shown3)
+          sb::fail($sformatf("%s: head 2's MemWr of line %011h presented no BISnpInv to %s", what, line,
+                             completion::either(shown, "head 3", completion::either(shown3, "head 1", "heads 1 and 3"))));
+        data1  = sb::random_line();
+        data3  = sb::random_line();
+        write1 = progress::own_write(1, line, data1, FIRST_BE, META_S);
+        write3 = progress::own_write(3, line, data3, SECOND_BE, META_S);
+        #(100 * CYCLE_NS);
+        bisnp_block[1] = 1'b0;
+        bisnp_block[3] = 1'b0;
+
+        all = {opener, write1, write3};
+        order::wait_all(all, CASE_CYCLES * CYCLE_NS);
+        if (!write1.done || !write3.done)
+          sb::fail($sformatf("%s: %s of line %011h (meta S, each keeping its copy) not completed within %0d cycles after both heads took their snoops",
+                             what, completion::either(write1.done, "head 3's partial MemWr",
+                                   completion::either(write3.done, "head 1's partial MemWr", "the partial MemWrs of heads 1 and 3")),
+                             line, CASE_CYCLES));
+        if (!opener.done)
+          sb::fail($sformatf("%s: head 2's MemWr of line %011h not completed within %0d cycles", what, line, CASE_CYCLES));
+        if (write1.done && write3.done && opener.done) begin
+          expected = sb::merge(sb::merge(whole, data1, FIRST_BE), data3, SECOND_BE);
+          read_line(4, line, reader);
+          if (!reader.done) begin
+            sb::fail($sformatf("%s: head 4's MemRd of line %011h not answered within %0d cycles", what, line, CASE_CYCLES));
+          end else begin
+            b = first_difference(reader.rsp_data, expected);
+            if (b >= 0)
+              sb::fail($sformatf("%s: head 4's MemRd of line %011h returned byte %0d as %02h, expected %02h, the bytes of both partial writes over head 2's line",
+                                 what, line, b, reader.rsp_data[b*8 +: 8], expected[b*8 +: 8]));
+          end
+        end
+        if (holder != null) begin
+          bisnp_block[6] = 1'b0;
+          order::wait_one(holder, CASE_CYCLES * CYCLE_NS);
+        end
+        foreach (parked[i])
+          axi_rd_lat_line.delete(parked[i]);
+        all.delete();
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
     // Test
     // ==========================================================================
 
@@ -627,6 +779,7 @@ package msc_tb_held_writes_pkg;
       eight_writes();
       failed_fill();
       corrected_answers();
+      keeping_writers();
     endtask
 
   endclass
