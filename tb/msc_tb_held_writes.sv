@@ -767,6 +767,104 @@ package msc_tb_held_writes_pkg;
     endtask
 
     // ==========================================================================
+    // Older write in the second RwD slot at the snoop
+    // ==========================================================================
+
+    // Head w (3, then 0) shares L and holds its NDRs. The Cmps of six
+    // MemClnEvct and of the write-back of its modified line M leave two free
+    // NDR slots at the top. Head w then sends a MemWr of N and W1 of L, which
+    // take RwD slots 0 and 1. N takes the last slot but one, and W1 waits in
+    // slot 1 for NDR room. Head 2's MemRd A of L snoops head w, which takes
+    // the snoop at once and then sends W2 of L. W2 must follow W1 on the RwD
+    // stream. Once head w takes its NDRs, W1 and W2 are written and completed
+    // in that order, and head 2 reads W2's bytes over W1.
+    static task second_slot_order();
+      bit [42:0]  line;
+      bit [42:0]  modified;
+      bit [42:0]  other;
+      bit [42:0]  evicted[6];
+      bit [511:0] own;
+      bit [511:0] data1;
+      bit [511:0] data2;
+      bit [511:0] expected;
+      req_rec     r;
+      req_rec     taker;
+      req_rec     write1;
+      req_rec     write2;
+      req_rec     all[$];
+      int         writer;
+      int         mark;
+      int         index;
+      int         b;
+      string      what;
+
+      for (int k = 0; k < 2; k++) begin
+        completion::quiet();
+        writer   = k == 0 ? 3 : 0;
+        what     = $sformatf("older write in slot 1, head %0d", writer);
+        line     = sb::make_line(7660 + k, 54, k);
+        modified = sb::make_line(7662 + k, 54, 2 + k);
+        other    = sb::make_line(7664 + k, 55, k);
+        order::share(writer, line);
+        r = sb::issue_req(writer, REQ_MEMRD, META_A, sb::line_addr(modified), CLS_ANY);
+        seq::wait_done(r);
+        own = seq::host_modify(writer, modified, '1);
+
+        // Six Cmps and the write-back held at the host
+        ndr_block[writer] = 1'b1;
+        all.delete();
+        for (int i = 0; i < 6; i++) begin
+          evicted[i] = sb::make_line(7670 + 8 * k + i, 60 + k, i % 4);
+          all.push_back(sb::issue_req(writer, REQ_MEMCLNEVCT, META_I, sb::line_addr(evicted[i]), CLS_ANY));
+        end
+        #(100 * CYCLE_NS);
+        all.push_back(progress::own_write(writer, modified, own, '1, META_I));
+        #(100 * CYCLE_NS);
+
+        // N, then W1 in slot 1
+        all.push_back(sb::issue_write(writer, sb::line_addr(other), sb::random_line(), '1, META_I, CLS_ANY));
+        data1  = sb::random_line();
+        write1 = sb::issue_write(writer, sb::line_addr(line), data1, '1, META_I, CLS_ANY);
+        hosts[writer][line].evict_wb = 2;
+        hosts[writer][line].state    = HOST_I;
+        #(100 * CYCLE_NS);
+
+        // Snoop taken, then W2
+        mark  = snoop_log[writer].size();
+        taker = sb::issue_req(2, REQ_MEMRD, META_A, sb::line_addr(line), CLS_ANY);
+        order::wait_snoop(writer, line, mark, index, 400 * CYCLE_NS);
+        if (index < 0)
+          sb::fail($sformatf("%s: head 2's MemRd A of line %011h sent head %0d no snoop within 400 cycles", what, line, writer));
+        data2  = sb::random_line();
+        write2 = sb::issue_write(writer, sb::line_addr(line), data2, PARTIAL_BE, META_I, CLS_ANY);
+        #(100 * CYCLE_NS);
+        ndr_block[writer] = 1'b0;
+
+        all.push_back(write1);
+        all.push_back(write2);
+        all.push_back(taker);
+        order::wait_all(all, CASE_CYCLES * CYCLE_NS);
+        if (open_count(all) > 0) begin
+          sb::fail($sformatf("%s: %0d of %0d requests not answered within %0d cycles after head %0d took its NDRs",
+                             what, open_count(all), all.size(), CASE_CYCLES, writer));
+          note_open(all);
+        end
+        if (write1.done && write2.done && completion::present_time(write2) < completion::present_time(write1))
+          sb::fail($sformatf("%s: head %0d's W2 of line %011h had its Cmp presented at %0.1f ns, before that of the older W1 at %0.1f ns",
+                             what, writer, line, completion::present_time(write2), completion::present_time(write1)));
+        if (taker.done && write2.done) begin
+          expected = sb::merge(data1, data2, PARTIAL_BE);
+          b = first_difference(taker.rsp_data, expected);
+          if (b >= 0)
+            sb::fail($sformatf("%s: head 2's MemRd A of line %011h returned byte %0d as %02h, expected %02h, W2's bytes over W1 (the line holds %s)",
+                               what, line, b, taker.rsp_data[b*8 +: 8], expected[b*8 +: 8],
+                               completion::either(taker.rsp_data == data1, "W1 without W2's bytes", "neither")));
+        end
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
     // Test
     // ==========================================================================
 
@@ -780,6 +878,7 @@ package msc_tb_held_writes_pkg;
       failed_fill();
       corrected_answers();
       keeping_writers();
+      second_slot_order();
     endtask
 
   endclass
