@@ -35,6 +35,12 @@ package msc_tb_held_writes_pkg;
   localparam int      ENTRIES       = 16;
   localparam int      PARK_HEADS[4] = '{0, 4, 5, 7};
 
+  // A fill that keeps a write line at its head's offer far longer than a
+  // completion record may wait, which is seven grants of the head's RwD
+  // stream at the grant bound of 100 cycles
+  localparam int      SLOW_LATENCY  = 4000;
+  localparam int      RECORD_CYCLES = 800;
+
   localparam bit [63:0] KEEPER_BE   = 64'hFFFF0000000000FF;
   localparam bit [63:0] PARTIAL_BE  = 64'h00FFFF000000FFFF;
   localparam bit [63:0] FIRST_BE    = 64'h0000FFFF0000FF00;
@@ -865,6 +871,103 @@ package msc_tb_held_writes_pkg;
     endtask
 
     // ==========================================================================
+    // Completion records of one head against a write that waits for a fill
+    // ==========================================================================
+
+    // Head 1 shares A and head 2 shares B, and both hold their snoops. Head
+    // 4's read of C misses, with a fill of 4,000 mclk cycles. Head 6 writes
+    // A, then B, then C. The writes of A and B are written and become its
+    // first and second completion records, and the write of C waits at the
+    // offer for the fill. Head 2 then takes its snoop and answers, and head
+    // 6's Cmp of B must follow within seven grants of its RwD stream, while
+    // head 1 still holds its snoop.
+    static task record_turns();
+      bit [42:0]  line_a;
+      bit [42:0]  line_b;
+      bit [42:0]  line_c;
+      bit [511:0] into[3];
+      bit         shown;
+      req_rec     reader;
+      req_rec     writes[3];
+      req_rec     all[$];
+      int         mark[8];
+      int         index;
+      realtime    t0;
+      realtime    answer_t;
+      string      what;
+
+      for (int k = 0; k < 2; k++) begin
+        completion::quiet();
+        what   = $sformatf("completion record turns, round %0d", k);
+        line_a = sb::make_line(7680 + k, 48, k);
+        line_b = sb::make_line(7682 + k, 49, 1 + k);
+        line_c = sb::make_line(7684 + k, 50, 2 + k);
+        for (int i = 0; i < 3; i++)
+          into[i] = sb::random_line();
+        order::share(1, line_a);
+        order::share(2, line_b);
+        for (int h = 0; h < 8; h++)
+          mark[h] = snoop_shown_log[h].size();
+        bisnp_block[1] = 1'b1;
+        bisnp_block[2] = 1'b1;
+
+        axi_rd_lat_line[line_c] = SLOW_LATENCY;
+        t0     = $realtime;
+        reader = sb::issue_req(4, REQ_MEMRD, META_I, sb::line_addr(line_c), CLS_ANY);
+        while (!(axi_read_t.exists(line_c) && axi_read_t[line_c] > t0) && $realtime - t0 < 400 * CYCLE_NS)
+          #(CYCLE_NS);
+
+        // Two records, then the line behind the fill
+        writes[0] = sb::issue_write(6, sb::line_addr(line_a), into[0], '1, META_I, CLS_ANY);
+        wait_shown(1, line_a, mark[1], 400, shown);
+        if (!shown)
+          sb::fail($sformatf("%s: head 6's MemWr of line %011h presented no BISnpInv to head 1", what, line_a));
+        writes[1] = sb::issue_write(6, sb::line_addr(line_b), into[1], '1, META_I, CLS_ANY);
+        wait_shown(2, line_b, mark[2], 400, shown);
+        if (!shown)
+          sb::fail($sformatf("%s: head 6's MemWr of line %011h presented no BISnpInv to head 2", what, line_b));
+        writes[2] = sb::issue_write(6, sb::line_addr(line_c), into[2], '1, META_I, CLS_ANY);
+        #(200 * CYCLE_NS);
+        if (writes[0].done || writes[1].done)
+          sb::fail($sformatf("%s: head 6's MemWr of line %011h completed while the snooped head %0d held its snoop",
+                             what, writes[0].done ? line_a : line_b, writes[0].done ? 1 : 2));
+
+        // Head 2 answers
+        bisnp_block[2] = 1'b0;
+        order::wait_snoop(2, line_b, 0, index, 400 * CYCLE_NS);
+        answer_t = NEVER;
+        t0 = $realtime;
+        while (index >= 0 && answer_t == NEVER && $realtime - t0 < 400 * CYCLE_NS) begin
+          #(CYCLE_NS);
+          answer_t = order::answer_time(2, index);
+        end
+        if (answer_t == NEVER) begin
+          sb::fail($sformatf("%s: head 2 did not answer its snoop of line %011h", what, line_b));
+        end else begin
+          order::wait_one(writes[1], (RECORD_CYCLES + 100) * CYCLE_NS);
+          if (!writes[1].done || completion::present_time(writes[1]) > answer_t + RECORD_CYCLES * CYCLE_NS)
+            sb::fail($sformatf("%s: head 6's Cmp of line %011h presented %s, more than %0d cycles after head 2's BIRspI at %0.1f ns, while head 6's write of line %011h waited for its fill",
+                               what, line_b, done_at(writes[1]), RECORD_CYCLES, answer_t, line_c));
+        end
+
+        // Head 1 answers, and every line holds head 6's write
+        bisnp_block[1] = 1'b0;
+        all = {writes[0], writes[1], writes[2], reader};
+        order::wait_all(all, (SLOW_LATENCY + CASE_CYCLES) * CYCLE_NS);
+        if (open_count(all) > 0) begin
+          sb::fail($sformatf("%s: %0d of %0d requests not answered", what, open_count(all), all.size()));
+          note_open(all);
+        end else begin
+          seq::read_expect(3, line_a, into[0], $sformatf("%s: head 6's write of A", what));
+          seq::read_expect(3, line_b, into[1], $sformatf("%s: head 6's write of B", what));
+          seq::read_expect(3, line_c, into[2], $sformatf("%s: head 6's write of C after its fill", what));
+        end
+        axi_rd_lat_line.delete(line_c);
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
     // Test
     // ==========================================================================
 
@@ -879,6 +982,7 @@ package msc_tb_held_writes_pkg;
       corrected_answers();
       keeping_writers();
       second_slot_order();
+      record_turns();
     endtask
 
   endclass
