@@ -20,6 +20,7 @@ package msc_tb_held_writes_pkg;
   localparam int      KEEPER_ROUNDS = 3;
   localparam int      CHAIN_ROUNDS  = 2;
   localparam int      FILL_ROUNDS   = 4;
+  localparam int      PAIR_ROUNDS   = 3;
 
   // No figure is specified for these, so each is a generous bound that only
   // a write or a snoop that is never answered can exceed.
@@ -968,6 +969,43 @@ package msc_tb_held_writes_pkg;
     endtask
 
     // ==========================================================================
+    // Snoop write-backs of one head, one after the other
+    // ==========================================================================
+
+    // Head 5 owns X and Y, in other banks and sets, and modifies both. Head
+    // 1's MemRd S of X and then of Y each make head 5 write back its line on
+    // the snoop write-back stream. Each read returns the line that head 5
+    // wrote back.
+    static task writeback_pairs();
+      bit [42:0]  first;
+      bit [42:0]  second;
+      bit [511:0] own_first;
+      bit [511:0] own_second;
+      req_rec     r;
+      string      what;
+
+      for (int k = 0; k < PAIR_ROUNDS; k++) begin
+        completion::quiet();
+        what   = $sformatf("write-back pair, round %0d", k);
+        first  = sb::make_line(7690 + k, 44 + k, k);
+        second = sb::make_line(7693 + k, 47 + 2 * k, 3 - k);
+        seq::do_req(5, REQ_MEMRD, META_A, first, r);
+        seq::do_req(5, REQ_MEMRD, META_A, second, r);
+        own_first  = seq::host_modify(5, first, '1);
+        own_second = seq::host_modify(5, second, '1);
+        seq::do_req(1, REQ_MEMRD, META_S, first, r);
+        if (!r.done || r.rsp_data != own_first)
+          sb::fail($sformatf("%s: head 1's MemRd S of line %011h %s head 5's write-back",
+                             what, first, completion::either(r.done, "did not return", "was not answered after")));
+        seq::do_req(1, REQ_MEMRD, META_S, second, r);
+        if (!r.done || r.rsp_data != own_second)
+          sb::fail($sformatf("%s: head 1's MemRd S of line %011h %s head 5's write-back, which followed its write-back of line %011h",
+                             what, second, completion::either(r.done, "did not return", "was not answered after"), first));
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
     // Test
     // ==========================================================================
 
@@ -983,6 +1021,7 @@ package msc_tb_held_writes_pkg;
       keeping_writers();
       second_slot_order();
       record_turns();
+      writeback_pairs();
     endtask
 
   endclass
