@@ -98,3 +98,4 @@ port_slots_a34f41c,partition,a34f41c,sign-off,n/a,+5.6,n/a,0.0,n/a,+8.0,+8.0,0,0
 top_slots_26ab89e,top,26ab89e,place,n/a,-108.9,n/a,-7876.9,n/a,n/a,n/a,n/a,n/a,115784,134835,22471.6,make THREADS=6 through placement with the views of port_slots_a34f41c; 548 endpoints; worst the snoop choice loop inside the back-invalidate engine; stopped in the tree stage when the partition's outline went back to its sized width (a0bb12c), since this floor has the 131.112 um slot
 port_final_d039d34,partition,d039d34,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,0,26590,31784,5344.6,make THREADS=6 port-final with the flow of 1ae39ff (pins kept 0.216 um inside the routing band) in the sized outline 122.634 x 74.000 um; 58% at the floorplan and 57% placed; 62.9% final; 8572 flops; hold buffers 4.98% (2609 cells); SLVT 0.5%; the earlier run port_c718362 in the 121.068 um outline stopped in the ECO route (DRT-0206 at c_req_opcode[3] beside the routing ceiling)
 port_final_d039d34,partition,d039d34,sign-off,n/a,+5.4,n/a,0.0,n/a,+7.8,+7.8,0,0,26590,31784,5344.6,signoff run --record -j 6 on b17dbed (the partition RTL unchanged since d039d34; 29 min): SIGNOFF PASS (26 passed); power 5.085 mW; IR 0.22% VDD and 0.17% VSS; cclk port skew 37.7 ps and hclk 26.6 ps at SS; coverage 99.82 and 99.29; gatesim 24 of 24; mutants 28 of 30 and 16 of 20; own scan shift 4 chains 8572 flops pass
+top_write_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,133489,150635,25073.7,make THREADS=8 through placement with the views of port_final_d039d34 (sized partition); 142 endpoints; worst a data bank's falling-edge enable into its macro; mclk +95.4 ps; completion records and protected bytes add 17,700 synthesized cells; clock tree and global route running at the landing point

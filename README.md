@@ -11,13 +11,13 @@ a top (`msc_top`) with 20 SRAMs.
 The picture shows the placed top of run `top_place_launch` (`make top-pictures`, 4 threads): partitions in grey, SRAMs
 in blue, standard cells in green and the feed-through stages in red. The routed top is in
 `runs/msc_top_route.png` (M2 to M7, a colour each, with a 40 by 27 um close-up at the die's centre in
-`runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_slots_a34f41c` in `runs/msc_port_route.png`.
+`runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_final_d039d34` in `runs/msc_port_route.png`.
 
-**Status: the partition of the current RTL is laid out and signed off (run `port_slots_a34f41c`, SIGNOFF PASS) in
-the outline of the earlier flow, whose utilization misses its target; the flow now sizes the outline, and neither
-level is laid out in it yet. The top of the current RTL has been placed (run `top_slots_26ab89e`) but not routed;
-its last routed layout (run `top_repair_2de6d40`) is of the RTL of 15a679f, before the repairs below, and its open
-items are in `signoff/pending` and below.**
+**Status: the partition of the current RTL is laid out in its sized outline and signed off (run
+`port_final_d039d34`, SIGNOFF PASS). The top of the current RTL is not laid out yet: its layout from synthesis is
+placed on the views of that partition (run `top_write_b17dbed`: `cclk` -63.4 ps at 142 endpoints) and its route is the
+next step, and its last routed layout (run `top_repair_2de6d40`) is of the RTL of 15a679f, before
+the repairs below. The top's open items are in `signoff/pending` and below.**
 
 The RTL of 15a679f mends defects seen at the ports of the slice and the partition: arbiter grants that were never
 given while retried requests rotated through the banks, writes that waited for ever on a locked line, lost or early
@@ -25,13 +25,18 @@ BIConflictAcks, answers lost or sent to a head after its reset, snoop time-out r
 the write stream, HEAD_CTRL read-back and SRAM enables in scan shift. Each has a case in the testbench's
 `test=ordering` run, and the SRAM enables a check in the scan shift simulation of the top's netlist
 (`make scan-shift-top`: 20 of 20 macros held inactive through 4,155 shift cycles after the tree stage of run
-`top_repair_2de6d40`). The current RTL adds four repairs, each with cases in `test=write_completion` or
-`test=entries_timeout` that fail on 15a679f:
+`top_repair_2de6d40`). The current RTL adds the repairs below. Each has cases in `test=write_completion`, `test=entries_timeout` or
+`test=held_writes` that fail on the RTL before it (15a679f or c718362):
 
-- A write on a line that a miss-table entry holds completes only when no other head may still hold an older copy
-  (interface specification, section 4.3).
-- Every write held in a partition is offered to the top (the RwD line slots), so two waiting writes no longer
-  block a head's own write-back (design-review finding D7; the order that still hangs is listed below).
+- Writes never wait for a host (interface specification, section 4.3). A write to a cached line is written in its
+  first pass, and only its Cmp waits, as a completion record of its head in the port column (4 a head), until no
+  other head may hold an older copy. The entry that snoops an exclusive owner keeps the bytes that other heads
+  write after the snoop from the owner's older data. Completions of one head's writes to one line keep their order.
+  Host obligations: at most 3 MemWr and one write-back of a modified line outstanding.
+- The head receive sorts a MemWr onto the snoop write-back stream only when no older write of its head to that
+  line holds an RwD slot, so a head's writes to one line are taken in the order sent (section 7.3).
+- A write that waited for a fill that failed goes around the cache and completes.
+- A BIRsp pass that meets a tag set needing correction is tried again like every other pass.
 - The miss table's room is decided exactly, so all 16 entries are used (14 for Req misses, section 4.4).
 - HEAD_CTRL and the partition's head enable take a HEAD_CTRL write and a snoop time-out in one order.
 
@@ -39,7 +44,10 @@ Three changes after them shorten the top's paths that the repairs had lengthened
 `top_slots_a34f41c`, `runs/msc_top_place_write_rule.rst`): the miss table's lock state is given per way without
 the P2 head, the snoop choice loop is registered at both ends, and the merge loop's line compare is made a cycle
 early. The placed top went from `cclk` -217.9 ps at 2,148 endpoints to -132.5 ps at 645 with the first two, and to
--108.9 ps at 548 with the third (run `top_slots_26ab89e`, placed and then stopped). The 12 bench runs pass at both levels.
+-108.9 ps at 548 with the third (run `top_slots_26ab89e`, placed and then stopped). The write rule of b17dbed, whose
+records and protected bytes grow the top by 17,700 synthesized cells, was placed on the sized partition at -63.4 ps
+at 142 endpoints (run `top_write_b17dbed`, `runs/msc_top_write_b17dbed.rst`), its worst paths outside the new
+logic. The 12 bench runs pass at both levels.
 
 The layouts of the RTL of 15a679f are recorded in `runs/msc_port_words_16f3f5c.rst` (the partition, SIGNOFF
 PASS) and `runs/msc_top_repair_2de6d40.rst` (the top: `cclk` -129.2 ps after placement, -368.7 ps at global
@@ -64,13 +72,10 @@ are given in the following table.
 
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
 |---|---|---|---|---|---|
-| `msc_port` | 26,246 cells, 4,027 um2 (4,644 um2 with scan flops; run `port_slots_a34f41c`) | 27,599 cells placed, 31,484 final, 5,282 um2 (same run) | 131.112 x 74.000 um | 126.792 x 71.820 um | 53% at the floorplan, 58.0% final |
-| `msc_top` | 116,304 cells (trial run `top_slots_a34f41c`, RTL of a34f41c) | 135,834 cells, 22,631 um2 (same run) | 602.6 x 403.9 um | 598.3 x 399.6 um | 53% target |
+| `msc_port` | 26,590 cells, 4,086 um2 (4,710 um2 with scan flops; run `port_final_d039d34`) | 27,900 cells placed, 31,784 final, 5,345 um2 (same run) | 122.634 x 74.000 um | 118.314 x 71.820 um | 58% at the floorplan, 57% placed, 62.9% final |
+| `msc_top` | 133,489 cells (run `top_write_b17dbed`) | 150,635 cells, 25,074 um2 (same run) | 597.5 x 401.8 um | 593.1 x 397.4 um | 52.7% at the floorplan, 54.4% placed |
 
-The partition's outline follows from its synthesized area at 58%. Run `port_slots_a34f41c` was laid out with the
-flow of ca8e7a9, which kept the 131.112 um slot of the RTL of 15a679f, so it stood at 53% at the floorplan and
-52.7% placed against the target of 58%. The floorplan now sizes the outline again (121.068 um for the current
-netlist), and the next layout of both levels takes it. The top's outline follows from the top's own area, the SRAMs and eight partitions at 53% in a 3:2
+The partition's outline follows from its synthesized area at 58% (run `port_final_d039d34`). The top's outline follows from the top's own area, the SRAMs and eight partitions at 53% in a 3:2
 outline.
 
 ## Targets and results
@@ -81,33 +86,33 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | sign-off of `port_slots_a34f41c` (on ec18f98); `signoff run --only lock,design,bench` at the top on a740c52; CI |
+| Testbench, both levels | every run passes | 12 of 12 at `msc_top` and `msc_port` | sign-off of `port_final_d039d34` (on b17dbed); `signoff run --only lock,design,bench` at the top on b17dbed; CI |
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.917 | same, `test=random_bank,seed=2` |
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 62e76a2 |
-| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, control 18 of 20 (survivors 9, 93 and 101) | `signoff run --only mutants` on a740c52 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 28 of 30, control 16 of 20 (survivors 21, 22, 92, 93, 98 and 110) | `signoff run --only mutants` on a740c52 |
-| Coverage | 90% of lines and branches | partition 99.8% lines, 99.3% branches; top 99.5% and 99.1% | sign-off of `port_slots_a34f41c`; top `signoff run --only coverage` on 45a4819 |
-| Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_slots_a34f41c` |
+| Mutants, top | 85% of 30, 70% of 20 control | 27 of 30, control 18 of 20 (survivors 4, 5, 7, 90 and 93) | `signoff run --only mutants` on b17dbed |
+| Mutants, partition | 85% of 30, 70% of 20 control | 28 of 30, control 16 of 20 (survivors 23, 24, 92, 93, 98 and 110) | sign-off of `port_final_d039d34` |
+| Coverage | 90% of lines and branches | partition 99.8% lines, 99.3% branches; top 99.8% and 99.6% | sign-off of `port_final_d039d34`; top `signoff run --only coverage` on b17dbed |
+| Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_final_d039d34` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) on the RTL of 32ef391 | `top_route_32ef391` sign-off (gatesim) |
-| Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on ca8e7a9 |
-| Scan shift (own) | every chain shifts | partition: 4 chains, 8,470 flops, each exactly its length (`port_slots_a34f41c`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-port` on sign-off's final netlist of `port_slots_a34f41c`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
-| Partition cells | about 25,000 | 26,246 synthesized, 31,484 final | `port_slots_a34f41c` |
-| Top cells of its own | about 19,000 (sign-off size bar 57,000) | current RTL 115,784 synthesized (`top_slots_26ab89e`); 114,895 synthesized and 104,870 as sign-off counts them (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
-| Partition setup, SS | not negative | +5.6 ps (func) | sign-off of `port_slots_a34f41c` |
-| Partition hold, SS and FF, both modes | not negative | +8.0 ps (func and shift, FF) | sign-off of `port_slots_a34f41c` |
-| Top setup at SS, placed | within about 5% of each period | current RTL: `cclk` -108.9 ps (8.7% of the period; 548 endpoints, the snoop choice loop inside the back-invalidate engine, then the data path's SRAM half-cycle paths and the tag pipe), `mclk`, `pclk` and `hclk0-7` positive (`top_slots_26ab89e`); trials before the last timing change: -132.5 ps at 645 endpoints (`top_slots_a34f41c`) and -217.9 ps at 2,148 (`top_write_31cbe86`); RTL of 15a679f: -129.2 ps at 3,199 endpoints (`top_repair_2de6d40`); RTL of 32ef391: `cclk` -34.8 ps (651 endpoints), `mclk` -23.4 ps (one endpoint) | `top_slots_26ab89e` (placement stage at 6 threads); `runs/msc_top_place_write_rule.rst`; `top_place_launch` |
+| Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on b17dbed |
+| Scan shift (own) | every chain shifts | partition: 4 chains, 8,572 flops, each exactly its length (`port_final_d039d34`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-port` on sign-off's final netlist of `port_final_d039d34`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
+| Partition cells | about 25,000 | 26,590 synthesized, 31,784 final | `port_final_d039d34` |
+| Top cells of its own | about 19,000 (sign-off size bar 57,000) | current RTL 133,489 synthesized, 150,635 placed (`top_write_b17dbed`; the completion records add 1,228 cells to each port column and the owner's protected bytes and record state 6,500 to the miss table); 26ab89e 115,784 synthesized (`top_slots_26ab89e`); 114,895 synthesized and 104,870 as sign-off counts them (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
+| Partition setup, SS | not negative | +5.4 ps (func) | sign-off of `port_final_d039d34` |
+| Partition hold, SS and FF, both modes | not negative | +7.8 ps (func and shift, FF) | sign-off of `port_final_d039d34` |
+| Top setup at SS, placed | within about 5% of each period | current RTL: `cclk` -63.4 ps (5.1% of the period; 142 endpoints, TNS -1.32 ns; worst a data bank's falling-edge enable into its macro, then `p6_part` into the response path's opcode and the response lines into partitions 3 and 7), `mclk` +95.4 ps, `pclk` and `hclk0-7` positive (`top_write_b17dbed`); 26ab89e: -108.9 ps at 548 endpoints (`top_slots_26ab89e`); trials before the last timing change: -132.5 ps at 645 endpoints (`top_slots_a34f41c`) and -217.9 ps at 2,148 (`top_write_31cbe86`); RTL of 15a679f: -129.2 ps at 3,199 endpoints (`top_repair_2de6d40`); RTL of 32ef391: `cclk` -34.8 ps (651 endpoints), `mclk` -23.4 ps (one endpoint) | `top_write_b17dbed` (placement stage at 8 threads); `top_slots_26ab89e`; `runs/msc_top_place_write_rule.rst`; `top_place_launch` |
 | Top setup at SS, routed | not negative | current RTL, flow extraction: `cclk` -565.1 ps routed, -536.6 ps after the threshold-voltage stages (4,240 pins; `top_repair_2de6d40`, no sign-off figure); RTL of 32ef391, sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF before the hold swaps; with them (`top_vt_0938571`, `--only`): shift hold -10.2 ps at SS (2 endpoints, a scan-in path that the flow does not time), -12.4 ps at TT (6) and -16.1 ps at FF (11), setup -435.9 ps at SS (3,548 endpoints) | `top_vt_b385296` and `top_vt_0938571` (`--only`); `top_eco_30e4af9` |
 | Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 298 ps, `cclk` 320 ps, `tclk` 353 ps (SS means, sign-off of `port_words_16f3f5c`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9` (the same figures on `top_vt_0938571`, whose swaps left the trees as they were); tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
-| Skew | 80 ps within a domain, 100 ps across | partition 30.6 ps (`port_slots_a34f41c`); routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
-| Hold buffers | under 8% per partition, 10% at the top | partition 5.07% (2,625 cells, 268.0 um2, `port_slots_a34f41c`, flow count); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` on `port_words_16f3f5c` and `make targets-msc_top` on `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
-| SLVT share | at most 28% of cells | partition 0.6% (`port_slots_a34f41c`); top of the current RTL 26.2% after the threshold-voltage stages (`top_repair_2de6d40`, flow count); top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
-| Utilization | 58% partition, 53% top | partition 53% at the floorplan, 52.7% placed and 58.0% final in the kept slot, a miss (`port_slots_a34f41c`; the sized outline is not laid out yet); top 54.6% placed (55.4% routed) | same |
+| Skew | 80 ps within a domain, 100 ps across | partition 37.7 ps (`cclk` port registers at SS, `port_final_d039d34`); routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
+| Hold buffers | under 8% per partition, 10% at the top | partition 4.98% (2,609 cells, 266.4 um2, `port_final_d039d34`, flow count); top 1.72% (3,765 cells, 384.2 um2) routed | `make targets-msc_port` on `port_words_16f3f5c` and `make targets-msc_top` on `top_eco_30e4af9` (1.65% on `top_trees_a803705`, 2.58% on `top_edge_919a288`) |
+| SLVT share | at most 28% of cells | partition 0.5% (`port_final_d039d34`); top of the current RTL 26.2% after the threshold-voltage stages (`top_repair_2de6d40`, flow count); top 21.7% (29,157 of 134,597) before the threshold-voltage ECO, 24.6% after it (33,053 of 134,597; `make targets-msc_top` on `top_vt_0938571`, where hold buffers, utilization and channels pass as before); 23.7% after the func repair with the SLVT tree of trial f | `make targets-msc_top` on `top_eco_30e4af9` and `top_vt_0938571`; `runs/msc_top_cts_trials.rst` |
+| Utilization | 58% partition, 53% top | partition 58% at the floorplan, 57% placed and 62.9% final (`port_final_d039d34`); top 52.7% at the floorplan and 54.4% placed on the current RTL (`top_write_b17dbed`), 54.6% placed and 55.4% routed on the RTL of 32ef391 | same |
 | Channels between partitions | at most 12 um | 10.86 um | `make targets-msc_top` on `top_eco_30e4af9` |
-| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.19% (`port_slots_a34f41c`); top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
-| Power, workload | for information | partition 4.85 mW (`port_slots_a34f41c`); top 275.9 mW (an estimate: the SRAM views are typical only) | `port_slots_a34f41c`; `port_words_16f3f5c`; `top_eco_30e4af9` |
-| Routing | no violations | partition 0 (`port_slots_a34f41c`); top of the current RTL: 243 left by the detailed router, 67 of them shorts (`top_repair_2de6d40`); top of the RTL of 32ef391: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_repair_6cf00c4`; `top_trees_a803705`; `top_eco_30e4af9` |
-| DRC, LVS | clean | partition clean (`port_slots_a34f41c`); top of the current RTL: LVS 38 shorts, the router's (`top_repair_2de6d40`, `--only`); top of the RTL of 32ef391: top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_repair_6cf00c4`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
+| Static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.22% on VDD, 0.17% on VSS (`port_final_d039d34`); top 3.17% on VDD and 2.76% on VSS after the threshold-voltage ECO (full sign-off run of `top_vt_0938571`), 2.96% on VDD and 2.74% on VSS (`top_eco_30e4af9`), 2.94% and 2.82% (`top_trees_a803705`) with the lighter register-file grid, 2.80% and 2.56% with the heavier one (`top_edge_919a288`), 3.62% and 3.06% without one (`top_grid_d95a6bc`), 10.43% and 9.55% with M8 and M9 at 21.6 um (`top_route_32ef391`); worst among the cells between the membuf's register files; own split: top 2.96%, partition 0.21%, 3.16% summed against 3%, fail (3.15% on `top_trees_a803705`, 3.01% on `top_edge_919a288`) | `top_eco_30e4af9`, `top_trees_a803705` and `top_edge_919a288` (`--only`); `make targets-ir` on each |
+| Power, workload | for information | partition 5.085 mW (`port_final_d039d34`); top 275.9 mW (an estimate: the SRAM views are typical only) | `port_final_d039d34`; `port_words_16f3f5c`; `top_eco_30e4af9` |
+| Routing | no violations | partition 0 (`port_final_d039d34`); top of the RTL of 15a679f: 243 left by the detailed router, 67 of them shorts (`top_repair_2de6d40`); top of the RTL of 32ef391: the detailed router left 0 after iterations 0 to 10 on a global route with 98 overflow (`top_trees_a803705`; 76 in `top_edge_919a288`) and 15 after the ECO's new route (`top_eco_30e4af9`), 1 after the fix stage (`top_eco_fix_a7e5137`); sign-off's routing check on `top_eco_30e4af9`: the router's 15, 4 of 11 items pass (5,454 s) | `port_repair_6cf00c4`; `top_trees_a803705`; `top_eco_30e4af9` |
+| DRC, LVS | clean | partition clean (`port_final_d039d34`); top of the RTL of 15a679f: LVS 38 shorts, the router's (`top_repair_2de6d40`, `--only`); top of the RTL of 32ef391: top DRC clean on the windows that sign-off samples, LVS clean on `top_trees_a803705`; on `top_eco_30e4af9` DRC clean on its windows and LVS 4 shorts (the router's), LVS clean after the fix stage | `port_repair_6cf00c4`; `top_trees_a803705`, `top_eco_30e4af9` and `top_eco_fix_a7e5137` (`--only`) |
 | Flat timing across the hierarchy (own) | not negative | `top_vt_0938571`: func SS `cclk` -1,078.6 ps setup (a 159.8 fF net from the core into partition 6) and -2.4 ps hold, `hclk0-7` -57.1 to -62.2 ps setup (scan inputs of the heads' registers) and +24.5 ps hold, `mclk` -108.7 ps, `pclk` -62.5 ps; func FF `cclk` -625.0 ps setup and +0.7 ps hold; shift, with the registers behind clock gates timed: `tclk` setup +37.5 ps at SS and +140.6 ps at FF, hold -163.3 ps at SS (head inputs into the heads' registers) and -103.7 ps at FF; with the 32 tied-high clock gates timed through (358bc74; sign-off's SPEF of the full run of `top_vt_0938571`): func hold -10.2 ps at SS and -15.1 ps at FF at `snoop_out[9][2]/SI`, as sign-off reads it, setup and shift as above; on `top_eco_30e4af9` func FF hold read -9.6 ps and `mclk` -129.0 ps | `make flat-timing` on `top_vt_0938571` (sign-off's SPEF of the fixed database, whose wires it keeps, and of its own full run) and `port_signoff_32ef391`; `top_eco_30e4af9` |
 
 ## What is closed and what is open
@@ -117,17 +122,17 @@ Closed:
 - Interface specification, plan, review table, integration notes and protocol-model record in `doc/`.
 - Two Murphi models (`make model`) with no error found, eight broken variants each caught, and a witness that the
   message model reaches the D7 order. The message model checks the write rule with records and protected bytes,
-  which must be cleared whenever an entry has no snoop and no record open, and it shows that a host at its MemWr
-  limit cannot write back a snooped modified line. A variant without the R1 grant count is not caught by the
+  counted from the snoop of an exclusive owner as in the RTL, at a size scaled down to 2 records and 2 MemWr a host
+  (`doc/protocol_models.rst`); it showed that a host limit counting every MemWr leaves a host unable to send the
+  write-back that its answer needs, which the obligation of 3 MemWr plus one write-back avoids. A variant without the R1 grant count is not caught by the
   pipeline model, so R1 rests on `test=full`.
 - RTL of every unit of both levels, a self-checking testbench with a reference model, 12 runs at both levels, and
   mutants and coverage above their bars at both levels.
 - The partition from RTL to GDS with clock trees, scan chains, repair, routing, two ECO stages, the hold and port
-  buffer stage, fill and views per corner on the current RTL (run `port_slots_a34f41c`, records in
-  `runs/msc_port_slots_a34f41c.rst`): SIGNOFF PASS in a full sign-off run (`signoff run signoff/msc_port.toml
-  --record -j 6` on ec18f98, 33 min). The partition of the RTL of 15a679f had SIGNOFF PASS too (run
-  `port_words_16f3f5c`).
-- The top on the RTL of 32ef391 from synthesis to a routed database and GDS (dirty, run `top_route_32ef391`),
+  buffer stage, fill and views per corner on the current RTL in its sized outline (run `port_final_d039d34`,
+  records in `runs/msc_port_final_d039d34.rst`): SIGNOFF PASS in a full sign-off run (`signoff run
+  signoff/msc_port.toml --record -j 6` on b17dbed, 29 min). Runs `port_slots_a34f41c` (the RTL before the sorting
+  repair, in the earlier 131.112 um slot) and `port_words_16f3f5c` (RTL of 15a679f) had SIGNOFF PASS too. - The top on the RTL of 32ef391 from synthesis to a routed database and GDS (dirty, run `top_route_32ef391`),
   with sign-off run on it in full (nine checks had not ended, see the open items) and the own
   checks run on it: scan shift through
   all 40 chains, control outputs after reset, hit latency, hold buffers, SLVT share, utilization and channels pass;
@@ -186,20 +191,25 @@ Open, each in `signoff/pending` where `signoff` judges it:
   run that measured them; clocks, routing, exceptions and the full run are still of the RTL of 32ef391.
 - Limits of the repaired design, stated in the interface specification: the grant bound of 100 cycles does not hold
   while a favoured push waits for a write-back slot (section 4.6); requests retried on a full miss table or on a set
-  whose every way is pending or reserved, and requests to a line being evicted, have no bound, and of several
-  copy-less writes to one line only the first has the strict bound (section 4.4). A write on a held line completes
-  only when no other head may still hold an older copy (section 4.3), with two cases left by the host obligations:
-  a partial write with meta S or A that waits while another head's write of the line is served leaves its own head
-  without that write's bytes until it answers, and a snoop write-back that meets another head's held snoop
-  write-back is completed without waiting for that head. Neither case has a directed test, nor has a claimed write
-  of a head that keeps a copy.
+  whose every way is pending or reserved, and reads of a line being evicted, have no bound (section 4.4). When two
+  heads each have a written write of one line that keeps a copy (meta S or A), neither waits for the other, since no
+  order completes both while every copy stays current; each head's copy then lacks the other write's bytes until it
+  answers its snoop (section 4.3). That case has no directed test. Every write completes only for hosts that keep
+  the obligation of at most 3 MemWr and one write-back of a modified line outstanding (section 3.4); by reasoning, any
+  slice with a finite store needs such a bound (design review D8).
 - Partition behaviour found by reasoning, not tested: after a time-out, a live host that holds BISnp back for more
   than 31 cycles has its later snoops answered at once; with a credit given ahead to a stuck head, a snoop that finds
   the FIFO full is answered at once; a HEAD_CTRL write of 1 ends a stuck state of a head that never timed out. The
   11-cycle window after `c_head_rst` falls (interface 7.3) was measured over 426 random runs, not derived.
 - Bench: at a head reset the scoreboard undoes a write that had already reached the slice, which made false errors
   in a random-reset stress outside the 12 runs. The sign-off bench holds at most 12 runs, so the second `evict` run
-  (seed 12) gave its place to `test=ordering`.
+  (seed 12) gave its place to `test=ordering`. Beyond the 12 runs, 351 seeded runs of the random tests with
+  assertions on (seeds 500 to 560 of three tests, 500 to 520 of eight) pass on the RTL of b17dbed, and
+  `test=resets` at seed 519 fails with a read granted A whose data is not the latest completed value; c718362 fails
+  that seed with the same message. Seed 205 failed in the same way on an earlier state of the change, traced to a
+  snoop write-back written before its head's reset, whose Cmp the reset dropped, and which the scoreboard therefore
+  does not count as written; seed 519's trace was not read. The sign-off bench holds at most 12 runs, so the coherence and protocol
+  runs share one (`test=coherence_protocol`).
 
 - Top timing (`msc_top:slack`): sign-off setup -435.9 ps at func SS (3,548 endpoints), -274.4 ps at FF, and shift
   hold -10.2 ps at SS (2 endpoints), -12.4 ps at TT (6) and -16.1 ps at FF (11) after the threshold-voltage stages
@@ -283,14 +293,10 @@ Open, each in `signoff/pending` where `signoff` judges it:
   `c_req_valid` on M5; the keep-out is removed before the final layout, whose routing check passes. The hold and port
   buffer stage bounds a buffer's slow-corner delay by twice its fast-corner minimum delay rather than measuring each
   corner.
-- Design-review finding D7 is answered by the RwD line slots, every one of which the port column offers
-  (`test=write_completion`, at the bench's `WDATA_DEPTH` of 4). A head with more writes ahead of its own write of a
-  snooped line than its partition holds lines (2 at a `WDATA_DEPTH` of 4 or 5, 3 at 6 or 7), all of them waiting,
-  can still deadlock two hosts until the snoop time-out (interface specification, section 4.4). Such an order was
-  run at depths 4 and 7 and hangs, and the testbench has no case of it. By reasoning, no finite store removes this
-  order: a write to a line that another head holds modified can complete only after that head's answer, so each such
-  write keeps a place in the slice until then, the head's RwD channel is in order, and the host may send any number
-  of such writes ahead of its own write-back.
+- Design-review findings D7 and D8 are answered by the write rule: a write that waits for other heads is written at
+  once and leaves its slot as a completion record, so three writes of each line ahead of each owner's write-back
+  complete at the bench's `WDATA_DEPTH` of 4 (`test=held_writes`). The bench builds only that depth; depths 5 to 7
+  were not simulated with the new rule.
 
 ## Use
 
