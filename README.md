@@ -90,7 +90,7 @@ estimates.
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.917 | same, `test=random_bank,seed=2` |
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 62e76a2 |
-| Mutants, top | 85% of 30, 70% of 20 control | 27 of 30, control 18 of 20 (survivors 4, 5, 7, 90 and 93) | `signoff run --only mutants` on b17dbed |
+| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30 (2 more proved equivalent), control 19 of 20 (survivor 93) | `signoff run --only mutants` on 9d68111 |
 | Mutants, partition | 85% of 30, 70% of 20 control | 28 of 30, control 16 of 20 (survivors 23, 24, 92, 93, 98 and 110) | sign-off of `port_final_d039d34` |
 | Coverage | 90% of lines and branches | partition 99.8% lines, 99.3% branches; top 99.8% and 99.6% | sign-off of `port_final_d039d34`; top `signoff run --only coverage` on b17dbed |
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_final_d039d34` |
@@ -277,18 +277,15 @@ Open, each in `signoff/pending` where `signoff` judges it:
   `top_route_32ef391`, levels and goals pass (on `top_trees_a803705` and `top_eco_30e4af9`), faults has no
   `[[fault]]` to judge, and record's figures in `runs/signoff.csv` come from the `--only` run on `top_eco_30e4af9`.
 - Top size: 94,745 cells as sign-off counts them against the bar of 57,000 (`msc_top:size`).
-- Surviving mutants, each above its bar (`signoff run --only mutants` at both levels on a740c52): partition 21 (an
-  entry that expires in the cycle where its head's reset reaches the core side, which a port sees as the legal order
-  of time-out first), 22 and 92 (a shorter flush wait in a response FIFO after a head reset, which the write side's
-  own wait hides), 93 (a DRS payload loaded while its valid is low), 98 (a BIRsp held longer while a second beat
-  waits) and 110 (the write pointer of the snoop write-back header FIFO inverted, which only holds `rwd_ready` low
-  for a cycle on the second beat of some write-backs, as the handshake allows, because that FIFO never holds two
-  headers); top 9 (the hold claim of the snoop write-back arm applied in every pass class, which changes nothing
-  because only a write or a snoop write-back gets the hold action from the tag update), 93 (a tag read in cycles
-  with no tag pass, whose data no output uses) and 101 (the `writing` bits kept at allocation, which none of about
-  5,100 allocations in the 12 runs found set, because a head's bit is cleared when its held write is written on the
-  locked line or when the head answers, before the entry can be freed). The reasons rest on reading and probes, not
-  proofs.
+- Surviving mutants, each above its bar: partition (sign-off of `port_final_d039d34`, and `signoff run --only mutants`
+  on 9d68111 with the same survivors) 23 (the snoop record's `live` term held at 1 in an entry's time-out, which
+  differs only when an entry expires in the cycle where its head's reset reaches the core side, which a port sees as
+  the legal order of time-out first), 24 and 92 (a shorter flush wait in a response FIFO after a head reset, which
+  the write side's own wait hides), 93 (a DRS payload loaded while its valid is low), 98 (a BIRsp held longer while a
+  second beat waits) and 110 (the write pointer of the snoop write-back header FIFO inverted, which only holds
+  `rwd_ready` low for a cycle on the second beat of some write-backs, as the handshake allows, because that FIFO never
+  holds two headers); top (`signoff run --only mutants` on 9d68111) 93 (`p1_lookup` held at 1: a tag read in cycles
+  with no tag pass, whose data no output uses). The reasons rest on reading and probes, not proofs.
 - The partition's router reports one metal spacing against its own margin keep-out, at the pin access of
   `c_req_valid` on M5; the keep-out is removed before the final layout, whose routing check passes. The hold and port
   buffer stage bounds a buffer's slow-corner delay by twice its fast-corner minimum delay rather than measuring each
