@@ -19,6 +19,12 @@ ci:
 
 .PHONY: ci
 
+# The bench at write-data FIFO depths 5 to 7, outside CI (tb/depths.sh)
+bench-depths:
+	bash tb/depths.sh 5 6 7
+
+.PHONY: bench-depths
+
 # Murphi protocol models, outside CI (apt package rumur)
 model:
 	$(MAKE) -C proto

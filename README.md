@@ -292,8 +292,11 @@ Open, each in `signoff/pending` where `signoff` judges it:
   corner.
 - Design-review findings D7 and D8 are answered by the write rule: a write that waits for other heads is written at
   once and leaves its slot as a completion record, so three writes of each line ahead of each owner's write-back
-  complete at the bench's `WDATA_DEPTH` of 4 (`test=held_writes`). The bench builds only that depth; depths 5 to 7
-  were not simulated with the new rule.
+  complete at the bench's `WDATA_DEPTH` of 4 (`test=held_writes`). The bench and sign-off build only that depth.
+  `make bench-depths` on 8af03bb (with `tb/depths.sh` as committed next) passed all 12 runs at `WDATA_BEATS` 5, 6
+  and 7; copies of the same sources at depths 4 to 7 also passed seeds 20 to 29 of test=ordering, write_completion,
+  held_writes, coherence_protocol, full, evict and resets (70 runs a depth, 280 in all). No layout, mutant or coverage
+  run was made at depths 5 to 7.
 
 ## Use
 
@@ -312,6 +315,7 @@ KLayout, and `rumur` (Debian package) for `make model`. The ASAP7 platform is re
 | `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the own checks |
 | `make model` | the Murphi protocol models and their broken variants (outside CI) |
 | `tb/run.sh` | the testbench alone, with Verilator |
+| `make bench-depths` | the testbench's 12 runs with `msc_pkg::WDATA_BEATS` set to 5, 6 and 7 in copies of the sources (`tb/depths.sh`, outside CI) |
 
 The build goes to `build/`. Figures in this file come from the runs they name, and `runs/runs.csv` gives the RTL
 of each run.
