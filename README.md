@@ -293,7 +293,7 @@ Open, each in `signoff/pending` where `signoff` judges it:
 - Design-review findings D7 and D8 are answered by the write rule: a write that waits for other heads is written at
   once and leaves its slot as a completion record, so three writes of each line ahead of each owner's write-back
   complete at the bench's `WDATA_DEPTH` of 4 (`test=held_writes`). The bench and sign-off build only that depth.
-  `make bench-depths` on 8af03bb (with `tb/depths.sh` as committed next) passed all 12 runs at `WDATA_BEATS` 5, 6
+  `make bench-depths` (RTL of b17dbed, bench of babba94) passed all 12 runs at `WDATA_BEATS` 5, 6
   and 7; copies of the same sources at depths 4 to 7 also passed seeds 20 to 29 of test=ordering, write_completion,
   held_writes, coherence_protocol, full, evict and resets (70 runs a depth, 280 in all). No layout, mutant or coverage
   run was made at depths 5 to 7.
