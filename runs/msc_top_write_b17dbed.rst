@@ -62,3 +62,26 @@ longer among the worst, since the lock state per way has fewer fields.
 The clock tree, the repair stages and the global route were running at the
 landing point; the detailed route, the ECO stages and sign-off of the top
 were not run, so no routed or signed-off figure of this top exists.
+
+4. The same layout from an empty build folder
+=============================================
+
+Run ``port_again_d039d34`` laid the partition out again with
+``make THREADS=6 port-final`` at f7d9811, on a new machine whose build
+folder was empty; the partition's RTL and flow are those of run
+``port_final_d039d34``. It took 1 h 56 min (detailed route 1,905 s; the
+shift ECO's route stopped once at DRT-1231 and passed on its second
+attempt) and ended with the same counts: 31,784 final cells, 8,572 flops,
+2,609 hold buffers (4.98%), SLVT 0.5%. No sign-off run was made on it.
+
+Run ``top_again_b17dbed`` then took the top through placement
+(``make -j3 THREADS=8``, the three partition views in parallel). Its
+netlist is that of a synthesis started on the placed partition's views,
+which the top's synthesis reads only as black boxes; a second synthesis on
+the final views, in a separate folder, wrote a byte-identical netlist. The
+placement stage took 6,497.5 s and gave the figures of the table above to
+the last digit: ``cclk`` -63.376 ps at 142 endpoints, TNS -1,319.6 ps,
+``mclk`` +95.4 ps, every ``hclk`` positive. The clock tree stage was
+running at the landing point and was stopped there; no later stage of
+this top was run.
+

@@ -87,7 +87,7 @@ top_repair_2de6d40,top,15a679f,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,114895,n/
 port_memwords_c30bbad,partition,15a679f,sign-off,n/a,-17.3,n/a,-17.8,n/a,+8.1,+8.1,0,0,29568,34647,5691.0,synthesis to GDS at 6 threads with register arrays mapped word by word (c30bbad) in the 131.112 um slot (sized 130.788 um); signoff run --record -j 6 (not kept): 24 passed; rtl's proof passed and failed only on the stale pending row; setup func SS -17.3 ps from c_rsp_drs through two shift hold buffers into the clock gate u_rsp_fifo/u_drs/_8961_/ENA (2 endpoints); its abstract's obstructions reached 0.373 to 73.265 um past those the top was routed with
 port_words_c3679ad,partition,15a679f,sign-off,n/a,-15.1,n/a,-15.1,n/a,n/a,n/a,0,0,29568,34762,5702.9,the same netlist with M1 to M6 kept off the margins (8307674) and hold buffers on failing setup paths removed (c3679ad: hold5042 off); signoff --record -j 6 stopped after 14 checks: setup func SS -15.1 ps from c_rsp_valid (its port buffer 100 um from the pin) into the same clock gate; the other 13 passed
 port_words_16f3f5c,partition,15a679f,final,n/a,+3.7,n/a,0.0,n/a,n/a,n/a,0,0,29568,34762,5702.8,the same database with the port buffer input582 moved to its pin by the stage of 16f3f5c (674 s at 6 threads; shift hold 40.2 ps with 21.3 ps left); flow extraction +3.7 ps on the worst path below 10 ps; hold buffers 4.65%; SLVT 0.6%; final 63.0%; the router's last route reports one spacing against its own keep-out at c_req_valid's pin access (not in the final layout)
-port_words_16f3f5c,partition,15a679f,sign-off,n/a,+3.3,n/a,0.0,n/a,+8.0,+8.0,0,0,29568,34762,5702.8,signoff run --record -j 6 on 3df5b57, which removes the pending row msc_port:rtl (27 min; the run before it on 2981806 failed rtl only on that row): SIGNOFF PASS (26 passed); setup func SS +3.3 ps; hold +8.0 ps at FF in both modes; power 5.00 mW; IR 0.22%; skew 59.7 ps; mutants 28 of 30 and 17 of 20; coverage 99.8 and 99.2; gatesim 24 of 24; own scan shift 4 chains and 9103 flops pass
+port_words_16f3f5c,partition,15a679f,sign-off,n/a,+3.3,n/a,0.0,n/a,+8.0,+8.0,0,0,29568,34762,5702.8,"signoff run --record -j 6 on 3df5b57, which removes the pending row msc_port:rtl (27 min; the run before it on 2981806 failed rtl only on that row): SIGNOFF PASS (26 passed); setup func SS +3.3 ps; hold +8.0 ps at FF in both modes; power 5.00 mW; IR 0.22%; skew 59.7 ps; mutants 28 of 30 and 17 of 20; coverage 99.8 and 99.2; gatesim 24 of 24; own scan shift 4 chains and 9103 flops pass"
 top_repair_2de6d40,top,15a679f,groute,n/a,-368.7,n/a,-722896.5,n/a,+12.6,n/a,775,n/a,114895,133398,n/a,shift and func repair (no setup repair after the tree) and global route at 6 threads: func repair cclk -380.8 ps at 3263 pins with 3148 hold buffers (1.35%); global route 775 overflow in 1467 s; cclk worst groups miss table -368.7 ps (2473 endpoints) tag pipe -337.0 ps response path into partitions 5 to 7 -318.1 to -284.7 ps; hclk head ports read about -545 ps setup and -451 ps hold against the ideal edge as before
 top_repair_2de6d40,top,15a679f,route,n/a,-565.1,n/a,-1175725.3,n/a,-9.2,n/a,n/a,243,114895,145500,n/a,detailed route at 8 threads (8748 s): 81248 / 20333 / 17698 / 1486 / 668 / 544 / 451 / 430 / 394 / 390 / 243 violations over iterations 0 to 10 (67 shorts); extracted cclk -565.1 ps at 8128 pins; the ECO stages were not run (TOP_ECO=0); the fix stage stopped once at DRT-1231 and its second attempt was stopped for time after iteration 0 (2416 violations)
 top_repair_2de6d40,top,15a679f,vt,n/a,-536.6,n/a,-585914.9,n/a,n/a,-47.7,n/a,243,114895,145500,n/a,threshold-voltage stages on the routed database with the views of port_words_16f3f5c (make -j 4 at 4 threads; 6876 cells to SLVT then 568 to RVT in shift and 10 in func): cclk -536.6 ps at 4240 pins after the speed-up; shift hold at FF -47.7 ps (240 endpoints; no ECO hold repair on extracted wires since TOP_ECO=0) and func hold at FF -70.3 ps (30 endpoints without a candidate); SLVT 26.2%; final stage 257 s
@@ -95,7 +95,9 @@ top_write_31cbe86,top,31cbe86,place,n/a,-217.9,n/a,-119654.4,n/a,n/a,n/a,n/a,n/a
 top_slots_a34f41c,top,a34f41c,place,n/a,-132.5,n/a,-23974.2,n/a,n/a,n/a,n/a,n/a,116304,135834,22630.5,trial placement at 4 threads with views of the placed partition of port_slots_a34f41c (ideal partition clocks); 645 endpoints; worst the merge loop (p3_local to the queue counts); not routed
 port_slots_a34f41c,partition,a34f41c,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,0,26246,31484,5281.8,make THREADS=6 port-final; RwD line store and head enable order; hold buffers 5.07% (2625 cells); SLVT 0.6%; 58.0% final; one port buffer moved to its pin by the unhold stage
 port_slots_a34f41c,partition,a34f41c,sign-off,n/a,+5.6,n/a,0.0,n/a,+8.0,+8.0,0,0,26246,31484,5281.8,signoff run --record -j 6 on ec18f98 (33 min): SIGNOFF PASS (26 passed); power 4.85 mW; IR 0.19%; skew 30.6 ps; coverage 99.82 and 99.27; gatesim 24 of 24; mutants 28 of 30 and 16 of 20; the run before on 26ab89e failed gatesim on a top simulation check before reset (mended in b41c022)
-top_slots_26ab89e,top,26ab89e,place,n/a,-108.9,n/a,-7876.9,n/a,n/a,n/a,n/a,n/a,115784,134835,22471.6,make THREADS=6 through placement with the views of port_slots_a34f41c; 548 endpoints; worst the snoop choice loop inside the back-invalidate engine; stopped in the tree stage when the partition's outline went back to its sized width (a0bb12c), since this floor has the 131.112 um slot
+top_slots_26ab89e,top,26ab89e,place,n/a,-108.9,n/a,-7876.9,n/a,n/a,n/a,n/a,n/a,115784,134835,22471.6,"make THREADS=6 through placement with the views of port_slots_a34f41c; 548 endpoints; worst the snoop choice loop inside the back-invalidate engine; stopped in the tree stage when the partition's outline went back to its sized width (a0bb12c), since this floor has the 131.112 um slot"
 port_final_d039d34,partition,d039d34,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,0,26590,31784,5344.6,make THREADS=6 port-final with the flow of 1ae39ff (pins kept 0.216 um inside the routing band) in the sized outline 122.634 x 74.000 um; 58% at the floorplan and 57% placed; 62.9% final; 8572 flops; hold buffers 4.98% (2609 cells); SLVT 0.5%; the earlier run port_c718362 in the 121.068 um outline stopped in the ECO route (DRT-0206 at c_req_opcode[3] beside the routing ceiling)
 port_final_d039d34,partition,d039d34,sign-off,n/a,+5.4,n/a,0.0,n/a,+7.8,+7.8,0,0,26590,31784,5344.6,signoff run --record -j 6 on b17dbed (the partition RTL unchanged since d039d34; 29 min): SIGNOFF PASS (26 passed); power 5.085 mW; IR 0.22% VDD and 0.17% VSS; cclk port skew 37.7 ps and hclk 26.6 ps at SS; coverage 99.82 and 99.29; gatesim 24 of 24; mutants 28 of 30 and 16 of 20; own scan shift 4 chains 8572 flops pass
-top_write_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,133489,150635,25073.7,make THREADS=8 through placement with the views of port_final_d039d34 (sized partition); 142 endpoints; worst a data bank's falling-edge enable into its macro; mclk +95.4 ps; completion records and protected bytes add 17,700 synthesized cells; clock tree and global route running at the landing point
+top_write_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,133489,150635,25073.7,"make THREADS=8 through placement with the views of port_final_d039d34 (sized partition); 142 endpoints; worst a data bank's falling-edge enable into its macro; mclk +95.4 ps; completion records and protected bytes add 17,700 synthesized cells; clock tree and global route running at the landing point"
+port_again_d039d34,partition,d039d34,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,26590,31784,5344.6,make THREADS=6 port-final at f7d9811 (RTL and flow of the partition unchanged since d039d34 and 1ae39ff) on a new machine from an empty build folder: 1 h 56 min (detailed route 1905 s; the shift ECO route stopped once at DRT-1231 and passed on its second attempt); 31784 final cells; 8572 flops; hold buffers 2609 (4.98%); SLVT 0.5%; the same counts as port_final_d039d34; no sign-off run on it
+top_again_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,133489,n/a,n/a,make -j3 THREADS=8 through placement on the views of port_again_d039d34 with the synthesized netlist of an earlier synthesis on the placed partition's views (byte-identical to a synthesis on the final views); place stage 6497.5 s; cclk -63.376 ps at 142 endpoints (TNS -1319.6 ps) and mclk +95.4 ps as in top_write_b17dbed; clock tree stage running at the landing point

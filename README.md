@@ -15,8 +15,8 @@ in blue, standard cells in green and the feed-through stages in red. The routed 
 
 **Status: the partition of the current RTL is laid out in its sized outline and signed off (run
 `port_final_d039d34`, SIGNOFF PASS). The top of the current RTL is not laid out yet: its layout from synthesis is
-placed on the views of that partition (run `top_write_b17dbed`: `cclk` -63.4 ps at 142 endpoints) and its route is the
-next step, and its last routed layout (run `top_repair_2de6d40`) is of the RTL of 15a679f, before
+placed on the views of that partition (run `top_write_b17dbed`: `cclk` -63.4 ps at 142 endpoints, and the same
+figures from an empty build folder in run `top_again_b17dbed`) and its route is the next step, and its last routed layout (run `top_repair_2de6d40`) is of the RTL of 15a679f, before
 the repairs below. The top's open items are in `signoff/pending` and below.**
 
 The RTL of 15a679f mends defects seen at the ports of the slice and the partition: arbiter grants that were never
@@ -176,7 +176,13 @@ Closed:
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- The top on the current RTL (run `top_repair_2de6d40`, `runs/msc_top_repair_2de6d40.rst`): routed, with the
+- The top of the current RTL is placed only (runs `top_write_b17dbed` and `top_again_b17dbed`, the same figures);
+  no clock tree, route, ECO or sign-off figure of it exists, so the signed-off setup of the top against the -435.9 ps
+  of `top_vt_0938571` is not measured. From an empty build folder the partition took 1 h 56 min at six threads and
+  the top's grid and placement 1 h 40 min at eight (`top_again_b17dbed`); with the tree and repair stages, the
+  detailed route (2 h 26 min at eight threads in `top_repair_2de6d40`), the ECO stages and a full top sign-off (over
+  6 h), the top cannot go from an empty build folder to sign-off within one eight-hour session.
+- The top on the RTL of 15a679f (run `top_repair_2de6d40`, `runs/msc_top_repair_2de6d40.rst`): routed, with the
   detailed router's last 243 violations left (67 shorts) after iterations 0 to 10 on a global route with 775
   overflow. The ECO stages with their new route of the whole top (about two hours) did not run, and the fix stage
   for the router's violations was stopped for time after its first iteration (243 to 2,416). The
