@@ -81,7 +81,11 @@ which the top's synthesis reads only as black boxes; a second synthesis on
 the final views, in a separate folder, wrote a byte-identical netlist. The
 placement stage took 6,497.5 s and gave the figures of the table above to
 the last digit: ``cclk`` -63.376 ps at 142 endpoints, TNS -1,319.6 ps,
-``mclk`` +95.4 ps, every ``hclk`` positive. The clock tree stage was
-running at the landing point and was stopped there; no later stage of
-this top was run.
+``mclk`` +95.4 ps, every ``hclk`` positive. The clock tree stage then took 4,485.3 s
+(158,744 cells after it): ``cclk`` reaches its 21,376 top sinks at 495.0
+to 578.8 ps (mean 539.4 ps, 83.8 ps apart) and the eight partitions' flops
+at 679.3 to 801.4 ps with the views' latency included; ``mclk`` 505.4 to
+585.8 ps, ``pclk`` 539.9 to 669.9 ps, each ``hclk`` 589.4 to 614.8 ps with
+its view. No timing is reported by that stage. The shift repair stage after
+it was stopped at the landing point; no later stage of this top was run.
 

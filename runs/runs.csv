@@ -100,4 +100,4 @@ port_final_d039d34,partition,d039d34,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0,0,26590
 port_final_d039d34,partition,d039d34,sign-off,n/a,+5.4,n/a,0.0,n/a,+7.8,+7.8,0,0,26590,31784,5344.6,signoff run --record -j 6 on b17dbed (the partition RTL unchanged since d039d34; 29 min): SIGNOFF PASS (26 passed); power 5.085 mW; IR 0.22% VDD and 0.17% VSS; cclk port skew 37.7 ps and hclk 26.6 ps at SS; coverage 99.82 and 99.29; gatesim 24 of 24; mutants 28 of 30 and 16 of 20; own scan shift 4 chains 8572 flops pass
 top_write_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,133489,150635,25073.7,"make THREADS=8 through placement with the views of port_final_d039d34 (sized partition); 142 endpoints; worst a data bank's falling-edge enable into its macro; mclk +95.4 ps; completion records and protected bytes add 17,700 synthesized cells; clock tree and global route running at the landing point"
 port_again_d039d34,partition,d039d34,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,26590,31784,5344.6,make THREADS=6 port-final at f7d9811 (RTL and flow of the partition unchanged since d039d34 and 1ae39ff) on a new machine from an empty build folder: 1 h 56 min (detailed route 1905 s; the shift ECO route stopped once at DRT-1231 and passed on its second attempt); 31784 final cells; 8572 flops; hold buffers 2609 (4.98%); SLVT 0.5%; the same counts as port_final_d039d34; no sign-off run on it
-top_again_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,133489,n/a,n/a,make -j3 THREADS=8 through placement on the views of port_again_d039d34 with the synthesized netlist of an earlier synthesis on the placed partition's views (byte-identical to a synthesis on the final views); place stage 6497.5 s; cclk -63.376 ps at 142 endpoints (TNS -1319.6 ps) and mclk +95.4 ps as in top_write_b17dbed; clock tree stage running at the landing point
+top_again_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,133489,n/a,n/a,make -j3 THREADS=8 through placement on the views of port_again_d039d34 with the synthesized netlist of an earlier synthesis on the placed partition's views (byte-identical to a synthesis on the final views); place stage 6497.5 s; cclk -63.376 ps at 142 endpoints (TNS -1319.6 ps) and mclk +95.4 ps as in top_write_b17dbed; clock tree stage 4485.3 s (158744 cells; cclk top sinks mean 539.4 ps and 83.8 ps apart); shift repair stopped at the landing point

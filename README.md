@@ -176,8 +176,8 @@ Closed:
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- The top of the current RTL is placed only (runs `top_write_b17dbed` and `top_again_b17dbed`, the same figures);
-  no clock tree, route, ECO or sign-off figure of it exists, so the signed-off setup of the top against the -435.9 ps
+- The top of the current RTL is placed (runs `top_write_b17dbed` and `top_again_b17dbed`, the same figures) and its
+  clock tree built (`top_again_b17dbed`, 4,485 s); no repair, route, ECO or sign-off figure of it exists, so the signed-off setup of the top against the -435.9 ps
   of `top_vt_0938571` is not measured. From an empty build folder the partition took 1 h 56 min at six threads and
   the top's grid and placement 1 h 40 min at eight (`top_again_b17dbed`); with the tree and repair stages, the
   detailed route (2 h 26 min at eight threads in `top_repair_2de6d40`), the ECO stages and a full top sign-off (over
