@@ -179,7 +179,7 @@ Open, each in `signoff/pending` where `signoff` judges it:
 - The top of the current RTL is placed (runs `top_write_b17dbed` and `top_again_b17dbed`, the same figures) and its
   clock tree built (`top_again_b17dbed`, 4,485 s); no repair, route, ECO or sign-off figure of it exists, so the signed-off setup of the top against the -435.9 ps
   of `top_vt_0938571` is not measured. From an empty build folder the partition took 1 h 56 min at six threads and
-  the top's grid and placement 1 h 40 min at eight (`top_again_b17dbed`); with the tree and repair stages, the
+  the top's grid and placement 1 h 57 min at eight (`top_again_b17dbed`); with the tree and repair stages, the
   detailed route (2 h 26 min at eight threads in `top_repair_2de6d40`), the ECO stages and a full top sign-off (over
   6 h), the top cannot go from an empty build folder to sign-off within one eight-hour session.
 - The top on the RTL of 15a679f (run `top_repair_2de6d40`, `runs/msc_top_repair_2de6d40.rst`): routed, with the
