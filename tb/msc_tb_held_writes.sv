@@ -21,6 +21,7 @@ package msc_tb_held_writes_pkg;
   localparam int      CHAIN_ROUNDS  = 2;
   localparam int      FILL_ROUNDS   = 4;
   localparam int      PAIR_ROUNDS   = 3;
+  localparam int      REPLAY_ROUNDS = 8;
 
   // No figure is specified for these, so each is a generous bound that only
   // a write or a snoop that is never answered can exceed.
@@ -30,6 +31,11 @@ package msc_tb_held_writes_pkg;
 
   // Fill latency of the failed-fill case, in mclk cycles
   localparam int      FILL_LATENCY  = 300;
+
+  // Fill latency of the replay case, in mclk cycles, and the cycles for
+  // which its snooped head holds its snoops
+  localparam int      REPLAY_LATENCY = 100;
+  localparam int      REPLAY_BLOCK   = 380;
 
   // Fills that hold the lowest miss-table entries, in mclk cycles
   localparam int      PARK_LATENCY  = 500;
@@ -1006,6 +1012,89 @@ package msc_tb_held_writes_pkg;
     endtask
 
     // ==========================================================================
+    // A queued request replayed after a write on its line
+    // ==========================================================================
+
+    // Line L is not cached and its fill takes 100 mclk cycles. Head 5's
+    // MemRdData of L misses, and 20 cycles later head 0's request of L
+    // waits in L's entry. Head 7, which holds no copy, sends a whole MemWr
+    // of L with meta I 70 to 100 cycles after head 5's request; it meets the
+    // fill and is written once the fill has ended. Head 5, granted A by the
+    // fill, takes no snoop until cycle 380. The write snoops head 5 and
+    // withholds its Cmp. Head 0's request may be served only after head 5
+    // has answered that snoop and head 7 has its Cmp (interface section
+    // 4.3), and head 5 is never sent a second BISnp of L while it has one to
+    // answer (section 5.3; the scoreboard checks that at every snoop).
+    static task replay_behind_write();
+      bit [42:0]  line;
+      bit [511:0] data;
+      bit [3:0]   opcode;
+      bit [1:0]   meta;
+      req_rec     first;
+      req_rec     queued;
+      req_rec     write;
+      req_rec     all[$];
+      realtime    start_t;
+      realtime    answer_t;
+      int         mark;
+      int         index;
+      int         gap;
+      string      name;
+      string      what;
+
+      for (int k = 0; k < REPLAY_ROUNDS; k++) begin
+        completion::quiet();
+        line   = sb::make_line(7800 + k, 40 + k, k % 4);
+        opcode = k % 4 == 3 ? REQ_MEMINV : k % 4 == 2 ? REQ_MEMRDDATA : REQ_MEMRD;
+        meta   = k % 4 == 0 ? META_S : k % 4 == 2 ? META_I : META_A;
+        gap    = 70 + 10 * (k % 4);
+        name   = opcode == REQ_MEMINV ? "MemInv A" : opcode == REQ_MEMRDDATA ? "MemRdData" :
+                 completion::either(meta == META_S, "MemRd S", "MemRd A");
+        what   = $sformatf("replay behind a write, round %0d (head 0's %s, write at %0d cycles)", k, name, gap);
+        mark   = snoop_log[5].size();
+        axi_rd_lat_line[line] = REPLAY_LATENCY;
+        bisnp_block[5] = 1'b1;
+
+        first = sb::issue_req(5, REQ_MEMRDDATA, META_I, sb::line_addr(line), CLS_ANY);
+        wait_sent_first(first, 400);
+        start_t = $realtime;
+        #(20 * CYCLE_NS);
+        queued = sb::issue_req(0, opcode, meta, sb::line_addr(line), CLS_ANY);
+        completion::wait_time(start_t + gap * CYCLE_NS);
+        data  = sb::random_line();
+        write = sb::issue_write(7, sb::line_addr(line), data, '1, META_I, CLS_ANY);
+        completion::wait_time(start_t + REPLAY_BLOCK * CYCLE_NS);
+        if (queued.done)
+          sb::fail($sformatf("%s: head 0's request of line %011h answered at %s, while head 5 (granted %s at %s) had taken no snoop",
+                             what, line, at(queued.done_t), first.done ? completion::meta_name(first.rsp_meta) : "nothing",
+                             at(first.done ? first.done_t : NEVER)));
+        bisnp_block[5] = 1'b0;
+
+        all = {first, queued, write};
+        order::wait_all(all, CASE_CYCLES * CYCLE_NS);
+        order::wait_snoop(5, line, mark, index, 10.0);
+        answer_t = index >= 0 ? order::answer_time(5, index) : NEVER;
+        if (!first.done || !queued.done || !write.done) begin
+          sb::fail($sformatf("%s: line %011h: head 5's MemRdData %s, head 0's request %s, head 7's MemWr %s within %0d cycles",
+                             what, line, done_at(first), done_at(queued), done_at(write), CASE_CYCLES));
+          note_open(all);
+        end else if (index < 0 || answer_t == NEVER) begin
+          sb::fail($sformatf("%s: head 5, granted %s on line %011h, was not snooped or did not answer before head 7's Cmp at %s",
+                             what, completion::meta_name(first.rsp_meta), line, done_at(write)));
+        end else begin
+          if (write.done_t < answer_t)
+            sb::fail($sformatf("%s: head 7's MemWr of line %011h completed at %s, before head 5 answered its snoop at %s",
+                               what, line, done_at(write), at(answer_t)));
+          if (queued.done_t < answer_t || queued.done_t < write.done_t)
+            sb::fail($sformatf("%s: head 0's request of line %011h answered at %s, before head 5's answer at %s or head 7's Cmp at %s",
+                               what, line, done_at(queued), at(answer_t), done_at(write)));
+        end
+        axi_rd_lat_line.delete(line);
+        order::settle();
+      end
+    endtask
+
+    // ==========================================================================
     // Test
     // ==========================================================================
 
@@ -1022,6 +1111,7 @@ package msc_tb_held_writes_pkg;
       second_slot_order();
       record_turns();
       writeback_pairs();
+      replay_behind_write();
     endtask
 
   endclass

@@ -777,6 +777,9 @@ package msc_tb_pkg;
         fail($sformatf("head %0d: BISnp with reserved opcode %0h", head, opcode));
       // A silent host is taken as dead, and its copies as lost
       if (!snoop_silent[head]) begin
+        if (snoops_presented[head].exists(bitag))
+          fail($sformatf("head %0d: BISnp with BITag %03h of line %011h while the head's answer to an earlier BISnp with that BITag is still owed",
+                         head, bitag, s.line));
         snoops_presented[head][bitag] = 1'b1;
         if (snoops_presented[head].num() > 4)
           fail($sformatf("head %0d: %0d snoops presented and not yet answered, the partition keeps four",

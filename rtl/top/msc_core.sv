@@ -134,6 +134,7 @@ module msc_core (
   localparam logic [3:0] C_RELEASE = 4'd10;
   localparam logic [3:0] C_DROP    = 4'd11;
 
+  localparam logic [3:0] A_NONE         = 4'd0;
   localparam logic [3:0] A_SERVE        = 4'd1;
   localparam logic [3:0] A_OPEN         = 4'd2;
   localparam logic [3:0] A_OPEN_WRITTEN = 4'd3;
@@ -953,10 +954,12 @@ module msc_core (
       end
 
       C_REPLAY: begin
-        update_valid = 1'b1;
+        // A replay that found another head's snoop or withheld Cmp open on
+        // its line leaves its entry as it was
+        update_valid = p3_action != A_NONE;
         if (p3_action == A_SNOOP) begin
           update_snoop_valid = 1'b1;
-        end else begin
+        end else if (p3_action != A_NONE) begin
           update_pop   = 1'b1;
           update_free  = p3_last;
           d_rsp        = 1'b1;

@@ -434,6 +434,8 @@ module msc_miss_table #(
         logic [7:0] writer;
         logic [7:0] shared;
         logic [7:0] queued;
+        logic       replay;
+        logic [7:0] replayed;
         sent     = (snoop_sent_valid && snoop_sent_entry == 4'(e)) ? snoop_sent_heads : 8'd0;
         answered = '0;
         write    = wr_valid && wr_entry == 4'(e);
@@ -443,6 +445,8 @@ module msc_miss_table #(
         end
         shared   = write && wr_share ? wr_snoop_heads : 8'd0;
         shared   = shared & ~snoop_pend[e] & ~snoop_out[e];
+        replay   = update_valid && update_entry == 4'(e) && update_snoop_valid;
+        replayed = replay ? update_snoop & ~snoop_pend[e] & ~snoop_out[e] : 8'd0;
         queued   = waiters[e];
 
         // Allocation
@@ -480,10 +484,6 @@ module msc_miss_table #(
           if (update_pop) begin
             count[e] <= count[e] - 2'd1;
           end
-          if (update_snoop_valid) begin
-            snoop_pend[e] <= update_snoop;
-            snoop_inv[e]  <= update_snoop_inv;
-          end
           if (update_free) begin
             valid[e] <= 1'b0;
           end
@@ -519,10 +519,10 @@ module msc_miss_table #(
         // Exclusive owner that the entry snoops, until it answers
         if (alloc_valid && alloc_entry == 4'(e)) begin
           owner[e] <= alloc_owner ? alloc_snoop : 8'd0;
-        end else if (update_valid && update_entry == 4'(e) && update_snoop_valid) begin
-          owner[e] <= update_owner ? update_snoop : 8'd0;
         end else begin
-          owner[e] <= (owner[e] | (write && wr_share && wr_owner ? shared : 8'd0)) & ~answered;
+          owner[e] <= (owner[e] | (write && wr_share && wr_owner ? shared : 8'd0)
+                                | (replay && update_owner ? update_snoop & ~snoop_pend[e] & ~snoop_out[e] : 8'd0))
+                    & ~answered;
         end
 
         // Heads whose written write of the line waits for its Cmp, by
@@ -550,9 +550,14 @@ module msc_miss_table #(
           end
         end
 
-        // Snoops sent and answered
-        if (!(alloc_valid && alloc_entry == 4'(e)) && !(update_valid && update_entry == 4'(e) && update_snoop_valid)) begin
-          snoop_pend[e] <= (snoop_pend[e] & ~sent) | shared;
+        // Snoops sent and answered. A replay's snoops join those still open:
+        // a head that has a snoop of the line pending or outstanding is not
+        // sent a second one.
+        if (!(alloc_valid && alloc_entry == 4'(e))) begin
+          snoop_pend[e] <= (snoop_pend[e] & ~sent) | shared | replayed;
+        end
+        if (replay && (update_snoop_inv || (snoop_pend[e] & ~sent) == 8'd0)) begin
+          snoop_inv[e] <= update_snoop_inv;
         end
         if (shared != 8'd0) begin
           snoop_inv[e] <= 1'b1;

@@ -198,8 +198,12 @@ module msc_tag_update (
     touch      = 1'b0;
 
     case (pass_class)
+      // A replay changes nothing while another head's snoop or withheld Cmp
+      // is open on its line; its entry asks again once it is quiet.
       C_READ, C_REPLAY: begin
-        if (pass_class == C_REPLAY && fill_error) begin
+        if (pass_class == C_REPLAY && ((lock_snooping | lock_recorded) & ~self) != 8'd0) begin
+          action = A_NONE;
+        end else if (pass_class == C_REPLAY && fill_error) begin
           action     = A_SERVE;
           rsp_kind   = read_rsp_kind;
           rsp_opcode = NDR_CMP_ERR;
