@@ -26,7 +26,7 @@ the write stream, HEAD_CTRL read-back and SRAM enables in scan shift. Each has a
 `test=ordering` run, and the SRAM enables a check in the scan shift simulation of the top's netlist
 (`make scan-shift-top`: 20 of 20 macros held inactive through 4,155 shift cycles after the tree stage of run
 `top_repair_2de6d40`). The current RTL adds the repairs below. Each has cases in `test=write_completion`, `test=entries_timeout` or
-`test=held_writes` that fail on the RTL before it (15a679f or c718362):
+`test=held_writes` that fail on the RTL before it (15a679f, c718362 or 5ec2ca5):
 
 - Writes never wait for a host (interface specification, section 4.3). A write to a cached line is written in its
   first pass, and only its Cmp waits, as a completion record of its head in the port column (4 a head), until no
@@ -39,6 +39,10 @@ the write stream, HEAD_CTRL read-back and SRAM enables in scan shift. Each has a
 - A BIRsp pass that meets a tag set needing correction is tried again like every other pass.
 - The miss table's room is decided exactly, so all 16 entries are used (14 for Req misses, section 4.4).
 - HEAD_CTRL and the partition's head enable take a HEAD_CTRL write and a snoop time-out in one order.
+- A queued request's replay changes nothing while another head's snoop or withheld Cmp is open on its line, and
+  the entry replays once it is quiet; a replay's snoops join the entry's open ones, so no head is sent a second
+  BISnp of a line while it owes the answer to the first (sections 4.3 and 5.3). The case `replay_behind_write` of
+  `test=held_writes` and the scoreboard's check of each BISnp's BITag fail on the RTL before it (5ec2ca5).
 
 Three changes after them shorten the top's paths that the repairs had lengthened (runs `top_write_31cbe86` and
 `top_slots_a34f41c`, `runs/msc_top_place_write_rule.rst`): the miss table's lock state is given per way without
@@ -90,7 +94,7 @@ estimates.
 | Hit throughput (`bench_hit_lines_per_cycle`) | at least 1.0 | 1.000 | same, `test=workload` |
 | Random-bank throughput | for information | 0.917 | same, `test=random_bank,seed=2` |
 | Hit latency | at most 8 cycles | 6.5 cycles | `make targets-latency` on 62e76a2 |
-| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30 (2 more proved equivalent), control 19 of 20 (survivor 93) | `signoff run --only mutants` on 9d68111 |
+| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30 (2 more proved equivalent), control 19 of 20 (survivor 93) | `signoff run --only mutants` on 9d68111; the same figures in the CI dry run of c46b3bb |
 | Mutants, partition | 85% of 30, 70% of 20 control | 28 of 30, control 16 of 20 (survivors 23, 24, 92, 93, 98 and 110) | sign-off of `port_final_d039d34` |
 | Coverage | 90% of lines and branches | partition 99.8% lines, 99.3% branches; top 99.8% and 99.6% | sign-off of `port_final_d039d34`; top `signoff run --only coverage` on b17dbed |
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_final_d039d34` |
@@ -212,7 +216,9 @@ Open, each in `signoff/pending` where `signoff` judges it:
   (seed 12) gave its place to `test=ordering`. Beyond the 12 runs, 351 seeded runs of the random tests with
   assertions on (seeds 500 to 560 of three tests, 500 to 520 of eight) pass on the RTL of b17dbed, and
   `test=resets` at seed 519 fails with a read granted A whose data is not the latest completed value; c718362 fails
-  that seed with the same message. Seed 205 failed in the same way on an earlier state of the change, traced to a
+  that seed with the same message. On the RTL of c46b3bb, seeds 500 to 520 of eleven tests (231 runs, the bench of
+  c46b3bb with its BITag check) pass but for that same seed 519; on 5ec2ca5 the same bench fails 43 of them (every
+  seed of `test=write_completion` on the BITag check, every seed of `test=held_writes`, and seed 519). Seed 205 failed in the same way on an earlier state of the change, traced to a
   snoop write-back written before its head's reset, whose Cmp the reset dropped, and which the scoreboard therefore
   does not count as written; seed 519's trace was not read. The sign-off bench holds at most 12 runs, so the coherence and protocol
   runs share one (`test=coherence_protocol`).
