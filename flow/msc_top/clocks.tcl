@@ -275,6 +275,8 @@ proc clock_gate_clone {max_sinks max_span_um master_name} {
   }
   set gates 0
   set copies 0
+  set nudged 0
+  set taken [dict create]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -322,13 +324,53 @@ proc clock_gate_clone {max_sinks max_span_um master_name} {
         }
         incr copies
       }
-      $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      # Two gates whose groups have one centre would share a location, and
+      # the tree builder then leaves one of their clock pins unconnected
+      # (run top_replay_c46b3bb: g_column[1].u_column/_5814_ beside _5812_,
+      # eight registers without a clock). A gate whose place is taken moves
+      # along the row by its own width.
+      set gate_x [expr {$x - [$master getWidth] / 2}]
+      set gate_y [expr {$y - [$master getHeight] / 2}]
+      if {[dict exists $taken "$gate_x $gate_y"]} {
+        incr nudged
+      }
+      while {[dict exists $taken "$gate_x $gate_y"]} {
+        incr gate_x [$master getWidth]
+      }
+      dict set taken "$gate_x $gate_y" 1
+      $gate setLocation $gate_x $gate_y
       $gate setPlacementStatus PLACED
       incr index
     }
   }
-  puts [format "clock: %d clock gates, %d copies for groups of at most %d registers within %.0f um, all %s" \
-    $gates $copies $max_sinks $max_span_um $master_name]
+  puts [format "clock: %d clock gates, %d copies for groups of at most %d registers within %.0f um, all %s; %d moved off a taken place" \
+    $gates $copies $max_sinks $max_span_um $master_name $nudged]
+}
+
+# Every clock gate and register has a net on its clock pin. The tree
+# builder drops a sink without a warning when another sink's clock pin
+# has the same location.
+proc clock_check_sinks {} {
+  set block [ord::get_db_block]
+  set missing {}
+  set checked 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICG|SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr checked
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      lappend missing [$inst getName]
+    }
+  }
+  if {$checked == 0} {
+    error "clock_check_sinks: no clock gate or register found"
+  }
+  if {[llength $missing]} {
+    error "clock_check_sinks: [llength $missing] of $checked clock gates and registers without a clock net, first [lrange $missing 0 3]"
+  }
+  puts "clock: $checked clock gates and registers, each with a clock net"
 }
 
 # Mean clock arrival at registers behind a clock gate and at the others.

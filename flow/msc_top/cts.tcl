@@ -248,6 +248,7 @@ clock_tree_synthesis \
   -clk_nets $tree_nets \
   -repair_clock_nets
 kit_stage_time clock_tree $tree_start
+clock_check_sinks
 foreach inst $mux_cells {
   $inst setPlacementStatus PLACED
   lassign [$inst getLocation] x y
