@@ -101,3 +101,6 @@ port_final_d039d34,partition,d039d34,sign-off,n/a,+5.4,n/a,0.0,n/a,+7.8,+7.8,0,0
 top_write_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,133489,150635,25073.7,"make THREADS=8 through placement with the views of port_final_d039d34 (sized partition); 142 endpoints; worst a data bank's falling-edge enable into its macro; mclk +95.4 ps; completion records and protected bytes add 17,700 synthesized cells; clock tree and global route running at the landing point"
 port_again_d039d34,partition,d039d34,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,26590,31784,5344.6,make THREADS=6 port-final at f7d9811 (RTL and flow of the partition unchanged since d039d34 and 1ae39ff) on a new machine from an empty build folder: 1 h 56 min (detailed route 1905 s; the shift ECO route stopped once at DRT-1231 and passed on its second attempt); 31784 final cells; 8572 flops; hold buffers 2609 (4.98%); SLVT 0.5%; the same counts as port_final_d039d34; no sign-off run on it
 top_again_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,133489,n/a,n/a,make -j3 THREADS=8 through placement on the views of port_again_d039d34 with the synthesized netlist of an earlier synthesis on the placed partition's views (byte-identical to a synthesis on the final views); place stage 6497.5 s; cclk -63.376 ps at 142 endpoints (TNS -1319.6 ps) and mclk +95.4 ps as in top_write_b17dbed; clock tree stage 4485.3 s (158744 cells; cclk top sinks mean 539.4 ps and 83.8 ps apart); shift repair stopped at the landing point
+port_rebuild_c46b3bb,partition,d039d34,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,26590,31784,5344.6,"make THREADS=6 port-final at c46b3bb (RTL and flow of the partition unchanged since d039d34) from an empty build folder: 65 min (detailed route 1300 s); 31784 final cells; 8572 flops; hold buffers 2609 (4.98%); SLVT 0.5%; the counts of port_final_d039d34; no sign-off run on it"
+top_replay_c46b3bb,top,c46b3bb,place,n/a,-85.5,n/a,-1947.6,n/a,n/a,n/a,n/a,n/a,133706,150452,25066.3,"synthesis on the placed partition's views, then make -j3 THREADS=8 through global route on the views of port_rebuild_c46b3bb; place stage 4193.1 s; 234 endpoints; worst data bank 3's falling-edge chip enable into its macros; mclk +12.6 ps"
+top_replay_c46b3bb,top,c46b3bb,groute,n/a,-343.6,n/a,-342764.8,n/a,13.5,n/a,109,n/a,133706,163620,n/a,"tree stage 3272.7 s (cclk top sinks mean 538.7 ps and 102.3 ps apart); shift and func repair 275.8 s and 480.5 s (hold buffers 3105 or 1.17%; SLVT 19.4%; cclk -280.3 ps at 1292 pins); global route 1766.6 s; 4871 failing pins; mclk -152.0 ps; the flow's figures; detailed route not run; scan shift of the func-repair netlist fails on chain scan_in[35]"
