@@ -104,3 +104,7 @@ top_again_b17dbed,top,b17dbed,place,n/a,-63.4,n/a,-1319.6,n/a,n/a,n/a,n/a,n/a,13
 port_rebuild_c46b3bb,partition,d039d34,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,26590,31784,5344.6,"make THREADS=6 port-final at c46b3bb (RTL and flow of the partition unchanged since d039d34) from an empty build folder: 65 min (detailed route 1300 s); 31784 final cells; 8572 flops; hold buffers 2609 (4.98%); SLVT 0.5%; the counts of port_final_d039d34; no sign-off run on it"
 top_replay_c46b3bb,top,c46b3bb,place,n/a,-85.5,n/a,-1947.6,n/a,n/a,n/a,n/a,n/a,133706,150452,25066.3,"synthesis on the placed partition's views, then make -j3 THREADS=8 through global route on the views of port_rebuild_c46b3bb; place stage 4193.1 s; 234 endpoints; worst data bank 3's falling-edge chip enable into its macros; mclk +12.6 ps"
 top_replay_c46b3bb,top,c46b3bb,groute,n/a,-343.6,n/a,-342764.8,n/a,13.5,n/a,109,n/a,133706,163620,n/a,"tree stage 3272.7 s (cclk top sinks mean 538.7 ps and 102.3 ps apart); shift and func repair 275.8 s and 480.5 s (hold buffers 3105 or 1.17%; SLVT 19.4%; cclk -280.3 ps at 1292 pins); global route 1766.6 s; 4871 failing pins; mclk -152.0 ps; the flow's figures; detailed route not run; scan shift of the func-repair netlist fails on chain scan_in[35]"
+port_layout_a54c7e8,partition,d039d34,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,26590,31784,5344.6,make THREADS=6 port-final at a54c7e8 (RTL and flow of the partition unchanged since d039d34) from an empty build folder: 2 h 1 min (detailed route 1953.1 s; the shift ECO's route ran a second time after a pin without access point); 31784 final cells; 8572 flops; hold buffers 2609 (4.98%); SLVT 0.5%; the counts of port_final_d039d34; no sign-off run on it
+top_layout_a54c7e8,top,c46b3bb,place,n/a,-85.5,n/a,-1947.6,n/a,n/a,n/a,n/a,n/a,133706,150452,25066.3,"flow of 17e4ecd; synthesis (8 threads) on the placed partition's views, then make THREADS=14 on the views of port_layout_a54c7e8; place stage 5827.6 s; 234 endpoints; mclk +12.6 ps; the figures of top_replay_c46b3bb to the last digit"
+top_layout_a54c7e8,top,c46b3bb,func_repair,n/a,-280.3,n/a,-28936.2,n/a,21.3,21.3,n/a,n/a,133706,163609,27089.2,tree stage 3704.5 s (every one of 31819 clock gates and registers on a clock net; cclk top sinks mean 538.7 ps and 102.3 ps apart; 4956 tree buffers); shift and func repair 414.4 s and 630.3 s; 1290 failing pins; mclk -123.3 ps; hold buffers 3097 (1.17%); SLVT 19.4%; hold at SS (FF: cclk +9.9 ps and tclk +9.3 ps); scan shift of the tree-stage netlist passes on all 40 chains
+top_layout_a54c7e8,top,c46b3bb,groute,n/a,-370.0,n/a,-356242.6,n/a,17.7,n/a,103,n/a,133706,163609,n/a,global route stage 2534.1 s at 14 threads; 4865 failing pins; mclk -217.9 ps at 50 pins; no net over the antenna ratio; the flow's figures; detailed route not run

@@ -14,15 +14,15 @@ in blue, standard cells in green and the feed-through stages in red. The routed 
 `runs/msc_top_route_zoom.png`; run `top_repair_2de6d40`, routed with the router's last 243 violations left), the routed partition of run `port_final_d039d34` in `runs/msc_port_route.png`.
 
 **Status: the partition of the current RTL is laid out in its sized outline and signed off (run
-`port_final_d039d34`, SIGNOFF PASS; laid out again with the same counts in run `port_rebuild_c46b3bb`). The top of
-the current RTL (c46b3bb) is laid out through global route (run `top_replay_c46b3bb`, records in
-`runs/msc_top_replay_c46b3bb.rst`: `cclk` -85.5 ps at 234 endpoints after placement, -343.6 ps at global route with
-109 overflow); its detailed route, ECO stages, final database and sign-off were not run. The scan shift simulation
-of its func-repair netlist fails on one of its 40 chains: the tree builder had left one clock gate's clock pin
-unconnected, and 17e4ecd mends the tree stage, so this top is to be laid out again from its tree stage. The last routed top is of the RTL of 15a679f
-(run `top_repair_2de6d40`, routed with the router's last 243 violations left, no sign-off figure), and the last top
-with sign-off figures is of the RTL of 32ef391 (run `top_vt_0938571`), both before the repairs below. The top's open
-items are in `signoff/pending` and below.**
+`port_final_d039d34`, SIGNOFF PASS; laid out again with the same counts in runs `port_rebuild_c46b3bb` and
+`port_layout_a54c7e8`). The top of the current RTL (c46b3bb) with the flow of 17e4ecd reached global route in run
+`top_layout_a54c7e8` (records in `runs/msc_top_layout_a54c7e8.rst`: `cclk` -85.5 ps at 234 endpoints after
+placement, -280.3 ps at 1,290 pins after the func repair, -370.0 ps at 4,865 pins at global route with 103 overflow, the flow's figures; every clock gate and register on a clock
+net after the tree stage, and the scan shift simulation of its tree-stage and func-repair netlists passes on all 40 chains, with the enables of all 20 SRAMs inactive through shift); its detailed route, ECO stages, final database
+and sign-off were not run. The last finished layout of the top is of the RTL of 15a679f (run `top_repair_2de6d40`,
+routed with the router's last 243 violations left, no sign-off figure), and the last top with sign-off figures is
+of the RTL of 32ef391 (run `top_vt_0938571`), both before the repairs below. The top's open items are in
+`signoff/pending` and below.**
 
 The RTL of 15a679f mends defects seen at the ports of the slice and the partition: arbiter grants that were never
 given while retried requests rotated through the banks, writes that waited for ever on a locked line, lost or early
@@ -82,7 +82,7 @@ are given in the following table.
 | Level | Synthesized | Placed | Outline (die) | Core | Utilization |
 |---|---|---|---|---|---|
 | `msc_port` | 26,590 cells, 4,086 um2 (4,710 um2 with scan flops; run `port_final_d039d34`) | 27,900 cells placed, 31,784 final, 5,345 um2 (same run) | 122.634 x 74.000 um | 118.314 x 71.820 um | 58% at the floorplan, 57% placed, 62.9% final |
-| `msc_top` | 133,489 cells (run `top_write_b17dbed`) | 150,635 cells, 25,074 um2 (same run) | 597.5 x 401.8 um | 593.1 x 397.4 um | 52.7% at the floorplan, 54.4% placed |
+| `msc_top` | 133,706 cells (run `top_layout_a54c7e8`) | 150,452 cells, 25,066 um2 (same run) | 597.5 x 401.8 um | 593.1 x 397.4 um | 52.7% at the floorplan (54.4% placed in `top_write_b17dbed`) |
 
 The partition's outline follows from its synthesized area at 58% (run `port_final_d039d34`). The top's outline follows from the top's own area, the SRAMs and eight partitions at 53% in a 3:2
 outline.
@@ -105,12 +105,12 @@ estimates.
 | Gate-level bench, partition | every run passes | 24 of 24 items (synthesized and final netlists, three random starts and all ones) | sign-off of `port_final_d039d34` |
 | Gate-level bench, top | every run passes | 24 of 24 items (synthesized and final netlists) on the RTL of 32ef391 | `top_route_32ef391` sign-off (gatesim) |
 | Control outputs after reset (own) | none unknown | 158 outputs known after every reset | `make reset-x` on b17dbed |
-| Scan shift (own) | every chain shifts | top of c46b3bb after its func repair (`top_replay_c46b3bb`): 40 chains, 97,966 scan flops, 39 chains exactly their length, chain `scan_in[35]` fails (a clock gate without a clock net, from the tree stage; mended in 17e4ecd, not yet laid out), the enables of all 20 SRAMs held inactive through 4,743 shift cycles; partition: 4 chains, 8,572 flops, each exactly its length (`port_final_d039d34`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-port` on sign-off's final netlist of `port_final_d039d34`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
+| Scan shift (own) | every chain shifts | top of c46b3bb with the flow of 17e4ecd (`top_layout_a54c7e8`), after its tree stage: 40 chains, 97,966 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through 4,743 shift cycles; the same on the netlist of its func repair (163,609 cells); before 17e4ecd (`top_replay_c46b3bb`, func-repair netlist) chain `scan_in[35]` failed (a clock gate left without a clock net by the tree stage), the other 39 passing; partition: 4 chains, 8,572 flops, each exactly its length (`port_final_d039d34`); top of the current RTL after its tree stage: 40 chains, 98,730 scan flops, each exactly its length, and the enables of all 20 SRAMs held inactive through shift (`top_repair_2de6d40`); top with partitions: 40 chains, 91,491 scan flops, each exactly its length | `make scan-shift-top` on netlists written from the tree-stage and func-repair databases of `top_layout_a54c7e8` with the final partition netlist of `port_layout_a54c7e8`; `make scan-shift-port` on sign-off's final netlist of `port_final_d039d34`; `make scan-shift` on `top_route_32ef391`; `make scan-shift-top` on `top_grid_d95a6bc`, `top_edge_919a288`, `top_trees_a803705` and `top_vt_0938571` (the netlist of its full sign-off run) |
 | Partition cells | about 25,000 | 26,590 synthesized, 31,784 final | `port_final_d039d34` |
-| Top cells of its own | about 19,000 (sign-off size bar 57,000) | current RTL 133,489 synthesized, 150,635 placed (`top_write_b17dbed`; the completion records add 1,228 cells to each port column and the owner's protected bytes and record state 6,500 to the miss table); 26ab89e 115,784 synthesized (`top_slots_26ab89e`); 114,895 synthesized and 104,870 as sign-off counts them (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
+| Top cells of its own | about 19,000 (sign-off size bar 57,000) | current RTL (c46b3bb) 133,706 synthesized, 150,452 placed, 163,609 after the func repair (`top_layout_a54c7e8`); b17dbed 133,489 synthesized, 150,635 placed (`top_write_b17dbed`; the completion records add 1,228 cells to each port column and the owner's protected bytes and record state 6,500 to the miss table); 26ab89e 115,784 synthesized (`top_slots_26ab89e`); 114,895 synthesized and 104,870 as sign-off counts them (`top_repair_2de6d40`); on the RTL of 32ef391 103,737 synthesized and 94,745 as sign-off counts them | `top_repair_2de6d40`; `top_route_32ef391` |
 | Partition setup, SS | not negative | +5.4 ps (func) | sign-off of `port_final_d039d34` |
 | Partition hold, SS and FF, both modes | not negative | +7.8 ps (func and shift, FF) | sign-off of `port_final_d039d34` |
-| Top setup at SS, placed | within about 5% of each period | current RTL (c46b3bb): `cclk` -85.5 ps (6.8% of the period; 234 endpoints, TNS -1.95 ns; worst data bank 3's falling-edge chip enable into its macros, then the response lines into partition 3), `mclk` +12.6 ps (`top_replay_c46b3bb`); b17dbed: `cclk` -63.4 ps (5.1% of the period; 142 endpoints, TNS -1.32 ns; worst a data bank's falling-edge enable into its macro, then `p6_part` into the response path's opcode and the response lines into partitions 3 and 7), `mclk` +95.4 ps, `pclk` and `hclk0-7` positive (`top_write_b17dbed`); 26ab89e: -108.9 ps at 548 endpoints (`top_slots_26ab89e`); trials before the last timing change: -132.5 ps at 645 endpoints (`top_slots_a34f41c`) and -217.9 ps at 2,148 (`top_write_31cbe86`); RTL of 15a679f: -129.2 ps at 3,199 endpoints (`top_repair_2de6d40`); RTL of 32ef391: `cclk` -34.8 ps (651 endpoints), `mclk` -23.4 ps (one endpoint) | `top_write_b17dbed` (placement stage at 8 threads); `top_slots_26ab89e`; `runs/msc_top_place_write_rule.rst`; `top_place_launch` |
+| Top setup at SS, placed | within about 5% of each period | current RTL (c46b3bb): `cclk` -85.5 ps (6.8% of the period; 234 endpoints, TNS -1.95 ns; worst data bank 3's falling-edge chip enable into its macros, then the response lines into partition 3), `mclk` +12.6 ps (`top_replay_c46b3bb` at 8 threads and `top_layout_a54c7e8` at 14, the same figures); b17dbed: `cclk` -63.4 ps (5.1% of the period; 142 endpoints, TNS -1.32 ns; worst a data bank's falling-edge enable into its macro, then `p6_part` into the response path's opcode and the response lines into partitions 3 and 7), `mclk` +95.4 ps, `pclk` and `hclk0-7` positive (`top_write_b17dbed`); 26ab89e: -108.9 ps at 548 endpoints (`top_slots_26ab89e`); trials before the last timing change: -132.5 ps at 645 endpoints (`top_slots_a34f41c`) and -217.9 ps at 2,148 (`top_write_31cbe86`); RTL of 15a679f: -129.2 ps at 3,199 endpoints (`top_repair_2de6d40`); RTL of 32ef391: `cclk` -34.8 ps (651 endpoints), `mclk` -23.4 ps (one endpoint) | `top_layout_a54c7e8` and `top_replay_c46b3bb`; `top_write_b17dbed` (placement stage at 8 threads); `top_slots_26ab89e`; `runs/msc_top_place_write_rule.rst`; `top_place_launch` |
 | Top setup at SS, routed | not negative | current RTL, flow extraction: `cclk` -565.1 ps routed, -536.6 ps after the threshold-voltage stages (4,240 pins; `top_repair_2de6d40`, no sign-off figure); RTL of 32ef391, sign-off: setup func SS -435.9 ps after the threshold-voltage ECO (3,821 endpoints; a half-cycle path from `r3_update` into tag bank 3's falling-edge write registers, all SLVT, 347 ps in one wire), TT -326.1 ps, FF -274.4 ps (`top_vt_b385296`, `--only`); before it -513.9 ps at SS (5,052 endpoints; the tag pipe's read multiplexing and check bits into `r3_corr`), TT -377.8 ps, FF -274.4 ps (`top_eco_30e4af9`); hold shift -12.9 ps at SS (4 endpoints), -23.0 ps at TT and -26.8 ps at FF before the hold swaps; with them (`top_vt_0938571`, `--only`): shift hold -10.2 ps at SS (2 endpoints, a scan-in path that the flow does not time), -12.4 ps at TT (6) and -16.1 ps at FF (11), setup -435.9 ps at SS (3,548 endpoints) | `top_vt_b385296` and `top_vt_0938571` (`--only`); `top_eco_30e4af9` |
 | Insertion delay | `cclk` 350 ps at the top, 595 ps into partitions; `hclk` 595 ps | partition alone: `hclk` 298 ps, `cclk` 320 ps, `tclk` 353 ps (SS means, sign-off of `port_words_16f3f5c`); routed top, extracted at SS: `cclk` 528.0 to 756.2 ps at its sinks (mean 603.1), 858.2 ps mean into the partitions' registers, `hclk0-7` 598.7 ps mean (pass), `mclk` 599.9 ps and `pclk` 610.7 ps means; after the tree, placement parasitics: `cclk` 595.5 to 705.1 ps (mean 640.6), partitions 859.5 ps; tree trial f (SLVT, a buffer every 80 um, free registers behind a buffer; now the flow's default, not yet routed): 531.9 ps mean, partitions 752.7 ps | `make targets-clocks` on `top_eco_30e4af9` (the same figures on `top_vt_0938571`, whose swaps left the trees as they were); tree stage of `top_trees_a803705`; `runs/msc_top_cts_trials.rst` |
 | Skew | 80 ps within a domain, 100 ps across | partition 37.7 ps (`cclk` port registers at SS, `port_final_d039d34`); routed top: `cclk` 228.2 ps at the top's sinks and 126.4 ps across the partitions, `mclk` 114.1 ps, `pclk` 38.9 ps and `hclk` 64.4 ps across the heads (pass); shift: `tclk` 229.9 ps at the top's sinks and 144.8 ps across the partitions (586.9 ps before the trim, `top_edge_919a288`); after the tree: `cclk` 109.7 ps, `mclk` 94.8 ps; tree trial f: `cclk` 121.3 ps, `mclk` 77.7 ps. Before 3367a4e the check counted half a period into each falling-edge sink | same |
@@ -185,15 +185,16 @@ Closed:
 
 Open, each in `signoff/pending` where `signoff` judges it:
 
-- The top of the current RTL (c46b3bb) is laid out through global route (run `top_replay_c46b3bb`: `cclk`
-  -343.6 ps at 4,871 pins and 109 overflow, the flow's figures), but its tree stage left one clock gate without a
-  clock net, which 17e4ecd mends; it is to be laid out again from the tree stage, then routed, its ECO stages run and
-  signed off. No routed or signed-off figure of the repaired top exists, so its signed-off setup against the
-  -435.9 ps of `top_vt_0938571` is not measured. From an empty build folder the partition took 65 min at six
-  threads and the top 3 h 30 min at eight through global route (`port_rebuild_c46b3bb`, `top_replay_c46b3bb`: grid
-  8 min, placement 70 min, tree 55 min, repairs 13 min, global route 29 min); with the detailed route (2 h 26 min at
-  eight threads in `top_repair_2de6d40`), the ECO stages and a full top sign-off (over 6 h), the top cannot go from
-  an empty build folder to sign-off within one eight-hour session.
+- The top of the current RTL (c46b3bb) with the flow of 17e4ecd reached global route in run `top_layout_a54c7e8`
+  (`cclk` -280.3 ps at 1,290 pins after the func repair, -370.0 ps at 4,865 pins at global route with 103 overflow, the flow's figures); it is to be routed, its ECO
+  stages run, its final database, GDS and views built, and signed off, and the scan shift simulation is to be run
+  on its final netlist. No routed or signed-off figure of the repaired top exists, so its signed-off setup against
+  the -435.9 ps of `top_vt_0938571` is not measured. The last finished layout of the top is of 15a679f, the last
+  with sign-off figures of 32ef391. On this machine, from an empty build folder, the partition took 2 h 1 min at six
+  threads (`port_layout_a54c7e8`) and the top 3 h 48 min at fourteen from its grid to global route (grid 10 min,
+  placement 97 min, tree 62 min, repairs 17 min, global route 42 min; synthesis ran beside the partition); the detailed route took 2 h
+  26 min at eight threads in `top_repair_2de6d40`, and the ECO stages route the whole top again, so the top cannot
+  go from an empty build folder to sign-off within one eight-hour session.
 - The top on the RTL of 15a679f (run `top_repair_2de6d40`, `runs/msc_top_repair_2de6d40.rst`): routed, with the
   detailed router's last 243 violations left (67 shorts) after iterations 0 to 10 on a global route with 775
   overflow. The ECO stages with their new route of the whole top (about two hours) did not run, and the fix stage
